@@ -241,8 +241,9 @@ marked open and is also in the known issues of the README.
        and from six banks into one read mux.
      - high
      - Write and read the cell memory one 72-bit word per cycle over nine
-       cycles, with the bank held by its plane until the ninth word. Not yet
-       built.
+       cycles. Each word has its own column of two EBR with its own ports,
+       so cells admitted into one bank in different cycles never meet on a
+       port and bank choice is unchanged. Being built.
      - ``runs/full-device-1``: open
    * - F2
      - The forwarded clock of divider plane 2 stops for 3 us in the smoke

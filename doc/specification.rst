@@ -464,8 +464,17 @@ An arrival whose plane has no target is decided as usual. If it would be
 admitted it waits instead in its assembly register, changes no counter, and
 is presented again in the next cycle. A dropped arrival never uses its target.
 
-Write data and write selects are registered beside each bank one cycle after
-admission, and the bank is written in the cycle after that.
+A bank is nine columns of two EBR, one column per stored word, and each
+column has its own write and read port. An admitted cell is written one word
+per cycle. For an admission in cycle *t*, the plane drives word *k* of its
+assembly register onto its 72-bit write bus in cycle *t* + 2 + *k*, every
+bank registers the four write buses beside it, and column *k* of the target
+bank is written in cycle *t* + 3 + *k*. Cells admitted into one bank in
+different cycles are in different columns in every cycle, so the bank choice
+above holds for the word-serial write unchanged (first full-device run,
+finding F1). The gather of the plane's next cell can overwrite word *k* of the
+assembly register at the end of cycle *t* + 2 + *k* at the earliest, which is
+after the word has left on the bus.
 
 Register writes
 ~~~~~~~~~~~~~~~
@@ -876,15 +885,25 @@ deficit cleared. After reset the current class is class 7 with a deficit of
 0, so class 0 is served first. The state changes only when a weighted class
 sends. The discard queue can depart while the line writer is busy.
 
-A departing cell is read at full width from its bank, checked and corrected
-word by word, and written into the line FIFO. The line FIFO has eight slots
-of one cell, in one EBR pair. Refilling a slot takes about two frame times,
+A departing cell is read one word per cycle from its bank, checked and
+corrected, and written into the line FIFO. Its pointer is freed in the
+departure cycle, and its class counters fall in that cycle too. A read started in the departure
+cycle *d* reads column *k* in cycle *d* + 1 + *k*. Every bank's output
+register is zero except while it carries a word of the cell being read, so
+the read path ORs the six banks. A cell admitted in cycle *t* is released at
+*t* + 4 at the earliest and departs at *t* + 6, so column *k* is written in
+*t* + 3 + *k* before it is read in *d* + 1 + *k* >= *t* + 7 + *k*, even while the
+last words of the cell are still being written. A pointer freed in *d* is
+taken as a target from the end of *d* + 2, so the next write of column *k*
+comes at *d* + 6 + *k*, after its read in *d* + 1 + *k*. The testbench asserts
+both orders on every column.
+
+The line FIFO has eight slots of one cell, in one EBR pair. Refilling a slot takes about two frame times,
 so eight keep the line busy with one slot on the line and room to spare. A
 slot is released when the CRC word of its frame has been sent. The frame
 count of the line frame counts idle and cell frames alike and restarts at 0
 after a ``tx`` reset. ``line_up`` is high while the framer is out of reset and
-the FIFO handshake is idle. Its pointer is freed in the
-departure cycle, and its class counters fall in that cycle too.
+the FIFO handshake is idle.
 
 Receive path and crossing FIFOs
 -------------------------------
@@ -945,7 +964,8 @@ QSPI port running.
      - The plane loses lock and retrains. ``core`` sees the plane down. On the
        reset request ``core`` waits three cycles for the write pointer to
        settle, finishes the cell it is reading from that plane's FIFO, waits
-       for admission to take it, discards every other complete cell in the
+       for admission to take it and for its nine words to leave on the write
+       bus, discards every other complete cell in the
        FIFO and counts them, clears the assembly register and its word count,
        resets its read pointer, and only then acknowledges. The receiver drops and counts cells until it
        sees the acknowledge (second review, case 5).
