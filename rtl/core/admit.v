@@ -55,7 +55,7 @@ module admit (
     output reg  [3:0]       drop_lossless
 );
 
-    localparam integer CELLS = 3072;
+    localparam [14:0] CELLS = 15'd3072;
     localparam [11:0] RESET_G = 12'd64;
     localparam [11:0] RESET_H = 12'd40;
     localparam [7:0]  RESET_LOSSLESS = 8'hF0;
@@ -86,7 +86,7 @@ module admit (
     // Registered here, so a change reaches admission in the same cycle as a
     // config_write presented one cycle after it.
     always @(posedge clk) begin : configuration_inputs
-        integer c, k, q, n, b, i;
+        integer c;
         if (rst) begin
             for (c = 0; c < 8; c = c + 1)
                 alpha[c] <= 4'd0;
@@ -108,11 +108,11 @@ module admit (
     reg  [11:0] pool1;
 
     always @* begin : departure
-        integer c, k, q, n, b, i;
+        integer c;
         for (c = 0; c < 8; c = c + 1) begin
-            depart_h[c] = departure_valid && departure_class == c && h[c] != 12'd0;
-            depart_p[c] = departure_valid && departure_class == c && h[c] == 12'd0 && p[c] != 12'd0;
-            depart_g[c] = departure_valid && departure_class == c && h[c] == 12'd0 && p[c] == 12'd0;
+            depart_h[c] = departure_valid && departure_class == c[2:0] && h[c] != 12'd0;
+            depart_p[c] = departure_valid && departure_class == c[2:0] && h[c] == 12'd0 && p[c] != 12'd0;
+            depart_g[c] = departure_valid && departure_class == c[2:0] && h[c] == 12'd0 && p[c] == 12'd0;
             g1[c] = g[c] - {11'd0, depart_g[c]};
             p1[c] = p[c] - {11'd0, depart_p[c]};
             h1[c] = h[c] - {11'd0, depart_h[c]};
@@ -156,14 +156,16 @@ module admit (
         input [3:0]  shift;
         input [6:0]  low;                // low bits of p (a >= 0) or free (a < 0)
         input integer q;                 // q' = q - 1 when a >= 0, Q' when a < 0
-        reg   signed [9:0] sum;
+        reg   signed [31:0] sum;
         begin
             if (!shift[3]) begin
-                sum = $signed({3'd0, low & ((7'd1 << shift[1:0]) - 7'd1)}) + q;
-                offset = sum >>> shift[1:0];
+                sum = $signed({25'd0, low & ((7'd1 << shift[1:0]) - 7'd1)}) + q;
+                sum = sum >>> shift[1:0];
+                offset = sum[4:0];
             end else begin
-                sum = $signed({3'd0, low & ((7'd1 << (~shift[2:0] + 3'd1)) - 7'd1)}) - q;
-                offset = -(sum >>> (~shift[2:0] + 3'd1));
+                sum = $signed({25'd0, low & ((7'd1 << (~shift[2:0] + 3'd1)) - 7'd1)}) - q;
+                sum = -(sum >>> (~shift[2:0] + 3'd1));
+                offset = sum[4:0];
             end
         end
     endfunction
@@ -178,7 +180,7 @@ module admit (
     reg  [10:0] hyst_above [0:7];
 
     always @* begin : compare
-        integer c, k, q, n, b, i, t;
+        integer c, k, q, n, i, t;
         reg [14:0] slack;
         reg [13:0] shifted_free;
         reg [12:0] p_hyst;
@@ -188,7 +190,7 @@ module admit (
         free = {2'd0, P} - {2'd0, pool};
         for (c = 0; c < 8; c = c + 1) begin
             reserve_slack[c] = {1'b0, G[c]} - {1'b0, g[c]};
-            hyst_slack[c] = reserve_slack[c] - {1'b0, (hyst > G[c] ? G[c] : hyst)};
+            hyst_slack[c] = reserve_slack[c] - {1'b0, ({4'd0, hyst} > G[c] ? G[c] : {4'd0, hyst})};
             headroom_slack[c] = {1'b0, H[c]} - {1'b0, h[c]};
             for (n = 0; n < 5; n = n + 1) begin
                 slack = {{2{reserve_slack[c][12]}}, reserve_slack[c]};
@@ -202,7 +204,7 @@ module admit (
             end
 
             // margins
-            p_hyst = {1'b0, p[c]} + {1'b0, hyst};
+            p_hyst = {1'b0, p[c]} + {5'd0, hyst};
             shifted_free = $signed(free) >>> (~alpha[c][2:0] + 3'd1);
             if (!alpha[c][3]) begin
                 margin[c] = {free[13], free} - ({3'd0, p[c]} >> alpha[c][1:0]);
@@ -226,6 +228,8 @@ module admit (
                 for (q = 0; q < 5; q = q + 1) begin
                     i = q - depart_p[c];
                     t = k - (|depart_p);
+                    // Signed offsets index in integer width on purpose.
+                    // verilator lint_off WIDTHEXPAND
                     if (!alpha[c][3]) begin
                         pool_room[c][5*k+q] = q <= k && margin_above[c][t + offset_q[i + 1] + 2];
                         pool_hyst[c][5*k+q] = q <= k && hyst_above[c][t + offset_h[i + 1] + 2];
@@ -233,6 +237,7 @@ module admit (
                         pool_room[c][5*k+q] = q <= k && margin_above[c][i + offset_Q[t + 1] + 2];
                         pool_hyst[c][5*k+q] = q <= k && hyst_above[c][i + offset_Q[t + 1] + 2];
                     end
+                    // verilator lint_on WIDTHEXPAND
                 end
         end
     end
@@ -252,7 +257,7 @@ module admit (
     reg  [2:0]  same;
 
     always @* begin : decision
-        integer c, k, q, n, b, i;
+        integer c, k, i;
         for (c = 0; c < 8; c = c + 1) begin
             added_g[c] = 3'd0;
             added_p[c] = 3'd0;
@@ -267,14 +272,14 @@ module admit (
             region[k] = 2'd3;
         end
         for (k = 0; k < 4; k = k + 1) begin
-            i = order_plane[k];
+            i = {30'd0, order_plane[k]};
             arrival_c = arrival_class[3*i +: 3];
             same = added_g[arrival_c] + added_p[arrival_c] + added_h[arrival_c];
             if (reserve_room[arrival_c][same])
                 region[k] = 2'd0;
-            else if (pool_room[arrival_c][{added_pool, 2'b00} + added_pool + added_p[arrival_c]])
+            else if (pool_room[arrival_c][{added_pool, 2'b00} + {2'b00, added_pool} + {2'b00, added_p[arrival_c]}])
                 region[k] = 2'd1;
-            else if (lossless_class[arrival_c] && headroom_room[arrival_c][added_h[arrival_c]])
+            else if (lossless_class[arrival_c] && headroom_room[arrival_c][added_h[arrival_c][1:0]])
                 region[k] = 2'd2;
             else
                 region[k] = 2'd3;
@@ -315,7 +320,7 @@ module admit (
     reg  [11:0] pool_plus [0:4];
 
     always @* begin : arrivals
-        integer c, k, q, n, b, i;
+        integer c, k;
         for (c = 0; c < 8; c = c + 1)
             for (k = 0; k < 5; k = k + 1) begin
                 g_plus[c][k] = g1[c] + k[11:0];
@@ -339,12 +344,12 @@ module admit (
     reg         full_reserve, over_limit, clear;
 
     always @* begin : pause
-        integer c, k, q, n, b, i;
+        integer c;
         for (c = 0; c < 8; c = c + 1) begin
             full_reserve = !reserve_room[c][added_g[c]];
-            over_limit = !pool_room[c][{added_pool, 2'b00} + added_pool + added_p[c]];
+            over_limit = !pool_room[c][{added_pool, 2'b00} + {2'b00, added_pool} + {2'b00, added_p[c]}];
             clear = h2[c] == 12'd0 && !window_term[c] &&
-                    (reserve_hyst[c][added_g[c]] || pool_hyst[c][{added_pool, 2'b00} + added_pool + added_p[c]]);
+                    (reserve_hyst[c][added_g[c]] || pool_hyst[c][{added_pool, 2'b00} + {2'b00, added_pool} + {2'b00, added_p[c]}]);
             xoff_next[c] = lossless_class[c] &&
                            (h2[c] != 12'd0 || (full_reserve && over_limit) || window_term[c] ||
                             (xoff[c] && !clear));
@@ -383,7 +388,7 @@ module admit (
     reg  [11:0] reserve_value [0:7];
 
     always @* begin : register_writes
-        integer c, k, q, n, b, i;
+        integer c, k;
         reg [12:0] excess;
         sum_g = 14'd0;
         sum_h = 14'd0;
@@ -467,7 +472,7 @@ module admit (
         for (c = 0; c < 8; c = c + 1) begin
             G3[c] = rise[c] ? rise_value[c] : Gw[c];
             H3[c] = rise[8+c] ? rise_value[8+c] : Hw[c];
-            reserve_change[c] = rise[c] || (write_applies && config_field == c);
+            reserve_change[c] = rise[c] || (write_applies && config_field == c[4:0]);
             reserve_value[c] = G3[c];
         end
         P3 = rise[16] ? rise_value[16] : Pw;
@@ -483,16 +488,16 @@ module admit (
     reg  [11:0] p3 [0:7];
     reg  [11:0] h3 [0:7];
     reg  [11:0] pool3;
-    reg  [12:0] pool_move [0:7];
+    reg  [11:0] pool_move [0:7];       // modulo 2^12, added to the pool count
 
     always @* begin : reserve_moves
-        integer c, k, q, n, b, i;
+        integer c, k;
         reg [12:0] used_all [0:4];
         reg [12:0] used_reserve_pool [0:4];
         reg [2:0]  all_count, reserve_pool_count;
-        reg [12:0] move_write, move_rise;
-        move_write = 13'd0;
-        move_rise = 13'd0;
+        reg [11:0] move_write, move_rise;
+        move_write = 12'd0;
+        move_rise = 12'd0;
         for (c = 0; c < 8; c = c + 1) begin
             for (k = 0; k < 5; k = k + 1) begin
                 used_all[k] = {1'b0, g1[c]} + {1'b0, p1[c]} + {1'b0, h1[c]} + k[12:0];
@@ -503,7 +508,7 @@ module admit (
             g3[c] = g2[c];
             p3[c] = p2[c];
             h3[c] = h2[c];
-            pool_move[c] = 13'd0;
+            pool_move[c] = 12'd0;
             if (reserve_change[c]) begin
                 if (used_all[all_count] <= {1'b0, reserve_value[c]}) begin
                     g3[c] = used_all[all_count][11:0];
@@ -519,7 +524,7 @@ module admit (
                         h3[c] = used_all[all_count][11:0] - reserve_value[c];
                     end
                 end
-                pool_move[c] = {1'b0, p3[c]} - {1'b0, p2[c]};
+                pool_move[c] = p3[c] - p2[c];
             end
             // at most one class changes by a write and one by a rise
             if (rise[c])
@@ -527,11 +532,11 @@ module admit (
         end
         if (write_applies && config_field < 5'd8)
             move_write = pool_move[config_field[2:0]];
-        pool3 = pool2 + move_write[11:0] + move_rise[11:0];
+        pool3 = pool2 + move_write + move_rise;
     end
 
     always @(posedge clk) begin : state
-        integer c, k, q, n, b, i;
+        integer c;
         if (rst) begin
             for (c = 0; c < 8; c = c + 1) begin
                 g[c] <= 12'd0;
@@ -563,8 +568,7 @@ module admit (
         end
     end
 
-    always @(posedge clk) begin : pending_store
-        integer c, k, q, n, b, i;
+    always @(posedge clk) begin
         if (config_write && config_field <= 5'd16 && !write_refused && !write_applies)
             pending_value[config_field] <= config_value;
     end
@@ -606,7 +610,7 @@ module admit (
     reg         found;
 
     always @* begin : targets
-        integer c, k, q, n, b, i;
+        integer k, b, i;
         bank_pop = 6'd0;
         for (i = 0; i < 4; i = i + 1)
             if (admitted[i])
@@ -663,7 +667,7 @@ module admit (
     end
 
     always @(posedge clk) begin : target_state
-        integer c, k, q, n, b, i;
+        integer i;
         if (rst) begin
             target_valid <= 4'b0000;
             for (i = 0; i < 4; i = i + 1)
@@ -690,7 +694,7 @@ module admit (
 
     // BANK WRITES, EVENTS AND DROPS
     always @(posedge clk) begin : outputs
-        integer c, k, q, n, b, i;
+        integer k, i;
         if (rst) begin
             bank_write <= 6'd0;
             event_valid <= 4'd0;
@@ -699,7 +703,7 @@ module admit (
         end else begin
             bank_write <= bank_pop;
             for (k = 0; k < 4; k = k + 1) begin
-                i = order_plane[k];
+                i = {30'd0, order_plane[k]};
                 event_valid[k] <= admitted[i] || dropped[i];
             end
             drop_valid <= dropped;
@@ -709,14 +713,14 @@ module admit (
     end
 
     always @(posedge clk) begin : output_data
-        integer c, k, q, n, b, i;
+        integer k, i;
         for (i = 0; i < 4; i = i + 1)
             if (target_valid[i]) begin
                 bank_plane[2*target_bank[i] +: 2] <= i[1:0];
                 bank_address[9*target_bank[i] +: 9] <= head[target_bank[i]];
             end
         for (k = 0; k < 4; k = k + 1) begin
-            i = order_plane[k];
+            i = {30'd0, order_plane[k]};
             event_data[39*k +: 39] <= {dropped[i], i[1:0],
                                        dropped[i] ? 12'hE00 : target_pointer[12*i +: 12],
                                        arrival_class[3*i +: 3], arrival_source[5*i +: 5],
