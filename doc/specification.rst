@@ -984,7 +984,10 @@ QSPI port running.
      - The line sends nothing and the pause outputs stop, which the fabric
        takes as XOFF on every lossless class (see `Pause contract`_). ``core``
        holds every cell while the line FIFO refuses writes, so no cell is lost
-       in ``core`` (second review, case 3). The line FIFO keeps its cells, and a
+       in ``core`` (second review, case 3). A departure decided on the last
+       ready flag before the reset request reaches ``core`` is still taken into
+       the line FIFO, because the FIFO judges a start by its flag of the cycle
+       before, and the cell is sent after the reset. The line FIFO keeps its cells, and a
        frame cut by the reset is sent again whole after it. Lossy classes may drop at their
        limits as usual.
 

@@ -8,7 +8,7 @@ module line_fifo #(
     input  wire        core_clk,
     /* verilator lint_off SYNCASYNCNET */   // handshake flags set without a clock, the rest reset with it
     input  wire        core_rst,
-    input  wire        cell_start,             // departure to the line, taken with can_accept_cell
+    input  wire        cell_start,             // departure to the line, one cycle after can_accept_cell
     output reg         can_accept_cell,
     input  wire        word_valid,
     input  wire [63:0] word_data,
@@ -92,7 +92,11 @@ module line_fifo #(
         .out ({tx_request_sync, tx_acknowledge_sync, release_gray_sync})
     );
 
-    wire accepted = cell_start && can_accept_cell;
+    // A start follows the ready flag by a cycle, so it is judged on the flag
+    // of the cycle in which the scheduler decided. A tx reset that drops the
+    // flag in between must not lose the departed cell.
+    reg  ready_seen;
+    wire accepted = cell_start && ready_seen;
     wire writing = word_valid && in_flight != 2'd0;
     wire commit = writing && word_last;
 
@@ -123,7 +127,7 @@ module line_fifo #(
                 if (!tx_acknowledge_sync)
                     core_state_next = C_RUN;
             C_DRAIN:
-                if (in_flight == 2'd0)
+                if (in_flight == 2'd0 && !accepted)
                     core_state_next = C_HELD;
             C_HELD:
                 if (!tx_request_sync)
@@ -152,7 +156,9 @@ module line_fifo #(
             in_flight <= 2'd0;
             spacing <= 4'd0;
             can_accept_cell <= 1'b0;
+            ready_seen <= 1'b0;
         end else begin
+            ready_seen <= can_accept_cell;
             core_state <= core_state_next;
             in_flight <= in_flight_next;
             spacing <= spacing_next;
@@ -174,7 +180,7 @@ module line_fifo #(
         end else begin
             if (core_state == C_CLEAR && core_wait == 2'd3)
                 core_request <= 1'b0;
-            if (core_state == C_DRAIN && in_flight == 2'd0)
+            if (core_state == C_DRAIN && in_flight == 2'd0 && !accepted)
                 core_acknowledge <= 1'b1;
             else if (core_state == C_HELD && !tx_request_sync)
                 core_acknowledge <= 1'b0;

@@ -39,7 +39,7 @@ module tb_line;
     reset_sync tx_reset (.clk(tx_clk), .reset_in(tx_reset_in), .rst(tx_rst));
 
     // DEVICE
-    wire        cell_start;
+    reg         cell_start = 1'b0;
     wire        can_accept_cell;
     reg         word_valid = 1'b0;
     reg  [63:0] word_data = 64'd0;
@@ -98,9 +98,13 @@ module tb_line;
     endtask
 
     // CORE SIDE SOURCE
-    // cell_start follows can_accept_cell in the same cycle, as the scheduler
-    // does. The words follow READ_LATENCY cycles later without a gap, as from
-    // the departure read.
+    // As in the class queues, a departure is decided on can_accept_cell in
+    // one cycle and cell_start is raised in the next, and no decision follows
+    // for LINE_GAP cycles. The words follow READ_LATENCY cycles after the
+    // start without a gap, as from the departure read.
+    localparam [3:0] LINE_GAP = 4'd8;
+    localparam integer REQUEST_BIT = $clog2(SLOTS) + 2;   // tx_request in the core-side synchronizer
+
     reg     want = 1'b0;
     integer stall_percent = 0;
     integer flag_percent = 5;
@@ -112,18 +116,42 @@ module tb_line;
     reg     urgent = 1'b0;                     // start held from the first cycle after a reset
     integer urgent_cycles = 0;
     integer urgent_index = -1;
+    reg [3:0] line_wait = 4'd0;
+    reg     decide;
     integer k;
+
+    // Directed decision around a tx reset
+    // While hold is set the source decides only for the aimed cell. That
+    // decision is due in the cycle whose request age is -aim_offset, where
+    // age 0 is the first core cycle with the tx request synchronized, and
+    // is then kept pending until the flag allows it.
+    reg     hold = 1'b0;
+    reg     aimed = 1'b0;
+    reg     aim_pending = 1'b0;
+    integer aim_offset = 0;
+    integer aim_index = -1;
+    integer aim_decision = -1;                 // cycle of the directed decision
+    integer request_age = -2;                  // -1 while the request is in the first flop
+    integer request_cycle = -1;
 
     initial
         for (k = 0; k < 32; k = k + 1)
             plan_cell[k] = -1;
 
-    assign cell_start = (want || urgent) && can_accept_cell && !core_rst;
-
     always @(posedge core_clk) begin
         cycle = cycle + 1;
+        if (fifo.tx_request_sync) begin
+            if (request_age < 0)
+                request_cycle = cycle;
+            request_age = request_age < 0 ? 0 : request_age + 1;
+        end else begin
+            request_age = fifo.core_side_sync.first[REQUEST_BIT] ? -1 : -2;
+        end
+
         if (core_rst) begin
             want <= 1'b0;
+            cell_start <= 1'b0;
+            line_wait <= 4'd0;
             word_valid <= 1'b0;
             word_last <= 1'b0;
             for (k = 0; k < 32; k = k + 1)
@@ -146,16 +174,39 @@ module tb_line;
                     if (urgent)
                         urgent_index = accepted;
                     urgent = 1'b0;
+                    if (aim_pending && aim_decision == cycle - 1)
+                        aim_index = accepted;
                     accepted = accepted + 1;
                 end
                 start_wait = 0;
-            end else if (want) begin
+            end else if (want && !hold) begin
                 start_wait = start_wait + 1;
             end
             if (urgent)
                 urgent_cycles = urgent_cycles + 1;
             if (start_wait > worst_start_wait)
                 worst_start_wait = start_wait;
+            if (aim_index >= 0)
+                aim_pending = 1'b0;
+
+            // Directed decision
+            if (aimed && request_age == -aim_offset) begin
+                aimed = 1'b0;
+                aim_pending = 1'b1;
+                if (aim_offset < 0 && can_accept_cell)
+                    fail("can_accept_cell high after the tx request reached core");
+                if (aim_offset >= 0 && !can_accept_cell)
+                    fail("directed case missed, line FIFO not ready at the decision");
+            end
+
+            decide = (want && !hold || urgent || aim_pending) && can_accept_cell && line_wait == 4'd0;
+            if (decide && aim_pending)
+                aim_decision = cycle;
+            cell_start <= decide;
+            if (decide)
+                line_wait <= LINE_GAP;
+            else if (line_wait != 4'd0)
+                line_wait <= line_wait - 4'd1;
 
             word_valid <= 1'b0;
             word_last <= 1'b0;
@@ -215,6 +266,7 @@ module tb_line;
     integer     core_reset_frames = -1;        // frames begun since a core reset, -1 when none
     integer     cycles_since_tx_reset = -1;
     integer     first_sync_delay = -1;
+    real        aim_received = -1.0;
     reg  [31:0] crc;
     reg  [575:0] received_cell;
     integer     i;
@@ -299,6 +351,8 @@ module tb_line;
                     flagged_frames = flagged_frames + 1;
                 if (index == urgent_index)
                     $display("%t first cell after reset (%0d) received", $realtime, index);
+                if (index == aim_index)
+                    aim_received = $realtime;
                 next_expected = index + 1;
                 received = received + 1;
             end
@@ -378,6 +432,54 @@ module tb_line;
             loss_high[core_resets] = accepted;
             core_resets = core_resets + 1;
             core_reset_frames = 0;
+        end
+    endtask
+
+    // The aimed departure must reach the line whole after the reset, behind
+    // every cell that the FIFO held.
+    task tx_reset_at_decision;
+        input integer      offset;
+        input real         length;
+        input [8*40-1:0]   name;
+        integer held;
+        real    released;
+        begin
+            hold = 1'b1;
+            core_cycles(20);
+            held = accepted - received - lost_to_core_reset;
+            aim_offset = offset;
+            aim_index = -1;
+            aim_decision = -1;
+            aim_received = -1.0;
+            aimed = 1'b1;
+
+            @(negedge core_clk);
+            tx_resets = tx_resets + 1;
+            break_allowed = 1'b1;
+            first_sync_delay = -1;
+            tx_reset_in = 1'b1;
+            #(length);
+            tx_reset_in = 1'b0;
+            @(negedge tx_rst);
+            released = $realtime;
+            expect_first_sync;
+            core_cycles(400);
+
+            $display("%t tx reset of %0.1f ns with the request %0s: %0d cells held, cell %0d decided in request cycle %0d, %0d received",
+                     $realtime, length, name, held, aim_index, aim_decision - request_cycle, received);
+            if (held < 2)
+                fail("directed case missed, line FIFO nearly empty at the reset");
+            if (aim_index < 0)
+                fail("directed case missed, no start for the aimed cell");
+            else if (offset >= 0 ? aim_decision - request_cycle != -offset : aim_decision - request_cycle < 2)
+                fail("directed case missed its cycle");
+            if (received + lost_to_core_reset != accepted)
+                fail("departed cell lost across a tx reset");
+            else if (aim_received < released)
+                fail("aimed cell not received after the tx reset");
+            aimed = 1'b0;
+            aim_pending = 1'b0;
+            hold = 1'b0;
         end
     endtask
 
@@ -468,6 +570,21 @@ module tb_line;
         pulse_core_reset(0.1);
         report_urgent("core reset, shortest");
         core_cycles(500);
+
+        // tx reset request reaching core one cycle before the decision, between
+        // the decision and the start, and in the start cycle. The shortest
+        // reset ends its handshake while the aimed cell is still being written.
+        stall_percent = 0;
+        core_cycles(300);
+        tx_reset_at_decision(-1, 500.0, "one cycle before the decision");
+        core_cycles(300);
+        tx_reset_at_decision(0, 500.0, "between decision and start");
+        core_cycles(300);
+        tx_reset_at_decision(1, 500.0, "in the start cycle");
+        core_cycles(300);
+        tx_reset_at_decision(0, 0.1, "between decision and start");
+        stall_percent = 10;
+        core_cycles(300);
 
         // Overlapping resets: tx first, core inside it
         break_allowed = 1'b1;
