@@ -6,11 +6,12 @@ FLOW_RTL := rtl/fic_top.v $(sort $(wildcard rtl/io/*.v) $(wildcard rtl/core/*.v)
             $(wildcard rtl/rx/*.v) $(wildcard rtl/tx/*.v) $(wildcard rtl/ecc/*.v))
 FLOW_SEED ?= 1
 FLOW_SEEDS ?= 1 2 3 4
-FLOW_PLACER ?= heap
+FLOW_PLACER ?= static
+FLOW_ROUTER ?= router2
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 CELLS_COMMON := $(shell yosys-config --datdir)/ecp5/common_sim.vh
 
-.PHONY: lint synth pack pnr pnr-seeds bit full
+.PHONY: lint synth pack pnr pnr-seeds pnr-record bit full
 
 $(eval $(call content_stamp,flow/inputs,$(FLOW_RTL) $(FLOW_LPF)))
 
@@ -48,7 +49,7 @@ pnr: $(FLOW_DIR)/seed$(FLOW_SEED)/fic_top.config
 
 $(FLOW_DIR)/seed%/fic_top.config: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
 	  --json $< --lpf $(FLOW_LPF) --textcfg $@.new \
 	  --report $(dir $@)report.json --detailed-timing-report \
 	  --write $(dir $@)routed.json -q -l $(dir $@)nextpnr.log
@@ -57,6 +58,24 @@ $(FLOW_DIR)/seed%/fic_top.config: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.
 
 pnr-seeds:
 	$(MAKE) -k $(foreach s,$(FLOW_SEEDS),$(FLOW_DIR)/seed$(s)/fic_top.config)
+
+# RECORDING RUN
+# Not a sign-off. nextpnr is told to finish and write its reports even when a
+# clock misses, so that a failing run can still be measured, its congestion
+# summed by unit and its placement drawn. make pnr keeps the strict options.
+FLOW_RECORD_SEED ?= 1
+
+pnr-record: $(FLOW_DIR)/record$(FLOW_RECORD_SEED)/congestion.md
+
+$(FLOW_DIR)/record%/congestion.md: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
+	@mkdir -p $(dir $@)heat
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
+	  --json $< --lpf $(FLOW_LPF) --timing-allow-fail --router2-heatmap $(dir $@)heat/ \
+	  --report $(dir $@)report.json --detailed-timing-report \
+	  --write $(dir $@)routed.json -q -l $(dir $@)nextpnr.log
+	$(PYTHON) scripts/plot_placement.py $(dir $@)routed.json $(dir $@)placement.png
+	$(PYTHON) scripts/congestion_by_unit.py $(dir $@)heat/h_congestion_by_net_1.csv > $@.new
+	mv $@.new $@
 
 # BITSTREAM
 bit: $(FLOW_DIR)/seed$(FLOW_SEED)/fic_top.bit
