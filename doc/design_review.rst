@@ -8,7 +8,8 @@ come from that review. S1 to S5 come from a second reading of the plan and the
 requirements, done later, and were settled in the specification and the
 reference model. D1 to D7 come from a review of the specification itself by a
 reader who saw only it and the requirements. M1 was found by the Murphi
-message model, and F1 by the first full-device run. The last column names the test or run that covers each row
+message model, F1 by the first full-device run and F2 by the top-level smoke
+run. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
 marked open and is also in the known issues of the README.
 
@@ -247,12 +248,19 @@ marked open and is also in the known issues of the README.
      - ``runs/full-device-1``: open
    * - F2
      - The forwarded clock of divider plane 2 stops for 3 us in the smoke
-       case. Its receiver has no clock and keeps its lock. When the clock
-       returns the plane reads as up again, the fabric sprays onto it, the
-       misaligned receiver rejects the frames until it loses lock, and six
-       cells are lost in lossless classes.
+       case. Its receiver has no clock and keeps its lock. The plane reads as
+       up 44 ns after the clock returns, the fabric sprays onto it, and the
+       misaligned receiver rejects frames until it loses lock 1.3 us later.
+       Six cells are lost, one in each of classes 2 to 7, four of them in
+       lossless classes.
      - high
-     - Proposed: a heartbeat silence resets the plane's receiver, as a lost
-       PLL lock does for the PLL planes, so it retrains before it reads as
-       up. Not yet built.
-     - Top-level smoke case (``make top-smoke``): fails, listed
+     - After 32 ``core`` cycles without a heartbeat toggle the plane monitor
+       raises the plane's silence reset for 16 cycles, once per silence, into
+       the ``rx`` reset synchronizer. The receiver is reset at once, stays in
+       reset until its clock returns, and the plane reads as up only after it
+       has retrained. All four planes take part.
+     - Top-level smoke case (``make top-smoke``): passes with no cell lost,
+       plane 2 up again 81.4 us after its clock returns, with the bench's
+       shortened training. The same case with the silence reset removed
+       (``tests/cases/top/smoke-no-silence-reset.sed``, ``make
+       top-smoke-bad``) fails with the six lost cells

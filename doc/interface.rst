@@ -591,6 +591,14 @@ Status
    * - ``[5:4]``
      - epoch, the count of down events modulo 4
 
+A plane whose heartbeat falls silent, for example because its forwarded
+clock stops, reads as not up within 0.5 us, and ``core`` resets its receiver
+as the specification's silence reset describes. While the clock stays
+stopped, bit 0 keeps the value it had, because the receiver clears its lock
+on its own clock. Bit 1 is set again only once the receiver has retrained
+after the clock returns, so the whole stop gives one plane-down and one
+plane-up event in ``INT_STATUS`` and raises the epoch by one.
+
 ``CLOCK_STATUS`` bits 0 to 3 are the lock of the ``core`` PLL, the ``tx``
 PLL, the plane 1 PLL and the plane 3 PLL, and bit 8 is line up.
 

@@ -733,6 +733,13 @@ locked (PLL planes only) and its reset handshake is idle. ``core`` samples the
 heartbeat, which toggles every 8 ``rx`` cycles, and declares the plane down
 after 32 ``core`` cycles without a toggle. Detection takes at most 0.5 us.
 
+A silent heartbeat also resets the plane's receiver (see `Silence reset`_).
+Without that reset a divider plane whose clock stops keeps its lock, reads as
+up as soon as the clock returns, and loses the cells sprayed onto it while
+its receiver rejects frames it can no longer align (top-level smoke run,
+finding F2). With it, the plane reads as up again only after it has
+retrained.
+
 A down event increments the plane's epoch in the cycle after the plane is
 first seen down, and starts its plane-down timer. The timer counts ``core``
 cycles, and when it reaches ``plane_down_timeout`` times 90 the plane is
@@ -752,6 +759,11 @@ with ``t_detect = 1.2 us``, the loss of lock after four bad frames (1.07 us)
 and its crossing into ``core``. A stopped clock is seen sooner, within
 0.5 us, through the heartbeat. The cap gives ``t_down <= 3.8 us``, so the
 register takes 1 to 3 us and is clamped to that range. The default is 3 us.
+
+The silence reset leaves both detection times and this cap as they are. It
+only keeps a plane down for longer, until it has retrained, and a plane that
+is excluded no longer holds back any context. It takes cells out of the
+receive path and adds none, so ``C_rx`` of the headroom sizing holds as well.
 
 Window term
 ~~~~~~~~~~~
@@ -951,7 +963,8 @@ Resets
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously. The sources are the board reset, the domain's PLL lock where
-it has one, and a soft reset bit per domain in the reset register. The soft
+it has one, a soft reset bit per domain in the reset register, and for a
+receive plane the silence reset from ``core``. The soft
 reset of ``core`` clears the datapath and leaves the register block and the
 QSPI port running.
 
@@ -1002,7 +1015,8 @@ releases it on the third edge of the domain clock after the source clears.
      - Asserted while
    * - ``rx_rst[n]``
      - ``rx_sclk[n]``
-     - ``rst_n`` low, or the plane PLL unlocked (planes 1 and 3), or soft reset ``rx`` *n*
+     - ``rst_n`` low, or the plane PLL unlocked (planes 1 and 3), or soft reset ``rx`` *n*,
+       or the silence reset ``rx_silence_reset[n]``
    * - ``core_rst``
      - ``core_clk``
      - ``rst_n`` low, or PLL_UR unlocked, or soft reset ``core``
@@ -1013,17 +1027,71 @@ releases it on the third edge of the domain clock after the source clears.
      - ``tx_sclk``
      - ``rst_n`` low, or PLL_LR unlocked, or soft reset ``tx``
 
-The soft resets come from ``core`` registers and reach the other domains only
-through these synchronizers. ``core_register_rst`` serves the register block
-and the QSPI port, which the ``core`` soft reset leaves running. While a
-divider plane's forwarded clock is stopped its reset can assert but not
-release, because the release needs its own SCLK.
+The soft resets and the silence resets come from ``core`` registers and reach
+the other domains only through these synchronizers. ``core_register_rst``
+serves the register block and the QSPI port, which the ``core`` soft reset
+leaves running. While a divider plane's forwarded clock is stopped its reset
+can assert but not release, because the release needs its own SCLK.
 
 The edge clock STOP inputs and the divider and plane PLL resets are ports of
 the I/O wrappers driven from ``core`` (``rx_eclk_stop``, ``rx_clock_reset``,
 ``tx_eclk_stop``, ``tx_divider_reset``). ``rx_clock_reset`` resets CLKDIVF in
 planes 0 and 2 and the PLL in planes 1 and 3. Their start-up sequence belongs
 to the receiver and transmitter logic.
+
+Silence reset
+~~~~~~~~~~~~~
+
+``core`` resets the receiver of every plane whose heartbeat falls silent. A
+divider plane needs this because nothing else resets its receiver when its
+clock stops. We apply it to all four planes, since in a PLL plane it only
+repeats the reset that the lost PLL lock already gives.
+
+The plane monitor counts ``core`` cycles without a heartbeat toggle, and
+after 32 of them it sees the plane down (see `Plane down`_). One cycle later
+it raises ``rx_silence_reset[n]`` for 16 ``core`` cycles. The request comes from
+a register, so it cannot glitch into the asynchronous assertion of the
+synchronizer. The synchronizer puts the receiver and the write side of its
+crossing FIFO into reset at once, with or without a clock, and releases them
+on the third SCLK edge after the request falls. While the clock is stopped the
+reset therefore stays asserted until the clock returns, however short the
+request.
+
+* The monitor makes one request per silence and rearms when it sees the next
+  heartbeat toggle. The heartbeat is held while the receiver is in reset, so
+  a request held until the heartbeat returned would keep the plane in reset
+  for good. With its clock running the receiver leaves reset three SCLK
+  cycles after the request ends and toggles within eight more, so a later
+  silence gets a request of its own.
+* A ``core`` reset clears the request and the count and arms every plane. It
+  never resets a receiver by itself, and the planes keep their lock through
+  it. A plane still silent 32 cycles after the ``core`` reset ends is reset
+  then. A request cut short by a ``core`` reset has already put the receiver
+  into reset.
+* A soft reset of ``rx`` *n* held for more than 32 cycles silences the
+  heartbeat too and gives one request, which changes nothing because the
+  domain is in reset already.
+* The silence reset is an ``rx`` *n* reset like any other and goes through
+  the handshake of the crossing FIFO (second review, case 5). The write side
+  raises its request with the asynchronous reset, so ``core`` runs its half
+  while the clock is stopped. It finishes the cell it is reading, discards and
+  counts any other complete cell, clears the assembly register and
+  acknowledges. The write side completes the handshake when its clock
+  returns. The request comes at least 32 cycles after the last heartbeat
+  toggle and ``core`` reads a cell in 11, so unless the plane is waiting for
+  a target every cell committed before the clock stopped has left the FIFO
+  by then.
+* The plane reads down from the moment the silence is seen. While the clock is
+  stopped its lock flag keeps its last value, because the receiver clears it
+  on its own clock, but the handshake keeps the plane down. The plane reads up
+  again when the receiver has trained and locked on idle frames and the
+  handshake is idle. Until then its pause transmitter sends no valid frames,
+  so the fabric sprays nothing onto it and sends it the idle frames that
+  training needs (see `Pause contract`_).
+* The plane rejoins without a ``core`` reset. Its down event raised its epoch
+  once, so its stale frontiers read as not passed until its next cell of
+  each context. At full training length the rejoin takes about 290 us after
+  the clock returns.
 
 Port rules
 ~~~~~~~~~~
@@ -1069,7 +1137,7 @@ Clock crossings
      - two-flop level synchronizer, enables the valid pause frames
    * - ``core``
      - ``rx`` *n*, ``tx``
-     - soft reset, reset acknowledge
+     - soft reset, silence reset, reset acknowledge
      - reset synchronizer, two-flop level synchronizer
    * - QSPI pins
      - ``core``

@@ -116,6 +116,34 @@ top-long: $(TOPTB_BUILD)/vl_top/tb_fic_top
 
 $(foreach t,$(TOPTB_LONG),$(eval top-long-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
 
+# Planted RTL faults from tests/cases/top: each sed script changes a copy of
+# rtl, and the smoke run against the copy must fail with the message its
+# case names. A full Verilator build per case, so it is kept out of toptb-test.
+TOPTB_SMOKE_BAD := $(basename $(notdir $(wildcard tests/cases/top/*.sed)))
+TOPTB_BENCH_SOURCES := $(filter-out rtl/%,$(TOPTB_TOP_SOURCES))
+TOPTB_COPY_RTL = $(patsubst rtl/%,$(1)/rtl/%,$(filter rtl/%,$(TOPTB_TOP_SOURCES)))
+
+.PHONY: top-smoke-bad
+top-smoke-bad:
+	@test -n "$(TOPTB_SMOKE_BAD)" || { echo "toptb: no planted RTL faults in tests/cases/top"; exit 1; }
+	@status=0; for name in $(TOPTB_SMOKE_BAD); do \
+	  case=tests/cases/top/$$name.sed; copy=$(TOPTB_BUILD)/mutants/$$name; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; sed -i -f $$case $$(find $$copy/rtl -name '*.v'); \
+	  if diff -rq rtl $$copy/rtl > /dev/null; then echo "FAIL $$name: the case changes nothing"; status=1; continue; fi; \
+	  if ! $(TOPTB_VERILATOR) --top-module tb_fic_top -DNO_INCLUDES -DSCOREBOARD=tb_fic_top.board \
+	      --Mdir $$copy/vl -o tb_fic_top $(TOPTB_BENCH_SOURCES) $(call TOPTB_COPY_RTL,$$copy) > $$copy/build.log 2>&1; then \
+	    echo "FAIL $$name: bench does not build"; status=1; continue; fi; \
+	  $$copy/vl/tb_fic_top +test=smoke +trace=$$copy/smoke > $$copy/smoke.log 2>&1; \
+	  if grep -q '^PASS smoke$$' $$copy/smoke.log && ! grep -qE '^(FAIL|ERROR)' $$copy/smoke.log; then \
+	    echo "FAIL $$name: smoke passed"; status=1; \
+	  elif grep -qF -- "$$expect" $$copy/smoke.log; then \
+	    echo "ok   $$name: smoke failed ($$expect)"; \
+	  else \
+	    echo "FAIL $$name: smoke failed without '$$expect'"; tail -n 5 $$copy/smoke.log; status=1; \
+	  fi; \
+	done; exit $$status
+
 # The comparison must fail on a planted pointer, on a segment the run did not
 # close, and on a run that recorded nothing.
 top-compare-bad:

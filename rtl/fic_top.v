@@ -27,7 +27,7 @@ module fic_top #(
     wire        tx_eclk, tx_sclk, tx_locked, tx_rst;
     wire [3:0]  rx_eclk, rx_sclk, rx_locked, rx_rst;
 
-    wire [3:0]  rx_eclk_stop, rx_clock_reset;
+    wire [3:0]  rx_eclk_stop, rx_clock_reset, rx_silence_reset;
     wire        tx_eclk_stop, tx_divider_reset;
     wire [5:0]  soft_reset;  // {tx, core, rx3, rx2, rx1, rx0}
 
@@ -124,12 +124,14 @@ module fic_top #(
         .rst(tx_rst)
     );
 
+    // A divider plane has no PLL lock to lose when its clock stops, so core
+    // resets every receiver whose heartbeat falls silent.
     genvar plane;
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : receive
             reset_sync rx_reset (
                 .clk(rx_sclk[plane]),
-                .reset_in(~rst_n | ~rx_locked[plane] | soft_reset[plane]),
+                .reset_in(~rst_n | ~rx_locked[plane] | soft_reset[plane] | rx_silence_reset[plane]),
                 .rst(rx_rst[plane])
             );
         end
@@ -248,6 +250,7 @@ module fic_top #(
         .tx_locked(tx_locked),
         .rx_eclk_stop(rx_eclk_stop),
         .rx_clock_reset(rx_clock_reset),
+        .rx_silence_reset(rx_silence_reset),
         .tx_eclk_stop(tx_eclk_stop),
         .tx_divider_reset(tx_divider_reset),
         .soft_reset(soft_reset),

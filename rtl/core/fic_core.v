@@ -27,6 +27,7 @@ module fic_core #(
     input  wire        tx_locked,
     output wire [3:0]  rx_eclk_stop,
     output wire [3:0]  rx_clock_reset,
+    output wire [3:0]  rx_silence_reset,
     output wire        tx_eclk_stop,
     output wire        tx_divider_reset,
     output wire [5:0]  soft_reset,
@@ -144,7 +145,8 @@ module fic_core #(
         .rx_heartbeat(plane_heartbeat),
         .rx_in_reset(plane_in_reset),
         .pll_locked({rx_locked[3], 1'b1, rx_locked[1], 1'b1}),
-        .plane_up(plane_status_up)
+        .plane_up(plane_status_up),
+        .silence_reset(rx_silence_reset)
     );
 
     assign plane_up = plane_status_up;

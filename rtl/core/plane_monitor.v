@@ -10,14 +10,18 @@ module plane_monitor (
     input  wire [3:0]  rx_in_reset,    // reset handshake busy
     input  wire [3:0]  pll_locked,     // planes 1 and 3; tied high for the divider planes
 
-    output reg  [3:0]  plane_up
+    output reg  [3:0]  plane_up,
+    output reg  [3:0]  silence_reset   // to the rx reset synchronizers
 );
 
     localparam SILENCE_LIMIT = 6'd32;  // core cycles without a heartbeat toggle
+    localparam RESET_CYCLES = 5'd16;   // length of a silence reset
 
     reg [3:0] heartbeat_seen;
     reg [5:0] silence [0:3];
     reg [3:0] pll_meta, pll_sync;
+    reg [3:0] reset_armed;
+    reg [4:0] reset_hold [0:3];
 
     // PLL lock comes straight from the PLL, asynchronous to core
     always @(posedge clk) begin
@@ -30,8 +34,12 @@ module plane_monitor (
         if (rst) begin
             heartbeat_seen <= 4'd0;
             plane_up <= 4'd0;
-            for (plane = 0; plane < 4; plane = plane + 1)
+            reset_armed <= 4'hF;
+            silence_reset <= 4'd0;
+            for (plane = 0; plane < 4; plane = plane + 1) begin
                 silence[plane] <= 6'd0;
+                reset_hold[plane] <= 5'd0;
+            end
         end else begin
             heartbeat_seen <= rx_heartbeat;
             for (plane = 0; plane < 4; plane = plane + 1) begin
@@ -42,6 +50,22 @@ module plane_monitor (
 
                 plane_up[plane] <= rx_locked[plane] && !rx_in_reset[plane] && pll_sync[plane] &&
                                    silence[plane] != SILENCE_LIMIT;
+
+                // A stopped clock leaves the receiver locked, so it is reset once
+                // per silence. Only a toggle rearms, because the heartbeat stays
+                // silent while the receiver is in reset.
+                if (rx_heartbeat[plane] != heartbeat_seen[plane])
+                    reset_armed[plane] <= 1'b1;
+                else if (silence[plane] == SILENCE_LIMIT && reset_armed[plane])
+                    reset_armed[plane] <= 1'b0;
+
+                if (silence[plane] == SILENCE_LIMIT && reset_armed[plane] &&
+                    rx_heartbeat[plane] == heartbeat_seen[plane])
+                    reset_hold[plane] <= RESET_CYCLES;
+                else if (reset_hold[plane] != 5'd0)
+                    reset_hold[plane] <= reset_hold[plane] - 5'd1;
+
+                silence_reset[plane] <= reset_hold[plane] != 5'd0;
             end
         end
     end

@@ -21,6 +21,7 @@ module core_stand_in (
     input  wire        tx_locked,
     output wire [3:0]  rx_eclk_stop,
     output wire [3:0]  rx_clock_reset,
+    output wire [3:0]  rx_silence_reset,
     output wire        tx_eclk_stop,
     output wire        tx_divider_reset,
     output wire [5:0]  soft_reset,
@@ -42,6 +43,7 @@ module core_stand_in (
     // Clock controls and soft resets stay idle until the real core drives them
     assign rx_eclk_stop     = 4'b0000;
     assign rx_clock_reset   = 4'b0000;
+    assign rx_silence_reset = 4'b0000;
     assign tx_eclk_stop     = 1'b0;
     assign tx_divider_reset = 1'b0;
     assign soft_reset       = 6'b000000;

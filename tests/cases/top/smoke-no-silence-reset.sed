@@ -1,0 +1,2 @@
+# expect: is lossless and lost
+s/ | rx_silence_reset\[plane\])/)/
