@@ -1,59 +1,108 @@
 # Receive plane out of context
 
-One receive plane (`plane_rx` and `plane_fifo`, wrapped by `tb/rx/plane_ooc.v`) was synthesized with `synth_ecp5` and placed and routed with `nextpnr-ecp5 --out-of-context` on the LFE5U-85F, speed grade 8. Both clocks were constrained in the same run from a pre-pack script, `rx_clk` at 200 MHz and `core_clk` at 120 MHz, a third over the 150 MHz and 90 MHz they run at. The run is `make planerx-ooc`, seeds 1 to 3, with the shared `rtl/ecc/hsiao_encode.v`.
+One receive plane (`plane_rx` and `plane_fifo`, wrapped by `tb/rx/plane_ooc.v`) is synthesized with `synth_ecp5` and placed and routed with `nextpnr-ecp5 --out-of-context` on the LFE5U-85F, speed grade 8. Both clocks are constrained in the same run from a pre-pack script, `rx_clk` at 200 MHz and `core_clk` at 120 MHz, a third over the 150 MHz and 90 MHz they run at. The shared `rtl/ecc/hsiao_encode.v` is used.
 
-## Resources
+Tools: Yosys 0.69, nextpnr-ecp5 0.11.1.
 
-| figure | one plane | estimate for one plane |
+```
+make planerx-ooc                 # seeds 1 to 3 side by side, fails on a missed clock
+```
+
+## Result
+
+Every seed now meets both clocks.
+
+| seed | `rx_clk` MHz, before | `rx_clk` MHz, after | `core_clk` MHz, before | `core_clk` MHz, after |
+|---|---|---|---|---|
+| 1 | 167.34 | 214.45 | 156.20 | 163.45 |
+| 2 | 179.89 | 215.84 | 158.78 | 160.08 |
+| 3 | 178.22 | 219.39 | 157.58 | 160.95 |
+
+The before column is the tree as it stood ahead of this change, rerun with the same tools. It differs from the 178 to 184 MHz of the previous record because `plane_rx` had been revised since that record was taken.
+
+| resource | before | after |
 |---|---|---|
-| TRELLIS_COMB after packing | 3,219 | 2,500 |
-| TRELLIS_FF | 1,838 | |
+| TRELLIS_COMB after packing | 2,569 | 2,433 |
+| TRELLIS_FF | 1,838 | 1,945 |
 | DP16KD | 2 | 2 |
-| MULT18X18D | 0 | 0 |
+| LUT4 / PFUMX / L6MUX21 / CCU2C, flat synthesis | 1,785 / 126 / 12 / 253 | 1,691 / 119 / 8 / 242 |
 
-Synthesized flat, the plane takes 2,435 LUT4, 791 PFUMX, 17 L6MUX21 and 253 CCU2C. Synthesized one module at a time, `plane_rx` takes 1,046 LUT4, 139 PFUMX and 236 CCU2C, and `plane_fifo` 765 LUT4 and 17 PFUMX. The flat run is the one placed. We have not found where the extra multiplexers of the flat run come from. The crossing FIFO maps to two DP16KD of 512 x 36 side by side, as intended.
+The 107 added flip-flops are the registered CRC data term and received CRC half (48), the registered `latest - offset` of the deskew (28), and the frame-end events and training flags (31).
 
-Most of the `plane_fifo` logic is the load of the 648-bit assembly register, which needs a clear and nine word enables on every bit. An earlier version wrote the register through `cell_data[72 * fill_word +: 72]`, which cost a MULT18X18D and a wide shifter. A decoded enable per word replaced it.
+## Cause
 
-## Timing
+The paths named in the previous record look spread, but the frame-end and deskew paths have one cause. The receiver made each decision in the cycle of the compare that fed it. The frame-end classification drove the counters and the state register directly, and the deskew range check, the sweep flags and the timer compares all fed the same next-state logic of `state` and `timer`. Yosys shares LUTs across that logic (in the routed reports they carry names from the input of `sync_ok`), so whichever input arrives last on a seed leads the report. The routed reports of the tree before the change show that logic on every seed:
 
-| seed | rx_clk Fmax (MHz) | core_clk Fmax (MHz) |
+```
+seed 1  receiver.latest    -> skew_needed (7-bit subtract) -> ... -> receiver.state   5.98 ns
+seed 2  receiver.offset[3] -> skew_needed (7-bit subtract) -> ... -> receiver.state   5.56 ns
+seed 3  receiver.moving[2] -> 5 LUT levels                        -> receiver.timer   5.61 ns
+```
+
+The inputs to that cone were:
+
+- the deskew range check, a subtract and a compare on `latest - offset` taken straight into the state register
+- the frame-end classification, which compared the CRC, checked the sync word, chose among five counters and decided lock in one cycle, with a 16-bit saturating increment behind it
+- 12-bit equality compares of the timer against each state's terminal count
+- carry-chain range compares on `word_index` for the CRC span and the stored-word positions
+
+The CRC was a separate cause. The bit-serial `crc_step` over 16 data bits and the 32-bit state, with a mux for the initial value, mapped to about five LUT levels on the synthesized netlist. Each output bit needs at most 10 state bits and 10 data bits, so two levels would do. Even with the data term split off and registered, `crc_step(0, word)` still mapped to five levels in a routed run, so the serial XOR order of the function survives into the mapping.
+
+## Fix
+
+All the changes are in `rtl/rx/plane_rx.v`.
+
+- The frame-end verdict is registered as single event bits (acquired, acquisition failed, lock lost, and one bit per counter). The state, `locked` and the counters act on them one cycle later. Each counter increments on its event bit unless it already reads `16'hFFFF`.
+- The CRC is split into a data term, registered from the previous word, and a state term. Both are balanced XOR trees built from tap masks that constant functions derive from `crc_step`. The state is loaded with all ones at word 1 and runs a word behind, so its last step lands with word 38. The received high half is held and both halves are compared at word 39.
+- The deskew takes ten steps instead of five, and each step holds one compare or one add. The wrap of the phase difference, the two stages of the latest-lane search, `latest - offset` and the range check are each registered.
+- Each state starts its timer from zero, so a terminal count only needs the bits that are set in it. `reached(timer, count)` replaces the 12-bit equality compares.
+- The CRC span and the stored-word positions are 64-bit masks indexed by `word_index`, which map to one LUT level.
+- The sync compare is made on the word ahead of the `word` register (`word_is_sync`). The idle-pattern check, the any-lane-moving flag and the run-length compare of the sweep evaluation are registered a cycle before use. The lane rotation is a case on `rotation` instead of a part-select with a subtract.
+- The frame fields (type, plane, received CRC, CRC verdicts) are taken on their word in every state, which keeps the state decode off their enables. They are read only at the end of a found frame.
+
+After the fix, the worst `rx_clk` paths are about 4.6 ns on every seed:
+
+```
+seed 1  receiver.crc_high_ok -> 4 LUT levels -> receiver.bad_crc_run   4.66 ns
+seed 2  receiver.state       -> 4 LUT levels -> receiver.timer         4.63 ns
+seed 3  receiver.timer       -> 4 LUT levels -> receiver.timer         4.56 ns
+```
+
+The `core_clk` side is unchanged and is still led by the read port of the cell memory, 4.1 to 4.26 ns clock to output with the EBR output register off, followed by the assembly register load (6.12 to 6.25 ns in all, against 6.30 to 6.40 ns before).
+
+## Behaviour at the ports
+
+The frames accepted, the counts, and the training and lock rules are unchanged. The latency from the pins to the FIFO write and the cycle of `wr_commit` are also unchanged. Three things move:
+
+- `locked` rises and falls one `rx` cycle (6.7 ns) later. The specification's 1.07 us to loss of lock is four frames and does not count the pipeline, so it stands.
+- Every count, including a reset drop refused by the FIFO at a commit, shows one cycle later.
+- Training takes five cycles more in the deskew, and the idle-pattern count of a tap is sampled one cycle later. Both windows move together.
+
+## Steps
+
+| step | `rx_clk` MHz, seeds 1 / 2 / 3 | worst path after the step |
 |---|---|---|
-| 1 | 178.13 | 142.57 |
-| 2 | 183.69 | 145.18 |
-| 3 | 180.34 | 146.37 |
+| before | 167.34 / 179.89 / 178.22 | deskew range check and sweep flags into `state` and `timer` |
+| frame-end events, CRC split, deskew check registered, terminal counts | 197.39 / 187.83 / 185.32 | `word_index` range compares into the stored-word enable |
+| word positions as masks | 189.11 / 176.40 / 192.49 | run-length compare into the best-run registers |
+| run-length compare registered | 213.63 / 203.96 / 218.29 | FIFO write enable on seed 2, 4.90 ns |
+| frame fields without the state decode | 207.21 / 202.10 / 211.10 | CRC data term at five levels, lane rotation subtract, latest-lane compare and select |
+| balanced CRC taps, rotation as a case, latest-lane compare split | 214.45 / 215.84 / 219.39 | frame-end verdict, `state` and `timer`, about 4.6 ns |
 
-`core_clk` meets 120 MHz on every seed. `rx_clk` misses 200 MHz on every seed and meets 150 MHz with 19 to 22 percent to spare, so the one-third margin is not met. nextpnr exits with an error for the missed clock, and `make planerx-ooc` fails for it.
+The dip on seed 2 at the second step shows that the run-length compare had been hidden behind the paths fixed before it.
 
-The paths that remain near 5.5 ns are spread over the receiver:
+## Checks
 
-```
-seed 1  receiver.sync_ok -> receiver.reset_drops     5.61 ns (frame-end classification into a counter)
-seed 2  receiver.offset[3] -> receiver.state         5.44 ns (deskew range check into the state register)
-seed 3  receiver.crc[25] -> receiver.crc[14]         5.55 ns (16-bit CRC step)
-```
-
-The core side is led by the read port of the cell memory, 4.26 ns clock to output with the EBR output register off, then the enable logic of the assembly register (6.89 ns in all on seed 2).
-
-## Earlier runs
-
-The first routed run reached 108.65 MHz on `rx_clk`. The deskew took the latest lane in one cycle through three chained signed compares, and the delay sweep, the frame-phase compare and the FIFO space check all fed wide single-cycle cones. We split the deskew over five cycles, registered the sweep end, the tap compares, the phase match and the eye-width check, and registered the FIFO space and the decoded read pointer.
-
-| change | rx_clk Fmax, seed 1 (MHz) |
-|---|---|
-| first run | 108.65 |
-| latest lane found in two stages | 167.73 |
-| sweep end, tap compares and phase match registered | 175.07 |
-| phase difference split from its wrap | 177.65 |
-| FIFO space registered, eye check split | 172.92 |
-| measurement verdict and decoded read pointer registered | 178.13 |
-
-Seeds 2 and 3 went from 166.97 and 165.65 MHz to 183.69 and 180.34 MHz over the last two steps. Seed 1 moved by less than the spread between seeds.
+- `make planerx-test`: lint clean, 13 runs passed, 3 planted faults detected. Against the same runs on the unchanged receiver, the send and count lines agree except in three runs, where the later lock moves the frames against the resets. In `rxreset` and `case5` with word 7 one cell more is committed and then discarded in the handshake, and in `corereset` seven cells more are counted as reset drops. Every check of those runs passes.
+- `make top-smoke`: fails on review finding F2 (six cells lost in lossless classes after the plane 2 clock stop), as before. Every other check and both model comparisons pass, and every INFO, PASS and FAIL line is identical to a run with the unchanged receiver.
+- `make top-long`: `oversub`, `fullrate`, `burst3` and `r2` pass, each matching the model.
+- `make lint`: no warning in `rtl/rx`. The target fails on 101 warnings in `rtl/core/admit.v`.
 
 ## Not checked
 
 - Paths between the two clocks are not constrained in this run. They are the Gray pointers, the handshake flags, the heartbeat and lock levels and the 96-bit status snapshot. The snapshot needs a bound of about two `core` periods from `status_hold` to `rx_status`, which is for the full-device constraints.
-- Splitting the CRC into a registered data term and a state term is the next step for the 200 MHz target. It has not been tried.
+- nextpnr reports no hold figure in this run, and seeds beyond 3 were not run.
+- No project check compares the tap-mask CRC with `crc_step`. We compared them once, outside the flow, on the 48 unit vectors of state and word and on 200,000 random vectors, with no mismatch, and a flipped tap failed that comparison. Both sides are linear, so the unit vectors decide it. In the benches the CRC error counts match the sent tallies exactly.
 
 ![placement, seed 1](placement.png)
 
