@@ -32,35 +32,47 @@ cellbank-lint:
 		rtl/core/cell_bank.v $(CELLBANK_SIM)
 
 # UNIT TESTBENCHES
-# Each sed script under tests/cases/cellbank plants one fault in a copy of
-# the RTL, and the testbench must fail on it.
+# tb_cell_bank runs twice. The plain run holds the bank to the rule that no
+# column is written in a reset cycle. The run with +reset_write_either leaves
+# that open, and is the reference the planted faults are judged against, so
+# they are still shown to be caught while the plain run fails. Each sed script
+# under tests/cases/cellbank plants one fault in a copy of the RTL, and the
+# testbench must fail on it. cell_read is tested against a model of the banks.
+# Turning the block RAM output registers off (equivalent/cell_bank_noreg.sed)
+# changes no read word, because a column is read at most once in nine cycles
+# and its array output holds the word until the next read, so it is kept
+# apart and not run.
 cellbank-test: cellbank-lint
 	@mkdir -p $(CELLBANK_BUILD)
 	$(IVERILOG_TB) -o $(CELLBANK_BUILD)/tb_cell_bank.vvp tb/cellbank/tb_cell_bank.v rtl/core/cell_bank.v $(CELLBANK_SIM)
-	vvp -n $(CELLBANK_BUILD)/tb_cell_bank.vvp | tee $(CELLBANK_BUILD)/tb_cell_bank.log | tail -3
-	grep -q "^PASS" $(CELLBANK_BUILD)/tb_cell_bank.log
-	$(IVERILOG_TB) -o $(CELLBANK_BUILD)/tb_cell_read.vvp tb/cellbank/tb_cell_read.v $(CELLBANK_RTL) $(CELLBANK_SIM)
+	vvp -n $(CELLBANK_BUILD)/tb_cell_bank.vvp > $(CELLBANK_BUILD)/tb_cell_bank.log 2>&1 || true
+	@grep -E '^(tb_cell_bank|PASS|FAIL)' $(CELLBANK_BUILD)/tb_cell_bank.log
+	vvp -n $(CELLBANK_BUILD)/tb_cell_bank.vvp +reset_write_either > $(CELLBANK_BUILD)/tb_cell_bank_either.log 2>&1 || true
+	@grep -E '^(tb_cell_bank|PASS|FAIL)' $(CELLBANK_BUILD)/tb_cell_bank_either.log
+	grep -q "^PASS" $(CELLBANK_BUILD)/tb_cell_bank_either.log
+	$(IVERILOG_TB) -o $(CELLBANK_BUILD)/tb_cell_read.vvp tb/cellbank/tb_cell_read.v rtl/core/cell_read.v $(ECC_RTL)
 	vvp -n $(CELLBANK_BUILD)/tb_cell_read.vvp | tee $(CELLBANK_BUILD)/tb_cell_read.log | tail -3
 	grep -q "^PASS" $(CELLBANK_BUILD)/tb_cell_read.log
 	@set -e; for fault in tests/cases/cellbank/cell_bank_*.sed tests/cases/cellbank/cell_read_*.sed; do \
 		name=$$(basename $$fault .sed); \
 		case $$name in \
-			cell_bank_*) unit=cell_bank; others="" ;; \
-			*) unit=cell_read; others="rtl/core/cell_bank.v $(ECC_RTL)" ;; \
+			cell_bank_*) unit=cell_bank; others="$(CELLBANK_SIM)"; options=+reset_write_either ;; \
+			*) unit=cell_read; others="$(ECC_RTL)"; options= ;; \
 		esac; \
 		sed -f $$fault rtl/core/$$unit.v > $(CELLBANK_BUILD)/$$name.v; \
 		if cmp -s rtl/core/$$unit.v $(CELLBANK_BUILD)/$$name.v; then echo "$$fault: matched nothing"; exit 1; fi; \
-		$(IVERILOG_TB) -o $(CELLBANK_BUILD)/$$name.vvp tb/cellbank/tb_$$unit.v $(CELLBANK_BUILD)/$$name.v \
-			$$others $(CELLBANK_SIM); \
-		if vvp -n $(CELLBANK_BUILD)/$$name.vvp > $(CELLBANK_BUILD)/$$name.log 2>&1; then \
+		$(IVERILOG_TB) -o $(CELLBANK_BUILD)/$$name.vvp tb/cellbank/tb_$$unit.v $(CELLBANK_BUILD)/$$name.v $$others; \
+		if vvp -n $(CELLBANK_BUILD)/$$name.vvp $$options > $(CELLBANK_BUILD)/$$name.log 2>&1; then \
 			echo "$$fault: testbench passed a faulty design"; exit 1; fi; \
 		grep -q "^FAIL" $(CELLBANK_BUILD)/$$name.log || { echo "$$fault: testbench did not report FAIL"; exit 1; }; \
-		echo "$$fault: detected"; \
+		echo "$$fault: detected, $$(grep -c -E 'differs|not zero|wrong|misplaced|overdue|outstanding|busy' $(CELLBANK_BUILD)/$$name.log) failed checks"; \
 	done
+	@grep -q "^PASS" $(CELLBANK_BUILD)/tb_cell_bank.log || \
+		{ echo "cellbank-test: tb_cell_bank fails, see $(CELLBANK_BUILD)/tb_cell_bank.log"; exit 1; }
 
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 CELLBANK_OOC := $(CELLBANK_BUILD)/ooc
-CELLBANK_SEEDS := 1 2
+CELLBANK_SEEDS := 1 2 3
 NEXTPNR_OOC := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120
 
 cellbank-ooc:
@@ -80,7 +92,7 @@ cellbank-ooc:
 			pids="$$pids $$!"; \
 		done; \
 		status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-		grep -H "Max frequency" $(CELLBANK_OOC)/$${design}_seed*.log | tail -n 4; \
+		grep -H "Max frequency" $(CELLBANK_OOC)/$${design}_seed*.log | tail -n 6; \
 		test $$status -eq 0 || { echo "$$design: nextpnr failed, see $(CELLBANK_OOC)"; exit 1; }; \
 	done
 	$(PYTHON) runs/cellbank-ooc/summarize.py $(CELLBANK_OOC) --designs cell_bank cell_read \
@@ -89,15 +101,28 @@ cellbank-ooc:
 		$(CELLBANK_OOC)/cell_bank_placement.png
 
 # Six banks and the read path together, so that the block RAMs spread over
-# the die and the bank read data has to cross it.
+# the die and the bank read words have to cross it. The plot takes the
+# harness names mapped onto those of fic_core, so it colours the banks and
+# the read path.
 cellbank-memory-ooc:
 	@mkdir -p $(CELLBANK_OOC)
 	yosys -q -l $(CELLBANK_OOC)/cell_memory_yosys.log -p "read_verilog tb/cellbank/cell_memory_harness.v \
 		rtl/core/cell_bank.v rtl/core/cell_read.v rtl/ecc/hsiao_syndrome.v rtl/ecc/hsiao_correct.v; \
 		synth_ecp5 -top cell_memory_harness -json $(CELLBANK_OOC)/cell_memory.json; \
 		tee -q -o $(CELLBANK_OOC)/cell_memory_stat.txt stat"
-	$(NEXTPNR_OOC) --json $(CELLBANK_OOC)/cell_memory.json --seed 1 \
-		--report $(CELLBANK_OOC)/cell_memory_seed1.json --write $(CELLBANK_OOC)/cell_memory_seed1_routed.json \
-		-l $(CELLBANK_OOC)/cell_memory_seed1.log > /dev/null 2>&1 \
-		|| { grep "Max frequency" $(CELLBANK_OOC)/cell_memory_seed1.log; exit 1; }
-	grep "Max frequency" $(CELLBANK_OOC)/cell_memory_seed1.log
+	@set -e; pids=""; \
+	for seed in $(CELLBANK_SEEDS); do \
+		$(NEXTPNR_OOC) --router router2 --json $(CELLBANK_OOC)/cell_memory.json --seed $$seed \
+			--report $(CELLBANK_OOC)/cell_memory_seed$$seed.json \
+			--write $(CELLBANK_OOC)/cell_memory_seed$${seed}_routed.json \
+			-l $(CELLBANK_OOC)/cell_memory_seed$$seed.log > /dev/null 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -H "Max frequency" $(CELLBANK_OOC)/cell_memory_seed*.log; \
+	test $$status -eq 0 || { echo "cell_memory: nextpnr failed, see $(CELLBANK_OOC)"; exit 1; }
+	$(PYTHON) runs/cellbank-ooc/summarize.py $(CELLBANK_OOC) --designs cell_memory \
+		--seeds $(CELLBANK_SEEDS) | tee $(CELLBANK_OOC)/memory_summary.md
+	sed -e 's/"bank\[/"core.memory[/g' -e 's/"departure\./"core.reader./g' \
+		$(CELLBANK_OOC)/cell_memory_seed1_routed.json > $(CELLBANK_OOC)/cell_memory_plot.json
+	$(PYTHON) scripts/plot_placement.py $(CELLBANK_OOC)/cell_memory_plot.json $(CELLBANK_OOC)/placement.png

@@ -10,9 +10,10 @@ TOPTB_LOOP_RTL := $(sort $(wildcard rtl/io/*.v)) rtl/rx/plane_sync.v rtl/rx/plan
 	rtl/tx/pause_tx.v rtl/tx/line_tx.v rtl/tx/line_crc32.v rtl/ecc/hsiao_encode.v rtl/core/regs.v rtl/core/qspi_slave.v
 TOPTB_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Itb/top
 
-.PHONY: toptb-test toptb-models toptb-loopback toptb-loopback-verilator toptb-bad top-smoke top-long
+.PHONY: toptb-test toptb-models toptb-loopback toptb-loopback-verilator toptb-bad top-smoke top-long top-ecc \
+	top-order-bad
 
-toptb-test: toptb-models toptb-loopback toptb-bad top-compare-bad
+toptb-test: toptb-models toptb-loopback toptb-bad top-compare-bad top-order-bad
 
 # ECP5 MODELS
 # The delay sweep must find clean taps and failing taps, and a narrower eye on data than on idle
@@ -71,8 +72,11 @@ toptb-bad: $(TOPTB_BAD:%=$(TOPTB_BUILD)/bad-%.log)
 # The smoke and long runs use Verilator; Icarus is kept for a short bring-up
 # run. Each run passes only with its PASS line, no FAIL line, and every
 # recorded core segment equal to the reference model.
-TOPTB_TOP_SOURCES := tb/top/tb_fic_top.v tb/top/trace_recorder.v $(TOPTB_PIECES) $(TOPTB_MODELS) \
-	$(TOPTB_MEMORY) $(TOPTB_RTL)
+TOPTB_TOP_SOURCES := tb/top/tb_fic_top.v tb/top/trace_recorder.v tb/top/memory_order_check.v $(TOPTB_PIECES) \
+	$(TOPTB_MODELS) $(TOPTB_MEMORY) $(TOPTB_RTL)
+# Line cells go through the bench, which books the cell sent with an
+# uncorrectable word before the scoreboard sees the others.
+TOPTB_TOP_DEFINES := -DNO_INCLUDES -DSCOREBOARD=tb_fic_top.board -DLINE_SCOREBOARD=tb_fic_top
 
 TOPTB_LONG := oversub fullrate burst3 r2
 
@@ -80,13 +84,13 @@ TOPTB_LONG := oversub fullrate burst3 r2
 
 $(TOPTB_BUILD)/vl_top/tb_fic_top: $(TOPTB_TOP_SOURCES) $(TOPTB_INCLUDES)
 	@mkdir -p $(dir $@)
-	@$(TOPTB_VERILATOR) --top-module tb_fic_top -DNO_INCLUDES -DSCOREBOARD=tb_fic_top.board \
+	@$(TOPTB_VERILATOR) --top-module tb_fic_top $(TOPTB_TOP_DEFINES) \
 		--Mdir $(dir $@) -o tb_fic_top $(TOPTB_TOP_SOURCES) > $(TOPTB_BUILD)/vl_top.log 2>&1 || \
 		{ grep -m 5 '%Error' $(TOPTB_BUILD)/vl_top.log; echo "FAIL top: bench does not build against fic_top"; exit 1; }
 
 $(TOPTB_BUILD)/top.vvp: $(TOPTB_TOP_SOURCES) $(TOPTB_INCLUDES)
 	@mkdir -p $(dir $@)
-	@iverilog -g2012 -DNO_INCLUDES -DSCOREBOARD=tb_fic_top.board -Itb/top -o $@ -s tb_fic_top $(TOPTB_TOP_SOURCES) \
+	@iverilog -g2012 $(TOPTB_TOP_DEFINES) -Itb/top -o $@ -s tb_fic_top $(TOPTB_TOP_SOURCES) \
 		> $(TOPTB_BUILD)/top-build.log 2>&1 || \
 		{ grep -m 5 -i error $(TOPTB_BUILD)/top-build.log; echo "FAIL top-smoke-icarus: bench does not build against fic_top"; exit 1; }
 
@@ -105,6 +109,10 @@ endef
 
 top-smoke: $(TOPTB_BUILD)/vl_top/tb_fic_top
 	$(call toptb_run,$<,smoke)
+
+# Stored words damaged in two banks: counters, last addresses, interrupt and frame type
+top-ecc: $(TOPTB_BUILD)/vl_top/tb_fic_top
+	$(call toptb_run,$<,ecc)
 
 top-smoke-icarus: $(TOPTB_BUILD)/top.vvp
 	$(call toptb_run,vvp -n $<,bringup)
@@ -126,3 +134,16 @@ top-compare-bad:
 	    echo "toptb: planted comparison fault $$case was not detected"; exit 1; fi; \
 	done
 	@echo "toptb: 3 planted comparison faults detected"
+
+# The memory order checker must report each order fault planted from
+# tests/cases/top/order-*.plusargs, in the short bring-up run.
+TOPTB_ORDER_BAD := $(basename $(notdir $(wildcard tests/cases/top/order-*.plusargs)))
+
+top-order-bad: $(TOPTB_BUILD)/vl_top/tb_fic_top
+	@test -n "$(TOPTB_ORDER_BAD)" || { echo "toptb: no planted order faults in tests/cases/top"; exit 1; }
+	@for case in $(TOPTB_ORDER_BAD); do \
+	  $< +test=bringup $$(cat tests/cases/top/$$case.plusargs) > $(TOPTB_BUILD)/bad-$$case.log 2>&1; \
+	  grep -m 3 '^FAIL memory order' $(TOPTB_BUILD)/bad-$$case.log || \
+	    { echo "toptb: planted order fault $$case was not detected"; exit 1; }; \
+	done
+	@echo "toptb: $(words $(TOPTB_ORDER_BAD)) planted order faults detected"

@@ -11,7 +11,7 @@ module cell_read (
 
     output reg  [5:0]        bank_read_enable,
     output reg  [8:0]        bank_read_address,
-    input  wire [6*648-1:0]  bank_read_data,              // bank 0 in the low bits
+    input  wire [6*72-1:0]   bank_read_word,              // bank 0 in the low bits, zero while idle
 
     output reg               word_valid,
     output reg  [63:0]       word_data,
@@ -25,8 +25,6 @@ module cell_read (
     output reg  [11:0]       last_uncorrectable_pointer,
     output reg  [3:0]        last_uncorrectable_word
 );
-
-    localparam integer CELL = 648;
 
     // START SPACING
     // The line FIFO writer takes nine cycles a cell, so a start closes the
@@ -57,10 +55,11 @@ module cell_read (
     end
 
     // READ TAGS
-    // Stage 1 presents the address, stage 2 is the array read, and stage 3
-    // has the data at the block RAM output registers.
+    // Stage 1 presents the address of column 0, stage 2 is its array read,
+    // and stage 3 has word 0 at the block RAM output registers.
     reg  [2:0]  tag_valid;
     reg  [11:0] tag_pointer_1, tag_pointer_2, tag_pointer_3;
+    reg  [11:0] cell_pointer;
 
     always @(posedge clk) begin
         if (rst)
@@ -71,35 +70,22 @@ module cell_read (
             tag_pointer_1 <= pointer;
         tag_pointer_2 <= tag_pointer_1;
         tag_pointer_3 <= tag_pointer_2;
+        if (tag_valid[2])
+            cell_pointer <= tag_pointer_3;
     end
 
-    // BANK MUX
-    // Word 0 sits in bits [71:0] of a cell and leaves first.
-    reg [CELL-1:0] bank_cell;
-    reg [CELL-1:0] cell_data;
-    reg [11:0]     cell_pointer;
+    // BANK WORDS
+    // Word k leaves the bank registers k cycles after word 0. Every idle bank
+    // gives zero, so the six banks are ORed rather than selected.
+    reg [71:0] bank_word;
+    integer    bank;
 
     always @(*) begin
-        case (tag_pointer_3[11:9])
-            3'd0: bank_cell = bank_read_data[0*CELL +: CELL];
-            3'd1: bank_cell = bank_read_data[1*CELL +: CELL];
-            3'd2: bank_cell = bank_read_data[2*CELL +: CELL];
-            3'd3: bank_cell = bank_read_data[3*CELL +: CELL];
-            3'd4: bank_cell = bank_read_data[4*CELL +: CELL];
-            default: bank_cell = bank_read_data[5*CELL +: CELL];
-        endcase
+        bank_word = 72'd0;
+        for (bank = 0; bank < 6; bank = bank + 1)
+            bank_word = bank_word | bank_read_word[72*bank +: 72];
     end
 
-    always @(posedge clk) begin
-        if (tag_valid[2]) begin
-            cell_data <= bank_cell;
-            cell_pointer <= tag_pointer_3;
-        end
-    end
-
-    // WORD SELECT
-    // The cell register only loads, and a 72-bit mux picks the word. A
-    // shifting register would put a second mux in front of all 648 bits.
     reg [3:0]  word_index;
     reg        word_active;
     reg [71:0] check_word;
@@ -119,17 +105,7 @@ module cell_read (
             word_index <= word_index + 4'd1;
         end
 
-        case (word_index)
-            4'd0: check_word <= cell_data[0*72 +: 72];
-            4'd1: check_word <= cell_data[1*72 +: 72];
-            4'd2: check_word <= cell_data[2*72 +: 72];
-            4'd3: check_word <= cell_data[3*72 +: 72];
-            4'd4: check_word <= cell_data[4*72 +: 72];
-            4'd5: check_word <= cell_data[5*72 +: 72];
-            4'd6: check_word <= cell_data[6*72 +: 72];
-            4'd7: check_word <= cell_data[7*72 +: 72];
-            default: check_word <= cell_data[8*72 +: 72];
-        endcase
+        check_word <= bank_word;
         check_index <= word_index;
         check_pointer <= cell_pointer;
         check_active <= word_active && !rst;

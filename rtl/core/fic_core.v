@@ -54,7 +54,7 @@ module fic_core #(
 
     // RECEIVE PLANES
     wire [3:0]     arrival_valid;
-    wire [4*648-1:0] plane_cell;
+    wire [4*72-1:0] plane_word;
     wire [19:0]    arrival_source;
     wire [11:0]    arrival_class;
     wire [63:0]    arrival_seq;
@@ -72,7 +72,10 @@ module fic_core #(
             wire [3:0]  wr_word;
             wire [71:0] wr_data;
             wire [15:0] crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses;
+            // only the header fields are read here, the words leave on write_word
+            // verilator lint_off UNUSEDSIGNAL
             wire [647:0] assembled;
+            // verilator lint_on UNUSEDSIGNAL
 
             plane_rx #(
                 .PLANE(plane),
@@ -121,6 +124,7 @@ module fic_core #(
                 .cell_valid(arrival_valid[plane]),
                 .cell_data(assembled),
                 .cell_taken(arrival_taken[plane]),
+                .write_word(plane_word[72*plane +: 72]),
                 .cells_discarded_event(plane_discard[plane]),
                 .rx_in_reset(plane_in_reset[plane]),
                 .rx_locked(plane_locked[plane]),
@@ -128,7 +132,6 @@ module fic_core #(
                 .rx_status(plane_status[96*plane +: 96])
             );
 
-            assign plane_cell[648*plane +: 648] = assembled;
             assign arrival_source[5*plane +: 5] = assembled[63:59];
             assign arrival_class[3*plane +: 3] = assembled[58:56];
             assign arrival_seq[16*plane +: 16] = assembled[55:40];
@@ -360,7 +363,7 @@ module fic_core #(
     // CELL MEMORY
     wire [5:0]       bank_read_enable;
     wire [8:0]       bank_read_address;
-    wire [6*648-1:0] bank_read_data;
+    wire [6*72-1:0]  bank_read_word;
 
     genvar bank;
     generate
@@ -368,13 +371,13 @@ module fic_core #(
             cell_bank cells (
                 .clk(core_clk),
                 .rst(core_rst),
-                .plane_cell(plane_cell),
+                .plane_word(plane_word),
                 .write_valid(bank_write[bank]),
                 .write_plane(bank_plane[2*bank +: 2]),
                 .write_address(bank_address[9*bank +: 9]),
                 .read_enable(bank_read_enable[bank]),
                 .read_address(bank_read_address),
-                .read_data(bank_read_data[648*bank +: 648])
+                .read_word(bank_read_word[72*bank +: 72])
             );
         end
     endgenerate
@@ -450,7 +453,7 @@ module fic_core #(
         .busy(read_busy),
         .bank_read_enable(bank_read_enable),
         .bank_read_address(bank_read_address),
-        .bank_read_data(bank_read_data),
+        .bank_read_word(bank_read_word),
         .word_valid(word_valid),
         .word_data(word_data),
         .word_last(word_last),

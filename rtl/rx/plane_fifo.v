@@ -22,6 +22,7 @@ module plane_fifo #(
     output reg                     cell_valid,
     output reg  [647:0]            cell_data,
     input  wire                    cell_taken,
+    output reg  [71:0]             write_word,
     output reg                     cells_discarded_event,
     output wire                    rx_in_reset,
     output wire                    rx_locked,
@@ -199,6 +200,8 @@ module plane_fifo #(
     reg  [3:0]  read_word;
     reg         fill_valid;
     reg  [3:0]  fill_word;
+    reg         write_active;
+    reg  [3:0]  write_index;
     wire        rx_request_sync;
     wire        rx_acknowledge_sync;
     wire        status_request_sync;
@@ -279,7 +282,7 @@ module plane_fifo #(
                     core_wait <= 2'd0;
                 end
             C_DRAIN:
-                if (core_wait == 2'd3 && !gather_busy)
+                if (core_wait == 2'd3 && !gather_busy && !write_active)
                     core_state <= C_DISCARD;
                 else if (core_wait == 2'd3)
                     core_wait <= 2'd3;
@@ -314,6 +317,34 @@ module plane_fifo #(
             cell_valid <= 1'b0;
             cell_data <= 648'd0;
         end
+    end
+
+    // WRITE-OUT
+    // Word k of a cell taken in cycle t leaves on write_word in t + 2 + k.
+    // The next gather overwrites word k at the end of t + 2 + k at the
+    // earliest, so each word is copied out one cycle ahead of that.
+    always @(posedge clk) begin
+        case (write_index)
+            4'd0: write_word <= cell_data[0*72 +: 72];
+            4'd1: write_word <= cell_data[1*72 +: 72];
+            4'd2: write_word <= cell_data[2*72 +: 72];
+            4'd3: write_word <= cell_data[3*72 +: 72];
+            4'd4: write_word <= cell_data[4*72 +: 72];
+            4'd5: write_word <= cell_data[5*72 +: 72];
+            4'd6: write_word <= cell_data[6*72 +: 72];
+            4'd7: write_word <= cell_data[7*72 +: 72];
+            default: write_word <= cell_data[8*72 +: 72];
+        endcase
+
+        if (cell_valid && cell_taken) begin
+            write_active <= 1'b1;
+            write_index <= 4'd0;
+        end else if (write_active) begin
+            write_active <= write_index != 4'd8;
+            write_index <= write_index + 4'd1;
+        end
+        if (rst)
+            write_active <= 1'b0;
     end
 
     always @(posedge clk) begin

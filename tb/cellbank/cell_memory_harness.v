@@ -1,4 +1,4 @@
-// Six banks and the read path behind four word-fed assembly registers, for out-of-context timing.
+// Six banks and the read path behind four registered write buses, for out-of-context timing.
 `default_nettype none
 
 module cell_memory_harness (
@@ -6,7 +6,6 @@ module cell_memory_harness (
     input  wire              rst,
 
     input  wire [4*72-1:0]   plane_word,
-    input  wire [3:0]        plane_shift,
     input  wire [5:0]        write_valid,
     input  wire [11:0]       write_plane,
     input  wire [53:0]       write_address,
@@ -23,17 +22,12 @@ module cell_memory_harness (
     output wire [5:0]        uncorrectable_event
 );
 
-    // ASSEMBLY REGISTERS
-    reg [4*648-1:0] plane_cell;
+    // WRITE BUSES
+    // Stand-ins for the write_word registers of the four plane FIFOs
+    reg [4*72-1:0] write_bus;
 
-    genvar p;
-    generate
-        for (p = 0; p < 4; p = p + 1) begin : plane
-            always @(posedge clk)
-                if (plane_shift[p])
-                    plane_cell[648*p +: 648] <= {plane_word[72*p +: 72], plane_cell[648*p + 72 +: 576]};
-        end
-    endgenerate
+    always @(posedge clk)
+        write_bus <= plane_word;
 
     // SELECTS FROM ADMISSION
     reg [5:0]  select_valid;
@@ -46,23 +40,32 @@ module cell_memory_harness (
         select_address <= write_address;
     end
 
+    // DEPARTURE REQUEST
+    reg        read_start;
+    reg [11:0] read_pointer;
+
+    always @(posedge clk) begin
+        read_start <= !rst && start;
+        read_pointer <= pointer;
+    end
+
     // BANKS
-    wire [5:0]       bank_read_enable;
-    wire [8:0]       bank_read_address;
-    wire [6*648-1:0] bank_read_data;
+    wire [5:0]      bank_read_enable;
+    wire [8:0]      bank_read_address;
+    wire [6*72-1:0] bank_read_word;
 
     genvar b;
     generate
         for (b = 0; b < 6; b = b + 1) begin : bank
             cell_bank memory (
                 .clk(clk), .rst(rst),
-                .plane_cell(plane_cell),
+                .plane_word(write_bus),
                 .write_valid(select_valid[b]),
                 .write_plane(select_plane[2*b +: 2]),
                 .write_address(select_address[9*b +: 9]),
                 .read_enable(bank_read_enable[b]),
                 .read_address(bank_read_address),
-                .read_data(bank_read_data[648*b +: 648])
+                .read_word(bank_read_word[72*b +: 72])
             );
         end
     endgenerate
@@ -71,10 +74,10 @@ module cell_memory_harness (
     /* verilator lint_off PINCONNECTEMPTY */   // error addresses are not timed here
     cell_read departure (
         .clk(clk), .rst(rst),
-        .start(start), .pointer(pointer), .busy(busy),
+        .start(read_start), .pointer(read_pointer), .busy(busy),
         .bank_read_enable(bank_read_enable),
         .bank_read_address(bank_read_address),
-        .bank_read_data(bank_read_data),
+        .bank_read_word(bank_read_word),
         .word_valid(word_valid), .word_data(word_data), .word_last(word_last),
         .cell_uncorrectable(cell_uncorrectable),
         .corrected_event(corrected_event), .uncorrectable_event(uncorrectable_event),

@@ -1,4 +1,4 @@
-// Cells with planted bit errors written through the banks and read back through cell_read.
+// Cells with planted bit errors read through cell_read from a model of the six banks.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -7,18 +7,16 @@ module tb_cell_read;
     localparam integer BANKS = 6;
     localparam integer CELL = 648;
 
+    reg  [CELL-1:0] stored_cell [0:4095];     // as the block RAMs hold it, errors included
+
     reg clk = 1'b0;
     reg rst = 1'b1;
     always #5 clk = ~clk;
 
     // DESIGN
-    reg  [4*CELL-1:0]     plane_cell;
-    reg  [BANKS-1:0]      write_valid;
-    reg  [2*BANKS-1:0]    write_plane;
-    reg  [9*BANKS-1:0]    write_address;
-    wire [BANKS-1:0]      bank_read_enable;
-    wire [8:0]            bank_read_address;
-    wire [CELL*BANKS-1:0] bank_read_data;
+    wire [BANKS-1:0]    bank_read_enable;
+    wire [8:0]          bank_read_address;
+    reg  [72*BANKS-1:0] bank_read_word;
 
     reg         start;
     reg  [11:0] pointer;
@@ -34,28 +32,12 @@ module tb_cell_read;
     wire [11:0] last_uncorrectable_pointer;
     wire [3:0]  last_uncorrectable_word;
 
-    genvar b;
-    generate
-        for (b = 0; b < BANKS; b = b + 1) begin : bank
-            cell_bank memory (
-                .clk(clk), .rst(rst),
-                .plane_cell(plane_cell),
-                .write_valid(write_valid[b]),
-                .write_plane(write_plane[2*b +: 2]),
-                .write_address(write_address[9*b +: 9]),
-                .read_enable(bank_read_enable[b]),
-                .read_address(bank_read_address),
-                .read_data(bank_read_data[CELL*b +: CELL])
-            );
-        end
-    endgenerate
-
     cell_read dut (
         .clk(clk), .rst(rst),
         .start(start), .pointer(pointer), .busy(busy),
         .bank_read_enable(bank_read_enable),
         .bank_read_address(bank_read_address),
-        .bank_read_data(bank_read_data),
+        .bank_read_word(bank_read_word),
         .word_valid(word_valid), .word_data(word_data), .word_last(word_last),
         .cell_uncorrectable(cell_uncorrectable),
         .corrected_event(corrected_event), .uncorrectable_event(uncorrectable_event),
@@ -109,10 +91,8 @@ module tb_cell_read;
         end
     endtask
 
-    // Write one cell through plane 'plane' into bank 'bank'. The select
-    // follows in the next cycle, as it would from admission.
+    // Store one cell with the errors of 'plan' at bank and address.
     task write_cell;
-        input integer plane;
         input integer bank_number;
         input integer address;
         input [17:0] plan;
@@ -132,16 +112,7 @@ module tb_cell_read;
             end
             stored_payload[512*bank_number + address] = payload;
             stored_errors[512*bank_number + address] = plan;
-
-            @(negedge clk);
-            plane_cell[CELL*plane +: CELL] = damaged;
-            @(negedge clk);
-            write_valid[bank_number] = 1'b1;
-            write_plane[2*bank_number +: 2] = plane;
-            write_address[9*bank_number +: 9] = address;
-            @(negedge clk);
-            write_valid = 0;
-            plane_cell = 0;
+            stored_cell[512*bank_number + address] = damaged;
         end
     endtask
 
@@ -164,6 +135,84 @@ module tb_cell_read;
             endcase
         end
     endfunction
+
+    // BANK MODEL
+    // A bank whose read_enable is high in d + 1 gives word k of the cell in
+    // d + 4 + k and zero in every other cycle. A reset drops the reads in flight.
+    reg [71:0] bank_due [0:BANKS-1][0:15];
+    integer    bank_cycle;
+    integer    read_enables, bad_enables;
+    reg        enable_expected;
+    integer    enable_due_cycle;
+    reg [11:0] enable_due_pointer;
+    integer    slot_index, word_slot;
+
+    initial begin
+        bank_cycle = 0;
+        read_enables = 0;
+        bad_enables = 0;
+        enable_expected = 1'b0;
+        for (slot_index = 0; slot_index < BANKS; slot_index = slot_index + 1)
+            for (word_slot = 0; word_slot < 16; word_slot = word_slot + 1)
+                bank_due[slot_index][word_slot] = 72'd0;
+        bank_read_word = 0;
+    end
+
+    always @(posedge clk) begin
+        // the enable must be one-hot, in d + 1 and with the pointer's address
+        if (!rst) begin
+            if (enable_expected && bank_cycle == enable_due_cycle) begin
+                enable_expected = 1'b0;
+                if (bank_read_enable !== 6'd1 << enable_due_pointer[11:9] ||
+                    bank_read_address !== enable_due_pointer[8:0])
+                    fail("bank read enable or address wrong in d + 1");
+            end else if (bank_read_enable !== 6'd0) begin
+                fail("bank read enable outside d + 1");
+            end
+        end
+        if (start && !busy) begin
+            enable_expected = 1'b1;
+            enable_due_cycle = bank_cycle + 1;
+            enable_due_pointer = pointer;
+        end
+
+        for (slot_index = 0; slot_index < BANKS; slot_index = slot_index + 1)
+            if (bank_read_enable[slot_index] && !rst) begin
+                read_enables = read_enables + 1;
+                for (word_slot = 0; word_slot < 9; word_slot = word_slot + 1)
+                    bank_due[slot_index][(bank_cycle + 3 + word_slot) % 16] =
+                        stored_cell[512 * slot_index + bank_read_address][72 * word_slot +: 72];
+            end
+        if (rst)
+            for (slot_index = 0; slot_index < BANKS; slot_index = slot_index + 1)
+                for (word_slot = 0; word_slot < 16; word_slot = word_slot + 1)
+                    bank_due[slot_index][word_slot] = 72'd0;
+
+        bank_cycle = bank_cycle + 1;
+        for (slot_index = 0; slot_index < BANKS; slot_index = slot_index + 1) begin
+            bank_read_word[72 * slot_index +: 72] <= bank_due[slot_index][bank_cycle % 16];
+            bank_due[slot_index][bank_cycle % 16] = 72'd0;
+        end
+    end
+
+    // START SPACING
+    // A start closes the port for exactly the eight cycles after it.
+    integer since_start = 100;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (since_start >= 1 && since_start <= 8 && !busy)
+                fail("busy low within eight cycles of a start");
+            if (since_start >= 9 && busy)
+                fail("busy high nine cycles or more after a start");
+        end
+        if (rst)
+            since_start = 100;
+        else if (start && !busy)
+            since_start = 1;
+        else
+            since_start = since_start + 1;
+    end
 
     // OUTPUT CHECKER
     // Reads leave in start order. The first word of a cell is due seven cycles
@@ -232,6 +281,8 @@ module tb_cell_read;
                         word_number = word_number + 1;
                     end
                 end
+            end else if (corrected_event != 6'd0 || uncorrectable_event != 6'd0 || word_last || cell_uncorrectable) begin
+                fail("event or last flag without a word");
             end else if (word_number != 0) begin
                 fail("gap inside a cell");
             end else if (queue_head != queue_tail && cycle > queue_due[queue_head % 64]) begin
@@ -301,12 +352,9 @@ module tb_cell_read;
         word_number = 0;
         start = 0;
         pointer = 0;
-        plane_cell = 0;
-        write_valid = 0;
-        write_plane = 0;
-        write_address = 0;
         for (index = 0; index < 4096; index = index + 1) begin
             stored_errors[index] = 0;
+            stored_cell[index] = 0;
         end
         for (k = 0; k < BANKS; k = k + 1) begin
             corrected_count[k] = 0;
@@ -322,7 +370,7 @@ module tb_cell_read;
                 bank_number = pick(BANKS);
                 address = pick(512);
                 kind = pick(10);
-                write_cell(pick(4), bank_number, address, error_plan(kind < 6 ? 0 : kind - 5));
+                write_cell(bank_number, address, error_plan(kind < 6 ? 0 : kind - 5));
                 written[count] = 512 * bank_number + address;
             end
             for (count = 0; count < 48; count = count + 1) begin

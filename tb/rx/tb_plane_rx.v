@@ -54,6 +54,7 @@ module tb_plane_rx;
     wire        cell_valid;
     wire [647:0] cell_data;
     wire        cell_taken;
+    wire [71:0] write_word;
     wire        cells_discarded_event;
     wire        rx_in_reset, rx_locked, rx_heartbeat;
     wire [95:0] rx_status;
@@ -101,6 +102,7 @@ module tb_plane_rx;
         .cell_valid            (cell_valid),
         .cell_data             (cell_data),
         .cell_taken            (cell_taken),
+        .write_word            (write_word),
         .cells_discarded_event (cells_discarded_event),
         .rx_in_reset           (rx_in_reset),
         .rx_locked             (rx_locked),
@@ -175,6 +177,8 @@ module tb_plane_rx;
     integer last_tag = -1;
     integer errors = 0;
     integer tag;
+    integer write_words = 0;                // write-out words checked
+    integer drain_write_words = 0;          // of them, during a case 5 drain
 
     assign cell_taken = cell_valid && take_enable;
 
@@ -295,8 +299,14 @@ module tb_plane_rx;
         end
         if (case5_seen && !case5_done && fifo.core_acknowledge) begin
             case5_done = 1'b1;
-            $display("%0t: case 5 request seen at gather word %0d, %0d delivered and %0d discarded during the drain",
-                     $time, case5_position, delivered_count - case5_delivered, discards - case5_discards_before);
+            $display("%0t: case 5 request seen at gather word %0d, %0d delivered, %0d discarded and %0d words written out during the drain",
+                     $time, case5_position, delivered_count - case5_delivered, discards - case5_discards_before,
+                     drain_write_words);
+            if (drain_write_words < 9 * (delivered_count - case5_delivered)) begin
+                $display("ERROR: case 5 wrote out %0d words of %0d cells taken during the drain", drain_write_words,
+                         delivered_count - case5_delivered);
+                errors = errors + 1;
+            end
             if (case5_position != target_word) begin
                 $display("ERROR: case 5 request seen at gather word %0d, wanted %0d", case5_position,
                          target_word);
@@ -316,6 +326,52 @@ module tb_plane_rx;
                 errors = errors + 1;
             end
         end
+    end
+
+    // WRITE-OUT
+    // Word k of a cell taken in cycle t must be on write_word in t + 2 + k.
+    // A core reset abandons the write-out. The rx reset handshake must not
+    // acknowledge while a word of a taken cell has still to leave.
+    reg [71:0] write_expected [0:15];
+    reg        write_pending [0:15];
+    integer    core_cycle = 0;
+    integer    write_offset = 2;
+    integer    w;
+
+    initial
+        for (w = 0; w < 16; w = w + 1)
+            write_pending[w] = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            for (w = 0; w < 16; w = w + 1)
+                write_pending[w] = 1'b0;
+        end else begin
+            if (write_pending[core_cycle % 16]) begin
+                write_words = write_words + 1;
+                if (case5_seen && !case5_done)
+                    drain_write_words = drain_write_words + 1;
+                if (write_word !== write_expected[core_cycle % 16]) begin
+                    $display("ERROR %0t: write_word %h, expected %h", $time, write_word,
+                             write_expected[core_cycle % 16]);
+                    errors = errors + 1;
+                end
+            end
+            write_pending[core_cycle % 16] = 1'b0;
+            if (fifo.core_acknowledge)
+                for (w = 0; w < 16; w = w + 1)
+                    if (write_pending[w]) begin
+                        $display("ERROR %0t: reset acknowledged before the write-out of a taken cell ended", $time);
+                        errors = errors + 1;
+                        write_pending[w] = 1'b0;
+                    end
+            if (cell_valid && cell_taken)
+                for (w = 0; w < 9; w = w + 1) begin
+                    write_pending[(core_cycle + write_offset + w) % 16] = 1'b1;
+                    write_expected[(core_cycle + write_offset + w) % 16] = cell_data[72 * w +: 72];
+                end
+        end
+        core_cycle = core_cycle + 1;
     end
 
     // SCENARIO STEPS
@@ -403,6 +459,11 @@ module tb_plane_rx;
             $display("%0s: commits %0d delivered %0d discarded %0d, full drops %0d, reset drops %0d, lock losses %0d, first-cycle cells %0d",
                      scenario, commits, delivered_count, discards, full_drops, reset_drops, lock_losses,
                      first_cycle_hits);
+            $display("%0s: %0d write-out words checked", scenario, write_words);
+            if (write_words < 9 * delivered_count - 9 * core_resets) begin
+                $display("ERROR: %0d write-out words checked for %0d cells taken", write_words, delivered_count);
+                errors = errors + 1;
+            end
             if (errors == 0)
                 $display("PASS %0s", scenario);
             else
@@ -446,6 +507,8 @@ module tb_plane_rx;
         end
         if (!$value$plusargs("case5_lead=%d", case5_lead))
             case5_lead = 2;
+        if ($value$plusargs("write_offset=%d", write_offset))
+            $display("write-out expected %0d cycles after a take", write_offset);
 
         // Skew of 0 to 3 bits, any word rotation and any phase on each lane
         for (k = 0; k < 4; k = k + 1)

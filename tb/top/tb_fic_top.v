@@ -64,6 +64,8 @@ module tb_fic_top;
 
     scoreboard #(.CELLS(1 << 20)) board (.core_xoff(dut.core.xoff), .lossless(lossless_classes));
 
+    memory_order_check order ();
+
     trace_recorder recorder (
         .clk(dut.core_clk), .rst(dut.core_rst),
         .arrival_valid(dut.core.arrival_valid), .arrival_source(dut.core.arrival_source),
@@ -323,6 +325,209 @@ module tb_fic_top;
         end
     endtask
 
+    // LINE CELLS
+    // Every line cell reaches the scoreboard through here. The cell planted
+    // with an uncorrectable word must arrive with frame type 8'h02 and is
+    // booked as delivered here, since the scoreboard takes only clean cells.
+    reg         single_planted = 1'b0;
+    reg         double_planted = 1'b0;
+    reg  [63:0] single_header, double_header;
+    reg  [11:0] single_pointer, double_pointer;
+    integer     single_word, double_word;
+    reg  [63:0] double_flips;
+    integer     single_arrivals = 0;
+    integer     double_arrivals = 0;
+    integer     serial;
+
+    task automatic line_cell;
+        input [7:0]   kind;
+        input [63:0]  header;
+        input [511:0] payload;
+        reg   [511:0] expected;
+        reg   [511:0] mask;
+        begin
+            if (double_planted && header == double_header) begin
+                double_arrivals = double_arrivals + 1;
+                expected = payload_of(header);
+                mask = {512{1'b1}};
+                mask[511 - 64 * (double_word - 1) -: 64] = 64'd0;
+                check(kind == 8'h02, "cell with an uncorrectable word not sent with frame type 8'h02");
+                check(double_arrivals == 1, "cell with an uncorrectable word delivered twice");
+                check((payload & mask) == (expected & mask), "clean words of the uncorrectable cell differ");
+                $display("INFO %0s: uncorrectable cell arrived with type %02x, damaged word %0d reads %016x, sent %016x",
+                         test, kind, double_word, payload[511 - 64 * (double_word - 1) -: 64],
+                         expected[511 - 64 * (double_word - 1) -: 64]);
+                serial = header[30:0] % (1 << 20);
+                board.delivered[serial] = 1'b1;
+                board.delivered_at[serial] = $realtime;
+                board.delivered_cells = board.delivered_cells + 1;
+                board.class_delivered[header[58:56]] = board.class_delivered[header[58:56]] + 1;
+            end else begin
+                if (single_planted && header == single_header) begin
+                    single_arrivals = single_arrivals + 1;
+                    check(kind == 8'h01, "cell with a corrected word not sent with frame type 8'h01");
+                end
+                board.line_cell(kind, header, payload);
+            end
+        end
+    endtask
+
+    // MEMORY UPSETS
+    // Wait for column 'word' of bank 'bank_number' to be written, then flip
+    // bits of the stored word in the low block of that column before the
+    // cell departs. Column 0 of the same address gives the cell's header.
+    reg [8:0]  upset_address;
+    reg [63:0] upset_header;
+
+    task automatic plant_upset;
+        input integer bank_number;
+        input integer word;
+        input [35:0] flips;
+        integer waited;
+        begin
+            waited = 0;
+            upset_address = 9'd0;
+            while (waited >= 0 && waited < 2000000) begin
+                @(negedge dut.core_clk);
+                waited = waited + 1;
+                case (bank_number * 16 + word)
+                    1 * 16 + 3: if (dut.core.memory[1].cells.column[3].low_block.CEA === 1'b1) begin
+                        upset_address = {dut.core.memory[1].cells.column[3].low_block.ADA13,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA12,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA11,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA10,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA9,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA8,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA7,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA6,
+                                         dut.core.memory[1].cells.column[3].low_block.ADA5};
+                        @(posedge dut.core_clk);
+                        #1;
+                        dut.core.memory[1].cells.column[3].low_block.memory[upset_address] =
+                            dut.core.memory[1].cells.column[3].low_block.memory[upset_address] ^ flips;
+                        upset_header = {dut.core.memory[1].cells.column[0].high_block.memory[upset_address][27:0],
+                                        dut.core.memory[1].cells.column[0].low_block.memory[upset_address]};
+                        waited = -1;
+                    end
+                    4 * 16 + 6: if (dut.core.memory[4].cells.column[6].low_block.CEA === 1'b1) begin
+                        upset_address = {dut.core.memory[4].cells.column[6].low_block.ADA13,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA12,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA11,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA10,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA9,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA8,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA7,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA6,
+                                         dut.core.memory[4].cells.column[6].low_block.ADA5};
+                        @(posedge dut.core_clk);
+                        #1;
+                        dut.core.memory[4].cells.column[6].low_block.memory[upset_address] =
+                            dut.core.memory[4].cells.column[6].low_block.memory[upset_address] ^ flips;
+                        upset_header = {dut.core.memory[4].cells.column[0].high_block.memory[upset_address][27:0],
+                                        dut.core.memory[4].cells.column[0].low_block.memory[upset_address]};
+                        waited = -1;
+                    end
+                    default: begin
+                        check(0, "no upset site for this bank and word");
+                        waited = -1;
+                    end
+                endcase
+            end
+            check(waited < 0, "no cell written into the upset column");
+        end
+    endtask
+
+    // ORDER FAULT
+    // A read forced into bank 0 one cycle after a bank write, so column 0
+    // is read a cycle before it is written. The order checker must report it.
+    task automatic plant_order_fault;
+        reg [8:0] address;
+        begin
+            @(posedge dut.core.memory[0].cells.write_valid);
+            @(negedge dut.core_clk);
+            address = dut.core.memory[0].cells.write_address;
+            @(negedge dut.core_clk);
+            force dut.core.memory[0].cells.read_address = address;
+            force dut.core.memory[0].cells.read_enable = 1'b1;
+            @(negedge dut.core_clk);
+            release dut.core.memory[0].cells.read_address;
+            release dut.core.memory[0].cells.read_enable;
+            $display("INFO %0s: order fault planted at bank 0 address %0d", test, address);
+        end
+    endtask
+
+    // ECC CASE
+    // One stored word with one flipped bit and another with two, in
+    // different banks, then the counters, last addresses and interrupt bits.
+    localparam [15:0] REG_INT_STATUS = 16'h0008;
+    localparam [15:0] REG_INT_ENABLE = 16'h0009;
+    localparam [15:0] REG_ECC_CORRECTED = 16'h0140;          // + 2 * bank, uncorrectable at + 1
+    localparam [15:0] REG_ECC_LAST_CORRECTED = 16'h014C;
+    localparam [15:0] REG_ECC_LAST_UNCORRECTABLE = 16'h014D;
+
+    task automatic ecc_case;
+        integer bank_number;
+        reg [31:0] corrected_count, uncorrectable_count;
+        begin
+            host.write_word(REG_INT_ENABLE, 32'h0000_0006);
+            host.read_word(REG_INT_STATUS, value);
+            check(value[2:1] == 2'b00, "ECC interrupt bits set before any error");
+            check(irq_n === 1'b1 && alarm === 1'b0, "interrupt or alarm asserted before any error");
+
+            traffic(0.25, 8'hFF, 4);
+            fabric.start;
+            #5000;
+            plant_upset(1, 3, 36'h0_0000_0020);
+            single_header = upset_header;
+            single_pointer = {3'd1, upset_address};
+            single_word = 3;
+            single_planted = 1'b1;
+            plant_upset(4, 6, 36'h0_0002_0004);
+            double_header = upset_header;
+            double_pointer = {3'd4, upset_address};
+            double_word = 6;
+            double_planted = 1'b1;
+            $display("INFO %0s: one bit flipped in word 3 of pointer %03x (serial %0d), two in word 6 of pointer %03x (serial %0d)",
+                     test, single_pointer, single_header[30:0], double_pointer, double_header[30:0]);
+            #20000 drain(2.0e6);
+
+            check(single_arrivals == 1, "cell with a corrected word not delivered once");
+            check(double_arrivals == 1, "cell with an uncorrectable word not delivered once");
+
+            // counters per bank
+            for (bank_number = 0; bank_number < 6; bank_number = bank_number + 1) begin
+                host.read_word(REG_ECC_CORRECTED + 2 * bank_number, corrected_count);
+                host.read_word(REG_ECC_CORRECTED + 2 * bank_number + 1, uncorrectable_count);
+                $display("INFO %0s: bank %0d: %0d corrected, %0d uncorrectable", test, bank_number,
+                         corrected_count, uncorrectable_count);
+                check(corrected_count == (bank_number == 1 ? 1 : 0), "corrected word count of a bank");
+                check(uncorrectable_count == (bank_number == 4 ? 1 : 0), "uncorrectable word count of a bank");
+            end
+
+            // last addresses, pointer and word number, bit 31 set with each new address
+            host.read_word(REG_ECC_LAST_CORRECTED, value);
+            $display("INFO %0s: ECC_LAST_CORRECTED %08x", test, value);
+            check(value[31] && value[15:0] == {single_pointer, 4'd3}, "last corrected address");
+            host.read_word(REG_ECC_LAST_UNCORRECTABLE, value);
+            $display("INFO %0s: ECC_LAST_UNCORRECTABLE %08x", test, value);
+            check(value[31] && value[15:0] == {double_pointer, 4'd6}, "last uncorrectable address");
+
+            // interrupt bits, irq_n and alarm, then cleared by writing one
+            host.read_word(REG_INT_STATUS, value);
+            $display("INFO %0s: INT_STATUS %08x, irq_n %b, alarm %b", test, value, irq_n, alarm);
+            check(value[1] && value[2], "ECC interrupt bits not set");
+            check(irq_n === 1'b0, "irq_n not low with the ECC interrupts enabled");
+            check(alarm === 1'b1, "alarm not high after an uncorrectable word");
+            host.write_word(REG_INT_STATUS, 32'h0000_0006);
+            host.read_word(REG_INT_STATUS, value);
+            check(value[2:1] == 2'b00 && irq_n === 1'b1 && alarm === 1'b0,
+                  "ECC interrupt, irq_n or alarm not cleared by writing one");
+            host.write_word(REG_ECC_LAST_CORRECTED, 32'h8000_0000);
+            host.read_word(REG_ECC_LAST_CORRECTED, value);
+            check(!value[31] && value[15:0] == {single_pointer, 4'd3}, "bit 31 of the last corrected address not cleared alone");
+        end
+    endtask
+
     // TESTS
     initial begin
         fabric.plane0.set_timing(-100.0, 0.10);
@@ -343,6 +548,10 @@ module tb_fic_top;
         end
 
         bring_up;
+        if ($test$plusargs("plant_order_fault"))
+            fork
+                plant_order_fault;
+            join_none
 
         if (test == "smoke") begin
             traffic(0.25, 8'hFF, 4);
@@ -393,11 +602,15 @@ module tb_fic_top;
             #35000 fabric.set_rate(9 + 32 * 7, 0.0);
             #20000 drain(2.0e6);
             check(xoff4_longest >= 20000.0, "class 4 was not held in XOFF for 20 us");
+        end else if (test == "ecc") begin
+            ecc_case;
         end else begin
             check(0, "unknown test");
         end
 
         final_checks;
+        order.report(test);
+        errors = errors + order.errors;
         $display("INFO %0s: %0d cells delivered, %0d line frames, %0d three-arrival cycles, %0d first-cycle arrivals",
                  test, line_receiver.cells, line_receiver.frames, three_of_one, first_cycle_hits);
         if (errors == 0)

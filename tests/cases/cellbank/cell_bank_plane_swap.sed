@@ -1,1 +1,1 @@
-s/\.A(plane_cell\[2\*648 + i\]), \.B(plane_cell\[3\*648 + i\])/.A(plane_cell[3*648 + i]), .B(plane_cell[2*648 + i])/
+s/\.A(write_bus\[2\*72 + i\]), \.B(write_bus\[3\*72 + i\])/.A(write_bus[3*72 + i]), .B(write_bus[2*72 + i])/

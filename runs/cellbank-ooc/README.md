@@ -1,6 +1,21 @@
 # Cell bank and departure read, out of context
 
-We synthesized one `cell_bank` and one `cell_read` alone with `synth_ecp5` and placed and routed each with nextpnr-ecp5 in `--out-of-context` mode on the LFE5U-85F, speed grade 8, CABGA554, at 120 MHz. That is a third over the 90 MHz `core` clock. Two seeds ran side by side. The commands are `make cellbank-ooc` and, for the six banks and the read path together, `make cellbank-memory-ooc`.
+The cell memory is now written and read one 72-bit word per cycle. A bank is
+nine columns of two DP16KD, one column per stored word. Each bank registers
+the four 72-bit plane write buses beside it every cycle, and every column has
+its own 4:1 plane mux (two LUT4 and a PFUMX a bit) fed from those registers
+and its own stage of a write chain that carries valid, plane and address. A
+read chain steps the read address from column to column, and a 9:1 mux built
+from LUT4, PFUMX and L6MUX21 puts the word of the active column into the
+bank's registered `read_word`, which is zero while the bank is idle.
+`cell_read` ORs the six bank words into its check register.
+
+We synthesized one `cell_bank`, one `cell_read`, and the six banks with the
+read path (`tb/cellbank/cell_memory_harness.v`) with `synth_ecp5`, and placed
+and routed them with nextpnr-ecp5 0.11.1 in `--out-of-context` mode on the
+LFE5U-85F, speed grade 8, CABGA554, at 120 MHz. That is a third over the
+90 MHz `core` clock. Three seeds ran side by side. The commands are
+`make cellbank-ooc` and `make cellbank-memory-ooc`.
 
 ## Results
 
@@ -8,52 +23,103 @@ Synthesis (`stat` after `synth_ecp5`):
 
 | design | LUT4 | PFUMX | L6MUX21 | FF | DP16KD |
 |---|---|---|---|---|---|
-| cell_bank | 1296 | 648 | 0 | 658 | 18 |
-| cell_read | 3420 | 111 | 42 | 1004 | 0 |
-| six banks and cell_read (harness) | 11219 | 4014 | 49 | 7539 | 108 |
+| cell_bank | 1674 | 794 | 73 | 566 | 18 |
+| cell_read | 490 | 74 | 46 | 356 | 0 |
+| six banks and cell_read (harness) | 10511 | 4811 | 467 | 4048 | 108 |
 
-The harness count includes 2592 FFs of four stand-in assembly registers and 72 FFs of registered selects.
+The harness count includes 288 FFs that stand in for the `write_word`
+registers of the four plane FIFOs, and 85 FFs of registered selects and
+departure requests.
 
 Place and route at 120 MHz:
 
 | design | seed | Fmax (MHz) | LUT used | FF used | DP16KD |
 |---|---|---|---|---|---|
-| cell_bank | 1 | 366.6 | 1298 | 658 | 18 |
-| cell_bank | 2 | 376.2 | 1298 | 658 | 18 |
-| cell_read | 1 | 158.8 | 3421 | 1004 | 0 |
-| cell_read | 2 | 172.0 | 3421 | 1004 | 0 |
-| harness | 1 | not routed | | | 108 |
+| cell_bank | 1 | 228.5 | 1676 | 566 | 18 |
+| cell_bank | 2 | 229.7 | 1676 | 566 | 18 |
+| cell_bank | 3 | 227.2 | 1676 | 566 | 18 |
+| cell_read | 1 | 183.7 | 491 | 356 | 0 |
+| cell_read | 2 | 190.3 | 491 | 356 | 0 |
+| cell_read | 3 | 194.9 | 491 | 356 | 0 |
+| harness | 1 to 3 | not routed | | | 108 |
 
-The harness run (`make cellbank-memory-ooc`) placed in 190 s with a post-placement estimate of 104.1 MHz, below the 120 MHz target. Router1 then worked for 590 s and still had 42,725 overused wires, falling by about 400 every 1,000 iterations, and we stopped it by hand. It has no routed figure.
+The harness runs below were made before port A's enable was gated with
+`rst`, which adds one LUT4 a column (10,460 LUT4 then, 10,511 now). The
+harness placed in about 190 s with post-placement estimates of 103.8,
+110.2 and 105.2 MHz, below the 120 MHz target. Router1 still had about
+50,000 of 52,641 arcs left on every seed after some 400 s (30,000 to 34,000
+iterations), so we ran router2 instead (`--router router2`, now in the
+recipe). It reduced the overused wires steadily but slowly, and we stopped
+it by hand to stay inside the time set for the run:
 
-Six banks and one read path come to about 11,200 LUT4, against the 11,000 of the unit estimate. The write steering is 1296 LUT4 a bank (two LUT4 and a PFUMX a bit) and the read path 3420, most of it the 6:1 bank mux.
+```
+seed 1  iter=1  wires=240255 overused=29983 overuse=41249
+seed 1  iter=11 wires=289420 overused=6247 overuse=6330
+seed 2  iter=7  wires=279104 overused=8119 overuse=8309
+seed 3  iter=4  wires=271210 overused=12925 overuse=13718
+```
 
-![cell_bank placement, seed 1](cell_bank_placement.png)
+Seed 3 was stopped first, after four iterations, to free a core for the
+full-device synthesis. The last iterations of seed 1 took about two minutes
+each and removed only about 4 % of the overuse each.
 
-The picture shows `cell_bank` seed 1 (blue LUT, orange FF, red DP16KD). The placer puts 15 of the 18 block RAMs in row 22 and three in row 46, with the steering registers beside them.
+Against the previous record, with the whole cell moved in one cycle:
+
+| | before (648-bit cell) | now (72-bit words) |
+|---|---|---|
+| cell_bank Fmax, routed | 366.6 to 376.2 MHz (two seeds) | 227.2 to 229.7 MHz (three seeds) |
+| cell_read Fmax, routed | 158.8 to 172.0 MHz (two seeds) | 183.7 to 194.9 MHz (three seeds) |
+| cell_bank LUT4 / FF | 1296 / 658 | 1674 / 566 |
+| cell_read LUT4 / FF | 3420 / 1004 | 490 / 356 |
+| harness LUT4 / FF | 11219 / 7539 | 10511 / 4048 |
+| harness, placement estimate | 104.1 MHz (seed 1) | 103.8, 110.2, 105.2 MHz |
+| harness, router | router1, 42,725 overused wires after 590 s, stopped | router2, 6,247 overused wires after 11 iterations, stopped |
+
+The `cell_bank` path that now sets its figure runs from a write chain plane
+register through the 4:1 mux of column 8 to a DP16KD data input placed
+39 rows away (4.4 ns on seed 1, 3.6 ns of it routing). `cell_read` lost the 6:1 bank mux
+and the 648-bit cell register. Its worst path is still the one from the
+syndrome register through the correction to the enables of the error
+address registers (5.4 ns on seed 1, 3.8 ns of it routing).
+
+![six banks and the read path, seed 1](placement.png)
+
+The picture is drawn by `scripts/plot_placement.py` from a placement-only
+run of seed 1 (`--no-route`), with the bank cells in blue, the read path in
+purple and the harness registers in grey, and EBR cells drawn larger. The
+placer puts nearly all the logic of the six banks into one dense block at the
+upper left, beside the left ends of two block RAM rows, while the block RAMs
+themselves reach across the die. `cell_bank_placement.png` shows one bank
+alone (seed 1, blue LUT, orange FF, red DP16KD), with 16 of its block RAMs in
+row 22 and two in row 46.
 
 ## Decisions taken from these runs
 
-- The first `cell_bank` mapped each bit of the 4:1 plane mux as a 6-input LUT, four LUT4 a bit and 2592 a bank, which is twice the estimate. The RTL now instantiates two LUT4 and a PFUMX a bit, 1296 a bank.
-- The first `cell_read` shifted the 648-bit cell register by one word a cycle, which put a second mux in front of every bit (3667 LUT4). The register now only loads and a 72-bit mux picks the word (3420 LUT4).
-- With the whole Hsiao check in one cycle, `cell_read` reached 94.6 MHz on seed 1, failing 120 MHz. The path ran from the selected word through the syndrome and the flag decode to the enables of the error address registers:
-
-  ```
-  Info: 2.49 ns logic, 8.09 ns routing
-  ERROR: Max frequency for clock 'clk': 94.57 MHz (FAIL at 120.00 MHz)
-  ```
-
-  The syndrome is now registered, which adds one cycle of latency. The worst path is now from the syndrome register through the correction to the same enables, 6.3 ns on seed 1.
-
-| cell_read | check in one cycle | syndrome registered |
-|---|---|---|
-| Fmax, seed 1 | 94.6 MHz | 158.8 MHz |
-| LUT4 | 3481 | 3420 |
-| FF | 915 | 1004 |
+- Yosys merged the six banks' write bus registers into one, because they all
+  load the same plane words, and did the same to the read address chains.
+  The merged registers sat far from five of the banks and gave 2248 FFs in
+  the harness instead of 4048. Both register groups now carry `keep` on
+  their `always` block, which yosys honours for the flip-flops it builds from
+  that block.
+- Written behaviourally, the 9:1 column mux of `read_word` took eight LUT4 a
+  bit (1872 LUT4 a bank). It is now instantiated as four LUT4, two PFUMX and
+  an L6MUX21, plus a LUT4 that adds column 8 and the zero (1665 LUT4 a
+  bank before the reset gating of port A).
 
 ## What these runs do not show
 
-- Out of context, the module ports are not placed, so paths from and to ports are not timed. The two paths that matter in the full device are the plane assembly registers to the steering registers of a far bank, and the block RAM outputs of six banks to the bank mux in `cell_read`. Neither is in the `cell_bank` or `cell_read` figures. The harness was meant to time both, with its assembly registers placed freely rather than beside the receivers on the left edge, but it did not finish routing. Its post-placement estimate of 104.1 MHz suggests that these paths, not the units alone, will set the margin.
-- nextpnr-ecp5 times every DP16KD output with the figures of the unregistered mode, even with `REGMODE_B` set to `OUTREG`. Paths that start at the block RAM outputs are therefore reported pessimistically.
-- The congestion of the harness, with 2,592 assembly register bits fanning out to six banks, is not yet understood and needs a run to completion, possibly with router2.
+- The harness did not route, so the paths that cross the die (the write
+  buses into six banks, and the six bank words into `cell_read`) have no
+  routed figure. A column can be written from any plane in any cycle, so
+  every one of the nine columns of a bank takes all four write buses. The
+  288 registered bus bits of a bank each have nine loads spread along the
+  bank's run of block RAMs, 15,552 of the 62,685 cell input pins of the
+  harness, and the column plane selects another 11,760 (216 loads a column).
+  This is where we expect the congestion, but no congestion map was drawn
+  to confirm it.
+- Out of context the module ports are not placed, so paths from and to ports
+  are not timed.
+- nextpnr-ecp5 times every DP16KD output with the figures of the unregistered
+  mode, even with `REGMODE_B` set to `OUTREG`, so paths that start at the
+  block RAM outputs are reported pessimistically.
 - No hold figures, SDF or netlist simulation were checked.
