@@ -2,6 +2,7 @@
 
 FLOW_DIR := $(BUILD)/flow
 FLOW_LPF := constraints/fic_top.lpf
+FLOW_FLOORPLAN := constraints/floorplan.py
 FLOW_RTL := rtl/fic_top.v $(sort $(wildcard rtl/io/*.v) $(wildcard rtl/core/*.v) \
             $(wildcard rtl/rx/*.v) $(wildcard rtl/tx/*.v) $(wildcard rtl/ecc/*.v))
 FLOW_SEED ?= 1
@@ -13,7 +14,7 @@ CELLS_COMMON := $(shell yosys-config --datdir)/ecp5/common_sim.vh
 
 .PHONY: lint synth pack pnr pnr-seeds pnr-record bit full
 
-$(eval $(call content_stamp,flow/inputs,$(FLOW_RTL) $(FLOW_LPF)))
+$(eval $(call content_stamp,flow/inputs,$(FLOW_RTL) $(FLOW_LPF) $(FLOW_FLOORPLAN)))
 
 # LINT
 # The tool's cell models are read as libraries so only our own files are checked.
@@ -50,7 +51,7 @@ pnr: $(FLOW_DIR)/seed$(FLOW_SEED)/fic_top.config
 $(FLOW_DIR)/seed%/fic_top.config: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
-	  --json $< --lpf $(FLOW_LPF) --textcfg $@.new \
+	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --textcfg $@.new \
 	  --report $(dir $@)report.json --detailed-timing-report \
 	  --write $(dir $@)routed.json -q -l $(dir $@)nextpnr.log
 	$(PYTHON) scripts/check_timing.py $(dir $@)report.json $(dir $@)nextpnr.log
@@ -70,11 +71,11 @@ pnr-record: $(FLOW_DIR)/record$(FLOW_RECORD_SEED)/congestion.md
 $(FLOW_DIR)/record%/congestion.md: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
 	@mkdir -p $(dir $@)heat
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
-	  --json $< --lpf $(FLOW_LPF) --timing-allow-fail --router2-heatmap $(dir $@)heat/ \
+	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --timing-allow-fail --router2-heatmap $(dir $@)heat/ \
 	  --report $(dir $@)report.json --detailed-timing-report \
 	  --write $(dir $@)routed.json -q -l $(dir $@)nextpnr.log
 	$(PYTHON) scripts/plot_placement.py $(dir $@)routed.json $(dir $@)placement.png
-	$(PYTHON) scripts/congestion_by_unit.py $(dir $@)heat/h_congestion_by_net_1.csv > $@.new
+	$(PYTHON) scripts/congestion_by_unit.py $(dir $@)heat/_congestion_by_net_1.csv > $@.new
 	mv $@.new $@
 
 # BITSTREAM
