@@ -85,7 +85,7 @@ left in the plane, a late cell from a lost plane, and a hole.
 Pipeline model
 --------------
 
-The pipeline has the four stages of the specification, and every register
+The pipeline has the six stages of the specification, and every register
 between them is modelled:
 
 .. list-table::
@@ -98,24 +98,31 @@ between them is modelled:
      - read, data sampled before this edge's write
      -
    * - R1
-     - read data registered
+     - read data in the output register
      -
    * - R2
-     - forward from R3, then the two write-back holding registers, newest
+     - forward from R5, then the two write-back holding registers, newest
        wins
-     - read of the expected entry, sampled before this edge's store
+     -
    * - R3
+     - forward from R5, the event two ahead
+     -
+   * - R4
+     - event applied to the forwarded record
+     - read of the expected entry, sampled before this edge's store
+   * - R5
      - result checked, written back
-     - store written, release pointer from the own store, else the store of
-       the event one ahead, else the read data
+     - store written, release pointer from the own store, else the read data
 
-Each cycle issues nothing, a scan, or an arrival for context A or B. Two
-contexts have a window of two entries and 2-bit sequence numbers. An arrival
-carries the expected number or the next one, chosen against the latest
-atomic state, and a cell pointer named by its sequence number. The atomic
-rules are applied whole to a second copy of each record at issue.
+Each cycle issues nothing, a scan, or an arrival for context A or B. The
+issue rule of the specification is a guard on the rules: the context issued
+on the previous edge is not issued again. Two contexts have a window of two
+entries and 2-bit sequence numbers. An arrival carries the expected number
+or the next one, chosen against the latest atomic state, and a cell pointer
+named by its sequence number. The atomic rules are applied whole to a second
+copy of each record at issue.
 
-At R3 the model applies the event atomically to the RAM contents of that
+At R5 the model applies the event atomically to the RAM contents of that
 moment, which by then hold every earlier event, and asserts that the
 pipelined record, the window store, the release decision and the released
 pointer are all equal to the atomic ones. A released entry is undefined in the
@@ -128,7 +135,7 @@ each forwarding path is used.
 A read that meets a write to the same address on the same edge is modelled as
 returning unusable data (undefined). The switch ``COLLISION_OLD_DATA`` makes
 it return the data from before the write. With read-before-write or undefined
-data, all three forwarding sources are needed. A RAM that passes the written
+data, all four forwarding sources are needed. A RAM that passes the written
 data through would make the oldest one unnecessary.
 
 Sizes and runs
@@ -144,8 +151,8 @@ Sizes and runs
      - Result
    * - ``reorder_pipe``
      - as specified
-     - 5,852,958
-     - 94 to 98 s
+     - 7,146,510
+     - 93 s
      - pass
    * - ``msg_window_term_old``
      - earlier window term (``XOFF_AT`` 2), a self-test variant
@@ -163,7 +170,7 @@ Sizes and runs
      - 29 s
      - pass
 
-The state vector is 170 bits for the message model and 228 bits for the
+The state vector is 170 bits for the message model and 270 bits for the
 pipeline model. ``make model`` runs both models as specified. The earlier
 window term, at 89 on the device, is kept as a self-test variant that must
 fail.
@@ -209,8 +216,11 @@ specification can either keep them as a guard against such a plane or drop
 them.
 
 The pipeline forwarding is complete and each source is necessary. With the
-forwarding as specified, every order of events, A, B, A and A, A, A included,
-gives the atomic result. Each broken variant below is caught.
+issue rule and the forwarding as specified, every order of events, A, B, A
+and A, A with one cycle between them included, gives the atomic result. Each
+broken variant below is caught. Without the issue rule, two events of one
+context in consecutive cycles give a wrong record at once, because the second
+is tested in R3 while the first is still being decided in R4.
 
 Counterexample to testbench case
 --------------------------------
@@ -242,20 +252,24 @@ Counterexample to testbench case
        discarded as late.
      - Plane 1 skewed by 1 us, lossless class held in XOFF for 20 us, 4 us
        gap timeout, zero late cells.
-   * - R2 forwards from two events, not three (``model-selftest``)
-     - A arrival of ``expected + 1``, two empty cycles, A scan. The scan's
-       read meets the arrival's write-back and is not forwarded. With old
-       data the scan misses the held entry.
-     - Issue an arrival for a context, two idle cycles, then a scan of the
-       same context, and check the release.
-   * - No window forward from the event one ahead (``model-selftest``)
-     - B arrival of ``expected + 1``, A event, B arrival of ``expected``
-       (stored and released), B arrival of ``expected + 1`` (stored in the
-       other entry while releasing the earlier one), B scan. The scan's
-       release reads the entry that the event one ahead writes on the same
-       edge.
-     - Back-to-back events of one context where the first stores the entry
-       the second releases.
+   * - R2 forwards from two written-back events, not three
+       (``model-selftest``)
+     - An arrival of A, four cycles of other or no events, then a scan of A.
+       The scan's read meets the arrival's write-back and is not forwarded.
+       With old data the scan works on the record from before the arrival.
+     - ``four-and-five-apart``: an event of a context, four events of other
+       contexts, then a second event of the first context, and check the
+       release.
+   * - No forward into R3 from the event two ahead (``model-selftest``)
+     - An arrival of A, one cycle of another or no event, then a second
+       event of A, which is tested on the record from before the arrival.
+     - ``interleaved``: A, B, A in one cycle.
+   * - No issue rule (``model-selftest``)
+     - Two events of A on consecutive edges, for example arrivals of
+       ``expected + 1`` and ``expected``. The second is tested in R3 on the
+       record from before the first.
+     - ``three-in-one-cycle`` and ``duplicate-in-one-cycle``: several cells
+       of one context in one cycle.
    * - No forward of the own store (``model-selftest``)
      - Arrival of the expected number, which is stored and released by the
        same event.
@@ -284,7 +298,10 @@ Decisions not stated in the specification
   context relies on the stray timer to relearn. That case is outside both the
   requirement and the model.
 * A RAM read that meets a write to the same address on the same edge returns
-  unusable data, so the three forwarding sources are all needed.
+  unusable data, so the four forwarding sources are all needed.
+* The issue rule is modelled as a guard on the context issued on the previous
+  edge. Which source fills the slot is left to the free choice of the rules,
+  which covers the order of the specification.
 
 What the models leave out
 -------------------------
@@ -317,4 +334,6 @@ Pipeline model:
   minutes without an error and did not finish.
 * A scan always finds the gap timer expired, and the issue order of the
   arrival queue, the pending queue and the scanner is replaced by a free
-  choice each cycle.
+  choice each cycle, limited only by the issue rule.
+* The holding registers keep only the context and the record of their
+  event, which is all that R2 reads from them.

@@ -43,10 +43,10 @@ What the model covers
 Cycle timing
 ------------
 
-We apply every reorder event whole in R2, in issue order. The forwarding of
-the RTL pipeline makes this equivalent to reading the state in R0, so only the
-cycles at which results appear need to match. The table gives them for an
-arrival decided in cycle *a*.
+We apply every reorder event whole in R4, in issue order. The issue rule and
+the forwarding of the RTL pipeline make this equivalent to reading the state
+in R0, so only the issue order and the cycles at which results appear need to
+match. The table gives them for an arrival decided in cycle *a*.
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +57,14 @@ arrival decided in cycle *a*.
      - decision, counters and XOFF registered at the end of the cycle
    * - *a* + 1
      - earliest issue (R0) from the arrival queue
-   * - *a* + 3
-     - R2, the event is applied
-   * - *a* + 4
-     - R3, release, skip or discard reported, window term seen by XOFF
    * - *a* + 5
-     - appended to the class queue or discard queue
+     - R4, the event is applied
    * - *a* + 6
+     - R5, release, skip or discard reported
+   * - *a* + 7
+     - window term seen by XOFF, appended to the class queue or discard
+       queue
+   * - *a* + 8
      - earliest departure
 
 A pointer freed by a departure in cycle *t* is pushed onto its free list at
@@ -71,8 +72,16 @@ the end of *t* + 1, can become a target at the end of *t* + 2 and can be used
 by an arrival in *t* + 3. At the end of a cycle the targets change in three
 steps: the handover to waiting planes, the scan by planes without a target,
 and then the push of the pointer freed in the cycle before. A context queued
-by the pending rule in R2 can be issued in the next cycle, so one context
-makes at most one step every three cycles.
+by the pending rule in R4 can be issued in the next cycle, so one context
+makes at most one step every five cycles.
+
+The issue follows the specification's rule. The context issued in the cycle
+before, the one now in R1, is passed over at the head of the arrival queue, at
+the head of the pending queue and at the scanner, in that order, and the
+first source not passed over is issued. When none is left, the slot stays
+empty, ``issued`` is ``None`` and the scanner keeps its place. Four arrivals
+of one context in one cycle are therefore issued every other cycle, with scan
+or pending events of other contexts between them.
 
 Timers and relearning
 ---------------------
@@ -126,7 +135,7 @@ The model takes these rules where the specification does not fix one.
   takes a handed-over target even when the scan would have found a free
   bank.
 * A lossless loss from a late or overrun discard is counted in the cycle the
-  discard appears in R3, with the lossless bit in force in that cycle. A
+  discard appears in R5, with the lossless bit in force in that cycle. A
   dropped arrival was counted at admission, and its discarded hole counts
   nothing.
 * A write of ``hyst`` keeps the low 8 bits of the value. A write of ``G``,
@@ -198,13 +207,13 @@ line also gives both levels. Pointers and sequence numbers are decimal.
      - XOFF vector at the end of the cycle, two hex digits (level)
    * - ``rel``
      - ``rel=CTX.SEQ.PTR``, ``rel=CTX.SEQ.hole``
-     - release or hole skip in R3
+     - release or hole skip in R5
    * - ``skip``
      - ``skip=CTX.SEQ.KIND``
-     - empty entry skipped in R3, ``passed``, ``timeout`` or ``flush``
+     - empty entry skipped in R5, ``passed``, ``timeout`` or ``flush``
    * - ``dis``
      - ``dis=CTX.SEQ.PTR.REASON``
-     - cell discarded in R3, ``late``, ``duplicate`` or ``overrun``
+     - cell discarded in R5, ``late``, ``duplicate`` or ``overrun``
    * - ``dep``
      - ``dep=KIND.K.S.SEQ.PTR``
      - departure, ``line`` or ``discard``
@@ -250,7 +259,8 @@ Python interface
 
 ``Core(cfg)`` is the state after a ``core`` reset and ``Core.step(CycleIn)``
 advances one cycle and returns a ``CycleOut``. Besides the fields of the
-result file, a ``CycleOut`` gives the event issued in R0 (``issued``) and the
+result file, a ``CycleOut`` gives the event issued in R0 (``issued``, a
+kind and a context, or ``None`` for an empty slot) and the
 writes refused in that cycle (``refused``). A hole skip is a ``Release``
 with ``hole`` set and pointer ``0xE00`` (bank code 7). ``Core.context(n)``
 returns a copy of context *n* with its state, ``expected``, frontiers, epochs,
@@ -275,4 +285,7 @@ What the model leaves out
   alarm is modelled.
 * The QSPI port and register reads. Writes arrive in the cycle they reach the
   register block.
-* Stalls in the reorder pipeline, since full forwarding leaves none.
+* Stalls in the reorder pipeline, since full forwarding leaves none. The
+  slots that the issue rule leaves empty are modelled.
+* The depth of the arrival queue. It is unbounded in the model, and a trace
+  that would overrun the 64 events of the RTL is outside the specification.

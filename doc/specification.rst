@@ -565,17 +565,19 @@ Pause latency
 The 500 ns budget runs from the ``core`` edge that admits the cell which
 sets XOFF to the first pause bit of a frame carrying it on every plane. For
 the occupancy terms that is the edge that registers XOFF. For the window
-term the cell first passes the event queue and the pipeline, up to three
-cycles behind other arrivals of its cycle and four more to R3.
+term the cell first passes the event queue and the pipeline. In the worst
+case it is the last of four arrivals of one context in its cycle, which the
+issue rule spaces two cycles apart, so it is issued in *a* + 7, reaches R5
+in *a* + 12, and its term is registered for XOFF at the end of that cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Worst case
-   * - window term only: event queue and pipeline to R3, seven ``core``
-       cycles
-     - 77.8 ns
+   * - window term only: event queue, pipeline and term register,
+       thirteen ``core`` cycles
+     - 144.4 ns
    * - XOFF register to the crossing register, one ``core`` cycle
      - 11.1 ns
    * - a set waiting behind the hold of a change, two ``core`` cycles
@@ -591,7 +593,7 @@ cycles behind other arrivals of its cycle and four more to R3.
    * - total, occupancy terms
      - 148.6 ns
    * - total, window term
-     - 226.4 ns
+     - 293.0 ns
 
 The testbench measures this latency at the pins for every rising XOFF edge
 and fails above 500 ns. The synchronizer holds each change of the pause
@@ -809,8 +811,12 @@ Pipeline
 ~~~~~~~~
 
 Events enter the engine through a queue fed by the arrivals in the order in
-which admission decided them. One event is issued per cycle. The issue order
-is the arrival queue first, then the pending queue, then the scanner.
+which admission decided them. The arrival queue holds 64 events. One event is
+issued per cycle, and the issue order is the arrival queue first, then the
+pending queue, then the scanner. The issue rule is that the context issued
+in one cycle is never issued in the next. A source whose head is that context
+is passed over for the cycle and the next one in the order is taken. When all
+three are passed over, no event is issued in that cycle.
 
 * The pending queue holds contexts that have more than one step to make. An
   event makes at most one step. If another step is possible it sets the
@@ -818,10 +824,11 @@ is the arrival queue first, then the pending queue, then the scanner.
 * The scanner visits contexts 0 to 255 in turn, one per free issue slot. A
   scan event makes at most one step and runs the timers. At the average
   load of 0.17 arrival events per cycle every context is visited about every
-  3.4 us, and about every 4.3 us when pending steps take their share.
+  3.4 us, and about every 4.3 us when pending steps take their share. The
+  scanner moves on only when its context is issued.
 
 The context RAM and the window pointer RAM are read, modified and written in
-a pipeline of four stages:
+a pipeline of six stages:
 
 .. list-table::
    :header-rows: 1
@@ -833,31 +840,66 @@ a pipeline of four stages:
      - read address
      -
    * - R1
-     - read data registered
+     - read data into the output register
      -
    * - R2
-     - compute, forwarding
-     - read address of the expected entry, store data registered
+     - tests on the read word, forwarding from R5 and two holding registers
+     -
    * - R3
+     - tests on the record of the event two ahead, forwarded from R5
+     -
+   * - R4
+     - decision
+     - read address of the expected entry, store data registered
+   * - R5
      - write back
      - store written, read data for a release
 
 An arrival decided in cycle *a* is issued at the earliest in cycle *a* + 1,
-is applied in R2 in cycle *a* + 3, and its release, skip or discard and its
-effect on the window term appear in R3 in cycle *a* + 4. A context queued as
-pending in R2 can be issued in the next cycle, so one context makes at most
-one step every three cycles.
+is decided in R4 in cycle *a* + 5, and its release, skip or discard appears
+in R5 in cycle *a* + 6. The window term flag of the context is written at the
+end of R5 and the class level registered with it, so XOFF sees the term from
+cycle *a* + 7. A context queued as pending in R4 can be issued in the next
+cycle, so one context makes at most one step every five cycles through the
+pending queue. Every timer of a context is started and tested in R4, with
+``now`` as it is in that cycle.
 
-An event in R2 reads a record fetched two cycles earlier, so it forwards from
-the three events issued just before it, newest first. The window pointer RAM
-forwards the store of the event one ahead to a release read of the same
-entry, and the event's own store to its own release. With full forwarding
-every order of events, A, B, A included, behaves as if each event were
-applied whole before the next (review finding R5). An event whose context
-could not be forwarded would have to stall, and with the forwarding above none
-does. The pipeline model checks this.
+The tests of an event are made in R2 and R3 and its decision in R4, so an
+event issued directly behind another of its context could not see that
+context's new record. The issue rule therefore keeps at least one cycle
+between two events of one context. Four arrivals of one context in one cycle
+are issued in *a* + 1, *a* + 3, *a* + 5 and *a* + 7, with other events or
+empty slots between them, while A, B, A in one cycle needs no gap. A plane
+presents at most one cell per 11 cycles, so any 11 cycles bring at most four
+arrivals. They take at most eight issue slots, and the arrival queue cannot
+fill.
 
-A released cell is appended to its class queue in the cycle after R3 and can
+An event in R2 tests a record read at the end of R0, so it forwards from the
+events issued three, four and five cycles before it, newest first. These are
+in R5 and the two holding registers behind it. The event issued two cycles
+before is in R4 while the event is in R2, so its result is taken in R3 from
+R5 and tested again there. The event issued one cycle before is never of the
+same context. The window pointer RAM forwards only the event's own store to
+its own release, because the store of any earlier event of the context is
+written at the end of its R5, at least one edge before the release read. With
+this forwarding every order of events, A, B, A included, behaves as if each
+event were applied whole before the next (review finding R5). An event whose
+context could not be forwarded would have to stall, and with the issue rule
+and the forwarding above none does. The pipeline model checks this.
+
+The depth of the pipeline does not enter the timer bounds of this section,
+because a timer is started and tested in the same stage. What does enter is
+the difference in issue wait between the event that starts a timer and the
+one that finds it expired. That is up to six cycles (67 ns), one number at 15
+numbers per microsecond. Without the issue rule it was three cycles and half
+a number. The gap timeout bound in `Advancing`_ does not count it and has no
+slack at 4 us, so in the worst case one number of a full-rate context lands
+one past the window. In a lossless class the window term still holds the
+context within 127 numbers of ``expected``, because its path to XOFF is
+counted in `Pause latency`_ and stays within the 500 ns. The headroom sizing
+uses the 500 ns budget rather than the path, so it is unchanged.
+
+A released cell is appended to its class queue in the cycle after R5 and can
 depart from the cycle after that.
 
 Class queues and departure
@@ -891,8 +933,8 @@ departure cycle, and its class counters fall in that cycle too. A read started i
 cycle *d* reads column *k* in cycle *d* + 1 + *k*. Every bank's output
 register is zero except while it carries a word of the cell being read, so
 the read path ORs the six banks. A cell admitted in cycle *t* is released at
-*t* + 4 at the earliest and departs at *t* + 6, so column *k* is written in
-*t* + 3 + *k* before it is read in *d* + 1 + *k* >= *t* + 7 + *k*, even while the
+*t* + 6 at the earliest and departs at *t* + 8, so column *k* is written in
+*t* + 3 + *k* before it is read in *d* + 1 + *k* >= *t* + 9 + *k*, even while the
 last words of the cell are still being written. A pointer freed in *d* is
 taken as a target from the end of *d* + 2, so the next write of column *k*
 comes at *d* + 6 + *k*, after its read in *d* + 1 + *k*. The testbench asserts

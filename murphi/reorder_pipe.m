@@ -7,11 +7,14 @@ const
   LATE_EVENTS: false;   -- also issue late arrivals
   HOLES: false;         -- also issue dropped arrivals, stored as holes
 
-  -- Forwarding into R2 from the events issued 1, 2 and 3 cycles before
+  -- Two events of one context are never issued in consecutive cycles
+  ISSUE_GAP: true;
+  -- Forwarding into R2 from the events issued 3, 4 and 5 cycles before
   FORWARD_DEPTH: 3;
-  -- Window pointer RAM forwarding to a release read
-  FORWARD_AHEAD: true;  -- store of the event one ahead
-  FORWARD_OWN: true;    -- the event's own store
+  -- Forwarding into R3 from the event issued 2 cycles before
+  FORWARD_TWO: true;
+  -- Window pointer RAM forwarding of the event's own store to its release
+  FORWARD_OWN: true;
 
   -- A read that meets a write to the same address on the same edge returns
   -- unusable data, or with this switch the data from before the write
@@ -51,20 +54,20 @@ type
     cell: Pointer;
   end;
 
-  -- R0 to R2
+  -- R0 to R4
   Front: record
     valid: boolean;
     event: Event;
-    data: ContextRecord;                       -- context RAM read data, R1 and R2
+    data: ContextRecord;                -- RAM read data in R1 and R2, forwarded record in R3 and R4
   end;
 
-  -- R3 and the two write-back holding registers
+  -- R5 and the two write-back holding registers
   Back: record
     valid: boolean;
     event: Event;
     result: ContextRecord;
     store: Store;
-    release: boolean;                   -- R3 only
+    release: boolean;                   -- R5 only
     release_index: Index;
     read: Pointer;                      -- window RAM read data
   end;
@@ -78,9 +81,11 @@ var
   r0: Front;
   r1: Front;
   r2: Front;
-  r3: Back;
-  h1: Back;                             -- issued two before the event in R2
-  h2: Back;                             -- issued three before
+  r3: Front;
+  r4: Front;
+  r5: Back;
+  h1: Back;                             -- issued four before the event in R2
+  h2: Back;                             -- issued five before
   latest: array[Context] of ContextRecord;  -- atomic state after every issued event
 
 -- ATOMIC EVENT
@@ -168,27 +173,29 @@ var
   golden_index: Index;
   golden_cell: Pointer;
   released: Pointer;
-  next3: Back;
+  next3: Front;
+  next4: Front;
+  next5: Back;
   fetch: ContextRecord;
   c: Context;
 begin
   -- R0: context RAM read, before this edge's write-back
   undefine fetch;
-  if r0.valid & (COLLISION_OLD_DATA | !(r3.valid & r3.event.context = r0.event.context)) then
+  if r0.valid & (COLLISION_OLD_DATA | !(r5.valid & r5.event.context = r0.event.context)) then
     fetch := context_ram[r0.event.context];
   end;
 
-  -- R3: release read and check against the atomic result
-  if r3.valid then
-    c := r3.event.context;
-    apply(context_ram[c], r3.event, golden, golden_store, golden_release, golden_index);
+  -- R5: release read and check against the atomic result
+  if r5.valid then
+    c := r5.event.context;
+    apply(context_ram[c], r5.event, golden, golden_store, golden_release, golden_index);
 
-    assert "context record differs from the atomic result" r3.result = golden;
-    assert "window store differs from the atomic result" same_store(r3.store, golden_store);
+    assert "context record differs from the atomic result" r5.result = golden;
+    assert "window store differs from the atomic result" same_store(r5.store, golden_store);
     assert "release decision differs from the atomic result"
-      r3.release = golden_release & (!golden_release | r3.release_index = golden_index);
+      r5.release = golden_release & (!golden_release | r5.release_index = golden_index);
 
-    if r3.release then
+    if r5.release then
       if golden_store.valid & golden_store.index = golden_index then
         golden_cell := golden_store.cell;
       else
@@ -197,82 +204,93 @@ begin
         golden_cell := window_ram[c][golden_index];
       end;
 
-      if FORWARD_OWN & r3.store.valid & r3.store.index = r3.release_index then
-        released := r3.store.cell;
+      if FORWARD_OWN & r5.store.valid & r5.store.index = r5.release_index then
+        released := r5.store.cell;
         cover "own store forwarded to own release" true;
-      elsif FORWARD_AHEAD & h1.valid & h1.event.context = c & h1.store.valid &
-            h1.store.index = r3.release_index then
-        released := h1.store.cell;
-        cover "store one ahead forwarded to release" true;
       else
-        assert "release read an entry that holds no pointer" !isundefined(r3.read.hole);
-        released := r3.read;
+        assert "release read an entry that holds no pointer" !isundefined(r5.read.hole);
+        released := r5.read;
       end;
 
       assert "released pointer differs from the atomic release" same_pointer(released, golden_cell);
       if !released.hole then
         assert "cell released out of order"
-          (released.number + 1) % SEQ = r3.result.expected;
+          (released.number + 1) % SEQ = r5.result.expected;
         cover "cell released" true;
       end;
     end;
   end;
 
-  -- R2: forward the newest record of the context, then compute
-  clear_back(next3);
+  -- R4: compute on the forwarded record, address the release read
+  clear_back(next5);
+  if r4.valid then
+    c := r4.event.context;
+    assert "R4 used a context record read in collision with a write-back"
+      !isundefined(r4.data.expected);
+    next5.valid := true;
+    next5.event := r4.event;
+    apply(r4.data, r4.event, next5.result, next5.store, next5.release, next5.release_index);
+    if next5.release then
+      if !COLLISION_OLD_DATA & r5.valid & r5.event.context = c & r5.store.valid &
+         r5.store.index = next5.release_index then
+        undefine next5.read;
+      else
+        next5.read := window_ram[c][next5.release_index];
+      end;
+    end;
+  end;
+
+  -- R3: forward the result of the event two ahead, now in R5
+  next4 := r3;
+  if r3.valid & FORWARD_TWO & r5.valid & r5.event.context = r3.event.context then
+    next4.data := r5.result;
+    cover "forwarded from the event two ahead" true;
+  end;
+
+  -- R2: forward the newest written-back record of the context
+  next3 := r2;
   if r2.valid then
     c := r2.event.context;
     fetched := r2.data;
     if FORWARD_DEPTH >= 3 & h2.valid & h2.event.context = c then
       fetched := h2.result;
-      cover "forwarded from the event three ahead" true;
+      cover "forwarded from the event five ahead" true;
     end;
     if FORWARD_DEPTH >= 2 & h1.valid & h1.event.context = c then
       fetched := h1.result;
-      cover "forwarded from the event two ahead" true;
+      cover "forwarded from the event four ahead" true;
     end;
-    if FORWARD_DEPTH >= 1 & r3.valid & r3.event.context = c then
-      fetched := r3.result;
-      cover "forwarded from the event one ahead" true;
+    if FORWARD_DEPTH >= 1 & r5.valid & r5.event.context = c then
+      fetched := r5.result;
+      cover "forwarded from the event three ahead" true;
     end;
+    next3.data := fetched;
+  end;
 
-    assert "R2 used a context record read in collision with a write-back"
-      !isundefined(fetched.expected);
-    next3.valid := true;
-    next3.event := r2.event;
-    apply(fetched, r2.event, next3.result, next3.store, next3.release, next3.release_index);
-    if next3.release then
-      if !COLLISION_OLD_DATA & r3.valid & r3.event.context = c & r3.store.valid &
-         r3.store.index = next3.release_index then
-        undefine next3.read;
-      else
-        next3.read := window_ram[c][next3.release_index];
-      end;
+  -- Write back at the end of R5
+  if r5.valid then
+    c := r5.event.context;
+    context_ram[c] := r5.result;
+    if r5.store.valid then
+      window_ram[c][r5.store.index] := r5.store.cell;
+    end;
+    if r5.release then
+      undefine window_ram[c][r5.release_index];
     end;
   end;
 
-  -- Write back at the end of R3
-  if r3.valid then
-    c := r3.event.context;
-    context_ram[c] := r3.result;
-    if r3.store.valid then
-      window_ram[c][r3.store.index] := r3.store.cell;
-    end;
-    if r3.release then
-      undefine window_ram[c][r3.release_index];
-    end;
-  end;
-
-  -- Shift
+  -- Shift; the holding registers keep only what R2 forwards
   h2 := h1;
-  undefine h2.release;
-  undefine h2.release_index;
-  undefine h2.read;
-  undefine h2.store;
-  h1 := r3;
+  h1 := r5;
+  undefine h1.event.kind;
+  undefine h1.event.number;
+  undefine h1.event.cell;
   undefine h1.release;
   undefine h1.release_index;
   undefine h1.read;
+  undefine h1.store;
+  r5 := next5;
+  r4 := next4;
   r3 := next3;
   r2 := r1;
   r1 := r0;
@@ -288,6 +306,12 @@ begin
   end;
 end;
 
+-- Issue rule: the context in R0 is not issued again on this edge
+function free(c: Context): boolean;
+begin
+  return !ISSUE_GAP | !(r0.valid & r0.event.context = c);
+end;
+
 -- START
 
 startstate "reset"
@@ -301,7 +325,9 @@ begin
   clear_front(r0);
   clear_front(r1);
   clear_front(r2);
-  clear_back(r3);
+  clear_front(r3);
+  clear_front(r4);
+  clear_back(r5);
   clear_back(h1);
   clear_back(h2);
 end;
@@ -319,7 +345,7 @@ end;
 
 ruleset c: Context do
   rule "scan"
-    true
+    free(c)
   ==>
   var e: Event;
   begin
@@ -336,7 +362,7 @@ end;
 -- scan and a cell.
 ruleset c: Context; d: 0..WINDOW; hole: boolean do
   rule "arrival"
-    (d < WINDOW | LATE_EVENTS) & (!hole | HOLES)
+    (d < WINDOW | LATE_EVENTS) & (!hole | HOLES) & free(c)
   ==>
   var e: Event;
   begin
@@ -353,5 +379,5 @@ end;
 -- PROPERTIES
 
 invariant "an empty pipeline leaves the context RAM equal to the atomic state"
-  (r0.valid | r1.valid | r2.valid | r3.valid | h1.valid | h2.valid |
+  (r0.valid | r1.valid | r2.valid | r3.valid | r4.valid | r5.valid | h1.valid | h2.valid |
    forall c: Context do context_ram[c] = latest[c] end);

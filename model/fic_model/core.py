@@ -143,7 +143,7 @@ class Core:
         self.reorder = Reorder(self)
         self.class_queues = [deque() for _ in range(CLASSES)]
         self.discard_queue = deque()
-        self.appending = []             # committed in R3 this cycle
+        self.appending = []             # committed in R5 this cycle
         self.appending_last = []        # appended at the end of this cycle
         self.drr_class = CLASSES - 1
         self.deficit = 0
@@ -260,7 +260,7 @@ class Core:
             cycle=cycle, decisions=decisions, xoff=self.xoff,
             releases=releases, departure=departure, counters=self.counters_copy,
             skips=skips, discards=discards, targets=list(self.targets),
-            issued=issued[:2], refused=refused)
+            issued=issued[:2] if issued else None, refused=refused)
         return out
 
     # DEPARTURE SLOT
@@ -310,7 +310,7 @@ class Core:
                 return c
         return None
 
-    # R3 RESULTS
+    # R5 RESULTS
 
     def commit(self, committed):
         releases, skips, discards = [], [], []
@@ -369,7 +369,7 @@ class Core:
     # END OF CYCLE
 
     def end_of_cycle(self, cin, waited):
-        # queue appends, one cycle after R3
+        # queue appends, one cycle after R5
         for item in self.appending_last:
             if item[0] == "release":
                 _, context, seq, pointer = item

@@ -81,7 +81,7 @@ class ContextView:
 
 
 class Reorder:
-    """Contexts, event queues, scanner and the R0..R3 pipeline."""
+    """Contexts, event queues, scanner and the R0..R5 pipeline."""
 
     def __init__(self, core):
         self.core = core
@@ -89,37 +89,48 @@ class Reorder:
         self.arrival_queue = deque()
         self.pending_queue = deque()
         self.scan = 0
-        self.pipe = [None, None]         # events in R1 and R2
-        self.r3 = []                     # results of last cycle's R2, committed in R3
+        self.pipe = [None] * 4           # events in R1 to R4
+        self.r5 = []                     # results of last cycle's R4, committed in R5
+        self.term_r6 = []                # window term changes, seen by XOFF a cycle after R5
         self.term_count = [0] * CLASSES  # contexts meeting the window term, as seen by XOFF
 
     # ISSUE AND PIPELINE
 
     def cycle(self):
-        """One core cycle: commit R3, issue at R0, apply the event now in R2."""
-        committed = self.r3
-        self.r3 = []
+        """One core cycle: commit R5, issue at R0, apply the event now in R4."""
+        committed = self.term_r6
+        self.term_r6 = []
+        for item in self.r5:
+            if item[0] == "term":
+                self.term_r6.append(item)
+            else:
+                committed.append(item)
+        self.r5 = []
 
-        if self.arrival_queue:
+        # The context issued last cycle is not issued again in this one. The
+        # next source in the issue order fills the slot, or it stays empty.
+        last = self.pipe[0][1] if self.pipe[0] is not None else None
+        if self.arrival_queue and self.arrival_queue[0][1] != last:
             issued = self.arrival_queue.popleft()
-        elif self.pending_queue:
+        elif self.pending_queue and self.pending_queue[0] != last:
             issued = (PENDING, self.pending_queue.popleft())
-        else:
+        elif self.scan != last:
             issued = (SCAN, self.scan)
             self.scan = (self.scan + 1) % CONTEXTS
+        else:
+            issued = None
 
-        in_r2 = self.pipe[1]
-        self.pipe[1] = self.pipe[0]
-        self.pipe[0] = issued
-        if in_r2 is not None:
-            self.apply(in_r2)
+        in_r4 = self.pipe[3]
+        self.pipe = [issued] + self.pipe[:3]
+        if in_r4 is not None:
+            self.apply(in_r4)
         return issued, committed
 
     def apply(self, event):
         core = self.core
         kind, index = event[0], event[1]
         ctx = self.contexts[index]
-        out = self.r3
+        out = self.r5
         if kind == PENDING:
             ctx.pending = False
         elif kind == ARRIVAL:

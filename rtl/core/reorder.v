@@ -14,7 +14,7 @@ module reorder (
     input  wire [2:0]       plane_down_timeout, // microseconds
     input  wire [7:0]       lossless,
 
-    // results in R3
+    // results in R5
     output wire             release_valid,
     output wire [2:0]       release_class,
     output wire [11:0]      release_pointer,
@@ -44,7 +44,7 @@ module reorder (
     localparam integer REC_FRONT = 146;
     localparam [RECORD_BITS-1:0] CLEAN_RECORD = {{(RECORD_BITS-REC_FRONT-32){1'b0}}, 32'hFFFF_FFFF,
                                                  {REC_FRONT{1'b0}}};
-    localparam integer DERIVED_BITS = 22;
+    localparam integer DERIVED_BITS = 24;
 
     // counter_event bits; 0 to 6 follow the register map
     localparam integer COUNT_PASSED = 0;
@@ -62,21 +62,26 @@ module reorder (
     localparam [6:0] CYCLES_PER_TICK = 7'd90;
 
     // TICK
-    reg  [6:0]  prescale;
-    reg  [7:0]  now;
-
-    wire        tick = prescale == CYCLES_PER_TICK - 7'd1;
-    wire [7:0]  now_next = now + {7'd0, tick};
+    // Two copies run one and two cycles ahead, for the tests made in R3 and
+    // R2 on behalf of the decision in R4.
+    reg  [6:0]  prescale, prescale_next, prescale_ahead;
+    reg  [7:0]  now, now_next, now_ahead;
 
     always @(posedge clk) begin
         if (rst) begin
             prescale <= 7'd0;
+            prescale_next <= 7'd1;
+            prescale_ahead <= 7'd2;
             now <= 8'd0;
-        end else if (prescale == CYCLES_PER_TICK - 7'd1) begin
-            prescale <= 7'd0;
-            now <= now + 8'd1;
+            now_next <= 8'd0;
+            now_ahead <= 8'd0;
         end else begin
-            prescale <= prescale + 7'd1;
+            prescale <= prescale == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale + 7'd1;
+            prescale_next <= prescale_next == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale_next + 7'd1;
+            prescale_ahead <= prescale_ahead == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale_ahead + 7'd1;
+            now <= now + {7'd0, prescale == CYCLES_PER_TICK - 7'd1};
+            now_next <= now_next + {7'd0, prescale_next == CYCLES_PER_TICK - 7'd1};
+            now_ahead <= now_ahead + {7'd0, prescale_ahead == CYCLES_PER_TICK - 7'd1};
         end
     end
 
@@ -94,7 +99,7 @@ module reorder (
     );
 
     // ARRIVAL QUEUE
-    // Each event is tagged_events with its plane's epoch from the cycle admission
+    // Each event is tagged with its plane's epoch from the cycle admission
     // decided it, which is the cycle before it reaches this port.
     reg  [4*41-1:0] tagged_events;
     integer k;
@@ -104,41 +109,64 @@ module reorder (
             tagged_events[41*k +: 41] = {epoch_last[2*event_data[39*k+36 +: 2] +: 2], event_data[39*k +: 39]};
     end
 
-    wire        arrival_valid;
+    wire        arrival_valid, arrival_unheld;
     wire [40:0] arrival;
+    wire        issue_arrival;
+    reg         r1_valid, r1_arrival;
+    reg  [7:0]  r1_context;
 
     reorder_arrival_queue #(.WIDTH(41)) arrivals (
         .clk(clk),
         .rst(rst),
         .in_valid(event_valid),
         .in_data(tagged_events),
+        .pop(issue_arrival),
+        .held_key(r1_context),
+        .held_popped(r1_arrival),
         .head_valid(arrival_valid),
+        .head_free(arrival_unheld),
         .head_data(arrival),
         .overflow(arrival_overflow)
     );
 
     // PENDING QUEUE AND SCANNER
-    wire        pending_valid;
+    wire        pending_valid, pending_unheld;
     wire [7:0]  pending_context;
     wire        push;
+    wire        issue_pending, issue_scan;
     reg  [7:0]  scan;
-    reg         r2_valid;
-    reg  [7:0]  r2_context;
+    reg         r4_valid;
+    reg  [7:0]  r4_context;
 
     reorder_pending_queue pendings (
         .clk(clk),
         .rst(rst),
-        .push(push && r2_valid),
-        .push_context(r2_context),
-        .pop(!arrival_valid && pending_valid),
+        .push(push && r4_valid),
+        .push_context(r4_context),
+        .pop(issue_pending),
+        .held_context(r1_context),
         .head_valid(pending_valid),
-        .head_context(pending_context)
+        .head_context(pending_context),
+        .head_free(pending_unheld)
     );
 
     // R0 ISSUE
-    wire        issue_pending = !arrival_valid && pending_valid;
-    wire        issue_scan = !arrival_valid && !pending_valid;
-    wire [7:0]  r0_context = arrival_valid ? arrival[23:16] : pending_valid ? pending_context : scan;
+    // The context issued in the last cycle, now in R1, is never issued again
+    // at once, because its tests in R3 could not see its own decision in R4.
+    // The next source in the issue order takes the slot, or it stays empty.
+    wire        arrival_free = !r1_valid || arrival_unheld;
+    wire        pending_free = !r1_valid || pending_unheld;
+    wire        scan_free = !r1_valid || scan != r1_context;
+
+    assign issue_arrival = arrival_valid && arrival_free;
+    assign issue_pending = !issue_arrival && pending_valid && pending_free;
+    assign issue_scan = !issue_arrival && !issue_pending && scan_free;
+
+    // The pending and scan choice is settled before the arrival's, which
+    // comes last from the queue RAM.
+    wire        issue = issue_arrival || issue_pending || issue_scan;
+    wire [7:0]  other_context = pending_valid && pending_free ? pending_context : scan;
+    wire [7:0]  r0_context = issue_arrival ? arrival[23:16] : other_context;
 
     always @(posedge clk) begin
         if (rst)
@@ -149,19 +177,23 @@ module reorder (
 
     // CONTEXT RAM AND INITIAL FLAGS
     // A context not written since reset reads as the clean record, so the RAM
-    // needs no clearing pass.
-    wire                   r3_write;
-    reg  [7:0]             r3_context;
-    reg  [RECORD_BITS-1:0] r3_record;
+    // needs no clearing pass. The read data is registered once more before
+    // any test is made on it. The flag is read a cycle after the RAM, off the
+    // issue path. It then also sees the write-back on the edge of the RAM
+    // read, but that event is five ahead and R2 takes its record instead.
+    wire                   r5_write;
+    reg  [7:0]             r5_context;
+    reg  [RECORD_BITS-1:0] r5_record;
     wire [RECORD_BITS-1:0] ram_record;
+    reg  [RECORD_BITS-1:0] ram_output;
     reg  [255:0]           written;
-    reg                    r1_written;
+    reg                    r2_written;
 
     reorder_ram #(.WIDTH(RECORD_BITS), .ADDRESS_BITS(8)) context_ram (
         .clk(clk),
-        .write(r3_write),
-        .write_address(r3_context),
-        .write_data(r3_record),
+        .write(r5_write),
+        .write_address(r5_context),
+        .write_data(r5_record),
         .read_address(r0_context),
         .read_data(ram_record)
     );
@@ -169,18 +201,15 @@ module reorder (
     always @(posedge clk) begin
         if (rst)
             written <= 256'd0;
-        else if (r3_write)
-            written[r3_context] <= 1'b1;
-        r1_written <= written[r0_context];
+        else if (r5_write)
+            written[r5_context] <= 1'b1;
+        r2_written <= written[r1_context];
+        ram_output <= ram_record;
     end
 
     // R1
-    reg         r1_valid, r1_arrival, r1_pending;
-    reg  [7:0]  r1_context;
+    reg         r1_pending;
     reg  [32:0] r1_event;             // {epoch, hole, plane, pointer, seq}
-    reg         r3_valid, h1_valid;
-    reg  [7:0]  h1_context;
-    reg  [RECORD_BITS-1:0] h1_record;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -188,107 +217,221 @@ module reorder (
             r1_arrival <= 1'b0;
             r1_pending <= 1'b0;
         end else begin
-            r1_valid <= 1'b1;
-            r1_arrival <= arrival_valid;
+            r1_valid <= issue;
+            r1_arrival <= issue_arrival;
             r1_pending <= issue_pending;
         end
         r1_context <= r0_context;
         r1_event <= {arrival[40:24], arrival[15:0]};
     end
 
-    // R1 CANDIDATES
-    // The record an event in R2 needs is the RAM word, or the result of one of
-    // the three events issued before it, newest first. The two written back
-    // already are chosen here and their derived bits made from registers. The
-    // event one ahead is still in R2, so its look-ahead supplies the derived
-    // bits and only a two-way choice is left for R2.
-    reg         r2_arrival, r2_pending, r2_forward;
-    (* keep *) reg [3:0] forward_copy;  // r2_forward for each quarter of the record, to cut its fan-out
+    // R2
+    reg         r2_valid, r2_arrival, r2_pending;
+    reg  [7:0]  r2_context;
     reg  [32:0] r2_event;
-    reg  [RECORD_BITS-1:0]  r2_record;
-    reg  [DERIVED_BITS-1:0] r2_derived, lookahead_derived;
-    wire        match_r2 = r2_valid && r2_context == r1_context;
-    wire        match_r3 = r3_valid && r3_context == r1_context;
-    wire        match_h1 = h1_valid && h1_context == r1_context;
-    wire [RECORD_BITS-1:0]  read_record = r1_written ? ram_record : CLEAN_RECORD;
-    wire [RECORD_BITS-1:0]  held_record = match_r3 ? r3_record : h1_record;
-    wire [DERIVED_BITS-1:0] read_derived, held_derived, next_derived;
-
-    reorder_derive derive_read (
-        .record(read_record),
-        .event_seq(r1_event[15:0]),
-        .now(now_next),
-        .gap_timeout(gap_timeout),
-        .derived(read_derived)
-    );
-
-    reorder_derive derive_held (
-        .record(held_record),
-        .event_seq(r1_event[15:0]),
-        .now(now_next),
-        .gap_timeout(gap_timeout),
-        .derived(held_derived)
-    );
 
     always @(posedge clk) begin
         if (rst) begin
             r2_valid <= 1'b0;
             r2_arrival <= 1'b0;
             r2_pending <= 1'b0;
-            r2_forward <= 1'b0;
-            forward_copy <= 4'd0;
         end else begin
             r2_valid <= r1_valid;
             r2_arrival <= r1_valid && r1_arrival;
             r2_pending <= r1_valid && r1_pending;
-            r2_forward <= match_r2;
-            forward_copy <= {4{match_r2}};
         end
         r2_context <= r1_context;
         r2_event <= r1_event;
-        r2_record <= match_r3 || match_h1 ? held_record : read_record;
-        r2_derived <= match_r3 || match_h1 ? held_derived : read_derived;
-        lookahead_derived <= next_derived;
     end
 
-    // R2 COMPUTE
-    reg  [RECORD_BITS-1:0]  fetched;
+    // R2 TESTS
+    // The record an event needs is the RAM word or the result of one of the
+    // four events issued before it, other than the one just ahead, newest
+    // first. Three of them are written back already, in R5 and the two
+    // holding registers, and are chosen here. The event two ahead is in R4,
+    // so its result is taken in R3. Each match is found a cycle early, while
+    // the event is in R1 and the others one stage behind, and the selects
+    // are copied per quarter of the record to cut their fan-out.
+    reg         r3_valid, r5_valid, h1_valid;
+    reg  [7:0]  r3_context, h1_context;
+    reg  [RECORD_BITS-1:0] h1_record, h2_record;
+    reg         match_r4;
+    (* keep *) reg [3:0] pick_r5, pick_h1, pick_h2, pick_held;
+    reg  [RECORD_BITS-1:0]  held_record, fetched_record;
+    integer held_bit;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            match_r4 <= 1'b0;
+            pick_r5 <= 4'd0;
+            pick_h1 <= 4'd0;
+            pick_h2 <= 4'd0;
+            pick_held <= 4'd0;
+        end else begin
+            match_r4 <= r3_valid && r3_context == r1_context;
+            pick_r5 <= {4{r4_valid && r4_context == r1_context}};
+            pick_h1 <= {4{!(r4_valid && r4_context == r1_context) && r5_valid && r5_context == r1_context}};
+            pick_h2 <= {4{!(r4_valid && r4_context == r1_context) && !(r5_valid && r5_context == r1_context) &&
+                          h1_valid && h1_context == r1_context}};
+            pick_held <= {4{(r4_valid && r4_context == r1_context) || (r5_valid && r5_context == r1_context) ||
+                            (h1_valid && h1_context == r1_context)}};
+        end
+    end
+
+    wire [DERIVED_BITS-1:0] ram_derived, clean_derived, r5_derived, h1_derived, h2_derived;
+    reg  [DERIVED_BITS-1:0] held_derived;
+
+    always @*
+        for (held_bit = 0; held_bit < RECORD_BITS; held_bit = held_bit + 1) begin
+            held_record[held_bit] = (pick_r5[held_bit * 4 / RECORD_BITS] && r5_record[held_bit]) ||
+                                    (pick_h1[held_bit * 4 / RECORD_BITS] && h1_record[held_bit]) ||
+                                    (pick_h2[held_bit * 4 / RECORD_BITS] && h2_record[held_bit]);
+            fetched_record[held_bit] = pick_held[held_bit * 4 / RECORD_BITS] ? held_record[held_bit] :
+                                       r2_written ? ram_output[held_bit] : CLEAN_RECORD[held_bit];
+        end
+
+    // Each candidate is tested on its own and only the results are chosen.
+    reorder_derive derive_ram (
+        .record(ram_output),
+        .event_seq(r2_event[15:0]),
+        .now(now_ahead),
+        .gap_timeout(gap_timeout),
+        .derived(ram_derived)
+    );
+
+    reorder_derive derive_clean (
+        .record(CLEAN_RECORD),
+        .event_seq(r2_event[15:0]),
+        .now(now_ahead),
+        .gap_timeout(gap_timeout),
+        .derived(clean_derived)
+    );
+
+    reorder_derive derive_r5 (
+        .record(r5_record),
+        .event_seq(r2_event[15:0]),
+        .now(now_ahead),
+        .gap_timeout(gap_timeout),
+        .derived(r5_derived)
+    );
+
+    reorder_derive derive_h1 (
+        .record(h1_record),
+        .event_seq(r2_event[15:0]),
+        .now(now_ahead),
+        .gap_timeout(gap_timeout),
+        .derived(h1_derived)
+    );
+
+    reorder_derive derive_h2 (
+        .record(h2_record),
+        .event_seq(r2_event[15:0]),
+        .now(now_ahead),
+        .gap_timeout(gap_timeout),
+        .derived(h2_derived)
+    );
+
+    always @*
+        held_derived = ({DERIVED_BITS{pick_r5[0]}} & r5_derived) |
+                       ({DERIVED_BITS{pick_h1[1]}} & h1_derived) |
+                       ({DERIVED_BITS{pick_h2[2]}} & h2_derived);
+
+    // R3
+    reg         r3_arrival, r3_pending, r3_forward;
+    reg  [32:0] r3_event;
+    reg  [RECORD_BITS-1:0]  r3_record;
+    reg  [DERIVED_BITS-1:0] r3_derived;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            r3_valid <= 1'b0;
+            r3_arrival <= 1'b0;
+            r3_pending <= 1'b0;
+            r3_forward <= 1'b0;
+        end else begin
+            r3_valid <= r2_valid;
+            r3_arrival <= r2_valid && r2_arrival;
+            r3_pending <= r2_valid && r2_pending;
+            r3_forward <= r2_valid && match_r4;
+        end
+        r3_context <= r2_context;
+        r3_event <= r2_event;
+        r3_record <= fetched_record;
+        r3_derived <= pick_held[3] ? held_derived : r2_written ? ram_derived : clean_derived;
+    end
+
+    // R3 TESTS
+    // The event two ahead has just left R4. Its record is tested again here
+    // from the R5 register, so the loop through a context is two stages long.
+    (* keep *) reg [3:0] forward_copy;  // r3_forward for each quarter of the record, to cut its fan-out
+    wire [DERIVED_BITS-1:0] forward_derived;
+
+    reorder_derive derive_forward (
+        .record(r5_record),
+        .event_seq(r3_event[15:0]),
+        .now(now_next),
+        .gap_timeout(gap_timeout),
+        .derived(forward_derived)
+    );
+
+    always @(posedge clk) begin
+        if (rst)
+            forward_copy <= 4'd0;
+        else
+            forward_copy <= {4{r2_valid && match_r4}};
+    end
+
+    reg  [RECORD_BITS-1:0] fetched;
     integer bit_index;
 
     always @*
         for (bit_index = 0; bit_index < RECORD_BITS; bit_index = bit_index + 1)
-            fetched[bit_index] = forward_copy[bit_index * 4 / RECORD_BITS] ? r3_record[bit_index] : r2_record[bit_index];
+            fetched[bit_index] = forward_copy[bit_index * 4 / RECORD_BITS] ? r5_record[bit_index] : r3_record[bit_index];
 
-    wire [DERIVED_BITS-1:0] derived = r2_forward ? lookahead_derived : r2_derived;
+    // R4
+    reg         r4_arrival, r4_pending;
+    reg  [32:0] r4_event;
+    reg  [RECORD_BITS-1:0]  r4_record;
+    reg  [DERIVED_BITS-1:0] r4_derived;
 
-    wire [15:0] r2_seq = r2_event[15:0];
-    wire [11:0] r2_pointer = r2_event[27:16];
-    wire [1:0]  r2_plane = r2_event[29:28];
-    wire        r2_hole = r2_event[30];
-    wire [1:0]  r2_epoch = r2_event[32:31];
+    always @(posedge clk) begin
+        if (rst) begin
+            r4_valid <= 1'b0;
+            r4_arrival <= 1'b0;
+            r4_pending <= 1'b0;
+        end else begin
+            r4_valid <= r3_valid;
+            r4_arrival <= r3_valid && r3_arrival;
+            r4_pending <= r3_valid && r3_pending;
+        end
+        r4_context <= r3_context;
+        r4_event <= r3_event;
+        r4_record <= fetched;
+        r4_derived <= r3_forward ? forward_derived : r3_derived;
+    end
 
-    // The top bit, the entry after expected, comes from the look-ahead instead.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [RECORD_BITS-1:0] computed;    // top bit replaced by the look-ahead's
-    /* verilator lint_on UNUSEDSIGNAL */
+    // R4 DECISION
+    wire [15:0] r4_seq = r4_event[15:0];
+    wire [11:0] r4_pointer = r4_event[27:16];
+    wire [1:0]  r4_plane = r4_event[29:28];
+    wire        r4_hole = r4_event[30];
+    wire [1:0]  r4_epoch = r4_event[32:31];
+
+    wire [RECORD_BITS-1:0] computed;
     wire        store, take, skip_passed, skip_excluded, skip_timeout, skip_flush;
     wire        discard, relearn, term;
     wire [15:0] take_seq;
     wire [1:0]  reason;
-    wire        start, move, advance, learning_ended, flush_end, held, held_next;
-    wire        gap_restart, stray_restart;
-    wire [3:0]  front_set, front_zero;
-    wire [6:0]  offset;
 
     reorder_step step (
-        .event_arrival(r2_arrival),
-        .event_pending(r2_pending),
-        .event_seq(r2_seq),
-        .event_hole(r2_hole),
-        .event_plane(r2_plane),
-        .event_epoch(r2_epoch),
-        .record_in(fetched),
-        .derived(derived),
+        .event_arrival(r4_arrival),
+        .event_pending(r4_pending),
+        .event_seq(r4_seq),
+        .event_hole(r4_hole),
+        .event_plane(r4_plane),
+        .event_epoch(r4_epoch),
+        .record_in(r4_record),
+        .derived(r4_derived),
         .now(now),
         .epoch_current(plane_epoch),
         .excluded(plane_excluded),
@@ -304,175 +447,135 @@ module reorder (
         .discard_reason(reason),
         .relearn(relearn),
         .push(push),
-        .term(term),
-        .start(start),
-        .move(move),
-        .advance(advance),
-        .learning_ended(learning_ended),
-        .flush_end(flush_end),
-        .held(held),
-        .held_next(held_next),
-        .gap_restart(gap_restart),
-        .stray_restart(stray_restart),
-        .front_set(front_set),
-        .front_zero(front_zero),
-        .offset(offset)
-    );
-
-    reorder_lookahead lookahead (
-        .record(fetched),
-        .event_seq(r2_seq),
-        .next_seq(r1_event[15:0]),
-        .now_next(now_next),
-        .tick(tick),
-        .gap_timeout(gap_timeout),
-        .start(start),
-        .move(move),
-        .store(store),
-        .take(take),
-        .advance(advance),
-        .learning_ended(learning_ended),
-        .flush_end(flush_end),
-        .held(held),
-        .held_next(held_next),
-        .gap_restart(gap_restart),
-        .stray_restart(stray_restart),
-        .front_set(front_set),
-        .front_zero(front_zero),
-        .event_offset(offset),
-        .derived(next_derived)
+        .term(term)
     );
 
     // WINDOW POINTER RAM
-    // The release read is addressed in R2. The store of the event one ahead
-    // lands on the same edge and the event's own store a cycle later, so both
-    // are forwarded.
-    reg         r3_store;
-    reg  [6:0]  r3_store_slot;
-    reg  [11:0] r3_store_pointer;
+    // The release read is addressed in R4. A store of the same context is
+    // written two cycles ahead at the latest and is read back normally, so
+    // only the event's own store is forwarded.
+    reg         r5_store;
+    reg  [6:0]  r5_store_slot;
+    reg  [11:0] r5_store_pointer;
     wire [11:0] window_read;
-    wire        forward_own = store && r2_seq[6:0] == take_seq[6:0];
-    wire        forward_ahead = r2_forward && r3_store && r3_store_slot == take_seq[6:0];
+    wire        forward_own = store && r4_seq[6:0] == take_seq[6:0];
 
     reorder_ram #(.WIDTH(12), .ADDRESS_BITS(15)) window_ram (
         .clk(clk),
-        .write(r3_store),
-        .write_address({r3_context, r3_store_slot}),
-        .write_data(r3_store_pointer),
-        .read_address({r2_context, take_seq[6:0]}),
+        .write(r5_store),
+        .write_address({r5_context, r5_store_slot}),
+        .write_data(r5_store_pointer),
+        .read_address({r4_context, take_seq[6:0]}),
         .read_data(window_read)
     );
 
-    // R3
-    reg         r3_take, r3_forward;
-    reg  [11:0] r3_forward_pointer;
-    reg  [15:0] r3_take_seq, r3_seq;
-    reg         r3_discard, r3_lossless;
-    reg  [1:0]  r3_reason;
-    reg  [11:0] r3_pointer;
-    reg  [10:0] r3_count;
+    // R5
+    reg         r5_take, r5_forward;
+    reg  [15:0] r5_take_seq, r5_seq;
+    reg         r5_discard, r5_lossless;
+    reg  [1:0]  r5_reason;
+    reg  [11:0] r5_pointer;
+    reg  [10:0] r5_count;
 
     always @(posedge clk) begin
         if (rst) begin
-            r3_valid <= 1'b0;
-            r3_store <= 1'b0;
-            r3_take <= 1'b0;
-            r3_discard <= 1'b0;
-            r3_count <= 11'd0;
+            r5_valid <= 1'b0;
+            r5_store <= 1'b0;
+            r5_take <= 1'b0;
+            r5_discard <= 1'b0;
+            r5_count <= 11'd0;
         end else begin
-            r3_valid <= r2_valid;
-            r3_store <= r2_valid && store;
-            r3_take <= r2_valid && take;
-            r3_discard <= r2_valid && discard;
-            r3_count <= 11'd0;
-            r3_count[COUNT_PASSED] <= r2_valid && skip_passed;
-            r3_count[COUNT_TIMEOUT] <= r2_valid && skip_timeout;
-            r3_count[COUNT_EXCLUDED] <= r2_valid && skip_excluded;
-            r3_count[COUNT_LATE] <= r2_valid && discard && reason == 2'd0;
-            r3_count[COUNT_DUPLICATE] <= r2_valid && discard && reason == 2'd1;
-            r3_count[COUNT_OVERRUN] <= r2_valid && discard && reason == 2'd2;
-            r3_count[COUNT_RELEARN] <= r2_valid && relearn;
-            r3_count[COUNT_FLUSH] <= r2_valid && skip_flush;
+            r5_valid <= r4_valid;
+            r5_store <= r4_valid && store;
+            r5_take <= r4_valid && take;
+            r5_discard <= r4_valid && discard;
+            r5_count <= 11'd0;
+            r5_count[COUNT_PASSED] <= r4_valid && skip_passed;
+            r5_count[COUNT_TIMEOUT] <= r4_valid && skip_timeout;
+            r5_count[COUNT_EXCLUDED] <= r4_valid && skip_excluded;
+            r5_count[COUNT_LATE] <= r4_valid && discard && reason == 2'd0;
+            r5_count[COUNT_DUPLICATE] <= r4_valid && discard && reason == 2'd1;
+            r5_count[COUNT_OVERRUN] <= r4_valid && discard && reason == 2'd2;
+            r5_count[COUNT_RELEARN] <= r4_valid && relearn;
+            r5_count[COUNT_FLUSH] <= r4_valid && skip_flush;
         end
-        r3_context <= r2_context;
-        r3_record <= {next_derived[15], computed[RECORD_BITS-2:0]};
-        r3_store_slot <= r2_seq[6:0];
-        r3_store_pointer <= r2_pointer;
-        r3_forward <= forward_own || forward_ahead;
-        r3_forward_pointer <= forward_own ? r2_pointer : r3_store_pointer;
-        r3_take_seq <= take_seq;
-        r3_seq <= r2_seq;
-        r3_pointer <= r2_pointer;
-        r3_reason <= reason;
-        r3_lossless <= r2_valid && discard && reason != 2'd1 && lossless[r2_context[7:5]];
+        r5_context <= r4_context;
+        r5_record <= computed;
+        r5_store_slot <= r4_seq[6:0];
+        r5_store_pointer <= r4_pointer;
+        r5_forward <= forward_own;
+        r5_take_seq <= take_seq;
+        r5_seq <= r4_seq;
+        r5_pointer <= r4_pointer;
+        r5_reason <= reason;
+        r5_lossless <= r4_valid && discard && reason != 2'd1 && lossless[r4_context[7:5]];
     end
 
-    assign r3_write = r3_valid;
+    assign r5_write = r5_valid;
 
     // Holes are told apart from cells by bank code 7 in the stored pointer.
-    wire [11:0] taken = r3_forward ? r3_forward_pointer : window_read;
+    wire [11:0] taken = r5_forward ? r5_pointer : window_read;
     wire        hole = taken[11:9] == 3'd7;
 
-    assign release_valid = r3_take && !hole;
-    assign release_class = r3_context[7:5];
+    assign release_valid = r5_take && !hole;
+    assign release_class = r5_context[7:5];
     assign release_pointer = taken;
-    assign discard_valid = r3_discard;
-    assign discard_class = r3_context[7:5];
-    assign discard_pointer = r3_pointer;
-    assign discard_reason = r3_reason;
-    assign result_context = r3_context;
-    assign step_seq = r3_take_seq;
-    assign discard_seq = r3_seq;
-    assign counter_event = r3_count | ({10'd0, r3_lossless} << COUNT_LOSSLESS) |
-                           ({10'd0, r3_take && !hole} << COUNT_RELEASE) |
-                           ({10'd0, r3_take && hole} << COUNT_HOLE);
+    assign discard_valid = r5_discard;
+    assign discard_class = r5_context[7:5];
+    assign discard_pointer = r5_pointer;
+    assign discard_reason = r5_reason;
+    assign result_context = r5_context;
+    assign step_seq = r5_take_seq;
+    assign discard_seq = r5_seq;
+    assign counter_event = r5_count | ({10'd0, r5_lossless} << COUNT_LOSSLESS) |
+                           ({10'd0, r5_take && !hole} << COUNT_RELEASE) |
+                           ({10'd0, r5_take && hole} << COUNT_HOLE);
 
     // WRITE-BACK HOLDING REGISTERS
     always @(posedge clk) begin
         if (rst)
             h1_valid <= 1'b0;
         else
-            h1_valid <= r3_valid;
-        h1_context <= r3_context;
-        h1_record <= r3_record;
+            h1_valid <= r5_valid;
+        h1_context <= r5_context;
+        h1_record <= r5_record;
+        h2_record <= h1_record;
     end
 
     // WINDOW TERM
-    // Flags are written from R3. The class level registered at the end of R2
-    // already counts the events in R3 and R2, and only the R2 result arrives
-    // late, so it meets eight OR gates rather than the flag array.
+    // Flags are written from R5, and the class level is registered from the
+    // flags and the R5 result, so XOFF sees an event's term in the cycle
+    // after R5. The R4 decision then ends at r5_term rather than at the
+    // flag array.
     reg  [255:0] term_flag;
-    reg          r3_term;
+    reg          r5_term;
     reg  [255:0] term_kept;
     reg  [7:0]   term_class;
     integer      c;
 
     always @* begin
         term_kept = term_flag;
-        if (r3_valid)
-            term_kept[r3_context] = r3_term;
-        if (r2_valid)
-            term_kept[r2_context] = 1'b0;
+        if (r5_valid)
+            term_kept[r5_context] = r5_term;
         for (c = 0; c < 8; c = c + 1)
-            term_class[c] = |term_kept[32*c +: 32] || (r2_valid && term && r2_context[7:5] == c[2:0]);
+            term_class[c] = |term_kept[32*c +: 32];
     end
 
     always @(posedge clk) begin
         if (rst) begin
             term_flag <= 256'd0;
-            r3_term <= 1'b0;
+            r5_term <= 1'b0;
             window_term <= 8'd0;
         end else begin
-            if (r3_valid)
-                term_flag[r3_context] <= r3_term;
-            r3_term <= term;
+            term_flag <= term_kept;
+            r5_term <= term;
             window_term <= term_class;
         end
     end
 
     // WINDOW SPAN
-    // The largest frontier is taken from the R3 register, so the report
-    // keeps R3 timing without a maximum in the R2 compute. All six pairs are
+    // The largest frontier is taken from the R5 register, so the report
+    // keeps R5 timing without a maximum in the R4 decision. All six pairs are
     // compared at once and the first plane ahead of or level with every
     // other is chosen.
     reg  [7:0]  span_front [0:3];
@@ -482,7 +585,7 @@ module reorder (
 
     always @* begin
         for (plane = 0; plane < 4; plane = plane + 1)
-            span_front[plane] = r3_record[REC_FRONT + 8*plane +: 8];
+            span_front[plane] = r5_record[REC_FRONT + 8*plane +: 8];
         for (plane = 0; plane < 4; plane = plane + 1) begin
             span_top[plane] = 1'b1;
             for (other = 0; other < 4; other = other + 1)
@@ -494,9 +597,9 @@ module reorder (
         for (plane = 0; plane < 4; plane = plane + 1)
             if (span_taken[plane])
                 span_value = span_value | span_front[plane][6:0];
-        window_span_valid = r3_valid && r3_record[1:0] != 2'd0 &&
+        window_span_valid = r5_valid && r5_record[1:0] != 2'd0 &&
                             !(span_front[0][7] && span_front[1][7] && span_front[2][7] && span_front[3][7]);
-        window_span_class = r3_context[7:5];
+        window_span_class = r5_context[7:5];
         window_span = span_value;
     end
 

@@ -1,11 +1,11 @@
 `default_nettype none
-// Window tests, distances and timer results that the R2 compute takes from a context record.
+// Window tests, distances and timer results that the R4 decision takes from a context record.
 module reorder_derive (
     input  wire [240:0] record,
     input  wire [15:0]  event_seq,
-    input  wire [7:0]   now,                // tick count in the cycle the event is in R2
+    input  wire [7:0]   now,                // tick count in the cycle the event is in R4
     input  wire [2:0]   gap_timeout,
-    output wire [21:0]  derived
+    output wire [23:0]  derived
 );
 
     // CONTEXT RECORD LAYOUT
@@ -22,6 +22,11 @@ module reorder_derive (
 
     wire [15:0]  expected = record[REC_EXPECTED +: 16];
     wire [127:0] bitmap = record[REC_BITMAP +: 128];
+
+    // The entries one and two past an index are read from the bitmap rotated
+    // by wiring, so no adder sits in front of the 128-way selects.
+    wire [127:0] bitmap_one = {bitmap[0], bitmap[127:1]};
+    wire [127:0] bitmap_two = {bitmap[1:0], bitmap[127:2]};
     wire [7:0]   count = record[REC_COUNT +: 8];
     wire [6:0]   slot = event_seq[6:0];
 
@@ -59,14 +64,16 @@ module reorder_derive (
     wire [7:0] gap_age = now - record[REC_GAP_START +: 8];
     wire [7:0] stray_age = now - record[REC_STRAY_START +: 8];
 
-    assign derived = {move_able,
+    assign derived = {bitmap_two[expected[6:0]],
+                      bitmap_two[slot],
+                      move_able,
                       stray_age > {5'd0, gap_timeout},
                       gap_age > {5'd0, gap_timeout},
                       learn_age > {5'd0, gap_timeout},
                       count == 8'd1,
                       count == 8'd0,
                       record[REC_HELD +: 2],
-                      bitmap[slot + 7'd1],
+                      bitmap_one[slot],
                       bitmap[slot],
                       floor_hit,
                       position[10:0]};

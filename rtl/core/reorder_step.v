@@ -1,5 +1,5 @@
 `default_nettype none
-// One reorder event applied whole to a context record, the R2 compute.
+// One reorder event applied whole to a context record, the R4 decision.
 module reorder_step (
     input  wire         event_arrival,
     input  wire         event_pending,
@@ -9,7 +9,7 @@ module reorder_step (
     input  wire [1:0]   event_epoch,
 
     input  wire [240:0] record_in,
-    input  wire [21:0]  derived,            // from reorder_derive or reorder_lookahead
+    input  wire [23:0]  derived,            // from reorder_derive
 
     input  wire [7:0]   now,
     input  wire [7:0]   epoch_current,      // plane p in [2p+1:2p]
@@ -27,21 +27,7 @@ module reorder_step (
     output reg  [1:0]   discard_reason,     // 0 late, 1 duplicate, 2 overrun
     output reg          relearn,
     output reg          push,
-    output reg          term,
-
-    // for the look-ahead of the next event
-    output reg          start,
-    output reg          move,
-    output reg          advance,
-    output reg          learning_ended,
-    output reg          flush_end,
-    output reg          held,               // entry at the new expected number
-    output reg          held_next,          // entry after it, when no step was made
-    output reg          gap_restart,
-    output reg          stray_restart,
-    output reg  [3:0]   front_set,          // frontier set to the event's offset
-    output reg  [3:0]   front_zero,         // frontier set to zero by a move
-    output reg  [6:0]   offset              // event's distance from expected, zero after a move
+    output reg          term
 );
 
     // CONTEXT RECORD LAYOUT
@@ -90,6 +76,8 @@ module reorder_step (
     wire        gap_expired = derived[19];
     wire        stray_expired = derived[20];
     wire        move_able = derived[21];
+    wire        bit_slot_after = derived[22];
+    wire        bit_expected_after = derived[23];
 
     // record fields
     reg [1:0]   state;
@@ -110,11 +98,14 @@ module reorder_step (
     // working values
     reg         live, in_window, duplicate, overrun, late, learned, gap_open, any_before, any_after;
     reg         passed, passed_after, stray_check, count_empty;
-    reg [6:0]   slot;
+    reg         start, move, advance, learning_ended;
+    reg         held, held_next, held_after;    // entries at expected, one and two past it
+    reg [6:0]   slot, head, offset;
+    reg [15:0]  kept_next, seq_next;    // expected number after a step from either start
     reg [7:0]   offset_less;
-    reg [3:0]   updated, differ, older, above, term_stay, term_step;
+    reg [3:0]   updated, differ, older, above, term_stay, term_step, behind_stay, behind_step;
     reg [7:0]   original [0:3], raised [0:3], raised_less [0:3], lowered [0:3];
-    integer     p;
+    integer     p, i;
 
     always @* begin
         // UNPACK
@@ -136,6 +127,9 @@ module reorder_step (
         floor_seq = record_in[REC_FLOOR +: 16];
         count = record_in[REC_COUNT +: 8];
         slot = event_seq[6:0];
+        head = expected[6:0];
+        kept_next = expected + 16'd1;
+        seq_next = event_seq + 16'd1;
 
         store = 1'b0;
         take = 1'b0;
@@ -147,9 +141,6 @@ module reorder_step (
         duplicate = 1'b0;
         move = 1'b0;
         advance = 1'b0;
-        gap_restart = 1'b0;
-        stray_restart = 1'b0;
-        flush_end = 1'b0;
 
         // PENDING EVENT
         if (event_pending)
@@ -216,7 +207,6 @@ module reorder_step (
             if (!stray_running) begin
                 stray_running = 1'b1;
                 stray_start = now;
-                stray_restart = 1'b1;
             end else if (stray_expired) begin
                 state = FLUSHING;
                 stray_running = 1'b0;
@@ -241,7 +231,6 @@ module reorder_step (
                 if (!gap_running) begin
                     gap_running = 1'b1;
                     gap_start = now;
-                    gap_restart = 1'b1;
                 end else if (gap_expired) begin
                     gap_skip = 1'b1;
                 end
@@ -283,18 +272,20 @@ module reorder_step (
             held_next = (bit_expected_next && !start) || (store && offset == 7'd1);
         count_empty = (count_zero && store == take) || (count_one && !store && take);
         any_after = !count_empty;
-        count = count + {7'd0, store} - {7'd0, take};
+        count = store == take ? count : store ? count + 8'd1 : count - 8'd1;
 
+        // Both the cleared entry and the next number are chosen between two
+        // values formed from registers, so no adder follows the decisions.
         if (advance) begin
-            if (take)
-                bitmap[expected[6:0]] = 1'b0;
-            expected = expected + 16'd1;
+            for (i = 0; i < 128; i = i + 1)
+                if (take && ((start || move) ? slot == i[6:0] : head == i[6:0]))
+                    bitmap[i] = 1'b0;
+            expected = (start || move) ? seq_next : kept_next;
             held = held_next;
             if (state == LEARNED) begin
                 if (any_after && !held_next) begin
                     gap_running = 1'b1;
                     gap_start = now;
-                    gap_restart = 1'b1;
                 end else begin
                     gap_running = 1'b0;
                     gap_skip = 1'b0;
@@ -302,38 +293,53 @@ module reorder_step (
             end
         end
 
+        // entry two past the old expected number, or past the event's own after a start or move
+        if (!advance)
+            held_after = held_next;
+        else if (start || move)
+            held_after = bit_slot_after;
+        else
+            held_after = bit_expected_after || (store && slot == head + 7'd2);
+
         // FRONTIERS AFTER THE EVENT
         for (p = 0; p < 4; p = p + 1) begin
-            front_set[p] = updated[p] && !move && (differ[p] || older[p]);
-            front_zero[p] = updated[p] && move && (differ[p] || original[p][7]);
             // the term flags are formed beside the values, with and without a step
             if (updated[p] && move) begin
                 front[p] = differ[p] || original[p][7] ? (advance ? 8'hFF : 8'd0) :
                            advance ? raised_less[p] : raised[p];
                 term_stay[p] = !(differ[p] || original[p][7]) && raised[p][6:0] >= TERM_DISTANCE;
                 term_step[p] = !(differ[p] || original[p][7]) && raised[p][6:0] > TERM_DISTANCE;
+                behind_stay[p] = !(differ[p] || original[p][7]) && raised[p][7];
+                behind_step[p] = differ[p] || original[p][7] || raised_less[p][7];
             end else if (updated[p] && (differ[p] || older[p])) begin
                 front[p] = advance ? (start ? 8'hFF : offset_less) : {1'b0, offset};
                 term_stay[p] = !start && offset_d >= TERM_DISTANCE;
                 term_step[p] = !start && offset_d > TERM_DISTANCE;
+                behind_stay[p] = 1'b0;
+                behind_step[p] = start || offset_less[7];
             end else if (original[p][7]) begin
                 front[p] = 8'hFF;
                 term_stay[p] = 1'b0;
                 term_step[p] = 1'b0;
+                behind_stay[p] = 1'b1;
+                behind_step[p] = 1'b1;
             end else if (move) begin
                 front[p] = advance ? raised_less[p] : raised[p];
                 term_stay[p] = raised[p][6:0] >= TERM_DISTANCE;
                 term_step[p] = raised[p][6:0] > TERM_DISTANCE;
+                behind_stay[p] = raised[p][7];
+                behind_step[p] = raised_less[p][7];
             end else begin
                 front[p] = advance ? lowered[p] : original[p];
                 term_stay[p] = original[p][6:0] >= TERM_DISTANCE;
                 term_step[p] = original[p][6:0] > TERM_DISTANCE;
+                behind_stay[p] = original[p][7];
+                behind_step[p] = lowered[p][7];
             end
         end
 
         // flush ends with an empty window and leaves its floor
         if (state == FLUSHING && !any_after) begin
-            flush_end = 1'b1;
             floor_valid = 1'b1;
             floor_seq = expected;
             state = UNLEARNED;
@@ -349,12 +355,16 @@ module reorder_step (
             stray_start = 8'd0;
             learn_start = 8'd0;
             held = 1'b0;
+            held_after = 1'b0;
         end
 
         // PENDING RULE
+        // The frontier signs are taken from the flags formed beside the
+        // values, with and without a step, so the step decision comes last.
         passed_after = 1'b1;
         for (p = 0; p < 4; p = p + 1)
-            if (!excluded[p] && (front_epoch[p] != epoch_current[2*p +: 2] || front[p][7]))
+            if (!excluded[p] && (front_epoch[p] != epoch_current[2*p +: 2] ||
+                                 (advance ? behind_step[p] : behind_stay[p])))
                 passed_after = 1'b0;
         push = !pending && any_after &&
                (state == FLUSHING || (state == LEARNED && (held || gap_skip || passed_after)));
@@ -385,6 +395,7 @@ module reorder_step (
         record_out[REC_FLOOR +: 16] = floor_seq;
         record_out[REC_COUNT +: 8] = count;
         record_out[REC_HELD] = held;
+        record_out[REC_HELD + 1] = held_after;
     end
 
 endmodule

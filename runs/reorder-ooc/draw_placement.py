@@ -14,7 +14,6 @@ BACKGROUND = (24, 24, 28)
 BLOCK_RAM = (230, 70, 90)
 GROUPS = (                                  # first match wins
     ("engine.step", (250, 190, 60)),
-    ("engine.lookahead", (250, 120, 40)),
     ("engine.derive", (170, 110, 230)),
     ("engine.arrivals", (90, 170, 250)),
     ("engine.pendings", (90, 170, 250)),

@@ -23,9 +23,9 @@ class TracedReorder(Reorder):
         super().apply(event)
         ctx = self.contexts[event[1]]
         distance = max(ctx.front) if ctx.state != UNLEARNED else -1
-        self.r3.append(("span", event[1] // SOURCES, distance))
+        self.r5.append(("span", event[1] // SOURCES, distance))
         if self.excluded_skip:
-            self.r3.append(("excluded",))
+            self.r5.append(("excluded",))
 
     def step(self, ctx, index, now, out):
         core = self.core

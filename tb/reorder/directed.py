@@ -70,7 +70,7 @@ def discards(results, ctx, reason=None):
 
 
 def case_interleaved():
-    """Review finding R5: 501 and 500 of (9,1) around a (12,3) cell in one cycle, issued back to back."""
+    """Review finding R5: 501 and 500 of (9,1) around a (12,3) cell in one cycle, issued in three cycles running."""
     s = Stimulus()
     a, b = context(9, 1), context(12, 3)
     s.learn(a, 499)
@@ -92,7 +92,7 @@ def case_three_in_one_cycle():
 
 
 def case_store_one_ahead():
-    """The event one ahead stores the entry that the next event releases (window RAM forwarding)."""
+    """An event stores the entry that the next event of its context releases, two cycles behind."""
     s = Stimulus()
     a = context(20, 2)
     s.learn(a, 597)
@@ -120,7 +120,8 @@ def case_wrap():
     s.idle(20)
     for k in range(65500, 65500 + 127):
         s.send((k % PLANES, a, k & 0xFFFF))
-    s.idle(400)
+        s.idle(1)
+    s.idle(700)
 
     def goal(r):
         reasons = sorted(d.rsplit(".", 1)[1] for d in discards(r, a))
@@ -167,7 +168,7 @@ def case_epoch_tag():
     s.up[2] = 0
     s.idle(1)
     s.send((2, a, 55))            # admitted while plane 2 was first seen down
-    s.idle(150)
+    s.idle(180)
 
     def goal(r):
         skips = [int(f["cnt"], 16) for _, f in r if f.get("ctx") == str(a) and "cnt" in f
@@ -266,9 +267,10 @@ def case_window_term():
     s.learn(a, 10)
     for seq in range(12, 12 + 89):
         s.send((0, a, seq))
+        s.idle(1)
     s.idle(10)
     s.send((1, a, 11))
-    s.idle(400)
+    s.idle(600)
 
     def goal(r):
         levels = [f["term"] for _, f in r if "term" in f]
@@ -326,6 +328,7 @@ def case_clamp():
     for _ in range(33000):
         s.send((1, a, seq & 0xFFFF))
         seq += 1
+        s.idle(1)
     for _ in range(40):
         s.send((seq % 2, a, seq & 0xFFFF))
         seq += 1
@@ -372,6 +375,24 @@ def case_three_apart():
     return s, lambda r: released(r, a) == [599, 600, 601]
 
 
+def case_four_and_five_apart():
+    """Forwarding from the holding registers: 601 of one context, three other contexts, then 600 of
+    the first in the next cycle (four apart), and the same again with a fifth context between them
+    (five apart), where the last event reads the RAM as the first writes it back."""
+    s = Stimulus()
+    a, b, c, d, e = (context(source, 3) for source in range(24, 29))
+    s.learn(a, 599)
+    for ctx in (b, c, d, e):
+        s.learn(ctx, 10)
+    s.send((0, a, 601), (1, b, 11), (2, c, 11), (3, d, 11))
+    s.send((0, a, 600))
+    s.idle(40)
+    s.send((0, a, 603), (1, b, 12), (2, c, 12), (3, d, 12))
+    s.send((0, e, 11), (1, a, 602))
+    s.idle(40)
+    return s, lambda r: released(r, a) == [599, 600, 601, 602, 603]
+
+
 def case_own_store():
     """The expected number arrives into an empty window and is released by its own event."""
     s = Stimulus()
@@ -400,6 +421,7 @@ CASES = {
     "clamp": case_clamp,
     "skew": case_skew,
     "three-apart": case_three_apart,
+    "four-and-five-apart": case_four_and_five_apart,
     "own-store": case_own_store,
 }
 

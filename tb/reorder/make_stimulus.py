@@ -9,10 +9,12 @@ HOLE_POINTER = 0xE00
 
 PROFILES = {
     # A plane presents at most one cell every `spacing` cycles. The assembly
-    # registers need 11, so a smaller spacing stresses the queues.
+    # registers need 11, so a smaller spacing stresses the queues. One context
+    # is issued at most every other cycle, so below 8 a single busy context
+    # would overrun the arrival queue, which the device cannot do.
     "mixed":  dict(spacing=11, rate=0.07, contexts=24, hole=0.05, lost=0.01, duplicate=0.01,
                    late=0.005, jump=0.0005, down=0.0, burst=0.02, wrap=0.3, resets=0),
-    "burst":  dict(spacing=5, rate=0.15, contexts=4, hole=0.05, lost=0.005, duplicate=0.01,
+    "burst":  dict(spacing=8, rate=0.15, contexts=4, hole=0.05, lost=0.005, duplicate=0.01,
                    late=0.002, jump=0.0002, down=0.0, burst=0.25, wrap=0.3, resets=0),
     "planes": dict(spacing=11, rate=0.07, contexts=16, hole=0.03, lost=0.0, duplicate=0.005,
                    late=0.002, jump=0.0, down=0.0004, burst=0.02, wrap=0.3, resets=0),
@@ -22,7 +24,7 @@ PROFILES = {
                    late=0.002, jump=0.0, down=0.0, burst=0.05, wrap=1.0, resets=0),
     "reset":  dict(spacing=11, rate=0.07, contexts=16, hole=0.05, lost=0.01, duplicate=0.01,
                    late=0.005, jump=0.001, down=0.0002, burst=0.05, wrap=0.3, resets=4),
-    "heavy":  dict(spacing=6, rate=0.15, contexts=2, hole=0.02, lost=0.002, duplicate=0.005,
+    "heavy":  dict(spacing=8, rate=0.15, contexts=2, hole=0.02, lost=0.002, duplicate=0.005,
                    late=0.002, jump=0.0002, down=0.0005, burst=0.1, wrap=0.5, resets=0),
     "all":    dict(spacing=11, rate=0.06, contexts=256, hole=0.05, lost=0.01, duplicate=0.01,
                    late=0.005, jump=0.0005, down=0.0001, burst=0.02, wrap=0.3, resets=0),

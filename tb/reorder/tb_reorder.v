@@ -57,17 +57,18 @@ module tb_reorder;
     // COVERAGE
     // Internal events counted for the run summary; every count is also
     // reached through the compared outputs.
-    integer cover_forward, cover_forward_step, cover_two, cover_three, cover_own, cover_ahead;
+    integer cover_two, cover_two_step, cover_three, cover_four, cover_five, cover_own, cover_held;
     integer cover_start, cover_move, cover_learned, cover_flush_end, cover_floor;
     integer cover_pending, cover_push, cover_dup_hole, cover_term;
 
     initial begin
-        cover_forward = 0;
-        cover_forward_step = 0;
         cover_two = 0;
+        cover_two_step = 0;
         cover_three = 0;
+        cover_four = 0;
+        cover_five = 0;
         cover_own = 0;
-        cover_ahead = 0;
+        cover_held = 0;
         cover_start = 0;
         cover_move = 0;
         cover_learned = 0;
@@ -79,24 +80,36 @@ module tb_reorder;
         cover_term = 0;
     end
 
-    always @(posedge clk) if (!rst && dut.r1_valid) begin
-        cover_two <= cover_two + (!dut.match_r2 && dut.match_r3);
-        cover_three <= cover_three + (!dut.match_r2 && !dut.match_r3 && dut.match_h1);
+    // the event now in R4 took its record from the event two ahead
+    reg last_forward;
+    always @(posedge clk)
+        last_forward <= !rst && dut.r3_valid && dut.r3_forward;
+
+    always @(posedge clk) if (!rst) begin
+        cover_held <= cover_held + (dut.arrival_valid && !dut.arrival_free);
     end
 
     always @(posedge clk) if (!rst && dut.r2_valid) begin
-        cover_forward <= cover_forward + dut.r2_forward;
-        cover_forward_step <= cover_forward_step + (dut.r2_forward && dut.advance);
+        cover_three <= cover_three + (!dut.match_r4 && dut.pick_r5[0]);
+        cover_four <= cover_four + (!dut.match_r4 && dut.pick_h1[0]);
+        cover_five <= cover_five + (!dut.match_r4 && dut.pick_h2[0]);
+    end
+
+    always @(posedge clk) if (!rst && dut.r3_valid) begin
+        cover_two <= cover_two + dut.r3_forward;
+    end
+
+    always @(posedge clk) if (!rst && dut.r4_valid) begin
+        cover_two_step <= cover_two_step + (dut.step.advance && last_forward);
         cover_own <= cover_own + (dut.take && dut.forward_own);
-        cover_ahead <= cover_ahead + (dut.take && dut.forward_ahead && !dut.forward_own);
-        cover_start <= cover_start + dut.start;
-        cover_move <= cover_move + dut.move;
-        cover_learned <= cover_learned + dut.learning_ended;
-        cover_flush_end <= cover_flush_end + dut.flush_end;
-        cover_floor <= cover_floor + (dut.r2_arrival && dut.derived[11]);
-        cover_pending <= cover_pending + dut.r2_pending;
+        cover_start <= cover_start + dut.step.start;
+        cover_move <= cover_move + dut.step.move;
+        cover_learned <= cover_learned + dut.step.learning_ended;
+        cover_flush_end <= cover_flush_end + (dut.step.state == 2'd0 && dut.r4_record[1:0] == 2'd3);
+        cover_floor <= cover_floor + (dut.r4_arrival && dut.r4_derived[11]);
+        cover_pending <= cover_pending + dut.r4_pending;
         cover_push <= cover_push + dut.push;
-        cover_dup_hole <= cover_dup_hole + (dut.r2_arrival && dut.r2_hole && dut.step.duplicate);
+        cover_dup_hole <= cover_dup_hole + (dut.r4_arrival && dut.r4_hole && dut.step.duplicate);
         cover_term <= cover_term + dut.term;
     end
 
@@ -199,9 +212,9 @@ module tb_reorder;
                 checks = checks + 1;
             end
         end
-        $fwrite(dump, "cover forward=%0d forward_step=%0d two_ahead=%0d three_ahead=%0d own=%0d ahead=%0d",
-                cover_forward, cover_forward_step, cover_two, cover_three, cover_own, cover_ahead);
-        $fwrite(dump, " start=%0d move=%0d", cover_start, cover_move);
+        $fwrite(dump, "cover two_ahead=%0d two_ahead_step=%0d three_ahead=%0d four_ahead=%0d five_ahead=%0d",
+                cover_two, cover_two_step, cover_three, cover_four, cover_five);
+        $fwrite(dump, " own=%0d held_back=%0d start=%0d move=%0d", cover_own, cover_held, cover_start, cover_move);
         $fwrite(dump, " learned=%0d flush_end=%0d floor=%0d pending=%0d push=%0d duplicate_hole=%0d term=%0d\n",
                 cover_learned, cover_flush_end, cover_floor, cover_pending, cover_push, cover_dup_hole, cover_term);
         $fwrite(dump, "end %0d\n", cycles);

@@ -86,12 +86,13 @@ def test_stale_frontier_after_16_bit_wrap():
     ctx = context(6, 2)
     for plane in range(PLANES):
         bench.send(plane, 6, 2, 1 + plane)
-    bench.run(20)
+    bench.run(30)
     assert bench.released_seqs(ctx) == [0, 1, 2, 3, 4]
 
+    # one event of a context every other cycle, as fast as the issue rule takes them
     for k in range(holes):
         bench.send(k % 3, 6, 2, (5 + k) & 0xFFFF)
-        bench.step()
+        bench.run(2)
     bench.line_ready = True
     bench.run_until(lambda out: sum(bench.core.g) == 0 and bench.pending_arrivals() == 0, 500)
     bench.run(20)
@@ -105,7 +106,7 @@ def test_stale_frontier_after_16_bit_wrap():
     assert bench.released_seqs(ctx)[-1] == 4, "gap skipped on a stale frontier"
 
     bench.send(3, 6, 2, (expected + 4) & 0xFFFF)
-    bench.run(30)
+    bench.run(40)
     assert bench.released_seqs(ctx)[-4:] == [(expected + k) & 0xFFFF for k in range(1, 5)]
     assert discards(bench) == 0
 
@@ -135,7 +136,7 @@ def test_plane_down_timeout_then_rejoin_lagging():
     while bench.cycle < start + 220:
         bench.step()
     bench.send(1, 11, 1, 205)
-    bench.run(30)
+    bench.run(40)
     assert bench.released_seqs(ctx) == [199, 201, 202, 203, 204, 205]
     assert release_cycle(bench, ctx, 201) - start < 355
 

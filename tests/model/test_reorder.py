@@ -179,6 +179,122 @@ def test_three_events_of_one_context(pointer, spread):
             assert release.pointer == admitted[(source, release.seq)]
 
 
+# ISSUE RULE AND PIPELINE TIMING
+
+def issued_from(bench, start, count):
+    return [out.issued for out in bench.outs[start:start + count]]
+
+
+def test_release_and_departure_timing():
+    """A cell at the expected number admitted in cycle a is issued in a + 1,
+    released in R5 in a + 6, appended in a + 7 and departs in a + 8."""
+    bench = Bench(base_config(G=WIDE))
+    learn(bench, 3, 1, 49)
+    bench.run(20)
+    ctx = context(3, 1)
+    admitted = bench.cycle
+    bench.send(0, 3, 1, 50)
+    bench.run(12)
+    assert bench.outs[admitted + 1].issued == ("arrival", ctx)
+    assert release_cycle(bench, ctx, 50) == admitted + 6
+    assert [cycle for cycle, departure in bench.departures("line") if departure.seq == 50] == \
+        [admitted + 8]
+
+
+@pytest.mark.parametrize("pointer", range(PLANES))
+def test_same_context_never_issued_back_to_back(pointer):
+    """Two cells of one context in one cycle are issued two cycles apart,
+    and the slot between them goes to the scanner."""
+    bench = Bench(base_config(G=WIDE))
+    bench.line_ready = False
+    learn(bench, 4, 1, 9)
+    ctx = context(4, 1)
+    bench.idle_to(pointer)
+    admitted = bench.cycle
+    bench.send(pointer, 4, 1, 10)
+    bench.send((pointer + 1) % PLANES, 4, 1, 11)
+    bench.run(12)
+    issued = issued_from(bench, admitted + 1, 3)
+    assert issued[0] == issued[2] == ("arrival", ctx)
+    assert issued[1][0] == "scan" and issued[1][1] != ctx
+    assert [cycle - admitted for cycle, _ in bench.releases(ctx)[-2:]] == [6, 8]
+
+
+def test_a_b_a_needs_no_gap():
+    """A, B, A in one cycle are issued in three cycles running, because the
+    two events of A are not adjacent."""
+    bench = Bench(base_config(G=WIDE))
+    bench.line_ready = False
+    learn(bench, 9, 1, 499)
+    learn(bench, 12, 1, 99, plane=1)
+    first, other = context(9, 1), context(12, 1)
+    bench.idle_to(0)
+    admitted = bench.cycle
+    for plane, (source, seq) in enumerate([(9, 500), (12, 100), (9, 501)]):
+        bench.send(plane, source, 1, seq)
+    bench.run(12)
+    assert issued_from(bench, admitted + 1, 3) == [("arrival", first), ("arrival", other),
+                                                  ("arrival", first)]
+    assert [cycle - admitted for cycle, _ in bench.releases(first)[-2:]] == [6, 8]
+    assert [cycle - admitted for cycle, _ in bench.releases(other)[-1:]] == [7]
+
+
+def test_three_arrivals_of_one_context_in_one_cycle():
+    """Three cells of one context in one cycle, in sequence order, are
+    issued in a + 1, a + 3 and a + 5 and released in a + 6, a + 8 and
+    a + 10, each by its own arrival."""
+    bench = Bench(base_config(G=WIDE))
+    bench.line_ready = False
+    learn(bench, 7, 1, 199)
+    ctx = context(7, 1)
+    bench.idle_to(0)
+    admitted = bench.cycle
+    for plane in range(3):
+        bench.send(plane, 7, 1, 200 + plane)
+    bench.run(14)
+    issued = issued_from(bench, admitted + 1, 5)
+    assert issued[0::2] == [("arrival", ctx)] * 3
+    assert all(event[1] != ctx for event in issued[1::2])
+    assert [(cycle - admitted, release.seq) for cycle, release in bench.releases(ctx)[-3:]] == \
+        [(6, 200), (8, 201), (10, 202)]
+
+
+def test_slot_left_empty_when_only_the_last_context_is_ready():
+    """The scanner points at the context just issued from the arrival queue
+    and nothing else is ready, so the next slot is left empty and the scan
+    event follows one cycle later."""
+    bench = Bench(base_config(G=WIDE))
+    bench.line_ready = False
+    learn(bench, 5, 1, 19)
+    ctx = context(5, 1)
+    bench.run(10)
+    bench.send(0, 5, 1, 20)
+    admitted = bench.cycle
+    bench.step()
+    bench.core.reorder.scan = ctx
+    bench.run(4)
+    assert issued_from(bench, admitted + 1, 3) == [("arrival", ctx), None, ("scan", ctx)]
+
+
+def test_pending_steps_five_cycles_apart():
+    """E + 1 to E + 3 are held when E arrives. The arrival releases E in
+    a + 6, and each later cell takes one pending event, so they leave five
+    cycles apart."""
+    bench = Bench(base_config(G=WIDE, gap_timeout_us=4))
+    bench.line_ready = False
+    learn(bench, 2, 1, 299)
+    ctx = context(2, 1)
+    for seq in (301, 302, 303):
+        bench.send(0, 2, 1, seq)
+        bench.run(3)
+    bench.run(10)
+    admitted = bench.cycle
+    bench.send(1, 2, 1, 300)
+    bench.run(30)
+    assert [(cycle - admitted, release.seq) for cycle, release in bench.releases(ctx)[-4:]] == \
+        [(6, 300), (11, 301), (16, 302), (21, 303)]
+
+
 # START-UP
 
 def test_learning_moves_expected_down():

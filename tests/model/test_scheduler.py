@@ -1,3 +1,4 @@
+from fic_model.core import LINE_WRITER_CYCLES
 from traffic import (PLANES, Bench, SpraySource, base_config, context, counter, drops_by_class,
                      learn, run_sources, xoff_bit)
 
@@ -76,18 +77,20 @@ def test_deficit_round_robin_quanta():
 
 def test_discard_queue_takes_departure_slot_first():
     """A long run of late cells gives the discard queue a cell in every
-    cycle. The line is ready and has cells queued, but in the middle of the
-    run every departure is a discard, one per cycle."""
+    cycle. Each plane carries its own source, so no two events of one context
+    meet in the issue order. The line is ready and has cells queued, but in
+    the middle of the run every departure is a discard, one per cycle."""
     bench = Bench(base_config(G={1: 50, 2: 2000}))
     bench.line_ready = False
     load_queues(bench, {1: 20})
-    learn(bench, 20, 2, 5000)
+    for plane in range(PLANES):
+        learn(bench, 20 + plane, 2, 5000)
     bench.line_ready = True
 
     start = bench.cycle
     for number in range(40):
         for plane in range(PLANES):
-            bench.send(plane, 20, 2, 4000 - number * PLANES - plane)
+            bench.send(plane, 20 + plane, 2, 4000 - number)
         bench.step()
     bench.run(400)
 
@@ -96,7 +99,7 @@ def test_discard_queue_takes_departure_slot_first():
     middle = [out.departure for out in bench.outs[start + 40:start + 120]]
     assert all(departure is not None and departure.kind == "discard" for departure in middle)
     assert len(bench.departures("discard")) == 160
-    assert len(bench.departures("line")) == 21
+    assert len(bench.departures("line")) == 20 + PLANES
 
 
 def test_line_not_ready_holds_cells():
@@ -148,6 +151,8 @@ def test_line_departures_nine_cycles_apart():
     assert len(cycles) >= 20
     assert {later - earlier for earlier, later in zip(cycles, cycles[1:])} == {9}
 
+    # let the writer finish its last cell
+    bench.run(LINE_WRITER_CYCLES, line_ready=False)
     start = bench.cycle
     for _ in range(130):
         bench.step(line_ready=bench.cycle % 13 == 0)

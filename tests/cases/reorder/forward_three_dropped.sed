@@ -1,3 +1,3 @@
-# case: three-apart
-# The event three ahead is no longer forwarded; its write-back meets the read.
-s/wire        match_h1 = h1_valid \&\& h1_context == r1_context;/wire        match_h1 = 1'b0 \&\& h1_context == r1_context;/
+# case: four-and-five-apart
+# The oldest write-back in flight is no longer forwarded; it meets the read of the event five behind.
+s/^                          h1_valid \&\& h1_context == r1_context}};/                          1'b0 \&\& h1_context == r1_context}};/
