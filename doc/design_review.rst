@@ -205,7 +205,8 @@ marked open and is also in the known issues of the README.
        event queue and pipeline and the hold of the crossing. The worst case
        is 226.4 ns, not 126.4 ns.
      - medium
-     - Table corrected. It is still within 500 ns.
+     - Table corrected. It is still within 500 ns. The six-stage reorder
+       pipeline makes the window-term path 293.0 ns.
      - Testbench latency measurement at the pins: open
    * - D6
      - Memory nearly full with free pointers only in banks 0 and 1, held as

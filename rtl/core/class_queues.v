@@ -5,7 +5,7 @@ module class_queues (
     input  wire         clk,
     input  wire         rst,
 
-    // reorder results, in R3
+    // reorder results, in R5
     input  wire         release_valid,
     input  wire [2:0]   release_class,
     input  wire [11:0]  release_pointer,
@@ -30,7 +30,7 @@ module class_queues (
     localparam [3:0] LINE_GAP = 4'd8;         // idle decisions after a line departure
 
     // APPEND STAGE
-    // A result of R3 is appended at the end of the next cycle, as the model
+    // A result of R5 is appended at the end of the next cycle, as the model
     // does, and can depart in the cycle after that.
     reg         append_valid;
     reg  [2:0]  append_class;
