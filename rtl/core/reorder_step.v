@@ -276,10 +276,11 @@ module reorder_step (
 
         // Both the cleared entry and the next number are chosen between two
         // values formed from registers, so no adder follows the decisions.
+        // The loop runs in every pass, so its index is never held as a latch.
+        for (i = 0; i < 128; i = i + 1)
+            if (advance && take && ((start || move) ? slot == i[6:0] : head == i[6:0]))
+                bitmap[i] = 1'b0;
         if (advance) begin
-            for (i = 0; i < 128; i = i + 1)
-                if (take && ((start || move) ? slot == i[6:0] : head == i[6:0]))
-                    bitmap[i] = 1'b0;
             expected = (start || move) ? seq_next : kept_next;
             held = held_next;
             if (state == LEARNED) begin
