@@ -182,3 +182,38 @@ and the table above. It fails when any of these rules is broken:
 ``make pins-selftest`` runs the checker on each bad LPF in
 ``tests/cases/pins/`` and on missing input files, and fails unless each one is
 rejected for its stated reason.
+
+Floorplan
+---------
+
+The LFE5U-85F has four rows of 52 EBR, at Y 22, 46, 70 and 82. The cell
+memory takes 108 of them, 18 per bank. Left to itself, the placer put all six
+banks into the two lower rows, and the router could not clear the
+congestion between those rows even with the word-serial memory (finding F1).
+We therefore give each bank a row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - EBR row
+     - Banks
+     - Cell memory EBR
+   * - Y 22
+     - 0, 1
+     - 36
+   * - Y 46
+     - 2, 3
+     - 36
+   * - Y 70
+     - 4
+     - 18
+   * - Y 82
+     - 5
+     - 18
+
+The other 51 EBR (crossing FIFOs, reorder, free lists, class queues and
+line FIFO) and all logic are placed freely. The write and read buses of the
+banks are 72 bits wide, so spreading the banks over the die costs little
+wire. ``constraints/floorplan.py`` sets the rows through nextpnr's
+``--pre-place`` option and stops the run if it does not find the block RAMs
+of every bank.

@@ -440,19 +440,21 @@ module tb_fic_top;
     // ORDER FAULT
     // A read forced into bank 0 one cycle after a bank write, so column 0
     // is read a cycle before it is written. The order checker must report it.
+    // Icarus forces only static variables, so the address is kept here.
+    reg [8:0] order_fault_address;
+
     task automatic plant_order_fault;
-        reg [8:0] address;
         begin
             @(posedge dut.core.memory[0].cells.write_valid);
             @(negedge dut.core_clk);
-            address = dut.core.memory[0].cells.write_address;
+            order_fault_address = dut.core.memory[0].cells.write_address;
             @(negedge dut.core_clk);
-            force dut.core.memory[0].cells.read_address = address;
+            force dut.core.memory[0].cells.read_address = order_fault_address;
             force dut.core.memory[0].cells.read_enable = 1'b1;
             @(negedge dut.core_clk);
             release dut.core.memory[0].cells.read_address;
             release dut.core.memory[0].cells.read_enable;
-            $display("INFO %0s: order fault planted at bank 0 address %0d", test, address);
+            $display("INFO %0s: order fault planted at bank 0 address %0d", test, order_fault_address);
         end
     endtask
 
