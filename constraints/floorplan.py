@@ -16,3 +16,38 @@ for name, cell in ctx.cells:
 
 if banks_placed != set(BANK_ROWS):
     raise RuntimeError(f"floorplan found the block RAMs of banks {sorted(banks_placed)} only")
+
+# Reset synchronizers beside the logic they reset. Their asynchronous set
+# comes from the board reset pin and core, on the bottom right, and the
+# placer put every synchronizer there, which made the last stage's net to
+# the plane on the left edge the longest rx path (9.9 ns). The last stage is
+# found as the driver of the domain reset net, since it takes that net's name.
+RESET_REGIONS = {
+    "rx_rst[0]": ("receive[0].rx_reset.", (4, 5, 28, 25)),
+    "rx_rst[1]": ("receive[1].rx_reset.", (20, 2, 50, 14)),
+    "rx_rst[2]": ("receive[2].rx_reset.", (2, 28, 24, 48)),
+    "rx_rst[3]": ("receive[3].rx_reset.", (2, 70, 26, 90)),
+    "tx_rst": ("tx_reset.", (95, 15, 124, 70)),
+}
+
+# The cell map of nextpnr iterates of nextpnr iterate only in a plain for loop.
+cell_names = []
+for name, cell in ctx.cells:
+    cell_names.append(name)
+
+for net, (prefix, (x0, y0, x1, y1)) in RESET_REGIONS.items():
+    region = "reset_" + net.replace("[", "_").replace("]", "")
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    names = set()
+    for name in cell_names:
+        if name.startswith(prefix):
+            names.add(name)
+    driver = ctx.nets[net].driver.cell
+    if driver is None:
+        raise RuntimeError(f"floorplan found no driver of {net}")
+    names.add(driver.name)
+    if len(names) < 3:
+        raise RuntimeError(f"floorplan found only {sorted(names)} for {net}")
+    for name in names:
+        ctx.constrainCellToRegion(name, region)
+

@@ -14,7 +14,8 @@ CELLS_COMMON := $(shell yosys-config --datdir)/ecp5/common_sim.vh
 
 .PHONY: lint synth pack pnr pnr-seeds pnr-record bit full
 
-$(eval $(call content_stamp,flow/inputs,$(FLOW_RTL) $(FLOW_LPF) $(FLOW_FLOORPLAN)))
+$(eval $(call content_stamp,flow/inputs,$(FLOW_RTL) $(FLOW_LPF)))
+$(eval $(call content_stamp,flow/placement,$(FLOW_LPF) $(FLOW_FLOORPLAN)))
 
 # LINT
 # The tool's cell models are read as libraries so only our own files are checked.
@@ -48,7 +49,7 @@ $(FLOW_DIR)/pack.log: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
 # check then confirms every clock was timed at its own target.
 pnr: $(FLOW_DIR)/seed$(FLOW_SEED)/fic_top.config
 
-$(FLOW_DIR)/seed%/fic_top.config: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
+$(FLOW_DIR)/seed%/fic_top.config: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/placement.sha
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
 	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --textcfg $@.new \
@@ -68,7 +69,7 @@ FLOW_RECORD_SEED ?= 1
 
 pnr-record: $(FLOW_DIR)/record$(FLOW_RECORD_SEED)/congestion.md
 
-$(FLOW_DIR)/record%/congestion.md: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
+$(FLOW_DIR)/record%/congestion.md: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/placement.sha
 	@mkdir -p $(dir $@)heat
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
 	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --timing-allow-fail --router2-heatmap $(dir $@)heat/ \

@@ -105,6 +105,20 @@ module plane_rx #(
     // Bit alignment is a rotation in logic, so ALIGNWD stays low
     assign align_word = 4'd0;
 
+    // LOCAL RESETS
+    // As one net the domain reset was the longest rx path in the full device.
+    // Each group of registers takes its own registered copy, which the placer
+    // can put beside it, so the receiver enters and leaves reset a cycle after
+    // the domain. The crossing FIFO follows the domain reset itself and takes
+    // no write while in reset, so the extra cycle loses nothing.
+    (* keep *) reg reset_training;
+    (* keep *) reg reset_counts;
+
+    always @(posedge clk) begin
+        reset_training <= rst;
+        reset_counts <= rst;
+    end
+
     // LANE HISTORY
     reg  [15:0] lanes;
     reg  [11:0] history [0:3];                 // three earlier nibbles, oldest first
@@ -540,7 +554,7 @@ module plane_rx #(
             locked <= 1'b0;
         end
 
-        if (rst) begin
+        if (reset_training) begin
             state <= T_LOAD;
             timer <= 12'd0;
             frame_phase <= 6'd0;
@@ -574,7 +588,7 @@ module plane_rx #(
         if (lock_fail && lock_losses != 16'hFFFF)
             lock_losses <= lock_losses + 16'd1;
 
-        if (rst) begin
+        if (reset_counts) begin
             crc_errors <= 16'd0;
             sync_errors <= 16'd0;
             plane_errors <= 16'd0;
@@ -649,7 +663,7 @@ module plane_rx #(
         heartbeat_count <= heartbeat_count + 3'd1;
         if (heartbeat_count == 3'd7)
             heartbeat <= ~heartbeat;
-        if (rst) begin
+        if (reset_counts) begin
             heartbeat_count <= 3'd0;
             heartbeat <= 1'b0;
         end
