@@ -245,8 +245,11 @@ marked open and is also in the known issues of the README.
      - Write and read the cell memory one 72-bit word per cycle over nine
        cycles. Each word has its own column of two EBR with its own ports,
        so cells admitted into one bank in different cycles never meet on a
-       port and bank choice is unchanged. Being built.
-     - ``runs/full-device-1``: open
+       port and bank choice is unchanged. Alone this did not clear the
+       congestion, which moved into the two EBR rows holding all six banks,
+       so the floorplan gives each bank a row of its own.
+     - Cell bank and read benches, the top-level column order checker and
+       ECC case (pass). ``runs/full-device-2``: routes on seeds 1 to 4
    * - F2
      - The forwarded clock of divider plane 2 stops for 3 us in the smoke
        case. Its receiver has no clock and keeps its lock. The plane reads as

@@ -95,7 +95,8 @@ module tb_fic_top;
         .event_valid(dut.core.event_valid),
         .arrival_queue_count(dut.core.reordering.arrivals.count),
         .pending_queue_count(dut.core.reordering.pendings.count),
-        .pending_pushed(dut.core.reordering.pendings.pushed)
+        .pending_pushed(dut.core.reordering.pendings.pushed),
+        .pending_front(dut.core.reordering.pendings.front_valid)
     );
 
     // CORE BOUNDARY MONITORS

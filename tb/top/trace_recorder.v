@@ -53,7 +53,8 @@ module trace_recorder (
     input wire [3:0]  event_valid,              // admission events entering the arrival queue
     input wire [6:0]  arrival_queue_count,
     input wire [8:0]  pending_queue_count,
-    input wire        pending_pushed
+    input wire        pending_pushed,
+    input wire        pending_front
 );
 
     // STEP EVENT BITS
@@ -536,7 +537,9 @@ module trace_recorder (
             depth = arrival_queue_count + event_valid[0] + event_valid[1] + event_valid[2] + event_valid[3];
             if (depth > hwm_arrival_queue)
                 hwm_arrival_queue = depth;
-            depth = pending_queue_count + pending_pushed;
+            // The queue keeps its oldest entry in a register ahead of the RAM
+            // count, and a push reaches the queue a cycle late.
+            depth = pending_queue_count + pending_front + pending_pushed;
             if (depth > hwm_pending_queue)
                 hwm_pending_queue = depth;
             cycle = cycle + 1;
