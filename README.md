@@ -32,9 +32,12 @@ checks that the others are on the path.
 | `make ring` | synthesizes, places, routes and packs the I/O ring with a stand-in core |
 | `make synth`, `make pack` | synthesizes the whole design and packs it for the device |
 | `make pnr-seeds` | places and routes the whole design on seeds 1 to 4 and checks every clock and hold |
+| `make pnr-record FLOW_RECORD_SEED=n` | a recording run of one seed: finishes even when a clock misses, writes the report, the congestion by unit and the placement picture; not a sign-off |
 | `make full` | synthesis, all seeds and the bitstream, from committed files only |
 | `make model` | runs both Murphi models (outside CI, about 4 minutes) |
-| `make top-smoke`, `make top-long` | the top-level testbench in Icarus and in Verilator |
+| `make top-smoke`, `make top-long`, `make top-ecc` | the top-level testbench in Verilator: smoke, the long cases, and stored-word errors |
+| `make top-smoke-icarus` | the bring-up case in Icarus |
+| `make top-smoke-bad` | plants each RTL fault of `tests/cases/top/*.sed` and requires the smoke case to fail |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
@@ -43,59 +46,64 @@ checks that the others are on the path.
 ## Status
 
 Figures come from the runs recorded under `runs/`. Each unit was timed alone
-on the RTL as first committed, in the commit named in the last column; later
-commits changed those units only in small ways noted in their history. The
-design is complete at full size in RTL and integrated behind `fic_top`, but
-it does not yet meet its clocks, and the full device does not yet route.
-`make test` passes with two listed misses, the full-design lint (known
-issue 1) and the top-level smoke case (known issue 9). The planted faults of `tests/mutations.tsv` (one in the
-LPF, one in the flow, two in the cell memory RTL, three in the model, one of
-them shown equivalent) are each caught.
+on the RTL as committed in the commit named in the last column. The design
+is complete at full size in RTL and integrated behind `fic_top`, and the
+full device places and routes on four seeds with a floorplan for the cell
+memory. `tx` and planes 2 and 3 meet 150 MHz on every seed. `core` misses
+its clock by a factor of eight because of admission, and planes 0 and 1
+miss theirs because their crossing FIFOs were placed far from them (known
+issues 1 and 3). `make test` runs the suite of
+`tests/suite.tsv` with no listed miss; the planted faults of
+`tests/mutations.tsv` (one in the LPF, one in the flow, two in the cell
+memory RTL, three in the model, one of them shown equivalent) are each
+caught.
 
 | Area | State | Commit |
 |---|---|---|
-| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 8fc60ad |
+| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 9d8833a |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4 (`runs/ioring`) | 3e71864 |
-| Reference model | bit-exact model of `core`, 115 unit tests pass, trace replay with a planted mismatch caught | dc2a0c2 |
-| Murphi models | message and pipeline models pass in 82 s and 109 s; seven broken variants are each caught (`make model`, `make model-selftest`) | 1aeca2b |
-| Receive plane (`plane_rx`, `plane_fifo`) | 13 bench runs pass, including an `rx` reset at each gather word; alone 178 to 184 MHz against 200 (`runs/planerx-ooc`) | f104cec |
-| Admission (`admit`) | equal to the model cycle by cycle; alone 10.4 MHz against 120 (`runs/admit-ooc`) | dc8c0fe |
-| Cell memory (`cell_bank`, `cell_read`) | SECDED tests pass; each unit alone over 120 MHz, the six banks together congest (`runs/cellbank-ooc`) | 2b4a41b |
-| Reorder (`reorder`) | equal to the model over 660,000 cycles; alone 74 to 80 MHz against 120 (`runs/reorder-ooc`) | c69fdd1 |
+| Reference model | bit-exact model of `core`, 124 unit tests pass, trace replay with a planted mismatch caught | b7f62cd |
+| Murphi models | message model 5.9 M states in 86 s, six-stage pipeline model 7.1 M states in 93 s; eight broken variants are each caught (`make model`, `make model-selftest`) | b7f62cd |
+| Receive plane (`plane_rx`, `plane_fifo`) | 13 bench runs pass, including an `rx` reset at each gather word and the word-serial write-out; alone 214 to 219 MHz against 200 (`runs/planerx-ooc`) | bfcbd93 |
+| Admission (`admit`) | equal to the model cycle by cycle; lint-clean; alone 10.4 MHz against 120 (`runs/admit-ooc`) | f2c3134 |
+| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches and planted faults pass; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
+| Reorder (`reorder`) | six-stage pipeline, equal to the model over ten runs of 60,000 cycles; alone 95 to 104 MHz against 120 (`runs/reorder-ooc`) | b7f62cd |
 | Class queues and scheduler | equal to the model; alone 132 to 136 MHz against 120 (`runs/queues-ooc`) | 4285b2a |
-| Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | e3829b4 |
+| Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output, tx reset between a departure and its start covered; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
-| Whole device | 65,044 of 83,640 LUT after packing, 18,563 flip-flops and 159 of 208 EBR; placement estimates `core` at 9 MHz and the planes at 94 to 148 MHz, and the router does not converge (`runs/full-device-1`) | 5404074 |
-| Top-level testbench | the core boundary matches the model on every field; oversubscription (123,223 cycles, no lossless loss, headroom marks at most 17 of 38, pause latency at most 109 ns), full rate, three arrivals of one context and the R2 case pass; the smoke case fails one check | f29f10c |
+| Whole device | routes on seeds 1 to 4; 65,944 of 83,640 LUT after packing, 18,728 flip-flops, 159 of 208 EBR; routed `core` 10.7 to 11.0 MHz, `tx` 175 to 212, planes 2 and 3 155 to 175, planes 0 and 1 124 to 145 (`runs/full-device-3`) | 45771ba |
+| Top-level testbench | the core boundary matches the model on every field; smoke (with a divider-plane clock stop), ECC errors, oversubscription, full rate, three arrivals of one context and the R2 case pass; a checker asserts the write and read order of every memory column | 9d8833a |
 
 ## Known issues
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. Admission routes at 10.4 MHz alone, because the pool
-   limits and counter updates are computed with wide arithmetic after the
-   four decisions (review finding R9). A third structure, with small
-   registered flags corrected by registered deltas, routed alone at 22.8 MHz
-   on one seed; it is not committed, because it also needs register writes
-   to land on a slower schedule than the specification and the model give
-   them now, and its flag loop is still too deep. Three attempts have now
+1. `core` misses 90 MHz. Admission routes at 10.4 MHz alone and 10.5 to
+   10.8 MHz in the full device, because the pool limits and counter updates
+   are computed with wide arithmetic after the four decisions (review
+   finding R9). A third structure, with small registered flags corrected by
+   registered deltas, routed alone at 22.8 MHz on one seed; it is not
+   committed, because it also needs register writes to land on a slower
+   schedule than the specification and the model give them, it is more than
+   twice the size, and its flag loop is still too deep. Three attempts have
    missed, so this target stays listed: best committed figure 10.4 MHz,
-   best seen 22.8 MHz. The committed unit also fails the full-design lint
-   with width and unused-signal warnings.
-2. The reorder engine routes at 74 to 80 MHz alone. Its R2 step needs a
-   pipeline stage of its own for the record tests, which moves releases by
-   one cycle and changes the specification, the model and the pipeline
-   model together.
-3. The receive planes reach 178 to 184 MHz alone against the 200 MHz that
-   leaves a third of margin, and 94 to 124 MHz in the full device. The CRC
-   step and the frame-end counters are the long paths.
-4. The full device does not route. The 648-bit write steering into six banks,
-   the 6-to-1 read mux and the assembly registers carry about half of the
-   router's congestion (`runs/full-device-1`). The proposed fix is a cell
-   memory written and read one 72-bit word per cycle.
-5. Hold is checked only through nextpnr's own hold report, which has not run
-   on a routed full device. Crossings are listed and synchronized but not
-   yet bounded in routed delays.
+   best seen 22.8 MHz.
+2. The reorder engine routes at 95 to 104 MHz alone against the 120 MHz that
+   leaves a third of margin. Its worst paths are the R4 decision fanning out
+   to the 241-bit record; a further split of the decision or a narrower
+   record (the bitmap in a RAM of its own) is the next step.
+3. In the full device planes 0 and 1 reach 124 to 145 MHz against 150
+   (`runs/full-device-3`). Their worst paths run from the receiver into its
+   crossing FIFO's block RAM, which the placer put far from the plane. The
+   floorplan now also places each crossing FIFO at the left end of the EBR
+   row nearest its plane; see the README's last run for whether that is
+   routed. The reset nets that led the second run are fixed.
+4. The six banks with the read path do not route at 120 MHz out of context
+   (`runs/cellbank-ooc`); in the full device they route with the floorplan
+   of `doc/pins.rst`.
+5. Hold is not analysed: nextpnr-ecp5 printed no hold report for the routed
+   full device. Crossings are listed, synchronized and their routed delays
+   recorded (`runs/full-device-2`), but no constraint bounds them.
 6. The PLL-plane SCLK phase is derived from the modelled part of the routed
    clock delays only (`runs/ioring`); a trained phase through the PLL's
    dynamic phase port is proposed, not built.
@@ -103,19 +111,20 @@ Each entry gives its reason. Targets stay as the specification sets them.
    written; the QSPI budget is in the interface note with its assumed board
    figures.
 8. Line coverage of the testbench, the smoke test on the synthesized netlist
-   and the four-state start-up run in Icarus have not been run.
-9. The top-level smoke case fails one check: when the forwarded clock of a
-   divider plane stops, its receiver keeps its lock, reads as up when the
-   clock returns and loses the cells sprayed onto it before it relocks
-   (review finding F2). The fix, resetting the receiver on a heartbeat
-   silence, is not built. The long cases pass and agree with the model.
-   No run yet drives late, duplicate or beyond-window discards, relearns or
-   flushes at top level; those are covered by the reorder unit bench only.
-10. A line departure decided in the cycle a `tx` reset reaches the line FIFO
-    can be refused, losing that cell, because the FIFO's ready flag reaches
-    the scheduler one cycle late.
+   and the four-state start-up run in Icarus have not been run. The
+   bitstream has not been packed from a routed full device.
+9. No top-level run drives late, duplicate or beyond-window discards,
+   relearns or flushes; those are covered by the reorder unit bench only. No
+   top-level run stops the clock of a PLL plane, stops one plane twice,
+   stops a clock around a `core` reset or while a plane waits for a target.
+10. With the six-stage reorder pipeline the issue wait adds up to six cycles
+    to the gap timer, which the gap-timeout cap does not count. At the
+    default of 4 us a full-rate lossy context can, in the worst case, put one
+    number past the window; lossless classes are held by the window term.
 11. The divider and PLL resets and the edge-clock stop are tied inactive;
-    no start-up sequence drives them.
+    no start-up sequence drives them. A divider plane whose clock returns
+    after a stop should take the ECLK stop and CLKDIVF reset sequence
+    before its receiver leaves reset.
 12. An overflow of the reorder arrival queue is only pulsed, not counted. It
     cannot happen at the specification's rates.
 13. Reorder timer stamps are 8 bits, so a stray timer left running in a
@@ -127,7 +136,15 @@ Each entry gives its reason. Targets stay as the specification sets them.
 15. A `tx` reset in the cycles between a line frame's release and its last
     bit leaving the ODDRX2F can cut that frame at the pins.
 16. The DP16KD and ODDRX1F behaviour in simulation comes from our own models;
-    no vendor model was run.
+    no vendor model was run. The bank's idle output is zeroed in logic, not
+    with the DP16KD output-register reset, whose behaviour no source at hand
+    confirms.
 17. ABC9's don't-care pass and its closing equivalence check are turned off
     in synthesis, because on the admission logic they ran for more than 20
     and 17 minutes. Nothing yet checks the mapped netlist against the RTL.
+    The retimed receive CRC was compared with the earlier one outside the
+    repository only.
+18. A planted fault that turns off the bank's DP16KD output registers is
+    equivalent at the ports (a column is read at most once in nine cycles),
+    so it is kept under `tests/cases/cellbank/equivalent/` and not run.
+19. Each plane FIFO's word select for the write-out takes about 520 LUT4.
