@@ -1,19 +1,35 @@
-# Cell memory floorplan, read by nextpnr-ecp5 with --pre-place.
+# Floorplan, read by nextpnr-ecp5 with --pre-place.
 # The four EBR rows of the LFE5U-85F are at Y 22, 46, 70 and 82. Left to
-# itself the placer packs all six banks into the two lower rows, and the
-# routing between them overflows, so each bank is given a row.
+# itself the placer packs all six banks of the cell memory into the two lower
+# rows, and the routing between them overflows, so each bank is given a row.
 BANK_ROWS = {0: 22, 1: 22, 2: 46, 3: 46, 4: 70, 5: 82}
 
 for row in sorted(set(BANK_ROWS.values())):
     ctx.createRectangularRegion(f"ebr_row_{row}", 0, row, 126, row)
 
+# Crossing FIFOs at the left end of the EBR row nearest their plane. In the
+# third run the FIFO of plane 1 went to X 87 of row 46, because the banks
+# filled most of the rows near the planes, and the receiver's write address
+# crossed the die to it (7.8 ns).
+FIFO_REGIONS = {0: (22, 0, 20), 1: (22, 0, 20), 2: (46, 0, 20), 3: (82, 0, 20)}
+
+for plane, (row, x0, x1) in FIFO_REGIONS.items():
+    ctx.createRectangularRegion(f"fifo_{plane}", x0, row, x1, row)
+
+fifos_placed = set()
 banks_placed = set()
 for name, cell in ctx.cells:
     if cell.type == "DP16KD" and name.startswith("core.memory["):
         bank = int(name[len("core.memory["):].split("]")[0])
         ctx.constrainCellToRegion(name, f"ebr_row_{BANK_ROWS[bank]}")
         banks_placed.add(bank)
+    elif cell.type == "DP16KD" and name.startswith("core.receive[") and ".fifo.memory" in name:
+        plane = int(name[len("core.receive["):].split("]")[0])
+        ctx.constrainCellToRegion(name, f"fifo_{plane}")
+        fifos_placed.add(plane)
 
+if fifos_placed != set(FIFO_REGIONS):
+    raise RuntimeError(f"floorplan found the crossing FIFOs of planes {sorted(fifos_placed)} only")
 if banks_placed != set(BANK_ROWS):
     raise RuntimeError(f"floorplan found the block RAMs of banks {sorted(banks_placed)} only")
 

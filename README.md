@@ -49,10 +49,10 @@ Figures come from the runs recorded under `runs/`. Each unit was timed alone
 on the RTL as committed in the commit named in the last column. The design
 is complete at full size in RTL and integrated behind `fic_top`, and the
 full device places and routes on four seeds with a floorplan for the cell
-memory. `tx` and planes 2 and 3 meet 150 MHz on every seed. `core` misses
-its clock by a factor of eight because of admission, and planes 0 and 1
-miss theirs because their crossing FIFOs were placed far from them (known
-issues 1 and 3). `make test` runs the suite of
+memory and the crossing FIFOs. On seeds 1 and 3 `tx` and all four planes
+meet 150 MHz; on seeds 2 and 4 one or two planes miss by up to 8 %. `core`
+misses its clock by a factor of eight because of admission (known issues 1
+and 3). `make test` runs the suite of
 `tests/suite.tsv` with no listed miss; the planted faults of
 `tests/mutations.tsv` (one in the LPF, one in the flow, two in the cell
 memory RTL, three in the model, one of them shown equivalent) are each
@@ -71,8 +71,8 @@ caught.
 | Class queues and scheduler | equal to the model; alone 132 to 136 MHz against 120 (`runs/queues-ooc`) | 4285b2a |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output, tx reset between a departure and its start covered; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
-| Whole device | routes on seeds 1 to 4; 65,944 of 83,640 LUT after packing, 18,728 flip-flops, 159 of 208 EBR; routed `core` 10.7 to 11.0 MHz, `tx` 175 to 212, planes 2 and 3 155 to 175, planes 0 and 1 124 to 145 (`runs/full-device-3`) | 45771ba |
-| Top-level testbench | the core boundary matches the model on every field; smoke (with a divider-plane clock stop), ECC errors, oversubscription, full rate, three arrivals of one context and the R2 case pass; a checker asserts the write and read order of every memory column | 9d8833a |
+| Whole device | routes on seeds 1 to 4; 65,944 of 83,640 LUT after packing, 18,728 flip-flops, 159 of 208 EBR; routed `core` 10.5 to 11.0 MHz, `tx` 152 to 180, planes 137.5 to 171.3, with `tx` and every plane met on seeds 1 and 3 (`runs/full-device-4`, floorplan of the next commit) | 45771ba |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters; smoke (with a divider-plane clock stop), ECC errors, oversubscription (123,223 cycles), full rate, three arrivals of one context and the R2 case pass; a checker asserts the write and read order of every memory column | 7d3e2a9 |
 
 ## Known issues
 
@@ -92,12 +92,13 @@ Each entry gives its reason. Targets stay as the specification sets them.
    leaves a third of margin. Its worst paths are the R4 decision fanning out
    to the 241-bit record; a further split of the decision or a narrower
    record (the bitmap in a RAM of its own) is the next step.
-3. In the full device planes 0 and 1 reach 124 to 145 MHz against 150
-   (`runs/full-device-3`). Their worst paths run from the receiver into its
-   crossing FIFO's block RAM, which the placer put far from the plane. The
-   floorplan now also places each crossing FIFO at the left end of the EBR
-   row nearest its plane; see the README's last run for whether that is
-   routed. The reset nets that led the second run are fixed.
+3. In the full device the planes reach 137.5 to 171.3 MHz against 150
+   (`runs/full-device-4`): every plane is met on seeds 1 and 3, plane 0
+   misses on seed 2 and planes 2 and 3 on seed 4. The worst paths are the
+   receiver's timer and state logic, mostly routing; another register stage
+   there, or a region keeping each receiver compact, is the next step. The
+   reset nets that led the second run and the distant crossing FIFOs that
+   led the third are fixed.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.

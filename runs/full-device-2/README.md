@@ -118,7 +118,8 @@ constraints (README known issue 5).
 
 - Register the receiver's reset locally, once per group of registers, and
   keep each domain's reset synchronizer beside the logic it resets through
-  the floorplan. The first is in the working tree; the next run checks both.
+  the floorplan. Both are in commit 45771ba and routed in
+  `runs/full-device-3`.
 - Admission stays listed (R9).
 
 ## Not checked
