@@ -50,10 +50,11 @@ on the RTL as committed in the commit named in the last column. The design
 is complete at full size in RTL and integrated behind `fic_top`, and the
 full device places and routes on four seeds with a floorplan for the cell
 memory and the crossing FIFOs. On seeds 1 and 3 `tx` and all four planes
-meet 150 MHz; on seeds 2 and 4 one or two planes miss by up to 8 %. `core`
+meet 150 MHz; on seeds 2 and 4 one or two planes miss by up to 9 %. `core`
 misses its clock by a factor of eight because of admission (known issues 1
-and 3). `make test` runs the suite of
-`tests/suite.tsv` with no listed miss; the planted faults of
+and 3). `make test` runs the suite of `tests/suite.tsv` with no listed
+miss; on a clean checkout of bb8c618 it passed all 26 checks in 16.4
+minutes. The planted faults of
 `tests/mutations.tsv` (one in the LPF, one in the flow, two in the cell
 memory RTL, three in the model, one of them shown equivalent) are each
 caught.
@@ -71,7 +72,7 @@ caught.
 | Class queues and scheduler | equal to the model; alone 132 to 136 MHz against 120 (`runs/queues-ooc`) | 4285b2a |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output, tx reset between a departure and its start covered; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
-| Whole device | routes on seeds 1 to 4; 65,944 of 83,640 LUT after packing, 18,728 flip-flops, 159 of 208 EBR; routed `core` 10.5 to 11.0 MHz, `tx` 152 to 180, planes 137.5 to 171.3, with `tx` and every plane met on seeds 1 and 3 (`runs/full-device-4`, floorplan of the next commit) | 45771ba |
+| Whole device | routes on seeds 1 to 4; 65,944 of 83,640 LUT after packing, 18,728 flip-flops, 159 of 208 EBR; routed `core` 10.5 to 11.0 MHz, `tx` 152 to 180, planes 137.5 to 171.3, with `tx` and every plane met on seeds 1 and 3 (`runs/full-device-4`) | 45771ba, floorplan 9f782fa |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters; smoke (with a divider-plane clock stop), ECC errors, oversubscription (123,223 cycles), full rate, three arrivals of one context and the R2 case pass; a checker asserts the write and read order of every memory column | 7d3e2a9 |
 
 ## Known issues
