@@ -395,23 +395,40 @@ gives the reserve ``G[c]``, the pool size ``P``, the headroom ``H[c]`` (zero for
 a lossy class), the pool factor ``alpha[c] = 2^a[c]`` with ``a[c]`` from -7 to
 +3, and whether the class is lossless.
 
-The pool limit of class *c* is ``alpha[c] * (P - pool)``, computed as a left
-shift by ``a[c]`` or a right shift by ``-a[c]`` with truncation, and zero when
-``pool >= P``.
+Pool use of class *c* is limited to ``alpha[c] * F`` with ``F = P - pool``, the
+free space of the pool, taken exactly and without truncation. We test it as a
+margin, which is negative whenever ``pool > P``:
+
+* ``a[c] >= 0``: ``m[c] = F * 2^a[c] - p[c]``,
+* ``a[c] < 0``: ``m[c] = F - p[c] * 2^-a[c]``.
+
+The pool test ``p[c] < alpha[c] * F`` holds exactly when ``m[c] > 0``. A pool
+admission of any class lowers every margin by ``2^a`` for ``a >= 0`` and by 1
+for ``a < 0``. One of class *c* itself lowers ``m[c]`` by a further 1 for
+``a >= 0`` and ``2^-a`` for ``a < 0``. Where a limit is quoted below it is the
+smallest ``p[c]`` that fails the test, ``F * 2^a`` or ``ceil(F / 2^-a)``, and
+zero when ``F <= 0``.
 
 An arrival of class *c* is decided by the first rule that applies:
 
 #. ``g[c] < G[c]``: admitted to the reserve, ``g[c]`` + 1.
-#. ``p[c] < limit[c]``: admitted to the pool, ``p[c]`` + 1.
+#. ``m[c] > 0``: admitted to the pool, ``p[c]`` + 1.
 #. Lossless and ``h[c] < H[c]``: admitted to headroom, ``h[c]`` + 1.
 #. Otherwise dropped and counted by class and by source. A drop in a lossless
    class is also counted as a lossless loss and raises the alarm interrupt.
 
 A departure of class *c* takes from headroom first, then from the pool, then
-from the reserve. Hence ``p[c] > 0`` and ``h[c] > 0`` each imply
-``g[c] = G[c]``. Headroom use is never folded into pool use, so a later fall
-of the pool limit does not look like headroom being consumed (review
-finding R3).
+from the reserve. The class queues register the departure of cycle *t* in
+cycle *t* - 1, and its region is judged then too, from the counters at the
+start of cycle *t* - 1 with the departure of that cycle applied: headroom if
+``h[c] >= 1``, else the pool if ``p[c] >= 1``, else the reserve. The arrivals
+of cycle *t* - 1 are not seen, and since arrivals only add, no counter ever
+goes below zero (review finding R11). A cell admitted to headroom in the
+cycle before can therefore see a departure of its class leave the reserve,
+so ``h[c] > 0`` or ``p[c] > 0`` with ``g[c] < G[c]`` can last until the
+headroom or pool use has drained. Headroom use is never folded into pool use,
+so a later fall of the pool limit does not look like headroom being consumed
+(review finding R3).
 
 Cells held in a reorder window, in a class queue or in the discard queue all
 count as use of their class. A cell counts from the cycle it is admitted until
@@ -428,10 +445,14 @@ counters left by those before it. The pointer starts at plane 0 after a
 ``core`` reset and advances by one plane every cycle, whether or not there
 are arrivals.
 
-The RTL must not chain four admission slices (review finding R9). It
-precomputes, from registered state, every comparison for zero to three
-earlier admissions of the same class in the cycle, so each admit bit is a
-direct function of registered compare bits and class-match bits.
+The RTL must not chain four admission slices (review finding R9). It keeps
+the reserve room, headroom room and pool margin of every class in registers,
+and forms from them in each cycle every compare bit that the next cycle can
+read, for every count of admissions that this cycle can end with. At the end
+of the cycle it selects, for each arrival slot of the next cycle, the bits of
+that slot's class. The class of a cell is known a cycle before it is
+presented, because its header is gathered first, so each decision is a direct
+function of registered compare bits and class-match bits.
 
 Bank choice
 ~~~~~~~~~~~
@@ -445,17 +466,30 @@ Every plane has a target, a registered bank and pointer taken from that bank's
 free list, chosen a cycle ahead. The four targets are always in different
 banks, so every bank needs only its native write port.
 
-At the end of each cycle, first, every plane that waited for lack of a target
-in the cycle takes over, in plane order, the target of the lowest-numbered
-plane that presented no arrival in the cycle and still holds one. A target
-held by an idle plane would otherwise keep the only bank with free pointers
-from a plane that needs it. Then every plane without a target, in plane
-order 0 to 3, scans the banks
-from ``bank_next`` cyclically and takes the first bank that no other target
-holds and whose free list is not empty. It pops that bank's head and sets
-``bank_next`` to the following bank. ``bank_next`` starts at 0. A ``core``
-reset leaves every plane without a target, and the first targets are chosen
-at the end of cycle 0, so an arrival presented in cycle 0 waits one cycle.
+Targets are refilled from the state at the start of the cycle, so the
+choice never waits for the decisions of the cycle. At the end of each cycle,
+in this order:
+
+#. Handover. Every plane that waited for lack of a target in the previous
+   cycle and held no target at the start of this one takes over, in plane
+   order, the target of the lowest-numbered plane that held one at the start
+   of the cycle and presented no arrival in it. A target held by an idle plane
+   would otherwise keep the only bank with free pointers from a plane that
+   needs it.
+#. Scan. The lowest-numbered plane that held no target at the start of the
+   cycle and took none over scans the banks from ``bank_next`` cyclically. It
+   takes the first bank that no target held at the start of the cycle lies
+   in and whose free list is not empty, pops that bank's head and sets
+   ``bank_next`` to the following bank. At most one plane scans per cycle.
+
+``bank_next`` starts at 0. A ``core`` reset leaves every plane without a
+target. Planes 0 to 3 get their first targets at the end of cycles 0 to 3, so
+an arrival presented in cycle 0 waits at least one cycle. A plane that uses
+its target in cycle *t* holds the next one from the end of cycle *t* + 1 at the
+earliest, or up to three cycles later when other planes scan first. A plane
+presents at most one cell per 11 cycles, the time to gather nine words, so the
+refill costs an arrival nothing unless every bank with free pointers is held.
+The testbench asserts the spacing on every plane.
 
 A pointer freed in cycle *t* is pushed onto its free list at the end of cycle
 *t* + 1, and can be taken as a target from the end of cycle *t* + 2.
@@ -483,22 +517,49 @@ The hardware keeps
 
     ``sum(G) + max(P, pool) + sum(max(H[c], h[c])) <= 3072``
 
-at every instant (review finding R8). A write whose own values break the sum,
-with ``pool`` and ``h`` taken as zero, is refused and flagged. Otherwise, a fall
-of ``G[c]``, ``H[c]`` or ``P`` applies in the cycle after the write. When
-``G[c]`` falls below ``g[c]``, the excess moves from reserve use to pool use in
-that cycle. A rise waits, with its pending bit set, until the sum with the new
-value holds, and then applies in one cycle. A later write to the same field
-replaces a pending value. The pending bits can be read by the host.
+at every instant (review findings R8 and R12). A write to ``G[c]``, ``H[c]``
+or ``P`` and a change of ``a[c]``, the lossless flags or ``hyst`` reach the
+admission rules only in an admission hold of eight cycles. While the hold
+lasts no arrival is decided, so the new constants and margins can be formed
+out of the admission loop. A hold is requested in cycle *t* by a write of
+``G[c]``, ``H[c]`` or ``P`` presented in *t*, by a write waiting in the
+one-entry write buffer, by a class setting that differs from the one
+admission applies, or by the rise check below. If no hold is under way in
+*t*, cycles *t* + 1 to *t* + 8 are hold cycles 1 to 8:
 
-A write presented in cycle *t* takes effect from cycle *t* + 1. At the end of
-every cycle the first pending rise, in the order ``G[0]`` to ``G[7]``, ``P``,
-``H[0]`` to ``H[7]``, whose sum holds is applied, and at most one rise applies
-per cycle. The invariant needs no more, and one rise per cycle keeps the
-check to 17 independent sums. A refused write
-leaves a pending value of the same field in place. When ``G[c]`` rises, pool use
-and then headroom use of the class move back into the reserve up to the new
-value, so a full reserve still comes before any pool or headroom use.
+* An arrival presented in a hold cycle is not decided. It waits in its
+  assembly register, changes no counter and is not counted as a wait.
+* The class queues register no departure in hold cycles 1 to 8. The
+  departure of cycle *t* + 1 applies as usual, cycles *t* + 2 to *t* + 9 have
+  none, and the counters stand still from the end of hold cycle 1 to the
+  start of cycle *t* + 9.
+* At the end of hold cycle 2 the write is judged. It is refused and flagged if
+  its own values break the sum, with ``pool`` and ``h`` taken as zero.
+  Otherwise a fall (a value at or below the current one) applies at once and
+  a rise becomes pending, replacing a pending value of the same field. When
+  ``G[c]`` falls below ``g[c]``, the excess moves from reserve use to pool use
+  in that cycle, so a fall never frees room that cells still hold. The class
+  settings take the values that their registers hold in hold cycle 2.
+* At the end of hold cycle 5 the first pending rise, in the order ``G[0]`` to
+  ``G[7]``, ``P``, ``H[0]`` to ``H[7]``, for which the sum holds with the new
+  value applies. At most one rise applies per hold. When ``G[c]`` rises, pool
+  use and then headroom use of the class move back into the reserve up to the
+  new value.
+* Arrivals are decided again from cycle *t* + 9.
+
+The write applied in a hold is the one presented in the cycle that requested
+it. A write presented while a hold is under way waits in the write buffer and
+requests the next hold. Writes must be at least ten cycles apart. Register
+writes over QSPI are far slower, and the testbench asserts the spacing. A
+request in a hold cycle starts nothing, so between two holds at least one
+cycle decides arrivals.
+
+The rise check runs outside holds on registered state. At the end of cycle
+*t* it requests a hold if some pending rise fits the sum as the constants and
+counters stood at the start of cycle *t* - 2. Without a write the sum only
+falls, because an admission needs ``pool < P`` or ``h[c] < H[c]``, so a rise
+that fits on the older state still fits. A pending value can be read by the
+host, and the pending bits too.
 
 Reset defaults
 ~~~~~~~~~~~~~~
@@ -538,24 +599,30 @@ cycle's departure and arrivals. It is set in class *c*, if the class is
 lossless, when any of these holds:
 
 * ``h[c] > 0``,
-* ``g[c] = G[c]`` and ``p[c] >= limit[c]``,
+* ``g[c] >= G[c]`` and ``m[c] <= 0``,
 * some context of the class has its highest seen sequence number 86 or more
   past its expected number (the window term, review finding R7).
 
 It clears when all of these hold:
 
 * ``h[c] = 0``,
-* ``g[c] + min(hyst, G[c]) <= G[c]`` or ``p[c] + hyst < limit[c]``,
+* ``g[c] + min(hyst, G[c]) <= G[c]`` or ``p[c] + hyst < alpha[c] * F``,
+  which is ``m[c] > hyst`` for ``a[c] >= 0`` and ``m[c] > hyst * 2^-a[c]``
+  for ``a[c] < 0``,
 * no context of the class meets the window term.
 
 Setting wins over clearing, and the level holds between the two. ``hyst`` is
-a register, 8 cells by default. A lossy class never sends XOFF.
+a register, 8 cells by default. A lossy class never sends XOFF. In hold cycles
+1 to 7 of an admission hold the occupancy terms are not evaluated and XOFF
+keeps its level, except that the window term can still set it. The end of
+hold cycle 8 evaluates every term again with the new settings. A departure
+can only clear XOFF, so the hold delays no set that an admission causes.
 
 The reserve clause matters. A class whose reserve has room is never held in
 XOFF by the pool, even when another class has taken the pool limit to zero or
 ``P`` is zero. The ``min`` lets a class with ``G[c]`` below ``hyst`` clear once
 its reserve is empty. A lossless class with ``G[c] = 0`` and no pool share stays
-in XOFF, because it has no buffer to offer. ``hyst`` is 8 bits. Because the limit moves with the free space of the pool,
+in XOFF, because it has no buffer to offer. ``hyst`` is 8 bits. Because the margin moves with the free space of the pool,
 another class filling the pool can set XOFF for class *c* without any
 admission of class *c* (review finding R3).
 
@@ -613,9 +680,11 @@ complete cell in the crossing FIFO, since the ``core`` side reads a cell in
 11 cycles and a plane delivers one every 24. This holds while ``core`` is
 not stalled. A plane waits for a target only while every bank with free
 pointers is held by another plane. A plane that holds a target and presents
-no cell hands it over at the end of the cycle, and a plane presents at most
-one cell per 11 cycles, so while any free pointer exists a wait ends within
-11 cycles.
+no cell hands it over at the end of the cycle after the wait, and a plane
+presents at most one cell per 11 cycles, so while any free pointer exists a
+wait ends within 13 cycles. An admission hold stops decisions for eight
+cycles at most once per write, well inside the 24 cycles in which a plane
+delivers a cell.
 
     ``H >= 15 cells/us x (0.5 us + 1.5 us) + 8 = 38 cells``
 
@@ -957,6 +1026,14 @@ of ``Q[c] - 1`` and sends one. A class passed over with no cells has its
 deficit cleared. After reset the current class is class 7 with a deficit of
 0, so class 0 is served first. The state changes only when a weighted class
 sends. The discard queue can depart while the line writer is busy.
+
+No departure is registered in the hold cycles of an admission hold (see
+`Register writes`_). Discards keep entering the discard queue meanwhile. It
+holds 32 entries, in distributed RAM, and only events that were queued before
+the hold can produce discards while decisions stand still, so it cannot fill
+while writes keep their spacing. The testbench asserts that it never
+overflows. A hold costs the line at most one departure, since line departures
+are at least nine cycles apart.
 
 A departing cell is read one word per cycle from its bank, checked and
 corrected, and written into the line FIFO. Its pointer is freed in the

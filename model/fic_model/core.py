@@ -10,6 +10,10 @@ NO_ARRIVALS = [None] * PLANES
 ALL_UP = [True] * PLANES
 CYCLES_PER_TICK = 90
 LINE_WRITER_CYCLES = 9
+HOLD_CYCLES = 8                 # admission hold of a register write
+HOLD_WRITE_CYCLE = 2            # the write and the class settings apply at its end
+HOLD_RISE_CYCLE = 5             # the first fitting pending rise applies at its end
+RISE_CHECK_LAG = 2              # the rise check reads the state of two cycles back
 
 
 class Arrival(NamedTuple):
@@ -123,10 +127,26 @@ class Core:
         self.priority = 0
         self.xoff = 0
         self.pending = PendingWrites()
+        self.region_basis = ([0] * CLASSES, [0] * CLASSES, [0] * CLASSES)
+
+        # class settings as admission applies them, taken over in a hold
+        self.applied_alpha = list(self.cfg.alpha_shift)
+        self.applied_lossless = list(self.cfg.lossless)
+        self.applied_hyst = self.cfg.hyst
+
+        # admission hold
+        self.hold = 0                   # hold cycle of this cycle, 0 outside a hold
+        self.hold_write = None
+        self.write_buffer = None
+        self.departure_blocked = False
+        self.rise_history = deque(maxlen=RISE_CHECK_LAG + 1)
 
         # banks; no targets until the end of the first cycle
         self.free = [deque(range(b * BANK_CELLS, (b + 1) * BANK_CELLS)) for b in range(BANKS)]
         self.targets = [None] * PLANES
+        self.start_targets = [None] * PLANES
+        self.waited_last = []
+        self.receivers = []
         self.bank_next = 0
         self.freed_now = None
         self.freed_last = None
@@ -151,12 +171,28 @@ class Core:
 
     # VIEWS
 
+    def margin(self, c):
+        """Pool margin of class c: a pool admission needs it above zero."""
+        free = self.cfg.P - self.pool
+        shift = self.applied_alpha[c]
+        if shift >= 0:
+            return (free << shift) - self.p[c]
+        return free - (self.p[c] << -shift)
+
+    def margin_hyst(self, c):
+        """The margin above which the pool clause clears XOFF."""
+        shift = self.applied_alpha[c]
+        return self.applied_hyst if shift >= 0 else self.applied_hyst << -shift
+
     def limit(self, c):
+        """The most pool cells class c can hold now, for tests and reports."""
         free = self.cfg.P - self.pool
         if free <= 0:
             return 0
-        shift = self.cfg.alpha_shift[c]
-        return free << shift if shift >= 0 else free >> -shift
+        shift = self.applied_alpha[c]
+        if shift >= 0:
+            return free << shift
+        return -((-free) >> -shift)         # ceil(free / 2^-a)
 
     def context(self, index):
         return ContextView(self.reorder.contexts[index], index)
@@ -171,13 +207,17 @@ class Core:
         cfg = self.cfg
         counters = self.counters
         g, p, h = self.g, self.p, self.h
+        hold = self.hold
+        self.rise_history.append((list(cfg.G), list(cfg.H), cfg.P, self.pool, list(h)))
+        self.start_targets = list(self.targets)
 
         departure = self.depart(cin.line_ready)
+        self.region_basis = (list(g), list(p), list(h))
 
         # arrivals in rotating plane order
         decisions = [None] * PLANES
         events = []
-        G, H, lossless = cfg.G, cfg.H, cfg.lossless
+        G, H, lossless = cfg.G, cfg.H, self.applied_lossless
         arrivals = cin.arrivals
         if arrivals != NO_ARRIVALS:
             check_arrivals(arrivals)
@@ -188,10 +228,13 @@ class Core:
             arrival = arrivals[plane]
             if arrival is None:
                 continue
+            if hold:
+                decisions[plane] = Decision(plane, "hold", None)
+                continue
             c = arrival.cls
             if g[c] < G[c]:
                 region = "reserve"
-            elif p[c] < self.limit(c):
+            elif self.margin(c) > 0:
                 region = "pool"
             elif lossless[c] and h[c] < H[c]:
                 region = "headroom"
@@ -266,6 +309,8 @@ class Core:
     # DEPARTURE SLOT
 
     def depart(self, line_ready):
+        if self.departure_blocked:
+            return None
         if self.discard_queue:
             pointer, c, source, seq = self.discard_queue.popleft()
             kind = "discard"
@@ -281,14 +326,17 @@ class Core:
         else:
             return None
 
-        # headroom first, then pool, then reserve
-        if self.h[c]:
+        # headroom first, then pool, then reserve, judged a cycle ahead
+        basis_g, basis_p, basis_h = self.region_basis
+        if basis_h[c]:
             self.h[c] -= 1
-        elif self.p[c]:
+        elif basis_p[c]:
             self.p[c] -= 1
             self.pool -= 1
         else:
+            assert basis_g[c], f"departure of class {c} with no use"
             self.g[c] -= 1
+        assert min(self.g[c], self.p[c], self.h[c]) >= 0, f"class {c} counter below zero"
         self.freed_now = pointer
         return Departure(kind, c, source, seq, pointer)
 
@@ -348,19 +396,25 @@ class Core:
     # PAUSE
 
     def update_xoff(self):
-        cfg = self.cfg
+        lossless = self.applied_lossless
         term_count = self.reorder.term_count
+        if 0 < self.hold < HOLD_CYCLES:
+            for c in range(CLASSES):
+                if lossless[c] and term_count[c] > 0:
+                    self.xoff |= 1 << c
+            return
         xoff = 0
         for c in range(CLASSES):
-            if not cfg.lossless[c]:
+            if not lossless[c]:
                 continue
-            g, p, h, G = self.g[c], self.p[c], self.h[c], cfg.G[c]
-            limit = self.limit(c)
+            g, h, G = self.g[c], self.h[c], self.cfg.G[c]
+            margin = self.margin(c)
             term = term_count[c] > 0
-            if h > 0 or (g >= G and p >= limit) or term:
+            if h > 0 or (g >= G and margin <= 0) or term:
                 xoff |= 1 << c
             elif self.xoff >> c & 1:
-                clear = (h == 0 and (g + min(cfg.hyst, G) <= G or p + cfg.hyst < limit)
+                clear = (h == 0 and (g + min(self.applied_hyst, G) <= G
+                                     or margin > self.margin_hyst(c))
                          and not term)
                 if not clear:
                     xoff |= 1 << c
@@ -381,9 +435,9 @@ class Core:
         self.appending = []
 
         # handover, scan, then the pointer freed last cycle
-        if waited:
-            self.hand_over(sorted(waited), cin.arrivals)
-        self.choose_targets()
+        self.hand_over(cin.arrivals)
+        self.choose_target()
+        self.waited_last = waited
         if self.freed_last is not None:
             self.free[self.freed_last >> 9].append(self.freed_last)
         self.freed_last = self.freed_now
@@ -400,27 +454,34 @@ class Core:
         self.cycle += 1
         return refused
 
-    def hand_over(self, waited, arrivals):
-        # A plane whose arrival was dropped presented one, so it keeps its target.
+    def hand_over(self, arrivals):
+        # A plane that waited last cycle takes the target of the lowest idle plane.
+        start = self.start_targets
+        self.receivers = [plane for plane in self.waited_last if start[plane] is None]
+        if not self.receivers:
+            return
         targets = self.targets
         donors = [plane for plane in range(PLANES)
-                  if arrivals[plane] is None and targets[plane] is not None]
-        for plane, donor in zip(waited, donors):
+                  if arrivals[plane] is None and start[plane] is not None]
+        for plane, donor in zip(self.receivers, donors):
             targets[plane] = targets[donor]
             targets[donor] = None
+        self.receivers = self.receivers[:len(donors)]
 
-    def choose_targets(self):
-        targets = self.targets
+    def choose_target(self):
+        # One plane a cycle, judged on the targets held at the start of the cycle.
+        start = self.start_targets
+        taken = {t >> 9 for t in start if t is not None}
         for plane in range(PLANES):
-            if targets[plane] is not None:
+            if start[plane] is not None or plane in self.receivers:
                 continue
-            taken = {t >> 9 for t in targets if t is not None}
             for i in range(BANKS):
                 bank = (self.bank_next + i) % BANKS
                 if bank not in taken and self.free[bank]:
-                    targets[plane] = self.free[bank].popleft()
+                    self.targets[plane] = self.free[bank].popleft()
                     self.bank_next = (bank + 1) % BANKS
                     break
+            return
 
     def update_planes(self, plane_up):
         if plane_up == ALL_UP and self.plane_was_up == ALL_UP:
@@ -441,10 +502,9 @@ class Core:
     # REGISTER WRITES
 
     def write_registers(self, writes):
-        if not writes and not self.pending:
-            return []
         cfg = self.cfg
-        refused = []
+        hold = self.hold
+        request = False
         for write in writes:
             key, value = parse_write(write)
             name, index = split_key(key)
@@ -454,44 +514,87 @@ class Core:
                     setattr(cfg, name, value)
                 else:
                     getattr(cfg, name)[index] = value
-                continue
-
-            # own values alone must fit
-            current = self.register(name, index)
-            if cfg.total() - current + value > CELLS:
-                self.counters["write_refused"] += 1
-                refused.append((key, value))
-                continue
-            if value <= current:
-                self.pending.pop(key, None)
-                self.set_register(name, index, value)
+            elif hold or self.hold_write is not None:
+                assert self.write_buffer is None, "register writes closer than a hold"
+                self.write_buffer = (key, value)
             else:
-                self.pending[key] = value
+                self.hold_write = (key, value)
+                request = True
 
-        # at most one pending rise a cycle, the first in a fixed order that fits
+        # the hold: arrivals wait, the departure slot idles, writes apply
+        refused = []
+        if hold == HOLD_WRITE_CYCLE:
+            refused = self.apply_write()
+        elif hold == HOLD_RISE_CYCLE:
+            self.apply_rise(self.pending_fit(cfg.G, cfg.H, cfg.P, self.pool, self.h))
+        if hold:
+            self.hold = hold + 1 if hold < HOLD_CYCLES else 0
+        else:
+            if self.write_buffer is not None and self.hold_write is None:
+                self.hold_write, self.write_buffer = self.write_buffer, None
+                request = True
+            if (cfg.alpha_shift != self.applied_alpha or cfg.lossless != self.applied_lossless
+                    or cfg.hyst != self.applied_hyst):
+                request = True
+            if self.pending and len(self.rise_history) > RISE_CHECK_LAG:
+                if self.pending_fit(*self.rise_history[0]) is not None:
+                    request = True
+            if request:
+                self.hold = 1
+        self.departure_blocked = hold != 0
+        return refused
+
+    def apply_write(self):
+        cfg = self.cfg
+        self.applied_alpha = list(cfg.alpha_shift)
+        self.applied_lossless = list(cfg.lossless)
+        self.applied_hyst = cfg.hyst
+        if self.hold_write is None:
+            return []
+        key, value = self.hold_write
+        self.hold_write = None
+        name, index = split_key(key)
+
+        # own values alone must fit
+        current = self.register(name, index)
+        if cfg.total() - current + value > CELLS:
+            self.counters["write_refused"] += 1
+            self.counters_changed = True
+            return [(key, value)]
+        if value <= current:
+            self.pending.pop(key, None)
+            self.set_register(name, index, value)
+        else:
+            self.pending[key] = value
+        return []
+
+    def pending_fit(self, G, H, P, pool, h):
+        """The first pending rise, in G, P, H order, that keeps the sum within memory."""
         for key in sorted(self.pending, key=rise_order):
             name, index = split_key(key)
             value = self.pending[key]
-            if self.committed_sum(name, index, value) <= CELLS:
-                del self.pending[key]
-                self.set_register(name, index, value)
-                break
-        return refused
+            reserve, headroom, pool_size = list(G), list(H), P
+            if name == "G":
+                reserve[index] = value
+            elif name == "H":
+                headroom[index] = value
+            else:
+                pool_size = value
+            total = (sum(reserve) + max(pool_size, pool)
+                     + sum(max(limit, use) for limit, use in zip(headroom, h)))
+            if total <= CELLS:
+                return key
+        return None
+
+    def apply_rise(self, key):
+        if key is None:
+            return
+        name, index = split_key(key)
+        value = self.pending.pop(key)
+        self.set_register(name, index, value)
 
     def register(self, name, index):
         return self.cfg.P if name == "P" else getattr(self.cfg, name)[index]
-
-    def committed_sum(self, name=None, index=None, value=None):
-        cfg = self.cfg
-        G, P, H = list(cfg.G), cfg.P, list(cfg.H)
-        if name == "G":
-            G[index] = value
-        elif name == "H":
-            H[index] = value
-        elif name == "P":
-            P = value
-        headroom = sum(max(limit, use) for limit, use in zip(H, self.h))
-        return sum(G) + max(P, self.pool) + headroom
 
     def set_register(self, name, index, value):
         cfg = self.cfg

@@ -132,7 +132,7 @@ class Bench:
         self._check(presented, out)
 
         for plane, item in enumerate(presented):
-            if item is not None and out.decisions[plane].region != "wait":
+            if item is not None and out.decisions[plane].region not in ("wait", "hold"):
                 self.queues[plane].popleft()
                 self.decided.append((out.cycle, plane, item, out.decisions[plane]))
         self.outs.append(out)
@@ -194,7 +194,7 @@ class Bench:
             assert (decision is None) == (presented[plane] is None), f"plane {plane} decision"
             if decision is None:
                 continue
-            assert decision.region in ADMITTED + ("drop", "wait")
+            assert decision.region in ADMITTED + ("drop", "wait", "hold")
             if decision.region in ADMITTED:
                 pointer = decision.pointer
                 assert 0 <= pointer < MEMORY, f"pointer {pointer}"
