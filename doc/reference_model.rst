@@ -70,8 +70,10 @@ match. The table gives them for an arrival decided in cycle *a*.
 A pointer freed by a departure in cycle *t* is pushed onto its free list at
 the end of *t* + 1, can become a target at the end of *t* + 2 and can be used
 by an arrival in *t* + 3. At the end of a cycle the targets change in three
-steps: the handover to waiting planes, the scan by planes without a target,
-and then the push of the pointer freed in the cycle before. A context queued
+steps, each judged on the targets held at the start of the cycle: the
+handover to planes that waited in the cycle before, the scan by the
+lowest-numbered plane without a target, and then the push of the pointer
+freed in the cycle before. A context queued
 by the pending rule in R4 can be issued in the next cycle, so one context
 makes at most one step every five cycles.
 
@@ -182,8 +184,10 @@ starts a comment. Cycles not listed have no arrival and keep the levels.
    * - ``w=NAME:V``
      - register write, with ``NAME`` such as ``P``, ``hyst`` or ``G7``
 
-A missing configuration line leaves the default. An arrival that waits is
-presented again by the assembly register, so it appears again in the trace.
+A missing configuration line leaves the default. An arrival that waits, for a
+target or through an admission hold, is presented again by the assembly
+register, so it appears again in the trace. A write token of ``G``, ``H`` or
+``P`` is the cycle in which the write reaches admission and requests a hold.
 
 Result format
 -------------
@@ -200,7 +204,7 @@ line also gives both levels. Pointers and sequence numbers are decimal.
      - Token
      - Meaning
    * - ``d``
-     - ``dP=REGION.PTR``, ``dP=drop``, ``dP=wait``
+     - ``dP=REGION.PTR``, ``dP=drop``, ``dP=wait``, ``dP=hold``
      - decision for plane *P*; region ``reserve``, ``pool`` or ``headroom``
        with the target used
    * - ``tgt``

@@ -536,7 +536,8 @@ admission applies, or by the rise check below. If no hold is under way in
 * At the end of hold cycle 2 the write is judged. It is refused and flagged if
   its own values break the sum, with ``pool`` and ``h`` taken as zero.
   Otherwise a fall (a value at or below the current one) applies at once and
-  a rise becomes pending, replacing a pending value of the same field. When
+  drops a pending value of the same field, and a rise becomes pending,
+  replacing a pending value of the same field. When
   ``G[c]`` falls below ``g[c]``, the excess moves from reserve use to pool use
   in that cycle, so a fall never frees room that cells still hold. The class
   settings take the values that their registers hold in hold cycle 2.

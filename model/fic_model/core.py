@@ -437,7 +437,7 @@ class Core:
         # handover, scan, then the pointer freed last cycle
         self.hand_over(cin.arrivals)
         self.choose_target()
-        self.waited_last = waited
+        self.waited_last = sorted(waited)
         if self.freed_last is not None:
             self.free[self.freed_last >> 9].append(self.freed_last)
         self.freed_last = self.freed_now

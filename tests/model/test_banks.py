@@ -7,28 +7,33 @@ def admitted_pointers(out):
 
 
 def test_free_list_order_one_plane():
-    """After reset the targets are banks 0 to 3 at address 0 and bank_next
-    is 4. Plane 0 alone then scans from bank_next past the banks held by
-    planes 1 to 3."""
+    """After four idle cycles the targets are banks 0 to 3 at address 0 and
+    bank_next is 4. Plane 0 alone, with a cell every other cycle, then scans
+    from bank_next past the banks held by planes 1 to 3."""
     bench = Bench(base_config(G={0: 100}))
     bench.line_ready = False
-    bench.step()
+    bench.run(PLANES)
+    assert bench.outs[-1].targets == [0, 512, 1024, 1536]
     pointers = []
     for _ in range(9):
         bench.send(0, 0, 0)
         pointers.append(admitted_pointers(bench.step())[0])
+        bench.step()
     assert pointers == [0, 2048, 2560, 1, 2049, 2561, 2, 2050, 2562]
 
 
 def test_free_list_order_four_planes():
+    """Four arrivals in one cycle, then four idle cycles in which planes 0
+    to 3 scan in turn from bank_next."""
     bench = Bench(base_config(G={0: 100}))
     bench.line_ready = False
-    bench.step()
+    bench.run(PLANES)
     rows = []
     for _ in range(4):
         for plane in range(PLANES):
             bench.send(plane, plane, 0)
         rows.append(admitted_pointers(bench.step()))
+        bench.run(PLANES)
     assert rows == [[0, 512, 1024, 1536],
                     [2048, 2560, 1, 513],
                     [1025, 1537, 2049, 2561],
@@ -38,7 +43,7 @@ def test_free_list_order_four_planes():
 def test_dropped_arrival_keeps_target():
     bench = Bench(base_config(G={1: 4}))
     bench.line_ready = False
-    bench.step()
+    bench.run(PLANES)
     bench.send(0, 0, 2)
     out = bench.step()
     assert out.decisions[0].region == "drop"
@@ -95,14 +100,116 @@ def test_full_memory_wait_and_freed_pointer_timing():
 
 
 def test_targets_in_distinct_banks_under_load():
-    """Four arrivals every cycle for a while: the bench checks in every cycle
-    that no bank takes two writes and no pointer is handed out twice."""
+    """Every plane presents a cell every 11 cycles, the fastest a plane can
+    gather one, all four in the same cycle. The four are admitted into four
+    different banks each time, and the bench checks in every cycle that no
+    bank takes two writes and no pointer is handed out twice."""
     bench = Bench(base_config(G={0: 1000}))
     bench.line_ready = False
-    bench.step()
-    for cycle in range(60):
+    bench.run(PLANES)
+    for round_number in range(60):
         for plane in range(PLANES):
-            bench.send(plane, (cycle * PLANES + plane) % 32, 0)
+            bench.send(plane, (round_number * PLANES + plane) % 32, 0)
         out = bench.step()
         banks = [bank(pointer) for pointer in admitted_pointers(out) if pointer is not None]
         assert len(set(banks)) == len(banks) == PLANES
+        bench.run(10)
+
+
+def test_one_plane_scans_per_cycle_under_overload():
+    """Four arrivals presented in every cycle, far faster than a plane can
+    gather. Only one plane scans per cycle and every plane presents a cell,
+    so no target is handed over. The first cycle admits four cells, the
+    second none, since no plane then holds a target, and every later cycle
+    admits the one cell whose plane scanned at the end of the cycle before.
+    Every other arrival waits."""
+    bench = Bench(base_config(G={0: 1000}))
+    bench.line_ready = False
+    bench.run(PLANES)
+    admitted = []
+    for cycle in range(60):
+        for plane in range(PLANES):
+            if not bench.queues[plane]:
+                bench.send(plane, (cycle * PLANES + plane) % 32, 0)
+        out = bench.step()
+        regions = [decision.region for decision in out.decisions]
+        admitted.append(regions.count("reserve"))
+        assert regions.count("reserve") + regions.count("wait") == PLANES
+    assert admitted == [PLANES, 0] + [1] * 58
+
+
+# TARGET REFILL
+
+def test_first_targets_at_end_of_cycles_0_to_3():
+    """After a reset no plane holds a target, and one plane scans per cycle
+    from bank_next = 0, so planes 0 to 3 take banks 0 to 3 at the ends of
+    cycles 0 to 3."""
+    bench = Bench(base_config())
+    targets = [bench.step().targets for _ in range(5)]
+    assert targets == [[0, None, None, None],
+                       [0, 512, None, None],
+                       [0, 512, 1024, None],
+                       [0, 512, 1024, 1536],
+                       [0, 512, 1024, 1536]]
+
+
+def test_refill_at_end_of_next_cycle_at_the_earliest():
+    """Plane 0 uses its target in cycle t. It held one at the start of t, so
+    it does not scan at the end of t, and an arrival presented in t + 1
+    waits. It scans at the end of t + 1 and is admitted in t + 2."""
+    bench = Bench(base_config(G={0: 100}))
+    bench.line_ready = False
+    bench.run(PLANES)
+    bench.send(0, 0, 0)
+    bench.send(0, 1, 0)
+    trail = []
+    for _ in range(3):
+        out = bench.step()
+        trail.append((out.decisions[0].region, out.targets[0]))
+    assert trail == [("reserve", None), ("wait", 2048), ("reserve", None)]
+
+
+def test_refill_of_four_planes_one_per_cycle():
+    """All four planes use their targets in cycle t. One plane scans per
+    cycle, the lowest without a target at the start of the cycle, so planes
+    0 to 3 hold new targets from the ends of t + 1 to t + 4, from bank_next
+    = 4 onwards, skipping the banks already held."""
+    bench = Bench(base_config(G={0: 100}))
+    bench.line_ready = False
+    bench.run(PLANES)
+    for plane in range(PLANES):
+        bench.send(plane, plane, 0)
+    targets = [bench.step().targets for _ in range(6)]
+    assert targets == [[None, None, None, None],
+                       [2048, None, None, None],
+                       [2048, 2560, None, None],
+                       [2048, 2560, 1, None],
+                       [2048, 2560, 1, 513],
+                       [2048, 2560, 1, 513]]
+
+
+def test_scan_skips_bank_of_target_used_in_the_cycle():
+    """Plane 0 alone takes cells every other cycle and scans from bank_next
+    past the banks held by planes 1 to 3, as in the one-plane order test.
+    Its fifth scan, at the end of cycle 11, starts at bank 1, and plane 1
+    uses its target (bank 1) in that very cycle. The scan judges the banks
+    by the targets held at the start of the cycle, so it still skips bank 1
+    and takes bank 4. Plane 1 scans at the end of cycle 12 from bank 5."""
+    bench = Bench(base_config(G={0: 100}))
+    bench.line_ready = False
+    bench.run(PLANES)
+    pointers = []
+    for _ in range(3):
+        bench.send(0, 0, 0)
+        pointers.append(admitted_pointers(bench.step())[0])
+        bench.step()
+    bench.send(0, 0, 0)
+    pointers.append(admitted_pointers(bench.step())[0])
+    assert pointers == [0, 2048, 2560, 1]
+    assert bench.cycle == 11
+
+    bench.send(1, 1, 0)
+    out = bench.step()
+    assert admitted_pointers(out)[1] == 512
+    assert out.targets == [2049, None, 1024, 1536]
+    assert bench.step().targets == [2049, 2561, 1024, 1536]

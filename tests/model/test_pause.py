@@ -1,3 +1,5 @@
+import pytest
+
 from traffic import (Bench, PLANES, base_config, context, counter, drops_by_class, learn,
                      write, xoff_bit)
 
@@ -6,6 +8,9 @@ def fill(bench, cls, count, sources=range(32), check=None):
     """One arrival a cycle on the planes in turn, each source in order."""
     sources = list(sources)
     outs = []
+    if bench.cycle < PLANES:
+        # planes 0 to 3 take their first targets at the end of cycles 0 to 3
+        bench.run(PLANES - bench.cycle)
     for number in range(count):
         bench.send(bench.cycle % PLANES, sources[number % len(sources)], cls)
         out = bench.step()
@@ -56,16 +61,21 @@ def test_xoff_set_and_clear_thresholds():
 
 def test_headroom_in_use_holds_xoff():
     """XOFF holds while h > 0 even after a rise of P puts the pool limit far
-    above p. Headroom use stays headroom use, and XOFF clears in the cycle
-    the last headroom cell departs."""
+    above p. The rise to 100 fits the sum at once, so it becomes pending at
+    the end of hold cycle 2 and applies at the end of hold cycle 5. Headroom
+    use stays headroom use, and XOFF clears in the cycle the last headroom
+    cell departs."""
     bench = Bench(base_config(H={2: 10}, lossless={2: True}, P=20))
     bench.line_ready = False
     fill(bench, 2, 12)
     assert (bench.core.p[2], bench.core.h[2]) == (10, 2)
 
     bench.step(writes=[write("P", 100)])
-    bench.run(3)
-    assert bench.core.limit(2) == 90
+    bench.run(4)
+    assert bench.core.limit(2) == 10 and "P" in bench.core.pending
+    bench.step()
+    assert bench.core.limit(2) == 90 and not bench.core.pending
+    bench.run(4)
     assert (bench.core.p[2], bench.core.h[2]) == (10, 2)
     assert xoff_bit(bench.outs[-1], 2)
 
@@ -154,8 +164,9 @@ def test_r3_falling_limit_sets_xoff_without_own_admission():
 
 def test_lossless_xoff_clears_while_lossy_class_congested():
     """P = 900. Lossy class 6 with alpha 8 settles at 800 pool cells. Lossless
-    class 2 (alpha 1/16, G = 16, strict) bursts 60 cells: 16 reserve, 5 pool
-    (limit (100 - p) >> 4), 39 headroom, and is in XOFF. It drains ahead of
+    class 2 (alpha 1/16, G = 16, strict) bursts 60 cells: 16 reserve, 6 pool
+    (the margin (100 - p) - 16 p is positive up to p = 5), 38 headroom, and
+    is in XOFF. It drains ahead of
     class 6, which keeps arriving, and XOFF clears in the cycle g falls to 8,
     where g + hyst <= G first holds with h = p = 0."""
     bench = Bench(base_config(G={2: 16}, H={2: 40}, lossless={2: True}, strict={2: True},
@@ -165,7 +176,7 @@ def test_lossless_xoff_clears_while_lossy_class_congested():
     assert bench.core.p[6] == 800
 
     fill(bench, 2, 60, sources=range(4))
-    assert (bench.core.g[2], bench.core.p[2], bench.core.h[2]) == (16, 5, 39)
+    assert (bench.core.g[2], bench.core.p[2], bench.core.h[2]) == (16, 6, 38)
     assert xoff_bit(bench.outs[-1], 2)
     assert drops_by_class(bench.outs[-1].counters, 2) == 0
     wait_released(bench, 860, limit=4000)
@@ -212,3 +223,141 @@ def test_window_term_sets_xoff_at_86():
     bench.run_until(lambda out: not xoff_bit(out, 3), 1000)
     bench.run_until(lambda out: any(r.seq == expected + 86 for r in out.releases), 1000)
     assert bench.released_seqs(context(5, 3)) == [1000, expected + 85, expected + 86]
+
+
+# REVIEW FINDING R13
+
+@pytest.mark.parametrize("count, xoff", [(3, 0), (4, 1)])
+def test_r13_fourth_arrival_sets_xoff_in_its_cycle(count, xoff):
+    """Lossless class 4 with no reserve and P = 8, alpha 1. Four pool
+    admissions in one cycle see margins 8, 7 - 1 = 6, 6 - 2 = 4 and
+    5 - 3 = 2, and the fourth leaves 4 - 4 = 0. XOFF is registered from the
+    state after the cycle, so it is set in the output of that same cycle.
+    Three arrivals leave a margin of 2 and no XOFF."""
+    bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=8))
+    bench.line_ready = False
+    bench.run(PLANES)
+    bench.idle_to(1)
+    for plane in range(count):
+        bench.send(plane, plane, 4)
+    out = bench.step()
+    assert [d.region for d in out.decisions if d is not None] == ["pool"] * count
+    assert bench.core.margin(4) == 2 * (PLANES - count)
+    assert not xoff_bit(bench.outs[-2], 4)
+    assert xoff_bit(out, 4) == xoff
+
+
+@pytest.mark.parametrize("count, xoff", [(3, 0), (4, 1)])
+def test_r13_fourth_arrival_of_another_class_sets_xoff(count, xoff):
+    """Lossless class 4 holds 3 pool cells of P = 10, a margin of
+    7 - 3 = 4. Lossy class 1 (alpha 1) then admits cells to the pool in one
+    cycle, in pointer order 1, 2, 3, 0. The first three leave class 4 a
+    margin of 4 - 3 = 1, and the fourth 3 - 3 = 0, which sets XOFF of
+    class 4 in that cycle."""
+    bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=10))
+    bench.line_ready = False
+    fill(bench, 4, 3)
+    bench.run(PLANES)
+    assert (bench.core.p[4], bench.core.margin(4)) == (3, 4)
+    bench.idle_to(1)
+    for plane in (1, 2, 3, 0)[:count]:
+        bench.send(plane, 10 + plane, 1)
+    out = bench.step()
+    assert [d.region for d in out.decisions if d is not None] == ["pool"] * count
+    assert bench.core.margin(4) == 4 - count
+    assert not xoff_bit(bench.outs[-2], 4)
+    assert xoff_bit(out, 4) == xoff
+
+
+# XOFF IN AN ADMISSION HOLD
+
+def test_hold_delays_occupancy_set_to_hold_cycle_8():
+    """Lossless class 4 holds 5 pool cells of P = 20, a margin of 10. P is
+    written to 10 in cycle w and falls at the end of w + 2, leaving a
+    margin of 5 - 5 = 0. The occupancy terms are not evaluated in hold
+    cycles 1 to 7, so XOFF rises at the end of hold cycle 8."""
+    bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=20))
+    bench.line_ready = False
+    fill(bench, 4, 5)
+    bench.run(PLANES)
+    assert bench.core.margin(4) == 10
+
+    written = bench.step(writes=[write("P", 10)]).cycle
+    trail = []
+    for _ in range(9):
+        out = bench.step()
+        trail.append((out.cycle - written, bench.core.margin(4), xoff_bit(out, 4)))
+    assert trail == ([(1, 10, 0)] + [(k, 0, 0) for k in range(2, 8)]
+                     + [(8, 0, 1), (9, 0, 1)])
+
+
+def headroom_over_a_large_margin():
+    """Class 4 (G = 1, hyst 1) takes a reserve and a headroom cell with
+    P = 0. P then rises to 100, so only h > 0 holds XOFF, and the cells are
+    queued for the line."""
+    bench = Bench(base_config(G={4: 1}, H={4: 40}, lossless={4: True}, hyst=1))
+    bench.line_ready = False
+    fill(bench, 4, 2, sources=[1])
+    bench.step(writes=[write("P", 100)])
+    wait_released(bench, 2)
+    bench.run(10)
+    core = bench.core
+    assert (core.g[4], core.p[4], core.h[4], core.margin(4)) == (1, 0, 1, 100)
+    assert xoff_bit(bench.outs[-1], 4)
+    return bench
+
+
+def test_hold_delays_clear_by_departure_to_hold_cycle_8():
+    """The line opens in cycle d and the headroom cell departs at once.
+    Without a write XOFF clears in d. With a write presented in d - 1 the
+    departure of d, hold cycle 1, still applies, but XOFF keeps its level
+    until the end of hold cycle 8, d + 7."""
+    twin = headroom_over_a_large_margin()
+    twin.step()
+    out = twin.step(line_ready=True)
+    assert out.departure is not None
+    assert twin.core.h[4] == 0 and not xoff_bit(out, 4)
+
+    bench = headroom_over_a_large_margin()
+    bench.step(writes=[write("H", 40, cls=4)])
+    departed = bench.cycle
+    bench.line_ready = True
+    trail = []
+    for _ in range(9):
+        out = bench.step()
+        trail.append((out.cycle - departed, out.departure is not None, xoff_bit(out, 4)))
+    assert bench.core.h[4] == 0
+    assert trail == ([(0, True, 1)] + [(k, False, 1) for k in range(1, 7)]
+                     + [(7, False, 0), (8, False, 0)])
+
+
+def window_term_case(write_at=None):
+    """Cycle of the decision of a cell 86 past the expected number, the
+    cycle XOFF rises and the plane 0 decisions of the cycles from write_at."""
+    bench = Bench(base_config(G={3: 200}, H={3: 40}, lossless={3: True}, gap_timeout_us=4))
+    bench.line_ready = False
+    learn(bench, 5, 3, 1000)
+    bench.send(2, 5, 3, 1001 + 86)
+    decided = bench.step().cycle
+    assert bench.decided[-1][0] == decided
+    probe = []
+    while not xoff_bit(bench.outs[-1], 3):
+        if bench.cycle == write_at:
+            bench.step(writes=[write("P", 0)])
+            bench.send(0, 9, 3, 500)
+            continue
+        out = bench.step()
+        if write_at is not None and out.cycle > write_at:
+            probe.append(out.decisions[0].region)
+        assert bench.cycle < decided + 20
+    return decided, bench.outs[-1].cycle, probe
+
+
+def test_window_term_sets_xoff_in_a_hold():
+    """A cell 86 past the expected number of a lossless context is decided
+    in cycle a and its window term sets XOFF some cycles later, in cycle x.
+    With a write presented in x - 3, cycle x is hold cycle 3, and the window
+    term still sets XOFF in x while the occupancy terms stand still."""
+    decided, rise, _ = window_term_case()
+    assert rise - decided > 4
+    assert window_term_case(write_at=rise - 3) == (decided, rise, ["hold"] * 3)

@@ -11,6 +11,9 @@ DROPPED = 5
 
 def fill(bench, cls, count, check=None):
     """One arrival a cycle on the planes in turn, each from its own source."""
+    if bench.cycle < PLANES:
+        # planes 0 to 3 take their first targets at the end of cycles 0 to 3
+        bench.run(PLANES - bench.cycle)
     for number in range(count):
         bench.send(bench.cycle % PLANES, number % 32, cls)
         out = bench.step()
@@ -143,12 +146,10 @@ def banks_left_to_idle_planes():
     in banks 0 and 1, held as targets by the idle planes."""
     bench = Bench(base_config(G={HELD: MEMORY}))
     bench.line_ready = False
-    bench.step()
+    bench.run(PLANES)
     number = 0
-    while True:
+    while len(bench.live) < MEMORY - 2 * 512:
         targets = bench.outs[-1].targets
-        if targets[2] is None and targets[3] is None:
-            break
         for plane in (2, 3):
             if targets[plane] is not None:
                 bench.send(plane, number % 32, HELD)
@@ -157,6 +158,7 @@ def banks_left_to_idle_planes():
         assert "wait" not in [d.region for d in out.decisions if d is not None]
         assert bench.cycle < MEMORY
     assert sorted(bench.live) == list(range(2 * 512, MEMORY))
+    bench.run(2)
     assert bench.outs[-1].targets == [0, 512, None, None]
     wait_released(bench, len(bench.live))
     assert bench.outs[-1].targets == [0, 512, None, None]
@@ -169,13 +171,20 @@ def region(out, plane):
 
 
 def test_d6_waiting_plane_takes_target_of_lowest_idle_plane():
-    """Plane 2 presents a cell in cycle t and has no target. It waits, takes
-    plane 0's target at the end of t, and is admitted with pointer 0 in
-    t + 1. Plane 0 then finds bank 0 free again and takes pointer 1."""
+    """Plane 2 presents a cell in cycle t and has no target. It waits in t
+    and again in t + 1, takes plane 0's target at the end of t + 1, the
+    cycle after its first wait, and is admitted with pointer 0 in t + 2.
+    Bank 0 is held by plane 2 at the start of t + 2, so plane 0 finds it
+    free again only at the end of t + 3 and takes pointer 1."""
     bench = banks_left_to_idle_planes()
     held = bench.core.g[HELD]
 
     bench.send(2, 31, HELD)
+    out = bench.step()
+    assert region(out, 2) == "wait"
+    assert bench.core.g[HELD] == held
+    assert out.targets == [0, 512, None, None]
+
     out = bench.step()
     assert region(out, 2) == "wait"
     assert bench.core.g[HELD] == held
@@ -184,13 +193,24 @@ def test_d6_waiting_plane_takes_target_of_lowest_idle_plane():
     out = bench.step()
     assert (out.decisions[2].region, out.decisions[2].pointer) == ("reserve", 0)
     assert bench.core.g[HELD] == held + 1
+    assert out.targets == [None, 512, None, None]
+    out = bench.step()
     assert out.targets == [1, 512, None, None]
 
 
-def test_d6_two_waiting_planes_take_targets_in_plane_order():
+@pytest.mark.parametrize("pointer", range(PLANES))
+def test_d6_two_waiting_planes_take_targets_in_plane_order(pointer):
+    """Planes 2 and 3 wait in cycle t, whose rotating pointer is given. At
+    the end of t + 1 they take the targets of planes 0 and 1 in plane order,
+    whatever order admission decided them in."""
     bench = banks_left_to_idle_planes()
+    bench.idle_to(pointer)
     bench.send(3, 30, HELD)
     bench.send(2, 31, HELD)
+    out = bench.step()
+    assert [region(out, plane) for plane in range(PLANES)] == [None, None, "wait", "wait"]
+    assert out.targets == [0, 512, None, None]
+
     out = bench.step()
     assert [region(out, plane) for plane in range(PLANES)] == [None, None, "wait", "wait"]
     assert out.targets == [None, None, 0, 512]
@@ -200,12 +220,16 @@ def test_d6_two_waiting_planes_take_targets_in_plane_order():
 
 
 def test_d6_dropped_arrival_keeps_target():
-    """Plane 0 presents a cell that is dropped in the cycle plane 2 waits,
-    so plane 0 is not idle and keeps its target. Plane 2 takes plane 1's
-    target instead, and plane 0's next admitted cell uses pointer 0."""
+    """Plane 2 waits in t and t + 1. Plane 0 presents a cell that is dropped
+    in t + 1, the cycle in which the handover is judged, so plane 0 is not
+    idle and keeps its target. Plane 2 takes plane 1's target instead, and
+    plane 0's next admitted cell uses pointer 0."""
     bench = banks_left_to_idle_planes()
-    bench.send(0, 7, DROPPED)
     bench.send(2, 31, HELD)
+    out = bench.step()
+    assert region(out, 2) == "wait"
+
+    bench.send(0, 7, DROPPED)
     out = bench.step()
     assert (region(out, 0), region(out, 2)) == ("drop", "wait")
     assert out.targets == [0, None, 512, None]
@@ -217,13 +241,17 @@ def test_d6_dropped_arrival_keeps_target():
 
 
 def test_d6_no_handover_from_planes_that_presented():
-    """Planes 0 and 1 both present dropped cells in cycle t, so plane 2 finds
-    no idle plane with a target and waits again in t + 1. Planes 0 and 1 are
-    idle in t + 1, plane 2 takes plane 0's target and is admitted in t + 2."""
+    """Plane 2 waits in t. Planes 0 and 1 both present dropped cells in
+    t + 1, so at the end of t + 1 plane 2 finds no idle plane with a target
+    and waits again in t + 2. Planes 0 and 1 are idle in t + 2, plane 2
+    takes plane 0's target at its end and is admitted in t + 3."""
     bench = banks_left_to_idle_planes()
+    bench.send(2, 31, HELD)
+    out = bench.step()
+    assert region(out, 2) == "wait"
+
     bench.send(0, 7, DROPPED)
     bench.send(1, 8, DROPPED)
-    bench.send(2, 31, HELD)
     out = bench.step()
     assert [region(out, plane) for plane in range(3)] == ["drop", "drop", "wait"]
     assert out.targets == [0, 512, None, None]
@@ -240,8 +268,10 @@ def test_d6_wait_bounded_under_load(phase):
     """Free pointers only in banks 0 and 1, so at most two targets exist for
     four planes. Each plane presents a new cell every 11 cycles (the
     gathering time) or as soon as its waiting cell is decided, with a fixed
-    mix of admitted and dropped cells. No cell may wait more than 11 cycles
-    for a target."""
+    mix of admitted and dropped cells. No cell may wait more than 13 cycles
+    for a target, the bound the specification gives while any free pointer
+    exists: an idle holder hands its target over at the end of the cycle
+    after the wait, and a plane presents at most one cell per 11 cycles."""
     bench = banks_left_to_idle_planes()
     start = bench.cycle
     ready = [bench.cycle + phase[plane] for plane in range(PLANES)]
@@ -266,7 +296,7 @@ def test_d6_wait_bounded_under_load(phase):
             elif kind is not None:
                 waiting[plane] = 0
     assert waits > 0, "no plane ever waited"
-    assert longest <= 11, f"a cell waited {longest} cycles for a target"
+    assert longest <= 13, f"a cell waited {longest} cycles for a target"
     for plane in (2, 3):
         assert any(p == plane and d.region == "reserve" and cycle > start
                    for cycle, p, _, d in bench.decided), f"plane {plane} never admitted"

@@ -76,10 +76,15 @@ def test_deficit_round_robin_quanta():
 
 
 def test_discard_queue_takes_departure_slot_first():
-    """A long run of late cells gives the discard queue a cell in every
-    cycle. Each plane carries its own source, so no two events of one context
-    meet in the issue order. The line is ready and has cells queued, but in
-    the middle of the run every departure is a discard, one per cycle."""
+    """A long run of late cells keeps the discard queue filled. Each plane
+    carries its own source, so no two events of one context meet in the
+    issue order. The four planes present late cells in every cycle, and the
+    lowest plane without a target scans first, so planes 0 and 1 take a
+    target in turn and one late cell is admitted per cycle until their 80
+    cells are in. A discard reported in R5 in cycle r can depart from r + 2.
+    The line is ready and has cells queued, but in every cycle in which the
+    discard queue holds a cell the departure is a discard, and from 20 to 80
+    cycles into the run that is every cycle."""
     bench = Bench(base_config(G={1: 50, 2: 2000}))
     bench.line_ready = False
     load_queues(bench, {1: 20})
@@ -96,7 +101,15 @@ def test_discard_queue_takes_departure_slot_first():
 
     late = counter(bench.outs[-1].counters, "late")
     assert late == 160
-    middle = [out.departure for out in bench.outs[start + 40:start + 120]]
+    reported = departed = 0
+    for out in bench.outs[start:]:
+        queued = reported - departed
+        if queued:
+            assert out.departure is not None and out.departure.kind == "discard", \
+                f"cycle {out.cycle}, {queued} discards queued"
+        departed += out.departure is not None and out.departure.kind == "discard"
+        reported += len(bench.outs[out.cycle - 1].discards)
+    middle = [out.departure for out in bench.outs[start + 20:start + 80]]
     assert all(departure is not None and departure.kind == "discard" for departure in middle)
     assert len(bench.departures("discard")) == 160
     assert len(bench.departures("line")) == 20 + PLANES

@@ -85,10 +85,12 @@ class Bench:
     """Drives one Core, re-presents waiting arrivals and checks the rules
     that hold in every cycle."""
 
-    def __init__(self, cfg=None):
+    def __init__(self, cfg=None, spacing=0):
         self.cfg = cfg if cfg is not None else base_config()
         self.core = Core(self.cfg)
         self.queues = [deque() for _ in range(PLANES)]
+        self.spacing = spacing          # cycles from a decision to the next presentation
+        self.ready = [0] * PLANES
         self.line_ready = True
         self.plane_up = [True] * PLANES
         self.outs = []
@@ -96,8 +98,10 @@ class Bench:
         self.decided = []
         self.last_line = None
         self.next_seq = {}
-        self.written = False
         self.inputs = []
+        self.states = deque([use_of(self.core)], maxlen=2)
+        self.reserve = list(self.core.cfg.G)
+        self.departure_region = None
 
     @property
     def cycle(self):
@@ -123,8 +127,8 @@ class Bench:
         if plane_up is not None:
             self.plane_up = list(plane_up)
 
-        self.written = self.written or bool(writes)
-        presented = [queue[0] if queue else None for queue in self.queues]
+        presented = [queue[0] if queue and self.cycle >= self.ready[plane] else None
+                     for plane, queue in enumerate(self.queues)]
         cin = CycleIn(arrivals=list(presented), line_ready=self.line_ready,
                       plane_up=list(self.plane_up), writes=list(writes))
         self.inputs.append(cin)
@@ -134,6 +138,7 @@ class Bench:
         for plane, item in enumerate(presented):
             if item is not None and out.decisions[plane].region not in ("wait", "hold"):
                 self.queues[plane].popleft()
+                self.ready[plane] = out.cycle + self.spacing
                 self.decided.append((out.cycle, plane, item, out.decisions[plane]))
         self.outs.append(out)
         return out
@@ -221,11 +226,76 @@ class Bench:
         occupancy = sum(core.g) + sum(core.p) + sum(core.h)
         assert occupancy == len(self.live), f"class counters {occupancy}, cells held {len(self.live)}"
         assert core.pool == sum(core.p)
+        self._check_regions(presented, out)
         for cls in range(CLASSES):
-            if not self.written and core.p[cls] + core.h[cls] > 0:
-                assert core.g[cls] == self.cfg.G[cls], f"class {cls} past its reserve with g < G"
-            if not self.cfg.lossless[cls]:
+            lossy = not (self.cfg.lossless[cls] or core.cfg.lossless[cls]
+                         or core.applied_lossless[cls])
+            if lossy:
                 assert not xoff_bit(out, cls), f"XOFF on lossy class {cls}"
+
+    def _check_regions(self, presented, out):
+        """Counter moves of every class against the cycle's decisions, and the
+        region of its departure against the counters it is judged from."""
+        core = self.core
+        before = self.states[-1]
+        admitted = {}
+        for plane, decision in enumerate(out.decisions):
+            if decision is not None and decision.region in ADMITTED:
+                admitted.setdefault(presented[plane].cls, []).append(decision.region)
+        departure = out.departure
+        if not admitted and departure is None and core.cfg.G == self.reserve:
+            assert (core.g, core.p, core.h) == before, "counters moved without a decision"
+            self.states.append(before)
+            self.departure_region = None
+            return
+        after = use_of(core)
+
+        # headroom first, then pool, then reserve, judged on the counters at
+        # the start of the previous cycle with that cycle's departure applied
+        region = None
+        if departure is not None:
+            basis = self.states[0]
+            if self.departure_region is not None:
+                basis = take(basis, *self.departure_region)
+            cls = departure.cls
+            region = ("headroom" if basis[2][cls] >= 1 else
+                      "pool" if basis[1][cls] >= 1 else "reserve")
+        self.departure_region = None if departure is None else (departure.cls, region)
+
+        changed = core.cfg.G != self.reserve
+        self.states.append(after)
+
+        for cls in range(CLASSES):
+            g, p, h = (after[index][cls] for index in range(3))
+            assert min(g, p, h) >= 0, f"class {cls} counter below zero: {(g, p, h)}"
+            assert g <= core.cfg.G[cls], f"class {cls} reserve use {g} above G"
+            regions = admitted.get(cls, [])
+            if set(regions) & {"pool", "headroom"}:
+                assert g == core.cfg.G[cls], f"class {cls} past its reserve with g < G"
+            expected = [before[index][cls] + regions.count(name)
+                        for index, name in enumerate(ADMITTED)]
+            if departure is not None and departure.cls == cls:
+                expected[ADMITTED.index(region)] -= 1
+            if core.cfg.G[cls] != self.reserve[cls]:
+                # a write of G moves cells between regions in a cycle without decisions
+                assert not regions and (departure is None or departure.cls != cls)
+                assert sum(expected) == g + p + h, f"class {cls} use {(g, p, h)}, not {expected}"
+            else:
+                assert [g, p, h] == expected, f"class {cls} counters {(g, p, h)}, not {expected}"
+        if changed:
+            self.reserve = list(core.cfg.G)
+
+
+def use_of(core):
+    return list(core.g), list(core.p), list(core.h)
+
+
+def take(state, cls, region):
+    """The counters after a departure of class cls from region."""
+    index = ADMITTED.index(region)
+    state = [list(values) for values in state]
+    state[index][cls] -= 1
+    return state
 
 
 def learn(bench, source, cls, seq, plane=0, limit=2000):

@@ -89,7 +89,7 @@ for cycle in range(1120, 1400):
     levels.setdefault(cycle, {})["line_ready"] = cycle % 40 >= 10
 for cycle in range(500, 700):
     levels.setdefault(cycle, {})["plane_up"] = [True, True, False, True]
-writes = {700: [("P", 2000)], 702: [("G7", 520)], 1500: [("P", 2400)], 1510: [("P", 0)]}
+writes = {700: [("P", 2000)], 712: [("G7", 520)], 1500: [("P", 2400)], 1510: [("P", 0)]}
 
 # RUN, PRESENTING WAITING CELLS AGAIN
 
@@ -110,7 +110,7 @@ for cycle in range(CYCLES):
     trace.cycle(cycle, cin)
     out = core.step(cin)
     for plane, decision in enumerate(out.decisions):
-        if decision is not None and decision.region != "wait":
+        if decision is not None and decision.region not in ("wait", "hold"):
             waiting[plane].popleft()
     result.cycle(out)
 result.finish(core.counters)
