@@ -246,17 +246,85 @@ figures is pessimistic, which we accept.
   against ECLK), the removal of asynchronous resets, and a distributed RAM
   read just after a write on the same edge (the SDF has no WCK to F arc).
 
-The skew allowance is 0.30 ns and is assumed (``CLOCK_SKEW_ALLOWANCE_NS``).
-Both ends of every same-clock path hang on one primary clock network, whose
-insertion delay nextpnr does not model, so the allowance stands for the
-largest difference in clock arrival between two registers of one clock. It
-is to be replaced by the device's primary clock skew once a figure from the
-device data sheet is at hand. On the four routed seeds of the current design
-the worst slack with this allowance is 0.017 ns, so the result holds for any
-skew up to 0.31 ns. At 0.40 ns several hundred endpoints fail on each of the
-two seeds tried (``runs/hold-crossings``). The tightest paths are a
-flip-flop into the M input of its neighbour (0.59 ns of clock-to-output and
-route) and an address register into the block RAM beside it (0.40 ns).
+The skew allowance is 0.30 ns on every clock and is assumed
+(``CLOCK_SKEW_ALLOWANCE_NS``). It stands for the largest difference in clock
+arrival between two clock pins of one clock. We looked for a basis for it in
+the device data at hand and found none.
+
+* nextpnr gives a global net zero route delay and its DCCA zero delay.
+* The Trellis timing database has no class for any wire or switch of the
+  global network. nextpnr's chip database therefore puts every switch of it
+  (centre feed, quadrant feed, spine, tap and branch) in its default class of
+  50 ps, a placeholder that no fit has set. Of the switches below the branch
+  only the last one into a slice has a fitted figure (24 to 34 ps), and the
+  one into a block RAM has a class that the fit holds at zero.
+* Taken at face value that database gives every clock pin of one kind on one
+  clock the same insertion delay, because every path through the network
+  passes the same switches above the branch. Below the branch a flip-flop
+  takes 0.134 ns, an IOLOGIC 0.100 ns, distributed RAM 0.084 ns and a block
+  RAM 0.050 ns, so the modelled skew of every clock is at most 0.084 ns
+  (``make clock-insertion`` on seeds 2 and 4 of the fifth full-device run).
+  The length of spine and branch wire between two pins, which is where real
+  skew arises, is not modelled at all.
+
+No skew figure, per clock or for the device, can therefore be derived from
+these data. The allowance stays one assumed figure for every clock, to be
+replaced by the device's primary clock skew once a figure from the device
+data sheet is at hand. With it the worst slack on the routed seeds is
+0.017 ns, so the result holds for any skew up to 0.317 ns. At 0.40 ns several
+hundred endpoints fail on each of the two seeds tried (``runs/hold-crossings``).
+
+To show where the assumption bites, ``make hold`` also sorts every launch and
+capture pair that arrives within 1 ns of its hold time by where the two clock
+paths part. A primary clock leaves the centre through one feed per quadrant,
+runs along the quadrant's horizontal spine, drops down a vertical spine at a
+tap column and reaches the tile along a branch in its row. The check reads
+the quadrant, tap and spine layout from the Trellis database and the branch
+that feeds each clock pin from the routed clock nets. The further up the
+tree two pins part, the more skew they can see. The least margin (arrival
+less hold time, which is the skew a pair tolerates) is as follows, in ns,
+with the least of the four planes and ``tx`` in one column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock paths part
+     - ``core``, seed 2
+     - ``core``, seed 4
+     - planes and ``tx``, seed 2
+     - planes and ``tx``, seed 4
+   * - in one tile
+     - 0.359
+     - 0.359
+     - 0.359
+     - 0.359
+   * - on one branch
+     - 0.402
+     - 0.385
+     - 0.402
+     - 0.402
+   * - on one vertical spine
+     - 0.317
+     - 0.317
+     - 0.404
+     - 0.404
+   * - on one horizontal spine
+     - 0.402
+     - 0.402
+     - 0.532
+     - 0.406
+   * - at the centre
+     - 0.535
+     - 0.539
+     - 0.552
+     - 0.548
+
+The tightest pairs are a flip-flop into the M input of its neighbour in the
+same tile (0.59 ns of clock-to-output and route), whose clock paths share
+all but the switches inside the tile, and an address register one row above
+its block RAM (0.40 ns), whose clock paths share all but a row of spine and
+a few tiles of branch. Neighbouring registers on either side
+of a quadrant boundary share only the centre, and keep at least 0.535 ns.
 
 The SDF that nextpnr writes from a routed JSON gives both halves of every
 carry slice the first half's figures, so it charges the carry-through delay

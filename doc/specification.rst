@@ -1314,7 +1314,7 @@ Clock crossings
      - ``rx`` *n*, ``tx``
      - soft reset, silence reset, reset acknowledge
      - reset synchronizer, two-flop level synchronizer
-     - 11.11 ns, acknowledge 6.66 ns
+     - 51.1 ns, acknowledge 6.66 ns
    * - ``core``
      - ECLKSYNCB, CLKDIVF of planes 0 and 2
      - edge clock stop, divider reset
@@ -1352,14 +1352,26 @@ down).
   edge that advances the write pointer. The framer reads it no earlier than
   two ``tx`` edges after the new pointer reaches the first flop. We bound it
   at one ``tx`` period, 6.66 ns, half of what the pointer latency allows.
-* A reset request enters a reset synchronizer, which asserts at once and
-  releases on its own clock. The delay only moves the release. At one
-  ``core`` period, 11.11 ns, the release comes at most two SCLK edges after
-  the third edge, and the receiver's first heartbeat toggle after a silence
-  reset (3 + 2 + 8 SCLK cycles, 87 ns) still falls well inside the 32-cycle
-  silence window (356 ns). The board reset and the PLL lock feed the same
-  synchronizers. nextpnr does not say which arrival at a synchronizer input
-  comes from which source, so every source is held to the same bound.
+* A reset request reaches a reset synchronizer as a level. The synchronizer
+  asserts at once and releases on the third edge of its own clock after the
+  level falls at its input, so the route delay moves assertion and release
+  alike and shortens neither. The design relies on the delay twice, both
+  times in the clock restart of a divider plane. First, the hold raises
+  ``rx_silence_reset[n]`` one ``core`` cycle after it is set and STOP
+  follows seven cycles later, and the receiver needs its SCLK for up to four
+  cycles after its reset rises (one to align, one to copy the reset into its
+  local registers, one for them to act, and one for the IDDRX2F reset, whose
+  timing no source at hand gives). With the STOP route taken as zero the
+  request must arrive within 7 x 11.111 - 4 x 6.667 = 51.11 ns, which we
+  round down to 51.1 ns. Second, after
+  the hold ends the first heartbeat toggle must reach ``core`` inside the
+  32-cycle silence window, which leaves more than 200 ns for the request.
+  Nothing in the design counts cycles after any other source. The silence
+  reset is held for 16 ``core`` cycles and a soft reset bit until the host
+  writes the register again (at least 14 SCK cycles, 1.4 us), and the board
+  reset and the PLL locks are not timed against anything. nextpnr gives a
+  synchronizer input one arrival per source without naming the source, so
+  every input of every reset synchronizer is held to 51.1 ns.
 * The QSPI inputs take the 3.0 ns that the QSPI timing budget of the
   interface note allows for the input buffer and the route to the first
   flop. The QSPI data and enable outputs take the budget's 7.0 ns for the

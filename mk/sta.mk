@@ -8,7 +8,7 @@ endif
 STA_RUN ?= $(FLOW_DIR)/seed$(FLOW_SEED)
 STA_DIR ?= $(BUILD)/sta/$(notdir $(STA_RUN))
 
-.PHONY: sta-sdf hold crossings sta-selftest
+.PHONY: sta-sdf hold crossings clock-insertion sta-selftest
 
 # SDF
 # Written from the routed JSON without placing or routing again. The option
@@ -23,9 +23,20 @@ $(STA_DIR)/routed.sdf: $(STA_RUN)/routed.json
 	mv $@.new $@
 
 # HOLD
+# The quadrant, tap and spine layout of the device sorts the short paths by
+# where their clock paths part.
 hold: $(STA_DIR)/routed.sdf
-	$(PYTHON) scripts/check_hold.py --report $(STA_RUN)/report.json $(STA_RUN)/routed.json $< > $(STA_DIR)/hold.txt; \
+	$(PYTHON) scripts/check_hold.py --globals $(TRELLIS_DB)/ECP5/LFE5U-85F/globals.json \
+	  --report $(STA_RUN)/report.json $(STA_RUN)/routed.json $< > $(STA_DIR)/hold.txt; \
 	  status=$$?; cat $(STA_DIR)/hold.txt; exit $$status
+
+# CLOCK INSERTION
+# What nextpnr's own chip database gives the clock pins of every global net.
+clock-insertion: $(STA_RUN)/routed.json
+	@mkdir -p $(STA_DIR)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --no-pack --no-place --no-route \
+	  --run scripts/clock_insertion.py -q -l $(STA_DIR)/clock_insertion.log > $(STA_DIR)/clock_insertion.txt; \
+	  status=$$?; cat $(STA_DIR)/clock_insertion.txt; exit $$status
 
 # CROSSINGS
 crossings: constraints/crossings.tsv
@@ -35,4 +46,4 @@ crossings: constraints/crossings.tsv
 
 # SELFTEST
 sta-selftest:
-	PYTHON=$(PYTHON) BUILD=$(BUILD) sh tests/sta/selftest.sh
+	PYTHON=$(PYTHON) BUILD=$(BUILD) TRELLIS_DB=$(TRELLIS_DB) sh tests/sta/selftest.sh

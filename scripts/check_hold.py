@@ -7,10 +7,17 @@ import re
 import sys
 from collections import defaultdict
 
-# nextpnr-ecp5 writes the global clock network with zero delay, so the skew
-# between launch and capture clock pins is not in the SDF at all. This figure
-# is assumed, not measured; doc/pins.rst (Hold analysis) gives its reasoning.
+# nextpnr-ecp5 gives a global net zero route delay, and the Trellis timing
+# database holds no figure for the global network, so the skew between two
+# clock pins of one clock is neither in the SDF nor derivable from the
+# database. The same assumed figure serves every clock; doc/pins.rst (Hold
+# analysis) gives the reasoning.
 CLOCK_SKEW_ALLOWANCE_NS = 0.30
+SKEW_SOURCE = "assumed, no device figure for the global network"
+
+# Launch and capture pairs with less margin than this are sorted by where
+# their clock paths part. Hold margin here means arrival less hold time.
+PARTING_MARGIN_NS = 1.0
 
 # Our arrivals use the fast route figure and nextpnr's own use the slow one,
 # so ours should never be the later; the margin covers rounding only.
@@ -146,7 +153,7 @@ def read_netlist(path):
         for bit in net["bits"]:
             if isinstance(bit, int):
                 names.setdefault(bit, name)
-    return top["cells"], names
+    return top["cells"], names, top["netnames"]
 
 
 def pin_net(cell, pin, names):
@@ -166,6 +173,99 @@ def clock_domain(cell, pin, edge, names):
     return net if edge == "posedge" else f"{net} (negedge)"
 
 
+# CLOCK TREE
+# A primary clock reaches a tile from the centre through a quadrant feed, the
+# quadrant's horizontal spine, a vertical spine at a tap column and a branch
+# along the row. The last of these that two clock pins share is where their
+# clock paths part.
+PARTINGS = ("tile", "branch", "vertical spine", "horizontal spine", "centre")
+ROUTED_PIP = re.compile(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\S+?)->(-?\d+)_(-?\d+)_(\S+)$")
+TILE = re.compile(r"X(\d+)/Y(\d+)/")
+
+
+def read_globals(path):
+    with open(path) as handle:
+        data = json.load(handle)
+    quadrants = [(name, q["x0"], q["y0"], q["x1"], q["y1"]) for name, q in data["quadrants"].items()]
+    taps = []
+    for name, tap in data["taps"].items():
+        taps.append((tap["lx0"], tap["lx1"], name, "left"))
+        taps.append((tap["rx0"], tap["rx1"], name, "right"))
+    if not quadrants or not taps:
+        raise SdfError(f"{path}: no quadrants or taps")
+    return quadrants, taps
+
+
+def clock_entries(cells, netnames):
+    """A function giving the tile of the branch wire that feeds a clock pin, read from the routed global nets."""
+    parent = {}
+    for net_name, net in netnames.items():
+        routing = net.get("attributes", {}).get("ROUTING", "")
+        if not net_name.startswith("$glbnet$") or not routing:
+            continue
+        fields = routing.split(";")
+        for index in range(0, len(fields) - 2, 3):
+            wire, pip = fields[index], fields[index + 1]
+            if not pip:
+                continue
+            match = ROUTED_PIP.match(pip)
+            if not match:
+                raise SdfError(f"{net_name}: cannot read routed pip {pip}")
+            x, y = int(match[1]) + int(match[3]), int(match[2]) + int(match[4])
+            parent[wire] = f"X{x}/Y{y}/{match[5]}"
+
+    def entry(name, pin):
+        cell = cells[name]
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        tile = TILE.match(bel)
+        if not tile:
+            raise SdfError(f"{name}: not placed ({bel!r})")
+        x, y = int(tile[1]), int(tile[2])
+        if cell["type"] in ("TRELLIS_FF", "TRELLIS_COMB"):
+            return x, y
+        # Block RAM and I/O logic take their clock from a branch a few tiles away
+        if cell["type"] == "DP16KD":
+            wire = f"X{x}/Y{y}/JCLK{pin[-1]}_EBR"
+        else:
+            wire = f"X{x}/Y{y}/JCLK{bel[-1]}_IOLOGIC"
+        seen = 0
+        while "HPBX" not in wire.rsplit("/", 1)[-1]:
+            if wire not in parent or seen > 8:
+                raise SdfError(f"{name}/{pin}: no routed path from a branch wire to {wire}")
+            wire = parent[wire]
+            seen += 1
+        tile = TILE.match(wire)
+        return int(tile[1]), int(tile[2])
+
+    return entry
+
+
+def parting(a, b, quadrants, taps):
+    """Where the clock paths to branch tiles a and b part."""
+    def quadrant(tile):
+        for name, x0, y0, x1, y1 in quadrants:
+            if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1:
+                return name
+        raise SdfError(f"tile {tile} lies in no quadrant")
+
+    def tap(tile):
+        for x0, x1, name, side in taps:
+            if x0 <= tile[0] <= x1:
+                return name, side
+        raise SdfError(f"column {tile[0]} lies under no tap")
+
+    if a == b:
+        return "tile"
+    if quadrant(a) != quadrant(b):
+        return "centre"
+    tap_a, tap_b = tap(a), tap(b)
+    if tap_a[0] != tap_b[0]:
+        return "horizontal spine"
+    if a[1] != b[1] or tap_a[1] != tap_b[1]:
+        return "vertical spine"
+    return "branch"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="routed JSON written by nextpnr --write")
@@ -174,11 +274,16 @@ def main():
                         help="clock skew allowance in ns (default %(default)s, assumed)")
     parser.add_argument("--paths", type=int, default=3, help="worst paths listed per clock")
     parser.add_argument("--report", help="report.json of the same run, whose minimum arrivals are compared with ours")
+    parser.add_argument("--globals", help="Trellis globals.json of the device; sorts the short paths by where their "
+                        "clock paths part")
     args = parser.parse_args()
 
     try:
-        cells, names = read_netlist(args.netlist)
+        cells, names, netnames = read_netlist(args.netlist)
         celltypes, interconnects, iopaths, checks = read_sdf(args.sdf)
+        if args.globals:
+            quadrants, taps = read_globals(args.globals)
+            entry_tile = clock_entries(cells, netnames)
     except (OSError, ValueError, KeyError, SdfError) as error:
         print(f"error: {error}")
         return 1
@@ -249,7 +354,7 @@ def main():
             if source in clocks:
                 domain = clock_domain(cell, source, "posedge", names)
                 if domain:
-                    launches.append(((name, sink), domain, delay))
+                    launches.append(((name, sink), domain, delay, source))
             elif cell["type"] in COMBINATIONAL:
                 through[(name, source)].append(((name, sink), delay))
             elif cell["type"] not in CLOCK_NETWORK:
@@ -264,7 +369,7 @@ def main():
     # MINIMUM ARRIVAL PER LAUNCHING CLOCK
     arrival = {}
     heap = []
-    for node, domain, delay in launches:
+    for node, domain, delay, _ in launches:
         key = (node, domain)
         if delay < arrival.get(key, (float("inf"),))[0]:
             arrival[key] = (delay, None)
@@ -280,8 +385,41 @@ def main():
                 arrival[key] = (total, node)
                 heapq.heappush(heap, (total, sink, domain))
 
+    # LAUNCHES WITHIN REACH OF AN ENDPOINT
+    # The arrival above keeps only the earliest launch of each endpoint. Where
+    # the clock paths part depends on the launch, so every launch that arrives
+    # within the parting margin is found again by a bounded backward search.
+    backward = defaultdict(list)
+    for source, sinks in list(fanout.items()) + list(through.items()):
+        for sink, delay in sinks:
+            backward[sink].append((source, delay))
+    launched_at = defaultdict(list)
+    for node, domain, delay, clock_pin in launches:
+        launched_at[node].append((domain, clock_pin, delay))
+
+    def launches_within(endpoint, domain, budget):
+        found = {}
+        best = {endpoint: 0.0}
+        queue = [(0.0, endpoint)]
+        while queue:
+            time, node = heapq.heappop(queue)
+            if time > best[node]:
+                continue
+            for launch_domain, clock_pin, delay in launched_at.get(node, []):
+                total = time + delay
+                if launch_domain == domain and total <= budget:
+                    key = (node[0], clock_pin)
+                    found[key] = min(found.get(key, total), total)
+            for source, delay in backward.get(node, []):
+                total = time + delay
+                if total <= budget and total < best.get(source, float("inf")):
+                    best[source] = total
+                    heapq.heappush(queue, (total, source))
+        return found
+
     # ENDPOINTS
-    per_clock = defaultdict(lambda: {"checked": 0, "timed": 0, "paths": [], "kinds": {}})
+    per_clock = defaultdict(lambda: {"checked": 0, "timed": 0, "paths": [], "kinds": {},
+                                     "partings": {level: [0, None] for level in PARTINGS}})
     skipped = defaultdict(int)
     for name, cell_checks in checks.items():
         cell = cells[name]
@@ -314,9 +452,23 @@ def main():
             entry["paths"].append((slack, arrival[key][0], hold, name, pin))
             kind[1] += 1
             kind[2] = slack if kind[2] is None else min(kind[2], slack)
+            if args.globals and arrival[key][0] - hold <= PARTING_MARGIN_NS:
+                try:
+                    capture = entry_tile(name, clock_pin)
+                    for (launch, launch_pin), time in launches_within((name, pin), domain,
+                                                                     hold + PARTING_MARGIN_NS).items():
+                        level = entry["partings"][parting(entry_tile(launch, launch_pin), capture, quadrants, taps)]
+                        level[0] += 1
+                        margin = time - hold
+                        level[1] = margin if level[1] is None else min(level[1], margin)
+                except SdfError as error:
+                    print(f"error: {error}")
+                    return 1
 
     # AGAINST NEXTPNR'S OWN ARRIVALS
-    print(f"hold check: clock skew allowance {args.skew:.3f} ns (assumed), min delays against max hold times")
+    skew_source = SKEW_SOURCE if args.skew == CLOCK_SKEW_ALLOWANCE_NS else "given on the command line"
+    print(f"hold check: clock skew allowance {args.skew:.3f} ns on every clock ({skew_source}), "
+          "min delays against max hold times")
     status = 0
     if args.report:
         try:
@@ -370,6 +522,13 @@ def main():
         for kind, (checked, timed, kind_worst) in sorted(entry["kinds"].items()):
             worst_text = f"{kind_worst:.3f}" if kind_worst is not None else "-"
             print(f"     {kind:22} {checked:6} checked {timed:6} timed  worst {worst_text}")
+        if args.globals:
+            print(f"     launch and capture pairs within {PARTING_MARGIN_NS:.1f} ns of hold, "
+                  "by where the clock paths part:")
+            for level in PARTINGS:
+                count, margin = entry["partings"][level]
+                margin_text = f"least margin {margin:.3f} ns" if margin is not None else "-"
+                print(f"       {level:17} {count:6} pairs  {margin_text}")
         for slack, time, hold, name, pin in entry["paths"][:args.paths]:
             print(f"     slack {slack:7.3f}  arrival {time:6.3f}  hold {hold:6.3f}  {name}/{pin}")
             node = arrival[((name, pin), clock)][1]

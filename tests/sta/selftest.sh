@@ -2,6 +2,7 @@
 # The hold and crossing checks must pass the good inputs and reject each bad one.
 python=${PYTHON:-python3}
 cases=tests/cases/sta
+globals=${TRELLIS_DB:-/usr/local/share/trellis/database}/ECP5/LFE5U-85F/globals.json
 status=0
 
 expect() {
@@ -31,12 +32,16 @@ expect pass "carry chain against the report" $python scripts/check_hold.py --rep
     $cases/carry_netlist.json $cases/carry.sdf
 expect fail "carry cell without a slice half" $python scripts/check_hold.py $cases/carry_unplaced.json $cases/carry.sdf
 expect fail "skew allowance over the margin" $python scripts/check_hold.py --skew 0.40 $cases/netlist.json $cases/good.sdf
+expect fail "clock tree of an unplaced netlist" $python scripts/check_hold.py --globals $globals $cases/netlist.json \
+    $cases/good.sdf
 
 # CROSSINGS
 table=$cases/crossings.tsv
 expect pass "crossings, good report" $python scripts/check_crossings.py --table $table $cases/report.json $cases/netlist.json
 expect fail "unlisted crossing" $python scripts/check_crossings.py --table $table $cases/unlisted.json $cases/netlist.json
 expect fail "crossing over its bound" $python scripts/check_crossings.py --table $table $cases/over_bound.json $cases/netlist.json
+expect fail "reset request over its bound" $python scripts/check_crossings.py --table $table $cases/reset_over_bound.json \
+    $cases/netlist.json
 expect fail "unlisted dual-clock RAM" $python scripts/check_crossings.py --table $table $cases/report.json $cases/dual_clock_ram.json
 expect fail "table row matching nothing" $python scripts/check_crossings.py --table $cases/stale_row.tsv $cases/report.json $cases/netlist.json
 expect fail "report without net timings" $python scripts/check_crossings.py --table $table $cases/no_section.json $cases/netlist.json
@@ -51,6 +56,10 @@ if TMPDIR=/tmp yosys -q -p "read_verilog $cases/tiny.v; synth_ecp5 -top tiny -js
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $work/routed.json --no-pack --no-place --no-route \
      --sdf $work/routed.sdf -q -l $work/sdf.log; then
     expect pass "hold, routed tiny design" $python scripts/check_hold.py --report $work/report.json \
+        $work/routed.json $work/routed.sdf
+    expect pass "hold by clock tree, routed tiny design" $python scripts/check_hold.py --globals $globals \
+        $work/routed.json $work/routed.sdf
+    expect fail "hold by clock tree, missing device layout" $python scripts/check_hold.py --globals $cases/absent.json \
         $work/routed.json $work/routed.sdf
     expect pass "crossings, routed tiny design" $python scripts/check_crossings.py --table $cases/tiny_crossings.tsv \
         $work/report.json $work/routed.json

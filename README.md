@@ -37,6 +37,7 @@ checks that the others are on the path.
 | `make pnr-record FLOW_RECORD_SEED=n` | a recording run of one seed: finishes even when a clock misses, writes the report, the congestion by unit and the placement picture; not a sign-off |
 | `make bit-record FLOW_RECORD_SEED=n` | packs the recording run's routed design into a bitstream |
 | `make sta-sdf hold crossings STA_RECORD=n` | hold analysis of a routed seed and the check of every clock crossing against `constraints/crossings.tsv` |
+| `make clock-insertion STA_RECORD=n` | lists what nextpnr's chip database gives the clock pins of every global net of a routed seed |
 | `make full` | synthesis, all strict seeds and the bitstream, from committed files only |
 | `make model` | runs both Murphi models (outside CI, about 4 minutes) |
 | `make top-smoke`, `make top-long`, `make top-ecc`, `make top-planes` | the top-level testbench in Verilator: smoke, the long cases, stored-word errors, plane loss, discards and every reset in mid-traffic |
@@ -79,7 +80,7 @@ caught.
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
 | Whole device | 67,074 of 83,640 LUT after packing, 19,327 flip-flops, 159 of 208 EBR, 4 PLL, 6 DCC; seeds 2 and 4 route with `tx` at 151.1 and 166.4 MHz and every plane at 151.6 to 193.8 MHz, `core` 10.2 and 10.4 MHz; seeds 1 and 3 did not finish routing (`runs/full-device-5`) | a353296 |
-| Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound (`runs/hold-crossings`, `runs/full-device-5`) | 422da09 |
+| Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 14 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic; a checker asserts the write and read order of every memory column | 63649e6 |
 | Coverage | the top-level bench alone covers 1,107 of 1,192 line points (92.9 %), all benches 97.6 % (`runs/coverage`) | 3629d09 |
@@ -113,12 +114,16 @@ Each entry gives its reason. Targets stay as the specification sets them.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
-5. Hold passes only against an assumed global clock skew of 0.30 ns, since
-   nextpnr models the clock network with zero delay; at 0.40 ns several
-   hundred endpoints fail. The edge-clock side of the IOLOGIC, the removal
-   of asynchronous resets and the distributed-RAM write-through have no
-   timing arc to check. The bound on the reset requests into the reset
-   synchronizers (11.11 ns) is weakly derived and routed at up to 10.9 ns.
+5. Hold passes only against an assumed global clock skew of 0.30 ns. nextpnr
+   gives a global net zero delay, the Trellis timing database has no figure
+   for the global network and nextpnr's chip database only a 50 ps
+   placeholder per switch, so no skew can be derived; at 0.40 ns several
+   hundred endpoints fail. The tightest
+   pairs share their clock path down to one tile or one row of spine. The
+   edge-clock side of the IOLOGIC, the removal of asynchronous resets and the
+   distributed-RAM write-through have no timing arc to check. The crossing
+   check gives every source of a reset synchronizer the worst arrival of
+   all of them, because nextpnr does not name the source of each.
 6. The PLL-plane SCLK phase is derived from the modelled part of the routed
    clock delays only (`runs/ioring`); a trained phase through the PLL's
    dynamic phase port is proposed, not built. On assumed figures the PLL
@@ -167,3 +172,11 @@ Each entry gives its reason. Targets stay as the specification sets them.
     stimulus in Icarus and Verilator; both pass in each.
 19. `make results` has not been run end to end; its steps were each run on
     their own for the records named above.
+20. The register block takes the PLL lock of planes 1 and 3 and of PLL_LR
+    straight into `core` registers (`pll_locked_last`, the lock-loss
+    interrupt and the clock status read in `rtl/core/regs.v`) with no
+    synchronizer. nextpnr does not
+    time the EHXPLLL, so no LOCK path appears in its report and `make
+    crossings` cannot see this crossing, nor the lock inputs of the reset
+    synchronizers and of the monitor's lock synchronizer
+    (`runs/hold-crossings`).

@@ -146,3 +146,129 @@ above. Not checked, with the reason:
 - The crossing delays are nextpnr's model of the routed result. The output
   buffers of the QSPI and status pins are not in it.
 - The strict `make pnr` was not run (`core` misses 90 MHz on every seed).
+
+## Clock skew basis and reset request bounds
+
+The hold check rested on an assumed 0.30 ns clock skew, and the reset
+requests into the plane reset synchronizers were bounded at one `core`
+period, 11.11 ns, with 10.9 ns routed. This pass looked for a basis for
+both. Nothing was placed or routed. The checks ran again on the routed seeds
+2 and 4 of the fifth full-device run (`runs/full-device-5`, RTL a353296),
+with the scripts and table of this change:
+
+```
+make sta-sdf hold crossings clock-insertion STA_RUN=<fifth run>/flow/recordN
+```
+
+The two seeds ran side by side in 4 minutes each. `make sta-selftest` passes
+its 23 cases, four of them new.
+
+### Clock skew
+
+nextpnr gives a global net zero route delay and its DCCA zero delay. The
+Trellis timing database for speed grade 8 has 371 interconnect classes, none
+of them on a global wire, and no DCC cell. The new `make clock-insertion`
+lists what nextpnr's chip database holds for the routed clock nets:
+
+```
+$glbnet$core_clk: 14552 clock pins, route delay given to the net 0.000 ns
+    G_VPTX               12  switch 0.050 to 0.050 ns
+    L_HPBX              413  switch 0.050 to 0.050 ns
+    below the branch, DP16KD CLKB: 157 pins, [2] switches, 0.050 to 0.050 ns
+    below the branch, TRELLIS_FF CLK: 13924 pins, [3] switches, 0.134 to 0.134 ns
+```
+
+Every switch of the network sits in nextpnr's default class of 50 ps, and
+every clock pin passes the same switches above its branch. Taken at face
+value the database gives a skew of at most 0.084 ns between pin kinds and
+none between pins of one kind, on every clock of both seeds. That is the
+placeholder at work and says nothing about the wires, so no skew figure can
+be derived from these data. The allowance stays 0.30 ns on every clock,
+assumed, as the hold analysis of the pin note now explains.
+
+`make hold` now also sorts the launch and capture pairs within 1 ns of hold
+by where their clock paths part. Least margin (arrival less hold time) in ns:
+
+| Clock paths part | `core`, seed 2 | `core`, seed 4 | planes and `tx`, seed 2 | planes and `tx`, seed 4 |
+|---|---|---|---|---|
+| in one tile | 0.359 | 0.359 | 0.359 | 0.359 |
+| on one branch | 0.402 | 0.385 | 0.402 | 0.402 |
+| on one vertical spine | 0.317 | 0.317 | 0.404 | 0.404 |
+| on one horizontal spine | 0.402 | 0.402 | 0.532 | 0.406 |
+| at the centre | 0.535 | 0.539 | 0.552 | 0.548 |
+
+```
+       vertical spine      2542 pairs  least margin 0.317 ns
+     slack   0.017  arrival  0.403  hold  0.086  core.memory[0].cells.column[6].high_block/ADB6
+       from core.memory[0].cells.read_chain_address_TRELLIS_FF_Q_47/Q
+```
+
+The worst slacks are unchanged, 0.017 ns in `core` and 0.059 ns in every
+plane and `tx`. The pair at 0.317 ns is an address register at row 21 and
+its block RAM clocked from row 22, one row apart on one vertical spine.
+Neighbouring registers on either side of a quadrant boundary share only the
+centre, and keep at least 0.535 ns.
+
+### Reset requests
+
+The 10.9 ns was not a `core` request. nextpnr lists one arrival per source
+at a synchronizer input and names only the first launch, so the crossing
+check gives every row of a synchronizer the worst of them. The SDF of seed 2
+shows the source, the board reset from its pin at R95C114 to the plane 3
+synchronizer at X22/Y73:
+
+```
+(INTERCONNECT rst_n\$tr_io/O receive\[3\].rx_reset.reset_in_LUT4_Z/A (9124:9782:10441) (9124:9782:10441))
+(INTERCONNECT core.registers.soft_reset_TRELLIS_FF_Q_3/Q receive\[3\].rx_reset.reset_in_LUT4_Z/B (2504:2632:2761) (2504:2632:2761))
+(INTERCONNECT core.monitor.silence_reset_TRELLIS_FF_Q_3/Q receive\[3\].rx_reset.reset_in_LUT4_Z/C (1154:1268:1382) (1154:1268:1382))
+```
+
+With clock-to-output, the LUT and its route to LSR the `core` requests
+arrive within 3.6 ns on seed 2 and 5.4 ns on seed 4, the silence and restart
+request within 3.6 ns on both. A `core` register beside the synchronizer
+would not shorten the worst path, which is the pad's, so none was added. The
+bound was derived instead, in the clock crossings of the specification. The
+design relies on the delay most tightly in the divider-plane restart, whose
+hold must reset the receiver four SCLK cycles before STOP stops its clock,
+which gives 7 x 11.111 - 4 x 6.667 = 51.11 ns, taken as 51.1 ns. Every input
+of every reset synchronizer, 12 rows of `constraints/crossings.tsv`, now
+takes that bound.
+
+| Reset synchronizer rows | Seed 2 | Seed 4 | Bound before | Bound after |
+|---|---|---|---|---|
+| `core` and pads to `rx` | 10.879 | 10.003 | 11.11 | 51.1 |
+| `core` and pads to `tx` | 3.769 | 4.380 | 11.11 | 51.1 |
+| pads to `core` | 4.164 | 6.553 | 11.11 | 51.1 |
+
+A new self-test report puts the later of two arrivals at a reset
+synchronizer input over its bound, and the check rejects it. All other
+crossing rows pass as before on both seeds.
+
+### Not checked
+
+- No device figure for the skew of the global network was found for speed
+  grade 8. The sorting by parting point shows where such a figure would bite,
+  not how large it is.
+- A pair's parting point is taken from the tile whose branch wire feeds each
+  clock pin, so two pins fed in one tile part in the tile, whatever local
+  switches lie below it.
+- The crossing check still gives every source of a reset synchronizer the
+  worst arrival of all of them. The split by source above was read from the
+  SDF outside the checks.
+- How many SCLK cycles the IDDRX2F reset needs is not given by any source at
+  hand. The bound allows one.
+- nextpnr does not time the EHXPLLL, so no LOCK output is a startpoint in its
+  report. The lock inputs of the reset synchronizers are therefore missing
+  from the crossing figures above. By the SDF the `tx` lock reaches its
+  synchronizer in 4.4 ns on seed 2 and 5.4 ns on seed 4, and the plane locks
+  in 3.8 ns, all under the bound. The lock path into the `core`
+  synchronizers was not summed.
+- For the same reason the crossing check never sees where the register
+  block takes the lock of planes 1 and 3 and of PLL_LR straight into `core`
+  registers and the lock-loss interrupt with no synchronizer
+  (`pll_locked_last` and `int_event` in `rtl/core/regs.v`, and in the SDF
+  arcs such as `clocks.tx_pll/LOCK core.registers.pll_locked_last_TRELLIS_FF_Q/M`).
+  It is a known issue of the README. The monitor's own two-flop lock synchronizer
+  is not seen either.
+- The RTL is unchanged. `make lint`, `make planerx-test` and
+  `make toptb-test` were run on this tree and pass.
