@@ -482,6 +482,15 @@ module regs (
     reg  [16:0] int_status;
     reg  [3:0]  plane_up_last;
     reg  [3:0]  pll_locked_last;
+
+    // PLL lock levels
+    (* async_reg = "true" *) reg [3:0] pll_locked_meta;
+    (* async_reg = "true" *) reg [3:0] pll_locked_sync;
+
+    always @(posedge clk) begin
+        pll_locked_meta <= pll_locked;
+        pll_locked_sync <= pll_locked_meta;
+    end
     reg         line_up_last;
     reg  [16:0] pending_last;
     reg  [15:0] ecc_corrected_last, ecc_uncorrectable_last;
@@ -493,7 +502,7 @@ module regs (
         ~plane_up_last & plane_up,
         plane_up_last & ~plane_up,
         line_up_last & ~line_up,
-        |(pll_locked_last & ~pll_locked),
+        |(pll_locked_last & ~pll_locked_sync),
         |access_event,
         |(pending_last & ~config_pending),
         config_refused,
@@ -535,7 +544,7 @@ module regs (
             ecc_uncorrectable_seen <= (ecc_uncorrectable_seen &
                                        ~(a == ADDRESS_ECC_LAST_UNC && clear_seen)) | ecc_uncorrectable_valid;
             plane_up_last <= plane_up;
-            pll_locked_last <= pll_locked;
+            pll_locked_last <= pll_locked_sync;
             line_up_last <= line_up;
             pending_last <= config_pending;
             irq <= |(int_status & int_enable);
@@ -599,7 +608,7 @@ module regs (
                 2'd0, plane_epoch[5:4], 1'b0, plane_excluded[2], plane_up[2], plane_locked[2],
                 2'd0, plane_epoch[3:2], 1'b0, plane_excluded[1], plane_up[1], plane_locked[1],
                 2'd0, plane_epoch[1:0], 1'b0, plane_excluded[0], plane_up[0], plane_locked[0]};
-            ADDRESS_CLOCK_STATUS:  read_word = {23'd0, line_up, 4'd0, pll_locked};
+            ADDRESS_CLOCK_STATUS:  read_word = {23'd0, line_up, 4'd0, pll_locked_sync};
             ADDRESS_PENDING:       read_word = {15'd0, config_pending};
             ADDRESS_CONFIG_STATUS: read_word = {31'd0, config_refused_flag};
             ADDRESS_HYSTERESIS:    read_word = {20'd0, hysteresis};

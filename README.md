@@ -172,11 +172,8 @@ Each entry gives its reason. Targets stay as the specification sets them.
     stimulus in Icarus and Verilator; both pass in each.
 19. `make results` has not been run end to end; its steps were each run on
     their own for the records named above.
-20. The register block takes the PLL lock of planes 1 and 3 and of PLL_LR
-    straight into `core` registers (`pll_locked_last`, the lock-loss
-    interrupt and the clock status read in `rtl/core/regs.v`) with no
-    synchronizer. nextpnr does not
-    time the EHXPLLL, so no LOCK path appears in its report and `make
-    crossings` cannot see this crossing, nor the lock inputs of the reset
-    synchronizers and of the monitor's lock synchronizer
-    (`runs/hold-crossings`).
+20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
+    two-flop synchronizers, in the register block and in the plane monitor.
+    nextpnr does not time the EHXPLLL, so no LOCK path appears in its report
+    and `make crossings` cannot see these crossings, nor the lock inputs of
+    the reset synchronizers (`runs/hold-crossings`).
