@@ -30,6 +30,7 @@ results-sim:
 	$(call results_step,model,model)
 	$(call results_step,top-long top-ecc,top-long)
 	$(call results_step,-k top-planes,top-planes)
+	$(call results_step,-k -j3 top-rates top-rates-bad,top-rates)
 	$(call results_step,coverage coverage-top,coverage)
 	$(call results_step,four-state,four-state)
 	$(call results_step,netlist-smoke,netlist-smoke)

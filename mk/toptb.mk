@@ -104,7 +104,7 @@ define toptb_run
 	@rm -f $(TOPTB_BUILD)/$(2).*
 	@start=$$(date +%s); $(1) +test=$(2) +trace=$(TOPTB_BUILD)/$(2) > $(TOPTB_BUILD)/$(2).log 2>&1; \
 	  echo "INFO $(2): simulator exit $$?, $$(( $$(date +%s) - start )) s"
-	@grep -E '^(INFO|PASS|FAIL|ERROR)' $(TOPTB_BUILD)/$(2).log | grep -v '^INFO class' | head -n 60
+	@grep -E '^(INFO|PASS|FAIL|ERROR|RATE)' $(TOPTB_BUILD)/$(2).log | grep -v '^INFO class' | head -n 60
 	@status=0; \
 	  if grep -q '^PASS $(2)$$' $(TOPTB_BUILD)/$(2).log && ! grep -qE '^(FAIL|ERROR)' $(TOPTB_BUILD)/$(2).log; \
 	  then :; else echo "FAIL top $(2): see $(TOPTB_BUILD)/$(2).log"; status=1; fi; \
@@ -218,3 +218,39 @@ top-planes-bad:
 	    echo "FAIL $$name: $$run failed without '$$expect'"; tail -n 5 $$copy/$$run.log; status=1; \
 	  fi; \
 	done; exit $$status
+
+# RATES AT THE PINS
+# Cells accepted from the four planes and sent on the line over 1 ms of
+# twofold oversubscription, each against the specification's rate less one
+# frame per plane and one on the line. About 2 ms of simulated time, some
+# five minutes of Verilator, so it runs under make results and not in CI.
+.PHONY: top-rates top-rates-bad
+
+top-rates: $(TOPTB_BUILD)/vl_top/tb_fic_top
+	$(call toptb_run,$<,rates)
+	@test $$(grep -cE '^RATE (fabric_in|line_out) ' $(TOPTB_BUILD)/rates.log) -eq 2 || \
+	  { echo "FAIL top rates: a rate was not measured"; exit 1; }
+
+# Planted faults from tests/cases/top/rates: each plusargs file idles line
+# frames or forces XOFF into the pause frames, and the rate case must fail
+# with the message its file names. Run them side by side with make -j3.
+TOPTB_RATES_BAD := $(basename $(notdir $(wildcard tests/cases/top/rates/*.plusargs)))
+
+define toptb_rates_bad
+.PHONY: top-rates-bad-$(1)
+top-rates-bad-$(1): $(TOPTB_BUILD)/vl_top/tb_fic_top tests/cases/top/rates/$(1).plusargs
+	@case=tests/cases/top/rates/$(1).plusargs; log=$(TOPTB_BUILD)/rates-bad-$(1).log; \
+	  expect=$$$$(sed -n 's/^# expect: //p' $$$$case); \
+	  $$< +test=rates +trace=$(TOPTB_BUILD)/rates-bad-$(1) $$$$(grep -v '^#' $$$$case) > $$$$log 2>&1; \
+	  grep '^RATE' $$$$log; \
+	  if grep -q '^PASS rates$$$$' $$$$log && ! grep -qE '^(FAIL|ERROR)' $$$$log; then \
+	    echo "FAIL $(1): rates passed"; exit 1; \
+	  elif [ -z "$$$$expect" ] || ! grep -qF -- "$$$$expect" $$$$log; then \
+	    echo "FAIL $(1): rates failed without '$$$$expect'"; tail -n 5 $$$$log; exit 1; \
+	  else echo "ok   $(1): rates failed ($$$$expect)"; fi
+endef
+$(foreach c,$(TOPTB_RATES_BAD),$(eval $(call toptb_rates_bad,$(c))))
+
+top-rates-bad: $(TOPTB_RATES_BAD:%=top-rates-bad-%)
+	@test -n "$(TOPTB_RATES_BAD)" || { echo "toptb: no planted rate faults in tests/cases/top/rates"; exit 1; }
+	@echo "toptb: $(words $(TOPTB_RATES_BAD)) planted rate faults detected"

@@ -25,18 +25,22 @@ module scoreboard #(
     real        delivered_at [0:CELLS-1];
     integer     serial_high = 0;
     integer     sprayed_cells = 0;
+    integer     good_at_pins [0:3];             // cells sent with a good CRC, by plane
 
     integer errors = 0;
     reg     check_order = 1'b1;
     integer i;
     integer c;
 
-    initial
+    initial begin
         for (i = 0; i < CELLS; i = i + 1) begin
             state[i] = NONE;
             delivered[i] = 1'b0;
             discard_wanted[i] = 1'b0;
         end
+        for (i = 0; i < 4; i = i + 1)
+            good_at_pins[i] = 0;
+    end
 
     task automatic fail;
         input [8*96-1:0] text;
@@ -88,6 +92,8 @@ module scoreboard #(
                 fail("plane sent a cell the fabric never sprayed");
             state[serial] = corrupt ? CORRUPT : SENT;
             sent_at[serial] = $realtime;
+            if (!corrupt)
+                good_at_pins[plane] = good_at_pins[plane] + 1;
         end
     endtask
 

@@ -1314,6 +1314,170 @@ module tb_fic_top;
         end
     endtask
 
+    // RATES
+    // Every context offers 0.15 cells/us, 38.4 in all, so the lossy classes
+    // alone fill every plane frame while the lossless classes are paused, and
+    // the fabric sends at the planes' full rate, twice the line's. The 500 us
+    // warm-up is longer than the 410 us that 3,072 cells take to fill at a
+    // net 7.5 cells/us. Good cells leaving the plane models and cell frames
+    // reaching the line receiver are then counted over 1,000 us, each at the
+    // time its last word leaves the pins.
+    //
+    // A plane ends a frame every 266.67 ns and the line every 133.33 ns, so
+    // the window holds 3,750 and 7,500 frame ends at nominal clocks. A window
+    // edge that falls on a frame end can lose that one frame, and nothing
+    // else is allowed for. Each plane passes at 3,749 cells or more, the
+    // four planes at 14,996 (14.996 Mcell/s) and the line at 7,499
+    // (7.499 Mcell/s). The case runs the oscillator at its nominal frequency
+    // and every plane at or above its own, since a slow clock would lower
+    // the figures at the pins by its offset.
+    localparam real    RATE_WARM_UP_NS = 500000.0;
+    localparam real    RATE_STEP_NS = 100000.0;
+    localparam integer RATE_STEPS = 10;
+    localparam integer PLANE_CELLS_MIN = 3749;
+    localparam integer FABRIC_CELLS_MIN = 14996;
+    localparam integer LINE_CELLS_MIN = 7499;
+
+    reg [8*8-1:0] rate_fault = "none";
+    integer       plane_mark [0:3];
+
+    initial
+        if ($value$plusargs("rate_fault=%s", rate_fault))
+            ;
+
+    function automatic integer fabric_cells();
+        fabric_cells = board.good_at_pins[0] + board.good_at_pins[1] + board.good_at_pins[2] +
+                       board.good_at_pins[3];
+    endfunction
+
+    // PLANTED RATE FAULTS
+    // With the line fault the framer sees no cell waiting for 200 ns in every
+    // 2 us, so one or two line frames go out idle while the memory is full.
+    // The two-frame fault does the same for 140 ns twice in the window, which
+    // idles two to four frames and must already fail. With the pause fault
+    // every pause transmitter sends XOFF for all classes for 2 us in every
+    // 20 us, so the fabric stops spraying.
+    task automatic idle_line;
+        input real hold_ns;
+        begin
+            force dut.core.transmit.cell_available = 1'b0;
+            #(hold_ns) release dut.core.transmit.cell_available;
+        end
+    endtask
+
+    task automatic throttle_line;
+        forever
+            #1800 idle_line(200.0);
+    endtask
+
+    task automatic idle_line_twice;
+        begin
+            #(RATE_WARM_UP_NS + 200000.0) idle_line(140.0);
+            #500000 idle_line(140.0);
+        end
+    endtask
+
+    task automatic spurious_pause;
+        forever begin
+            #18000;
+            force dut.core.transmit.pause[0].transmitter.crossing = 8'hFF;
+            force dut.core.transmit.pause[1].transmitter.crossing = 8'hFF;
+            force dut.core.transmit.pause[2].transmitter.crossing = 8'hFF;
+            force dut.core.transmit.pause[3].transmitter.crossing = 8'hFF;
+            #2000;
+            release dut.core.transmit.pause[0].transmitter.crossing;
+            release dut.core.transmit.pause[1].transmitter.crossing;
+            release dut.core.transmit.pause[2].transmitter.crossing;
+            release dut.core.transmit.pause[3].transmitter.crossing;
+        end
+    endtask
+
+    task automatic rates_case;
+        integer p;
+        integer step;
+        integer fabric_start, line_start, fabric_step, line_step;
+        integer fabric_count, line_count, plane_count;
+        integer fabric_low, fabric_high, line_low, line_high;
+        real    window_us;
+        begin
+            traffic(0.15, 8'hFF, 32);
+            fabric.start;
+            if (rate_fault == "line")
+                fork
+                    throttle_line;
+                join_none
+            else if (rate_fault == "line_two")
+                fork
+                    idle_line_twice;
+                join_none
+            else if (rate_fault == "pause")
+                fork
+                    spurious_pause;
+                join_none
+            else if (rate_fault != "none")
+                check(0, "unknown rate fault");
+            #(RATE_WARM_UP_NS);
+
+            // Window in steps of 100 us, to show the rates steady
+            for (p = 0; p < 4; p = p + 1)
+                plane_mark[p] = board.good_at_pins[p];
+            fabric_start = fabric_cells();
+            line_start = line_receiver.cells;
+            fabric_low = 1 << 30;
+            fabric_high = 0;
+            line_low = 1 << 30;
+            line_high = 0;
+            fabric_step = fabric_start;
+            line_step = line_start;
+            for (step = 0; step < RATE_STEPS; step = step + 1) begin
+                #(RATE_STEP_NS);
+                fabric_count = fabric_cells() - fabric_step;
+                line_count = line_receiver.cells - line_step;
+                fabric_step = fabric_cells();
+                line_step = line_receiver.cells;
+                if (fabric_count < fabric_low)
+                    fabric_low = fabric_count;
+                if (fabric_count > fabric_high)
+                    fabric_high = fabric_count;
+                if (line_count < line_low)
+                    line_low = line_count;
+                if (line_count > line_high)
+                    line_high = line_count;
+            end
+
+            // Verdict
+            window_us = RATE_STEPS * RATE_STEP_NS / 1000.0;
+            $display("INFO %0s: window from %0.1f us to %0.1f us", test, $realtime / 1000.0 - window_us,
+                     $realtime / 1000.0);
+            fabric_count = fabric_cells() - fabric_start;
+            line_count = line_receiver.cells - line_start;
+            for (p = 0; p < 4; p = p + 1) begin
+                plane_count = board.good_at_pins[p] - plane_mark[p];
+                $display("INFO %0s: plane %0d: %0d good cells, %0.4f Mcell/s", test, p, plane_count,
+                         plane_count / window_us);
+                check(plane_count >= PLANE_CELLS_MIN, "plane below 3.75 Mcell/s less one cell in the window");
+            end
+            $display("INFO %0s: per 100 us, fabric %0d to %0d cells, line %0d to %0d cells", test,
+                     fabric_low, fabric_high, line_low, line_high);
+            $display("RATE fabric_in %0.4f Mcell/s over %0.1f us: %0d cells, pass at %0d or more",
+                     fabric_count / window_us, window_us, fabric_count, FABRIC_CELLS_MIN);
+            $display("RATE line_out %0.4f Mcell/s over %0.1f us: %0d cells, pass at %0d or more",
+                     line_count / window_us, window_us, line_count, LINE_CELLS_MIN);
+            check(fabric_count >= FABRIC_CELLS_MIN, "fabric_in below 15 Mcell/s less four cells in the window");
+            check(line_count >= LINE_CELLS_MIN, "line_out below 7.5 Mcell/s less one cell in the window");
+
+            // A planted fault only needs the rate verdict
+            if (rate_fault != "none") begin
+                if (errors == 0)
+                    $display("PASS %0s", test);
+                else
+                    $display("FAIL %0s: %0d errors with rate fault %0s", test, errors, rate_fault);
+                $finish;
+            end
+            drain(3.0e6);
+        end
+    endtask
+
     // TESTS
     initial begin
         fabric.plane0.set_timing(-100.0, 0.10);
@@ -1331,6 +1495,14 @@ module tb_fic_top;
             fabric.plane1.set_timing(0.0, 0.0);
             fabric.plane2.set_timing(0.0, 0.0);
             fabric.plane3.set_timing(0.0, 0.0);
+        end
+
+        if (test == "rates") begin
+            osc_ppm = 0.0;
+            fabric.plane0.set_timing(-100.0, 0.10);
+            fabric.plane1.set_timing(0.0, 0.95);
+            fabric.plane2.set_timing(-40.0, 1.80);
+            fabric.plane3.set_timing(-60.0, 2.40);
         end
 
         if (test == "stopwait") begin
@@ -1495,6 +1667,8 @@ module tb_fic_top;
             resets_case;
         end else if (test == "stoptarget") begin
             stoptarget_case;
+        end else if (test == "rates") begin
+            rates_case;
         end else if (test == "ecc") begin
             ecc_case;
         end else begin

@@ -40,6 +40,8 @@ checks that the others are on the path.
 | `make full` | synthesis, all strict seeds and the bitstream, from committed files only |
 | `make model` | runs both Murphi models (outside CI, about 4 minutes) |
 | `make top-smoke`, `make top-long`, `make top-ecc`, `make top-planes` | the top-level testbench in Verilator: smoke, the long cases, stored-word errors, plane loss, discards and every reset in mid-traffic |
+| `make top-rates` | the fabric and line rates counted at the pins over 1 ms of twofold oversubscription, in Verilator (outside CI, about 5 minutes) |
+| `make -j3 top-rates-bad` | plants each rate fault of `tests/cases/top/rates` and requires the rate case to fail |
 | `make top-smoke-icarus` | the bring-up case in Icarus |
 | `make coverage`, `make coverage-top` | line coverage of the RTL under every bench, and under the top-level bench alone, each held to 90 % |
 | `make netlist-smoke` | the smoke traffic on the synthesized netlist (about 30 minutes) |
