@@ -189,20 +189,19 @@ top-order-bad: $(TOPTB_BUILD)/vl_top/tb_fic_top
 # with make -k -j3 top-planes.
 TOPTB_PLANES := pllstop stoptwice stopreset stopwait stoptarget discards resets
 
-.PHONY: top-planes top-planes-bad $(TOPTB_PLANES:%=top-planes-%)
+.PHONY: top-planes top-planes-bad top-order-rtl-bad $(TOPTB_PLANES:%=top-planes-%)
 
 top-planes: $(TOPTB_PLANES:%=top-planes-%)
 
 $(foreach t,$(TOPTB_PLANES),$(eval top-planes-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
 
-# Planted RTL faults from tests/cases/top/planes: each sed script names the
-# case it runs and the message that case must fail with.
-TOPTB_PLANES_BAD := $(basename $(notdir $(wildcard tests/cases/top/planes/*.sed)))
-
-top-planes-bad:
-	@test -n "$(TOPTB_PLANES_BAD)" || { echo "toptb: no planted faults in tests/cases/top/planes"; exit 1; }
-	@status=0; for name in $(TOPTB_PLANES_BAD); do \
-	  case=tests/cases/top/planes/$$name.sed; copy=$(TOPTB_BUILD)/mutants/planes-$$name; \
+# Planted RTL faults: each sed script names the case it runs and the message
+# that case must fail with. Arguments: the case folder and the prefix of its
+# copies under mutants.
+define toptb_rtl_faults
+	@test -n "$(wildcard $(1)/*.sed)" || { echo "toptb: no planted faults in $(1)"; exit 1; }
+	@status=0; for case in $(wildcard $(1)/*.sed); do \
+	  name=$$(basename $$case .sed); copy=$(TOPTB_BUILD)/mutants/$(2)-$$name; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); run=$$(sed -n 's/^# test: //p' $$case); \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; sed -i -f $$case $$(find $$copy/rtl -name '*.v'); \
 	  if diff -rq rtl $$copy/rtl > /dev/null; then echo "FAIL $$name: the case changes nothing"; status=1; continue; fi; \
@@ -218,3 +217,11 @@ top-planes-bad:
 	    echo "FAIL $$name: $$run failed without '$$expect'"; tail -n 5 $$copy/$$run.log; status=1; \
 	  fi; \
 	done; exit $$status
+endef
+
+top-planes-bad:
+	$(call toptb_rtl_faults,tests/cases/top/planes,planes)
+
+# RTL faults for the memory order checker, each in the run that reaches it
+top-order-rtl-bad:
+	$(call toptb_rtl_faults,tests/cases/top/order,order)

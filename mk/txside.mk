@@ -10,7 +10,7 @@ TXSIDE_RTL := rtl/tx/tx_side.v rtl/tx/line_fifo.v rtl/tx/line_tx.v rtl/tx/line_c
 TXSIDE_LINE_MODELS := rtl/io/reset_sync.v tb/cellbank/DP16KD.v
 TXSIDE_PAUSE_MODELS := rtl/io/reset_sync.v
 
-.PHONY: txside-test txside-lint txside-crc txside-line txside-pause txside-selftest txside-ooc
+.PHONY: txside-test txside-lint txside-crc txside-line txside-pause txside-selftest txside-pause-clear-bad txside-ooc
 
 txside-test: txside-lint txside-crc txside-line txside-pause
 
@@ -45,8 +45,9 @@ txside-pause:
 
 # Each case plants one fault in a copy of rtl/tx. Its bench must fail, with the
 # message that the case names, and the sed script must have changed a file.
-txside-selftest:
-	@status=0; for case in tests/cases/txside/*.sed; do \
+define txside_faults
+	@test -n "$(1)" || { echo "txside: no planted faults"; exit 1; }
+	+@status=0; for case in $(1); do \
 	  name=$$(basename $$case .sed); copy=$(TXSIDE_DIR)/mutants/$$name; \
 	  bench=$$(sed -n 's/^# bench: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  rm -rf $$copy; mkdir -p $$copy; cp rtl/tx/*.v $$copy/; sed -i -f $$case $$copy/*.v; \
@@ -60,6 +61,16 @@ txside-selftest:
 	    echo "FAIL $$name: $$bench failed without '$$expect'"; tail -n 5 $$copy/make.log; status=1; \
 	  fi; \
 	done; exit $$status
+endef
+
+txside-selftest:
+	$(call txside_faults,$(wildcard tests/cases/txside/*.sed))
+
+# The two clear checks of the pause bench. A set that is never dropped trips
+# both, and one dropped only at every fourth frame load trips the check of a
+# held clear alone.
+txside-pause-clear-bad:
+	$(call txside_faults,$(wildcard tests/cases/txside/clear/*.sed))
 
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 # tx is placed at 200 MHz and core at 120 MHz, a third above 150 and 90 MHz.

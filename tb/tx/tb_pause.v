@@ -52,12 +52,27 @@ module tb_pause;
     endgenerate
 
     integer errors = 0;
+    reg [8*80-1:0] shown [0:31];                // messages displayed so far
+    integer kinds = 0;
 
+    // Past the first 20 errors only the first of each message is displayed.
+    // A later check can then be seen to fail behind an earlier one that
+    // fails on every frame.
     task fail;
         input [8*80-1:0] message;
+        integer k;
+        reg     first;
         begin
             errors = errors + 1;
-            if (errors <= 20)
+            first = 1'b1;
+            for (k = 0; k < kinds; k = k + 1)
+                if (shown[k] == message)
+                    first = 1'b0;
+            if (first && kinds < 32) begin
+                shown[kinds] = message;
+                kinds = kinds + 1;
+            end
+            if (errors <= 20 || first)
                 $display("%t ERROR %0s", $realtime, message);
         end
     endtask

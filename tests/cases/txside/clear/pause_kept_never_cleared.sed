@@ -1,0 +1,3 @@
+# bench: tb_pause
+# expect: XOFF clear not carried within 500 ns
+s/^                kept <= 8'd0;$/                kept <= kept;/

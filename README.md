@@ -160,9 +160,14 @@ Each entry gives its reason. Targets stay as the specification sets them.
     equivalent at the ports (a column is read at most once in nine cycles),
     so it is kept under `tests/cases/cellbank/equivalent/` and not run.
 16. Each plane FIFO's word select for the write-out takes about 520 LUT4.
-17. The new memory-order check of a bank read held through a reset was seen
-    to fail only on a scratch copy of the bench; no committed planted case
-    runs it. The pause bench's clear check has no committed planted fault.
+17. The memory-order check of a bank read held through a reset fails on one
+    planted fault (`make top-order-rtl-bad`), a `cell_read` that keeps its
+    bank read through a core reset. It is caught only where a core reset of
+    the `resets` case falls in the cycle after a bank read, so a change of
+    that case's timing can hide it, and the target then fails. The pause
+    bench's check that a clear reaches a frame within 500 ns can only fail
+    on a frame that also fails the check against the XOFF history, so it
+    adds no detection of its own (`make txside-pause-clear-bad`).
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
 19. `make results` has not been run end to end; its steps were each run on
