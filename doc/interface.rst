@@ -720,8 +720,32 @@ Requests that meet
        and its source counter, and their order is free
    * - a write of ``G``, ``H`` or ``P`` and the pending rule
      - one strobe per write reaches the admission unit one cycle after the
-       bus write, in the order written. The specification's register-write
-       rules decide from there
+       bus write, in the order written, and requests an admission hold. A
+       fall is read back as the effective value from the end of hold cycle 2,
+       a refusal sets ``CONFIG_STATUS`` then, and a rise sets its pending bit
+       then. A pending rise clears its bit and shows its value from the end
+       of cycle 5 of the hold in which it applies
+   * - a write of ``G``, ``H`` or ``P`` and an arrival
+     - an arrival presented in the strobe's cycle is decided with the old
+       values. Arrivals presented in the eight hold cycles wait, and those
+       from the cycle after the hold are decided with the new values
+   * - a write of ``G``, ``H`` or ``P`` and a departure
+     - the departure of the cycle after the strobe applies before the write.
+       No departure takes place in the next eight cycles
+   * - a write of ``G``, ``H`` or ``P`` and a read of the use counters
+     - a read during the hold returns the counters frozen at the end of hold
+       cycle 1, with the move of a fallen ``G`` included from the end of hold
+       cycle 2 and that of a risen ``G`` from the end of hold cycle 5
+   * - a write of ``CLASS_CONFIG[c]`` (pool factor or lossless) or ``HYSTERESIS``
+     - the register reads back the new value at once, and the reorder engine
+       counts lossless loss with the new flags at once. Admission and XOFF
+       take the value at the end of cycle 2 of the next admission hold, which
+       the change itself requests
+   * - two writes that reach admission within one hold
+     - the second waits in a one-entry buffer and requests the next hold.
+       Burst words are 72 ``core`` cycles apart at a 10 MHz SCK, so a third
+       write cannot arrive while the buffer is full, and the specification's
+       spacing of ten cycles always holds
    * - two soft-reset bits written together
      - both change in the same ``core`` cycle. Each domain synchronizes its own
        reset, so the order in which the domains leave reset is free, and the
