@@ -17,13 +17,15 @@ $(QUEUES_BUILD)/tb.vvp: $(QUEUES_TB) $(QUEUES_RTL)
 	iverilog -g2012 -o $@ -s tb_class_queues $^
 
 # Each run is a seed and a length; the comparison decides the result
-QUEUES_RUNS := mixed-1 mixed-2 mixed-3 long-4 reset-5 full-6
+QUEUES_RUNS := mixed-1 mixed-2 mixed-3 long-4 reset-5 full-6 holds-7 holds-8
 QUEUES_ARGS_mixed-1 := +seed=1 +cycles=60000
 QUEUES_ARGS_mixed-2 := +seed=2 +cycles=60000
 QUEUES_ARGS_mixed-3 := +seed=3 +cycles=60000
 QUEUES_ARGS_long-4 := +seed=4 +cycles=400000
 QUEUES_ARGS_reset-5 := +seed=5 +cycles=60000 +resets=6
 QUEUES_ARGS_full-6 := +seed=6 +cycles=60000 +full=1
+QUEUES_ARGS_holds-7 := +seed=7 +cycles=60000 +holds=1
+QUEUES_ARGS_holds-8 := +seed=8 +cycles=60000 +holds=1 +resets=3
 
 define queues_run
 $(QUEUES_BUILD)/run-$(1).log: $(QUEUES_BUILD)/tb.vvp tb/queues/compare_model.py $(wildcard model/fic_model/*.py)
@@ -53,7 +55,7 @@ $(QUEUES_BUILD)/bad-$(1).log: tests/cases/queues/$(1).sed $(QUEUES_TB) $(QUEUES_
 	iverilog -g2012 -o $(QUEUES_BUILD)/bad-$(1)/tb.vvp -s tb_class_queues $(QUEUES_TB) \
 		$(addprefix $(QUEUES_BUILD)/bad-$(1)/,$(notdir $(QUEUES_RTL)))
 	vvp -n $(QUEUES_BUILD)/bad-$(1)/tb.vvp +dump=$(QUEUES_BUILD)/bad-$(1)/run.dump +seed=1 +cycles=30000 \
-		> $(QUEUES_BUILD)/bad-$(1)/sim.log 2>&1
+		$$$$(sed -n 's/^# args: //p' $$<) > $(QUEUES_BUILD)/bad-$(1)/sim.log 2>&1
 	$(PYTHON) tb/queues/compare_model.py $(QUEUES_BUILD)/bad-$(1)/run.dump > $$@.out 2>&1; \
 		status=$$$$?; expect=$$$$(sed -n 's/^# expect: //p' $$<); tail -n 3 $$@.out; \
 		if [ $$$$status -ne 0 ] && grep -q "^FAIL.*$$$$expect" $$@.out; then mv $$@.out $$@; \

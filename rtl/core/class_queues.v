@@ -14,9 +14,12 @@ module class_queues (
     input  wire [11:0]  discard_pointer,
 
     input  wire         line_ready,           // for a line departure in the next cycle
+    input  wire         departure_block,      // admission hold: register no departure
     input  wire [7:0]   strict,
     input  wire [63:0]  quantum,              // class c in [8c+7:8c], 1 to 255
 
+    output wire         departure_next_valid, // registered as the departure at the end of this cycle
+    output wire [2:0]   departure_next_class,
     output reg          departure_valid,
     output reg          departure_kind,       // 0 line, 1 discard
     output reg  [2:0]   departure_class,
@@ -36,25 +39,41 @@ module class_queues (
     reg  [2:0]  append_class;
     reg  [11:0] append_pointer;
 
-    // The discard queue never holds more than one cell. At most one discard
-    // enters per cycle, and a waiting discard always takes the next departure,
-    // so the cell in this register is the whole queue.
-    reg         discard_waiting;
-    reg  [2:0]  discard_waiting_class;
-    reg  [11:0] discard_waiting_pointer;
-
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             append_valid <= 1'b0;
-            discard_waiting <= 1'b0;
-        end else begin
+        else
             append_valid <= release_valid;
-            discard_waiting <= discard_valid;
-        end
         append_class <= release_class;
         append_pointer <= release_pointer;
-        discard_waiting_class <= discard_class;
-        discard_waiting_pointer <= discard_pointer;
+    end
+
+    // DISCARD QUEUE
+    // Without a hold a waiting discard takes the next departure, so one entry
+    // would do. An admission hold stops departures for eight cycles while the
+    // reorder engine keeps discarding, so the queue holds 32.
+    reg  [14:0] discard_memory [0:31];        // {class, pointer}
+    reg  [4:0]  discard_write, discard_read;
+    reg  [5:0]  discard_count;
+    wire        discard_waiting = discard_count != 6'd0;
+    wire [2:0]  discard_waiting_class = discard_memory[discard_read][14:12];
+    wire [11:0] discard_waiting_pointer = discard_memory[discard_read][11:0];
+    wire        discard_go = discard_waiting && !departure_block;
+
+    always @(posedge clk) begin
+        if (discard_valid)
+            discard_memory[discard_write] <= {discard_class, discard_pointer};
+        if (rst) begin
+            discard_write <= 5'd0;
+            discard_read <= 5'd0;
+            discard_count <= 6'd0;
+        end else begin
+            if (discard_valid)
+                discard_write <= discard_write + 5'd1;
+            if (discard_go)
+                discard_read <= discard_read + 5'd1;
+            discard_count <= discard_count + {5'd0, discard_valid} - {5'd0, discard_go};
+        end
     end
 
     // QUEUE STATE
@@ -147,7 +166,8 @@ module class_queues (
     reg  [3:0]  line_wait;
     wire        pick_valid;
     wire [7:0]  pick;
-    wire        line_take = line_ready && line_wait == 4'd0 && !discard_waiting && pick_valid;
+    wire        line_take = line_ready && line_wait == 4'd0 && !discard_waiting && pick_valid &&
+                            !departure_block;
     reg  [2:0]  pick_class;
     reg  [11:0] line_pointer;
     integer     p;
@@ -174,6 +194,9 @@ module class_queues (
             end
     end
 
+    assign departure_next_valid = discard_go || line_take;
+    assign departure_next_class = discard_waiting ? discard_waiting_class : pick_class;
+
     always @(posedge clk) begin
         if (rst) begin
             departure_valid <= 1'b0;
@@ -182,7 +205,7 @@ module class_queues (
             read_start <= 1'b0;
             line_wait <= 4'd0;
         end else begin
-            departure_valid <= discard_waiting || line_take;
+            departure_valid <= discard_go || line_take;
             departure_kind <= discard_waiting;
             departure_class <= discard_waiting ? discard_waiting_class : pick_class;
             read_start <= line_take;

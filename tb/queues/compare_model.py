@@ -35,8 +35,10 @@ class QueueModel:
     def lengths(self):
         return [len(queue) for queue in self.core.class_queues]
 
-    def step(self, line_ready, release, discard, writes):
+    def step(self, line_ready, release, discard, writes, block):
         core = self.core
+        core.g = [CELLS] * CLASSES
+        core.region_basis = ([CELLS] * CLASSES, [0] * CLASSES, [0] * CLASSES)
         departure = core.depart(line_ready)
         committed = []
         if discard is not None:
@@ -45,6 +47,7 @@ class QueueModel:
             committed.append(("release", release[0] * SOURCES, self.label(), release[1]))
         core.commit(committed)
         core.end_of_cycle(CycleIn(writes=writes), [])
+        core.departure_blocked = block
         if departure is None:
             return None
         return ("line" if departure.kind == "line" else "discard", departure.cls, departure.pointer)
@@ -91,13 +94,15 @@ class Checker:
         queue = self.discards if kind == "discard" else self.queues[cls]
         queue.append((pointer, cycle + 2))
 
-    def depart(self, cycle, departure, config, line_before):
+    def depart(self, cycle, departure, config, line_before, blocked=False):
         strict, quantum = config
         ready = [self.eligible(queue, cycle) for queue in self.queues]
         discard_ready = self.eligible(self.discards, cycle)
         line_open = line_before and (self.last_line is None or cycle - self.last_line >= LINE_WRITER_CYCLES)
 
         if departure is None:
+            if blocked:
+                return
             if discard_ready:
                 self.report(cycle, "discard first", "a discard waited with the slot free")
             elif line_open and any(ready):
@@ -105,6 +110,8 @@ class Checker:
             return
 
         kind, cls, pointer = departure
+        if blocked:
+            self.report(cycle, "admission hold", f"departure of pointer {pointer} after a blocked cycle")
         if pointer not in self.live:
             self.report(cycle, "departs twice", f"pointer {pointer} is not in any queue")
             return
@@ -201,9 +208,10 @@ def parse_config(fields, number):
     return strict, quantum
 
 
-def parse_cycle(fields, number):
-    if len(fields) != CYCLE_FIELDS + 1:
-        raise DumpError(f"line {number}: expected {CYCLE_FIELDS} cycle fields, got {len(fields) - 1}")
+def parse_cycle(fields, number, with_block):
+    expected = CYCLE_FIELDS + (1 if with_block else 0)
+    if len(fields) != expected + 1:
+        raise DumpError(f"line {number}: expected {expected} cycle fields, got {len(fields) - 1}")
     try:
         values = [int(field) for field in fields[1:]]
     except ValueError:
@@ -226,8 +234,9 @@ def run(path, show):
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise DumpError(f"cannot read {path}: {error}") from None
-    if not lines or lines[0] != "queues-dump 1":
+    if not lines or lines[0] not in ("queues-dump 1", "queues-dump 2"):
         raise DumpError(f"{path}: not a queue dump")
+    with_block = lines[0] == "queues-dump 2"
 
     checker = Checker(report)
     model = None
@@ -235,6 +244,7 @@ def run(path, show):
     pending = None
     cycle_number = 0
     line_before = False
+    block_before = False
     previous_config = None
     cycles = line_departures = discard_departures = releases = resets = 0
     ended = False
@@ -258,6 +268,7 @@ def run(path, show):
             checker.reset()
             cycle_number = 0
             line_before = False
+            block_before = False
             previous_config = config
             resets += 1
             continue
@@ -267,6 +278,9 @@ def run(path, show):
             if int(fields[1]) != CELLS:
                 report(cycle_number, "exactly once", f"{CELLS - int(fields[1])} pointers never came back")
             ended = True
+            continue
+        if kind == "error":
+            report(cycle_number, " ".join(fields[1:3]), " ".join(fields[3:]))
             continue
         if kind != "c":
             raise DumpError(f"line {number}: unknown line {kind!r}")
@@ -283,13 +297,14 @@ def run(path, show):
             config = pending
             pending = None
 
-        values = parse_cycle(fields, number)
+        values = parse_cycle(fields, number, with_block)
         (stamp, line_ready, release_valid, release_class, release_pointer,
          discard_valid, discard_class, discard_pointer,
          departure_valid, departure_kind, departure_class, departure_pointer,
          read_start, read_pointer) = values[:14]
-        lengths = values[14:]
-        for flag in (line_ready, release_valid, discard_valid, departure_valid, read_start):
+        block = values[14] if with_block else 0
+        lengths = values[15:] if with_block else values[14:]
+        for flag in (line_ready, release_valid, discard_valid, departure_valid, read_start, block):
             if flag not in (0, 1):
                 raise DumpError(f"line {number}: flag out of range in {values}")
         cycles += 1
@@ -314,10 +329,10 @@ def run(path, show):
 
         release = (release_class, release_pointer) if release_valid else None
         discard = (discard_class, discard_pointer) if discard_valid else None
-        expected = model.step(bool(line_before), release, discard, writes)
+        expected = model.step(bool(line_before), release, discard, writes, bool(block))
         if departure != expected:
             report(stamp, "model departure", f"RTL {departure}, model {expected}")
-        checker.depart(cycle_number, departure, previous_config, line_before)
+        checker.depart(cycle_number, departure, previous_config, line_before, block_before)
 
         if discard is not None:
             checker.release(cycle_number, "discard", *discard)
@@ -326,6 +341,7 @@ def run(path, show):
             checker.release(cycle_number, "line", *release)
             releases += 1
         line_before = line_ready
+        block_before = bool(block)
         previous_config = config
         cycle_number += 1
 

@@ -15,11 +15,13 @@ module tb_class_queues;
     reg  [2:0]   discard_class = 3'd0;
     reg  [11:0]  discard_pointer = 12'd0;
     reg          line_ready = 1'b0;
+    reg          departure_block = 1'b0;
     reg  [7:0]   strict = 8'd0;
     reg  [63:0]  quantum = {8{8'd1}};
 
     wire         departure_valid, departure_kind, read_start;
-    wire [2:0]   departure_class;
+    wire         departure_next_valid;
+    wire [2:0]   departure_class, departure_next_class;
     wire [11:0]  departure_pointer, read_pointer;
     wire [8*12-1:0] queue_length;
 
@@ -33,6 +35,9 @@ module tb_class_queues;
         .discard_class     (discard_class),
         .discard_pointer   (discard_pointer),
         .line_ready        (line_ready),
+        .departure_block   (departure_block),
+        .departure_next_valid (departure_next_valid),
+        .departure_next_class (departure_next_class),
         .strict            (strict),
         .quantum           (quantum),
         .departure_valid   (departure_valid),
@@ -54,6 +59,7 @@ module tb_class_queues;
     integer cycles = 20000;
     integer resets = 0;
     integer full = 0;
+    integer holds = 0;
     reg [1023:0] dump_name;
     integer dump;
 
@@ -187,16 +193,37 @@ module tb_class_queues;
 
     task write_cycle(input integer now);
         begin
-            $fwrite(dump, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+            $fwrite(dump, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                     now, line_ready, release_valid, release_class, release_pointer,
                     discard_valid, discard_class, discard_pointer,
                     departure_valid, departure_kind, departure_class, departure_pointer,
-                    read_start, read_pointer);
+                    read_start, read_pointer, departure_block);
             for (c = 0; c < 8; c = c + 1)
                 $fwrite(dump, " %0d", queue_length[12*c +: 12]);
             $fwrite(dump, "\n");
         end
     endtask
+
+    // NEXT DEPARTURE AND DISCARD QUEUE DEPTH
+    // departure_next_* must be what is registered at the edge, and the discard
+    // queue must never be full when a discard arrives and none leaves.
+    reg        next_valid_seen;
+    reg [2:0]  next_class_seen;
+    reg        was_reset;
+
+    initial was_reset = 1'b1;
+
+    always @(posedge clk) begin
+        if (!was_reset && (departure_valid !== next_valid_seen ||
+                           (next_valid_seen && departure_class !== next_class_seen)))
+            $fwrite(dump, "error next departure %0d %0d against %0d %0d\n",
+                    next_valid_seen, next_class_seen, departure_valid, departure_class);
+        if (!rst && discard_valid && dut.discard_count == 6'd32 && !dut.discard_go)
+            $fwrite(dump, "error discard queue overflow\n");
+        next_valid_seen <= departure_next_valid;
+        next_class_seen <= departure_next_class;
+        was_reset <= rst === 1'b1;
+    end
 
     // RUN
     integer t, reset_gap, next_reset, drain_limit, quiet;
@@ -213,8 +240,9 @@ module tb_class_queues;
         if ($value$plusargs("cycles=%d", cycles)) ;
         if ($value$plusargs("resets=%d", resets)) ;
         if ($value$plusargs("full=%d", full)) ;
+        if ($value$plusargs("holds=%d", holds)) ;
         dump = $fopen(dump_name, "w");
-        $fwrite(dump, "queues-dump 1\n");
+        $fwrite(dump, "queues-dump 2\n");
 
         reset_gap = resets > 0 ? cycles / (resets + 1) : 0;
         next_reset = resets > 0 ? reset_gap + random_below(200) : -1;
@@ -275,6 +303,10 @@ module tb_class_queues;
                 take_pointer(discard_pointer);
             end
             line_ready = random_below(100) < line_percent;
+
+            // admission holds of eight cycles on a fixed schedule, so the random draws stay as they were
+            departure_block = holds != 0 && !draining && t % 397 >= 200 && t % 397 < 208;
+
 
             write_cycle(t);
             if (draining && pool_count == CELLS && queue_length == {8*12{1'b0}})
