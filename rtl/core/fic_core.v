@@ -306,6 +306,8 @@ module fic_core #(
     wire [47:0]     arrival_pointer;
     wire [11:0]     pool_total;
     wire            departure_kind;
+    wire            departure_next_valid;
+    wire [2:0]      departure_next_class;
     wire [1:0]      discard_reason;
     wire [7:0]      release_context;
     wire [15:0]     release_seq, discard_seq;
@@ -435,8 +437,8 @@ module fic_core #(
         .discard_pointer(discard_pointer),
         .line_ready(line_ready),
         .departure_block(1'b0),
-        .departure_next_valid(),
-        .departure_next_class(),
+        .departure_next_valid(departure_next_valid),
+        .departure_next_class(departure_next_class),
         .strict(strict),
         .quantum(quantum),
         .departure_valid(departure_valid),
