@@ -67,8 +67,8 @@ marked open and is also in the known issues of the README.
      - Cells 501, (12,3) and 500 issued in that order. Event 500 reads the
        context as 501 is written back, misses it, and 501 is never released.
      - high
-     - The context and window pointer RAM pipelines forward from every stage
-       between read and write-back.
+     - The context, bitmap and window pointer RAM pipelines forward from
+       every stage between read and write-back.
      - Pipeline model (A, B, A order) passes, and each removed forwarding
        source is caught. Model test ``test_three_events_of_one_context``
        and the reorder bench's interleaved cases pass. Top-level case: open

@@ -5,7 +5,7 @@ We check the reorder protocol with two Rumur models before its RTL is
 signed off. The message model (``murphi/reorder_msg.m``) covers the rules of
 the specification's Reorder and Pause contract sections: sources, planes,
 pause, plane loss and the four ways of advancing. The pipeline model
-(``murphi/reorder_pipe.m``) covers the context RAM and window pointer RAM
+(``murphi/reorder_pipe.m``) covers the context, bitmap and window pointer RAM
 pipeline of the Pipeline section, cycle by cycle, against an atomic version
 of the same event rules.
 
@@ -86,32 +86,40 @@ Pipeline model
 --------------
 
 The pipeline has the six stages of the specification, and every register
-between them is modelled:
+between them is modelled. The record is split as in the device, with
+``expected`` in the context RAM and the window bitmap in the bitmap RAM:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Context RAM
+     - Bitmap RAM
      - Window pointer RAM
    * - R0
      - read, data sampled before this edge's write
      -
+     -
    * - R1
      - read data in the output register
+     - read, data sampled before this edge's write
      -
    * - R2
      - forward from R5, then the two write-back holding registers, newest
        wins
+     - read data in the output register
      -
    * - R3
      - forward from R5, the event two ahead
+     - forward from R5, then the two holding registers, newest wins
      -
    * - R4
      - event applied to the forwarded record
+     - event applied to the forwarded bitmap
      - read of the expected entry, sampled before this edge's store
    * - R5
      - result checked, written back
+     - written back
      - store written, release pointer from the own store, else the read data
 
 Each cycle issues nothing, a scan, or an arrival for context A or B. The
@@ -122,21 +130,23 @@ or the next one, chosen against the latest atomic state, and a cell pointer
 named by its sequence number. The atomic rules are applied whole to a second
 copy of each record at issue.
 
-At R5 the model applies the event atomically to the RAM contents of that
-moment, which by then hold every earlier event, and asserts that the
+At R5 the model applies the event atomically to the contents of both RAMs at
+that moment, which by then hold every earlier event, and asserts that the
 pipelined record, the window store, the release decision and the released
 pointer are all equal to the atomic ones. A released entry is undefined in the
 window RAM, so a second release of one pointer reads nothing and fails. The
-invariant "an empty pipeline leaves the context RAM equal to the atomic
-state" compares the RAM with the second copy whenever the pipeline is empty.
+invariant "an empty pipeline leaves both RAMs equal to the atomic state"
+compares the context and bitmap RAMs with the second copy whenever the
+pipeline is empty.
 The pipeline has no stall, so it cannot deadlock, and the covers show that
 each forwarding path is used.
 
 A read that meets a write to the same address on the same edge is modelled as
 returning unusable data (undefined). The switch ``COLLISION_OLD_DATA`` makes
 it return the data from before the write. With read-before-write or undefined
-data, all four forwarding sources are needed. A RAM that passes the written
-data through would make the oldest one unnecessary.
+data, all four forwarding sources of the context RAM and all three of the
+bitmap RAM are needed. A RAM that passes the written data through would make
+the oldest one of each unnecessary.
 
 Sizes and runs
 --------------
@@ -150,9 +160,9 @@ Sizes and runs
      - Time (3 threads)
      - Result
    * - ``reorder_pipe``
-     - as specified
-     - 7,146,510
-     - 93 s
+     - as specified, bitmap in a RAM of its own
+     - 6,578,862
+     - 90 s
      - pass
    * - ``msg_window_term_old``
      - earlier window term (``XOFF_AT`` 2), a self-test variant
@@ -222,6 +232,10 @@ broken variant below is caught. Without the issue rule, two events of one
 context in consecutive cycles give a wrong record at once, because the second
 is tested in R3 while the first is still being decided in R4.
 
+The bitmap RAM, read a cycle after the context RAM, needs its three sources
+in R3 for the same reason. Without the event four ahead, a read in R1 meets
+that event's write-back and the entry tests see an unusable word.
+
 Counterexample to testbench case
 --------------------------------
 
@@ -264,6 +278,15 @@ Counterexample to testbench case
      - An arrival of A, one cycle of another or no event, then a second
        event of A, which is tested on the record from before the arrival.
      - ``interleaved``: A, B, A in one cycle.
+   * - Bitmap forwarded in R3 from two written-back events, not three
+       (``model-selftest``)
+     - A scan of A, three cycles with no event, then a second scan of A. Its
+       bitmap read in R1 meets the first scan's write-back and is not
+       forwarded.
+     - ``bitmap-duplicates``: a cell and its duplicate from another plane,
+       issued two, three, four and five apart, each duplicate discarded. The
+       planted fault ``bitmap_forward_four_dropped`` removes the forward from
+       the event four ahead in the RTL and must fail it.
    * - No issue rule (``model-selftest``)
      - Two events of A on consecutive edges, for example arrivals of
        ``expected + 1`` and ``expected``. The second is tested in R3 on the
@@ -326,8 +349,8 @@ Message model:
 Pipeline model:
 
 * Frontiers, epochs and timers are left out of the context record. They travel
-  in the same record through the same forwarding paths as ``expected`` and
-  the bitmap, so they add states and no hazard.
+  in the context RAM record through the same forwarding paths as
+  ``expected``, so they add states and no hazard.
 * Holes and late arrivals are switched off by default (``HOLES``,
   ``LATE_EVENTS``), because their pointers and records take the same paths as
   a cell and a scan. With holes on, the run explored 30 million states in five
@@ -336,4 +359,8 @@ Pipeline model:
   arrival queue, the pending queue and the scanner is replaced by a free
   choice each cycle, limited only by the issue rule.
 * The holding registers keep only the context and the record of their
-  event, which is all that R2 reads from them.
+  event, which is all that R2 and R3 read from them.
+* The event is applied whole in R4. The RTL applies the store and take to
+  the bitmap in R5 instead, which leaves the same bitmap in R5 and the
+  holding registers, and corrects the R3 entry tests of the event two ahead
+  for them. Those two parts of the RTL are checked by the unit bench only.

@@ -655,7 +655,7 @@ For an event with sequence number *s*, ``d = (s - expected) mod 2^16``.
      - discarded and counted
 
 A stored cell writes its pointer into the window pointer RAM and sets its bit
-in the window bitmap of the context record. A dropped arrival (see
+in the window bitmap of its context. A dropped arrival (see
 `Admission`_) is an event too and is stored as a hole, with bank code 7, so the
 context never waits for it. A discarded cell goes to the discard queue. A
 discarded hole has no effect. A late or beyond-window discard in a lossless
@@ -858,32 +858,41 @@ three are passed over, no event is issued in that cycle.
   3.4 us, and about every 4.3 us when pending steps take their share. The
   scanner moves on only when its context is issued.
 
-The context RAM and the window pointer RAM are read, modified and written in
-a pipeline of six stages:
+A context is kept in two RAMs, its window bitmap in the bitmap RAM and the
+rest of its record in the context RAM. They and the window pointer RAM are
+read, modified and written in a pipeline of six stages:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Context RAM
+     - Bitmap RAM
      - Window pointer RAM
    * - R0
      - read address
      -
+     -
    * - R1
      - read data into the output register
+     - read address
      -
    * - R2
      - tests on the read word, forwarding from R5 and two holding registers
+     - read data into the output register
      -
    * - R3
      - tests on the record of the event two ahead, forwarded from R5
+     - entry tests on the read word, forwarding from R5 and two holding
+       registers
      -
    * - R4
      - decision
+     - store and take decided
      - read address of the expected entry, store data registered
    * - R5
      - write back
+     - store and take applied, write back
      - store written, read data for a release
 
 An arrival decided in cycle *a* is issued at the earliest in cycle *a* + 1,
@@ -918,6 +927,14 @@ this forwarding every order of events, A, B, A included, behaves as if each
 event were applied whole before the next (review finding R5). An event whose
 context could not be forwarded would have to stall, and with the issue rule
 and the forwarding above none does. The pipeline model checks this.
+
+The bitmap RAM is read a cycle later than the context RAM, from the
+registered context, and the entry tests are made in R3. That read sees the
+write-back of the event issued five cycles before, so the bitmap forwards from
+the events issued two, three and four cycles before, which are then in R5 and
+the two holding registers, newest first. The entry two past ``expected`` is
+tested with the expected number of the record that the event takes, so both
+parts of a context always come from the same earlier event.
 
 An arrival waits at most six cycles to be issued. The worst case is four
 arrivals of one context in one cycle, the last issued in *a* + 7, and the

@@ -57,6 +57,8 @@ model-selftest:
 	$(call murphi_run,pipe_forward_depth_2,$(PIPE_MODEL),s/^  FORWARD_DEPTH: 3;/  FORWARD_DEPTH: 2;/,R4 used a context record read in collision with a write-back)
 	$(call murphi_run,pipe_forward_depth_2_old_data,$(PIPE_MODEL),s/^  FORWARD_DEPTH: 3;/  FORWARD_DEPTH: 2;/;s/^  COLLISION_OLD_DATA: false;/  COLLISION_OLD_DATA: true;/,differs from the atomic result)
 	$(call murphi_run,pipe_no_forward_two,$(PIPE_MODEL),s/^  FORWARD_TWO: true;/  FORWARD_TWO: false;/,differs from the atomic result)
+	$(call murphi_run,pipe_bitmap_forward_depth_2,$(PIPE_MODEL),s/^  BITMAP_FORWARD_DEPTH: 3;/  BITMAP_FORWARD_DEPTH: 2;/,R4 used a window bitmap read in collision with a write-back)
+	$(call murphi_run,pipe_bitmap_forward_depth_2_old_data,$(PIPE_MODEL),s/^  BITMAP_FORWARD_DEPTH: 3;/  BITMAP_FORWARD_DEPTH: 2;/;s/^  COLLISION_OLD_DATA: false;/  COLLISION_OLD_DATA: true;/,differs from the atomic result)
 	$(call murphi_run,pipe_no_issue_gap,$(PIPE_MODEL),s/^  ISSUE_GAP: true;/  ISSUE_GAP: false;/,differs from the atomic result)
 	$(call murphi_run,pipe_no_forward_own,$(PIPE_MODEL),s/^  FORWARD_OWN: true;/  FORWARD_OWN: false;/,release read an entry that holds no pointer)
 	$(call murphi_run,msg_window_term_old,$(MSG_MODEL),$(window_term_old),window overrun$(comma) cell read as late)

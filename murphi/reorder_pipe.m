@@ -13,6 +13,9 @@ const
   FORWARD_DEPTH: 3;
   -- Forwarding into R3 from the event issued 2 cycles before
   FORWARD_TWO: true;
+  -- Window bitmap RAM read in R1; forwarding into R3 from the events issued
+  -- 2, 3 and 4 cycles before
+  BITMAP_FORWARD_DEPTH: 3;
   -- Window pointer RAM forwarding of the event's own store to its release
   FORWARD_OWN: true;
 
@@ -58,7 +61,8 @@ type
   Front: record
     valid: boolean;
     event: Event;
-    data: ContextRecord;                -- RAM read data in R1 and R2, forwarded record in R3 and R4
+    data: ContextRecord;                -- RAM read data in R1 and R2, forwarded record in R3 and R4;
+                                        -- the bitmap part is read in R1 and forwarded in R3
   end;
 
   -- R5 and the two write-back holding registers
@@ -76,7 +80,8 @@ type
 -- STATE
 
 var
-  context_ram: array[Context] of ContextRecord;
+  context_ram: array[Context] of Seq;   -- the record without its bitmap
+  bitmap_ram: array[Context] of array[Index] of boolean;
   window_ram: array[Context] of array[Index] of Pointer;
   r0: Front;
   r1: Front;
@@ -84,8 +89,8 @@ var
   r3: Front;
   r4: Front;
   r5: Back;
-  h1: Back;                             -- issued four before the event in R2
-  h2: Back;                             -- issued five before
+  h1: Back;                             -- issued four before the event in R2, three before R3
+  h2: Back;                             -- issued five before the event in R2, four before R3
   latest: array[Context] of ContextRecord;  -- atomic state after every issued event
 
 -- ATOMIC EVENT
@@ -144,6 +149,15 @@ begin
   return a.valid = b.valid & (!a.valid | (a.index = b.index & same_pointer(a.cell, b.cell)));
 end;
 
+-- Both RAMs as one record, for the atomic rules
+function stored(c: Context): ContextRecord;
+var r: ContextRecord;
+begin
+  r.expected := context_ram[c];
+  r.held := bitmap_ram[c];
+  return r;
+end;
+
 -- CYCLE
 
 procedure clear_front(var f: Front);
@@ -176,7 +190,8 @@ var
   next3: Front;
   next4: Front;
   next5: Back;
-  fetch: ContextRecord;
+  fetch: Seq;
+  fetch_held: array[Index] of boolean;
   c: Context;
 begin
   -- R0: context RAM read, before this edge's write-back
@@ -185,10 +200,16 @@ begin
     fetch := context_ram[r0.event.context];
   end;
 
+  -- R1: window bitmap RAM read, before this edge's write-back
+  undefine fetch_held;
+  if r1.valid & (COLLISION_OLD_DATA | !(r5.valid & r5.event.context = r1.event.context)) then
+    fetch_held := bitmap_ram[r1.event.context];
+  end;
+
   -- R5: release read and check against the atomic result
   if r5.valid then
     c := r5.event.context;
-    apply(context_ram[c], r5.event, golden, golden_store, golden_release, golden_index);
+    apply(stored(c), r5.event, golden, golden_store, golden_release, golden_index);
 
     assert "context record differs from the atomic result" r5.result = golden;
     assert "window store differs from the atomic result" same_store(r5.store, golden_store);
@@ -227,6 +248,8 @@ begin
     c := r4.event.context;
     assert "R4 used a context record read in collision with a write-back"
       !isundefined(r4.data.expected);
+    assert "R4 used a window bitmap read in collision with a write-back"
+      forall i: Index do !isundefined(r4.data.held[i]) end;
     next5.valid := true;
     next5.event := r4.event;
     apply(r4.data, r4.event, next5.result, next5.store, next5.release, next5.release_index);
@@ -240,28 +263,44 @@ begin
     end;
   end;
 
-  -- R3: forward the result of the event two ahead, now in R5
+  -- R3: forward the result of the event two ahead, now in R5; the bitmap
+  -- also from the holding registers, newest wins
   next4 := r3;
-  if r3.valid & FORWARD_TWO & r5.valid & r5.event.context = r3.event.context then
-    next4.data := r5.result;
-    cover "forwarded from the event two ahead" true;
+  if r3.valid then
+    c := r3.event.context;
+    if BITMAP_FORWARD_DEPTH >= 3 & h2.valid & h2.event.context = c then
+      next4.data.held := h2.result.held;
+      cover "bitmap forwarded from the event four ahead" true;
+    end;
+    if BITMAP_FORWARD_DEPTH >= 2 & h1.valid & h1.event.context = c then
+      next4.data.held := h1.result.held;
+      cover "bitmap forwarded from the event three ahead" true;
+    end;
+    if BITMAP_FORWARD_DEPTH >= 1 & r5.valid & r5.event.context = c then
+      next4.data.held := r5.result.held;
+      cover "bitmap forwarded from the event two ahead" true;
+    end;
+    if FORWARD_TWO & r5.valid & r5.event.context = c then
+      next4.data.expected := r5.result.expected;
+      cover "forwarded from the event two ahead" true;
+    end;
   end;
 
-  -- R2: forward the newest written-back record of the context
+  -- R2: forward the newest written-back record of the context, bitmap apart
   next3 := r2;
   if r2.valid then
     c := r2.event.context;
     fetched := r2.data;
     if FORWARD_DEPTH >= 3 & h2.valid & h2.event.context = c then
-      fetched := h2.result;
+      fetched.expected := h2.result.expected;
       cover "forwarded from the event five ahead" true;
     end;
     if FORWARD_DEPTH >= 2 & h1.valid & h1.event.context = c then
-      fetched := h1.result;
+      fetched.expected := h1.result.expected;
       cover "forwarded from the event four ahead" true;
     end;
     if FORWARD_DEPTH >= 1 & r5.valid & r5.event.context = c then
-      fetched := r5.result;
+      fetched.expected := r5.result.expected;
       cover "forwarded from the event three ahead" true;
     end;
     next3.data := fetched;
@@ -270,7 +309,8 @@ begin
   -- Write back at the end of R5
   if r5.valid then
     c := r5.event.context;
-    context_ram[c] := r5.result;
+    context_ram[c] := r5.result.expected;
+    bitmap_ram[c] := r5.result.held;
     if r5.store.valid then
       window_ram[c][r5.store.index] := r5.store.cell;
     end;
@@ -293,8 +333,13 @@ begin
   r4 := next4;
   r3 := next3;
   r2 := r1;
+  if r1.valid then
+    r2.data.held := fetch_held;
+  end;
   r1 := r0;
-  r1.data := fetch;
+  if r0.valid & !isundefined(fetch) then
+    r1.data.expected := fetch;
+  end;
   if issue then
     apply(latest[e.context], e, golden, golden_store, golden_release, golden_index);
     latest[e.context] := golden;
@@ -317,10 +362,10 @@ end;
 startstate "reset"
 begin
   for c: Context do
-    context_ram[c].expected := 0;
-    for i: Index do context_ram[c].held[i] := false; end;
+    context_ram[c] := 0;
+    for i: Index do bitmap_ram[c][i] := false; end;
     undefine window_ram[c];
-    latest[c] := context_ram[c];
+    latest[c] := stored(c);
   end;
   clear_front(r0);
   clear_front(r1);
@@ -378,6 +423,8 @@ end;
 
 -- PROPERTIES
 
-invariant "an empty pipeline leaves the context RAM equal to the atomic state"
+invariant "an empty pipeline leaves both RAMs equal to the atomic state"
   (r0.valid | r1.valid | r2.valid | r3.valid | r4.valid | r5.valid | h1.valid | h2.valid |
-   forall c: Context do context_ram[c] = latest[c] end);
+   forall c: Context do
+     context_ram[c] = latest[c].expected & forall i: Index do bitmap_ram[c][i] = latest[c].held[i] end
+   end);

@@ -40,11 +40,19 @@ module reorder (
 );
 
     // CONTEXT RECORD LAYOUT
-    localparam integer RECORD_BITS = 241;
-    localparam integer REC_FRONT = 146;
+    // The window bitmap is kept apart from the rest of the record, which the
+    // step sees with the bitmap put back in at REC_BITMAP.
+    localparam integer RECORD_BITS = 113;
+    localparam integer REC_BITMAP = 18;
+    localparam integer REC_FRONT = 18;
+    localparam integer REC_PENDING = 58;
+    localparam integer REC_GAP_RUNNING = 59;
+    localparam integer REC_GAP_SKIP = 60;
+    localparam integer REC_STRAY_RUNNING = 69;
+    localparam integer REC_HELD = 111;
     localparam [RECORD_BITS-1:0] CLEAN_RECORD = {{(RECORD_BITS-REC_FRONT-32){1'b0}}, 32'hFFFF_FFFF,
                                                  {REC_FRONT{1'b0}}};
-    localparam integer DERIVED_BITS = 24;
+    localparam integer DERIVED_BITS = 20;
 
     // counter_event bits; 0 to 6 follow the register map
     localparam integer COUNT_PASSED = 0;
@@ -62,34 +70,38 @@ module reorder (
     localparam [6:0] CYCLES_PER_TICK = 7'd90;
 
     // TICK
-    // Two copies run one and two cycles ahead, for the tests made in R3 and
-    // R2 on behalf of the decision in R4. A third runs 11 cycles behind and
-    // stamps the gap timer, so a gap is timed from before the admission of
-    // every event decided after the one that starts it, whatever the issue
-    // waits. It reads 255 until its first tick.
+    // Three copies run one, two and three cycles ahead, for the tests made in
+    // R3, R2 and R1 on behalf of the decision in R4. A fourth runs 11 cycles
+    // behind and stamps the gap timer, so a gap is timed from before the
+    // admission of every event decided after the one that starts it, whatever
+    // the issue waits. It reads 255 until its first tick.
     localparam [6:0] GAP_STAMP_LAG = 7'd11;
 
-    reg  [6:0]  prescale, prescale_next, prescale_ahead, prescale_stamp;
-    reg  [7:0]  now, now_next, now_ahead, now_stamp;
+    reg  [6:0]  prescale, prescale_next, prescale_ahead, prescale_far, prescale_stamp;
+    reg  [7:0]  now, now_next, now_ahead, now_far, now_stamp;
 
     always @(posedge clk) begin
         if (rst) begin
             prescale <= 7'd0;
             prescale_next <= 7'd1;
             prescale_ahead <= 7'd2;
+            prescale_far <= 7'd3;
             prescale_stamp <= CYCLES_PER_TICK - GAP_STAMP_LAG;
             now <= 8'd0;
             now_next <= 8'd0;
             now_ahead <= 8'd0;
+            now_far <= 8'd0;
             now_stamp <= 8'hFF;
         end else begin
             prescale <= prescale == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale + 7'd1;
             prescale_next <= prescale_next == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale_next + 7'd1;
             prescale_ahead <= prescale_ahead == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale_ahead + 7'd1;
+            prescale_far <= prescale_far == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale_far + 7'd1;
             prescale_stamp <= prescale_stamp == CYCLES_PER_TICK - 7'd1 ? 7'd0 : prescale_stamp + 7'd1;
             now <= now + {7'd0, prescale == CYCLES_PER_TICK - 7'd1};
             now_next <= now_next + {7'd0, prescale_next == CYCLES_PER_TICK - 7'd1};
             now_ahead <= now_ahead + {7'd0, prescale_ahead == CYCLES_PER_TICK - 7'd1};
+            now_far <= now_far + {7'd0, prescale_far == CYCLES_PER_TICK - 7'd1};
             now_stamp <= now_stamp + {7'd0, prescale_stamp == CYCLES_PER_TICK - 7'd1};
         end
     end
@@ -141,17 +153,17 @@ module reorder (
     // PENDING QUEUE AND SCANNER
     wire        pending_valid, pending_unheld;
     wire [7:0]  pending_context;
-    wire        push;
+    wire        pushed;
     wire        issue_pending, issue_scan;
     reg  [7:0]  scan;
     reg         r4_valid;
-    reg  [7:0]  r4_context;
+    reg  [7:0]  r4_context, r5_context;
 
     reorder_pending_queue pendings (
         .clk(clk),
         .rst(rst),
-        .push(push && r4_valid),
-        .push_context(r4_context),
+        .pushed(pushed),
+        .pushed_context(r5_context),
         .pop(issue_pending),
         .held_context(r1_context),
         .head_valid(pending_valid),
@@ -191,7 +203,6 @@ module reorder (
     // issue path. It then also sees the write-back on the edge of the RAM
     // read, but that event is five ahead and R2 takes its record instead.
     wire                   r5_write;
-    reg  [7:0]             r5_context;
     reg  [RECORD_BITS-1:0] r5_record;
     wire [RECORD_BITS-1:0] ram_record;
     reg  [RECORD_BITS-1:0] ram_output;
@@ -287,8 +298,8 @@ module reorder (
         end
     end
 
-    wire [DERIVED_BITS-1:0] ram_derived, clean_derived, r5_derived, h1_derived, h2_derived;
-    reg  [DERIVED_BITS-1:0] held_derived;
+    wire [DERIVED_BITS-1:0] ram_derived, clean_derived, r5_derived, early_h1_derived, early_h2_derived;
+    reg  [DERIVED_BITS-1:0] h1_derived, h2_derived, held_derived;
 
     always @*
         for (held_bit = 0; held_bit < RECORD_BITS; held_bit = held_bit + 1) begin
@@ -324,21 +335,28 @@ module reorder (
         .derived(r5_derived)
     );
 
+    // The two holding registers are tested a cycle early, while the event is
+    // in R1 and their records are still in R5 and the first holding register.
     reorder_derive derive_h1 (
-        .record(h1_record),
-        .event_seq(r2_event[15:0]),
-        .now(now_ahead),
+        .record(r5_record),
+        .event_seq(r1_event[15:0]),
+        .now(now_far),
         .gap_timeout(gap_timeout),
-        .derived(h1_derived)
+        .derived(early_h1_derived)
     );
 
     reorder_derive derive_h2 (
-        .record(h2_record),
-        .event_seq(r2_event[15:0]),
-        .now(now_ahead),
+        .record(h1_record),
+        .event_seq(r1_event[15:0]),
+        .now(now_far),
         .gap_timeout(gap_timeout),
-        .derived(h2_derived)
+        .derived(early_h2_derived)
     );
+
+    always @(posedge clk) begin
+        h1_derived <= early_h1_derived;
+        h2_derived <= early_h2_derived;
+    end
 
     always @*
         held_derived = ({DERIVED_BITS{pick_r5[0]}} & r5_derived) |
@@ -348,6 +366,7 @@ module reorder (
     // R3
     reg         r3_arrival, r3_pending, r3_forward;
     reg  [32:0] r3_event;
+    reg  [6:0]  r3_slot, r3_slot_arrival;     // slot copies for the entry tests
     reg  [RECORD_BITS-1:0]  r3_record;
     reg  [DERIVED_BITS-1:0] r3_derived;
 
@@ -365,6 +384,10 @@ module reorder (
         end
         r3_context <= r2_context;
         r3_event <= r2_event;
+        if (r2_valid)
+            r3_slot <= r2_event[6:0];
+        if (r2_arrival)
+            r3_slot_arrival <= r2_event[6:0];
         r3_record <= fetched_record;
         r3_derived <= pick_held[3] ? held_derived : r2_written ? ram_derived : clean_derived;
     end
@@ -372,11 +395,14 @@ module reorder (
     // R3 TESTS
     // The event two ahead has just left R4. Its record is tested again here
     // from the R5 register, so the loop through a context is two stages long.
+    // These tests read a copy of the R5 result that loads only when R4 holds
+    // an event, which keeps it apart from r5_result and its other loads.
     (* keep *) reg [3:0] forward_copy;  // r3_forward for each quarter of the record, to cut its fan-out
+    reg  [REC_HELD-1:0]     r5_copy;
     wire [DERIVED_BITS-1:0] forward_derived;
 
     reorder_derive derive_forward (
-        .record(r5_record),
+        .record({r5_record[RECORD_BITS-1:REC_HELD], r5_copy}),
         .event_seq(r3_event[15:0]),
         .now(now_next),
         .gap_timeout(gap_timeout),
@@ -397,11 +423,111 @@ module reorder (
         for (bit_index = 0; bit_index < RECORD_BITS; bit_index = bit_index + 1)
             fetched[bit_index] = forward_copy[bit_index * 4 / RECORD_BITS] ? r5_record[bit_index] : r3_record[bit_index];
 
+    // WINDOW BITMAP
+    // The bitmap has a RAM of its own, addressed in R1 from the registered
+    // context, so the context RAM address fans out to fewer blocks. Its word
+    // is ready in R3, where the entry tests are made. That read sees every
+    // write-back up to the event five ahead, so the events two, three and four
+    // ahead are forwarded from R5 and the two holding registers, newest first,
+    // and the event one ahead is never of the same context. The entry two
+    // past expected is taken with the expected number of the same record.
+    wire [127:0] bitmap_read;
+    reg  [127:0] bitmap_output, r5_bitmap, h1_bitmap, h2_bitmap;
+    reg  [127:0] fetched_bitmap, r5_bitmap_new;
+    reg          r5_store, r5_clear;
+    reg  [6:0]   r5_store_slot;
+    reg  [15:0]  r5_take_seq;
+    reg  [3:0]   r5_set_hit, r5_clear_hit, r5_bits;
+    wire [6:0]   r5_after = r5_copy[8:2] + 7'd2;
+    integer      entry;
+    reg          bitmap_from_r5, bitmap_from_h1, bitmap_from_h2, bitmap_from_ram;
+    wire [3:0]   ram_bits, r5_bits_before, h1_bits, h2_bits;
+    reg  [3:0]   bitmap_bits;
+
+    reorder_ram #(.WIDTH(128), .ADDRESS_BITS(8)) bitmap_ram (
+        .clk(clk),
+        .write(r5_write),
+        .write_address(r5_context),
+        .write_data(r5_bitmap_new),
+        .read_address(r1_context),
+        .read_data(bitmap_read)
+    );
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bitmap_from_r5 <= 1'b0;
+            bitmap_from_h1 <= 1'b0;
+            bitmap_from_h2 <= 1'b0;
+            bitmap_from_ram <= 1'b0;
+        end else begin
+            bitmap_from_r5 <= match_r4;
+            bitmap_from_h1 <= !match_r4 && pick_r5[0];
+            bitmap_from_h2 <= !match_r4 && pick_h1[0];
+            bitmap_from_ram <= !match_r4 && !pick_r5[0] && !pick_h1[0] && r2_written;
+        end
+        bitmap_output <= bitmap_read;
+    end
+
+    reorder_window_bits bits_ram (
+        .bitmap(bitmap_output),
+        .slot(r3_slot),
+        .head(r3_record[8:2]),
+        .bits(ram_bits)
+    );
+
+    // R4 only decides the store and the take, and they are applied to the
+    // bitmap in R5, so the decision does not fan out to all 128 entries.
+    // The event two ahead is tested on its bitmap from before the step, and
+    // the four entries are then corrected for its store and take.
+    reorder_window_bits bits_r5 (
+        .bitmap(r5_bitmap),
+        .slot(r3_slot_arrival),
+        .head(r5_copy[8:2]),
+        .bits(r5_bits_before)
+    );
+
+    always @* begin
+        for (entry = 0; entry < 128; entry = entry + 1)
+            r5_bitmap_new[entry] = (r5_bitmap[entry] || (r5_store && r5_store_slot == entry[6:0])) &&
+                                   !(r5_clear && r5_take_seq[6:0] == entry[6:0]);
+        r5_set_hit = {r5_store_slot == r5_after, r5_store_slot == r3_slot_arrival + 7'd2,
+                      r5_store_slot == r3_slot_arrival + 7'd1, r5_store_slot == r3_slot_arrival};
+        r5_clear_hit = {r5_take_seq[6:0] == r5_after, r5_take_seq[6:0] == r3_slot_arrival + 7'd2,
+                        r5_take_seq[6:0] == r3_slot_arrival + 7'd1, r5_take_seq[6:0] == r3_slot_arrival};
+        r5_bits = (r5_bits_before | ({4{r5_store}} & r5_set_hit)) & ~({4{r5_clear}} & r5_clear_hit);
+    end
+
+    reorder_window_bits bits_h1 (
+        .bitmap(h1_bitmap),
+        .slot(r3_slot),
+        .head(r3_record[8:2]),
+        .bits(h1_bits)
+    );
+
+    reorder_window_bits bits_h2 (
+        .bitmap(h2_bitmap),
+        .slot(r3_event[6:0]),
+        .head(r3_record[8:2]),
+        .bits(h2_bits)
+    );
+
+    always @* begin
+        fetched_bitmap = ({128{bitmap_from_r5}} & r5_bitmap_new) | ({128{bitmap_from_h1}} & h1_bitmap) |
+                         ({128{bitmap_from_h2}} & h2_bitmap) | ({128{bitmap_from_ram}} & bitmap_output);
+        bitmap_bits = ({4{bitmap_from_r5}} & r5_bits) | ({4{bitmap_from_h1}} & h1_bits) |
+                      ({4{bitmap_from_h2}} & h2_bits) | ({4{bitmap_from_ram}} & ram_bits);
+    end
+
     // R4
     reg         r4_arrival, r4_pending;
     reg  [32:0] r4_event;
     reg  [RECORD_BITS-1:0]  r4_record;
-    reg  [DERIVED_BITS-1:0] r4_derived;
+    reg  [DERIVED_BITS-1:0] r4_tests;
+    reg  [3:0]              r4_bits;
+    reg  [127:0]            r4_bitmap;
+
+    // tests in the order the step takes them
+    wire [23:0] r4_derived = {r4_bits[3:2], r4_tests[19:12], r4_bits[1:0], r4_tests[11:0]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -416,7 +542,9 @@ module reorder (
         r4_context <= r3_context;
         r4_event <= r3_event;
         r4_record <= fetched;
-        r4_derived <= r3_forward ? forward_derived : r3_derived;
+        r4_tests <= r3_forward ? forward_derived : r3_derived;
+        r4_bits <= bitmap_bits;
+        r4_bitmap <= fetched_bitmap;
     end
 
     // R4 DECISION
@@ -426,9 +554,10 @@ module reorder (
     wire        r4_hole = r4_event[30];
     wire [1:0]  r4_epoch = r4_event[32:31];
 
-    wire [RECORD_BITS-1:0] computed;
+    wire [RECORD_BITS+127:0] computed;
     wire        store, take, skip_passed, skip_excluded, skip_timeout, skip_flush;
-    wire        discard, relearn, term;
+    wire        discard, relearn, advance, push_step, push_stay, term_alive, term_step_any, term_stay_any;
+    wire [5:0]  late_step, late_stay;
     wire [15:0] take_seq;
     wire [1:0]  reason;
 
@@ -439,7 +568,7 @@ module reorder (
         .event_hole(r4_hole),
         .event_plane(r4_plane),
         .event_epoch(r4_epoch),
-        .record_in(r4_record),
+        .record_in({r4_record[RECORD_BITS-1:REC_BITMAP], r4_bitmap, r4_record[REC_BITMAP-1:0]}),
         .derived(r4_derived),
         .now(now),
         .gap_stamp(now_stamp),
@@ -456,32 +585,50 @@ module reorder (
         .discard(discard),
         .discard_reason(reason),
         .relearn(relearn),
-        .push(push),
-        .term(term)
+        .advance(advance),
+        .late_step(late_step),
+        .late_stay(late_stay),
+        .push_step(push_step),
+        .push_stay(push_stay),
+        .term_alive(term_alive),
+        .term_step_any(term_step_any),
+        .term_stay_any(term_stay_any)
     );
 
     // WINDOW POINTER RAM
     // The release read is addressed in R4. A store of the same context is
     // written two cycles ahead at the latest and is read back normally, so
-    // only the event's own store is forwarded.
-    reg         r5_store;
-    reg  [6:0]  r5_store_slot;
+    // only the event's own store is forwarded. The RAM is split by the top
+    // context bit, so that each pointer bit of a release comes from a single
+    // block and the hole test follows the block outputs directly.
     reg  [11:0] r5_store_pointer;
-    wire [11:0] window_read;
+    wire [11:0] window_low, window_high;
     wire        forward_own = store && r4_seq[6:0] == take_seq[6:0];
 
-    reorder_ram #(.WIDTH(12), .ADDRESS_BITS(15)) window_ram (
+    reorder_ram #(.WIDTH(12), .ADDRESS_BITS(14)) window_ram_low (
         .clk(clk),
-        .write(r5_store),
-        .write_address({r5_context, r5_store_slot}),
+        .write(r5_store && !r5_context[7]),
+        .write_address({r5_context[6:0], r5_store_slot}),
         .write_data(r5_store_pointer),
-        .read_address({r4_context, take_seq[6:0]}),
-        .read_data(window_read)
+        .read_address({r4_context[6:0], take_seq[6:0]}),
+        .read_data(window_low)
+    );
+
+    reorder_ram #(.WIDTH(12), .ADDRESS_BITS(14)) window_ram_high (
+        .clk(clk),
+        .write(r5_store && r5_context[7]),
+        .write_address({r5_context[6:0], r5_store_slot}),
+        .write_data(r5_store_pointer),
+        .read_address({r4_context[6:0], take_seq[6:0]}),
+        .read_data(window_high)
     );
 
     // R5
-    reg         r5_take, r5_forward;
-    reg  [15:0] r5_take_seq, r5_seq;
+    reg         r5_forward, r5_advance, r5_push_step, r5_push_stay;
+    reg         r5_take_own, r5_take_low, r5_take_high, r5_own_hole;
+    reg  [RECORD_BITS-1:0] r5_result;
+    reg  [5:0]  r5_late_step, r5_late_stay;
+    reg  [15:0] r5_seq;
     reg         r5_discard, r5_lossless;
     reg  [1:0]  r5_reason;
     reg  [11:0] r5_pointer;
@@ -491,14 +638,24 @@ module reorder (
         if (rst) begin
             r5_valid <= 1'b0;
             r5_store <= 1'b0;
-            r5_take <= 1'b0;
             r5_discard <= 1'b0;
+            r5_clear <= 1'b0;
+            r5_take_own <= 1'b0;
+            r5_take_low <= 1'b0;
+            r5_take_high <= 1'b0;
+            r5_push_step <= 1'b0;
+            r5_push_stay <= 1'b0;
             r5_count <= 11'd0;
         end else begin
             r5_valid <= r4_valid;
             r5_store <= r4_valid && store;
-            r5_take <= r4_valid && take;
             r5_discard <= r4_valid && discard;
+            r5_clear <= r4_valid && take;
+            r5_take_own <= r4_valid && take && forward_own;
+            r5_take_low <= r4_valid && take && !forward_own && !r4_context[7];
+            r5_take_high <= r4_valid && take && !forward_own && r4_context[7];
+            r5_push_step <= r4_valid && push_step;
+            r5_push_stay <= r4_valid && push_stay;
             r5_count <= 11'd0;
             r5_count[COUNT_PASSED] <= r4_valid && skip_passed;
             r5_count[COUNT_TIMEOUT] <= r4_valid && skip_timeout;
@@ -510,10 +667,17 @@ module reorder (
             r5_count[COUNT_FLUSH] <= r4_valid && skip_flush;
         end
         r5_context <= r4_context;
-        r5_record <= computed;
+        r5_advance <= advance;
+        r5_result <= {computed[RECORD_BITS+127:REC_BITMAP+128], computed[REC_BITMAP-1:0]};
+        if (r4_valid)
+            r5_copy <= {computed[REC_HELD+127:REC_BITMAP+128], computed[REC_BITMAP-1:0]};
+        r5_late_step <= late_step;
+        r5_late_stay <= late_stay;
+        r5_bitmap <= computed[REC_BITMAP +: 128];     // unchanged by the step
         r5_store_slot <= r4_seq[6:0];
         r5_store_pointer <= r4_pointer;
         r5_forward <= forward_own;
+        r5_own_hole <= r4_pointer[11:9] == 3'd7;
         r5_take_seq <= take_seq;
         r5_seq <= r4_seq;
         r5_pointer <= r4_pointer;
@@ -523,11 +687,30 @@ module reorder (
 
     assign r5_write = r5_valid;
 
-    // Holes are told apart from cells by bank code 7 in the stored pointer.
-    wire [11:0] taken = r5_forward ? r5_pointer : window_read;
-    wire        hole = taken[11:9] == 3'd7;
+    // The push and the record fields that the tests pass along or do not
+    // read are registered with and without a step and chosen after the
+    // register, which keeps the last select of the decision out of R4.
+    wire [5:0]             r5_late = r5_advance ? r5_late_step : r5_late_stay;
 
-    assign release_valid = r5_take && !hole;
+    assign pushed = r5_advance ? r5_push_step : r5_push_stay;
+
+    always @* begin
+        r5_record = r5_result;
+        r5_record[REC_GAP_RUNNING] = r5_late[0];
+        r5_record[REC_GAP_SKIP] = r5_late[1];
+        r5_record[REC_PENDING] = r5_late[2];
+        r5_record[REC_STRAY_RUNNING] = r5_late[3];
+        r5_record[REC_HELD +: 2] = r5_late[5:4];
+    end
+
+    // Holes are told apart from cells by bank code 7 in the stored pointer.
+    wire [11:0] taken = r5_forward ? r5_pointer : r5_context[7] ? window_high : window_low;
+    wire        took_cell = (r5_take_own && !r5_own_hole) || (r5_take_low && window_low[11:9] != 3'd7) ||
+                            (r5_take_high && window_high[11:9] != 3'd7);
+    wire        took_hole = (r5_take_own && r5_own_hole) || (r5_take_low && window_low[11:9] == 3'd7) ||
+                            (r5_take_high && window_high[11:9] == 3'd7);
+
+    assign release_valid = took_cell;
     assign release_class = r5_context[7:5];
     assign release_pointer = taken;
     assign discard_valid = r5_discard;
@@ -538,8 +721,8 @@ module reorder (
     assign step_seq = r5_take_seq;
     assign discard_seq = r5_seq;
     assign counter_event = r5_count | ({10'd0, r5_lossless} << COUNT_LOSSLESS) |
-                           ({10'd0, r5_take && !hole} << COUNT_RELEASE) |
-                           ({10'd0, r5_take && hole} << COUNT_HOLE);
+                           ({10'd0, took_cell} << COUNT_RELEASE) |
+                           ({10'd0, took_hole} << COUNT_HOLE);
 
     // WRITE-BACK HOLDING REGISTERS
     always @(posedge clk) begin
@@ -550,6 +733,8 @@ module reorder (
         h1_context <= r5_context;
         h1_record <= r5_record;
         h2_record <= h1_record;
+        h1_bitmap <= r5_bitmap_new;
+        h2_bitmap <= h1_bitmap;
     end
 
     // WINDOW TERM
@@ -559,7 +744,8 @@ module reorder (
     // flag array. The context is registered in R5 as class and source
     // one-hot bits, so each flag's select is a single gate.
     reg  [255:0] term_flag;
-    reg          r5_term;
+    reg          r5_term_alive, r5_term_step, r5_term_stay;
+    wire         r5_term = r5_term_alive && (r5_advance ? r5_term_step : r5_term_stay);
     reg  [7:0]   r5_class_hot;
     reg  [31:0]  r5_source_hot;
     reg  [255:0] term_kept;
@@ -577,16 +763,18 @@ module reorder (
     always @(posedge clk) begin
         if (rst) begin
             term_flag <= 256'd0;
-            r5_term <= 1'b0;
+            r5_term_alive <= 1'b0;
             r5_class_hot <= 8'd0;
             window_term <= 8'd0;
         end else begin
             term_flag <= term_kept;
-            r5_term <= term;
+            r5_term_alive <= term_alive;
             r5_class_hot <= r4_valid ? 8'd1 << r4_context[7:5] : 8'd0;
             window_term <= term_class;
         end
         r5_source_hot <= 32'd1 << r4_context[4:0];
+        r5_term_step <= term_step_any;
+        r5_term_stay <= term_stay_any;
     end
 
     // WINDOW SPAN

@@ -1,34 +1,26 @@
 `default_nettype none
-// Window tests, distances and timer results that the R4 decision takes from a context record.
+// Window position, floor, count and timer tests that the R4 decision takes from a context record.
 module reorder_derive (
-    input  wire [240:0] record,
+    input  wire [112:0] record,
     input  wire [15:0]  event_seq,
     input  wire [7:0]   now,                // tick count in the cycle the event is in R4
     input  wire [2:0]   gap_timeout,
-    output wire [23:0]  derived
+    output wire [19:0]  derived
 );
 
     // CONTEXT RECORD LAYOUT
     localparam integer REC_EXPECTED = 2;
-    localparam integer REC_BITMAP = 18;
-    localparam integer REC_FRONT = 146;
-    localparam integer REC_GAP_START = 189;
-    localparam integer REC_STRAY_START = 198;
-    localparam integer REC_LEARN_START = 206;
-    localparam integer REC_FLOOR_VALID = 214;
-    localparam integer REC_FLOOR = 215;
-    localparam integer REC_COUNT = 231;
-    localparam integer REC_HELD = 239;
+    localparam integer REC_FRONT = 18;
+    localparam integer REC_GAP_START = 61;
+    localparam integer REC_STRAY_START = 70;
+    localparam integer REC_LEARN_START = 78;
+    localparam integer REC_FLOOR_VALID = 86;
+    localparam integer REC_FLOOR = 87;
+    localparam integer REC_COUNT = 103;
+    localparam integer REC_HELD = 111;
 
     wire [15:0]  expected = record[REC_EXPECTED +: 16];
-    wire [127:0] bitmap = record[REC_BITMAP +: 128];
-
-    // The entries one and two past an index are read from the bitmap rotated
-    // by wiring, so no adder sits in front of the 128-way selects.
-    wire [127:0] bitmap_one = {bitmap[0], bitmap[127:1]};
-    wire [127:0] bitmap_two = {bitmap[1:0], bitmap[127:2]};
     wire [7:0]   count = record[REC_COUNT +: 8];
-    wire [6:0]   slot = event_seq[6:0];
 
     // WINDOW
     wire [11:0] position;
@@ -64,17 +56,13 @@ module reorder_derive (
     wire [7:0] gap_age = now - record[REC_GAP_START +: 8];
     wire [7:0] stray_age = now - record[REC_STRAY_START +: 8];
 
-    assign derived = {bitmap_two[expected[6:0]],
-                      bitmap_two[slot],
-                      move_able,
+    assign derived = {move_able,
                       stray_age > {5'd0, gap_timeout},
                       gap_age > {5'd0, gap_timeout},
                       learn_age > {5'd0, gap_timeout},
                       count == 8'd1,
                       count == 8'd0,
                       record[REC_HELD +: 2],
-                      bitmap_one[slot],
-                      bitmap[slot],
                       floor_hit,
                       position[10:0]};
 

@@ -3,8 +3,8 @@
 module reorder_pending_queue (
     input  wire         clk,
     input  wire         rst,
-    input  wire         push,
-    input  wire [7:0]   push_context,
+    input  wire         pushed,             // pushed in R4, seen the cycle after
+    input  wire [7:0]   pushed_context,
     input  wire         pop,
     input  wire [7:0]   held_context,       // a head of this context is not free
     output wire         head_valid,
@@ -12,13 +12,11 @@ module reorder_pending_queue (
     output wire         head_free
 );
 
-    // A push is registered before it reaches the count and the RAM, and an
-    // empty queue hands the registered context straight to the issue mux, so
-    // a context queued in one cycle can still be issued in the next. The
+    // A push reaches the count and the RAM in the cycle after its decision,
+    // and an empty queue hands its context straight to the issue mux, so a
+    // context queued in one cycle can still be issued in the next. The
     // oldest entry is kept in a register ahead of the RAM, so the issue mux
     // never waits for a RAM read.
-    reg         pushed;
-    reg  [7:0]  pushed_context;
     reg         front_valid;
     reg  [7:0]  front;
     reg  [7:0]  read_pointer, write_pointer;
@@ -47,13 +45,11 @@ module reorder_pending_queue (
     // becomes the front itself.
     always @(posedge clk) begin
         if (rst) begin
-            pushed <= 1'b0;
             front_valid <= 1'b0;
             read_pointer <= 8'd0;
             write_pointer <= 8'd0;
             count <= 9'd0;
         end else begin
-            pushed <= push;
             if (to_ram)
                 write_pointer <= write_pointer + 8'd1;
             if (from_ram)
@@ -64,7 +60,6 @@ module reorder_pending_queue (
             else if (pop)
                 front_valid <= count != 9'd0 || pushed;
         end
-        pushed_context <= push_context;
         if (from_ram)
             front <= stored;
         else if (!front_valid || (pop && pushed))

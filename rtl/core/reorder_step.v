@@ -27,14 +27,21 @@ module reorder_step (
     output reg          discard,
     output reg  [1:0]   discard_reason,     // 0 late, 1 duplicate, 2 overrun
     output reg          relearn,
-    output reg          push,
-    output reg          term
+    output reg          advance,
+    output reg  [5:0]   late_step,          // {held next, held, stray, pending, gap skip, gap running}
+    output reg  [5:0]   late_stay,          // with and without a step
+    output reg          push_step,          // push, with and without a step
+    output reg          push_stay,
+    output reg          term_alive,         // term, when the frontiers allow it
+    output reg          term_step_any,
+    output reg          term_stay_any
 );
 
     // CONTEXT RECORD LAYOUT
+    // The window bitmap in bits 18 to 145 passes through unchanged. The
+    // engine sets and clears its entries from store and take after R4.
     localparam integer REC_STATE = 0;           // 0 unlearned, 1 learning, 2 learned, 3 flushing
     localparam integer REC_EXPECTED = 2;
-    localparam integer REC_BITMAP = 18;
     localparam integer REC_FRONT = 146;         // plane p at +8p, -1 to 127
     localparam integer REC_EPOCH = 178;         // plane p at +2p
     localparam integer REC_PENDING = 186;
@@ -81,323 +88,259 @@ module reorder_step (
     wire        bit_expected_after = derived[23];
 
     // record fields
-    reg [1:0]   state;
-    reg [15:0]  expected;
-    reg [127:0] bitmap;
-    reg [7:0]   front [0:3];
-    reg [1:0]   front_epoch [0:3];
-    reg         pending;
-    reg         gap_running, gap_skip;
-    reg [7:0]   gap_start;
-    reg         stray_running;
-    reg [7:0]   stray_start;
-    reg [7:0]   learn_start;
-    reg         floor_valid;
-    reg [15:0]  floor_seq;
-    reg [7:0]   count;
+    wire [1:0]   state_in = record_in[REC_STATE +: 2];
+    wire [15:0]  expected_in = record_in[REC_EXPECTED +: 16];
+    wire         pending_in = record_in[REC_PENDING];
+    wire         gap_running_in = record_in[REC_GAP_RUNNING];
+    wire         gap_skip_in = record_in[REC_GAP_SKIP];
+    wire [7:0]   gap_start_in = record_in[REC_GAP_START +: 8];
+    wire         stray_running_in = record_in[REC_STRAY_RUNNING];
+    wire [7:0]   stray_start_in = record_in[REC_STRAY_START +: 8];
+    wire [7:0]   learn_start_in = record_in[REC_LEARN_START +: 8];
+    wire         floor_valid_in = record_in[REC_FLOOR_VALID];
+    wire [15:0]  floor_in = record_in[REC_FLOOR +: 16];
+    wire [7:0]   count_in = record_in[REC_COUNT +: 8];
 
-    // working values
-    reg         live, in_window, duplicate, overrun, late, learned, gap_open, any_before, any_after;
-    reg         passed, passed_after, stray_check, count_empty;
-    reg         start, move, advance, learning_ended;
-    reg         held, held_next, held_after;    // entries at expected, one and two past it
-    reg [6:0]   slot, head, offset;
-    reg [15:0]  kept_next, seq_next;    // expected number after a step from either start
+    wire [6:0]   slot = event_seq[6:0];
+    wire [6:0]   head = expected_in[6:0];
+
+    // Each field is a select among values formed beside the decisions,
+    // mostly by advance, and the decisions are flat terms of the inputs, which
+    // keeps the step shallow enough for its single cycle.
+    reg         unlearned, learning, learned_in, flushing_in;
+    reg         live, start, move, jump, in_window, duplicate, overrun, late;
+    reg         at_zero, at_one;
+    reg         held, any_before, stray_check, flush_start, learning_ended;
+    reg         learned, flushing, gap_kept, count_empty, flush_end;
+    reg         held_next, held_after_step, updated_any;
+    reg         gap_skip_stay;
+    reg         gap_stamped, stray_running_out;
+    reg [1:0]   state;
+    reg [15:0]  kept_next, seq_next;
     reg [7:0]   offset_less;
-    reg [3:0]   updated, differ, older, above, term_stay, term_step, behind_stay, behind_step;
-    reg [7:0]   original [0:3], raised [0:3], raised_less [0:3], lowered [0:3];
-    integer     p, i;
+    reg [3:0]   own, updated, differ, older, original_low, above;
+    reg [3:0]   stale_stay, ahead_ok, mismatch;
+    reg [3:0]   term_stay, term_step, behind_stay, behind_step;
+    reg [7:0]   front_stay [0:3], front_step [0:3], front_in [0:3], raised [0:3], raised_less [0:3], lowered [0:3];
+    reg [1:0]   epoch_in [0:3], epoch_out [0:3], current [0:3];
+    reg         passed_stay, passed_updated, passed, passed_after_stay, passed_after_step;
+    reg         excluded_hit;
+    reg [7:0]   front_out [0:3];
+    integer     p;
 
     always @* begin
         // UNPACK
-        state = record_in[REC_STATE +: 2];
-        expected = record_in[REC_EXPECTED +: 16];
-        bitmap = record_in[REC_BITMAP +: 128];
         for (p = 0; p < 4; p = p + 1) begin
-            front[p] = record_in[REC_FRONT + 8*p +: 8];
-            front_epoch[p] = record_in[REC_EPOCH + 2*p +: 2];
+            front_in[p] = record_in[REC_FRONT + 8*p +: 8];
+            epoch_in[p] = record_in[REC_EPOCH + 2*p +: 2];
+            current[p] = epoch_current[2*p +: 2];
+            own[p] = event_plane == p[1:0];
         end
-        pending = record_in[REC_PENDING];
-        gap_running = record_in[REC_GAP_RUNNING];
-        gap_skip = record_in[REC_GAP_SKIP];
-        gap_start = record_in[REC_GAP_START +: 8];
-        stray_running = record_in[REC_STRAY_RUNNING];
-        stray_start = record_in[REC_STRAY_START +: 8];
-        learn_start = record_in[REC_LEARN_START +: 8];
-        floor_valid = record_in[REC_FLOOR_VALID];
-        floor_seq = record_in[REC_FLOOR +: 16];
-        count = record_in[REC_COUNT +: 8];
-        slot = event_seq[6:0];
-        head = expected[6:0];
-        kept_next = expected + 16'd1;
+        unlearned = state_in == UNLEARNED;
+        learning = state_in == LEARNING;
+        learned_in = state_in == LEARNED;
+        flushing_in = state_in == FLUSHING;
+        kept_next = expected_in + 16'd1;
         seq_next = event_seq + 16'd1;
-
-        store = 1'b0;
-        take = 1'b0;
-        skip_passed = 1'b0;
-        skip_excluded = 1'b0;
-        skip_timeout = 1'b0;
-        skip_flush = 1'b0;
-        relearn = 1'b0;
-        duplicate = 1'b0;
-        move = 1'b0;
-        advance = 1'b0;
-
-        // PENDING EVENT
-        if (event_pending)
-            pending = 1'b0;
+        at_zero = offset_d == 7'd0;
+        at_one = offset_d == 7'd1;
 
         // ARRIVAL
         // An unlearned record is always clean (empty bitmap, frontiers at -1),
-        // so starting to learn only sets the fields below.
+        // so starting to learn only sets the fields below. Learning moves
+        // expected down when the frontiers stay in the window.
         live = event_arrival && !floor_hit;
-        start = live && state == UNLEARNED;
-        if (start) begin
-            state = LEARNING;
-            expected = event_seq;
-            learn_start = now;
-            for (p = 0; p < 4; p = p + 1)
-                front_epoch[p] = epoch_current[2*p +: 2];
-        end
-
-        // FRONTIER CANDIDATES
-        // Every value a frontier can end with is formed from the record at
-        // once, so the decisions below only select among them.
-        for (p = 0; p < 4; p = p + 1) begin
-            original[p] = front[p];
-            raised[p] = front[p] - distance_low;
-            raised_less[p] = raised[p] - 8'd1;
-            lowered[p] = front[p] - 8'd1;
-            above[p] = $signed({1'b0, offset_d}) > $signed(front[p]);
-        end
-        offset_less = {1'b0, offset_d} - 8'd1;
-
-        // learning moves expected down when the frontiers stay in the window
-        if (live && !start && state == LEARNING && move_able) begin
-            move = 1'b1;
-            expected = event_seq;
-        end
-
-        offset = (start || move) ? 7'd0 : offset_d;
-        in_window = live && (start || move || in_window_d);
-        if (in_window) begin
-            duplicate = !start && bit_slot;
-            if (!duplicate) begin
-                store = 1'b1;
-                bitmap[slot] = 1'b1;
-                stray_running = 1'b0;
-            end
-        end
-
-        // a duplicate hole leaves no trace at all, not even on its frontier
-        for (p = 0; p < 4; p = p + 1) begin
-            updated[p] = in_window && !(duplicate && event_hole) && event_plane == p[1:0];
-            differ[p] = front_epoch[p] != event_epoch;
-            older[p] = start || above[p];
-            if (updated[p])
-                front_epoch[p] = event_epoch;
-        end
+        start = live && unlearned;
+        move = live && learning && move_able;
+        jump = start || move;
+        in_window = live && (unlearned || move || in_window_d);
+        duplicate = in_window && !unlearned && bit_slot;
+        store = live && (unlearned || ((move || in_window_d) && !bit_slot));
         overrun = live && !in_window && overrun_d;
         late = event_arrival && (floor_hit || (live && !in_window && late_d));
         discard = !event_hole && (duplicate || overrun || late);
         discard_reason = duplicate ? REASON_DUPLICATE : overrun ? REASON_OVERRUN : REASON_LATE;
 
-        // stray timer, run only by a late or beyond-window cell
-        stray_check = !event_hole && live && (overrun || late) && state == LEARNED;
-        if (stray_check) begin
-            if (!stray_running) begin
-                stray_running = 1'b1;
-                stray_start = now;
-            end else if (stray_expired) begin
-                state = FLUSHING;
-                stray_running = 1'b0;
-                gap_running = 1'b0;
-                gap_skip = 1'b0;
-                relearn = 1'b1;
-            end
+        // a duplicate hole leaves no trace at all, not even on its frontier
+        updated_any = in_window && !(duplicate && event_hole);
+        for (p = 0; p < 4; p = p + 1) begin
+            updated[p] = updated_any && own[p];
+            differ[p] = (start ? current[p] : epoch_in[p]) != event_epoch;
         end
 
         // TIMERS
-        learning_ended = !start && state == LEARNING && learn_expired;
-        if (learning_ended) begin
-            state = LEARNED;
-            floor_valid = 1'b0;
-        end
+        // stray timer, run only by a late or beyond-window cell
+        stray_check = !event_hole && live && !in_window && (overrun_d || late_d) && learned_in;
+        flush_start = stray_check && stray_running_in && stray_expired;
+        relearn = flush_start;
+        learning_ended = learning && learn_expired;
+        learned = (learned_in && !flush_start) || learning_ended;
+        flushing = flushing_in || flush_start;
 
-        held = move || (bit_expected && !start) || (store && offset == 7'd0);
+        held = jump || bit_expected || (store && at_zero);
         any_before = !count_zero || store;
-        gap_open = any_before && !held;
-        if (state == LEARNED) begin
-            if (gap_open) begin
-                if (!gap_running) begin
-                    gap_running = 1'b1;
-                    gap_start = gap_stamp;
-                end else if (gap_expired) begin
-                    gap_skip = 1'b1;
-                end
-            end else begin
-                gap_running = 1'b0;
-                gap_skip = 1'b0;
-            end
+
+        // gap timer before the step; it keeps running while the gap is open
+        gap_kept = any_before && !held;
+        gap_skip_stay = gap_kept && (gap_skip_in || (gap_running_in && gap_expired));
+
+        // FRONTIER TEST
+        // Only the event's own plane can be updated, so the test is formed
+        // for both outcomes of that update and chosen by it.
+        for (p = 0; p < 4; p = p + 1) begin
+            stale_stay[p] = front_in[p][7] || (!start && epoch_in[p] != current[p]);
+            ahead_ok[p] = event_epoch == current[p];
         end
+        passed_stay = 1'b1;
+        passed_updated = 1'b1;
+        excluded_hit = 1'b0;
+        for (p = 0; p < 4; p = p + 1) begin
+            mismatch[p] = own[p] && updated_any ? !ahead_ok[p] : stale_stay[p];
+            if (!excluded[p] && stale_stay[p])
+                passed_stay = 1'b0;
+            if (!excluded[p] && (own[p] ? !ahead_ok[p] : stale_stay[p]))
+                passed_updated = 1'b0;
+            if (excluded[p] && mismatch[p])
+                excluded_hit = 1'b1;
+        end
+        passed = updated_any ? passed_updated : passed_stay;
 
         // STEP
-        passed = 1'b1;
-        for (p = 0; p < 4; p = p + 1)
-            if (!excluded[p] && (front_epoch[p] != epoch_current[2*p +: 2] || (front[p][7] && !updated[p])))
-                passed = 1'b0;
-        learned = state == LEARNED && any_before;
-        if (state == FLUSHING && any_before) begin
-            advance = 1'b1;
-            take = held;
-            skip_flush = !held;
-        end else if (learned && held) begin
-            advance = 1'b1;
-            take = 1'b1;
-        end else if (learned && passed) begin
-            advance = 1'b1;
-            skip_passed = 1'b1;
-            for (p = 0; p < 4; p = p + 1)
-                if (excluded[p] && (front_epoch[p] != epoch_current[2*p +: 2] || (front[p][7] && !updated[p])))
-                    skip_excluded = 1'b1;
-        end else if (learned && gap_skip) begin
-            advance = 1'b1;
-            skip_timeout = 1'b1;
-        end
-        take_seq = expected;
+        take = any_before && held && (flushing || learned);
+        advance = any_before && (flushing || (learned && (held || passed || gap_skip_stay)));
+        skip_flush = any_before && flushing && !held;
+        skip_passed = any_before && learned && !held && passed;
+        skip_excluded = skip_passed && excluded_hit;
+        skip_timeout = any_before && learned && !held && !passed && gap_skip_stay;
+        take_seq = jump ? event_seq : expected_in;
 
-        // entry after the step and whether anything is still held
-        if (move)
-            held_next = bit_slot_next;
-        else
-            held_next = (bit_expected_next && !start) || (store && offset == 7'd1);
+        // entries one and two past the expected number after a step
+        held_next = move ? bit_slot_next : (bit_expected_next && !start) || (store && !jump && at_one);
+        held_after_step = jump ? bit_slot_after : bit_expected_after || (store && slot == head + 7'd2);
+
         count_empty = (count_zero && store == take) || (count_one && !store && take);
-        any_after = !count_empty;
-        count = store == take ? count : store ? count + 8'd1 : count - 8'd1;
+        flush_end = flushing && count_empty;
 
-        // Both the cleared entry and the next number are chosen between two
-        // values formed from registers, so no adder follows the decisions.
-        // The loop runs in every pass, so its index is never held as a latch.
-        for (i = 0; i < 128; i = i + 1)
-            if (advance && take && ((start || move) ? slot == i[6:0] : head == i[6:0]))
-                bitmap[i] = 1'b0;
-        if (advance) begin
-            expected = (start || move) ? seq_next : kept_next;
-            held = held_next;
-            if (state == LEARNED) begin
-                if (any_after && !held_next) begin
-                    gap_running = 1'b1;
-                    gap_start = gap_stamp;
-                end else begin
-                    gap_running = 1'b0;
-                    gap_skip = 1'b0;
-                end
-            end
-        end
-
-        // entry two past the old expected number, or past the event's own after a start or move
-        if (!advance)
-            held_after = held_next;
-        else if (start || move)
-            held_after = bit_slot_after;
-        else
-            held_after = bit_expected_after || (store && slot == head + 7'd2);
+        // gap timer stamp, before or after the step
+        gap_stamped = advance ? learned && ((gap_kept && !gap_running_in) || (!count_empty && !held_next)) :
+                                learned && gap_kept && !gap_running_in;
 
         // FRONTIERS AFTER THE EVENT
         for (p = 0; p < 4; p = p + 1) begin
-            // the term flags are formed beside the values, with and without a step
+            original_low[p] = front_in[p][7];
+            raised[p] = front_in[p] - distance_low;
+            raised_less[p] = front_in[p] + ~distance_low;
+            lowered[p] = front_in[p] - 8'd1;
+            above[p] = $signed({1'b0, offset_d}) > $signed(front_in[p]);
+            older[p] = start || above[p];
+        end
+        offset_less = {1'b0, offset_d} - 8'd1;
+
+        for (p = 0; p < 4; p = p + 1) begin
             if (updated[p] && move) begin
-                front[p] = differ[p] || original[p][7] ? (advance ? 8'hFF : 8'd0) :
-                           advance ? raised_less[p] : raised[p];
-                term_stay[p] = !(differ[p] || original[p][7]) && raised[p][6:0] >= TERM_DISTANCE;
-                term_step[p] = !(differ[p] || original[p][7]) && raised[p][6:0] > TERM_DISTANCE;
-                behind_stay[p] = !(differ[p] || original[p][7]) && raised[p][7];
-                behind_step[p] = differ[p] || original[p][7] || raised_less[p][7];
+                front_stay[p] = differ[p] || original_low[p] ? 8'd0 : raised[p];
+                front_step[p] = differ[p] || original_low[p] ? 8'hFF : raised_less[p];
+                term_stay[p] = !(differ[p] || original_low[p]) && raised[p][6:0] >= TERM_DISTANCE;
+                term_step[p] = !(differ[p] || original_low[p]) && raised[p][6:0] > TERM_DISTANCE;
+                behind_stay[p] = !(differ[p] || original_low[p]) && raised[p][7];
+                behind_step[p] = differ[p] || original_low[p] || raised_less[p][7];
             end else if (updated[p] && (differ[p] || older[p])) begin
-                front[p] = advance ? (start ? 8'hFF : offset_less) : {1'b0, offset};
+                front_stay[p] = start ? 8'd0 : {1'b0, offset_d};
+                front_step[p] = start ? 8'hFF : offset_less;
                 term_stay[p] = !start && offset_d >= TERM_DISTANCE;
                 term_step[p] = !start && offset_d > TERM_DISTANCE;
                 behind_stay[p] = 1'b0;
                 behind_step[p] = start || offset_less[7];
-            end else if (original[p][7]) begin
-                front[p] = 8'hFF;
+            end else if (original_low[p]) begin
+                front_stay[p] = 8'hFF;
+                front_step[p] = 8'hFF;
                 term_stay[p] = 1'b0;
                 term_step[p] = 1'b0;
                 behind_stay[p] = 1'b1;
                 behind_step[p] = 1'b1;
             end else if (move) begin
-                front[p] = advance ? raised_less[p] : raised[p];
+                front_stay[p] = raised[p];
+                front_step[p] = raised_less[p];
                 term_stay[p] = raised[p][6:0] >= TERM_DISTANCE;
                 term_step[p] = raised[p][6:0] > TERM_DISTANCE;
                 behind_stay[p] = raised[p][7];
                 behind_step[p] = raised_less[p][7];
             end else begin
-                front[p] = advance ? lowered[p] : original[p];
-                term_stay[p] = original[p][6:0] >= TERM_DISTANCE;
-                term_step[p] = original[p][6:0] > TERM_DISTANCE;
-                behind_stay[p] = original[p][7];
+                front_stay[p] = front_in[p];
+                front_step[p] = lowered[p];
+                term_stay[p] = front_in[p][6:0] >= TERM_DISTANCE;
+                term_step[p] = front_in[p][6:0] > TERM_DISTANCE;
+                behind_stay[p] = front_in[p][7];
                 behind_step[p] = lowered[p][7];
             end
-        end
-
-        // flush ends with an empty window and leaves its floor
-        if (state == FLUSHING && !any_after) begin
-            floor_valid = 1'b1;
-            floor_seq = expected;
-            state = UNLEARNED;
-            expected = 16'd0;
-            for (p = 0; p < 4; p = p + 1) begin
-                front[p] = 8'hFF;
-                front_epoch[p] = 2'd0;
-            end
-            gap_running = 1'b0;
-            gap_skip = 1'b0;
-            gap_start = 8'd0;
-            stray_running = 1'b0;
-            stray_start = 8'd0;
-            learn_start = 8'd0;
-            held = 1'b0;
-            held_after = 1'b0;
+            epoch_out[p] = updated[p] ? event_epoch : start ? current[p] : epoch_in[p];
+            front_out[p] = flush_end ? 8'hFF : advance ? front_step[p] : front_stay[p];
         end
 
         // PENDING RULE
         // The frontier signs are taken from the flags formed beside the
         // values, with and without a step, so the step decision comes last.
-        passed_after = 1'b1;
-        for (p = 0; p < 4; p = p + 1)
-            if (!excluded[p] && (front_epoch[p] != epoch_current[2*p +: 2] ||
-                                 (advance ? behind_step[p] : behind_stay[p])))
-                passed_after = 1'b0;
-        push = !pending && any_after &&
-               (state == FLUSHING || (state == LEARNED && (held || gap_skip || passed_after)));
-        if (push)
-            pending = 1'b1;
+        passed_after_stay = 1'b1;
+        passed_after_step = 1'b1;
+        for (p = 0; p < 4; p = p + 1) begin
+            if (!excluded[p] && (epoch_out[p] != current[p] || behind_stay[p]))
+                passed_after_stay = 1'b0;
+            if (!excluded[p] && (epoch_out[p] != current[p] || behind_step[p]))
+                passed_after_step = 1'b0;
+        end
+        push_step = !(pending_in && !event_pending) && !count_empty &&
+                    (flushing || (learned && (held_next || gap_skip_stay || passed_after_step)));
+        push_stay = !(pending_in && !event_pending) && !count_empty &&
+                    (flushing || (learned && (held || gap_skip_stay || passed_after_stay)));
 
         // WINDOW TERM
         // A context meets the term when any frontier is TERM_DISTANCE or more ahead.
-        term = state != UNLEARNED && (advance ? term_step != 4'd0 : term_stay != 4'd0);
+        term_alive = (start || !unlearned) && !flush_end;
+        term_step_any = term_step != 4'd0;
+        term_stay_any = term_stay != 4'd0;
+
+        state = flush_end ? UNLEARNED : start ? LEARNING : learning_ended ? LEARNED :
+                flush_start ? FLUSHING : state_in;
+
+        stray_running_out = !flush_end && !store && !flush_start && (stray_running_in || stray_check);
+
+        // LATE FIELDS
+        // Fields that the tests pass along or do not read at all are also
+        // given with and without a step, so the engine can make the last
+        // select after its R5 register.
+        late_step = {!flush_end && held_after_step, !flush_end && held_next,
+                     stray_running_out,
+                     push_step || (pending_in && !event_pending),
+                     learned ? !count_empty && !held_next && gap_skip_stay : gap_skip_in && !flush_start && !flush_end,
+                     learned ? !count_empty && !held_next : gap_running_in && !flush_start && !flush_end};
+        late_stay = {!flush_end && held_next, !flush_end && held,
+                     stray_running_out,
+                     push_stay || (pending_in && !event_pending),
+                     learned ? gap_skip_stay : gap_skip_in && !flush_start && !flush_end,
+                     learned ? gap_kept : gap_running_in && !flush_start && !flush_end};
 
         // PACK
         record_out = record_in;
         record_out[REC_STATE +: 2] = state;
-        record_out[REC_EXPECTED +: 16] = expected;
-        record_out[REC_BITMAP +: 128] = bitmap;
+        record_out[REC_EXPECTED +: 16] = flush_end ? 16'd0 : advance ? (jump ? seq_next : kept_next) :
+                                         jump ? event_seq : expected_in;
         for (p = 0; p < 4; p = p + 1) begin
-            record_out[REC_FRONT + 8*p +: 8] = front[p];
-            record_out[REC_EPOCH + 2*p +: 2] = front_epoch[p];
+            record_out[REC_FRONT + 8*p +: 8] = front_out[p];
+            record_out[REC_EPOCH + 2*p +: 2] = flush_end ? 2'd0 : epoch_out[p];
         end
-        record_out[REC_PENDING] = pending;
-        record_out[REC_GAP_RUNNING] = gap_running;
-        record_out[REC_GAP_SKIP] = gap_skip;
-        record_out[REC_GAP_START +: 8] = gap_start;
-        record_out[REC_STRAY_RUNNING] = stray_running;
-        record_out[REC_STRAY_START +: 8] = stray_start;
-        record_out[REC_LEARN_START +: 8] = learn_start;
-        record_out[REC_FLOOR_VALID] = floor_valid;
-        record_out[REC_FLOOR +: 16] = floor_seq;
-        record_out[REC_COUNT +: 8] = count;
-        record_out[REC_HELD] = held;
-        record_out[REC_HELD + 1] = held_after;
+        record_out[REC_PENDING] = advance ? late_step[2] : late_stay[2];
+        record_out[REC_GAP_RUNNING] = advance ? late_step[0] : late_stay[0];
+        record_out[REC_GAP_SKIP] = advance ? late_step[1] : late_stay[1];
+        record_out[REC_GAP_START +: 8] = flush_end ? 8'd0 : gap_stamped ? gap_stamp : gap_start_in;
+        record_out[REC_STRAY_RUNNING] = late_stay[3];
+        record_out[REC_STRAY_START +: 8] = flush_end ? 8'd0 :
+                                           stray_check && !stray_running_in ? now : stray_start_in;
+        record_out[REC_LEARN_START +: 8] = flush_end ? 8'd0 : start ? now : learn_start_in;
+        record_out[REC_FLOOR_VALID] = flush_end || (floor_valid_in && !learning_ended);
+        record_out[REC_FLOOR +: 16] = flush_end ? (any_before ? kept_next : expected_in) : floor_in;
+        record_out[REC_COUNT +: 8] = store == take ? count_in : store ? count_in + 8'd1 : count_in - 8'd1;
+        record_out[REC_HELD] = advance ? late_step[4] : late_stay[4];
+        record_out[REC_HELD + 1] = advance ? late_step[5] : late_stay[5];
     end
 
 endmodule

@@ -15,6 +15,7 @@ BLOCK_RAM = (230, 70, 90)
 GROUPS = (                                  # first match wins
     ("engine.step", (250, 190, 60)),
     ("engine.derive", (170, 110, 230)),
+    ("engine.bits", (170, 110, 230)),
     ("engine.arrivals", (90, 170, 250)),
     ("engine.pendings", (90, 170, 250)),
     ("engine.", (110, 200, 120)),

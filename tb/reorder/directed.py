@@ -436,6 +436,29 @@ def case_four_and_five_apart():
     return s, lambda r: released(r, a) == [599, 600, 601, 602, 603]
 
 
+def case_bitmap_duplicates():
+    """Bitmap forwarding: a cell of one context and its duplicate from another plane, issued two,
+    three, four and five apart with other contexts between them. Each duplicate must find the entry
+    that the first set, whether it comes from R5, a holding register or the bitmap RAM."""
+    s = Stimulus()
+    a = context(29, 3)
+    b, c, d, e = (context(source, 2) for source in range(24, 28))
+    s.learn(a, 599)
+    s.send((0, a, 610), (1, b, 11))
+    s.send((1, a, 610))
+    s.idle(20)
+    s.send((0, a, 611), (1, b, 12), (2, c, 11))
+    s.send((1, a, 611))
+    s.idle(20)
+    s.send((0, a, 612), (1, b, 13), (2, c, 12), (3, d, 11))
+    s.send((1, a, 612))
+    s.idle(20)
+    s.send((0, a, 613), (1, b, 14), (2, c, 13), (3, d, 12))
+    s.send((0, e, 11), (1, a, 613))
+    s.idle(20)
+    return s, lambda r: len(discards(r, a, 1)) == 4
+
+
 def case_own_store():
     """The expected number arrives into an empty window and is released by its own event."""
     s = Stimulus()
@@ -467,6 +490,7 @@ CASES = {
     "skew": case_skew,
     "three-apart": case_three_apart,
     "four-and-five-apart": case_four_and_five_apart,
+    "bitmap-duplicates": case_bitmap_duplicates,
     "own-store": case_own_store,
 }
 

@@ -108,9 +108,9 @@ module tb_reorder;
         cover_flush_end <= cover_flush_end + (dut.step.state == 2'd0 && dut.r4_record[1:0] == 2'd3);
         cover_floor <= cover_floor + (dut.r4_arrival && dut.r4_derived[11]);
         cover_pending <= cover_pending + dut.r4_pending;
-        cover_push <= cover_push + dut.push;
+        cover_push <= cover_push + {31'd0, dut.advance ? dut.push_step : dut.push_stay};
         cover_dup_hole <= cover_dup_hole + (dut.r4_arrival && dut.r4_hole && dut.step.duplicate);
-        cover_term <= cover_term + dut.term;
+        cover_term <= cover_term + (dut.term_alive && (dut.advance ? dut.term_step_any : dut.term_stay_any));
     end
 
     // STIMULUS AND DUMP

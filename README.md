@@ -70,11 +70,11 @@ caught.
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 17 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4 (`runs/ioring`) | 3e71864 |
 | Reference model | bit-exact model of `core`, 126 unit tests pass, trace replay with a planted mismatch caught | 9d0d502 |
-| Murphi models | message model 5.9 M states in 86 s, six-stage pipeline model 7.1 M states in 93 s; eight broken variants are each caught (`make model`, `make model-selftest`) | b7f62cd |
+| Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 21) | b7f62cd |
 | Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and five planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
 | Admission (`admit`) | equal to the model cycle by cycle; lint-clean; alone 10.4 MHz against 120 (`runs/admit-ooc`) | f2c3134 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
-| Reorder (`reorder`) | six-stage pipeline, gap timer stamped 11 cycles early, equal to the model; alone 103.6 to 108.1 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
+| Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, gap timer stamped 11 cycles early, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
 | Class queues and scheduler | equal to the model; alone 132 to 136 MHz against 120 (`runs/queues-ooc`) | 4285b2a |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
@@ -99,11 +99,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
    the model give them, it is more than twice the size, and its flag loop is
    still too deep. Three attempts have missed, so this target stays listed:
    best committed figure 10.4 MHz, best seen 22.8 MHz.
-2. The reorder engine routes at 103.6 to 108.1 MHz alone against the 120 MHz
-   that leaves a third of margin, after 23 attempts. Its worst paths are the
-   R4 decision into the context record, a few cells with 6 to 8 ns of
-   routing. A narrower record, with the bitmap in a RAM of its own, is the
-   next step.
+2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
+   3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
+   both event queues are within 7 % of its worst, and the full device has
+   not been placed with this version of the engine.
 3. In the fifth full-device run seeds 1 and 3 did not finish routing: router2
    came down to 20 to 130 overused wires around the cell memory banks 2 and
    3 (X 37 to 56, Y 32 to 53) and then oscillated, and the runs were stopped
@@ -167,3 +166,15 @@ Each entry gives its reason. Targets stay as the specification sets them.
     stimulus in Icarus and Verilator; both pass in each.
 19. `make results` has not been run end to end; its steps were each run on
     their own for the records named above.
+20. The specification bounds an arrival's issue wait at six cycles, but when
+    the scanner or the pending queue issues a context in the cycle that
+    admission decides four arrivals of it (cycle *a*), the model issues them
+    in *a* + 2, *a* + 4, *a* + 6 and *a* + 8. The last then reaches R4 12
+    cycles after its admission, one more than the gap timer's 11-cycle
+    stamp lag. This was seen in a scratch run of the model. The unit bench
+    holds the engine equal to the model, and neither was changed.
+21. In `make model-selftest` the variant `msg_no_clamp` can stop on a
+    deadlock before its own assertion, because the verifier's three threads
+    search in no fixed order. Of two runs of the whole self-test, one failed
+    that way and one caught every variant. The message model was not
+    changed.

@@ -20,11 +20,177 @@ for seeds 1, 2 and 3 side by side, with no allow-fail option, then
 draws `placement.png` from seed 1. `critical_path.py` lists the RTL lines
 that a logged critical path passes through.
 
-## Result
+## Third round
 
-The target is not met. The engine as it stands routes at 103.6 to 108.1 MHz
+The target is met. The engine routes at 121.18 to 124.61 MHz on seeds 1 to 3,
+with 1.0 to 3.8 % to spare. Attempts 24 to 32 below led there. No observable
+timing moved, so the specification's cycle numbers, the bit-exact model and
+the message model are unchanged. The unit bench still matches the model on
+every cycle.
+
+### Cause
+
+A fresh `make reorder-ooc` of attempt 23 gave 108.05, 106.63 and 103.59 MHz,
+each seed's worst path being the R4 decision into `r5_record`. A rerun of
+seed 1 with `--detailed-timing-report` showed that R4 was not alone. Other
+groups of endpoints were within 10 % of it:
+
+| group | latest arrival, ns |
+|---|---|
+| push into the pending queue, from R4 | 9.03 |
+| R4 decision into `r5_record` (123 endpoints past 6.8 ns) | 8.97 |
+| window term register, from R4 | 8.82 |
+| R2 tests into `r3_derived` | 8.67 |
+| R0, event port to the context RAM address | 8.28 |
+| pending queue RAM, arrival queue RAM | 7.6 to 8.1 |
+
+We then placed and routed `reorder_step` alone between registers. It reached
+only 114 and 121 MHz on two seeds, with 10 cells and 5.4 to 6.4 ns of
+routing in its worst paths, so the decision itself was too deep for 120 MHz
+inside the engine. Removing only the bitmap update from that step gave 102
+to 108 MHz on three seeds, within the seed spread, so the 128-way fan-out of
+the bitmap was not the cause by itself.
+The wide record mattered in a different way: its bitmap filled R2 with
+twenty 128-way selects and the context RAM with seven blocks, which spread
+every stage around it.
+
+### Fix
+
+- The step is written as flat terms of its inputs. Every field is a select
+  among values formed beside the decision, mostly by `advance`, and the test
+  of the frontiers is formed for both outcomes of the event's own update.
+  An early form of it routed alone between registers at 126 to 136 MHz on
+  three seeds. Each form of the step that went in was proved equal to the
+  step of attempt 23 by a Yosys miter and `sat -prove`, over every input and
+  every output bit, with the bitmap update of R5 added back for the
+  comparison. Planted differences each failed that proof. The proof was a
+  scratch script and is not committed.
+- The push, the window term and the record fields that the tests pass along
+  or do not read (gap running and skip, pending, stray running, the two held
+  bits) are
+  registered with and without a step, and the select by `advance` is made
+  after the R5 register.
+- The window bitmap has a RAM of its own (256 x 128, four DP16KD). It is
+  read a cycle after the context RAM from the registered context, and its
+  entry tests are made in R3, forwarded from R5 and the two holding
+  registers. The context record falls from 241 to 113 bits (four DP16KD
+  instead of seven), and R2 has no bitmap selects left.
+- R4 no longer writes the bitmap. Its store and take are applied in R5, and
+  the R3 tests of the event two ahead correct their four entries for that
+  store and take.
+- The R2 tests of the two holding registers are made a cycle early, in R1,
+  while those records are still in R5 and the first holding register.
+- The window pointer RAM is split by the top context bit into two RAMs of
+  16K x 12, so each pointer bit of a release comes from one block and the
+  hole test follows the block outputs directly.
+- The R3 tests read a copy of the R5 result that loads only when R4 holds an
+  event, and the event's slot for the entry tests sits in two more registers
+  with enables of their own. Yosys keeps these copies apart because they load
+  differently.
+
+The specification's Pipeline section now lists the bitmap RAM beside the
+context RAM, and the Murphi pipeline model keeps the bitmap in a RAM of its
+own with the same read stage and forwarding (`doc/murphi_models.rst`).
+`make model` passes (pipeline model 6,578,862 states in 90 s), and `make
+model-selftest` catches the two new variants that drop the bitmap forward
+from the event four ahead. Its counterexample is the new directed case
+`bitmap-duplicates`, and the planted fault `bitmap_forward_four_dropped`
+removes that forward in the RTL and is caught by it. `make reorder-test`
+passes: lint, the ten random runs and 22 directed cases equal to the model,
+and 13 planted faults caught.
+
+### Result
+
+| seed | before, MHz | after, MHz | worst path after | logic ns (cells) | routing ns |
+|---|---|---|---|---|---|
+| 1 | 108.05 | 121.95 | R4, record bit to the R3 copy of the R5 result | 1.63 (9) | 6.17 |
+| 2 | 106.63 | 121.18 | R3, event slot to the entry one past it | 1.57 (8) | 6.27 |
+| 3 | 103.59 | 124.61 | R4, move flag to the push with a step | 2.06 (10) | 5.57 |
+
+"Before" is attempt 23 from the fresh `make reorder-ooc` of this round.
+"After" is attempt 32, the version in the repository, from `make
+reorder-ooc`. From the seed 2 log:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engine.r3_slot_TRELLIS_FF_Q.Q
+Info: 1.57 ns logic, 6.27 ns routing
+Info: Max frequency for clock 'clk': 121.18 MHz (PASS at 120.00 MHz)
+```
+
+Resources after synthesis:
+
+| | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|---|
+| wrapper, before (attempt 23) | 7,204 | 522 | 706 | 78 | 2,813 | 80 | 31 |
+| wrapper, after (attempt 32) | 6,763 | 537 | 799 | 47 | 2,862 | 80 | 32 |
+| engine alone, after | 6,568 | 536 | 753 | 38 | 2,603 | 80 | 32 |
+
+The 32 block RAMs are the two halves of the window pointer RAM (12 DP16KD
+each, as 16K x 1), the context RAM (256 x 113 bits) and the bitmap RAM
+(256 x 128 bits), four PDPW16KD each. nextpnr packs the wrapper into 8,843
+TRELLIS_COMB (9,238 before).
+
+`placement.png` is drawn from seed 1 of attempt 32, in the colours given
+under the second round's result. Purple now also marks the entry tests
+(`reorder_window_bits`).
+
+### Attempts
+
+Each attempt adds to the one before and was run on seeds 1 to 3. LUT4 and FF
+are those of the wrapper after synthesis.
+
+| attempt | change | LUT4 | FF | Fmax MHz, seed 1, 2, 3 | worst path |
+|---|---|---|---|---|---|
+| 23 | the version at the start | 7,204 | 2,813 | 108.05, 106.63, 103.59 | R4 to the record |
+| 24 | step as flat terms with values for both outcomes | 7,071 | 2,813 | 115.34, 112.70, 110.53 | R4 to the window term (1, 2), R0 to the context RAM address (3) |
+| 25 | push and window term chosen after the R5 register | 7,124 | 2,817 | 111.81, 114.90, 116.95 | window RAM to the release (1), R2 tests (2), R4 (3) |
+| 26 | bitmap RAM read in R1, entry tests in R3, record of 113 bits | 6,592 | 2,690 | 117.92, 108.19, 116.00 | window RAM to the release (1), R4 to the gap skip bit (2, 3) |
+| 27 | record fields the tests do not compute with chosen after the R5 register | 6,699 | 2,694 | 112.51, 111.94, 115.42 | R2 tests (1, 3), span report (2) |
+| 28 | tests of the holding registers made in R1 | 6,682 | 2,745 | 109.49, 115.06, 124.13 | window RAM to the release (1, 2), R2 tests (3) |
+| 29 | window pointer RAM split by the top context bit | 6,606 | 2,750 | 116.21, 113.55, 117.01 | R4 to the bitmap (1) and to a late field (2), span report (3) |
+| 30 | store and take applied to the bitmap in R5 | 6,641 | 2,751 | 114.80, 121.68, 118.79 | R3 move test (1), R2 tests (2), R4 (3) |
+| 31 | R5 result copy and a slot copy for the R3 tests | 6,604 | 2,855 | 119.50, 118.98, 119.08 | R3 entry tests (1, 2), R4 to the copy (3) |
+| 32 | second slot copy, gap stamp chosen by `advance` last | 6,763 | 2,862 | 121.95, 121.18, 124.61 | see above |
+
+- Attempts 24 to 31 were run with the commands of `make reorder-ooc` from a
+  scratch folder, with `--detailed-timing-report` added, which only writes
+  the report. Attempt 32 was run through `make reorder-ooc` itself and
+  gave the same figures.
+- The seeds spread by up to 15 MHz within one attempt, as much as most single
+  changes, so the ranking of attempts 24 to 31 says little. Attempt 32 is
+  the first with every seed above 120 MHz, and by only 1.0 to 3.8 %.
+- Before placement, parts of the unit bench were run on the way: seven of
+  the ten random runs on attempt 25, all 21 directed cases then listed on
+  attempt 26, 16 of them on attempt 28, four cases and a 20,000-cycle random
+  run on attempt 30, and two cases each on attempts 31 and 32, all equal to
+  the model. Attempt 27 did not build in Icarus (a declaration after its
+  use, fixed in 28), and attempts 24 and 29 were not simulated. The whole
+  unit bench was run on attempt 32 only.
+
+### Not checked
+
+- Hold was not checked, as the nextpnr logs give no hold figures.
+- The margin is thin. On each seed the paths within 7 % of the worst are
+  the R3 entry tests, R4 into the record and its copy, the push with a step,
+  the release from the window pointer RAM and the pending and arrival
+  queues. R2 and the span report follow within 14 %. A small change to the
+  engine, or the full device, can bring a seed below 120 MHz again.
+- The run is out of context. The full device was not placed with this
+  engine. Of the top-level testbench only the bring-up case was run (`make
+  top-smoke-icarus`), which matched the model over 18,103 cycles with its 26
+  counters. The Verilator cases, the netlist smoke run and the four-state
+  run were not.
+- Line coverage (`make coverage`) was not run again. The bitmap RAM select,
+  the R5 bitmap update and the split window RAM are covered by the unit bench
+  runs and the new directed case `bitmap-duplicates` only.
+- The release pointer, the hole test and the span report are still formed in
+  R5 without a register of their own, as before.
+
+## Result of the second round
+
+The target was not met. The engine then routed at 103.6 to 108.1 MHz
 on seeds 1 to 3, above the 90 MHz `core` clock and short of 120 MHz by 10 to
-14 %. Every seed's worst path is the R4 decision into the record register
+14 %. Every seed's worst path was the R4 decision into the record register
 `r5_record`. The first round below took the engine from 74 to 80 MHz to the
 six-stage pipeline; the second round (attempts 20 to 23) tried to shorten the
 R4 paths by retiming alone and did not move the figures beyond the spread
@@ -39,7 +205,7 @@ between seeds.
 "Before" is the repository's version at the start of the second round
 (attempt 19 with the step's loop index fixed, which changed its figures
 from those in the first-round table), placed and routed again with the same
-tools. "After" is attempt 23, the version in the repository. From the seed 1
+tools. "After" is attempt 23, the version at the end of that round. From the seed 1
 log:
 
 ```
@@ -72,7 +238,7 @@ RAM. The 256 written flags and the 256 window-term flags are registers.
 In `placement.png` red marks block RAM, yellow the R4 decision
 (`reorder_step`), purple the R2 and R3 tests (`reorder_derive`), blue the two
 queues, green the rest of the engine and grey the port registers of the
-wrapper. The picture is from attempt 19 and was not drawn again.
+wrapper. That picture was from attempt 19 and has since been replaced.
 
 ## Second round
 
@@ -169,7 +335,7 @@ and a range are kept.
   R4 result, so the decision ends at a local register. This adds one cycle to
   the window term's pause path (293 ns of 500 ns).
 
-## What is left
+## Left after the second round
 
 The paths left are in the R4 decision: from the event's arrival, floor and
 timer bits through the start, move and advance decisions to the record (state
@@ -184,7 +350,7 @@ R2 tests shrink together. The R0 path from the event port through the
 queue bypass to the context RAM address is the next behind (96 MHz on two
 seeds of attempt 20).
 
-## Not checked
+## Not checked in the second round
 
 - The second round ran the commands of `make reorder-ooc` from a build
   folder of its own for each attempt, with `summarize.py` run on attempt 23
