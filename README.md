@@ -73,7 +73,7 @@ caught.
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 17 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4 (`runs/ioring`) | 3e71864 |
 | Reference model | bit-exact model of `core`, 126 unit tests pass, trace replay with a planted mismatch caught | 9d0d502 |
-| Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 21) | b7f62cd |
+| Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 22) | b7f62cd |
 | Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and five planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
 | Admission (`admit`) | equal to the model cycle by cycle; lint-clean; alone 10.4 MHz against 120 (`runs/admit-ooc`) | f2c3134 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
