@@ -110,6 +110,13 @@ Each entry gives its reason. Targets stay as the specification sets them.
    after 391 and 564 iterations, where the runs before needed 68 to 124. The
    committed seed 1 is one of them. On seeds 2 and 4 every plane and
    `tx` meet 150 MHz, plane 0 and `tx` with about 1 % to spare on seed 2.
+   The overuse comes from the two EBR rows that hold two banks each, where
+   the plane muxes sit 13 tiles on average from their EBR. Moving banks to
+   other rows, registering each column's word behind its mux, and holding
+   the muxes beside their EBR by region did not route seeds 1 and 3, and
+   none is committed (`runs/full-device-6`). The memory write path is also
+   routed at up to 14.5 ns on seed 2, which nothing times while `core`
+   misses because of admission.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
