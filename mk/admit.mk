@@ -1,10 +1,14 @@
 # ADMISSION UNIT: LINT, TESTBENCH WITH MODEL COMPARISON, OUT-OF-CONTEXT TIMING
 
 ADMIT_DIR := $(BUILD)/admit
-ADMIT_RTL := rtl/core/admit.v rtl/core/admit_free_list.v
+ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_margin.v rtl/core/admit_targets.v \
+	rtl/core/admit_free_list.v
 ADMIT_TB := tb/admit/tb_admit.v
 ADMIT_TEST_SEEDS ?= 1 2
 ADMIT_TEST_CYCLES ?= 6000
+# seed 1 runs the fill and drain programme, seed 2 random writes under every pool factor
+ADMIT_TEST_ARGS_1 := +scenario=1
+ADMIT_TEST_ARGS_2 := +scenario=0 +departure=10 +writes=5
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 120
 
@@ -20,13 +24,14 @@ $(ADMIT_DIR)/tb_admit.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 
 # Each seed must print PASS, and the model must agree with its dump
 admit-test: $(ADMIT_DIR)/tb_admit.vvp
-	@status=0; for seed in $(ADMIT_TEST_SEEDS); do \
-	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$$seed +cycles=$(ADMIT_TEST_CYCLES) \
-	    +dump=$(ADMIT_DIR)/dump_$$seed.txt > $(ADMIT_DIR)/tb_$$seed.log 2>&1; \
-	  tail -3 $(ADMIT_DIR)/tb_$$seed.log | grep -v finish; \
-	  grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$$seed.log || status=1; \
-	  $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$$seed.txt || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(foreach seed,$(ADMIT_TEST_SEEDS),\
+	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(seed) +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_$(seed)) \
+	    +dump=$(ADMIT_DIR)/dump_$(seed).txt > $(ADMIT_DIR)/tb_$(seed).log 2>&1; \
+	  tail -3 $(ADMIT_DIR)/tb_$(seed).log | grep -v finish; \
+	  grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(seed).log || status=1; \
+	  $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(seed).txt || status=1;) \
+	exit $$status
 
 # The checks must catch a planted fault and a corrupted dump
 $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant_reused_pointer.v

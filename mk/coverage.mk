@@ -96,7 +96,7 @@ COV_RUNS_pause := 11 1 2
 COV_ARGS_pause = +seed=$(1)
 
 COV_TOP_admit := tb_admit
-COV_SOURCES_admit := tb/admit/tb_admit.v rtl/core/admit.v rtl/core/admit_free_list.v
+COV_SOURCES_admit := tb/admit/tb_admit.v $(ADMIT_RTL)
 COV_PASS_admit := '^PASS tb_admit'
 COV_RUNS_admit := 1 2 3 4
 COV_ARGS_admit = +seed=$(1) +cycles=20000 +dump=$(COV_BUILD)/unit-admit-$(1).dump

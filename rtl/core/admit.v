@@ -1,10 +1,10 @@
 `default_nettype none
-// Admission, occupancy accounting, pause level and free lists of the core domain.
+// Admission of up to four arrivals a cycle against per-class reserve, pool and headroom, with the pause level.
 module admit (
     input  wire             clk,
     input  wire             rst,
 
-    // arrivals, one per plane
+    // arrivals, one per plane; the class stays on its port from eight cycles before the cell
     input  wire [3:0]       arrival_valid,
     input  wire [19:0]      arrival_source,     // plane p: [5p+4:5p]
     input  wire [11:0]      arrival_class,      // plane p: [3p+2:3p]
@@ -12,20 +12,24 @@ module admit (
     output reg  [3:0]       arrival_taken,
     output reg  [3:0]       arrival_admitted,
     output reg  [7:0]       arrival_region,     // plane p: [2p+1:2p], 0 reserve 1 pool 2 headroom 3 drop
+    output wire             admission_hold,     // no arrival is decided in this cycle
 
-    // departure
+    // departures: the one applied in this cycle, and the one the class queues register at its end
     input  wire             departure_valid,
     input  wire [2:0]       departure_class,
     input  wire [11:0]      departure_pointer,
+    input  wire             departure_next_valid,
+    input  wire [2:0]       departure_next_class,
+    output reg              departure_block,    // the class queues register no departure
 
     // targets
-    output reg  [3:0]       target_valid,
+    output wire [3:0]       target_valid,
     output wire [47:0]      target_pointer,     // plane p: [12p+11:12p]
 
     // bank writes
-    output reg  [5:0]       bank_write,
-    output reg  [11:0]      bank_plane,         // bank b: [2b+1:2b]
-    output reg  [53:0]      bank_address,       // bank b: [9b+8:9b]
+    output wire [5:0]       bank_write,
+    output wire [11:0]      bank_plane,         // bank b: [2b+1:2b]
+    output wire [53:0]      bank_address,       // bank b: [9b+8:9b]
 
     // reorder events
     output reg  [3:0]       event_valid,
@@ -43,7 +47,7 @@ module admit (
     input  wire [4:0]       config_field,       // 0..7 G[c], 8..15 H[c], 16 P
     input  wire [11:0]      config_value,
     output wire [16:0]      config_pending,
-    output reg              config_refused,
+    output wire             config_refused,
     output wire [17*12-1:0] config_effective,
 
     // occupancy and drops
@@ -52,695 +56,721 @@ module admit (
     output wire [8*12-1:0]  use_headroom,
     output wire [11:0]      pool_total,
     output reg  [3:0]       drop_valid,
-    output reg  [3:0]       drop_lossless
+    output reg  [3:0]       drop_lossless,
+    output wire [59:0]      free_count          // bank b: [10b+9:10b]
 );
 
-    localparam [14:0] CELLS = 15'd3072;
-    localparam [11:0] RESET_G = 12'd64;
-    localparam [11:0] RESET_H = 12'd40;
-    localparam [7:0]  RESET_LOSSLESS = 8'hF0;
-    localparam [11:0] RESET_P = 12'd2400;
+    localparam [1:0] RESERVE = 2'd0;
+    localparam [1:0] POOL = 2'd1;
+    localparam [1:0] HEADROOM = 2'd2;
+    localparam [1:0] DROP = 2'd3;
 
+    integer c, k, j, i, n, a, x, y;
 
-    // STATE
-    reg  [11:0] g [0:7];
-    reg  [11:0] p [0:7];
-    reg  [11:0] h [0:7];
-    reg  [11:0] pool;
-    reg  [11:0] G [0:7];
-    reg  [11:0] H [0:7];
-    reg  [11:0] P;
-    reg  [16:0] pending;
-    reg  [11:0] pending_value [0:16];
-    reg  [3:0]  alpha [0:7];
-    reg  [7:0]  lossless_class;
-    reg  [7:0]  hyst;
-    reg  [1:0]  first_plane;
-
-    reg  [2:0]  target_bank [0:3];
-    reg  [2:0]  bank_next;
-    reg         freed_valid;
-    reg  [11:0] freed_pointer;
-
-    // CONFIGURATION INPUTS
-    // Registered here, so a change reaches admission in the same cycle as a
-    // config_write presented one cycle after it.
-    always @(posedge clk) begin : configuration_inputs
-        integer c;
-        if (rst) begin
-            for (c = 0; c < 8; c = c + 1)
-                alpha[c] <= 4'd0;
-            lossless_class <= RESET_LOSSLESS;
-            hyst <= 8'd8;
-        end else begin
-            for (c = 0; c < 8; c = c + 1)
-                alpha[c] <= alpha_shift[4*c +: 4];
-            lossless_class <= lossless;
-            hyst <= hysteresis;
+    // SMALL COUNTS
+    // Late counts are built from the decision bits with logic only. A code holds a count
+    // of -1..4 as 0..5.
+    function [2:0] ones;
+        input [3:0] bits;
+        begin
+            ones[0] = ^bits;
+            ones[1] = (bits[0] & bits[1]) ^ (bits[2] & bits[3]) ^ ((bits[0] ^ bits[1]) & (bits[2] ^ bits[3]));
+            ones[2] = &bits;
         end
-    end
+    endfunction
 
-    // DEPARTURE
-    reg  [7:0]  depart_h, depart_p, depart_g;
-    reg  [11:0] g1 [0:7];
-    reg  [11:0] p1 [0:7];
-    reg  [11:0] h1 [0:7];
-    reg  [11:0] pool1;
-
-    always @* begin : departure
-        integer c;
-        for (c = 0; c < 8; c = c + 1) begin
-            depart_h[c] = departure_valid && departure_class == c[2:0] && h[c] != 12'd0;
-            depart_p[c] = departure_valid && departure_class == c[2:0] && h[c] == 12'd0 && p[c] != 12'd0;
-            depart_g[c] = departure_valid && departure_class == c[2:0] && h[c] == 12'd0 && p[c] == 12'd0;
-            g1[c] = g[c] - {11'd0, depart_g[c]};
-            p1[c] = p[c] - {11'd0, depart_p[c]};
-            h1[c] = h[c] - {11'd0, depart_h[c]};
+    function [2:0] code_of;
+        input [2:0] count;
+        input       depart;
+        begin
+            case ({count, depart})
+                4'b000_1: code_of = 3'd0;
+                4'b000_0, 4'b001_1: code_of = 3'd1;
+                4'b001_0, 4'b010_1: code_of = 3'd2;
+                4'b010_0, 4'b011_1: code_of = 3'd3;
+                4'b011_0, 4'b100_1: code_of = 3'd4;
+                default: code_of = 3'd5;
+            endcase
         end
-        pool1 = pool - {11'd0, |depart_p};
-    end
+    endfunction
 
-    // COMPARE BITS
-    // Every comparison an arrival can need is made from registered state: n
-    // earlier admissions of its class (0..4), q earlier pool admissions of its
-    // class and Q pool admissions of all classes (q <= Q <= 4). The departure
-    // only moves the index into these bits.
-    //
-    // The pool test p + q < limit(pool + Q) is turned into one margin per class
-    // and a small threshold, so the limit is never formed. With free = P - pool,
-    //   a >= 0:  margin = free - (p >> a),     test: margin > Q + (((p mod 2^a) + q) >> a)
-    //   a < 0:   margin = (free >>> -a) - p,   test: margin > q - (((free mod 2^-a) - Q) >>> -a)
-    // Both hold for a zero or negative free space, where the limit is zero.
-    reg  [4:0]  reserve_room [0:7];      // g1 + n < G
-    reg  [4:0]  reserve_hyst [0:7];      // g1 + n + min(hyst, G) <= G
-    reg  [3:0]  headroom_room [0:7];     // h1 + n < H
-    reg  [24:0] pool_room [0:7];         // p1 + q < limit(pool1 + Q), index 5Q + q
-    reg  [24:0] pool_hyst [0:7];         // p1 + q + hyst < limit(pool1 + Q)
-
-    // value > k for a small k, without a carry chain
+    // signed value > k for k -1..8, in logic rather than a carry chain
     function above;
-        input [14:0]  value;
-        input integer k;
+        input [12:0]  value;
+        input integer limit;
+        reg   [15:0]  greater;
         begin
-            if (k >= 0)
-                above = !value[14] && (|value[13:4] || value[3:0] > k[3:0]);
-            else if (k == -1)
-                above = !value[14];
-            else
-                above = !value[14] || &value[13:0];
+            greater = 16'hFFFF << (limit + 1);
+            above = !value[12] && (|value[11:4] || greater[value[3:0]]);
         end
     endfunction
 
-    // threshold offset of one margin, -1..8
-    function signed [4:0] offset;
-        input [3:0]  shift;
-        input [6:0]  low;                // low bits of p (a >= 0) or free (a < 0)
-        input integer q;                 // q' = q - 1 when a >= 0, Q' when a < 0
-        reg   signed [31:0] sum;
+    // count of -1..4 as a signed 4-bit step: plus for a code, minus for a negated code
+    function [3:0] step_of;
+        input [2:0] code;
+        input       negate;
+        reg   [3:0] plain;
         begin
-            if (!shift[3]) begin
-                sum = $signed({25'd0, low & ((7'd1 << shift[1:0]) - 7'd1)}) + q;
-                sum = sum >>> shift[1:0];
-                offset = sum[4:0];
-            end else begin
-                sum = $signed({25'd0, low & ((7'd1 << (~shift[2:0] + 3'd1)) - 7'd1)}) - q;
-                sum = -(sum >>> (~shift[2:0] + 3'd1));
-                offset = sum[4:0];
-            end
+            case (code)
+                3'd0: plain = 4'b1111;
+                3'd1: plain = 4'd0;
+                3'd2: plain = 4'd1;
+                3'd3: plain = 4'd2;
+                3'd4: plain = 4'd3;
+                default: plain = 4'd4;
+            endcase
+            step_of = negate ? 4'd0 - plain : plain;
         end
     endfunction
 
-    reg  [13:0] free;
-    reg  [12:0] reserve_slack [0:7];
-    reg  [12:0] hyst_slack [0:7];
-    reg  [12:0] headroom_slack [0:7];
-    reg  [14:0] margin [0:7];
-    reg  [14:0] margin_hyst [0:7];
-    reg  [10:0] margin_above [0:7];      // bit k + 2: margin > k, k = -2..8
-    reg  [10:0] hyst_above [0:7];
+    // CONFIGURATION AND COUNTERS
+    wire [3:0]       hold_count;
+    wire             hold_start;
+    wire             rebuild;
+    wire [8*12-1:0]  reserve_size, headroom_size;
+    wire [11:0]      pool_size;
+    wire [7:0]       own_large, lossless_applied;
+    wire [23:0]      shift;
+    wire [8*20-1:0]  rebuild_margin, rebuild_margin_hyst;
+    wire [8*13-1:0]  rebuild_room, rebuild_room_hyst, rebuild_headroom;
+    reg  [23:0]      reserve_step, pool_step, headroom_step;
+    reg  [2:0]       pool_total_step;
 
-    always @* begin : compare
-        integer c, k, q, n, i, t;
-        reg [14:0] slack;
-        reg [13:0] shifted_free;
-        reg [12:0] p_hyst;
-        reg signed [4:0] offset_q [0:5];
-        reg signed [4:0] offset_h [0:5];
-        reg signed [4:0] offset_Q [0:5];
-        free = {2'd0, P} - {2'd0, pool};
-        for (c = 0; c < 8; c = c + 1) begin
-            reserve_slack[c] = {1'b0, G[c]} - {1'b0, g[c]};
-            hyst_slack[c] = reserve_slack[c] - {1'b0, ({4'd0, hyst} > G[c] ? G[c] : {4'd0, hyst})};
-            headroom_slack[c] = {1'b0, H[c]} - {1'b0, h[c]};
-            for (n = 0; n < 5; n = n + 1) begin
-                slack = {{2{reserve_slack[c][12]}}, reserve_slack[c]};
-                reserve_room[c][n] = depart_g[c] ? above(slack, n - 1) : above(slack, n);
-                slack = {{2{hyst_slack[c][12]}}, hyst_slack[c]};
-                reserve_hyst[c][n] = depart_g[c] ? above(slack, n - 2) : above(slack, n - 1);
-            end
+    admit_config configuration (
+        .clk(clk),
+        .rst(rst),
+        .config_write(config_write),
+        .config_field(config_field),
+        .config_value(config_value),
+        .alpha_shift(alpha_shift),
+        .lossless(lossless),
+        .hysteresis(hysteresis),
+        .reserve_step(reserve_step),
+        .pool_step(pool_step),
+        .headroom_step(headroom_step),
+        .pool_total_step(pool_total_step),
+        .hold_count(hold_count),
+        .hold_start(hold_start),
+        .rebuild(rebuild),
+        .reserve_size(reserve_size),
+        .headroom_size(headroom_size),
+        .pool_size(pool_size),
+        .own_large(own_large),
+        .shift(shift),
+        .lossless_applied(lossless_applied),
+        .use_reserve(use_reserve),
+        .use_pool(use_pool),
+        .use_headroom(use_headroom),
+        .pool_total(pool_total),
+        .rebuild_margin(rebuild_margin),
+        .rebuild_margin_hyst(rebuild_margin_hyst),
+        .rebuild_room(rebuild_room),
+        .rebuild_room_hyst(rebuild_room_hyst),
+        .rebuild_headroom(rebuild_headroom),
+        .pending(config_pending),
+        .refused(config_refused)
+    );
+
+    wire hold = hold_count != 4'd0;
+    wire hold_next = hold_start || (hold && hold_count != 4'd8);
+    assign admission_hold = hold;
+
+    always @(posedge clk)
+        departure_block <= !rst && hold_next;
+
+    genvar field;
+    generate
+        for (field = 0; field < 8; field = field + 1) begin : effective
+            assign config_effective[12*field +: 12] = reserve_size[12*field +: 12];
+            assign config_effective[12*(8+field) +: 12] = headroom_size[12*field +: 12];
+        end
+    endgenerate
+    assign config_effective[12*16 +: 12] = pool_size;
+
+    // SLOTS
+    // Slot k of a cycle is plane first_plane + k. Everything a slot reads is registered in
+    // the cycle before, selected by the class the plane presents, which its port shows a
+    // cycle ahead.
+    reg  [1:0]  first_plane;
+    reg  [2:0]  slot_class [0:3];
+    reg  [3:0]  slot_match [0:3];            // bit j: slot j < k is of the same class
+    reg  [3:0]  slot_lossless;
+    reg  [15:0] pool_ready [0:3];            // indexed by arrival_valid: has a target and no reserve room
+    reg  [15:0] reserve_table [0:3];         // indexed by arrival_valid: reserve room
+    reg  [80:0] slot_grid [0:3];             // the last cycle's margin grid, bit 9(u+1) + v+1, u, v -1..7
+    reg  [8:0]  headroom_grid [0:3];         // last cycle's headroom room > i, i -1..7
+    reg  [2:0]  count_all;                   // last cycle's pool steps of all classes
+    reg  [2:0]  count_own [0:3];             // and of the slot's class
+    reg  [2:0]  count_headroom [0:3];        // last cycle's headroom steps of the slot's class
+    reg  [1:0]  slot_plane [0:3];
+    reg  [3:0]  slot_valid;                  // arrival presented
+    reg  [3:0]  slot_target;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            slot_plane[k] = first_plane + k[1:0];
+            slot_valid[k] = arrival_valid[slot_plane[k]];
+            slot_target[k] = target_valid[slot_plane[k]];
+        end
+    end
+
+    // POOL BITS OF THE CYCLE
+    // Bit c of slot k is the pool test after the pool admissions set in c among the earlier
+    // slots. The grid row is chosen by the last cycle's all-class count plus the admissions
+    // before, and the bit in it by the last cycle's own count plus the own admissions before.
+    reg  [8:0]  pool_row [0:3][0:3];         // slot, admissions before
+    reg  [7:0]  pool_bits [0:3];
+    reg  [2:0]  own_before;
+    // verilator lint_off UNUSEDSIGNAL
+    reg  [2:0]  all_before;                  // at most 3 for slot 3
+    // verilator lint_on UNUSEDSIGNAL
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
             for (n = 0; n < 4; n = n + 1) begin
-                slack = {{2{headroom_slack[c][12]}}, headroom_slack[c]};
-                headroom_room[c][n] = depart_h[c] ? above(slack, n - 1) : above(slack, n);
+                pool_row[k][n] = 9'd0;
+                for (x = 0; x < 6; x = x + 1)
+                    if (count_all == x[2:0] && x + n < 9)
+                        pool_row[k][n] = slot_grid[k][9*(x + n) +: 9];
             end
-
-            // margins
-            p_hyst = {1'b0, p[c]} + {5'd0, hyst};
-            shifted_free = $signed(free) >>> (~alpha[c][2:0] + 3'd1);
-            if (!alpha[c][3]) begin
-                margin[c] = {free[13], free} - ({3'd0, p[c]} >> alpha[c][1:0]);
-                margin_hyst[c] = {free[13], free} - ({2'd0, p_hyst} >> alpha[c][1:0]);
-            end else begin
-                margin[c] = {shifted_free[13], shifted_free} - {3'd0, p[c]};
-                margin_hyst[c] = {shifted_free[13], shifted_free} - {2'd0, p_hyst};
+            pool_bits[k] = 8'd0;
+            for (i = 0; i < (1 << k); i = i + 1) begin
+                own_before = ones(i[3:0] & slot_match[k]);
+                all_before = ones(i[3:0]);
+                for (y = 0; y < 6; y = y + 1)
+                    for (n = 0; n < 4; n = n + 1)
+                        if (count_own[k] == y[2:0] && own_before == n[2:0] && y + n < 9)
+                            pool_bits[k][i] = pool_row[k][all_before[1:0]][y + n];
             end
-            for (k = 0; k < 11; k = k + 1) begin
-                margin_above[c][k] = above(margin[c], k - 2);
-                hyst_above[c][k] = above(margin_hyst[c], k - 2);
-            end
-
-            // thresholds for q' = q - 1 (own pool departure) and Q' = Q - 1 (any pool departure)
-            for (q = 0; q < 6; q = q + 1) begin
-                offset_q[q] = offset(alpha[c], p[c][6:0], q - 1);
-                offset_h[q] = offset(alpha[c], p_hyst[6:0], q - 1);
-                offset_Q[q] = offset(alpha[c], free[6:0], q - 1);
-            end
-            for (k = 0; k < 5; k = k + 1)
-                for (q = 0; q < 5; q = q + 1) begin
-                    i = q - depart_p[c];
-                    t = k - (|depart_p);
-                    // Signed offsets index in integer width on purpose.
-                    // verilator lint_off WIDTHEXPAND
-                    if (!alpha[c][3]) begin
-                        pool_room[c][5*k+q] = q <= k && margin_above[c][t + offset_q[i + 1] + 2];
-                        pool_hyst[c][5*k+q] = q <= k && hyst_above[c][t + offset_h[i + 1] + 2];
-                    end else begin
-                        pool_room[c][5*k+q] = q <= k && margin_above[c][i + offset_Q[t + 1] + 2];
-                        pool_hyst[c][5*k+q] = q <= k && hyst_above[c][i + offset_Q[t + 1] + 2];
-                    end
-                    // verilator lint_on WIDTHEXPAND
-                end
         end
     end
 
     // DECISIONS
-    // Arrivals are taken in plane order from the first_plane pointer. Each one reads
-    // the compare bit selected by the admissions before it in this cycle.
-    reg  [2:0]  added_g [0:7];
-    reg  [2:0]  added_p [0:7];
-    reg  [2:0]  added_h [0:7];
-    reg  [2:0]  added_pool;
-    reg  [3:0]  admitted;
-    reg  [3:0]  dropped;
+    reg  [3:0]  ready, reserved, pool_pass, pool_admit, valid, headroom_pass;
+    reg  [3:0]  admitted, dropped, waited_now;
     reg  [1:0]  region [0:3];
-    reg  [1:0]  order_plane [0:3];
-    reg  [2:0]  arrival_c;
-    reg  [2:0]  same;
+    reg  [2:0]  failed_before;
 
-    always @* begin : decision
-        integer c, k, i;
-        for (c = 0; c < 8; c = c + 1) begin
-            added_g[c] = 3'd0;
-            added_p[c] = 3'd0;
-            added_h[c] = 3'd0;
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            ready[k] = pool_ready[k][arrival_valid];
+            reserved[k] = reserve_table[k][arrival_valid];
+            valid[k] = slot_valid[k] && slot_target[k] && !hold;
         end
-        added_pool = 3'd0;
-        admitted = 4'd0;
-        dropped = 4'd0;
+        pool_pass[0] = pool_bits[0][0];
+        pool_admit[0] = ready[0] && pool_pass[0];
+        pool_pass[1] = pool_bits[1][{2'b00, pool_admit[0]}];
+        pool_admit[1] = ready[1] && pool_pass[1];
+        pool_pass[2] = pool_bits[2][{1'b0, pool_admit[1:0]}];
+        pool_admit[2] = ready[2] && pool_pass[2];
+        pool_pass[3] = pool_bits[3][pool_admit[2:0]];
+        pool_admit[3] = ready[3] && pool_pass[3];
+
+        // headroom: the class's earlier arrivals that failed reserve and pool
+        for (k = 0; k < 4; k = k + 1) begin
+            failed_before = ones(slot_match[k] & valid & ~reserved & ~pool_admit);
+            headroom_pass[k] = 1'b0;
+            for (n = 0; n < 4; n = n + 1)
+                for (y = 0; y < 6; y = y + 1)
+                    if (failed_before == n[2:0] && count_headroom[k] == y[2:0] && n + y < 9)
+                        headroom_pass[k] = headroom_grid[k][n + y];
+            headroom_pass[k] = headroom_pass[k] && slot_lossless[k];
+
+            region[k] = reserved[k] ? RESERVE : pool_pass[k] ? POOL : headroom_pass[k] ? HEADROOM : DROP;
+            admitted[k] = valid[k] && region[k] != DROP;
+            dropped[k] = slot_valid[k] && !hold && region[k] == DROP;
+            waited_now[k] = slot_valid[k] && !hold && !slot_target[k] && region[k] != DROP;
+        end
+    end
+
+    // plane view
+    always @* begin
         arrival_taken = 4'd0;
-        for (k = 0; k < 4; k = k + 1) begin
-            order_plane[k] = first_plane + k[1:0];
-            region[k] = 2'd3;
-        end
-        for (k = 0; k < 4; k = k + 1) begin
-            i = {30'd0, order_plane[k]};
-            arrival_c = arrival_class[3*i +: 3];
-            same = added_g[arrival_c] + added_p[arrival_c] + added_h[arrival_c];
-            if (reserve_room[arrival_c][same])
-                region[k] = 2'd0;
-            else if (pool_room[arrival_c][{added_pool, 2'b00} + {2'b00, added_pool} + {2'b00, added_p[arrival_c]}])
-                region[k] = 2'd1;
-            else if (lossless_class[arrival_c] && headroom_room[arrival_c][added_h[arrival_c][1:0]])
-                region[k] = 2'd2;
-            else
-                region[k] = 2'd3;
-            if (arrival_valid[i]) begin
-                if (region[k] == 2'd3) begin
-                    dropped[i] = 1'b1;
-                    arrival_taken[i] = 1'b1;
-                end else if (target_valid[i]) begin
-                    admitted[i] = 1'b1;
-                    arrival_taken[i] = 1'b1;
-                    case (region[k])
-                        2'd0: added_g[arrival_c] = added_g[arrival_c] + 3'd1;
-                        2'd1: begin
-                            added_p[arrival_c] = added_p[arrival_c] + 3'd1;
-                            added_pool = added_pool + 3'd1;
-                        end
-                        default: added_h[arrival_c] = added_h[arrival_c] + 3'd1;
-                    endcase
-                end
-            end
-        end
-        arrival_admitted = admitted;
+        arrival_admitted = 4'd0;
         arrival_region = 8'd0;
-        for (k = 0; k < 4; k = k + 1)
-            arrival_region[2*order_plane[k] +: 2] = region[k];
-    end
-
-    // COUNTERS AFTER ARRIVALS
-    // Chosen from sums formed at the start of the cycle, so no adder follows
-    // the decisions.
-    reg  [11:0] g2 [0:7];
-    reg  [11:0] p2 [0:7];
-    reg  [11:0] h2 [0:7];
-    reg  [11:0] pool2;
-    reg  [11:0] g_plus [0:7][0:4];
-    reg  [11:0] p_plus [0:7][0:4];
-    reg  [11:0] h_plus [0:7][0:4];
-    reg  [11:0] pool_plus [0:4];
-
-    always @* begin : arrivals
-        integer c, k;
-        for (c = 0; c < 8; c = c + 1)
-            for (k = 0; k < 5; k = k + 1) begin
-                g_plus[c][k] = g1[c] + k[11:0];
-                p_plus[c][k] = p1[c] + k[11:0];
-                h_plus[c][k] = h1[c] + k[11:0];
-            end
-        for (k = 0; k < 5; k = k + 1)
-            pool_plus[k] = pool1 + k[11:0];
-        for (c = 0; c < 8; c = c + 1) begin
-            g2[c] = g_plus[c][added_g[c]];
-            p2[c] = p_plus[c][added_p[c]];
-            h2[c] = h_plus[c][added_h[c]];
-        end
-        pool2 = pool_plus[added_pool];
-    end
-
-    // PAUSE
-    // The level is taken from the counters after the arrivals, before any
-    // register write of the cycle is applied.
-    reg  [7:0]  xoff_next;
-    reg         full_reserve, over_limit, clear;
-
-    always @* begin : pause
-        integer c;
-        for (c = 0; c < 8; c = c + 1) begin
-            full_reserve = !reserve_room[c][added_g[c]];
-            over_limit = !pool_room[c][{added_pool, 2'b00} + {2'b00, added_pool} + {2'b00, added_p[c]}];
-            clear = h2[c] == 12'd0 && !window_term[c] &&
-                    (reserve_hyst[c][added_g[c]] || pool_hyst[c][{added_pool, 2'b00} + {2'b00, added_pool} + {2'b00, added_p[c]}]);
-            xoff_next[c] = lossless_class[c] &&
-                           (h2[c] != 12'd0 || (full_reserve && over_limit) || window_term[c] ||
-                            (xoff[c] && !clear));
+        for (k = 0; k < 4; k = k + 1) begin
+            arrival_taken[slot_plane[k]] = admitted[k] || dropped[k];
+            arrival_admitted[slot_plane[k]] = admitted[k];
+            arrival_region[2*slot_plane[k] +: 2] = region[k];
         end
     end
 
-    // REGISTER WRITES
-    // The written value is checked alone against the effective registers. A fall
-    // applies at the end of this cycle. A rise is held pending, and at most one
-    // pending rise, the first in the order G0..G7, P, H0..H7 that fits, applies
-    // per cycle.
-    //
-    // The fit is judged on the counters after the departure and before the
-    // arrivals. Arrivals never raise max(P, pool) or max(H, h), since an
-    // admission needs pool < P or h < H, so the sum is the one after the
-    // arrivals too, except for the excess of a G fall of the same cycle, which
-    // is taken here without that cycle's reserve admissions.
-    reg  [13:0] sum_g, sum_h;
-    reg  [11:0] current_value;
-    reg         write_refused, write_applies;
-    reg  [11:0] rise_value [0:16];
-    reg  [11:0] Gw [0:7];
-    reg  [11:0] Hw [0:7];
-    reg  [11:0] Pw;
-    reg  [16:0] pending_w;
-    reg  [12:0] poolw;
-    reg  [13:0] sum_gw, sum_hw_used;
-    reg  [14:0] base;
-    reg  [16:0] fits;
-    reg  [16:0] rise;
-    reg         rise_found;
-    reg  [11:0] G3 [0:7];
-    reg  [11:0] H3 [0:7];
-    reg  [11:0] P3;
-    reg  [7:0]  reserve_change;
-    reg  [11:0] reserve_value [0:7];
+    // DEPARTURE REGION
+    // The departure registered at the end of this cycle leaves headroom, pool or reserve by
+    // the counters at the start of this cycle less this cycle's departure.
+    wire        depart_valid = departure_valid;   // this cycle's departure, registered last cycle
+    wire [2:0]  depart_class = departure_class;
+    reg  [1:0]  depart_region;
+    reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
+    reg  [1:0]  next_region;
+    reg         same_class;
 
-    always @* begin : register_writes
-        integer c, k;
-        reg [12:0] excess;
-        sum_g = 14'd0;
-        sum_h = 14'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            sum_g = sum_g + {2'd0, G[c]};
-            sum_h = sum_h + {2'd0, H[c]};
-        end
-        if (config_field < 5'd8)
-            current_value = G[config_field[2:0]];
-        else if (config_field < 5'd16)
-            current_value = H[config_field[2:0]];
+    always @* begin
+        same_class = depart_valid && depart_class == departure_next_class;
+        if (same_class && depart_region == HEADROOM ? headroom_two[departure_next_class] :
+                                                      headroom_one[departure_next_class])
+            next_region = HEADROOM;
+        else if (same_class && depart_region == POOL ? pool_two[departure_next_class] :
+                                                       pool_one[departure_next_class])
+            next_region = POOL;
         else
-            current_value = P;
-        write_refused = config_write && config_field <= 5'd16 &&
-                        {1'b0, sum_g} + {1'b0, sum_h} + {3'd0, P} - {3'd0, current_value} +
-                        {3'd0, config_value} > CELLS;
-        write_applies = config_write && config_field <= 5'd16 && !write_refused &&
-                        config_value <= current_value;
-
-        // the write
-        for (c = 0; c < 8; c = c + 1) begin
-            Gw[c] = G[c];
-            Hw[c] = H[c];
-        end
-        Pw = P;
-        poolw = {1'b0, pool1};
-        pending_w = pending;
-        for (k = 0; k < 17; k = k + 1)
-            rise_value[k] = pending_value[k];
-        if (config_write && config_field <= 5'd16 && !write_refused) begin
-            pending_w[config_field] = !write_applies;
-            rise_value[config_field] = config_value;
-        end
-        excess = 13'd0;
-        if (write_applies) begin
-            if (config_field < 5'd8) begin
-                Gw[config_field[2:0]] = config_value;
-                if (g1[config_field[2:0]] > config_value)
-                    excess = {1'b0, g1[config_field[2:0]]} - {1'b0, config_value};
-            end else if (config_field < 5'd16) begin
-                Hw[config_field[2:0]] = config_value;
-            end else begin
-                Pw = config_value;
-            end
-        end
-        poolw = {1'b0, pool1} + excess;
-
-        // pending rises
-        sum_gw = 14'd0;
-        sum_hw_used = 14'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            sum_gw = sum_gw + {2'd0, Gw[c]};
-            sum_hw_used = sum_hw_used + {2'd0, (Hw[c] > h1[c] ? Hw[c] : h1[c])};
-        end
-        base = {1'b0, sum_gw} + {1'b0, sum_hw_used} + {2'd0, ({1'b0, Pw} > poolw ? {1'b0, Pw} : poolw)};
-        for (k = 0; k < 8; k = k + 1) begin
-            fits[k] = base - {3'd0, Gw[k]} + {3'd0, rise_value[k]} <= CELLS;
-            fits[8+k] = base - {3'd0, (Hw[k] > h1[k] ? Hw[k] : h1[k])} +
-                        {3'd0, (rise_value[8+k] > h1[k] ? rise_value[8+k] : h1[k])} <= CELLS;
-        end
-        fits[16] = {1'b0, sum_gw} + {1'b0, sum_hw_used} +
-                   {2'd0, ({1'b0, rise_value[16]} > poolw ? {1'b0, rise_value[16]} : poolw)} <= CELLS;
-
-        rise = 17'd0;
-        rise_found = 1'b0;
-        for (k = 0; k < 8; k = k + 1)
-            if (!rise_found && pending_w[k] && fits[k]) begin
-                rise[k] = 1'b1;
-                rise_found = 1'b1;
-            end
-        if (!rise_found && pending_w[16] && fits[16]) begin
-            rise[16] = 1'b1;
-            rise_found = 1'b1;
-        end
-        for (k = 8; k < 16; k = k + 1)
-            if (!rise_found && pending_w[k] && fits[k]) begin
-                rise[k] = 1'b1;
-                rise_found = 1'b1;
-            end
-
-        for (c = 0; c < 8; c = c + 1) begin
-            G3[c] = rise[c] ? rise_value[c] : Gw[c];
-            H3[c] = rise[8+c] ? rise_value[8+c] : Hw[c];
-            reserve_change[c] = rise[c] || (write_applies && config_field == c[4:0]);
-            reserve_value[c] = G3[c];
-        end
-        P3 = rise[16] ? rise_value[16] : Pw;
+            next_region = RESERVE;
     end
 
-    // RESERVE MOVES
-    // A new G moves use between reserve, pool and headroom:
-    //   g = min(G, g + p + h), p = max(0, g + p - G), h = the rest.
-    // The sums after the arrivals differ from those before by the class's own
-    // admissions (n of all kinds, m of reserve and pool), so each result is
-    // picked from five candidates formed early.
-    reg  [11:0] g3 [0:7];
-    reg  [11:0] p3 [0:7];
-    reg  [11:0] h3 [0:7];
-    reg  [11:0] pool3;
-    reg  [11:0] pool_move [0:7];       // modulo 2^12, added to the pool count
+    wire depart_next_pool = departure_next_valid && next_region == POOL;
 
-    always @* begin : reserve_moves
-        integer c, k;
-        reg [12:0] used_all [0:4];
-        reg [12:0] used_reserve_pool [0:4];
-        reg [2:0]  all_count, reserve_pool_count;
-        reg [11:0] move_write, move_rise;
-        move_write = 12'd0;
-        move_rise = 12'd0;
+    always @(posedge clk)
+        depart_region <= next_region;
+
+    // PER-CLASS STATE
+    reg  signed [12:0] room [0:7];            // G - g after this cycle's departure
+    reg  signed [12:0] room_hyst [0:7];       // room - min(hyst, G)
+    reg  [12:0] headroom_base [0:7];          // H - h at the start of the last cycle, after its departure
+    reg  [3:0]  headroom_code [0:7];          // and its signed change to this cycle
+    reg  signed [12:0] headroom_room [0:7];
+    reg  [7:0]  own_slot [0:3];               // own_slot[k][c]: slot k is of class c
+    wire [99:0] grid [0:7];                   // m - u*C_all - v*C_own > 0 now, bit 10(u+1) + v+1
+    wire [99:0] grid_hyst [0:7];              // and the same less T
+    reg  [99:0] held_grid [0:7];              // the last cycle's, for the pause of this cycle
+    reg  [99:0] held_grid_hyst [0:7];
+    wire [2:0]  all_step [0:7];               // the last cycle's pool steps, codes
+    wire [2:0]  own_step [0:7];
+    reg  [80:0] slot_view [0:7];              // a class's grid as a slot reads it, u, v -1..7
+
+    always @* begin
         for (c = 0; c < 8; c = c + 1) begin
-            for (k = 0; k < 5; k = k + 1) begin
-                used_all[k] = {1'b0, g1[c]} + {1'b0, p1[c]} + {1'b0, h1[c]} + k[12:0];
-                used_reserve_pool[k] = {1'b0, g1[c]} + {1'b0, p1[c]} + k[12:0];
-            end
-            all_count = added_g[c] + added_p[c] + added_h[c];
-            reserve_pool_count = added_g[c] + added_p[c];
-            g3[c] = g2[c];
-            p3[c] = p2[c];
-            h3[c] = h2[c];
-            pool_move[c] = 12'd0;
-            if (reserve_change[c]) begin
-                if (used_all[all_count] <= {1'b0, reserve_value[c]}) begin
-                    g3[c] = used_all[all_count][11:0];
-                    p3[c] = 12'd0;
-                    h3[c] = 12'd0;
-                end else begin
-                    g3[c] = reserve_value[c];
-                    if (used_reserve_pool[reserve_pool_count] >= {1'b0, reserve_value[c]}) begin
-                        p3[c] = used_reserve_pool[reserve_pool_count][11:0] - reserve_value[c];
-                        h3[c] = h2[c];
-                    end else begin
-                        p3[c] = 12'd0;
-                        h3[c] = used_all[all_count][11:0] - reserve_value[c];
-                    end
-                end
-                pool_move[c] = p3[c] - p2[c];
-            end
-            // at most one class changes by a write and one by a rise
-            if (rise[c])
-                move_rise = pool_move[c];
+            headroom_room[c] = headroom_base[c] + {{9{headroom_code[c][3]}}, headroom_code[c]};
+            for (i = 0; i < 9; i = i + 1)
+                slot_view[c][9*i +: 9] = grid[c][10*i +: 9];
         end
-        if (write_applies && config_field < 5'd8)
-            move_write = pool_move[config_field[2:0]];
-        pool3 = pool2 + move_write + move_rise;
+        for (k = 0; k < 4; k = k + 1)
+            for (c = 0; c < 8; c = c + 1)
+                own_slot[k][c] = slot_class[k] == c[2:0];
     end
 
-    always @(posedge clk) begin : state
-        integer c;
-        if (rst) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                g[c] <= 12'd0;
-                p[c] <= 12'd0;
-                h[c] <= 12'd0;
-                G[c] <= RESET_G;
-                H[c] <= RESET_LOSSLESS[c] ? RESET_H : 12'd0;
-            end
-            pool <= 12'd0;
-            P <= RESET_P;
-            pending <= 17'd0;
-            config_refused <= 1'b0;
-            xoff <= 8'd0;
-            first_plane <= 2'd0;
-        end else begin
-            for (c = 0; c < 8; c = c + 1) begin
-                g[c] <= g3[c];
-                p[c] <= p3[c];
-                h[c] <= h3[c];
-                G[c] <= G3[c];
-                H[c] <= H3[c];
-            end
-            pool <= pool3;
-            P <= P3;
-            pending <= pending_w & ~rise;
-            config_refused <= write_refused;
-            xoff <= xoff_next;
-            first_plane <= first_plane + 2'd1;
+    // COUNTS OF THE CYCLE
+    reg  [3:0]  class_slots [0:7];           // slots of class c
+    reg  [2:0]  reserve_count [0:7];         // reserve admissions
+    reg  [2:0]  pool_count [0:7];            // pool admissions
+    reg  [2:0]  failed_count [0:7];          // with a target, neither reserve nor pool
+    reg  [2:0]  headroom_count [0:7];        // headroom admissions
+    reg  [2:0]  all_pool;
+    reg  [2:0]  headroom_clamp [0:7];        // headroom room clamped to 0..4
+
+    // bit of the pair (x, y) = (ones(pattern), y) in a list of pairs x 0..4, y 0..x
+    function integer pair_index;
+        input [3:0]   pattern_bits;
+        input integer own;
+        integer total;
+        begin
+            total = {31'd0, pattern_bits[0]} + {31'd0, pattern_bits[1]} + {31'd0, pattern_bits[2]} +
+                    {31'd0, pattern_bits[3]};
+            pair_index = total * (total + 1) / 2 + own;
+        end
+    endfunction
+
+    // min(a, b) of two counts 0..4, as a table
+    function [2:0] smaller;
+        input [2:0] first;
+        input [2:0] second;
+        integer f, s;
+        begin
+            smaller = 3'd0;
+            for (f = 0; f < 5; f = f + 1)
+                for (s = 0; s < 5; s = s + 1)
+                    if (first == f[2:0] && second == s[2:0])
+                        smaller = f < s ? f[2:0] : s[2:0];
+        end
+    endfunction
+
+    always @* begin
+        all_pool = ones(pool_admit);
+        for (c = 0; c < 8; c = c + 1) begin
+            for (k = 0; k < 4; k = k + 1)
+                class_slots[c][k] = own_slot[k][c];
+            headroom_clamp[c] = above(headroom_room[c], 3) ? 3'd4 : above(headroom_room[c], -1) ?
+                                headroom_room[c][2:0] : 3'd0;
+            reserve_count[c] = ones(valid & reserved & class_slots[c]);
+            pool_count[c] = ones(pool_admit & class_slots[c]);
+            failed_count[c] = ones(valid & ~reserved & ~pool_admit & class_slots[c]);
+            headroom_count[c] = lossless_applied[c] ? smaller(headroom_clamp[c], failed_count[c]) : 3'd0;
         end
     end
 
-    always @(posedge clk) begin
-        if (config_write && config_field <= 5'd16 && !write_refused && !write_applies)
-            pending_value[config_field] <= config_value;
+    // counter steps: the cycle's admissions less its departure
+    always @* begin
+        for (c = 0; c < 8; c = c + 1) begin
+            reserve_step[3*c +: 3] = code_of(reserve_count[c], depart_valid && depart_class == c[2:0] && depart_region == RESERVE);
+            pool_step[3*c +: 3] = code_of(pool_count[c], depart_valid && depart_class == c[2:0] && depart_region == POOL);
+            headroom_step[3*c +: 3] = code_of(headroom_count[c],
+                                              depart_valid && depart_class == c[2:0] && depart_region == HEADROOM);
+        end
+        pool_total_step = code_of(all_pool, depart_valid && depart_region == POOL);
     end
 
-    // FREE LISTS
-    wire [8:0] head [0:5];
-    wire [5:0] bank_nonzero, bank_above_one;
-    reg  [5:0] bank_pop;
-
-    genvar bank;
+    // MARGINS
+    genvar class_index;
     generate
-        for (bank = 0; bank < 6; bank = bank + 1) begin : free_list
-            admit_free_list list (
+        for (class_index = 0; class_index < 8; class_index = class_index + 1) begin : margin
+            admit_margin pool_margin (
                 .clk(clk),
                 .rst(rst),
-                .pop(bank_pop[bank]),
-                .push(freed_valid && freed_pointer[11:9] == bank),
-                .push_address(freed_pointer[8:0]),
-                .head(head[bank]),
-                .count_nonzero(bank_nonzero[bank]),
-                .count_above_one(bank_above_one[bank])
+                .own_large(own_large[class_index]),
+                .shift(shift[3*class_index +: 3]),
+                .load(rebuild),
+                .load_margin(rebuild_margin[20*class_index +: 20]),
+                .load_margin_hyst(rebuild_margin_hyst[20*class_index +: 20]),
+                .pool_admit(pool_admit),
+                .own_slot({own_slot[3][class_index], own_slot[2][class_index],
+                           own_slot[1][class_index], own_slot[0][class_index]}),
+                .depart_pool(depart_next_pool),
+                .depart_own(depart_next_pool && departure_next_class == class_index),
+                .grid(grid[class_index]),
+                .grid_hyst(grid_hyst[class_index]),
+                .all_step(all_step[class_index]),
+                .own_step(own_step[class_index])
             );
         end
     endgenerate
 
-    // TARGETS
-    // A target holds the head of its bank, which is popped when the target is
-    // used. At the end of a cycle a plane that waited takes the target of the
-    // lowest idle plane still holding one, then every plane without a target
-    // scans from bank_next, in plane order.
-    reg  [5:0]  bank_held;
-    reg  [5:0]  bank_free;
-    reg  [3:0]  waited;
-    reg  [3:0]  donor;
-    reg  [3:0]  target_valid_next;
-    reg  [2:0]  target_bank_next [0:3];
-    reg  [2:0]  bank_next_next;
-    reg  [3:0]  scan;
-    reg         found;
+    // ROOM AND FLAGS FOR THE NEXT CYCLE
+    wire [11:0] use_h [0:7];
+    wire [11:0] use_p [0:7];
+    reg  [8:0]  room_above [0:7];             // room > i, i -1..7
+    reg  [8:0]  headroom_above [0:7];
+    reg  [2:0]  headroom_change [0:7];        // headroom admissions less the next departure, as a code
+    reg  [3:0]  room_change [0:7];            // next departure less reserve admissions, signed
+    reg  [3:0]  h_at_least [0:7];             // h >= 0..3 at the start of the cycle
+    reg  [3:0]  p_at_least [0:7];
+    reg  [7:0]  headroom_one_next, headroom_two_next, pool_one_next, pool_two_next;
+    reg  [2:0]  h_step, p_step;
 
-    always @* begin : targets
-        integer k, b, i;
-        bank_pop = 6'd0;
-        for (i = 0; i < 4; i = i + 1)
-            if (admitted[i])
-                bank_pop[target_bank[i]] = 1'b1;
-        for (i = 0; i < 4; i = i + 1) begin
-            target_valid_next[i] = target_valid[i] && !admitted[i];
-            target_bank_next[i] = target_bank[i];
-        end
-
-        // handover
-        waited = arrival_valid & ~arrival_taken;
-        donor = ~arrival_valid & target_valid;
-        for (i = 0; i < 4; i = i + 1)
-            if (waited[i]) begin
-                found = 1'b0;
-                for (k = 0; k < 4; k = k + 1)
-                    if (!found && donor[k]) begin
-                        found = 1'b1;
-                        donor[k] = 1'b0;
-                        target_valid_next[k] = 1'b0;
-                        target_valid_next[i] = 1'b1;
-                        target_bank_next[i] = target_bank[k];
-                    end
-            end
-
-        // scan
-        bank_held = 6'd0;
-        for (i = 0; i < 4; i = i + 1)
-            if (target_valid_next[i])
-                bank_held[target_bank_next[i]] = 1'b1;
-        for (b = 0; b < 6; b = b + 1)
-            bank_free[b] = bank_pop[b] ? bank_above_one[b] : bank_nonzero[b];
-        bank_next_next = bank_next;
-        scan = 4'd0;
-        found = 1'b0;
-        k = 0;
-        for (i = 0; i < 4; i = i + 1)
-            if (!target_valid_next[i]) begin
-                found = 1'b0;
-                for (k = 0; k < 6; k = k + 1) begin
-                    scan = {1'b0, bank_next_next} + k[3:0];
-                    if (scan >= 4'd6)
-                        scan = scan - 4'd6;
-                    if (!found && !bank_held[scan[2:0]] && bank_free[scan[2:0]]) begin
-                        found = 1'b1;
-                        target_valid_next[i] = 1'b1;
-                        target_bank_next[i] = scan[2:0];
-                        bank_held[scan[2:0]] = 1'b1;
-                    end
-                end
-                if (found)
-                    bank_next_next = target_bank_next[i] == 3'd5 ? 3'd0 : target_bank_next[i] + 3'd1;
-            end
-    end
-
-    always @(posedge clk) begin : target_state
-        integer i;
-        if (rst) begin
-            target_valid <= 4'b0000;
-            for (i = 0; i < 4; i = i + 1)
-                target_bank[i] <= 3'd0;
-            bank_next <= 3'd0;
-            freed_valid <= 1'b0;
-            freed_pointer <= 12'd0;
-        end else begin
-            target_valid <= target_valid_next;
-            for (i = 0; i < 4; i = i + 1)
-                target_bank[i] <= target_bank_next[i];
-            bank_next <= bank_next_next;
-            freed_valid <= departure_valid;
-            freed_pointer <= departure_pointer;
-        end
-    end
-
-    genvar plane;
     generate
-        for (plane = 0; plane < 4; plane = plane + 1) begin : target_view
-            assign target_pointer[12*plane +: 12] = {target_bank[plane], head[target_bank[plane]]};
+        for (class_index = 0; class_index < 8; class_index = class_index + 1) begin : counts
+            assign use_h[class_index] = use_headroom[12*class_index +: 12];
+            assign use_p[class_index] = use_pool[12*class_index +: 12];
         end
     endgenerate
 
-    // BANK WRITES, EVENTS AND DROPS
-    always @(posedge clk) begin : outputs
-        integer k, i;
+    // does a counter at least k, 0..3, plus a step code 0..5 reach at least m
+    function reaches;
+        input [3:0] at_least;
+        input [2:0] step;
+        input integer m;
+        integer need;
+        begin
+            need = m - ({29'd0, step} - 1);
+            reaches = need <= 0 ? 1'b1 : need > 3 ? 1'b0 : at_least[need];
+        end
+    endfunction
+
+    always @* begin
+        for (c = 0; c < 8; c = c + 1) begin
+            for (i = 0; i < 9; i = i + 1) begin
+                room_above[c][i] = above(room[c], i - 1);
+                headroom_above[c][i] = above(headroom_room[c], i - 1);
+            end
+            for (i = 0; i < 4; i = i + 1) begin
+                h_at_least[c][i] = above({1'b0, use_h[c]}, i - 1);
+                p_at_least[c][i] = above({1'b0, use_p[c]}, i - 1);
+            end
+            h_step = headroom_step[3*c +: 3];
+            p_step = pool_step[3*c +: 3];
+            headroom_one_next[c] = 1'b0;
+            headroom_two_next[c] = 1'b0;
+            pool_one_next[c] = 1'b0;
+            pool_two_next[c] = 1'b0;
+            for (n = 0; n < 6; n = n + 1) begin
+                if (h_step == n[2:0]) begin
+                    headroom_one_next[c] = reaches(h_at_least[c], n[2:0], 1);
+                    headroom_two_next[c] = reaches(h_at_least[c], n[2:0], 2);
+                end
+                if (p_step == n[2:0]) begin
+                    pool_one_next[c] = reaches(p_at_least[c], n[2:0], 1);
+                    pool_two_next[c] = reaches(p_at_least[c], n[2:0], 2);
+                end
+            end
+            headroom_change[c] = code_of(headroom_count[c],
+                                         departure_next_valid && departure_next_class == c[2:0] && next_region == HEADROOM);
+            room_change[c] = step_of(code_of(reserve_count[c],
+                                             departure_next_valid && departure_next_class == c[2:0] && next_region == RESERVE),
+                                     1'b1);
+        end
+    end
+
+    always @(posedge clk) begin
         if (rst) begin
-            bank_write <= 6'd0;
+            for (c = 0; c < 8; c = c + 1) begin
+                room[c] <= 13'sd64;
+                room_hyst[c] <= 13'sd56;
+                headroom_base[c] <= c >= 4 ? 13'd40 : 13'd0;
+                headroom_code[c] <= 4'd0;
+            end
+            headroom_one <= 8'd0;
+            headroom_two <= 8'd0;
+            pool_one <= 8'd0;
+            pool_two <= 8'd0;
+        end else begin
+            for (c = 0; c < 8; c = c + 1) begin
+                if (rebuild) begin
+                    room[c] <= rebuild_room[13*c +: 13];
+                    room_hyst[c] <= rebuild_room_hyst[13*c +: 13];
+                    headroom_base[c] <= rebuild_headroom[13*c +: 13];
+                    headroom_code[c] <= 4'd0;
+                end else begin
+                    room[c] <= room[c] + {{9{room_change[c][3]}}, room_change[c]};
+                    room_hyst[c] <= room_hyst[c] + {{9{room_change[c][3]}}, room_change[c]};
+                    headroom_base[c] <= headroom_room[c];
+                    headroom_code[c] <= step_of(headroom_change[c], 1'b1);
+                end
+            end
+            headroom_one <= headroom_one_next;
+            headroom_two <= headroom_two_next;
+            pool_one <= pool_one_next;
+            pool_two <= pool_two_next;
+        end
+    end
+
+    // PAUSE
+    // The pool terms read the last cycle's grid, moved by the last cycle's counts, at the
+    // counts of this cycle: x pool admissions of all classes and y of the class.
+    reg  [7:0]  xoff_next;
+    reg  [9:0]  pause_row [0:4];
+    reg  [9:0]  pause_row_hyst [0:4];
+    reg  [14:0] pause_zero, pause_hyst;       // bit x(x+1)/2 + y
+    reg         headroom_after, room_full, room_clear, above_zero, above_hyst, set_term, clear_term;
+
+    always @* begin
+        for (c = 0; c < 8; c = c + 1) begin
+            for (x = 0; x < 5; x = x + 1) begin
+                pause_row[x] = 10'd0;
+                pause_row_hyst[x] = 10'd0;
+                for (a = 0; a < 6; a = a + 1)
+                    if (all_step[c] == a[2:0] && a + x < 10) begin
+                        pause_row[x] = held_grid[c][10*(a + x) +: 10];
+                        pause_row_hyst[x] = held_grid_hyst[c][10*(a + x) +: 10];
+                    end
+                for (y = 0; y <= x; y = y + 1) begin
+                    pause_zero[x*(x+1)/2 + y] = 1'b0;
+                    pause_hyst[x*(x+1)/2 + y] = 1'b0;
+                    for (a = 0; a < 6; a = a + 1)
+                        if (own_step[c] == a[2:0] && a + y < 10) begin
+                            pause_zero[x*(x+1)/2 + y] = pause_row[x][a + y];
+                            pause_hyst[x*(x+1)/2 + y] = pause_row_hyst[x][a + y];
+                        end
+                end
+            end
+
+            room_full = 1'b0;
+            room_clear = 1'b0;
+            for (n = 0; n < 5; n = n + 1)
+                if (reserve_count[c] == n[2:0]) begin
+                    room_full = !above(room[c], n);
+                    room_clear = above(room_hyst[c], n - 1);
+                end
+            headroom_after = (depart_valid && depart_class == c[2:0] && depart_region == HEADROOM ?
+                              headroom_two[c] : headroom_one[c]) || headroom_count[c] != 3'd0;
+            above_zero = 1'b0;
+            above_hyst = 1'b0;
+            for (a = 0; a < 16; a = a + 1)
+                for (y = 0; y < 5; y = y + 1)
+                    if (pool_admit == a[3:0] && ones(a[3:0] & class_slots[c]) == y[2:0] && y <= {29'd0, ones(a[3:0])}) begin
+                        above_zero = pause_zero[pair_index(a[3:0], y)];
+                        above_hyst = pause_hyst[pair_index(a[3:0], y)];
+                    end
+            set_term = headroom_after || (room_full && !above_zero) || window_term[c];
+            clear_term = !headroom_after && (room_clear || above_hyst) && !window_term[c];
+            xoff_next[c] = lossless_applied[c] && (set_term || (xoff[c] && !clear_term));
+            if (hold && hold_count != 4'd8)
+                xoff_next[c] = xoff[c] || (window_term[c] && lossless_applied[c]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            xoff <= 8'd0;
+        else
+            xoff <= xoff_next;
+        for (c = 0; c < 8; c = c + 1) begin
+            held_grid[c] <= grid[c];
+            held_grid_hyst[c] <= grid_hyst[c];
+        end
+    end
+
+    // TARGETS
+    reg  [3:0]  waited;                       // waited for a target in the last cycle
+    reg  [3:0]  plane_admitted, plane_waited;
+    reg         freed_valid;
+    reg  [11:0] freed_pointer;
+    wire [3:0]  target_valid_early;
+
+    always @* begin
+        plane_admitted = 4'd0;
+        plane_waited = 4'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            plane_admitted[slot_plane[k]] = admitted[k];
+            plane_waited[slot_plane[k]] = waited_now[k];
+        end
+    end
+
+    admit_targets targets (
+        .clk(clk),
+        .rst(rst),
+        .arrival_valid(arrival_valid),
+        .waited(waited),
+        .used(plane_admitted),
+        .freed_valid(freed_valid),
+        .freed_pointer(freed_pointer),
+        .target_valid(target_valid),
+        .target_valid_early(target_valid_early),
+        .target_pointer(target_pointer),
+        .bank_write(bank_write),
+        .bank_plane(bank_plane),
+        .bank_address(bank_address),
+        .free_count(free_count)
+    );
+
+    always @(posedge clk) begin
+        if (rst) begin
+            waited <= 4'd0;
+            freed_valid <= 1'b0;
+        end else begin
+            waited <= plane_waited;
+            freed_valid <= departure_valid;
+        end
+        freed_pointer <= departure_pointer;
+    end
+
+    // NEXT CYCLE'S SLOTS
+    // The tables take the next cycle's targets without clearing those used in this cycle, which
+    // are late. That is exact because a plane whose cell is taken presents no cell in the next
+    // cycle. The class of a plane's next cell is on its port a cycle before the cell.
+    reg  [1:0]  next_plane [0:3];
+    reg  [2:0]  next_class [0:3];
+    reg  [3:0]  next_match [0:3];
+    reg  [3:0]  next_own [0:3];               // this cycle's slots of the next slot's class
+    reg  [2:0]  next_reserve [0:3];           // reserve admissions of the next slot's class
+    reg  [2:0]  next_failed [0:3];
+    reg  [2:0]  next_pool [0:3];
+    reg  [2:0]  next_headroom [0:3];
+    reg  [8:0]  next_room [0:3];
+    reg  [8:0]  next_headroom_above [0:3];
+    reg         next_lossless [0:3];
+    reg  [80:0] next_grid [0:3];
+    reg  [15:0] next_pool_ready [0:3];
+    reg  [15:0] next_reserve_table [0:3];
+    reg  [2:0]  next_count_own [0:3];
+    reg  [2:0]  next_count_headroom [0:3];
+    reg  [3:0]  next_room_above [0:3];
+    reg  [3:0]  pattern, ahead_mask;
+    // verilator lint_off UNUSEDSIGNAL
+    reg  [2:0]  ahead_count;                 // at most 3
+    // verilator lint_on UNUSEDSIGNAL
+    reg         room_bit, next_depart_reserve, next_depart_headroom;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            next_plane[k] = first_plane + 2'd1 + k[1:0];
+            next_class[k] = arrival_class[3*next_plane[k] +: 3];
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            next_match[k] = 4'd0;
+            for (j = 0; j < k; j = j + 1)
+                next_match[k][j] = next_class[j] == next_class[k];
+            for (j = 0; j < 4; j = j + 1)
+                next_own[k][j] = slot_class[j] == next_class[k];
+            next_reserve[k] = ones(valid & reserved & next_own[k]);
+            next_failed[k] = ones(valid & ~reserved & ~pool_admit & next_own[k]);
+            next_pool[k] = ones(pool_admit & next_own[k]);
+            next_room[k] = room_above[next_class[k]];
+            next_headroom_above[k] = headroom_above[next_class[k]];
+            next_lossless[k] = lossless_applied[next_class[k]];
+            next_grid[k] = slot_view[next_class[k]];
+            next_depart_reserve = departure_next_valid && departure_next_class == next_class[k] && next_region == RESERVE;
+            next_depart_headroom = departure_next_valid && departure_next_class == next_class[k] && next_region == HEADROOM;
+            next_count_own[k] = code_of(next_pool[k], depart_next_pool && departure_next_class == next_class[k]);
+            next_headroom[k] = next_lossless[k] ? smaller(headroom_clamp[next_class[k]], next_failed[k]) : 3'd0;
+            next_count_headroom[k] = code_of(next_headroom[k], next_depart_headroom);
+
+            // reserve room of the next cycle above 0..3 earlier arrivals of the class
+            for (j = 0; j < 4; j = j + 1) begin
+                next_room_above[k][j] = 1'b0;
+                for (n = 0; n < 5; n = n + 1)
+                    if (next_reserve[k] == n[2:0])
+                        next_room_above[k][j] = next_depart_reserve ? next_room[k][n + j] : next_room[k][n + j + 1];
+            end
+            for (a = 0; a < 16; a = a + 1) begin
+                pattern = a[3:0];
+                ahead_mask = 4'd0;
+                for (j = 0; j < k; j = j + 1)
+                    ahead_mask[j] = pattern[next_plane[j]] && target_valid_early[next_plane[j]] && next_match[k][j];
+                ahead_count = ones(ahead_mask);
+                room_bit = next_room_above[k][ahead_count[1:0]];
+                next_reserve_table[k][a] = room_bit;
+                next_pool_ready[k][a] = pattern[next_plane[k]] && target_valid_early[next_plane[k]] && !room_bit &&
+                                        !hold_next;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            first_plane <= 2'd0;
+            count_all <= 3'd1;
+            for (k = 0; k < 4; k = k + 1) begin
+                slot_class[k] <= 3'd0;
+                slot_match[k] <= 4'd0;
+                pool_ready[k] <= 16'd0;
+                reserve_table[k] <= 16'hFFFF;
+                slot_grid[k] <= {81{1'b1}};
+                headroom_grid[k] <= 9'd0;
+                count_own[k] <= 3'd1;
+                count_headroom[k] <= 3'd1;
+            end
+            slot_lossless <= 4'd0;
+        end else begin
+            first_plane <= first_plane + 2'd1;
+            count_all <= code_of(all_pool, depart_next_pool);
+            for (k = 0; k < 4; k = k + 1) begin
+                slot_class[k] <= next_class[k];
+                slot_match[k] <= next_match[k];
+                slot_lossless[k] <= next_lossless[k];
+                pool_ready[k] <= next_pool_ready[k];
+                reserve_table[k] <= next_reserve_table[k];
+                slot_grid[k] <= next_grid[k];
+                headroom_grid[k] <= next_headroom_above[k];
+                count_own[k] <= next_count_own[k];
+                count_headroom[k] <= next_count_headroom[k];
+            end
+        end
+    end
+
+    // EVENTS AND DROPS
+    always @(posedge clk) begin
+        if (rst) begin
             event_valid <= 4'd0;
             drop_valid <= 4'd0;
             drop_lossless <= 4'd0;
         end else begin
-            bank_write <= bank_pop;
+            for (k = 0; k < 4; k = k + 1)
+                event_valid[k] <= admitted[k] || dropped[k];
+            drop_valid <= 4'd0;
+            drop_lossless <= 4'd0;
             for (k = 0; k < 4; k = k + 1) begin
-                i = {30'd0, order_plane[k]};
-                event_valid[k] <= admitted[i] || dropped[i];
+                drop_valid[slot_plane[k]] <= dropped[k];
+                drop_lossless[slot_plane[k]] <= dropped[k] && slot_lossless[k];
             end
-            drop_valid <= dropped;
-            for (i = 0; i < 4; i = i + 1)
-                drop_lossless[i] <= dropped[i] && lossless_class[arrival_class[3*i +: 3]];
         end
     end
 
-    always @(posedge clk) begin : output_data
-        integer k, i;
-        for (i = 0; i < 4; i = i + 1)
-            if (target_valid[i]) begin
-                bank_plane[2*target_bank[i] +: 2] <= i[1:0];
-                bank_address[9*target_bank[i] +: 9] <= head[target_bank[i]];
-            end
-        for (k = 0; k < 4; k = k + 1) begin
-            i = {30'd0, order_plane[k]};
-            event_data[39*k +: 39] <= {dropped[i], i[1:0],
-                                       dropped[i] ? 12'hE00 : target_pointer[12*i +: 12],
-                                       arrival_class[3*i +: 3], arrival_source[5*i +: 5],
-                                       arrival_seq[16*i +: 16]};
-        end
+    always @(posedge clk) begin
+        for (k = 0; k < 4; k = k + 1)
+            event_data[39*k +: 39] <= {dropped[k], slot_plane[k],
+                                       dropped[k] ? 12'hE00 : target_pointer[12*slot_plane[k] +: 12],
+                                       slot_class[k], arrival_source[5*slot_plane[k] +: 5],
+                                       arrival_seq[16*slot_plane[k] +: 16]};
     end
-
-    // READ-BACK
-    genvar index;
-    generate
-        for (index = 0; index < 8; index = index + 1) begin : read_back
-            assign use_reserve[12*index +: 12] = g[index];
-            assign use_pool[12*index +: 12] = p[index];
-            assign use_headroom[12*index +: 12] = h[index];
-            assign config_effective[12*index +: 12] = G[index];
-            assign config_effective[12*(8+index) +: 12] = H[index];
-        end
-    endgenerate
-    assign config_effective[12*16 +: 12] = P;
-    assign config_pending = pending;
-    assign pool_total = pool;
 
 endmodule
+
+`default_nettype wire

@@ -8,7 +8,7 @@ module admit_free_list (
     input  wire [8:0] push_address,
     output wire [8:0] head,
     output wire       count_nonzero,
-    output wire       count_above_one
+    output wire [9:0] count_value
 );
 
     reg  [8:0] memory [0:511];
@@ -27,7 +27,7 @@ module admit_free_list (
     // not been written since reset reads as its own index.
     assign head = use_read_data ? (fresh ? read_pointer : read_data) : hold;
     assign count_nonzero = count != 10'd0;
-    assign count_above_one = count > 10'd1;
+    assign count_value = count;
 
     // RAM
     always @(posedge clk) begin
@@ -37,6 +37,12 @@ module admit_free_list (
     end
 
     // POINTERS
+    // The pop comes late in the cycle, so every sum is formed without it and chosen by it.
+    wire [9:0] count_kept = count + {9'd0, push};
+    wire [9:0] count_popped = count - 10'd1 + {9'd0, push};
+    wire       empty_after = pop ? count == 10'd1 : count == 10'd0;
+    wire [8:0] read_pointer_popped = read_pointer + 9'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             read_pointer <= 9'd0;
@@ -47,16 +53,16 @@ module admit_free_list (
             use_read_data <= 1'b0;
             hold <= 9'd0;
         end else begin
-            read_pointer <= read_pointer + {8'd0, pop};
+            read_pointer <= pop ? read_pointer_popped : read_pointer;
             write_pointer <= write_pointer + {8'd0, push};
-            count <= count - {9'd0, pop} + {9'd0, push};
+            count <= pop ? count_popped : count_kept;
             if (push && write_pointer == 9'd511)
                 wrapped <= 1'b1;
             fresh <= !wrapped && read_address >= write_pointer;
 
             // The RAM cannot return an entry written at the same edge, so a push
             // that becomes the head goes to the hold register instead.
-            if (push && count - {9'd0, pop} == 10'd0) begin
+            if (push && empty_after) begin
                 hold <= push_address;
                 use_read_data <= 1'b0;
             end else if (pop) begin

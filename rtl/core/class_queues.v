@@ -16,7 +16,10 @@ module class_queues (
     input  wire         line_ready,           // for a line departure in the next cycle
     input  wire [7:0]   strict,
     input  wire [63:0]  quantum,              // class c in [8c+7:8c], 1 to 255
+    input  wire         block,                // admission hold: register no departure
 
+    output wire         departure_next_valid, // registered as the departure at the end of this cycle
+    output wire [2:0]   departure_next_class,
     output reg          departure_valid,
     output reg          departure_kind,       // 0 line, 1 discard
     output reg  [2:0]   departure_class,
@@ -36,25 +39,34 @@ module class_queues (
     reg  [2:0]  append_class;
     reg  [11:0] append_pointer;
 
-    // The discard queue never holds more than one cell. At most one discard
-    // enters per cycle, and a waiting discard always takes the next departure,
-    // so the cell in this register is the whole queue.
-    reg         discard_waiting;
-    reg  [2:0]  discard_waiting_class;
-    reg  [11:0] discard_waiting_pointer;
+    // DISCARD QUEUE
+    // A waiting discard takes the next departure, so outside an admission hold the
+    // queue holds at most one cell. A hold blocks departures for eight cycles, in
+    // which up to nine discards can gather.
+    reg  [14:0] discard_entry [0:15];         // {class, pointer}
+    reg  [3:0]  discard_head, discard_tail;
+    reg  [4:0]  discard_count;
+    wire        discard_waiting = discard_count != 5'd0;
+    wire [2:0]  discard_waiting_class = discard_entry[discard_head][14:12];
+    wire [11:0] discard_waiting_pointer = discard_entry[discard_head][11:0];
+    wire        discard_take = discard_waiting && !block;
 
     always @(posedge clk) begin
         if (rst) begin
             append_valid <= 1'b0;
-            discard_waiting <= 1'b0;
+            discard_head <= 4'd0;
+            discard_tail <= 4'd0;
+            discard_count <= 5'd0;
         end else begin
             append_valid <= release_valid;
-            discard_waiting <= discard_valid;
+            discard_head <= discard_head + {3'd0, discard_take};
+            discard_tail <= discard_tail + {3'd0, discard_valid};
+            discard_count <= discard_count + {4'd0, discard_valid} - {4'd0, discard_take};
         end
+        if (discard_valid)
+            discard_entry[discard_tail] <= {discard_class, discard_pointer};
         append_class <= release_class;
         append_pointer <= release_pointer;
-        discard_waiting_class <= discard_class;
-        discard_waiting_pointer <= discard_pointer;
     end
 
     // QUEUE STATE
@@ -147,7 +159,7 @@ module class_queues (
     reg  [3:0]  line_wait;
     wire        pick_valid;
     wire [7:0]  pick;
-    wire        line_take = line_ready && line_wait == 4'd0 && !discard_waiting && pick_valid;
+    wire        line_take = line_ready && line_wait == 4'd0 && !discard_waiting && pick_valid && !block;
     reg  [2:0]  pick_class;
     reg  [11:0] line_pointer;
     integer     p;
@@ -174,6 +186,9 @@ module class_queues (
             end
     end
 
+    assign departure_next_valid = discard_take || line_take;
+    assign departure_next_class = discard_take ? discard_waiting_class : pick_class;
+
     always @(posedge clk) begin
         if (rst) begin
             departure_valid <= 1'b0;
@@ -182,16 +197,16 @@ module class_queues (
             read_start <= 1'b0;
             line_wait <= 4'd0;
         end else begin
-            departure_valid <= discard_waiting || line_take;
-            departure_kind <= discard_waiting;
-            departure_class <= discard_waiting ? discard_waiting_class : pick_class;
+            departure_valid <= departure_next_valid;
+            departure_kind <= discard_take;
+            departure_class <= departure_next_class;
             read_start <= line_take;
             if (line_take)
                 line_wait <= LINE_GAP;
             else if (line_wait != 4'd0)
                 line_wait <= line_wait - 4'd1;
         end
-        departure_pointer <= discard_waiting ? discard_waiting_pointer : line_pointer;
+        departure_pointer <= discard_take ? discard_waiting_pointer : line_pointer;
         read_pointer <= line_pointer;
     end
 

@@ -323,6 +323,13 @@ module fic_core #(
     wire            departure_valid;
     wire [2:0]      departure_class;
     wire [11:0]     departure_pointer;
+    wire            departure_next_valid;
+    wire [2:0]      departure_next_class;
+    wire            departure_block;
+    // verilator lint_off UNUSEDSIGNAL
+    wire            admission_hold;       // for the testbench
+    wire [59:0]     free_count;
+    // verilator lint_on UNUSEDSIGNAL
 
     admit admission (
         .clk(core_clk),
@@ -334,9 +341,13 @@ module fic_core #(
         .arrival_taken(arrival_taken),
         .arrival_admitted(arrival_admitted),
         .arrival_region(arrival_region),
+        .admission_hold(admission_hold),
         .departure_valid(departure_valid),
         .departure_class(departure_class),
         .departure_pointer(departure_pointer),
+        .departure_next_valid(departure_next_valid),
+        .departure_next_class(departure_next_class),
+        .departure_block(departure_block),
         .target_valid(target_valid),
         .target_pointer(arrival_pointer),
         .bank_write(bank_write),
@@ -360,7 +371,8 @@ module fic_core #(
         .use_headroom(use_headroom),
         .pool_total(pool_total),
         .drop_valid(drop_valid),
-        .drop_lossless(drop_lossless)
+        .drop_lossless(drop_lossless),
+        .free_count(free_count)
     );
 
     // CELL MEMORY
@@ -436,6 +448,9 @@ module fic_core #(
         .line_ready(line_ready),
         .strict(strict),
         .quantum(quantum),
+        .block(departure_block),
+        .departure_next_valid(departure_next_valid),
+        .departure_next_class(departure_next_class),
         .departure_valid(departure_valid),
         .departure_kind(departure_kind),
         .departure_class(departure_class),

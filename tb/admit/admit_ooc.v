@@ -10,9 +10,13 @@ module admit_ooc (
     output reg  [3:0]       arrival_taken,
     output reg  [3:0]       arrival_admitted,
     output reg  [7:0]       arrival_region,
+    output reg              admission_hold,
     input  wire             departure_valid,
     input  wire [2:0]       departure_class,
     input  wire [11:0]      departure_pointer,
+    input  wire             departure_next_valid,
+    input  wire [2:0]       departure_next_class,
+    output reg              departure_block,
     output reg  [3:0]       target_valid,
     output reg  [47:0]      target_pointer,
     output reg  [5:0]       bank_write,
@@ -36,7 +40,8 @@ module admit_ooc (
     output reg  [95:0]      use_headroom,
     output reg  [11:0]      pool_total,
     output reg  [3:0]       drop_valid,
-    output reg  [3:0]       drop_lossless
+    output reg  [3:0]       drop_lossless,
+    output reg  [59:0]      free_count
 );
 
     // INPUT REGISTERS
@@ -48,6 +53,8 @@ module admit_ooc (
     reg         departure_valid_q;
     reg [2:0]   departure_class_q;
     reg [11:0]  departure_pointer_q;
+    reg         departure_next_valid_q;
+    reg [2:0]   departure_next_class_q;
     reg [7:0]   window_term_q;
     reg [7:0]   lossless_q;
     reg [31:0]  alpha_shift_q;
@@ -65,6 +72,8 @@ module admit_ooc (
         departure_valid_q <= departure_valid;
         departure_class_q <= departure_class;
         departure_pointer_q <= departure_pointer;
+        departure_next_valid_q <= departure_next_valid;
+        departure_next_class_q <= departure_next_class;
         window_term_q <= window_term;
         lossless_q <= lossless;
         alpha_shift_q <= alpha_shift;
@@ -86,14 +95,19 @@ module admit_ooc (
     wire         refused_w;
     wire [203:0] effective_w;
     wire [95:0]  reserve_w, pool_w, headroom_w;
+    wire         hold_w, block_w;
+    wire [59:0]  free_count_w;
 
     admit unit (
         .clk(clk), .rst(rst_q),
         .arrival_valid(arrival_valid_q), .arrival_source(arrival_source_q),
         .arrival_class(arrival_class_q), .arrival_seq(arrival_seq_q),
         .arrival_taken(taken), .arrival_admitted(admitted), .arrival_region(region),
+        .admission_hold(hold_w),
         .departure_valid(departure_valid_q), .departure_class(departure_class_q),
         .departure_pointer(departure_pointer_q),
+        .departure_next_valid(departure_next_valid_q), .departure_next_class(departure_next_class_q),
+        .departure_block(block_w),
         .target_valid(target_valid_w), .target_pointer(target_pointer_w),
         .bank_write(bank_write_w), .bank_plane(bank_plane_w), .bank_address(bank_address_w),
         .event_valid(event_valid_w), .event_data(event_data_w),
@@ -102,7 +116,8 @@ module admit_ooc (
         .config_write(config_write_q), .config_field(config_field_q), .config_value(config_value_q),
         .config_pending(pending_w), .config_refused(refused_w), .config_effective(effective_w),
         .use_reserve(reserve_w), .use_pool(pool_w), .use_headroom(headroom_w),
-        .pool_total(pool_total_w), .drop_valid(drop_valid_w), .drop_lossless(drop_lossless_w)
+        .pool_total(pool_total_w), .drop_valid(drop_valid_w), .drop_lossless(drop_lossless_w),
+        .free_count(free_count_w)
     );
 
     // OUTPUT REGISTERS
@@ -110,6 +125,9 @@ module admit_ooc (
         arrival_taken <= taken;
         arrival_admitted <= admitted;
         arrival_region <= region;
+        admission_hold <= hold_w;
+        departure_block <= block_w;
+        free_count <= free_count_w;
         target_valid <= target_valid_w;
         target_pointer <= target_pointer_w;
         bank_write <= bank_write_w;

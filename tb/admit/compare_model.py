@@ -27,23 +27,28 @@ class NoReorder:
 
 
 class UnitCore(Core):
-    """The model core with the departure and window term taken from the dump."""
+    """The model core with the departures and window term taken from the dump."""
 
     def __init__(self, cfg):
         super().__init__(cfg)
         self.reorder = NoReorder()
-        self.next_departure = None
+        self.next_departure = None       # applied in this cycle: (class, pointer)
 
     def depart(self, line_ready):
         if self.next_departure is None:
             return None
+        if self.departure_blocked:
+            raise ValueError(f"cycle {self.cycle}: a departure in a cycle the hold blocks")
         c, pointer = self.next_departure
-        if self.h[c]:
+        # headroom first, then pool, then reserve, on the counters of the cycle before
+        basis_g, basis_p, basis_h = self.region_basis
+        if basis_h[c]:
             self.h[c] -= 1
-        elif self.p[c]:
+        elif basis_p[c]:
             self.p[c] -= 1
             self.pool -= 1
         else:
+            assert basis_g[c], f"departure of class {c} with no use"
             self.g[c] -= 1
         self.freed_now = pointer
         return Departure("line", c, 0, 0, pointer)
@@ -67,15 +72,17 @@ def parse(line):
         "valid": int(a[1], 16), "cls": unpack(int(a[2], 16), 3, 4),
         "source": unpack(int(a[3], 16), 5, 4), "seq": unpack(int(a[4], 16), 16, 4),
         "dep_valid": int(a[5]), "dep_class": int(a[6]), "dep_pointer": int(a[7]),
-        "term": int(a[8], 16), "write": int(a[9]), "field": int(a[10]), "value": int(a[11]),
-        "alpha": [signed4(v) for v in unpack(int(a[12], 16), 4, 8)],
-        "lossless": int(a[13], 16), "hyst": int(a[14], 16),
+        "next_valid": int(a[8]), "next_class": int(a[9]),
+        "term": int(a[10], 16), "write": int(a[11]), "field": int(a[12]), "value": int(a[13]),
+        "alpha": [signed4(v) for v in unpack(int(a[14], 16), 4, 8)],
+        "lossless": int(a[15], 16), "hyst": int(a[16], 16),
         "taken": int(b[0], 16), "admitted": int(b[1], 16), "region": unpack(int(b[2], 16), 2, 4),
-        "target_valid": int(b[3], 16), "targets": unpack(int(b[4], 16), 12, 4),
-        "xoff": int(b[5], 16),
-        "g": unpack(int(b[6], 16), 12, 8), "p": unpack(int(b[7], 16), 12, 8),
-        "h": unpack(int(b[8], 16), 12, 8), "pool": int(b[9], 16),
-        "pending": int(b[10], 16), "effective": unpack(int(b[11], 16), 12, 17),
+        "hold": int(b[3]), "target_valid": int(b[4], 16), "targets": unpack(int(b[5], 16), 12, 4),
+        "xoff": int(b[6], 16),
+        "g": unpack(int(b[7], 16), 12, 8), "p": unpack(int(b[8], 16), 12, 8),
+        "h": unpack(int(b[9], 16), 12, 8), "pool": int(b[10], 16),
+        "pending": int(b[11], 16), "effective": unpack(int(b[12], 16), 12, 17),
+        "refused": int(b[13]),
     }
     return record
 
@@ -135,6 +142,8 @@ def main():
             if rec["taken"] >> pl & 1:
                 region = REGIONS[rec["region"][pl]]
                 pointer = rec["targets"][pl] if region != "drop" else None
+            elif rec["hold"]:
+                region, pointer = "hold", None
             else:
                 region, pointer = "wait", None
                 counts["waits"] += 1
@@ -168,6 +177,8 @@ def main():
                 pending |= 1 << bit
         if pending != nxt["pending"]:
             report(cycle, "pending", hex(pending), hex(nxt["pending"]))
+        if bool(out.refused) != bool(nxt["refused"]):
+            report(cycle, "refused", bool(out.refused), bool(nxt["refused"]))
         if len(mismatches) > 200:
             break
 

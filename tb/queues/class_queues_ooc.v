@@ -13,6 +13,9 @@ module class_queues_ooc (
     input  wire         line_ready,
     input  wire [7:0]   strict,
     input  wire [63:0]  quantum,
+    input  wire         block,
+    output reg          departure_next_valid,
+    output reg  [2:0]   departure_next_class,
     output wire         departure_valid,
     output wire         departure_kind,
     output wire [2:0]   departure_class,
@@ -23,12 +26,14 @@ module class_queues_ooc (
 );
 
     // The neighbouring units drive these from their own registers.
-    reg         rst_q, release_valid_q, discard_valid_q, line_ready_q;
+    reg         rst_q, release_valid_q, discard_valid_q, line_ready_q, block_q;
     reg  [2:0]  release_class_q, discard_class_q;
     reg  [11:0] release_pointer_q, discard_pointer_q;
     reg  [7:0]  strict_q;
     reg  [63:0] quantum_q;
     wire [8*12-1:0] length;
+    wire        next_valid;
+    wire [2:0]  next_class;
 
     always @(posedge clk) begin
         rst_q <= rst;
@@ -41,7 +46,10 @@ module class_queues_ooc (
         line_ready_q <= line_ready;
         strict_q <= strict;
         quantum_q <= quantum;
+        block_q <= block;
         queue_length <= length;
+        departure_next_valid <= next_valid;
+        departure_next_class <= next_class;
     end
 
     class_queues queues (
@@ -56,6 +64,9 @@ module class_queues_ooc (
         .line_ready        (line_ready_q),
         .strict            (strict_q),
         .quantum           (quantum_q),
+        .block             (block_q),
+        .departure_next_valid (next_valid),
+        .departure_next_class (next_class),
         .departure_valid   (departure_valid),
         .departure_kind    (departure_kind),
         .departure_class   (departure_class),

@@ -22,8 +22,8 @@ class QueueModel:
     """The queue and departure part of the model's Core, fed with R3 results.
 
     Only the departure slot, the R3 commit and the end of cycle of Core run.
-    Admission counters go negative as cells leave without being admitted, and
-    the free lists grow, but neither is looked at here."""
+    Cells leave without being admitted, so the reserve use is set full before
+    each departure, and the free lists grow; neither is looked at here."""
 
     def __init__(self, strict, quantum):
         cfg = Config.default()
@@ -37,6 +37,9 @@ class QueueModel:
 
     def step(self, line_ready, release, discard, writes):
         core = self.core
+        # every class holds reserve use, so the departure region never asserts
+        core.g = [CELLS] * CLASSES
+        core.region_basis = (list(core.g), [0] * CLASSES, [0] * CLASSES)
         departure = core.depart(line_ready)
         committed = []
         if discard is not None:

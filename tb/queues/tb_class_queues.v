@@ -19,6 +19,10 @@ module tb_class_queues;
     reg  [63:0]  quantum = {8{8'd1}};
 
     wire         departure_valid, departure_kind, read_start;
+    /* verilator lint_off UNUSEDSIGNAL */  // the admission unit's view, not checked here
+    wire         departure_next_valid;
+    wire [2:0]   departure_next_class;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]   departure_class;
     wire [11:0]  departure_pointer, read_pointer;
     wire [8*12-1:0] queue_length;
@@ -35,6 +39,9 @@ module tb_class_queues;
         .line_ready        (line_ready),
         .strict            (strict),
         .quantum           (quantum),
+        .block             (1'b0),
+        .departure_next_valid (departure_next_valid),
+        .departure_next_class (departure_next_class),
         .departure_valid   (departure_valid),
         .departure_kind    (departure_kind),
         .departure_class   (departure_class),

@@ -3,6 +3,6 @@
 module plant_reused_pointer;
     initial begin
         wait (tb_admit.cycle == 300);
-        force tb_admit.dut.free_list[2].list.pop = 1'b0;
+        force tb_admit.dut.targets.free_list[2].list.pop = 1'b0;
     end
 endmodule

@@ -1,10 +1,83 @@
 # Admission unit, out-of-context timing
 
+The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_margin.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+
+## Registered compare grid
+
+**The target is not met.** The rebuilt unit routes at 52.65 to 53.40 MHz against 120 MHz, five times the 10.4 MHz of the unit it replaces, and it is 2.7 times the LUT estimate.
+
+### Structure
+
+We rebuilt the unit so that the four decisions of a cycle read only registered bits. The decision loop is:
+
+- Every slot has registered tables indexed by the four arrival valid bits: the reserve outcome, and whether the arrival has a target and no reserve room. They are formed in the cycle before from the registered reserve room, because the reserve decisions of a cycle do not depend on each other's pool outcomes.
+- Every slot has a registered pool compare grid of its class, taken from the margin at the start of the last cycle, and the last cycle's pool counts of all classes and of its class are registered as codes. The pool bit of slot k for each pattern of pool admissions in the slots before it is a choice in that grid by these codes, so no carry chain and no class multiplexer lies between the registers and the decisions.
+- The four pool decisions follow in slot order, each a choice among its pool bits by the earlier ones.
+- The cycle's counts are formed with logic only (no adder) and registered. Reserve room, headroom room and the counters take the counts a cycle later.
+
+Each class keeps its exact pool margin m (F x 2^a - p, or F - p x 2^-a) and m - T in the margin module. The module registers the last cycle's rows m - r x C_large for r = -1..4 and the last cycle's step counts, so the margin of a cycle is a choice of a registered row, and the small steps enter an offset table in front of the row subtractors. From rows -1..8 it forms the grid m - u x C_all - v x C_own > 0 for u, v = -1..8, and the same less T. The grid of the cycle is selected by class into the slots' registers, and registered per class for the pause level of the next cycle, which reads it by the registered counts and then by the cycle's own pool pattern.
+
+Register writes, pending rises and the rise check run in `admit_config.v` under the admission hold, with the margins and rooms rebuilt at the end of hold cycle 6. Targets are refilled one plane a cycle in `admit_targets.v`.
+
+### Results
+
+| version | LUT4 | CCU2C | TRELLIS_FF | PFUMX | L6MUX21 | DP16KD | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| one-cycle loop (old record below) | 13,613 | 2,535 | 2,413 | | | 6 | 9.85 MHz | 10.37 MHz | not run |
+| registered compare grid | 23,954 | 3,581 | 7,469 | 3,554 | 773 | 6 | 52.65 MHz | 52.95 MHz | 53.40 MHz |
+
+The counts are those of `synth_ecp5` for the wrapper, whose port registers are about 1,000 of the flip-flops. After packing nextpnr reports 31,116 LUT4 including the carry chains' LUTs, 37 % of the device. No multiplier is inferred.
+
+```
+seed 1:   52.65 MHz against 120 MHz, MISSED (nextpnr exit 1)
+seed 2:   52.95 MHz against 120 MHz, MISSED (nextpnr exit 1)
+seed 3:   53.40 MHz against 120 MHz, MISSED (nextpnr exit 1)
+```
+
+Against the estimate of about 9,000 LUTs for the unit (review finding R15), stand-alone synthesis of the modules gives:
+
+| part | LUT4 | CCU2C |
+|---|---|---|
+| pool margin and grid, per class (`admit_margin`), eight instances | 8 x 1,394 | 8 x 200 |
+| counters, register writes, hold, rise check, rebuild (`admit_config`) | 4,856 | 1,652 |
+| targets and free lists (`admit_targets`) | 991 | 160 |
+| slots, decisions, counts, class selection, pause (the rest of `admit`) | about 6,950 | |
+
+Within a margin module, the offset table is a function of six inputs (|a| and the small count) for each of its 110 bits, about 440 LUT4, and the grid compares with their mode choice are most of the rest. The pause selection, eight classes each choosing 30 bits from two registered grids by two counts and a pattern, is about 4,000 LUT4 of the top level.
+
+### Worst paths
+
+Routing is 15.3 to 15.5 ns of every worst path, about 1 ns a hop, because the unit spreads over a third of the device. From `worst_path.py`:
+
+| seed | from | to | LUT levels | wide-mux stages | carry chains | delay |
+|---|---|---|---|---|---|---|
+| 1 | applied alpha of class 4 | slot 3 grid register | 9 | 4 | 1 | 19.00 ns (3.48 logic, 15.52 routing) |
+| 2 | arrival valid | free list 1 head | 8 | 8 | 0 | 18.89 ns (3.64 logic, 15.25 routing) |
+| 3 | slot 0 grid register | free list 3 head | 7 | 8 | 0 | 18.73 ns (3.30 logic, 15.43 routing) |
+
+- Seeds 2 and 3 are the decision loop, extended into the free lists: the pool bits of the slots, the four decisions, the admitted bits, the bank pops and the free lists' head registers. The loop proper ends a few levels earlier at the count registers, but the pop of a used target is formed from the same late bits.
+- Seed 1 is the grid path: the mode of the class (from the applied alpha) selects which compare of the margin rows of m - T forms each grid bit, and the class selection into the slot's register follows. The offset table in front of the row subtractors adds three LUT levels of its own.
+
+So the loop is about 15 hops where the plan allowed seven, and each hop costs twice the 0.5 ns that a compact unit would see. An earlier, uncommitted layout of the same scheme, in which the offset table was updated at the end of the cycle from the late counts, routed at 53.6 MHz on seed 1 with 19,093 LUT4 and its worst path ended in that table. Moving the update out of the loop did not change the figure, so the routing of a unit this size sets it.
+
+### Room for a per-source dimension
+
+A per-source cap adds, for each slot, a margin of its (class, source) pair read from a RAM a cycle ahead with forwarding, and one more offset: the earlier admissions of the same source in the cycle, 0 to 3. Its compare bits for the four offsets go into registers beside the slot's pool bits, selected by the registered same-source match bits as the class bits are by the class match bits, and the pool tables become their AND. The decision loop gains no level. We estimate about 700 LUT4 (the four slot margins, their compares, the forwarding and the update of four pairs a cycle), 3 % of the unit, within the tenth the requirements allow. It is not built.
+
+### What failed or was not checked
+
+- 120 MHz is met on no seed. The best figure is 53.40 MHz (seed 3).
+- The unit is 23,954 LUT4 and 3,581 CCU2C against an estimate of about 9,000 LUTs. It has 10,341 LUT4 more than the unit it replaces. Added to the 67,074 LUT4 of the last full-device run that is about 77,400, 93 % of the device; no full-device run was made with it.
+- The next step is to shrink the unit and shorten both paths: register the bank pops and correct the free-list counts a cycle later, drop the mode choice from the grid by keeping it in large and small steps and swapping the slots' count codes instead, form the offset table from registered static rows, and replace the per-class pause grids with a smaller registered view. None of this was tried.
+- In the full device the class queues' next departure reaches the unit combinationally from the scheduler, a path between units that the out-of-context run does not see.
+
+## One-cycle loop, first record
+
 The admission unit (`rtl/core/admit.v` with `admit_free_list.v`) is placed and routed alone with `make admit-ooc`. Every port sits behind a register in `tb/admit/admit_ooc.v`, so each timed path starts and ends at a flip-flop. nextpnr-ecp5 runs with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120`, a third above the 90 MHz `core` clock (review finding R9), on seeds side by side.
 
 **The target is not met.** The best routed figure is 10.4 MHz, against 120 MHz. It comes from the first two versions of the unit. The third version removes the cause those runs showed. Its synthesis had not finished when this record was written, so it has no routed figure.
 
-## Runs
+### Runs
 
 | version | LUT4 | CCU2C | TRELLIS_FF | DP16KD | MULT18X18D | seed 1 | seed 2 | seed 3 |
 |---|---|---|---|---|---|---|---|---|
@@ -14,7 +87,7 @@ The admission unit (`rtl/core/admit.v` with `admit_free_list.v`) is placed and r
 
 The flip-flop counts include the wrapper's port registers, about a thousand bits. nextpnr stops with an error at the missed target, and the report is read all the same. Version 1 ran on one seed and version 2 on two. The remaining seeds were left out for time, since each run took about half an hour and the figures were far from the target.
 
-## Cause
+### Cause
 
 Both routed versions fail on one path of about 130 cells and 96 ns (32 ns logic, 64 ns routing). From `nextpnr_2.log` of version 2:
 
@@ -25,7 +98,7 @@ Info: 32.19 ns logic, 64.20 ns routing
 
 The path starts at the `P` register and runs through the pool compare bits into the decisions. From there it goes into the count of pool admissions, `added_pool`. That count indexes the compare bits as `5 * added_pool + q`, and Yosys built the product in a MULT18X18D. The path then enters the register-write logic. In versions 1 and 2 this logic judged a pending rise on the counters after the arrivals, as the model does. It summed `max(H, h)` over eight classes, compared the sum for each of 17 fields and moved reserve use for a changed `G`. All of that sits behind the decisions of the same cycle, so it ends at `H3`, `G3` and `P3`. The four admission slices themselves are not the limit. The register rules were put in series with them.
 
-## Fix
+### Fix
 
 Version 3 (the committed RTL) makes three changes:
 
@@ -35,7 +108,7 @@ Version 3 (the committed RTL) makes three changes:
 
 Version 3 matches the reference model cycle by cycle in the unit testbench, on both seeds. Its synthesis did not finish. The first run was stopped by a 25-minute time-out inside ABC9, on 86,809 AND gates (version 2 had 72,882 and finished). A second run passed `-noabc9`. This Yosys (0.69) accepts the option but always maps with `abc9 -W 300` in `synth_lattice`, so that run also stopped at its 15-minute time-out inside ABC9.
 
-## What failed or was not checked
+### What failed or was not checked
 
 - 120 MHz is met on no seed. The best figure is 10.37 MHz (version 2, seed 2).
 - Version 3 has no timing figure. The critical path after the fix is therefore unknown. We expect the decisions, the target scan and the end-of-cycle muxes to remain, at roughly 12 to 16 LUT levels. That is still well above 8.3 ns.
