@@ -23,6 +23,8 @@ module trace_recorder (
     input wire [2:0]  plane_down_timeout,
 
     input wire [3:0]  arrival_taken,
+    input wire        admission_hold,           // no arrival is decided in the cycle
+    input wire [7:0]  admission_lossless,       // lossless flags as admission applies them
     input wire [3:0]  arrival_admitted,
     input wire [7:0]  arrival_region,           // plane p at [2p+1:2p]: reserve, pool, headroom
     input wire [47:0] arrival_pointer,
@@ -71,7 +73,7 @@ module trace_recorder (
     // change of a register output is a write in the first cycle it is seen,
     // since every unit uses it from the next cycle.
     reg [31:0] seen_alpha_shift;
-    reg [7:0]  seen_lossless, seen_strict, lossless_in_force;
+    reg [7:0]  seen_lossless, seen_strict;
     reg [63:0] seen_quantum;
     reg [7:0]  seen_hysteresis;
     reg [2:0]  seen_gap_timeout, seen_plane_down_timeout;
@@ -165,7 +167,6 @@ module trace_recorder (
             $fwrite(trace_head, "config gap_timeout_us %0d\nconfig plane_down_timeout_us %0d\n",
                     gap_timeout, plane_down_timeout);
             take_configuration;
-            lossless_in_force = class_lossless;
             $fwrite(result_head, "fic-result 1\nfields d tgt xoff rel skip dis dep\n");
             $fclose(trace_head);
             $fclose(result_head);
@@ -415,7 +416,9 @@ module trace_recorder (
                     seq = arrival_seq[16 * p +: 16];
                     pointer = arrival_pointer[12 * p +: 12];
                     region = arrival_region[2 * p +: 2];
-                    if (!arrival_taken[p]) begin
+                    if (!arrival_taken[p] && admission_hold) begin
+                        $fwrite(result_body, " d%0d=hold", p);
+                    end else if (!arrival_taken[p]) begin
                         $fwrite(result_body, " d%0d=wait", p);
                         waits = waits + 1;
                     end else if (!arrival_admitted[p]) begin
@@ -424,7 +427,7 @@ module trace_recorder (
                         total_drop = total_drop + 1;
                         drop_class[class_id] = drop_class[class_id] + 1;
                         drop_source[source] = drop_source[source] + 1;
-                        if (lossless_in_force[class_id]) begin
+                        if (admission_lossless[class_id]) begin
                             lossless_loss = lossless_loss + 1;
                             total_lossless_loss = total_lossless_loss + 1;
                         end
@@ -504,7 +507,6 @@ module trace_recorder (
                     depart_line = depart_line + 1;
             end
 
-            lossless_in_force = class_lossless;
 
             // HIGH-WATER MARKS
             if (window_span_valid && window_span > hwm_window[window_span_class])
