@@ -11,7 +11,8 @@ reader who saw only it and the requirements. M1 was found by the Murphi
 message model, F1 by the first full-device run and F2 by the top-level smoke
 run. F3 to F5 were found in later work on the reorder pipeline, the link
 budgets and the plane clocks; the changes they brought have not had a
-review of their own. The last column names the test or run that covers each row
+review of their own. R11 to R15 come from a review of the revised admission
+loop of the plan, made after the first full-device runs. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
 marked open and is also in the known issues of the README.
 
@@ -99,11 +100,12 @@ marked open and is also in the known issues of the README.
      - Four chained admit slices with bank choice are about 12.6 ns against
        11.1 ns, plus 4.5 ns of route to the banks.
      - medium
-     - Compare bits precomputed from registered state, targets chosen a cycle
-       ahead, bank-side write registers.
+     - Compare bits registered a cycle ahead and selected per arrival slot,
+       targets refilled from registered state, register writes in an
+       admission hold, bank-side write registers.
      - Out-of-context run of ``admit`` at 120 MHz (``runs/admit-ooc``): run,
-       not met at 10.4 MHz; a third structure, not committed, reached
-       22.8 MHz. Full device (``runs/full-device-1``): not met
+       not met. The registered compare grid routes at 52.7 to 53.4 MHz on
+       seeds 1 to 3, the one-cycle loop before it at 10.4 MHz. Open, listed
    * - R10
      - The unit table was low: the write steering alone is about 7,800 LUTs
        and the window RAM needs 24 EBR.
@@ -308,3 +310,58 @@ marked open and is also in the known issues of the README.
        swapped (``tests/cases/planerx/restart-order-swapped.sed``) is caught.
        The top-level ``pllstop``, ``stoptwice`` and ``resets`` cases pass with
        it.
+   * - R11
+     - After cycle 99 a lossless class has ``g = G``, ``p = 1``, ``h = 0``,
+       and the scheduler picks it in cycles 100 and 101. Both regions are
+       read from the registers of cycle 99, so both take the pool and ``p``
+       ends at -1.
+     - high
+     - A departure's region is judged in the cycle before it from the
+       counters with the departure in flight applied, so two departures of
+       one class in a row read "at least two".
+     - Model tests ``test_r11_departures_in_consecutive_cycles`` (seven
+       cases) and ``test_r11_headroom_cell_of_the_cycle_before_is_not_seen``
+       (pass); the model asserts that no counter goes below zero, and the
+       model test bench checks every departure's region. The admission unit
+       bench matches the model cycle by cycle (pass). No top-level case
+       drives the consecutive departures at ``p = 1`` on purpose: open
+   * - R12
+     - ``P = 2,008``, ``G7 = 1,024`` held full by a starved lossy class,
+       ``H0 = 40``. The host writes ``G7 = 0`` and then ``G6 = 1,024``. If
+       the invariant counted only the new ``G``, class 6 would be credited
+       with about 2,800 cells while 2,040 are free.
+     - high
+     - The invariant is ``sum(G) + max(P, pool) + sum(max(H, h))``, and the
+       excess of ``g`` over a fallen ``G`` moves into pool use in the
+       admission hold.
+     - Model test ``test_r12_fall_of_g_keeps_cells_counted`` (pass: no wait,
+       no lossless loss, the invariant every cycle, the rise applied eight
+       cycles after it fits). The top-level R8 case: open
+   * - R13
+     - With XOFF formed from the state after cycle *t* - 1, a fourth arrival
+       that takes a class's pool margin to zero in cycle *t* leaves XOFF
+       clear until *t* + 1.
+     - medium
+     - XOFF stays registered at the end of the cycle from the state after
+       it, its bits selected from the compare grid by the cycle's counts.
+     - Model tests of the fourth arrival of a cycle, of the class itself and
+       of another class (pass); the admission unit bench compares XOFF with
+       the model every cycle (pass)
+   * - R14
+     - A 2 us ``tx`` reset starts while a lossless class is one cell below
+       its limit. If the fabric kept the last pause state, about 63 cells
+       would arrive against 40 of headroom.
+     - medium
+     - Already handled: a plane with no valid pause frame for 400 ns takes
+       no new cells, so no source sprays while every plane is silent.
+     - The top-level ``resets`` case runs a ``tx`` reset in mid-traffic with
+       no lossless loss and the headroom marks within 38 (pass); a case with
+       a lossless class held at its limit during the reset: open
+   * - R15
+     - The compare grid alone could exceed the unit's LUT estimate.
+     - medium
+     - Only reachable offsets are formed, one subtractor per step of the
+       larger constant. The estimate for the unit is restated at about
+       9,000 LUTs.
+     - Out-of-context synthesis (``runs/admit-ooc``): 23,954 LUT4 and 3,581
+       CCU2C, 2.7 times the estimate. Open, listed

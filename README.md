@@ -72,10 +72,10 @@ caught.
 | Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 9d8833a |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 17 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4 (`runs/ioring`) | 3e71864 |
-| Reference model | bit-exact model of `core`, 126 unit tests pass, trace replay with a planted mismatch caught | 9d0d502 |
+| Reference model | bit-exact model of `core` with the admission hold, the exact pool margin, the departure region judged a cycle ahead and targets refilled one plane a cycle; 174 unit tests pass, trace replay with a planted mismatch caught | 1c6d608 |
 | Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 22) | b7f62cd |
 | Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and five planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
-| Admission (`admit`) | equal to the model cycle by cycle; lint-clean; alone 10.4 MHz against 120 (`runs/admit-ooc`) | f2c3134 |
+| Admission (`admit`) | registered compare grid, equal to the model cycle by cycle; alone 52.7 to 53.4 MHz against 120, 23,954 LUT4 against an estimate of about 9,000 (`runs/admit-ooc`) | 797c08d |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, gap timer stamped 11 cycles early, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
 | Class queues and scheduler | equal to the model; alone 132 to 136 MHz against 120 (`runs/queues-ooc`) | 4285b2a |
@@ -92,16 +92,20 @@ caught.
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. Admission routes at 10.4 MHz alone and 10.2 to
-   10.9 MHz in the full device, because the pool limits, the counter
-   updates, the register-write rules and the target scan are computed in
-   series after the four decisions (review finding R9). A third structure,
-   with small registered flags corrected by registered deltas, routed alone
-   at 22.8 MHz on one seed; it is not committed, because it also needs
-   register writes to land on a slower schedule than the specification and
-   the model give them, it is more than twice the size, and its flag loop is
-   still too deep. Three attempts have missed, so this target stays listed:
-   best committed figure 10.4 MHz, best seen 22.8 MHz.
+1. `core` misses 90 MHz. The rebuilt admission unit, on the registered
+   compare grid of the plan, routes at 52.7 to 53.4 MHz alone on seeds 1
+   to 3 against 120 MHz (`runs/admit-ooc`), up from 10.4 MHz. Its worst
+   paths are about 19 ns, 15.3 to 15.5 ns of it routing: the decisions run
+   on into the free-list pops (8 LUT levels and 8 wide-mux stages), and the
+   grid path takes the mode choice, an offset table, a row subtractor and
+   the class selection (9 levels and a carry chain). The unit is 23,954
+   LUT4 and 3,581 CCU2C, 2.7 times the estimate of about 9,000 LUTs (review
+   finding R15), and spreads over a third of the device. The next steps,
+   none tried: register the bank pops, keep the grid in large and small
+   steps so the per-bit mode choice goes away, build the offset table from
+   registered rows, and shrink the per-class pause grids. This is the first
+   attempt at the planned structure; the three earlier attempts on the
+   one-cycle loop reached 10.4 MHz (committed) and 22.8 MHz (not committed).
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
    both event queues are within 7 % of its worst, and the full device has
