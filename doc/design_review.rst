@@ -9,7 +9,7 @@ requirements, done later, and were settled in the specification and the
 reference model. D1 to D7 come from a review of the specification itself by a
 reader who saw only it and the requirements. M1 was found by the Murphi
 message model, F1 by the first full-device run and F2 by the top-level smoke
-run. F3 to F5 were found in later work on the reorder pipeline, the link
+run. F3 to F6 were found in later work on the reorder pipeline, the link
 budgets and the plane clocks; the changes they brought have not had a
 review of their own. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
@@ -308,3 +308,22 @@ marked open and is also in the known issues of the README.
        swapped (``tests/cases/planerx/restart-order-swapped.sed``) is caught.
        The top-level ``pllstop``, ``stoptwice`` and ``resets`` cases pass with
        it.
+   * - F6
+     - With the PLL driving the edge clock of a PLL plane, its jitter, duty
+       cycle and phase drift and the forwarded clock jitter above its
+       bandwidth sat in the data window. The receive budget kept 17 ps on
+       assumed figures and missed by 50 ps with a PLL duty cycle within 45
+       to 55 %.
+     - medium
+     - The edge clock comes from the plane's clock pin through an ECLKCIB
+       input over a fabric route locked before routing, and the PLL gives
+       SCLK only, at a lag derived from the routed delays. The budget keeps
+       97 ps on assumed fabric figures that only a board measurement can
+       confirm. The eye limit rises to 26 taps.
+     - Ring run on seeds 1 to 4 and a full-device recording run of seed 2,
+       each with the edge clock check (``runs/pllclk``, pass); the check
+       rejects the former PLL-driven edge clock, a PLL reference over fabric
+       and each bad copy in ``tests/cases/ring`` (``make ring-selftest``).
+       The ``narrow23`` receive case (23-tap eye) restarts training (pass)
+       and fails with the limit back at 21 taps (``make planerx-test-bad``).
+       The top-level benches pass with the new wiring on behavioural models

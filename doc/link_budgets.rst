@@ -37,12 +37,17 @@ Fabric receive
 --------------
 
 Each lane passes through a DELAYF into an IDDRX2F on its plane's edge clock.
-In the divider planes (0 and 2) the edge clock is the forwarded clock itself,
-through ECLKSYNCB. In the PLL planes (1 and 3) it is the output of a PLL
-locked to the forwarded clock. The training of the specification's receive
-path sweeps all four delays of a plane from tap 0 to tap 127, finds the
-longest passing run of each lane and sets the lane to its centre. It runs at
-link start and after every loss of lock, never while the plane carries cells.
+In every plane the edge clock is the forwarded clock itself, through
+ECLKSYNCB. In the divider planes (0 and 2) it comes from a PCLK pin on the
+bank's dedicated edge clock input. The clock pins of the PLL planes (1 and 3)
+reach ECLKSYNCB only through the ECLKCIB input, over a locked fabric route of
+1.500 ns for plane 1 and 1.940 ns for plane 3 in nextpnr's delay model
+(``runs/pllclk``). Their PLL supplies SCLK only, so its jitter, duty cycle and
+phase drift act on the ECLK to SCLK transfer inside the IDDRX2F and not on the
+data window. The training of the specification's receive path sweeps all four
+delays of a plane from tap 0 to tap 127, finds the longest passing run of each
+lane and sets the lane to its centre. It runs at link start and after every
+loss of lock, never while the plane carries cells.
 
 .. list-table:: Fabric receive, window at the IDDRX2F
    :header-rows: 1
@@ -85,22 +90,19 @@ link start and after every loss of lock, never while the plane carries cells.
    * - Jitter of the clock input buffer, ECLKSYNCB and edge clock tree
      - assumed, device data sheet
      - 30
+     - 30
+   * - Jitter of the fabric route of the edge clock, from core supply noise
+     - assumed, the 1.940 ns route of plane 3 varying by 3 % either way with
+       the core supply. No data sheet gives a figure for a clock on fabric
+       routing
      - \-
-   * - Forwarded clock jitter above the PLL bandwidth, which the edge clock
-       no longer follows
-     - assumed, fabric transmitter's data sheet (clock output jitter)
-     - \-
-     - 100
-   * - PLL output jitter at the edge clock
-     - assumed, device data sheet, sysCLOCK PLL timing
-     - \-
-     - 200
+     - 120
    * - Duty-cycle distortion of the edge clock
-     - assumed. Divider plane: receiver clock path. PLL plane: PLL output
-       duty cycle within 3 % of the 3.333 ns period, plus the transmitter's
-       clock duty cycle, which the PLL no longer shares with the data
+     - assumed. Divider plane: receiver clock path. PLL plane: the same 50 ps
+       plus 5 ps for each of the 15 fabric routing stages of plane 3, whose
+       rise and fall delays nextpnr does not tell apart
      - 50
-     - 150
+     - 125
    * - DELAYF step, sampling point up to one step off centre
      - assumed step of at most 30 ps (device data sheet), one step either way
        by the training rule below
@@ -110,41 +112,57 @@ link start and after every loss of lock, never while the plane carries cells.
      - assumed
      - 40
      - 40
-   * - Drift of the sampling point after training (DELAYF, clock insertion,
-       PLL phase) over temperature and supply
-     - assumed, device data sheet (no published figure found)
+   * - Drift of the sampling point after training (DELAYF, clock insertion
+       and the fabric route) over temperature and supply
+     - assumed, device data sheet (no published figure found). PLL plane: the
+       divider plane's 120 ps plus the 1.940 ns route changing by up to 4 %
+       either way (155 ps)
      - 120
-     - 180
+     - 275
    * - Total
      - derived, sum of the terms
      - 1220
-     - 1650
+     - 1570
    * - Margin
      - derived, unit interval less the total
      - 447
-     - 17
+     - 97
 
 The divider planes keep 447 ps, about 220 ps on either side of the trained
-sampling point. The PLL planes keep 17 ps, which is no margin at all on
-assumed figures. The terms that separate the two kinds (untracked clock
-jitter, PLL output jitter, the PLL's duty cycle and its phase drift) are all
-assumptions. With a PLL duty cycle only within 45 to 55 %, the PLL planes
-would miss by 50 ps. We therefore count the PLL planes as not closed until the
-device data sheet's PLL figures are confirmed. This adds to the risk that the
-specification already lists for them.
+sampling point. The PLL planes keep 97 ps, about 50 ps on either side. What
+separates the two kinds is the fabric route of the PLL planes' edge clock: its
+jitter, its share of the duty-cycle distortion and its drift, 350 ps in all.
+
+With the PLL driving the edge clock, as it did until the run recorded in
+``runs/pllclk``, the PLL planes kept 17 ps on the same assumptions. Four terms
+then sat in the window that are gone now:
+
+* the forwarded clock jitter above the PLL bandwidth (100 ps),
+* the PLL output jitter (200 ps),
+* the PLL duty cycle with the transmitter's clock duty cycle, which the PLL did
+  not share with the data (150 ps),
+* the PLL's phase drift (60 ps of a 180 ps drift term).
+
+With a PLL duty cycle only within 45 to 55 % that structure missed by 50 ps.
+The PLL duty cycle now acts on SCLK alone.
+
+The new terms have a weakness of their own. We expect no data sheet figure
+for a clock on fabric routing, so the three fabric terms can be confirmed only
+by measurement on a board. We therefore still count the PLL planes as
+not closed. The drift term is the largest of them. Should the route change by
+8 % either way instead of 4 %, the PLL planes would miss by 58 ps.
 
 Some terms are left out on purpose.
 
 * The SCLK phase of a PLL plane against its edge clock concerns the transfer
   inside the IDDRX2F gearing, not the data window at the pin, and is derived
-  in the specification.
+  in the specification. The PLL's jitter and duty cycle act there too.
 * The transmitter's own duty-cycle distortion is common to its clock and its
-  data when it launches the data on both edges of the clock it forwards. A
-  divider plane samples on both edges of that same clock, so it sees none of
-  it.
-* Common jitter of the transmitter's clock and data cancels in a divider
-  plane, because the forwarded clock reaches the IDDRX2F within a few
-  nanoseconds of the data.
+  data when it launches the data on both edges of the clock it forwards. Every
+  plane samples on both edges of that same clock, so it sees none of it.
+* Common jitter of the transmitter's clock and data cancels, because the
+  forwarded clock reaches the IDDRX2F within a few nanoseconds of the data,
+  about 2 ns later in a PLL plane than in a divider plane.
 
 What training absorbs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +180,8 @@ than the board or the transmitter produce.
      - Bound
      - Taken up by
    * - Forwarded clock to data at the IDDRX2F, including the insertion delay
-       of the clock path (ECLKSYNCB and edge tree, or the PLL)
+       of the clock path (ECLKSYNCB and edge tree, and the fabric route in a
+       PLL plane)
      - any phase (derived: the clock path is not matched to the data path)
      - DELAYF
    * - Transmitter lane-to-lane skew
@@ -202,7 +221,7 @@ between 20 and 30 ps over process, supply and temperature, all unconfirmed.
 The sweep covers 127 steps, 2540 ps at the smallest step.
 
 Let 2\ *h* be the part of the budget that training cannot see. From the table
-it is 350 ps for a divider plane and 410 ps for a PLL plane (transmitter skew
+it is 350 ps for a divider plane and 505 ps for a PLL plane (transmitter skew
 drift, board ISI, DELAYF step, training measurement and drift after
 training). The trained point must lie at least *h* inside both edges of the
 eye that it was trained on.
@@ -216,15 +235,16 @@ eye that it was trained on.
 
 Both cases hold for every phase and every eye width from 2\ *h* to 1 UI when
 the sweep covers ``UI + 2h``, plus one step to see the failing tap at each
-edge of a run. That is 2047 ps for the divider planes and 2107 ps for the PLL
+edge of a run. That is 2047 ps for the divider planes and 2202 ps for the PLL
 planes, against 2540 ps available at the smallest step. The range suffices as
-long as the step is at least 16.6 ps (2107 ps over 127 steps).
+long as the step is at least 17.3 ps (2202 ps over 127 steps).
 
 The passing run must also be at least 2\ *h* wide, or the point cannot keep
-*h* on both sides. At the smallest step that is 21 taps for a PLL plane and 18
-for a divider plane. The receiver restarts training below 21 taps, so no
-lane locks on an eye too narrow to survive the drift that follows. With the
-earlier limit of 8 taps an eye of 160 ps was accepted.
+*h* on both sides. At the smallest step that is 26 taps for a PLL plane and 18
+for a divider plane. The receiver restarts training below 26 taps, so no
+lane locks on an eye too narrow to survive the drift that follows. The limit
+was 21 taps while the PLL drove the edge clock, and 8 taps before that, when
+an eye of 160 ps was accepted.
 
 Retraining at intervals would take the drift terms out of the budget. A plane
 can be taken out of the spray for it under the pause contract, at the cost of
@@ -394,6 +414,9 @@ Where the assumed figures come from
   setup and hold, ODDRX2F and ODDRX1F clock-to-data skew, edge clock and PLL
   jitter, PLL duty cycle, and the drift of the delays over temperature and
   supply.
+* Measurement on a board: the jitter, duty-cycle distortion and drift of the
+  PLL planes' edge clocks on their fabric routes, for which no data sheet
+  gives figures.
 * The fabric transmitter's data sheet: data jitter against its clock, lane
   skew and its drift, clock jitter.
 * The data sheets of the line receiver and the fabric end's pause receiver:

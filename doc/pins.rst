@@ -72,11 +72,16 @@ Clock pins
 
 * Divider planes 0 and 2 need a pin that reaches an edge clock directly. The
   edge clock multiplexers of the left side accept only the PCLKT pins of
-  banks 6 and 7 (besides PLL outputs), not the GR_PCLK pins. Plane 0 uses
-  PCLKT7_0 (N6) and plane 2 uses PCLKT6_0 (H2).
+  banks 6 and 7 (besides PLL outputs and two ECLKCIB inputs from the fabric),
+  not the GR_PCLK pins. Plane 0 uses PCLKT7_0 (N6) and plane 2 uses PCLKT6_0
+  (H2).
 * PLL planes 1 and 3 use the dedicated PLL input pairs, C2 for PLL_UL and W2
   for PLL_LL. No other pin reaches these PLLs without the primary clock
-  network.
+  network. The same pins drive their bank's edge clock over a locked fabric
+  route into an ECLKCIB input, from C2 (row 11) to the upper ECLKCIB1 input,
+  fed at row 45, and from W2 (row 92) to the lower ECLKCIB0 input, fed at row
+  48. The PLL supplies SCLK only. The specification gives the routes and the SCLK
+  phase derived from them.
 * The oscillator uses W25 for PLL_LR as described above.
 
 Each plane keeps its clock and its four data lanes in one DQS group: plane 0

@@ -78,11 +78,18 @@ divider, so the planes come in two kinds.
   R1). nextpnr assigns edge clocks itself, so the front-end instance
   names fix the assignment, as described below.
 * PLL planes 1 and 3 bring their forwarded clock in on the GPLL input of
-  PLL_UL and PLL_LL. The PLL locks to the 300 MHz clock, drives the other
-  ECLKSYNCB of its bank (bank 7 ECLK1 for plane 1, bank 6 ECLK0 for plane 3)
-  and gives the 150 MHz SCLK from a second output. The SCLK phase at the I/O
-  logic is set from the routed clock delays, as derived in `PLL settings and
-  phase`_.
+  PLL_UL and PLL_LL. The same pin drives the other ECLKSYNCB of its bank
+  (bank 7 ECLK1 for plane 1, bank 6 ECLK0 for plane 3) over a fabric route
+  into the ECLKCIB input of the edge clock, because the pin is not a PCLK
+  pin. The route is locked before routing. The PLL locks to the pin and gives
+  only the 150 MHz SCLK, so it stays out of the data window. The SCLK phase
+  at the I/O logic is set from the routed clock delays, as derived in `PLL
+  settings and phase`_.
+
+Each edge clock input of the left side selects one of the four PCLKT pins of
+banks 6 and 7, CLKOP or CLKOS of PLL_UL or PLL_LL, or one of two ECLKCIB
+inputs that come from the fabric (the Trellis routing database of the
+device). No other pin reaches an edge clock without fabric routing.
 
 Every data lane passes through a DELAYF before its IDDRX2F. The delays are
 trained at link start against the idle pattern, so both kinds of plane align
@@ -96,7 +103,8 @@ The dividers below were computed with ``ecppll`` (Project Trellis
 because no domain needs its clock in phase with its reference: every crossing
 between domains is asynchronous, and the receive planes train their lane
 delays. Internal feedback also keeps CLKOP free for the dedicated edge clock
-route.
+route of ``tx``. In a PLL plane CLKOP is the feedback and drives nothing
+else.
 
 .. list-table::
    :header-rows: 1
@@ -128,15 +136,24 @@ route.
      - unused
      - 600 MHz
      - CLKOP 300 MHz to the bank 3 ECLKSYNCB
-   * - PLL_UL (plane 1), PLL_LL (plane 3)
+   * - PLL_UL (plane 1)
      - forwarded clock, 300 MHz
      - 1
      - 1
      - 300 MHz
      - 2, 1, 0
-     - 4, 1, 1
+     - 4, 1, 6
      - 600 MHz
-     - CLKOP 300 MHz ECLK, CLKOS 150 MHz SCLK
+     - CLKOS 150 MHz SCLK
+   * - PLL_LL (plane 3)
+     - forwarded clock, 300 MHz
+     - 1
+     - 1
+     - 300 MHz
+     - 2, 1, 0
+     - 4, 2, 1
+     - 600 MHz
+     - CLKOS 150 MHz SCLK
 
 With internal feedback the VCO runs at PFD x CLKFB_DIV x CLKOP_DIV. All four
 VCOs lie within 400 to 800 MHz, every PFD within 3.125 to 400 MHz, and every
@@ -163,7 +180,7 @@ checks the assignment in the nextpnr log.
      - CLKDIV_L0
    * - 1
      - C2 (PLL_UL input)
-     - bank 7 ECLK1, from PLL_UL CLKOP
+     - bank 7 ECLK1, from C2 through ECLKCIB1
      - PLL_UL CLKOS
    * - 2
      - H2 (PCLKT6_0)
@@ -171,18 +188,64 @@ checks the assignment in the nextpnr log.
      - CLKDIV_L1
    * - 3
      - W2 (PLL_LL input)
-     - bank 6 ECLK0, from PLL_LL CLKOP
+     - bank 6 ECLK0, from W2 through ECLKCIB0
      - PLL_LL CLKOS
 
+The edge clock routes of the PLL planes are locked by
+``constraints/edge_clocks.py``, which nextpnr runs before routing. Left to
+the router they changed with the seed and the router, from 1.50 to 1.73 ns for
+plane 1 and from 1.94 to 2.31 ns for plane 3. Each locked route is the
+shortest the router found. The PLL reference from the same pin is locked to
+its dedicated input as well, since in the full device the router reached
+PLL_LL from the locked fabric wires instead (0.477 ns against 0.250 ns).
+Since the routes are already routed, nextpnr needs no option to allow an edge
+clock on fabric, and it still refuses any other.
+
 In a PLL plane, SCLK should reach the I/O logic after ECLK by as much as
-CLKDIVF gives in a divider plane. From the routed clock delays of the I/O
-ring run this needs CLKOS to lag CLKOP by 0.250 ns plus the delays of the
-ECLKSYNCB and CLKDIVF cells, which nextpnr does not model. One fine phase
-step is 1/8 of the 1.667 ns VCO period, 208 ps. We set CLKOS_CPHASE = 1 and
-CLKOS_FPHASE = 1, a lag of 208 ps. The value is derived from the modelled
-part of the delays only and is not checked by any timing report, so the PLL
-planes remain a listed risk. The proposed fix is to make the CLKOS phase a
-trained setting through the PLL's dynamic phase port.
+CLKDIVF gives in a divider plane. There SCLK follows ECLK by the routed
+0.150 ns from CDIVX to the DCCA plus the CLKDIVF and DCCA cells. In a PLL
+plane ECLK reaches the I/O logic *t*\ :sub:`r` + 0.100 ns after the pin,
+where *t*\ :sub:`r` is the fabric route, and SCLK 0.250 + *φ* + 0.150 ns
+after it, where *φ* is the lag of CLKOS behind the reference at the PLL. Equal
+offsets need
+
+*φ* = *t*\ :sub:`r` − 0.150 ns + t(ECLKSYNCB) + t(CLKDIVF) − t(PLL),
+
+where t(PLL) is the offset of CLKOP from its reference under internal
+feedback. nextpnr models none of the three cell terms, so *φ* is set from the
+routed part and rounded to the nearest fine step, 1/8 of the 1.667 ns VCO
+period (208 ps). CLKOS_CPHASE = 1 is zero lag, and each CPHASE step above it
+adds one VCO period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Route *t*\ :sub:`r`
+     - Required *φ*
+     - CLKOS_CPHASE, FPHASE
+     - Set *φ*
+   * - 1
+     - 1.500 ns
+     - 1.350 ns
+     - 1, 6
+     - 1.250 ns
+   * - 3
+     - 1.940 ns
+     - 1.790 ns
+     - 2, 1
+     - 1.875 ns
+
+``scripts/check_edge_clocks.py`` reads the routed delays of the ring run, of
+every strict device run and of a recording run (``make ring``, ``make pnr``,
+``make edge-clocks``). It fails when an edge clock other than those of the PLL
+planes is on fabric, when a PLL plane's is not, when a PLL plane's reference
+reaches its PLL from anything but its pad, when an arc it needs is missing,
+and when a setting is not the fine step nearest to the recomputed *φ*. The
+three cell terms are still unchecked, and no timing report covers the ECLK to
+SCLK transfer inside the IDDRX2F, so the PLL planes remain a listed risk. The
+proposed next step is to make the CLKOS phase a trained setting through the
+PLL's dynamic phase port.
 
 Within a lane the first bit in time is the msb of its nibble. IDDRX2F output
 Q0 is the first bit received and ODDRX2F input D0 the first bit sent, so a
@@ -1014,10 +1077,10 @@ Training runs on idle frames, which the pause contract guarantees.
   ``0101``) at the same frame phase in four frames running. The lanes are
   then deskewed by up to three words against the latest one, and the framer
   looks for ``16'hCCCC``.
-* An eye under 21 taps, a failed alignment and every loss of lock restart
+* An eye under 26 taps, a failed alignment and every loss of lock restart
   the whole training, which takes about 290 us. The jitter and drift that
-  remain after training take up to 410 ps of the window (link budget note,
-  fabric receive), which is 21 taps at the smallest assumed tap of 20 ps.
+  remain after training take up to 505 ps of the window (link budget note,
+  fabric receive), which is 26 taps at the smallest assumed tap of 20 ps.
 
 Only a locked receiver counts errors and accepts cells. A frame with a bad
 sync word counts as a sync error, otherwise a bad CRC as a CRC error,
@@ -1230,7 +1293,10 @@ The cycle counts are chosen as follows.
 The PLL of a PLL plane runs on without its reference and drops LOCK. Its
 first lock after that is taken as the sign that the forwarded clock is
 back, and the PLL is then reset with its reference running. The plane has no
-divider, because ECLK and SCLK come from one VCO, so its STOP stays low.
+divider to restart, so its STOP stays low. ECLK comes back with the pin and
+SCLK with the PLL, whose output divider may then stand one ECLK period away
+from where it stood before. That moves the word boundary by two bits, which
+the training that follows every loss of lock takes up.
 
 .. list-table::
    :header-rows: 1

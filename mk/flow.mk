@@ -3,6 +3,7 @@
 FLOW_DIR := $(BUILD)/flow
 FLOW_LPF := constraints/fic_top.lpf
 FLOW_FLOORPLAN := constraints/floorplan.py
+FLOW_ROUTES := constraints/edge_clocks.py
 FLOW_RTL := rtl/fic_top.v $(sort $(wildcard rtl/io/*.v) $(wildcard rtl/core/*.v) \
             $(wildcard rtl/rx/*.v) $(wildcard rtl/tx/*.v) $(wildcard rtl/ecc/*.v))
 FLOW_SEED ?= 1
@@ -15,7 +16,7 @@ CELLS_COMMON := $(shell yosys-config --datdir)/ecp5/common_sim.vh
 .PHONY: lint synth pack pnr pnr-seeds pnr-record bit bit-record full
 
 $(eval $(call content_stamp,flow/inputs,$(FLOW_RTL) $(FLOW_LPF)))
-$(eval $(call content_stamp,flow/placement,$(FLOW_LPF) $(FLOW_FLOORPLAN)))
+$(eval $(call content_stamp,flow/placement,$(FLOW_LPF) $(FLOW_FLOORPLAN) $(FLOW_ROUTES)))
 
 # LINT
 # The tool's cell models are read as libraries so only our own files are checked.
@@ -46,16 +47,19 @@ $(FLOW_DIR)/pack.log: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/inputs.sha
 
 # PLACE AND ROUTE
 # nextpnr exits with an error on a missed clock or a hold violation; the report
-# check then confirms every clock was timed at its own target.
+# check then confirms every clock was timed at its own target. The edge clock
+# routes of planes 1 and 3 are locked before routing, as in the ring, and checked
+# with the SCLK lags derived from them.
 pnr: $(FLOW_DIR)/seed$(FLOW_SEED)/fic_top.config
 
 $(FLOW_DIR)/seed%/fic_top.config: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/placement.sha
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
-	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --textcfg $@.new \
-	  --report $(dir $@)report.json --detailed-timing-report \
+	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --pre-route $(FLOW_ROUTES) --textcfg $@.new \
+	  --report $(dir $@)report.json --detailed-timing-report --sdf $(dir $@)routed.sdf \
 	  --write $(dir $@)routed.json -q -l $(dir $@)nextpnr.log
 	$(PYTHON) scripts/check_timing.py $(dir $@)report.json $(dir $@)nextpnr.log
+	$(PYTHON) scripts/check_edge_clocks.py --lpf $(FLOW_LPF) $(dir $@)routed.json $(dir $@)routed.sdf
 	mv $@.new $@
 
 pnr-seeds:
@@ -72,7 +76,8 @@ pnr-record: $(FLOW_DIR)/record$(FLOW_RECORD_SEED)/congestion.md
 $(FLOW_DIR)/record%/congestion.md: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/placement.sha
 	@mkdir -p $(dir $@)heat
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
-	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --timing-allow-fail --router2-heatmap $(dir $@)heat/ \
+	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --pre-route $(FLOW_ROUTES) \
+	  --timing-allow-fail --router2-heatmap $(dir $@)heat/ \
 	  --textcfg $(dir $@)fic_top.config --report $(dir $@)report.json --detailed-timing-report \
 	  --write $(dir $@)routed.json -q -l $(dir $@)nextpnr.log
 	$(PYTHON) scripts/plot_placement.py $(dir $@)routed.json $(dir $@)placement.png

@@ -44,14 +44,16 @@ $(PLANERX_BUILD)/tb.vvp: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER)
 	iverilog -g2012 -o $@ -s tb_plane_rx $^
 
 PLANERX_CASE5 := $(addprefix case5-,0 1 2 3 4 5 6 7 8)
-PLANERX_RUNS := traffic loss rxreset corereset narrow $(PLANERX_CASE5)
+PLANERX_RUNS := traffic loss rxreset corereset narrow narrow23 $(PLANERX_CASE5)
 
 PLANERX_ARGS_traffic := traffic +scenario=traffic +seed=11
 PLANERX_ARGS_loss := loss +scenario=loss +seed=12
 PLANERX_ARGS_rxreset := clean +scenario=rxreset +seed=13
 PLANERX_ARGS_corereset := long +scenario=corereset +seed=14
-# A sampler window of 480 ps leaves an eye of about 19 taps, under the limit
+# A sampler window of 480 ps leaves an eye of about 19 taps, under the limit,
+# and one of 430 ps an eye of 23 taps, under the limit but over the earlier 21
 PLANERX_ARGS_narrow := clean +scenario=narrow +setup_ps=480 +seed=31
+PLANERX_ARGS_narrow23 := clean +scenario=narrow +setup_ps=430 +seed=32
 $(foreach w,0 1 2 3 4 5 6 7 8,$(eval PLANERX_ARGS_case5-$(w) := clean +scenario=case5 +word=$(w) +seed=2$(w)))
 
 # A run passes only on its PASS line; the log is kept either way
@@ -80,7 +82,8 @@ $(PLANERX_BUILD)/bad-$(1).log: $(PLANERX_BUILD)/tb.vvp tests/cases/planerx/$(1).
 endef
 $(foreach c,$(PLANERX_BAD),$(eval $(call planerx_bad,$(c))))
 
-planerx-test-bad: $(PLANERX_BAD:%=$(PLANERX_BUILD)/bad-%.log) $(PLANERX_BUILD)/bad-eye-limit-low.log
+planerx-test-bad: $(PLANERX_BAD:%=$(PLANERX_BUILD)/bad-%.log) $(PLANERX_BUILD)/bad-eye-limit-low.log \
+		$(PLANERX_BUILD)/bad-eye-limit-21.log
 	@test -n "$(PLANERX_BAD)" || { echo "planerx: no planted faults in tests/cases"; exit 1; }
 	@echo "planerx: $(words $(PLANERX_BAD)) planted faults detected"
 
@@ -126,7 +129,7 @@ $(foreach c,$(PLANERX_RESTART_BAD),$(eval $(call planerx_restart_bad,$(c))))
 # The training eye limit lowered to its earlier 8 taps: the narrow case must fail
 $(PLANERX_BUILD)/bad-eye-limit-low.log: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER) $(PLANERX_BUILD)/clean/count.txt
 	@mkdir -p $(PLANERX_BUILD)/bad-eye-limit-low
-	sed 's/MIN_EYE = 21 /MIN_EYE = 8  /' rtl/rx/plane_rx.v > $(PLANERX_BUILD)/bad-eye-limit-low/plane_rx.v
+	sed 's/MIN_EYE = 26 /MIN_EYE = 8  /' rtl/rx/plane_rx.v > $(PLANERX_BUILD)/bad-eye-limit-low/plane_rx.v
 	@if cmp -s rtl/rx/plane_rx.v $(PLANERX_BUILD)/bad-eye-limit-low/plane_rx.v; then \
 		echo "planerx: eye-limit-low changed nothing"; exit 1; fi
 	iverilog -g2012 -o $(PLANERX_BUILD)/bad-eye-limit-low/tb.vvp -s tb_plane_rx \
@@ -137,6 +140,22 @@ $(PLANERX_BUILD)/bad-eye-limit-low.log: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_E
 	@grep -E '^(ERROR|PASS|FAIL)' $@.out | head -n 3
 	@if grep -q '^FAIL' $@.out; then mv $@.out $@; \
 		else echo "planerx: planted fault eye-limit-low was not detected"; exit 1; fi
+
+# The limit back at the 21 taps it had while the PLL drove the edge clock of a
+# PLL plane: the 23-tap case must fail
+$(PLANERX_BUILD)/bad-eye-limit-21.log: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER) $(PLANERX_BUILD)/clean/count.txt
+	@mkdir -p $(PLANERX_BUILD)/bad-eye-limit-21
+	sed 's/MIN_EYE = 26 /MIN_EYE = 21 /' rtl/rx/plane_rx.v > $(PLANERX_BUILD)/bad-eye-limit-21/plane_rx.v
+	@if cmp -s rtl/rx/plane_rx.v $(PLANERX_BUILD)/bad-eye-limit-21/plane_rx.v; then \
+		echo "planerx: eye-limit-21 changed nothing"; exit 1; fi
+	iverilog -g2012 -o $(PLANERX_BUILD)/bad-eye-limit-21/tb.vvp -s tb_plane_rx \
+		$(filter-out rtl/rx/plane_rx.v,$(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER)) \
+		$(PLANERX_BUILD)/bad-eye-limit-21/plane_rx.v
+	vvp -n $(PLANERX_BUILD)/bad-eye-limit-21/tb.vvp +vectors=$(PLANERX_BUILD)/clean \
+		$(wordlist 2,99,$(PLANERX_ARGS_narrow23)) > $@.out 2>&1 || true
+	@grep -E '^(ERROR|PASS|FAIL)' $@.out | head -n 3
+	@if grep -q '^FAIL' $@.out; then mv $@.out $@; \
+		else echo "planerx: planted fault eye-limit-21 was not detected"; exit 1; fi
 
 planerx-restart-bad: $(PLANERX_RESTART_BAD:%=$(PLANERX_BUILD)/bad-%.log)
 	@test -n "$(PLANERX_RESTART_BAD)" || { echo "planerx: no planted restart faults in tests/cases"; exit 1; }

@@ -55,7 +55,7 @@ results-device:
 	$(call results_step,synth pack,synth)
 	$(call results_step,-k -j$(words $(RESULTS_SEEDS)) $(foreach s,$(RESULTS_SEEDS),$(FLOW_DIR)/record$(s)/fic_top.bit),records)
 	@for seed in $(RESULTS_SEEDS); do \
-	  ( $(MAKE) sta-sdf hold crossings STA_RECORD=$$seed > $(RESULTS_LOG)/sta$$seed.log 2>&1 \
+	  ( $(MAKE) sta-sdf hold crossings edge-clocks STA_RECORD=$$seed > $(RESULTS_LOG)/sta$$seed.log 2>&1 \
 	      && echo "ok   sta$$seed" || { echo "FAIL sta$$seed" | tee -a $(RESULTS_LOG)/failed; } ) & \
 	done; wait
 	$(PYTHON) scripts/summarize_pnr.py $(foreach s,$(RESULTS_SEEDS),$(s)=$(FLOW_DIR)/record$(s)/nextpnr.log) \

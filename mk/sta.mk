@@ -8,7 +8,7 @@ endif
 STA_RUN ?= $(FLOW_DIR)/seed$(FLOW_SEED)
 STA_DIR ?= $(BUILD)/sta/$(notdir $(STA_RUN))
 
-.PHONY: sta-sdf hold crossings sta-selftest
+.PHONY: sta-sdf hold crossings edge-clocks sta-selftest
 
 # SDF
 # Written from the routed JSON without placing or routing again. The option
@@ -32,6 +32,13 @@ crossings: constraints/crossings.tsv
 	@mkdir -p $(STA_DIR)
 	$(PYTHON) scripts/check_crossings.py --table $< $(STA_RUN)/report.json $(STA_RUN)/routed.json \
 	  > $(STA_DIR)/crossings.txt; status=$$?; cat $(STA_DIR)/crossings.txt; exit $$status
+
+# EDGE CLOCKS
+# The same check as in the ring and make pnr, for a recording run, which
+# make pnr cannot stand in for while a clock misses.
+edge-clocks: $(STA_DIR)/routed.sdf
+	$(PYTHON) scripts/check_edge_clocks.py --lpf constraints/fic_top.lpf $(STA_RUN)/routed.json $< \
+	  > $(STA_DIR)/edge_clocks.txt; status=$$?; cat $(STA_DIR)/edge_clocks.txt; exit $$status
 
 # SELFTEST
 sta-selftest:

@@ -65,9 +65,14 @@ module fic_top #(
         .sclk(rx_sclk[0])
     );
 
+    // Planes 1 and 3 take their edge clock from the pin over a locked fabric route and
+    // only SCLK from their PLL. Each CLKOS lag follows the routed delay of the plane's
+    // own edge clock, so the two settings differ.
     rx_clock_pll #(
         .PLL_BEL("X1/Y4/EHXPLL_UL"),
-        .ECLKSYNC_BEL("X0/Y46/ECLKSYNC1_BK7")
+        .ECLKSYNC_BEL("X0/Y46/ECLKSYNC1_BK7"),
+        .SCLK_CPHASE(1),
+        .SCLK_FPHASE(6)
     ) plane1_clock (
         .pad_clock(fab_rx_clk[1]),
         .eclk_stop(rx_eclk_stop[1]),
@@ -90,7 +95,9 @@ module fic_top #(
 
     rx_clock_pll #(
         .PLL_BEL("X2/Y94/EHXPLL_LL"),
-        .ECLKSYNC_BEL("X0/Y47/ECLKSYNC0_BK6")
+        .ECLKSYNC_BEL("X0/Y47/ECLKSYNC0_BK6"),
+        .SCLK_CPHASE(2),
+        .SCLK_FPHASE(1)
     ) plane3_clock (
         .pad_clock(fab_rx_clk[3]),
         .eclk_stop(rx_eclk_stop[3]),

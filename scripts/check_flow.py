@@ -7,7 +7,8 @@ import tempfile
 
 REQUIRED = ["--85k", "--package CABGA554", "--speed 8"]
 FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops",
-             "--no-tmdriv", "-f", "--force"]
+             "--no-tmdriv", "-f", "--force", "--allow-fabric-eclk"]
+EDGE_CLOCK_ROUTES = "constraints/edge_clocks.py"
 
 
 def commands(targets, extra):
@@ -44,6 +45,8 @@ def main():
                 errors.append(f"forbidden {item}: {line}")
         if "--out-of-context" not in words and "--lpf" not in words:
             errors.append(f"device run without --lpf: {line}")
+        if "--lpf" in words and f" --pre-route {EDGE_CLOCK_ROUTES} " not in f" {joined} ":
+            errors.append(f"device run without the locked edge clock routes ({EDGE_CLOCK_ROUTES}): {line}")
     for error in errors:
         print(error)
     print(f"{len(lines)} nextpnr command(s) checked, {len(errors)} problem(s)")

@@ -1,4 +1,4 @@
-// Edge and system clocks of a PLL plane, from a PLL locked to its forwarded clock.
+// Edge clock of a PLL plane from its clock pin, and SCLK from a PLL locked to that pin.
 `default_nettype none
 
 module rx_clock_pll #(
@@ -6,8 +6,8 @@ module rx_clock_pll #(
     parameter PLL_BEL      = "X1/Y4/EHXPLL_UL",
     parameter ECLKSYNC_BEL = "X0/Y46/ECLKSYNC1_BK7",
     /* verilator lint_on UNUSEDPARAM */
-    parameter SCLK_CPHASE  = 1,
-    parameter SCLK_FPHASE  = 1
+    parameter SCLK_CPHASE  = 1,          // 1 is no lag, each step above adds a VCO period
+    parameter SCLK_FPHASE  = 6           // eighths of a VCO period
 ) (
     input  wire pad_clock,
     input  wire eclk_stop,
@@ -18,11 +18,12 @@ module rx_clock_pll #(
 );
 
     wire feedback;
-    wire edge_clock;
 
     // PLL
-    // CLKOS lags CLKOP by one fine step (208 ps at a 600 MHz VCO), so that SCLK reaches
-    // the I/O logic after ECLK by about as much as CLKDIVF gives in a divider plane.
+    // Only SCLK comes from the PLL, so its jitter and duty cycle stay out of the data
+    // window. The CLKOS lag is set per plane from the routed delay of the edge clock,
+    // so that SCLK reaches the I/O logic after ECLK by about as much as CLKDIVF gives
+    // in a divider plane. CLKOP is the internal feedback and drives nothing else.
     (* BEL = PLL_BEL *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
@@ -63,16 +64,18 @@ module rx_clock_pll #(
         .ENCLKOS(1'b0),
         .ENCLKOS2(1'b0),
         .ENCLKOS3(1'b0),
-        .CLKOP(edge_clock),
         .CLKOS(sclk),
         .LOCK(locked)
     );
     /* verilator lint_on PINMISSING */
 
     // EDGE CLOCK
+    // The pin is not a PCLK pin, so the edge clock reaches ECLKSYNCB through an ECLKCIB
+    // input over fabric wires. The route is locked before routing (constraints/edge_clocks.py),
+    // and the flows check it and the SCLK lag derived from it.
     (* BEL = ECLKSYNC_BEL *)
     ECLKSYNCB edge_sync (
-        .ECLKI(edge_clock),
+        .ECLKI(pad_clock),
         .STOP(eclk_stop),
         .ECLKO(eclk)
     );

@@ -5,7 +5,7 @@ module plane_rx #(
     parameter       SETTLE_CYCLES = 16,
     parameter       WINDOW_CYCLES = 160,       // four idle frames
     parameter       MAX_FAILS = 24,            // six non-idle words a frame
-    parameter       MIN_EYE = 21               // taps, 410 ps left after training at 20 ps a tap
+    parameter       MIN_EYE = 26               // taps, 505 ps left after training at 20 ps a tap
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -1,4 +1,4 @@
-# expect: PLL plane (ps): margin -53 ps is not positive
-s/^     - 180$/     - 250/
-s/^     - 1650$/     - 1720/
-s/^     - 17$/     - -53/
+# expect: PLL plane (ps): margin -3 ps is not positive
+s/^     - 275$/     - 375/
+s/^     - 1570$/     - 1670/
+s/^     - 97$/     - -3/

@@ -1,0 +1,2 @@
+# expect: plane 3: SCLK lag 2.292 ns is not the fine step nearest to the required 1.790 ns
+s/"CLKOS_FPHASE": "00000000000000000000000000000001"/"CLKOS_FPHASE": "00000000000000000000000000000011"/

@@ -36,7 +36,7 @@ checks that the others are on the path.
 | `make pnr-seeds` | places and routes the whole design on seeds 1 to 4 and checks every clock |
 | `make pnr-record FLOW_RECORD_SEED=n` | a recording run of one seed: finishes even when a clock misses, writes the report, the congestion by unit and the placement picture; not a sign-off |
 | `make bit-record FLOW_RECORD_SEED=n` | packs the recording run's routed design into a bitstream |
-| `make sta-sdf hold crossings STA_RECORD=n` | hold analysis of a routed seed and the check of every clock crossing against `constraints/crossings.tsv` |
+| `make sta-sdf hold crossings edge-clocks STA_RECORD=n` | hold analysis of a routed seed, the check of every clock crossing against `constraints/crossings.tsv` and the check of the edge clock routes and SCLK lags |
 | `make full` | synthesis, all strict seeds and the bitstream, from committed files only |
 | `make model` | runs both Murphi models (outside CI, about 4 minutes) |
 | `make top-smoke`, `make top-long`, `make top-ecc`, `make top-planes` | the top-level testbench in Verilator: smoke, the long cases, stored-word errors, plane loss, discards and every reset in mid-traffic |
@@ -67,11 +67,11 @@ caught.
 | Area | State | Commit |
 |---|---|---|
 | Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 9d8833a |
-| Link timing budgets | fabric receive margin 447 ps on the divider planes and 17 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
-| Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4 (`runs/ioring`) | 3e71864 |
+| Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
+| Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked (`runs/ioring`, `runs/pllclk`) | 3e71864 |
 | Reference model | bit-exact model of `core`, 126 unit tests pass, trace replay with a planted mismatch caught | 9d0d502 |
 | Murphi models | message model 5.9 M states in 86 s, six-stage pipeline model 7.1 M states in 93 s; eight broken variants are each caught (`make model`, `make model-selftest`) | b7f62cd |
-| Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and five planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
+| Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and six planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
 | Admission (`admit`) | equal to the model cycle by cycle; lint-clean; alone 10.4 MHz against 120 (`runs/admit-ooc`) | f2c3134 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
 | Reorder (`reorder`) | six-stage pipeline, gap timer stamped 11 cycles early, equal to the model; alone 103.6 to 108.1 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
@@ -119,11 +119,19 @@ Each entry gives its reason. Targets stay as the specification sets them.
    of asynchronous resets and the distributed-RAM write-through have no
    timing arc to check. The bound on the reset requests into the reset
    synchronizers (11.11 ns) is weakly derived and routed at up to 10.9 ns.
-6. The PLL-plane SCLK phase is derived from the modelled part of the routed
-   clock delays only (`runs/ioring`); a trained phase through the PLL's
-   dynamic phase port is proposed, not built. On assumed figures the PLL
-   planes keep 17 ps of margin in the receive budget, and miss by 50 ps if
-   the PLL duty cycle is only within 45 to 55 %.
+6. The clock pins of the PLL planes are not PCLK pins, so their edge clocks
+   reach ECLKSYNCB over fabric routes, locked before routing, and the PLL
+   gives SCLK only (`runs/pllclk`). The SCLK lag is derived from the routed
+   delays and checked against them in the ring, in strict device runs and
+   with `make edge-clocks`, but the ECLKSYNCB, CLKDIVF and PLL cell delays
+   are not modelled and no timing report covers the ECLK to SCLK transfer in
+   the IDDRX2F. A trained phase through the PLL's dynamic phase port is
+   proposed, not built. On assumed figures the PLL planes keep 97 ps of
+   margin in the receive budget (17 ps while the PLL drove the edge clock).
+   The jitter, duty-cycle distortion and drift of the fabric routes are our
+   own figures, which no data sheet gives, so only a board measurement can
+   confirm them; if a route drifts by 8 % instead of the assumed 4 %, the PLL
+   planes miss by 58 ps. One full-device seed has run with the locked routes.
 7. Every device and board figure in the LVDS budgets is assumed; none was
    found for speed grade 8. The line and pause links are edge aligned, so
    the receiving ends must sample half a bit after each clock edge.

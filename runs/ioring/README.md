@@ -165,6 +165,10 @@ Every VCO lies within 400 to 800 MHz and every PFD within 3.125 to 400 MHz.
 
 ## SCLK phase of the PLL planes
 
+This section records the PLL-driven edge clock of this run. The PLL planes
+now take their edge clock from the clock pin over a locked fabric route, and
+their PLL gives SCLK only (`runs/pllclk`).
+
 In a divider plane CLKDIVF makes SCLK from the edge clock itself. In a PLL
 plane SCLK is the PLL's CLKOS, so its phase against the edge clock at the
 I/O logic is set by the CLKOS phase and by the two clock paths. We set it so
