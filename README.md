@@ -214,3 +214,19 @@ Each entry gives its reason. Targets stay as the specification sets them.
     search in no fixed order. Of two runs of the whole self-test, one failed
     that way and one caught every variant. The message model was not
     changed.
+23. The discard queue of the class queues holds 32 entries, sized by an
+    argument (discards in a hold come only from events queued before it)
+    rather than a proof. The queue bench asserts the depth every cycle in its
+    runs with holds; the top-level bench does not.
+24. The admission unit bench's CI seeds produce no target wait, so the
+    handover to a waiting plane is compared with the model only in longer
+    unit runs outside the suite (389 to 1,197 waits) and wherever the
+    top-level cases happen to wait.
+25. The top-level bench's 60 ppm offset of the board oscillator has no
+    effect: its half period of 5.0003 ns rounds to 5.000 ns at the bench's
+    1 ps precision, so every case runs the board clocks at nominal. The plane
+    clock drifts do take effect.
+26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
+    empty and its pool margin is positive, with no hysteresis, because the
+    reserve clause of the clear rule then always holds.
+
