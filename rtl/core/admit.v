@@ -498,30 +498,31 @@ module admit (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_1
+        integer cc;
         if (rst) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                room[c] <= 13'sd64;
-                room_hyst[c] <= 13'sd56;
-                headroom_base[c] <= c >= 4 ? 13'd40 : 13'd0;
-                headroom_code[c] <= 4'd0;
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                room[cc] <= 13'sd64;
+                room_hyst[cc] <= 13'sd56;
+                headroom_base[cc] <= cc >= 4 ? 13'd40 : 13'd0;
+                headroom_code[cc] <= 4'd0;
             end
             headroom_one <= 8'd0;
             headroom_two <= 8'd0;
             pool_one <= 8'd0;
             pool_two <= 8'd0;
         end else begin
-            for (c = 0; c < 8; c = c + 1) begin
+            for (cc = 0; cc < 8; cc = cc + 1) begin
                 if (rebuild) begin
-                    room[c] <= rebuild_room[13*c +: 13];
-                    room_hyst[c] <= rebuild_room_hyst[13*c +: 13];
-                    headroom_base[c] <= rebuild_headroom[13*c +: 13];
-                    headroom_code[c] <= 4'd0;
+                    room[cc] <= rebuild_room[13*cc +: 13];
+                    room_hyst[cc] <= rebuild_room_hyst[13*cc +: 13];
+                    headroom_base[cc] <= rebuild_headroom[13*cc +: 13];
+                    headroom_code[cc] <= 4'd0;
                 end else begin
-                    room[c] <= room[c] + {{9{room_change[c][3]}}, room_change[c]};
-                    room_hyst[c] <= room_hyst[c] + {{9{room_change[c][3]}}, room_change[c]};
-                    headroom_base[c] <= headroom_room[c];
-                    headroom_code[c] <= step_of(headroom_change[c], 1'b1);
+                    room[cc] <= room[cc] + {{9{room_change[cc][3]}}, room_change[cc]};
+                    room_hyst[cc] <= room_hyst[cc] + {{9{room_change[cc][3]}}, room_change[cc]};
+                    headroom_base[cc] <= headroom_room[cc];
+                    headroom_code[cc] <= step_of(headroom_change[cc], 1'b1);
                 end
             end
             headroom_one <= headroom_one_next;
@@ -586,14 +587,15 @@ module admit (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_2
+        integer cc;
         if (rst)
             xoff <= 8'd0;
         else
             xoff <= xoff_next;
-        for (c = 0; c < 8; c = c + 1) begin
-            held_grid[c] <= grid[c];
-            held_grid_hyst[c] <= grid_hyst[c];
+        for (cc = 0; cc < 8; cc = cc + 1) begin
+            held_grid[cc] <= grid[cc];
+            held_grid_hyst[cc] <= grid_hyst[cc];
         end
     end
 
@@ -713,62 +715,65 @@ module admit (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_3
+        integer kk;
         if (rst) begin
             first_plane <= 2'd0;
             count_all <= 3'd1;
-            for (k = 0; k < 4; k = k + 1) begin
-                slot_class[k] <= 3'd0;
-                slot_match[k] <= 4'd0;
-                pool_ready[k] <= 16'd0;
-                reserve_table[k] <= 16'hFFFF;
-                slot_grid[k] <= {81{1'b1}};
-                headroom_grid[k] <= 9'd0;
-                count_own[k] <= 3'd1;
-                count_headroom[k] <= 3'd1;
+            for (kk = 0; kk < 4; kk = kk + 1) begin
+                slot_class[kk] <= 3'd0;
+                slot_match[kk] <= 4'd0;
+                pool_ready[kk] <= 16'd0;
+                reserve_table[kk] <= 16'hFFFF;
+                slot_grid[kk] <= {81{1'b1}};
+                headroom_grid[kk] <= 9'd0;
+                count_own[kk] <= 3'd1;
+                count_headroom[kk] <= 3'd1;
             end
             slot_lossless <= 4'd0;
         end else begin
             first_plane <= first_plane + 2'd1;
             count_all <= code_of(all_pool, depart_next_pool);
-            for (k = 0; k < 4; k = k + 1) begin
-                slot_class[k] <= next_class[k];
-                slot_match[k] <= next_match[k];
-                slot_lossless[k] <= next_lossless[k];
-                pool_ready[k] <= next_pool_ready[k];
-                reserve_table[k] <= next_reserve_table[k];
-                slot_grid[k] <= next_grid[k];
-                headroom_grid[k] <= next_headroom_above[k];
-                count_own[k] <= next_count_own[k];
-                count_headroom[k] <= next_count_headroom[k];
+            for (kk = 0; kk < 4; kk = kk + 1) begin
+                slot_class[kk] <= next_class[kk];
+                slot_match[kk] <= next_match[kk];
+                slot_lossless[kk] <= next_lossless[kk];
+                pool_ready[kk] <= next_pool_ready[kk];
+                reserve_table[kk] <= next_reserve_table[kk];
+                slot_grid[kk] <= next_grid[kk];
+                headroom_grid[kk] <= next_headroom_above[kk];
+                count_own[kk] <= next_count_own[kk];
+                count_headroom[kk] <= next_count_headroom[kk];
             end
         end
     end
 
     // EVENTS AND DROPS
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_4
+        integer kk;
         if (rst) begin
             event_valid <= 4'd0;
             drop_valid <= 4'd0;
             drop_lossless <= 4'd0;
         end else begin
-            for (k = 0; k < 4; k = k + 1)
-                event_valid[k] <= admitted[k] || dropped[k];
+            for (kk = 0; kk < 4; kk = kk + 1)
+                event_valid[kk] <= admitted[kk] || dropped[kk];
             drop_valid <= 4'd0;
             drop_lossless <= 4'd0;
-            for (k = 0; k < 4; k = k + 1) begin
-                drop_valid[slot_plane[k]] <= dropped[k];
-                drop_lossless[slot_plane[k]] <= dropped[k] && slot_lossless[k];
+            for (kk = 0; kk < 4; kk = kk + 1) begin
+                drop_valid[slot_plane[kk]] <= dropped[kk];
+                drop_lossless[slot_plane[kk]] <= dropped[kk] && slot_lossless[kk];
             end
         end
     end
 
-    always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1)
-            event_data[39*k +: 39] <= {dropped[k], slot_plane[k],
-                                       dropped[k] ? 12'hE00 : target_pointer[12*slot_plane[k] +: 12],
-                                       slot_class[k], arrival_source[5*slot_plane[k] +: 5],
-                                       arrival_seq[16*slot_plane[k] +: 16]};
+    always @(posedge clk) begin : registers_5
+        integer kk;
+        for (kk = 0; kk < 4; kk = kk + 1)
+            event_data[39*kk +: 39] <= {dropped[kk], slot_plane[kk],
+                                       dropped[kk] ? 12'hE00 : target_pointer[12*slot_plane[kk] +: 12],
+                                       slot_class[kk], arrival_source[5*slot_plane[kk] +: 5],
+                                       arrival_seq[16*slot_plane[kk] +: 16]};
     end
 
 endmodule

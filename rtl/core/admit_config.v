@@ -210,19 +210,20 @@ module admit_config (
     reg  [14:0] committed, committed_pool_rise;
     reg  [14:0] committed_headroom_rise [0:7];   // committed + max(pending H, h)
 
-    always @(posedge clk) begin
-        for (c = 0; c < 8; c = c + 1) begin
-            headroom_max[c] <= H[c] > h_now[c] ? H[c] : h_now[c];
-            headroom_rise_max[c] <= pending_value[8+c] > h_now[c] ? pending_value[8+c] : h_now[c];
-            reserve_rise[c] <= $signed({4'd0, pending_value[c]}) - $signed({4'd0, G[c]});
+    always @(posedge clk) begin : registers_1
+        integer cc;
+        for (cc = 0; cc < 8; cc = cc + 1) begin
+            headroom_max[cc] <= H[cc] > h_now[cc] ? H[cc] : h_now[cc];
+            headroom_rise_max[cc] <= pending_value[8+cc] > h_now[cc] ? pending_value[8+cc] : h_now[cc];
+            reserve_rise[cc] <= $signed({4'd0, pending_value[cc]}) - $signed({4'd0, G[cc]});
         end
         pool_max <= P > pool_now ? P : pool_now;
         pool_rise_max <= pending_value[16] > pool_now ? pending_value[16] : pool_now;
 
-        for (c = 0; c < 8; c = c + 1) begin
-            reserve_rise_limit[c] <= $signed({1'b0, reserve_free}) - reserve_rise[c];
-            headroom_limit[c] <= reserve_free + {3'd0, headroom_max[c]};
-            headroom_rise_max_2[c] <= headroom_rise_max[c];
+        for (cc = 0; cc < 8; cc = cc + 1) begin
+            reserve_rise_limit[cc] <= $signed({1'b0, reserve_free}) - reserve_rise[cc];
+            headroom_limit[cc] <= reserve_free + {3'd0, headroom_max[cc]};
+            headroom_rise_max_2[cc] <= headroom_rise_max[cc];
         end
         headroom_sum <= stage_sum;
         reserve_limit <= reserve_free;
@@ -321,11 +322,12 @@ module admit_config (
     reg  [11:0] rise_h [0:7];
     reg  [11:0] rise_pool [0:7];
 
-    always @(posedge clk) begin
-        for (c = 0; c < 8; c = c + 1) begin
-            reserve_pool[c] <= {1'b0, g_base[c]} + {1'b0, p_base[c]};
-            all_use[c] <= reserve_pool[c] + {1'b0, h_base[c]};
-            pool_less_own[c] <= pool_base - p_base[c];
+    always @(posedge clk) begin : registers_2
+        integer cc;
+        for (cc = 0; cc < 8; cc = cc + 1) begin
+            reserve_pool[cc] <= {1'b0, g_base[cc]} + {1'b0, p_base[cc]};
+            all_use[cc] <= reserve_pool[cc] + {1'b0, h_base[cc]};
+            pool_less_own[cc] <= pool_base - p_base[cc];
         end
     end
 
@@ -342,18 +344,19 @@ module admit_config (
     wire apply_rise = hold_count == 4'd5;
 
     // CONSTANTS AND COUNTERS
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_3
+        integer cc;
         if (rst) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                G[c] <= RESET_G;
-                H[c] <= RESET_LOSSLESS[c] ? RESET_H : 12'd0;
-                alpha_applied[c] <= 4'd0;
-                g_base[c] <= 12'd0;
-                p_base[c] <= 12'd0;
-                h_base[c] <= 12'd0;
-                g_code[c] <= 4'd0;
-                p_code[c] <= 4'd0;
-                h_code[c] <= 4'd0;
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                G[cc] <= RESET_G;
+                H[cc] <= RESET_LOSSLESS[cc] ? RESET_H : 12'd0;
+                alpha_applied[cc] <= 4'd0;
+                g_base[cc] <= 12'd0;
+                p_base[cc] <= 12'd0;
+                h_base[cc] <= 12'd0;
+                g_code[cc] <= 4'd0;
+                p_code[cc] <= 4'd0;
+                h_code[cc] <= 4'd0;
             end
             P <= RESET_P;
             pool_base <= 12'd0;
@@ -363,21 +366,21 @@ module admit_config (
             lossless_applied <= RESET_LOSSLESS;
             hysteresis_applied <= 8'd8;
         end else begin
-            for (c = 0; c < 8; c = c + 1) begin
-                g_base[c] <= g_now[c];
-                p_base[c] <= p_now[c];
-                h_base[c] <= h_now[c];
-                g_code[c] <= step_of(reserve_step[3*c +: 3]);
-                p_code[c] <= step_of(pool_step[3*c +: 3]);
-                h_code[c] <= step_of(headroom_step[3*c +: 3]);
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                g_base[cc] <= g_now[cc];
+                p_base[cc] <= p_now[cc];
+                h_base[cc] <= h_now[cc];
+                g_code[cc] <= step_of(reserve_step[3*cc +: 3]);
+                p_code[cc] <= step_of(pool_step[3*cc +: 3]);
+                h_code[cc] <= step_of(headroom_step[3*cc +: 3]);
             end
             pool_base <= pool_now;
             pool_code <= step_of(pool_total_step);
             refused <= hold_count == 4'd2 && write_ok && write_refused;
 
             if (hold_count == 4'd2) begin
-                for (c = 0; c < 8; c = c + 1)
-                    alpha_applied[c] <= alpha_clamp(alpha_shift[4*c +: 4]);
+                for (cc = 0; cc < 8; cc = cc + 1)
+                    alpha_applied[cc] <= alpha_clamp(alpha_shift[4*cc +: 4]);
                 lossless_applied <= lossless;
                 hysteresis_applied <= hysteresis;
             end
@@ -405,16 +408,16 @@ module admit_config (
             end
 
             if (apply_rise) begin
-                for (c = 0; c < 8; c = c + 1) begin
-                    if (rise[c]) begin
-                        G[c] <= pending_value[c];
-                        g_base[c] <= rise_g[c];
-                        p_base[c] <= rise_p[c];
-                        h_base[c] <= rise_h[c];
-                        pool_base <= rise_pool[c];
+                for (cc = 0; cc < 8; cc = cc + 1) begin
+                    if (rise[cc]) begin
+                        G[cc] <= pending_value[cc];
+                        g_base[cc] <= rise_g[cc];
+                        p_base[cc] <= rise_p[cc];
+                        h_base[cc] <= rise_h[cc];
+                        pool_base <= rise_pool[cc];
                     end
-                    if (rise[8+c])
-                        H[c] <= pending_value[8+c];
+                    if (rise[8+cc])
+                        H[cc] <= pending_value[8+cc];
                 end
                 if (rise[16])
                     P <= pending_value[16];

@@ -140,25 +140,26 @@ module admit_margin (
     wire [2:0] all_code = step_code(ones(pool_admit), depart_pool);
     wire [2:0] own_code = step_code(ones(pool_admit & own_slot), depart_own);
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_1
+        integer rr;
         if (rst) begin
-            for (r = 0; r < 6; r = r + 1) begin
-                held[r] <= RESET_MARGIN;
-                held_hyst[r] <= RESET_MARGIN_HYST;
+            for (rr = 0; rr < 6; rr = rr + 1) begin
+                held[rr] <= RESET_MARGIN;
+                held_hyst[rr] <= RESET_MARGIN_HYST;
             end
             large_code <= 3'd1;
             small_code <= 3'd1;
         end else if (load) begin
-            for (r = 0; r < 6; r = r + 1) begin
-                held[r] <= load_margin;
-                held_hyst[r] <= load_margin_hyst;
+            for (rr = 0; rr < 6; rr = rr + 1) begin
+                held[rr] <= load_margin;
+                held_hyst[rr] <= load_margin_hyst;
             end
             large_code <= 3'd1;
             small_code <= 3'd1;
         end else begin
-            for (r = 0; r < 6; r = r + 1) begin
-                held[r] <= row[r];
-                held_hyst[r] <= row_hyst[r];
+            for (rr = 0; rr < 6; rr = rr + 1) begin
+                held[rr] <= row[rr];
+                held_hyst[rr] <= row_hyst[rr];
             end
             large_code <= own_large ? own_code : all_code;
             small_code <= own_large ? all_code : own_code;

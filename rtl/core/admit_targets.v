@@ -106,21 +106,22 @@ module admit_targets (
         target_valid_early = (target_valid & ~given) | received | scanned;
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_1
+        integer ii;
         if (rst) begin
             target_valid <= 4'd0;
             bank_next <= 3'd0;
-            for (i = 0; i < 4; i = i + 1)
-                target_bank[i] <= 3'd0;
+            for (ii = 0; ii < 4; ii = ii + 1)
+                target_bank[ii] <= 3'd0;
         end else begin
             target_valid <= target_valid_early & ~used;
             if (placed)
                 bank_next <= scan_bank == 3'd5 ? 3'd0 : scan_bank + 3'd1;
-            for (i = 0; i < 4; i = i + 1)
-                if (received[i])
-                    target_bank[i] <= received_bank[i];
-                else if (scanned[i])
-                    target_bank[i] <= scan_bank;
+            for (ii = 0; ii < 4; ii = ii + 1)
+                if (received[ii])
+                    target_bank[ii] <= received_bank[ii];
+                else if (scanned[ii])
+                    target_bank[ii] <= scan_bank;
         end
     end
 
@@ -132,15 +133,16 @@ module admit_targets (
     endgenerate
 
     // BANK WRITES
-    always @(posedge clk) begin
+    always @(posedge clk) begin : registers_2
+        integer ii;
         if (rst)
             bank_write <= 6'd0;
         else
             bank_write <= bank_pop;
-        for (i = 0; i < 4; i = i + 1)
-            if (target_valid[i]) begin
-                bank_plane[2*target_bank[i] +: 2] <= i[1:0];
-                bank_address[9*target_bank[i] +: 9] <= head[target_bank[i]];
+        for (ii = 0; ii < 4; ii = ii + 1)
+            if (target_valid[ii]) begin
+                bank_plane[2*target_bank[ii] +: 2] <= ii[1:0];
+                bank_address[9*target_bank[ii] +: 9] <= head[target_bank[ii]];
             end
     end
 
