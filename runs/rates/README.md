@@ -117,6 +117,20 @@ For comparison, the `oversub` case took 190 s for about 1.37 ms. It offers
 exactly 15 cells/us and its lossless classes are paused, so it sprayed
 10,230 cells in 800 us (12.8 Mcell/s) and does not show the fabric rate.
 
+## Rerun with the rebuilt admission unit
+
+`make top-rates` was run again on commit 9dd9afa, with the admission unit on
+its registered compare grid and the eight-cycle admission hold. The counts
+are the same, and the trace matches the model over 186,403 cycles:
+
+```
+RATE fabric_in 15.0010 Mcell/s over 1000.0 us: 15001 cells, pass at 14996 or more
+RATE line_out 7.5000 Mcell/s over 1000.0 us: 7500 cells, pass at 7499 or more
+PASS rates
+```
+
+The planted rate faults were not run again.
+
 ## Not checked
 
 - The fabric count is taken where the plane models drive the pins. A cell
@@ -127,8 +141,7 @@ exactly 15 cells/us and its lossless classes are paused, so it sprayed
   configuration were run.
 - The run is RTL only, in Verilator. It was not run on the netlist or in
   Icarus.
-- The figures are for the committed admission unit. The case reads no
-  admission signal itself, but the trace recorder does.
+- The case reads no admission signal itself, but the trace recorder does.
 - The faults force two names on the `tx` side
   (`transmit.cell_available` and `transmit.pause[n].transmitter.crossing`).
   If they are renamed, the bench stops building.
