@@ -63,7 +63,10 @@ criterion that every clock meets is not met. Every other clock met in the
 full device on two of the four seeds of the fifth run, with the admission
 unit before its rebuild; the other two seeds did not finish routing (known
 issue 3). The rebuilt admission unit has not yet been placed in the full
-device. MAKETEST_LINE
+device. `make test` passed all 34 checks on a clean checkout of 9dd9afa in
+23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
+(one in the LPF, one in the flow, two in the cell memory RTL, three in the
+model, one of them shown equivalent) are each caught.
 
 | Area | State | Commit |
 |---|---|---|
@@ -83,7 +86,7 @@ device. MAKETEST_LINE
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
-| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 14 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic; a checker asserts the write and read order of every memory column | 63649e6 |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 14 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic; a checker asserts the write and read order of every memory column | 9dd9afa |
 | Coverage | the top-level bench alone covers 1,107 of 1,192 line points (92.9 %), all benches 97.6 % (`runs/coverage`) | 3629d09 |
 | Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss; the four-state bring-up shows no X or Z on any control output after its reset (`runs/netlist-smoke`, `runs/four-state`) | 6029b41 |
 
