@@ -602,7 +602,9 @@ after the clock returns, so the whole stop gives one plane-down and one
 plane-up event in ``INT_STATUS`` and raises the epoch by one.
 
 ``CLOCK_STATUS`` bits 0 to 3 are the lock of the ``core`` PLL, the ``tx``
-PLL, the plane 1 PLL and the plane 3 PLL, and bit 8 is line up.
+PLL, the plane 1 PLL and the plane 3 PLL, and bit 8 is line up. Bit 0 always
+reads 1, because the register block is held in reset while the ``core`` PLL
+is unlocked.
 
 Counters
 ~~~~~~~~

@@ -98,7 +98,8 @@ I/O settings
   (``DIFFRESISTOR=100``), so the board needs no resistor at the receiver.
 * LVDS outputs have no settings beyond ``IO_TYPE=LVDS``.
 * ``rst_n`` and ``qspi_cs_n`` have the internal pull-up, so an unconnected
-  host leaves the device in reset and the QSPI port deselected.
+  host leaves the QSPI port deselected and ``rst_n`` high. The board must
+  drive ``rst_n`` low at power-up (see the clock and reset plan).
 
 Pin table
 ---------

@@ -15,6 +15,7 @@ and drains 4.8 Gb/s to the line side. A host uses QSPI registers.
 | `doc/interface.rst` | ports, QSPI protocol and its timing budget, register map, outcomes of racing requests |
 | `doc/link_budgets.rst` | timing budgets of the fabric receive, line transmit and pause transmit LVDS links |
 | `doc/pins.rst` | pin and bank plan, floorplan, hold analysis assumptions |
+| `doc/clocks_resets.rst` | every clock with its source, PLL settings and constraint, every reset with its synchronizer and release order, what the board provides |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `doc/reference_model.rst` | the bit-exact model of `core`, its trace and result formats |
 | `doc/murphi_models.rst` | the two Murphi models of the reorder protocol |
