@@ -63,8 +63,9 @@ which routes at 53 MHz alone against 120 MHz (known issue 1), so the release
 criterion that every clock meets is not met. Every other clock met in the
 full device on two of the four seeds of the fifth run, with the admission
 unit before its rebuild; the other two seeds did not finish routing (known
-issue 3). The rebuilt admission unit has not yet been placed in the full
-device. `make test` passed all 34 checks on a clean checkout of 9dd9afa in
+issue 3). With the rebuilt admission unit the device is 89 % full, `core`
+is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
+routing (`runs/full-device-7`). `make test` passed all 34 checks on a clean checkout of 9dd9afa in
 23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
 model, one of them shown equivalent) are each caught.
@@ -84,6 +85,7 @@ model, one of them shown equivalent) are each caught.
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
 | Whole device | 67,074 of 83,640 LUT after packing, 19,327 flip-flops, 159 of 208 EBR, 4 PLL, 6 DCC; seeds 2 and 4 route with `tx` at 151.1 and 166.4 MHz and every plane at 151.6 to 193.8 MHz, `core` 10.2 and 10.4 MHz; seeds 1 and 3 did not finish routing (`runs/full-device-5`) | a353296 |
+| Whole device, rebuilt admission | 74,500 of 83,640 LUT after packing (89 %), 24,403 flip-flops, 160 EBR; placement estimates `core` 32.7 to 37.2 MHz and `tx` 116.9 to 144.1 MHz; router2 did not converge on any seed (`runs/full-device-7`) | 9dd9afa |
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
@@ -125,7 +127,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
    the muxes beside their EBR by region did not route seeds 1 and 3, and
    none is committed (`runs/full-device-6`). The memory write path is also
    routed at up to 14.5 ns on seed 2, which nothing times while `core`
-   misses because of admission.
+   misses because of admission. With the rebuilt admission unit the design
+   packs to 74,500 of 83,640 logic cells (89 %), and in the seventh run no
+   seed routed: router2 came down to 2,447 to 7,542 overused wires and rose
+   again on every seed before the runs were stopped (`runs/full-device-7`).
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
