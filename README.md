@@ -91,7 +91,7 @@ model, one of them shown equivalent) are each caught.
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 14 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic; a checker asserts the write and read order of every memory column | 9dd9afa |
 | Coverage | the top-level bench alone covers 1,107 of 1,192 line points (92.9 %), all benches 97.6 % (`runs/coverage`) | 3629d09 |
-| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss; the four-state bring-up shows no X or Z on any control output after its reset (`runs/netlist-smoke`, `runs/four-state`) | 6029b41 |
+| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (6029b41); the four-state bring-up shows no X or Z on any control output after its reset, rerun with the rebuilt admission unit (d0a1fe0, 786 registers without reset listed) (`runs/netlist-smoke`, `runs/four-state`) | 6029b41, d0a1fe0 |
 
 ## Known issues
 
@@ -165,7 +165,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
    with the model, the host counters and the memory order checker are RTL
    only, and it runs two-state with zero delay. Its smoke steps are a copy of
    the top-level bench's and are kept in step by hand. The four-state run
-   covers bring-up only; 668 registers without reset feed control outputs,
+   covers bring-up only; 786 registers without reset feed control outputs,
    none of them reaches an output as X. Nothing proves the netlist equal to
    the RTL (ABC9's `&mfs` and `&verify` are off for run time).
 9. No top-level run produced a target wait long enough to overlap a

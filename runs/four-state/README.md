@@ -119,3 +119,21 @@ frame register kept shifting the zeros of its reset and the pins stayed at
   are only listed.
 - `line_up` is driven by the `tx` framer and is judged against `tx_rst`,
   while the interface note places it in the `core` domain.
+
+## Rerun with the rebuilt admission unit
+
+`make four-state` was run again on commit d0a1fe0, with the admission unit
+on its registered compare grid and the PLL planes' new clocking. It passes:
+no X or Z on any monitored control output after its domain's reset, and the
+bring-up case delivers its cells with no loss. The unit's extra pipeline
+registers raise the count of registers without reset in the cone of the
+control outputs from 668 to 786.
+
+```
+PASS bringup
+PASS xcheck
+INFO xcheck registers: 786 registers without reset in the cone of the control outputs, 387 X when their domain left reset, 68 still X at the end
+```
+
+The planted faults of the four-state check were not run again here; the
+suite runs them (`make four-state-bad`).
