@@ -90,7 +90,7 @@ model, one of them shown equivalent) are each caught.
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 14 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic; a checker asserts the write and read order of every memory column | 9dd9afa |
-| Coverage | the top-level bench alone covers 1,107 of 1,192 line points (92.9 %), all benches 97.6 % (`runs/coverage`) | 3629d09 |
+| Coverage | the top-level bench alone covers 94.2 % of 1,500 line points (d0a1fe0); all benches 97.6 % on the RTL before the admission rebuild (3629d09) (`runs/coverage`) | d0a1fe0 |
 | Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (6029b41); the four-state bring-up shows no X or Z on any control output after its reset, rerun with the rebuilt admission unit (d0a1fe0, 786 registers without reset listed) (`runs/netlist-smoke`, `runs/four-state`) | 6029b41, d0a1fe0 |
 
 ## Known issues

@@ -227,3 +227,13 @@ PASS coverage: total 92.9% of 1192 points, at least 90.0%
 |---|---|
 | before the new cases | 1,057 of 1,192, 88.7 % |
 | after | 1,107 of 1,192, 92.9 % |
+
+## Top-level bench with the rebuilt admission unit
+
+`make coverage-top` was run again on commit d0a1fe0, with the rebuilt
+admission unit, the reorder engine's bitmap RAM, the PLL planes' new
+clocking and the `rates` case. The top-level bench alone covers 94.2 % of
+1,500 line points (92.9 % of 1,192 before). Of the admission files,
+`admit.v` has 150 of 154 points, `admit_config.v` 114 of 127 and
+`admit_margin.v` 39 of 45; the free lists and targets are covered in full.
+`make coverage` over every bench was not run again.
