@@ -65,7 +65,7 @@ full device on two of the four seeds of the fifth run, with the admission
 unit before its rebuild; the other two seeds did not finish routing (known
 issue 3). With the rebuilt admission unit the device is 89 % full, `core`
 is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
-routing (`runs/full-device-7`). `make test` passed all 34 checks on a clean checkout of 9dd9afa in
+routing (`runs/full-device-7`). `make test` passed all 34 checks on a clean checkout of c51515f in
 23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
 model, one of them shown equivalent) are each caught.
