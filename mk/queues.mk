@@ -78,7 +78,7 @@ queues-test-bad: $(addprefix $(QUEUES_BUILD)/bad-,$(addsuffix .log,$(QUEUES_BAD_
 	@echo "queues: $(words $(QUEUES_BAD_SED) $(QUEUES_BAD_DUMP)) planted faults detected"
 
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
-QUEUES_SEEDS := 1 2
+QUEUES_SEEDS := 1 2 3
 
 $(QUEUES_BUILD)/class_queues_ooc.json: $(QUEUES_RTL) tb/queues/class_queues_ooc.v
 	@mkdir -p $(dir $@)
@@ -97,7 +97,12 @@ $(QUEUES_BUILD)/pnr-%.json: $(QUEUES_BUILD)/class_queues_ooc.json $(QUEUES_BUILD
 		--json $< --pre-pack $(QUEUES_BUILD)/clocks.py --write $@ \
 		--report $(QUEUES_BUILD)/report-$*.json -l $(QUEUES_BUILD)/pnr-$*.log
 
+# nextpnr writes its JSON even when the clock misses, so the routed line of
+# every log is judged again here, or a second make would pass a missed seed.
 queues-ooc: $(QUEUES_SEEDS:%=$(QUEUES_BUILD)/pnr-%.json)
 	$(PYTHON) tb/queues/draw_placement.py $(QUEUES_BUILD)/pnr-1.json $(QUEUES_BUILD)/placement.png
-	@for seed in $(QUEUES_SEEDS); do echo "seed $$seed:"; \
-		grep -E 'Max frequency for clock' $(QUEUES_BUILD)/pnr-$$seed.log | tail -n 1; done
+	@status=0; for seed in $(QUEUES_SEEDS); do \
+		line=$$(grep -E 'Max frequency for clock' $(QUEUES_BUILD)/pnr-$$seed.log | tail -n 1); \
+		echo "seed $$seed: $$line"; \
+		echo "$$line" | grep -q 'PASS at' || status=1; \
+	done; test $$status -eq 0 || { echo "queues-ooc: a seed missed its clock"; exit 1; }

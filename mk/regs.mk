@@ -2,7 +2,7 @@ REGS_RTL   := rtl/core/qspi_slave.v rtl/core/regs.v
 REGS_TB    := tb/regs/tb_regs.v
 REGS_BUILD := $(BUILD)/regs
 REGS_FAULTS := $(basename $(notdir $(wildcard tests/cases/regs/*.sed)))
-REGS_SEEDS := 1 2
+REGS_SEEDS := 1 2 3
 
 .PHONY: regs-lint regs-test regs-fault regs-ooc
 
@@ -31,19 +31,41 @@ $(REGS_BUILD)/fault/%.detected: tests/cases/regs/%.sed $(REGS_RTL) $(REGS_TB)
 	grep -qx FAIL $(REGS_BUILD)/fault/$*/tb.log
 	grep -c ERROR $(REGS_BUILD)/fault/$*/tb.log > $@
 
-# Out-of-context synthesis and placement at 120 MHz, seeds side by side.
+# OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
+# The register block with its QSPI slave, and the plane monitor with its clock
+# restart sequencers, each on seeds 1 to 3 side by side. nextpnr exits non-zero
+# on a missed clock, and the last "Max frequency" line of a log is the routed
+# one (the first is the placement estimate), so both are checked.
+REGS_OOC := $(REGS_BUILD)/ooc
+REGS_OOC_MHZ ?= 120
+REGS_OOC_DESIGNS := regs plane_monitor
+REGS_OOC_RTL_regs := $(REGS_RTL)
+REGS_OOC_RTL_plane_monitor := rtl/core/plane_monitor.v rtl/io/rx_clock_restart.v
+
 regs-ooc:
-	@mkdir -p $(REGS_BUILD)/ooc
-	yosys -q -l $(REGS_BUILD)/ooc/synth.log \
-		-p "read_verilog $(REGS_RTL); synth_ecp5 -top regs -json $(REGS_BUILD)/ooc/regs.json; tee -o $(REGS_BUILD)/ooc/stat.txt stat"
-	for seed in $(REGS_SEEDS); do \
-		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed $$seed \
-			--json $(REGS_BUILD)/ooc/regs.json --write $(REGS_BUILD)/ooc/routed_$$seed.json \
-			--report $(REGS_BUILD)/ooc/report_$$seed.json --log $(REGS_BUILD)/ooc/pnr_$$seed.log \
-			> /dev/null 2>&1 & \
-	done; wait
-	for seed in $(REGS_SEEDS); do \
-		grep -q "Max frequency for clock.*PASS at 120" $(REGS_BUILD)/ooc/pnr_$$seed.log || exit 1; \
-		grep "Max frequency for clock" $(REGS_BUILD)/ooc/pnr_$$seed.log | tail -1; \
+	@mkdir -p $(REGS_OOC)
+	@set -e; for design in $(REGS_OOC_DESIGNS); do \
+		case $$design in \
+			regs) rtl="$(REGS_OOC_RTL_regs)" ;; \
+			*) rtl="$(REGS_OOC_RTL_plane_monitor)" ;; \
+		esac; \
+		yosys -q -l $(REGS_OOC)/$${design}_synth.log -p "read_verilog $$rtl; \
+			synth_ecp5 -top $$design -json $(REGS_OOC)/$$design.json; tee -q -o $(REGS_OOC)/$${design}_stat.txt stat"; \
 	done
-	$(PYTHON) runs/regs-ooc/draw_placement.py $(REGS_BUILD)/ooc/routed_1.json $(REGS_BUILD)/ooc/placement.png
+	@status=0; for design in $(REGS_OOC_DESIGNS); do \
+		pids=""; \
+		for seed in $(REGS_SEEDS); do \
+			nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(REGS_OOC_MHZ) \
+				--seed $$seed --json $(REGS_OOC)/$$design.json \
+				--write $(REGS_OOC)/$${design}_routed_$$seed.json --report $(REGS_OOC)/$${design}_report_$$seed.json \
+				--log $(REGS_OOC)/$${design}_pnr_$$seed.log > /dev/null 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+		for seed in $(REGS_SEEDS); do \
+			line=$$(grep "Max frequency for clock" $(REGS_OOC)/$${design}_pnr_$$seed.log | tail -n 1); \
+			echo "$$design seed $$seed: $$line"; \
+			echo "$$line" | grep -q "PASS at $(REGS_OOC_MHZ)" || status=1; \
+		done; \
+	done; test $$status -eq 0 || { echo "regs-ooc: a design missed $(REGS_OOC_MHZ) MHz or nextpnr failed"; exit 1; }
+	$(PYTHON) runs/regs-ooc/draw_placement.py $(REGS_OOC)/regs_routed_1.json $(REGS_OOC)/placement.png

@@ -435,7 +435,9 @@ module regs (
 
     // HIGH-WATER MARKS
     // A write loads the mark, and the mark never reads below the use seen in
-    // the same cycle.
+    // the same cycle. The use is compared with the written word and with the
+    // mark side by side, so the address decode only picks the result and stays
+    // off the carry chains.
     wire [8*12-1:0] hwm_total_value;
     wire [8*12-1:0] hwm_headroom_value;
     wire [8*7-1:0]  hwm_window_value;
@@ -452,9 +454,16 @@ module regs (
 
             wire [11:0] headroom_use  = use_headroom[12*i +: 12];
             wire [6:0]  window_seen   = (window_span_valid && window_span_class == CLASS) ? window_span : 7'd0;
-            wire [11:0] total_base    = (bus_write && a == TOTAL_ADDRESS) ? bus_write_data[11:0] : total_mark;
-            wire [11:0] headroom_base = (bus_write && a == HEADROOM_ADDRESS) ? bus_write_data[11:0] : headroom_mark;
-            wire [6:0]  window_base   = (bus_write && a == WINDOW_ADDRESS) ? bus_write_data[6:0] : window_mark;
+            wire        total_write    = bus_write && a == TOTAL_ADDRESS;
+            wire        headroom_write = bus_write && a == HEADROOM_ADDRESS;
+            wire        window_write   = bus_write && a == WINDOW_ADDRESS;
+
+            wire [11:0] total_kept      = total_use > total_mark ? total_use : total_mark;
+            wire [11:0] total_loaded    = total_use > bus_write_data[11:0] ? total_use : bus_write_data[11:0];
+            wire [11:0] headroom_kept   = headroom_use > headroom_mark ? headroom_use : headroom_mark;
+            wire [11:0] headroom_loaded = headroom_use > bus_write_data[11:0] ? headroom_use : bus_write_data[11:0];
+            wire [6:0]  window_kept     = window_seen > window_mark ? window_seen : window_mark;
+            wire [6:0]  window_loaded   = window_seen > bus_write_data[6:0] ? window_seen : bus_write_data[6:0];
 
             always @(posedge clk) begin
                 total_use <= use_reserve[12*i +: 12] + use_pool[12*i +: 12] + headroom_use;
@@ -463,9 +472,9 @@ module regs (
                     headroom_mark <= 12'd0;
                     window_mark <= 7'd0;
                 end else begin
-                    total_mark <= total_use > total_base ? total_use : total_base;
-                    headroom_mark <= headroom_use > headroom_base ? headroom_use : headroom_base;
-                    window_mark <= window_seen > window_base ? window_seen : window_base;
+                    total_mark <= total_write ? total_loaded : total_kept;
+                    headroom_mark <= headroom_write ? headroom_loaded : headroom_kept;
+                    window_mark <= window_write ? window_loaded : window_kept;
                 end
             end
 

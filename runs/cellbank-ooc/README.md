@@ -1,5 +1,31 @@
 # Cell bank and departure read, out of context
 
+## Rerun on 7a054ea
+
+Neither `cell_bank.v` nor `cell_read.v` nor the Hsiao modules changed after
+7585d74, the commit of the record below. We ran `make cellbank-ooc` again on
+7a054ea, seeds 1 to 3, and every figure came out as recorded, to the last
+digit. The six banks with the read path (`make cellbank-memory-ooc`) were not
+run again.
+
+| design | seed | Fmax MHz, 7585d74 | Fmax MHz, 7a054ea | LUT4 / FF after synthesis | placed LUT / FF |
+|---|---|---|---|---|---|
+| cell_bank | 1 | 228.5 | 228.5 | 1,674 / 566 | 1,676 / 566 |
+| cell_bank | 2 | 229.7 | 229.7 | 1,674 / 566 | 1,676 / 566 |
+| cell_bank | 3 | 227.2 | 227.2 | 1,674 / 566 | 1,676 / 566 |
+| cell_read | 1 | 183.7 | 183.7 | 490 / 356 | 491 / 356 |
+| cell_read | 2 | 190.3 | 190.3 | 490 / 356 | 491 / 356 |
+| cell_read | 3 | 194.9 | 194.9 | 490 / 356 | 491 / 356 |
+
+The worst paths are those named below. In `cell_bank` a write chain plane
+register (or a registered write bus bit on seed 3) goes through the 4:1 plane
+mux of column 8 to a DP16KD data input, 4.35 to 4.40 ns with 3.5 ns of
+routing. In `cell_read` the syndrome register goes through the correction to
+the error address and event registers, 5.13 to 5.44 ns with 3.5 to 3.8 ns of
+routing.
+
+## Earlier record, 7585d74
+
 The cell memory is now written and read one 72-bit word per cycle. A bank is
 nine columns of two DP16KD, one column per stored word. Each bank registers
 the four 72-bit plane write buses beside it every cycle, and every column has

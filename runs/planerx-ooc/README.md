@@ -1,5 +1,38 @@
 # Receive plane out of context
 
+## Rerun on 7a054ea
+
+`plane_rx.v` changed after the record below (e9c1974, an eye of 21 taps for
+training, and 144f8f7, the PLL planes' edge clock from their pin), while
+`plane_fifo.v`, which holds the `core_clk` side, did not. We ran
+`make planerx-ooc` again on 7a054ea. The `build/planerx` folder had to be
+made by hand first, because the synthesis rule writes its log there before
+any rule creates it.
+
+| seed | `core_clk` MHz (120), before | `core_clk` MHz, now | `rx_clk` MHz (200), before | `rx_clk` MHz, now |
+|---|---|---|---|---|
+| 1 | 157.36 | 159.36 | 237.08 | 253.61 |
+| 2 | 157.75 | 159.46 | 244.74 | 245.40 |
+| 3 | 158.91 | 158.78 | 252.59 | 267.31 |
+
+The before columns are the last result below, taken on bcbfdf1.
+
+| resource | before | now |
+|---|---|---|
+| TRELLIS_COMB after packing | 2,468 | 2,486 |
+| TRELLIS_FF | 2,073 | 2,073 |
+| DP16KD | 2 | 2 |
+| LUT4 / PFUMX / L6MUX21 / CCU2C, flat synthesis | 1,726 / 115 / 12 / 242 | 1,736 / 118 / 12 / 246 |
+
+The `core_clk` side is still led by the read port of the FIFO RAM into the
+assembly register `cell_data`, 6.27 to 6.30 ns, of which 4.44 ns is the
+DP16KD clock to output with its output register off. On `rx_clk` the worst
+paths are the state into `fails_second` (3.94 ns, seed 1), the idle pattern
+flag into `sightings` (4.08 ns, seed 2) and the timer into `offset`
+(3.74 ns, seed 3).
+
+## Earlier record, bcbfdf1
+
 One receive plane (`plane_rx` and `plane_fifo`, wrapped by `tb/rx/plane_ooc.v`) is synthesized with `synth_ecp5` and placed and routed with `nextpnr-ecp5 --out-of-context` on the LFE5U-85F, speed grade 8. Both clocks are constrained in the same run from a pre-pack script, `rx_clk` at 200 MHz and `core_clk` at 120 MHz, a third over the 150 MHz and 90 MHz they run at. The shared `rtl/ecc/hsiao_encode.v` is used.
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1.

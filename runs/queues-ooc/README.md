@@ -1,5 +1,44 @@
 # Class queues, out-of-context run
 
+## Rerun on 7a054ea
+
+The queues gained the departure block, the next-departure outputs and a
+32-entry discard queue (1d47aad) after the record below was taken, so we ran
+`make queues-ooc` again on 7a054ea with the queue RTL unchanged. The target
+now runs seeds 1 to 3, and it judges the routed line of every log each time
+it runs. Before, a seed that missed failed only the first `make`, because
+nextpnr still writes its JSON and a second `make` found it up to date. With a
+150 MHz clock file the target now fails on every call. For the before column we synthesized the queues and
+wrapper of 4285b2a and ran them through the same commands on the same three
+seeds. Seeds 1 and 2 reproduce the older record to the digit.
+
+| seed | before (4285b2a) MHz | now (7a054ea) MHz |
+|---|---|---|
+| 1 | 135.85 | 135.24 |
+| 2 | 131.58 | 136.33 |
+| 3 | 127.63 | 120.76 |
+
+Every seed meets 120 MHz, seed 3 with only 0.6 % to spare.
+
+| | before | now |
+|---|---|---|
+| LUT4 / FF, wrapper after synthesis | 1,337 / 649 | 1,314 / 659 |
+| TRELLIS_COMB / FF, placed | 1,703 / 649 | 1,758 / 659 |
+| DP16KD | 3 | 3 |
+| TRELLIS_DPR16X4 (discard queue) | 0 | 8 |
+
+The worst path of seeds 1 and 2 still runs from an `occupied` flag through
+the weighted-class search into `departure_pointer` (7.39 and 7.34 ns, 1.8 ns
+of logic, 4 LUT levels and 3 wide-mux stages). On seed 3 it runs from
+`occupied` through the same search into the round robin class `current`
+(8.28 ns, 2.18 ns logic and 6.10 ns routing, 3 LUT levels and 6 wide-mux
+stages). In the routed netlist the search shares its cells with
+`line_take`, which now also takes `departure_block`, and on seed 3 these
+cells are placed far apart. Nothing was changed because every seed meets the
+target, but the margin is too thin to count on in the full device.
+
+## Earlier record, 4285b2a
+
 The class queues (`rtl/core/class_queues.v` with its scheduler and next-pointer
 RAM) were synthesized alone and placed and routed out of context at 120 MHz,
 a third above the 90 MHz `core` clock. The wrapper `tb/queues/class_queues_ooc.v`

@@ -1,5 +1,81 @@
 # Register block out of context
 
+## Rerun on 7a054ea
+
+`regs.v` changed after the record below (the lossless loss input, the
+clamps of `hysteresis` and the down timeout, and the two-flop synchronizers
+of the PLL lock levels in b9ebf4c), so we ran
+the target again on 7a054ea. It now runs seeds 1 to 3 and also times
+`plane_monitor` with its four `rx_clock_restart` sequencers, which no target
+timed before. It judges the routed "Max frequency" line and the exit status of
+every nextpnr run, where it used to accept any line with a pass, including
+the placement estimate. Run at 400 MHz on the plane monitor it fails on every
+seed, as it should.
+
+On the unchanged `regs.v` seed 3 missed at 118.84 MHz. Every seed ended on
+a host write into a high-water mark. The path runs from `bus_address` through
+the write decode, which chose between the written word and the mark, and
+then through the 12-bit compare with the use into the mark:
+
+```
+seed 1  host.bus_address -> 6 LUT levels and a carry chain -> mark[6].headroom_mark   8.28 ns, 5.95 ns routing
+seed 2  host.bus_address -> 7 LUT levels and a carry chain -> mark[7].total_mark      7.80 ns, 5.23 ns routing
+seed 3  host.bus_address -> 7 LUT levels and a carry chain -> mark[6].headroom_mark   8.42 ns, 5.91 ns routing
+```
+
+The fix compares the use with the written word and with the mark side by
+side, and the decode only selects between the two results, so it no longer
+feeds the carry chains. The marks take the same value in every cycle.
+Yosys `equiv_make` and `equiv_simple -seq 2` prove all 3,792 matched signals
+of the old and new block equal, and the same check fails with 192 unproven
+signals when the select of one mark is swapped. This check was run by hand
+and is not a target.
+
+| seed | before (7a054ea) MHz | after MHz |
+|---|---|---|
+| 1 | 120.85 | 137.34 |
+| 2 | 128.29 | 129.68 |
+| 3 | 118.84, miss | 130.60 |
+
+| `regs` | before | after |
+|---|---|---|
+| LUT4 / CCU2C / PFUMX / L6MUX21 | 4,002 / 494 / 444 / 127 | 3,844 / 614 / 362 / 79 |
+| FF | 1,746 | 1,746 |
+| TRELLIS_COMB, placed | 5,352 | 5,530 |
+| DP16KD | 1 | 1 |
+
+Most of the 120 extra CCU2C are the second compare of each mark. The worst paths
+now lie in the read path:
+
+```
+seed 1  execute_address -> forwarding compare, 32-bit sum -> bus_read_data   7.28 ns, 4.58 ns routing
+seed 2  read_address -> register word decode (7 LUT levels) -> read_word_2    7.71 ns, 5.77 ns routing
+seed 3  execute_address -> forwarding compare, 32-bit sum -> bus_read_data   7.66 ns, 5.03 ns routing
+```
+
+Against the older record (123.9 and 124.0 MHz on seeds 1 and 2, 3,995 LUT4,
+1,742 FF, 5,347 placed) the block has eight flip-flops more for the PLL lock
+synchronizers and four fewer in `hysteresis`, whose upper bits are now
+constant.
+
+The plane monitor meets 120 MHz with a wide margin. Its worst paths are the
+step counter of a restart sequencer into `hold` (3.50 ns) and the decrement
+of `reset_hold` (3.04 and 3.26 ns).
+
+| `plane_monitor` | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| Fmax MHz | 285.71 | 329.49 | 307.03 |
+
+It takes 184 LUT4, 24 CCU2C, 41 PFUMX, 8 L6MUX21 and 124 FF after
+synthesis, and 266 TRELLIS_COMB once placed. As with `regs`, the module
+is placed without port registers, so paths from its inputs are not timed.
+
+Checks on the changed block: `make regs-test` (1,054 checks, 0 errors),
+`make regs-fault` (all 3 planted faults detected), `make regs-lint` and
+`make top-smoke` pass. `placement.png` is redrawn from seed 1 of this run.
+
+## Earlier record, f104cec
+
 `make regs-ooc` synthesizes `regs` (with `qspi_slave`) by `synth_ecp5` and
 places and routes it by `nextpnr-ecp5 --out-of-context` on the LFE5U-85F,
 speed grade 8, at 120 MHz, seeds 1 and 2 side by side. The target is a third

@@ -1,5 +1,30 @@
 # Transmit side, out-of-context run
 
+## Rerun on 7a054ea
+
+The line FIFO changed after this record (0ea6fd5, a start judged on the ready
+flag of the decision cycle), so we ran `make txside-ooc TXSIDE_SEEDS="1 2 3"`
+again on 7a054ea. The `core_clk` side is the one `core` depends on.
+
+| seed | `core_clk` MHz (120), before | `core_clk` MHz, now | `tx_clk` MHz (200), before | `tx_clk` MHz, now |
+|---|---|---|---|---|
+| 1 | 226.8 | 226.1 | 235.5 | 237.7 |
+| 2 | 232.8 | 235.8 | 242.8 | 224.5 |
+| 3 | 240.2 | 230.9 | 209.8 | 224.5 |
+
+The before columns are the record below, taken on e3829b4. Placed, the unit
+takes 836 TRELLIS_COMB and 557 TRELLIS_FF (834 and 556 before) and 2 DP16KD.
+Synthesis gives 812 LUT4, 69 PFUMX, 6 L6MUX21, 7 CCU2C and 557 FF.
+
+The worst `core_clk` path runs from the ready flag of the line FIFO
+(`ready_seen` on seed 1, the synchronized acknowledge on seeds 2 and 3)
+through the start decision and the next write pointer into `can_accept_cell`,
+4.24 to 4.42 ns with 2.7 to 3.1 ns of routing. The `tx_clk` side is led by
+the framer (`selected` into `word_share`, 4.21 ns on seed 1, and the
+synchronized FIFO pointer into `next_uncorrectable`, 4.45 ns on seed 3).
+
+## Earlier record, e3829b4
+
 The run synthesizes `tx_side` (line FIFO, line framer and the four pause
 transmitters) with `synth_ecp5` and places and routes it with
 `nextpnr-ecp5 --out-of-context` on the LFE5U-85F, speed grade 8. We constrain
