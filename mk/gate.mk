@@ -33,7 +33,9 @@ endef
 GATE_CELLS_DIR := $(shell yosys-config --datdir)/ecp5
 GATE_CONTROL_PORTS := o:fab_pause o:fab_pause_clk o:line_data o:line_clk o:line_up o:irq_n o:plane_up o:alarm o:qspi_io
 
-$(FOURSTATE_BUILD)/cone.json: $(GATE_RTL)
+$(eval $(call content_stamp,four-state/cone-inputs,$(GATE_RTL)))
+
+$(FOURSTATE_BUILD)/cone.json: $(BUILD)/four-state/cone-inputs.sha
 	@mkdir -p $(dir $@)
 	yosys -q -l $(FOURSTATE_BUILD)/cone.log -p "read_verilog -DNO_INCLUDES $(GATE_RTL); \
 	  read_verilog -lib $(GATE_CELLS_DIR)/cells_bb.v; read_verilog -lib -I$(GATE_CELLS_DIR) $(GATE_CELLS_DIR)/cells_sim.v; \

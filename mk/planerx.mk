@@ -164,7 +164,10 @@ planerx-restart-bad: $(PLANERX_RESTART_BAD:%=$(PLANERX_BUILD)/bad-%.log)
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 PLANERX_SEEDS := 1 2 3
 
-$(PLANERX_BUILD)/plane_ooc.json: $(PLANERX_RTL) $(PLANERX_ENCODER) tb/rx/plane_ooc.v
+$(eval $(call content_stamp,planerx/ooc-inputs,$(PLANERX_RTL) $(PLANERX_ENCODER) tb/rx/plane_ooc.v))
+
+$(PLANERX_BUILD)/plane_ooc.json: $(BUILD)/planerx/ooc-inputs.sha
+	@mkdir -p $(dir $@)
 	yosys -q -l $(PLANERX_BUILD)/synth.log \
 		-p "read_verilog $(PLANERX_RTL) $(PLANERX_ENCODER) tb/rx/plane_ooc.v" \
 		-p "synth_ecp5 -top plane_ooc -json $@" \

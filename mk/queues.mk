@@ -80,7 +80,9 @@ queues-test-bad: $(addprefix $(QUEUES_BUILD)/bad-,$(addsuffix .log,$(QUEUES_BAD_
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 QUEUES_SEEDS := 1 2 3
 
-$(QUEUES_BUILD)/class_queues_ooc.json: $(QUEUES_RTL) tb/queues/class_queues_ooc.v
+$(eval $(call content_stamp,queues/ooc-inputs,$(QUEUES_RTL) tb/queues/class_queues_ooc.v))
+
+$(QUEUES_BUILD)/class_queues_ooc.json: $(BUILD)/queues/ooc-inputs.sha
 	@mkdir -p $(dir $@)
 	yosys -q -l $(QUEUES_BUILD)/synth.log \
 		-p "read_verilog $(QUEUES_RTL) tb/queues/class_queues_ooc.v" \

@@ -93,7 +93,9 @@ reorder-test-bad: $(REORDER_BAD:%=$(REORDER_BUILD)/bad-%.log)
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 REORDER_SEEDS := 1 2 3
 
-$(REORDER_BUILD)/reorder_ooc.json: $(REORDER_RTL) tb/reorder/reorder_ooc.v
+$(eval $(call content_stamp,reorder/ooc-inputs,$(REORDER_RTL) tb/reorder/reorder_ooc.v))
+
+$(REORDER_BUILD)/reorder_ooc.json: $(BUILD)/reorder/ooc-inputs.sha
 	@mkdir -p $(dir $@)
 	yosys -q -l $(REORDER_BUILD)/synth.log \
 		-p "read_verilog $(REORDER_RTL) tb/reorder/reorder_ooc.v" \
