@@ -81,9 +81,9 @@ model, one of them shown equivalent) are each caught.
 | Admission (`admit`) | registered compare grid, equal to the model cycle by cycle; alone 52.7 to 53.4 MHz against 120, 23,954 LUT4 against an estimate of about 9,000 (`runs/admit-ooc`) | 797c08d |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, gap timer stamped 11 cycles early, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
-| Class queues and scheduler | equal to the model; alone 132 to 136 MHz against 120 (`runs/queues-ooc`) | 4285b2a |
+| Class queues and scheduler | equal to the model; alone 120.8 to 136.3 MHz against 120, seed 3 with 0.6 % to spare (`runs/queues-ooc`) | 7a054ea |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
-| Registers and QSPI | 1,054 checks pass; alone 124 MHz against 120 (`runs/regs-ooc`) | f104cec |
+| Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | d24ab41 |
 | Whole device | 67,074 of 83,640 LUT after packing, 19,327 flip-flops, 159 of 208 EBR, 4 PLL, 6 DCC; seeds 2 and 4 route with `tx` at 151.1 and 166.4 MHz and every plane at 151.6 to 193.8 MHz, `core` 10.2 and 10.4 MHz; seeds 1 and 3 did not finish routing (`runs/full-device-5`) | a353296 |
 | Whole device, rebuilt admission | 74,500 of 83,640 LUT after packing (89 %), 24,403 flip-flops, 160 EBR; placement estimates `core` 32.7 to 37.2 MHz and `tx` 116.9 to 144.1 MHz; router2 did not converge on any seed (`runs/full-device-7`) | 9dd9afa |
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
