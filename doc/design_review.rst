@@ -95,7 +95,13 @@ marked open and is also in the known issues of the README.
      - medium
      - ``sum(G) + max(P, pool) + sum(max(H, h)) <= 3072`` kept at every
        instant. A fall applies at once, a rise waits with a pending bit.
-     - Model test ``test_r8_pool_shrink_then_reserve_rise`` (passes). Testbench case: open
+     - Model test ``test_r8_pool_shrink_then_reserve_rise`` (passes). Top-level case ``r8``
+       (``make top-planes-r8``, pass): the fall of P applies at once with the
+       pool at 1,610, the rise of G7 reads pending over the host port and in
+       ``CONFIG_PENDING`` and applies eight cycles after it first fits, no
+       arrival waits, no lossless loss and the memory sum at most 3,072 in
+       every cycle. ``make top-review-bad`` fails it with every rise let fit
+       at once (pass)
    * - R9
      - Four chained admit slices with bank choice are about 12.6 ns against
        11.1 ns, plus 4.5 ns of route to the banks.
@@ -342,8 +348,12 @@ marked open and is also in the known issues of the README.
        cases) and ``test_r11_headroom_cell_of_the_cycle_before_is_not_seen``
        (pass); the model asserts that no counter goes below zero, and the
        model test bench checks every departure's region. The admission unit
-       bench matches the model cycle by cycle (pass). No top-level case
-       drives the consecutive departures at ``p = 1`` on purpose: open
+       bench matches the model cycle by cycle (pass). Top-level case ``r11``
+       (``make top-planes-r11``, pass): class 4 departs in consecutive cycles
+       from ``g, p, h = 3, 1, 0`` and from ``3, 0, 1``, taking the pool or
+       headroom cell and then the reserve, with no counter below zero in any
+       cycle. ``make top-review-bad`` fails it with the departure in flight
+       left out of the region choice (pass)
    * - R12
      - ``P = 2,008``, ``G7 = 1,024`` held full by a starved lossy class,
        ``H0 = 40``. The host writes ``G7 = 0`` and then ``G6 = 1,024``. If
@@ -355,7 +365,13 @@ marked open and is also in the known issues of the README.
        admission hold.
      - Model test ``test_r12_fall_of_g_keeps_cells_counted`` (pass: no wait,
        no lossless loss, the invariant every cycle, the rise applied eight
-       cycles after it fits). The top-level R8 case: open
+       cycles after it fits). Top-level case ``r12`` (``make
+       top-planes-r12``, pass): the fall of G7 moves its 1,024 cells into pool
+       use (pool 2,176 against P = 2,008), the rise of G6 waits pending, read
+       over the host port and ``CONFIG_PENDING``, while 336 class 6 arrivals
+       are dropped, and applies eight cycles after it fits. No arrival waits
+       and no lossless cell is lost. ``make top-review-bad`` fails it with a
+       stuck pool total (pass)
    * - R13
      - With XOFF formed from the state after cycle *t* - 1, a fourth arrival
        that takes a class's pool margin to zero in cycle *t* leaves XOFF
@@ -374,8 +390,13 @@ marked open and is also in the known issues of the README.
      - Already handled: a plane with no valid pause frame for 400 ns takes
        no new cells, so no source sprays while every plane is silent.
      - The top-level ``resets`` case runs a ``tx`` reset in mid-traffic with
-       no lossless loss and the headroom marks within 38 (pass); a case with
-       a lossless class held at its limit during the reset: open
+       no lossless loss and the headroom marks within 38 (pass). Top-level
+       case ``r14`` (``make top-planes-r14``, pass): a 2.26 us ``tx`` reset
+       starts with class 4 at 63 of 64 cells and XOFF clear, with no lossless
+       loss and a headroom mark of 23. Open: class 4 still holds 63 cells at
+       the end of the reset, so no cell of the class arrives during it, and
+       the case passes with the fabric keeping its last pause state (mark 27),
+       which ``make top-review-open`` reports as a listed miss
    * - R15
      - The compare grid alone could exceed the unit's LUT estimate.
      - medium

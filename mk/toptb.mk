@@ -181,13 +181,15 @@ top-order-bad: $(TOPTB_BUILD)/vl_top/tb_fic_top
 	done
 	@echo "toptb: $(words $(TOPTB_ORDER_BAD)) planted order faults detected"
 
-# PLANE LOSS, RESETS AND REORDER DISCARDS
+# PLANE LOSS, RESETS, REORDER DISCARDS AND ADMISSION LIMITS
 # Clock stops of a PLL plane and a divider plane, twice, around a core reset,
 # under an open gap and while a plane waits for a target; late, duplicate and
 # beyond-window cells with a source restart; every reset alone in mid-traffic.
-# Each run takes one to two minutes of Verilator, so run them side by side
-# with make -k -j3 top-planes.
-TOPTB_PLANES := pllstop stoptwice stopreset stopwait stoptarget discards resets
+# Register writes against a pool above P (r8, r12), two departures of one
+# class in consecutive cycles (r11) and a tx reset with a lossless class one
+# cell below its limit (r14). Each run takes up to about three minutes of
+# Verilator, so run them side by side with make -k -j3 top-planes.
+TOPTB_PLANES := pllstop stoptwice stopreset stopwait stoptarget discards resets r8 r11 r12 r14
 
 .PHONY: top-planes top-planes-bad top-order-rtl-bad $(TOPTB_PLANES:%=top-planes-%)
 
@@ -261,3 +263,44 @@ $(foreach c,$(TOPTB_RATES_BAD),$(eval $(call toptb_rates_bad,$(c))))
 top-rates-bad: $(TOPTB_RATES_BAD:%=top-rates-bad-%)
 	@test -n "$(TOPTB_RATES_BAD)" || { echo "toptb: no planted rate faults in tests/cases/top/rates"; exit 1; }
 	@echo "toptb: $(words $(TOPTB_RATES_BAD)) planted rate faults detected"
+
+# REVIEW CASE FAULTS
+# Planted faults from tests/cases/top/review: each plusargs file names the
+# case it runs and the message that case must fail with. The files force a
+# departure's region from the counters without the one in flight, a stuck
+# pool total and a rise that fits at once, make the fabric keep its last
+# pause state through a silent tx reset, and round the oscillator's half
+# period. Run them side by side with make -j3.
+TOPTB_REVIEW_BAD := $(basename $(notdir $(wildcard tests/cases/top/review/*.plusargs)))
+
+define toptb_review_bad
+.PHONY: top-review-bad-$(1)
+top-review-bad-$(1): $(TOPTB_BUILD)/vl_top/tb_fic_top $(2)/$(1).plusargs
+	@case=$(2)/$(1).plusargs; log=$(TOPTB_BUILD)/review-bad-$(1).log; \
+	  run=$$$$(sed -n 's/^# test: //p' $$$$case); expect=$$$$(sed -n 's/^# expect: //p' $$$$case); \
+	  start=$$$$(date +%s); \
+	  $$< +test=$$$$run +trace=$(TOPTB_BUILD)/review-bad-$(1) $$$$(grep -v '^#' $$$$case) > $$$$log 2>&1; \
+	  took=$$$$(( $$$$(date +%s) - start )); \
+	  if [ -z "$$$$run" ] || [ -z "$$$$expect" ]; then \
+	    echo "FAIL $(1): the case names no test or no message"; exit 1; \
+	  elif grep -q "^PASS $$$$run\$$$$" $$$$log && ! grep -qE '^(FAIL|ERROR)' $$$$log; then \
+	    echo "FAIL $(1): $$$$run passed ($$$$took s)"; exit 1; \
+	  elif ! grep -qF -- "$$$$expect" $$$$log; then \
+	    echo "FAIL $(1): $$$$run failed without '$$$$expect' ($$$$took s)"; grep -m 5 '^FAIL' $$$$log; exit 1; \
+	  else echo "ok   $(1): $$$$run failed ($$$$expect, $$$$took s)"; fi
+endef
+$(foreach c,$(TOPTB_REVIEW_BAD),$(eval $(call toptb_review_bad,$(c),tests/cases/top/review)))
+
+# The R14 case does not yet reproduce its hazard: no class 4 cell is sprayed
+# while the planes are silent, so a fabric that keeps its last pause state
+# still passes. The fault stays in, run on its own and listed as a miss.
+TOPTB_REVIEW_OPEN := $(basename $(notdir $(wildcard tests/cases/top/review-open/*.plusargs)))
+$(foreach c,$(TOPTB_REVIEW_OPEN),$(eval $(call toptb_review_bad,$(c),tests/cases/top/review-open)))
+
+.PHONY: top-review-open
+top-review-open: $(TOPTB_REVIEW_OPEN:%=top-review-bad-%)
+
+.PHONY: top-review-bad
+top-review-bad: $(TOPTB_REVIEW_BAD:%=top-review-bad-%)
+	@test -n "$(TOPTB_REVIEW_BAD)" || { echo "toptb: no planted faults in tests/cases/top/review"; exit 1; }
+	@echo "toptb: $(words $(TOPTB_REVIEW_BAD)) planted review case faults detected"

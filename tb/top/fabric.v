@@ -51,6 +51,7 @@ module fabric #(
     real    xoff_since [0:7];
     real    quiet_since = 0.0;
     reg [7:0] xoff_seen;
+    reg     keep_pause = 1'b0;                 // planted fault: keep the last pause state through silence
 
     initial begin
         serial = SERIAL_BASE;
@@ -171,7 +172,9 @@ module fabric #(
         begin
             xoff_union = (taking[0] ? plane0.xoff : 8'h00) | (taking[1] ? plane1.xoff : 8'h00) |
                     (taking[2] ? plane2.xoff : 8'h00) | (taking[3] ? plane3.xoff : 8'h00);
-            if (taking != 4'd0)
+            if (keep_pause && taking == 4'd0)
+                xoff_union = xoff_seen;
+            if (taking != 4'd0 || keep_pause)
                 quiet_since = $realtime;
             for (c = 0; c < 8; c = c + 1) begin
                 if (xoff_union[c] && !xoff_seen[c])
@@ -217,7 +220,7 @@ module fabric #(
                 2: held = plane2.queue_count;
                 default: held = plane3.queue_count;
             endcase
-            if (running && taking[plane] && held < limit) begin
+            if (running && (taking[plane] || keep_pause) && held < limit) begin
                 update_pause;
                 earn;
                 ctx = -1;

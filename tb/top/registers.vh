@@ -10,6 +10,7 @@ localparam [15:0] REG_CLASS         = 16'h0020;     // + class: {quantum[23:16],
 localparam [15:0] REG_G             = 16'h0028;     // + class
 localparam [15:0] REG_H             = 16'h0030;     // + class
 localparam [15:0] REG_P             = 16'h0038;
+localparam [15:0] REG_CONFIG_PENDING = 16'h0039;    // G[c] at c, H[c] at 8 + c, P at 16
 localparam [15:0] REG_GAP_TIMEOUT   = 16'h003C;
 localparam [15:0] REG_DOWN_TIMEOUT  = 16'h003D;
 localparam [15:0] REG_HYSTERESIS    = 16'h003B;

@@ -21,7 +21,46 @@ module tb_fic_top;
     // BOARD OSCILLATOR
     reg osc_clk = 1'b0;
 
-    initial forever #(5.0 * (1.0 + osc_ppm * 1.0e-6)) osc_clk = ~osc_clk;
+    // Edge times are kept as real and each wait is taken to the next one,
+    // because a half period of 5.0003 ns rounds to 5.000 at 1 ps and the
+    // offset would be lost.
+    real osc_edge = 0.0;
+    reg  osc_rounded = 1'b0;                    // planted fault: the rounded half period
+
+    initial begin
+        osc_rounded = $test$plusargs("plant_osc_fault");
+        forever begin
+            osc_edge = osc_edge + 5.0 * (1.0 + osc_ppm * 1.0e-6);
+            if (osc_rounded)
+                #(5.0 * (1.0 + osc_ppm * 1.0e-6)) osc_clk = ~osc_clk;
+            else
+                #(osc_edge - $realtime) osc_clk = ~osc_clk;
+        end
+    end
+
+    // Oscillator and core clock periods over the run. Counting starts at
+    // 50 us, after the PLLs have locked.
+    localparam real CLOCK_COUNT_FROM_NS = 50000.0;
+
+    integer osc_periods = -1;
+    integer core_periods = -1;
+    real    osc_first, osc_last, core_first, core_last;
+
+    always @(posedge osc_clk)
+        if ($realtime >= CLOCK_COUNT_FROM_NS) begin
+            if (osc_periods < 0)
+                osc_first = $realtime;
+            osc_last = $realtime;
+            osc_periods = osc_periods + 1;
+        end
+
+    always @(posedge dut.core_clk)
+        if ($realtime >= CLOCK_COUNT_FROM_NS) begin
+            if (core_periods < 0)
+                core_first = $realtime;
+            core_last = $realtime;
+            core_periods = core_periods + 1;
+        end
 
     // DEVICE
     wire [3:0]  fab_rx_clk;
@@ -1480,6 +1519,675 @@ module tb_fic_top;
         end
     endtask
 
+    // OCCUPANCY
+    // Checked in every cycle out of a core reset, on the counters at its
+    // start. A class counter that went below zero reads above 3,072 as a
+    // 12-bit count. Cycles are numbered as the trace recorder numbers them.
+    localparam integer MEMORY_CELLS = 3072;
+
+    integer core_cycle = 0;
+    integer occupancy_errors = 0;
+    integer memory_sum_high = 0;
+    integer pool_sum;
+    integer sum_now;
+    integer q;
+
+    // sum(G) + max(P, pool) + sum(max(H, h)), with one field taken at another
+    // value: 0 to 7 G[c], 8 to 15 H[c], 16 P, -1 none
+    function automatic integer memory_sum;
+        input integer field;
+        input integer field_value;
+        integer k;
+        integer size;
+        integer used;
+        begin
+            memory_sum = 0;
+            for (k = 0; k < 17; k = k + 1) begin
+                size = k == field ? field_value : dut.core.config_effective[12 * k +: 12];
+                if (k < 8)
+                    used = 0;
+                else if (k < 16)
+                    used = dut.core.use_headroom[12 * (k - 8) +: 12];
+                else
+                    used = dut.core.pool_total;
+                memory_sum = memory_sum + (size > used ? size : used);
+            end
+        end
+    endfunction
+
+    task automatic occupancy_fail;
+        input [8*80-1:0] text;
+        begin
+            errors = errors + 1;
+            occupancy_errors = occupancy_errors + 1;
+            if (occupancy_errors <= 10)
+                $display("FAIL %0s: %0s in core cycle %0d", test, text, core_cycle);
+        end
+    endtask
+
+    // Arrivals decided per class, for the cases to read and clear
+    integer decided_reserve [0:7];
+    integer decided_drop [0:7];
+
+    task automatic clear_decided;
+        integer k;
+        for (k = 0; k < 8; k = k + 1) begin
+            decided_reserve[k] = 0;
+            decided_drop[k] = 0;
+        end
+    endtask
+
+    initial clear_decided;
+
+    // RISE WATCH
+    // For one rise written by a case: the first cycle that starts pending with
+    // counters that fit the new value, and the first that starts with it in force
+    integer watch_field = -1;
+    integer watch_value = 0;
+    integer watch_fit = -1;
+    integer watch_applied = -1;
+    integer watch_dropped;                      // arrivals of the field's class until it applied
+    integer watch_reserved;
+
+    // DEPARTURE PAIRS
+    // Departures of pair_class in consecutive cycles d and d + 1, with the
+    // counters of the class at the start of d, d + 1 and d + 2. A pair whose
+    // cycles also admit a cell of the class is not kept, because the counters
+    // would then not show the regions taken.
+    integer pair_class = -1;
+    integer pairs = 0;
+    integer pair_cycle = 0;
+    integer pair_use [0:8];                     // g, p, h at the start of d, d + 1, d + 2
+    integer use_last [0:2];                     // g, p, h at the start of the cycle before
+    integer departed_in = -2;
+    reg     pair_open = 1'b0;
+    reg     admitted_last = 1'b0;
+    reg     admitted_now;
+    integer class_now;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.core_rst !== 1'b0) begin
+            core_cycle = 0;
+            pair_open = 1'b0;
+            departed_in = -2;
+        end else begin
+            // counters
+            pool_sum = 0;
+            for (q = 0; q < 8; q = q + 1) begin
+                if (dut.core.use_reserve[12 * q +: 12] > MEMORY_CELLS || dut.core.use_pool[12 * q +: 12] > MEMORY_CELLS ||
+                    dut.core.use_headroom[12 * q +: 12] > MEMORY_CELLS) begin
+                    occupancy_fail("occupancy counter below zero");
+                    if (occupancy_errors <= 10)
+                        $display("INFO %0s: class %0d at g %0d, p %0d, h %0d", test, q, dut.core.use_reserve[12 * q +: 12],
+                                 dut.core.use_pool[12 * q +: 12], dut.core.use_headroom[12 * q +: 12]);
+                end
+                pool_sum = pool_sum + dut.core.use_pool[12 * q +: 12];
+            end
+            if (pool_sum != dut.core.pool_total) begin
+                occupancy_fail("pool total differs from the sum of pool use");
+                if (occupancy_errors <= 10)
+                    $display("INFO %0s: pool total %0d, sum of pool use %0d", test, dut.core.pool_total, pool_sum);
+            end
+            sum_now = memory_sum(-1, 0);
+            if (sum_now > memory_sum_high)
+                memory_sum_high = sum_now;
+            if (sum_now > MEMORY_CELLS) begin
+                occupancy_fail("sum(G) + max(P, pool) + sum(max(H, h)) above 3072");
+                if (occupancy_errors <= 10)
+                    $display("INFO %0s: memory sum %0d", test, sum_now);
+            end
+
+            // decisions
+            for (q = 0; q < 4; q = q + 1)
+                if (dut.core.arrival_valid[q] && dut.core.arrival_taken[q]) begin
+                    class_now = dut.core.arrival_class[3 * q +: 3];
+                    if (!dut.core.arrival_admitted[q])
+                        decided_drop[class_now] = decided_drop[class_now] + 1;
+                    else if (dut.core.arrival_region[2 * q +: 2] == 2'd0)
+                        decided_reserve[class_now] = decided_reserve[class_now] + 1;
+                end
+
+            // rise watch
+            if (watch_field >= 0 && watch_applied < 0) begin
+                if (dut.core.config_effective[12 * watch_field +: 12] == watch_value) begin
+                    watch_applied = core_cycle;
+                    watch_dropped = decided_drop[watch_field % 8];
+                    watch_reserved = decided_reserve[watch_field % 8];
+                end
+                else if (watch_fit < 0 && dut.core.config_pending[watch_field] &&
+                         memory_sum(watch_field, watch_value) <= MEMORY_CELLS)
+                    watch_fit = core_cycle;
+            end
+
+            // departure pairs
+            if (pair_class >= 0) begin
+                admitted_now = 1'b0;
+                for (q = 0; q < 4; q = q + 1)
+                    if (dut.core.arrival_admitted[q] && dut.core.arrival_class[3 * q +: 3] == pair_class)
+                        admitted_now = 1'b1;
+                if (pair_open) begin
+                    pair_use[6] = dut.core.use_reserve[12 * pair_class +: 12];
+                    pair_use[7] = dut.core.use_pool[12 * pair_class +: 12];
+                    pair_use[8] = dut.core.use_headroom[12 * pair_class +: 12];
+                    pair_open = 1'b0;
+                    pairs = pairs + 1;
+                end
+                if (dut.core.departure_valid && dut.core.departure_class == pair_class) begin
+                    if (departed_in == core_cycle - 1 && !admitted_last && !admitted_now) begin
+                        pair_cycle = core_cycle - 1;
+                        for (q = 0; q < 3; q = q + 1)
+                            pair_use[q] = use_last[q];
+                        pair_use[3] = dut.core.use_reserve[12 * pair_class +: 12];
+                        pair_use[4] = dut.core.use_pool[12 * pair_class +: 12];
+                        pair_use[5] = dut.core.use_headroom[12 * pair_class +: 12];
+                        pair_open = 1'b1;
+                    end
+                    departed_in = core_cycle;
+                end
+                use_last[0] = dut.core.use_reserve[12 * pair_class +: 12];
+                use_last[1] = dut.core.use_pool[12 * pair_class +: 12];
+                use_last[2] = dut.core.use_headroom[12 * pair_class +: 12];
+                admitted_last = admitted_now;
+            end
+            core_cycle = core_cycle + 1;
+        end
+    end
+
+    // The counter that one departure took, from the counters before and after
+    function automatic [8*8-1:0] region_taken;
+        input integer from;                     // index into pair_use of the counters before
+        begin
+            if (pair_use[from] - pair_use[from + 3] == 1 && pair_use[from + 1] == pair_use[from + 4] &&
+                pair_use[from + 2] == pair_use[from + 5])
+                region_taken = "reserve";
+            else if (pair_use[from + 1] - pair_use[from + 4] == 1 && pair_use[from] == pair_use[from + 3] &&
+                     pair_use[from + 2] == pair_use[from + 5])
+                region_taken = "pool";
+            else if (pair_use[from + 2] - pair_use[from + 5] == 1 && pair_use[from] == pair_use[from + 3] &&
+                     pair_use[from + 1] == pair_use[from + 4])
+                region_taken = "headroom";
+            else
+                region_taken = "other";
+        end
+    endfunction
+
+    function automatic [35:0] class_use;
+        input integer class_id;
+        class_use = {dut.core.use_reserve[12 * class_id +: 12], dut.core.use_pool[12 * class_id +: 12],
+                     dut.core.use_headroom[12 * class_id +: 12]};
+    endfunction
+
+    // REGISTER WRITES AGAINST A FULL POOL
+    // Arm the rise watch for a rise just written, read its pending bit while
+    // it waits, and check that it applies eight cycles after the counters
+    // first fit it: the rise check reads the state of two cycles back, and
+    // the rise applies at the end of cycle 5 of the hold it requests.
+    integer pending_reads;
+
+    task automatic wait_rise;
+        input integer field;
+        input integer rise_value;
+        input real limit_ns;
+        real started;
+        begin
+            started = $realtime;
+            pending_reads = 0;
+            host.read_word(REG_G + field, value);
+            check(value[31] && value[11:0] != rise_value[11:0], "the rise is not pending after its write");
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == (32'd1 << field), "CONFIG_PENDING does not show the rise alone");
+            while (watch_applied < 0 && $realtime - started < limit_ns) begin
+                host.read_word(REG_G + field, value);
+                if (value[31] && value[11:0] != rise_value[11:0])
+                    pending_reads = pending_reads + 1;
+                #2000;
+            end
+            check(watch_applied >= 0, "the rise never applied");
+            check(pending_reads > 0, "no host read found the rise pending while it waited");
+            $display("INFO %0s: G%0d = %0d first fits in cycle %0d and is in force from cycle %0d, %0d host reads found it pending",
+                     test, field, rise_value, watch_fit, watch_applied, pending_reads);
+            check(watch_fit >= 0 && watch_applied - watch_fit == 8, "the rise did not apply eight cycles after it fits");
+            host.read_word(REG_G + field, value);
+            check(!value[31] && value[11:0] == rise_value[11:0], "the rise does not read back in force");
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == 32'd0, "a pending bit left after the rise applied");
+            host.read_word(REG_INT_STATUS, value);
+            check(value[4], "INT_STATUS bit 4 not set by the rise");
+        end
+    endtask
+
+    task automatic wait_pool_at_least;
+        input integer class_id;                 // -1 for the pool total
+        input integer cells;
+        input real limit_ns;
+        real started;
+        begin
+            started = $realtime;
+            while ((class_id < 0 ? dut.core.pool_total : dut.core.use_pool[12 * class_id +: 12]) < cells &&
+                   $realtime - started < limit_ns)
+                #1000;
+        end
+    endtask
+
+    task automatic set_class_rate;
+        input integer class_id;
+        input integer sources;
+        input real per_context;
+        integer s;
+        for (s = 0; s < 32; s = s + 1)
+            fabric.set_rate(class_id * 32 + s, s < sources ? per_context : 0.0);
+    endtask
+
+    // R12 CASE
+    // P = 2,008, G7 = 1,024 and H0 = 40 fill the memory exactly. Class 7 is
+    // made lossy, so that it holds its reserve full while the strict classes
+    // 5 and 0 starve it, and class 5 (alpha 8) holds about 1,100 pool cells.
+    // Lossless class 0 has no reserve, and lossy class 6 is offered most of
+    // the fabric. G7 is written to 0, which moves its 1,024 cells into pool
+    // use, and then G6 to 1,024, which must wait pending until the pool has
+    // drained to 2,008.
+    task automatic r12_case;
+        integer c;
+        real started;
+        begin
+            for (c = 4; c < 8; c = c + 1)
+                host.write_word(REG_H + c, 32'd0);
+            for (c = 0; c < 7; c = c + 1)
+                host.write_word(REG_G + c, 32'd0);
+            host.write_word(REG_P, 32'd2008);
+            host.write_word(REG_G + 7, 32'd1024);
+            host.write_word(REG_H + 0, 32'd40);
+            configure_class(0, 1, 1, 1);
+            for (c = 1; c < 8; c = c + 1)
+                configure_class(c, 0, c == 5, 1);
+            host.write_word(REG_CLASS + 5, 32'h0001_0203);          // strict, alpha 8
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == 32'd0, "a reserve, headroom or pool size still pending after the set-up");
+            check(memory_sum(-1, 0) == MEMORY_CELLS && dut.core.config_effective[12 * 7 +: 12] == 12'd1024,
+                  "the set-up does not fill the memory exactly with G7 = 1024");
+
+            // class 5 fills the pool, then class 7 its reserve behind class 5's backlog
+            traffic(0.0, 8'h00, 0);
+            set_class_rate(5, 32, 0.5);
+            fabric.start;
+            wait_pool_at_least(5, 1620, 400000.0);
+            set_class_rate(5, 0, 0.0);
+            set_class_rate(7, 32, 0.5);
+            started = $realtime;
+            while (dut.core.use_reserve[12 * 7 +: 12] < 1024 && $realtime - started < 200000.0)
+                #200;
+            set_class_rate(7, 0, 0.0);
+            #2000;
+            $display("INFO %0s: at %0.1f us class 7 holds g %0d, p %0d, class 5 p %0d, pool %0d",
+                     test, $realtime / 1000.0, dut.core.use_reserve[12 * 7 +: 12], dut.core.use_pool[12 * 7 +: 12],
+                     dut.core.use_pool[12 * 5 +: 12], dut.core.pool_total);
+            check(dut.core.use_reserve[12 * 7 +: 12] == 12'd1024, "class 7 does not hold its reserve full");
+            check(dut.core.pool_total + 1024 > 2008, "the pool is too small for the rise of G6 to wait");
+
+            // lossless class 0 at one plane's rate, lossy class 6 at the rest
+            set_class_rate(0, 4, 0.9375);
+            set_class_rate(6, 32, 0.5);
+            #2000 host.write_word(REG_INT_STATUS, 32'h0000_0010);
+            host.write_word(REG_G + 7, 32'd0);
+            #500;
+            host.read_word(REG_G + 7, value);
+            check(!value[31] && value[11:0] == 12'd0, "the fall of G7 does not read back in force");
+            $display("INFO %0s: after the fall of G7 class 7 holds g %0d, p %0d, the pool %0d against P = 2008",
+                     test, dut.core.use_reserve[12 * 7 +: 12], dut.core.use_pool[12 * 7 +: 12], dut.core.pool_total);
+            check(dut.core.use_reserve[12 * 7 +: 12] == 12'd0 && dut.core.use_pool[12 * 7 +: 12] >= 12'd1024,
+                  "the fall of G7 did not move the class 7 cells into pool use");
+            check(dut.core.pool_total > 2008, "the pool is not above P after the fall of G7");
+
+            clear_decided;
+            watch_fit = -1;
+            watch_applied = -1;
+            watch_value = 1024;
+            watch_field = 6;
+            host.write_word(REG_G + 6, 32'd1024);
+            wait_rise(6, 1024, 200000.0);
+            $display("INFO %0s: class 6 while the rise waited: %0d dropped, %0d to the reserve", test,
+                     watch_dropped, watch_reserved);
+            check(watch_dropped > 0 && watch_reserved == 0, "class 6 was not refused while the rise waited");
+
+            // class 6 takes its new reserve
+            clear_decided;
+            #10000;
+            $display("INFO %0s: class 6 after the rise: %0d to the reserve, %0d dropped, g %0d", test,
+                     decided_reserve[6], decided_drop[6], dut.core.use_reserve[12 * 6 +: 12]);
+            check(decided_reserve[6] > 0 && decided_drop[6] == 0, "class 6 did not take its reserve after the rise");
+            watch_field = -1;
+            drain(2.0e6);
+            check(recorder.waits == 0, "an arrival waited for a free cell");
+        end
+    endtask
+
+    // R8 CASE
+    // G = 54 for classes 0 to 5, 44 for class 6 and 64 for class 7, H = 40
+    // for the lossless classes 0 to 3 and P = 2,480 fill the memory exactly.
+    // Lossy classes 5 and 6 take the pool towards its balance near 1,654
+    // cells. P is written to 1,480, which applies at once and leaves the pool
+    // above P, and then G7 to 1,064, which must wait pending until the pool
+    // has drained to 1,480.
+    task automatic r8_case;
+        integer c;
+        begin
+            for (c = 4; c < 8; c = c + 1)
+                host.write_word(REG_H + c, 32'd0);
+            for (c = 0; c < 8; c = c + 1)
+                configure_class(c, c < 4, 0, 1);
+            for (c = 0; c < 6; c = c + 1)
+                host.write_word(REG_G + c, 32'd54);
+            host.write_word(REG_G + 6, 32'd44);
+            for (c = 0; c < 4; c = c + 1)
+                host.write_word(REG_H + c, 32'd40);
+            host.write_word(REG_P, 32'd2480);
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == 32'd0, "a reserve, headroom or pool size still pending after the set-up");
+            check(memory_sum(-1, 0) == MEMORY_CELLS && dut.core.config_effective[12 * 16 +: 12] == 12'd2480,
+                  "the set-up does not fill the memory exactly with P = 2480");
+
+            traffic(0.0, 8'h00, 0);
+            set_class_rate(5, 32, 0.25);
+            set_class_rate(6, 32, 0.25);
+            set_class_rate(0, 2, 0.25);
+            set_class_rate(7, 4, 0.25);
+            fabric.start;
+            wait_pool_at_least(-1, 1600, 400000.0);
+            $display("INFO %0s: at %0.1f us the pool holds %0d, class 5 p %0d, class 6 p %0d", test,
+                     $realtime / 1000.0, dut.core.pool_total, dut.core.use_pool[12 * 5 +: 12],
+                     dut.core.use_pool[12 * 6 +: 12]);
+            check(dut.core.pool_total >= 1600, "the pool did not reach 1600 cells");
+
+            host.write_word(REG_INT_STATUS, 32'h0000_0010);
+            host.write_word(REG_P, 32'd1480);
+            #500;
+            host.read_word(REG_P, value);
+            check(!value[31] && value[11:0] == 12'd1480, "the fall of P does not read back in force");
+            $display("INFO %0s: after the fall of P the pool holds %0d against P = 1480", test, dut.core.pool_total);
+            check(dut.core.pool_total > 1480, "the pool is not above P after its fall");
+
+            clear_decided;
+            watch_fit = -1;
+            watch_applied = -1;
+            watch_value = 1064;
+            watch_field = 7;
+            host.write_word(REG_G + 7, 32'd1064);
+            wait_rise(7, 1064, 200000.0);
+
+            // class 7 takes its new reserve
+            clear_decided;
+            set_class_rate(5, 0, 0.0);
+            set_class_rate(6, 0, 0.0);
+            set_class_rate(7, 32, 0.4);
+            #10000;
+            $display("INFO %0s: class 7 after the rise: %0d to the reserve, %0d dropped, g %0d", test,
+                     decided_reserve[7], decided_drop[7], dut.core.use_reserve[12 * 7 +: 12]);
+            check(decided_reserve[7] > 50 && decided_drop[7] == 0, "class 7 did not take its reserve after the rise");
+            watch_field = -1;
+            drain(2.0e6);
+            check(recorder.waits == 0, "an arrival waited for a free cell");
+        end
+    endtask
+
+    // R11 CASE
+    // Lossless class 4 with G = 3. Contexts (1, 4) and (2, 4) each hold one
+    // cell behind a gap, two reserve cells that cannot leave. A duplicate of
+    // each held cell is then sent on two aligned planes at once: the first
+    // decided takes the last reserve cell and the second the pool, or the
+    // headroom once P = 0. Both are discarded, issued in consecutive cycles,
+    // and leave the discard queue in consecutive cycles, the second judged
+    // with the first applied. Each gap is closed 3 us after it opens, inside
+    // the 4 us gap timeout. Context (1, 4) uses planes 0 and 1 only and
+    // context (2, 4) planes 2 and 3, so that no other plane passes a gap.
+    localparam integer R11_FIRST = 4 * 32 + 1;
+    localparam integer R11_SECOND = 4 * 32 + 2;
+
+    integer r11_expected [0:1];
+    real    r11_spread = 0.0;                   // delay of the second duplicate
+
+    initial
+        if ($value$plusargs("r11_spread_ns=%d", plusarg))
+            r11_spread = plusarg;
+
+    task automatic r11_attempt;
+        input integer plane_first;
+        input integer plane_second;
+        output found;
+        integer kept;
+        real started;
+        begin
+            kept = pairs;
+            fabric.inject(plane_first, R11_FIRST, r11_expected[0] + 1, 1'b1);
+            fabric.inject(plane_second, R11_SECOND, r11_expected[1] + 1, 1'b1);
+            #1500;
+            check(class_use(4) == {12'd2, 12'd0, 12'd0}, "class 4 does not hold two reserve cells behind its gaps");
+            fabric.inject(plane_first, R11_FIRST, r11_expected[0] + 1, 1'b0);
+            #(r11_spread) fabric.inject(plane_second, R11_SECOND, r11_expected[1] + 1, 1'b0);
+            #1500;
+            fabric.inject(1 - plane_first, R11_FIRST, r11_expected[0], 1'b1);
+            fabric.inject(5 - plane_second, R11_SECOND, r11_expected[1], 1'b1);
+            started = $realtime;
+            while (class_use(4) != 36'd0 && $realtime - started < 20000.0)
+                #100;
+            check(class_use(4) == 36'd0, "class 4 not empty after its gaps closed");
+            r11_expected[0] = r11_expected[0] + 2;
+            r11_expected[1] = r11_expected[1] + 2;
+            found = pairs > kept;
+        end
+    endtask
+
+    // One attempt per plane pair until a pair of departures starts from
+    // g = G with the one pool or headroom cell
+    task automatic r11_pair;
+        input [35:0] wanted;
+        input [8*8-1:0] first_region;
+        integer attempt;
+        reg found;
+        reg seen;
+        begin
+            seen = 1'b0;
+            for (attempt = 0; attempt < 8 && !seen; attempt = attempt + 1) begin
+                r11_attempt(attempt % 2, 2 + (attempt / 2) % 2, found);
+                $display("INFO %0s: duplicates on planes %0d and %0d: %0s", test, attempt % 2, 2 + (attempt / 2) % 2,
+                         found ? "consecutive departures" : "no consecutive departures");
+                if (found && {pair_use[0][11:0], pair_use[1][11:0], pair_use[2][11:0]} == wanted)
+                    seen = 1'b1;
+            end
+            check(seen, "no consecutive departures of class 4 from the wanted counters");
+            if (seen) begin
+                $display("INFO %0s: class 4 departs in trace cycles %0d and %0d: g, p, h %0d, %0d, %0d, then %0d, %0d, %0d, then %0d, %0d, %0d; regions %0s, %0s",
+                         test, pair_cycle, pair_cycle + 1, pair_use[0], pair_use[1], pair_use[2], pair_use[3],
+                         pair_use[4], pair_use[5], pair_use[6], pair_use[7], pair_use[8], region_taken(0),
+                         region_taken(3));
+                check(region_taken(0) == first_region && region_taken(3) == "reserve",
+                      "consecutive departures did not take their regions in turn");
+            end
+        end
+    endtask
+
+    task automatic r11_case;
+        real started;
+        begin
+            host.write_word(REG_G + 4, 32'd3);
+            traffic(0.0, 8'h00, 0);
+            fabric.start;
+
+            // both contexts learn their numbers
+            fabric.inject(0, R11_FIRST, 100, 1'b1);
+            fabric.inject(2, R11_SECOND, 200, 1'b1);
+            #6000 fabric.inject(1, R11_FIRST, 101, 1'b1);
+            fabric.inject(3, R11_SECOND, 201, 1'b1);
+            started = $realtime;
+            while (board.class_delivered[4] < 4 && $realtime - started < 20000.0)
+                #200;
+            check(board.class_delivered[4] == 4, "the learning cells of class 4 did not reach the line");
+            r11_expected[0] = 102;
+            r11_expected[1] = 202;
+            pair_class = 4;
+
+            r11_pair({12'd3, 12'd1, 12'd0}, "pool");
+            host.write_word(REG_P, 32'd0);
+            r11_pair({12'd3, 12'd0, 12'd1}, "headroom");
+            pair_class = -1;
+            drain(2.0e6);
+        end
+    endtask
+
+    // R14 CASE
+    // P = 0, so lossless class 4 takes no pool and its limit is its reserve of
+    // 64 cells. Strict lossy class 1 keeps a backlog that holds the line, so
+    // class 4 keeps every cell it is given. 63 cells of class 4 are sent, and
+    // a tx reset of about 2 us is started while the class holds them with
+    // XOFF clear. From the first edge of the reset class 4 is offered more
+    // than the planes carry, so every cell the fabric sprays before it sees
+    // the pause frames stop, and within the round trip after they return with
+    // XOFF, lands in headroom.
+    integer r14_cells = 63;
+    reg [35:0] r14_use_at_reset;
+    reg        r14_xoff_at_reset;
+    real       r14_reset_from, r14_reset_to;
+
+    reg [35:0] r14_use_at_end;
+
+    initial
+        if ($value$plusargs("r14_cells=%d", plusarg))
+            r14_cells = plusarg;
+
+    task automatic r14_reset_starts;
+        begin
+            @(posedge dut.tx_rst);
+            r14_reset_from = $realtime;
+            r14_use_at_reset = class_use(4);
+            r14_xoff_at_reset = dut.core.xoff[4];
+            if ($test$plusargs("fabric_keeps_pause"))
+                fabric.keep_pause = 1'b1;
+            set_class_rate(1, 0, 0.0);
+            set_class_rate(4, 32, 0.5);
+        end
+    endtask
+
+    task automatic r14_case;
+        integer k;
+        reg [31:0] mark, dropped;
+        integer numbers [0:7];
+        real started;
+        begin
+            host.write_word(REG_P, 32'd0);
+            host.write_word(REG_G + 1, 32'd1000);
+            configure_class(1, 0, 1, 1);
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == 32'd0, "a reserve or pool size still pending after the set-up");
+
+            // backlog of strict class 1
+            traffic(0.0, 8'h00, 0);
+            set_class_rate(1, 32, 0.5);
+            fabric.start;
+            #30000;
+            check(dut.core.use_reserve[12 * 1 +: 12] > 150, "class 1 holds no backlog of 150 cells");
+
+            // 63 cells of class 4 over eight contexts
+            for (k = 0; k < 8; k = k + 1)
+                numbers[k] = 500;
+            for (k = 0; k < r14_cells; k = k + 1) begin
+                fabric.inject(k % 4, 4 * 32 + 10 + k % 8, numbers[k % 8], 1'b1);
+                numbers[k % 8] = numbers[k % 8] + 1;
+            end
+            for (k = 0; k < 8; k = k + 1)
+                fabric.set_sequence(4 * 32 + 10 + k, numbers[k]);
+            started = $realtime;
+            while (dut.core.use_reserve[12 * 4 +: 12] < r14_cells && $realtime - started < 20000.0)
+                #100;
+            #1000;
+            $display("INFO %0s: class 4 holds g %0d, p %0d, h %0d, XOFF %b, class 1 holds %0d", test,
+                     dut.core.use_reserve[12 * 4 +: 12], dut.core.use_pool[12 * 4 +: 12],
+                     dut.core.use_headroom[12 * 4 +: 12], dut.core.xoff[4], dut.core.use_reserve[12 * 1 +: 12]);
+
+            // tx reset, the host's two writes about 2 us apart
+            fork
+                r14_reset_starts;
+            join_none
+            board.tx_reset;
+            board.quiet_pause($realtime + 10000.0);
+            line_receiver.allow_break($realtime + 10000.0);
+            host.write_word(REG_SOFT_RESET, 32'h0000_0020);
+            #250 host.write_word(REG_SOFT_RESET, 32'd0);
+            if (dut.tx_rst !== 1'b0)
+                @(negedge dut.tx_rst);
+            r14_reset_to = $realtime;
+            r14_use_at_end = class_use(4);
+            board.quiet_pause($realtime);
+            $display("INFO %0s: tx reset from %0.3f us for %0.3f us; at its start class 4 holds g %0d, p %0d, h %0d, XOFF %b",
+                     test, r14_reset_from / 1000.0, (r14_reset_to - r14_reset_from) / 1000.0, r14_use_at_reset[35:24],
+                     r14_use_at_reset[23:12], r14_use_at_reset[11:0], r14_xoff_at_reset);
+            check(r14_use_at_reset == {12'd63, 12'd0, 12'd0} && r14_xoff_at_reset == 1'b0,
+                  "class 4 not one cell below its limit with XOFF clear when the tx reset starts");
+            check(r14_reset_to - r14_reset_from >= 1800.0 && r14_reset_to - r14_reset_from <= 2500.0,
+                  "tx reset not about 2 us long");
+            $display("INFO %0s: at the end of the tx reset class 4 holds g %0d, p %0d, h %0d", test,
+                     r14_use_at_end[35:24], r14_use_at_end[23:12], r14_use_at_end[11:0]);
+
+            #5000 set_class_rate(4, 0, 0.0);
+            drain(2.0e6);
+            host.read_word(REG_HWM_HEADROOM + 4, value);
+            host.read_word(REG_LOSSLESS_LOSS, mark);
+            host.read_word(REG_CLASS_DROP + 4, dropped);
+            $display("INFO %0s: class 4 headroom high-water mark %0d against 38, %0d lossless cells lost, %0d class 4 cells dropped",
+                     test, value, mark, dropped);
+            check(value > 0, "class 4 took no headroom across the tx reset");
+            check(value <= 38, "class 4 headroom high-water mark above 38 across the tx reset");
+            check(mark == 0 && dropped == 0, "lossless class 4 lost cells across the tx reset");
+        end
+    endtask
+
+    // PLANTED FAULTS
+    // Bench-side faults that the checks above must catch, each chosen by a
+    // plusarg of tests/cases/top/faults. The region fault judges every
+    // departure without the one in flight (review finding R11), the pool
+    // total fault stops the pool total, and the rise fault lets every
+    // pending rise fit.
+    initial begin
+        if ($test$plusargs("plant_region_fault"))
+            force dut.core.admission.same_class = 1'b0;
+        if ($test$plusargs("plant_pool_total_fault"))
+            force dut.core.admission.pool_total_step = 3'd1;
+    end
+
+    initial
+        if ($test$plusargs("plant_rise_fault")) begin
+            wait (watch_field >= 0);
+            force dut.core.admission.configuration.fits = 17'h1FFFF;
+        end
+
+    // CLOCK OFFSETS
+    // The mean periods of the oscillator and of the core clock over the run,
+    // each against the oscillator's offset. Edges land on whole picoseconds,
+    // so the span must be 20 us or more to resolve 0.5 ppm.
+    function automatic real offset_ppm;
+        input real first, last;
+        input integer periods;
+        input real nominal_ns;
+        offset_ppm = ((last - first) / periods / nominal_ns - 1.0) * 1.0e6;
+    endfunction
+
+    task automatic check_clocks;
+        real osc_offset, core_offset;
+        begin
+            if (osc_periods > 0 && core_periods > 0 && osc_last - osc_first >= 20000.0 &&
+                core_last - core_first >= 20000.0) begin
+                osc_offset = offset_ppm(osc_first, osc_last, osc_periods, 10.0);
+                core_offset = offset_ppm(core_first, core_last, core_periods, 100.0 / 9.0);
+                $display("INFO %0s: oscillator %0d periods over %0.3f us, mean %0.7f ns, %0.2f ppm; core clock %0d periods, mean %0.7f ns, %0.2f ppm; set %0.2f ppm",
+                         test, osc_periods, (osc_last - osc_first) / 1000.0, (osc_last - osc_first) / osc_periods,
+                         osc_offset, core_periods, (core_last - core_first) / core_periods, core_offset, osc_ppm);
+                check(osc_offset - osc_ppm <= 0.5 && osc_ppm - osc_offset <= 0.5,
+                      "oscillator period not at its set offset");
+                check(core_offset - osc_ppm <= 1.0 && osc_ppm - core_offset <= 1.0,
+                      "core clock period not at the oscillator's offset");
+            end else
+                check(0, "clock periods not measured over 20 us");
+        end
+    endtask
+
     // TESTS
     initial begin
         fabric.plane0.set_timing(-100.0, 0.10);
@@ -1505,6 +2213,14 @@ module tb_fic_top;
             fabric.plane1.set_timing(0.0, 0.95);
             fabric.plane2.set_timing(-40.0, 1.80);
             fabric.plane3.set_timing(-60.0, 2.40);
+        end
+
+        if (test == "r11") begin
+            // Aligned planes, so that two duplicates sent at once reach core together
+            fabric.plane0.set_timing(0.0, 0.0);
+            fabric.plane1.set_timing(0.0, 0.0);
+            fabric.plane2.set_timing(0.0, 0.0);
+            fabric.plane3.set_timing(0.0, 0.0);
         end
 
         if (test == "stopwait") begin
@@ -1669,6 +2385,14 @@ module tb_fic_top;
             resets_case;
         end else if (test == "stoptarget") begin
             stoptarget_case;
+        end else if (test == "r8") begin
+            r8_case;
+        end else if (test == "r11") begin
+            r11_case;
+        end else if (test == "r12") begin
+            r12_case;
+        end else if (test == "r14") begin
+            r14_case;
         end else if (test == "rates") begin
             rates_case;
         end else if (test == "ecc") begin
@@ -1682,6 +2406,9 @@ module tb_fic_top;
         errors = errors + order.errors;
         $display("INFO %0s: %0d cells delivered, %0d line frames, %0d three-arrival cycles, %0d first-cycle arrivals",
                  test, line_receiver.cells, line_receiver.frames, three_of_one, first_cycle_hits);
+        $display("INFO %0s: occupancy checked in every core cycle, memory sum at most %0d, %0d occupancy errors",
+                 test, memory_sum_high, occupancy_errors);
+        check_clocks;
         if (errors == 0)
             $display("PASS %0s", test);
         else
