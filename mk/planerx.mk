@@ -21,27 +21,36 @@ planerx-lint: $(PLANERX_ENCODER)
 	verilator --lint-only -Wall --top-module plane_monitor rtl/core/plane_monitor.v rtl/io/rx_clock_restart.v
 
 # VECTORS
-$(PLANERX_BUILD)/hsiao_encode.v: tb/rx/gen_frames.py
+# Builds and runs follow content stamps of their sources, so a touched file
+# rebuilds nothing. The bench stub of the encoder is a product and stays out
+# of the stamps.
+PLANERX_ENCODER_SOURCE := $(filter-out $(PLANERX_BUILD)/%,$(PLANERX_ENCODER))
+PLANERX_ENCODER_PRODUCT := $(filter $(PLANERX_BUILD)/%,$(PLANERX_ENCODER))
+
+$(eval $(call content_stamp,planerx/vector-inputs,tb/rx/gen_frames.py))
+$(eval $(call content_stamp,planerx/sim-inputs,$(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER_SOURCE)))
+
+$(PLANERX_BUILD)/hsiao_encode.v: $(BUILD)/planerx/vector-inputs.sha
 	@mkdir -p $(dir $@)
 	@echo "planerx: rtl/ecc/hsiao_encode.v not found, using the bench stub"
 	$(PYTHON) tb/rx/gen_frames.py --stub $@
 
-$(PLANERX_BUILD)/traffic/count.txt: tb/rx/gen_frames.py
+$(PLANERX_BUILD)/traffic/count.txt: $(BUILD)/planerx/vector-inputs.sha
 	$(PYTHON) tb/rx/gen_frames.py --out $(dir $@) --frames 400 --errors 0.08 --seed 3
 
-$(PLANERX_BUILD)/loss/count.txt: tb/rx/gen_frames.py
+$(PLANERX_BUILD)/loss/count.txt: $(BUILD)/planerx/vector-inputs.sha
 	$(PYTHON) tb/rx/gen_frames.py --out $(dir $@) --frames 400 --errors 0.05 --seed 4 --loss
 
-$(PLANERX_BUILD)/long/count.txt: tb/rx/gen_frames.py
+$(PLANERX_BUILD)/long/count.txt: $(BUILD)/planerx/vector-inputs.sha
 	$(PYTHON) tb/rx/gen_frames.py --out $(dir $@) --frames 900 --idle 0.05 --seed 6
 
-$(PLANERX_BUILD)/clean/count.txt: tb/rx/gen_frames.py
+$(PLANERX_BUILD)/clean/count.txt: $(BUILD)/planerx/vector-inputs.sha
 	$(PYTHON) tb/rx/gen_frames.py --out $(dir $@) --frames 300 --idle 0.05 --seed 5
 
 # SIMULATION
-$(PLANERX_BUILD)/tb.vvp: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER)
+$(PLANERX_BUILD)/tb.vvp: $(BUILD)/planerx/sim-inputs.sha $(PLANERX_ENCODER_PRODUCT)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -s tb_plane_rx $^
+	iverilog -g2012 -o $@ -s tb_plane_rx $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER)
 
 PLANERX_CASE5 := $(addprefix case5-,0 1 2 3 4 5 6 7 8)
 PLANERX_RUNS := traffic loss rxreset corereset narrow narrow23 $(PLANERX_CASE5)
@@ -72,7 +81,7 @@ planerx-sim: $(PLANERX_RUNS:%=$(PLANERX_BUILD)/run-%.log)
 PLANERX_BAD := $(basename $(notdir $(wildcard tests/cases/planerx/*.args)))
 
 define planerx_bad
-$(PLANERX_BUILD)/bad-$(1).log: $(PLANERX_BUILD)/tb.vvp tests/cases/planerx/$(1).args \
+$(PLANERX_BUILD)/bad-$(1).log: $(PLANERX_BUILD)/tb.vvp $(BUILD)/planerx/bad-$(1)-inputs.sha \
 		$(PLANERX_BUILD)/traffic/count.txt $(PLANERX_BUILD)/clean/count.txt
 	set -- $$$$(cat tests/cases/planerx/$(1).args); vectors=$$$$1; shift; \
 		vvp -n $$< +vectors=$(PLANERX_BUILD)/$$$$vectors "$$$$@" > $$@.out 2>&1 || true
@@ -80,6 +89,7 @@ $(PLANERX_BUILD)/bad-$(1).log: $(PLANERX_BUILD)/tb.vvp tests/cases/planerx/$(1).
 	@if grep -q '^FAIL' $$@.out; then mv $$@.out $$@; \
 		else echo "planerx: planted fault $(1) was not detected"; exit 1; fi
 endef
+$(foreach c,$(PLANERX_BAD),$(eval $(call content_stamp,planerx/bad-$(c)-inputs,tests/cases/planerx/$(c).args)))
 $(foreach c,$(PLANERX_BAD),$(eval $(call planerx_bad,$(c))))
 
 planerx-test-bad: $(PLANERX_BAD:%=$(PLANERX_BUILD)/bad-%.log) $(PLANERX_BUILD)/bad-eye-limit-low.log \
@@ -94,11 +104,15 @@ PLANERX_RESTART_RTL := rtl/core/plane_monitor.v rtl/io/rx_clock_divider.v rtl/io
 	rtl/io/reset_sync.v $(PLANERX_RTL) $(PLANERX_ENCODER)
 PLANERX_RESTART_MODELS := tb/ecp5/ECLKSYNCB.v tb/ecp5/CLKDIVF.v tb/ecp5/EHXPLLL.v
 PLANERX_RESTART_ARGS := +pll_lock_ns=1000
+PLANERX_RESTART_SOURCES := tb/rx/tb_clock_restart.v $(filter-out $(PLANERX_BUILD)/%,$(PLANERX_RESTART_RTL)) \
+	$(PLANERX_RESTART_MODELS)
 
-$(PLANERX_BUILD)/restart.vvp: tb/rx/tb_clock_restart.v rtl/io/rx_clock_restart.v $(PLANERX_RESTART_RTL) \
-		$(PLANERX_RESTART_MODELS)
+$(eval $(call content_stamp,planerx/restart-inputs,rtl/io/rx_clock_restart.v $(PLANERX_RESTART_SOURCES)))
+
+$(PLANERX_BUILD)/restart.vvp: $(BUILD)/planerx/restart-inputs.sha $(PLANERX_ENCODER_PRODUCT)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -s tb_clock_restart $^
+	iverilog -g2012 -o $@ -s tb_clock_restart tb/rx/tb_clock_restart.v rtl/io/rx_clock_restart.v \
+		$(PLANERX_RESTART_RTL) $(PLANERX_RESTART_MODELS)
 
 $(PLANERX_BUILD)/run-restart.log: $(PLANERX_BUILD)/restart.vvp
 	vvp -n $< $(PLANERX_RESTART_ARGS) > $@.out 2>&1 || true
@@ -111,8 +125,7 @@ planerx-restart: $(PLANERX_BUILD)/run-restart.log
 PLANERX_RESTART_BAD := $(basename $(notdir $(wildcard tests/cases/planerx/restart-*.sed)))
 
 define planerx_restart_bad
-$(PLANERX_BUILD)/bad-$(1).log: tests/cases/planerx/$(1).sed tb/rx/tb_clock_restart.v rtl/io/rx_clock_restart.v \
-		$(PLANERX_RESTART_RTL) $(PLANERX_RESTART_MODELS)
+$(PLANERX_BUILD)/bad-$(1).log: $(BUILD)/planerx/bad-$(1)-inputs.sha $(PLANERX_ENCODER_PRODUCT)
 	@mkdir -p $(PLANERX_BUILD)/bad-$(1)
 	sed -f tests/cases/planerx/$(1).sed rtl/io/rx_clock_restart.v > $(PLANERX_BUILD)/bad-$(1)/rx_clock_restart.v
 	@if cmp -s rtl/io/rx_clock_restart.v $(PLANERX_BUILD)/bad-$(1)/rx_clock_restart.v; then \
@@ -124,10 +137,12 @@ $(PLANERX_BUILD)/bad-$(1).log: tests/cases/planerx/$(1).sed tb/rx/tb_clock_resta
 	@if grep -q '^FAIL' $$@.out; then mv $$@.out $$@; \
 		else echo "planerx: planted fault $(1) was not detected"; exit 1; fi
 endef
+$(foreach c,$(PLANERX_RESTART_BAD),$(eval $(call content_stamp,planerx/bad-$(c)-inputs,\
+	tests/cases/planerx/$(c).sed rtl/io/rx_clock_restart.v $(PLANERX_RESTART_SOURCES))))
 $(foreach c,$(PLANERX_RESTART_BAD),$(eval $(call planerx_restart_bad,$(c))))
 
 # The training eye limit lowered to its earlier 8 taps: the narrow case must fail
-$(PLANERX_BUILD)/bad-eye-limit-low.log: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER) $(PLANERX_BUILD)/clean/count.txt
+$(PLANERX_BUILD)/bad-eye-limit-low.log: $(BUILD)/planerx/sim-inputs.sha $(PLANERX_ENCODER_PRODUCT) $(PLANERX_BUILD)/clean/count.txt
 	@mkdir -p $(PLANERX_BUILD)/bad-eye-limit-low
 	sed 's/MIN_EYE = 26 /MIN_EYE = 8  /' rtl/rx/plane_rx.v > $(PLANERX_BUILD)/bad-eye-limit-low/plane_rx.v
 	@if cmp -s rtl/rx/plane_rx.v $(PLANERX_BUILD)/bad-eye-limit-low/plane_rx.v; then \
@@ -143,7 +158,7 @@ $(PLANERX_BUILD)/bad-eye-limit-low.log: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_E
 
 # The limit back at the 21 taps it had while the PLL drove the edge clock of a
 # PLL plane: the 23-tap case must fail
-$(PLANERX_BUILD)/bad-eye-limit-21.log: $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER) $(PLANERX_BUILD)/clean/count.txt
+$(PLANERX_BUILD)/bad-eye-limit-21.log: $(BUILD)/planerx/sim-inputs.sha $(PLANERX_ENCODER_PRODUCT) $(PLANERX_BUILD)/clean/count.txt
 	@mkdir -p $(PLANERX_BUILD)/bad-eye-limit-21
 	sed 's/MIN_EYE = 26 /MIN_EYE = 21 /' rtl/rx/plane_rx.v > $(PLANERX_BUILD)/bad-eye-limit-21/plane_rx.v
 	@if cmp -s rtl/rx/plane_rx.v $(PLANERX_BUILD)/bad-eye-limit-21/plane_rx.v; then \

@@ -12,9 +12,14 @@ queues-lint:
 	verilator --lint-only -Wall --timing --top-module tb_class_queues $(QUEUES_TB) $(QUEUES_RTL)
 
 # SIMULATION
-$(QUEUES_BUILD)/tb.vvp: $(QUEUES_TB) $(QUEUES_RTL)
+# Builds and runs follow content stamps of their sources, so a touched file
+# rebuilds nothing
+$(eval $(call content_stamp,queues/sim-inputs,$(QUEUES_TB) $(QUEUES_RTL)))
+$(eval $(call content_stamp,queues/check-inputs,tb/queues/compare_model.py $(wildcard model/fic_model/*.py)))
+
+$(QUEUES_BUILD)/tb.vvp: $(BUILD)/queues/sim-inputs.sha
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -s tb_class_queues $^
+	iverilog -g2012 -o $@ -s tb_class_queues $(QUEUES_TB) $(QUEUES_RTL)
 
 # Each run is a seed and a length; the comparison decides the result
 QUEUES_RUNS := mixed-1 mixed-2 mixed-3 long-4 reset-5 full-6 holds-7 holds-8
@@ -28,7 +33,7 @@ QUEUES_ARGS_holds-7 := +seed=7 +cycles=60000 +holds=1
 QUEUES_ARGS_holds-8 := +seed=8 +cycles=60000 +holds=1 +resets=3
 
 define queues_run
-$(QUEUES_BUILD)/run-$(1).log: $(QUEUES_BUILD)/tb.vvp tb/queues/compare_model.py $(wildcard model/fic_model/*.py)
+$(QUEUES_BUILD)/run-$(1).log: $(QUEUES_BUILD)/tb.vvp $(BUILD)/queues/check-inputs.sha
 	vvp -n $$< +dump=$(QUEUES_BUILD)/run-$(1).dump $(QUEUES_ARGS_$(1)) > $$@.sim 2>&1
 	$(PYTHON) tb/queues/compare_model.py $(QUEUES_BUILD)/run-$(1).dump > $$@.out 2>&1 || { tail -n 20 $$@.out; exit 1; }
 	@tail -n 1 $$@.out
@@ -47,30 +52,34 @@ QUEUES_BAD_SED := $(basename $(notdir $(wildcard tests/cases/queues/*.sed)))
 QUEUES_BAD_DUMP := $(basename $(notdir $(wildcard tests/cases/queues/*.dump)))
 
 define queues_bad_sed
-$(QUEUES_BUILD)/bad-$(1).log: tests/cases/queues/$(1).sed $(QUEUES_TB) $(QUEUES_RTL) tb/queues/compare_model.py
+$(QUEUES_BUILD)/bad-$(1).log: $(BUILD)/queues/bad-$(1)-inputs.sha
 	@mkdir -p $(QUEUES_BUILD)/bad-$(1)
-	for file in $(QUEUES_RTL); do sed -f $$< $$$$file > $(QUEUES_BUILD)/bad-$(1)/$$$$(basename $$$$file); done
+	for file in $(QUEUES_RTL); do sed -f tests/cases/queues/$(1).sed $$$$file > $(QUEUES_BUILD)/bad-$(1)/$$$$(basename $$$$file); done
 	@for file in $(QUEUES_RTL); do cmp -s $$$$file $(QUEUES_BUILD)/bad-$(1)/$$$$(basename $$$$file) || changed=1; done; \
 		test -n "$$$$changed" || { echo "queues: $(1) changes no line"; exit 1; }
 	iverilog -g2012 -o $(QUEUES_BUILD)/bad-$(1)/tb.vvp -s tb_class_queues $(QUEUES_TB) \
 		$(addprefix $(QUEUES_BUILD)/bad-$(1)/,$(notdir $(QUEUES_RTL)))
 	vvp -n $(QUEUES_BUILD)/bad-$(1)/tb.vvp +dump=$(QUEUES_BUILD)/bad-$(1)/run.dump +seed=1 +cycles=30000 \
-		$$$$(sed -n 's/^# args: //p' $$<) > $(QUEUES_BUILD)/bad-$(1)/sim.log 2>&1
+		$$$$(sed -n 's/^# args: //p' tests/cases/queues/$(1).sed) > $(QUEUES_BUILD)/bad-$(1)/sim.log 2>&1
 	$(PYTHON) tb/queues/compare_model.py $(QUEUES_BUILD)/bad-$(1)/run.dump > $$@.out 2>&1; \
-		status=$$$$?; expect=$$$$(sed -n 's/^# expect: //p' $$<); tail -n 3 $$@.out; \
+		status=$$$$?; expect=$$$$(sed -n 's/^# expect: //p' tests/cases/queues/$(1).sed); tail -n 3 $$@.out; \
 		if [ $$$$status -ne 0 ] && grep -q "^FAIL.*$$$$expect" $$@.out; then mv $$@.out $$@; \
 		else echo "queues: planted fault $(1) was not detected as $$$$expect"; exit 1; fi
 endef
+$(foreach c,$(QUEUES_BAD_SED),$(eval $(call content_stamp,queues/bad-$(c)-inputs,\
+	tests/cases/queues/$(c).sed $(QUEUES_TB) $(QUEUES_RTL) tb/queues/compare_model.py)))
 $(foreach c,$(QUEUES_BAD_SED),$(eval $(call queues_bad_sed,$(c))))
 
 define queues_bad_dump
-$(QUEUES_BUILD)/bad-$(1).log: tests/cases/queues/$(1).dump tb/queues/compare_model.py
+$(QUEUES_BUILD)/bad-$(1).log: $(BUILD)/queues/bad-$(1)-inputs.sha
 	@mkdir -p $(QUEUES_BUILD)
-	$(PYTHON) tb/queues/compare_model.py $$< > $$@.out 2>&1; \
-		status=$$$$?; expect=$$$$(sed -n 's/^# expect: //p' $$<); tail -n 3 $$@.out; \
+	$(PYTHON) tb/queues/compare_model.py tests/cases/queues/$(1).dump > $$@.out 2>&1; \
+		status=$$$$?; expect=$$$$(sed -n 's/^# expect: //p' tests/cases/queues/$(1).dump); tail -n 3 $$@.out; \
 		if [ $$$$status -ne 0 ] && grep -q "^FAIL.*$$$$expect" $$@.out; then mv $$@.out $$@; \
 		else echo "queues: planted error $(1) was not detected as $$$$expect"; exit 1; fi
 endef
+$(foreach c,$(QUEUES_BAD_DUMP),$(eval $(call content_stamp,queues/bad-$(c)-inputs,\
+	tests/cases/queues/$(c).dump tb/queues/compare_model.py)))
 $(foreach c,$(QUEUES_BAD_DUMP),$(eval $(call queues_bad_dump,$(c))))
 
 queues-test-bad: $(addprefix $(QUEUES_BUILD)/bad-,$(addsuffix .log,$(QUEUES_BAD_SED) $(QUEUES_BAD_DUMP)))

@@ -14,16 +14,21 @@ reorder-lint:
 	verilator --lint-only -Wall --timing --top-module tb_reorder $(REORDER_TB) $(REORDER_RTL)
 
 # SIMULATION
-$(REORDER_BUILD)/tb.vvp: $(REORDER_TB) $(REORDER_RTL)
+# Builds and runs follow content stamps of their sources, so a touched file
+# rebuilds nothing
+$(eval $(call content_stamp,reorder/sim-inputs,$(REORDER_TB) $(REORDER_RTL)))
+$(eval $(call content_stamp,reorder/check-inputs,$(REORDER_CHECK)))
+
+$(REORDER_BUILD)/tb.vvp: $(BUILD)/reorder/sim-inputs.sha
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -s tb_reorder $^
+	iverilog -g2012 -o $@ -s tb_reorder $(REORDER_TB) $(REORDER_RTL)
 
 # Random runs are a profile, a seed and a length; the comparison decides
 REORDER_RUNS := mixed-1 burst-2 planes-3 stray-4 wrap-5 reset-6 heavy-7 all-8 burst-9 planes-10
 REORDER_CYCLES := 60000
 
 define reorder_run
-$(REORDER_BUILD)/run-$(1).log: $(REORDER_BUILD)/tb.vvp $(REORDER_CHECK)
+$(REORDER_BUILD)/run-$(1).log: $(REORDER_BUILD)/tb.vvp $(BUILD)/reorder/check-inputs.sha
 	$(PYTHON) tb/reorder/make_stimulus.py $(REORDER_BUILD)/run-$(1).stim --profile $(word 1,$(subst -, ,$(1))) \
 		--seed $(word 2,$(subst -, ,$(1))) --cycles $(REORDER_CYCLES)
 	vvp -n $$< +stimulus=$(REORDER_BUILD)/run-$(1).stim +dump=$(REORDER_BUILD)/run-$(1).dump > $$@.sim 2>&1
@@ -43,7 +48,7 @@ reorder-sim: $(REORDER_RUNS:%=$(REORDER_BUILD)/run-%.log)
 REORDER_DIRECTED := $(shell $(PYTHON) tb/reorder/directed.py --list)
 
 define reorder_case
-$(REORDER_BUILD)/case-$(1).log: $(REORDER_BUILD)/tb.vvp $(REORDER_CHECK)
+$(REORDER_BUILD)/case-$(1).log: $(REORDER_BUILD)/tb.vvp $(BUILD)/reorder/check-inputs.sha
 	$(PYTHON) tb/reorder/directed.py --case $(1) --write $(REORDER_BUILD)/case-$(1).stim
 	vvp -n $$< +stimulus=$(REORDER_BUILD)/case-$(1).stim +dump=$(REORDER_BUILD)/case-$(1).dump > $$@.sim 2>&1
 	$(PYTHON) tb/reorder/compare_model.py $(REORDER_BUILD)/case-$(1).stim $(REORDER_BUILD)/case-$(1).dump \
@@ -65,14 +70,14 @@ reorder-directed: $(REORDER_DIRECTED:%=$(REORDER_BUILD)/case-%.log)
 REORDER_BAD := $(basename $(notdir $(wildcard tests/cases/reorder/*.sed)))
 
 define reorder_bad
-$(REORDER_BUILD)/bad-$(1).log: tests/cases/reorder/$(1).sed $(REORDER_TB) $(REORDER_RTL) $(REORDER_CHECK)
+$(REORDER_BUILD)/bad-$(1).log: $(BUILD)/reorder/bad-$(1)-inputs.sha
 	@mkdir -p $(REORDER_BUILD)/bad-$(1)
-	for file in $(REORDER_RTL); do sed -f $$< $$$$file > $(REORDER_BUILD)/bad-$(1)/$$$$(basename $$$$file); done
+	for file in $(REORDER_RTL); do sed -f tests/cases/reorder/$(1).sed $$$$file > $(REORDER_BUILD)/bad-$(1)/$$$$(basename $$$$file); done
 	@for file in $(REORDER_RTL); do cmp -s $$$$file $(REORDER_BUILD)/bad-$(1)/$$$$(basename $$$$file) || changed=1; done; \
 		test -n "$$$$changed" || { echo "reorder: $(1) changes no line"; exit 1; }
 	iverilog -g2012 -o $(REORDER_BUILD)/bad-$(1)/tb.vvp -s tb_reorder $(REORDER_TB) \
 		$(addprefix $(REORDER_BUILD)/bad-$(1)/,$(notdir $(REORDER_RTL)))
-	run=$$$$(sed -n 's/^# run: //p' $$<); case=$$$$(sed -n 's/^# case: //p' $$<); \
+	run=$$$$(sed -n 's/^# run: //p' tests/cases/reorder/$(1).sed); case=$$$$(sed -n 's/^# case: //p' tests/cases/reorder/$(1).sed); \
 	if [ -n "$$$$case" ]; then \
 		$(PYTHON) tb/reorder/directed.py --case $$$$case --write $(REORDER_BUILD)/bad-$(1)/run.stim; \
 	else $(PYTHON) tb/reorder/make_stimulus.py $(REORDER_BUILD)/bad-$(1)/run.stim --profile $$$${run%-*} \
@@ -84,6 +89,8 @@ $(REORDER_BUILD)/bad-$(1).log: tests/cases/reorder/$(1).sed $(REORDER_TB) $(REOR
 		if [ $$$$status -eq 1 ] && grep -q "^FAIL cycle" $$@.out; then mv $$@.out $$@; \
 		else echo "reorder: planted fault $(1) was not detected"; exit 1; fi
 endef
+$(foreach c,$(REORDER_BAD),$(eval $(call content_stamp,reorder/bad-$(c)-inputs,\
+	tests/cases/reorder/$(c).sed $(REORDER_TB) $(REORDER_RTL) $(REORDER_CHECK))))
 $(foreach c,$(REORDER_BAD),$(eval $(call reorder_bad,$(c))))
 
 reorder-test-bad: $(REORDER_BAD:%=$(REORDER_BUILD)/bad-%.log)

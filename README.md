@@ -198,9 +198,12 @@ Each entry gives its reason. Targets stay as the specification sets them.
     bank read through a core reset. It is caught only where a core reset of
     the `resets` case falls in the cycle after a bank read, so a change of
     that case's timing can hide it, and the target then fails. The pause
-    bench's check that a clear reaches a frame within 500 ns can only fail
-    on a frame that also fails the check against the XOFF history, so it
-    adds no detection of its own (`make txside-pause-clear-bad`).
+    bench's two clear checks are implied by the check against the XOFF
+    history, whose window for a set bit reaches only 127 ns back from the
+    frame start. A 1 carried more than 127 ns after a clear with no set
+    since fails there first. That covers the 500 ns check and, because
+    frames are 80 ns apart, every clear held 200 ns, so neither clear check
+    catches a fault of its own (`make txside-pause-clear-bad`).
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
 19. `make results` has not been run end to end; its steps were each run on
