@@ -12,7 +12,7 @@ ADMIT_TEST_ARGS_2 := +scenario=0 +departure=10 +writes=5
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 120
 
-.PHONY: admit-lint admit-test admit-selftest admit-ooc
+.PHONY: admit-lint admit-test admit-selftest admit-ooc admit-targets-compare
 
 admit-lint:
 	verilator --lint-only -Wall --top-module admit $(ADMIT_RTL)
@@ -52,6 +52,36 @@ admit-selftest: $(ADMIT_DIR)/tb_admit_planted.vvp
 	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/absent.txt > /dev/null 2>&1; \
 	then echo "FAIL missing dump: accepted"; status=1; \
 	else echo "ok   missing dump: rejected"; fi; \
+	exit $$status
+
+# TARGETS WITH REGISTERED POPS AGAINST THE LATE-POP VERSION
+# Random traffic that keeps the free lists near empty, two seeds side by side, about a minute.
+# A planted fault in one list must be reported as a mismatch.
+ADMIT_TARGETS_TB := tb/admit/tb_admit_targets_compare.v tb/admit/admit_targets_late_pop.v \
+	rtl/core/admit_targets.v rtl/core/admit_free_list.v
+
+$(ADMIT_DIR)/tb_targets_compare.vvp: $(ADMIT_TARGETS_TB)
+	@mkdir -p $(ADMIT_DIR)
+	iverilog -g2012 -o $@ $(ADMIT_TARGETS_TB)
+
+$(ADMIT_DIR)/tb_targets_planted.vvp: $(ADMIT_TARGETS_TB) tb/admit/cases/plant_pushed_behind_head.v
+	@mkdir -p $(ADMIT_DIR)
+	iverilog -g2012 -o $@ $(ADMIT_TARGETS_TB) tb/admit/cases/plant_pushed_behind_head.v
+
+admit-targets-compare: $(ADMIT_DIR)/tb_targets_compare.vvp $(ADMIT_DIR)/tb_targets_planted.vvp
+	@for seed in 1 2; do \
+	  vvp -n $(ADMIT_DIR)/tb_targets_compare.vvp +seed=$$seed > $(ADMIT_DIR)/targets_$$seed.log 2>&1 & \
+	done; \
+	vvp -n $(ADMIT_DIR)/tb_targets_planted.vvp +seed=1 > $(ADMIT_DIR)/targets_planted.log 2>&1; wait
+	@status=0; \
+	for seed in 1 2; do \
+	  grep "^INFO" $(ADMIT_DIR)/targets_$$seed.log; \
+	  grep -q "^PASS tb_admit_targets_compare" $(ADMIT_DIR)/targets_$$seed.log && echo "ok   seed $$seed" || \
+	    { grep -E "^(ERROR|FAIL)" $(ADMIT_DIR)/targets_$$seed.log | head -5; echo "FAIL seed $$seed"; status=1; }; \
+	done; \
+	if grep -q "^FAIL tb_admit_targets_compare: [0-9]* mismatches" $(ADMIT_DIR)/targets_planted.log; \
+	then echo "ok   planted pushed entry: detected"; \
+	else echo "FAIL planted pushed entry: not detected"; status=1; fi; \
 	exit $$status
 
 # OUT-OF-CONTEXT PLACE AND ROUTE

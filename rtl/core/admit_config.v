@@ -61,6 +61,7 @@ module admit_config (
     reg  [11:0] H [0:7];
     reg  [11:0] P;
     reg  [11:0] pending_value [0:16];
+    reg  signed [12:0] rise_limit [0:16];        // 3072 - pending G + G, 3072 - pending H, 3072 - pending P
 
     // COUNTERS
     // Each counter is kept as its value at the start of the last cycle and that cycle's step,
@@ -127,6 +128,28 @@ module admit_config (
         end
     endfunction
 
+    // Compares are written as a difference and its sign, which is the end of a carry chain.
+    // verilator lint_off UNUSEDSIGNAL
+    function below;                              // a < b
+        input [11:0] a, b;
+        reg   [12:0] difference;
+        begin
+            difference = {1'b0, a} - {1'b0, b};
+            below = difference[12];
+        end
+    endfunction
+
+    function short_of;                           // limit < sum
+        input signed [13:0] limit;
+        input        [11:0] sum;
+        reg   signed [14:0] difference;
+        begin
+            difference = {limit[13], limit} - $signed({3'b0, sum});
+            short_of = difference[14];
+        end
+    endfunction
+    // verilator lint_on UNUSEDSIGNAL
+
     always @* begin
         inputs_differ = lossless != lossless_applied || hysteresis != hysteresis_applied;
         for (c = 0; c < 8; c = c + 1)
@@ -169,117 +192,33 @@ module admit_config (
     end
 
     // STATIC SUMS
-    // The constants change only at the ends of hold cycles 2 and 5, and each sum is read at
-    // least one cycle later.
-    reg  [14:0] sum_reserve, sum_headroom, sum_fixed, sum_fixed_part;
-    reg  [14:0] sum_stage_g, sum_stage_h;
+    // Every sum here is at most 3072, because the applied constants always fit the memory.
+    // sum(G) is corrected at the end of hold cycle 2 when G falls, so that the rise check of
+    // hold cycle 4 sees the constants after the write.
+    reg  [11:0] sum_reserve, sum_headroom, sum_fixed, sum_fixed_part;
+    reg  [11:0] sum_stage_g, sum_stage_h;
 
     always @* begin
-        sum_stage_g = 15'd0;
-        sum_stage_h = 15'd0;
+        sum_stage_g = 12'd0;
+        sum_stage_h = 12'd0;
         for (c = 0; c < 8; c = c + 1) begin
-            sum_stage_g = sum_stage_g + {3'd0, G[c]};
-            sum_stage_h = sum_stage_h + {3'd0, H[c]};
+            sum_stage_g = sum_stage_g + G[c];
+            sum_stage_h = sum_stage_h + H[c];
         end
-    end
-
-    always @(posedge clk) begin
-        sum_reserve <= sum_stage_g;
-        sum_headroom <= sum_stage_h;
-        sum_fixed_part <= sum_headroom + {3'd0, P};
-        sum_fixed <= sum_reserve + sum_fixed_part;
-    end
-
-    // RISE CHECK
-    // Three stages, the first on the counters at the start of its cycle, so the request at
-    // the end of cycle t reads the state of cycle t - 2. Stale is safe: outside a hold the
-    // sum only falls, and the stages that straddle a hold end inside it.
-    reg  [11:0] headroom_max [0:7];              // max(H, h)
-    reg  [11:0] headroom_rise_max [0:7];         // max(pending H, h)
-    reg  [11:0] pool_max, pool_rise_max;         // max(P, pool), max(pending P, pool)
-    reg  [14:0] headroom_sum;
-    reg  [14:0] reserve_limit;                   // 3072 - sum(G)
-    wire [14:0] reserve_free = {3'd0, CELLS} - sum_reserve;
-    reg  signed [15:0] reserve_rise [0:7];       // pending G - G
-    reg  signed [15:0] reserve_rise_limit [0:7]; // 3072 - sum(G) - (pending G - G), can be negative
-    reg  [14:0] headroom_limit [0:7];            // 3072 - sum(G) + max(H, h)
-    reg  [11:0] headroom_rise_max_2 [0:7];
-    reg  [11:0] pool_max_2, pool_rise_max_2;
-    reg  [14:0] stage_sum;
-    reg  [16:0] fits;
-    reg  [14:0] committed, committed_pool_rise;
-    reg  [14:0] committed_headroom_rise [0:7];   // committed + max(pending H, h)
-
-    always @(posedge clk) begin : registers_1
-        integer cc;
-        for (cc = 0; cc < 8; cc = cc + 1) begin
-            headroom_max[cc] <= H[cc] > h_now[cc] ? H[cc] : h_now[cc];
-            headroom_rise_max[cc] <= pending_value[8+cc] > h_now[cc] ? pending_value[8+cc] : h_now[cc];
-            reserve_rise[cc] <= $signed({4'd0, pending_value[cc]}) - $signed({4'd0, G[cc]});
-        end
-        pool_max <= P > pool_now ? P : pool_now;
-        pool_rise_max <= pending_value[16] > pool_now ? pending_value[16] : pool_now;
-
-        for (cc = 0; cc < 8; cc = cc + 1) begin
-            reserve_rise_limit[cc] <= $signed({1'b0, reserve_free}) - reserve_rise[cc];
-            headroom_limit[cc] <= reserve_free + {3'd0, headroom_max[cc]};
-            headroom_rise_max_2[cc] <= headroom_rise_max[cc];
-        end
-        headroom_sum <= stage_sum;
-        reserve_limit <= reserve_free;
-        pool_max_2 <= pool_max;
-        pool_rise_max_2 <= pool_rise_max;
-    end
-
-    always @* begin
-        stage_sum = 15'd0;
-        for (c = 0; c < 8; c = c + 1)
-            stage_sum = stage_sum + {3'd0, headroom_max[c]};
-    end
-
-    always @* begin
-        committed = headroom_sum + {3'd0, pool_max_2};
-        committed_pool_rise = headroom_sum + {3'd0, pool_rise_max_2};
-        for (c = 0; c < 8; c = c + 1) begin
-            committed_headroom_rise[c] = committed + {3'd0, headroom_rise_max_2[c]};
-            fits[c] = $signed({1'b0, committed}) <= reserve_rise_limit[c];
-            fits[8+c] = committed_headroom_rise[c] <= headroom_limit[c];
-        end
-        fits[16] = committed_pool_rise <= reserve_limit;
-    end
-
-    // first pending rise that fits, in the order G0..G7, P, H0..H7
-    reg  [16:0] rise;
-
-    always @* begin
-        rise = 17'd0;
-        rise_found = 1'b0;
-        for (k = 0; k < 8; k = k + 1)
-            if (!rise_found && pending[k] && fits[k]) begin
-                rise[k] = 1'b1;
-                rise_found = 1'b1;
-            end
-        if (!rise_found && pending[16] && fits[16]) begin
-            rise[16] = 1'b1;
-            rise_found = 1'b1;
-        end
-        for (k = 8; k < 16; k = k + 1)
-            if (!rise_found && pending[k] && fits[k]) begin
-                rise[k] = 1'b1;
-                rise_found = 1'b1;
-            end
     end
 
     // HOLD CYCLES 1 AND 2: THE WRITE
     // The write's own values are judged with the counters taken as zero. The counters that
     // a G fall moves are taken at the start of hold cycle 2, after the last departure.
     reg  [11:0] current_value;
-    reg  [14:0] sum_others;                      // sum(G) + P + sum(H) less the written field
-    reg         write_falls;
+    reg  [11:0] sum_others;                      // sum(G) + P + sum(H) less the written field
+    reg  signed [12:0] write_change;             // written value less the current one
     reg  [11:0] frozen_g, frozen_p, frozen_pool;
     reg  [12:0] excess;
+    reg  [11:0] fall_pool;
     wire [2:0]  write_class = write_field[2:0];
     wire        write_ok = write_valid && write_field <= 5'd16;
+    wire        write_falls = write_change[12] || write_change == 13'd0;
     wire [3:0]  frozen_g_step = step_of(reserve_step[3*write_class +: 3]);
     wire [3:0]  frozen_p_step = step_of(pool_step[3*write_class +: 3]);
     wire [3:0]  frozen_pool_step = step_of(pool_total_step);
@@ -295,53 +234,161 @@ module admit_config (
 
     always @(posedge clk) begin
         if (hold_count == 4'd1) begin
-            sum_others <= sum_fixed - {3'd0, current_value};
-            write_falls <= write_value <= current_value;
+            sum_others <= sum_fixed - current_value;
+            write_change <= $signed({1'b0, write_value}) - $signed({1'b0, current_value});
             frozen_g <= g_now[write_class] + {{8{frozen_g_step[3]}}, frozen_g_step};
             frozen_p <= p_now[write_class] + {{8{frozen_p_step[3]}}, frozen_p_step};
             frozen_pool <= pool_now + {{8{frozen_pool_step[3]}}, frozen_pool_step};
         end
     end
 
-    always @* excess = {1'b0, frozen_g} - {1'b0, write_value};
+    always @* begin
+        excess = {1'b0, frozen_g} - {1'b0, write_value};
+        fall_pool = frozen_pool + excess[11:0];
+    end
 
-    wire write_refused = write_ok && sum_others + {3'd0, write_value} > {3'd0, CELLS};
+    wire write_refused = write_ok && {1'b0, sum_others} + {1'b0, write_value} > {1'b0, CELLS};
 
     wire apply_write = hold_count == 4'd2 && write_ok && !write_refused;
-    wire reserve_fall = apply_write && write_falls && write_field < 5'd8 && !excess[12] && excess != 13'd0;
+    wire reserve_write = write_field < 5'd8;
+    wire reserve_fall = apply_write && write_falls && reserve_write && !excess[12] && excess != 13'd0;
+    wire headroom_fall = apply_write && write_falls && write_field[4:3] == 2'b01;
+    wire pool_fall = apply_write && write_falls && write_field[4];
 
-    // HOLD CYCLES 3 TO 5: THE RISE
-    // A G rise takes pool use and then headroom use of the class back into the reserve:
-    // g = min(G, g + p + h), p = max(0, g + p - G), h the rest. The counters are frozen and
-    // exact from hold cycle 3, so two stages from there give the moves in cycle 5.
-    reg  [12:0] reserve_pool [0:7];               // g + p, from cycle 3
-    reg  [12:0] all_use [0:7];                    // g + p + h, from cycle 4
-    reg  [11:0] pool_less_own [0:7];              // pool - p
-    reg  [11:0] rise_g [0:7];
-    reg  [11:0] rise_p [0:7];
-    reg  [11:0] rise_h [0:7];
-    reg  [11:0] rise_pool [0:7];
+    // threshold of a new pending rise, see the rise check
+    wire signed [12:0] new_rise_limit = $signed({1'b0, CELLS}) -
+                                        (reserve_write ? write_change : $signed({1'b0, write_value}));
+
+    always @(posedge clk) begin
+        sum_reserve <= apply_write && write_falls && reserve_write ? sum_reserve + write_change[11:0] :
+                       sum_stage_g;
+        sum_headroom <= sum_stage_h;
+        sum_fixed_part <= sum_headroom + P;
+        sum_fixed <= sum_reserve + sum_fixed_part;
+    end
+
+    // RISE CHECK
+    // The request at the end of cycle t reads the counters at the start of cycle t - 2. Stale
+    // is safe: outside a hold the sum only falls. With T the committed sum
+    // sum(G) + max(P, pool) + sum(max(H, h)), a pending rise fits when
+    //   G[c]: T <= 3072 - pending G[c] + G[c],
+    //   H[c]: T <= 3072 - pending H[c] + max(H[c], h[c]),
+    //   P:    T <= 3072 - pending P + max(P, pool).
+    // The last two equal the sum with the new value only because T <= 3072 always holds.
+    // The first stage registers h > H and pool > P, the second T and the limits. The first
+    // stage of hold cycle 2 compares against the write's new values, so the check that ends
+    // in hold cycle 4 reads the state of hold cycle 3 and the rise is registered a cycle early.
+    reg  [7:0]  headroom_over;                   // h > H
+    reg         pool_over;                       // pool > P
+    reg  [11:0] headroom_max [0:7];
+    reg  [11:0] pool_max;
+    reg  [11:0] committed;
+    reg  signed [13:0] headroom_limit [0:7];
+    reg  signed [13:0] pool_limit;
+    reg  [11:0] stage_sum;
+    reg  [16:0] fits;
+
+    always @(posedge clk) begin : registers_1
+        integer cc;
+        for (cc = 0; cc < 8; cc = cc + 1)
+            headroom_over[cc] <= below(H[cc], h_now[cc]);
+        if (headroom_fall)
+            headroom_over[write_class] <= below(write_value, h_now[write_class]);
+        pool_over <= below(pool_fall ? write_value : P, reserve_fall ? fall_pool : pool_now);
+    end
+
+    always @* begin
+        for (c = 0; c < 8; c = c + 1)
+            headroom_max[c] = headroom_over[c] ? h_base[c] : H[c];
+        pool_max = pool_over ? pool_base : P;
+        stage_sum = ((headroom_max[0] + headroom_max[1]) + (headroom_max[2] + headroom_max[3])) +
+                    (((headroom_max[4] + headroom_max[5]) + (headroom_max[6] + headroom_max[7])) +
+                     (pool_max + sum_reserve));
+    end
 
     always @(posedge clk) begin : registers_2
         integer cc;
-        for (cc = 0; cc < 8; cc = cc + 1) begin
-            reserve_pool[cc] <= {1'b0, g_base[cc]} + {1'b0, p_base[cc]};
-            all_use[cc] <= reserve_pool[cc] + {1'b0, h_base[cc]};
-            pool_less_own[cc] <= pool_base - p_base[cc];
-        end
+        committed <= stage_sum;
+        for (cc = 0; cc < 8; cc = cc + 1)
+            headroom_limit[cc] <= rise_limit[8+cc] + $signed({2'b0, headroom_max[cc]});
+        pool_limit <= rise_limit[16] + $signed({2'b0, pool_max});
     end
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
-            rise_g[c] = all_use[c] < {1'b0, pending_value[c]} ? all_use[c][11:0] : pending_value[c];
-            rise_p[c] = reserve_pool[c] > {1'b0, pending_value[c]} ? reserve_pool[c][11:0] - pending_value[c] : 12'd0;
-            rise_h[c] = reserve_pool[c] >= {1'b0, pending_value[c]} ? h_base[c] :
-                        all_use[c] > {1'b0, pending_value[c]} ? all_use[c][11:0] - pending_value[c] : 12'd0;
-            rise_pool[c] = pool_less_own[c] + rise_p[c];
+            fits[c] = !short_of({rise_limit[c][12], rise_limit[c]}, committed);
+            fits[8+c] = !short_of(headroom_limit[c], committed);
         end
+        fits[16] = !short_of(pool_limit, committed);
+    end
+
+    // first pending rise that fits, in the order G0..G7, P, H0..H7
+    reg  [16:0] rise_next, rise;
+
+    always @* begin
+        rise_next = 17'd0;
+        rise_found = 1'b0;
+        for (k = 0; k < 8; k = k + 1)
+            if (!rise_found && pending[k] && fits[k]) begin
+                rise_next[k] = 1'b1;
+                rise_found = 1'b1;
+            end
+        if (!rise_found && pending[16] && fits[16]) begin
+            rise_next[16] = 1'b1;
+            rise_found = 1'b1;
+        end
+        for (k = 8; k < 16; k = k + 1)
+            if (!rise_found && pending[k] && fits[k]) begin
+                rise_next[k] = 1'b1;
+                rise_found = 1'b1;
+            end
+    end
+
+    // HOLD CYCLES 4 AND 5: THE RISE
+    // The rise of hold cycle 5 is the one found in hold cycle 4, since both read the state of
+    // hold cycle 3 and the pending bits do not change in between. The counters of the rising
+    // class are picked at the end of hold cycle 4 and moved once:
+    // g = min(G, g + p + h), p = max(0, g + p - G), h the rest.
+    reg  [2:0]  rising_class;
+    reg  [11:0] rising_g, rising_p, rising_h, rising_value;
+    reg  signed [13:0] rising_need;              // G - g
+    reg  signed [13:0] rising_left;              // p - (G - g)
+    reg  signed [13:0] rising_left_all;          // p + h - (G - g)
+    reg  [11:0] rise_g, rise_p, rise_h, rise_pool;
+
+    always @* begin
+        rising_class = 3'd0;
+        for (k = 7; k >= 0; k = k - 1)
+            if (pending[k] && fits[k])
+                rising_class = k[2:0];
+    end
+
+    always @(posedge clk) begin
+        rise <= rise_next;
+        rising_g <= g_base[rising_class];
+        rising_p <= p_base[rising_class];
+        rising_h <= h_base[rising_class];
+        rising_value <= pending_value[{2'b0, rising_class}];
+    end
+
+    always @* begin
+        rising_need = $signed({2'b0, rising_value}) - $signed({2'b0, rising_g});
+        rising_left = $signed({2'b0, rising_p}) - rising_need;
+        rising_left_all = $signed({2'b0, rising_p}) + $signed({2'b0, rising_h}) - rising_need;
+        rise_g = rising_left_all < 0 ? rising_g + rising_p + rising_h : rising_value;
+        rise_p = rising_left > 0 ? rising_left[11:0] : 12'd0;
+        rise_h = !rising_left[13] ? rising_h : rising_left_all > 0 ? rising_left_all[11:0] : 12'd0;
+        rise_pool = !rising_left[13] ? pool_base - rising_need[11:0] : pool_base - rising_p;
     end
 
     wire apply_rise = hold_count == 4'd5;
+
+    // A G fall in hold cycle 2 and a G rise in hold cycle 5 load the same registers, so they
+    // share one set of values.
+    wire [7:0]  moved = reserve_fall ? 8'd1 << write_class : apply_rise ? rise[7:0] : 8'd0;
+    wire [11:0] moved_g = apply_rise ? rise_g : write_value;
+    wire [11:0] moved_p = apply_rise ? rise_p : frozen_p + excess[11:0];
+    wire [11:0] moved_pool = apply_rise ? rise_pool : fall_pool;
 
     // CONSTANTS AND COUNTERS
     always @(posedge clk) begin : registers_3
@@ -398,10 +445,14 @@ module admit_config (
                     pending[write_field] <= 1'b1;
                 end
             end
+            for (cc = 0; cc < 8; cc = cc + 1)
+                if (moved[cc]) begin
+                    g_base[cc] <= moved_g;
+                    p_base[cc] <= moved_p;
+                end
+            if (reserve_fall || apply_rise && |rise[7:0])
+                pool_base <= moved_pool;
             if (reserve_fall) begin
-                g_base[write_class] <= write_value;
-                p_base[write_class] <= frozen_p + excess[11:0];
-                pool_base <= frozen_pool + excess[11:0];
                 g_code[write_class] <= 4'd0;
                 p_code[write_class] <= 4'd0;
                 pool_code <= 4'd0;
@@ -411,10 +462,7 @@ module admit_config (
                 for (cc = 0; cc < 8; cc = cc + 1) begin
                     if (rise[cc]) begin
                         G[cc] <= pending_value[cc];
-                        g_base[cc] <= rise_g[cc];
-                        p_base[cc] <= rise_p[cc];
-                        h_base[cc] <= rise_h[cc];
-                        pool_base <= rise_pool[cc];
+                        h_base[cc] <= rise_h;
                     end
                     if (rise[8+cc])
                         H[cc] <= pending_value[8+cc];
@@ -427,8 +475,10 @@ module admit_config (
     end
 
     always @(posedge clk)
-        if (apply_write && !write_falls)
+        if (apply_write && !write_falls) begin
             pending_value[write_field] <= write_value;
+            rise_limit[write_field] <= new_rise_limit;
+        end
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
@@ -440,34 +490,26 @@ module admit_config (
     // REBUILD, HOLD CYCLE 6
     // The constants and counters are final from the end of hold cycle 5. Margins and rooms are
     // formed from them in cycle 6, so the grid of cycle 7 and the pause of cycle 8 read them.
-    reg  signed [12:0] free_space;                // P - pool
-    reg  [11:0] pool_plus_hyst [0:7];             // p + hyst
+    // Only one operand of each margin is shifted: F << a for a >= 0, p << -a below.
+    reg  signed [19:0] free_space;                // P - pool
+    reg  signed [19:0] free_shifted [0:7];
+    reg  [19:0] pool_shifted [0:7];
+    reg  [19:0] hyst_shifted [0:7];
     reg  signed [12:0] reserve_room [0:7];        // G - g
     reg  [11:0] hyst_floor [0:7];                 // min(hyst, G)
 
-    function signed [19:0] margin_of;
-        input signed [12:0] free;
-        input        [11:0] occupied;
-        input               large_own;
-        input        [2:0]  steps;
-        begin
-            if (large_own)
-                margin_of = {{7{free[12]}}, free} - ({8'd0, occupied} << steps);
-            else
-                margin_of = ({{7{free[12]}}, free} << steps) - {8'd0, occupied};
-        end
-    endfunction
-
     always @* begin
         rebuild = hold_count == 4'd6;
-        free_space = {1'b0, P} - {1'b0, pool_base};
+        free_space = $signed({8'd0, P}) - $signed({8'd0, pool_base});
         for (c = 0; c < 8; c = c + 1) begin
-            pool_plus_hyst[c] = p_base[c] + {4'd0, hysteresis_applied};
+            free_shifted[c] = own_large[c] ? free_space : free_space <<< shift[3*c +: 2];
+            pool_shifted[c] = own_large[c] ? {8'd0, p_base[c]} << shift[3*c +: 3] : {8'd0, p_base[c]};
+            hyst_shifted[c] = own_large[c] ? {12'd0, hysteresis_applied} << shift[3*c +: 3] :
+                              {12'd0, hysteresis_applied};
+            rebuild_margin[20*c +: 20] = free_shifted[c] - pool_shifted[c];
+            rebuild_margin_hyst[20*c +: 20] = rebuild_margin[20*c +: 20] - hyst_shifted[c];
             reserve_room[c] = {1'b0, G[c]} - {1'b0, g_base[c]};
-            hyst_floor[c] = {4'd0, hysteresis_applied} < G[c] ? {4'd0, hysteresis_applied} : G[c];
-            rebuild_margin[20*c +: 20] = margin_of(free_space, p_base[c], own_large[c], shift[3*c +: 3]);
-            rebuild_margin_hyst[20*c +: 20] = margin_of(free_space, pool_plus_hyst[c], own_large[c],
-                                                        shift[3*c +: 3]);
+            hyst_floor[c] = below({4'd0, hysteresis_applied}, G[c]) ? {4'd0, hysteresis_applied} : G[c];
             rebuild_room[13*c +: 13] = reserve_room[c];
             rebuild_room_hyst[13*c +: 13] = reserve_room[c] - {1'b0, hyst_floor[c]};
             rebuild_headroom[13*c +: 13] = {1'b0, H[c]} - {1'b0, h_base[c]};

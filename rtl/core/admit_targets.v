@@ -24,7 +24,9 @@ module admit_targets (
 
     // FREE LISTS
     // A target names its bank and the list head is popped when the target is used, so a list
-    // that a target holds counts that target's pointer.
+    // that a target holds counts that target's pointer. The pops of a cycle are registered as
+    // the bank writes and reach the lists at the next edge, which keeps the late use bits
+    // out of the list pointers. A list shows its state after a registered pop at once.
     wire [8:0] head [0:5];
     wire [5:0] bank_nonzero;
     reg  [5:0] bank_pop;
@@ -35,7 +37,7 @@ module admit_targets (
             admit_free_list list (
                 .clk(clk),
                 .rst(rst),
-                .pop(bank_pop[bank]),
+                .pop(bank_write[bank]),
                 .push(freed_valid && freed_pointer[11:9] == bank),
                 .push_address(freed_pointer[8:0]),
                 .head(head[bank]),
