@@ -73,7 +73,7 @@ def main():
             if status.startswith("FAIL"):
                 print("".join(log.read_text().splitlines(keepends=True)[-40:]), flush=True)
 
-    print(f"suite: {passed} passed, {failed} failed" + (f", {missed} skipped" if missed else ""))
+    print(f"suite: {passed} passed, {failed} failed" + (f", {missed} listed misses" if missed else ""))
     return 1 if failed else 0
 
 

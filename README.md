@@ -89,7 +89,7 @@ model, one of them shown equivalent) are each caught.
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
-| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 14 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic; a checker asserts the write and read order of every memory column | 9dd9afa |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 18 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column; `r14` does not show its hazard (known issue 25) | 894a002 |
 | Coverage | the top-level bench alone covers 94.2 % of 1,500 line points (d0a1fe0); all benches 97.6 % on the RTL before the admission rebuild (3629d09) (`runs/coverage`) | d0a1fe0 |
 | Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (6029b41); the four-state bring-up shows no X or Z on any control output after its reset, rerun with the rebuilt admission unit (d0a1fe0, 786 registers without reset listed) (`runs/netlist-smoke`, `runs/four-state`) | 6029b41, d0a1fe0 |
 
@@ -233,10 +233,13 @@ Each entry gives its reason. Targets stay as the specification sets them.
     handover to a waiting plane is compared with the model only in longer
     unit runs outside the suite (389 to 1,197 waits) and wherever the
     top-level cases happen to wait.
-25. The top-level bench's 60 ppm offset of the board oscillator has no
-    effect: its half period of 5.0003 ns rounds to 5.000 ns at the bench's
-    1 ps precision, so every case runs the board clocks at nominal. The plane
-    clock drifts do take effect.
+25. The top-level `r14` case (review finding R14) passes, but no class 4
+    cell reaches the device during its 2.26 us `tx` reset: the class holds
+    63 cells at both ends of the reset, and its headroom mark of 23 comes
+    from the pause round trip after it. With the fabric keeping its last
+    pause state through the silence the case still passes (mark 27), so it
+    does not show the hazard of about 63 cells against 40 of headroom. The
+    planted fault is kept and listed as a miss (`make top-review-open`).
 26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
     empty and its pool margin is positive, with no hysteresis, because the
     reserve clause of the clear rule then always holds.

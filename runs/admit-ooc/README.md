@@ -2,6 +2,38 @@
 
 The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_margin.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
 
+## Registered bank pops and a smaller configuration block
+
+The decisions of a cycle ran on into the free lists (seeds 2 and 3 of the grid run below). The lists now take the pops of a cycle from the bank write register and apply them at the next edge, and until then show their state after the pop: the entry behind the head, read ahead from the RAM, the count less one, and a nonzero flag from registered at-least-one and at-least-two flags. A pointer freed just behind a single head is kept in a register, because the RAM cannot return an entry written at the same edge. The handover, the scan and the target pointers see exactly what they saw before, which `make admit-targets-compare` checks against the former targets unit over 200,000 random cycles a seed with the lists kept near empty (seed 1: 92,545 pops, 21,222 of them emptying a list, 20,409 pushes into an empty list, 11,992 behind a single head). A planted fault in a list fails it with 1,448 mismatches. The configuration block now forms its compares as differences and shares the moves of a rise, 4,121 LUT4 and 951 CCU2C alone against 4,815 and 1,653.
+
+| version | LUT4 | CCU2C | TRELLIS_FF | PFUMX | L6MUX21 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| registered compare grid | 23,954 | 3,581 | 7,469 | 3,554 | 773 | 52.65 MHz | 52.95 MHz | 53.40 MHz |
+| bank pops registered, smaller configuration | 23,220 | 2,907 | 6,931 | 3,415 | 725 | 51.40 MHz | 50.16 MHz | 54.03 MHz |
+
+```
+ERROR: Max frequency for clock 'clk': 51.40 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 50.16 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 54.03 MHz (FAIL at 120.00 MHz)
+```
+
+No worst path ends in a free list now. The worst paths are the grid paths of `admit.v` and `admit_margin.v`:
+
+| seed | from | to | LUT levels | wide-mux stages | carry chains | delay |
+|---|---|---|---|---|---|---|
+| 1 | applied alpha of class 2 | slot 3 grid register | 13 | 5 | 1 | 19.46 ns |
+| 2 | `own_large` of class 1 | slot 2 grid register | 11 | 3 | 1 | 19.93 ns |
+| 3 | `count_own[3]` | class 2 margin `small_code` | 8 | 7 | 0 | 18.51 ns |
+
+About 15 ns of each is routing, as before, so the size and spread of the grid still set the clock.
+
+### What failed or was not checked
+
+- 120 MHz is met on no seed; the best figure stays 53.40 MHz on the grid run.
+- The routed figures are from the version before the last free-list change, the two registered count flags. The final version passes the unit benches on both seeds, the self-checks and `make admit-targets-compare`, but was not placed and routed before this record.
+- Only the worst path of each seed was read, so paths behind it into the lists were not listed.
+- A rise of `G` while the class holds pool or headroom use is rare in the benches; a planted fault that inverts the headroom move of such a rise was not caught by the side-by-side check of the old and new configuration blocks, which is not kept in the repository.
+
 ## Registered compare grid
 
 **The target is not met.** The rebuilt unit routes at 52.65 to 53.40 MHz against 120 MHz, five times the 10.4 MHz of the unit it replaces, and it is 2.7 times the LUT estimate.
