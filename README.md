@@ -65,8 +65,9 @@ full device on two of the four seeds of the fifth run, with the admission
 unit before its rebuild; the other two seeds did not finish routing (known
 issue 3). With the rebuilt admission unit the device is 89 % full, `core`
 is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
-routing (`runs/full-device-7`). `make test` passed all 34 checks on a clean checkout of c51515f in
-23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
+routing (`runs/full-device-7`). `make test` on a clean checkout of 68a0b64 passed 34 checks;
+`top-order-rtl-bad` failed (known issue 17) and is now listed as a miss, and
+`top-review-open` is a listed miss (known issue 25). The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
 model, one of them shown equivalent) are each caught.
 
@@ -196,8 +197,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
 17. The memory-order check of a bank read held through a reset fails on one
     planted fault (`make top-order-rtl-bad`), a `cell_read` that keeps its
     bank read through a core reset. It is caught only where a core reset of
-    the `resets` case falls in the cycle after a bank read, so a change of
-    that case's timing can hide it, and the target then fails. The pause
+    the `resets` case falls in the cycle after a bank read. Since the board
+    oscillator's 60 ppm offset took effect, no reset of that case falls
+    there, so the target fails ("resets passed") and is listed as a miss in
+    the suite until a directed case places the reset. The pause
     bench's two clear checks are implied by the check against the XOFF
     history, whose window for a set bit reaches only 127 ns back from the
     frame start. A 1 carried more than 127 ns after a clear with no set
