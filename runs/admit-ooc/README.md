@@ -30,7 +30,7 @@ About 15 ns of each is routing, as before, so the size and spread of the grid st
 ### What failed or was not checked
 
 - 120 MHz is met on no seed; the best figure stays 53.40 MHz on the grid run.
-- The routed figures are from the version before the last free-list change, the two registered count flags. The final version passes the unit benches on both seeds, the self-checks and `make admit-targets-compare`, but was not placed and routed before this record.
+- The routed figures are from the version before the last free-list change, the two registered count flags. The final version (6bdb8f0) was routed afterwards: 22,713 LUT4 and 2,937 CCU2C, 52.86, 51.95 and 48.68 MHz on seeds 1 to 3. Its worst paths were not read.
 - Only the worst path of each seed was read, so paths behind it into the lists were not listed.
 - A rise of `G` while the class holds pool or headroom use is rare in the benches; a planted fault that inverts the headroom move of such a rise was not caught by the side-by-side check of the old and new configuration blocks, which is not kept in the repository.
 
