@@ -46,7 +46,9 @@ $(FOURSTATE_BUILD)/cone.json: $(BUILD)/four-state/cone-inputs.sha
 $(FOURSTATE_BUILD)/xcheck_registers.v: $(FOURSTATE_BUILD)/cone.json scripts/gate_register_x.py
 	$(PYTHON) scripts/gate_register_x.py $< $@
 
-$(FOURSTATE_BUILD)/top.vvp: $(FOURSTATE_BENCH) $(FOURSTATE_BUILD)/xcheck_registers.v $(GATE_RTL) $(GATE_INCLUDES)
+$(eval $(call content_stamp,four-state/sim-inputs,$(FOURSTATE_BENCH) $(GATE_RTL) $(GATE_INCLUDES)))
+
+$(FOURSTATE_BUILD)/top.vvp: $(BUILD)/four-state/sim-inputs.sha $(FOURSTATE_BUILD)/xcheck_registers.v
 	@mkdir -p $(dir $@)
 	iverilog -g2012 $(GATE_DEFINES) -Itb/top -o $@ -s tb_fic_top -s xcheck -s xcheck_registers \
 		$(FOURSTATE_BENCH) $(FOURSTATE_BUILD)/xcheck_registers.v $(GATE_RTL) \
@@ -62,7 +64,9 @@ four-state: $(FOURSTATE_BUILD)/top.vvp
 FOURSTATE_BAD := tests/cases/gate/pause_tx.v
 FOURSTATE_BAD_RTL := $(filter-out rtl/tx/pause_tx.v,$(GATE_RTL)) $(FOURSTATE_BAD)
 
-$(FOURSTATE_BUILD)/bad.vvp: $(FOURSTATE_BENCH) $(FOURSTATE_BAD_RTL) $(GATE_INCLUDES)
+$(eval $(call content_stamp,four-state/bad-inputs,$(FOURSTATE_BENCH) $(FOURSTATE_BAD_RTL) $(GATE_INCLUDES)))
+
+$(FOURSTATE_BUILD)/bad.vvp: $(BUILD)/four-state/bad-inputs.sha
 	@mkdir -p $(dir $@)
 	@if cmp -s rtl/tx/pause_tx.v $(FOURSTATE_BAD); then echo "FAIL four-state-bad: the case changes nothing"; exit 1; fi
 	iverilog -g2012 $(GATE_DEFINES) -Itb/top -o $@ -s tb_fic_top -s xcheck $(FOURSTATE_BENCH) $(FOURSTATE_BAD_RTL) \
@@ -101,7 +105,9 @@ $(NETLIST_BUILD)/fic_top.v: $(NETLIST_JSON)
 	yosys -q -l $(NETLIST_BUILD)/netlist.log -p "read_json $<; delete t:\$$scopeinfo; stat; write_verilog -noattr $@.new"
 	mv $@.new $@
 
-$(NETLIST_BUILD)/vl/tb_netlist: $(NETLIST_BUILD)/fic_top.v $(NETLIST_BENCH) $(GATE_INCLUDES)
+$(eval $(call content_stamp,netlist/bench-inputs,$(NETLIST_BENCH) $(GATE_INCLUDES)))
+
+$(NETLIST_BUILD)/vl/tb_netlist: $(NETLIST_BUILD)/fic_top.v $(BUILD)/netlist/bench-inputs.sha
 	@mkdir -p $(dir $@)
 	@start=$$(date +%s); $(NETLIST_VERILATOR) --top-module tb_netlist $(NETLIST_DEFINES) --Mdir $(dir $@) -o tb_netlist \
 		$(NETLIST_BENCH) $< -v $(NETLIST_LIBRARY) > $(NETLIST_BUILD)/verilator.log 2>&1 || \
@@ -135,7 +141,9 @@ netlist-judge:
 # a rejected frame only shortens runs that lock first.
 NETLIST_BAD := tests/cases/gate/netlist_line_word.args
 
-$(NETLIST_BUILD)/bad/fic_top.json: $(NETLIST_JSON) $(NETLIST_BAD) scripts/gate_plant.py
+$(eval $(call content_stamp,netlist/bad-inputs,$(NETLIST_BAD) scripts/gate_plant.py))
+
+$(NETLIST_BUILD)/bad/fic_top.json: $(NETLIST_JSON) $(BUILD)/netlist/bad-inputs.sha
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/gate_plant.py $< $@.new $$(cat $(NETLIST_BAD))
 	mv $@.new $@
@@ -144,7 +152,7 @@ $(NETLIST_BUILD)/bad/fic_top.v: $(NETLIST_BUILD)/bad/fic_top.json
 	yosys -q -l $(NETLIST_BUILD)/bad/netlist.log -p "read_json $<; delete t:\$$scopeinfo; write_verilog -noattr $@.new"
 	mv $@.new $@
 
-$(NETLIST_BUILD)/bad/vl/tb_netlist: $(NETLIST_BUILD)/bad/fic_top.v $(NETLIST_BENCH) $(GATE_INCLUDES)
+$(NETLIST_BUILD)/bad/vl/tb_netlist: $(NETLIST_BUILD)/bad/fic_top.v $(BUILD)/netlist/bench-inputs.sha
 	@mkdir -p $(dir $@)
 	@$(NETLIST_VERILATOR) --top-module tb_netlist $(NETLIST_DEFINES) --Mdir $(dir $@) -o tb_netlist \
 		$(NETLIST_BENCH) $< -v $(NETLIST_LIBRARY) > $(NETLIST_BUILD)/bad/verilator.log 2>&1 || \

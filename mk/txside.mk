@@ -66,9 +66,9 @@ endef
 txside-selftest:
 	$(call txside_faults,$(wildcard tests/cases/txside/*.sed))
 
-# The two clear checks of the pause bench. A set that is never dropped trips
-# both, and one dropped only at every fourth frame load trips the check of a
-# held clear alone.
+# The two clear checks of the pause bench. A set that is never dropped and one
+# dropped only at every fourth frame load each trip a clear check, and the XOFF
+# history check with it, whose window for a set bit reaches 127 ns back.
 txside-pause-clear-bad:
 	$(call txside_faults,$(wildcard tests/cases/txside/clear/*.sed))
 
