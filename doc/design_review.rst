@@ -391,12 +391,15 @@ marked open and is also in the known issues of the README.
        no new cells, so no source sprays while every plane is silent.
      - The top-level ``resets`` case runs a ``tx`` reset in mid-traffic with
        no lossless loss and the headroom marks within 38 (pass). Top-level
-       case ``r14`` (``make top-planes-r14``, pass): a 2.26 us ``tx`` reset
-       starts with class 4 at 63 of 64 cells and XOFF clear, with no lossless
-       loss and a headroom mark of 23. Open: class 4 still holds 63 cells at
-       the end of the reset, so no cell of the class arrives during it, and
-       the case passes with the fabric keeping its last pause state (mark 27),
-       which ``make top-review-open`` reports as a listed miss
+       case ``r14`` (``make top-planes-r14``, pass): a 2.27 us ``tx`` reset
+       starts with class 4 at 63 of 64 cells and XOFF clear, and from its
+       first edge class 4 is offered more than the planes carry. The planes
+       spray 8 class 4 cells before they stop taking cells 0.35 us into the
+       reset, the class ends the reset with 7 headroom cells, and its mark is
+       19 with no lossless loss. ``make top-review-bad`` fails it with the
+       fabric keeping its last pause state through the silence, which sprays
+       36 class 4 cells during the reset and loses 11 lossless cells at a mark
+       of 40 (pass)
    * - R15
      - The compare grid alone could exceed the unit's LUT estimate.
      - medium

@@ -184,12 +184,13 @@ top-order-bad: $(TOPTB_BUILD)/vl_top/tb_fic_top
 # PLANE LOSS, RESETS, REORDER DISCARDS AND ADMISSION LIMITS
 # Clock stops of a PLL plane and a divider plane, twice, around a core reset,
 # under an open gap and while a plane waits for a target; late, duplicate and
-# beyond-window cells with a source restart; every reset alone in mid-traffic.
+# beyond-window cells with a source restart; every reset alone in mid-traffic,
+# and a core reset in the cycle after a bank read (readreset).
 # Register writes against a pool above P (r8, r12), two departures of one
 # class in consecutive cycles (r11) and a tx reset with a lossless class one
 # cell below its limit (r14). Each run takes up to about three minutes of
 # Verilator, so run them side by side with make -k -j3 top-planes.
-TOPTB_PLANES := pllstop stoptwice stopreset stopwait stoptarget discards resets r8 r11 r12 r14
+TOPTB_PLANES := pllstop stoptwice stopreset stopwait stoptarget discards resets readreset r8 r11 r12 r14
 
 .PHONY: top-planes top-planes-bad top-order-rtl-bad $(TOPTB_PLANES:%=top-planes-%)
 
@@ -290,15 +291,6 @@ top-review-bad-$(1): $(TOPTB_BUILD)/vl_top/tb_fic_top $(2)/$(1).plusargs
 	  else echo "ok   $(1): $$$$run failed ($$$$expect, $$$$took s)"; fi
 endef
 $(foreach c,$(TOPTB_REVIEW_BAD),$(eval $(call toptb_review_bad,$(c),tests/cases/top/review)))
-
-# The R14 case does not yet reproduce its hazard: no class 4 cell is sprayed
-# while the planes are silent, so a fabric that keeps its last pause state
-# still passes. The fault stays in, run on its own and listed as a miss.
-TOPTB_REVIEW_OPEN := $(basename $(notdir $(wildcard tests/cases/top/review-open/*.plusargs)))
-$(foreach c,$(TOPTB_REVIEW_OPEN),$(eval $(call toptb_review_bad,$(c),tests/cases/top/review-open)))
-
-.PHONY: top-review-open
-top-review-open: $(TOPTB_REVIEW_OPEN:%=top-review-bad-%)
 
 .PHONY: top-review-bad
 top-review-bad: $(TOPTB_REVIEW_BAD:%=top-review-bad-%)

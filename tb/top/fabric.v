@@ -40,6 +40,7 @@ module fabric #(
     real    burst = 2.0;
     real    last_update = 0.0;
     reg [15:0] next_seq [0:255];
+    integer class_sprayed [0:7];
     integer next_context = 0;
     integer serial;
     integer c;
@@ -64,6 +65,8 @@ module fabric #(
             xoff_since[c] = 0.0;
         for (c = 0; c < 4; c = c + 1)
             skew_ns[c] = 0.0;
+        for (c = 0; c < 8; c = c + 1)
+            class_sprayed[c] = 0;
         paused = 8'h00;
         xoff_seen = 8'h00;
         update_reaction;
@@ -79,6 +82,13 @@ module fabric #(
         input real cells_per_us;
         for (c = 0; c < 256; c = c + 1)
             rate[c] = cells_per_us;
+    endtask
+
+    // Credit held now, so a context can send before it has earned any
+    task automatic set_credit;
+        input integer ctx;
+        input real cells;
+        credit[ctx] = cells;
     endtask
 
     task automatic set_sequence;
@@ -231,6 +241,7 @@ module fabric #(
                 end
                 if (ctx >= 0) begin
                     credit[ctx] = credit[ctx] - 1.0;
+                    class_sprayed[ctx / 32] = class_sprayed[ctx / 32] + 1;
                     header = make_header(ctx % 32, ctx / 32, next_seq[ctx], serial[30:0]);
                     next_seq[ctx] = next_seq[ctx] + 16'd1;
                     serial = serial + 1;

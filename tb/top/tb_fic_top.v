@@ -1258,6 +1258,45 @@ module tb_fic_top;
         end
     endtask
 
+    // CORE RESET AFTER A BANK READ
+    // The core PLL loses lock half a cycle after a bank read is issued, so
+    // core_rst is asserted at the next edge while the read enable is still
+    // high. The read is found by watching the enables and not by time,
+    // because the oscillator offset and the traffic move every departure.
+    integer read_reset_bank = -1;
+    real    read_reset_at;
+
+    task automatic read_reset_case;
+        integer waited;
+        integer k;
+        begin
+            traffic(0.2, 8'hFF, 4);
+            fabric.start;
+            #20000 waited = 0;
+            @(negedge dut.core_clk);
+            while (dut.core.bank_read_enable == 6'd0 && waited < 100000) begin
+                @(negedge dut.core_clk);
+                waited = waited + 1;
+            end
+            for (k = 0; k < 6; k = k + 1)
+                if (dut.core.bank_read_enable[k])
+                    read_reset_bank = k;
+            read_reset_at = $realtime;
+            check(read_reset_bank >= 0 && dut.core_rst === 1'b0, "no bank read outside a reset to place the core reset after");
+
+            fork
+                core_lock_loss;
+                begin
+                    #0.1 check(dut.core_rst === 1'b1, "core reset not asserted in the cycle of the bank read");
+                    $display("INFO %0s: core PLL lock lost at %0.3f us, half a cycle after a bank read of bank %0d was issued",
+                             test, read_reset_at / 1000.0, read_reset_bank);
+                end
+            join
+
+            #10000 drain(2.0e6);
+        end
+    endtask
+
 
     // STOP WHILE WAITING FOR A TARGET
     // Every class lossy with a reserve of 384 cells and no pool or headroom,
@@ -2038,31 +2077,60 @@ module tb_fic_top;
     // 64 cells. Strict lossy class 1 keeps a backlog that holds the line, so
     // class 4 keeps every cell it is given. 63 cells of class 4 are sent, and
     // a tx reset of about 2 us is started while the class holds them with
-    // XOFF clear. From the first edge of the reset class 4 is offered more
-    // than the planes carry, so every cell the fabric sprays before it sees
-    // the pause frames stop, and within the round trip after they return with
-    // XOFF, lands in headroom.
+    // XOFF clear. At the first edge of the reset class 1 stops and class 4
+    // starts with a full burst of credit and more than the planes carry, so
+    // the planes spray class 4 until they stop taking cells 400 ns after the
+    // last pause frame, and those cells arrive while the pause pairs are
+    // silent. A fabric that kept its last pause state would go on spraying
+    // through the whole reset and overrun the headroom.
     integer r14_cells = 63;
     reg [35:0] r14_use_at_reset;
     reg        r14_xoff_at_reset;
     real       r14_reset_from, r14_reset_to;
 
     reg [35:0] r14_use_at_end;
+    integer    r14_sprayed_at_reset;
+    integer    r14_sprayed_taking = -1;         // class 4 cells sprayed after the last pause frame
+    integer    r14_sprayed_reset;
+    real       r14_stopped_taking;
+    reg        r14_reset_ended = 1'b0;
 
     initial
         if ($value$plusargs("r14_cells=%d", plusarg))
             r14_cells = plusarg;
 
     task automatic r14_reset_starts;
+        integer s;
         begin
             @(posedge dut.tx_rst);
             r14_reset_from = $realtime;
             r14_use_at_reset = class_use(4);
             r14_xoff_at_reset = dut.core.xoff[4];
+            r14_sprayed_at_reset = fabric.class_sprayed[4];
             if ($test$plusargs("fabric_keeps_pause"))
                 fabric.keep_pause = 1'b1;
+
+            // class 4 at once, class 1 not at all
+            for (s = 0; s < 32; s = s + 1) begin
+                fabric.set_credit(1 * 32 + s, 0.0);
+                fabric.set_credit(4 * 32 + s, fabric.burst);
+            end
             set_class_rate(1, 0, 0.0);
             set_class_rate(4, 32, 0.5);
+
+            fork
+                begin
+                    wait (taking == 4'd0);
+                    r14_stopped_taking = $realtime;
+                    r14_sprayed_taking = fabric.class_sprayed[4] - r14_sprayed_at_reset;
+                end
+            join_none
+
+            @(negedge dut.tx_rst);
+            r14_reset_to = $realtime;
+            r14_use_at_end = class_use(4);
+            r14_sprayed_reset = fabric.class_sprayed[4] - r14_sprayed_at_reset;
+            r14_reset_ended = 1'b1;
         end
     endtask
 
@@ -2110,11 +2178,11 @@ module tb_fic_top;
             board.quiet_pause($realtime + 10000.0);
             line_receiver.allow_break($realtime + 10000.0);
             host.write_word(REG_SOFT_RESET, 32'h0000_0020);
-            #250 host.write_word(REG_SOFT_RESET, 32'd0);
-            if (dut.tx_rst !== 1'b0)
-                @(negedge dut.tx_rst);
-            r14_reset_to = $realtime;
-            r14_use_at_end = class_use(4);
+            #500 host.write_word(REG_SOFT_RESET, 32'd0);
+            started = $realtime;
+            while (!r14_reset_ended && $realtime - started < 10000.0)
+                #100;
+            check(r14_reset_ended, "tx reset did not end");
             board.quiet_pause($realtime);
             $display("INFO %0s: tx reset from %0.3f us for %0.3f us; at its start class 4 holds g %0d, p %0d, h %0d, XOFF %b",
                      test, r14_reset_from / 1000.0, (r14_reset_to - r14_reset_from) / 1000.0, r14_use_at_reset[35:24],
@@ -2125,6 +2193,10 @@ module tb_fic_top;
                   "tx reset not about 2 us long");
             $display("INFO %0s: at the end of the tx reset class 4 holds g %0d, p %0d, h %0d", test,
                      r14_use_at_end[35:24], r14_use_at_end[23:12], r14_use_at_end[11:0]);
+            $display("INFO %0s: class 4 cells sprayed during the tx reset: %0d until the planes stopped taking cells %0.3f us into it, %0d in all",
+                     test, r14_sprayed_taking, (r14_stopped_taking - r14_reset_from) / 1000.0, r14_sprayed_reset);
+            check(r14_sprayed_taking > 0, "no class 4 cell sprayed after the pause frames stopped");
+            check(r14_use_at_end[11:0] > 12'd0, "no class 4 cell reached headroom during the tx reset");
 
             #5000 set_class_rate(4, 0, 0.0);
             drain(2.0e6);
@@ -2141,7 +2213,7 @@ module tb_fic_top;
 
     // PLANTED FAULTS
     // Bench-side faults that the checks above must catch, each chosen by a
-    // plusarg of tests/cases/top/faults. The region fault judges every
+    // plusarg of tests/cases/top/review. The region fault judges every
     // departure without the one in flight (review finding R11), the pool
     // total fault stops the pool total, and the rise fault lets every
     // pending rise fit.
@@ -2383,6 +2455,8 @@ module tb_fic_top;
             discard_case;
         end else if (test == "resets") begin
             resets_case;
+        end else if (test == "readreset") begin
+            read_reset_case;
         end else if (test == "stoptarget") begin
             stoptarget_case;
         end else if (test == "r8") begin

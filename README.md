@@ -65,9 +65,9 @@ full device on two of the four seeds of the fifth run, with the admission
 unit before its rebuild; the other two seeds did not finish routing (known
 issue 3). With the rebuilt admission unit the device is 89 % full, `core`
 is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
-routing (`runs/full-device-7`). `make test` on a clean checkout of 68a0b64 passed 34 checks;
-`top-order-rtl-bad` failed (known issue 17) and is now listed as a miss, and
-`top-review-open` is a listed miss (known issue 25). The planted faults of `tests/mutations.tsv`
+routing (`runs/full-device-7`). `make test` on a clean checkout of 4c0a0f8 passed 34 checks with two listed
+misses, the memory-order planted fault and the `r14` hazard, which the
+`readreset` and `r14` cases now reach (known issues 17 and 25). The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
 model, one of them shown equivalent) are each caught.
 
@@ -90,7 +90,7 @@ model, one of them shown equivalent) are each caught.
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
-| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 18 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, and each reset alone in mid-traffic, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column; `r14` does not show its hazard (known issue 25) | 894a002 |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | 894a002 |
 | Coverage | the top-level bench alone covers 94.2 % of 1,500 line points (d0a1fe0); all benches 97.6 % on the RTL before the admission rebuild (3629d09) (`runs/coverage`) | d0a1fe0 |
 | Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (6029b41); the four-state bring-up shows no X or Z on any control output after its reset, rerun with the rebuilt admission unit (d0a1fe0, 786 registers without reset listed) (`runs/netlist-smoke`, `runs/four-state`) | 6029b41, d0a1fe0 |
 
@@ -194,19 +194,18 @@ Each entry gives its reason. Targets stay as the specification sets them.
     equivalent at the ports (a column is read at most once in nine cycles),
     so it is kept under `tests/cases/cellbank/equivalent/` and not run.
 16. Each plane FIFO's word select for the write-out takes about 520 LUT4.
-17. The memory-order check of a bank read held through a reset fails on one
-    planted fault (`make top-order-rtl-bad`), a `cell_read` that keeps its
-    bank read through a core reset. It is caught only where a core reset of
-    the `resets` case falls in the cycle after a bank read. Since the board
-    oscillator's 60 ppm offset took effect, no reset of that case falls
-    there, so the target fails ("resets passed") and is listed as a miss in
-    the suite until a directed case places the reset. The pause
-    bench's two clear checks are implied by the check against the XOFF
-    history, whose window for a set bit reaches only 127 ns back from the
-    frame start. A 1 carried more than 127 ns after a clear with no set
+17. The pause bench's two clear checks are implied by the check against the
+    XOFF history, whose window for a set bit reaches only 127 ns back from
+    the frame start. A 1 carried more than 127 ns after a clear with no set
     since fails there first. That covers the 500 ns check and, because
     frames are 80 ns apart, every clear held 200 ns, so neither clear check
-    catches a fault of its own (`make txside-pause-clear-bad`).
+    catches a fault of its own (`make txside-pause-clear-bad`). The
+    memory-order check of a bank read held through a reset is reached by the
+    `readreset` case, which drops the `core` PLL lock half a cycle after a
+    bank read that the bench watches for, so it does not depend on the
+    oscillator offset or the traffic. A `core` soft reset cannot be placed on
+    a chosen cycle from the host port, so no soft reset right after a bank
+    read is run.
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
 19. `make results` has not been run end to end; its steps were each run on
@@ -236,13 +235,17 @@ Each entry gives its reason. Targets stay as the specification sets them.
     handover to a waiting plane is compared with the model only in longer
     unit runs outside the suite (389 to 1,197 waits) and wherever the
     top-level cases happen to wait.
-25. The top-level `r14` case (review finding R14) passes, but no class 4
-    cell reaches the device during its 2.26 us `tx` reset: the class holds
-    63 cells at both ends of the reset, and its headroom mark of 23 comes
-    from the pause round trip after it. With the fabric keeping its last
-    pause state through the silence the case still passes (mark 27), so it
-    does not show the hazard of about 63 cells against 40 of headroom. The
-    planted fault is kept and listed as a miss (`make top-review-open`).
+25. The top-level `r14` case (review finding R14) rests on the fabric model.
+    From the first edge of its 2.27 us `tx` reset class 4 is offered more
+    than the planes carry. The planes spray 8 cells of the class before they
+    stop taking cells 0.35 us into the reset, the class ends the reset with 7
+    headroom cells, and its mark is 19 against 38. Twelve of those cells come
+    after the reset, because the fabric model gives the sources a fresh
+    reaction time when the pause frames return with XOFF set, although the
+    specification has the fabric take the silence as XOFF already, so the
+    mark is pessimistic. A fabric that keeps its last pause state sprays 36
+    cells of the class during the reset, and the case fails with 11 lossless
+    cells lost at a mark of 40 (`make top-review-bad`).
 26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
     empty and its pool margin is positive, with no hysteresis, because the
     reserve clause of the clear rule then always holds.
