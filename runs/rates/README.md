@@ -131,6 +131,22 @@ PASS rates
 
 The planted rate faults were not run again.
 
+## Rerun after the oscillator offset took effect
+
+The other top-level cases now run the board oscillator 60 ppm slow, but the
+rates case sets it to nominal itself, as the case above describes. `make
+top-rates top-rates-bad` was run again on a clean checkout of ddbb139 as a
+step of `make results`, with the same counts, and each of the three planted
+rate faults failed it:
+
+```
+INFO rates: oscillator 202336 periods over 2023.360 us, mean 10.0000000 ns, 0.00 ppm; ...
+RATE fabric_in 15.0010 Mcell/s over 1000.0 us: 15001 cells, pass at 14996 or more
+RATE line_out 7.5000 Mcell/s over 1000.0 us: 7500 cells, pass at 7499 or more
+PASS rates
+PASS top rates model rates.0: match: 186403 cycles, fields d tgt xoff rel skip dis dep, 26 counters
+```
+
 ## Not checked
 
 - The fabric count is taken where the plane models drive the pins. A cell
