@@ -4,11 +4,13 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_margin.v rtl/core/admit_targets.v \
 	rtl/core/admit_free_list.v
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2
+ADMIT_TEST_SEEDS ?= 1 2 3
 ADMIT_TEST_CYCLES ?= 6000
-# seed 1 runs the fill and drain programme, seed 2 random writes under every pool factor
+# seed 1 runs the fill and drain programme, seed 2 random writes under every pool factor,
+# seed 3 few departures and writes, so admissions take the pools to their limits
 ADMIT_TEST_ARGS_1 := +scenario=1
 ADMIT_TEST_ARGS_2 := +scenario=0 +departure=10 +writes=5
+ADMIT_TEST_ARGS_3 := +scenario=0 +departure=5 +writes=1
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 120
 
@@ -95,13 +97,19 @@ $(ADMIT_DIR)/admit_ooc.json: $(BUILD)/admit/inputs.sha
 	yosys -q -l $(ADMIT_DIR)/synth.log -p "read_verilog $(ADMIT_RTL) tb/admit/admit_ooc.v; \
 	  synth_ecp5 -top admit_ooc -json $@; tee -q -o $(ADMIT_DIR)/stat.txt stat"
 
+# ADMIT_PLACER=static places the same netlist with the static placer, into its own folder
+ADMIT_PLACER ?=
+ADMIT_ROUTE_DIR := $(ADMIT_DIR)$(if $(ADMIT_PLACER),/$(ADMIT_PLACER))
+
 admit-ooc: $(ADMIT_DIR)/admit_ooc.json
-	grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C" $(ADMIT_DIR)/stat.txt
+	grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|PFUMX|L6MUX21" $(ADMIT_DIR)/stat.txt
+	@mkdir -p $(ADMIT_ROUTE_DIR)
 	for seed in $(ADMIT_SEEDS); do \
 	  ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(ADMIT_FREQ) \
-	      --seed $$seed --json $< --report $(ADMIT_DIR)/report_$$seed.json \
+	      $(if $(ADMIT_PLACER),--placer $(ADMIT_PLACER)) \
+	      --seed $$seed --json $< --report $(ADMIT_ROUTE_DIR)/report_$$seed.json \
 	      --detailed-timing-report \
-	      --write $(ADMIT_DIR)/routed_$$seed.json -q -l $(ADMIT_DIR)/nextpnr_$$seed.log; \
-	    echo $$? > $(ADMIT_DIR)/nextpnr_$$seed.status ) & \
+	      --write $(ADMIT_ROUTE_DIR)/routed_$$seed.json -q -l $(ADMIT_ROUTE_DIR)/nextpnr_$$seed.log; \
+	    echo $$? > $(ADMIT_ROUTE_DIR)/nextpnr_$$seed.status ) & \
 	done; wait
-	$(PYTHON) runs/admit-ooc/summarize.py --target $(ADMIT_FREQ) --dir $(ADMIT_DIR) $(ADMIT_SEEDS)
+	$(PYTHON) runs/admit-ooc/summarize.py --target $(ADMIT_FREQ) --dir $(ADMIT_ROUTE_DIR) $(ADMIT_SEEDS)

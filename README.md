@@ -59,13 +59,15 @@ checks that the others are on the path.
 Figures come from the runs recorded under `runs/`, each on the commit named
 in the last column. The design is complete at full size in RTL and
 integrated behind `fic_top`. `core` misses its clock because of admission,
-which routes at 53 MHz alone against 120 MHz (known issue 1), so the release
+which routes at 48.7 to 52.9 MHz alone against 120 MHz after the planned
+structure and two further attempts (known issue 1), so the release
 criterion that every clock meets is not met. Every other clock met in the
 full device on two of the four seeds of the fifth run, with the admission
 unit before its rebuild; the other two seeds did not finish routing (known
 issue 3). With the rebuilt admission unit the device is 89 % full, `core`
 is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
-routing (`runs/full-device-7`). `make test` on a clean checkout of 4c0a0f8 passed 34 checks with two listed
+routing (`runs/full-device-7`), so no bitstream of the current design exists.
+`make test` on a clean checkout of 4c0a0f8 passed 34 checks with two listed
 misses, the memory-order planted fault and the `r14` hazard, which the
 `readreset` and `r14` cases now reach (known issues 17 and 25). The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
@@ -79,7 +81,7 @@ model, one of them shown equivalent) are each caught.
 | Reference model | bit-exact model of `core` with the admission hold, the exact pool margin, the departure region judged a cycle ahead and targets refilled one plane a cycle; 174 unit tests pass, trace replay with a planted mismatch caught | 1c6d608 |
 | Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 22) | b7f62cd |
 | Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and six planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
-| Admission (`admit`) | registered compare grid, equal to the model cycle by cycle; alone 52.7 to 53.4 MHz against 120, 23,954 LUT4 against an estimate of about 9,000 (`runs/admit-ooc`) | 797c08d |
+| Admission (`admit`) | registered compare grid with registered bank pops, equal to the model cycle by cycle on three unit bench seeds; alone 48.7 to 52.9 MHz against 120, 22,713 LUT4 and 2,937 CCU2C against an estimate of about 9,000; three attempts on the planned structure reached at most 54.0 MHz (`runs/admit-ooc`) | 4c0a0f8 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, gap timer stamped 11 cycles early, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
 | Class queues and scheduler | equal to the model; alone 120.8 to 136.3 MHz against 120, seed 3 with 0.6 % to spare (`runs/queues-ooc`) | 7a054ea |
@@ -90,28 +92,33 @@ model, one of them shown equivalent) are each caught.
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
 | Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
-| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | 894a002 |
-| Coverage | the top-level bench alone covers 94.2 % of 1,500 line points (d0a1fe0); all benches 97.6 % on the RTL before the admission rebuild (3629d09) (`runs/coverage`) | d0a1fe0 |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | a2ddbb1 |
+| Coverage | all benches 97.6 % and the top-level bench alone 94.4 % of 1,528 line points, from a clean checkout of ddbb139 under `make results` (`runs/coverage`) | ddbb139 |
 | Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (6029b41); the four-state bring-up shows no X or Z on any control output after its reset, rerun with the rebuilt admission unit (d0a1fe0, 786 registers without reset listed) (`runs/netlist-smoke`, `runs/four-state`) | 6029b41, d0a1fe0 |
 
 ## Known issues
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. The rebuilt admission unit, on the registered
-   compare grid of the plan, routes at 52.7 to 53.4 MHz alone on seeds 1
-   to 3 against 120 MHz (`runs/admit-ooc`), up from 10.4 MHz. Its worst
-   paths are about 19 ns, 15.3 to 15.5 ns of it routing: the decisions run
-   on into the free-list pops (8 LUT levels and 8 wide-mux stages), and the
-   grid path takes the mode choice, an offset table, a row subtractor and
-   the class selection (9 levels and a carry chain). The unit is 23,954
-   LUT4 and 3,581 CCU2C, 2.7 times the estimate of about 9,000 LUTs (review
-   finding R15), and spreads over a third of the device. The next steps,
-   none tried: register the bank pops, keep the grid in large and small
-   steps so the per-bit mode choice goes away, build the offset table from
-   registered rows, and shrink the per-class pause grids. This is the first
-   attempt at the planned structure; the three earlier attempts on the
-   one-cycle loop reached 10.4 MHz (committed) and 22.8 MHz (not committed).
+1. `core` misses 90 MHz. Admission routes at 48.7 to 52.9 MHz alone on
+   seeds 1 to 3 against 120 MHz (`runs/admit-ooc`), 22,713 LUT4 and 2,937
+   CCU2C against an estimate of about 9,000 LUTs (review finding R15). The
+   planned structure, a registered compare grid, and two further attempts
+   on it (registered bank pops with a smaller configuration block, landed;
+   thermometer margins with per-pattern slot bits, not landed) all reach 48.7
+   to 54.0 MHz at 22,700 to 24,000 LUT4. The best figure is 54.03 MHz
+   (registered pops, seed 3, before the last free-list change). In every
+   version 15 to 16 ns of a 19 to 20 ns worst path is routing, because the
+   unit spreads over most of the die, and the loop through the four
+   decisions and the state they update is 12 or more levels where the plan
+   allowed seven. The cause is the task as specified: four dependent
+   decisions a cycle against the exact pool margin of any of eight classes,
+   with the next cycle's bits formed for every outcome. A much smaller unit
+   needs a change of the specification, such as pool tests of the four slots
+   made independent of each other's outcomes, or decisions spread over two
+   cycles; neither is specified, modelled or built. The earlier one-cycle
+   loop reached 10.4 MHz. The placer (`--placer static`: 50.5 to 52.8 MHz)
+   and `-nowidelut` (41.7 to 45.8 MHz) do not change the picture.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
    both event queues are within 7 % of its worst, and the full device has
@@ -249,4 +256,13 @@ Each entry gives its reason. Targets stay as the specification sets them.
 26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
     empty and its pool margin is positive, with no hysteresis, because the
     reserve clause of the clear rule then always holds.
-
+27. The admission unit bench rarely decides at a pool limit on its first two
+    seeds, and its first seed admits nothing to the pool. A third seed with
+    few departures and writes now takes the pools to their limits. In the
+    thermometer version of the unit (not landed), a planted off-by-one in the
+    margin's carry still passed all three seeds and one in the window edges
+    passed the first two, so the unit bench does not check the pool margin
+    arithmetic at every pool factor. The top-level oversubscription and rates
+    cases decide thousands of arrivals at pool limits (8,590 counted drops in
+    the rates case) and match the model, mostly at the reset pool factor (the `r12` case gives
+    one class alpha 8).

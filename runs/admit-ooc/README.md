@@ -2,6 +2,79 @@
 
 The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_margin.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
 
+## Three attempts on the planned structure
+
+The registered compare grid was the structure of the architecture plan, and two further attempts followed it: registered bank pops with a smaller configuration block (landed), and thermometer margins with per-pattern slot bits (below, not landed). All three route at 48.7 to 54.0 MHz alone against 120 MHz, and all three are 22,700 to 24,000 LUT4 against an estimate of about 9,000. In each, about 15 to 16 ns of a 19 to 20 ns worst path is routing, because a unit of this size spreads over a third of the device, and the loop through the four decisions and the state they update is 12 or more LUT and wide-mux levels where the plan allowed seven. The target stays missed with the best figure of 54.03 MHz (registered pops, seed 3, before the last free-list change) and 53.40 MHz for a committed version (registered grid, seed 3). The committed unit is the registered-pop version, at 48.68 to 52.86 MHz.
+
+The cause is the unit's task as specified: four dependent decisions a cycle, each against the exact pool margin of any of eight classes after the admissions before it in the same cycle, with the state for the next cycle formed for every outcome. Every version has to carry, per slot and class, the bits for all patterns of earlier admissions, and that is where the area goes. A hierarchical synthesis of the committed unit (`synth_ecp5 -noflatten`, by hand) gives the split: 10,382 LUT4 in the slots, decisions, class selection and pause, 8 x 1,404 LUT4 in the margins, 4,064 LUT4 and 951 CCU2C in the configuration block, 605 LUT4 in the targets and 6 x 75 in the free lists (26,733 LUT4 before flattening, 22,713 after). A structure that is much smaller needs a change of the specification, for example pool tests of the four slots made independent of each other's outcomes (each slot charged for every earlier pool request of the cycle, so a lossy class may drop a cell early in a cycle with several arrivals at its limit), or decisions spread over two cycles with the arrival spacing the specification already states. Neither is specified, modelled or built.
+
+![placement of the committed unit, static placer, seed 3](placement.png)
+
+The picture shows the committed registered-pop unit, placed with `--placer static` on seed 3 (52.84 MHz), drawn by `plot_placement.py` from the routed JSON with one dot per tile: logic in light green, flip-flops in dark green and the free-list block RAMs in blue. The unit fills 30,045 logic cells spread over most of the die.
+
+## Thermometer margins (not landed)
+
+**The unit is neither smaller nor faster, so it was not landed.** The margins were held as thermometer codes and every slot registered only the pool bits it can read, and the unit was equal to the model cycle by cycle. It synthesized to 23,779 LUT4 against 22,713 before and routed at 49.2 to 53.0 MHz against 120 MHz, about what the compare grid reached. The figures come from an uncommitted working tree on 4c0a0f8; its diff is kept outside the repository.
+
+### Structure
+
+A class margin is split by its large step, m = q x 2^|a| + r with 0 <= r < 2^|a|. A pool test "m less B large and S small steps is above zero" is then q > K, or q = K and r > S mod 2^|a|, with K = B + floor(S / 2^|a|). So it needs only the bits q > j for j = -2 to 14 and r > i for i = 0 to 7 (`admit_pool_test`, one small function per (B, S)).
+
+`admit_margin` keeps per class, for m and for m - T:
+
+| register | contents |
+|---|---|
+| `thermometer` | q > j, j -2..14 (-2..8 for m - T), exact at the start of every cycle |
+| `rest` | r, 7 bits |
+| `quotient_held`, `large_held`, `carry_held` | q of the last cycle and its drop, so the exact q is formed a cycle behind with a 20-bit adder |
+
+At the end of a cycle the pattern of pool admissions gives one-hot counts of large and small steps. The small count picks the new r and the carry c = floor((r - S) / 2^|a|), which has a closed form for each shift, and the window is shifted by c and then by the large count. The bits that enter the window from either end come from the exact q. After a load in hold cycle 6 the window is formed whole from the exact q in hold cycle 7, which has no admission and no departure. The testbench of that tree asserted that no departure is registered in a hold cycle; the committed bench does not, since the committed unit does not rely on it.
+
+Every slot registers 1, 2, 4 or 8 pool bits, one for each pattern of pool admissions in the slots before it. They are formed at the end of the cycle before, from the margin of the slot's class (selected by the class on the port a cycle ahead), for each of the 16 patterns of the current cycle, and picked by the pattern. The decisions read them with no class multiplexer and no carry chain. XOFF is formed the same way, once per pattern, from 15 pool tests of m and 15 of m - T per class. Targets, free lists, the configuration block and the hold are unchanged.
+
+### Results
+
+From `make admit-ooc` on that working tree. The static placer ran on the same netlist with `make admit-ooc ADMIT_PLACER=static`, which is committed.
+
+| version | LUT4 | CCU2C | TRELLIS_FF | PFUMX | L6MUX21 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| registered pops (6bdb8f0) | 22,713 | 2,937 | | | | 52.86 MHz | 51.95 MHz | 48.68 MHz |
+| thermometer margins | 23,779 | 1,786 | 4,579 | 4,911 | 1,609 | 50.57 MHz | 50.10 MHz | 49.19 MHz |
+| thermometer margins, static placer | same netlist | | | | | 52.97 MHz | 50.40 MHz | 52.45 MHz |
+
+```
+seed 1:   50.57 MHz against 120 MHz, MISSED (nextpnr exit 1)
+seed 2:   50.10 MHz against 120 MHz, MISSED (nextpnr exit 1)
+seed 3:   49.19 MHz against 120 MHz, MISSED (nextpnr exit 1)
+```
+
+nextpnr packs the unit into 28,553 TRELLIS_COMB, 34 % of the device. Synthesized alone, one `admit_margin` is 618 LUT4 and 28 CCU2C for m and 591 LUT4 for m - T, so the sixteen of them are about 9,700 LUT4, against the 8 x 1,394 of the grid version. A first form of the module, which built the drop and the next r for every one of the 16 patterns, was 1,928 LUT4 alone and 41,004 LUT4 in the unit; it was not routed.
+
+### Worst paths
+
+From `worst_path.py`:
+
+| run | from | to | LUT levels | wide-mux stages | delay |
+|---|---|---|---|---|---|
+| seed 1 | `headroom_two` | class 4 margin thermometer | 10 | 8 | 19.77 ns (3.63 logic, 16.15 routing) |
+| seed 2 | `first_plane` | slot 2 pool bits | 8 | 6 | 19.96 ns (2.99 logic, 16.97 routing) |
+| seed 3 | next departure class | class 4 margin thermometer | 6 | 12 | 20.33 ns (3.91 logic, 16.42 routing) |
+| static 1 | hold count | XOFF | 14 | 2 | 18.88 ns (3.30 logic, 15.58 routing) |
+| static 2 | arrival valid | class 6 margin thermometer | 7 | 13 | 19.84 ns (4.05 logic, 15.79 routing) |
+| static 3 | applied alpha of class 4 | slot 2 pool bits | 8 | 7 | 19.07 ns (3.27 logic, 15.79 routing) |
+
+- The margin paths are the decision loop: the departure region, the four pool decisions, the step codes, the carry and the two window shifts. The late part after the decisions is four to six levels, so the loop is about twelve levels, not seven.
+- The slot paths run from the slot's plane and class through the class selection of the margin bits and the pool tests into the per-pattern candidates. They do not pass the decisions.
+- Routing is still about 16 ns of every path. The unit is as large as before, so it is as spread out.
+
+### What failed or was not checked
+
+- 120 MHz is met on no seed with either placer. The best figure is 52.97 MHz (static placer, seed 1).
+- The unit is not several times smaller. Most of the area is now in the sixteen margin modules (about 600 LUT4 each, against an estimate of about 250) and in the 1,344 instances of `admit_pool_test` in the slots and the pause. Where the rest of each margin module goes was not traced.
+- Seeds 1 and 2 of `make admit-test` rarely decide at a pool limit, and seed 1 admits nothing to the pool. The committed `make admit-test` now runs a third seed with few departures and writes, so admissions take the pools to their limits.
+- Planted faults in a copy of `admit_margin.v`. An off-by-one in the window shift, run with `make admit-test` (`ADMIT_RTL` pointing at the copy), fails on seed 1: at cycle 2600 the model sends an arrival of class 7 to headroom and the RTL to the pool, and the model comparison stops at 201 mismatches. The same fault passes seeds 2 and 3. An off-by-one in the carry test r < S passes seeds 1 to 3 (the testbench run by hand with the arguments of `make admit-test`). An off-by-one in the exact edge bits of the window, planted in the first form of the module, passed seeds 1 and 2. So the benches do not cover pool limits under every pool factor, and the carry and the window edges were not checked by them. This gap applies to the committed unit too (README known issue 27).
+- The critical paths behind the worst one of each seed were not listed.
+
 ## Registered bank pops and a smaller configuration block
 
 The decisions of a cycle ran on into the free lists (seeds 2 and 3 of the grid run below). The lists now take the pops of a cycle from the bank write register and apply them at the next edge, and until then show their state after the pop: the entry behind the head, read ahead from the RAM, the count less one, and a nonzero flag from registered at-least-one and at-least-two flags. A pointer freed just behind a single head is kept in a register, because the RAM cannot return an entry written at the same edge. The handover, the scan and the target pointers see exactly what they saw before, which `make admit-targets-compare` checks against the former targets unit over 200,000 random cycles a seed with the lists kept near empty (seed 1: 92,545 pops, 21,222 of them emptying a list, 20,409 pushes into an empty list, 11,992 behind a single head). A planted fault in a list fails it with 1,448 mismatches. The configuration block now forms its compares as differences and shares the moves of a rise, 4,121 LUT4 and 951 CCU2C alone against 4,815 and 1,653.
@@ -26,6 +99,18 @@ No worst path ends in a free list now. The worst paths are the grid paths of `ad
 | 3 | `count_own[3]` | class 2 margin `small_code` | 8 | 7 | 0 | 18.51 ns |
 
 About 15 ns of each is routing, as before, so the size and spread of the grid still set the clock.
+
+### Placer and wide-LUT settings, same netlist
+
+The registered-pop version (4c0a0f8 RTL) was placed again with the full-device flow's `--placer static`, and synthesized with `-nowidelut` as well, to see whether the placer or the wide-mux stages set the clock. Neither does:
+
+| synthesis | placer | LUT4 | PFUMX | L6MUX21 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| default | HeAP (make admit-ooc) | 22,713 | 3,159 | 570 | 52.86 MHz | 51.95 MHz | 48.68 MHz |
+| default | static | 22,713 | 3,159 | 570 | 52.22 MHz | 50.46 MHz | 52.84 MHz |
+| `-nowidelut` | static | 20,997 | 0 | 0 | 42.04 MHz | 45.76 MHz | 41.72 MHz |
+
+Without the wide muxes the class and pattern selections take more LUT levels, and the unit is slower by a fifth. These runs were made by hand outside `make admit-ooc` from a working copy of ddbb139, whose admission RTL is that of 4c0a0f8.
 
 ### What failed or was not checked
 
@@ -147,7 +232,3 @@ Version 3 matches the reference model cycle by cycle in the unit testbench, on b
 - The scheme the architecture calls for is not built: compare bits registered, with the next cycle's bits picked from a grid of offsets by the cycle's admission counts. With the dynamic limit, that grid needs the pool offsets and the class offsets from 0 to 7, which is roughly 70 bits per class. A register change also has to refresh it in the same cycle. We estimate about 3,000 LUTs for it.
 - The bank scan after the decisions runs plane by plane. It was not precomputed for the 16 possible sets of used targets.
 - `verilator --lint-only -Wall` is not clean. Most of the warnings are width extensions and unused loop variables.
-
-![placement of version 2, seed 1](placement.png)
-
-The picture shows the placement of version 2, seed 1, drawn by `plot_placement.py` from the routed JSON. It uses one dot per tile: logic in green (carry chains are packed into it), free-list block RAMs in blue and the inferred multipliers in red.

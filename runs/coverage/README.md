@@ -237,3 +237,18 @@ clocking and the `rates` case. The top-level bench alone covers 94.2 % of
 `admit.v` has 150 of 154 points, `admit_config.v` 114 of 127 and
 `admit_margin.v` 39 of 45; the free lists and targets are covered in full.
 `make coverage` over every bench was not run again.
+
+## Rerun under make results
+
+`make coverage coverage-top` ran again as a step of `make results` on a clean
+checkout of ddbb139, whose RTL is that of 4c0a0f8 (registered bank pops).
+Both pass their 90 % floor:
+
+```
+PASS coverage: total 97.6% of 1528 points, at least 90.0%
+PASS coverage: total 94.4% of 1528 points, at least 90.0%
+```
+
+The first line is every bench together, the second the top-level bench
+alone. The figures were not rerun after the `r14` and `readreset` cases were
+added (a2ddbb1), which touch only the bench.

@@ -137,3 +137,16 @@ INFO xcheck registers: 786 registers without reset in the cone of the control ou
 
 The planted faults of the four-state check were not run again here; the
 suite runs them (`make four-state-bad`).
+
+## Rerun under make results
+
+`make four-state` ran again as a step of `make results` on a clean checkout
+of ddbb139, whose RTL is that of 4c0a0f8 (registered bank pops). It passes,
+and the smaller admission unit has fewer registers without reset in the
+cone of the control outputs:
+
+```
+PASS bringup
+PASS xcheck
+INFO xcheck registers: 732 registers without reset in the cone of the control outputs, 364 X when their domain left reset, 45 still X at the end
+```
