@@ -110,8 +110,11 @@ marked open and is also in the known issues of the README.
        targets refilled from registered state, register writes in an
        admission hold, bank-side write registers.
      - Out-of-context run of ``admit`` at 120 MHz (``runs/admit-ooc``): run,
-       not met. The registered compare grid routes at 52.7 to 53.4 MHz on
-       seeds 1 to 3, the one-cycle loop before it at 10.4 MHz. Open, listed
+       not met. The registered compare grid routed at 52.7 to 53.4 MHz on
+       seeds 1 to 3, and two further attempts (registered bank pops, 48.7 to
+       54.0 MHz; thermometer margins, 49.2 to 53.0 MHz, not landed) did no
+       better; the one-cycle loop before them reached 10.4 MHz. Missed after
+       three attempts, listed with its cause (README known issue 1)
    * - R10
      - The unit table was low: the write steering alone is about 7,800 LUTs
        and the window RAM needs 24 EBR.
@@ -406,5 +409,7 @@ marked open and is also in the known issues of the README.
      - Only reachable offsets are formed, one subtractor per step of the
        larger constant. The estimate for the unit is restated at about
        9,000 LUTs.
-     - Out-of-context synthesis (``runs/admit-ooc``): 23,954 LUT4 and 3,581
-       CCU2C, 2.7 times the estimate. Open, listed
+     - Out-of-context synthesis (``runs/admit-ooc``): the committed unit is
+       22,713 LUT4 and 2,937 CCU2C, 2.5 times the estimate (the registered
+       compare grid was 23,954 and 3,581, the thermometer version 23,779 and
+       1,786). Still open, listed
