@@ -103,7 +103,11 @@ cellbank-ooc:
 # Six banks and the read path together, so that the block RAMs spread over
 # the die and the bank read words have to cross it. The plot takes the
 # harness names mapped onto those of fic_core, so it colours the banks and
-# the read path.
+# the read path. Router2 does not converge on the harness, so each seed is
+# stopped at CELLBANK_MEMORY_LIMIT seconds and the step then fails, which
+# keeps make results from waiting on it without end.
+CELLBANK_MEMORY_LIMIT ?= 1800
+
 cellbank-memory-ooc:
 	@mkdir -p $(CELLBANK_OOC)
 	yosys -q -l $(CELLBANK_OOC)/cell_memory_yosys.log -p "read_verilog tb/cellbank/cell_memory_harness.v \
@@ -112,7 +116,7 @@ cellbank-memory-ooc:
 		tee -q -o $(CELLBANK_OOC)/cell_memory_stat.txt stat"
 	@set -e; pids=""; \
 	for seed in $(CELLBANK_SEEDS); do \
-		$(NEXTPNR_OOC) --router router2 --json $(CELLBANK_OOC)/cell_memory.json --seed $$seed \
+		timeout $(CELLBANK_MEMORY_LIMIT) $(NEXTPNR_OOC) --router router2 --json $(CELLBANK_OOC)/cell_memory.json --seed $$seed \
 			--report $(CELLBANK_OOC)/cell_memory_seed$$seed.json \
 			--write $(CELLBANK_OOC)/cell_memory_seed$${seed}_routed.json \
 			-l $(CELLBANK_OOC)/cell_memory_seed$$seed.log > /dev/null 2>&1 & \
@@ -120,7 +124,7 @@ cellbank-memory-ooc:
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -H "Max frequency" $(CELLBANK_OOC)/cell_memory_seed*.log; \
-	test $$status -eq 0 || { echo "cell_memory: nextpnr failed, see $(CELLBANK_OOC)"; exit 1; }
+	test $$status -eq 0 || { echo "cell_memory: nextpnr failed or ran past $(CELLBANK_MEMORY_LIMIT) s, see $(CELLBANK_OOC)"; exit 1; }
 	$(PYTHON) runs/cellbank-ooc/summarize.py $(CELLBANK_OOC) --designs cell_memory \
 		--seeds $(CELLBANK_SEEDS) | tee $(CELLBANK_OOC)/memory_summary.md
 	sed -e 's/"bank\[/"core.memory[/g' -e 's/"departure\./"core.reader./g' \

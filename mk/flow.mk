@@ -69,13 +69,16 @@ pnr-seeds:
 # Not a sign-off. nextpnr is told to finish and write its reports even when a
 # clock misses, so that a failing run can still be measured, its congestion
 # summed by unit and its placement drawn. make pnr keeps the strict options.
+# Router2 has oscillated without end on some seeds, so a recording run is
+# stopped at FLOW_RECORD_LIMIT seconds and then fails.
 FLOW_RECORD_SEED ?= 1
+FLOW_RECORD_LIMIT ?= 10800
 
 pnr-record: $(FLOW_DIR)/record$(FLOW_RECORD_SEED)/congestion.md
 
 $(FLOW_DIR)/record%/congestion.md: $(FLOW_DIR)/fic_top.json $(BUILD)/flow/placement.sha
 	@mkdir -p $(dir $@)heat
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
+	timeout $(FLOW_RECORD_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $* --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) \
 	  --json $< --lpf $(FLOW_LPF) --pre-place $(FLOW_FLOORPLAN) --pre-route $(FLOW_ROUTES) \
 	  --timing-allow-fail --router2-heatmap $(dir $@)heat/ \
 	  --textcfg $(dir $@)fic_top.config --report $(dir $@)report.json --detailed-timing-report \

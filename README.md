@@ -67,9 +67,8 @@ unit before its rebuild; the other two seeds did not finish routing (known
 issue 3). With the rebuilt admission unit the device is 89 % full, `core`
 is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
 routing (`runs/full-device-7`), so no bitstream of the current design exists.
-`make test` on a clean checkout of 4c0a0f8 passed 34 checks with two listed
-misses, the memory-order planted fault and the `r14` hazard, which the
-`readreset` and `r14` cases now reach (known issues 17 and 25). The planted faults of `tests/mutations.tsv`
+`make test` on a clean checkout of db09718 with an empty home passed all 35
+checks in 23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
 model, one of them shown equivalent) are each caught.
 
@@ -94,7 +93,7 @@ model, one of them shown equivalent) are each caught.
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | a2ddbb1 |
 | Coverage | all benches 97.6 % and the top-level bench alone 94.4 % of 1,528 line points, from a clean checkout of ddbb139 under `make results` (`runs/coverage`) | ddbb139 |
-| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (6029b41); the four-state bring-up shows no X or Z on any control output after its reset, rerun with the rebuilt admission unit (d0a1fe0, 786 registers without reset listed) (`runs/netlist-smoke`, `runs/four-state`) | 6029b41, d0a1fe0 |
+| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered); the four-state bring-up shows no X or Z on any control output after its reset, with 732 registers without reset in the control cone listed; both from a clean checkout of ddbb139 under `make results` (`runs/netlist-smoke`, `runs/four-state`) | ddbb139 |
 
 ## Known issues
 
@@ -173,7 +172,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
    with the model, the host counters and the memory order checker are RTL
    only, and it runs two-state with zero delay. Its smoke steps are a copy of
    the top-level bench's and are kept in step by hand. The four-state run
-   covers bring-up only; 786 registers without reset feed control outputs,
+   covers bring-up only; 732 registers without reset feed control outputs,
    none of them reaches an output as X. Nothing proves the netlist equal to
    the RTL (ABC9's `&mfs` and `&verify` are off for run time).
 9. No top-level run produced a target wait long enough to overlap a
@@ -215,8 +214,16 @@ Each entry gives its reason. Targets stay as the specification sets them.
     read is run.
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
-19. `make results` has not been run end to end; its steps were each run on
-    their own for the records named above.
+19. `make results` has not been run end to end. Its simulation steps and
+    the unit steps were run from a clean checkout of ddbb139 (`make
+    results-sim results-units`): the suite, the Murphi models, the long,
+    plane and rate cases, coverage, the four-state run, the netlist smoke
+    run, the ring and `cellbank-ooc` passed, and `admit-ooc` failed on its
+    missed 120 MHz (known issue 1). The six-bank harness ran without end,
+    since router2 does not converge on it (known issue 4), so it and the
+    recording runs of the full device are now stopped at a time limit and
+    then fail. The device steps were left out, because the device does not
+    route with the current admission unit (known issue 3).
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
     two-flop synchronizers, in the register block and in the plane monitor.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report

@@ -175,3 +175,19 @@ at least one cell was delivered, not by the line receiver.
 - No equivalence check of the netlist against the RTL. This run compares
   behaviour at the pins on one case, and the smoke traffic never sets XOFF,
   so the pause path of the netlist is exercised only with XOFF clear.
+
+## Rerun under make results
+
+`make netlist-smoke` ran again as a step of `make results` on a clean
+checkout of ddbb139, on the netlist that the suite's `make pack` step had
+synthesized from that commit's RTL (the registered-pop admission unit). It
+passes with no loss. The Verilator build took 1,148 s and the run 552 s,
+beside the other steps of the same make.
+
+```
+INFO smoke: planes 1111 taking cells at 298.2 us
+INFO smoke: host counters: drops 0, lossless loss 0, late 0, duplicate 0, overrun 0
+INFO scoreboard: 5472 cells sprayed, 5470 sent, 5255 delivered, 0 resent after a tx reset, 217 excused, 0 discarded on purpose
+INFO smoke: 5255 cells delivered, 8550 line frames
+PASS smoke
+```
