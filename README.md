@@ -214,18 +214,19 @@ Each entry gives its reason. Targets stay as the specification sets them.
     read is run.
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
-19. `make results` has not been run end to end. Its simulation steps and
-    the unit steps were started from a clean checkout of ddbb139 (`make
-    results-sim results-units`). The suite, the Murphi models, the long,
-    plane and rate cases, coverage, the four-state run, the netlist smoke
-    run, the ring and `cellbank-ooc` passed, and `admit-ooc` failed on its
-    missed 120 MHz (known issue 1). The six-bank harness was stopped by hand
-    after three router2 iterations (15,615 overused wires), since router2
-    does not converge on it (known issue 4); it and the recording runs of
-    the full device now stop at a time limit and then fail. The remaining
-    unit steps had not finished when this was written. The device steps
-    were left out, because the device does not route with the current
-    admission unit (known issue 3).
+19. `make results` has not been run end to end. Its simulation and unit
+    steps ran from a clean checkout of ddbb139 (`make results-sim
+    results-units`, 3.6 hours beside other work). The suite, the Murphi
+    models, the long, plane and rate cases, coverage, the four-state run,
+    the netlist smoke run, the ring, and the out-of-context runs of one
+    bank, the receive plane, the class queues, the registers, the reorder
+    engine and the transmit side passed, each unit within the figures of its
+    record. `admit-ooc` failed on its missed 120 MHz (known issue 1). The
+    six-bank harness was stopped by hand after three router2 iterations
+    (15,615 overused wires), since router2 does not converge on it (known
+    issue 4); it and the recording runs of the full device now stop at a
+    time limit and then fail. The device steps were left out, because the
+    device does not route with the current admission unit (known issue 3).
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
     two-flop synchronizers, in the register block and in the plane monitor.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report
