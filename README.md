@@ -220,11 +220,11 @@ Each entry gives its reason. Targets stay as the specification sets them.
     models, the long, plane and rate cases, coverage, the four-state run,
     the netlist smoke run, the ring, and the out-of-context runs of one
     bank, the receive plane, the class queues, the registers, the reorder
-    engine and the transmit side passed, each unit within the figures of its
-    record. `admit-ooc` failed on its missed 120 MHz (known issue 1). The
-    six-bank harness was stopped by hand after three router2 iterations
-    (15,615 overused wires), since router2 does not converge on it (known
-    issue 4); it and the recording runs of the full device now stop at a
+    engine and the transmit side passed, each unit meeting its target at
+    or above the figures of its record. `admit-ooc` failed on its missed
+    120 MHz (known issue 1). The six-bank harness was stopped by hand after
+    three router2 iterations (15,615 overused wires), since router2 does not
+    converge on it (known issue 4); it and the recording runs of the full device now stop at a
     time limit and then fail. The device steps were left out, because the
     device does not route with the current admission unit (known issue 3).
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
