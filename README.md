@@ -113,9 +113,12 @@ Each entry gives its reason. Targets stay as the specification sets them.
    allowed seven. The cause is the task as specified: four dependent
    decisions a cycle against the exact pool margin of any of eight classes,
    with the next cycle's bits formed for every outcome. A much smaller unit
-   needs a change of the specification, such as pool tests of the four slots
-   made independent of each other's outcomes, or decisions spread over two
-   cycles; neither is specified, modelled or built. The earlier one-cycle
+   needs a change of the specification that shrinks the state each decision
+   reads, such as a small registered count per class of the pool admissions
+   left before its limit, with the other admissions of a cycle charged at
+   their worst (a pool test that is conservative by a few cells near the
+   limit), or decisions spread over two cycles; neither is specified,
+   modelled or built. The earlier one-cycle
    loop reached 10.4 MHz. The placer (`--placer static`: 50.5 to 52.8 MHz)
    and `-nowidelut` (41.7 to 45.8 MHz) do not change the picture.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to

@@ -6,7 +6,7 @@ The admission unit is placed and routed alone with `make admit-ooc`: synthesis o
 
 The registered compare grid was the structure of the architecture plan, and two further attempts followed it: registered bank pops with a smaller configuration block (landed), and thermometer margins with per-pattern slot bits (below, not landed). All three route at 48.7 to 54.0 MHz alone against 120 MHz, and all three are 22,700 to 24,000 LUT4 against an estimate of about 9,000. In each, about 15 to 16 ns of a 19 to 20 ns worst path is routing, because a unit of this size spreads over a third of the device, and the loop through the four decisions and the state they update is 12 or more LUT and wide-mux levels where the plan allowed seven. The target stays missed with the best figure of 54.03 MHz (registered pops, seed 3, before the last free-list change) and 53.40 MHz for a committed version (registered grid, seed 3). The committed unit is the registered-pop version, at 48.68 to 52.86 MHz.
 
-The cause is the unit's task as specified: four dependent decisions a cycle, each against the exact pool margin of any of eight classes after the admissions before it in the same cycle, with the state for the next cycle formed for every outcome. Every version has to carry, per slot and class, the bits for all patterns of earlier admissions, and that is where the area goes. A hierarchical synthesis of the committed unit (`synth_ecp5 -noflatten`, by hand) gives the split: 10,382 LUT4 in the slots, decisions, class selection and pause, 8 x 1,404 LUT4 in the margins, 4,064 LUT4 and 951 CCU2C in the configuration block, 605 LUT4 in the targets and 6 x 75 in the free lists (26,733 LUT4 before flattening, 22,713 after). A structure that is much smaller needs a change of the specification, for example pool tests of the four slots made independent of each other's outcomes (each slot charged for every earlier pool request of the cycle, so a lossy class may drop a cell early in a cycle with several arrivals at its limit), or decisions spread over two cycles with the arrival spacing the specification already states. Neither is specified, modelled or built.
+The cause is the unit's task as specified: four dependent decisions a cycle, each against the exact pool margin of any of eight classes after the admissions before it in the same cycle, with the state for the next cycle formed for every outcome. Every version has to carry, per slot and class, the bits for all patterns of earlier admissions, and that is where the area goes. A hierarchical synthesis of the committed unit (`synth_ecp5 -noflatten`, by hand) gives the split: 10,382 LUT4 in the slots, decisions, class selection and pause, 8 x 1,404 LUT4 in the margins, 4,064 LUT4 and 951 CCU2C in the configuration block, 605 LUT4 in the targets and 6 x 75 in the free lists (26,733 LUT4 before flattening, 22,713 after). A structure that is much smaller needs a change of the specification that shrinks the state each decision reads. Pool tests of the four slots made independent of each other's outcomes would only shorten the chain inside the cycle by about three levels and keep the per-class grid. A small registered count per class of the pool admissions left before its limit, with the other admissions of a cycle charged at their worst, would replace the grid, at the cost of a pool test that is conservative by a few cells near the limit. Decisions spread over two cycles, within the arrival spacing the specification already states, are the other way. Neither is specified, modelled or built.
 
 ![placement of the committed unit, static placer, seed 3](placement.png)
 
