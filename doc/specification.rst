@@ -472,10 +472,44 @@ for ``a < 0``. One of class *c* itself lowers ``m[c]`` by a further 1 for
 smallest ``p[c]`` that fails the test, ``F * 2^a`` or ``ceil(F / 2^-a)``, and
 zero when ``F <= 0``.
 
+Admission does not test ``m[c] > 0`` itself, because four dependent exact
+tests a cycle against the margins of eight classes do not fit a 90 MHz cycle
+(review finding R16). It charges every pool admission, of any class,
+``w[c] = 2^|a[c]| + 1`` against the margin of class *c*, which is the most one
+admission can lower ``m[c]``. An arrival of class *c* in cycle *t* passes the
+charged pool test when
+
+    ``M[c] > (n + k) * w[c]``
+
+where ``M[c]`` is ``m[c]`` at the start of cycle *t* - 2 with the departure of
+that cycle applied, *n* is the number of pool admissions of all classes in
+cycles *t* - 2 and *t* - 1, and *k* the number of arrivals before this one in
+cycle *t* that held a target and failed the reserve test, whether or not they
+passed the pool test. Counting those rather than the admissions keeps each
+pool test of a cycle independent of the others. The departures of cycles *t* - 1 and *t* are not seen. After a ``core``
+reset ``M[c]`` is the margin of the reset configuration with empty counters
+and *n* is zero. A hold cycle admits nothing, so the first cycle after an
+admission hold reads the margin of hold cycle 7 with *n* = 0.
+
+A real admission lowers ``m[c]`` by at most ``w[c]`` and a departure only
+raises it, so the charged test never passes where ``m[c] > 0`` fails, and no
+pool admission takes pool use past ``P``. The charged test refuses an arrival
+that the exact one would admit only while the exact margin is at most
+``13 * w[c]``, because at most eleven admissions are charged and each of the
+two departures not seen adds at most ``w[c]``. A class therefore loses at most
+its last thirteen pool admissions before its exact limit, and only while
+other classes take pool cells in those cycles or pool cells leave. Admissions
+of class *c* alone, with no departure, are charged exactly what they cost.
+Since a plane presents at most one cell per 11 cycles (see Bank choice), at
+most three admissions are charged in operation and the loss is at most five
+admissions. A class whose exact limit is a few cells can still be refused its
+whole share while other classes fill the pool, for example alpha = 2^-7 with
+``F = 380``, a limit of 3.
+
 An arrival of class *c* is decided by the first rule that applies:
 
 #. ``g[c] < G[c]``: admitted to the reserve, ``g[c]`` + 1.
-#. ``m[c] > 0``: admitted to the pool, ``p[c]`` + 1.
+#. The charged pool test passes: admitted to the pool, ``p[c]`` + 1.
 #. Lossless and ``h[c] < H[c]``: admitted to headroom, ``h[c]`` + 1.
 #. Otherwise dropped and counted by class and by source. A drop in a lossless
    class is also counted as a lossless loss and raises the alarm interrupt.
@@ -504,18 +538,37 @@ Order inside one cycle
 A ``core`` cycle can bring up to four arrivals, one from each plane, and one
 departure. The departure is applied first. The arrivals then follow in plane
 order starting at the rotating priority pointer, and each one sees the
-counters left by those before it. The pointer starts at plane 0 after a
+counters left by those before it, the pool margin in its charged form. The pointer starts at plane 0 after a
 ``core`` reset and advances by one plane every cycle, whether or not there
 are arrivals.
 
 The RTL must not chain four admission slices (review finding R9). It keeps
-the reserve room, headroom room and pool margin of every class in registers,
-and forms from them in each cycle every compare bit that the next cycle can
-read, for every count of admissions that this cycle can end with. At the end
-of the cycle it selects, for each arrival slot of the next cycle, the bits of
-that slot's class. The class of a cell is known a cycle before it is
-presented, because its header is gathered first, so each decision is a direct
-function of registered compare bits and class-match bits.
+the reserve room and headroom room of every class as registered bits for 0 to
+3 earlier admissions of the class in the cycle. The class of a cell is known a
+cycle before it is presented, because its header is gathered first, so at the
+end of each cycle the RTL selects, for each arrival slot of the next cycle,
+the bits of that slot's class. Each decision is then a direct function of
+registered bits and class-match bits, and only the headroom test also reads
+the pool tests of earlier slots of its class. The pool test of a cycle *t* passes through these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Written at the end of
+     - Content
+   * - margin
+     - *t* - 2
+     - ``m[c]`` at the start of *t* - 2 with its departure applied, formed
+       from the margin register and the registered counts of *t* - 3
+   * - compare bits
+     - *t* - 2
+     - ``M[c] > j * w[c]`` for *j* from 0 to 11, and the pool admission count
+       of *t* - 2
+   * - slot bits
+     - *t* - 1
+     - for each slot of *t*, the compare bits of its class for *k* from 0 to
+       3, selected by the count of *t* - 2 and the late count of *t* - 1
 
 Bank choice
 ~~~~~~~~~~~
@@ -674,6 +727,11 @@ It clears when all of these hold:
   which is ``m[c] > hyst`` for ``a[c] >= 0`` and ``m[c] > hyst * 2^-a[c]``
   for ``a[c] < 0``,
 * no context of the class meets the window term.
+
+The pool terms read the exact margin after the cycle, not the charged test,
+so the admissions of other classes set XOFF only when they take ``m[c]`` to
+zero. An arrival that the charged test refuses while ``m[c] > 0`` goes to
+headroom, which sets XOFF on the edge that ends its cycle.
 
 Setting wins over clearing, and the level holds between the two. ``hyst`` is
 a register, 8 cells by default. A lossy class never sends XOFF. In hold cycles

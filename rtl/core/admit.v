@@ -65,7 +65,7 @@ module admit (
     localparam [1:0] HEADROOM = 2'd2;
     localparam [1:0] DROP = 2'd3;
 
-    integer c, k, j, i, n, a, x, y;
+    integer c, k, j, i, n, a, y;
 
     // SMALL COUNTS
     // Late counts are built from the decision bits with logic only. A code holds a count
@@ -197,13 +197,12 @@ module admit (
     reg  [3:0]  slot_lossless;
     reg  [15:0] pool_ready [0:3];            // indexed by arrival_valid: has a target and no reserve room
     reg  [15:0] reserve_table [0:3];         // indexed by arrival_valid: reserve room
-    reg  [80:0] slot_grid [0:3];             // the last cycle's margin grid, bit 9(u+1) + v+1, u, v -1..7
+    reg  [3:0]  slot_pool [0:3];             // charged pool test after 0..3 earlier pool admissions
     reg  [8:0]  headroom_grid [0:3];         // last cycle's headroom room > i, i -1..7
-    reg  [2:0]  count_all;                   // last cycle's pool steps of all classes
-    reg  [2:0]  count_own [0:3];             // and of the slot's class
     reg  [2:0]  count_headroom [0:3];        // last cycle's headroom steps of the slot's class
     reg  [1:0]  slot_plane [0:3];
     reg  [3:0]  slot_valid;                  // arrival presented
+    reg  [3:0]  slot_enable;                 // not a hold cycle, one copy a slot
     reg  [3:0]  slot_target;
 
     always @* begin
@@ -215,32 +214,19 @@ module admit (
     end
 
     // POOL BITS OF THE CYCLE
-    // Bit c of slot k is the pool test after the pool admissions set in c among the earlier
-    // slots. The grid row is chosen by the last cycle's all-class count plus the admissions
-    // before, and the bit in it by the last cycle's own count plus the own admissions before.
-    reg  [8:0]  pool_row [0:3][0:3];         // slot, admissions before
+    // Bit i of slot k is the pool test after the earlier slots set in i reached it, charged
+    // one step each whether they passed or not, so no slot waits for another's pool test.
     reg  [7:0]  pool_bits [0:3];
-    reg  [2:0]  own_before;
     // verilator lint_off UNUSEDSIGNAL
     reg  [2:0]  all_before;                  // at most 3 for slot 3
     // verilator lint_on UNUSEDSIGNAL
 
     always @* begin
         for (k = 0; k < 4; k = k + 1) begin
-            for (n = 0; n < 4; n = n + 1) begin
-                pool_row[k][n] = 9'd0;
-                for (x = 0; x < 6; x = x + 1)
-                    if (count_all == x[2:0] && x + n < 9)
-                        pool_row[k][n] = slot_grid[k][9*(x + n) +: 9];
-            end
             pool_bits[k] = 8'd0;
             for (i = 0; i < (1 << k); i = i + 1) begin
-                own_before = ones(i[3:0] & slot_match[k]);
                 all_before = ones(i[3:0]);
-                for (y = 0; y < 6; y = y + 1)
-                    for (n = 0; n < 4; n = n + 1)
-                        if (count_own[k] == y[2:0] && own_before == n[2:0] && y + n < 9)
-                            pool_bits[k][i] = pool_row[k][all_before[1:0]][y + n];
+                pool_bits[k][i] = slot_pool[k][all_before[1:0]];
             end
         end
     end
@@ -253,18 +239,15 @@ module admit (
 
     always @* begin
         for (k = 0; k < 4; k = k + 1) begin
-            ready[k] = pool_ready[k][arrival_valid];
+            ready[k] = pool_ready[k][arrival_valid] && slot_enable[k];
             reserved[k] = reserve_table[k][arrival_valid];
-            valid[k] = slot_valid[k] && slot_target[k] && !hold;
+            valid[k] = slot_valid[k] && slot_target[k] && slot_enable[k];
         end
         pool_pass[0] = pool_bits[0][0];
-        pool_admit[0] = ready[0] && pool_pass[0];
-        pool_pass[1] = pool_bits[1][{2'b00, pool_admit[0]}];
-        pool_admit[1] = ready[1] && pool_pass[1];
-        pool_pass[2] = pool_bits[2][{1'b0, pool_admit[1:0]}];
-        pool_admit[2] = ready[2] && pool_pass[2];
-        pool_pass[3] = pool_bits[3][pool_admit[2:0]];
-        pool_admit[3] = ready[3] && pool_pass[3];
+        pool_pass[1] = pool_bits[1][{2'b00, ready[0]}];
+        pool_pass[2] = pool_bits[2][{1'b0, ready[1:0]}];
+        pool_pass[3] = pool_bits[3][ready[2:0]];
+        pool_admit = ready & pool_pass;
 
         // headroom: the class's earlier arrivals that failed reserve and pool
         for (k = 0; k < 4; k = k + 1) begin
@@ -278,8 +261,8 @@ module admit (
 
             region[k] = reserved[k] ? RESERVE : pool_pass[k] ? POOL : headroom_pass[k] ? HEADROOM : DROP;
             admitted[k] = valid[k] && region[k] != DROP;
-            dropped[k] = slot_valid[k] && !hold && region[k] == DROP;
-            waited_now[k] = slot_valid[k] && !hold && !slot_target[k] && region[k] != DROP;
+            dropped[k] = slot_valid[k] && slot_enable[k] && region[k] == DROP;
+            waited_now[k] = slot_valid[k] && slot_enable[k] && !slot_target[k] && region[k] != DROP;
         end
     end
 
@@ -329,20 +312,13 @@ module admit (
     reg  [3:0]  headroom_code [0:7];          // and its signed change to this cycle
     reg  signed [12:0] headroom_room [0:7];
     reg  [7:0]  own_slot [0:3];               // own_slot[k][c]: slot k is of class c
-    wire [99:0] grid [0:7];                   // m - u*C_all - v*C_own > 0 now, bit 10(u+1) + v+1
-    wire [99:0] grid_hyst [0:7];              // and the same less T
-    reg  [99:0] held_grid [0:7];              // the last cycle's, for the pause of this cycle
-    reg  [99:0] held_grid_hyst [0:7];
-    wire [2:0]  all_step [0:7];               // the last cycle's pool steps, codes
-    wire [2:0]  own_step [0:7];
-    reg  [80:0] slot_view [0:7];              // a class's grid as a slot reads it, u, v -1..7
+    wire [7:0]  above_charge [0:7];           // charged pool test after j more admissions, j 0..7
+    wire [14:0] pause_zero [0:7];             // exact margin after the cycle > 0, by the cycle's counts
+    wire [14:0] pause_hyst [0:7];             // and > T
 
     always @* begin
-        for (c = 0; c < 8; c = c + 1) begin
+        for (c = 0; c < 8; c = c + 1)
             headroom_room[c] = headroom_base[c] + {{9{headroom_code[c][3]}}, headroom_code[c]};
-            for (i = 0; i < 9; i = i + 1)
-                slot_view[c][9*i +: 9] = grid[c][10*i +: 9];
-        end
         for (k = 0; k < 4; k = k + 1)
             for (c = 0; c < 8; c = c + 1)
                 own_slot[k][c] = slot_class[k] == c[2:0];
@@ -356,18 +332,6 @@ module admit (
     reg  [2:0]  headroom_count [0:7];        // headroom admissions
     reg  [2:0]  all_pool;
     reg  [2:0]  headroom_clamp [0:7];        // headroom room clamped to 0..4
-
-    // bit of the pair (x, y) = (ones(pattern), y) in a list of pairs x 0..4, y 0..x
-    function integer pair_index;
-        input [3:0]   pattern_bits;
-        input integer own;
-        integer total;
-        begin
-            total = {31'd0, pattern_bits[0]} + {31'd0, pattern_bits[1]} + {31'd0, pattern_bits[2]} +
-                    {31'd0, pattern_bits[3]};
-            pair_index = total * (total + 1) / 2 + own;
-        end
-    endfunction
 
     // min(a, b) of two counts 0..4, as a table
     function [2:0] smaller;
@@ -425,10 +389,9 @@ module admit (
                            own_slot[1][class_index], own_slot[0][class_index]}),
                 .depart_pool(depart_next_pool),
                 .depart_own(depart_next_pool && departure_next_class == class_index),
-                .grid(grid[class_index]),
-                .grid_hyst(grid_hyst[class_index]),
-                .all_step(all_step[class_index]),
-                .own_step(own_step[class_index])
+                .above_charge(above_charge[class_index]),
+                .pause_zero(pause_zero[class_index]),
+                .pause_hyst(pause_hyst[class_index])
             );
         end
     endgenerate
@@ -533,52 +496,30 @@ module admit (
     end
 
     // PAUSE
-    // The pool terms read the last cycle's grid, moved by the last cycle's counts, at the
-    // counts of this cycle: x pool admissions of all classes and y of the class.
+    // The pool terms read the exact margin after the cycle, selected by the cycle's pool
+    // admissions of all classes and of the class.
     reg  [7:0]  xoff_next;
-    reg  [9:0]  pause_row [0:4];
-    reg  [9:0]  pause_row_hyst [0:4];
-    reg  [14:0] pause_zero, pause_hyst;       // bit x(x+1)/2 + y
     reg         headroom_after, room_full, room_clear, above_zero, above_hyst, set_term, clear_term;
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
-            for (x = 0; x < 5; x = x + 1) begin
-                pause_row[x] = 10'd0;
-                pause_row_hyst[x] = 10'd0;
-                for (a = 0; a < 6; a = a + 1)
-                    if (all_step[c] == a[2:0] && a + x < 10) begin
-                        pause_row[x] = held_grid[c][10*(a + x) +: 10];
-                        pause_row_hyst[x] = held_grid_hyst[c][10*(a + x) +: 10];
-                    end
-                for (y = 0; y <= x; y = y + 1) begin
-                    pause_zero[x*(x+1)/2 + y] = 1'b0;
-                    pause_hyst[x*(x+1)/2 + y] = 1'b0;
-                    for (a = 0; a < 6; a = a + 1)
-                        if (own_step[c] == a[2:0] && a + y < 10) begin
-                            pause_zero[x*(x+1)/2 + y] = pause_row[x][a + y];
-                            pause_hyst[x*(x+1)/2 + y] = pause_row_hyst[x][a + y];
-                        end
-                end
-            end
-
             room_full = 1'b0;
             room_clear = 1'b0;
+            above_zero = 1'b0;
+            above_hyst = 1'b0;
             for (n = 0; n < 5; n = n + 1)
                 if (reserve_count[c] == n[2:0]) begin
                     room_full = !above(room[c], n);
                     room_clear = above(room_hyst[c], n - 1);
                 end
+            for (n = 0; n < 5; n = n + 1)
+                for (y = 0; y <= n; y = y + 1)
+                    if (all_pool == n[2:0] && pool_count[c] == y[2:0]) begin
+                        above_zero = pause_zero[c][n*(n+1)/2 + y];
+                        above_hyst = pause_hyst[c][n*(n+1)/2 + y];
+                    end
             headroom_after = (depart_valid && depart_class == c[2:0] && depart_region == HEADROOM ?
                               headroom_two[c] : headroom_one[c]) || headroom_count[c] != 3'd0;
-            above_zero = 1'b0;
-            above_hyst = 1'b0;
-            for (a = 0; a < 16; a = a + 1)
-                for (y = 0; y < 5; y = y + 1)
-                    if (pool_admit == a[3:0] && ones(a[3:0] & class_slots[c]) == y[2:0] && y <= {29'd0, ones(a[3:0])}) begin
-                        above_zero = pause_zero[pair_index(a[3:0], y)];
-                        above_hyst = pause_hyst[pair_index(a[3:0], y)];
-                    end
             set_term = headroom_after || (room_full && !above_zero) || window_term[c];
             clear_term = !headroom_after && (room_clear || above_hyst) && !window_term[c];
             xoff_next[c] = lossless_applied[c] && (set_term || (xoff[c] && !clear_term));
@@ -587,17 +528,11 @@ module admit (
         end
     end
 
-    always @(posedge clk) begin : registers_2
-        integer cc;
+    always @(posedge clk)
         if (rst)
             xoff <= 8'd0;
         else
             xoff <= xoff_next;
-        for (cc = 0; cc < 8; cc = cc + 1) begin
-            held_grid[cc] <= grid[cc];
-            held_grid_hyst[cc] <= grid_hyst[cc];
-        end
-    end
 
     // TARGETS
     reg  [3:0]  waited;                       // waited for a target in the last cycle
@@ -653,15 +588,14 @@ module admit (
     reg  [3:0]  next_own [0:3];               // this cycle's slots of the next slot's class
     reg  [2:0]  next_reserve [0:3];           // reserve admissions of the next slot's class
     reg  [2:0]  next_failed [0:3];
-    reg  [2:0]  next_pool [0:3];
     reg  [2:0]  next_headroom [0:3];
     reg  [8:0]  next_room [0:3];
     reg  [8:0]  next_headroom_above [0:3];
     reg         next_lossless [0:3];
-    reg  [80:0] next_grid [0:3];
+    reg  [7:0]  next_charge [0:3];
+    reg  [3:0]  next_slot_pool [0:3];
     reg  [15:0] next_pool_ready [0:3];
     reg  [15:0] next_reserve_table [0:3];
-    reg  [2:0]  next_count_own [0:3];
     reg  [2:0]  next_count_headroom [0:3];
     reg  [3:0]  next_room_above [0:3];
     reg  [3:0]  pattern, ahead_mask;
@@ -683,14 +617,16 @@ module admit (
                 next_own[k][j] = slot_class[j] == next_class[k];
             next_reserve[k] = ones(valid & reserved & next_own[k]);
             next_failed[k] = ones(valid & ~reserved & ~pool_admit & next_own[k]);
-            next_pool[k] = ones(pool_admit & next_own[k]);
             next_room[k] = room_above[next_class[k]];
             next_headroom_above[k] = headroom_above[next_class[k]];
             next_lossless[k] = lossless_applied[next_class[k]];
-            next_grid[k] = slot_view[next_class[k]];
+            next_charge[k] = above_charge[next_class[k]];
+            next_slot_pool[k] = 4'd0;
+            for (n = 0; n < 5; n = n + 1)
+                if (all_pool == n[2:0])
+                    next_slot_pool[k] = next_charge[k][n +: 4];
             next_depart_reserve = departure_next_valid && departure_next_class == next_class[k] && next_region == RESERVE;
             next_depart_headroom = departure_next_valid && departure_next_class == next_class[k] && next_region == HEADROOM;
-            next_count_own[k] = code_of(next_pool[k], depart_next_pool && departure_next_class == next_class[k]);
             next_headroom[k] = next_lossless[k] ? smaller(headroom_clamp[next_class[k]], next_failed[k]) : 3'd0;
             next_count_headroom[k] = code_of(next_headroom[k], next_depart_headroom);
 
@@ -709,8 +645,7 @@ module admit (
                 ahead_count = ones(ahead_mask);
                 room_bit = next_room_above[k][ahead_count[1:0]];
                 next_reserve_table[k][a] = room_bit;
-                next_pool_ready[k][a] = pattern[next_plane[k]] && target_valid_early[next_plane[k]] && !room_bit &&
-                                        !hold_next;
+                next_pool_ready[k][a] = pattern[next_plane[k]] && target_valid_early[next_plane[k]] && !room_bit;
             end
         end
     end
@@ -719,30 +654,28 @@ module admit (
         integer kk;
         if (rst) begin
             first_plane <= 2'd0;
-            count_all <= 3'd1;
+            slot_enable <= 4'hF;
             for (kk = 0; kk < 4; kk = kk + 1) begin
                 slot_class[kk] <= 3'd0;
                 slot_match[kk] <= 4'd0;
                 pool_ready[kk] <= 16'd0;
                 reserve_table[kk] <= 16'hFFFF;
-                slot_grid[kk] <= {81{1'b1}};
+                slot_pool[kk] <= 4'hF;
                 headroom_grid[kk] <= 9'd0;
-                count_own[kk] <= 3'd1;
                 count_headroom[kk] <= 3'd1;
             end
             slot_lossless <= 4'd0;
         end else begin
             first_plane <= first_plane + 2'd1;
-            count_all <= code_of(all_pool, depart_next_pool);
+            slot_enable <= {4{!hold_next}};
             for (kk = 0; kk < 4; kk = kk + 1) begin
                 slot_class[kk] <= next_class[kk];
                 slot_match[kk] <= next_match[kk];
                 slot_lossless[kk] <= next_lossless[kk];
                 pool_ready[kk] <= next_pool_ready[kk];
                 reserve_table[kk] <= next_reserve_table[kk];
-                slot_grid[kk] <= next_grid[kk];
+                slot_pool[kk] <= next_slot_pool[kk];
                 headroom_grid[kk] <= next_headroom_above[kk];
-                count_own[kk] <= next_count_own[kk];
                 count_headroom[kk] <= next_count_headroom[kk];
             end
         end

@@ -1,5 +1,5 @@
 `default_nettype none
-// Pool margin of one class, kept as rows of the last cycle and its step counts, and its compare grid.
+// Pool margin of one class, one cycle behind, and its charged compare bits.
 module admit_margin (
     input  wire        clk,
     input  wire        rst,
@@ -17,98 +17,98 @@ module admit_margin (
     input  wire        depart_pool,
     input  wire        depart_own,
 
-    // m - u*C_all - v*C_own > 0 and the same less T, at the start of the cycle;
-    // bit 10(u+1) + v+1 for u, v -1..8, zero where v > u + 1
-    output reg  [99:0] grid,
-    output reg  [99:0] grid_hyst,
-    // the last cycle's pool steps of all classes and of this class, codes 0..5 for -1..4
-    output wire [2:0]  all_step,
-    output wire [2:0]  own_step
+    // m > (n + j) * w for the margin m at the start of the last cycle with its departure
+    // applied, n the last cycle's pool admissions and w = 2^|a| + 1
+    output reg  [7:0]  above_charge,       // j 0..7
+
+    // the exact margin after this cycle > 0, and > T, for x pool admissions of all classes
+    // and y of this class in the cycle, bit x(x+1)/2 + y
+    output reg  [14:0] pause_zero,
+    output reg  [14:0] pause_hyst
 );
 
     localparam [19:0] RESET_MARGIN = 20'd2400;
     localparam [19:0] RESET_MARGIN_HYST = 20'd2392;
 
-    integer r, code, b;
+    integer j;
 
     // STATE
-    // The last cycle's rows -1..4 and its step counts are registered; the margin of this cycle
-    // is the row of the large count, m = margin - small, and row r = m - r * C_large.
-    reg  [19:0] held [0:5];
-    reg  [19:0] held_hyst [0:5];
-    reg  [2:0]  large_code;                 // codes 0..5 for -1..4
-    reg  [2:0]  small_code;
+    // The margin of the last cycle and that cycle's step counts are registered, so the
+    // subtraction below reads registers only.
+    reg  signed [19:0] held;
+    reg  signed [19:0] held_hyst;
+    reg  [2:0]  all_code;                   // codes 0..5 for -1..4
+    reg  [2:0]  own_code;
+    reg  [10:0] charge [0:11];              // j * w
+    reg  [11:0] above_held;                 // the last cycle's margin > j * w, j 0..11
+    reg  [2:0]  last_count;                 // the last cycle's pool admissions of all classes
 
-    reg  [19:0] margin, margin_hyst;
-
-    function [10:0] row_offset;
-        input integer row_number;
-        input integer steps;
-        input integer small_steps;
-        // verilator lint_off UNUSEDSIGNAL
-        reg   [31:0] value;
-        // verilator lint_on UNUSEDSIGNAL
-        begin
-            value = row_number * (1 << steps) + small_steps;
-            row_offset = value[10:0];
-        end
-    endfunction
-    reg  [10:0] offset [0:9];               // rows -1..8: (r << shift) + small
+    // MARGIN OF THIS CYCLE
+    reg  signed [3:0]  all_count, own_count, large_count, small_count;
+    reg  signed [11:0] step;
+    reg  signed [19:0] margin, margin_hyst;
 
     always @* begin
-        margin = held[0];
-        margin_hyst = held_hyst[0];
-        for (code = 1; code < 6; code = code + 1)
-            if (large_code == code[2:0]) begin
-                margin = held[code];
-                margin_hyst = held_hyst[code];
+        all_count = $signed({1'b0, all_code}) - 4'sd1;
+        own_count = $signed({1'b0, own_code}) - 4'sd1;
+        large_count = own_large ? own_count : all_count;
+        small_count = own_large ? all_count : own_count;
+        step = ($signed({{8{large_count[3]}}, large_count}) <<< shift) +
+               $signed({{8{small_count[3]}}, small_count});
+        margin = held - $signed({{8{step[11]}}, step});
+        margin_hyst = held_hyst - $signed({{8{step[11]}}, step});
+    end
+
+    // CHARGED COMPARES
+    // Every j * w is below 2048, so a margin at or above 2048 passes without a compare.
+    // The compares are registered and then read a cycle late, charged with that cycle's
+    // pool admissions too.
+    reg  [11:0] above_now;
+
+    always @* begin
+        for (j = 0; j < 12; j = j + 1)
+            above_now[j] = !margin[19] && (|margin[18:11] || margin[10:0] > charge[j]);
+        above_charge = 8'd0;
+        for (j = 0; j < 5; j = j + 1)
+            if (last_count == j[2:0])
+                above_charge = above_held[j +: 8];
+    end
+
+    // PAUSE TERMS
+    // Row r is the margin less r large steps, on the low bits only: every step of a cycle is
+    // below 1024, so a margin at or above 1024 passes and a negative one fails. The small
+    // steps are compared in logic. The large steps are registered constants, because a shift
+    // here is shared by synthesis across rows and classes behind the late counts.
+    integer r, x, y;
+    reg  [9:0]  large_step [0:4];           // r * 2^|a|
+    reg  signed [11:0] row [0:4];
+    reg  signed [11:0] row_hyst [0:4];
+    reg         high, high_hyst;
+
+    function small_above;
+        input signed [11:0] value;
+        input integer       limit;
+        begin
+            small_above = !value[11] && (|value[10:3] || {29'd0, value[2:0]} > limit);
+        end
+    endfunction
+
+    always @* begin
+        high = !margin[19] && |margin[18:10];
+        high_hyst = !margin_hyst[19] && |margin_hyst[18:10];
+        for (r = 0; r < 5; r = r + 1) begin
+            row[r] = $signed({2'b00, margin[9:0]}) - $signed({2'b00, large_step[r]});
+            row_hyst[r] = $signed({2'b00, margin_hyst[9:0]}) - $signed({2'b00, large_step[r]});
+        end
+        pause_zero = 15'd0;
+        pause_hyst = 15'd0;
+        for (x = 0; x < 5; x = x + 1)
+            for (y = 0; y <= x; y = y + 1) begin
+                pause_zero[x*(x+1)/2 + y] = !margin[19] &&
+                    (high || (own_large ? small_above(row[y], x) : small_above(row[x], y)));
+                pause_hyst[x*(x+1)/2 + y] = !margin_hyst[19] &&
+                    (high_hyst || (own_large ? small_above(row_hyst[y], x) : small_above(row_hyst[x], y)));
             end
-        // a table of the two small inputs, so no adder precedes the rows
-        for (r = 0; r < 10; r = r + 1) begin
-            offset[r] = 11'd0;
-            for (b = 0; b < 8; b = b + 1)
-                for (code = 0; code < 6; code = code + 1)
-                    if (shift == b[2:0] && small_code == code[2:0])
-                        offset[r] = row_offset(r - 1, b, code - 1);
-        end
-    end
-
-    // ROWS
-    reg  [19:0] row [0:9];
-    reg  [19:0] row_hyst [0:9];
-
-    always @* begin
-        for (r = 0; r < 10; r = r + 1) begin
-            row[r] = margin - {{9{offset[r][10]}}, offset[r]};
-            row_hyst[r] = margin_hyst - {{9{offset[r][10]}}, offset[r]};
-        end
-    end
-
-    // value > k for k -1..15, in logic rather than a carry chain
-    function above;
-        input [19:0]  value;
-        input integer k;
-        reg   [15:0]  greater;
-        begin
-            greater = 16'hFFFF << (k + 1);
-            above = !value[19] && (|value[18:4] || greater[value[3:0]]);
-        end
-    endfunction
-
-    // GRID
-    // Bit (u, v) reads row u against v when the all-class step is the large one, else row v
-    // against u.
-    integer u, v;
-
-    always @* begin
-        grid = 100'd0;
-        grid_hyst = 100'd0;
-        for (u = -1; u < 9; u = u + 1)
-            for (v = -1; v < 9; v = v + 1)
-                if (v <= u + 1) begin
-                    grid[10*(u+1) + v+1] = own_large ? above(row[v + 1], u) : above(row[u + 1], v);
-                    grid_hyst[10*(u+1) + v+1] = own_large ? above(row_hyst[v + 1], u) : above(row_hyst[u + 1], v);
-                end
     end
 
     // STEPS OF THE CYCLE
@@ -137,37 +137,33 @@ module admit_margin (
         end
     endfunction
 
-    wire [2:0] all_code = step_code(ones(pool_admit), depart_pool);
-    wire [2:0] own_code = step_code(ones(pool_admit & own_slot), depart_own);
-
     always @(posedge clk) begin : registers_1
-        integer rr;
+        integer jj;
+        for (jj = 0; jj < 12; jj = jj + 1)
+            charge[jj] <= jj[10:0] * ((11'd1 << shift) + 11'd1);
+        for (jj = 0; jj < 5; jj = jj + 1)
+            large_step[jj] <= jj[9:0] << shift;
+        above_held <= above_now;
         if (rst) begin
-            for (rr = 0; rr < 6; rr = rr + 1) begin
-                held[rr] <= RESET_MARGIN;
-                held_hyst[rr] <= RESET_MARGIN_HYST;
-            end
-            large_code <= 3'd1;
-            small_code <= 3'd1;
+            held <= RESET_MARGIN;
+            held_hyst <= RESET_MARGIN_HYST;
+            all_code <= 3'd1;
+            own_code <= 3'd1;
+            last_count <= 3'd0;
         end else if (load) begin
-            for (rr = 0; rr < 6; rr = rr + 1) begin
-                held[rr] <= load_margin;
-                held_hyst[rr] <= load_margin_hyst;
-            end
-            large_code <= 3'd1;
-            small_code <= 3'd1;
+            held <= load_margin;
+            held_hyst <= load_margin_hyst;
+            all_code <= 3'd1;
+            own_code <= 3'd1;
+            last_count <= 3'd0;
         end else begin
-            for (rr = 0; rr < 6; rr = rr + 1) begin
-                held[rr] <= row[rr];
-                held_hyst[rr] <= row_hyst[rr];
-            end
-            large_code <= own_large ? own_code : all_code;
-            small_code <= own_large ? all_code : own_code;
+            held <= margin;
+            held_hyst <= margin_hyst;
+            all_code <= step_code(ones(pool_admit), depart_pool);
+            own_code <= step_code(ones(pool_admit & own_slot), depart_own);
+            last_count <= ones(pool_admit);
         end
     end
-
-    assign all_step = own_large ? small_code : large_code;
-    assign own_step = own_large ? large_code : small_code;
 
 endmodule
 
