@@ -495,13 +495,15 @@ A real admission lowers ``m[c]`` by at most ``w[c]`` and a departure only
 raises it, so the charged test never passes where ``m[c] > 0`` fails, and no
 pool admission takes pool use past ``P``. The charged test refuses an arrival
 that the exact one would admit only while the exact margin is at most
-``13 * w[c]``, because at most eleven admissions are charged and each of the
+``13 * w[c]``, because at most eleven arrivals are charged and each of the
 two departures not seen adds at most ``w[c]``. A class therefore loses at most
 its last thirteen pool admissions before its exact limit, and only while
-other classes take pool cells in those cycles or pool cells leave. Admissions
-of class *c* alone, with no departure, are charged exactly what they cost.
+arrivals of other classes are charged in those cycles or pool cells leave. An
+arrival of another class is charged when it passes its reserve test with a
+target, even if it is then dropped or goes to headroom. Arrivals of class *c*
+alone, with no departure, are decided as the exact test would decide them.
 Since a plane presents at most one cell per 11 cycles (see Bank choice), at
-most three admissions are charged in operation and the loss is at most five
+most three arrivals are charged in operation and the loss is at most five
 admissions. A class whose exact limit is a few cells can still be refused its
 whole share while other classes fill the pool, for example alpha = 2^-7 with
 ``F = 380``, a limit of 3.
@@ -730,8 +732,9 @@ It clears when all of these hold:
 
 The pool terms read the exact margin after the cycle, not the charged test,
 so the admissions of other classes set XOFF only when they take ``m[c]`` to
-zero. An arrival that the charged test refuses while ``m[c] > 0`` goes to
-headroom, which sets XOFF on the edge that ends its cycle.
+zero. An arrival of a lossless class that the charged test refuses while
+``m[c] > 0`` goes to headroom if there is room, which sets XOFF on the edge
+that ends its cycle, and is otherwise dropped and counted.
 
 Setting wins over clearing, and the level holds between the two. ``hyst`` is
 a register, 8 cells by default. A lossy class never sends XOFF. In hold cycles

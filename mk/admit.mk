@@ -4,13 +4,16 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_margin.v rtl/core/admit_targets.v \
 	rtl/core/admit_free_list.v
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3
+ADMIT_TEST_SEEDS ?= 1 2 3 4
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme, seed 2 random writes under every pool factor,
-# seed 3 few departures and writes, so admissions take the pools to their limits
+# seed 3 few departures and writes, so admissions take the pools to their limits,
+# seed 4 a small pool held at its limit by classes at alpha 2^-7 to 8 arriving together
 ADMIT_TEST_ARGS_1 := +scenario=1
 ADMIT_TEST_ARGS_2 := +scenario=0 +departure=10 +writes=5
 ADMIT_TEST_ARGS_3 := +scenario=0 +departure=5 +writes=1
+ADMIT_TEST_ARGS_4 := +scenario=3 +departure=20
+ADMIT_TEST_CYCLES_4 := 3000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 120
 
@@ -28,7 +31,8 @@ $(ADMIT_DIR)/tb_admit.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 admit-test: $(ADMIT_DIR)/tb_admit.vvp
 	@status=0; \
 	$(foreach seed,$(ADMIT_TEST_SEEDS),\
-	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(seed) +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_$(seed)) \
+	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(seed) +cycles=$(or $(ADMIT_TEST_CYCLES_$(seed)),$(ADMIT_TEST_CYCLES)) \
+	    $(ADMIT_TEST_ARGS_$(seed)) \
 	    +dump=$(ADMIT_DIR)/dump_$(seed).txt > $(ADMIT_DIR)/tb_$(seed).log 2>&1; \
 	  tail -3 $(ADMIT_DIR)/tb_$(seed).log | grep -v finish; \
 	  grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(seed).log || status=1; \
@@ -40,8 +44,25 @@ $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant
 	@mkdir -p $(ADMIT_DIR)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant_reused_pointer.v
 
-admit-selftest: $(ADMIT_DIR)/tb_admit_planted.vvp
+# a charged compare that passes at equality, planted in a copy of the margin
+$(ADMIT_DIR)/tb_admit_charge_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/charge_bad
+	sed 's/margin\[10:0\] > charge\[j\]/margin[10:0] >= charge[j]/' rtl/core/admit_margin.v \
+	  > $(ADMIT_DIR)/charge_bad/admit_margin.v
+	! cmp -s rtl/core/admit_margin.v $(ADMIT_DIR)/charge_bad/admit_margin.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_margin.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/charge_bad/admit_margin.v
+
+admit-selftest: $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_charge_bad.vvp +seed=4 +cycles=$(ADMIT_TEST_CYCLES_4) $(ADMIT_TEST_ARGS_4) \
+	  +dump=$(ADMIT_DIR)/charge_bad/dump.txt > $(ADMIT_DIR)/charge_bad/tb.log 2>&1; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/charge_bad/dump.txt > $(ADMIT_DIR)/charge_bad/compare.log 2>&1; \
+	then echo "FAIL planted charged compare at equality: matched the model"; status=1; \
+	elif grep -q "mismatch" $(ADMIT_DIR)/charge_bad/compare.log; \
+	then echo "ok   planted charged compare at equality: $$(grep -m1 mismatch $(ADMIT_DIR)/charge_bad/compare.log)"; \
+	else echo "FAIL planted charged compare at equality: rejected for another reason"; \
+	  tail -5 $(ADMIT_DIR)/charge_bad/compare.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_planted.vvp +cycles=1500 > $(ADMIT_DIR)/planted.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/planted.log && grep -q "pointer handed out twice" $(ADMIT_DIR)/planted.log; \
 	then echo "ok   planted reused pointer: detected"; \
@@ -54,6 +75,14 @@ admit-selftest: $(ADMIT_DIR)/tb_admit_planted.vvp
 	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/absent.txt > /dev/null 2>&1; \
 	then echo "FAIL missing dump: accepted"; status=1; \
 	else echo "ok   missing dump: rejected"; fi; \
+	{ echo "scenario 3 seed 0"; head -6 tb/admit/cases/corrupted_dump.txt; } > $(ADMIT_DIR)/few_refusals.txt; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/few_refusals.txt > $(ADMIT_DIR)/few_refusals.log 2>&1; \
+	then echo "FAIL pool limit scenario without refusals: accepted"; status=1; \
+	elif grep -q "^scenario 3 made 0 pool refusals, fewer than 50" $(ADMIT_DIR)/few_refusals.log && \
+	  ! grep -q "mismatch" $(ADMIT_DIR)/few_refusals.log; \
+	then echo "ok   pool limit scenario without refusals: rejected"; \
+	else echo "FAIL pool limit scenario without refusals: rejected for another reason"; \
+	  cat $(ADMIT_DIR)/few_refusals.log; status=1; fi; \
 	exit $$status
 
 # TARGETS WITH REGISTERED POPS AGAINST THE LATE-POP VERSION

@@ -135,6 +135,7 @@ module admit (
     wire [8*13-1:0]  rebuild_room, rebuild_room_hyst, rebuild_headroom;
     reg  [23:0]      reserve_step, pool_step, headroom_step;
     reg  [2:0]       pool_total_step;
+    reg  [7:0]       depart_reserve, depart_pool_class;
 
     admit_config configuration (
         .clk(clk),
@@ -149,6 +150,8 @@ module admit (
         .pool_step(pool_step),
         .headroom_step(headroom_step),
         .pool_total_step(pool_total_step),
+        .depart_reserve(depart_reserve),
+        .depart_pool(depart_pool_class),
         .hold_count(hold_count),
         .hold_start(hold_start),
         .rebuild(rebuild),
@@ -332,6 +335,7 @@ module admit (
     reg  [2:0]  headroom_count [0:7];        // headroom admissions
     reg  [2:0]  all_pool;
     reg  [2:0]  headroom_clamp [0:7];        // headroom room clamped to 0..4
+    reg  [3:0]  headroom_free [0:7];        // headroom room > i, from the base and its code without an adder
 
     // min(a, b) of two counts 0..4, as a table
     function [2:0] smaller;
@@ -352,8 +356,14 @@ module admit (
         for (c = 0; c < 8; c = c + 1) begin
             for (k = 0; k < 4; k = k + 1)
                 class_slots[c][k] = own_slot[k][c];
-            headroom_clamp[c] = above(headroom_room[c], 3) ? 3'd4 : above(headroom_room[c], -1) ?
-                                headroom_room[c][2:0] : 3'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                headroom_free[c][i] = 1'b0;
+                for (y = -4; y < 2; y = y + 1)
+                    if (headroom_code[c] == y[3:0])
+                        headroom_free[c][i] = above(headroom_base[c], i - y);
+            end
+            headroom_clamp[c] = !headroom_free[c][0] ? 3'd0 : !headroom_free[c][1] ? 3'd1 :
+                                !headroom_free[c][2] ? 3'd2 : !headroom_free[c][3] ? 3'd3 : 3'd4;
             reserve_count[c] = ones(valid & reserved & class_slots[c]);
             pool_count[c] = ones(pool_admit & class_slots[c]);
             failed_count[c] = ones(valid & ~reserved & ~pool_admit & class_slots[c]);
@@ -370,6 +380,10 @@ module admit (
                                               depart_valid && depart_class == c[2:0] && depart_region == HEADROOM);
         end
         pool_total_step = code_of(all_pool, depart_valid && depart_region == POOL);
+        for (c = 0; c < 8; c = c + 1) begin
+            depart_reserve[c] = depart_valid && depart_class == c[2:0] && depart_region == RESERVE;
+            depart_pool_class[c] = depart_valid && depart_class == c[2:0] && depart_region == POOL;
+        end
     end
 
     // MARGINS
@@ -402,6 +416,7 @@ module admit (
     reg  [8:0]  room_above [0:7];             // room > i, i -1..7
     reg  [8:0]  headroom_above [0:7];
     reg  [2:0]  headroom_change [0:7];        // headroom admissions less the next departure, as a code
+    reg  [3:0]  headroom_code_next [0:7];
     reg  [3:0]  room_change [0:7];            // next departure less reserve admissions, signed
     reg  [3:0]  h_at_least [0:7];             // h >= 0..3 at the start of the cycle
     reg  [3:0]  p_at_least [0:7];
@@ -455,6 +470,7 @@ module admit (
             end
             headroom_change[c] = code_of(headroom_count[c],
                                          departure_next_valid && departure_next_class == c[2:0] && next_region == HEADROOM);
+            headroom_code_next[c] = step_of(headroom_change[c], 1'b1);
             room_change[c] = step_of(code_of(reserve_count[c],
                                              departure_next_valid && departure_next_class == c[2:0] && next_region == RESERVE),
                                      1'b1);
@@ -485,7 +501,7 @@ module admit (
                     room[cc] <= room[cc] + {{9{room_change[cc][3]}}, room_change[cc]};
                     room_hyst[cc] <= room_hyst[cc] + {{9{room_change[cc][3]}}, room_change[cc]};
                     headroom_base[cc] <= headroom_room[cc];
-                    headroom_code[cc] <= step_of(headroom_change[cc], 1'b1);
+                    headroom_code[cc] <= headroom_code_next[cc];
                 end
             end
             headroom_one <= headroom_one_next;

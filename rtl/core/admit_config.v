@@ -17,6 +17,8 @@ module admit_config (
     input  wire [23:0]      pool_step,
     input  wire [23:0]      headroom_step,
     input  wire [2:0]       pool_total_step,
+    input  wire [7:0]       depart_reserve,      // this cycle's departure leaves the reserve of class c
+    input  wire [7:0]       depart_pool,         // or the pool
 
     // hold
     output reg  [3:0]       hold_count,          // hold cycle 1..8 of this cycle, 0 outside a hold
@@ -157,7 +159,8 @@ module admit_config (
                 inputs_differ = 1'b1;
     end
 
-    wire request = config_write || buffer_valid || inputs_differ || rise_found;
+    reg  [16:0] fits;
+    wire request = config_write || buffer_valid || inputs_differ || |(pending & fits);
     wire start = !in_hold && request;
     assign hold_start = start;
 
@@ -219,9 +222,11 @@ module admit_config (
     wire [2:0]  write_class = write_field[2:0];
     wire        write_ok = write_valid && write_field <= 5'd16;
     wire        write_falls = write_change[12] || write_change == 13'd0;
-    wire [3:0]  frozen_g_step = step_of(reserve_step[3*write_class +: 3]);
-    wire [3:0]  frozen_p_step = step_of(pool_step[3*write_class +: 3]);
-    wire [3:0]  frozen_pool_step = step_of(pool_total_step);
+    // Hold cycle 1 decides no arrival, so only its departure moves the counters, and the
+    // late admission steps stay out of these sums.
+    wire [11:0] frozen_g_step = {12{depart_reserve[write_class]}};
+    wire [11:0] frozen_p_step = {12{depart_pool[write_class]}};
+    wire [11:0] frozen_pool_step = {12{|depart_pool}};
 
     always @* begin
         if (write_field < 5'd8)
@@ -236,9 +241,9 @@ module admit_config (
         if (hold_count == 4'd1) begin
             sum_others <= sum_fixed - current_value;
             write_change <= $signed({1'b0, write_value}) - $signed({1'b0, current_value});
-            frozen_g <= g_now[write_class] + {{8{frozen_g_step[3]}}, frozen_g_step};
-            frozen_p <= p_now[write_class] + {{8{frozen_p_step[3]}}, frozen_p_step};
-            frozen_pool <= pool_now + {{8{frozen_pool_step[3]}}, frozen_pool_step};
+            frozen_g <= g_now[write_class] + frozen_g_step;
+            frozen_p <= p_now[write_class] + frozen_p_step;
+            frozen_pool <= pool_now + frozen_pool_step;
         end
     end
 
@@ -286,15 +291,19 @@ module admit_config (
     reg  signed [13:0] headroom_limit [0:7];
     reg  signed [13:0] pool_limit;
     reg  [11:0] stage_sum;
-    reg  [16:0] fits;
 
-    always @(posedge clk) begin : registers_1
-        integer cc;
-        for (cc = 0; cc < 8; cc = cc + 1)
-            headroom_over[cc] <= below(H[cc], h_now[cc]);
-        if (headroom_fall)
-            headroom_over[write_class] <= below(write_value, h_now[write_class]);
-        pool_over <= below(pool_fall ? write_value : P, reserve_fall ? fall_pool : pool_now);
+    reg  [7:0]  headroom_over_next;
+    reg         pool_over_next;
+
+    always @* begin
+        for (c = 0; c < 8; c = c + 1)
+            headroom_over_next[c] = below(headroom_fall && write_class == c[2:0] ? write_value : H[c], h_now[c]);
+        pool_over_next = below(pool_fall ? write_value : P, reserve_fall ? fall_pool : pool_now);
+    end
+
+    always @(posedge clk) begin
+        headroom_over <= headroom_over_next;
+        pool_over <= pool_over_next;
     end
 
     always @* begin

@@ -37,26 +37,29 @@ module admit_margin (
     // subtraction below reads registers only.
     reg  signed [19:0] held;
     reg  signed [19:0] held_hyst;
-    reg  [2:0]  all_code;                   // codes 0..5 for -1..4
-    reg  [2:0]  own_code;
+    reg  [2:0]  large_code;                 // the last cycle's step counts, codes 0..5 for -1..4
+    reg  [2:0]  small_code;
+    reg  signed [11:0] multiple [0:5];      // (q - 1) * 2^|a|
     reg  [10:0] charge [0:11];              // j * w
     reg  [11:0] above_held;                 // the last cycle's margin > j * w, j 0..11
     reg  [2:0]  last_count;                 // the last cycle's pool admissions of all classes
 
     // MARGIN OF THIS CYCLE
-    reg  signed [3:0]  all_count, own_count, large_count, small_count;
-    reg  signed [11:0] step;
+    // The large step is a registered multiple picked by the last cycle's code, so the
+    // three-input sums below read registers through one mux.
+    reg  signed [3:0]  small_step;
+    reg  signed [11:0] large_step;
     reg  signed [19:0] margin, margin_hyst;
 
     always @* begin
-        all_count = $signed({1'b0, all_code}) - 4'sd1;
-        own_count = $signed({1'b0, own_code}) - 4'sd1;
-        large_count = own_large ? own_count : all_count;
-        small_count = own_large ? all_count : own_count;
-        step = ($signed({{8{large_count[3]}}, large_count}) <<< shift) +
-               $signed({{8{small_count[3]}}, small_count});
-        margin = held - $signed({{8{step[11]}}, step});
-        margin_hyst = held_hyst - $signed({{8{step[11]}}, step});
+        small_step = $signed({1'b0, small_code}) - 4'sd1;
+        large_step = multiple[0];
+        for (j = 1; j < 6; j = j + 1)
+            if (large_code == j[2:0])
+                large_step = multiple[j];
+        margin = held - $signed({{8{large_step[11]}}, large_step}) - $signed({{16{small_step[3]}}, small_step});
+        margin_hyst = held_hyst - $signed({{8{large_step[11]}}, large_step}) -
+                      $signed({{16{small_step[3]}}, small_step});
     end
 
     // CHARGED COMPARES
@@ -75,39 +78,42 @@ module admit_margin (
     end
 
     // PAUSE TERMS
-    // Row r is the margin less r large steps, on the low bits only: every step of a cycle is
-    // below 1024, so a margin at or above 1024 passes and a negative one fails. The small
-    // steps are compared in logic. The large steps are registered constants, because a shift
-    // here is shared by synthesis across rows and classes behind the late counts.
+    // Row r is the margin of this cycle less r large steps, taken from the held margin in one
+    // sum of four inputs on 14 bits: a held margin outside -4096..4095 decides by its sign,
+    // because the steps of two cycles stay below 1100. The small steps are single units and
+    // are compared in logic. The large steps are registered constants, since a shift here
+    // is shared by synthesis across rows and classes behind the late counts.
     integer r, x, y;
-    reg  [9:0]  large_step [0:4];           // r * 2^|a|
-    reg  signed [11:0] row [0:4];
-    reg  signed [11:0] row_hyst [0:4];
-    reg         high, high_hyst;
+    reg  [9:0]  row_step [0:4];             // r * 2^|a|
+    reg  signed [13:0] row [0:4];
+    reg  signed [13:0] row_hyst [0:4];
+    reg         wide, wide_hyst;
 
     function small_above;
-        input signed [11:0] value;
+        input signed [13:0] value;
         input integer       limit;
         begin
-            small_above = !value[11] && (|value[10:3] || {29'd0, value[2:0]} > limit);
+            small_above = !value[13] && (|value[12:3] || {29'd0, value[2:0]} > limit);
         end
     endfunction
 
     always @* begin
-        high = !margin[19] && |margin[18:10];
-        high_hyst = !margin_hyst[19] && |margin_hyst[18:10];
+        wide = !(&held[19:12] || !(|held[19:12]));
+        wide_hyst = !(&held_hyst[19:12] || !(|held_hyst[19:12]));
         for (r = 0; r < 5; r = r + 1) begin
-            row[r] = $signed({2'b00, margin[9:0]}) - $signed({2'b00, large_step[r]});
-            row_hyst[r] = $signed({2'b00, margin_hyst[9:0]}) - $signed({2'b00, large_step[r]});
+            row[r] = $signed({held[12], held[12:0]}) - $signed({{2{large_step[11]}}, large_step}) -
+                     $signed({{10{small_step[3]}}, small_step}) - $signed({4'd0, row_step[r]});
+            row_hyst[r] = $signed({held_hyst[12], held_hyst[12:0]}) - $signed({{2{large_step[11]}}, large_step}) -
+                          $signed({{10{small_step[3]}}, small_step}) - $signed({4'd0, row_step[r]});
         end
         pause_zero = 15'd0;
         pause_hyst = 15'd0;
         for (x = 0; x < 5; x = x + 1)
             for (y = 0; y <= x; y = y + 1) begin
-                pause_zero[x*(x+1)/2 + y] = !margin[19] &&
-                    (high || (own_large ? small_above(row[y], x) : small_above(row[x], y)));
-                pause_hyst[x*(x+1)/2 + y] = !margin_hyst[19] &&
-                    (high_hyst || (own_large ? small_above(row_hyst[y], x) : small_above(row_hyst[x], y)));
+                pause_zero[x*(x+1)/2 + y] = wide ? !held[19] :
+                    own_large ? small_above(row[y], x) : small_above(row[x], y);
+                pause_hyst[x*(x+1)/2 + y] = wide_hyst ? !held_hyst[19] :
+                    own_large ? small_above(row_hyst[y], x) : small_above(row_hyst[x], y);
             end
     end
 
@@ -137,30 +143,35 @@ module admit_margin (
         end
     endfunction
 
+    wire [2:0] all_code_now = step_code(ones(pool_admit), depart_pool);
+    wire [2:0] own_code_now = step_code(ones(pool_admit & own_slot), depart_own);
+
     always @(posedge clk) begin : registers_1
         integer jj;
         for (jj = 0; jj < 12; jj = jj + 1)
-            charge[jj] <= jj[10:0] * ((11'd1 << shift) + 11'd1);
+            charge[jj] <= (jj[10:0] << shift) + jj[10:0];
+        for (jj = 0; jj < 6; jj = jj + 1)
+            multiple[jj] <= (jj[11:0] - 12'd1) << shift;
         for (jj = 0; jj < 5; jj = jj + 1)
-            large_step[jj] <= jj[9:0] << shift;
+            row_step[jj] <= jj[9:0] << shift;
         above_held <= above_now;
         if (rst) begin
             held <= RESET_MARGIN;
             held_hyst <= RESET_MARGIN_HYST;
-            all_code <= 3'd1;
-            own_code <= 3'd1;
+            large_code <= 3'd1;
+            small_code <= 3'd1;
             last_count <= 3'd0;
         end else if (load) begin
             held <= load_margin;
             held_hyst <= load_margin_hyst;
-            all_code <= 3'd1;
-            own_code <= 3'd1;
+            large_code <= 3'd1;
+            small_code <= 3'd1;
             last_count <= 3'd0;
         end else begin
             held <= margin;
             held_hyst <= margin_hyst;
-            all_code <= step_code(ones(pool_admit), depart_pool);
-            own_code <= step_code(ones(pool_admit & own_slot), depart_own);
+            large_code <= own_large ? own_code_now : all_code_now;
+            small_code <= own_large ? all_code_now : own_code_now;
             last_count <= ones(pool_admit);
         end
     end

@@ -11,6 +11,8 @@ from fic_model.core import Departure  # noqa: E402
 
 REGIONS = ("reserve", "pool", "headroom", "drop")
 FIELDS = [("G", c) for c in range(8)] + [("H", c) for c in range(8)] + [("P", None)]
+LIMIT_SCENARIO = 3              # the scenario that holds the pool at its limit
+LIMIT_REFUSALS = 50             # pool refusals it must produce at least
 
 
 class NoReorder:
@@ -33,6 +35,13 @@ class UnitCore(Core):
         super().__init__(cfg)
         self.reorder = NoReorder()
         self.next_departure = None       # applied in this cycle: (class, pointer)
+        self.refused_positive = [0] * 8  # failed pool tests with m[c] > 0
+
+    def pool_test(self, c, before):
+        passed = super().pool_test(c, before)
+        if not passed and self.margin(c) > 0:
+            self.refused_positive[c] += 1
+        return passed
 
     def depart(self, line_ready):
         if self.next_departure is None:
@@ -99,17 +108,26 @@ def main():
     parser.add_argument("--max-report", type=int, default=10)
     args = parser.parse_args()
 
-    records = [parse(line) for line in Path(args.dump).read_text().splitlines() if "|" in line]
+    lines = Path(args.dump).read_text().splitlines()
+    records = [parse(line) for line in lines if "|" in line]
     if not records:
         print("error: the dump holds no cycle", file=sys.stderr)
         return 2
+    scenario = None
+    if lines[0].startswith("scenario "):
+        scenario = int(lines[0].split()[1])
 
     core = UnitCore(reset_config())
     mismatches = []
-    counts = {"arrivals": 0, "waits": 0, "xoff_changes": 0, "writes": 0}
+    counts = {"arrivals": 0, "waits": 0, "xoff_changes": 0, "writes": 0, "mismatches": 0}
+    pool_admitted = [0] * 8
+    pool_refused = [0] * 8
+    stopped = None
 
     def report(cycle, what, model, rtl):
-        mismatches.append((cycle, what, model, rtl))
+        counts["mismatches"] += 1
+        if len(mismatches) < args.max_report:
+            mismatches.append((cycle, what, model, rtl))
 
     for index, rec in enumerate(records):
         cycle = rec["cycle"]
@@ -131,7 +149,13 @@ def main():
         core.next_departure = (rec["dep_class"], rec["dep_pointer"]) if rec["dep_valid"] else None
         core.reorder.term_count = [rec["term"] >> c & 1 for c in range(8)]
 
-        out = core.step(CycleIn(arrivals=arrivals, writes=writes))
+        # the run goes on past a mismatch for the counts below, until the model refuses a step
+        try:
+            out = core.step(CycleIn(arrivals=arrivals, writes=writes))
+        except (AssertionError, ValueError) as error:
+            stopped = f"model stopped at cycle {cycle}: {error}"
+            counts["mismatches"] += 1
+            break
 
         # decisions of this cycle
         for pl in range(4):
@@ -139,6 +163,11 @@ def main():
             if arrivals[pl] is None:
                 continue
             counts["arrivals"] += 1
+            c = arrivals[pl].cls
+            if decision.region == "pool":
+                pool_admitted[c] += 1
+            elif decision.region in ("headroom", "drop"):
+                pool_refused[c] += 1
             if rec["taken"] >> pl & 1:
                 region = REGIONS[rec["region"][pl]]
                 pointer = rec["targets"][pl] if region != "drop" else None
@@ -179,17 +208,29 @@ def main():
             report(cycle, "pending", hex(pending), hex(nxt["pending"]))
         if bool(out.refused) != bool(nxt["refused"]):
             report(cycle, "refused", bool(out.refused), bool(nxt["refused"]))
-        if len(mismatches) > 200:
-            break
 
     print(f"{len(records)} cycles, {counts['arrivals']} arrivals, {counts['waits']} waits, "
           f"{counts['xoff_changes']} XOFF changes, {counts['writes']} register writes")
-    if not mismatches:
+    print("model pool admissions by class:", " ".join(map(str, pool_admitted)),
+          f"({sum(pool_admitted)})")
+    print("model pool refusals by class:", " ".join(map(str, pool_refused)),
+          f"({sum(pool_refused)})")
+    print("model pool tests failed with a positive exact margin by class:",
+          " ".join(map(str, core.refused_positive)), f"({sum(core.refused_positive)})")
+    short = scenario == LIMIT_SCENARIO and sum(pool_refused) < LIMIT_REFUSALS
+    if short:
+        print(f"scenario {scenario} made {sum(pool_refused)} pool refusals, "
+              f"fewer than {LIMIT_REFUSALS}")
+    if not counts["mismatches"]:
+        if short:
+            return 1
         print("match")
         return 0
-    for cycle, what, model, rtl in mismatches[:args.max_report]:
+    for cycle, what, model, rtl in mismatches:
         print(f"mismatch at cycle {cycle}, {what}: model {model}, RTL {rtl}")
-    print(f"{len(mismatches)} mismatches{' or more' if len(mismatches) > 200 else ''}")
+    if stopped:
+        print(stopped)
+    print(f"{counts['mismatches']} mismatches")
     return 1
 
 

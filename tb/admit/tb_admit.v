@@ -76,7 +76,8 @@ module tb_admit;
     integer config_per_mille = 2;
     integer term_per_mille = 3;
     integer scenario = 1;               // 1: the fill and drain programme below, 0: random writes only,
-                                        // 2: all memory as reserve, so the banks run out of pointers
+                                        // 2: all memory as reserve, so the banks run out of pointers,
+                                        // 3: a small pool held at its limit by classes at mixed alpha
     integer dump = 0;
     reg [8*256-1:0] dump_name;
     integer dump_file;
@@ -201,7 +202,7 @@ module tb_admit;
         begin
             r = $random(seed);
             // skewed class mix so some classes press on their limits
-            next_class[plane] = scenario == 2 ? r[2:0] :
+            next_class[plane] = scenario == 2 || scenario == 3 ? r[2:0] :
                                 stall_departures && cycle % 4000 < 2300 && r[5:4] != 2'd0 ? 3'd3 :
                                 r[3] ? {r[2], 2'b11} : r[2:0];
             class_at[plane] = earliest - GATHER + 2;
@@ -259,6 +260,18 @@ module tb_admit;
                 config_write = 1'b1;
                 config_field = cycle / WRITE_GAP < 9 ? 5'd16 - cycle / WRITE_GAP : cycle / WRITE_GAP - 9;
                 config_value = cycle / WRITE_GAP < 9 ? 12'd0 : 12'd384;
+            end else if (scenario == 3) begin
+                // small reserves and a pool that falls and rises again, so several classes
+                // press on the pool limit in the same cycles
+                if (cycle < 9 * WRITE_GAP && cycle % WRITE_GAP == 0) begin
+                    config_write = 1'b1;
+                    config_field = cycle / WRITE_GAP < 8 ? cycle / WRITE_GAP : 5'd16;
+                    config_value = cycle / WRITE_GAP < 8 ? 12'd2 : 12'd160;
+                end else if (!draining && (cycle % 1500 == 1000 || cycle % 1500 == 1400)) begin
+                    config_write = 1'b1;
+                    config_field = 5'd16;
+                    config_value = cycle % 1500 == 1000 ? 12'd100 : 12'd160;
+                end
             end else if (!draining && cycle - last_write >= WRITE_GAP && scenario != 1) begin
                 if (($random(seed) & 32'h7FFF_FFFF) % 1000 < write_per_mille) begin
                     r = $random(seed);
@@ -304,7 +317,7 @@ module tb_admit;
             end
             if (config_write)
                 last_write = cycle;
-            if (!draining && ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
+            if (!draining && scenario != 3 && ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
                 r = $random(seed);
                 case (r[1:0])
                     2'd0: alpha_shift[4*r[4:2] +: 4] = r[8] ? 0 : (r[7:5] > 3'd3 ? -$signed({1'b0, r[7:5]}) : r[7:5]);
@@ -354,9 +367,12 @@ module tb_admit;
             end
             lossless = $random(seed);
         end
+        if (scenario == 3)
+            alpha_shift = {4'hC, 4'd1, 4'h9, 4'd3, 4'hE, 4'd0, 4'd3, 4'h9};   // classes 7 to 0
         if ($value$plusargs("dump=%s", dump_name)) begin
             dump = 1;
             dump_file = $fopen(dump_name, "w");
+            $fwrite(dump_file, "scenario %0d seed %0d\n", scenario, first_seed);
         end
         for (s = 0; s < 4096; s = s + 1) begin
             in_use[s] = 1'b0;
