@@ -12,7 +12,9 @@ message model, F1 by the first full-device run and F2 by the top-level smoke
 run. F3 to F6 were found in later work on the reorder pipeline, the link
 budgets and the plane clocks; the changes they brought have not had a
 review of their own. R11 to R15 come from a review of the revised admission
-loop of the plan, made after the first full-device runs. The last column names the test or run that covers each row
+loop of the plan, made after the first full-device runs. R16 is the charged
+pool test that replaced the exact one, with the faults that a review of its
+text found before it landed. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
 marked open and is also in the known issues of the README.
 
@@ -114,7 +116,9 @@ marked open and is also in the known issues of the README.
        seeds 1 to 3, and two further attempts (registered bank pops, 48.7 to
        54.0 MHz; thermometer margins, 49.2 to 53.0 MHz, not landed) did no
        better; the one-cycle loop before them reached 10.4 MHz. Missed after
-       three attempts, listed with its cause (README known issue 1)
+       three attempts, listed with its cause (README known issue 1). The
+       charged pool test (R16) then halved the unit and reached 69.1 to 72.0
+       MHz, still a miss
    * - R10
      - The unit table was low: the write steering alone is about 7,800 LUTs
        and the window RAM needs 24 EBR.
@@ -409,7 +413,39 @@ marked open and is also in the known issues of the README.
      - Only reachable offsets are formed, one subtractor per step of the
        larger constant. The estimate for the unit is restated at about
        9,000 LUTs.
-     - Out-of-context synthesis (``runs/admit-ooc``): the committed unit is
-       22,713 LUT4 and 2,937 CCU2C, 2.5 times the estimate (the registered
-       compare grid was 23,954 and 3,581, the thermometer version 23,779 and
-       1,786). Still open, listed
+     - Out-of-context synthesis (``runs/admit-ooc``): the unit on the exact
+       test was 22,713 LUT4 and 2,937 CCU2C, 2.5 times the estimate (the
+       registered compare grid 23,954 and 3,581, the thermometer version
+       23,779 and 1,786). On the charged pool test (R16) it is 13,208 LUT4
+       and 2,567 CCU2C, 1.5 times the estimate. Still open, listed
+   * - R16
+     - The exact pool test needs, per slot and class, compare bits for every
+       pattern of earlier admissions of the cycle, formed for every outcome
+       of the cycle before. Three versions of that structure were 22,700 to
+       24,000 LUT4 and routed at 48.7 to 54.0 MHz alone against 120 (R9,
+       R15).
+     - high
+     - The charged pool test (specification, Accounting): every earlier
+       arrival past its reserve test is charged ``2^|a| + 1``, the largest
+       cost of one admission, against the margin of two cycles before,
+       which is registered as twelve compares per class. It never admits
+       where the exact test refuses and refuses only within ``13 * w[c]`` of
+       the exact limit. The review of the text found: XOFF taken from the
+       charged test pulsed on other classes' admissions (``P = 50``,
+       ``a = -4``, three class 1 pool admissions set XOFF of class 4 at an
+       exact margin of 47), so XOFF reads the exact margin after the cycle;
+       "pool use never passes P" is false after a fall of ``G``, reworded to
+       no pool admission taking pool use past ``P``; the loss near the limit
+       also comes from departures and from charged arrivals that take no pool
+       cell; the reset value and the register stages were not stated, now
+       given with a table. Admission sees the departures of the last two
+       cycles late, which only makes it more conservative.
+     - Model tests ``tests/model/test_charged_pool.py`` (19 cases: the text
+       recomputed on random runs, the 13 and 5 ``w`` bounds, one class alone
+       decided exactly, alpha 2^-7 and 8 beside another class, the first
+       cycle after a hold, XOFF on the exact margin; 13 planted model faults
+       each caught, pass). Unit bench seed 4 (``+scenario=3``, reserves of 2,
+       P of 100 to 160, alpha -7 to +3, 409 pool refusals, pass). The 174
+       earlier model tests and every top-level case pass unchanged.
+       Out of context 69.1 to 72.0 MHz against 120 (``runs/admit-ooc``):
+       still open under R9

@@ -58,15 +58,15 @@ checks that the others are on the path.
 
 Figures come from the runs recorded under `runs/`, each on the commit named
 in the last column. The design is complete at full size in RTL and
-integrated behind `fic_top`. `core` misses its clock because of admission,
-which routes at 48.7 to 52.9 MHz alone against 120 MHz after the planned
-structure and two further attempts (known issue 1), so the release
-criterion that every clock meets is not met. Every other clock met in the
-full device on two of the four seeds of the fifth run, with the admission
-unit before its rebuild; the other two seeds did not finish routing (known
-issue 3). With the rebuilt admission unit the device is 89 % full, `core`
-is estimated at 32.7 to 37.2 MHz after placement, and no seed finished
-routing (`runs/full-device-7`), so no bitstream of the current design exists.
+integrated behind `fic_top`. `core` misses its clock because of admission.
+Three attempts on the exact pool test reached at most 54.0 MHz alone against
+120 MHz; a fourth changed the specification to a charged pool test, which
+halved the unit and reaches 69.1 to 72.0 MHz alone (known issue 1), so the
+release criterion that every clock meets is not met. With it the device is
+71 % full and every seed of the eighth run routed: `core` at 47.5 to 54.9 MHz
+against 90, `tx` and every plane meeting 150 MHz on seeds 1 and 4, and a
+bitstream packed from each seed (`runs/full-device-8`, e6a8656). That run's
+hold and crossing checks failed on two causes since fixed in 7db155e.
 `make test` on a clean checkout of db09718 with an empty home passed all 35
 checks in 23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
@@ -77,19 +77,18 @@ model, one of them shown equivalent) are each caught.
 | Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 9d8833a |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked (`runs/ioring`, `runs/pllclk`) | 3e71864 |
-| Reference model | bit-exact model of `core` with the admission hold, the exact pool margin, the departure region judged a cycle ahead and targets refilled one plane a cycle; 174 unit tests pass, trace replay with a planted mismatch caught | 1c6d608 |
+| Reference model | bit-exact model of `core` with the admission hold, the charged pool test, XOFF on the exact pool margin, the departure region judged a cycle ahead and targets refilled one plane a cycle; 193 unit tests pass, 19 of them on the charged test with 13 planted model faults each caught, trace replay with a planted mismatch caught | 7db155e |
 | Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 22) | b7f62cd |
 | Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and six planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
-| Admission (`admit`) | registered compare grid with registered bank pops, equal to the model cycle by cycle on three unit bench seeds; alone 48.7 to 52.9 MHz against 120, 22,713 LUT4 and 2,937 CCU2C against an estimate of about 9,000; three attempts on the planned structure reached at most 54.0 MHz (`runs/admit-ooc`) | 4c0a0f8 |
+| Admission (`admit`) | charged pool test read two cycles late from twelve registered compares per class, XOFF from five exact rows per class; equal to the model cycle by cycle on four unit bench seeds, one holding a small pool at its limit at alpha 2^-7 to 8, and a planted charged compare at equality is caught; alone 69.1 to 72.0 MHz against 120, 13,208 LUT4 and 2,567 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | 7db155e |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, gap timer stamped 11 cycles early, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
 | Class queues and scheduler | equal to the model; alone 120.8 to 136.3 MHz against 120, seed 3 with 0.6 % to spare (`runs/queues-ooc`) | 7a054ea |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | d24ab41 |
-| Whole device | 67,074 of 83,640 LUT after packing, 19,327 flip-flops, 159 of 208 EBR, 4 PLL, 6 DCC; seeds 2 and 4 route with `tx` at 151.1 and 166.4 MHz and every plane at 151.6 to 193.8 MHz, `core` 10.2 and 10.4 MHz; seeds 1 and 3 did not finish routing (`runs/full-device-5`) | a353296 |
-| Whole device, rebuilt admission | 74,500 of 83,640 LUT after packing (89 %), 24,403 flip-flops, 160 EBR; placement estimates `core` 32.7 to 37.2 MHz and `tx` 116.9 to 144.1 MHz; router2 did not converge on any seed (`runs/full-device-7`) | 9dd9afa |
+| Whole device | 59,401 of 83,640 logic cells after packing (71 %), 21,978 flip-flops, 160 of 208 EBR; every seed routes in 70 to 80 router2 iterations; `core` 47.5 to 54.9 MHz against 90, `tx` 163.2 and 150.7 MHz and every plane 162.1 to 185.3 MHz on seeds 1 and 4, `tx` 122.8 and 128.0 MHz on seeds 2 and 3 and plane 0 134.5 MHz on seed 3; hold and crossing checks failed, on MULT18X18D cells the hold check does not model and a reset stage renamed by synthesis, both removed in 7db155e (`runs/full-device-8`) | e6a8656 |
 | Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
-| Bitstream | packs from the routed seeds 2 and 4 (`make bit-record`); not a release image while `core` misses | a353296 |
+| Bitstream | packs from every routed seed of the eighth run (`make bit-record`); not a release image while `core` misses | e6a8656 |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | a2ddbb1 |
 | Coverage | all benches 97.6 % and the top-level bench alone 94.4 % of 1,528 line points, from a clean checkout of ddbb139 under `make results` (`runs/coverage`) | ddbb139 |
@@ -99,48 +98,45 @@ model, one of them shown equivalent) are each caught.
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. Admission routes at 48.7 to 52.9 MHz alone on
-   seeds 1 to 3 against 120 MHz (`runs/admit-ooc`), 22,713 LUT4 and 2,937
-   CCU2C against an estimate of about 9,000 LUTs (review finding R15). The
-   planned structure, a registered compare grid, and two further attempts
-   on it (registered bank pops with a smaller configuration block, landed;
-   thermometer margins with per-pattern slot bits, not landed) all reach 48.7
-   to 54.0 MHz at 22,700 to 24,000 LUT4. The best figure is 54.03 MHz
-   (registered pops, seed 3, before the last free-list change). In every
-   version 15 to 16 ns of a 19 to 20 ns worst path is routing, because the
-   unit spreads over most of the die, and the loop through the four
-   decisions and the state they update is 12 or more levels where the plan
-   allowed seven. The cause is the task as specified: four dependent
-   decisions a cycle against the exact pool margin of any of eight classes,
-   with the next cycle's bits formed for every outcome. A much smaller unit
-   needs a change of the specification that shrinks the state each decision
-   reads, such as a small registered count per class of the pool admissions
-   left before its limit, with the other admissions of a cycle charged at
-   their worst (a pool test that is conservative by a few cells near the
-   limit), or decisions spread over two cycles; neither is specified,
-   modelled or built. The earlier one-cycle
-   loop reached 10.4 MHz. The placer (`--placer static`: 50.5 to 52.8 MHz)
-   and `-nowidelut` (41.7 to 45.8 MHz) do not change the picture.
+1. `core` misses 90 MHz. Admission routes at 69.1 to 72.0 MHz alone on
+   seeds 1 to 3 against 120 MHz (65.3 to 69.2 with `--placer static`),
+   13,208 LUT4 and 2,567 CCU2C against an estimate of about 9,000 LUTs
+   (review finding R15, `runs/admit-ooc`). Three attempts on the exact pool
+   test (the planned registered compare grid, registered bank pops,
+   thermometer margins) reached 48.7 to 54.0 MHz at 22,700 to 24,000 LUT4,
+   because four dependent decisions a cycle against the exact margin of any
+   of eight classes need compare bits for every pattern of earlier
+   admissions, formed for every outcome. The fourth attempt changed the
+   specification to a charged pool test (review finding R16), which halved
+   the unit. What is left is routing: 10 to 11 ns of 14 ns on the worst
+   paths, which run from the arrival pattern through the four decisions to
+   XOFF, the targets and the next cycle's slot tables, and from the rise
+   check into the hold start. XOFF from the charged test as well gave 67.4
+   MHz on an earlier step but pulses pause on other classes' admissions, so
+   XOFF keeps the exact margin. In the device (`runs/full-device-8`, an
+   earlier version of the unit) `core` routes at 47.5 to 54.9 MHz, with its
+   worst paths also through the class queues into the slot tables and
+   through the receive FIFOs. The next steps are a floorplan region for the
+   decision logic and the slot tables, and splitting the hold start from
+   the rise check by a register, which moves the rise check one cycle later.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
    both event queues are within 7 % of its worst, and the full device has
    not been placed with this version of the engine.
-3. In the fifth full-device run seeds 1 and 3 did not finish routing: router2
-   came down to 20 to 130 overused wires around the cell memory banks 2 and
-   3 (X 37 to 56, Y 32 to 53) and then oscillated, and the runs were stopped
-   after 391 and 564 iterations, where the runs before needed 68 to 124. The
-   committed seed 1 is one of them. On seeds 2 and 4 every plane and
-   `tx` meet 150 MHz, plane 0 and `tx` with about 1 % to spare on seed 2.
-   The overuse comes from the two EBR rows that hold two banks each, where
-   the plane muxes sit 13 tiles on average from their EBR. Moving banks to
-   other rows, registering each column's word behind its mux, and holding
-   the muxes beside their EBR by region did not route seeds 1 and 3, and
-   none is committed (`runs/full-device-6`). The memory write path is also
-   routed at up to 14.5 ns on seed 2, which nothing times while `core`
-   misses because of admission. With the rebuilt admission unit the design
-   packs to 74,500 of 83,640 logic cells (89 %), and in the seventh run no
-   seed routed: router2 came down to 2,447 to 7,542 overused wires and rose
-   again on every seed before the runs were stopped (`runs/full-device-7`).
+3. The strict device runs (`make pnr-seeds`) fail while `core` misses, so
+   the release criterion of every clock on the committed seed and one other
+   is not met. In the eighth run (`runs/full-device-8`, e6a8656, recording
+   options) every seed routed in 70 to 80 router2 iterations with the device
+   71 % full, where the seventh (89 % full) routed no seed and the fifth
+   routed two of four after 98 and 124 iterations. `tx` and every plane meet
+   150 MHz on seeds 1 and 4; `tx` misses on seeds 2 and 3 (122.8 and 128.0
+   MHz) with the line framer split across the die, and plane 0 on seed 3
+   (134.5 MHz, a receiver word register into its CRC flag). The memory write
+   path is not timed while `core` misses. That run's hold check stopped on
+   the 56 MULT18X18D of the admission charges, which it does not model, and
+   its crossing check on the last `core` reset stage, which synthesis had
+   named after another alias; 7db155e has no multipliers and matches the
+   stage by any such name, and the ninth run checks both.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
@@ -229,7 +225,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
     three router2 iterations (15,615 overused wires), since router2 does not
     converge on it (known issue 4); it and the recording runs of the full device now stop at a
     time limit and then fail. The device steps were left out, because the
-    device does not route with the current admission unit (known issue 3).
+    device did not route with the admission unit of that commit. The device
+    routes since the charged pool test (known issue 3), but the release run
+    from a clean checkout of one commit, device steps included, is still to
+    be made, and the figures above from ddbb139 predate the charged unit.
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
     two-flop synchronizers, in the register block and in the plane monitor.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report
@@ -269,13 +268,25 @@ Each entry gives its reason. Targets stay as the specification sets them.
 26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
     empty and its pool margin is positive, with no hysteresis, because the
     reserve clause of the clear rule then always holds.
-27. The admission unit bench rarely decides at a pool limit on its first two
-    seeds, and its first seed admits nothing to the pool. A third seed with
-    few departures and writes now takes the pools to their limits. In the
-    thermometer version of the unit (not landed), a planted off-by-one in the
-    margin's carry still passed all three seeds and one in the window edges
-    passed the first two, so the unit bench does not check the pool margin
-    arithmetic at every pool factor. The top-level oversubscription and rates
-    cases decide thousands of arrivals at pool limits (8,590 counted drops in
-    the rates case) and match the model, mostly at the reset pool factor (the `r12` case gives
-    one class alpha 8).
+27. The admission unit bench decides at pool limits on three of its four
+    seeds: seeds 1, 2 and 4 refuse 566, 88 and 409 pool arrivals, seed 3
+    none. Only one decision of the four seeds depends on an earlier arrival
+    that was charged without taking a pool cell, so the RTL's count of
+    earlier candidates is compared with the model in few cases; the model
+    tests cover that rule with four directed cases. A planted charged
+    compare that passes at equality is caught by seed 4 (`make
+    admit-selftest`). The top-level oversubscription and rates cases decide
+    thousands of arrivals at pool limits and match the model, mostly at the
+    reset pool factor (the `r12` case gives one class alpha 8).
+28. The pool test is the charged one of the specification, not the exact
+    `p[c] < alpha[c] * F`. It never admits past the exact limit, but it can
+    refuse a class's last thirteen pool admissions before that limit (five
+    at the specified arrival spacing) while other classes' arrivals are
+    charged or pool cells leave, and a class whose limit is a few cells can
+    lose its whole share while others fill the pool. The requirement that
+    admission see the results of the other decisions within the cycle is
+    met for the cycle's arrivals only as a charge at their largest cost, and
+    the departures of the last two cycles are seen late; XOFF and the
+    occupancy counters see every result of the cycle exactly.
+29. The admission unit bench now runs four seeds, about 4 to 8 minutes of
+    the suite depending on the machine's load.

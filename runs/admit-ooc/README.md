@@ -2,15 +2,95 @@
 
 The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_margin.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
 
+## Charged pool test
+
+**The unit is half the size and a third faster, and still misses 120 MHz.** The
+specification now charges every arrival past its reserve test the largest cost of one
+pool admission, `2^|a| + 1`, against the margin of each class two cycles before
+(review finding R16), where the exact test needed compare bits for every pattern of
+earlier admissions. The final version of this round, commit 7db155e, synthesizes to
+13,208 LUT4, 2,567 CCU2C and 5,321 flip-flops, and routes at 69.1 to 72.0 MHz with the
+default placer and 65.3 to 69.2 MHz with `--placer static`. The unit bench matches the
+model on all four seeds.
+
+| version | LUT4 | CCU2C | FF | static, seeds 1 / 2 / 3 (MHz) | HeAP, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|
+| exact test, registered pops (4c0a0f8) | 22,713 | 2,937 | 6,943 | 52.22 / 50.46 / 52.84 | 52.86 / 51.95 / 48.68 |
+| charged, margin one cycle back, XOFF charged | 10,634 | 1,955 | 4,528 | 62.70 / 60.42 / 63.14 | |
+| charged, two cycles back from registered compares, XOFF charged | 11,256 | 2,283 | 4,995 | 67.44 / 65.95 / 67.25 | |
+| XOFF on exact rows from the margin, shifts shared by synthesis | 11,576 | 2,075 | 4,923 | 52.25 / 51.79 / 47.58 | |
+| row shifts registered | 12,521 | 2,363 | 5,043 | 57.87 / 60.46 / 55.61 | |
+| earlier candidates counted, hold per slot (e6a8656) | 12,601 | 2,363 | 5,044 | 56.29 / 64.65 / 62.29 | |
+| XOFF rows as one sum from the held margin, rise check as an OR | 12,361 | 2,532 | 5,044 | 62.06 / 64.41 / 60.26 | 63.79 / 62.92 / 61.40 |
+| charges without multipliers, headroom bits without an adder | 12,700 | 2,613 | 5,260 | 63.18 / 60.49 / 62.10 | |
+| a registered multiple for every row | 17,196 | 2,571 | 5,409 | 67.70 / 68.06 / 64.72 | 66.11 / 67.15 / 64.85 |
+| one registered multiple per class, four-input rows (7db155e) | 13,208 | 2,567 | 5,321 | 65.30 / 69.15 / 68.16 | 72.03 / 69.12 / 71.05 |
+
+Of the charged versions, e6a8656 and 7db155e were committed; the others are
+uncommitted steps between them, each run once on seeds 1 to 3 side by side.
+
+### What the steps found
+
+- With XOFF also read from the charged test the unit reached 67.4 MHz, but the review
+  of the text showed XOFF pulsing on other classes' admissions (R16), so XOFF reads the
+  exact margin after the cycle, from five rows per class, which costs about 5 MHz.
+- Yosys's `share` pass merged the row shifts `r << shift` of all eight classes into
+  shared shifters whose operands were muxed by the late admission counts, which put a
+  barrel shifter and a carry chain behind the decisions (47.6 to 52.3 MHz). The log
+  shows it as `make_supercell ($sshl)` with activation patterns on `admit.v` line 519.
+  Registered shift amounts leave `share` nothing to merge.
+- `j * ((1 << shift) + 1)` for the twelve charges was mapped onto 56 MULT18X18D, which
+  pulled the margins towards the DSP rows and broke the hold check of the device run
+  (`runs/full-device-8`). Shifts and adds replace them.
+- A 6:1 mux of registered multiples in front of every row bought 3 MHz for 4,500 LUT4;
+  one multiple per class, in a sum of four inputs per row, kept the speed at the old
+  size.
+
+### Worst paths
+
+```
+from unit.targets.target_bank[1]_TRELLIS_FF_Q_2
+to   unit.reserve_table[3]_TRELLIS_FF_Q_13
+13.88 ns: 3.19 ns logic, 10.70 ns routing; 7 LUT levels, 8 wide-mux stages, 0 carry chains
+from arrival_valid_q_TRELLIS_FF_Q_1
+to   unit.xoff_TRELLIS_FF_Q
+14.47 ns: 3.51 ns logic, 10.96 ns routing; 9 LUT levels, 8 wide-mux stages, 0 carry chains
+from arrival_valid_q_TRELLIS_FF_Q_2
+to   unit.xoff_TRELLIS_FF_Q
+14.07 ns: 4.01 ns logic, 10.07 ns routing; 6 LUT levels, 13 wide-mux stages, 0 carry chains
+```
+
+Seeds 2 and 3 (HeAP) end at XOFF: the arrival pattern through the slot tables, the
+pool and headroom decisions and the late select of the exact pause rows by the cycle's
+counts. Seed 1 runs from the targets through the free-list counts into the next
+cycle's reserve tables. Routing is 72 to 77 % of every path, with hops of 0.5 to 1.5 ns
+across a unit of 20,000 logic cells. The rise check into the hold start and the
+decisions into the targets and the counter steps follow within 1 ns.
+
+![placement of 7db155e, HeAP, seed 1](placement.png)
+
+The picture shows 7db155e placed with the default placer on seed 1 (72.03 MHz), drawn
+by `plot_placement.py`: logic in light green, flip-flops in dark green, the free-list
+block RAMs in blue. The unit fills 19,996 logic cells and 5,321 flip-flops over about
+80 by 48 tiles.
+
+### What failed or was not checked
+
+- 120 MHz is missed on every seed; in the device (`runs/full-device-8`, e6a8656)
+  `core` routed at 47.5 to 54.9 MHz against 90.
+- The per-source dimension was not redone for this structure. A per-source charge would
+  add one registered compare row per slot and one more count of earlier arrivals of the
+  same source, about 600 LUT4 by the same reasoning as the grid's estimate below, and
+  was not built.
+- The static placer and the default one were both run only on the last version.
+
 ## Three attempts on the planned structure
 
-The registered compare grid was the structure of the architecture plan, and two further attempts followed it: registered bank pops with a smaller configuration block (landed), and thermometer margins with per-pattern slot bits (below, not landed). All three route at 48.7 to 54.0 MHz alone against 120 MHz, and all three are 22,700 to 24,000 LUT4 against an estimate of about 9,000. In each, about 15 to 16 ns of a 19 to 20 ns worst path is routing, because a unit of this size spreads over a third of the device, and the loop through the four decisions and the state they update is 12 or more LUT and wide-mux levels where the plan allowed seven. The target stays missed with the best figure of 54.03 MHz (registered pops, seed 3, before the last free-list change) and 53.40 MHz for a committed version (registered grid, seed 3). The committed unit is the registered-pop version, at 48.68 to 52.86 MHz.
+The registered compare grid was the structure of the architecture plan, and two further attempts followed it: registered bank pops with a smaller configuration block (landed), and thermometer margins with per-pattern slot bits (below, not landed). All three route at 48.7 to 54.0 MHz alone against 120 MHz, and all three are 22,700 to 24,000 LUT4 against an estimate of about 9,000. In each, about 15 to 16 ns of a 19 to 20 ns worst path is routing, because a unit of this size spreads over a third of the device, and the loop through the four decisions and the state they update is 12 or more LUT and wide-mux levels where the plan allowed seven. The target stays missed with the best figure of 54.03 MHz (registered pops, seed 3, before the last free-list change) and 53.40 MHz for a committed version (registered grid, seed 3). Until e6a8656 the committed unit was the registered-pop version, at 48.68 to 52.86 MHz.
 
-The cause is the unit's task as specified: four dependent decisions a cycle, each against the exact pool margin of any of eight classes after the admissions before it in the same cycle, with the state for the next cycle formed for every outcome. Every version has to carry, per slot and class, the bits for all patterns of earlier admissions, and that is where the area goes. A hierarchical synthesis of the committed unit (`synth_ecp5 -noflatten`, by hand) gives the split: 10,382 LUT4 in the slots, decisions, class selection and pause, 8 x 1,404 LUT4 in the margins, 4,064 LUT4 and 951 CCU2C in the configuration block, 605 LUT4 in the targets and 6 x 75 in the free lists (26,733 LUT4 before flattening, 22,713 after). A structure that is much smaller needs a change of the specification that shrinks the state each decision reads. Pool tests of the four slots made independent of each other's outcomes would only shorten the chain inside the cycle by about three levels and keep the per-class grid. A small registered count per class of the pool admissions left before its limit, with the other admissions of a cycle charged at their worst, would replace the grid, at the cost of a pool test that is conservative by a few cells near the limit. Decisions spread over two cycles, within the arrival spacing the specification already states, are the other way. Neither is specified, modelled or built.
+The cause is the unit's task as specified: four dependent decisions a cycle, each against the exact pool margin of any of eight classes after the admissions before it in the same cycle, with the state for the next cycle formed for every outcome. Every version has to carry, per slot and class, the bits for all patterns of earlier admissions, and that is where the area goes. A hierarchical synthesis of the registered-pop unit (`synth_ecp5 -noflatten`, by hand) gives the split: 10,382 LUT4 in the slots, decisions, class selection and pause, 8 x 1,404 LUT4 in the margins, 4,064 LUT4 and 951 CCU2C in the configuration block, 605 LUT4 in the targets and 6 x 75 in the free lists (26,733 LUT4 before flattening, 22,713 after). A structure that is much smaller needs a change of the specification that shrinks the state each decision reads. Pool tests of the four slots made independent of each other's outcomes would only shorten the chain inside the cycle by about three levels and keep the per-class grid. A small registered count per class of the pool admissions left before its limit, with the other admissions of a cycle charged at their worst, would replace the grid, at the cost of a pool test that is conservative by a few cells near the limit. Decisions spread over two cycles, within the arrival spacing the specification already states, are the other way. The charged pool test above is the first of these, with the charge taken from every arrival past its reserve test.
 
-![placement of the committed unit, static placer, seed 3](placement.png)
-
-The picture shows the committed registered-pop unit, placed with `--placer static` on seed 3 (52.84 MHz), drawn by `plot_placement.py` from the routed JSON with one dot per tile: logic in light green, flip-flops in dark green and the free-list block RAMs in blue. The unit fills 30,045 logic cells spread over most of the die.
+The picture of the exact-test unit is in this record's history at commit b435ce4: 30,045 logic cells over most of the die.
 
 ## Thermometer margins (not landed)
 
