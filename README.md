@@ -63,12 +63,12 @@ Three attempts on the exact pool test reached at most 54.0 MHz alone against
 120 MHz; a fourth changed the specification to a charged pool test, which
 halved the unit and reaches 69.1 to 72.0 MHz alone (known issue 1), so the
 release criterion that every clock meets is not met. With it the device is
-71 % full and every seed of the eighth run routed: `core` at 47.5 to 54.9 MHz
-against 90, `tx` and every plane meeting 150 MHz on seeds 1 and 4, and a
-bitstream packed from each seed (`runs/full-device-8`, e6a8656). That run's
-hold and crossing checks failed on two causes since fixed in 7db155e.
-`make test` on a clean checkout of db09718 with an empty home passed all 35
-checks in 23 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
+74 % full and every seed of the ninth run routes: `core` at 50.4 to 58.2 MHz
+against 90, every plane meeting 150 MHz on every seed, `tx` on seed 2 only,
+hold, crossings and edge clocks passing on all four seeds, and a bitstream
+packed from each (`runs/full-device-9`, 7db155e).
+`make test` on a clean checkout of 7db155e with an empty home passed all 35
+checks in 24 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
 (one in the LPF, one in the flow, two in the cell memory RTL, three in the
 model, one of them shown equivalent) are each caught.
 
@@ -86,13 +86,13 @@ model, one of them shown equivalent) are each caught.
 | Class queues and scheduler | equal to the model; alone 120.8 to 136.3 MHz against 120, seed 3 with 0.6 % to spare (`runs/queues-ooc`) | 7a054ea |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
 | Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | d24ab41 |
-| Whole device | 59,401 of 83,640 logic cells after packing (71 %), 21,978 flip-flops, 160 of 208 EBR; every seed routes in 70 to 80 router2 iterations; `core` 47.5 to 54.9 MHz against 90, `tx` 163.2 and 150.7 MHz and every plane 162.1 to 185.3 MHz on seeds 1 and 4, `tx` 122.8 and 128.0 MHz on seeds 2 and 3 and plane 0 134.5 MHz on seed 3; hold and crossing checks failed, on MULT18X18D cells the hold check does not model and a reset stage renamed by synthesis, both removed in 7db155e (`runs/full-device-8`) | e6a8656 |
-| Hold and crossings | no hold violation on the routed seeds with an assumed 0.30 ns clock skew, worst slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; every one of about 510 crossing endpoints matches a listed synchronizer and is within its bound, the reset synchronizer inputs at up to 10.9 ns against a derived 51.1 ns (`runs/hold-crossings`, `runs/full-device-5`) | a353296 |
-| Bitstream | packs from every routed seed of the eighth run (`make bit-record`); not a release image while `core` misses | e6a8656 |
-| Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | 9dd9afa |
+| Whole device | 62,061 of 83,640 logic cells after packing (74 %), 22,255 flip-flops, 160 of 208 EBR, no multiplier; every seed routes in 62 to 88 router2 iterations; `core` 50.4 to 58.2 MHz against 90, every plane 152.2 to 196.8 MHz on every seed, `tx` 164.4 MHz on seed 2 and 124.3 to 128.6 MHz on the others; hold, crossings and edge clocks pass on every seed (`runs/full-device-9`; the eighth run on e6a8656 in `runs/full-device-8`) | 7db155e |
+| Hold and crossings | no hold violation on any of the four routed seeds of the ninth run with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; all 33 rows of the crossing table pass on every seed, 511 endpoints each matched to a listed synchronizer and within its bound, the last `core` reset stage at up to 8.7 ns against a derived 51.1 ns (`runs/full-device-9`, `runs/hold-crossings`) | 7db155e |
+| Bitstream | packs from every routed seed of the ninth run (`make bit-record`, 1.59 to 1.60 MB); not a release image while `core` and `tx` miss | 7db155e |
+| Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it; rerun on the charged admission unit from a clean checkout of bdd16cf with the same figures (`runs/rates`) | bdd16cf |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | a2ddbb1 |
-| Coverage | all benches 97.6 % and the top-level bench alone 94.4 % of 1,528 line points, from a clean checkout of ddbb139 under `make results` (`runs/coverage`) | ddbb139 |
-| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered); the four-state bring-up shows no X or Z on any control output after its reset, with 732 registers without reset in the control cone listed; both from a clean checkout of ddbb139 under `make results` (`runs/netlist-smoke`, `runs/four-state`) | ddbb139 |
+| Coverage | all benches 97.7 % and the top-level bench alone 94.3 % of 1,516 line points, from a clean checkout of bdd16cf (`runs/coverage`) | bdd16cf |
+| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered), from a clean checkout of ddbb139 under `make results` (`runs/netlist-smoke`); the four-state bring-up shows no X or Z on any control output after its reset, with 884 registers without reset in the control cone listed, from a clean checkout of bdd16cf (`runs/four-state`) | ddbb139, bdd16cf |
 
 ## Known issues
 
@@ -113,30 +113,32 @@ Each entry gives its reason. Targets stay as the specification sets them.
    XOFF, the targets and the next cycle's slot tables, and from the rise
    check into the hold start. XOFF from the charged test as well gave 67.4
    MHz on an earlier step but pulses pause on other classes' admissions, so
-   XOFF keeps the exact margin. In the device (`runs/full-device-8`, an
-   earlier version of the unit) `core` routes at 47.5 to 54.9 MHz, with its
-   worst paths also through the class queues into the slot tables and
-   through the receive FIFOs. The next steps are a floorplan region for the
-   decision logic and the slot tables, and splitting the hold start from
-   the rise check by a register, which moves the rise check one cycle later.
+   XOFF keeps the exact margin. In the device (`runs/full-device-9`) `core`
+   routes at 50.4 to 58.2 MHz, most of its worst paths coming from the
+   class queues' departure selection into admission (known issue 3).
+   The next steps are a register between the class queues' departure
+   selection and admission, a floorplan region for the decision logic and
+   the slot tables, and a register between the rise check and the hold
+   start, which moves the rise check one cycle later in the specification.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
-   both event queues are within 7 % of its worst, and the full device has
-   not been placed with this version of the engine.
+   both event queues are within 7 % of its worst. The eighth and ninth
+   device runs contain this version; none of its paths is among their worst
+   `core` paths, which miss for admission.
 3. The strict device runs (`make pnr-seeds`) fail while `core` misses, so
    the release criterion of every clock on the committed seed and one other
-   is not met. In the eighth run (`runs/full-device-8`, e6a8656, recording
-   options) every seed routed in 70 to 80 router2 iterations with the device
-   71 % full, where the seventh (89 % full) routed no seed and the fifth
-   routed two of four after 98 and 124 iterations. `tx` and every plane meet
-   150 MHz on seeds 1 and 4; `tx` misses on seeds 2 and 3 (122.8 and 128.0
-   MHz) with the line framer split across the die, and plane 0 on seed 3
-   (134.5 MHz, a receiver word register into its CRC flag). The memory write
-   path is not timed while `core` misses. That run's hold check stopped on
-   the 56 MULT18X18D of the admission charges, which it does not model, and
-   its crossing check on the last `core` reset stage, which synthesis had
-   named after another alias; 7db155e has no multipliers and matches the
-   stage by any such name, and the ninth run checks both.
+   is not met, and they were not run. In the ninth run (`runs/full-device-9`,
+   7db155e, recording options) every seed routed in 62 to 88 router2
+   iterations with the device 74 % full, where the seventh (89 % full)
+   routed no seed. Three of the four worst `core` paths start in the class
+   queues or the register block and spend 7.1 to 9.4 ns in the scheduler's
+   departure selection before they reach admission's next-departure inputs,
+   which the unit's own run takes from registers, so `core` in the device
+   (50.4 to 58.2 MHz) stays below the unit alone. `tx` meets 150 MHz on
+   seed 2 only: on seeds 1 and 3 the line framer is stretched across the
+   die, and on seed 4 the `tx` reset register fans out to a pause
+   transmitter over 5.7 ns. Every plane meets on every seed. The memory
+   write path is not timed while `core` misses.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
@@ -171,7 +173,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
    with the model, the host counters and the memory order checker are RTL
    only, and it runs two-state with zero delay. Its smoke steps are a copy of
    the top-level bench's and are kept in step by hand. The four-state run
-   covers bring-up only; 732 registers without reset feed control outputs,
+   covers bring-up only; 884 registers without reset feed control outputs,
    none of them reaches an output as X. Nothing proves the netlist equal to
    the RTL (ABC9's `&mfs` and `&verify` are off for run time).
 9. No top-level run produced a target wait long enough to overlap a

@@ -252,3 +252,17 @@ PASS coverage: total 94.4% of 1528 points, at least 90.0%
 The first line is every bench together, the second the top-level bench
 alone. The figures were not rerun after the `r14` and `readreset` cases were
 added (a2ddbb1), which touch only the bench.
+
+## Rerun with the charged pool test
+
+`make coverage coverage-top` ran from a clean checkout of bdd16cf (admission on
+the charged pool test, the RTL of 7db155e) beside other jobs. Both pass their
+90 % floor, over 1,516 line points:
+
+```
+PASS coverage: total 97.7% of 1516 points, at least 90.0%
+PASS coverage: total 94.3% of 1516 points, at least 90.0%
+```
+
+The first line is every bench together, the second the top-level bench alone.
+The per-file figures of the admission unit were not read.

@@ -150,3 +150,15 @@ PASS bringup
 PASS xcheck
 INFO xcheck registers: 732 registers without reset in the cone of the control outputs, 364 X when their domain left reset, 45 still X at the end
 ```
+
+## Rerun with the charged pool test
+
+`make four-state` ran from a clean checkout of bdd16cf (the RTL of 7db155e). It
+passes. The admission unit's registered charges, multiples and compare rows
+have no reset, so the cone of the control outputs holds more registers without
+one; none reaches a control output as X:
+
+```
+PASS xcheck
+INFO xcheck registers: 884 registers without reset in the cone of the control outputs, 364 X when their domain left reset, 45 still X at the end
+```

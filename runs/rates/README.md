@@ -117,6 +117,21 @@ For comparison, the `oversub` case took 190 s for about 1.37 ms. It offers
 exactly 15 cells/us and its lossless classes are paused, so it sprayed
 10,230 cells in 800 us (12.8 Mcell/s) and does not show the fabric rate.
 
+## Rerun with the charged pool test
+
+`make top-rates top-rates-bad` ran from a clean checkout of bdd16cf (admission on
+the charged pool test, the RTL of 7db155e) beside other jobs, 14 minutes for both.
+The counts are those of the earlier runs, the trace matches the model over
+186,403 cycles, and the three planted faults each fail the case:
+
+```
+RATE fabric_in 15.0010 Mcell/s over 1000.0 us: 15001 cells, pass at 14996 or more
+RATE line_out 7.5000 Mcell/s over 1000.0 us: 7500 cells, pass at 7499 or more
+ok   line-two-idle: rates failed (FAIL rates: line_out below 7.5 Mcell/s)
+ok   line-idle: rates failed (FAIL rates: line_out below 7.5 Mcell/s)
+ok   spurious-pause: rates failed (FAIL rates: fabric_in below 15 Mcell/s)
+```
+
 ## Rerun with the rebuilt admission unit
 
 `make top-rates` was run again on commit 9dd9afa, with the admission unit on
