@@ -92,7 +92,7 @@ model, one of them shown equivalent) are each caught.
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it; rerun on the charged admission unit from a clean checkout of bdd16cf with the same figures (`runs/rates`) | bdd16cf |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | a2ddbb1 |
 | Coverage | all benches 97.7 % and the top-level bench alone 94.3 % of 1,516 line points, from a clean checkout of bdd16cf (`runs/coverage`) | bdd16cf |
-| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered), from a clean checkout of ddbb139 under `make results` (`runs/netlist-smoke`); the four-state bring-up shows no X or Z on any control output after its reset, with 884 registers without reset in the control cone listed, from a clean checkout of bdd16cf (`runs/four-state`) | ddbb139, bdd16cf |
+| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered); the four-state bring-up shows no X or Z on any control output after its reset, with 884 registers without reset in the control cone listed; both from a clean checkout of bdd16cf (`runs/netlist-smoke`, `runs/four-state`) | bdd16cf |
 
 ## Known issues
 
@@ -230,7 +230,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
     device did not route with the admission unit of that commit. The device
     routes since the charged pool test (known issue 3), but the release run
     from a clean checkout of one commit, device steps included, is still to
-    be made, and the figures above from ddbb139 predate the charged unit.
+    be made. On bdd16cf the Murphi models, the rate cases with their planted
+    faults, coverage, the four-state run and the netlist smoke run were run
+    again from a clean checkout (about two hours beside other jobs) and
+    passed, and the ninth device run covers the device steps on 7db155e.
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
     two-flop synchronizers, in the register block and in the plane monitor.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report

@@ -191,3 +191,16 @@ INFO scoreboard: 5472 cells sprayed, 5470 sent, 5255 delivered, 0 resent after a
 INFO smoke: 5255 cells delivered, 8550 line frames
 PASS smoke
 ```
+
+## Rerun with the charged pool test
+
+`make netlist-smoke` ran from a clean checkout of bdd16cf (the RTL of 7db155e),
+synthesizing its own netlist, beside other jobs. It passes with no loss and the
+same counts. The Verilator build took 967 s and the run 735 s.
+
+```
+INFO smoke: host counters: drops 0, lossless loss 0, late 0, duplicate 0, overrun 0
+INFO scoreboard: 5472 cells sprayed, 5470 sent, 5255 delivered, 0 resent after a tx reset, 217 excused, 0 discarded on purpose
+INFO smoke: 5255 cells delivered, 8550 line frames
+PASS smoke
+```
