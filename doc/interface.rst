@@ -552,7 +552,9 @@ Configuration
      - lossless
      - 1 for classes 4 to 7
    * - ``[9]``
-     - strict priority (0 is weighted)
+     - strict priority (0 is weighted); the scheduler reads it a cycle
+       before the departure it decides, so a change decides departures one
+       cycle later than the other fields
      - 0
    * - ``[23:16]``
      - quantum ``Q[c]``, a write of 0 is stored as 1

@@ -1169,6 +1169,19 @@ deficit cleared. After reset the current class is class 7 with a deficit of
 0, so class 0 is served first. The state changes only when a weighted class
 sends. The discard queue can depart while the line writer is busy.
 
+The scheduler forms the class of a line departure in the cycle before the
+departure can be registered, and registers it, so neither the departure slot
+nor admission waits on the choice. The choice for cycle *t* is formed in
+*t* - 1 from the classes that have an eligible cell in *t*, the scheduler
+state and the strict flags as they stand in *t* - 1; the quantum of a newly
+chosen class is read in *t*, when its deficit is set. The state changes only
+in a cycle with a line departure, and the line gap then keeps the slot closed
+for the next eight cycles, so a choice that can be taken was always formed
+from the state of its own cycle. The strict flags are the one input read a
+cycle early: a write of ``CLASS_STRICT`` that changes the flags at the end of
+cycle *w* decides line departures from *w* + 2, one cycle later than the
+other class settings.
+
 No departure is registered in the hold cycles of an admission hold (see
 `Register writes`_). Discards keep entering the discard queue meanwhile. It
 holds 32 entries, in distributed RAM, and only events that were queued before

@@ -175,6 +175,7 @@ class Core:
         self.drr_class = CLASSES - 1
         self.deficit = 0
         self.line_idle_from = 0
+        self.scheduler_strict = list(self.cfg.strict)  # the strict flags of the cycle before
 
     # VIEWS
 
@@ -335,6 +336,9 @@ class Core:
     # DEPARTURE SLOT
 
     def depart(self, line_ready):
+        # The scheduler forms its choice a cycle ahead, so it reads the strict
+        # flags of the cycle before; the quantum is read when a class is taken.
+        strict, self.scheduler_strict = self.scheduler_strict, list(self.cfg.strict)
         if self.departure_blocked:
             return None
         if self.discard_queue:
@@ -342,7 +346,7 @@ class Core:
             kind = "discard"
             self.counters["depart_discard"] += 1
         elif line_ready and self.cycle >= self.line_idle_from:
-            c = self.schedule()
+            c = self.schedule(strict)
             if c is None:
                 return None
             pointer, source, seq = self.class_queues[c].popleft()
@@ -366,9 +370,8 @@ class Core:
         self.freed_now = pointer
         return Departure(kind, c, source, seq, pointer)
 
-    def schedule(self):
+    def schedule(self, strict):
         queues = self.class_queues
-        strict = self.cfg.strict
         for c in range(CLASSES - 1, -1, -1):
             if strict[c] and queues[c]:
                 return c

@@ -81,9 +81,9 @@ module class_queues (
     reg  [11:0] head [0:7];
     reg  [11:0] tail [0:7];
     reg  [7:0]  holding;                      // count above zero
-    reg  [7:0]  occupied;                     // a cell can depart in the next cycle
 
     reg  [7:0]  departing, appending, tail_live, head_from_append;
+    reg  [7:0]  occupied_next;                // a cell can depart in the next cycle
     reg  [11:0] count_next [0:7];
     integer c;
 
@@ -94,6 +94,7 @@ module class_queues (
             tail_live[c] = count[c] > 12'd1 || (count[c] == 12'd1 && !departing[c]);
             head_from_append[c] = appending[c] && !tail_live[c];
             count_next[c] = count[c] - {11'd0, departing[c]} + {11'd0, appending[c]};
+            occupied_next[c] = count_next[c] != 12'd0 || (release_valid && release_class == c[2:0]);
         end
     end
 
@@ -140,11 +141,9 @@ module class_queues (
                 if (rst) begin
                     count[g] <= 12'd0;
                     holding[g] <= 1'b0;
-                    occupied[g] <= 1'b0;
                 end else begin
                     count[g] <= count_next[g];
                     holding[g] <= count_next[g] != 12'd0;
-                    occupied[g] <= count_next[g] != 12'd0 || (release_valid && release_class == g);
                 end
                 if (appending[g])
                     tail[g] <= append_pointer;
@@ -160,39 +159,31 @@ module class_queues (
 
     // DEPARTURE SLOT
     // The choice for the next cycle is made here and registered, so the
-    // admission unit sees the departure of a cycle in that cycle. The occupied
-    // flags leave out a line departure of this cycle. That is safe because the
-    // line gap keeps the slot closed for eight cycles after one.
+    // admission unit sees the departure of a cycle in that cycle. The class of
+    // a line departure is itself chosen a cycle earlier still, from the flags
+    // of the cycle it is used in, and comes from a register (see the
+    // scheduler). Those flags leave out a line departure of the cycle before.
+    // That is safe because the line gap keeps the slot closed for eight
+    // cycles after one.
     reg  [3:0]  line_wait;
     wire        pick_valid;
-    wire [7:0]  pick;
+    wire [2:0]  pick_class;
     wire        line_take = line_ready && line_wait == 4'd0 && !discard_waiting && pick_valid &&
                             !departure_block;
-    reg  [2:0]  pick_class;
-    reg  [11:0] line_pointer;
-    integer     p;
 
     class_queues_scheduler scheduler (
-        .clk        (clk),
-        .rst        (rst),
-        .occupied   (occupied),
-        .strict     (strict),
-        .quantum    (quantum),
-        .take       (line_take),
-        .pick_valid (pick_valid),
-        .pick       (pick)
+        .clk           (clk),
+        .rst           (rst),
+        .occupied_next (occupied_next),
+        .strict        (strict),
+        .quantum       (quantum),
+        .take          (line_take),
+        .pick_valid    (pick_valid),
+        .pick_class    (pick_class)
     );
 
     // An empty class can only be occupied by the cell in the append stage.
-    always @(*) begin
-        pick_class = 3'd0;
-        line_pointer = 12'd0;
-        for (p = 0; p < 8; p = p + 1)
-            if (pick[p]) begin
-                pick_class = pick_class | p[2:0];
-                line_pointer = line_pointer | (holding[p] ? head[p] : append_pointer);
-            end
-    end
+    wire [11:0] line_pointer = holding[pick_class] ? head[pick_class] : append_pointer;
 
     assign departure_next_valid = discard_go || line_take;
     assign departure_next_class = discard_waiting ? discard_waiting_class : pick_class;

@@ -94,8 +94,12 @@ class Checker:
         queue = self.discards if kind == "discard" else self.queues[cls]
         queue.append((pointer, cycle + 2))
 
-    def depart(self, cycle, departure, config, line_before, blocked=False):
-        strict, quantum = config
+    def depart(self, cycle, departure, config, line_before, blocked=False, strict=None):
+        """config is the setting of the cycle before; strict, when given,
+        the strict flags the scheduler reads, one cycle older still."""
+        quantum = config[1]
+        if strict is None:
+            strict = config[0]
         ready = [self.eligible(queue, cycle) for queue in self.queues]
         discard_ready = self.eligible(self.discards, cycle)
         line_open = line_before and (self.last_line is None or cycle - self.last_line >= LINE_WRITER_CYCLES)
@@ -246,6 +250,7 @@ def run(path, show):
     line_before = False
     block_before = False
     previous_config = None
+    older_config = None             # the scheduler reads strict flags a cycle late
     cycles = line_departures = discard_departures = releases = resets = 0
     ended = False
 
@@ -270,6 +275,7 @@ def run(path, show):
             line_before = False
             block_before = False
             previous_config = config
+            older_config = config
             resets += 1
             continue
         if kind == "end":
@@ -332,7 +338,8 @@ def run(path, show):
         expected = model.step(bool(line_before), release, discard, writes, bool(block))
         if departure != expected:
             report(stamp, "model departure", f"RTL {departure}, model {expected}")
-        checker.depart(cycle_number, departure, previous_config, line_before, block_before)
+        checker.depart(cycle_number, departure, previous_config, line_before, block_before,
+                       strict=older_config[0])
 
         if discard is not None:
             checker.release(cycle_number, "discard", *discard)
@@ -342,6 +349,7 @@ def run(path, show):
             releases += 1
         line_before = line_ready
         block_before = bool(block)
+        older_config = previous_config
         previous_config = config
         cycle_number += 1
 
