@@ -67,3 +67,35 @@ for net, (prefix, (x0, y0, x1, y1)) in RESET_REGIONS.items():
     for name in names:
         ctx.constrainCellToRegion(name, region)
 
+
+# The tx domain beside its pins on the right edge: the line pins sit at Y 53
+# to 89 and the pause pins at Y 11 to 41, all at X 126. In the ninth device
+# run the line FIFO's two EBR sat at X 44 and 46 of row 70 and the framer's
+# flip-flops spread from X 25 to X 124, so a framer path crossed the die
+# (8.0 ns of 6.67); the pause transmitters' frame registers spread from X 14.
+# The line FIFO's EBR go to the right end of row 70, the framer's flip-flops
+# between them and the line pins, and each pause transmitter's tx-side
+# flip-flops beside the pause pins. Only flip-flops are named after their
+# registers, so the look-up tables follow them without a constraint.
+TX_REGIONS = {
+    "tx_line_fifo": ((100, 70, 124, 70), lambda name, cell: cell.type == "DP16KD"
+                     and name.startswith("core.transmit.fifo.block[")),
+    "tx_framer": ((92, 50, 125, 92), lambda name, cell: cell.type == "TRELLIS_FF"
+                  and name.startswith("core.transmit.framer.")),
+    "tx_pause": ((98, 4, 125, 48), lambda name, cell: cell.type == "TRELLIS_FF"
+                 and name.startswith("core.transmit.pause[")
+                 and any(part in name for part in (".tx_side_sync.", ".position", ".kept",
+                                                    ".frame", ".rst_local"))),
+}
+TX_MINIMUM = {"tx_line_fifo": 2, "tx_framer": 100, "tx_pause": 4 * 40}
+
+for region, ((x0, y0, x1, y1), wanted) in TX_REGIONS.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    count = 0
+    for name in cell_names:
+        cell = ctx.cells[name]
+        if wanted(name, cell):
+            ctx.constrainCellToRegion(name, region)
+            count += 1
+    if count < TX_MINIMUM[region]:
+        raise RuntimeError(f"floorplan found {count} cells for {region}, expected {TX_MINIMUM[region]} or more")

@@ -421,7 +421,10 @@ a pause (review finding R2).
 The pause pair of a plane also tells the fabric whether our receiver of
 that plane is up. The pause transmitter of plane *p* sends valid frames only
 while ``core`` sees plane *p* up (see `Plane down`_) and is itself out of
-reset, and a constant zero otherwise. A stopped forwarded clock therefore
+reset, and a constant zero otherwise. Each transmitter takes the ``tx``
+reset through a register of its own placed beside it, so it enters and leaves
+reset one ``tx`` cycle after ``tx_rst``, and its first frame after a reset
+starts within two ``tx`` cycles of ``tx_rst`` falling. A stopped forwarded clock therefore
 takes a plane out of the spray even though its receiver, having no clock,
 still reads as locked. The fabric end must follow two rules.
 

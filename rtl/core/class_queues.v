@@ -81,6 +81,7 @@ module class_queues (
     reg  [11:0] head [0:7];
     reg  [11:0] tail [0:7];
     reg  [7:0]  holding;                      // count above zero
+    reg  [7:0]  above_one;                    // count above one
 
     reg  [7:0]  departing, appending, tail_live, head_from_append;
     reg  [7:0]  occupied_next;                // a cell can depart in the next cycle
@@ -94,7 +95,9 @@ module class_queues (
             tail_live[c] = count[c] > 12'd1 || (count[c] == 12'd1 && !departing[c]);
             head_from_append[c] = appending[c] && !tail_live[c];
             count_next[c] = count[c] - {11'd0, departing[c]} + {11'd0, appending[c]};
-            occupied_next[c] = count_next[c] != 12'd0 || (release_valid && release_class == c[2:0]);
+            // count_next above zero, from flags rather than the adder
+            occupied_next[c] = appending[c] || above_one[c] || (holding[c] && !departing[c]) ||
+                               (release_valid && release_class == c[2:0]);
         end
     end
 
@@ -141,9 +144,11 @@ module class_queues (
                 if (rst) begin
                     count[g] <= 12'd0;
                     holding[g] <= 1'b0;
+                    above_one[g] <= 1'b0;
                 end else begin
                     count[g] <= count_next[g];
                     holding[g] <= count_next[g] != 12'd0;
+                    above_one[g] <= count_next[g] > 12'd1;
                 end
                 if (appending[g])
                     tail[g] <= append_pointer;

@@ -69,8 +69,18 @@ module pause_tx (
     reg [23:0] frame;
     wire [7:0] carried = xoff_sync | kept;
 
+    // Each transmitter takes the tx reset through a register of its own
+    // beside it, so the domain reset net reaches four flip-flops rather than
+    // every frame register of every plane. The keep on the block stops
+    // synthesis from merging the four copies into one.
+    reg        rst_local;
+
+    (* keep *)
+    always @(posedge clk)
+        rst_local <= rst;
+
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_local) begin
             position <= 4'd0;
             kept <= 8'd0;
             frame <= 24'd0;

@@ -496,7 +496,8 @@ module tb_pause;
             $display("%t tx reset of %0.1f ns: first frame after it launched %0.2f ns after the reset ended",
                      $realtime, length, first_start_after_reset[0] - tx_reset_end);
             for (p = 0; p < 4; p = p + 1)
-                if (first_start_after_reset[p] - tx_reset_end > TX_PERIOD * 1.01)
+                // one cycle for the transmitter's own reset register, one to load the frame
+                if (first_start_after_reset[p] - tx_reset_end > TX_PERIOD * 2.01)
                     fail("first pause frame after a tx reset is late");
         end
     endtask
