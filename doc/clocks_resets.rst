@@ -255,7 +255,8 @@ can assert but not release.
    * - ``tx_rst``
      - ``tx_sclk``
      - ``~rst_n``, PLL_LR unlocked, ``SOFT_RESET[5]``
-     - line framer, pause transmitters, ``tx`` side of the line FIFO, RST of
+     - line framer, pause transmitters (each through a reset register of
+       its own, one ``tx`` cycle later), ``tx`` side of the line FIFO, RST of
        the ODDRX2F and ODDRX1F cells
    * - ``rx_rst[n]``
      - ``rx_sclk[n]``

@@ -217,12 +217,50 @@ We therefore give each bank a row:
      - 5
      - 18
 
-The other 51 EBR (crossing FIFOs, reorder, free lists, class queues and
-line FIFO) and all logic are placed freely. The write and read buses of the
-banks are 72 bits wide, so spreading the banks over the die costs little
-wire. ``constraints/floorplan.py`` sets the rows through nextpnr's
-``--pre-place`` option and stops the run if it does not find the block RAMs
-of every bank.
+The other 51 EBR and all logic are placed by the placer, except for the
+regions below, which ``constraints/floorplan.py`` sets through nextpnr's
+``--pre-place`` option. The script stops the run if it does not find the
+cells of any region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (X, Y, inclusive)
+     - Cells
+     - Reason
+   * - EBR rows 22, 46, 70, 82, whole width
+     - the block RAMs of banks 0 to 5, as in the table above
+     - the router could not clear the congestion with the banks packed into
+       two rows
+   * - X 0 to 20 of row 22 (planes 0 and 1), 46 (plane 2), 82 (plane 3)
+     - the block RAM of each plane's crossing FIFO
+     - a FIFO placed at X 87 put a 7.8 ns receive write address across the die
+   * - X 4 to 28, Y 5 to 25; X 20 to 50, Y 2 to 14; X 2 to 24, Y 28 to 48;
+       X 2 to 26, Y 70 to 90
+     - the reset synchronizer of planes 0, 1, 2 and 3, with the driver of
+       its domain reset net
+     - beside the plane logic they reset, not beside the board reset pin
+   * - X 95 to 124, Y 15 to 70
+     - the ``tx`` reset synchronizer
+     - between the line and pause pins on the right edge
+   * - X 100 to 124 of row 70
+     - the line FIFO's two block RAMs
+     - the line pins sit at X 126, Y 53 to 89; at X 44 the framer spread
+       across the die (an 8.0 ns path against 6.67 ns in the ninth device run)
+   * - X 92 to 125, Y 50 to 92
+     - the line framer's flip-flops
+     - beside the line pins and the line FIFO
+   * - X 98 to 125, Y 4 to 48
+     - each pause transmitter's ``tx`` flip-flops: synchronizer, frame, kept
+       XOFF, position and its own reset register
+     - beside the pause pins at X 126, Y 11 to 41; the pause transmitters
+       spread from X 14 before, and the ``tx`` reset net reached one 48 rows
+       away
+
+Only flip-flops carry the names of their registers after synthesis, so the
+logic regions name flip-flops and the look-up tables follow them. The write
+and read buses of the banks are 72 bits wide, so spreading the banks over the
+die costs little wire.
 
 Hold analysis
 -------------

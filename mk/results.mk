@@ -4,6 +4,12 @@
 # hide the others. It ends with a list of the steps that failed. The strict
 # make pnr-seeds is left out while core misses its clock, since it would stop
 # at the same routed result as the recording runs with an error.
+#
+# The simulations, the units out of context and the full device run side by
+# side, each in a build folder of its own (the suite synthesizes the whole
+# design too, so the device steps must not share its folder). Each part
+# writes its own log beside the step logs, and the step lines are listed at
+# the end. The parts take about 2.5, 1.5 and 1 hours side by side.
 
 RESULTS_SEEDS ?= 1 2 3 4
 RESULTS_LOG := $(BUILD)/results
@@ -13,9 +19,16 @@ RESULTS_LOG := $(BUILD)/results
 results:
 	@mkdir -p $(RESULTS_LOG)
 	@rm -f $(RESULTS_LOG)/failed
-	-$(MAKE) results-sim
-	-$(MAKE) results-units
-	-$(MAKE) results-device
+	@$(MAKE) --no-print-directory results-sim RESULTS_LOG=$(RESULTS_LOG) > $(RESULTS_LOG)/part-sim.log 2>&1 & \
+	 $(MAKE) --no-print-directory BUILD=$(BUILD)/results-units RESULTS_LOG=$(RESULTS_LOG) results-units \
+	   > $(RESULTS_LOG)/part-units.log 2>&1 & \
+	 $(MAKE) --no-print-directory BUILD=$(BUILD)/results-device RESULTS_LOG=$(RESULTS_LOG) results-device \
+	   > $(RESULTS_LOG)/part-device.log 2>&1 & \
+	 wait
+	@grep -h -E '^(ok|FAIL) ' $(RESULTS_LOG)/part-sim.log $(RESULTS_LOG)/part-units.log $(RESULTS_LOG)/part-device.log
+	@for part in sim units device; do \
+	  grep -q -E '^(ok|FAIL) ' $(RESULTS_LOG)/part-$$part.log || { echo "FAIL part $$part listed no step" | tee -a $(RESULTS_LOG)/failed; }; \
+	done
 	@if [ -s $(RESULTS_LOG)/failed ]; then echo "results: failed steps:"; cat $(RESULTS_LOG)/failed; exit 1; fi
 	@echo "results: every step passed"
 

@@ -1,5 +1,51 @@
 # Class queues, out-of-context run
 
+## Registered scheduler choice, 8dfbd0e
+
+Cause. In the ninth full-device run (`runs/full-device-9`) three of the four
+worst `core` paths ran from the queues' `occupied` flags, or the strict
+setting, through the scheduler's class search into admission's
+`departure_next_class`, which they reached after 7.1 to 9.4 ns. This unit's
+own run registers its outputs, so it never showed that path.
+
+Fix. The scheduler now forms the class for cycle *t* in *t* - 1 and registers
+it (`pick_valid`, `pick_class`, and the round robin's `stay_taken`,
+`next_class` and `weighted_take`). It searches the flags of cycle *t*
+(`occupied_next`, formerly the D input of `occupied`) with its state of
+*t* - 1, which equals the state of *t* whenever the pick can be taken,
+because the state only changes in a line departure and the line gap then
+closes the slot for eight cycles. The strict flags are read in *t* - 1, one
+cycle earlier than before; the specification, the interface note, the model
+and the queue bench's checker changed with it, and four model tests cover it
+(`tests/model/test_scheduler_lag.py`). The quantum is still read in the cycle
+of the take.
+
+The first version formed `occupied_next` from the 12-bit `count_next`
+adder, and seed 1 fell to 90.68 MHz on the carry chain into the search
+(other seeds not run). `occupied_next` now comes from registered
+`holding` and `above_one` flags and the departing and appending strobes, with
+no adder.
+
+| seed | before (7a054ea) MHz | now (8dfbd0e) MHz |
+|---|---|---|
+| 1 | 135.24 | 136.63 |
+| 2 | 136.33 | 129.23 |
+| 3 | 120.76 | 134.46 |
+
+| | before (7a054ea) | now (8dfbd0e) |
+|---|---|---|
+| LUT4 / FF, wrapper after synthesis | 1,314 / 659 | 898 / 661 |
+| TRELLIS_COMB / FF, placed | 1,758 / 659 | 1,470 / 661 |
+| DP16KD | 3 | 3 |
+
+Every seed meets 120 MHz, the worst with 7.7 % to spare. The worst path of
+every seed now ends at a bit of the registered `pick_class` (7.32 to 7.74 ns,
+2.29 to 2.34 ns of logic), from the append or departure registers through
+the flags and the search. `make queues-test` (8 runs against the model, 11
+planted faults caught) passes. The full device was run on this commit, see
+`runs/full-device-10`.
+
+
 ## Rerun on 7a054ea
 
 The queues gained the departure block, the next-departure outputs and a
