@@ -103,7 +103,7 @@ COV_ARGS_admit = +seed=$(1) +cycles=20000 +dump=$(COV_BUILD)/unit-admit-$(1).dum
 COV_MODEL_admit = $(PYTHON) tb/admit/compare_model.py $(COV_BUILD)/unit-admit-$(1).dump
 
 COV_TOP_queues := tb_class_queues
-COV_SOURCES_queues := tb/queues/tb_class_queues.v rtl/core/class_queues.v rtl/core/class_queues_scheduler.v \
+COV_SOURCES_queues := tb/queues/tb_class_queues.v rtl/core/class_queues.v rtl/core/class_queues_scheduler.v rtl/core/class_queues_search.v \
 	rtl/core/class_queues_next_ram.v
 COV_RUNS_queues := mixed-1 mixed-2 long-4 reset-5 full-6
 COV_ARGS_queues = +seed=$(lastword $(subst -, ,$(1))) +cycles=60000 $(COV_QUEUES_$(firstword $(subst -, ,$(1)))) \

@@ -1,5 +1,5 @@
 QUEUES_BUILD := $(BUILD)/queues
-QUEUES_RTL := rtl/core/class_queues.v rtl/core/class_queues_scheduler.v rtl/core/class_queues_next_ram.v
+QUEUES_RTL := rtl/core/class_queues.v rtl/core/class_queues_scheduler.v rtl/core/class_queues_search.v rtl/core/class_queues_next_ram.v
 QUEUES_TB := tb/queues/tb_class_queues.v
 
 .PHONY: queues-test queues-lint queues-sim queues-test-bad queues-ooc

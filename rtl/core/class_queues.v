@@ -84,7 +84,7 @@ module class_queues (
     reg  [7:0]  above_one;                    // count above one
 
     reg  [7:0]  departing, appending, tail_live, head_from_append;
-    reg  [7:0]  occupied_next;                // a cell can depart in the next cycle
+    reg  [7:0]  occupied_kept;                // a queued cell can depart in the next cycle
     reg  [11:0] count_next [0:7];
     integer c;
 
@@ -96,8 +96,7 @@ module class_queues (
             head_from_append[c] = appending[c] && !tail_live[c];
             count_next[c] = count[c] - {11'd0, departing[c]} + {11'd0, appending[c]};
             // count_next above zero, from flags rather than the adder
-            occupied_next[c] = appending[c] || above_one[c] || (holding[c] && !departing[c]) ||
-                               (release_valid && release_class == c[2:0]);
+            occupied_kept[c] = appending[c] || above_one[c] || (holding[c] && !departing[c]);
         end
     end
 
@@ -179,7 +178,9 @@ module class_queues (
     class_queues_scheduler scheduler (
         .clk           (clk),
         .rst           (rst),
-        .occupied_next (occupied_next),
+        .occupied_kept (occupied_kept),
+        .release_class (release_class),
+        .release_valid (release_valid),
         .strict        (strict),
         .quantum       (quantum),
         .take          (line_take),

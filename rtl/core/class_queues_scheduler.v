@@ -6,7 +6,9 @@
 module class_queues_scheduler (
     input  wire        clk,
     input  wire        rst,
-    input  wire [7:0]  occupied_next,  // classes with a cell in the next cycle
+    input  wire [7:0]  occupied_kept,  // classes with a cell in the next cycle, releases aside
+    input  wire [2:0]  release_class,  // early, from the R5 record
+    input  wire        release_valid,  // late, from the R5 take
     input  wire [7:0]  strict,         // read a cycle before the choice is used
     input  wire [63:0] quantum,        // class c in [8c+7:8c], 1 to 255
     input  wire        take,           // the pick departs
@@ -24,48 +26,37 @@ module class_queues_scheduler (
     // so whenever the registered pick can be taken the state it was formed
     // from is the state of its own cycle.
 
-    // STRICT CLASSES
-    wire [7:0] strict_ready = occupied_next & strict;
-    wire       any_strict = strict_ready != 8'd0;
-    reg  [7:0] strict_pick;
-    integer c, k;
+    // SEARCH, WITH AND WITHOUT THIS CYCLE'S RELEASE
+    // The release strobe comes late out of the reorder engine, so the search
+    // runs on both flag sets and the strobe only selects the result.
+    wire [7:0] occupied_with = occupied_kept | (8'd1 << release_class);
+    wire [2:0] pick_code [0:1];
+    wire [2:0] next_code [0:1];
+    wire [1:0] any_ready, weighted_any, stay;
 
-    always @(*)
-        for (c = 0; c < 8; c = c + 1)
-            strict_pick[c] = strict_ready[c] && (strict_ready >> c) == 8'd1;
+    class_queues_search search_kept (
+        .occupied     (occupied_kept),
+        .strict       (strict),
+        .current      (current),
+        .deficit_left (deficit_left),
+        .any_ready    (any_ready[0]),
+        .weighted_any (weighted_any[0]),
+        .stay_pick    (stay[0]),
+        .pick_code    (pick_code[0]),
+        .next_code    (next_code[0])
+    );
 
-    // WEIGHTED CLASSES
-    // Class c is next when it is ready and no ready class lies strictly
-    // between the current class and c in cyclic order. The search ends on
-    // the current class itself, so a lone class whose deficit has run out
-    // starts a new quantum.
-    wire [7:0] weighted_ready = occupied_next & ~strict;
-    wire [7:0] current_onehot = 8'd1 << current;
-    wire       stay = (weighted_ready & current_onehot) != 8'd0 && deficit_left;
-    reg  [7:0] between [0:7];
-    reg  [7:0] next_pick;
-
-    always @(*) begin
-        for (c = 0; c < 8; c = c + 1) begin
-            for (k = 0; k < 8; k = k + 1)
-                between[c][k] = k[2:0] - current - 3'd1 < c[2:0] - current - 3'd1;
-            next_pick[c] = weighted_ready[c] && (weighted_ready & between[c]) == 8'd0;
-        end
-    end
-
-    wire [7:0] pick = any_strict ? strict_pick : (stay ? current_onehot : next_pick);
-    reg  [2:0] pick_code, next_code;
-
-    always @(*) begin
-        pick_code = 3'd0;
-        next_code = 3'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            if (pick[c])
-                pick_code = pick_code | c[2:0];
-            if (next_pick[c])
-                next_code = next_code | c[2:0];
-        end
-    end
+    class_queues_search search_with (
+        .occupied     (occupied_with),
+        .strict       (strict),
+        .current      (current),
+        .deficit_left (deficit_left),
+        .any_ready    (any_ready[1]),
+        .weighted_any (weighted_any[1]),
+        .stay_pick    (stay[1]),
+        .pick_code    (pick_code[1]),
+        .next_code    (next_code[1])
+    );
 
     // REGISTERED CHOICE
     reg        weighted_take;          // a take moves the round robin
@@ -77,18 +68,19 @@ module class_queues_scheduler (
             pick_valid <= 1'b0;
             weighted_take <= 1'b0;
         end else begin
-            pick_valid <= occupied_next != 8'd0;
-            weighted_take <= !any_strict && weighted_ready != 8'd0;
+            pick_valid <= any_ready[release_valid];
+            weighted_take <= weighted_any[release_valid];
         end
-        pick_class <= pick_code;
-        stay_taken <= stay;
-        next_class <= next_code;
+        pick_class <= pick_code[release_valid];
+        stay_taken <= stay[release_valid];
+        next_class <= next_code[release_valid];
     end
 
     // DEFICIT
     // Only a weighted departure moves the round robin. The quantum is read in
     // the cycle of the take.
     reg  [7:0] next_deficit;
+    integer c;
 
     always @(*) begin
         next_deficit = 8'd0;
