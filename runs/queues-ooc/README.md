@@ -1,5 +1,31 @@
 # Class queues, out-of-context run
 
+## Release strobe after the search, 25ea7bf
+
+The tenth device run (`runs/full-device-10`) showed a path that the
+registered choice brought in: on seed 4 the reorder engine's R5 take
+(`release_valid`, combinational from its window RAM) ran through the class
+search into the registered `pick_class`, 19.77 ns. The search now runs twice,
+on the flags without and with the class of the R5 record (`release_class`
+comes from a register), and `release_valid` selects between the two results
+(`rtl/core/class_queues_search.v`). This unit's wrapper registers
+`release_valid`, so here the split only costs the second search.
+
+| seed | 8dfbd0e MHz | 25ea7bf MHz |
+|---|---|---|
+| 1 | 136.63 | 127.05 |
+| 2 | 129.23 | 123.26 |
+| 3 | 134.46 | 124.69 |
+
+| | 8dfbd0e | 25ea7bf |
+|---|---|---|
+| LUT4 / FF, wrapper after synthesis | 898 / 661 | 1,174 / 661 |
+
+Every seed meets 120 MHz, the worst with 2.7 % to spare. The worst path on
+every seed runs from the append stage's `append_valid` or `append_class`
+through the flags and a search into `pick_class` (7.87 to 8.11 ns, 2.00 ns of
+logic). `make queues-test` passes.
+
 ## Registered scheduler choice, 8dfbd0e
 
 Cause. In the ninth full-device run (`runs/full-device-9`) three of the four
