@@ -745,6 +745,12 @@ Requests that meet
        counts lossless loss with the new flags at once. Admission and XOFF
        take the value at the end of cycle 2 of the next admission hold, which
        the change itself requests
+   * - a write of the strict flag or quantum of ``CLASS_CONFIG[c]`` and a line
+       departure
+     - the quantum applies to a class newly taken by the round robin from the
+       cycle after the write. The strict flags decide the departures
+       registered from the second cycle after the write, because the
+       scheduler forms its choice a cycle ahead. Neither write causes a hold
    * - two writes that reach admission within one hold
      - the second waits in a one-entry buffer and requests the next hold.
        Burst words are 72 ``core`` cycles apart at a 10 MHz SCK, so a third

@@ -1181,9 +1181,9 @@ chosen class is read in *t*, when its deficit is set. The state changes only
 in a cycle with a line departure, and the line gap then keeps the slot closed
 for the next eight cycles, so a choice that can be taken was always formed
 from the state of its own cycle. The strict flags are the one input read a
-cycle early: a write of ``CLASS_STRICT`` that changes the flags at the end of
-cycle *w* decides line departures from *w* + 2, one cycle later than the
-other class settings.
+cycle early. A write of the strict flag of ``CLASS_CONFIG[c]`` that changes
+the flags at the end of cycle *w* decides the line departures registered from
+*w* + 2 on, one cycle later than the other class settings.
 
 No departure is registered in the hold cycles of an admission hold (see
 `Register writes`_). Discards keep entering the discard queue meanwhile. It
