@@ -7,6 +7,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -143,11 +144,18 @@ def mutate_copy(row, work):
     return mutated
 
 
+# git numbers the administrative folder of a worktree after its base name, and
+# two rows added at once could pick the same number, so every worktree gets a
+# name of its own and worktree changes run one at a time.
+WORKTREE_LOCK = threading.Lock()
+
+
 def run_row(row):
     with tempfile.TemporaryDirectory(prefix="mutant-") as temp:
-        work = Path(temp) / "tree"
-        subprocess.run(["git", "worktree", "add", "--detach", "-q", str(work)],
-                       cwd=ROOT, check=True)
+        work = Path(temp) / f"mutant-{row['id']}"
+        with WORKTREE_LOCK:
+            subprocess.run(["git", "worktree", "add", "--detach", "-q", str(work)],
+                           cwd=ROOT, check=True)
         try:
             # the working tree's changes are included so a row can be run before commit
             diff = subprocess.run(["git", "diff", "HEAD"], cwd=ROOT, check=True,
@@ -162,8 +170,9 @@ def run_row(row):
                 + checks, cwd=work, capture_output=True, text=True)
             detected = result.returncode != 0
         finally:
-            subprocess.run(["git", "worktree", "remove", "--force", str(work)], cwd=ROOT,
-                           check=True)
+            with WORKTREE_LOCK:
+                subprocess.run(["git", "worktree", "remove", "--force", str(work)], cwd=ROOT,
+                               check=True)
     return row, mutated, detected
 
 
