@@ -118,7 +118,9 @@ marked open and is also in the known issues of the README.
        better; the one-cycle loop before them reached 10.4 MHz. Missed after
        three attempts, listed with its cause (README known issue 1). The
        charged pool test (R16) then halved the unit and reached 69.1 to 72.0
-       MHz, still a miss
+       MHz, still a miss. In the release run (``runs/release-1.0``) ``core``
+       routes at 52.9 to 57.3 MHz against 90 MHz, its worst paths running
+       from the receive crossing FIFOs through the four decisions
    * - R10
      - The unit table was low: the write steering alone is about 7,800 LUTs
        and the window RAM needs 24 EBR.

@@ -30,7 +30,7 @@ checks that the others are on the path.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: every check in `tests/suite.tsv`, closing with a pass and fail count |
-| `make results` | rebuilds every figure quoted here and under `runs/` from committed files, and lists the steps that failed (several hours) |
+| `make results` | rebuilds every figure quoted here and under `runs/` from committed files, the simulations, the units and the device side by side, and lists the steps that failed (about RUNTIME_SHORT) |
 | `make pins` | checks the LPF against the port list, the Trellis database and the pin note |
 | `make ring` | synthesizes, places, routes and packs the I/O ring with a stand-in core |
 | `make synth`, `make pack` | synthesizes the whole design and packs it for the device |
@@ -113,32 +113,35 @@ Each entry gives its reason. Targets stay as the specification sets them.
    XOFF, the targets and the next cycle's slot tables, and from the rise
    check into the hold start. XOFF from the charged test as well gave 67.4
    MHz on an earlier step but pulses pause on other classes' admissions, so
-   XOFF keeps the exact margin. In the device (`runs/full-device-9`) `core`
-   routes at 50.4 to 58.2 MHz, most of its worst paths coming from the
-   class queues' departure selection into admission (known issue 3).
-   The next steps are a register between the class queues' departure
-   selection and admission, a floorplan region for the decision logic and
-   the slot tables, and a register between the rise check and the hold
-   start, which moves the rise check one cycle later in the specification.
+   XOFF keeps the exact margin. In the release run `core` routes at 52.9 to
+   57.3 MHz. The scheduler's choice is now registered (`runs/queues-ooc`),
+   which removed the class queues from the worst paths of the ninth run, and
+   every seed's worst path now starts at a receive crossing FIFO's output
+   and runs through admission's four decisions (17.5 to 18.9 ns, about 3 to
+   4.4 ns of it on the arrival net from the FIFO to admission). The next
+   steps are a register stage between the crossing FIFOs and admission, which
+   changes the FIFOs' read handshake, a floorplan region for the decision
+   logic and the slot tables, and a register between the rise check and the
+   hold start, which moves the rise check one cycle later in the
+   specification.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
-   both event queues are within 7 % of its worst. The eighth and ninth
-   device runs contain this version; none of its paths is among their worst
-   `core` paths, which miss for admission.
+   both event queues are within 7 % of its worst. The device runs since the
+   eighth contain this version; none of its paths is among their worst
+   `core` paths, which miss for admission, except on seed 4 of the tenth
+   run, where the R5 take ran into the scheduler (fixed in 25ea7bf). The
+   class queues alone meet 120 MHz with 2.7 to 5.9 % to spare.
 3. The strict device runs (`make pnr-seeds`) fail while `core` misses, so
    the release criterion of every clock on the committed seed and one other
-   is not met, and they were not run. In the ninth run (`runs/full-device-9`,
-   7db155e, recording options) every seed routed in 62 to 88 router2
-   iterations with the device 74 % full, where the seventh (89 % full)
-   routed no seed. Three of the four worst `core` paths start in the class
-   queues or the register block and spend 7.1 to 9.4 ns in the scheduler's
-   departure selection before they reach admission's next-departure inputs,
-   which the unit's own run takes from registers, so `core` in the device
-   (50.4 to 58.2 MHz) stays below the unit alone. `tx` meets 150 MHz on
-   seed 2 only: on seeds 1 and 3 the line framer is stretched across the
-   die, and on seed 4 the `tx` reset register fans out to a pause
-   transmitter over 5.7 ns. Every plane meets on every seed. The memory
-   write path is not timed while `core` misses.
+   is not met, and they were not run. In the release run (recording options)
+   every seed routed in 52 to 87 router2 iterations with the device 74 %
+   full. `tx` meets 150 MHz on every seed since its logic was placed beside
+   its pins (`runs/full-device-10`), and every plane meets on seeds 1, 3 and
+   4. On seed 2 plane 1 misses at 132.9 MHz on a 5.25 ns net inside its
+   receiver, and in the tenth run planes 3 and 1 each missed on one seed the
+   same way; the receivers are not in a floorplan region. The `plane_up`
+   outputs use up to 10.2 ns of their 11.11 ns bound (92 %, seed 4). The
+   memory write path is not timed while `core` misses.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
@@ -215,25 +218,15 @@ Each entry gives its reason. Targets stay as the specification sets them.
     read is run.
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
-19. `make results` has not been run end to end. Its simulation and unit
-    steps ran from a clean checkout of ddbb139 (`make results-sim
-    results-units`, 3.6 hours beside other work). The suite, the Murphi
-    models, the long, plane and rate cases, coverage, the four-state run,
-    the netlist smoke run, the ring, and the out-of-context runs of one
-    bank, the receive plane, the class queues, the registers, the reorder
-    engine and the transmit side passed, each unit meeting its target at
-    or above the figures of its record. `admit-ooc` failed on its missed
-    120 MHz (known issue 1). The six-bank harness was stopped by hand after
-    three router2 iterations (15,615 overused wires), since router2 does not
-    converge on it (known issue 4); it and the recording runs of the full device now stop at a
-    time limit and then fail. The device steps were left out, because the
-    device did not route with the admission unit of that commit. The device
-    routes since the charged pool test (known issue 3), but the release run
-    from a clean checkout of one commit, device steps included, is still to
-    be made. On bdd16cf the Murphi models, the rate cases with their planted
-    faults, coverage, the four-state run and the netlist smoke run were run
-    again from a clean checkout (about two hours beside other jobs) and
-    passed, and the ninth device run covers the device steps on 7db155e.
+19. The release run (`runs/release-1.0`) lists two failed steps, the
+    targets that stay missed: `admit-ooc` (known issue 1) and
+    `cellbank-memory-ooc`, which router2 does not finish within its 30
+    minute limit (known issue 4). A first attempt on 25ea7bf was stopped
+    after its suite failed on the mutation runner, whose parallel `git
+    worktree add` calls raced for one folder of git. The runner was fixed in
+    45725b4, the release commit, and the whole run was started again from a
+    fresh checkout. The Murphi model self-test is not a step of `make
+    results`; it last ran on b7f62cd.
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
     two-flop synchronizers, in the register block and in the plane monitor.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report
