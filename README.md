@@ -30,7 +30,7 @@ checks that the others are on the path.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: every check in `tests/suite.tsv`, closing with a pass and fail count |
-| `make results` | rebuilds every figure quoted here and under `runs/` from committed files, the simulations, the units and the device side by side, and lists the steps that failed (about RUNTIME_SHORT) |
+| `make results` | rebuilds every figure quoted here and under `runs/` from committed files, the simulations, the units and the device side by side, and lists the steps that failed (about 3 hours) |
 | `make pins` | checks the LPF against the port list, the Trellis database and the pin note |
 | `make ring` | synthesizes, places, routes and packs the I/O ring with a stand-in core |
 | `make synth`, `make pack` | synthesizes the whole design and packs it for the device |
@@ -54,45 +54,67 @@ checks that the others are on the path.
 `build/` holds every product and is not committed. Unit targets are listed in
 `mk/*.mk`.
 
+## Release 1.0
+
+Release 1.0 is commit 45725b4. `make results` ran end to end from a clean
+checkout of it, with an empty build folder and an empty home, in 2 hours 51 minutes
+(`runs/release-1.0`). Every figure below comes from that run unless its row
+names another. Its only failed steps are the two out-of-context targets that
+stay missed (admission at 120 MHz and the six banks with the read path). The
+release does not meet its clock criterion: `core` reaches 52.9 to 57.3 MHz
+against 90 MHz on the four seeds, so no seed meets every clock and the
+bitstreams are not images for hardware (known issues 1 and 3).
+
+| Release criterion | Figure | Met |
+|---|---|---|
+| rates at the pins, in Verilator over 1 ms of twofold oversubscription | 15.001 Mcell/s of fabric cells in (9.6 Gb/s), 7.500 Mcell/s on the line (4.8 Gb/s), trace equal to the model | yes |
+| every clock, hold too, on the committed seed and one of three others | `core` 52.9 to 57.3 MHz against 90 on every seed; `tx` 193.0 to 198.8 against 150 on every seed; every plane at or above 160.4 MHz on seeds 1, 3 and 4, plane 1 at 132.9 MHz on seed 2; hold met on every seed at an assumed 0.30 ns skew | no, `core` |
+| every port with its pin and I/O standard | 52 port bits checked against the Trellis database (`make pins`) | yes |
+| every clock crossing listed, synchronized and bounded | 33 rows, 511 endpoints, every one within its bound on every seed | yes |
+| a timing budget for each external interface, assumed figures marked | fabric receive, line and pause transmit, QSPI (`doc/link_budgets.rst`, `doc/interface.rst`); every device and board figure assumed | yes, on assumed figures |
+| 90 % line coverage by the top-level testbench | 94.4 % of 1,524 line points (all benches 97.7 %) | yes |
+| smoke test on the synthesized netlist | 5,255 cells delivered in order with no loss, two-state, zero delay | yes |
+| four-state run with no unknown control output after reset | the bring-up case in Icarus on the RTL, every register starting at X, no X or Z on any control output after its reset, 887 registers without reset in the control cone listed; it was not run on the netlist | yes, on the RTL |
+| the bitstream packs | 1.59 to 1.60 MB from each seed | yes |
+| hand-off: pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst`, `doc/clocks_resets.rst` | written |
+| ports and registers specified to verify from, with every racing outcome | `doc/interface.rst`, Requests that meet | written |
+| CI catches planted faults, one in constraints or flow | 6 live rows of `tests/mutations.tsv` caught, one row shown equivalent | yes |
+
 ## Status
 
-Figures come from the runs recorded under `runs/`, each on the commit named
-in the last column. The design is complete at full size in RTL and
-integrated behind `fic_top`. `core` misses its clock because of admission.
-Three attempts on the exact pool test reached at most 54.0 MHz alone against
-120 MHz; a fourth changed the specification to a charged pool test, which
-halved the unit and reaches 69.1 to 72.0 MHz alone (known issue 1), so the
-release criterion that every clock meets is not met. With it the device is
-74 % full and every seed of the ninth run routes: `core` at 50.4 to 58.2 MHz
-against 90, every plane meeting 150 MHz on every seed, `tx` on seed 2 only,
-hold, crossings and edge clocks passing on all four seeds, and a bitstream
-packed from each (`runs/full-device-9`, 7db155e).
-`make test` on a clean checkout of 7db155e with an empty home passed all 35
-checks in 24 minutes, with no listed miss. The planted faults of `tests/mutations.tsv`
-(one in the LPF, one in the flow, two in the cell memory RTL, three in the
-model, one of them shown equivalent) are each caught.
+Figures come from the release run on 45725b4 (`runs/release-1.0`) unless a
+row names another run and commit. The design is complete at full size in RTL
+and integrated behind `fic_top`. `core` misses its clock because of
+admission. Three attempts on the exact pool test reached at most 54.0 MHz
+alone against 120 MHz, and a fourth, the charged pool test, halved the unit
+and reaches 69.1 to 72.0 MHz alone (known issue 1). In the device the worst
+`core` paths now all run from the receive crossing FIFOs' outputs through
+admission's four decisions. `make test` passed all 35 checks in the release
+run (26 minutes), and `.ci/run` passed them on a clean checkout of abdb6c3,
+the release commit with records and documents added, with an empty home in
+23 minutes.
 
-| Area | State | Commit |
+| Area | State | Run, commit |
 |---|---|---|
-| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 9d8833a |
+| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 45725b4 |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
-| Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, every clock met on seeds 1 to 4, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked (`runs/ioring`, `runs/pllclk`) | 3e71864 |
-| Reference model | bit-exact model of `core` with the admission hold, the charged pool test, XOFF on the exact pool margin, the departure region judged a cycle ahead and targets refilled one plane a cycle; 193 unit tests pass, 19 of them on the charged test with 13 planted model faults each caught, trace replay with a planted mismatch caught | 7db155e |
-| Murphi models | message model 5.9 M states in 91 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 90 s; ten broken variants are each caught (`make model`, `make model-selftest`, see known issue 22) | b7f62cd |
-| Receive plane (`plane_rx`, `plane_fifo`) | bench runs, the clock restart bench and six planted faults pass; alone 237 to 253 MHz against 200 (`runs/planerx-ooc`) | bcbfdf1 |
-| Admission (`admit`) | charged pool test read two cycles late from twelve registered compares per class, XOFF from five exact rows per class; equal to the model cycle by cycle on four unit bench seeds, one holding a small pool at its limit at alpha 2^-7 to 8, and a planted charged compare at equality is caught; alone 69.1 to 72.0 MHz against 120, 13,208 LUT4 and 2,567 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | 7db155e |
-| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass in Icarus and Verilator, planted faults in Icarus; alone 227 to 230 and 184 to 195 MHz against 120; the six banks alone do not route out of context (`runs/cellbank-ooc`) | 7585d74 |
-| Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, gap timer stamped 11 cycles early, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | 9d0d502 |
-| Class queues and scheduler | equal to the model; alone 120.8 to 136.3 MHz against 120, seed 3 with 0.6 % to spare (`runs/queues-ooc`) | 7a054ea |
-| Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output; alone 209 to 243 MHz against 200 (`runs/txside-ooc`) | 0ea6fd5 |
-| Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | d24ab41 |
-| Whole device | 62,061 of 83,640 logic cells after packing (74 %), 22,255 flip-flops, 160 of 208 EBR, no multiplier; every seed routes in 62 to 88 router2 iterations; `core` 50.4 to 58.2 MHz against 90, every plane 152.2 to 196.8 MHz on every seed, `tx` 164.4 MHz on seed 2 and 124.3 to 128.6 MHz on the others; hold, crossings and edge clocks pass on every seed (`runs/full-device-9`; the eighth run on e6a8656 in `runs/full-device-8`) | 7db155e |
-| Hold and crossings | no hold violation on any of the four routed seeds of the ninth run with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; the Trellis timing database has no figure for the global network and nextpnr's chip database only a 50 ps placeholder per switch; all 33 rows of the crossing table pass on every seed, 511 endpoints each matched to a listed synchronizer and within its bound, the last `core` reset stage at up to 8.7 ns against a derived 51.1 ns (`runs/full-device-9`, `runs/hold-crossings`) | 7db155e |
-| Bitstream | packs from every routed seed of the ninth run (`make bit-record`, 1.59 to 1.60 MB); not a release image while `core` and `tx` miss | 7db155e |
-| Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it; rerun on the charged admission unit from a clean checkout of bdd16cf with the same figures (`runs/rates`) | bdd16cf |
-| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases: smoke, bring-up, ECC errors, oversubscription, full rate, three arrivals of one context, R2, a PLL plane stop, one plane stopped twice, stops around a `core` reset, a stop while a context waits on the plane, a stop while a plane waits for a target, late, duplicate and beyond-window discards with a relearn, each reset alone in mid-traffic, a `core` PLL lock loss in the cycle after a bank read, and the review cases `r8`, `r11`, `r12` and `r14` (register writes against a full pool, consecutive departures of one class, a `tx` reset at a lossless limit); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, and the board oscillator runs 60.00 ppm slow of nominal; a checker asserts the write and read order of every memory column | a2ddbb1 |
-| Coverage | all benches 97.7 % and the top-level bench alone 94.3 % of 1,516 line points, from a clean checkout of bdd16cf (`runs/coverage`) | bdd16cf |
-| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered); the four-state bring-up shows no X or Z on any control output after its reset, with 884 registers without reset in the control cone listed; both from a clean checkout of bdd16cf (`runs/netlist-smoke`, `runs/four-state`) | bdd16cf |
+| Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
+| Reference model | bit-exact model of `core` with the admission hold, the charged pool test, XOFF on the exact pool margin, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 197 unit tests pass, trace replay with a planted mismatch caught | release run |
+| Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
+| Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
+| Admission (`admit`) | charged pool test read two cycles late from twelve registered compares per class, XOFF from five exact rows per class; equal to the model cycle by cycle on four unit bench seeds; alone 69.1 to 72.0 MHz against 120, 13,208 LUT4 and 2,567 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | release run |
+| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
+| Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | release run |
+| Class queues and scheduler | the class of a line departure formed a cycle ahead and registered; equal to the model; alone 123.3 to 127.1 MHz against 120 (`runs/queues-ooc`) | release run |
+| Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
+| Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | release run |
+| Whole device | 61,740 of 83,640 logic cells (74 %), 22,261 flip-flops, 160 of 208 EBR, no multiplier; every seed routes in 52 to 87 router2 iterations; `core` 52.9 to 57.3 MHz against 90, `tx` 193.0 to 198.8 MHz on every seed, every plane met on seeds 1, 3 and 4; the tenth run on 8dfbd0e in `runs/full-device-10` | release run |
+| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, 511 endpoints, the `plane_up` outputs at up to 10.2 ns against 11.11 ns (`runs/hold-crossings` for the method) | release run |
+| Bitstream | packs from every routed seed, 1.59 to 1.60 MB; not an image for hardware while `core` misses | release run |
+| Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model; three planted faults each fail it (`runs/rates`) | release run |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
+| Coverage | all benches 97.7 % and the top-level bench alone 94.4 % of 1,524 line points (`runs/coverage`) | release run |
+| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 887 registers without reset in the control cone listed (`runs/netlist-smoke`, `runs/four-state`) | release run |
 
 ## Known issues
 
@@ -176,8 +198,9 @@ Each entry gives its reason. Targets stay as the specification sets them.
    with the model, the host counters and the memory order checker are RTL
    only, and it runs two-state with zero delay. Its smoke steps are a copy of
    the top-level bench's and are kept in step by hand. The four-state run
-   covers bring-up only; 884 registers without reset feed control outputs,
-   none of them reaches an output as X. Nothing proves the netlist equal to
+   covers bring-up only and runs on the RTL, not on the netlist; 887
+   registers without reset feed control outputs (release run), none of them
+   reaches an output as X. Nothing proves the netlist equal to
    the RTL (ABC9's `&mfs` and `&verify` are off for run time).
 9. No top-level run produced a target wait long enough to overlap a
    32-cycle silence request; by the specification's bound it cannot happen
