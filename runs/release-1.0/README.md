@@ -2,11 +2,12 @@
 
 `make results` ran end to end from a clean checkout of commit 45725b4, with
 an empty `build/` folder and an empty home, started at 05:53 UTC on
-2026-12-23 and finished at 08:44 UTC after 10,249 s (2 hours 51 minutes), with two failed steps. Since this release run the
-`results` target runs its three parts side by side, each in a build folder
-of its own: the simulations and models in `build/`, the units out of context
-in `build/results-units/` and the full device in `build/results-device/`.
-The machine ran nothing else but short editing jobs.
+2026-12-23 and finished at 08:44 UTC after 10,249 s (2 hours 51 minutes),
+with two failed steps. The `results` target runs its three parts side by
+side, each in a build folder of its own: the simulations and models in
+`build/`, the units out of context in `build/results-units/` and the full
+device in `build/results-device/`. Beside it the machine ran one `.ci/run`
+of a later documents-only commit (07:39 to 08:02) and short editing jobs.
 
 ```
 git clone <repository> rel1 && cd rel1 && git checkout 45725b4
@@ -51,7 +52,7 @@ step logs' times.
 | device | `scripts/summarize_pnr.py` | ok | 0.0 |
 
 Coverage ran its benches one at a time and took most of the simulation part;
-with `-j3`, as in its record, it took under ten minutes.
+with `-j3`, its record gives 9 min 24 s.
 
 The two failed steps are the targets that stay missed: admission alone at
 120 MHz (known issue 1) and the six banks with the read path alone, which
@@ -116,13 +117,13 @@ in the ninth run.
 |---|---|---|---|---|
 | I/O ring with a stand-in core | every clock | met | met (`runs/ioring`) | ok |
 | `admit` | 120 | 72.03, 69.12, 71.05 | the same (`runs/admit-ooc`, 7db155e) | FAIL, known issue 1 |
-| `cell_bank` | 120 | 228.52, 229.73, 227.17 | 227 to 230 | ok |
-| `cell_read` | 120 | 183.69, 190.33, 194.89 | 184 to 195 | ok |
+| `cell_bank` | 120 | 228.52, 229.73, 227.17 | the same to 0.1 MHz (`runs/cellbank-ooc`) | ok |
+| `cell_read` | 120 | 183.69, 190.33, 194.89 | the same to 0.1 MHz | ok |
 | six banks with the read path | 120 | not routed in 1,800 s | not routed | FAIL, known issue 4 |
-| `plane_rx` and its FIFO, `rx_clk` / `core_clk` | 200 / 120 | 253.61, 245.40, 267.31 / 159.36, 159.46, 158.78 | 237 to 253 / about 159 | ok |
+| `plane_rx` and its FIFO, `rx_clk` / `core_clk` | 200 / 120 | 253.61, 245.40, 267.31 / 159.36, 159.46, 158.78 | the same (`runs/planerx-ooc`) | ok |
 | class queues | 120 | 127.05, 123.26, 124.69 | the same (`runs/queues-ooc`, 25ea7bf) | ok |
-| registers and QSPI / plane monitor | 120 | 137.34, 129.68, 130.60 / 285.71, 329.49, 307.03 | the same | ok |
-| reorder | 120 | 121.95, 121.18, 124.61 | 121.2 to 124.6 | ok |
+| registers and QSPI / plane monitor | 120 | 137.34, 129.68, 130.60 / 285.71, 329.49, 307.03 | the same (`runs/regs-ooc`) | ok |
+| reorder | 120 | 121.95, 121.18, 124.61 | the same (`runs/reorder-ooc`) | ok |
 | transmit side, `core_clk` / `tx_clk` (seeds 1 and 2) | 120 / 200 | 239.3, 220.2 / 255.6, 236.7 | 226.1 to 235.8 / 224.5 to 237.7 | ok |
 
 The transmit side's figures differ from its record, whose last run was on
@@ -157,9 +158,10 @@ Where a figure differs from the record it was last quoted from:
 | transmit side alone | see its record | 220.2 to 255.6 MHz | the pause transmitters' reset register |
 | full device | `runs/full-device-10` (8dfbd0e) | table above | the scheduler's search split (25ea7bf) and placement |
 
-The admission unit (72.03, 69.12 and 71.05 MHz), the cell bank and read
-path, the reorder engine, the registers, the receive plane and the class
-queues reproduce their records to the digit. The rates (15.001 and 7.500
+The admission unit (72.03, 69.12 and 71.05 MHz), the reorder engine, the
+registers, the receive plane and the class queues reproduce their records to
+the digit, and the cell bank and read path to the 0.1 MHz their record
+gives. The rates (15.001 and 7.500
 Mcell/s), the model's state counts and the netlist smoke run's 5,255 cells
 delivered are unchanged.
 
