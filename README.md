@@ -139,7 +139,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
    57.3 MHz. The scheduler's choice is now registered (`runs/queues-ooc`),
    which removed the class queues from the worst paths of the ninth run, and
    every seed's worst path now starts at a receive crossing FIFO's output
-   and runs through admission's four decisions (17.5 to 18.9 ns, about 3 to
+   and runs through admission's four decisions (17.5 to 18.9 ns, 2.9 to
    4.4 ns of it on the arrival net from the FIFO to admission). The next
    steps are a register stage between the crossing FIFOs and admission, which
    changes the FIFOs' read handshake, a floorplan region for the decision
