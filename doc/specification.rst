@@ -475,46 +475,10 @@ for ``a < 0``. One of class *c* itself lowers ``m[c]`` by a further 1 for
 smallest ``p[c]`` that fails the test, ``F * 2^a`` or ``ceil(F / 2^-a)``, and
 zero when ``F <= 0``.
 
-Admission does not test ``m[c] > 0`` itself, because four dependent exact
-tests a cycle against the margins of eight classes do not fit a 90 MHz cycle
-(review finding R16). It charges every pool admission, of any class,
-``w[c] = 2^|a[c]| + 1`` against the margin of class *c*, which is the most one
-admission can lower ``m[c]``. An arrival of class *c* in cycle *t* passes the
-charged pool test when
-
-    ``M[c] > (n + k) * w[c]``
-
-where ``M[c]`` is ``m[c]`` at the start of cycle *t* - 2 with the departure of
-that cycle applied, *n* is the number of pool admissions of all classes in
-cycles *t* - 2 and *t* - 1, and *k* the number of arrivals before this one in
-cycle *t* that held a target and failed the reserve test, whether or not they
-passed the pool test. Counting those rather than the admissions keeps each
-pool test of a cycle independent of the others. The departures of cycles *t* - 1 and *t* are not seen. After a ``core``
-reset ``M[c]`` is the margin of the reset configuration with empty counters
-and *n* is zero. A hold cycle admits nothing, so the first cycle after an
-admission hold reads the margin of hold cycle 7 with *n* = 0.
-
-A real admission lowers ``m[c]`` by at most ``w[c]`` and a departure only
-raises it, so the charged test never passes where ``m[c] > 0`` fails, and no
-pool admission takes pool use past ``P``. The charged test refuses an arrival
-that the exact one would admit only while the exact margin is at most
-``13 * w[c]``, because at most eleven arrivals are charged and each of the
-two departures not seen adds at most ``w[c]``. A class therefore loses at most
-its last thirteen pool admissions before its exact limit, and only while
-arrivals of other classes are charged in those cycles or pool cells leave. An
-arrival of another class is charged when it passes its reserve test with a
-target, even if it is then dropped or goes to headroom. Arrivals of class *c*
-alone, with no departure, are decided as the exact test would decide them.
-Since a plane presents at most one cell per 11 cycles (see Bank choice), at
-most three arrivals are charged in operation and the loss is at most five
-admissions. A class whose exact limit is a few cells can still be refused its
-whole share while other classes fill the pool, for example alpha = 2^-7 with
-``F = 380``, a limit of 3.
-
 An arrival of class *c* is decided by the first rule that applies:
 
 #. ``g[c] < G[c]``: admitted to the reserve, ``g[c]`` + 1.
-#. The charged pool test passes: admitted to the pool, ``p[c]`` + 1.
+#. ``m[c] > 0``: admitted to the pool, ``p[c]`` + 1.
 #. Lossless and ``h[c] < H[c]``: admitted to headroom, ``h[c]`` + 1.
 #. Otherwise dropped and counted by class and by source. A drop in a lossless
    class is also counted as a lossless loss and raises the alarm interrupt.
@@ -537,43 +501,48 @@ count as use of their class. A cell counts from the cycle it is admitted until
 the cycle of its departure, which is either its line departure or its
 discard.
 
-Order inside one cycle
-~~~~~~~~~~~~~~~~~~~~~~
+Order of decisions
+~~~~~~~~~~~~~~~~~~
 
 A ``core`` cycle can bring up to four arrivals, one from each plane, and one
-departure. The departure is applied first. The arrivals then follow in plane
-order starting at the rotating priority pointer, and each one sees the
-counters left by those before it, the pool margin in its charged form. The pointer starts at plane 0 after a
-``core`` reset and advances by one plane every cycle, whether or not there
-are arrivals.
+departure. Admission decides one arrival a cycle. The departure is applied
+first, and the arrival decided is the first one presented in plane order
+starting at the rotating priority pointer. It sees the counters and the exact
+pool margin left by every earlier decision and by the departure. Every other
+arrival of the cycle is not decided, changes no counter and is presented again
+in the next cycle. The pointer starts at plane 0 after a ``core`` reset and
+advances by one plane every cycle, whether or not there are arrivals.
 
-The RTL must not chain four admission slices (review finding R9). It keeps
-the reserve room and headroom room of every class as registered bits for 0 to
-3 earlier admissions of the class in the cycle. The class of a cell is known a
-cycle before it is presented, because its header is gathered first, so at the
-end of each cycle the RTL selects, for each arrival slot of the next cycle,
-the bits of that slot's class. Each decision is then a direct function of
-registered bits and class-match bits, and only the headroom test also reads
-the pool tests of earlier slots of its class. The pool test of a cycle *t* passes through these registers:
+An arrival is therefore decided at most three cycles after it is first
+presented, unless it waits for a target or an admission hold. Four arrivals
+presented together are decided in that cycle and the three after it. A plane
+presents at most one cell per 11 cycles (see Bank choice), so the four planes
+bring at most four arrivals in 11 cycles and decisions never fall behind.
 
-.. list-table::
-   :header-rows: 1
+The requirements ask that the arrivals and the departure of one cycle see each
+other's results within that cycle. We decide the arrivals of a cycle one after
+the other instead (review finding R17). Each decision sees every earlier one
+exactly, and the counters and XOFF of every cycle see its decision and its
+departure, but the four arrivals of one cycle take four cycles. Four
+dependent decisions a cycle against the margins of eight classes did not
+reach 90 MHz in any form that we built, the exact compare grid of review
+finding R9 and the charged pool test of R16 included.
 
-   * - Register
-     - Written at the end of
-     - Content
-   * - margin
-     - *t* - 2
-     - ``m[c]`` at the start of *t* - 2 with its departure applied, formed
-       from the margin register and the registered counts of *t* - 3
-   * - compare bits
-     - *t* - 2
-     - ``M[c] > j * w[c]`` for *j* from 0 to 11, and the pool admission count
-       of *t* - 2
-   * - slot bits
-     - *t* - 1
-     - for each slot of *t*, the compare bits of its class for *k* from 0 to
-       3, selected by the count of *t* - 2 and the late count of *t* - 1
+Every ``core`` boundary input of an arrival (valid, class, source, sequence
+number) is registered beside admission, a cycle after the crossing FIFO shows
+the cell, and the boundary valid is the registered one with the take of the
+cycle before removed. The take goes back to the FIFO unregistered, so the
+word-serial write below keeps its timing. The specification's cycles count at
+this boundary.
+
+The RTL keeps, for every class, the reserve room ``G[c] - g[c]``, the pool
+margin ``m[c]`` and the headroom room ``H[c] - h[c]`` at the start of each
+cycle with its departure applied, each less one, so every test of a decision
+is a sign bit. The departure of the next cycle and its region are known a
+cycle ahead, so at the end of a cycle each register takes one of a few sums
+formed in parallel from its own value, selected first by that departure and
+last by the cycle's decision. No carry chain lies between a decision and a
+register.
 
 Bank choice
 ~~~~~~~~~~~
@@ -733,12 +702,6 @@ It clears when all of these hold:
   for ``a[c] < 0``,
 * no context of the class meets the window term.
 
-The pool terms read the exact margin after the cycle, not the charged test,
-so the admissions of other classes set XOFF only when they take ``m[c]`` to
-zero. An arrival of a lossless class that the charged test refuses while
-``m[c] > 0`` goes to headroom if there is room, which sets XOFF on the edge
-that ends its cycle, and is otherwise dropped and counted.
-
 Setting wins over clearing, and the level holds between the two. ``hyst`` is
 a register, 8 cells by default. A lossy class never sends XOFF. In hold cycles
 1 to 7 of an admission hold the occupancy terms are not evaluated and XOFF
@@ -804,9 +767,9 @@ Cells keep arriving after the deciding edge for the pause latency and the
 fabric round trip, at up to 15 cells/us when every plane carries one class.
 Some cells are also already inside our receive path. We bound those,
 ``C_rx``, at two per plane: one frame being received and checked, and one
-complete cell in the crossing FIFO, since the ``core`` side reads a cell in
-11 cycles and a plane delivers one every 24. This holds while ``core`` is
-not stalled. A plane waits for a target only while every bank with free
+complete cell in the crossing FIFO, since the ``core`` side gathers a cell in
+11 cycles and decides it within four more, and a plane delivers one every 24.
+This holds while ``core`` is not stalled. A plane waits for a target only while every bank with free
 pointers is held by another plane. A plane that holds a target and presents
 no cell hands it over at the end of the cycle after the wait, and a plane
 presents at most one cell per 11 cycles, so while any free pointer exists a

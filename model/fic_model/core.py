@@ -134,12 +134,6 @@ class Core:
         self.applied_lossless = list(self.cfg.lossless)
         self.applied_hyst = self.cfg.hyst
 
-        # the charged pool test reads margins and pool admissions of the last two cycles
-        self.charged_margin = [self.margin(c) for c in range(CLASSES)]
-        self.charged_count = 0
-        self.last_margin = list(self.charged_margin)
-        self.last_pool_count = 0
-        self.cycle_margin = list(self.charged_margin)
 
         # admission hold
         self.hold = 0                   # hold cycle of this cycle, 0 outside a hold
@@ -187,15 +181,6 @@ class Core:
             return (free << shift) - self.p[c]
         return free - (self.p[c] << -shift)
 
-    def charge(self, c):
-        """What one pool admission of any class is charged against class c."""
-        return (1 << abs(self.applied_alpha[c])) + 1
-
-    def pool_test(self, c, before):
-        """The charged pool test: the margin at the start of the cycle two
-        back against every pool admission since, each at its largest cost."""
-        return self.charged_margin[c] > (self.charged_count + before) * self.charge(c)
-
     def margin_hyst(self, c):
         """The margin above which the pool clause clears XOFF."""
         shift = self.applied_alpha[c]
@@ -230,11 +215,8 @@ class Core:
 
         departure = self.depart(cin.line_ready)
         self.region_basis = (list(g), list(p), list(h))
-        self.cycle_margin = [self.margin(c) for c in range(CLASSES)]
-        pool_count = 0
-        pool_tested = 0                 # earlier arrivals with a target past the reserve test
 
-        # arrivals in rotating plane order
+        # one decision a cycle, the first arrival in rotating plane order
         decisions = [None] * PLANES
         events = []
         G, H, lossless = cfg.G, cfg.H, self.applied_lossless
@@ -243,6 +225,7 @@ class Core:
             check_arrivals(arrivals)
             self.counters_changed = True
         waited = []
+        decided = None
         for i in range(PLANES):
             plane = (self.priority + i) & 3
             arrival = arrivals[plane]
@@ -251,17 +234,19 @@ class Core:
             if hold:
                 decisions[plane] = Decision(plane, "hold", None)
                 continue
+            if decided is not None:
+                decisions[plane] = Decision(plane, "wait", None)
+                continue
+            decided = plane
             c = arrival.cls
             if g[c] < G[c]:
                 region = "reserve"
-            elif self.pool_test(c, pool_tested):
+            elif self.margin(c) > 0:
                 region = "pool"
             elif lossless[c] and h[c] < H[c]:
                 region = "headroom"
             else:
                 region = "drop"
-            if region != "reserve" and self.targets[plane] is not None:
-                pool_tested += 1
             context = c * SOURCES + arrival.source
             if region == "drop":
                 counters["drop"] += 1
@@ -285,7 +270,6 @@ class Core:
             elif region == "pool":
                 p[c] += 1
                 self.pool += 1
-                pool_count += 1
             else:
                 h[c] += 1
                 if h[c] > counters["hwm_headroom"][c]:
@@ -308,10 +292,6 @@ class Core:
             releases, skips, discards = [], [], []
 
         self.update_xoff()
-        self.charged_margin = self.last_margin
-        self.charged_count = self.last_pool_count + pool_count
-        self.last_margin = self.cycle_margin
-        self.last_pool_count = pool_count
         refused = self.end_of_cycle(cin, waited)
 
         queue_depth = len(self.reorder.arrival_queue)
