@@ -185,8 +185,9 @@ starts a comment. Cycles not listed have no arrival and keep the levels.
      - register write, with ``NAME`` such as ``P``, ``hyst`` or ``G7``
 
 A missing configuration line leaves the default. An arrival that waits, for a
-target or through an admission hold, is presented again by the assembly
-register, so it appears again in the trace. A write token of ``G``, ``H`` or
+target, behind the arrival decided in its cycle or through an admission hold,
+is presented again by the assembly register, so it appears again in the
+trace. A write token of ``G``, ``H`` or
 ``P`` is the cycle in which the write reaches admission and requests a hold.
 
 Result format
@@ -243,7 +244,8 @@ an error and never a pass.
    * - ``lossless_loss``
      - drops, late discards and overrun discards in lossless classes
    * - ``wait``
-     - arrival cycles spent waiting for a target
+     - arrival cycles spent waiting for a target or behind the arrival
+       decided in the cycle
    * - ``late``, ``duplicate``, ``overrun`` and each with ``_class``
      - discarded cells, in all and by class
    * - ``release``, ``skip_hole``, ``skip_passed``, ``skip_timeout``,

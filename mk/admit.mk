@@ -1,7 +1,7 @@
 # ADMISSION UNIT: LINT, TESTBENCH WITH MODEL COMPARISON, OUT-OF-CONTEXT TIMING
 
 ADMIT_DIR := $(BUILD)/admit
-ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_margin.v rtl/core/admit_targets.v \
+ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v \
 	rtl/core/admit_free_list.v
 ADMIT_TB := tb/admit/tb_admit.v
 ADMIT_TEST_SEEDS ?= 1 2 3 4
@@ -44,24 +44,26 @@ $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant
 	@mkdir -p $(ADMIT_DIR)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant_reused_pointer.v
 
-# a charged compare that passes at equality, planted in a copy of the margin
+# a pool test that passes at a margin of zero, planted in a copy of the class state
 $(ADMIT_DIR)/tb_admit_charge_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/charge_bad
-	sed 's/margin\[10:0\] > charge\[j\]/margin[10:0] >= charge[j]/' rtl/core/admit_margin.v \
-	  > $(ADMIT_DIR)/charge_bad/admit_margin.v
-	! cmp -s rtl/core/admit_margin.v $(ADMIT_DIR)/charge_bad/admit_margin.v
-	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_margin.v,$(ADMIT_RTL)) \
-	  $(ADMIT_DIR)/charge_bad/admit_margin.v
+	sed -e 's/!margin_own\[19\] :/(!margin_own[19] || \&margin_own) :/' \
+	    -e 's/!margin_other\[19\] :/(!margin_other[19] || \&margin_other) :/' \
+	    -e 's/!margin_none\[19\];/(!margin_none[19] || \&margin_none);/' \
+	  rtl/core/admit_class.v > $(ADMIT_DIR)/charge_bad/admit_class.v
+	! cmp -s rtl/core/admit_class.v $(ADMIT_DIR)/charge_bad/admit_class.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_class.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/charge_bad/admit_class.v
 
 admit-selftest: $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp
 	@status=0; \
 	vvp -n $(ADMIT_DIR)/tb_admit_charge_bad.vvp +seed=4 +cycles=$(ADMIT_TEST_CYCLES_4) $(ADMIT_TEST_ARGS_4) \
 	  +dump=$(ADMIT_DIR)/charge_bad/dump.txt > $(ADMIT_DIR)/charge_bad/tb.log 2>&1; \
 	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/charge_bad/dump.txt > $(ADMIT_DIR)/charge_bad/compare.log 2>&1; \
-	then echo "FAIL planted charged compare at equality: matched the model"; status=1; \
+	then echo "FAIL planted pool test at a zero margin: matched the model"; status=1; \
 	elif grep -q "mismatch" $(ADMIT_DIR)/charge_bad/compare.log; \
-	then echo "ok   planted charged compare at equality: $$(grep -m1 mismatch $(ADMIT_DIR)/charge_bad/compare.log)"; \
-	else echo "FAIL planted charged compare at equality: rejected for another reason"; \
+	then echo "ok   planted pool test at a zero margin: $$(grep -m1 mismatch $(ADMIT_DIR)/charge_bad/compare.log)"; \
+	else echo "FAIL planted pool test at a zero margin: rejected for another reason"; \
 	  tail -5 $(ADMIT_DIR)/charge_bad/compare.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_planted.vvp +cycles=1500 > $(ADMIT_DIR)/planted.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/planted.log && grep -q "pointer handed out twice" $(ADMIT_DIR)/planted.log; \

@@ -32,6 +32,7 @@ module admit_config (
     output reg  [7:0]       own_large,
     output reg  [23:0]      shift,
     output reg  [7:0]       lossless_applied,
+    output reg  [7:0]       hysteresis_applied,
 
     // counters at the start of the cycle
     output wire [8*12-1:0]  use_reserve,
@@ -41,7 +42,6 @@ module admit_config (
 
     // values loaded by the rebuild
     output reg  [8*20-1:0]  rebuild_margin,
-    output reg  [8*20-1:0]  rebuild_margin_hyst,
     output reg  [8*13-1:0]  rebuild_room,
     output reg  [8*13-1:0]  rebuild_room_hyst,
     output reg  [8*13-1:0]  rebuild_headroom,
@@ -113,7 +113,6 @@ module admit_config (
     reg  [4:0]  write_field;
     reg  [11:0] write_value;
     reg  [3:0]  alpha_applied [0:7];
-    reg  [7:0]  hysteresis_applied;
     reg         rise_found;
     wire        in_hold = hold_count != 4'd0;
     reg         inputs_differ;
@@ -503,7 +502,6 @@ module admit_config (
     reg  signed [19:0] free_space;                // P - pool
     reg  signed [19:0] free_shifted [0:7];
     reg  [19:0] pool_shifted [0:7];
-    reg  [19:0] hyst_shifted [0:7];
     reg  signed [12:0] reserve_room [0:7];        // G - g
     reg  [11:0] hyst_floor [0:7];                 // min(hyst, G)
 
@@ -513,10 +511,7 @@ module admit_config (
         for (c = 0; c < 8; c = c + 1) begin
             free_shifted[c] = own_large[c] ? free_space : free_space <<< shift[3*c +: 2];
             pool_shifted[c] = own_large[c] ? {8'd0, p_base[c]} << shift[3*c +: 3] : {8'd0, p_base[c]};
-            hyst_shifted[c] = own_large[c] ? {12'd0, hysteresis_applied} << shift[3*c +: 3] :
-                              {12'd0, hysteresis_applied};
             rebuild_margin[20*c +: 20] = free_shifted[c] - pool_shifted[c];
-            rebuild_margin_hyst[20*c +: 20] = rebuild_margin[20*c +: 20] - hyst_shifted[c];
             reserve_room[c] = {1'b0, G[c]} - {1'b0, g_base[c]};
             hyst_floor[c] = below({4'd0, hysteresis_applied}, G[c]) ? {4'd0, hysteresis_applied} : G[c];
             rebuild_room[13*c +: 13] = reserve_room[c];

@@ -52,11 +52,11 @@ module fic_core #(
     assign tx_divider_reset = 1'b0;
 
     // RECEIVE PLANES
-    wire [3:0]     arrival_valid;
+    wire [3:0]     cell_valid;
     wire [4*72-1:0] plane_word;
-    wire [19:0]    arrival_source;
-    wire [11:0]    arrival_class;
-    wire [63:0]    arrival_seq;
+    wire [19:0]    cell_source;
+    wire [11:0]    cell_class;
+    wire [63:0]    cell_seq;
     wire [3:0]     arrival_taken;
     wire [3:0]     plane_locked, plane_heartbeat, plane_in_reset, plane_discard;
     // lock-loss counts are read only by the testbench
@@ -120,7 +120,7 @@ module fic_core #(
                 .wr_status({lock_losses, reset_drops, full_drops, plane_errors, sync_errors, crc_errors}),
                 .clk(core_clk),
                 .rst(core_rst),
-                .cell_valid(arrival_valid[plane]),
+                .cell_valid(cell_valid[plane]),
                 .cell_data(assembled),
                 .cell_taken(arrival_taken[plane]),
                 .write_word(plane_word[72*plane +: 72]),
@@ -131,11 +131,34 @@ module fic_core #(
                 .rx_status(plane_status[96*plane +: 96])
             );
 
-            assign arrival_source[5*plane +: 5] = assembled[63:59];
-            assign arrival_class[3*plane +: 3] = assembled[58:56];
-            assign arrival_seq[16*plane +: 16] = assembled[55:40];
+            assign cell_source[5*plane +: 5] = assembled[63:59];
+            assign cell_class[3*plane +: 3] = assembled[58:56];
+            assign cell_seq[16*plane +: 16] = assembled[55:40];
         end
     endgenerate
+
+    // ARRIVAL BOUNDARY
+    // The crossing FIFOs sit at the left edge, so their cell ports are registered beside
+    // admission. A cell stays on its FIFO port until taken, and the take reaches the FIFO
+    // unregistered, so only the registered copy of a cell taken in the cycle before is stale.
+    reg  [3:0]  boundary_valid, boundary_taken;
+    reg  [19:0] arrival_source;
+    reg  [11:0] arrival_class;
+    reg  [63:0] arrival_seq;
+    wire [3:0]  arrival_valid = boundary_valid & ~boundary_taken;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            boundary_valid <= 4'd0;
+            boundary_taken <= 4'd0;
+        end else begin
+            boundary_valid <= cell_valid;
+            boundary_taken <= arrival_taken;
+        end
+        arrival_source <= cell_source;
+        arrival_class <= cell_class;
+        arrival_seq <= cell_seq;
+    end
 
     wire [3:0] plane_status_up;
 
