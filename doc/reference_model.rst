@@ -244,8 +244,7 @@ an error and never a pass.
    * - ``lossless_loss``
      - drops, late discards and overrun discards in lossless classes
    * - ``wait``
-     - arrival cycles spent waiting for a target or behind the arrival
-       decided in the cycle
+     - arrival cycles spent waiting for a target
    * - ``late``, ``duplicate``, ``overrun`` and each with ``_class``
      - discarded cells, in all and by class
    * - ``release``, ``skip_hole``, ``skip_passed``, ``skip_timeout``,

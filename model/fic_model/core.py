@@ -235,7 +235,6 @@ class Core:
                 decisions[plane] = Decision(plane, "hold", None)
                 continue
             if decided is not None:
-                counters["wait"] += 1
                 decisions[plane] = Decision(plane, "wait", None)
                 continue
             decided = plane

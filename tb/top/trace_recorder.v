@@ -23,6 +23,7 @@ module trace_recorder (
     input wire [2:0]  plane_down_timeout,
 
     input wire [3:0]  arrival_taken,
+    input wire [3:0]  arrival_waiting,          // decided in the cycle, held for a target
     input wire        admission_hold,           // no arrival is decided in the cycle
     input wire [7:0]  admission_lossless,       // lossless flags as admission applies them
     input wire [3:0]  arrival_admitted,
@@ -420,7 +421,8 @@ module trace_recorder (
                         $fwrite(result_body, " d%0d=hold", p);
                     end else if (!arrival_taken[p]) begin
                         $fwrite(result_body, " d%0d=wait", p);
-                        waits = waits + 1;
+                        if (arrival_waiting[p])
+                            waits = waits + 1;
                     end else if (!arrival_admitted[p]) begin
                         $fwrite(result_body, " d%0d=drop", p);
                         drop = drop + 1;
