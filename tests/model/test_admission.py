@@ -156,7 +156,7 @@ def test_single_class_pool_equilibrium(shift, size, expected):
     for number in range(expected + 5):
         bench.send(number % PLANES, number % 32, 2)
         bench.step()
-    bench.run(2)
+    bench.run_until(lambda out: bench.pending_arrivals() == 0, 4 * (expected + 5))
     assert bench.core.p[2] == expected
     assert drops_by_class(bench.outs[-1].counters, 2) == 5
 
@@ -481,14 +481,22 @@ def test_r11_headroom_cell_of_the_cycle_before_is_not_seen():
     assert (core.g[3], core.p[3], core.h[3]) == (1, 0, 0)
 
 
-# ORDER INSIDE ONE CYCLE
+# ORDER OF DECISIONS
+
+def decide_group(bench, limit=40):
+    """Step until every queued arrival is decided; the cycle and region of
+    each plane's decision, in the order they were made."""
+    first = len(bench.decided)
+    bench.run_until(lambda out: bench.pending_arrivals() == 0, limit)
+    return [(cycle, plane, decision.region) for cycle, plane, _, decision in bench.decided[first:]]
+
 
 @pytest.mark.parametrize("start", range(PLANES))
 def test_four_arrivals_follow_rotating_pointer(start):
-    """Pointer p = cycle mod 4. Four arrivals of one class at a boundary are
-    decided in plane order p, p+1, p+2, p+3. Each group is presented with
-    every plane holding a target, which takes four idle cycles after a use
-    since one plane scans per cycle."""
+    """Pointer p = cycle mod 4. Four arrivals of one class presented together
+    in a cycle with pointer p are decided one a cycle in plane order p, p+1,
+    p+2, p+3, each seeing the counters left by the one before. Each group is
+    presented with every plane holding a target."""
     bench = Bench(base_config(G={1: 2, 2: 2, 3: 3, 4: 1}, H={4: 1}, lossless={4: True}))
     bench.line_ready = False
 
@@ -496,22 +504,26 @@ def test_four_arrivals_follow_rotating_pointer(start):
         bench.run(PLANES)
         bench.idle_to(pointer % PLANES)
         assert None not in bench.outs[-1].targets
+        first = bench.cycle
         for plane in range(PLANES):
             bench.send(plane, source_base + plane, cls)
-        out = bench.step()
+        found = decide_group(bench)
         order = [(pointer + k) % PLANES for k in range(PLANES)]
-        return [out.decisions[plane].region for plane in order]
+        assert [(cycle - first, plane) for cycle, plane, _ in found] == list(enumerate(order))
+        return [region for _, _, region in found]
 
     assert present(start, 1, 0) == ["reserve", "reserve", "drop", "drop"]
     assert present(start + 1, 2, 4) == ["reserve", "reserve", "drop", "drop"]
     assert present(start + 3, 3, 8) == ["reserve", "reserve", "reserve", "drop"]
     assert present(start, 4, 12) == ["reserve", "headroom", "drop", "drop"]
+    assert counter(bench.outs[-1].counters, "wait") == 0
 
 
 @pytest.mark.parametrize("start", range(PLANES))
-def test_pool_seen_by_later_arrivals_in_cycle(start):
-    """P = 3, alpha 1: the first arrival in pointer order takes the pool to 1,
-    the second to 2, and the margin of the rest is 1 - p = 0."""
+def test_pool_seen_by_later_arrivals(start):
+    """P = 3, alpha 1. Four arrivals presented together are decided in the
+    cycles t to t + 3. The first, of class 2, takes the pool to 1, the
+    second, of class 1, to 2, and the margin of the rest is 1 - p = 0."""
     bench = Bench(base_config(P=3))
     bench.line_ready = False
     bench.run(PLANES)
@@ -519,27 +531,22 @@ def test_pool_seen_by_later_arrivals_in_cycle(start):
     classes = {start: 2}
     for plane in range(PLANES):
         bench.send(plane, plane, classes.get(plane, 1))
-    out = bench.step()
+    found = decide_group(bench)
     order = [(start + k) % PLANES for k in range(PLANES)]
-    assert [out.decisions[plane].region for plane in order] == ["pool", "pool", "drop", "drop"]
+    assert [plane for _, plane, _ in found] == order
+    assert [region for _, _, region in found] == ["pool", "pool", "drop", "drop"]
     assert (bench.core.p[1], bench.core.p[2]) == (1, 1)
 
 
 def test_arrival_in_first_cycle_after_reset():
-    """No plane holds a target in cycle 0, so four arrivals there that would
-    be admitted wait and change no counter. The lowest plane without a
-    target scans at the end of each cycle, from bank_next = 0:
-
-    * end of 0: plane 0 takes bank 0, admitted in 1,
-    * end of 1: plane 1 takes bank 1, admitted in 2,
-    * end of 2: plane 0, empty again, takes bank 2,
-    * end of 3: plane 2, which waited in 2, takes plane 0's idle target
-      (bank 2) and plane 1 scans bank 3, admitted in 4,
-    * end of 4: plane 3, which waited in 3, takes plane 1's idle target
-      (bank 3), admitted in 5.
-
-    Every plane b is admitted with bank b address 0, after waits of 1, 2, 4
-    and 5 cycles on planes 0 to 3."""
+    """No plane holds a target in cycle 0. Four arrivals are presented there
+    and admission decides one a cycle in pointer order, so planes 0 to 3 are
+    decided in cycles 0 to 3. Each would be admitted but has no target, so
+    it waits, counts one wait and changes no counter. The other arrivals of
+    those cycles are not decided and count nothing. The scans at the ends of
+    cycles 0 to 3 give planes 0 to 3 banks 0 to 3 at address 0, and the
+    pointer comes round to plane 0 again in cycle 4, so the planes are
+    admitted in cycles 4 to 7 with 4 waits in all."""
     bench = Bench(base_config(G={0: 8}))
     for plane in range(PLANES):
         bench.send(plane, plane, 0)
@@ -547,9 +554,9 @@ def test_arrival_in_first_cycle_after_reset():
     assert out.cycle == 0
     assert [decision.region for decision in out.decisions] == ["wait"] * PLANES
     assert sum(bench.core.g) == 0
-    assert out.counters["wait"] == PLANES
+    assert out.counters["wait"] == 1
     bench.run_until(lambda out: bench.pending_arrivals() == 0, 10)
     admitted = {plane: (cycle, decision.pointer) for cycle, plane, _, decision in bench.decided}
-    assert admitted == {0: (1, 0), 1: (2, 512), 2: (4, 1024), 3: (5, 1536)}
-    assert bench.outs[-1].counters["wait"] == 1 + 2 + 4 + 5
+    assert admitted == {0: (4, 0), 1: (5, 512), 2: (6, 1024), 3: (7, 1536)}
+    assert [out.counters["wait"] for out in bench.outs] == [1, 2, 3, 4, 4, 4, 4, 4]
     assert bench.core.g[0] == PLANES

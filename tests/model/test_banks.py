@@ -1,9 +1,22 @@
-from traffic import MEMORY, PLANES, Bench, base_config, bank
+from traffic import MEMORY, PLANES, Bench, base_config, bank, counter
 
 
 def admitted_pointers(out):
     return [None if decision is None or decision.region not in ("reserve", "pool", "headroom")
             else decision.pointer for decision in out.decisions]
+
+
+def decide_group(bench, limit=40):
+    """Step until every queued arrival is decided; the pointer each plane
+    was admitted with, and the cycles of the decisions."""
+    first = len(bench.decided)
+    bench.run_until(lambda out: bench.pending_arrivals() == 0, limit)
+    pointers = [None] * PLANES
+    cycles = []
+    for cycle, plane, _, decision in bench.decided[first:]:
+        pointers[plane] = decision.pointer
+        cycles.append(cycle)
+    return pointers, cycles
 
 
 def test_free_list_order_one_plane():
@@ -23,8 +36,9 @@ def test_free_list_order_one_plane():
 
 
 def test_free_list_order_four_planes():
-    """Four arrivals in one cycle, then four idle cycles in which planes 0
-    to 3 scan in turn from bank_next."""
+    """Four arrivals presented together are admitted in four consecutive
+    cycles, and in the four idle cycles after them planes 0 to 3 scan in
+    turn from bank_next."""
     bench = Bench(base_config(G={0: 100}))
     bench.line_ready = False
     bench.run(PLANES)
@@ -32,12 +46,15 @@ def test_free_list_order_four_planes():
     for _ in range(4):
         for plane in range(PLANES):
             bench.send(plane, plane, 0)
-        rows.append(admitted_pointers(bench.step()))
+        pointers, cycles = decide_group(bench)
+        assert cycles == list(range(cycles[0], cycles[0] + PLANES))
+        rows.append(pointers)
         bench.run(PLANES)
     assert rows == [[0, 512, 1024, 1536],
                     [2048, 2560, 1, 513],
                     [1025, 1537, 2049, 2561],
                     [2, 514, 1026, 1538]]
+    assert counter(bench.outs[-1].counters, "wait") == 0
 
 
 def test_dropped_arrival_keeps_target():
@@ -101,32 +118,40 @@ def test_full_memory_wait_and_freed_pointer_timing():
 
 def test_targets_in_distinct_banks_under_load():
     """Every plane presents a cell every 11 cycles, the fastest a plane can
-    gather one, all four in the same cycle. The four are admitted into four
-    different banks each time, and the bench checks in every cycle that no
-    bank takes two writes and no pointer is handed out twice."""
+    gather one, all four in the same cycle. The four are admitted in that
+    cycle and the three after it, none waits for a target, and the four
+    targets held at the end of every cycle lie in different banks. The
+    bench checks in every cycle that no bank takes two writes and no
+    pointer is handed out twice."""
     bench = Bench(base_config(G={0: 1000}))
     bench.line_ready = False
     bench.run(PLANES)
     for round_number in range(60):
+        first = bench.cycle
+        decided = len(bench.decided)
         for plane in range(PLANES):
             bench.send(plane, (round_number * PLANES + plane) % 32, 0)
-        out = bench.step()
-        banks = [bank(pointer) for pointer in admitted_pointers(out) if pointer is not None]
-        assert len(set(banks)) == len(banks) == PLANES
-        bench.run(10)
+        for _ in range(11):
+            out = bench.step()
+            banks = [bank(pointer) for pointer in out.targets if pointer is not None]
+            assert len(set(banks)) == len(banks), f"cycle {out.cycle}: {out.targets}"
+        round_decisions = [(cycle, decision.region) for cycle, _, _, decision
+                           in bench.decided[decided:]]
+        assert round_decisions == [(first + k, "reserve") for k in range(PLANES)]
+    assert counter(bench.outs[-1].counters, "wait") == 0
 
 
 def test_one_plane_scans_per_cycle_under_overload():
     """Four arrivals presented in every cycle, far faster than a plane can
-    gather. Only one plane scans per cycle and every plane presents a cell,
-    so no target is handed over. The first cycle admits four cells, the
-    second none, since no plane then holds a target, and every later cycle
-    admits the one cell whose plane scanned at the end of the cycle before.
-    Every other arrival waits."""
+    gather. One arrival is decided a cycle and uses its target, and one
+    plane scans per cycle, the one whose target went two cycles before, so
+    the decided plane always holds a target and nothing waits for one.
+    Every other arrival is not decided and counts no wait."""
     bench = Bench(base_config(G={0: 1000}))
     bench.line_ready = False
     bench.run(PLANES)
     admitted = []
+    targets = bench.outs[-1].targets
     for cycle in range(60):
         for plane in range(PLANES):
             if not bench.queues[plane]:
@@ -134,8 +159,14 @@ def test_one_plane_scans_per_cycle_under_overload():
         out = bench.step()
         regions = [decision.region for decision in out.decisions]
         admitted.append(regions.count("reserve"))
-        assert regions.count("reserve") + regions.count("wait") == PLANES
-    assert admitted == [PLANES, 0] + [1] * 58
+        assert regions.count("wait") == PLANES - 1
+        taken = [plane for plane in range(PLANES)
+                 if out.targets[plane] is not None and out.targets[plane] != targets[plane]]
+        assert len(taken) <= 1, f"cycle {out.cycle}: two planes scanned"
+        targets = out.targets
+    assert admitted == [1] * 60
+    assert counter(bench.outs[-1].counters, "wait") == 0
+    assert bench.core.g[0] == 60
 
 
 # TARGET REFILL
@@ -170,19 +201,20 @@ def test_refill_at_end_of_next_cycle_at_the_earliest():
 
 
 def test_refill_of_four_planes_one_per_cycle():
-    """All four planes use their targets in cycle t. One plane scans per
-    cycle, the lowest without a target at the start of the cycle, so planes
-    0 to 3 hold new targets from the ends of t + 1 to t + 4, from bank_next
-    = 4 onwards, skipping the banks already held."""
+    """Four arrivals presented in cycle t use the targets of planes 0 to 3
+    in t to t + 3. One plane scans per cycle, the lowest without a target at
+    the start of the cycle, so each plane holds a new target from the end of
+    the cycle after its use, from bank_next = 4 onwards, skipping the banks
+    held at the start of the cycle."""
     bench = Bench(base_config(G={0: 100}))
     bench.line_ready = False
     bench.run(PLANES)
     for plane in range(PLANES):
         bench.send(plane, plane, 0)
     targets = [bench.step().targets for _ in range(6)]
-    assert targets == [[None, None, None, None],
-                       [2048, None, None, None],
-                       [2048, 2560, None, None],
+    assert targets == [[None, 512, 1024, 1536],
+                       [2048, None, 1024, 1536],
+                       [2048, 2560, None, 1536],
                        [2048, 2560, 1, None],
                        [2048, 2560, 1, 513],
                        [2048, 2560, 1, 513]]

@@ -227,46 +227,61 @@ def test_window_term_sets_xoff_at_86():
 
 # REVIEW FINDING R13
 
+def decide_presented(bench, planes, cls, source_base):
+    """Present one arrival of cls on each plane in one cycle and step until
+    all are decided; the output of every cycle from the presentation on."""
+    for plane in planes:
+        bench.send(plane, source_base + plane, cls)
+    outs = [bench.step()]
+    while bench.pending_arrivals():
+        outs.append(bench.step())
+    return outs
+
+
 @pytest.mark.parametrize("count, xoff", [(3, 0), (4, 1)])
 def test_r13_fourth_arrival_sets_xoff_in_its_cycle(count, xoff):
-    """Lossless class 4 with no reserve and P = 8, alpha 1. Four pool
-    admissions in one cycle see margins 8, 7 - 1 = 6, 6 - 2 = 4 and
-    5 - 3 = 2, and the fourth leaves 4 - 4 = 0. XOFF is registered from the
-    state after the cycle, so it is set in the output of that same cycle.
-    Three arrivals leave a margin of 2 and no XOFF."""
+    """Lossless class 4 with no reserve and P = 8, alpha 1. Arrivals
+    presented together in cycle t are decided in t, t + 1, t + 2 and t + 3
+    against margins 8, 7 - 1 = 6, 6 - 2 = 4 and 5 - 3 = 2, and the fourth
+    leaves 4 - 4 = 0. XOFF is registered from the state after the cycle, so
+    it is set in the output of t + 3, the cycle that decides the fourth
+    arrival, and in none before. Three arrivals leave a margin of 2 and no
+    XOFF."""
     bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=8))
     bench.line_ready = False
     bench.run(PLANES)
     bench.idle_to(1)
-    for plane in range(count):
-        bench.send(plane, plane, 4)
-    out = bench.step()
-    assert [d.region for d in out.decisions if d is not None] == ["pool"] * count
+    outs = decide_presented(bench, range(count), 4, 0)
+    assert len(outs) == count
+    assert [d.region for out in outs for d in out.decisions
+            if d is not None and d.region != "wait"] == ["pool"] * count
     assert bench.core.margin(4) == 2 * (PLANES - count)
-    assert not xoff_bit(bench.outs[-2], 4)
-    assert xoff_bit(out, 4) == xoff
+    assert not xoff_bit(bench.outs[-count - 1], 4)
+    assert [xoff_bit(out, 4) for out in outs] == [0] * (count - 1) + [xoff]
 
 
 @pytest.mark.parametrize("count, xoff", [(3, 0), (4, 1)])
 def test_r13_fourth_arrival_of_another_class_sets_xoff(count, xoff):
     """Lossless class 4 holds 3 pool cells of P = 10, a margin of
-    7 - 3 = 4. Lossy class 1 (alpha 1) then admits cells to the pool in one
-    cycle, in pointer order 1, 2, 3, 0. The first three leave class 4 a
-    margin of 4 - 3 = 1, and the fourth 3 - 3 = 0, which sets XOFF of
-    class 4 in that cycle."""
+    7 - 3 = 4. Lossy class 1 (alpha 1) then presents cells on planes 1, 2,
+    3 and 0 in one cycle with pointer 1, and they are decided in that order
+    in the cycles t to t + 3. The first three leave class 4 a margin of
+    4 - 3 = 1, and the fourth 3 - 3 = 0, which sets XOFF of class 4 on the
+    edge that ends t + 3."""
     bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=10))
     bench.line_ready = False
     fill(bench, 4, 3)
     bench.run(PLANES)
     assert (bench.core.p[4], bench.core.margin(4)) == (3, 4)
     bench.idle_to(1)
-    for plane in (1, 2, 3, 0)[:count]:
-        bench.send(plane, 10 + plane, 1)
-    out = bench.step()
-    assert [d.region for d in out.decisions if d is not None] == ["pool"] * count
+    first = bench.cycle
+    outs = decide_presented(bench, (1, 2, 3, 0)[:count], 1, 10)
+    decided = [(out.cycle - first, d.plane, d.region) for out in outs for d in out.decisions
+               if d is not None and d.region != "wait"]
+    assert decided == [(k, (1 + k) % PLANES, "pool") for k in range(count)]
     assert bench.core.margin(4) == 4 - count
-    assert not xoff_bit(bench.outs[-2], 4)
-    assert xoff_bit(out, 4) == xoff
+    assert not xoff_bit(bench.outs[-count - 1], 4)
+    assert [xoff_bit(out, 4) for out in outs] == [0] * (count - 1) + [xoff]
 
 
 # XOFF IN AN ADMISSION HOLD

@@ -42,8 +42,14 @@ def hold_after(bench, writes, check=None):
 
 
 def waits(bench):
-    return [(out.cycle, decision.plane) for out in bench.outs
-            for decision in out.decisions if decision is not None and decision.region == "wait"]
+    """Cycles in which a decided arrival waited for a target."""
+    found = []
+    count = 0
+    for out in bench.outs:
+        if out.counters["wait"] != count:
+            found.append(out.cycle)
+            count = out.counters["wait"]
+    return found
 
 
 # REVIEW FINDING R8
@@ -417,8 +423,7 @@ def test_r12_fall_of_g_keeps_cells_counted():
                  + sum(max(limit, use) for limit, use in zip(core.cfg.H, core.h)))
         assert total <= MEMORY, f"cycle {out.cycle}: sum {total}"
         assert len(bench.live) < MEMORY
-        assert "wait" not in [d.region for d in out.decisions if d is not None], \
-            f"cycle {out.cycle}"
+        assert out.counters["wait"] == 0, f"cycle {out.cycle}"
 
     fill(bench, [7] * 1024 + [5] * 1100)
     assert (core.g[7], core.p[7], core.p[5]) == (1024, 0, 1100)

@@ -97,6 +97,7 @@ def test_holes_from_drops_are_skipped():
     for plane, seq in ((1, 102), (1, 103), (0, 100), (2, 101)):
         bench.send(plane, 4, 1, seq)
         bench.step()
+    bench.run_until(lambda out: bench.pending_arrivals() == 0, 10)
     assert [bench.decision_of(4, 1, seq)[1].region for seq in (100, 101, 102, 103)] == \
         ["drop", "drop", "reserve", "reserve"]
     last = bench.cycle

@@ -151,13 +151,15 @@ def banks_left_to_idle_planes():
     while len(bench.live) < MEMORY - 2 * 512:
         targets = bench.outs[-1].targets
         for plane in (2, 3):
-            if targets[plane] is not None:
+            room = MEMORY - 2 * 512 - len(bench.live) - bench.pending_arrivals()
+            if targets[plane] is not None and not bench.queues[plane] and room > 0:
                 bench.send(plane, number % 32, HELD)
                 number += 1
         out = bench.step()
-        assert "wait" not in [d.region for d in out.decisions if d is not None]
+        assert out.counters["wait"] == 0, f"cycle {out.cycle}"
         assert bench.cycle < MEMORY
     assert sorted(bench.live) == list(range(2 * 512, MEMORY))
+    assert bench.pending_arrivals() == 0
     bench.run(2)
     assert bench.outs[-1].targets == [0, 512, None, None]
     wait_released(bench, len(bench.live))
@@ -198,36 +200,55 @@ def test_d6_waiting_plane_takes_target_of_lowest_idle_plane():
     assert out.targets == [1, 512, None, None]
 
 
-@pytest.mark.parametrize("pointer", range(PLANES))
-def test_d6_two_waiting_planes_take_targets_in_plane_order(pointer):
-    """Planes 2 and 3 wait in cycle t, whose rotating pointer is given. At
-    the end of t + 1 they take the targets of planes 0 and 1 in plane order,
-    whatever order admission decided them in."""
+@pytest.mark.parametrize("pointer, plane_2, plane_3, waits", [
+    (0, (2, 0), (5, 1), 4),
+    (1, (3, 0), (4, 512), 3),
+    (2, (2, 0), (3, 512), 2),
+    (3, (3, 512), (4, 0), 3),
+])
+def test_d6_waiting_planes_take_targets_in_order_of_their_waits(pointer, plane_2, plane_3,
+                                                                 waits):
+    """Planes 2 and 3 present in cycle t, whose rotating pointer is given,
+    and neither holds a target. One arrival is decided a cycle, so only the
+    decided plane waits for a target, and each waiting plane takes the
+    target of the lowest idle plane at the end of the cycle after its wait.
+    With pointer 2 plane 2 waits in t and takes pointer 0 at the end of
+    t + 1, plane 3 waits in t + 1 and takes pointer 512 at the end of t + 2.
+    With pointer 3 plane 3 waits first and takes pointer 0. With pointer 0
+    plane 2 is decided in t and t + 1, and plane 3 is first decided in
+    t + 3, after plane 0 has scanned bank 0 again (pointer 1). The cycle
+    offset and pointer of each admission and the waits counted are given."""
     bench = banks_left_to_idle_planes()
     bench.idle_to(pointer)
+    first = bench.cycle
+    waited = bench.outs[-1].counters["wait"]
     bench.send(3, 30, HELD)
     bench.send(2, 31, HELD)
     out = bench.step()
     assert [region(out, plane) for plane in range(PLANES)] == [None, None, "wait", "wait"]
+    assert out.counters["wait"] == waited + 1
     assert out.targets == [0, 512, None, None]
 
-    out = bench.step()
-    assert [region(out, plane) for plane in range(PLANES)] == [None, None, "wait", "wait"]
-    assert out.targets == [None, None, 0, 512]
-
-    out = bench.step()
-    assert [(d.region, d.pointer) for d in out.decisions[2:]] == [("reserve", 0), ("reserve", 512)]
+    bench.run_until(lambda out: bench.pending_arrivals() == 0, 20)
+    admitted = {plane: (cycle - first, decision.pointer)
+                for cycle, plane, _, decision in bench.decided if cycle >= first}
+    assert admitted == {2: plane_2, 3: plane_3}
+    assert bench.outs[-1].counters["wait"] == waited + waits
 
 
 def test_d6_dropped_arrival_keeps_target():
-    """Plane 2 waits in t and t + 1. Plane 0 presents a cell that is dropped
-    in t + 1, the cycle in which the handover is judged, so plane 0 is not
-    idle and keeps its target. Plane 2 takes plane 1's target instead, and
-    plane 0's next admitted cell uses pointer 0."""
+    """Plane 2 waits for a target in t (pointer 2). In t + 1 (pointer 3)
+    plane 0 presents a cell that is dropped, in the cycle in which the
+    handover is judged, so plane 0 is not idle and keeps its target. Plane
+    2 is not decided in t + 1 and takes plane 1's target instead. Plane 0's
+    next cell is admitted with pointer 0 in t + 2 and plane 2 with pointer
+    512 in t + 3."""
     bench = banks_left_to_idle_planes()
+    bench.idle_to(2)
     bench.send(2, 31, HELD)
     out = bench.step()
     assert region(out, 2) == "wait"
+    waited = out.counters["wait"]
 
     bench.send(0, 7, DROPPED)
     out = bench.step()
@@ -237,46 +258,74 @@ def test_d6_dropped_arrival_keeps_target():
     bench.send(0, 7, HELD)
     out = bench.step()
     assert (out.decisions[0].region, out.decisions[0].pointer) == ("reserve", 0)
+    assert region(out, 2) == "wait"
+    out = bench.step()
     assert (out.decisions[2].region, out.decisions[2].pointer) == ("reserve", 512)
+    assert out.counters["wait"] == waited
 
 
 def test_d6_no_handover_from_planes_that_presented():
-    """Plane 2 waits in t. Planes 0 and 1 both present dropped cells in
-    t + 1, so at the end of t + 1 plane 2 finds no idle plane with a target
-    and waits again in t + 2. Planes 0 and 1 are idle in t + 2, plane 2
-    takes plane 0's target at its end and is admitted in t + 3."""
+    """Plane 2 waits for a target in t (pointer 3). Planes 0 and 1 both
+    present cells to be dropped in t + 1, so at the end of t + 1 plane 2
+    finds no idle plane with a target. Plane 0 is decided in t + 1 and
+    plane 1 in t + 2. Plane 2, not decided in either, has no wait in t + 2
+    to be handed a target for, so it waits for a target again in t + 3 and
+    t + 4. Planes 0 and 1 are idle then, plane 2 takes plane 0's target at
+    the end of t + 4, the cycle after its wait in t + 3, and is admitted in
+    t + 5."""
     bench = banks_left_to_idle_planes()
+    bench.idle_to(3)
     bench.send(2, 31, HELD)
     out = bench.step()
     assert region(out, 2) == "wait"
+    waited = out.counters["wait"]
 
     bench.send(0, 7, DROPPED)
     bench.send(1, 8, DROPPED)
     out = bench.step()
-    assert [region(out, plane) for plane in range(3)] == ["drop", "drop", "wait"]
+    assert [region(out, plane) for plane in range(3)] == ["drop", "wait", "wait"]
     assert out.targets == [0, 512, None, None]
+    out = bench.step()
+    assert [region(out, plane) for plane in range(3)] == [None, "drop", "wait"]
+    assert out.targets == [0, 512, None, None]
+    assert out.counters["wait"] == waited
 
     out = bench.step()
     assert region(out, 2) == "wait"
+    assert out.counters["wait"] == waited + 1
+    assert out.targets == [0, 512, None, None]
+    out = bench.step()
+    assert region(out, 2) == "wait"
+    assert out.counters["wait"] == waited + 2
     assert out.targets == [None, 512, 0, None]
     out = bench.step()
     assert (out.decisions[2].region, out.decisions[2].pointer) == ("reserve", 0)
 
 
+def decided_plane(out):
+    """The first plane presenting an arrival from the pointer of the cycle."""
+    for step in range(PLANES):
+        plane = (out.cycle + step) % PLANES
+        if out.decisions[plane] is not None:
+            return plane
+    return None
+
+
 @pytest.mark.parametrize("phase", [(0, 3, 5, 8), (0, 0, 0, 0), (0, 1, 2, 3)])
 def test_d6_wait_bounded_under_load(phase):
     """Free pointers only in banks 0 and 1, so at most two targets exist for
-    four planes. Each plane presents a new cell every 11 cycles (the
-    gathering time) or as soon as its waiting cell is decided, with a fixed
-    mix of admitted and dropped cells. No cell may wait more than 13 cycles
-    for a target, the bound the specification gives while any free pointer
+    four planes. Each plane presents a new cell 11 cycles (the gathering
+    time) after its last, or as soon as its waiting cell is decided, with a
+    fixed mix of admitted and dropped cells. No cell may wait more than 13
+    cycles for a target, counted from its first wait for a target to its
+    admission, the bound the specification gives while any free pointer
     exists: an idle holder hands its target over at the end of the cycle
     after the wait, and a plane presents at most one cell per 11 cycles."""
     bench = banks_left_to_idle_planes()
     start = bench.cycle
     ready = [bench.cycle + phase[plane] for plane in range(PLANES)]
     number = [0] * PLANES
-    waiting = [0] * PLANES
+    first_wait = [None] * PLANES
     longest = 0
     waits = 0
     for _ in range(1500):
@@ -287,15 +336,17 @@ def test_d6_wait_bounded_under_load(phase):
                 number[plane] += 1
                 ready[plane] = bench.cycle + 11
         out = bench.step()
-        for plane in range(PLANES):
-            kind = region(out, plane)
-            if kind == "wait":
-                waiting[plane] += 1
-                waits += 1
-                longest = max(longest, waiting[plane])
-            elif kind is not None:
-                waiting[plane] = 0
-    assert waits > 0, "no plane ever waited"
+        plane = decided_plane(out)
+        if plane is None:
+            continue
+        if region(out, plane) == "wait":
+            waits += 1
+            if first_wait[plane] is None:
+                first_wait[plane] = out.cycle
+        elif first_wait[plane] is not None:
+            longest = max(longest, out.cycle - first_wait[plane])
+            first_wait[plane] = None
+    assert waits > 0 and waits == bench.outs[-1].counters["wait"]
     assert longest <= 13, f"a cell waited {longest} cycles for a target"
     for plane in (2, 3):
         assert any(p == plane and d.region == "reserve" and cycle > start

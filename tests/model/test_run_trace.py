@@ -86,3 +86,29 @@ def test_narrowed_expected_file_is_not_a_match(fresh, narrowing):
     path.write_text("\n".join(altered) + "\n")
     result = run_tool(CASES / "short.trace", "--expect", path)
     assert result.returncode != 0, result.stdout + result.stderr
+
+
+def test_case_presents_every_waiting_arrival_again(fresh):
+    """An arrival that is not decided or waits for a target stays in its
+    assembly register, so the trace must present it again in the next
+    cycle on the same plane."""
+    presented = {}
+    for line in body(CASES / "short.trace"):
+        words = line.split()
+        if words and words[0].isdigit():
+            for word in words[1:]:
+                if word.startswith("a"):
+                    plane, cell = word[1:].split("=")
+                    presented[(int(words[0]), int(plane))] = cell
+    waits = []
+    for line in body(fresh):
+        words = line.split()
+        if words and words[0].isdigit():
+            cycle = int(words[0])
+            for word in words[1:]:
+                if word.startswith("d") and word.endswith("=wait"):
+                    plane = int(word[1:word.index("=")])
+                    waits.append(cycle)
+                    assert presented.get((cycle + 1, plane)) == presented[(cycle, plane)], \
+                        f"cycle {cycle} plane {plane}"
+    assert len(waits) >= 10

@@ -1,4 +1,5 @@
 from collections import deque
+from typing import NamedTuple
 
 from fic_model import Arrival, Config, Core, CycleIn
 
@@ -368,3 +369,92 @@ def run_sources(bench, sources, cycles, **inputs):
         for source in sources:
             source.tick(bench)
         bench.step(**inputs)
+
+
+# DECISIONS FROM THE SPECIFICATION
+
+class Seen(NamedTuple):
+    cycle: int
+    hold: int               # hold cycle, 0 outside a hold
+    g: list
+    p: list
+    h: list
+    pool: int
+    targets: list           # held at the start of the cycle
+    G: list
+    H: list
+    P: int
+    alpha: list             # as admission applies them
+    lossless: list
+
+
+class Probe(Core):
+    """The model core with the state that admission reads in every cycle
+    recorded: the counters with the departure applied, the targets held at
+    the start of the cycle and the constants in force."""
+
+    def __init__(self, cfg):
+        super().__init__(cfg)
+        self.seen = []
+
+    def depart(self, line_ready):
+        departure = super().depart(line_ready)
+        cfg = self.cfg
+        self.seen.append(Seen(self.cycle, self.hold, list(self.g), list(self.p), list(self.h),
+                              self.pool, list(self.start_targets), list(cfg.G), list(cfg.H),
+                              cfg.P, list(self.applied_alpha), list(self.applied_lossless)))
+        return departure
+
+
+def probe_bench(cfg, spacing=0):
+    bench = Bench(cfg, spacing=spacing)
+    bench.core = Probe(bench.cfg)
+    return bench
+
+
+def exact_margin(seen, cls):
+    """m[c], formed apart from the model: F 2^a - p or F - p 2^-a."""
+    free = seen.P - seen.pool
+    shift = seen.alpha[cls]
+    if shift >= 0:
+        return free * 2 ** shift - seen.p[cls]
+    return free - seen.p[cls] * 2 ** -shift
+
+
+def region_rule(seen, cls):
+    if seen.g[cls] < seen.G[cls]:
+        return "reserve"
+    if exact_margin(seen, cls) > 0:
+        return "pool"
+    if seen.lossless[cls] and seen.h[cls] < seen.H[cls]:
+        return "headroom"
+    return "drop"
+
+
+def expected_decisions(seen, arrivals):
+    """Decisions of one cycle as the specification gives them: in a hold
+    every arrival is held; otherwise the first arrival from the rotating
+    pointer is decided by the rules and the others are not decided. An
+    arrival that would be admitted without a target waits."""
+    decisions = [None] * PLANES
+    decided = None
+    for step in range(PLANES):
+        plane = (seen.cycle + step) % PLANES
+        arrival = arrivals[plane]
+        if arrival is None:
+            continue
+        if seen.hold:
+            decisions[plane] = ("hold", None)
+        elif decided is not None:
+            decisions[plane] = ("wait", None)
+        else:
+            decided = plane
+            region = region_rule(seen, arrival.cls)
+            target = seen.targets[plane]
+            if region == "drop":
+                decisions[plane] = ("drop", None)
+            elif target is None:
+                decisions[plane] = ("wait", None)
+            else:
+                decisions[plane] = (region, target)
+    return decisions, decided
