@@ -538,11 +538,13 @@ this boundary.
 The RTL keeps, for every class, the reserve room ``G[c] - g[c]``, the pool
 margin ``m[c]`` and the headroom room ``H[c] - h[c]`` at the start of each
 cycle with its departure applied, each less one, so every test of a decision
-is a sign bit. The departure of the next cycle and its region are known a
-cycle ahead, so at the end of a cycle each register takes one of a few sums
-formed in parallel from its own value, selected first by that departure and
-last by the cycle's decision. No carry chain lies between a decision and a
-register.
+is a sign bit. Each value is registered once for every outcome of the last
+decision, so that decision only selects a register. From the selected value
+every sum that the next departure and the cycle's decision can ask for is
+formed in parallel, and the next departure, which is known a cycle ahead,
+selects among them before the decision does. No carry chain lies between a
+decision and a register. The values formed for an admission hold are
+registered in hold cycle 6 and loaded at the end of hold cycle 7.
 
 Bank choice
 ~~~~~~~~~~~
@@ -724,9 +726,11 @@ The 500 ns budget runs from the ``core`` edge that admits the cell which
 sets XOFF to the first pause bit of a frame carrying it on every plane. For
 the occupancy terms that is the edge that registers XOFF. For the window
 term the cell first passes the event queue and the pipeline. In the worst
-case it is the last of four arrivals of one context in its cycle, which the
-issue rule spaces two cycles apart, so it is issued in *a* + 7, reaches R5
-in *a* + 12, and its term is registered for XOFF at the end of that cycle.
+case it is the last of four arrivals of one context presented together in
+cycle *a*. They are decided in *a* to *a* + 3 and the issue rule spaces them
+two cycles apart, so the last is issued in *a* + 7, reaches R5 in *a* + 12,
+and its term is registered for XOFF at the end of that cycle. We count the
+budget from *a*, which covers its later decision.
 
 .. list-table::
    :header-rows: 1
@@ -1068,9 +1072,10 @@ the gap timer with ``now`` as it was 11 cycles before (see `Advancing`_).
 The tests of an event are made in R2 and R3 and its decision in R4, so an
 event issued directly behind another of its context could not see that
 context's new record. The issue rule therefore keeps at least one cycle
-between two events of one context. Four arrivals of one context in one cycle
-are issued in *a* + 1, *a* + 3, *a* + 5 and *a* + 7, with other events or
-empty slots between them, while A, B, A in one cycle needs no gap. A plane
+between two events of one context. Four arrivals of one context presented
+together in cycle *a* are decided in *a* to *a* + 3 and issued in *a* + 1,
+*a* + 3, *a* + 5 and *a* + 7, with other events or empty slots between them,
+while A, B, A in consecutive cycles needs no gap. A plane
 presents at most one cell per 11 cycles, so any 11 cycles bring at most four
 arrivals. They take at most eight issue slots, and the arrival queue cannot
 fill.

@@ -104,6 +104,7 @@ module admit (
     wire [23:0]      shift;
     wire [8*20-1:0]  rebuild_margin;
     wire [8*13-1:0]  rebuild_room, rebuild_room_hyst, rebuild_headroom;
+    wire [8*12-1:0]  rebuild_used;
     reg  [23:0]      reserve_step, pool_step, headroom_step;
     reg  [2:0]       pool_total_step;
     reg  [7:0]       depart_reserve, depart_pool_class;
@@ -141,6 +142,7 @@ module admit (
         .rebuild_room(rebuild_room),
         .rebuild_room_hyst(rebuild_room_hyst),
         .rebuild_headroom(rebuild_headroom),
+        .rebuild_used(rebuild_used),
         .pending(config_pending),
         .refused(config_refused)
     );
@@ -217,12 +219,15 @@ module admit (
             reserve_admit[c] = 1'b0;
             pool_admit[c] = 1'b0;
             headroom_admit[c] = 1'b0;
-            for (k = 0; k < 4; k = k + 1)
-                if (plane_class[k] == c[2:0]) begin
-                    reserve_admit[c] = reserve_admit[c] || (admitted[k] && region[k] == RESERVE);
-                    pool_admit[c] = pool_admit[c] || (admitted[k] && region[k] == POOL);
-                    headroom_admit[c] = headroom_admit[c] || (admitted[k] && region[k] == HEADROOM);
-                end
+            for (k = 0; k < 4; k = k + 1) begin
+                reserve_admit[c] = reserve_admit[c] ||
+                                   (pick[k] && target_valid[k] && plane_class[k] == c[2:0] && room_open[c]);
+                pool_admit[c] = pool_admit[c] ||
+                                (pick[k] && target_valid[k] && plane_class[k] == c[2:0] && !room_open[c] && pool_open[c]);
+                headroom_admit[c] = headroom_admit[c] ||
+                                    (pick[k] && target_valid[k] && plane_class[k] == c[2:0] && !room_open[c] &&
+                                     !pool_open[c] && headroom_open[c]);
+            end
         end
         pool_any = |pool_admit;
     end
@@ -333,16 +338,21 @@ module admit (
         end
 
     // NEXT DEPARTURE
+    // Each class judges the region as if the next departure were its own, so the class of
+    // the departure only enables.
     reg  [7:0]  next_reserve, next_pool_own, next_headroom;
-    reg         next_pool_any;
+    reg         next_pool_any, own_departure, from_headroom, from_pool;
 
     always @* begin
-        next_pool_any = departure_next_valid && next_region == POOL;
         for (c = 0; c < 8; c = c + 1) begin
-            next_reserve[c] = departure_next_valid && departure_next_class == c[2:0] && next_region == RESERVE;
-            next_pool_own[c] = next_pool_any && departure_next_class == c[2:0];
-            next_headroom[c] = departure_next_valid && departure_next_class == c[2:0] && next_region == HEADROOM;
+            own_departure = depart_valid && depart_class == c[2:0];
+            from_headroom = own_departure && depart_region == HEADROOM ? headroom_two[c] : headroom_one[c];
+            from_pool = own_departure && depart_region == POOL ? pool_two[c] : pool_one[c];
+            next_headroom[c] = departure_next_valid && departure_next_class == c[2:0] && from_headroom;
+            next_pool_own[c] = departure_next_valid && departure_next_class == c[2:0] && !from_headroom && from_pool;
+            next_reserve[c] = departure_next_valid && departure_next_class == c[2:0] && !from_headroom && !from_pool;
         end
+        next_pool_any = |next_pool_own;
     end
 
     generate
@@ -360,7 +370,7 @@ module admit (
                 .load_room(rebuild_room[13*class_index +: 13]),
                 .load_room_hyst(rebuild_room_hyst[13*class_index +: 13]),
                 .load_headroom(rebuild_headroom[13*class_index +: 13]),
-                .load_used(use_h[class_index]),
+                .load_used(rebuild_used[12*class_index +: 12]),
                 .next_pool_any(next_pool_any),
                 .next_pool_own(next_pool_own[class_index]),
                 .next_reserve(next_reserve[class_index]),
@@ -443,7 +453,8 @@ module admit (
 
     // EVENTS AND DROPS
     // One event a cycle, always in slot 0.
-    always @(posedge clk) begin
+    always @(posedge clk) begin : events
+        integer pp;
         if (rst) begin
             event_valid <= 4'd0;
             drop_valid <= 4'd0;
@@ -451,8 +462,8 @@ module admit (
         end else begin
             event_valid <= {3'd0, |arrival_taken};
             drop_valid <= dropped;
-            for (k = 0; k < 4; k = k + 1)
-                drop_lossless[k] <= dropped[k] && lossless_applied[plane_class[k]];
+            for (pp = 0; pp < 4; pp = pp + 1)
+                drop_lossless[pp] <= dropped[pp] && lossless_applied[plane_class[pp]];
         end
         event_data <= {117'd0, |dropped, pick_plane,
                        |dropped ? 12'hE00 : target_pointer[12*pick_plane +: 12],

@@ -23,7 +23,7 @@ module admit_config (
     // hold
     output reg  [3:0]       hold_count,          // hold cycle 1..8 of this cycle, 0 outside a hold
     output wire             hold_start,          // a hold begins with the next cycle
-    output reg              rebuild,             // end of hold cycle 6: margins and rooms are reloaded
+    output reg              rebuild,             // end of hold cycle 7: margins and rooms are reloaded
 
     // applied constants
     output wire [8*12-1:0]  reserve_size,
@@ -45,6 +45,7 @@ module admit_config (
     output reg  [8*13-1:0]  rebuild_room,
     output reg  [8*13-1:0]  rebuild_room_hyst,
     output reg  [8*13-1:0]  rebuild_headroom,
+    output reg  [8*12-1:0]  rebuild_used,
 
     output reg  [16:0]      pending,
     output reg              refused
@@ -495,9 +496,10 @@ module admit_config (
         end
     end
 
-    // REBUILD, HOLD CYCLE 6
+    // REBUILD
     // The constants and counters are final from the end of hold cycle 5. Margins and rooms are
-    // formed from them in cycle 6, so the grid of cycle 7 and the pause of cycle 8 read them.
+    // formed from them in hold cycle 6 and registered, and admission loads them at the end of
+    // hold cycle 7, so the pause of hold cycle 8 reads them.
     // Only one operand of each margin is shifted: F << a for a >= 0, p << -a below.
     reg  signed [19:0] free_space;                // P - pool
     reg  signed [19:0] free_shifted [0:7];
@@ -506,18 +508,26 @@ module admit_config (
     reg  [11:0] hyst_floor [0:7];                 // min(hyst, G)
 
     always @* begin
-        rebuild = hold_count == 4'd6;
+        rebuild = hold_count == 4'd7;
         free_space = $signed({8'd0, P}) - $signed({8'd0, pool_base});
         for (c = 0; c < 8; c = c + 1) begin
             free_shifted[c] = own_large[c] ? free_space : free_space <<< shift[3*c +: 2];
             pool_shifted[c] = own_large[c] ? {8'd0, p_base[c]} << shift[3*c +: 3] : {8'd0, p_base[c]};
-            rebuild_margin[20*c +: 20] = free_shifted[c] - pool_shifted[c];
             reserve_room[c] = {1'b0, G[c]} - {1'b0, g_base[c]};
             hyst_floor[c] = below({4'd0, hysteresis_applied}, G[c]) ? {4'd0, hysteresis_applied} : G[c];
-            rebuild_room[13*c +: 13] = reserve_room[c];
-            rebuild_room_hyst[13*c +: 13] = reserve_room[c] - {1'b0, hyst_floor[c]};
-            rebuild_headroom[13*c +: 13] = {1'b0, H[c]} - {1'b0, h_base[c]};
         end
+    end
+
+    always @(posedge clk) begin : rebuild_values
+        integer cc;
+        if (hold_count == 4'd6)
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                rebuild_margin[20*cc +: 20] <= free_shifted[cc] - pool_shifted[cc];
+                rebuild_room[13*cc +: 13] <= reserve_room[cc];
+                rebuild_room_hyst[13*cc +: 13] <= reserve_room[cc] - {1'b0, hyst_floor[cc]};
+                rebuild_headroom[13*cc +: 13] <= {1'b0, H[cc]} - {1'b0, h_base[cc]};
+                rebuild_used[12*cc +: 12] <= h_base[cc];
+            end
     end
 
     // READ-BACK
