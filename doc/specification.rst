@@ -649,7 +649,11 @@ cycle decides arrivals.
 
 The rise check runs outside holds on registered state. At the end of cycle
 *t* it requests a hold if some pending rise fits the sum as the constants and
-counters stood at the start of cycle *t* - 2. Without a write the sum only
+counters stood at the start of cycle *t* - 2. It requests none in the first
+seven cycles after a hold, so at least eight cycles decide arrivals between a
+hold and one that it starts. One falling write can make a pending rise fit in
+every hold that follows, and with one decision a cycle a train of holds one
+cycle apart would let the arrivals fall behind (review finding R18). Without a write the sum only
 falls, because an admission needs ``pool < P`` or ``h[c] < H[c]``, so a rise
 that fits on the older state still fits. A pending value can be read by the
 host, and the pending bits too.

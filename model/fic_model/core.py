@@ -14,6 +14,7 @@ HOLD_CYCLES = 8                 # admission hold of a register write
 HOLD_WRITE_CYCLE = 2            # the write and the class settings apply at its end
 HOLD_RISE_CYCLE = 5             # the first fitting pending rise applies at its end
 RISE_CHECK_LAG = 2              # the rise check reads the state of two cycles back
+RISE_QUIET = 8                  # deciding cycles after a hold before the rise check may hold again
 
 
 class Arrival(NamedTuple):
@@ -141,6 +142,7 @@ class Core:
         self.write_buffer = None
         self.departure_blocked = False
         self.rise_history = deque(maxlen=RISE_CHECK_LAG + 1)
+        self.quiet = RISE_QUIET         # cycles outside holds since the last one, saturating
 
         # banks; no targets until the end of the first cycle
         self.free = [deque(range(b * BANK_CELLS, (b + 1) * BANK_CELLS)) for b in range(BANKS)]
@@ -538,6 +540,7 @@ class Core:
             self.apply_rise(self.pending_fit(cfg.G, cfg.H, cfg.P, self.pool, self.h))
         if hold:
             self.hold = hold + 1 if hold < HOLD_CYCLES else 0
+            self.quiet = 0
         else:
             if self.write_buffer is not None and self.hold_write is None:
                 self.hold_write, self.write_buffer = self.write_buffer, None
@@ -545,9 +548,11 @@ class Core:
             if (cfg.alpha_shift != self.applied_alpha or cfg.lossless != self.applied_lossless
                     or cfg.hyst != self.applied_hyst):
                 request = True
-            if self.pending and len(self.rise_history) > RISE_CHECK_LAG:
+            if (self.pending and len(self.rise_history) > RISE_CHECK_LAG
+                    and self.quiet >= RISE_QUIET - 1):
                 if self.pending_fit(*self.rise_history[0]) is not None:
                     request = True
+            self.quiet = min(self.quiet + 1, RISE_QUIET)
             if request:
                 self.hold = 1
         self.departure_blocked = hold != 0

@@ -159,8 +159,11 @@ module admit_config (
                 inputs_differ = 1'b1;
     end
 
+    // The rise check waits for eight deciding cycles after a hold, because one write can
+    // release a pending rise in every hold that follows and admission needs cycles between.
+    reg  [3:0]  quiet;
     reg  [16:0] fits;
-    wire request = config_write || buffer_valid || inputs_differ || |(pending & fits);
+    wire request = config_write || buffer_valid || inputs_differ || (|(pending & fits) && quiet >= 4'd7);
     wire start = !in_hold && request;
     assign hold_start = start;
 
@@ -169,7 +172,13 @@ module admit_config (
             hold_count <= 4'd0;
             buffer_valid <= 1'b0;
             write_valid <= 1'b0;
+            quiet <= 4'd8;
         end else begin
+            if (in_hold)
+                quiet <= 4'd0;
+            else if (quiet != 4'd8)
+                quiet <= quiet + 4'd1;
+
             if (start)
                 hold_count <= 4'd1;
             else if (in_hold)
