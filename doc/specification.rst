@@ -731,10 +731,10 @@ sets XOFF to the first pause bit of a frame carrying it on every plane. For
 the occupancy terms that is the edge that registers XOFF. For the window
 term the cell first passes the event queue and the pipeline. In the worst
 case it is the last of four arrivals of one context presented together in
-cycle *a*. They are decided in *a* to *a* + 3 and the issue rule spaces them
-two cycles apart, so the last is issued in *a* + 7, reaches R5 in *a* + 12,
-and its term is registered for XOFF at the end of that cycle. We count the
-budget from *a*, which covers its later decision.
+cycle *a*, in which the scanner issues the same context. They are decided in
+*a* to *a* + 3 and the issue rule spaces them two cycles apart, so the last is
+issued in *a* + 8, reaches R5 in *a* + 13, and its term is registered for XOFF
+at the end of that cycle, ten cycles after its own admitting edge.
 
 .. list-table::
    :header-rows: 1
@@ -777,13 +777,18 @@ Some cells are also already inside our receive path. We bound those,
 ``C_rx``, at two per plane: one frame being received and checked, and one
 complete cell in the crossing FIFO, since the ``core`` side gathers a cell in
 11 cycles and decides it within four more, and a plane delivers one every 24.
-This holds while ``core`` is not stalled. A plane waits for a target only while every bank with free
+This holds while ``core`` is not stalled. An admission hold in the way adds
+up to eight cycles, so a cell can then take 26 cycles from the FIFO to its
+decision and a third cell of that plane can be inside for a short time. We
+have not bounded ``C_rx`` for that case. The rise check spaces its holds
+(see Register writes), and in model runs with a train of holds the headroom
+mark stayed at 33 to 35. A plane waits for a target only while every bank with free
 pointers is held by another plane. A plane that holds a target and presents
 no cell hands it over at the end of the cycle after the wait, and a plane
 presents at most one cell per 11 cycles, so while any free pointer exists a
 wait ends within 13 cycles. An admission hold stops decisions for eight
-cycles at most once per write, well inside the 24 cycles in which a plane
-delivers a cell.
+cycles, once for every write and every pending rise that applies, and the
+rise check leaves at least eight deciding cycles after each hold.
 
     ``H >= 15 cells/us x (0.5 us + 1.5 us) + 8 = 38 cells``
 
