@@ -14,7 +14,9 @@ budgets and the plane clocks; the changes they brought have not had a
 review of their own. R11 to R15 come from a review of the revised admission
 loop of the plan, made after the first full-device runs. R16 is the charged
 pool test that replaced the exact one, with the faults that a review of its
-text found before it landed. The last column names the test or run that covers each row
+text found before it landed. R17 is the change to one decision a cycle that
+replaced it in turn, and R18 the fault that the review of that change showed
+by a failing case. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
 marked open and is also in the known issues of the README.
 
@@ -442,7 +444,8 @@ marked open and is also in the known issues of the README.
        cell; the reset value and the register stages were not stated, now
        given with a table. Admission sees the departures of the last two
        cycles late, which only makes it more conservative.
-     - Model tests ``tests/model/test_charged_pool.py`` (19 cases: the text
+     - Superseded by R17, which decides against the exact margin. Until then:
+       model tests ``tests/model/test_charged_pool.py`` (19 cases: the text
        recomputed on random runs, the 13 and 5 ``w`` bounds, one class alone
        decided exactly, alpha 2^-7 and 8 beside another class, the first
        cycle after a hold, XOFF on the exact margin; 13 planted model faults
@@ -451,3 +454,46 @@ marked open and is also in the known issues of the README.
        earlier model tests and every top-level case pass unchanged.
        Out of context 69.1 to 72.0 MHz against 120 (``runs/admit-ooc``):
        still open under R9
+   * - R17
+     - Four dependent decisions a cycle, against the exact or the charged pool
+       margin of eight classes, did not reach 120 MHz alone in any of five
+       versions (48.7 to 72.0 MHz), and ``core`` routed at 52.9 to 57.3 MHz
+       in the device. The charged test also refused up to thirteen pool
+       admissions near the limit.
+     - high
+     - One decision a cycle, the first arrival from the rotating pointer,
+       against the exact margin (specification, Order of decisions). The
+       arrival ports are registered beside admission. The others wait in
+       their assembly registers, so four arrivals presented together are
+       decided over four cycles. This does not meet the requirement that the
+       arrivals of one cycle see each other's results within that cycle; it
+       is listed in the known issues. The review of the change found R18, a
+       wrong issue cycle in the window-term latency text (now *a* + 8 and
+       R5 in *a* + 13, ten cycles after the last admitting edge, inside the
+       thirteen budgeted), and stale text in the README and the model notes.
+       It worked without a fault: starvation (every arrival decided within
+       three cycles outside holds, within 36 in a train of holds), target
+       waits (at most 8 cycles from presentation to decision near a full
+       memory), the reorder issue wait (at most 5 cycles, so known issue 21
+       no longer arises), the pause latency and the headroom mark with one
+       hold (33 to 35).
+     - Model tests ``tests/model/test_exact_pool.py`` and
+       ``test_serial_order.py`` (96 cases, four planted model faults each
+       caught, pass); unit bench equal to the model on four seeds; top-level
+       smoke equal to the model. Out of context and full device: see
+       ``runs/admit-ooc`` and ``runs/full-device-11``
+   * - R18
+     - One falling write can make a pending rise fit in every hold that
+       follows. With 13 rises pending, a write of ``H5 = 0`` gave 14 holds
+       one cycle apart, one decision every nine cycles against four
+       arrivals in 24. A lossless class fed by all four planes reached a
+       headroom mark of 40 of 40 and lost one cell, with arrivals waiting up
+       to 76 cycles from the pins to their decision.
+     - high
+     - The rise check requests no hold in the first seven cycles after a
+       hold, so at least eight cycles decide arrivals between its holds. The
+       same train then gives a mark of 33 and no loss, with at most 28 cycles
+       from the pins to a decision. A bound on that time, asserted in the
+       testbench, is not yet stated.
+     - Model test ``tests/model/test_hold_train.py``; unit bench and
+       top-level smoke equal to the model with the check in RTL

@@ -4,16 +4,31 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v \
 	rtl/core/admit_free_list.v
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme, seed 2 random writes under every pool factor,
 # seed 3 few departures and writes, so admissions take the pools to their limits,
-# seed 4 a small pool held at its limit by classes at alpha 2^-7 to 8 arriving together
+# seed 4 a small pool held at its limit by classes at alpha 2^-7 to 8 arriving together.
+# Seeds 5 to 10 run the directed bursts of four arrivals: one class across its reserve, pool
+# and headroom, alpha 2^-7 and 2^3 at their pool limits, P at zero, G at zero, a departure of
+# the class decided in every decision cycle, and a register write every ten cycles.
 ADMIT_TEST_ARGS_1 := +scenario=1
 ADMIT_TEST_ARGS_2 := +scenario=0 +departure=10 +writes=5
 ADMIT_TEST_ARGS_3 := +scenario=0 +departure=5 +writes=1
 ADMIT_TEST_ARGS_4 := +scenario=3 +departure=20
 ADMIT_TEST_CYCLES_4 := 3000
+ADMIT_TEST_ARGS_5 := +scenario=4
+ADMIT_TEST_CYCLES_5 := 3200
+ADMIT_TEST_ARGS_6 := +scenario=5
+ADMIT_TEST_CYCLES_6 := 4800
+ADMIT_TEST_ARGS_7 := +scenario=6
+ADMIT_TEST_CYCLES_7 := 2400
+ADMIT_TEST_ARGS_8 := +scenario=7
+ADMIT_TEST_CYCLES_8 := 2400
+ADMIT_TEST_ARGS_9 := +scenario=8
+ADMIT_TEST_CYCLES_9 := 4800
+ADMIT_TEST_ARGS_10 := +scenario=9
+ADMIT_TEST_CYCLES_10 := 4000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 120
 
@@ -34,7 +49,7 @@ admit-test: $(ADMIT_DIR)/tb_admit.vvp
 	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(seed) +cycles=$(or $(ADMIT_TEST_CYCLES_$(seed)),$(ADMIT_TEST_CYCLES)) \
 	    $(ADMIT_TEST_ARGS_$(seed)) \
 	    +dump=$(ADMIT_DIR)/dump_$(seed).txt > $(ADMIT_DIR)/tb_$(seed).log 2>&1; \
-	  tail -3 $(ADMIT_DIR)/tb_$(seed).log | grep -v finish; \
+	  sed -n '/^cycles /,$$p' $(ADMIT_DIR)/tb_$(seed).log | grep -v finish; \
 	  grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(seed).log || status=1; \
 	  $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(seed).txt || status=1;) \
 	exit $$status
@@ -55,8 +70,46 @@ $(ADMIT_DIR)/tb_admit_charge_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_class.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/charge_bad/admit_class.v
 
-admit-selftest: $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp
+# the pick taking the last arrival from the pointer instead of the first
+$(ADMIT_DIR)/tb_admit_pick_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/pick_bad
+	sed 's/for (k = 3; k >= 0; k = k - 1) begin/for (k = 0; k < 4; k = k + 1) begin/' \
+	  rtl/core/admit.v > $(ADMIT_DIR)/pick_bad/admit.v
+	! cmp -s rtl/core/admit.v $(ADMIT_DIR)/pick_bad/admit.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/pick_bad/admit.v
+
+# an admission hold of nine cycles, which moves the pointer off its phase
+$(ADMIT_DIR)/tb_admit_hold_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/hold_bad
+	sed "s/hold_count == 4'd8 ? 4'd0/hold_count == 4'd9 ? 4'd0/" \
+	  rtl/core/admit_config.v > $(ADMIT_DIR)/hold_bad/admit_config.v
+	! cmp -s rtl/core/admit_config.v $(ADMIT_DIR)/hold_bad/admit_config.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/hold_bad/admit_config.v
+
+admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
+  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_pick_bad.vvp +seed=1 +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_1) \
+	  > $(ADMIT_DIR)/pick_bad/tb.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/pick_bad/tb.log && \
+	  grep -q "first arrival from the pointer not decided" $(ADMIT_DIR)/pick_bad/tb.log && \
+	  grep -q "arrival taken behind the first from the pointer" $(ADMIT_DIR)/pick_bad/tb.log; \
+	then echo "ok   planted pick of the last arrival: $$(grep -m1 'from the pointer' $(ADMIT_DIR)/pick_bad/tb.log)"; \
+	else echo "FAIL planted pick of the last arrival: order check did not fire"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit_hold_bad.vvp +seed=1 +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_1) \
+	  > $(ADMIT_DIR)/hold_bad/tb.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/hold_bad/tb.log && \
+	  grep -Eq "[1-9][0-9]* arrivals not decided within three|first arrival from the pointer not decided|arrival taken in a hold cycle" \
+	    $(ADMIT_DIR)/hold_bad/tb.log; \
+	then echo "ok   planted hold of nine cycles: $$(grep -m1 -E 'within three|not decided|in a hold cycle' $(ADMIT_DIR)/hold_bad/tb.log)"; \
+	else echo "FAIL planted hold of nine cycles: order and deferral checks did not fire"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=5 +cycles=100 $(ADMIT_TEST_ARGS_5) > $(ADMIT_DIR)/short_directed.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/short_directed.log && \
+	  grep -q "headroom to drop in a burst not reached" $(ADMIT_DIR)/short_directed.log; \
+	then echo "ok   directed run too short for its boundaries: rejected"; \
+	else echo "FAIL directed run too short for its boundaries: accepted"; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_charge_bad.vvp +seed=4 +cycles=$(ADMIT_TEST_CYCLES_4) $(ADMIT_TEST_ARGS_4) \
 	  +dump=$(ADMIT_DIR)/charge_bad/dump.txt > $(ADMIT_DIR)/charge_bad/tb.log 2>&1; \
 	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/charge_bad/dump.txt > $(ADMIT_DIR)/charge_bad/compare.log 2>&1; \

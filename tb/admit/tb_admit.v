@@ -77,7 +77,8 @@ module tb_admit;
     integer term_per_mille = 3;
     integer scenario = 1;               // 1: the fill and drain programme below, 0: random writes only,
                                         // 2: all memory as reserve, so the banks run out of pointers,
-                                        // 3: a small pool held at its limit by classes at mixed alpha
+                                        // 3: a small pool held at its limit by classes at mixed alpha,
+                                        // 4 to 9: directed bursts, see DIRECTED SCENARIOS
     integer dump = 0;
     reg [8*256-1:0] dump_name;
     integer dump_file;
@@ -115,6 +116,54 @@ module tb_admit;
 
     // register writes
     integer    last_write = -100;
+
+    // ORDER OF DECISIONS
+    // The bench keeps its own copy of the rotating pointer: plane 0 in the first cycle after
+    // reset, one plane on every cycle.
+    reg [1:0]  priority_pointer = 2'd0;
+    integer    front_plane;                  // first arrival from the pointer, -1 for none
+    integer    step, plane_at;
+    integer    deferred_count = 0, deferred_longest = 0, late_count = 0;
+    integer    deferred_for [0:3];           // cycles the arrival waited behind others
+    integer    presented_at [0:3];
+    integer    last_take [0:3];
+    reg [3:0]  valid_last = 4'd0;
+    integer    write_seen = -100;
+
+    // DECISION RECORD
+    integer    decided_class, decided_region;
+    integer    last_region [0:7];            // region of the class's last decision, -1 for none
+    integer    class_region [0:31];          // decisions by class and region
+    integer    class_cross [0:127];          // consecutive decisions of a class, by class, from, to
+    integer    burst_cross [0:15];           // consecutive decisions in one burst, by from and to
+    integer    bursts = 0, bursts_one_class = 0;
+    reg        burst_active = 1'b0, burst_one_class = 1'b0;
+    integer    burst_start = -1, burst_decided = 0;
+    integer    burst_region [0:3];
+    integer    writes_in_burst [0:3];        // writes by the burst arrivals decided before them
+    integer    zero_pool [0:3];              // decisions with P at zero, by region
+    integer    zero_pool_used = 0;           // of those, with pool cells still held
+    integer    zero_reserve [0:3];           // decisions of a class with G at zero, by region
+    integer    reserve_to_pool = 0;          // G fell to zero under reserve use
+    integer    same_departure [0:3];         // decisions with a departure of their class
+    integer    same_departure_full = 0;      // of those, into a region full at the cycle start
+    integer    previous_G [0:7];
+    integer    previous_g [0:7];
+
+    // DIRECTED SCENARIOS
+    integer    round, phase;
+    integer    round_length = 1000;
+    integer    burst_period = 16;
+    integer    class_a, class_b;
+    integer    wanted_class;
+    reg        depart_now;
+    reg        burst_ready;
+    integer    burst_delay = 0;              // cycles a burst waits after every plane is ready
+    integer    departure_mode = 0;           // 0 none, 1 random, 2 every cycle, 3 of the class decided
+    integer    directed_percent = 50;
+    reg        arrivals_on = 1'b1;
+    localparam [3:0] ALPHA_LOW = 4'h9;       // 2^-7
+    localparam [3:0] ALPHA_HIGH = 4'd3;      // 2^3
 
     // field views
     function [11:0] G_of;   input integer index; G_of = config_effective[12*index +: 12]; endfunction
@@ -174,10 +223,9 @@ module tb_admit;
                 if (admission_hold && arrival_taken[pl]) fail("arrival taken in a hold cycle");
                 if (arrival_admitted[pl] && arrival_region[2*pl +: 2] == 2'd3) fail("admitted to drop");
                 if (arrival_taken[pl] && !arrival_admitted[pl] && arrival_region[2*pl +: 2] != 2'd3) fail("taken without region");
-                if (arrival_valid[pl] && !admission_hold && !arrival_taken[pl] &&
-                    (target_valid[pl] || arrival_region[2*pl +: 2] == 2'd3))
-                    fail("arrival neither taken nor waiting for a target");
                 if (arrival_valid[pl] && taken_last[pl]) fail("arrival in the cycle after a take");
+                if (arrival_valid[pl] && !valid_last[pl] && cycle - last_take[pl] < GATHER)
+                    fail("cell presented within eleven cycles of the last take on its plane");
                 if (arrival_valid[pl] && class_shown[pl] != arrival_class[3*pl +: 3])
                     fail("class of a cell differs from the class shown the cycle before");
                 if (arrival_admitted[pl]) begin
@@ -191,8 +239,254 @@ module tb_admit;
             for (c = 0; c < 8; c = c + 1)
                 if (xoff[c] && !dut.lossless_applied[c] && !(dut.configuration.hold_count != 4'd0))
                     fail("pause on a lossy class");
+
+            // one decision a cycle, the first arrival from the pointer
+            front_plane = -1;
+            for (step = 3; step >= 0; step = step - 1) begin
+                plane_at = (priority_pointer + step) % 4;
+                if (arrival_valid[plane_at])
+                    front_plane = plane_at;
+            end
+            if (!admission_hold && front_plane >= 0) begin
+                for (pl = 0; pl < 4; pl = pl + 1)
+                    if (pl != front_plane && arrival_taken[pl])
+                        fail("arrival taken behind the first from the pointer");
+                if (!arrival_taken[front_plane] &&
+                    (target_valid[front_plane] || arrival_region[2*front_plane +: 2] == 2'd3))
+                    fail("first arrival from the pointer not decided");
+            end
+
+            if (config_write && cycle - write_seen < WRITE_GAP)
+                fail("register writes closer than ten cycles");
         end
     endtask
+
+    // DECISION RECORD, before the edge
+    task record_decision;
+        input integer plane;
+        begin
+            decided_class = arrival_class[3*plane +: 3];
+            decided_region = arrival_region[2*plane +: 2];
+            class_region[4*decided_class + decided_region] = class_region[4*decided_class + decided_region] + 1;
+            if (last_region[decided_class] >= 0 && last_region[decided_class] != decided_region)
+                class_cross[16*decided_class + 4*last_region[decided_class] + decided_region] =
+                    class_cross[16*decided_class + 4*last_region[decided_class] + decided_region] + 1;
+            last_region[decided_class] = decided_region;
+
+            // bursts of four presented in one cycle
+            if (burst_active && presented_at[plane] == burst_start) begin
+                burst_region[burst_decided] = decided_region;
+                burst_decided = burst_decided + 1;
+                if (burst_decided == 4) begin
+                    burst_active = 1'b0;
+                    if (burst_one_class) begin
+                        bursts_one_class = bursts_one_class + 1;
+                        for (s = 1; s < 4; s = s + 1)
+                            if (burst_region[s] != burst_region[s-1])
+                                burst_cross[4*burst_region[s-1] + burst_region[s]] =
+                                    burst_cross[4*burst_region[s-1] + burst_region[s]] + 1;
+                    end
+                end
+            end
+
+            // P and G at zero
+            if (config_effective[12*16 +: 12] == 12'd0) begin
+                zero_pool[decided_region] = zero_pool[decided_region] + 1;
+                if (pool_total != 12'd0) zero_pool_used = zero_pool_used + 1;
+                if (decided_region == 1) fail("pool admission with P at zero");
+            end
+            if (G_of(decided_class) == 12'd0) begin
+                zero_reserve[decided_region] = zero_reserve[decided_region] + 1;
+                if (decided_region == 0) fail("reserve admission with G at zero");
+            end
+
+            // a departure of the same class applied first in the cycle
+            if (departure_valid && departure_class == decided_class) begin
+                same_departure[decided_region] = same_departure[decided_region] + 1;
+                if ((decided_region == 0 && g_of(decided_class) >= G_of(decided_class)) ||
+                    (decided_region == 2 && h_of(decided_class) >= H_of(decided_class)))
+                    same_departure_full = same_departure_full + 1;
+            end
+        end
+    endtask
+
+    task track_decisions;
+        begin
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if (arrival_valid[pl] && !valid_last[pl])
+                    presented_at[pl] = cycle;
+            if (arrival_valid == 4'hF && presented_at[0] == cycle && presented_at[1] == cycle &&
+                presented_at[2] == cycle && presented_at[3] == cycle) begin
+                bursts = bursts + 1;
+                burst_active = 1'b1;
+                burst_start = cycle;
+                burst_decided = 0;
+                burst_one_class = arrival_class == {4{arrival_class[2:0]}};
+            end
+            if (config_write && burst_active)
+                writes_in_burst[burst_decided] = writes_in_burst[burst_decided] + 1;
+
+            for (pl = 0; pl < 4; pl = pl + 1) begin
+                if (arrival_taken[pl]) begin
+                    deferred_for[pl] = 0;
+                    last_take[pl] = cycle;
+                    record_decision(pl);
+                end else if (arrival_valid[pl] && admission_hold) begin
+                    hold_count = hold_count + 1;
+                end else if (arrival_valid[pl] && pl == front_plane) begin
+                    wait_count = wait_count + 1;
+                    deferred_for[pl] = 0;
+                end else if (arrival_valid[pl]) begin
+                    deferred_count = deferred_count + 1;
+                    deferred_for[pl] = deferred_for[pl] + 1;
+                    if (deferred_for[pl] > deferred_longest) deferred_longest = deferred_for[pl];
+                    if (deferred_for[pl] == 4) begin
+                        late_count = late_count + 1;
+                        fail("arrival not decided within three cycles");
+                    end
+                end
+            end
+
+            for (c = 0; c < 8; c = c + 1) begin
+                if (G_of(c) == 12'd0 && previous_G[c] != 0 && previous_g[c] > 0)
+                    reserve_to_pool = reserve_to_pool + 1;
+                previous_G[c] = G_of(c);
+                previous_g[c] = g_of(c);
+            end
+            if (config_write) write_seen = cycle;
+            valid_last = arrival_valid;
+        end
+    endtask
+
+    // DIRECTED SCENARIOS
+    // Every round writes its settings into an empty buffer from phase 0, presents bursts of
+    // four arrivals, one on every plane in the same cycle, from phase 60, and drains at its end.
+    // 4: one class filled across its reserve, pool and headroom, small G, P and H
+    // 5: classes at alpha 2^-7 and 2^3 at their pool limits, G at zero
+    // 6: P falls to zero under a used pool
+    // 7: G falls to zero under reserve use and rises again
+    // 8: a departure of the class decided in every decision cycle of a burst
+    // 9: a register write in every cycle that the write spacing allows, so arrivals are decided
+    //    only in the two cycles between holds; each burst waits 0 to 9 cycles at random, so the
+    //    writes fall beside each of the four decisions
+    reg        round_write;
+    reg [4:0]  round_field;
+    reg [11:0] round_value;
+
+    task write_register;
+        input integer field;
+        input integer value;
+        begin
+            round_write = 1'b1;
+            round_field = field;
+            round_value = value;
+        end
+    endtask
+
+    task directed_control;
+        begin
+            round = cycle / round_length;
+            phase = cycle % round_length;
+            round_write = 1'b0;
+            case (scenario)
+                4: begin
+                    class_a = round % 8;
+                    if (phase == 0) begin
+                        write_register(16, 10 + round % 4);
+                        alpha_shift[4*class_a +: 4] = round % 4 == 2 ? 4'd1 : round % 4 == 3 ? 4'hF : 4'd0;
+                    end
+                    if (phase == 10) write_register(class_a, 2 + round % 3);
+                    if (phase == 20 && lossless[class_a]) write_register(8 + class_a, 5 + round % 3);
+                    arrivals_on = phase >= 60 && phase < 300;
+                    departure_mode = phase < 300 ? 0 : 2;
+                end
+                5: begin
+                    class_a = round % 2 ? 5 : 1;
+                    class_b = round % 2 ? 2 : 6;
+                    if (phase == 0) begin
+                        write_register(16, 100);
+                        alpha_shift[4*class_a +: 4] = ALPHA_LOW;
+                        alpha_shift[4*class_b +: 4] = ALPHA_HIGH;
+                    end
+                    if (phase == 10) write_register(class_a, 0);
+                    if (phase == 20) write_register(class_b, 0);
+                    arrivals_on = phase >= 60 && phase < 2000;
+                    // fill to the limits, then departures slower and faster than arrivals
+                    departure_mode = phase < 1000 ? 0 : phase < 2000 ? 1 : 2;
+                    directed_percent = (phase / 250) % 2 ? 5 : 80;
+                end
+                6: begin
+                    if (phase == 0) write_register(16, 100);
+                    if (phase >= 10 && phase <= 40 && phase % 10 == 0)
+                        write_register(burst_class(phase / 10 - 1, 0), 6);
+                    if (phase == 400) write_register(16, 0);
+                    arrivals_on = phase >= 60 && phase < 800;
+                    departure_mode = phase < 400 ? 0 : phase < 800 ? 1 : 2;
+                    directed_percent = 50;
+                end
+                7: begin
+                    class_a = round % 2 ? 1 : 2;
+                    class_b = round % 2 ? 6 : 5;
+                    if (phase == 0) write_register(16, 60);
+                    if (phase == 10 || phase == 800) write_register(class_a, 8);
+                    if (phase == 20 || phase == 810) write_register(class_b, 8);
+                    if (phase == 300) write_register(class_a, 0);
+                    if (phase == 310) write_register(class_b, 0);
+                    arrivals_on = phase >= 60 && phase < 900;
+                    departure_mode = phase < 300 ? 0 : phase < 900 ? 1 : 2;
+                    directed_percent = 40;
+                end
+                8: begin
+                    class_a = (5 * round + 3) % 8;
+                    if (phase == 0) write_register(16, round % 2 ? 8 : 0);
+                    if (phase == 10) write_register(class_a, 4);
+                    if (phase == 20 && lossless[class_a]) write_register(8 + class_a, 4);
+                    arrivals_on = phase >= 60 && phase < 480;
+                    departure_mode = phase < 160 ? 0 : phase < 480 ? 3 : 2;
+                end
+                9: begin
+                    burst_period = 1;
+                    if (phase == 0) write_register(16, 40);
+                    if (phase >= 10 && phase <= 40 && phase % 10 == 0)
+                        write_register(burst_class(phase / 10 - 1, 0), 4);
+                    if (phase >= 50 && phase < 1800 && phase % WRITE_GAP == 0) begin
+                        s = phase / WRITE_GAP;
+                        case (s % 6)
+                            0: write_register(burst_class(0, 0), (s / 6) % 2 ? 3 : 5);
+                            1, 4: write_register(16, (s / 6) % 2 ? 30 : 40);
+                            2: write_register(8 + burst_class(2, 0), (s / 6) % 2 ? 6 : 12);
+                            3: write_register(burst_class(1, 0), (s / 6) % 2 ? 2 : 6);
+                            default: write_register(burst_class(3, 0), (s / 6) % 2 ? 0 : 4);
+                        endcase
+                    end
+                    arrivals_on = phase >= 60 && phase < 1800;
+                    departure_mode = phase < 1800 ? 1 : 2;
+                    directed_percent = 30;
+                end
+                default: ;
+            endcase
+            if (draining) begin
+                round_write = 1'b0;
+                arrivals_on = 1'b0;
+                departure_mode = 2;
+            end
+        end
+    endtask
+
+    // class of a plane's arrival in a burst
+    function integer burst_class;
+        input integer plane;
+        input integer burst;
+        begin
+            case (scenario)
+                5: burst_class = (plane + burst) % 2 ? class_b : class_a;
+                6: burst_class = (round + (plane == 0 ? 0 : plane == 1 ? 3 : plane == 2 ? 4 : 7)) % 8;
+                7: burst_class = plane % 2 ? class_b : class_a;
+                9: burst_class = (round + 2 * plane) % 8;
+                default: burst_class = class_a;
+            endcase
+        end
+    endfunction
 
     // STIMULUS
     reg [31:0] r;
@@ -206,26 +500,39 @@ module tb_admit;
                                 stall_departures && cycle % 4000 < 2300 && r[5:4] != 2'd0 ? 3'd3 :
                                 r[3] ? {r[2], 2'b11} : r[2:0];
             class_at[plane] = earliest - GATHER + 2;
-            valid_at[plane] = earliest + (r[9:8] == 2'd0 ? r[13:10] : r[9:8] == 2'd1 ? r[11:10] : 0);
+            valid_at[plane] = scenario >= 4 ? earliest : earliest + (r[9:8] == 2'd0 ? r[13:10] : r[9:8] == 2'd1 ? r[11:10] : 0);
         end
     endtask
 
     task next_inputs;
         begin
+            if (scenario >= 4)
+                directed_control;
+
             // arrivals
+            // A directed burst waits until every plane may present a cell.
+            burst_ready = scenario >= 4 && cycle % burst_period == 0 && arrivals_on;
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if ((arrival_valid[pl] && !taken_last[pl]) ||
+                    (arrival_valid[pl] ? cycle + GATHER - 1 : valid_at[pl]) + burst_delay > cycle)
+                    burst_ready = 1'b0;
+            if (burst_ready && scenario == 9)
+                burst_delay = ($random(seed) & 32'h7FFF_FFFF) % 10;
             for (pl = 0; pl < 4; pl = pl + 1) begin
                 if (arrival_valid[pl] && taken_last[pl]) begin
                     arrival_valid[pl] = 1'b0;
                     next_cell(pl, cycle + GATHER - 1);
                 end else if (!arrival_valid[pl]) begin
-                    if (cycle >= class_at[pl]) begin
+                    // a directed burst shows its classes in the cycle before it
+                    if (scenario >= 4 && (cycle + 1) % burst_period == 0)
+                        arrival_class[3*pl +: 3] = burst_class(pl, (cycle + 1) / burst_period);
+                    else if (scenario < 4 && cycle >= class_at[pl])
                         arrival_class[3*pl +: 3] = next_class[pl];
-                        if (cycle >= valid_at[pl] && !draining) begin
-                            arrival_valid[pl] = 1'b1;
-                            r = $random(seed);
-                            arrival_source[5*pl +: 5] = r[12:8];
-                            arrival_seq[16*pl +: 16] = r[31:16];
-                        end
+                    if (scenario >= 4 ? burst_ready : cycle >= class_at[pl] && cycle >= valid_at[pl] && !draining) begin
+                        arrival_valid[pl] = 1'b1;
+                        r = $random(seed);
+                        arrival_source[5*pl +: 5] = r[12:8];
+                        arrival_seq[16*pl +: 16] = r[31:16];
                     end
                 end
             end
@@ -236,26 +543,43 @@ module tb_admit;
             departure_class = departure_next_class;
             departure_pointer = departure_next_pointer;
             departure_next_valid = 1'b0;
-            if (stored > (departure_valid ? 1 : 0) && !stall_departures && !departure_block &&
-                (draining || ($random(seed) & 32'h7FFF_FFFF) % 100 < departure_percent)) begin
+            wanted_class = -1;
+            if (scenario >= 4 && departure_mode == 3 && (cycle + 1) % burst_period < 4)
+                wanted_class = arrival_class[3*((priority_pointer + 1) % 4) +: 3];
+            if (scenario >= 4)
+                depart_now = stored > (departure_valid ? 1 : 0) && !departure_block &&
+                             (departure_mode == 2 || wanted_class >= 0 ||
+                              (departure_mode == 1 && ($random(seed) & 32'h7FFF_FFFF) % 100 < directed_percent));
+            else
+                depart_now = stored > (departure_valid ? 1 : 0) && !stall_departures && !departure_block &&
+                             (draining || ($random(seed) & 32'h7FFF_FFFF) % 100 < departure_percent);
+            if (depart_now) begin
                 tries = 0;
                 pick = ($random(seed) & 32'h7FFF_FFFF) % 3072;
-                while ((!in_use[pick] || leaving[pick]) && tries < 4096) begin
+                while ((!in_use[pick] || leaving[pick] || (wanted_class >= 0 && stored_class[pick] != wanted_class)) &&
+                       tries < 4096) begin
                     pick = pick + 1;
                     tries = tries + 1;
                     if (pick >= 3072) pick = 0;
                 end
-                if (tries == 4096) fail("scoreboard holds no cell");
-                departure_next_valid = 1'b1;
-                departure_next_pointer = pick;
-                departure_next_class = stored_class[pick];
-                leaving[pick] = 1'b1;
+                // a departure of one class may find none of it left
+                if (tries == 4096 && wanted_class < 0) fail("scoreboard holds no cell");
+                if (tries < 4096 || wanted_class < 0) begin
+                    departure_next_valid = 1'b1;
+                    departure_next_pointer = pick;
+                    departure_next_class = stored_class[pick];
+                    leaving[pick] = 1'b1;
+                end
             end
 
             // register writes, at least WRITE_GAP cycles apart: P falls to zero under a used
             // pool and a G rise waits for the pool to drain, so the buffer is all reserve
             config_write = 1'b0;
-            if (scenario == 2 && cycle < 17 * WRITE_GAP && cycle % WRITE_GAP == 0) begin
+            if (scenario >= 4) begin
+                config_write = round_write;
+                config_field = round_field;
+                config_value = round_value;
+            end else if (scenario == 2 && cycle < 17 * WRITE_GAP && cycle % WRITE_GAP == 0) begin
                 // P and H fall to zero, then every G rises to an eighth of the memory
                 config_write = 1'b1;
                 config_field = cycle / WRITE_GAP < 9 ? 5'd16 - cycle / WRITE_GAP : cycle / WRITE_GAP - 9;
@@ -317,7 +641,7 @@ module tb_admit;
             end
             if (config_write)
                 last_write = cycle;
-            if (!draining && scenario != 3 && ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
+            if (!draining && scenario < 3 && ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
                 r = $random(seed);
                 case (r[1:0])
                     2'd0: alpha_shift[4*r[4:2] +: 4] = r[8] ? 0 : (r[7:5] > 3'd3 ? -$signed({1'b0, r[7:5]}) : r[7:5]);
@@ -347,6 +671,81 @@ module tb_admit;
                     target_valid, target_pointer,
                     xoff, use_reserve, use_pool, use_headroom, pool_total, config_pending,
                     config_effective, config_refused);
+        end
+    endtask
+
+    // DIRECTED RESULTS
+    // Every directed scenario must reach its boundaries, or the run fails.
+    task require;
+        input integer count;
+        input [8*60-1:0] what;
+        begin
+            if (count == 0) fail({what, " not reached"});
+        end
+    endtask
+
+    task report_class;
+        input integer index;
+        begin
+            $display("class %0d at alpha shift %0d: pool admissions %0d, refusals after the reserve %0d, pool limit reached %0d times, reopened %0d times",
+                     index, $signed(alpha_shift[4*index +: 4]), class_region[4*index + 1],
+                     class_region[4*index + 2] + class_region[4*index + 3],
+                     class_cross[16*index + 4 + 2] + class_cross[16*index + 4 + 3],
+                     class_cross[16*index + 8 + 1] + class_cross[16*index + 12 + 1]);
+            require(class_cross[16*index + 4 + 2] + class_cross[16*index + 4 + 3], "pool limit");
+            require(class_cross[16*index + 8 + 1] + class_cross[16*index + 12 + 1], "pool reopened");
+        end
+    endtask
+
+    task report_directed;
+        begin
+            case (scenario)
+                4: begin
+                    $display("within a burst of one class: reserve to pool %0d, pool to headroom %0d, headroom to drop %0d, pool to drop %0d",
+                             burst_cross[1], burst_cross[6], burst_cross[11], burst_cross[7]);
+                    require(burst_cross[1], "reserve to pool in a burst");
+                    require(burst_cross[6], "pool to headroom in a burst");
+                    require(burst_cross[11], "headroom to drop in a burst");
+                    require(burst_cross[7], "pool to drop in a burst");
+                end
+                5: begin
+                    report_class(1);
+                    report_class(6);
+                    report_class(5);
+                    report_class(2);
+                end
+                6: begin
+                    $display("decisions with P at zero: reserve %0d, pool %0d, headroom %0d, drop %0d; %0d of them with pool cells held",
+                             zero_pool[0], zero_pool[1], zero_pool[2], zero_pool[3], zero_pool_used);
+                    require(zero_pool[0], "reserve admission with P at zero");
+                    require(zero_pool[2], "headroom admission with P at zero");
+                    require(zero_pool[3], "drop with P at zero");
+                    require(zero_pool_used, "decision with P at zero under a used pool");
+                end
+                7: begin
+                    $display("decisions of a class with G at zero: reserve %0d, pool %0d, headroom %0d, drop %0d; G fell to zero under reserve use %0d times",
+                             zero_reserve[0], zero_reserve[1], zero_reserve[2], zero_reserve[3], reserve_to_pool);
+                    require(zero_reserve[1], "pool admission with G at zero");
+                    require(zero_reserve[2], "headroom admission with G at zero");
+                    require(zero_reserve[3], "drop with G at zero");
+                    require(reserve_to_pool, "G falling to zero under reserve use");
+                end
+                8: begin
+                    $display("decisions with a departure of their class: reserve %0d, pool %0d, headroom %0d, drop %0d; %0d into a region full at the start of the cycle",
+                             same_departure[0], same_departure[1], same_departure[2], same_departure[3],
+                             same_departure_full);
+                    require(same_departure[0], "reserve admission beside a departure of its class");
+                    require(same_departure[2], "headroom admission beside a departure of its class");
+                    require(same_departure_full, "admission into a region full at the cycle start");
+                end
+                9: begin
+                    $display("register writes in a burst of four, by its arrivals decided before: 0: %0d, 1: %0d, 2: %0d, 3: %0d",
+                             writes_in_burst[0], writes_in_burst[1], writes_in_burst[2], writes_in_burst[3]);
+                    for (s = 0; s < 4; s = s + 1)
+                        require(writes_in_burst[s], "write in every cycle of a burst");
+                end
+                default: ;
+            endcase
         end
     endtask
 
@@ -384,14 +783,35 @@ module tb_admit;
             next_cell(s, 1 + s);
             class_shown[s] = 3'd0;
         end
-        for (s = 0; s < 8; s = s + 1)
+        for (s = 0; s < 8; s = s + 1) begin
             stored_by_class[s] = 0;
+            last_region[s] = -1;
+            previous_G[s] = 64;
+            previous_g[s] = 0;
+        end
+        for (s = 0; s < 4; s = s + 1) begin
+            deferred_for[s] = 0;
+            presented_at[s] = -1;
+            last_take[s] = -100;
+            writes_in_burst[s] = 0;
+            zero_pool[s] = 0;
+            zero_reserve[s] = 0;
+            same_departure[s] = 0;
+        end
+        for (s = 0; s < 128; s = s + 1) begin
+            if (s < 16) burst_cross[s] = 0;
+            if (s < 32) class_region[s] = 0;
+            class_cross[s] = 0;
+        end
+        if (scenario >= 4)
+            round_length = scenario == 4 ? 400 : scenario == 5 ? 2400 : scenario == 8 ? 600 :
+                           scenario == 9 ? 2000 : 1200;
 
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
         next_inputs;
 
-        while (cycle < cycles || (stored != 0 && cycle < cycles + 4000) || drain_wait < 12) begin
+        while (cycle < cycles || (stored != 0 && cycle < cycles + 4000) || (drain_wait < 12 && cycle < cycles + 4012)) begin
             if (cycle == cycles) draining = 1'b1;
             if (draining && stored == 0) drain_wait = drain_wait + 1;
             // a stretch without departures and with the widest pool share lets
@@ -407,6 +827,7 @@ module tb_admit;
             #1;
             check_state;
             check_decisions;
+            track_decisions;
             if (dump) dump_cycle;
             taken_last = arrival_taken;
             hold_last = admission_hold;
@@ -426,10 +847,6 @@ module tb_admit;
                 end else if (arrival_taken[pl]) begin
                     dropped_count = dropped_count + 1;
                     region_count[3] = region_count[3] + 1;
-                end else if (arrival_valid[pl] && admission_hold) begin
-                    hold_count = hold_count + 1;
-                end else if (arrival_valid[pl]) begin
-                    wait_count = wait_count + 1;
                 end
             end
             if (departure_valid) begin
@@ -444,6 +861,7 @@ module tb_admit;
             if (config_pending != 17'd0) pending_cycles = pending_cycles + 1;
             if (dut.configuration.hold_count == 4'd1) holds = holds + 1;
             cycle = cycle + 1;
+            priority_pointer = priority_pointer + 2'd1;
             #1 next_inputs;
         end
 
@@ -458,11 +876,14 @@ module tb_admit;
             fail("free lists do not hold every pointer after the drain");
         end
 
-        $display("cycles %0d admitted %0d (reserve %0d pool %0d headroom %0d) dropped %0d waits %0d holds %0d departed %0d",
+        $display("cycles %0d admitted %0d (reserve %0d pool %0d headroom %0d) dropped %0d target waits %0d deferred %0d holds %0d departed %0d",
                  cycle, admitted_count, region_count[0], region_count[1], region_count[2],
-                 dropped_count, wait_count, hold_count, departed_count);
+                 dropped_count, wait_count, deferred_count, hold_count, departed_count);
         $display("xoff cycles %0d, admission holds %0d, refused writes %0d, cycles with a pending rise %0d",
                  xoff_cycles, holds, refused_count, pending_cycles);
+        $display("longest deferral %0d cycles, %0d arrivals not decided within three, bursts of four %0d (%0d of one class)",
+                 deferred_longest, late_count, bursts, bursts_one_class);
+        report_directed;
         if (dump) $fclose(dump_file);
         if (errors == 0) $display("PASS tb_admit seed %0d", first_seed);
         else $display("FAIL tb_admit seed %0d: %0d errors", first_seed, errors);
