@@ -42,6 +42,16 @@ module admit_class #(
     output wire        pool_clear
 );
 
+    // LOCAL RESET
+    // A reset register for each class, so the shared reset net reaches only these. The keep
+    // stops synthesis from merging the copies. Nothing moves the class state in the first
+    // cycle after a reset, because no arrival is presented and no plane holds a target.
+    reg         rst_local;
+
+    (* keep *)
+    always @(posedge clk)
+        rst_local <= rst;
+
     // STEPS
     // A pool admission or departure of another class moves the margin by the large step,
     // one of the class itself by both steps (2^|a| + 1).
@@ -117,7 +127,7 @@ module admit_class #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_local) begin
             margin_after_none <= 20'sd2399;
             margin_after_other <= 20'sd2399;
             margin_after_own <= 20'sd2399;

@@ -52,27 +52,34 @@ module class_queues (
     // Without a hold a waiting discard takes the next departure, so one entry
     // would do. An admission hold stops departures for eight cycles while the
     // reorder engine keeps discarding, so the queue holds 32.
+    // The head entry is kept in a register of its own, because the class of the next
+    // departure reaches every class of admission within the cycle.
     reg  [14:0] discard_memory [0:31];        // {class, pointer}
     reg  [4:0]  discard_write, discard_read;
     reg  [5:0]  discard_count;
-    wire        discard_waiting = discard_count != 6'd0;
-    wire [2:0]  discard_waiting_class = discard_memory[discard_read][14:12];
-    wire [11:0] discard_waiting_pointer = discard_memory[discard_read][11:0];
+    reg  [14:0] discard_head;
+    reg         discard_waiting;
+    wire [2:0]  discard_waiting_class = discard_head[14:12];
+    wire [11:0] discard_waiting_pointer = discard_head[11:0];
     wire        discard_go = discard_waiting && !departure_block;
+    wire [4:0]  discard_read_next = discard_read + {4'd0, discard_go};
+    wire [5:0]  discard_left = discard_count - {5'd0, discard_go};
 
     always @(posedge clk) begin
         if (discard_valid)
             discard_memory[discard_write] <= {discard_class, discard_pointer};
+        discard_head <= discard_left == 6'd0 ? {discard_class, discard_pointer} : discard_memory[discard_read_next];
         if (rst) begin
             discard_write <= 5'd0;
             discard_read <= 5'd0;
             discard_count <= 6'd0;
+            discard_waiting <= 1'b0;
         end else begin
             if (discard_valid)
                 discard_write <= discard_write + 5'd1;
-            if (discard_go)
-                discard_read <= discard_read + 5'd1;
-            discard_count <= discard_count + {5'd0, discard_valid} - {5'd0, discard_go};
+            discard_read <= discard_read_next;
+            discard_count <= discard_left + {5'd0, discard_valid};
+            discard_waiting <= discard_left != 6'd0 || discard_valid;
         end
     end
 
