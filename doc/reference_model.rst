@@ -21,9 +21,9 @@ model runs at about 19,000 cycles a second.
 What the model covers
 ---------------------
 
-* Admission of four arrivals and one departure per cycle in the order of the
-  specification, with reserve, pool, headroom, drops counted by class and by
-  source, and lossless loss.
+* Admission of one arrival and one departure per cycle in the order of the
+  specification, against the exact pool margin, with reserve, pool, headroom,
+  drops counted by class and by source, and lossless loss.
 * Bank choice with one FIFO free list per bank, the four registered targets,
   the handover of an idle plane's target to a waiting plane and the free
   latency, so arrivals that wait for a target are bit-exact.
@@ -136,10 +136,9 @@ The model takes these rules where the specification does not fix one.
 * For the target handover, a plane presented no arrival when its assembly
   register offered no cell in the cycle. A plane whose cell was dropped
   presented one and keeps its target. A plane whose cell was admitted has
-  used its target and has none to give. The waiting planes take over in
-  order 0 to 3, not in the rotating admission order, and a waiting plane
-  takes a handed-over target even when the scan would have found a free
-  bank.
+  used its target and has none to give. Only the decided arrival can wait
+  for a target, so at most one plane takes a target over in a cycle, and it
+  takes it even when the scan would have found a free bank.
 * A lossless loss from a late or overrun discard is counted in the cycle the
   discard appears in R5, with the lossless bit in force in that cycle. A
   dropped arrival was counted at admission, and its discarded hole counts

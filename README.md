@@ -99,10 +99,10 @@ the release commit with records and documents added, with an empty home in
 | Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 45725b4 |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
-| Reference model | bit-exact model of `core` with the admission hold, the charged pool test, XOFF on the exact pool margin, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 197 unit tests pass, trace replay with a planted mismatch caught | release run |
+| Reference model | bit-exact model of `core` with one admission decision a cycle against the exact pool margin, the admission hold and its spacing after a hold, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 287 unit tests pass, trace replay with a planted mismatch caught | CI on e1c269a |
 | Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | charged pool test read two cycles late from twelve registered compares per class, XOFF from five exact rows per class; equal to the model cycle by cycle on four unit bench seeds; alone 69.1 to 72.0 MHz against 120, 13,208 LUT4 and 2,567 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | release run |
+| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; class state registered for every outcome of the last decision, so each test is a sign bit; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone ADMIT_OOC_FIGURES (`runs/admit-ooc`) | ADMIT_OOC_COMMIT |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered; equal to the model; alone 123.3 to 127.1 MHz against 120 (`runs/queues-ooc`) | release run |
@@ -255,13 +255,14 @@ Each entry gives its reason. Targets stay as the specification sets them.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report
     and `make crossings` cannot see these crossings, nor the lock inputs of
     the reset synchronizers (`runs/hold-crossings`).
-21. The specification bounds an arrival's issue wait at six cycles, but when
-    the scanner or the pending queue issues a context in the cycle that
-    admission decides four arrivals of it (cycle *a*), the model issues them
-    in *a* + 2, *a* + 4, *a* + 6 and *a* + 8. The last then reaches R4 12
-    cycles after its admission, one more than the gap timer's 11-cycle
-    stamp lag. This was seen in a scratch run of the model. The unit bench
-    holds the engine equal to the model, and neither was changed.
+21. Admission decides one arrival a cycle (review finding R17). The
+    requirement that the arrivals and the departure of one cycle see each
+    other's results within that cycle is therefore met only across cycles:
+    four arrivals presented together are decided in that cycle and the three
+    after it, each against the state left by every earlier decision. An
+    arrival waits up to three cycles for the pointer, and up to 11 with an
+    admission hold in the way. Four dependent decisions a cycle did not
+    reach 90 MHz in five versions (known issue 1).
 22. In `make model-selftest` the variant `msg_no_clamp` can stop on a
     deadlock before its own assertion, because the verifier's three threads
     search in no fixed order. Of two runs of the whole self-test, one failed
@@ -289,25 +290,17 @@ Each entry gives its reason. Targets stay as the specification sets them.
 26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
     empty and its pool margin is positive, with no hysteresis, because the
     reserve clause of the clear rule then always holds.
-27. The admission unit bench decides at pool limits on three of its four
-    seeds: seeds 1, 2 and 4 refuse 566, 88 and 409 pool arrivals, seed 3
-    none. Only one decision of the four seeds depends on an earlier arrival
-    that was charged without taking a pool cell, so the RTL's count of
-    earlier candidates is compared with the model in few cases; the model
-    tests cover that rule with four directed cases. A planted charged
-    compare that passes at equality is caught by seed 4 (`make
-    admit-selftest`). The top-level oversubscription and rates cases decide
-    thousands of arrivals at pool limits and match the model, mostly at the
-    reset pool factor (the `r12` case gives one class alpha 8).
-28. The pool test is the charged one of the specification, not the exact
-    `p[c] < alpha[c] * F`. It never admits past the exact limit, but it can
-    refuse a class's last thirteen pool admissions before that limit (five
-    at the specified arrival spacing) while other classes' arrivals are
-    charged or pool cells leave, and a class whose limit is a few cells can
-    lose its whole share while others fill the pool. The requirement that
-    admission see the results of the other decisions within the cycle is
-    met for the cycle's arrivals only as a charge at their largest cost, and
-    the departures of the last two cycles are seen late; XOFF and the
-    occupancy counters see every result of the cycle exactly.
-29. The admission unit bench now runs four seeds, about 4 to 8 minutes of
-    the suite depending on the machine's load.
+27. The receive-path bound `C_rx` of the headroom sizing is not derived
+    for a cell that meets an admission hold, which can take 26 cycles from
+    its crossing FIFO to its decision, and no testbench asserts a bound from
+    the pins to the decision. Model runs of a train of holds released by one
+    write kept the headroom mark at 33 to 35 against 38 (review finding
+    R18, `tests/model/test_hold_train.py`). A write buffered during such a
+    train can still start a hold one cycle after the last.
+28. The trace writes `dP=wait` both for an arrival that waits for a target
+    and for one behind the arrival decided in its cycle. Only the first is
+    counted in the `wait` counter, which the top-level recorder takes from
+    the unit's own wait flag.
+29. The admission unit bench runs ten seeds, four random and six directed,
+    in about two minutes of the suite. The coverage runs of the unit pass
+    only a seed, so they use the first scenario alone.
