@@ -718,21 +718,23 @@ Requests that meet
      - cannot occur, a transaction has one command. A write reaches its
        register at most five ``core`` cycles after its last SCK edge, before
        any later transaction can sample it
-   * - several arrivals of one class in one cycle
-     - admission decides them in the order of the specification. Every drop
-       of the cycle is counted in the class counter, the lossless-loss counter
-       and its source counter, and their order is free
+   * - several arrivals in one cycle
+     - admission decides one a cycle, the first from the rotating pointer,
+       and the others are presented again, so arrivals presented together
+       are decided in consecutive cycles. Every drop is counted in the class
+       counter, the lossless-loss counter and its source counter
    * - a write of ``G``, ``H`` or ``P`` and the pending rule
      - one strobe per write reaches the admission unit one cycle after the
        bus write, in the order written, and requests an admission hold. A
        fall is read back as the effective value from the end of hold cycle 2,
        a refusal sets ``CONFIG_STATUS`` then, and a rise sets its pending bit
        then. A pending rise clears its bit and shows its value from the end
-       of cycle 5 of the hold in which it applies
+       of cycle 5 of the hold in which it applies. A hold for a pending rise
+       alone starts at the earliest eight cycles after the previous hold
    * - a write of ``G``, ``H`` or ``P`` and an arrival
-     - an arrival presented in the strobe's cycle is decided with the old
+     - an arrival decided in the strobe's cycle is decided with the old
        values. Arrivals presented in the eight hold cycles wait, and those
-       from the cycle after the hold are decided with the new values
+       decided from the cycle after the hold are decided with the new values
    * - a write of ``G``, ``H`` or ``P`` and a departure
      - the departure of the cycle after the strobe applies before the write.
        No departure takes place in the next eight cycles
