@@ -102,7 +102,7 @@ the release commit with records and documents added, with an empty home in
 | Reference model | bit-exact model of `core` with one admission decision a cycle against the exact pool margin, the admission hold and its spacing after a hold, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 287 unit tests pass, trace replay with a planted mismatch caught | CI on e1c269a |
 | Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; class state registered for every outcome of the last decision, so each test is a sign bit; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone ADMIT_OOC_FIGURES (`runs/admit-ooc`) | ADMIT_OOC_COMMIT |
+| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; class state registered for every outcome of the last decision, so each test is a sign bit; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 84.2 to 90.1 MHz against 120, 9,409 LUT4 and 2,606 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | e1c269a |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered; equal to the model; alone 123.3 to 127.1 MHz against 120 (`runs/queues-ooc`) | release run |

@@ -1,6 +1,81 @@
 # Admission unit, out-of-context timing
 
-The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_margin.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_class.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+
+## One decision a cycle
+
+**The unit decides one arrival a cycle and is a quarter faster, and still misses
+120 MHz.** The specification now decides only the first arrival from the rotating
+pointer in each cycle, against the exact margin (review finding R17). Every class
+keeps its reserve room, pool margin, headroom room and headroom use, each less one, in
+a register for every outcome of the last decision (`admit_class`), so a decision reads
+sign bits and only selects. The sums for the next cycle are formed from the selected
+value in parallel and chosen first by the next departure and last by the decision.
+At commit e1c269a the unit synthesizes to 9,409 LUT4, 2,606 CCU2C and 5,703 flip-flops
+and routes at 84.2 to 90.1 MHz. It is equal to the model on ten unit bench seeds.
+
+| version | LUT4 | CCU2C | FF | seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|
+| charged test, four decisions a cycle (7db155e) | 13,208 | 2,567 | 5,321 | 72.03 / 69.12 / 71.05 |
+| one decision a cycle, class values updated behind the decision | 7,556 | 2,472 | 4,330 | 74.86 / 71.77 / 68.51 |
+| class values registered for every outcome, next departure selected after the sums | 9,517 | 2,604 | 5,123 | 85.44 / 88.42 / 89.06 |
+| hold values registered, next departure decoded in each class (6374fb8) | 9,605 | 2,600 | 5,691 | 87.47 / 84.91 / 90.61 |
+| rise check spaced after a hold (eb01101) | 9,411 | 2,608 | 5,695 | 88.53 / 88.58 / 85.40 |
+| a reset register for each class (e1c269a) | 9,409 | 2,606 | 5,703 | 84.22 / 90.12 / 89.47 |
+
+The first three rows are uncommitted steps, each run once on seeds 1 to 3 side by side.
+The estimate of the architecture plan was about 9,000 LUTs for the unit (review finding
+R15).
+
+### What the steps found
+
+- Four decisions a cycle needed compare bits for every pattern of earlier decisions. One
+  decision needs only the sign bits of the decided class, so the unit lost 5,600 LUT4.
+- Updating the 20-bit margins behind the decision put the late decision on 60 select
+  inputs a class and two carry chains behind it (68.5 to 74.9 MHz). Registering the value
+  for each outcome moves the carry chains in front of the decision, which then drives
+  only the five sign bits a class and XOFF.
+- The next departure's class selected a constant in front of the adders. Forming every
+  sum and selecting after them took a carry chain off that path.
+- The values of a hold were formed and loaded in the same cycle, which put the pool size
+  through two carry chains into the class registers. They are now registered in hold
+  cycle 6 and loaded at the end of hold cycle 7.
+- The spread of the unit is what is left. Routing is 75 to 82 % of the worst paths, with
+  hops of 1 to 2 ns across about 60 columns.
+
+### Worst paths
+
+```
+seed 1: from departure_class_q to unit.classes[1].state.pool_open
+        11.87 ns: 2.22 ns logic, 9.65 ns routing; 8 LUT levels, 2 wide-mux stages, 0 carry chains
+seed 2: from unit.targets.free_list[3].list.memory.0.0 to unit.targets.bank_address
+        11.10 ns: 5.72 ns logic, 5.38 ns routing; 7 LUT levels, 1 wide-mux stages, 0 carry chains
+seed 3: from unit.configuration.committed to unit.departure_block
+        11.18 ns: 2.78 ns logic, 8.40 ns routing; 7 LUT levels, 1 wide-mux stages, 1 carry chains
+```
+
+Seed 1 runs from this cycle's departure through the region of the next one into a class's
+pool sign bit. Seed 2 runs from a free list's block RAM through the target pointers into
+the registered bank address, a path of the targets unchanged since the release, which the
+slower loop hid. Seed 3 runs from the committed sum through the rise check into the hold
+start.
+
+![placement of e1c269a, seed 1](placement.png)
+
+The picture shows e1c269a on seed 1, drawn by `plot_placement.py`: 16,091 logic cells and
+5,703 flip-flops.
+
+### What failed or was not checked
+
+- 120 MHz is missed on every seed. In the device `core` routes at 57.4 to 64.7 MHz
+  (`runs/full-device-11`, 6374fb8).
+- The per-source caps were not built. With one decision a cycle a per-source margin is
+  one more sign bit of the decided arrival, read a cycle ahead for the first two planes
+  from the pointer, since a take removes at most one plane; by that argument it is two
+  RAM reads and a forwarding compare, well inside a tenth of the unit, but it was not
+  synthesized.
+- The static placer was not run on these versions.
+
 
 ## Charged pool test
 
