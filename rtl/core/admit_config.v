@@ -43,7 +43,7 @@ module admit_config (
     // values loaded by the rebuild
     output reg  [8*20-1:0]  rebuild_margin,
     output reg  [8*13-1:0]  rebuild_room,
-    output reg  [8*13-1:0]  rebuild_room_hyst,
+    output wire [8*13-1:0]  rebuild_room_hyst,
     output reg  [8*13-1:0]  rebuild_headroom,
     output reg  [8*12-1:0]  rebuild_used,
 
@@ -527,13 +527,25 @@ module admit_config (
         end
     end
 
+    // The hysteresis floor is registered apart and subtracted in hold cycle 7, because the
+    // applied hysteresis fans out across the unit.
+    reg  [11:0] floor_held [0:7];
+
+    genvar floor_index;
+    generate
+        for (floor_index = 0; floor_index < 8; floor_index = floor_index + 1) begin : room_hyst
+            assign rebuild_room_hyst[13*floor_index +: 13] = rebuild_room[13*floor_index +: 13] -
+                                                             {1'b0, floor_held[floor_index]};
+        end
+    endgenerate
+
     always @(posedge clk) begin : rebuild_values
         integer cc;
         if (hold_count == 4'd6)
             for (cc = 0; cc < 8; cc = cc + 1) begin
                 rebuild_margin[20*cc +: 20] <= free_shifted[cc] - pool_shifted[cc];
                 rebuild_room[13*cc +: 13] <= reserve_room[cc];
-                rebuild_room_hyst[13*cc +: 13] <= reserve_room[cc] - {1'b0, hyst_floor[cc]};
+                floor_held[cc] <= hyst_floor[cc];
                 rebuild_headroom[13*cc +: 13] <= {1'b0, H[cc]} - {1'b0, h_base[cc]};
                 rebuild_used[12*cc +: 12] <= h_base[cc];
             end
