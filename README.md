@@ -120,32 +120,23 @@ the release commit with records and documents added, with an empty home in
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. Admission routes at 69.1 to 72.0 MHz alone on
-   seeds 1 to 3 against 120 MHz (65.3 to 69.2 with `--placer static`),
-   13,208 LUT4 and 2,567 CCU2C against an estimate of about 9,000 LUTs
-   (review finding R15, `runs/admit-ooc`). Three attempts on the exact pool
-   test (the planned registered compare grid, registered bank pops,
-   thermometer margins) reached 48.7 to 54.0 MHz at 22,700 to 24,000 LUT4,
-   because four dependent decisions a cycle against the exact margin of any
-   of eight classes need compare bits for every pattern of earlier
-   admissions, formed for every outcome. The fourth attempt changed the
-   specification to a charged pool test (review finding R16), which halved
-   the unit. What is left is routing: 10 to 11 ns of 14 ns on the worst
-   paths, which run from the arrival pattern through the four decisions to
-   XOFF, the targets and the next cycle's slot tables, and from the rise
-   check into the hold start. XOFF from the charged test as well gave 67.4
-   MHz on an earlier step but pulses pause on other classes' admissions, so
-   XOFF keeps the exact margin. In the release run `core` routes at 52.9 to
-   57.3 MHz. The scheduler's choice is now registered (`runs/queues-ooc`),
-   which removed the class queues from the worst paths of the ninth run, and
-   every seed's worst path now starts at a receive crossing FIFO's output
-   and runs through admission's four decisions (17.5 to 18.9 ns, 2.9 to
-   4.4 ns of it on the arrival net from the FIFO to admission). The next
-   steps are a register stage between the crossing FIFOs and admission, which
-   changes the FIFOs' read handshake, a floorplan region for the decision
-   logic and the slot tables, and a register between the rise check and the
-   hold start, which moves the rise check one cycle later in the
-   specification.
+1. `core` misses 90 MHz. In the eleventh device run it routes at 57.4 to
+   64.7 MHz on seeds 1 to 4 (`runs/full-device-11`, 6374fb8), against 52.9
+   to 57.3 MHz in the release run. Admission now decides one arrival a cycle
+   against the exact margin (review finding R17, known issue 21) and reaches
+   84.2 to 90.1 MHz alone against 120 MHz with 9,409 LUT4 and 2,606 CCU2C
+   (`runs/admit-ooc`, e1c269a). Five earlier versions with four decisions a
+   cycle reached 48.7 to 72.0 MHz alone: three on the exact pool test (the
+   planned registered compare grid, registered bank pops, thermometer
+   margins) and two on the charged test of review finding R16. Routing is 75
+   to 90 % of every worst path, because the unit spreads over about 60
+   columns alone and further in the device. The eleventh run's worst paths
+   run from the discard queue's memory through the next departure's class
+   into all eight classes, from one shared reset register into every class
+   register, and from the applied hysteresis into the values formed for a
+   hold. Commit e1c269a registers the discard queue's head and gives each
+   class its own reset register, and baa90e8 registers the hysteresis floor
+   apart (FD12_FD13_NOTE).
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
    both event queues are within 7 % of its worst. The device runs since the

@@ -162,6 +162,23 @@ PASS rates
 PASS top rates model rates.0: match: 186403 cycles, fields d tgt xoff rel skip dis dep, 26 counters
 ```
 
+## Rerun with one admission decision a cycle
+
+`make top-rates` was run on the RTL of e1c269a, where admission decides one
+arrival a cycle and the arrival ports are registered beside it, beside other
+jobs (300 s of simulation). The four planes deliver 3.750 to 3.751 Mcell/s
+each, the counts are unchanged, 8,594 lossy arrivals are dropped, and the
+trace matches the model:
+
+```
+RATE fabric_in 15.0010 Mcell/s over 1000.0 us: 15001 cells, pass at 14996 or more
+RATE line_out 7.5000 Mcell/s over 1000.0 us: 7500 cells, pass at 7499 or more
+PASS rates
+PASS top rates model rates.0: match: 186403 cycles, fields d tgt xoff rel skip dis dep, 26 counters
+```
+
+The planted rate faults were not run again.
+
 ## Not checked
 
 - The fabric count is taken where the plane models drive the pins. A cell
