@@ -77,7 +77,12 @@ second writer. The seed 1 figures above come from its log. `make sta-sdf` and th
 fail on it, so hold, crossings and edge clocks were checked on seeds 2 to 4
 only.
 
-HOLD_TABLE
+| check | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|
+| `make hold`, worst `core` slack at 0.30 ns skew | pass, 0.017 ns | pass, 0.059 ns | pass, 0.017 ns |
+| `make crossings`, 33 rows | pass | pass | pass |
+| line 47, `plane_up` outputs, bound 11.11 ns | 8.021 ns | 7.707 ns | 7.897 ns |
+| `make edge-clocks`, 5 edge clocks | pass | pass | pass |
 
 ## Not checked
 
