@@ -482,8 +482,10 @@ marked open and is also in the known issues of the README.
      - Model tests ``tests/model/test_exact_pool.py`` and
        ``test_serial_order.py`` (96 cases, four planted model faults each
        caught, pass); unit bench equal to the model on four seeds; top-level
-       smoke equal to the model. Out of context and full device: see
-       ``runs/admit-ooc`` and ``runs/full-device-11``
+       smoke and rates equal to the model. Out of context 84.2 to 90.1 MHz
+       against 120 (``runs/admit-ooc``), ``core`` 55.6 to 64.7 MHz against
+       90 in the device (``runs/full-device-11``, ``runs/full-device-12``):
+       the closure target of R9 stays open, listed
    * - R18
      - One falling write can make a pending rise fit in every hold that
        follows. With 13 rises pending, a write of ``H5 = 0`` gave 14 holds

@@ -80,6 +80,11 @@ did on single seeds of the tenth run and the release run; the receivers are
 not in a floorplan region. The device holds 56,809 logic cells. Hold and
 crossings were not run on this commit.
 
+![placement of baa90e8, seed 3](placement.png)
+
+The picture shows baa90e8 on seed 3 (62.6 MHz), drawn by
+`scripts/plot_placement.py`.
+
 
 ## Hold, crossings and edge clocks of e1c269a
 
