@@ -422,7 +422,7 @@ marked open and is also in the known issues of the README.
        registered compare grid 23,954 and 3,581, the thermometer version
        23,779 and 1,786). On the charged pool test (R16) it was 13,208 LUT4
        and 2,567 CCU2C, 1.5 times the estimate. With one decision a cycle
-       (R17, e1c269a) it is 9,409 LUT4, 2,606 CCU2C and 5,703 flip-flops,
+       (R17, 6a45793) it is 9,409 LUT4, 2,606 CCU2C and 5,703 flip-flops,
        about the restated estimate
    * - R16
      - The exact pool test needs, per slot and class, compare bits for every

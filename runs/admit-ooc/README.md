@@ -11,7 +11,7 @@ keeps its reserve room, pool margin, headroom room and headroom use, each less o
 a register for every outcome of the last decision (`admit_class`), so a decision reads
 sign bits and only selects. The sums for the next cycle are formed from the selected
 value in parallel and chosen first by the next departure and last by the decision.
-At commit e1c269a the unit synthesizes to 9,409 LUT4, 2,606 CCU2C and 5,703 flip-flops
+At commit 6a45793 the unit synthesizes to 9,409 LUT4, 2,606 CCU2C and 5,703 flip-flops
 and routes at 84.2 to 90.1 MHz. It is equal to the model on ten unit bench seeds.
 
 | version | LUT4 | CCU2C | FF | seeds 1 / 2 / 3 (MHz) |
@@ -19,9 +19,9 @@ and routes at 84.2 to 90.1 MHz. It is equal to the model on ten unit bench seeds
 | charged test, four decisions a cycle (7db155e) | 13,208 | 2,567 | 5,321 | 72.03 / 69.12 / 71.05 |
 | one decision a cycle, class values updated behind the decision | 7,556 | 2,472 | 4,330 | 74.86 / 71.77 / 68.51 |
 | class values registered for every outcome, next departure selected after the sums | 9,517 | 2,604 | 5,123 | 85.44 / 88.42 / 89.06 |
-| hold values registered, next departure decoded in each class (6374fb8) | 9,605 | 2,600 | 5,691 | 87.47 / 84.91 / 90.61 |
-| rise check spaced after a hold (eb01101) | 9,411 | 2,608 | 5,695 | 88.53 / 88.58 / 85.40 |
-| a reset register for each class (e1c269a) | 9,409 | 2,606 | 5,703 | 84.22 / 90.12 / 89.47 |
+| hold values registered, next departure decoded in each class (e23d185) | 9,605 | 2,600 | 5,691 | 87.47 / 84.91 / 90.61 |
+| rise check spaced after a hold (8af65ad) | 9,411 | 2,608 | 5,695 | 88.53 / 88.58 / 85.40 |
+| a reset register for each class (6a45793) | 9,409 | 2,606 | 5,703 | 84.22 / 90.12 / 89.47 |
 
 The first three rows are uncommitted steps, each run once on seeds 1 to 3 side by side.
 The estimate of the architecture plan was about 9,000 LUTs for the unit (review finding
@@ -60,15 +60,15 @@ the registered bank address, a path of the targets unchanged since the release, 
 slower loop hid. Seed 3 runs from the committed sum through the rise check into the hold
 start.
 
-![placement of e1c269a, seed 1](placement.png)
+![placement of 6a45793, seed 1](placement.png)
 
-The picture shows e1c269a on seed 1, drawn by `plot_placement.py`: 16,091 logic cells and
+The picture shows 6a45793 on seed 1, drawn by `plot_placement.py`: 16,091 logic cells and
 5,703 flip-flops.
 
 ### What failed or was not checked
 
 - 120 MHz is missed on every seed. In the device `core` routes at 57.4 to 64.7 MHz
-  (`runs/full-device-11`, 6374fb8).
+  (`runs/full-device-11`, e23d185).
 - The per-source caps were not built. With one decision a cycle a per-source margin is
   one more sign bit of the decided arrival, read a cycle ahead for the first two planes
   from the pointer, since a take removes at most one plane; by that argument it is two

@@ -1,6 +1,6 @@
 # Eleventh full-device run: one admission decision a cycle
 
-This run places and routes the whole design at commit 6374fb8. Since the
+This run places and routes the whole design at commit e23d185. Since the
 release run (`runs/release-1.0`, 45725b4) admission decides one arrival a
 cycle against the exact pool margin instead of four against the charged one
 (review finding R17, `runs/admit-ooc`), and the arrival ports of `core` are
@@ -8,7 +8,7 @@ registered beside admission. In the release run every worst `core` path ran
 from a crossing FIFO's output through admission's four decisions, at 17.5 to
 18.9 ns.
 
-The run used a worktree of 6374fb8 with no changes: `make synth pack`, then
+The run used a worktree of e23d185 with no changes: `make synth pack`, then
 the four `record<n>/congestion.md` targets side by side (`make -j4`,
 `FLOW_RECORD_LIMIT=7200`, `--placer static`, router2, the recording options),
 then `make -k sta-sdf hold crossings edge-clocks STA_RECORD=n`. The machine
@@ -27,7 +27,7 @@ did. The logic shrinks by 4,700 cells.
 | 3 | 49 | 57.4 | 183.5 | 182.7 | 160.6 | 195.9 | 193.9 |
 | 4 | 54 | 62.5 | 199.0 | 163.5 | 159.1 | 150.9 | 169.2 |
 
-| | release run (45725b4) | this run (6374fb8) |
+| | release run (45725b4) | this run (e23d185) |
 |---|---|---|
 | `core` (90 MHz) | 52.9 to 57.3 | 57.4 to 64.7 |
 | `tx` (150 MHz) | 193.0 to 198.8 | 163.4 to 199.0 |
@@ -64,14 +64,14 @@ the decision loop that limits the unit alone. Three causes are left:
   is set four cycles before they are registered, but the path is timed in one
   cycle (seed 2).
 
-Commit e1c269a keeps the head of the discard queue in a register and gives
+Commit 6a45793 keeps the head of the discard queue in a register and gives
 every class a reset register of its own; the twelfth run covers it. The
 hysteresis path is not yet changed.
 
 ## Hold, crossings and edge clocks
 
 The routed netlist of seed 1 was damaged: its `routed.json` holds two
-overlapping writes. A first start of this run on c009803 had failed in
+overlapping writes. A first start of this run on 47b9bc7 had failed in
 synthesis a few minutes before, and we have not confirmed that it was the
 second writer. The seed 1 figures above come from its log. `make sta-sdf` and the crossing check
 fail on it, so hold, crossings and edge clocks were checked on seeds 2 to 4
@@ -88,4 +88,4 @@ only.
 
 - `core` misses on every seed, so no strict run and no bitstream.
 - Seed 1's hold and crossings, for the reason above.
-- Commit e1c269a, in the twelfth run.
+- Commit 6a45793, in the twelfth run.

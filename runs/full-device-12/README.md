@@ -5,13 +5,13 @@ recording options of the eleventh (`runs/full-device-11`): `make synth pack`,
 the four `record<n>/congestion.md` targets with `make -j4`, `--placer static`
 and router2, then `make -k sta-sdf hold crossings edge-clocks STA_RECORD=n`.
 
-- e1c269a addresses two causes of the eleventh run. The head of the discard
+- 6a45793 addresses two causes of the eleventh run. The head of the discard
   queue is kept in a register, so the class of the next departure comes from
   flip-flops, and every class of admission has a reset register of its own,
   so the shared reset no longer reaches every class register over one net.
   It also brings the spacing of the rise check after a hold (review finding
   R18), which the eleventh run did not have.
-- baa90e8 adds the third: the hysteresis floor of the values formed for a
+- 5d26d46 adds the third: the hysteresis floor of the values formed for a
   hold is registered apart.
 
 Neither raised `core`. The paths that the changes aimed at are gone, and the
@@ -20,7 +20,7 @@ to 60 columns to reach all eight classes.
 
 ## Routing
 
-| seed | e1c269a core (90) | baa90e8 core (90) | e1c269a router2 iterations | e1c269a slowest other clock |
+| seed | 6a45793 core (90) | 5d26d46 core (90) | 6a45793 router2 iterations | 6a45793 slowest other clock |
 |---|---|---|---|---|
 | 1 | 55.7 | 56.4 | 39 | 168.9 (`tx`) |
 | 2 | 58.5 | 55.7 | 43 | 159.3 (rx2) |
@@ -30,14 +30,14 @@ to 60 columns to reach all eight classes.
 | `core` (90 MHz) | worst and best of four seeds |
 |---|---|
 | release run (45725b4) | 52.9 to 57.3 |
-| eleventh run (6374fb8) | 57.4 to 64.7 |
-| e1c269a | 55.7 to 61.7 |
-| baa90e8 | 55.6 to 62.6 |
+| eleventh run (e23d185) | 57.4 to 64.7 |
+| 6a45793 | 55.7 to 61.7 |
+| 5d26d46 | 55.6 to 62.6 |
 
-`tx` and all four planes meet 150 MHz on every seed of e1c269a. The device
+`tx` and all four planes meet 150 MHz on every seed of 6a45793. The device
 holds 57,424 logic cells (68 %).
 
-## Worst paths of e1c269a
+## Worst paths of 6a45793
 
 | seed | from | to | delay | routing |
 |---|---|---|---|---|
@@ -57,7 +57,7 @@ next step: the class state kept without the departure, with its sign bits
 registered for each departure the next cycle can bring, selected by the
 registered departure at the start of the cycle. It was not built here.
 
-## The run of baa90e8
+## The run of 5d26d46
 
 | seed | router2 iterations | core (90) | tx (150) | rx0 (150) | rx1 (150) | rx2 (150) | rx3 (150) |
 |---|---|---|---|---|---|---|---|
@@ -80,13 +80,13 @@ did on single seeds of the tenth run and the release run; the receivers are
 not in a floorplan region. The device holds 56,809 logic cells. Hold and
 crossings were not run on this commit.
 
-![placement of baa90e8, seed 3](placement.png)
+![placement of 5d26d46, seed 3](placement.png)
 
-The picture shows baa90e8 on seed 3 (62.6 MHz), drawn by
+The picture shows 5d26d46 on seed 3 (62.6 MHz), drawn by
 `scripts/plot_placement.py`.
 
 
-## Hold, crossings and edge clocks of e1c269a
+## Hold, crossings and edge clocks of 6a45793
 
 | check | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|

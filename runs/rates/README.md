@@ -164,7 +164,7 @@ PASS top rates model rates.0: match: 186403 cycles, fields d tgt xoff rel skip d
 
 ## Rerun with one admission decision a cycle
 
-`make top-rates` was run on the RTL of e1c269a, where admission decides one
+`make top-rates` was run on the RTL of 6a45793, where admission decides one
 arrival a cycle and the arrival ports are registered beside it, beside other
 jobs (300 s of simulation). The four planes deliver 3.750 to 3.751 Mcell/s
 each, the counts are unchanged, 8,594 lossy arrivals are dropped, and the
