@@ -93,8 +93,9 @@ other's results within it (known issue 21). Alone the unit reaches 84.2 to
 against 52.9 to 57.3 in the release run, still short of 90 MHz (known issue
 1). Rows marked with a later commit were rerun on it. The coverage, the
 netlist smoke test and the four-state run were not rerun since the release.
-`.ci/run` passed all 35 checks on a clean checkout of 5e38158, the RTL of the
-head of this branch, with an empty home in 21 minutes, beside two device runs.
+`.ci/run` passed all 35 checks on a clean checkout of 5e38158, which has the
+RTL, benches and tests of the later commits, with an empty home in 21 minutes,
+beside two device runs.
 
 | Area | State | Run, commit |
 |---|---|---|
