@@ -355,6 +355,23 @@ module admit (
         next_pool_any = |next_pool_own;
     end
 
+    // this cycle's departure, registered beside the classes
+    reg  [7:0]  depart_reserve_now, depart_pool_now, depart_headroom_now;
+    reg         depart_pool_any_now;
+
+    always @(posedge clk)
+        if (rst) begin
+            depart_reserve_now <= 8'd0;
+            depart_pool_now <= 8'd0;
+            depart_headroom_now <= 8'd0;
+            depart_pool_any_now <= 1'b0;
+        end else begin
+            depart_reserve_now <= next_reserve;
+            depart_pool_now <= next_pool_own;
+            depart_headroom_now <= next_headroom;
+            depart_pool_any_now <= next_pool_any;
+        end
+
     generate
         for (class_index = 0; class_index < 8; class_index = class_index + 1) begin : classes
             admit_class #(
@@ -371,10 +388,10 @@ module admit (
                 .load_room_hyst(rebuild_room_hyst[13*class_index +: 13]),
                 .load_headroom(rebuild_headroom[13*class_index +: 13]),
                 .load_used(rebuild_used[12*class_index +: 12]),
-                .next_pool_any(next_pool_any),
-                .next_pool_own(next_pool_own[class_index]),
-                .next_reserve(next_reserve[class_index]),
-                .next_headroom(next_headroom[class_index]),
+                .depart_pool_any(depart_pool_any_now),
+                .depart_pool_own(depart_pool_now[class_index]),
+                .depart_reserve(depart_reserve_now[class_index]),
+                .depart_headroom(depart_headroom_now[class_index]),
                 .pool_any(pool_any),
                 .pool_own(pool_admit[class_index]),
                 .reserve_admit(reserve_admit[class_index]),

@@ -17,11 +17,11 @@ module admit_class #(
     input  wire [12:0] load_headroom,       // H - h
     input  wire [11:0] load_used,           // h
 
-    // departure of the next cycle, known early
-    input  wire        next_pool_any,
-    input  wire        next_pool_own,
-    input  wire        next_reserve,
-    input  wire        next_headroom,
+    // departure of this cycle, registered
+    input  wire        depart_pool_any,
+    input  wire        depart_pool_own,
+    input  wire        depart_reserve,
+    input  wire        depart_headroom,
 
     // decision of this cycle, late
     input  wire        pool_any,
@@ -30,9 +30,9 @@ module admit_class #(
     input  wire        headroom_admit,
 
     // at the start of this cycle, with its departure
-    output reg         room_open,
-    output reg         pool_open,
-    output reg         headroom_open,
+    output wire        room_open,
+    output wire        pool_open,
+    output wire        headroom_open,
 
     // pause terms after this cycle
     output wire        headroom_after,
@@ -71,15 +71,14 @@ module admit_class #(
     end
 
     // VALUES OF THIS CYCLE
-    // Each value is registered for every outcome of the last cycle's decision, less one, so
-    // the decision only picks a register and every test is a sign bit.
-    reg  signed [19:0] margin_after_none, margin_after_other, margin_after_own;
-    reg  signed [12:0] room_after_none, room_after_admit;
-    reg  signed [12:0] hyst_after_none, hyst_after_admit;
-    reg  signed [12:0] headroom_after_none, headroom_after_admit;
-    reg  signed [12:0] used_after_none, used_after_admit;
-    reg  [1:0]  pool_last;                  // 0 none, 1 another class, 2 own
-    reg         reserve_last, headroom_last;
+    // Each value is registered for every departure this cycle can bring, less one, so the
+    // departure only picks a register and every test is a sign bit. The departure is
+    // registered beside admission a cycle ahead.
+    reg  signed [19:0] margin_stay, margin_other_left, margin_own_left;
+    reg  signed [12:0] room_stay, room_left, hyst_stay, hyst_left;
+    reg  signed [12:0] headroom_stay, headroom_left, used_stay, used_left;
+    reg  [2:0]  pool_sign;                  // open for no pool departure, another's, its own
+    reg  [1:0]  room_sign, headroom_sign;   // open without and with its own departure
 
     reg  signed [19:0] margin_now;          // m - 1
     reg  signed [12:0] room_now;            // G - g - 1
@@ -88,22 +87,25 @@ module admit_class #(
     reg  signed [12:0] used_now;            // h - 1
 
     always @* begin
-        margin_now = pool_last == 2'd2 ? margin_after_own : pool_last == 2'd1 ? margin_after_other :
-                     margin_after_none;
-        room_now = reserve_last ? room_after_admit : room_after_none;
-        hyst_now = reserve_last ? hyst_after_admit : hyst_after_none;
-        headroom_now = headroom_last ? headroom_after_admit : headroom_after_none;
-        used_now = headroom_last ? used_after_admit : used_after_none;
+        margin_now = depart_pool_own ? margin_own_left : depart_pool_any ? margin_other_left : margin_stay;
+        room_now = depart_reserve ? room_left : room_stay;
+        hyst_now = depart_reserve ? hyst_left : hyst_stay;
+        headroom_now = depart_headroom ? headroom_left : headroom_stay;
+        used_now = depart_headroom ? used_left : used_stay;
     end
 
+    assign pool_open = depart_pool_own ? pool_sign[2] : depart_pool_any ? pool_sign[1] : pool_sign[0];
+    assign room_open = depart_reserve ? room_sign[1] : room_sign[0];
+    assign headroom_open = depart_headroom ? headroom_sign[1] : headroom_sign[0];
+
     // NEXT CYCLE
-    // Every sum the next departure and this decision can ask for is formed from the value of
-    // this cycle, so both only select: the departure first, the decision last.
+    // Every sum that this decision and the next departure can ask for is formed from the
+    // value of this cycle, and the decision selects, late, one for each departure.
     reg  signed [19:0] margin_up_large, margin_up_both, margin_up_own;
     reg  signed [19:0] margin_down_large, margin_down_both, margin_down_own;
-    reg  signed [19:0] margin_none, margin_other, margin_own;
-    reg  signed [12:0] room_none, room_admit, hyst_none, hyst_admit;
-    reg  signed [12:0] headroom_none, headroom_admit_next, used_none, used_admit;
+    reg  signed [19:0] margin_stay_next, margin_other_next, margin_own_next;
+    reg  signed [12:0] room_stay_next, room_left_next, hyst_stay_next, hyst_left_next;
+    reg  signed [12:0] headroom_stay_next, headroom_left_next, used_stay_next, used_left_next;
 
     always @* begin
         margin_up_large = margin_now + large_step;
@@ -112,75 +114,66 @@ module admit_class #(
         margin_down_large = margin_now - large_step;
         margin_down_both = margin_now - both_steps;
         margin_down_own = margin_now - own_step;
-        margin_none = next_pool_own ? margin_up_both : next_pool_any ? margin_up_large : margin_now;
-        margin_other = next_pool_own ? margin_up_own : next_pool_any ? margin_now : margin_down_large;
-        margin_own = next_pool_own ? margin_now : next_pool_any ? margin_down_own : margin_down_both;
+        margin_stay_next = pool_own ? margin_down_both : pool_any ? margin_down_large : margin_now;
+        margin_other_next = pool_own ? margin_down_own : pool_any ? margin_now : margin_up_large;
+        margin_own_next = pool_own ? margin_now : pool_any ? margin_up_own : margin_up_both;
 
-        room_none = next_reserve ? room_now + 13'sd1 : room_now;
-        room_admit = next_reserve ? room_now : room_now - 13'sd1;
-        hyst_none = next_reserve ? hyst_now + 13'sd1 : hyst_now;
-        hyst_admit = next_reserve ? hyst_now : hyst_now - 13'sd1;
-        headroom_none = next_headroom ? headroom_now + 13'sd1 : headroom_now;
-        headroom_admit_next = next_headroom ? headroom_now : headroom_now - 13'sd1;
-        used_none = next_headroom ? used_now - 13'sd1 : used_now;
-        used_admit = next_headroom ? used_now : used_now + 13'sd1;
+        room_stay_next = reserve_admit ? room_now - 13'sd1 : room_now;
+        room_left_next = reserve_admit ? room_now : room_now + 13'sd1;
+        hyst_stay_next = reserve_admit ? hyst_now - 13'sd1 : hyst_now;
+        hyst_left_next = reserve_admit ? hyst_now : hyst_now + 13'sd1;
+        headroom_stay_next = headroom_admit ? headroom_now - 13'sd1 : headroom_now;
+        headroom_left_next = headroom_admit ? headroom_now : headroom_now + 13'sd1;
+        used_stay_next = headroom_admit ? used_now + 13'sd1 : used_now;
+        used_left_next = headroom_admit ? used_now : used_now - 13'sd1;
     end
 
     always @(posedge clk) begin
         if (rst_local) begin
-            margin_after_none <= 20'sd2399;
-            margin_after_other <= 20'sd2399;
-            margin_after_own <= 20'sd2399;
-            room_after_none <= 13'sd63;
-            room_after_admit <= 13'sd63;
-            hyst_after_none <= 13'sd56;
-            hyst_after_admit <= 13'sd56;
-            headroom_after_none <= RESET_HEADROOM;
-            headroom_after_admit <= RESET_HEADROOM;
-            used_after_none <= -13'sd1;
-            used_after_admit <= -13'sd1;
-            pool_last <= 2'd0;
-            reserve_last <= 1'b0;
-            headroom_last <= 1'b0;
-            room_open <= 1'b1;
-            pool_open <= 1'b1;
-            headroom_open <= !RESET_HEADROOM[12];
+            margin_stay <= 20'sd2399;
+            margin_other_left <= 20'sd2399;
+            margin_own_left <= 20'sd2399;
+            room_stay <= 13'sd63;
+            room_left <= 13'sd63;
+            hyst_stay <= 13'sd56;
+            hyst_left <= 13'sd56;
+            headroom_stay <= RESET_HEADROOM;
+            headroom_left <= RESET_HEADROOM;
+            used_stay <= -13'sd1;
+            used_left <= -13'sd1;
+            pool_sign <= 3'b111;
+            room_sign <= 2'b11;
+            headroom_sign <= {2{!RESET_HEADROOM[12]}};
         end else if (load) begin
-            margin_after_none <= $signed(load_margin) - 20'sd1;
-            margin_after_other <= $signed(load_margin) - 20'sd1;
-            margin_after_own <= $signed(load_margin) - 20'sd1;
-            room_after_none <= $signed(load_room) - 13'sd1;
-            room_after_admit <= $signed(load_room) - 13'sd1;
-            hyst_after_none <= load_room_hyst;
-            hyst_after_admit <= load_room_hyst;
-            headroom_after_none <= $signed(load_headroom) - 13'sd1;
-            headroom_after_admit <= $signed(load_headroom) - 13'sd1;
-            used_after_none <= $signed({1'b0, load_used}) - 13'sd1;
-            used_after_admit <= $signed({1'b0, load_used}) - 13'sd1;
-            pool_last <= 2'd0;
-            reserve_last <= 1'b0;
-            headroom_last <= 1'b0;
-            room_open <= $signed(load_room) > 13'sd0;
-            pool_open <= $signed(load_margin) > 20'sd0;
-            headroom_open <= $signed(load_headroom) > 13'sd0;
+            margin_stay <= $signed(load_margin) - 20'sd1;
+            margin_other_left <= $signed(load_margin) - 20'sd1;
+            margin_own_left <= $signed(load_margin) - 20'sd1;
+            room_stay <= $signed(load_room) - 13'sd1;
+            room_left <= $signed(load_room) - 13'sd1;
+            hyst_stay <= load_room_hyst;
+            hyst_left <= load_room_hyst;
+            headroom_stay <= $signed(load_headroom) - 13'sd1;
+            headroom_left <= $signed(load_headroom) - 13'sd1;
+            used_stay <= $signed({1'b0, load_used}) - 13'sd1;
+            used_left <= $signed({1'b0, load_used}) - 13'sd1;
+            pool_sign <= {3{$signed(load_margin) > 20'sd0}};
+            room_sign <= {2{$signed(load_room) > 13'sd0}};
+            headroom_sign <= {2{$signed(load_headroom) > 13'sd0}};
         end else begin
-            margin_after_none <= margin_none;
-            margin_after_other <= margin_other;
-            margin_after_own <= margin_own;
-            room_after_none <= room_none;
-            room_after_admit <= room_admit;
-            hyst_after_none <= hyst_none;
-            hyst_after_admit <= hyst_admit;
-            headroom_after_none <= headroom_none;
-            headroom_after_admit <= headroom_admit_next;
-            used_after_none <= used_none;
-            used_after_admit <= used_admit;
-            pool_last <= pool_own ? 2'd2 : pool_any ? 2'd1 : 2'd0;
-            reserve_last <= reserve_admit;
-            headroom_last <= headroom_admit;
-            room_open <= reserve_admit ? !room_admit[12] : !room_none[12];
-            pool_open <= pool_own ? !margin_own[19] : pool_any ? !margin_other[19] : !margin_none[19];
-            headroom_open <= headroom_admit ? !headroom_admit_next[12] : !headroom_none[12];
+            margin_stay <= margin_stay_next;
+            margin_other_left <= margin_other_next;
+            margin_own_left <= margin_own_next;
+            room_stay <= room_stay_next;
+            room_left <= room_left_next;
+            hyst_stay <= hyst_stay_next;
+            hyst_left <= hyst_left_next;
+            headroom_stay <= headroom_stay_next;
+            headroom_left <= headroom_left_next;
+            used_stay <= used_stay_next;
+            used_left <= used_left_next;
+            pool_sign <= {!margin_own_next[19], !margin_other_next[19], !margin_stay_next[19]};
+            room_sign <= {!room_left_next[12], !room_stay_next[12]};
+            headroom_sign <= {!headroom_left_next[12], !headroom_stay_next[12]};
         end
     end
 
