@@ -22,10 +22,18 @@ and routes at 84.2 to 90.1 MHz. It is equal to the model on ten unit bench seeds
 | hold values registered, next departure decoded in each class (e23d185) | 9,605 | 2,600 | 5,691 | 87.47 / 84.91 / 90.61 |
 | rise check spaced after a hold (8af65ad) | 9,411 | 2,608 | 5,695 | 88.53 / 88.58 / 85.40 |
 | a reset register for each class (6a45793) | 9,409 | 2,606 | 5,703 | 84.22 / 90.12 / 89.47 |
+| values kept for each departure of the cycle, the departure registered beside the classes (fe8a31d) | 9,361 | 2,603 | 5,720 | 84.82 / 83.18 / 87.37 |
 
 The first three rows are uncommitted steps, each run once on seeds 1 to 3 side by side.
 The estimate of the architecture plan was about 9,000 LUTs for the unit (review finding
 R15).
+
+The last row takes the class queues' signals off the sums: each class keeps its values
+for every departure the cycle can bring, selected by a departure registered beside the
+classes a cycle ahead. Alone it changes nothing beyond the spread between seeds; its
+worst paths run from the committed sum through the rise check into the hold start, and
+from the arrival strobes into XOFF. It was made for the device, where the next
+departure crossed 30 to 60 columns into the classes (`runs/full-device-12`).
 
 ### What the steps found
 
@@ -103,6 +111,13 @@ model on all four seeds.
 
 Of the charged versions, e6a8656 and 7db155e were committed; the others are
 uncommitted steps between them, each run once on seeds 1 to 3 side by side.
+
+The last row takes the class queues' signals off the sums: each class keeps its values
+for every departure the cycle can bring, selected by a departure registered beside the
+classes a cycle ahead. Alone it changes nothing beyond the spread between seeds; its
+worst paths run from the committed sum through the rise check into the hold start, and
+from the arrival strobes into XOFF. It was made for the device, where the next
+departure crossed 30 to 60 columns into the classes (`runs/full-device-12`).
 
 ### What the steps found
 
