@@ -484,7 +484,7 @@ marked open and is also in the known issues of the README.
        caught, pass); unit bench equal to the model on four seeds; top-level
        smoke and rates equal to the model. Out of context 84.2 to 90.1 MHz
        against 120 (``runs/admit-ooc``), ``core`` 55.6 to 64.7 MHz against
-       90 in the device (``runs/full-device-11``, ``runs/full-device-12``):
+       90 in the device (``runs/full-device-11`` to ``runs/full-device-13``):
        the closure target of R9 stays open, listed
    * - R18
      - One falling write can make a pending rise fit in every hold that

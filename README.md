@@ -89,9 +89,9 @@ row names another run and commit. Since the release, admission decides one
 arrival a cycle against the exact pool margin (review finding R17), which
 does not meet the requirement that the arrivals of one cycle see each
 other's results within it (known issue 21). Alone the unit reaches 84.2 to
-90.1 MHz against 120, and `core` routes at 55.6 to 64.7 MHz in the device
-against 52.9 to 57.3 in the release run, still short of 90 MHz (known issue
-1). Rows marked with a later commit were rerun on it. The coverage, the
+90.1 MHz against 120, and `core` routes at 58.3 to 62.9 MHz in the device
+on the head commit (55.6 to 64.7 over the four runs since) against 52.9 to
+57.3 in the release run, still short of 90 MHz (known issue 1). Rows marked with a later commit were rerun on it. The coverage, the
 netlist smoke test and the four-state run were not rerun since the release.
 `.ci/run` passed all 35 checks on a clean checkout of 5e38158, which has the
 RTL, benches and tests of the later commits, with an empty home in 21 minutes,
@@ -105,14 +105,14 @@ beside two device runs.
 | Reference model | bit-exact model of `core` with one admission decision a cycle against the exact pool margin, the admission hold and its spacing after a hold, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 287 unit tests pass, trace replay with a planted mismatch caught | CI on 5e38158 |
 | Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; class state registered for every outcome of the last decision, so each test is a sign bit; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 84.2 to 90.1 MHz against 120, 9,409 LUT4 and 2,606 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | 6a45793 |
+| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; class state registered for every outcome of the last decision, so each test is a sign bit; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 83.2 to 87.4 MHz against 120 with the departure registered beside the classes (fe8a31d) and 84.2 to 90.1 MHz before it (6a45793), 9,361 LUT4 and 2,603 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | fe8a31d, 6a45793 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered (6a45793); equal to the model; alone 123.3 to 127.1 MHz against 120 before the discard head (`runs/queues-ooc`) | release run; 6a45793 for the bench |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
 | Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | release run |
-| Whole device | 56,809 of 83,640 logic cells (68 %), 160 of 208 EBR, no multiplier; `core` 55.6 to 62.6 MHz against 90, `tx` met on every seed, every plane met on seeds 2 to 4 (5d26d46); `core` 57.4 to 64.7 MHz with every other clock met on every seed in the eleventh run (e23d185, `runs/full-device-11`) and 55.7 to 61.7 MHz on 6a45793 (`runs/full-device-12`) | 5d26d46, 6a45793, e23d185 |
-| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 8.6 ns against 11.11 ns; edge clocks checked (`runs/full-device-12`, `runs/hold-crossings` for the method); not run on 5d26d46 | 6a45793 |
+| Whole device | 57,367 of 83,640 logic cells (68 %), 160 of 208 EBR, no multiplier; `core` 58.3 to 62.9 MHz against 90 and every other clock met on every seed (`runs/full-device-13`); 57.4 to 64.7 MHz in the eleventh run (e23d185, `runs/full-device-11`), 55.7 to 61.7 and 55.6 to 62.6 MHz on 6a45793 and 5d26d46 (`runs/full-device-12`) | fe8a31d |
+| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 9.5 ns against 11.11 ns; edge clocks checked (`runs/full-device-13`, `runs/hold-crossings` for the method) | fe8a31d |
 | Bitstream | packs from every routed seed, 1.59 to 1.60 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793 |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
@@ -123,29 +123,25 @@ beside two device runs.
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. In the eleventh device run it routes at 57.4 to
-   64.7 MHz on seeds 1 to 4 (`runs/full-device-11`, e23d185), against 52.9
-   to 57.3 MHz in the release run. Admission now decides one arrival a cycle
-   against the exact margin (review finding R17, known issue 21) and reaches
-   84.2 to 90.1 MHz alone against 120 MHz with 9,409 LUT4 and 2,606 CCU2C
-   (`runs/admit-ooc`, 6a45793). Five earlier versions with four decisions a
-   cycle reached 48.7 to 72.0 MHz alone: three on the exact pool test (the
-   planned registered compare grid, registered bank pops, thermometer
-   margins) and two on the charged test of review finding R16. Routing is 75
-   to 90 % of every worst path, because the unit spreads over about 60
-   columns alone and further in the device. The eleventh run's worst paths
-   run from the discard queue's memory through the next departure's class
-   into all eight classes, from one shared reset register into every class
-   register, and from the applied hysteresis into the values formed for a
-   hold. Commit 6a45793 registers the discard queue's head and gives each
-   class its own reset register, and 5d26d46 registers the hysteresis floor
-   apart. Neither raised `core` (55.7 to 61.7 and 55.6 to 62.6 MHz,
-   `runs/full-device-12`): the next paths into admission are as long,
-   because every path into it still crosses 30 to 60 columns to reach all
-   eight classes. The next step is to keep the class state without the next
-   departure, with its sign bits registered for each departure the next
-   cycle can bring, so that no class queue signal enters admission within
-   the cycle; it was not built.
+1. `core` misses 90 MHz. On the head commit it routes at 58.3 to 62.9 MHz
+   on seeds 1 to 4 (`runs/full-device-13`, fe8a31d), and at 55.6 to 64.7 MHz
+   over the four runs since the release, against 52.9 to 57.3 MHz in the
+   release run. Admission now decides one arrival a cycle against the exact
+   margin (review finding R17, known issue 21) and reaches 83.2 to 90.1 MHz
+   alone against 120 MHz with about 9,400 LUT4 and 2,600 CCU2C
+   (`runs/admit-ooc`). Five earlier versions with four decisions a cycle
+   reached 48.7 to 72.0 MHz alone: three on the exact pool test (the planned
+   registered compare grid, registered bank pops, thermometer margins) and
+   two on the charged test of review finding R16. In the device the causes
+   found were taken off in turn: the crossing FIFOs' outputs (registered
+   beside admission), the next departure's class from the class queues (its
+   head registered, then the departure registered beside the classes), the
+   shared reset (a register for each class) and the hysteresis of the hold
+   values (registered apart). None of the last three raised `core` beyond
+   the spread between placements. Every worst path of the head commit is
+   the decision loop itself, 79 to 85 % of it routing, because the eight
+   classes of admission are placed across 70 columns. The next step is a
+   floorplan region that keeps the loop together; it was not built.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
    both event queues are within 7 % of its worst. The device runs since the
