@@ -93,9 +93,9 @@ other's results within it (known issue 21). Alone the unit reaches 84.2 to
 on the head commit (55.6 to 64.7 over the four runs since) against 52.9 to
 57.3 in the release run, still short of 90 MHz (known issue 1). Rows marked with a later commit were rerun on it. The coverage, the
 netlist smoke test and the four-state run were not rerun since the release.
-`.ci/run` passed all 35 checks on a clean checkout of 5e38158, which has the
-RTL, benches and tests of the later commits, with an empty home in 21 minutes,
-beside two device runs.
+`.ci/run` passed all 35 checks on a clean checkout of de426b6 with an empty
+home in 20 minutes, beside a device run, and on a clean checkout of CI_HEAD,
+with the departure registered beside the classes, in CI_MINUTES minutes.
 
 | Area | State | Run, commit |
 |---|---|---|
