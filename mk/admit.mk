@@ -62,9 +62,7 @@ $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant
 # a pool test that passes at a margin of zero, planted in a copy of the class state
 $(ADMIT_DIR)/tb_admit_charge_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/charge_bad
-	sed -e 's/!margin_own\[19\] :/(!margin_own[19] || \&margin_own) :/' \
-	    -e 's/!margin_other\[19\] :/(!margin_other[19] || \&margin_other) :/' \
-	    -e 's/!margin_none\[19\];/(!margin_none[19] || \&margin_none);/' \
+	sed -e 's/pool_sign <= {!margin_own_next\[19\], !margin_other_next\[19\], !margin_stay_next\[19\]};/pool_sign <= {!margin_own_next[19] || \&margin_own_next, !margin_other_next[19] || \&margin_other_next, !margin_stay_next[19] || \&margin_stay_next};/' \
 	  rtl/core/admit_class.v > $(ADMIT_DIR)/charge_bad/admit_class.v
 	! cmp -s rtl/core/admit_class.v $(ADMIT_DIR)/charge_bad/admit_class.v
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_class.v,$(ADMIT_RTL)) \

@@ -94,8 +94,11 @@ on the head commit (55.6 to 64.7 over the four runs since) against 52.9 to
 57.3 in the release run, still short of 90 MHz (known issue 1). Rows marked with a later commit were rerun on it. The coverage, the
 netlist smoke test and the four-state run were not rerun since the release.
 `.ci/run` passed all 35 checks on a clean checkout of de426b6 with an empty
-home in 20 minutes, beside a device run, and on a clean checkout of CI_HEAD,
-with the departure registered beside the classes, in CI_MINUTES minutes.
+home in 20 minutes, beside a device run. On d229c20, with the departure
+registered beside the classes, it passed 34 in 25 minutes: `admit-test`
+failed because its planted pool fault no longer matched the rewritten class
+state. The next commit moves the plant onto the new sign registers, where
+`make admit-selftest` catches it; the suite was not run again on it.
 
 | Area | State | Run, commit |
 |---|---|---|
