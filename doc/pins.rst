@@ -383,3 +383,89 @@ with the slow route figure, so ours must never be the later. The check fails
 where ours is later by more than 2 ps, which would point to an arc the
 analysis has missed or mistimed. Before the carry correction, ours was later
 by up to 58 ps on carry chains of seed 3.
+
+Setup analysis
+--------------
+
+nextpnr-ecp5 reports only the worst path of each clock. ``make setup`` runs
+a max-delay analysis (``scripts/check_setup.py``) on the same SDF and routed
+JSON as the hold check, so that every endpoint of one clock (``core`` by
+default) is timed and the misses can be counted by unit.
+
+For each endpoint check the analysis finds the latest arrival from any
+launching cell on the same clock net. The arrival is the largest
+clock-to-output plus the largest interconnect and cell delays along the path
+plus the largest setup figure of the check, so it compares directly with the
+period. An LSR input is timed whether its reset is synchronous or not,
+because the SDF gives both kinds a setup figure (a recovery time for the
+asynchronous one). Each endpoint is counted in the unit two levels down
+its instance name (``core.admission``), and each missing path also in the
+unit of its launching register, which is often a different one.
+
+The run fails unless the worst arrival agrees within 2 ps with the figure
+behind nextpnr's maximum frequency of that clock and with the sum of its
+critical path, and every arrival that the detailed net timings of the report
+list for the clock agrees within 2 ps as well. It also fails on an input it
+cannot parse. ``SETUP_OPTIONS=--fail-on-miss`` makes a negative slack fail
+too. Without it the target only reports, because ``core`` still misses.
+
+The SDF carries the first half's FCI to F figure (328 ps at speed grade 8)
+on the second half of every carry slice. nextpnr charges the slice's FCI to
+FCO (56 ps) to the first half and the rest of FCI to F1 (349 ps) to the
+second, which leaves 293 ps there. The setup check reads both figures from
+the Trellis speed-grade database and refuses a design with such cells when
+it is not given. Before this correction, ours was later than nextpnr's by more
+than 5 ps at 1,799 endpoints of seed 3, and by up to 70 ps.
+
+``make setup`` on the four recording runs of the design at commit fe8a31d
+gave the following at 11.111 ns. Every worst arrival matched nextpnr's to
+the picosecond, and so did each of the 38,137 listed arrivals per seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Worst arrival (ns)
+     - nextpnr fmax (MHz)
+     - Endpoints missing
+     - ``core.admission``
+     - ``core.reordering``
+     - ``core.registers``
+     - Other units
+   * - 1
+     - 17.154
+     - 58.30
+     - 1756
+     - 1138
+     - 311
+     - 258
+     - 49
+   * - 2
+     - 17.099
+     - 58.48
+     - 2685
+     - 2242
+     - 251
+     - 122
+     - 70
+   * - 3
+     - 15.893
+     - 62.92
+     - 1653
+     - 1237
+     - 202
+     - 178
+     - 36
+   * - 4
+     - 16.450
+     - 60.79
+     - 2074
+     - 1497
+     - 374
+     - 142
+     - 61
+
+Each seed has 38,651 ``core`` endpoints, of which 607 have no path from a
+``core`` register and are not timed. On every seed the 128 distributed RAM
+write enables of ``core.reordering`` and six reset or data inputs in each
+receive plane miss on paths that start in the admission unit.

@@ -1,4 +1,4 @@
-# STATIC TIMING: HOLD AND CLOCK CROSSINGS OF A ROUTED RUN
+# STATIC TIMING: SETUP, HOLD AND CLOCK CROSSINGS OF A ROUTED RUN
 
 # STA_RUN is a directory holding routed.json and report.json. STA_RECORD=n
 # points it at the recording run of seed n.
@@ -8,7 +8,7 @@ endif
 STA_RUN ?= $(FLOW_DIR)/seed$(FLOW_SEED)
 STA_DIR ?= $(BUILD)/sta/$(notdir $(STA_RUN))
 
-.PHONY: sta-sdf hold crossings clock-insertion edge-clocks sta-selftest
+.PHONY: sta-sdf setup hold crossings clock-insertion edge-clocks sta-selftest
 
 # SDF
 # Written from the routed JSON without placing or routing again. The option
@@ -21,6 +21,19 @@ $(STA_DIR)/routed.sdf: $(STA_RUN)/routed.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --no-pack --no-place --no-route \
 	  --timing-allow-fail --sdf $@.new -q -l $(STA_DIR)/sdf.log
 	mv $@.new $@
+
+# SETUP
+# Every endpoint of one clock by unit, where nextpnr gives the worst path
+# only. The check fails when its worst arrival or any pin arrival differs
+# from nextpnr's own; add --fail-on-miss to SETUP_OPTIONS to fail on slack.
+SETUP_CLOCK ?= $$glbnet$$core_clk
+SETUP_PERIOD_NS ?= 11.111
+SETUP_OPTIONS ?=
+setup: $(STA_DIR)/routed.sdf
+	$(PYTHON) scripts/check_setup.py --clock '$(SETUP_CLOCK)' --period-ns $(SETUP_PERIOD_NS) $(SETUP_OPTIONS) \
+	  --cell-timing $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json \
+	  --report $(STA_RUN)/report.json $(STA_RUN)/routed.json $< > $(STA_DIR)/setup.txt; \
+	  status=$$?; cat $(STA_DIR)/setup.txt; exit $$status
 
 # HOLD
 # The quadrant, tap and spine layout of the device sorts the short paths by

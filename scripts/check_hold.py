@@ -68,8 +68,10 @@ def split_pin(path):
     return cell, pin
 
 
-def read_sdf(path):
-    """Interconnects, IOPATHs and SETUPHOLD checks, all delays in ns (min, max)."""
+def read_sdf(path, corner="min"):
+    """Interconnects, IOPATHs and SETUPHOLD checks in ns, route and cell delays taken at the min or max corner."""
+    if corner not in ("min", "max"):
+        raise ValueError(f"unknown corner {corner}")
     interconnects = []
     iopaths = defaultdict(list)
     checks = defaultdict(list)
@@ -77,6 +79,7 @@ def read_sdf(path):
     scale = None
     stack = []
     cell = celltype = None
+    bound = 0 if corner == "min" else 1
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             line = raw.strip()
@@ -117,13 +120,11 @@ def read_sdf(path):
             elif kind == "interconnect":
                 if stack[-2:] != ["DELAY", "ABSOLUTE"]:
                     raise SdfError(f"{path}:{number}: INTERCONNECT outside DELAY ABSOLUTE")
-                low, _ = delays(2)
-                interconnects.append((split_pin(fields[0]), split_pin(fields[1]), low))
+                interconnects.append((split_pin(fields[0]), split_pin(fields[1]), delays(2)[bound]))
             elif kind == "iopath":
                 if stack[-2:] != ["DELAY", "ABSOLUTE"] or not cell:
                     raise SdfError(f"{path}:{number}: IOPATH outside a cell's DELAY ABSOLUTE")
-                low, _ = delays(2)
-                iopaths[cell].append((unescape(fields[0]), unescape(fields[1]), low))
+                iopaths[cell].append((unescape(fields[0]), unescape(fields[1]), delays(2)[bound]))
             elif kind == "setuphold":
                 if stack[-1:] != ["TIMINGCHECK"] or not cell:
                     raise SdfError(f"{path}:{number}: SETUPHOLD outside a cell's TIMINGCHECK")
@@ -132,6 +133,7 @@ def read_sdf(path):
                     "pin": unescape(fields[1]),
                     "clock": unescape(fields[3]),
                     "clock_edge": fields[2],
+                    "setup": max(values[0:3]),
                     "hold": max(values[3:6]),
                 })
     if stack:
@@ -171,6 +173,83 @@ def clock_domain(cell, pin, edge, names):
     if inverted:
         edge = "negedge" if edge == "posedge" else "posedge"
     return net if edge == "posedge" else f"{net} (negedge)"
+
+
+def netlist_errors(cells, celltypes):
+    """What keeps the netlist and the SDF from being analysed together."""
+    errors = []
+    for name, celltype in celltypes.items():
+        if name not in cells:
+            errors.append(f"SDF cell {name} is not in the netlist")
+        elif cells[name]["type"] != celltype:
+            errors.append(f"SDF cell {name} is {celltype}, netlist says {cells[name]['type']}")
+    unknown = sorted({cell["type"] for cell in cells.values()} - KNOWN_TYPES)
+    if unknown:
+        errors.append("cell types this check does not model: " + ", ".join(unknown))
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF" and any(re.match(r"(CLK\w*|WCK)MUX$", key) and str(value).strip() == "INV"
+                                                for key, value in cell["parameters"].items()):
+            errors.append(f"{name} ({cell['type']}): inverted clock, which this check does not model")
+    return errors
+
+
+def clocks_of(cells, names):
+    """Clock domains of the clock pins, and the edge clocks of the I/O logic."""
+    design_clocks = set()
+    edge_clocks = set()
+    for cell in cells.values():
+        for pin in CLOCK_PINS.get(cell["type"], ()):
+            domain = clock_domain(cell, pin, "posedge", names)
+            if domain:
+                design_clocks.add(domain)
+        if cell["type"] == "IOLOGIC":
+            net = pin_net(cell, "ECLK", names)
+            if net:
+                edge_clocks.add(net)
+    return design_clocks, edge_clocks
+
+
+def timing_graph(cells, names, interconnects, iopaths, checks):
+    """Route arcs by source pin, combinational arcs by input pin, and the clock-to-output launches."""
+    fanout = defaultdict(list)
+    for (source, sink, delay) in interconnects:
+        if source[0] not in cells or sink[0] not in cells:
+            raise SdfError(f"interconnect {source} -> {sink} names a cell that is not in the netlist")
+        if delay < 0:
+            raise SdfError(f"negative interconnect delay {source} -> {sink}")
+        fanout[source].append((sink, delay))
+    through = defaultdict(list)
+    launches = []
+    for name, paths in iopaths.items():
+        cell = cells[name]
+        clocks = CLOCK_PINS.get(cell["type"], set())
+        second_half = False
+        if cell["type"] == "TRELLIS_COMB" and str(cell["parameters"].get("MODE", "")).strip() == "CCU2":
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            if not re.search(r"\.K[01]$", bel):
+                raise SdfError(f"{name}: carry cell without a placed slice half ({bel!r})")
+            second_half = bel.endswith(".K1")
+        for source, sink, delay in paths:
+            # An SDF written from a routed JSON gives both halves of a carry
+            # slice the first half's figures. nextpnr's own analysis passes
+            # the carry through the second half with no delay, so we do too.
+            if second_half and (source, sink) == ("FCI", "FCO"):
+                delay = 0.0
+            if delay < 0:
+                raise SdfError(f"negative cell delay {name} {source} -> {sink}")
+            if source in clocks:
+                domain = clock_domain(cell, source, "posedge", names)
+                if domain:
+                    launches.append(((name, sink), domain, delay, source))
+            elif cell["type"] in COMBINATIONAL:
+                through[(name, source)].append(((name, sink), delay))
+            elif cell["type"] not in CLOCK_NETWORK:
+                raise SdfError(f"{name} ({cell['type']}): arc {source} -> {sink} is neither clock-to-output "
+                               "nor combinational")
+    for name in checks:
+        if cells[name]["type"] not in CLOCK_PINS:
+            raise SdfError(f"{name} ({cells[name]['type']}): timing check on a cell type this check does not model")
+    return fanout, through, launches
 
 
 # CLOCK TREE
@@ -289,82 +368,19 @@ def main():
         return 1
 
     # NETLIST AGAINST SDF
-    errors = []
-    for name, celltype in celltypes.items():
-        if name not in cells:
-            errors.append(f"SDF cell {name} is not in the netlist")
-        elif cells[name]["type"] != celltype:
-            errors.append(f"SDF cell {name} is {celltype}, netlist says {cells[name]['type']}")
-    unknown = sorted({cell["type"] for cell in cells.values()} - KNOWN_TYPES)
-    if unknown:
-        errors.append("cell types this check does not model: " + ", ".join(unknown))
-    for name, cell in cells.items():
-        if cell["type"] != "TRELLIS_FF" and any(re.match(r"(CLK\w*|WCK)MUX$", key) and str(value).strip() == "INV"
-                                                for key, value in cell["parameters"].items()):
-            errors.append(f"{name} ({cell['type']}): inverted clock, which this check does not model")
+    errors = netlist_errors(cells, celltypes)
     if errors:
         for error in errors[:20]:
             print("error:", error)
         return 1
 
-    # CLOCKS OF THE DESIGN
-    design_clocks = set()
-    edge_clocks = set()
-    for cell in cells.values():
-        for pin in CLOCK_PINS.get(cell["type"], ()):
-            domain = clock_domain(cell, pin, "posedge", names)
-            if domain:
-                design_clocks.add(domain)
-        if cell["type"] == "IOLOGIC":
-            net = pin_net(cell, "ECLK", names)
-            if net:
-                edge_clocks.add(net)
+    design_clocks, edge_clocks = clocks_of(cells, names)
 
-    # GRAPH
-    fanout = defaultdict(list)
-    for (source, sink, delay) in interconnects:
-        if source[0] not in cells or sink[0] not in cells:
-            print(f"error: interconnect {source} -> {sink} names a cell that is not in the netlist")
-            return 1
-        if delay < 0:
-            print(f"error: negative interconnect delay {source} -> {sink}")
-            return 1
-        fanout[source].append((sink, delay))
-    through = defaultdict(list)
-    launches = []
-    for name, paths in iopaths.items():
-        cell = cells[name]
-        clocks = CLOCK_PINS.get(cell["type"], set())
-        second_half = False
-        if cell["type"] == "TRELLIS_COMB" and str(cell["parameters"].get("MODE", "")).strip() == "CCU2":
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-            if not re.search(r"\.K[01]$", bel):
-                print(f"error: {name}: carry cell without a placed slice half ({bel!r})")
-                return 1
-            second_half = bel.endswith(".K1")
-        for source, sink, delay in paths:
-            # An SDF written from a routed JSON gives both halves of a carry
-            # slice the first half's figures. nextpnr's own analysis passes
-            # the carry through the second half with no delay, so we do too.
-            if second_half and (source, sink) == ("FCI", "FCO"):
-                delay = 0.0
-            if delay < 0:
-                print(f"error: negative cell delay {name} {source} -> {sink}")
-                return 1
-            if source in clocks:
-                domain = clock_domain(cell, source, "posedge", names)
-                if domain:
-                    launches.append(((name, sink), domain, delay, source))
-            elif cell["type"] in COMBINATIONAL:
-                through[(name, source)].append(((name, sink), delay))
-            elif cell["type"] not in CLOCK_NETWORK:
-                print(f"error: {name} ({cell['type']}): arc {source} -> {sink} is neither clock-to-output "
-                      "nor combinational")
-                return 1
-    for name in checks:
-        if cells[name]["type"] not in CLOCK_PINS:
-            print(f"error: {name} ({cells[name]['type']}): timing check on a cell type this check does not model")
-            return 1
+    try:
+        fanout, through, launches = timing_graph(cells, names, interconnects, iopaths, checks)
+    except SdfError as error:
+        print(f"error: {error}")
+        return 1
 
     # MINIMUM ARRIVAL PER LAUNCHING CLOCK
     arrival = {}

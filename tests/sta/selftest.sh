@@ -1,8 +1,9 @@
 #!/bin/sh
-# The hold and crossing checks must pass the good inputs and reject each bad one.
+# The setup, hold and crossing checks must pass the good inputs and reject each bad one.
 python=${PYTHON:-python3}
 cases=tests/cases/sta
 globals=${TRELLIS_DB:-/usr/local/share/trellis/database}/ECP5/LFE5U-85F/globals.json
+speed=${TRELLIS_DB:-/usr/local/share/trellis/database}/ECP5/timing/speed_8/cells.json
 status=0
 
 expect() {
@@ -35,6 +36,21 @@ expect fail "skew allowance over the margin" $python scripts/check_hold.py --ske
 expect fail "clock tree of an unplaced netlist" $python scripts/check_hold.py --globals $globals $cases/netlist.json \
     $cases/good.sdf
 
+# SETUP
+setup="$python scripts/check_setup.py --clock \$glbnet\$clk_a --period-ns 6.667"
+expect pass "setup, good design" $setup --fail-on-miss $cases/netlist.json $cases/good.sdf
+expect fail "setup miss" $setup --fail-on-miss --period-ns 0.9 $cases/netlist.json $cases/good.sdf
+expect pass "setup miss listed without --fail-on-miss" $setup --period-ns 0.9 $cases/netlist.json $cases/good.sdf
+expect pass "setup, worst arrival agrees with the report" $setup --report $cases/setup_report.json \
+    $cases/netlist.json $cases/good.sdf
+expect fail "critical path changed in the report" $setup --report $cases/setup_changed_path.json \
+    $cases/netlist.json $cases/good.sdf
+expect fail "report without a critical path of the clock" $setup --report $cases/report.json \
+    $cases/netlist.json $cases/good.sdf
+expect fail "setup, truncated SDF" $setup $cases/netlist.json $cases/truncated.sdf
+expect fail "setup, missing SDF" $setup $cases/netlist.json $cases/absent.sdf
+expect fail "setup, clock not in the design" $setup --clock '$glbnet$clk_c' $cases/netlist.json $cases/good.sdf
+
 # CROSSINGS
 table=$cases/crossings.tsv
 expect pass "crossings, good report" $python scripts/check_crossings.py --table $table $cases/report.json $cases/netlist.json
@@ -61,6 +77,21 @@ if TMPDIR=/tmp yosys -q -p "read_verilog $cases/tiny.v; synth_ecp5 -top tiny -js
         $work/routed.json $work/routed.sdf
     expect fail "hold by clock tree, missing device layout" $python scripts/check_hold.py --globals $cases/absent.json \
         $work/routed.json $work/routed.sdf
+    setup="$python scripts/check_setup.py --clock \$glbnet\$clk_a\$TRELLIS_IO_IN --period-ns 6.667"
+    head -n 200 $work/routed.sdf > $work/truncated.sdf
+    $python -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+for path in report["critical_paths"]:
+    path["path"][1]["delay"] += 0.05
+json.dump(report, open(sys.argv[2], "w"))' $work/report.json $work/changed_path.json
+    expect pass "setup, routed tiny design" $setup --cell-timing $speed --report $work/report.json \
+        $work/routed.json $work/routed.sdf
+    expect fail "setup, carry halves without the speed grade" $setup --report $work/report.json \
+        $work/routed.json $work/routed.sdf
+    expect fail "setup, routed tiny design with a truncated SDF" $setup --cell-timing $speed \
+        --report $work/report.json $work/routed.json $work/truncated.sdf
+    expect fail "setup, routed tiny design with a changed critical path" $setup --cell-timing $speed \
+        --report $work/changed_path.json $work/routed.json $work/routed.sdf
     expect pass "crossings, routed tiny design" $python scripts/check_crossings.py --table $cases/tiny_crossings.tsv \
         $work/report.json $work/routed.json
 else
