@@ -266,3 +266,111 @@ PASS coverage: total 94.3% of 1516 points, at least 90.0%
 
 The first line is every bench together, the second the top-level bench alone.
 The per-file figures of the admission unit were not read.
+
+## Rerun on b0f0b7f, one admission decision a cycle
+
+`make -j3 coverage` and then `make coverage-top` ran in a worktree of
+b0f0b7f, with no local change and an empty build folder. Admission now
+decides one arrival a cycle: `admit_class.v` takes the place of
+`admit_margin.v`, `admit.v` and `admit_config.v` were rewritten, the arrival
+ports are registered in `fic_core.v` and the head of the discard queue in
+`class_queues.v`. Both targets pass their 90 % floor:
+
+```
+PASS coverage: total 97.2% of 1489 points, at least 90.0%
+coverage: 85 bench runs passed
+PASS coverage: total 94.1% of 1489 points, at least 90.0%
+```
+
+The first two lines are every bench together, the third the top-level bench
+alone. All 20 top-level cases and 65 unit runs passed. `make -j3 coverage`
+took 31 min 12 s, beside a synthesis of the same commit and device runs of
+other work on the machine. The top-level runs took 35 to 346 s (`rates` the
+longest, `oversub` 222 s), within 25 % of the release run's times, and the
+coverage build of `tb_cell_bank` came last. `make coverage-top` then only
+checked the merged top-level data, in 1 s.
+
+| | release run, 45725b4 | b0f0b7f |
+|---|---|---|
+| line points of the RTL | 1,524 | 1,489 |
+| all benches | 1,489, 97.7 % | 1,448, 97.2 % |
+| top-level bench alone | 1,438, 94.4 % | 1,401, 94.1 % |
+| admission files, top-level bench alone | 318 of 339 | 282 of 301 |
+| admission files, all benches | 334 of 339 | 291 of 301 |
+
+The release figures by file are taken from the tables that `make results`
+wrote on 45725b4. Only these files changed their counts:
+
+| file | points, release / b0f0b7f | top-level bench alone | all benches |
+|---|---|---|---|
+| `core/admit.v` | 147 / 73 | 141 / 69 | 145 / 69 |
+| `core/admit_margin.v` | 41 / removed | 37 / - | 41 / - |
+| `core/admit_class.v` | new / 72 | - / 70 | - / 72 |
+| `core/admit_config.v` | 151 / 156 | 140 / 143 | 148 / 150 |
+| `core/class_queues.v` | 39 / 39 | 39 / 38 | 39 / 38 |
+| `core/fic_core.v` | 9 / 12 | 8 / 11 | 8 / 11 |
+| `core/reorder_arrival_queue.v` | 36 / 36 | 36 / 33 | 36 / 36 |
+
+Over all benches the missed points rise from 35 to 41, five more in
+admission and one in the class queues. Admission still encodes a counter
+step of -1 to +4, from the time of four decisions a cycle, but with one
+decision a cycle a counter moves by one at most, so the six step codes of
+two to four admissions of one class can no longer occur. With the `need > 3`
+arm of `reaches`, which no run reached in the release either, these are 7 of
+the 10 admission points that no bench reaches. Two more are the alpha clamp
+in `admit_config.v`, which the register block already applies, so a
+top-level case cannot reach it and the unit bench never drives an alpha out
+of range. The last is a G rise that needs headroom cells of the class (line
+398).
+
+Under the top-level bench alone the missed points rise from 86 to 88.
+Admission misses 19 points against 21, and the other four are new misses
+outside it. With 35 fewer points in all, the figure falls by 0.3 points.
+
+Two changes outside admission lose points under the top-level bench:
+
+- `reorder_arrival_queue.v` lines 124 to 126 handle the second and third
+  event of one cycle. Admission now sends at most one event a cycle, in
+  slot 0, so only the reorder unit bench reaches them.
+- `class_queues.v` line 71, the arm that reloads the discard head from the
+  queue memory, needs a discard that stays queued through an admission hold.
+  No top-level case queues a discard in a hold, and the coverage runs of the
+  queue bench do not pass `+holds`, although `make queues-test` runs
+  `holds-7` and `holds-8`. The coverage build of `tb_class_queues` run by
+  hand with `+seed=7 +cycles=60000 +holds=1` reaches the arm, passes and
+  matches the model. That run is not part of the figures above.
+
+The `fic_core.v` block still missed is the plane count rising by more than
+15 between two samples (line 300, formerly 277).
+
+### Admission lines not covered by the top-level bench
+
+| file, line | block | reached by |
+|---|---|---|
+| `admit.v` 79, 80, 81 | `code_of` items of two, three and four admissions of a class in a cycle | nothing, one decision a cycle |
+| `admit.v` 298 | the `need > 3` arm of `reaches` | nothing, `need` is at most 3 |
+| `admit_config.v` 93, 94, 95 | `step_of` items of steps +2, +3 and +4 | nothing, one decision a cycle |
+| `admit_config.v` 124, 126 | alpha clamp above +3 and at -8 | nothing, the register block clamps first |
+| `admit_config.v` 398 | a G rise that the class's pool cells do not cover and its pool and headroom cells more than cover | no bench |
+| `admit_class.v` 65, 66 | hysteresis and large step of a class with alpha below one | unit bench |
+| `admit_config.v` 504, 523, 524 | shift, free space and pool use of a class with alpha below one | unit bench |
+| `admit_config.v` 190, 192, 200 | a register write during a hold, buffered for the next | unit bench |
+| `admit_config.v` 320 | headroom use above H in the rise check | unit bench |
+
+Apart from the six step codes, the 19 points are misses of the release run
+as well: alpha below one, the alpha clamp, the buffered write, headroom use
+above H, the G rise with headroom cells and the `need > 3` arm. The release
+run's 21 held eight alpha-below-one points against five now, and five points
+in four-decision logic that is gone (the negated step, the smaller of two
+shifts and the headroom clamps of `admit.v`).
+
+The unit bench's coverage runs take only the fill and drain scenario. The
+ten scenarios of `make admit-test`, run by hand on the coverage build of
+`tb_admit` (each passed and matched the model), reached no further point in
+the admission files.
+
+### Not run
+
+- `make coverage-selftest` was not run again.
+- The uncovered blocks of the files whose counts did not change were not
+  read again.

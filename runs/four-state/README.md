@@ -162,3 +162,50 @@ one; none reaches a control output as X:
 PASS xcheck
 INFO xcheck registers: 884 registers without reset in the cone of the control outputs, 364 X when their domain left reset, 45 still X at the end
 ```
+
+## Rerun on b0f0b7f, one admission decision a cycle
+
+`make four-state` ran in a worktree of b0f0b7f with no local change, after
+`make coverage` in the same build folder. It passes. No monitored control
+output shows X or Z after its domain's reset, the bring-up case delivers its
+16 cells, and the times of the domain releases and the plane bring-up
+(86.2 us) and every sample count equal those of the release run. The simulation took 335 s (534 s
+in the release run, beside its other parts) and the target 381 s with the
+register list and the Icarus compile.
+
+```
+PASS bringup
+PASS xcheck
+INFO xcheck registers: 755 registers without reset in the cone of the control outputs, 376 X when their domain left reset, 57 still X at the end
+```
+
+| | release run, 45725b4 | b0f0b7f |
+|---|---|---|
+| monitored samples, X or Z | 2,060,555, none | 2,060,555, none |
+| registers without reset in the control cone | 887 | 755 |
+| of them X when their domain left reset | 373 | 376 |
+| still X at the end of the run | 54 | 57 |
+
+The cone lost the 152 pipeline registers of the old pool margins (their
+charges, multiples and held compares), the three slot matches and the
+departure region. It gained 24: the eight class reset registers and the
+eight `both_steps` of the class state, the registered arrival ports in
+`fic_core.v` (source, class and sequence), the discard head of the class
+queues, the three rebuild registers of `admit_config.v`, and the event flags
+of admission. The RTL resets the event flags, and why the list counts them
+was not looked into. The rebuild registers (`rebuild_margin`,
+`rebuild_room`, `rebuild_headroom`) are the three new ones still X at the
+end. They are written in hold cycle 6 and loaded into the classes only in
+hold cycle 7, and the bring-up case starts no admission hold, so their X
+never reaches the class state.
+
+The planted fault of `make four-state-bad` is still caught, 6.7 ns after
+`tx_rst` falls, as in the release run (21 s with its compile):
+
+```
+FAIL xcheck at 2040.221 ns: line_word or pause_bits at the output cells is X or Z
+FAIL xcheck at 2040.221 ns: fab_pause is X or Z
+four-state-bad: the pause frame register without reset was caught on fab_pause
+```
+
+As before, only the bring-up case runs, on the RTL and not on the netlist.

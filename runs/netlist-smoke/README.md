@@ -204,3 +204,54 @@ INFO scoreboard: 5472 cells sprayed, 5470 sent, 5255 delivered, 0 resent after a
 INFO smoke: 5255 cells delivered, 8550 line frames
 PASS smoke
 ```
+
+## Rerun on b0f0b7f, one admission decision a cycle
+
+`make synth` and then `make netlist-smoke` ran in a worktree of b0f0b7f with
+no local change and an empty build folder, so the netlist was synthesized
+from that commit's RTL. The run passes with no loss, and every INFO line of
+its log, the per-class lines included, equals that of the release run:
+
+```
+INFO smoke: planes 1111 taking cells at 298.2 us
+INFO smoke: host counters: drops 0, lossless loss 0, late 0, duplicate 0, overrun 0
+INFO scoreboard: 5472 cells sprayed, 5470 sent, 5255 delivered, 0 resent after a tx reset, 217 excused, 0 discarded on purpose
+INFO smoke: 5255 cells delivered, 8550 line frames
+PASS smoke
+```
+
+The smoke traffic loads admission lightly. It sets no XOFF, drops no cell
+and uses no headroom (the high-water mark of every class is 0), so every
+arrival is admitted with either admission unit, and the counts at the pins
+came out the same.
+
+| | release run, 45725b4 | b0f0b7f |
+|---|---|---|
+| cells sprayed, sent, delivered, excused | 5,472, 5,470, 5,255, 217 | the same |
+| lost, drops, lossless loss, XOFF edges | 0, 0, 0, 0 | the same |
+| LUT4, TRELLIS_FF | 45,890, 22,261 | 41,715, 22,893 |
+| PFUMX, L6MUX21, CCU2C | 8,728, 953, 5,510 | 8,940, 797, 5,531 |
+| DP16KD, TRELLIS_DPR16X4 | 160, 88 | 160, 88 |
+| synthesis | by the suite's `make pack`, not timed apart | `make synth`, 358 s |
+| Verilator build, smoke simulation | 969 s, 458 s | 828 s, 427 s |
+| `make netlist-smoke` after synthesis | 24.0 min | 21.1 min |
+
+The run shared the machine with other device and simulation jobs, and its
+Verilator build overlapped the end of `make coverage` and the four-state
+run, so the times compare only roughly.
+
+The planted fault of `make netlist-smoke-bad` still lands on the LUT4 that
+feeds bit 5 of the framer's line word in the new netlist, and the run fails
+on lost lossless cells and on no cell delivered, as before. The target took
+1,212 s, its smoke simulation 345 s.
+
+```
+gate_plant: core.transmit.framer.crc_due_LUT4_C_Z_LUT4_D_Z_LUT4_Z feeds core.transmit.framer.line_word[5], INIT f0cc -> 0f33
+FAIL scoreboard: class 4 is lossless and lost 327 cells
+FAIL scoreboard: 2604 cells lost and 2866 excused, counters give 0 drops and 0 discards
+FAIL smoke: no cell delivered
+netlist-smoke-bad: the inverted line word bit was caught as lost lossless cells
+```
+
+As before, the netlist runs two-state with zero delay, only the smoke case
+runs on it, and nothing proves it equal to the RTL.
