@@ -62,7 +62,7 @@ $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant
 # a pool test that passes at a margin of zero, planted in a copy of the class state
 $(ADMIT_DIR)/tb_admit_charge_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/charge_bad
-	sed -e 's/pool_sign <= {!margin_own_next\[19\], !margin_other_next\[19\], !margin_stay_next\[19\]};/pool_sign <= {!margin_own_next[19] || \&margin_own_next, !margin_other_next[19] || \&margin_other_next, !margin_stay_next[19] || \&margin_stay_next};/' \
+	sed -e 's/!\(next_[a-z_]*\)\[19\]/(!\1[19] || \&\1)/g' -e 's/!margin_now\[19\]}/(!margin_now[19] || \&margin_now)}/' \
 	  rtl/core/admit_class.v > $(ADMIT_DIR)/charge_bad/admit_class.v
 	! cmp -s rtl/core/admit_class.v $(ADMIT_DIR)/charge_bad/admit_class.v
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_class.v,$(ADMIT_RTL)) \

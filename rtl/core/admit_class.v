@@ -71,14 +71,64 @@ module admit_class #(
     end
 
     // VALUES OF THIS CYCLE
-    // Each value is registered for every departure this cycle can bring, less one, so the
-    // departure only picks a register and every test is a sign bit. The departure is
-    // registered beside admission a cycle ahead.
-    reg  signed [19:0] margin_stay, margin_other_left, margin_own_left;
-    reg  signed [12:0] room_stay, room_left, hyst_stay, hyst_left;
-    reg  signed [12:0] headroom_stay, headroom_left, used_stay, used_left;
-    reg  [2:0]  pool_sign;                  // open for no pool departure, another's, its own
-    reg  [1:0]  room_sign, headroom_sign;   // open without and with its own departure
+    // Each value is registered less one for every pair of the last decision and this cycle's
+    // departure, as the few sums that the pairs can ask for. Both select a register early,
+    // because the departure is registered beside admission a cycle ahead and the decision is
+    // registered here, so every test is a sign bit and the late decision only reaches the
+    // decision registers below.
+    reg  signed [19:0] margin_same, margin_up_large, margin_up_both, margin_up_own;
+    reg  signed [19:0] margin_down_large, margin_down_both, margin_down_own;
+    reg  signed [12:0] room_same, room_down, room_up, hyst_same, hyst_down, hyst_up;
+    reg  signed [12:0] headroom_same, headroom_down, headroom_up, used_same, used_down, used_up;
+    reg  [6:0]  margin_sign;                // same, up large, up both, up own, down large, down both, down own
+    reg  [2:0]  room_sign, headroom_sign;   // same, down, up
+
+    // last decision
+    reg         was_pool_any, was_pool_own, was_reserve, was_headroom;
+
+    always @(posedge clk)
+        if (rst_local || load) begin
+            was_pool_any <= 1'b0;
+            was_pool_own <= 1'b0;
+            was_reserve <= 1'b0;
+            was_headroom <= 1'b0;
+        end else begin
+            was_pool_any <= pool_any;
+            was_pool_own <= pool_own;
+            was_reserve <= reserve_admit;
+            was_headroom <= headroom_admit;
+        end
+
+    // A pool decision takes the margin down and a pool departure brings it up, so a pair
+    // of the same kind leaves it where it was.
+    reg  [2:0]  margin_pick;
+    reg  [1:0]  room_pick, headroom_pick;
+
+    localparam [2:0] SAME = 3'd0, UP_LARGE = 3'd1, UP_BOTH = 3'd2, UP_OWN = 3'd3;
+    localparam [2:0] DOWN_LARGE = 3'd4, DOWN_BOTH = 3'd5, DOWN_OWN = 3'd6;
+    localparam [1:0] STEP_SAME = 2'd0, STEP_DOWN = 2'd1, STEP_UP = 2'd2;
+
+    always @* begin
+        case ({was_pool_own, was_pool_any, depart_pool_own, depart_pool_any})
+            4'b00_01: margin_pick = UP_LARGE;
+            4'b00_11: margin_pick = UP_BOTH;
+            4'b01_00: margin_pick = DOWN_LARGE;
+            4'b01_11: margin_pick = UP_OWN;
+            4'b11_00: margin_pick = DOWN_BOTH;
+            4'b11_01: margin_pick = DOWN_OWN;
+            default: margin_pick = SAME;
+        endcase
+        case ({was_reserve, depart_reserve})
+            2'b10: room_pick = STEP_DOWN;
+            2'b01: room_pick = STEP_UP;
+            default: room_pick = STEP_SAME;
+        endcase
+        case ({was_headroom, depart_headroom})
+            2'b10: headroom_pick = STEP_DOWN;
+            2'b01: headroom_pick = STEP_UP;
+            default: headroom_pick = STEP_SAME;
+        endcase
+    end
 
     reg  signed [19:0] margin_now;          // m - 1
     reg  signed [12:0] room_now;            // G - g - 1
@@ -87,93 +137,96 @@ module admit_class #(
     reg  signed [12:0] used_now;            // h - 1
 
     always @* begin
-        margin_now = depart_pool_own ? margin_own_left : depart_pool_any ? margin_other_left : margin_stay;
-        room_now = depart_reserve ? room_left : room_stay;
-        hyst_now = depart_reserve ? hyst_left : hyst_stay;
-        headroom_now = depart_headroom ? headroom_left : headroom_stay;
-        used_now = depart_headroom ? used_left : used_stay;
+        case (margin_pick)
+            UP_LARGE: margin_now = margin_up_large;
+            UP_BOTH: margin_now = margin_up_both;
+            UP_OWN: margin_now = margin_up_own;
+            DOWN_LARGE: margin_now = margin_down_large;
+            DOWN_BOTH: margin_now = margin_down_both;
+            DOWN_OWN: margin_now = margin_down_own;
+            default: margin_now = margin_same;
+        endcase
+        case (room_pick)
+            STEP_DOWN: begin room_now = room_down; hyst_now = hyst_down; end
+            STEP_UP: begin room_now = room_up; hyst_now = hyst_up; end
+            default: begin room_now = room_same; hyst_now = hyst_same; end
+        endcase
+        case (headroom_pick)
+            STEP_DOWN: begin headroom_now = headroom_down; used_now = used_up; end
+            STEP_UP: begin headroom_now = headroom_up; used_now = used_down; end
+            default: begin headroom_now = headroom_same; used_now = used_same; end
+        endcase
     end
 
-    assign pool_open = depart_pool_own ? pool_sign[2] : depart_pool_any ? pool_sign[1] : pool_sign[0];
-    assign room_open = depart_reserve ? room_sign[1] : room_sign[0];
-    assign headroom_open = depart_headroom ? headroom_sign[1] : headroom_sign[0];
+    assign pool_open = margin_sign[margin_pick];
+    assign room_open = room_sign[room_pick];
+    assign headroom_open = headroom_sign[headroom_pick];
 
     // NEXT CYCLE
-    // Every sum that this decision and the next departure can ask for is formed from the
-    // value of this cycle, and the decision selects, late, one for each departure.
-    reg  signed [19:0] margin_up_large, margin_up_both, margin_up_own;
-    reg  signed [19:0] margin_down_large, margin_down_both, margin_down_own;
-    reg  signed [19:0] margin_stay_next, margin_other_next, margin_own_next;
-    reg  signed [12:0] room_stay_next, room_left_next, hyst_stay_next, hyst_left_next;
-    reg  signed [12:0] headroom_stay_next, headroom_left_next, used_stay_next, used_left_next;
+    // Every sum that this cycle's decision and the next departure can ask for, from the
+    // value of this cycle.
+    reg  signed [19:0] next_up_large, next_up_both, next_up_own;
+    reg  signed [19:0] next_down_large, next_down_both, next_down_own;
 
     always @* begin
-        margin_up_large = margin_now + large_step;
-        margin_up_both = margin_now + both_steps;
-        margin_up_own = margin_now + own_step;
-        margin_down_large = margin_now - large_step;
-        margin_down_both = margin_now - both_steps;
-        margin_down_own = margin_now - own_step;
-        margin_stay_next = pool_own ? margin_down_both : pool_any ? margin_down_large : margin_now;
-        margin_other_next = pool_own ? margin_down_own : pool_any ? margin_now : margin_up_large;
-        margin_own_next = pool_own ? margin_now : pool_any ? margin_up_own : margin_up_both;
-
-        room_stay_next = reserve_admit ? room_now - 13'sd1 : room_now;
-        room_left_next = reserve_admit ? room_now : room_now + 13'sd1;
-        hyst_stay_next = reserve_admit ? hyst_now - 13'sd1 : hyst_now;
-        hyst_left_next = reserve_admit ? hyst_now : hyst_now + 13'sd1;
-        headroom_stay_next = headroom_admit ? headroom_now - 13'sd1 : headroom_now;
-        headroom_left_next = headroom_admit ? headroom_now : headroom_now + 13'sd1;
-        used_stay_next = headroom_admit ? used_now + 13'sd1 : used_now;
-        used_left_next = headroom_admit ? used_now : used_now - 13'sd1;
+        next_up_large = margin_now + large_step;
+        next_up_both = margin_now + both_steps;
+        next_up_own = margin_now + own_step;
+        next_down_large = margin_now - large_step;
+        next_down_both = margin_now - both_steps;
+        next_down_own = margin_now - own_step;
     end
+
+    wire signed [12:0] room_now_down = room_now - 13'sd1;
+    wire signed [12:0] room_now_up = room_now + 13'sd1;
+    wire signed [12:0] headroom_now_down = headroom_now - 13'sd1;
+    wire signed [12:0] headroom_now_up = headroom_now + 13'sd1;
 
     always @(posedge clk) begin
         if (rst_local) begin
-            margin_stay <= 20'sd2399;
-            margin_other_left <= 20'sd2399;
-            margin_own_left <= 20'sd2399;
-            room_stay <= 13'sd63;
-            room_left <= 13'sd63;
-            hyst_stay <= 13'sd56;
-            hyst_left <= 13'sd56;
-            headroom_stay <= RESET_HEADROOM;
-            headroom_left <= RESET_HEADROOM;
-            used_stay <= -13'sd1;
-            used_left <= -13'sd1;
-            pool_sign <= 3'b111;
-            room_sign <= 2'b11;
-            headroom_sign <= {2{!RESET_HEADROOM[12]}};
+            {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{20'sd2399}};
+            {margin_down_large, margin_down_both, margin_down_own} <= {3{20'sd2399}};
+            {room_same, room_down, room_up} <= {3{13'sd63}};
+            {hyst_same, hyst_down, hyst_up} <= {3{13'sd56}};
+            {headroom_same, headroom_down, headroom_up} <= {3{RESET_HEADROOM}};
+            {used_same, used_down, used_up} <= {3{-13'sd1}};
+            margin_sign <= 7'h7F;
+            room_sign <= 3'b111;
+            headroom_sign <= {3{!RESET_HEADROOM[12]}};
         end else if (load) begin
-            margin_stay <= $signed(load_margin) - 20'sd1;
-            margin_other_left <= $signed(load_margin) - 20'sd1;
-            margin_own_left <= $signed(load_margin) - 20'sd1;
-            room_stay <= $signed(load_room) - 13'sd1;
-            room_left <= $signed(load_room) - 13'sd1;
-            hyst_stay <= load_room_hyst;
-            hyst_left <= load_room_hyst;
-            headroom_stay <= $signed(load_headroom) - 13'sd1;
-            headroom_left <= $signed(load_headroom) - 13'sd1;
-            used_stay <= $signed({1'b0, load_used}) - 13'sd1;
-            used_left <= $signed({1'b0, load_used}) - 13'sd1;
-            pool_sign <= {3{$signed(load_margin) > 20'sd0}};
-            room_sign <= {2{$signed(load_room) > 13'sd0}};
-            headroom_sign <= {2{$signed(load_headroom) > 13'sd0}};
+            {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{$signed(load_margin) - 20'sd1}};
+            {margin_down_large, margin_down_both, margin_down_own} <= {3{$signed(load_margin) - 20'sd1}};
+            {room_same, room_down, room_up} <= {3{$signed(load_room) - 13'sd1}};
+            {hyst_same, hyst_down, hyst_up} <= {3{load_room_hyst}};
+            {headroom_same, headroom_down, headroom_up} <= {3{$signed(load_headroom) - 13'sd1}};
+            {used_same, used_down, used_up} <= {3{$signed({1'b0, load_used}) - 13'sd1}};
+            margin_sign <= {7{$signed(load_margin) > 20'sd0}};
+            room_sign <= {3{$signed(load_room) > 13'sd0}};
+            headroom_sign <= {3{$signed(load_headroom) > 13'sd0}};
         end else begin
-            margin_stay <= margin_stay_next;
-            margin_other_left <= margin_other_next;
-            margin_own_left <= margin_own_next;
-            room_stay <= room_stay_next;
-            room_left <= room_left_next;
-            hyst_stay <= hyst_stay_next;
-            hyst_left <= hyst_left_next;
-            headroom_stay <= headroom_stay_next;
-            headroom_left <= headroom_left_next;
-            used_stay <= used_stay_next;
-            used_left <= used_left_next;
-            pool_sign <= {!margin_own_next[19], !margin_other_next[19], !margin_stay_next[19]};
-            room_sign <= {!room_left_next[12], !room_stay_next[12]};
-            headroom_sign <= {!headroom_left_next[12], !headroom_stay_next[12]};
+            margin_same <= margin_now;
+            margin_up_large <= next_up_large;
+            margin_up_both <= next_up_both;
+            margin_up_own <= next_up_own;
+            margin_down_large <= next_down_large;
+            margin_down_both <= next_down_both;
+            margin_down_own <= next_down_own;
+            room_same <= room_now;
+            room_down <= room_now_down;
+            room_up <= room_now_up;
+            hyst_same <= hyst_now;
+            hyst_down <= hyst_now - 13'sd1;
+            hyst_up <= hyst_now + 13'sd1;
+            headroom_same <= headroom_now;
+            headroom_down <= headroom_now_down;
+            headroom_up <= headroom_now_up;
+            used_same <= used_now;
+            used_down <= used_now - 13'sd1;
+            used_up <= used_now + 13'sd1;
+            margin_sign <= {!next_down_own[19], !next_down_both[19], !next_down_large[19], !next_up_own[19],
+                            !next_up_both[19], !next_up_large[19], !margin_now[19]};
+            room_sign <= {!room_now_up[12], !room_now_down[12], !room_now[12]};
+            headroom_sign <= {!headroom_now_up[12], !headroom_now_down[12], !headroom_now[12]};
         end
     end
 
@@ -189,7 +242,7 @@ module admit_class #(
     assign headroom_after = headroom_admit || !used_now[12];
     assign room_full = reserve_admit ? room_now < 13'sd1 : room_now[12];
     assign room_clear = reserve_admit ? hyst_now > 13'sd0 : !hyst_now[12];
-    assign pool_empty = pool_own ? margin_down_both[19] : pool_any ? margin_down_large[19] : margin_now[19];
+    assign pool_empty = pool_own ? next_down_both[19] : pool_any ? next_down_large[19] : margin_now[19];
     assign pool_clear = pool_own ? !clear_own[19] : pool_any ? !clear_other[19] : !clear_none[19];
 
 endmodule
