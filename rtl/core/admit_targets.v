@@ -142,10 +142,16 @@ module admit_targets (
         else
             bank_write <= bank_pop;
         for (ii = 0; ii < 4; ii = ii + 1)
-            if (target_valid[ii]) begin
+            if (target_valid[ii])
                 bank_plane[2*target_bank[ii] +: 2] <= ii[1:0];
-                bank_address[9*target_bank[ii] +: 9] <= head[target_bank[ii]];
-            end
+    end
+
+    // Each bank takes its own head, so the address does not pass a bank select.
+    always @(posedge clk) begin : registers_3
+        integer bb;
+        for (bb = 0; bb < 6; bb = bb + 1)
+            if (bank_held[bb])
+                bank_address[9*bb +: 9] <= head[bb];
     end
 
 endmodule
