@@ -530,10 +530,11 @@ finding R9 and the charged pool test of R16 included.
 
 Every ``core`` boundary input of an arrival (valid, class, source, sequence
 number) is registered beside admission, a cycle after the crossing FIFO shows
-the cell, and the boundary valid is the registered one with the take of the
-cycle before removed. The take goes back to the FIFO unregistered, so the
-word-serial write below keeps its timing. The specification's cycles count at
-this boundary.
+the cell. The take goes back to the FIFO through a register, because the
+FIFOs sit at the left edge and the decision is formed beside the classes, so
+the FIFO still shows a taken cell for the cycle after the take. The boundary
+valid is therefore the registered one with the takes of the two cycles before
+removed. The specification's cycles count at this boundary.
 
 The RTL keeps, for every class, the reserve room ``G[c] - g[c]``, the pool
 margin ``m[c]`` and the headroom room ``H[c] - h[c]`` at the start of each
@@ -592,14 +593,16 @@ is presented again in the next cycle. A dropped arrival never uses its target.
 
 A bank is nine columns of two EBR, one column per stored word, and each
 column has its own write and read port. An admitted cell is written one word
-per cycle. For an admission in cycle *t*, the plane drives word *k* of its
-assembly register onto its 72-bit write bus in cycle *t* + 2 + *k*, every
-bank registers the four write buses beside it, and column *k* of the target
-bank is written in cycle *t* + 3 + *k*. Cells admitted into one bank in
+per cycle. For an admission in cycle *t*, the registered take reaches the
+plane in cycle *t* + 1, the plane drives word *k* of its assembly register
+onto its 72-bit write bus in cycle *t* + 3 + *k*, every bank registers the
+four write buses beside it, and column *k* of the target bank is written in
+cycle *t* + 4 + *k*. The bank write strobes, planes and addresses of the
+targets are registered once more on their way to the banks to meet word 0. Cells admitted into one bank in
 different cycles are in different columns in every cycle, so the bank choice
 above holds for the word-serial write unchanged (first full-device run,
 finding F1). The gather of the plane's next cell can overwrite word *k* of the
-assembly register at the end of cycle *t* + 2 + *k* at the earliest, which is
+assembly register at the end of cycle *t* + 3 + *k* at the earliest, which is
 after the word has left on the bus.
 
 Register writes
@@ -776,7 +779,8 @@ fabric round trip, at up to 15 cells/us when every plane carries one class.
 Some cells are also already inside our receive path. We bound those,
 ``C_rx``, at two per plane: one frame being received and checked, and one
 complete cell in the crossing FIFO, since the ``core`` side gathers a cell in
-11 cycles and decides it within four more, and a plane delivers one every 24.
+11 cycles, decides it within four more and takes it from the FIFO a cycle
+after the decision, and a plane delivers one every 24.
 This holds while ``core`` is not stalled. An admission hold in the way adds
 up to eight cycles, so a cell can then take 26 cycles from the FIFO to its
 decision and a third cell of that plane can be inside for a short time. We

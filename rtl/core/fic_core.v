@@ -58,6 +58,7 @@ module fic_core #(
     wire [11:0]    cell_class;
     wire [63:0]    cell_seq;
     wire [3:0]     arrival_taken;
+    reg  [3:0]     take_sent;            // the take, registered on its way to the FIFOs
     wire [3:0]     plane_locked, plane_heartbeat, plane_in_reset, plane_discard;
     // lock-loss counts are read only by the testbench
     // verilator lint_off UNUSEDSIGNAL
@@ -122,7 +123,7 @@ module fic_core #(
                 .rst(core_rst),
                 .cell_valid(cell_valid[plane]),
                 .cell_data(assembled),
-                .cell_taken(arrival_taken[plane]),
+                .cell_taken(take_sent[plane]),
                 .write_word(plane_word[72*plane +: 72]),
                 .cells_discarded_event(plane_discard[plane]),
                 .rx_in_reset(plane_in_reset[plane]),
@@ -139,21 +140,26 @@ module fic_core #(
 
     // ARRIVAL BOUNDARY
     // The crossing FIFOs sit at the left edge, so their cell ports are registered beside
-    // admission. A cell stays on its FIFO port until taken, and the take reaches the FIFO
-    // unregistered, so only the registered copy of a cell taken in the cycle before is stale.
-    reg  [3:0]  boundary_valid, boundary_taken;
+    // admission and the take goes back to them through a register of its own. A cell stays
+    // on its FIFO port until the registered take reaches it, so the registered copy of a
+    // cell taken in either of the two cycles before is stale.
+    reg  [3:0]  boundary_valid, boundary_taken, boundary_taken_before;
     reg  [19:0] arrival_source;
     reg  [11:0] arrival_class;
     reg  [63:0] arrival_seq;
-    wire [3:0]  arrival_valid = boundary_valid & ~boundary_taken;
+    wire [3:0]  arrival_valid = boundary_valid & ~boundary_taken & ~boundary_taken_before;
 
     always @(posedge core_clk) begin
         if (core_rst) begin
             boundary_valid <= 4'd0;
             boundary_taken <= 4'd0;
+            boundary_taken_before <= 4'd0;
+            take_sent <= 4'd0;
         end else begin
             boundary_valid <= cell_valid;
             boundary_taken <= arrival_taken;
+            boundary_taken_before <= boundary_taken;
+            take_sent <= arrival_taken;
         end
         arrival_source <= cell_source;
         arrival_class <= cell_class;
@@ -339,6 +345,9 @@ module fic_core #(
     wire [5:0]      bank_write;
     wire [11:0]     bank_plane;
     wire [53:0]     bank_address;
+    reg  [5:0]      bank_write_sent;
+    reg  [11:0]     bank_plane_sent;
+    reg  [53:0]     bank_address_sent;
     wire [3:0]      event_valid;
     wire [4*39-1:0] event_data;
     wire [7:0]      window_term;
@@ -399,6 +408,16 @@ module fic_core #(
     );
 
     // CELL MEMORY
+    // The bank writes follow the registered take a cycle later, so word 0 still meets them.
+    always @(posedge core_clk) begin
+        if (core_rst)
+            bank_write_sent <= 6'd0;
+        else
+            bank_write_sent <= bank_write;
+        bank_plane_sent <= bank_plane;
+        bank_address_sent <= bank_address;
+    end
+
     wire [5:0]       bank_read_enable;
     wire [8:0]       bank_read_address;
     wire [6*72-1:0]  bank_read_word;
@@ -410,9 +429,9 @@ module fic_core #(
                 .clk(core_clk),
                 .rst(core_rst),
                 .plane_word(plane_word),
-                .write_valid(bank_write[bank]),
-                .write_plane(bank_plane[2*bank +: 2]),
-                .write_address(bank_address[9*bank +: 9]),
+                .write_valid(bank_write_sent[bank]),
+                .write_plane(bank_plane_sent[2*bank +: 2]),
+                .write_address(bank_address_sent[9*bank +: 9]),
                 .read_enable(bank_read_enable[bank]),
                 .read_address(bank_read_address),
                 .read_word(bank_read_word[72*bank +: 72])

@@ -68,7 +68,7 @@ module memory_order_check;
     endgenerate
 
     // SCHEDULE
-    // A bank write in cycle c (t + 1) writes column k in c + 2 + k, and a bank
+    // A bank write in cycle c (t + 2) writes column k in c + 2 + k, and a bank
     // read in c (d + 1) reads column k in c + k. Each scheduled access carries
     // the generation of its cell: the count of admissions into that pointer.
     // A reset asserts between edges, so a read issued at the edge before it
