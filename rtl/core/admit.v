@@ -33,7 +33,7 @@ module admit (
 
     // reorder events
     output reg  [3:0]       event_valid,
-    output reg  [4*39-1:0]  event_data,         // {hole, plane, pointer, class, source, seq}
+    output wire [4*39-1:0]  event_data,         // {hole, plane, pointer, class, source, seq}
 
     // pause
     input  wire [7:0]       window_term,
@@ -469,7 +469,13 @@ module admit (
     end
 
     // EVENTS AND DROPS
-    // One event a cycle, always in slot 0.
+    // One event a cycle, always in slot 0. The pointer of the picked plane is registered
+    // before the decision is known, and a drop replaces it behind the register.
+    reg         event_hole;
+    reg  [1:0]  event_plane;
+    reg  [11:0] event_pointer;
+    reg  [23:0] event_arrival;
+
     always @(posedge clk) begin : events
         integer pp;
         if (rst) begin
@@ -482,11 +488,14 @@ module admit (
             for (pp = 0; pp < 4; pp = pp + 1)
                 drop_lossless[pp] <= dropped[pp] && lossless_applied[plane_class[pp]];
         end
-        event_data <= {117'd0, |dropped, pick_plane,
-                       |dropped ? 12'hE00 : target_pointer[12*pick_plane +: 12],
-                       plane_class[pick_plane], arrival_source[5*pick_plane +: 5],
-                       arrival_seq[16*pick_plane +: 16]};
+        event_hole <= |dropped;
+        event_plane <= pick_plane;
+        event_pointer <= target_pointer[12*pick_plane +: 12];
+        event_arrival <= {plane_class[pick_plane], arrival_source[5*pick_plane +: 5],
+                          arrival_seq[16*pick_plane +: 16]};
     end
+
+    assign event_data = {117'd0, event_hole, event_plane, event_hole ? 12'hE00 : event_pointer, event_arrival};
 
 endmodule
 

@@ -83,8 +83,12 @@ module admit_class #(
     reg  [6:0]  margin_sign;                // same, up large, up both, up own, down large, down both, down own
     reg  [2:0]  room_sign, headroom_sign;   // same, down, up
 
-    // last decision
+    // LAST DECISION
+    // A copy for the sign bits and one for the values, so the sign select is placed beside
+    // the decision and the values' wide selects beside their adders. The keep stops synthesis
+    // from merging the copies.
     reg         was_pool_any, was_pool_own, was_reserve, was_headroom;
+    (* keep *) reg  open_pool_any, open_pool_own, open_reserve, open_headroom;
 
     always @(posedge clk)
         if (rst_local || load) begin
@@ -92,17 +96,25 @@ module admit_class #(
             was_pool_own <= 1'b0;
             was_reserve <= 1'b0;
             was_headroom <= 1'b0;
+            open_pool_any <= 1'b0;
+            open_pool_own <= 1'b0;
+            open_reserve <= 1'b0;
+            open_headroom <= 1'b0;
         end else begin
             was_pool_any <= pool_any;
             was_pool_own <= pool_own;
             was_reserve <= reserve_admit;
             was_headroom <= headroom_admit;
+            open_pool_any <= pool_any;
+            open_pool_own <= pool_own;
+            open_reserve <= reserve_admit;
+            open_headroom <= headroom_admit;
         end
 
     // A pool decision takes the margin down and a pool departure brings it up, so a pair
     // of the same kind leaves it where it was.
-    reg  [2:0]  margin_pick;
-    reg  [1:0]  room_pick, headroom_pick;
+    reg  [2:0]  margin_pick, margin_open_pick;
+    reg  [1:0]  room_pick, headroom_pick, room_open_pick, headroom_open_pick;
 
     localparam [2:0] SAME = 3'd0, UP_LARGE = 3'd1, UP_BOTH = 3'd2, UP_OWN = 3'd3;
     localparam [2:0] DOWN_LARGE = 3'd4, DOWN_BOTH = 3'd5, DOWN_OWN = 3'd6;
@@ -127,6 +139,28 @@ module admit_class #(
             2'b10: headroom_pick = STEP_DOWN;
             2'b01: headroom_pick = STEP_UP;
             default: headroom_pick = STEP_SAME;
+        endcase
+    end
+
+    always @* begin
+        case ({open_pool_own, open_pool_any, depart_pool_own, depart_pool_any})
+            4'b00_01: margin_open_pick = UP_LARGE;
+            4'b00_11: margin_open_pick = UP_BOTH;
+            4'b01_00: margin_open_pick = DOWN_LARGE;
+            4'b01_11: margin_open_pick = UP_OWN;
+            4'b11_00: margin_open_pick = DOWN_BOTH;
+            4'b11_01: margin_open_pick = DOWN_OWN;
+            default: margin_open_pick = SAME;
+        endcase
+        case ({open_reserve, depart_reserve})
+            2'b10: room_open_pick = STEP_DOWN;
+            2'b01: room_open_pick = STEP_UP;
+            default: room_open_pick = STEP_SAME;
+        endcase
+        case ({open_headroom, depart_headroom})
+            2'b10: headroom_open_pick = STEP_DOWN;
+            2'b01: headroom_open_pick = STEP_UP;
+            default: headroom_open_pick = STEP_SAME;
         endcase
     end
 
@@ -158,9 +192,9 @@ module admit_class #(
         endcase
     end
 
-    assign pool_open = margin_sign[margin_pick];
-    assign room_open = room_sign[room_pick];
-    assign headroom_open = headroom_sign[headroom_pick];
+    assign pool_open = margin_sign[margin_open_pick];
+    assign room_open = room_sign[room_open_pick];
+    assign headroom_open = headroom_sign[headroom_open_pick];
 
     // NEXT CYCLE
     // Every sum that this cycle's decision and the next departure can ask for, from the
