@@ -442,6 +442,18 @@ module regs (
     wire [8*12-1:0] hwm_headroom_value;
     wire [8*7-1:0]  hwm_window_value;
 
+    // The window span comes from the last reorder stage, so it is registered before the
+    // compare and a span raises its mark a cycle later.
+    reg         span_valid;
+    reg  [2:0]  span_class;
+    reg  [6:0]  span_value;
+
+    always @(posedge clk) begin
+        span_valid <= !rst && window_span_valid;
+        span_class <= window_span_class;
+        span_value <= window_span;
+    end
+
     generate
         for (i = 0; i < 8; i = i + 1) begin : mark
             localparam [15:0] TOTAL_ADDRESS    = 16'h0200 + i;
@@ -453,7 +465,7 @@ module regs (
             reg  [6:0]  window_mark;
 
             wire [11:0] headroom_use  = use_headroom[12*i +: 12];
-            wire [6:0]  window_seen   = (window_span_valid && window_span_class == CLASS) ? window_span : 7'd0;
+            wire [6:0]  window_seen   = (span_valid && span_class == CLASS) ? span_value : 7'd0;
             wire        total_write    = bus_write && a == TOTAL_ADDRESS;
             wire        headroom_write = bus_write && a == HEADROOM_ADDRESS;
             wire        window_write   = bus_write && a == WINDOW_ADDRESS;
