@@ -223,10 +223,10 @@ module admit_config (
     // The write's own values are judged with the counters taken as zero. The counters that
     // a G fall moves are taken at the start of hold cycle 2, after the last departure.
     reg  [11:0] current_value;
-    reg  [11:0] sum_others;                      // sum(G) + P + sum(H) less the written field
+    reg         over_cells;                      // the write takes the sum beyond 3072
     reg  signed [12:0] write_change;             // written value less the current one
-    reg  [11:0] frozen_g, frozen_p, frozen_pool;
-    reg  [12:0] excess;
+    reg  [11:0] frozen_p, frozen_pool;
+    reg  [12:0] excess;                          // g after hold cycle 1 less the written G
     reg  [11:0] fall_pool;
     wire [2:0]  write_class = write_field[2:0];
     wire        write_ok = write_valid && write_field <= 5'd16;
@@ -246,22 +246,25 @@ module admit_config (
             current_value = P;
     end
 
+    // The write value and field stay fixed through the hold, so the refusal and the
+    // excess of a falling G are formed in hold cycle 1 for the decisions of hold cycle 2.
+    wire [11:0] sum_others = sum_fixed - current_value;   // sum(G) + P + sum(H) less the written field
+    wire [11:0] frozen_g = g_now[write_class] + frozen_g_step;
+
     always @(posedge clk) begin
         if (hold_count == 4'd1) begin
-            sum_others <= sum_fixed - current_value;
+            over_cells <= {1'b0, sum_others} + {1'b0, write_value} > {1'b0, CELLS};
             write_change <= $signed({1'b0, write_value}) - $signed({1'b0, current_value});
-            frozen_g <= g_now[write_class] + frozen_g_step;
+            excess <= {1'b0, frozen_g} - {1'b0, write_value};
             frozen_p <= p_now[write_class] + frozen_p_step;
             frozen_pool <= pool_now + frozen_pool_step;
         end
     end
 
-    always @* begin
-        excess = {1'b0, frozen_g} - {1'b0, write_value};
+    always @*
         fall_pool = frozen_pool + excess[11:0];
-    end
 
-    wire write_refused = write_ok && {1'b0, sum_others} + {1'b0, write_value} > {1'b0, CELLS};
+    wire write_refused = write_ok && over_cells;
 
     wire apply_write = hold_count == 4'd2 && write_ok && !write_refused;
     wire reserve_write = write_field < 5'd8;
