@@ -85,26 +85,33 @@ module admit_class #(
 
     // LAST DECISION
     // A copy for the sign bits and one for the values, so the sign select is placed beside
-    // the decision and the values' wide selects beside their adders. The keep stops synthesis
-    // from merging the copies.
+    // the decision and the values' wide selects beside their adders. The keep on each block
+    // stops synthesis from merging the copies.
     reg         was_pool_any, was_pool_own, was_reserve, was_headroom;
-    (* keep *) reg  open_pool_any, open_pool_own, open_reserve, open_headroom;
+    reg         open_pool_any, open_pool_own, open_reserve, open_headroom;
 
+    (* keep *)
     always @(posedge clk)
         if (rst_local || load) begin
             was_pool_any <= 1'b0;
             was_pool_own <= 1'b0;
             was_reserve <= 1'b0;
             was_headroom <= 1'b0;
-            open_pool_any <= 1'b0;
-            open_pool_own <= 1'b0;
-            open_reserve <= 1'b0;
-            open_headroom <= 1'b0;
         end else begin
             was_pool_any <= pool_any;
             was_pool_own <= pool_own;
             was_reserve <= reserve_admit;
             was_headroom <= headroom_admit;
+        end
+
+    (* keep *)
+    always @(posedge clk)
+        if (rst_local || load) begin
+            open_pool_any <= 1'b0;
+            open_pool_own <= 1'b0;
+            open_reserve <= 1'b0;
+            open_headroom <= 1'b0;
+        end else begin
             open_pool_any <= pool_any;
             open_pool_own <= pool_own;
             open_reserve <= reserve_admit;
