@@ -661,9 +661,9 @@ High-water marks
 ``HWM_HEADROOM[c]`` ``[11:0]`` the highest ``h[c]`` and ``HWM_WINDOW[c]``
 ``[6:0]`` the highest distance from ``expected`` to the highest sequence
 number seen, over the contexts of class *c*, as the reorder engine reports
-it. The total is summed one cycle before it is compared. A write loads the
-mark, and in the cycle of the write the mark becomes the larger of the
-written value and the use seen then.
+it. The total is summed and the distance registered one cycle before they
+are compared. A write loads the mark, and in the cycle of the write the mark
+becomes the larger of the written value and the use seen then.
 
 Interrupts
 ~~~~~~~~~~

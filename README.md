@@ -37,7 +37,7 @@ checks that the others are on the path.
 | `make pnr-seeds` | places and routes the whole design on seeds 1 to 4 and checks every clock |
 | `make pnr-record FLOW_RECORD_SEED=n` | a recording run of one seed: finishes even when a clock misses, writes the report, the congestion by unit and the placement picture; not a sign-off |
 | `make bit-record FLOW_RECORD_SEED=n` | packs the recording run's routed design into a bitstream |
-| `make sta-sdf hold crossings edge-clocks STA_RECORD=n` | hold analysis of a routed seed, the check of every clock crossing against `constraints/crossings.tsv` and the check of the edge clock routes and SCLK lags |
+| `make sta-sdf setup hold crossings edge-clocks STA_RECORD=n` | the setup report of every `core` endpoint of a routed seed by unit, checked against nextpnr's arrivals, hold analysis, the check of every clock crossing against `constraints/crossings.tsv` and the check of the edge clock routes and SCLK lags |
 | `make clock-insertion STA_RECORD=n` | lists what nextpnr's chip database gives the clock pins of every global net of a routed seed |
 | `make full` | synthesis, all strict seeds and the bitstream, from committed files only |
 | `make model` | runs both Murphi models (outside CI, about 4 minutes) |
@@ -88,17 +88,15 @@ Figures come from the release run on 45725b4 (`runs/release-1.0`) unless a
 row names another run and commit. Since the release, admission decides one
 arrival a cycle against the exact pool margin (review finding R17), which
 does not meet the requirement that the arrivals of one cycle see each
-other's results within it (known issue 21). Alone the unit reaches 84.2 to
-90.1 MHz against 120, and `core` routes at 58.3 to 62.9 MHz in the device
-on the head commit (55.6 to 64.7 over the four runs since) against 52.9 to
-57.3 in the release run, still short of 90 MHz (known issue 1). Rows marked with a later commit were rerun on it. The coverage, the
-netlist smoke test and the four-state run were not rerun since the release.
-`.ci/run` passed all 35 checks on a clean checkout of de426b6 with an empty
-home in 20 minutes, beside a device run. On d229c20, with the departure
-registered beside the classes, it passed 34 in 25 minutes: `admit-test`
-failed because its planted pool fault no longer matched the rewritten class
-state. The next commit moves the plant onto the new sign registers, where
-`make admit-selftest` catches it; the suite was not run again on it.
+other's results within it (known issue 21), and the decision has since been
+taken off the longest nets of the device step by step. On the head commit
+`core` routes at 66.3 to 67.8 MHz against 90 on seeds 1 to 4 (`runs/full-device-14`),
+against 52.9 to 57.3 MHz in the release run, so it still misses (known issue
+1); every other clock meets on every seed. Alone admission reaches 85.8 to
+92.5 MHz against 120. The coverage, the netlist smoke test and the
+four-state run were rerun on b0f0b7f, before the last admission changes,
+and pass. Rows marked with a later commit were rerun on it. `make test` passed all 35 checks on a clean clone of 2ca562d
+with an empty home in 31 minutes, beside device runs.
 
 | Area | State | Run, commit |
 |---|---|---|
@@ -108,43 +106,52 @@ state. The next commit moves the plant onto the new sign registers, where
 | Reference model | bit-exact model of `core` with one admission decision a cycle against the exact pool margin, the admission hold and its spacing after a hold, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 287 unit tests pass, trace replay with a planted mismatch caught | CI on 5e38158 |
 | Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; class state registered for every outcome of the last decision, so each test is a sign bit; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 83.2 to 87.4 MHz against 120 with the departure registered beside the classes (fe8a31d) and 84.2 to 90.1 MHz before it (6a45793), 9,361 LUT4 and 2,603 CCU2C against an estimate of about 9,000 (`runs/admit-ooc`) | fe8a31d, 6a45793 |
+| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; every class value registered for each pair of the last decision and this cycle's departure, so each test is a sign bit and the late decision reaches only the decision registers; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 85.8 to 92.5 MHz against 120 (2ca562d), 9,716 LUT4, 2,608 CCU2C and 6,878 flip-flops against an estimate of about 9,000 LUTs (`runs/admit-ooc`) | 2ca562d |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered (6a45793); equal to the model; alone 123.3 to 127.1 MHz against 120 before the discard head (`runs/queues-ooc`) | release run; 6a45793 for the bench |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
 | Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | release run |
-| Whole device | 57,367 of 83,640 logic cells (68 %), 160 of 208 EBR, no multiplier; `core` 58.3 to 62.9 MHz against 90 and every other clock met on every seed (`runs/full-device-13`); 57.4 to 64.7 MHz in the eleventh run (e23d185, `runs/full-device-11`), 55.7 to 61.7 and 55.6 to 62.6 MHz on 6a45793 and 5d26d46 (`runs/full-device-12`) | fe8a31d |
-| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 9.5 ns against 11.11 ns; edge clocks checked (`runs/full-device-13`, `runs/hold-crossings` for the method) | fe8a31d |
+| Whole device | 57,021 of 83,640 logic cells (68 %), 160 of 208 EBR, no multiplier; `core` 66.3 to 67.8 MHz against 90 and every other clock met on every seed (2ca562d); 64.9 to 72.6 MHz on 21c57c2 with the committed floorplan, 776 to 961 `core` endpoints missing a seed against 1,653 to 2,685 on fe8a31d, which routed at 58.3 to 62.9 MHz (`runs/full-device-14`, `runs/full-device-13`) | 2ca562d, 21c57c2 |
+| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 8.4 ns against 11.11 ns; edge clocks checked (`runs/full-device-14`, `runs/hold-crossings` for the method) | 2ca562d |
 | Bitstream | packs from every routed seed, 1.59 to 1.60 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793 |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
-| Coverage | all benches 97.7 % and the top-level bench alone 94.4 % of 1,524 line points (`runs/coverage`) | release run |
-| Netlist smoke and four-state run | the smoke traffic passes on the synthesized netlist with no loss (5,255 cells delivered); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 887 registers without reset in the control cone listed (`runs/netlist-smoke`, `runs/four-state`) | release run |
+| Coverage | all benches 97.2 % and the top-level bench alone 94.1 % of 1,489 line points on b0f0b7f (97.7 % and 94.4 % of 1,524 in the release run); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | b0f0b7f; release run |
+| Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized from b0f0b7f with no loss (5,255 cells delivered, every count as in the release run); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 755 registers without reset in the control cone listed (887 in the release run) (`runs/netlist-smoke`, `runs/four-state`) | b0f0b7f; release run |
 
 ## Known issues
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. On the head commit it routes at 58.3 to 62.9 MHz
-   on seeds 1 to 4 (`runs/full-device-13`, fe8a31d), and at 55.6 to 64.7 MHz
-   over the four runs since the release, against 52.9 to 57.3 MHz in the
-   release run. Admission now decides one arrival a cycle against the exact
-   margin (review finding R17, known issue 21) and reaches 83.2 to 90.1 MHz
-   alone against 120 MHz with about 9,400 LUT4 and 2,600 CCU2C
-   (`runs/admit-ooc`). Five earlier versions with four decisions a cycle
-   reached 48.7 to 72.0 MHz alone: three on the exact pool test (the planned
-   registered compare grid, registered bank pops, thermometer margins) and
-   two on the charged test of review finding R16. In the device the causes
-   found were taken off in turn: the crossing FIFOs' outputs (registered
-   beside admission), the next departure's class from the class queues (its
-   head registered, then the departure registered beside the classes), the
-   shared reset (a register for each class) and the hysteresis of the hold
-   values (registered apart). None of the last three raised `core` beyond
-   the spread between placements. Every worst path of the head commit is
-   the decision loop itself, 79 to 85 % of it routing, because the eight
-   classes of admission are placed across 70 columns. The next step is a
-   floorplan region that keeps the loop together; it was not built.
+1. `core` misses 90 MHz. On the head commit it routes at 66.3 to 67.8 MHz on
+   seeds 1 to 4 (`runs/full-device-14`, 2ca562d), against 52.9 to 57.3 MHz
+   in the release run; the best seed so far is 72.6 MHz (21c57c2, seed 2). Admission decides one arrival a cycle against the
+   exact margin (review finding R17, known issue 21) and reaches 85.8 to
+   92.5 MHz alone against 120 MHz (`runs/admit-ooc`). Five earlier versions
+   with four decisions a cycle reached 48.7 to 72.0 MHz alone: three on the
+   exact pool test (the planned registered compare grid, registered bank
+   pops, thermometer margins) and two on the charged test of review finding
+   R16. In the device the causes were taken off in turn, each found in the
+   worst paths and, since `make setup`, in the count of missing endpoints:
+   the crossing FIFOs' outputs and then the take into them (both
+   registered), the next departure's class, the shared reset, the hold
+   values, the decision's reach into the class values (each value kept for
+   every pair of decision and departure), the event pointer, the bank
+   select of the write address, the reorder window span into the register
+   block and the sums of a write in hold cycle 2. The missing endpoints fell
+   from 1,653 to 2,685 a seed to 776 to 961 (21c57c2). What is left is the
+   decision loop itself, from the arrival boundary, the pointer or the
+   registered departure through the eight classes' sign selects and the pick
+   into XOFF, the targets and the event valid: 7 to 10 LUT levels with 75 to
+   86 % routing, because the classes lie 2 to 4 ns apart. Beside it run the
+   rise check into the hold start, the reorder engine's event valid into its
+   context RAM and its window RAM into the scheduler. A floorplan region for
+   the loop could not be placed (`runs/admit-ooc`). The next step is a
+   decision every second cycle, with the decision registered between the
+   gather of the classes' sign bits and the update of their values, which
+   leaves one long hop in each cycle; it needs the specification, the model
+   and the pause timing changed together, and was not started.
 2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
    3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
    both event queues are within 7 % of its worst. The device runs since the
@@ -154,14 +161,14 @@ Each entry gives its reason. Targets stay as the specification sets them.
    class queues alone meet 120 MHz with 2.7 to 5.9 % to spare.
 3. The strict device runs (`make pnr-seeds`) fail while `core` misses, so
    the release criterion of every clock on the committed seed and one other
-   is not met, and they were not run. With one admission decision a cycle
-   `tx` and all four planes met 150 MHz on every seed of the eleventh run
-   and of 6a45793, and plane 0 missed at 141.0 MHz on seed 1 of 5d26d46 on a
-   net inside its receiver, as single planes did in the tenth run and the
-   release run; the receivers are not in a floorplan region. Every seed
-   routes in 33 to 154 router2 iterations. The `plane_up` outputs use up to
-   8.6 ns of their 11.11 ns bound (6a45793). The memory write path is not
-   timed while `core` misses.
+   is not met, and they were not run. On 2ca562d and on 21c57c2 with the
+   committed floorplan `tx` and all four planes meet 150 MHz on every seed.
+   Single planes missed on routing inside their receiver in earlier runs
+   (plane 0 at 146.5 to 147.9 MHz on two seeds of 9ef1a1b), and a region for
+   each receiver did not prevent it (135.4 and 142.3 MHz on two seeds of
+   21c57c2), so the receivers are not in a floorplan region. Every seed
+   routes in 33 to 154 router2 iterations. The memory write path is not timed
+   while `core` misses.
 4. The six banks with the read path do not route at 120 MHz out of context
    (`runs/cellbank-ooc`); in the full device they route with the floorplan
    of `doc/pins.rst`.
@@ -191,14 +198,15 @@ Each entry gives its reason. Targets stay as the specification sets them.
 7. Every device and board figure in the LVDS budgets is assumed; none was
    found for speed grade 8. The line and pause links are edge aligned, so
    the receiving ends must sample half a bit after each clock edge.
-8. The netlist smoke run takes about 28 minutes from RTL. It checks the pins
+8. The netlist smoke run takes about 27 minutes from RTL (b0f0b7f). It checks the pins
    only (in-order delivery, loss and counted drops); the trace comparison
    with the model, the host counters and the memory order checker are RTL
    only, and it runs two-state with zero delay. Its smoke steps are a copy of
    the top-level bench's and are kept in step by hand. The four-state run
-   covers bring-up only and runs on the RTL, not on the netlist; 887
-   registers without reset feed control outputs (release run), none of them
-   reaches an output as X. Nothing proves the netlist equal to
+   covers bring-up only and runs on the RTL, not on the netlist; 755
+   registers without reset feed control outputs on b0f0b7f (887 in the
+   release run), none of them reaches an output as X. Neither was rerun on
+   the admission changes after b0f0b7f. Nothing proves the netlist equal to
    the RTL (ABC9's `&mfs` and `&verify` are off for run time).
 9. No top-level run produced a target wait long enough to overlap a
    32-cycle silence request; by the specification's bound it cannot happen
@@ -294,11 +302,15 @@ Each entry gives its reason. Targets stay as the specification sets them.
     the pins to the decision. Model runs of a train of holds released by one
     write kept the headroom mark at 33 to 35 against 38 (review finding
     R18, `tests/model/test_hold_train.py`). A write buffered during such a
-    train can still start a hold one cycle after the last.
+    train can still start a hold one cycle after the last. Since the take
+    returns to the FIFO through a register, a plane's next cell is gathered
+    a cycle later, which those model runs do not include.
 28. The trace writes `dP=wait` both for an arrival that waits for a target
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
 29. The admission unit bench runs ten seeds, four random and six directed,
     in about two minutes of the suite. The coverage runs of the unit pass
-    only a seed, so they use the first scenario alone.
+    only a seed, so they use the first scenario alone. On b0f0b7f the ten
+    scenarios, run on the coverage build, reach no admission line that the
+    four coverage runs miss.

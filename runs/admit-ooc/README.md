@@ -2,6 +2,55 @@
 
 The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_class.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
 
+## The decision registered in the classes
+
+**Alone the unit stays where it was, while in the device `core` gains 6 to 10 MHz.**
+Since 9ef1a1b each class keeps every value for each pair of the last decision and this
+cycle's departure, as the seven sums of the margin and three of every other value, and
+registers the decision itself. Both select a register early, so the late decision
+reaches only the decision registers of a class, where before it selected 60 register
+inputs. Later commits took further paths off the decision: the take into the crossing
+FIFOs (in `fic_core`, outside this unit), the event pointer, the bank select of the
+write address and the sums of a write in hold cycle 2. The unit bench was equal to the
+model on all ten seeds on 9ef1a1b and cdfb507, the hold cycle 1 sums, and on four of them
+for the steps between; the suite runs all ten.
+
+| version | LUT4 | CCU2C | FF | HeAP, seeds 1 / 2 / 3 (MHz) | static, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|
+| values kept for each departure (fe8a31d) | 9,361 | 2,603 | 5,720 | 84.82 / 83.18 / 87.37 | |
+| values for each pair of decision and departure (9ef1a1b) | 10,749 | 2,608 | 6,856 | 88.30 / 85.49 / 87.69 | |
+| each bank takes its own head (1c142a7) | | | | | 86.89 / 82.69 / 76.46 |
+| the same, decision loop flip-flops in a region | | | | no legal placement | 84.57 / 82.22 / 76.93 |
+| event pointer registered before the decision (21c57c2) | 9,847 | 2,608 | 6,856 | 87.27 / 83.31 / 91.34 | 89.57 / 84.84 / 87.60 |
+| write sums in hold cycle 1, decision copies kept apart (2ca562d) | 9,716 | 2,608 | 6,878 | 85.82 / 87.69 / 92.50 | |
+
+The static runs of 1c142a7 and 21c57c2 used `ADMIT_PLACER=static`. Those of 1c142a7 and
+the region were uncommitted steps, run once on seeds 1 to 3 beside other jobs.
+
+### What the steps found
+
+- Alone the worst paths are 74 to 86 % routing with 2.2 to 2.9 ns of logic, from the
+  decision registers or the registered departure through the sign select of a class
+  and the pick into XOFF or a free-list pop, and from the registered write or the
+  committed sum through the hold start into `departure_block`. On 2ca562d the three
+  are the registered departure into a pop (11.65 ns), the committed sum into the rise
+  values (11.40 ns) and the committed sum into `departure_block` (10.81 ns). Fewer LUT levels do not shorten them, because the hops between
+  the eight classes stay 2 to 4 ns.
+- A region for the 184 flip-flops of the decision loop (sign bits, last decisions,
+  XOFF, pick, departure registers) could not be placed by HeAP, neither at 12 by 12 nor
+  at 24 by 24 tiles: each sign bit is packed with the last slice of its carry chain, so
+  the region drags all 104 chains of the classes with it. With the static placer it
+  placed and gained nothing. The region script was not committed.
+- The copies of the last decision that 21c57c2 meant for the sign select were merged
+  by synthesis. A keep on the registers kept the names only, so 2ca562d puts the keep on
+  each block.
+
+### What failed or was not checked
+
+- 120 MHz is missed on every seed.
+- The per-source caps were not built, as in the section below.
+
+
 ## One decision a cycle
 
 **The unit decides one arrival a cycle and is a quarter faster, and still misses
