@@ -122,7 +122,11 @@ marked open and is also in the known issues of the README.
        charged pool test (R16) then halved the unit and reached 69.1 to 72.0
        MHz, still a miss. In the release run (``runs/release-1.0``) ``core``
        routes at 52.9 to 57.3 MHz against 90 MHz, its worst paths running
-       from the receive crossing FIFOs through the four decisions
+       from the receive crossing FIFOs through the four decisions. With one
+       decision a cycle (R17) the unit reaches 84.2 to 92.5 MHz alone and
+       ``core`` 66.3 to 67.8 MHz on 2ca562d (``runs/full-device-14``), the
+       worst paths the decision loop through the eight classes into XOFF,
+       75 to 86 % routing
    * - R10
      - The unit table was low: the write steering alone is about 7,800 LUTs
        and the window RAM needs 24 EBR.
@@ -423,7 +427,9 @@ marked open and is also in the known issues of the README.
        23,779 and 1,786). On the charged pool test (R16) it was 13,208 LUT4
        and 2,567 CCU2C, 1.5 times the estimate. With one decision a cycle
        (R17, 6a45793) it is 9,409 LUT4, 2,606 CCU2C and 5,703 flip-flops,
-       about the restated estimate
+       about the restated estimate, and with every class value kept for
+       each pair of decision and departure (2ca562d) 9,716 LUT4, 2,608
+       CCU2C and 6,878 flip-flops
    * - R16
      - The exact pool test needs, per slot and class, compare bits for every
        pattern of earlier admissions of the cycle, formed for every outcome
@@ -482,10 +488,11 @@ marked open and is also in the known issues of the README.
      - Model tests ``tests/model/test_exact_pool.py`` and
        ``test_serial_order.py`` (96 cases, four planted model faults each
        caught, pass); unit bench equal to the model on four seeds; top-level
-       smoke and rates equal to the model. Out of context 84.2 to 90.1 MHz
-       against 120 (``runs/admit-ooc``), ``core`` 55.6 to 64.7 MHz against
-       90 in the device (``runs/full-device-11`` to ``runs/full-device-13``):
-       the closure target of R9 stays open, listed
+       smoke and rates equal to the model. Out of context 84.2 to 92.5 MHz
+       against 120 (``runs/admit-ooc``), ``core`` 55.6 to 72.6 MHz against
+       90 in the device (``runs/full-device-11`` to ``runs/full-device-14``,
+       66.3 to 67.8 MHz on 2ca562d): the closure target of R9 stays open,
+       listed
    * - R18
      - One falling write can make a pending rise fit in every hold that
        follows. With 13 rises pending, a write of ``H5 = 0`` gave 14 holds
