@@ -140,7 +140,8 @@ Each entry gives its reason. Targets stay as the specification sets them.
    every pair of decision and departure), the event pointer, the bank
    select of the write address, the reorder window span into the register
    block and the sums of a write in hold cycle 2. The missing endpoints fell
-   from 1,653 to 2,685 a seed to 776 to 961 (21c57c2). What is left is the
+   from 1,653 to 2,685 a seed to 776 to 961 on 21c57c2 and 610 to 1,285 on
+   2ca562d. What is left is the
    decision loop itself, from the arrival boundary, the pointer or the
    registered departure through the eight classes' sign selects and the pick
    into XOFF, the targets and the event valid: 7 to 10 LUT levels with 75 to
@@ -157,7 +158,11 @@ Each entry gives its reason. Targets stay as the specification sets them.
    both event queues are within 7 % of its worst. The device runs since the
    eighth contain this version; none of its paths is among their worst
    `core` paths, which miss for admission, except on seed 4 of the tenth
-   run, where the R5 take ran into the scheduler (fixed in 25ea7bf). The
+   run, where the R5 take ran into the scheduler (fixed in 25ea7bf). In the
+   fourteenth run, with admission's paths shorter, the reorder engine has
+   paths among the 40 worst endpoints of each seed, 2.0 to 2.4 ns short of
+   11.1 ns: admission's event valid into the context RAM address, the R5
+   copy from the floor check, and the window RAM into the scheduler. The
    class queues alone meet 120 MHz with 2.7 to 5.9 % to spare.
 3. The strict device runs (`make pnr-seeds`) fail while `core` misses, so
    the release criterion of every clock on the committed seed and one other
