@@ -179,6 +179,24 @@ PASS top rates model rates.0: match: 186403 cycles, fields d tgt xoff rel skip d
 
 The planted rate faults were not run again.
 
+## Rerun with the take registered into the crossing FIFOs
+
+`make top-rates` was run on the RTL of 2ca562d, where the take returns to the
+crossing FIFOs through a register and the bank writes follow a cycle later,
+so a plane's next cell is gathered a cycle later than before. The rates and
+the trace are as on 6a45793, in 342 s of Verilator beside device runs:
+
+```
+RATE fabric_in 15.0010 Mcell/s over 1000.0 us: 15001 cells, pass at 14996 or more
+RATE line_out 7.5000 Mcell/s over 1000.0 us: 7500 cells, pass at 7499 or more
+PASS rates
+PASS top rates model rates.0: match: 186403 cycles, fields d tgt xoff rel skip dis dep, 26 counters
+```
+
+The memory order checker saw 124,281 column writes and reads, the shortest
+bank write to read 220 cycles apart. The planted rate faults were not run
+again.
+
 ## Not checked
 
 - The fabric count is taken where the plane models drive the pins. A cell
