@@ -95,8 +95,10 @@ against 52.9 to 57.3 MHz in the release run, so it still misses (known issue
 1); every other clock meets on every seed. Alone admission reaches 85.8 to
 92.5 MHz against 120. The coverage, the netlist smoke test and the
 four-state run were rerun on b0f0b7f, before the last admission changes,
-and pass. Rows marked with a later commit were rerun on it. `make test` passed all 35 checks on a clean clone of 2ca562d
-with an empty home in 31 minutes, beside device runs.
+and pass. Rows marked with a later commit were rerun on it. `.ci/run` passed all 35 checks on a clean checkout of 596ba94
+with an empty home in 24 minutes, beside other runs, and `make test` all 35
+on a clean clone of 2ca562d in 31 minutes, beside device runs. Later commits
+change only records and the README.
 
 | Area | State | Run, commit |
 |---|---|---|
