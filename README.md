@@ -95,7 +95,7 @@ against 52.9 to 57.3 MHz in the release run, so it still misses (known issue
 1); every other clock meets on every seed. Alone admission reaches 85.8 to
 92.5 MHz against 120. The coverage, the netlist smoke test and the
 four-state run were rerun on b0f0b7f, before the last admission changes,
-and pass. Rows marked with a later commit were rerun on it. `.ci/run` passed all 35 checks on a clean checkout of 596ba94
+and pass, and the netlist smoke test and the rates again on 2ca562d. Rows marked with a later commit were rerun on it. `.ci/run` passed all 35 checks on a clean checkout of 596ba94
 with an empty home in 24 minutes, beside other runs, and `make test` all 35
 on a clean clone of 2ca562d in 31 minutes, beside device runs. Later commits
 change only records and the README.
@@ -120,7 +120,7 @@ change only records and the README.
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
 | Coverage | all benches 97.2 % and the top-level bench alone 94.1 % of 1,489 line points on b0f0b7f (97.7 % and 94.4 % of 1,524 in the release run); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | b0f0b7f; release run |
-| Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized from b0f0b7f with no loss (5,255 cells delivered, every count as in the release run); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 755 registers without reset in the control cone listed (887 in the release run) (`runs/netlist-smoke`, `runs/four-state`) | b0f0b7f; release run |
+| Netlist smoke and four-state run | the smoke traffic passes on the netlists synthesized from b0f0b7f and 2ca562d with no loss (5,255 cells delivered, every count as in the release run); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 755 registers without reset in the control cone listed (887 in the release run) (`runs/netlist-smoke`, `runs/four-state`) | b0f0b7f, 2ca562d for the smoke test; release run |
 
 ## Known issues
 
@@ -212,8 +212,8 @@ Each entry gives its reason. Targets stay as the specification sets them.
    the top-level bench's and are kept in step by hand. The four-state run
    covers bring-up only and runs on the RTL, not on the netlist; 755
    registers without reset feed control outputs on b0f0b7f (887 in the
-   release run), none of them reaches an output as X. Neither was rerun on
-   the admission changes after b0f0b7f. Nothing proves the netlist equal to
+   release run), none of them reaches an output as X. The four-state run
+   was not repeated on the admission changes after b0f0b7f. Nothing proves the netlist equal to
    the RTL (ABC9's `&mfs` and `&verify` are off for run time).
 9. No top-level run produced a target wait long enough to overlap a
    32-cycle silence request; by the specification's bound it cannot happen

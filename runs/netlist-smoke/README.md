@@ -255,3 +255,20 @@ netlist-smoke-bad: the inverted line word bit was caught as lost lossless cells
 
 As before, the netlist runs two-state with zero delay, only the smoke case
 runs on it, and nothing proves it equal to the RTL.
+
+## Rerun on 2ca562d
+
+`make netlist-smoke` ran again on the netlist of 2ca562d, synthesized for
+the fourteenth device run, after the take into the crossing FIFOs was
+registered and the admission changes of that run. It passes with the same
+counts as on b0f0b7f. The Verilator build took 1,134 s and the simulation
+484 s, beside other jobs.
+
+```
+INFO scoreboard: 5472 cells sprayed, 5470 sent, 5255 delivered, 0 resent after a tx reset, 217 excused, 0 discarded on purpose
+INFO smoke: 5255 cells delivered, 8550 line frames
+PASS smoke
+```
+
+The planted fault, the coverage and the four-state run were not repeated on
+2ca562d.
