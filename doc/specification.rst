@@ -505,19 +505,58 @@ Order of decisions
 ~~~~~~~~~~~~~~~~~~
 
 A ``core`` cycle can bring up to four arrivals, one from each plane, and one
-departure. Admission decides one arrival a cycle. The departure is applied
-first, and the arrival decided is the first one presented in plane order
-starting at the rotating priority pointer. It sees the counters and the exact
-pool margin left by every earlier decision and by the departure. Every other
-arrival of the cycle is not decided, changes no counter and is presented again
-in the next cycle. The pointer starts at plane 0 after a ``core`` reset and
-advances by one plane every cycle, whether or not there are arrivals.
+departure. Admission decides one arrival a cycle, picked in the cycle before.
+In every cycle *t* the arrival to decide in *t* + 1 is picked: the first plane
+in plane order, starting at the rotating priority pointer of cycle *t*, that
+presents an arrival in *t* and is not the plane picked for *t*. The pick reads
+nothing of the decision of cycle *t*. Its plane, source, class and sequence
+number are registered, and so is the target of its plane. The pointer starts
+at plane 0 after a ``core`` reset and advances by one plane every cycle,
+whether or not there are arrivals. Nothing is picked in a cycle in which no
+other plane presents an arrival, and nothing is decided in cycle 0.
 
-An arrival is therefore decided at most three cycles after it is first
-presented, unless it waits for a target or an admission hold. Four arrivals
-presented together are decided in that cycle and the three after it. A plane
-presents at most one cell per 11 cycles (see Bank choice), so the four planes
-bring at most four arrivals in 11 cycles and decisions never fall behind.
+In cycle *t* + 1 the departure is applied first and the picked arrival is then
+decided by the rules above. It sees the counters and the exact pool margin
+left by every earlier decision and by the departure. Every other arrival of
+the cycle is not decided, changes no counter and is presented again. An
+arrival once presented stays on its assembly register until it is taken, so
+the picked arrival is still presented in *t* + 1. The picked arrival is not
+decided in two cases, and in both it stays presented and can be picked again
+from cycle *t* + 2:
+
+* cycle *t* + 1 is a hold cycle of an admission hold (see Register writes).
+  The arrival changes no counter and is not counted as a wait,
+* it would be admitted and its plane held no target at the start of
+  *t* + 1. It waits, changes no counter and is counted as a wait.
+
+A plane whose arrival is taken in *t* + 1 presents no arrival in *t* + 2,
+because its next cell takes at least 11 cycles to gather. The plane in
+flight is left out of the pick only so that a plane that waits or meets a
+hold is not picked twice for one decision.
+
+Every plane is picked in at most four cycles. When the pointer reaches
+plane *p* in cycle *t* and *p* presents an arrival, *p* is either picked for
+*t* + 1 or was picked for *t*. Without holds and waits an arrival presented
+first in cycle *a* is therefore decided by cycle *a* + 4. Four arrivals
+presented first in cycle *a* are decided in cycles *a* + 1 to *a* + 4. A plane presents at most one cell per 11 cycles (see Bank
+choice), so decisions never fall behind.
+
+The starvation bound with holds follows from the hold rules. A hold lasts
+eight cycles. A write that arrives during a hold starts the next hold after
+one deciding cycle, and any other hold follows at least eight deciding
+cycles after the last one (the rise check) or at least 72 cycles after the
+write before (the QSPI burst spacing at a 10 MHz SCK). Two holds one cycle
+apart therefore need a buffered write, and at least eight deciding cycles
+follow them. A run of five deciding cycles decides every plane that
+presents an arrival, because the pointer reaches each plane within the run
+and a plane picked for the hold cycle before the run is picked again within
+the first four. The worst case is an arrival presented in the last deciding
+cycle before a hold, followed by one deciding cycle and a second hold:
+
+    ``1 + 8 + 1 + 8 + 4 = 22 cycles``
+
+from its first presentation to its decision, plus the wait for a target
+(see Bank choice). The testbench asserts this bound on every plane.
 
 The requirements ask that the arrivals and the departure of one cycle see each
 other's results within that cycle. We decide the arrivals of a cycle one after
@@ -645,10 +684,10 @@ admission applies, or by the rise check below. If no hold is under way in
 
 The write applied in a hold is the one presented in the cycle that requested
 it. A write presented while a hold is under way waits in the write buffer and
-requests the next hold. Writes must be at least ten cycles apart. Register
-writes over QSPI are far slower, and the testbench asserts the spacing. A
-request in a hold cycle starts nothing, so between two holds at least one
-cycle decides arrivals.
+requests the next hold. Writes reach admission at least 72 cycles apart,
+the length of one burst word at the fastest SCK, and the testbench asserts
+the spacing. A request in a hold cycle starts nothing, so between two holds
+at least one cycle decides arrivals.
 
 The rise check runs outside holds on registered state. At the end of cycle
 *t* it requests a hold if some pending rise fits the sum as the constants and
@@ -735,9 +774,9 @@ the occupancy terms that is the edge that registers XOFF. For the window
 term the cell first passes the event queue and the pipeline. In the worst
 case it is the last of four arrivals of one context presented together in
 cycle *a*, in which the scanner issues the same context. They are decided in
-*a* to *a* + 3 and the issue rule spaces them two cycles apart, so the last is
-issued in *a* + 8, reaches R5 in *a* + 13, and its term is registered for XOFF
-at the end of that cycle, ten cycles after its own admitting edge.
+*a* + 1 to *a* + 4 and the issue rule spaces them two cycles apart, so the last
+is issued in *a* + 9, reaches R5 in *a* + 14, and its term is registered for
+XOFF at the end of that cycle, ten cycles after its own admitting edge.
 
 .. list-table::
    :header-rows: 1
@@ -776,28 +815,43 @@ Headroom sizing
 
 Cells keep arriving after the deciding edge for the pause latency and the
 fabric round trip, at up to 15 cells/us when every plane carries one class.
-Some cells are also already inside our receive path. We bound those,
-``C_rx``, at two per plane: one frame being received and checked, and one
-complete cell in the crossing FIFO, since the ``core`` side gathers a cell in
-11 cycles, decides it within four more and takes it from the FIFO a cycle
-after the decision, and a plane delivers one every 24.
-This holds while ``core`` is not stalled. An admission hold in the way adds
-up to eight cycles, so a cell can then take 26 cycles from the FIFO to its
-decision and a third cell of that plane can be inside for a short time. We
-have not bounded ``C_rx`` for that case. The rise check spaces its holds
-(see Register writes), and in model runs with a train of holds the headroom
-mark stayed at 33 to 35. A plane waits for a target only while every bank with free
-pointers is held by another plane. A plane that holds a target and presents
-no cell hands it over at the end of the cycle after the wait, and a plane
-presents at most one cell per 11 cycles, so while any free pointer exists a
-wait ends within 13 cycles. An admission hold stops decisions for eight
-cycles, once for every write and every pending rise that applies, and the
-rise check leaves at least eight deciding cycles after each hold.
+Some cells are also already inside our receive path, between the pins and
+their decision. We bound those, ``C_rx``, from the time a plane's cell spends
+on the ``core`` side. The ``core`` side gathers a cell in 11 cycles, the
+boundary register adds one, the decision follows within four more cycles of
+its presentation, and the take reaches the FIFO a cycle later, so a cell
+leaves the ``core`` side 17 cycles after its gather starts. A plane delivers
+one every 24, so without holds each plane holds at most two cells: one frame
+being received and checked, and one complete cell on the ``core`` side. A
+plane waits for a target only while every bank with free pointers is held by
+another plane, and such a wait ends within 13 cycles while any free pointer
+exists.
+
+An admission hold stops decisions for eight cycles. A cell presented just
+before two holds one cycle apart waits 22 cycles (see Order of decisions) and
+leaves the ``core`` side 35 cycles after its gather starts, 11 cycles behind
+the plane. Further holds then come at least eight deciding cycles apart, so a
+cell meets at most one and waits at most 13 cycles, two cycles more than the
+plane's spacing allows. Rise-check holds can follow each other only while
+pending rises are left, at most 17 plus one for each write, and writes come at
+least 72 cycles apart, so such a train lasts at most about 350 cycles, or 15
+cells of one plane. The lag stays below 11 + 2 x 15 = 41 cycles, less than
+two cell times, so a plane holds at most a third cell while a train of holds
+lasts. Without holds the lag falls by seven cycles a cell.
+
+    ``C_rx = 2 cells x 4 planes = 8`` without holds, ``3 x 4 = 12`` in a train of holds
+
+The top-level testbench asserts, on every plane, that at most three cells
+have started at the pins and are not yet decided.
 
     ``H >= 15 cells/us x (0.5 us + 1.5 us) + 8 = 38 cells``
 
-The default is 40 cells. The headroom high-water mark of every lossless class
-is checked against 38 in the testbench.
+    ``H >= 15 cells/us x (0.5 us + 1.5 us) + 12 = 42 cells`` with a train of holds
+
+The default is 40 cells. It covers traffic without register writes, and a
+train of holds needs two cells more, which the default does not give (listed
+as a known issue). The headroom high-water mark of every lossless class is
+checked against 38 in the testbench.
 
 Reorder
 -------

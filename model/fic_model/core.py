@@ -126,6 +126,7 @@ class Core:
         self.h = [0] * CLASSES
         self.pool = 0
         self.priority = 0
+        self.picked = None              # plane picked in the last cycle for this one
         self.xoff = 0
         self.pending = PendingWrites()
         self.region_basis = ([0] * CLASSES, [0] * CLASSES, [0] * CLASSES)
@@ -218,7 +219,7 @@ class Core:
         departure = self.depart(cin.line_ready)
         self.region_basis = (list(g), list(p), list(h))
 
-        # one decision a cycle, the first arrival in rotating plane order
+        # one decision a cycle, of the arrival picked in the cycle before
         decisions = [None] * PLANES
         events = []
         G, H, lossless = cfg.G, cfg.H, self.applied_lossless
@@ -226,20 +227,20 @@ class Core:
         if arrivals != NO_ARRIVALS:
             check_arrivals(arrivals)
             self.counters_changed = True
+        picked = self.picked
+        if picked is not None and arrivals[picked] is None:
+            raise ValueError(f"cycle {cycle}: the arrival picked on plane {picked} was withdrawn")
         waited = []
-        decided = None
-        for i in range(PLANES):
-            plane = (self.priority + i) & 3
+        for plane in range(PLANES):
             arrival = arrivals[plane]
             if arrival is None:
                 continue
             if hold:
                 decisions[plane] = Decision(plane, "hold", None)
                 continue
-            if decided is not None:
+            if plane != picked:
                 decisions[plane] = Decision(plane, "wait", None)
                 continue
-            decided = plane
             c = arrival.cls
             if g[c] < G[c]:
                 region = "reserve"
@@ -461,9 +462,19 @@ class Core:
         if self.prescale == CYCLES_PER_TICK:
             self.prescale = 0
             self.now = (self.now + 1) & 0xFF
+        self.picked = self.pick(cin.arrivals)
         self.priority = (self.priority + 1) & 3
         self.cycle += 1
         return refused
+
+    def pick(self, arrivals):
+        # The first arrival from this cycle's pointer, other than the one picked for this cycle,
+        # is decided in the next cycle. The pick reads nothing of this cycle's decision.
+        for i in range(PLANES):
+            plane = (self.priority + i) & 3
+            if arrivals[plane] is not None and plane != self.picked:
+                return plane
+        return None
 
     def hand_over(self, arrivals):
         # A plane that waited last cycle takes the target of the lowest idle plane.
