@@ -163,74 +163,141 @@ module admit (
     endgenerate
     assign config_effective[12*16 +: 12] = pool_size;
 
-    // CLASS STATE
-    wire [7:0]  room_open, pool_open, headroom_room;
-    wire [7:0]  headroom_after, room_full, room_clear, pool_empty, pool_clear;
-    reg  [7:0]  headroom_open;
-
-    always @*
-        headroom_open = headroom_room & lossless_applied;
-
     // PICK
-    // The first arrival from the rotating pointer is decided, the others are presented again.
+    // The arrival decided in the next cycle is the first presented from the pointer, other
+    // than the plane in flight, so the pick reads nothing of this cycle's decision.
     reg  [1:0]  first_plane;
-    reg         deciding;                   // not a hold cycle
+    reg  [3:0]  picked;                     // plane decided in this cycle
+    reg  [3:0]  eligible, pick_next;
     reg  [1:0]  plane_index;
-    reg  [3:0]  pick;
-    reg  [1:0]  pick_plane;
+    reg  [1:0]  pick_next_plane;
 
     always @* begin
-        pick = 4'd0;
-        pick_plane = first_plane;
+        eligible = arrival_valid & ~picked;
+        pick_next = 4'd0;
+        pick_next_plane = first_plane;
         for (k = 3; k >= 0; k = k - 1) begin
             plane_index = first_plane + k[1:0];
-            if (arrival_valid[plane_index]) begin
-                pick = 4'd1 << plane_index;
-                pick_plane = plane_index;
+            if (eligible[plane_index]) begin
+                pick_next = 4'd1 << plane_index;
+                pick_next_plane = plane_index;
             end
         end
-        if (!deciding)
-            pick = 4'd0;
     end
 
-    // DECISIONS
-    // Every plane's region is formed as if it were picked, so the pick only selects.
-    reg  [2:0]  plane_class [0:3];
-    reg  [1:0]  region [0:3];
+    // class of every plane, one-hot
+    reg  [7:0]  plane_class_bits [0:3];
+    reg  [7:0]  pick_next_class;
+    reg  [3:0]  same_as_picked;
+
+    always @* begin
+        pick_next_class = 8'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            plane_class_bits[k] = 8'd1 << arrival_class[3*k +: 3];
+            if (pick_next[k])
+                pick_next_class = pick_next_class | plane_class_bits[k];
+        end
+    end
+
+    // CLASS STATE
+    // Each class forms the sign bits its next decision can read, one for each outcome of this
+    // cycle's decision, with the next departure already applied.
+    wire [7:0]  pool_none, pool_other, pool_own, room_none, room_own, headroom_none, headroom_own;
+    wire [39:0] set_term, clear_term;       // class c: [5c+4:5c], none, other pool, own pool, own reserve, own headroom
+
+    // DECISION BLOCK
+    // The picked class's sign bits, registered at the pick. The decision selects among them
+    // by the registered outcome of the last decision.
+    reg         picked_valid;
+    reg  [7:0]  picked_class;               // one-hot
+    reg  [2:0]  picked_class_index;
+    reg  [1:0]  picked_plane;
+    reg  [4:0]  picked_source;
+    reg  [15:0] picked_seq;
+    reg         picked_target;              // its plane holds a target in the decision cycle
+    reg         picked_lossless;
+    reg         sign_pool_none, sign_pool_other, sign_pool_own;
+    reg         sign_room_none, sign_room_own, sign_headroom_none, sign_headroom_own;
+    reg         same_class;                 // picked class equals the last decided class
+    reg         last_pool, last_reserve, last_headroom;
+    wire [3:0]  target_valid_early;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1)
+            same_as_picked[k] = arrival_class[3*k +: 3] == picked_class_index;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            picked <= 4'd0;
+            picked_valid <= 1'b0;
+        end else begin
+            picked <= pick_next;
+            picked_valid <= |pick_next;
+        end
+        picked_class <= pick_next_class;
+        picked_plane <= pick_next_plane;
+        picked_class_index <= arrival_class[3*pick_next_plane +: 3];
+        picked_source <= arrival_source[5*pick_next_plane +: 5];
+        picked_seq <= arrival_seq[16*pick_next_plane +: 16];
+        picked_target <= |(target_valid_early & pick_next);
+        picked_lossless <= |(lossless_applied & pick_next_class);
+        sign_pool_none <= |(pool_none & pick_next_class);
+        sign_pool_other <= |(pool_other & pick_next_class);
+        sign_pool_own <= |(pool_own & pick_next_class);
+        sign_room_none <= |(room_none & pick_next_class);
+        sign_room_own <= |(room_own & pick_next_class);
+        sign_headroom_none <= |(headroom_none & pick_next_class);
+        sign_headroom_own <= |(headroom_own & pick_next_class);
+        same_class <= |(same_as_picked & pick_next);
+    end
+
+    // DECISION
+    reg         deciding;                   // not a hold cycle
+    reg         decide, room_open, pool_open, headroom_open;
+    reg         admit_any, drop_now, wait_now, reserve_now, pool_now, headroom_now;
+    reg  [1:0]  region;
     reg  [3:0]  admitted, dropped, waited_now;
     reg  [7:0]  reserve_admit, pool_admit, headroom_admit;
     reg         pool_any;
 
     always @* begin
-        for (k = 0; k < 4; k = k + 1) begin
-            plane_class[k] = arrival_class[3*k +: 3];
-            region[k] = room_open[plane_class[k]] ? RESERVE : pool_open[plane_class[k]] ? POOL :
-                        headroom_open[plane_class[k]] ? HEADROOM : DROP;
-            admitted[k] = pick[k] && region[k] != DROP && target_valid[k];
-            dropped[k] = pick[k] && region[k] == DROP;
-            waited_now[k] = pick[k] && region[k] != DROP && !target_valid[k];
-        end
+        decide = picked_valid && deciding;
+        room_open = last_reserve && same_class ? sign_room_own : sign_room_none;
+        pool_open = last_pool ? (same_class ? sign_pool_own : sign_pool_other) : sign_pool_none;
+        headroom_open = picked_lossless && (last_headroom && same_class ? sign_headroom_own : sign_headroom_none);
+        region = room_open ? RESERVE : pool_open ? POOL : headroom_open ? HEADROOM : DROP;
+        reserve_now = decide && picked_target && room_open;
+        pool_now = decide && picked_target && !room_open && pool_open;
+        headroom_now = decide && picked_target && !room_open && !pool_open && headroom_open;
+        admit_any = decide && picked_target && (room_open || pool_open || headroom_open);
+        drop_now = decide && !room_open && !pool_open && !headroom_open;
+        wait_now = decide && !picked_target && (room_open || pool_open || headroom_open);
+
+        admitted = admit_any ? picked : 4'd0;
+        dropped = drop_now ? picked : 4'd0;
+        waited_now = wait_now ? picked : 4'd0;
         arrival_taken = admitted | dropped;
         arrival_admitted = admitted;
         for (k = 0; k < 4; k = k + 1)
-            arrival_region[2*k +: 2] = region[k];
+            arrival_region[2*k +: 2] = region;
 
-        for (c = 0; c < 8; c = c + 1) begin
-            reserve_admit[c] = 1'b0;
-            pool_admit[c] = 1'b0;
-            headroom_admit[c] = 1'b0;
-            for (k = 0; k < 4; k = k + 1) begin
-                reserve_admit[c] = reserve_admit[c] ||
-                                   (pick[k] && target_valid[k] && plane_class[k] == c[2:0] && room_open[c]);
-                pool_admit[c] = pool_admit[c] ||
-                                (pick[k] && target_valid[k] && plane_class[k] == c[2:0] && !room_open[c] && pool_open[c]);
-                headroom_admit[c] = headroom_admit[c] ||
-                                    (pick[k] && target_valid[k] && plane_class[k] == c[2:0] && !room_open[c] &&
-                                     !pool_open[c] && headroom_open[c]);
-            end
-        end
-        pool_any = |pool_admit;
+        reserve_admit = reserve_now ? picked_class : 8'd0;
+        pool_admit = pool_now ? picked_class : 8'd0;
+        headroom_admit = headroom_now ? picked_class : 8'd0;
+        pool_any = pool_now;
     end
+
+    always @(posedge clk)
+        if (rst) begin
+            last_pool <= 1'b0;
+            last_reserve <= 1'b0;
+            last_headroom <= 1'b0;
+        end else begin
+            last_pool <= pool_now;
+            last_reserve <= reserve_now;
+            last_headroom <= headroom_now;
+        end
 
     // DEPARTURE REGION
     // The departure registered at the end of this cycle leaves headroom, pool or reserve by
@@ -240,14 +307,14 @@ module admit (
     reg  [1:0]  depart_region;
     reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
     reg  [1:0]  next_region;
-    reg         same_class;
+    reg         same_departure;
 
     always @* begin
-        same_class = depart_valid && depart_class == departure_next_class;
-        if (same_class && depart_region == HEADROOM ? headroom_two[departure_next_class] :
+        same_departure = depart_valid && depart_class == departure_next_class;
+        if (same_departure && depart_region == HEADROOM ? headroom_two[departure_next_class] :
                                                       headroom_one[departure_next_class])
             next_region = HEADROOM;
-        else if (same_class && depart_region == POOL ? pool_two[departure_next_class] :
+        else if (same_departure && depart_region == POOL ? pool_two[departure_next_class] :
                                                        pool_one[departure_next_class])
             next_region = POOL;
         else
@@ -392,31 +459,52 @@ module admit (
                 .depart_pool_own(depart_pool_now[class_index]),
                 .depart_reserve(depart_reserve_now[class_index]),
                 .depart_headroom(depart_headroom_now[class_index]),
+                .next_pool_any(next_pool_any),
+                .next_pool_own(next_pool_own[class_index]),
+                .next_reserve(next_reserve[class_index]),
+                .next_headroom(next_headroom[class_index]),
                 .pool_any(pool_any),
                 .pool_own(pool_admit[class_index]),
                 .reserve_admit(reserve_admit[class_index]),
                 .headroom_admit(headroom_admit[class_index]),
-                .room_open(room_open[class_index]),
-                .pool_open(pool_open[class_index]),
-                .headroom_open(headroom_room[class_index]),
-                .headroom_after(headroom_after[class_index]),
-                .room_full(room_full[class_index]),
-                .room_clear(room_clear[class_index]),
-                .pool_empty(pool_empty[class_index]),
-                .pool_clear(pool_clear[class_index])
+                .pool_none(pool_none[class_index]),
+                .pool_other(pool_other[class_index]),
+                .pool_self(pool_own[class_index]),
+                .room_none(room_none[class_index]),
+                .room_self(room_own[class_index]),
+                .headroom_none(headroom_none[class_index]),
+                .headroom_self(headroom_own[class_index]),
+                .set_term(set_term[5*class_index +: 5]),
+                .clear_term(clear_term[5*class_index +: 5])
             );
         end
     endgenerate
 
     // PAUSE
+    // Each class gives its set and clear terms for every outcome of this cycle's decision,
+    // and the decision selects beside the XOFF register.
     reg  [7:0]  xoff_next;
-    reg         set_term, clear_term;
+    reg  [2:0]  outcome;
+    reg  [4:0]  set_class, clear_class;
+    reg         set_now, clear_now;
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
-            set_term = headroom_after[c] || (room_full[c] && pool_empty[c]) || window_term[c];
-            clear_term = !headroom_after[c] && (room_clear[c] || pool_clear[c]) && !window_term[c];
-            xoff_next[c] = lossless_applied[c] && (set_term || (xoff[c] && !clear_term));
+            if (pool_now && !picked_class[c])
+                outcome = 3'd1;
+            else if (pool_now)
+                outcome = 3'd2;
+            else if (reserve_now && picked_class[c])
+                outcome = 3'd3;
+            else if (headroom_now && picked_class[c])
+                outcome = 3'd4;
+            else
+                outcome = 3'd0;
+            set_class = set_term[5*c +: 5];
+            clear_class = clear_term[5*c +: 5];
+            set_now = set_class[outcome] || window_term[c];
+            clear_now = clear_class[outcome] && !window_term[c];
+            xoff_next[c] = lossless_applied[c] && (set_now || (xoff[c] && !clear_now));
             if (hold && hold_count != 4'd8)
                 xoff_next[c] = xoff[c] || (window_term[c] && lossless_applied[c]);
         end
@@ -432,9 +520,6 @@ module admit (
     reg  [3:0]  waited;                       // waited for a target in the last cycle
     reg         freed_valid;
     reg  [11:0] freed_pointer;
-    // verilator lint_off UNUSEDSIGNAL
-    wire [3:0]  target_valid_early;
-    // verilator lint_on UNUSEDSIGNAL
 
     admit_targets targets (
         .clk(clk),
@@ -469,30 +554,26 @@ module admit (
     end
 
     // EVENTS AND DROPS
-    // One event a cycle, always in slot 0. The pointer of the picked plane is registered
-    // before the decision is known, and a drop replaces it behind the register.
+    // One event a cycle, always in slot 0. A drop replaces the pointer behind the register.
     reg         event_hole;
     reg  [1:0]  event_plane;
     reg  [11:0] event_pointer;
     reg  [23:0] event_arrival;
 
-    always @(posedge clk) begin : events
-        integer pp;
+    always @(posedge clk) begin
         if (rst) begin
             event_valid <= 4'd0;
             drop_valid <= 4'd0;
             drop_lossless <= 4'd0;
         end else begin
-            event_valid <= {3'd0, |arrival_taken};
+            event_valid <= {3'd0, admit_any || drop_now};
             drop_valid <= dropped;
-            for (pp = 0; pp < 4; pp = pp + 1)
-                drop_lossless[pp] <= dropped[pp] && lossless_applied[plane_class[pp]];
+            drop_lossless <= drop_now && picked_lossless ? picked : 4'd0;
         end
-        event_hole <= |dropped;
-        event_plane <= pick_plane;
-        event_pointer <= target_pointer[12*pick_plane +: 12];
-        event_arrival <= {plane_class[pick_plane], arrival_source[5*pick_plane +: 5],
-                          arrival_seq[16*pick_plane +: 16]};
+        event_hole <= drop_now;
+        event_plane <= picked_plane;
+        event_pointer <= target_pointer[12*picked_plane +: 12];
+        event_arrival <= {picked_class_index, picked_source, picked_seq};
     end
 
     assign event_data = {117'd0, event_hole, event_plane, event_hole ? 12'hE00 : event_pointer, event_arrival};

@@ -23,23 +23,30 @@ module admit_class #(
     input  wire        depart_reserve,
     input  wire        depart_headroom,
 
+    // departure of the next cycle
+    input  wire        next_pool_any,
+    input  wire        next_pool_own,
+    input  wire        next_reserve,
+    input  wire        next_headroom,
+
     // decision of this cycle, late
     input  wire        pool_any,
     input  wire        pool_own,
     input  wire        reserve_admit,
     input  wire        headroom_admit,
 
-    // at the start of this cycle, with its departure
-    output wire        room_open,
-    output wire        pool_open,
-    output wire        headroom_open,
+    // tests of the next cycle's decision, for each outcome of this cycle's
+    output wire        pool_none,
+    output wire        pool_other,
+    output wire        pool_self,
+    output wire        room_none,
+    output wire        room_self,
+    output wire        headroom_none,
+    output wire        headroom_self,
 
-    // pause terms after this cycle
-    output wire        headroom_after,
-    output wire        room_full,
-    output wire        room_clear,
-    output wire        pool_empty,
-    output wire        pool_clear
+    // pause terms after this cycle, for each outcome: none, other pool, own pool, own reserve, own headroom
+    output wire [4:0]  set_term,
+    output wire [4:0]  clear_term
 );
 
     // LOCAL RESET
@@ -72,25 +79,16 @@ module admit_class #(
 
     // VALUES OF THIS CYCLE
     // Each value is registered less one for every pair of the last decision and this cycle's
-    // departure, as the few sums that the pairs can ask for. Both select a register early,
-    // because the departure is registered beside admission a cycle ahead and the decision is
-    // registered here, so every test is a sign bit and the late decision only reaches the
-    // decision registers below.
+    // departure, as the few sums that the pairs can ask for. The registered decision selects
+    // among them early, so the late decision reaches only the decision registers below.
     reg  signed [19:0] margin_same, margin_up_large, margin_up_both, margin_up_own;
     reg  signed [19:0] margin_down_large, margin_down_both, margin_down_own;
     reg  signed [12:0] room_same, room_down, room_up, hyst_same, hyst_down, hyst_up;
     reg  signed [12:0] headroom_same, headroom_down, headroom_up, used_same, used_down, used_up;
-    reg  [6:0]  margin_sign;                // same, up large, up both, up own, down large, down both, down own
-    reg  [2:0]  room_sign, headroom_sign;   // same, down, up
 
     // LAST DECISION
-    // A copy for the sign bits and one for the values, so the sign select is placed beside
-    // the decision and the values' wide selects beside their adders. The keep on each block
-    // stops synthesis from merging the copies.
     reg         was_pool_any, was_pool_own, was_reserve, was_headroom;
-    reg         open_pool_any, open_pool_own, open_reserve, open_headroom;
 
-    (* keep *)
     always @(posedge clk)
         if (rst_local || load) begin
             was_pool_any <= 1'b0;
@@ -104,24 +102,10 @@ module admit_class #(
             was_headroom <= headroom_admit;
         end
 
-    (* keep *)
-    always @(posedge clk)
-        if (rst_local || load) begin
-            open_pool_any <= 1'b0;
-            open_pool_own <= 1'b0;
-            open_reserve <= 1'b0;
-            open_headroom <= 1'b0;
-        end else begin
-            open_pool_any <= pool_any;
-            open_pool_own <= pool_own;
-            open_reserve <= reserve_admit;
-            open_headroom <= headroom_admit;
-        end
-
     // A pool decision takes the margin down and a pool departure brings it up, so a pair
     // of the same kind leaves it where it was.
-    reg  [2:0]  margin_pick, margin_open_pick;
-    reg  [1:0]  room_pick, headroom_pick, room_open_pick, headroom_open_pick;
+    reg  [2:0]  margin_pick;
+    reg  [1:0]  room_pick, headroom_pick;
 
     localparam [2:0] SAME = 3'd0, UP_LARGE = 3'd1, UP_BOTH = 3'd2, UP_OWN = 3'd3;
     localparam [2:0] DOWN_LARGE = 3'd4, DOWN_BOTH = 3'd5, DOWN_OWN = 3'd6;
@@ -146,28 +130,6 @@ module admit_class #(
             2'b10: headroom_pick = STEP_DOWN;
             2'b01: headroom_pick = STEP_UP;
             default: headroom_pick = STEP_SAME;
-        endcase
-    end
-
-    always @* begin
-        case ({open_pool_own, open_pool_any, depart_pool_own, depart_pool_any})
-            4'b00_01: margin_open_pick = UP_LARGE;
-            4'b00_11: margin_open_pick = UP_BOTH;
-            4'b01_00: margin_open_pick = DOWN_LARGE;
-            4'b01_11: margin_open_pick = UP_OWN;
-            4'b11_00: margin_open_pick = DOWN_BOTH;
-            4'b11_01: margin_open_pick = DOWN_OWN;
-            default: margin_open_pick = SAME;
-        endcase
-        case ({open_reserve, depart_reserve})
-            2'b10: room_open_pick = STEP_DOWN;
-            2'b01: room_open_pick = STEP_UP;
-            default: room_open_pick = STEP_SAME;
-        endcase
-        case ({open_headroom, depart_headroom})
-            2'b10: headroom_open_pick = STEP_DOWN;
-            2'b01: headroom_open_pick = STEP_UP;
-            default: headroom_open_pick = STEP_SAME;
         endcase
     end
 
@@ -199,10 +161,6 @@ module admit_class #(
         endcase
     end
 
-    assign pool_open = margin_sign[margin_open_pick];
-    assign room_open = room_sign[room_open_pick];
-    assign headroom_open = headroom_sign[headroom_open_pick];
-
     // NEXT CYCLE
     // Every sum that this cycle's decision and the next departure can ask for, from the
     // value of this cycle.
@@ -231,9 +189,6 @@ module admit_class #(
             {hyst_same, hyst_down, hyst_up} <= {3{13'sd56}};
             {headroom_same, headroom_down, headroom_up} <= {3{RESET_HEADROOM}};
             {used_same, used_down, used_up} <= {3{-13'sd1}};
-            margin_sign <= 7'h7F;
-            room_sign <= 3'b111;
-            headroom_sign <= {3{!RESET_HEADROOM[12]}};
         end else if (load) begin
             {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{$signed(load_margin) - 20'sd1}};
             {margin_down_large, margin_down_both, margin_down_own} <= {3{$signed(load_margin) - 20'sd1}};
@@ -241,9 +196,6 @@ module admit_class #(
             {hyst_same, hyst_down, hyst_up} <= {3{load_room_hyst}};
             {headroom_same, headroom_down, headroom_up} <= {3{$signed(load_headroom) - 13'sd1}};
             {used_same, used_down, used_up} <= {3{$signed({1'b0, load_used}) - 13'sd1}};
-            margin_sign <= {7{$signed(load_margin) > 20'sd0}};
-            room_sign <= {3{$signed(load_room) > 13'sd0}};
-            headroom_sign <= {3{$signed(load_headroom) > 13'sd0}};
         end else begin
             margin_same <= margin_now;
             margin_up_large <= next_up_large;
@@ -264,12 +216,18 @@ module admit_class #(
             used_same <= used_now;
             used_down <= used_now - 13'sd1;
             used_up <= used_now + 13'sd1;
-            margin_sign <= {!next_down_own[19], !next_down_both[19], !next_down_large[19], !next_up_own[19],
-                            !next_up_both[19], !next_up_large[19], !margin_now[19]};
-            room_sign <= {!room_now_up[12], !room_now_down[12], !room_now[12]};
-            headroom_sign <= {!headroom_now_up[12], !headroom_now_down[12], !headroom_now[12]};
         end
     end
+
+    // NEXT DECISION
+    // The next departure is known in this cycle, so only this cycle's decision is left open.
+    assign pool_none = next_pool_own ? !next_up_both[19] : next_pool_any ? !next_up_large[19] : !margin_now[19];
+    assign pool_other = next_pool_own ? !next_up_own[19] : next_pool_any ? !margin_now[19] : !next_down_large[19];
+    assign pool_self = next_pool_own ? !margin_now[19] : next_pool_any ? !next_down_own[19] : !next_down_both[19];
+    assign room_none = next_reserve ? !room_now_up[12] : !room_now[12];
+    assign room_self = next_reserve ? !room_now[12] : !room_now_down[12];
+    assign headroom_none = next_headroom ? !headroom_now_up[12] : !headroom_now[12];
+    assign headroom_self = next_headroom ? !headroom_now[12] : !headroom_now_down[12];
 
     // PAUSE TERMS
     // The state after the cycle is this cycle's value less the decision. Only the signs
@@ -280,11 +238,28 @@ module admit_class #(
     wire signed [19:0] clear_own = margin_now - hyst_both;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign headroom_after = headroom_admit || !used_now[12];
-    assign room_full = reserve_admit ? room_now < 13'sd1 : room_now[12];
-    assign room_clear = reserve_admit ? hyst_now > 13'sd0 : !hyst_now[12];
-    assign pool_empty = pool_own ? next_down_both[19] : pool_any ? next_down_large[19] : margin_now[19];
-    assign pool_clear = pool_own ? !clear_own[19] : pool_any ? !clear_other[19] : !clear_none[19];
+    wire headroom_used = !used_now[12];
+    wire room_full = room_now[12];
+    wire room_full_own = room_now < 13'sd1;
+    wire room_clear = !hyst_now[12];
+    wire room_clear_own = hyst_now > 13'sd0;
+    wire pool_full = margin_now[19];
+    wire pool_full_other = next_down_large[19];
+    wire pool_full_own = next_down_both[19];
+    wire pool_clear = !clear_none[19];
+    wire pool_clear_other = !clear_other[19];
+    wire pool_clear_own = !clear_own[19];
+
+    assign set_term = {1'b1,
+                       headroom_used || (room_full_own && pool_full),
+                       headroom_used || (room_full && pool_full_own),
+                       headroom_used || (room_full && pool_full_other),
+                       headroom_used || (room_full && pool_full)};
+    assign clear_term = {1'b0,
+                         !headroom_used && (room_clear_own || pool_clear),
+                         !headroom_used && (room_clear || pool_clear_own),
+                         !headroom_used && (room_clear || pool_clear_other),
+                         !headroom_used && (room_clear || pool_clear)};
 
 endmodule
 
