@@ -4,21 +4,25 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v \
 	rtl/core/admit_free_list.v
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
 ADMIT_TEST_CYCLES ?= 6000
-# seed 1 runs the fill and drain programme, seed 2 random writes under every pool factor,
+# seed 1 runs the fill and drain programme,
+# seed 2 random writes under every pool factor,
 # seed 3 few departures and writes, so admissions take the pools to their limits,
 # seed 4 a small pool held at its limit by classes at alpha 2^-7 to 8 arriving together.
-# Seeds 5 to 10 run the directed bursts of four arrivals: one class across its reserve, pool
-# and headroom, alpha 2^-7 and 2^3 at their pool limits, P at zero, G at zero, a departure of
-# the class decided in every decision cycle, and a register write every ten cycles.
+# Seeds 5 to 13 run the directed bursts of four arrivals: one class across its reserve, pool
+# and headroom in consecutive decisions, alpha 2^-7 and 2^3 at their pool limits, P at zero,
+# G at zero, a departure of the picked class in its decision cycle, a register write every
+# 72 cycles with a train of holds, another class's pool admission in the cycle before,
+# arrivals appearing ahead of the pick in the cycle after it, and picks without a target in
+# a full memory.
 ADMIT_TEST_ARGS_1 := +scenario=1
 ADMIT_TEST_ARGS_2 := +scenario=0 +departure=10 +writes=5
 ADMIT_TEST_ARGS_3 := +scenario=0 +departure=5 +writes=1
 ADMIT_TEST_ARGS_4 := +scenario=3 +departure=20
 ADMIT_TEST_CYCLES_4 := 3000
 ADMIT_TEST_ARGS_5 := +scenario=4
-ADMIT_TEST_CYCLES_5 := 3200
+ADMIT_TEST_CYCLES_5 := 3840
 ADMIT_TEST_ARGS_6 := +scenario=5
 ADMIT_TEST_CYCLES_6 := 4800
 ADMIT_TEST_ARGS_7 := +scenario=6
@@ -26,9 +30,15 @@ ADMIT_TEST_CYCLES_7 := 2400
 ADMIT_TEST_ARGS_8 := +scenario=7
 ADMIT_TEST_CYCLES_8 := 2400
 ADMIT_TEST_ARGS_9 := +scenario=8
-ADMIT_TEST_CYCLES_9 := 4800
+ADMIT_TEST_CYCLES_9 := 5600
 ADMIT_TEST_ARGS_10 := +scenario=9
-ADMIT_TEST_CYCLES_10 := 4000
+ADMIT_TEST_CYCLES_10 := 5184
+ADMIT_TEST_ARGS_11 := +scenario=10
+ADMIT_TEST_CYCLES_11 := 4800
+ADMIT_TEST_ARGS_12 := +scenario=11
+ADMIT_TEST_CYCLES_12 := 3000
+ADMIT_TEST_ARGS_13 := +scenario=12
+ADMIT_TEST_CYCLES_13 := 11000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 120
 
@@ -62,7 +72,7 @@ $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant
 # a pool test that passes at a margin of zero, planted in a copy of the class state
 $(ADMIT_DIR)/tb_admit_charge_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/charge_bad
-	sed -e 's/!\(next_[a-z_]*\)\[19\]/(!\1[19] || \&\1)/g' -e 's/!margin_now\[19\]}/(!margin_now[19] || \&margin_now)}/' \
+	sed -e 's/!\(next_[a-z_]*\)\[19\]/(!\1[19] || \&\1)/g' -e 's/!margin_now\[19\]/(!margin_now[19] || \&margin_now)/g' \
 	  rtl/core/admit_class.v > $(ADMIT_DIR)/charge_bad/admit_class.v
 	! cmp -s rtl/core/admit_class.v $(ADMIT_DIR)/charge_bad/admit_class.v
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_class.v,$(ADMIT_RTL)) \
@@ -92,16 +102,16 @@ admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(AD
 	vvp -n $(ADMIT_DIR)/tb_admit_pick_bad.vvp +seed=1 +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_1) \
 	  > $(ADMIT_DIR)/pick_bad/tb.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/pick_bad/tb.log && \
-	  grep -q "first arrival from the pointer not decided" $(ADMIT_DIR)/pick_bad/tb.log && \
-	  grep -q "arrival taken behind the first from the pointer" $(ADMIT_DIR)/pick_bad/tb.log; \
-	then echo "ok   planted pick of the last arrival: $$(grep -m1 'from the pointer' $(ADMIT_DIR)/pick_bad/tb.log)"; \
+	  grep -q "picked arrival not decided" $(ADMIT_DIR)/pick_bad/tb.log && \
+	  grep -q "arrival decided other than the one picked in the cycle before" $(ADMIT_DIR)/pick_bad/tb.log; \
+	then echo "ok   planted pick of the last arrival: $$(grep -m1 'picked' $(ADMIT_DIR)/pick_bad/tb.log)"; \
 	else echo "FAIL planted pick of the last arrival: order check did not fire"; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_hold_bad.vvp +seed=1 +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_1) \
 	  > $(ADMIT_DIR)/hold_bad/tb.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/hold_bad/tb.log && \
-	  grep -Eq "[1-9][0-9]* arrivals not decided within three|first arrival from the pointer not decided|arrival taken in a hold cycle" \
+	  grep -Eq "arrival not decided within (four|22) cycles|picked arrival not decided|arrival taken in a hold cycle" \
 	    $(ADMIT_DIR)/hold_bad/tb.log; \
-	then echo "ok   planted hold of nine cycles: $$(grep -m1 -E 'within three|not decided|in a hold cycle' $(ADMIT_DIR)/hold_bad/tb.log)"; \
+	then echo "ok   planted hold of nine cycles: $$(grep -m1 -E 'not decided|in a hold cycle' $(ADMIT_DIR)/hold_bad/tb.log)"; \
 	else echo "FAIL planted hold of nine cycles: order and deferral checks did not fire"; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=5 +cycles=100 $(ADMIT_TEST_ARGS_5) > $(ADMIT_DIR)/short_directed.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/short_directed.log && \
@@ -117,7 +127,8 @@ admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(AD
 	else echo "FAIL planted pool test at a zero margin: rejected for another reason"; \
 	  tail -5 $(ADMIT_DIR)/charge_bad/compare.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_planted.vvp +cycles=1500 > $(ADMIT_DIR)/planted.log 2>&1; \
-	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/planted.log && grep -q "pointer handed out twice" $(ADMIT_DIR)/planted.log; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/planted.log && \
+	  grep -Eq "pointer handed out twice|target pointer already holds a cell" $(ADMIT_DIR)/planted.log; \
 	then echo "ok   planted reused pointer: detected"; \
 	else echo "FAIL planted reused pointer: not detected"; status=1; fi; \
 	if $(PYTHON) tb/admit/compare_model.py tb/admit/cases/corrupted_dump.txt > $(ADMIT_DIR)/corrupted.log 2>&1; \

@@ -78,13 +78,15 @@ module tb_admit;
     integer scenario = 1;               // 1: the fill and drain programme below, 0: random writes only,
                                         // 2: all memory as reserve, so the banks run out of pointers,
                                         // 3: a small pool held at its limit by classes at mixed alpha,
-                                        // 4 to 9: directed bursts, see DIRECTED SCENARIOS
+                                        // 4 to 12: directed bursts, see DIRECTED SCENARIOS
     integer dump = 0;
     reg [8*256-1:0] dump_name;
     integer dump_file;
 
     localparam integer GATHER = 11;          // core cycles per cell of one plane, at least
-    localparam integer WRITE_GAP = 10;       // core cycles between register writes, at least
+    localparam integer WRITE_GAP = 72;       // core cycles between register writes, at least
+    localparam integer DECIDE_CLEAR = 4;     // presentation to decision without holds and waits
+    localparam integer DECIDE_HELD = 22;     // the same with holds, target waits not counted
 
     // SCOREBOARD
     reg        in_use [0:4095];        // pointer holds a counted cell
@@ -116,19 +118,39 @@ module tb_admit;
 
     // register writes
     integer    last_write = -100;
+    reg [16:0] restored = 17'd0;             // fields written back to their defaults
+    reg [1:0]  programme = 2'd0;             // scenario 1: P and G[3] written in this period
+    integer    period_phase;
+    integer    field_index;
 
     // ORDER OF DECISIONS
-    // The bench keeps its own copy of the rotating pointer: plane 0 in the first cycle after
-    // reset, one plane on every cycle.
+    // The bench keeps its own copy of the rotating pointer (plane 0 in the first cycle after
+    // reset, one plane on every cycle) and of the pick made a cycle ahead.
     reg [1:0]  priority_pointer = 2'd0;
-    integer    front_plane;                  // first arrival from the pointer, -1 for none
+    integer    picked_now = -1;              // plane picked in the cycle before, -1 for none
+    integer    picked_next;                  // plane picked in this cycle for the next
     integer    step, plane_at;
-    integer    deferred_count = 0, deferred_longest = 0, late_count = 0;
-    integer    deferred_for [0:3];           // cycles the arrival waited behind others
+    integer    deferred_count = 0, late_count = 0;
+    integer    longest_clear = 0;            // presentation to decision, no hold or wait met
+    integer    longest_held = 0;             // the same with holds, target waits not counted
     integer    presented_at [0:3];
+    integer    waits_met [0:3];              // own target waits since presentation
+    integer    holds_met [0:3];              // hold cycles since presentation
+    reg [3:0]  late_clear = 4'd0, late_held = 4'd0;
     integer    last_take [0:3];
     reg [3:0]  valid_last = 4'd0;
     integer    write_seen = -100;
+    integer    writes_now;                   // register writes and class settings in this cycle
+    reg [31:0] alpha_last;
+    reg [7:0]  lossless_last, hysteresis_last;
+    integer    picks_in_hold = 0;            // picks whose decision cycle is a hold cycle
+    integer    waited_decided = 0;           // arrivals decided after a target wait
+    integer    appeared_ahead = 0;           // arrivals first shown ahead of the pick in its decision cycle
+    integer    appeared_picked = 0;          // of those, picked in the cycle they appeared
+    integer    writes_exact = 0;             // writes exactly WRITE_GAP after the one before
+    integer    writes_in_hold = 0;
+    integer    holds_one_apart = 0;          // holds that start one deciding cycle after the last
+    integer    hold_ended = -100;            // last hold cycle of the latest hold
 
     // DECISION RECORD
     integer    decided_class, decided_region;
@@ -147,6 +169,11 @@ module tb_admit;
     integer    reserve_to_pool = 0;          // G fell to zero under reserve use
     integer    same_departure [0:3];         // decisions with a departure of their class
     integer    same_departure_full = 0;      // of those, into a region full at the cycle start
+    integer    other_pool_before [0:3];      // decisions after another class's pool admission, by region
+    integer    closed_by_other = 0;          // pool refusals that the other admission caused
+    integer    pool_class_last = -1;         // class of the pool admission in the cycle before
+    integer    decided_cycle_last = -1;      // cycle of the burst's last decision
+    integer    margin_now;
     integer    previous_G [0:7];
     integer    previous_g [0:7];
 
@@ -161,9 +188,15 @@ module tb_admit;
     integer    burst_delay = 0;              // cycles a burst waits after every plane is ready
     integer    departure_mode = 0;           // 0 none, 1 random, 2 every cycle, 3 of the class decided
     integer    directed_percent = 50;
+    integer    stagger_at [0:3];             // scenario 11: presentation cycle of each plane
     reg        arrivals_on = 1'b1;
     localparam [3:0] ALPHA_LOW = 4'h9;       // 2^-7
     localparam [3:0] ALPHA_HIGH = 4'd3;      // 2^3
+
+    function integer default_of;
+        input integer field;
+        default_of = field < 8 ? 64 : field < 12 ? 0 : field < 16 ? 40 : 2400;
+    endfunction
 
     // field views
     function [11:0] G_of;   input integer index; G_of = config_effective[12*index +: 12]; endfunction
@@ -171,6 +204,34 @@ module tb_admit;
     function [11:0] g_of;   input integer index; g_of = use_reserve[12*index +: 12]; endfunction
     function [11:0] p_of;   input integer index; p_of = use_pool[12*index +: 12]; endfunction
     function [11:0] h_of;   input integer index; h_of = use_headroom[12*index +: 12]; endfunction
+
+    // pool margin on the counters shown, with the pool factor of the input
+    function integer margin_of;
+        input integer index;
+        integer free, shift_value;
+        begin
+            free = config_effective[12*16 +: 12] - pool_total;
+            shift_value = $signed(alpha_shift[4*index +: 4]);
+            margin_of = shift_value >= 0 ? free * (1 << shift_value) - p_of(index) :
+                                           free - p_of(index) * (1 << -shift_value);
+        end
+    endfunction
+
+    // first plane from the pointer that presents an arrival, other than the one excluded
+    function integer pick_of;
+        input [1:0]   pointer;
+        input [3:0]   valid;
+        input integer excluded;
+        integer index, plane;
+        begin
+            pick_of = -1;
+            for (index = 3; index >= 0; index = index - 1) begin
+                plane = (pointer + index) % 4;
+                if (valid[plane] && plane != excluded)
+                    pick_of = plane;
+            end
+        end
+    endfunction
 
     task fail;
         input [8*80-1:0] message;
@@ -240,24 +301,26 @@ module tb_admit;
                 if (xoff[c] && !dut.lossless_applied[c] && !(dut.configuration.hold_count != 4'd0))
                     fail("pause on a lossy class");
 
-            // one decision a cycle, the first arrival from the pointer
-            front_plane = -1;
-            for (step = 3; step >= 0; step = step - 1) begin
-                plane_at = (priority_pointer + step) % 4;
-                if (arrival_valid[plane_at])
-                    front_plane = plane_at;
+            // one decision a cycle, of the arrival picked in the cycle before
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if (arrival_taken[pl] && pl != picked_now)
+                    fail("arrival decided other than the one picked in the cycle before");
+            if (picked_now >= 0) begin
+                if (!arrival_valid[picked_now])
+                    fail("picked arrival withdrawn before its decision");
+                else if (!admission_hold && !arrival_taken[picked_now] &&
+                         (target_valid[picked_now] || arrival_region[2*picked_now +: 2] == 2'd3))
+                    fail("picked arrival not decided");
             end
-            if (!admission_hold && front_plane >= 0) begin
-                for (pl = 0; pl < 4; pl = pl + 1)
-                    if (pl != front_plane && arrival_taken[pl])
-                        fail("arrival taken behind the first from the pointer");
-                if (!arrival_taken[front_plane] &&
-                    (target_valid[front_plane] || arrival_region[2*front_plane +: 2] == 2'd3))
-                    fail("first arrival from the pointer not decided");
-            end
+            picked_next = pick_of(priority_pointer, arrival_valid, picked_now);
 
-            if (config_write && cycle - write_seen < WRITE_GAP)
-                fail("register writes closer than ten cycles");
+            // a class setting reaches admission as a register write of its own
+            writes_now = config_write + (hysteresis != hysteresis_last);
+            for (c = 0; c < 8; c = c + 1)
+                if (alpha_shift[4*c +: 4] != alpha_last[4*c +: 4] || lossless[c] != lossless_last[c])
+                    writes_now = writes_now + 1;
+            if (writes_now > 1 || (writes_now == 1 && cycle - write_seen < WRITE_GAP))
+                fail("register writes closer than 72 cycles");
         end
     endtask
 
@@ -273,19 +336,34 @@ module tb_admit;
                     class_cross[16*decided_class + 4*last_region[decided_class] + decided_region] + 1;
             last_region[decided_class] = decided_region;
 
-            // bursts of four presented in one cycle
+            // bursts of four presented in one cycle; a region change counts only between
+            // decisions in consecutive cycles
             if (burst_active && presented_at[plane] == burst_start) begin
+                if (burst_one_class && burst_decided > 0 && decided_cycle_last == cycle - 1 &&
+                    burst_region[burst_decided-1] != decided_region)
+                    burst_cross[4*burst_region[burst_decided-1] + decided_region] =
+                        burst_cross[4*burst_region[burst_decided-1] + decided_region] + 1;
                 burst_region[burst_decided] = decided_region;
                 burst_decided = burst_decided + 1;
+                decided_cycle_last = cycle;
                 if (burst_decided == 4) begin
                     burst_active = 1'b0;
-                    if (burst_one_class) begin
+                    if (burst_one_class)
                         bursts_one_class = bursts_one_class + 1;
-                        for (s = 1; s < 4; s = s + 1)
-                            if (burst_region[s] != burst_region[s-1])
-                                burst_cross[4*burst_region[s-1] + burst_region[s]] =
-                                    burst_cross[4*burst_region[s-1] + burst_region[s]] + 1;
-                    end
+                end
+            end
+
+            // another class's pool admission in the cycle before
+            if (pool_class_last >= 0 && pool_class_last != decided_class) begin
+                other_pool_before[decided_region] = other_pool_before[decided_region] + 1;
+                if (scenario == 10 && !departure_valid && g_of(decided_class) >= G_of(decided_class)) begin
+                    margin_now = margin_of(decided_class);
+                    if ((decided_region == 1) != (margin_now > 0))
+                        fail("pool decision differs from the margin after the other class's admission");
+                    if (margin_now <= 0 &&
+                        margin_now + ($signed(alpha_shift[4*decided_class +: 4]) >= 0 ?
+                                      1 << $signed(alpha_shift[4*decided_class +: 4]) : 1) > 0)
+                        closed_by_other = closed_by_other + 1;
                 end
             end
 
@@ -313,8 +391,40 @@ module tb_admit;
     task track_decisions;
         begin
             for (pl = 0; pl < 4; pl = pl + 1)
-                if (arrival_valid[pl] && !valid_last[pl])
+                if (arrival_valid[pl] && !valid_last[pl]) begin
                     presented_at[pl] = cycle;
+                    waits_met[pl] = 0;
+                    holds_met[pl] = 0;
+                    late_clear[pl] = 1'b0;
+                    late_held[pl] = 1'b0;
+                end
+
+            // an arrival first shown where the old first-from-the-pointer rule would take it
+            if (!admission_hold && picked_now >= 0) begin
+                for (step = 3; step >= 0; step = step - 1) begin
+                    plane_at = (priority_pointer + step) % 4;
+                    if (plane_at == picked_now)
+                        s = step;
+                end
+                for (step = 0; step < s; step = step + 1) begin
+                    plane_at = (priority_pointer + step) % 4;
+                    if (arrival_valid[plane_at] && !valid_last[plane_at]) begin
+                        appeared_ahead = appeared_ahead + 1;
+                        if (picked_next == plane_at)
+                            appeared_picked = appeared_picked + 1;
+                    end
+                end
+            end
+            if (admission_hold && picked_now >= 0)
+                picks_in_hold = picks_in_hold + 1;
+            if (admission_hold && !hold_last && cycle - hold_ended == 2)
+                holds_one_apart = holds_one_apart + 1;
+            if (!admission_hold && hold_last)
+                hold_ended = cycle - 1;
+            if (config_write && admission_hold)
+                writes_in_hold = writes_in_hold + 1;
+            if (writes_now != 0 && cycle - write_seen == WRITE_GAP)
+                writes_exact = writes_exact + 1;
             if (arrival_valid == 4'hF && presented_at[0] == cycle && presented_at[1] == cycle &&
                 presented_at[2] == cycle && presented_at[3] == cycle) begin
                 bursts = bursts + 1;
@@ -326,26 +436,45 @@ module tb_admit;
             if (config_write && burst_active)
                 writes_in_burst[burst_decided] = writes_in_burst[burst_decided] + 1;
 
+            // time to decision from the first presentation
             for (pl = 0; pl < 4; pl = pl + 1) begin
+                if (arrival_valid[pl] && admission_hold)
+                    holds_met[pl] = holds_met[pl] + 1;
                 if (arrival_taken[pl]) begin
-                    deferred_for[pl] = 0;
                     last_take[pl] = cycle;
+                    if (waits_met[pl] > 0)
+                        waited_decided = waited_decided + 1;
+                    if (holds_met[pl] == 0 && waits_met[pl] == 0 && cycle - presented_at[pl] > longest_clear)
+                        longest_clear = cycle - presented_at[pl];
+                    if (cycle - presented_at[pl] - waits_met[pl] > longest_held)
+                        longest_held = cycle - presented_at[pl] - waits_met[pl];
                     record_decision(pl);
-                end else if (arrival_valid[pl] && admission_hold) begin
-                    hold_count = hold_count + 1;
-                end else if (arrival_valid[pl] && pl == front_plane) begin
-                    wait_count = wait_count + 1;
-                    deferred_for[pl] = 0;
                 end else if (arrival_valid[pl]) begin
-                    deferred_count = deferred_count + 1;
-                    deferred_for[pl] = deferred_for[pl] + 1;
-                    if (deferred_for[pl] > deferred_longest) deferred_longest = deferred_for[pl];
-                    if (deferred_for[pl] == 4) begin
+                    if (admission_hold) begin
+                        hold_count = hold_count + 1;
+                    end else if (pl == picked_now) begin
+                        wait_count = wait_count + 1;
+                        waits_met[pl] = waits_met[pl] + 1;
+                    end else begin
+                        deferred_count = deferred_count + 1;
+                    end
+                    if (holds_met[pl] == 0 && waits_met[pl] == 0 && cycle - presented_at[pl] >= DECIDE_CLEAR &&
+                        !late_clear[pl]) begin
+                        late_clear[pl] = 1'b1;
                         late_count = late_count + 1;
-                        fail("arrival not decided within three cycles");
+                        fail("arrival not decided within four cycles");
+                    end
+                    if (cycle - presented_at[pl] - waits_met[pl] >= DECIDE_HELD && !late_held[pl]) begin
+                        late_held[pl] = 1'b1;
+                        late_count = late_count + 1;
+                        fail("arrival not decided within 22 cycles");
                     end
                 end
             end
+            pool_class_last = -1;
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if (arrival_admitted[pl] && arrival_region[2*pl +: 2] == 2'd1)
+                    pool_class_last = arrival_class[3*pl +: 3];
 
             for (c = 0; c < 8; c = c + 1) begin
                 if (G_of(c) == 12'd0 && previous_G[c] != 0 && previous_g[c] > 0)
@@ -353,25 +482,39 @@ module tb_admit;
                 previous_G[c] = G_of(c);
                 previous_g[c] = g_of(c);
             end
-            if (config_write) write_seen = cycle;
+            if (writes_now != 0) write_seen = cycle;
+            alpha_last = alpha_shift;
+            lossless_last = lossless;
+            hysteresis_last = hysteresis;
             valid_last = arrival_valid;
         end
     endtask
 
     // DIRECTED SCENARIOS
-    // Every round writes its settings into an empty buffer from phase 0, presents bursts of
-    // four arrivals, one on every plane in the same cycle, from phase 60, and drains at its end.
+    // Every round writes its settings into an empty buffer from phase 0, one write every
+    // WRITE_GAP cycles, presents bursts of four arrivals, one on every plane in the same cycle,
+    // once the settings have applied, and drains at its end.
     // 4: one class filled across its reserve, pool and headroom, small G, P and H
     // 5: classes at alpha 2^-7 and 2^3 at their pool limits, G at zero
     // 6: P falls to zero under a used pool
     // 7: G falls to zero under reserve use and rises again
-    // 8: a departure of the class decided in every decision cycle of a burst
-    // 9: a register write in every cycle that the write spacing allows, so arrivals are decided
-    //    only in the two cycles between holds; each burst waits 0 to 9 cycles at random, so the
-    //    writes fall beside each of the four decisions
+    // 8: a departure of the picked class in every decision cycle
+    // 9: a register write every WRITE_GAP cycles. With P at zero, a fall of G[0] under its
+    //    reserve use leaves the pool above P, G[1] takes the rest of the memory, and six rises
+    //    of G by one wait. The fall of G[1] lets them all fit, so a train of rise-check holds
+    //    follows, and the next write arrives in its fifth hold and starts a hold after one
+    //    deciding cycle. Each burst waits 0 to 9 cycles at random, so the writes fall beside
+    //    each of the four decisions.
+    // 10: two classes with G at zero share a small pool, the one deciding after the other's
+    //     pool admission in the cycle before
+    // 11: the planes of a burst present 0 to 3 cycles apart, so arrivals appear ahead of the
+    //     pick in the cycle after it was made
+    // 12: all memory as reserve, filled without departures by every plane at its full rate,
+    //     then a trickle of departures, so picked arrivals find their plane without a target
     reg        round_write;
-    reg [4:0]  round_field;
-    reg [11:0] round_value;
+    reg [4:0]  round_field = 5'd0;
+    reg [11:0] round_value = 12'd0;
+    integer    own_sum;                      // the committed sum with pool and h taken as zero
 
     task write_register;
         input integer field;
@@ -391,77 +534,118 @@ module tb_admit;
             case (scenario)
                 4: begin
                     class_a = round % 8;
-                    if (phase == 0) begin
-                        write_register(16, 10 + round % 4);
+                    if (phase == 0)
                         alpha_shift[4*class_a +: 4] = round % 4 == 2 ? 4'd1 : round % 4 == 3 ? 4'hF : 4'd0;
-                    end
-                    if (phase == 10) write_register(class_a, 2 + round % 3);
-                    if (phase == 20 && lossless[class_a]) write_register(8 + class_a, 5 + round % 3);
-                    arrivals_on = phase >= 60 && phase < 300;
-                    departure_mode = phase < 300 ? 0 : 2;
+                    if (phase == WRITE_GAP) write_register(16, 10 + round % 4);
+                    if (phase == 2 * WRITE_GAP) write_register(class_a, 2 + round % 3);
+                    if (phase == 3 * WRITE_GAP && lossless[class_a]) write_register(8 + class_a, 5 + round % 3);
+                    arrivals_on = phase >= 232 && phase < 400;
+                    departure_mode = phase < 400 ? 0 : 2;
                 end
                 5: begin
                     class_a = round % 2 ? 5 : 1;
                     class_b = round % 2 ? 2 : 6;
-                    if (phase == 0) begin
-                        write_register(16, 100);
-                        alpha_shift[4*class_a +: 4] = ALPHA_LOW;
-                        alpha_shift[4*class_b +: 4] = ALPHA_HIGH;
-                    end
-                    if (phase == 10) write_register(class_a, 0);
-                    if (phase == 20) write_register(class_b, 0);
-                    arrivals_on = phase >= 60 && phase < 2000;
+                    if (phase == 0) alpha_shift[4*class_a +: 4] = ALPHA_LOW;
+                    if (phase == WRITE_GAP) alpha_shift[4*class_b +: 4] = ALPHA_HIGH;
+                    if (phase == 2 * WRITE_GAP) write_register(16, 100);
+                    if (phase == 3 * WRITE_GAP) write_register(class_a, 0);
+                    if (phase == 4 * WRITE_GAP) write_register(class_b, 0);
+                    arrivals_on = phase >= 304 && phase < 2000;
                     // fill to the limits, then departures slower and faster than arrivals
-                    departure_mode = phase < 1000 ? 0 : phase < 2000 ? 1 : 2;
+                    departure_mode = phase < 1300 ? 0 : phase < 2000 ? 1 : 2;
                     directed_percent = (phase / 250) % 2 ? 5 : 80;
                 end
                 6: begin
                     if (phase == 0) write_register(16, 100);
-                    if (phase >= 10 && phase <= 40 && phase % 10 == 0)
-                        write_register(burst_class(phase / 10 - 1, 0), 6);
-                    if (phase == 400) write_register(16, 0);
-                    arrivals_on = phase >= 60 && phase < 800;
-                    departure_mode = phase < 400 ? 0 : phase < 800 ? 1 : 2;
+                    if (phase >= WRITE_GAP && phase <= 4 * WRITE_GAP && phase % WRITE_GAP == 0)
+                        write_register(burst_class(phase / WRITE_GAP - 1, 0), 6);
+                    if (phase == 600) write_register(16, 0);
+                    arrivals_on = phase >= 100 && phase < 1000;
+                    departure_mode = phase < 600 ? 0 : phase < 1000 ? 1 : 2;
                     directed_percent = 50;
                 end
                 7: begin
                     class_a = round % 2 ? 1 : 2;
                     class_b = round % 2 ? 6 : 5;
                     if (phase == 0) write_register(16, 60);
-                    if (phase == 10 || phase == 800) write_register(class_a, 8);
-                    if (phase == 20 || phase == 810) write_register(class_b, 8);
-                    if (phase == 300) write_register(class_a, 0);
-                    if (phase == 310) write_register(class_b, 0);
-                    arrivals_on = phase >= 60 && phase < 900;
-                    departure_mode = phase < 300 ? 0 : phase < 900 ? 1 : 2;
+                    if (phase == WRITE_GAP || phase == 800) write_register(class_a, 8);
+                    if (phase == 2 * WRITE_GAP || phase == 800 + WRITE_GAP) write_register(class_b, 8);
+                    if (phase == 400) write_register(class_a, 0);
+                    if (phase == 400 + WRITE_GAP) write_register(class_b, 0);
+                    arrivals_on = phase >= 160 && phase < 1000;
+                    departure_mode = phase < 400 ? 0 : phase < 1000 ? 1 : 2;
                     directed_percent = 40;
                 end
                 8: begin
                     class_a = (5 * round + 3) % 8;
                     if (phase == 0) write_register(16, round % 2 ? 8 : 0);
-                    if (phase == 10) write_register(class_a, 4);
-                    if (phase == 20 && lossless[class_a]) write_register(8 + class_a, 4);
-                    arrivals_on = phase >= 60 && phase < 480;
-                    departure_mode = phase < 160 ? 0 : phase < 480 ? 3 : 2;
+                    if (phase == WRITE_GAP) write_register(class_a, 4);
+                    if (phase == 2 * WRITE_GAP && lossless[class_a]) write_register(8 + class_a, 4);
+                    arrivals_on = phase >= 160 && phase < 560;
+                    departure_mode = phase < 240 ? 0 : phase < 560 ? 3 : 2;
                 end
                 9: begin
                     burst_period = 1;
-                    if (phase == 0) write_register(16, 40);
-                    if (phase >= 10 && phase <= 40 && phase % 10 == 0)
-                        write_register(burst_class(phase / 10 - 1, 0), 4);
-                    if (phase >= 50 && phase < 1800 && phase % WRITE_GAP == 0) begin
+                    if (phase % WRITE_GAP == 0) begin
                         s = phase / WRITE_GAP;
-                        case (s % 6)
-                            0: write_register(burst_class(0, 0), (s / 6) % 2 ? 3 : 5);
-                            1, 4: write_register(16, (s / 6) % 2 ? 30 : 40);
-                            2: write_register(8 + burst_class(2, 0), (s / 6) % 2 ? 6 : 12);
-                            3: write_register(burst_class(1, 0), (s / 6) % 2 ? 2 : 6);
-                            default: write_register(burst_class(3, 0), (s / 6) % 2 ? 0 : 4);
-                        endcase
+                        own_sum = config_effective[12*16 +: 12];
+                        for (c = 0; c < 8; c = c + 1)
+                            own_sum = own_sum + G_of(c) + H_of(c);
+                        if (s == 0)
+                            write_register(16, 0);
+                        else if (s == 1)
+                            write_register(0, 0);
+                        else if (s == 2)
+                            write_register(1, G_of(1) + 3072 - own_sum - pool_total);
+                        else if (s < 9)
+                            write_register(s - 1, 65);
+                        else if (s == 9)
+                            write_register(1, 64);
+                        else if (s == 10)
+                            write_register(0, 64);
+                        else if (s < 17)
+                            write_register(s - 9, 64);
+                        else
+                            write_register(16, 2400);
                     end
-                    arrivals_on = phase >= 60 && phase < 1800;
-                    departure_mode = phase < 1800 ? 1 : 2;
-                    directed_percent = 30;
+                    arrivals_on = (phase >= 4 && phase < 60 || phase >= 80) && phase < round_length - 40;
+                    departure_mode = phase < 9 * WRITE_GAP ? 0 : phase < round_length - 40 ? 1 : 2;
+                    directed_percent = 40;
+                end
+                10: begin
+                    class_a = round % 2 ? 1 : 6;
+                    class_b = round % 2 ? 4 : 3;
+                    if (phase == 0) alpha_shift[4*class_a +: 4] = round % 4 < 2 ? 4'd1 : 4'hF;
+                    if (phase == WRITE_GAP) alpha_shift[4*class_b +: 4] = round % 4 < 2 ? 4'hF : 4'd0;
+                    if (phase == 2 * WRITE_GAP) write_register(16, 24);
+                    if (phase == 3 * WRITE_GAP) write_register(class_a, 0);
+                    if (phase == 4 * WRITE_GAP) write_register(class_b, 0);
+                    arrivals_on = phase >= 304 && phase < 1000;
+                    departure_mode = phase < 400 ? 0 : phase < 1000 ? 1 : 2;
+                    directed_percent = (phase / 150) % 2 ? 20 : 45;
+                end
+                12: begin
+                    burst_period = 1;
+                    if (phase % WRITE_GAP == 0 && phase <= 12 * WRITE_GAP) begin
+                        s = phase / WRITE_GAP;
+                        if (s == 0)
+                            write_register(16, 0);
+                        else if (s < 5)
+                            write_register(11 + s, 0);
+                        else
+                            write_register(s - 5, 384);
+                    end
+                    arrivals_on = phase >= 880;
+                    departure_mode = stored < 3072 && departure_mode == 0 ? 0 : 1;
+                    directed_percent = 8;
+                end
+                11: begin
+                    burst_period = 1;
+                    class_a = round % 8;
+                    if (phase == 0) write_register(16, 200);
+                    arrivals_on = phase >= 20 && phase < 900;
+                    departure_mode = phase < 900 ? 1 : 2;
+                    directed_percent = 40;
                 end
                 default: ;
             endcase
@@ -481,8 +665,10 @@ module tb_admit;
             case (scenario)
                 5: burst_class = (plane + burst) % 2 ? class_b : class_a;
                 6: burst_class = (round + (plane == 0 ? 0 : plane == 1 ? 3 : plane == 2 ? 4 : 7)) % 8;
-                7: burst_class = plane % 2 ? class_b : class_a;
-                9: burst_class = (round + 2 * plane) % 8;
+                7, 10: burst_class = plane % 2 ? class_b : class_a;
+                9: burst_class = phase < 70 ? 0 : (round + 2 * plane) % 8;
+                11: burst_class = (class_a + 3 * plane) % 8;
+                12: burst_class = (2 * plane + last_take[plane]) % 8;
                 default: burst_class = class_a;
             endcase
         end
@@ -497,7 +683,7 @@ module tb_admit;
             r = $random(seed);
             // skewed class mix so some classes press on their limits
             next_class[plane] = scenario == 2 || scenario == 3 ? r[2:0] :
-                                stall_departures && cycle % 4000 < 2300 && r[5:4] != 2'd0 ? 3'd3 :
+                                stall_departures && cycle % 5000 < 2300 && r[5:4] != 2'd0 ? 3'd3 :
                                 r[3] ? {r[2], 2'b11} : r[2:0];
             class_at[plane] = earliest - GATHER + 2;
             valid_at[plane] = scenario >= 4 ? earliest : earliest + (r[9:8] == 2'd0 ? r[13:10] : r[9:8] == 2'd1 ? r[11:10] : 0);
@@ -513,11 +699,14 @@ module tb_admit;
             // A directed burst waits until every plane may present a cell.
             burst_ready = scenario >= 4 && cycle % burst_period == 0 && arrivals_on;
             for (pl = 0; pl < 4; pl = pl + 1)
-                if ((arrival_valid[pl] && !taken_last[pl]) ||
+                if ((arrival_valid[pl] && !taken_last[pl]) || stagger_at[pl] > cycle ||
                     (arrival_valid[pl] ? cycle + GATHER - 1 : valid_at[pl]) + burst_delay > cycle)
                     burst_ready = 1'b0;
             if (burst_ready && scenario == 9)
                 burst_delay = ($random(seed) & 32'h7FFF_FFFF) % 10;
+            if (burst_ready && scenario == 11)
+                for (pl = 0; pl < 4; pl = pl + 1)
+                    stagger_at[pl] = cycle + ($random(seed) & 32'h7FFF_FFFF) % 4;
             for (pl = 0; pl < 4; pl = pl + 1) begin
                 if (arrival_valid[pl] && taken_last[pl]) begin
                     arrival_valid[pl] = 1'b0;
@@ -528,7 +717,9 @@ module tb_admit;
                         arrival_class[3*pl +: 3] = burst_class(pl, (cycle + 1) / burst_period);
                     else if (scenario < 4 && cycle >= class_at[pl])
                         arrival_class[3*pl +: 3] = next_class[pl];
-                    if (scenario >= 4 ? burst_ready : cycle >= class_at[pl] && cycle >= valid_at[pl] && !draining) begin
+                    if (scenario == 11 ? cycle == stagger_at[pl] :
+                        scenario == 12 ? arrivals_on && cycle >= valid_at[pl] :
+                        scenario >= 4 ? burst_ready : cycle >= class_at[pl] && cycle >= valid_at[pl] && !draining) begin
                         arrival_valid[pl] = 1'b1;
                         r = $random(seed);
                         arrival_source[5*pl +: 5] = r[12:8];
@@ -544,8 +735,10 @@ module tb_admit;
             departure_pointer = departure_next_pointer;
             departure_next_valid = 1'b0;
             wanted_class = -1;
-            if (scenario >= 4 && departure_mode == 3 && (cycle + 1) % burst_period < 4)
-                wanted_class = arrival_class[3*((priority_pointer + 1) % 4) +: 3];
+            // the departure registered now applies in the cycle that decides this cycle's pick
+            s = pick_of(priority_pointer, arrival_valid, picked_now);
+            if (scenario >= 4 && departure_mode == 3 && s >= 0)
+                wanted_class = arrival_class[3*s +: 3];
             if (scenario >= 4)
                 depart_now = stored > (departure_valid ? 1 : 0) && !departure_block &&
                              (departure_mode == 2 || wanted_class >= 0 ||
@@ -610,21 +803,47 @@ module tb_admit;
                     endcase
                 end
             end else if (!draining && cycle - last_write >= WRITE_GAP) begin
-                if (cycle % 4000 == 100 || cycle % 4000 == 3600) begin
+                // A class setting is a register write of its own, so it takes a write slot.
+                period_phase = cycle % 5000;
+                for (s = 7; s >= 0; s = s - 1)
+                    if (period_phase < 2600 ? alpha_shift[4*s +: 4] != 4'd3 :
+                                              alpha_shift[4*s +: 4] != saved_alpha[4*s +: 4])
+                        field_index = s;
+                if (period_phase < 100) begin
+                    programme = 2'd0;
+                end else if (period_phase < 2600 && programme == 2'd0) begin
                     config_write = 1'b1;
                     config_field = 5'd16;
-                    config_value = cycle % 4000 == 100 ? 12'd0 : 12'd2400;
-                end else if (cycle % 4000 == 120 || cycle % 4000 == 3580) begin
+                    config_value = 12'd0;
+                    programme = 2'd1;
+                    restored = 17'd0;
+                    saved_alpha = alpha_shift;
+                end else if (period_phase < 2600 && programme == 2'd1) begin
                     config_write = 1'b1;
                     config_field = 5'd3;
-                    config_value = cycle % 4000 == 120 ? 12'd2464 : 12'd64;
-                end else if (cycle % 4000 >= 3400 && cycle % 4000 < 3560 && cycle % 10 == 0 &&
-                             (cycle % 4000 - 3400) / 10 != 3) begin
-                    // defaults back before P rises again
-                    config_write = 1'b1;
-                    config_field = (cycle % 4000 - 3400) / 10;
-                    config_value = config_field < 8 ? 12'd64 : config_field < 12 ? 12'd0 : 12'd40;
-                end else if (cycle % 4000 >= 400 && cycle % 4000 < 1400 &&
+                    config_value = 12'd2464;
+                    programme = 2'd2;
+                end else if (period_phase < 2600 && alpha_shift != {8{4'd3}}) begin
+                    alpha_shift[4*field_index +: 4] = 4'd3;
+                    last_write = cycle;
+                end else if (period_phase >= 3000 && alpha_shift != saved_alpha) begin
+                    alpha_shift[4*field_index +: 4] = saved_alpha[4*field_index +: 4];
+                    last_write = cycle;
+                end else if (period_phase >= 2600) begin
+                    // defaults back, G[3] and then P last; a default written over a pending
+                    // rise drops it
+                    for (s = 16; s >= 0; s = s - 1) begin
+                        field_index = s == 16 ? 16 : s == 15 ? 3 : s < 3 ? s : s + 1;
+                        if (!restored[field_index] && (config_pending[field_index] ||
+                            config_effective[12*field_index +: 12] != default_of(field_index))) begin
+                            config_write = 1'b1;
+                            config_field = field_index;
+                            config_value = default_of(field_index);
+                        end
+                    end
+                    if (config_write)
+                        restored[config_field] = 1'b1;
+                end else if (period_phase >= 400 && period_phase < 1400 &&
                              ($random(seed) & 32'h7FFF_FFFF) % 1000 < write_per_mille) begin
                     r = $random(seed);
                     config_write = 1'b1;
@@ -641,7 +860,9 @@ module tb_admit;
             end
             if (config_write)
                 last_write = cycle;
-            if (!draining && scenario < 3 && ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
+            if (!draining && scenario < 3 && cycle - last_write >= WRITE_GAP &&
+                ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
+                last_write = cycle;
                 r = $random(seed);
                 case (r[1:0])
                     2'd0: alpha_shift[4*r[4:2] +: 4] = r[8] ? 0 : (r[7:5] > 3'd3 ? -$signed({1'b0, r[7:5]}) : r[7:5]);
@@ -700,8 +921,13 @@ module tb_admit;
     task report_directed;
         begin
             case (scenario)
+                12: begin
+                    $display("picks without a target %0d, decided after the wait %0d", wait_count, waited_decided);
+                    require(wait_count, "pick with no target");
+                    require(waited_decided, "decision after a target wait");
+                end
                 4: begin
-                    $display("within a burst of one class: reserve to pool %0d, pool to headroom %0d, headroom to drop %0d, pool to drop %0d",
+                    $display("within a burst of one class, decisions in consecutive cycles: reserve to pool %0d, pool to headroom %0d, headroom to drop %0d, pool to drop %0d",
                              burst_cross[1], burst_cross[6], burst_cross[11], burst_cross[7]);
                     require(burst_cross[1], "reserve to pool in a burst");
                     require(burst_cross[6], "pool to headroom in a burst");
@@ -743,6 +969,25 @@ module tb_admit;
                              writes_in_burst[0], writes_in_burst[1], writes_in_burst[2], writes_in_burst[3]);
                     for (s = 0; s < 4; s = s + 1)
                         require(writes_in_burst[s], "write in every cycle of a burst");
+                    require(writes_exact, "writes at the least spacing");
+                    require(writes_in_hold, "write arriving in a hold");
+                    require(holds_one_apart, "holds one cycle apart");
+                    require(picks_in_hold, "pick meeting a hold");
+                end
+                10: begin
+                    $display("decisions after another class's pool admission in the cycle before: reserve %0d, pool %0d, headroom %0d, drop %0d; %0d pool refusals caused by it",
+                             other_pool_before[0], other_pool_before[1], other_pool_before[2], other_pool_before[3],
+                             closed_by_other);
+                    require(other_pool_before[1], "pool admission after another class's pool admission");
+                    require(other_pool_before[2], "headroom admission after another class's pool admission");
+                    require(other_pool_before[3], "drop after another class's pool admission");
+                    require(closed_by_other, "pool closed by another class's admission");
+                end
+                11: begin
+                    $display("arrivals shown ahead of the pick in its decision cycle %0d, picked in that cycle %0d",
+                             appeared_ahead, appeared_picked);
+                    require(appeared_ahead, "arrival shown ahead of the pick");
+                    require(appeared_picked, "arrival picked in the cycle it appears");
                 end
                 default: ;
             endcase
@@ -790,7 +1035,10 @@ module tb_admit;
             previous_g[s] = 0;
         end
         for (s = 0; s < 4; s = s + 1) begin
-            deferred_for[s] = 0;
+            waits_met[s] = 0;
+            holds_met[s] = 0;
+            stagger_at[s] = -1;
+            other_pool_before[s] = 0;
             presented_at[s] = -1;
             last_take[s] = -100;
             writes_in_burst[s] = 0;
@@ -804,11 +1052,14 @@ module tb_admit;
             class_cross[s] = 0;
         end
         if (scenario >= 4)
-            round_length = scenario == 4 ? 400 : scenario == 5 ? 2400 : scenario == 8 ? 600 :
-                           scenario == 9 ? 2000 : 1200;
+            round_length = scenario == 4 ? 480 : scenario == 5 ? 2400 : scenario == 8 ? 700 :
+                           scenario == 9 ? 18 * WRITE_GAP : scenario == 11 ? 1000 : scenario == 12 ? 32'h7FFF_FFFF : 1200;
 
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
+        alpha_last = alpha_shift;
+        lossless_last = lossless;
+        hysteresis_last = hysteresis;
         next_inputs;
 
         while (cycle < cycles || (stored != 0 && cycle < cycles + 4000) || (drain_wait < 12 && cycle < cycles + 4012)) begin
@@ -816,14 +1067,8 @@ module tb_admit;
             if (draining && stored == 0) drain_wait = drain_wait + 1;
             // a stretch without departures and with the widest pool share lets
             // the buffer fill to the brim, so targets run out
-            stall_departures = scenario == 1 ? (cycle % 4000) >= 200 && (cycle % 4000) < 3000 :
+            stall_departures = scenario == 1 ? (cycle % 5000) >= 200 && (cycle % 5000) < 3000 :
                                (cycle % 1500) >= 600 && (cycle % 1500) < 700;
-            if (scenario == 1 && !draining && cycle % 4000 == 200) begin
-                saved_alpha = alpha_shift;
-                alpha_shift = {8{4'd3}};
-            end
-            if (scenario == 1 && cycle % 4000 == 3000)
-                alpha_shift = saved_alpha;
             #1;
             check_state;
             check_decisions;
@@ -862,6 +1107,7 @@ module tb_admit;
             if (dut.configuration.hold_count == 4'd1) holds = holds + 1;
             cycle = cycle + 1;
             priority_pointer = priority_pointer + 2'd1;
+            picked_now = picked_next;
             #1 next_inputs;
         end
 
@@ -881,8 +1127,11 @@ module tb_admit;
                  dropped_count, wait_count, deferred_count, hold_count, departed_count);
         $display("xoff cycles %0d, admission holds %0d, refused writes %0d, cycles with a pending rise %0d",
                  xoff_cycles, holds, refused_count, pending_cycles);
-        $display("longest deferral %0d cycles, %0d arrivals not decided within three, bursts of four %0d (%0d of one class)",
-                 deferred_longest, late_count, bursts, bursts_one_class);
+        $display("longest time to decision %0d cycles without holds and waits, %0d with holds (target waits not counted), %0d arrivals late, bursts of four %0d (%0d of one class)",
+                 longest_clear, longest_held, late_count, bursts, bursts_one_class);
+        $display("picks meeting a hold %0d, decisions after a target wait %0d, arrivals shown ahead of the pick %0d (%0d picked at once), writes %0d cycles apart %0d, writes in a hold %0d, holds one cycle apart %0d",
+                 picks_in_hold, waited_decided, appeared_ahead, appeared_picked, WRITE_GAP, writes_exact,
+                 writes_in_hold, holds_one_apart);
         report_directed;
         if (dump) $fclose(dump_file);
         if (errors == 0) $display("PASS tb_admit seed %0d", first_seed);
