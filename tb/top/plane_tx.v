@@ -114,6 +114,7 @@ module plane_tx #(
     // with the cell they end, if any.
     reg  [15:0] ring_word [0:RING-1];
     reg         ring_end [0:RING-1];
+    reg         ring_start [0:RING-1];
     reg  [31:0] ring_serial [0:RING-1];
     reg  [63:0] ring_header [0:RING-1];
     reg         ring_corrupt [0:RING-1];
@@ -163,6 +164,7 @@ module plane_tx #(
 
             ring_word[slot] = word;
             ring_end[slot] = frame_cell && position == 39;
+            ring_start[slot] = frame_cell && position == 0;
             ring_serial[slot] = frame_serial;
             ring_header[slot] = frame_header;
             ring_corrupt[slot] = frame_corrupt;
@@ -213,6 +215,9 @@ module plane_tx #(
                     #(epoch_start + bit_index * bit_ns - $realtime);
                 if (!stopped) begin
                     clock_pad = bit_index % 2 == 0;
+                    if (bit_index % 4 == 0 && ring_start[(bit_index / 4) % RING])
+                        `SCOREBOARD.plane_started(PLANE, ring_header[(bit_index / 4) % RING],
+                                                  ring_corrupt[(bit_index / 4) % RING]);
                     if (bit_index % 4 == 3) begin
                         end_slot = (bit_index / 4) % RING;
                         if (ring_end[end_slot])

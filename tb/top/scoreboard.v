@@ -97,6 +97,46 @@ module scoreboard #(
         end
     endtask
 
+    // Cells whose frame has started at the pins, by plane, for the in-flight check of the
+    // top bench. A frame sent with a bad CRC is left out, because the receiver drops it.
+    localparam integer STARTS = 256;
+    reg  [63:0] start_header [0:4*STARTS-1];
+    real        start_time [0:4*STARTS-1];
+    integer     start_count [0:3];
+    integer     starts_kept = STARTS;
+    integer     start_plane;
+
+    initial
+        for (start_plane = 0; start_plane < 4; start_plane = start_plane + 1)
+            start_count[start_plane] = 0;
+
+    task automatic plane_started;
+        input integer plane;
+        input [63:0] header;
+        input corrupt;
+        integer slot;
+        begin
+            if (!corrupt) begin
+                slot = plane * STARTS + start_count[plane] % STARTS;
+                start_header[slot] = header;
+                start_time[slot] = $realtime;
+                start_count[plane] = start_count[plane] + 1;
+            end
+        end
+    endtask
+
+    function automatic [63:0] started_header;
+        input integer plane;
+        input integer index;
+        started_header = start_header[plane * STARTS + index % STARTS];
+    endfunction
+
+    function automatic real started_time;
+        input integer plane;
+        input integer index;
+        started_time = start_time[plane * STARTS + index % STARTS];
+    endfunction
+
     task automatic plane_lost;
         input integer plane;
         input [31:0] serial_in;

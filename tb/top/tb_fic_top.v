@@ -187,6 +187,123 @@ module tb_fic_top;
         end
     endtask
 
+    // DECISION TIME AND CELLS IN FLIGHT
+    // Every arrival at the core boundary must be decided within 22 cycles of its first
+    // presentation, leaving out the cycles in which admission reports it waiting for a target.
+    // On every plane at most three cells may have started at the pins and not yet be decided.
+    // A cell counts there only once its decision shows that the receiver accepted it, so frames
+    // sent with a bad CRC, frames lost with a stopped plane or dropped while its receiver trains,
+    // and cells lost to a reset before their decision are left out. The count is formed when a
+    // cell is decided, from the decision times of the cells before it on its plane. Either bound
+    // can be lowered by a plusarg to see the check fail, never raised.
+    localparam integer DECIDE_LIMIT = 22;
+    localparam integer FLIGHT_LIMIT = 3;
+    localparam integer FLIGHT_KEPT = 8;         // decision times kept per plane
+
+    integer decide_limit = DECIDE_LIMIT;
+    integer flight_limit = FLIGHT_LIMIT;
+    integer core_cycles = 0;
+    integer shown_at [0:3];
+    integer waits_met [0:3];
+    integer decide_worst [0:3];
+    integer flight_worst [0:3];
+    integer start_matched [0:3];                // pin starts matched to a decision or passed over
+    integer not_accepted [0:3];
+    integer decided_count [0:3];
+    real    decided_time [0:4*FLIGHT_KEPT-1];
+    reg [3:0] presented = 4'd0;
+    reg [3:0] late_flagged = 4'd0;
+    integer dp, dk, flight, start_found, latency;
+    reg [63:0] start_header;
+    real    start_ns;
+
+    initial begin
+        for (dp = 0; dp < 4; dp = dp + 1) begin
+            decide_worst[dp] = 0;
+            flight_worst[dp] = 0;
+            start_matched[dp] = 0;
+            not_accepted[dp] = 0;
+            decided_count[dp] = 0;
+        end
+        if ($value$plusargs("decide_limit=%d", plusarg) && plusarg < DECIDE_LIMIT)
+            decide_limit = plusarg;
+        if ($value$plusargs("flight_limit=%d", plusarg) && plusarg < FLIGHT_LIMIT)
+            flight_limit = plusarg;
+    end
+
+    task automatic flight_check;
+        input integer plane;
+        begin
+            // a plane's starts are kept in a ring, so those overwritten are passed over
+            if (board.start_count[plane] - start_matched[plane] > board.starts_kept) begin
+                not_accepted[plane] = not_accepted[plane] + board.start_count[plane] - board.starts_kept -
+                                      start_matched[plane];
+                start_matched[plane] = board.start_count[plane] - board.starts_kept;
+            end
+            start_found = -1;
+            for (dk = start_matched[plane]; dk < board.start_count[plane] && start_found < 0; dk = dk + 1) begin
+                start_header = board.started_header(plane, dk);
+                if (start_header[63:59] == dut.core.arrival_source[5 * plane +: 5] &&
+                    start_header[58:56] == dut.core.arrival_class[3 * plane +: 3] &&
+                    start_header[55:40] == dut.core.arrival_seq[16 * plane +: 16])
+                    start_found = dk;
+            end
+            if (start_found < 0) begin
+                errors = errors + 1;
+                $display("FAIL %0s: plane %0d decided a cell that never started at its pins", test, plane);
+            end else begin
+                not_accepted[plane] = not_accepted[plane] + start_found - start_matched[plane];
+                start_matched[plane] = start_found + 1;
+                start_ns = board.started_time(plane, start_found);
+                flight = 1;
+                for (dk = 0; dk < FLIGHT_KEPT && dk < decided_count[plane]; dk = dk + 1)
+                    if (decided_time[plane * FLIGHT_KEPT + dk] > start_ns)
+                        flight = flight + 1;
+                if (flight > flight_worst[plane])
+                    flight_worst[plane] = flight;
+                if (flight > flight_limit) begin
+                    errors = errors + 1;
+                    $display("FAIL %0s: %0d cells of plane %0d between the pins and their decision at %0.1f ns, more than %0d",
+                             test, flight, plane, start_ns, flight_limit);
+                end
+            end
+            decided_time[plane * FLIGHT_KEPT + decided_count[plane] % FLIGHT_KEPT] = $realtime;
+            decided_count[plane] = decided_count[plane] + 1;
+        end
+    endtask
+
+    always @(posedge dut.core_clk) begin
+        if (dut.core_rst) begin
+            presented = 4'd0;
+        end else begin
+            core_cycles = core_cycles + 1;
+            for (dp = 0; dp < 4; dp = dp + 1)
+                if (dut.core.arrival_valid[dp]) begin
+                    if (!presented[dp]) begin
+                        shown_at[dp] = core_cycles;
+                        waits_met[dp] = 0;
+                        late_flagged[dp] = 1'b0;
+                    end
+                    latency = core_cycles - shown_at[dp] - waits_met[dp];
+                    if (dut.core.arrival_taken[dp]) begin
+                        if (latency > decide_worst[dp])
+                            decide_worst[dp] = latency;
+                        flight_check(dp);
+                    end else begin
+                        if (dut.core.admission.waited_now[dp])
+                            waits_met[dp] = waits_met[dp] + 1;
+                        else if (latency >= decide_limit && !late_flagged[dp]) begin
+                            late_flagged[dp] = 1'b1;
+                            errors = errors + 1;
+                            $display("FAIL %0s: plane %0d arrival undecided at %0.1f ns, %0d cycles after its presentation",
+                                     test, dp, $realtime, decide_limit);
+                        end
+                    end
+                end
+            presented = dut.core.arrival_valid & ~dut.core.arrival_taken;
+        end
+    end
+
     task automatic wait_for_planes;
         input [3:0] wanted;
         input real limit_ns;
@@ -2483,6 +2600,13 @@ module tb_fic_top;
                  test, line_receiver.cells, line_receiver.frames, three_of_one, first_cycle_hits);
         $display("INFO %0s: occupancy checked in every core cycle, memory sum at most %0d, %0d occupancy errors",
                  test, memory_sum_high, occupancy_errors);
+        $display("INFO %0s: decision at most %0d %0d %0d %0d cycles after presentation by plane, target waits left out",
+                 test, decide_worst[0], decide_worst[1], decide_worst[2], decide_worst[3]);
+        $display("INFO %0s: at most %0d %0d %0d %0d cells by plane between the pins and their decision, %0d %0d %0d %0d started frames not accepted",
+                 test, flight_worst[0], flight_worst[1], flight_worst[2], flight_worst[3],
+                 not_accepted[0], not_accepted[1], not_accepted[2], not_accepted[3]);
+        check(decided_count[0] + decided_count[1] + decided_count[2] + decided_count[3] > 0,
+              "no decision seen by the decision time and in-flight checks");
         check_clocks;
         if (errors == 0)
             $display("PASS %0s", test);
