@@ -691,7 +691,7 @@ at least one cycle decides arrivals.
 
 The rise check runs outside holds on registered state. At the end of cycle
 *t* it requests a hold if some pending rise fits the sum as the constants and
-counters stood at the start of cycle *t* - 2. It requests none in the first
+counters stood at the start of cycle *t* - 3. It requests none in the first
 seven cycles after a hold, so at least eight cycles decide arrivals between a
 hold and one that it starts. One falling write can make a pending rise fit in
 every hold that follows, and with one decision a cycle a train of holds one

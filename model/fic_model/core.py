@@ -13,7 +13,7 @@ LINE_WRITER_CYCLES = 9
 HOLD_CYCLES = 8                 # admission hold of a register write
 HOLD_WRITE_CYCLE = 2            # the write and the class settings apply at its end
 HOLD_RISE_CYCLE = 5             # the first fitting pending rise applies at its end
-RISE_CHECK_LAG = 2              # the rise check reads the state of two cycles back
+RISE_CHECK_LAG = 3              # the rise check reads the state of three cycles back
 RISE_QUIET = 8                  # deciding cycles after a hold before the rise check may hold again
 
 

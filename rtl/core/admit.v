@@ -422,23 +422,6 @@ module admit (
         next_pool_any = |next_pool_own;
     end
 
-    // this cycle's departure, registered beside the classes
-    reg  [7:0]  depart_reserve_now, depart_pool_now, depart_headroom_now;
-    reg         depart_pool_any_now;
-
-    always @(posedge clk)
-        if (rst) begin
-            depart_reserve_now <= 8'd0;
-            depart_pool_now <= 8'd0;
-            depart_headroom_now <= 8'd0;
-            depart_pool_any_now <= 1'b0;
-        end else begin
-            depart_reserve_now <= next_reserve;
-            depart_pool_now <= next_pool_own;
-            depart_headroom_now <= next_headroom;
-            depart_pool_any_now <= next_pool_any;
-        end
-
     generate
         for (class_index = 0; class_index < 8; class_index = class_index + 1) begin : classes
             admit_class #(
@@ -455,10 +438,6 @@ module admit (
                 .load_room_hyst(rebuild_room_hyst[13*class_index +: 13]),
                 .load_headroom(rebuild_headroom[13*class_index +: 13]),
                 .load_used(rebuild_used[12*class_index +: 12]),
-                .depart_pool_any(depart_pool_any_now),
-                .depart_pool_own(depart_pool_now[class_index]),
-                .depart_reserve(depart_reserve_now[class_index]),
-                .depart_headroom(depart_headroom_now[class_index]),
                 .next_pool_any(next_pool_any),
                 .next_pool_own(next_pool_own[class_index]),
                 .next_reserve(next_reserve[class_index]),
@@ -518,6 +497,7 @@ module admit (
 
     // TARGETS
     reg  [3:0]  waited;                       // waited for a target in the last cycle
+    wire [47:0] target_pointer_kept;
     reg         freed_valid;
     reg  [11:0] freed_pointer;
 
@@ -532,6 +512,7 @@ module admit (
         .target_valid(target_valid),
         .target_valid_early(target_valid_early),
         .target_pointer(target_pointer),
+        .target_pointer_kept(target_pointer_kept),
         .bank_write(bank_write),
         .bank_plane(bank_plane),
         .bank_address(bank_address),
@@ -555,6 +536,8 @@ module admit (
 
     // EVENTS AND DROPS
     // One event a cycle, always in slot 0. A drop replaces the pointer behind the register.
+    // The pointer comes from the kept heads: the last decision used another bank, so the
+    // picked plane's bank has no pop in this cycle and its head is the kept one.
     reg         event_hole;
     reg  [1:0]  event_plane;
     reg  [11:0] event_pointer;
@@ -572,7 +555,7 @@ module admit (
         end
         event_hole <= drop_now;
         event_plane <= picked_plane;
-        event_pointer <= target_pointer[12*picked_plane +: 12];
+        event_pointer <= target_pointer_kept[12*picked_plane +: 12];
         event_arrival <= {picked_class_index, picked_source, picked_seq};
     end
 

@@ -17,12 +17,6 @@ module admit_class #(
     input  wire [12:0] load_headroom,       // H - h
     input  wire [11:0] load_used,           // h
 
-    // departure of this cycle, registered
-    input  wire        depart_pool_any,
-    input  wire        depart_pool_own,
-    input  wire        depart_reserve,
-    input  wire        depart_headroom,
-
     // departure of the next cycle
     input  wire        next_pool_any,
     input  wire        next_pool_own,
@@ -78,92 +72,15 @@ module admit_class #(
     end
 
     // VALUES OF THIS CYCLE
-    // Each value is registered less one for every pair of the last decision and this cycle's
-    // departure, as the few sums that the pairs can ask for. The registered decision selects
-    // among them early, so the late decision reaches only the decision registers below.
-    reg  signed [19:0] margin_same, margin_up_large, margin_up_both, margin_up_own;
-    reg  signed [19:0] margin_down_large, margin_down_both, margin_down_own;
-    reg  signed [12:0] room_same, room_down, room_up, hyst_same, hyst_down, hyst_up;
-    reg  signed [12:0] headroom_same, headroom_down, headroom_up, used_same, used_down, used_up;
-
-    // LAST DECISION
-    reg         was_pool_any, was_pool_own, was_reserve, was_headroom;
-
-    always @(posedge clk)
-        if (rst_local || load) begin
-            was_pool_any <= 1'b0;
-            was_pool_own <= 1'b0;
-            was_reserve <= 1'b0;
-            was_headroom <= 1'b0;
-        end else begin
-            was_pool_any <= pool_any;
-            was_pool_own <= pool_own;
-            was_reserve <= reserve_admit;
-            was_headroom <= headroom_admit;
-        end
-
-    // A pool decision takes the margin down and a pool departure brings it up, so a pair
-    // of the same kind leaves it where it was.
-    reg  [2:0]  margin_pick;
-    reg  [1:0]  room_pick, headroom_pick;
-
-    localparam [2:0] SAME = 3'd0, UP_LARGE = 3'd1, UP_BOTH = 3'd2, UP_OWN = 3'd3;
-    localparam [2:0] DOWN_LARGE = 3'd4, DOWN_BOTH = 3'd5, DOWN_OWN = 3'd6;
-    localparam [1:0] STEP_SAME = 2'd0, STEP_DOWN = 2'd1, STEP_UP = 2'd2;
-
-    always @* begin
-        case ({was_pool_own, was_pool_any, depart_pool_own, depart_pool_any})
-            4'b00_01: margin_pick = UP_LARGE;
-            4'b00_11: margin_pick = UP_BOTH;
-            4'b01_00: margin_pick = DOWN_LARGE;
-            4'b01_11: margin_pick = UP_OWN;
-            4'b11_00: margin_pick = DOWN_BOTH;
-            4'b11_01: margin_pick = DOWN_OWN;
-            default: margin_pick = SAME;
-        endcase
-        case ({was_reserve, depart_reserve})
-            2'b10: room_pick = STEP_DOWN;
-            2'b01: room_pick = STEP_UP;
-            default: room_pick = STEP_SAME;
-        endcase
-        case ({was_headroom, depart_headroom})
-            2'b10: headroom_pick = STEP_DOWN;
-            2'b01: headroom_pick = STEP_UP;
-            default: headroom_pick = STEP_SAME;
-        endcase
-    end
-
+    // Each value is registered less one, with this cycle's departure already applied, so
+    // every test is a sign bit. The late decision only selects among sums formed early.
     reg  signed [19:0] margin_now;          // m - 1
     reg  signed [12:0] room_now;            // G - g - 1
     reg  signed [12:0] hyst_now;            // G - g - min(hyst, G)
     reg  signed [12:0] headroom_now;        // H - h - 1
     reg  signed [12:0] used_now;            // h - 1
 
-    always @* begin
-        case (margin_pick)
-            UP_LARGE: margin_now = margin_up_large;
-            UP_BOTH: margin_now = margin_up_both;
-            UP_OWN: margin_now = margin_up_own;
-            DOWN_LARGE: margin_now = margin_down_large;
-            DOWN_BOTH: margin_now = margin_down_both;
-            DOWN_OWN: margin_now = margin_down_own;
-            default: margin_now = margin_same;
-        endcase
-        case (room_pick)
-            STEP_DOWN: begin room_now = room_down; hyst_now = hyst_down; end
-            STEP_UP: begin room_now = room_up; hyst_now = hyst_up; end
-            default: begin room_now = room_same; hyst_now = hyst_same; end
-        endcase
-        case (headroom_pick)
-            STEP_DOWN: begin headroom_now = headroom_down; used_now = used_up; end
-            STEP_UP: begin headroom_now = headroom_up; used_now = used_down; end
-            default: begin headroom_now = headroom_same; used_now = used_same; end
-        endcase
-    end
-
-    // NEXT CYCLE
-    // Every sum that this cycle's decision and the next departure can ask for, from the
-    // value of this cycle.
+    // Every sum that this cycle's decision and the next departure can ask for.
     reg  signed [19:0] next_up_large, next_up_both, next_up_own;
     reg  signed [19:0] next_down_large, next_down_both, next_down_own;
 
@@ -178,46 +95,61 @@ module admit_class #(
 
     wire signed [12:0] room_now_down = room_now - 13'sd1;
     wire signed [12:0] room_now_up = room_now + 13'sd1;
+    wire signed [12:0] hyst_now_down = hyst_now - 13'sd1;
+    wire signed [12:0] hyst_now_up = hyst_now + 13'sd1;
     wire signed [12:0] headroom_now_down = headroom_now - 13'sd1;
     wire signed [12:0] headroom_now_up = headroom_now + 13'sd1;
+    wire signed [12:0] used_now_down = used_now - 13'sd1;
+    wire signed [12:0] used_now_up = used_now + 13'sd1;
 
-    always @(posedge clk) begin
-        if (rst_local) begin
-            {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{20'sd2399}};
-            {margin_down_large, margin_down_both, margin_down_own} <= {3{20'sd2399}};
-            {room_same, room_down, room_up} <= {3{13'sd63}};
-            {hyst_same, hyst_down, hyst_up} <= {3{13'sd56}};
-            {headroom_same, headroom_down, headroom_up} <= {3{RESET_HEADROOM}};
-            {used_same, used_down, used_up} <= {3{-13'sd1}};
-        end else if (load) begin
-            {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{$signed(load_margin) - 20'sd1}};
-            {margin_down_large, margin_down_both, margin_down_own} <= {3{$signed(load_margin) - 20'sd1}};
-            {room_same, room_down, room_up} <= {3{$signed(load_room) - 13'sd1}};
-            {hyst_same, hyst_down, hyst_up} <= {3{load_room_hyst}};
-            {headroom_same, headroom_down, headroom_up} <= {3{$signed(load_headroom) - 13'sd1}};
-            {used_same, used_down, used_up} <= {3{$signed({1'b0, load_used}) - 13'sd1}};
-        end else begin
-            margin_same <= margin_now;
-            margin_up_large <= next_up_large;
-            margin_up_both <= next_up_both;
-            margin_up_own <= next_up_own;
-            margin_down_large <= next_down_large;
-            margin_down_both <= next_down_both;
-            margin_down_own <= next_down_own;
-            room_same <= room_now;
-            room_down <= room_now_down;
-            room_up <= room_now_up;
-            hyst_same <= hyst_now;
-            hyst_down <= hyst_now - 13'sd1;
-            hyst_up <= hyst_now + 13'sd1;
-            headroom_same <= headroom_now;
-            headroom_down <= headroom_now_down;
-            headroom_up <= headroom_now_up;
-            used_same <= used_now;
-            used_down <= used_now - 13'sd1;
-            used_up <= used_now + 13'sd1;
-        end
+    // NEXT VALUES
+    // A pool decision takes the margin down and a pool departure brings it up, so a pair
+    // of the same kind leaves it where it was.
+    reg  signed [19:0] margin_next;
+    reg  signed [12:0] room_next, hyst_next, headroom_next, used_next;
+
+    always @* begin
+        case ({pool_own, pool_any, next_pool_own, next_pool_any})
+            4'b00_01: margin_next = next_up_large;
+            4'b00_11: margin_next = next_up_both;
+            4'b01_00: margin_next = next_down_large;
+            4'b01_11: margin_next = next_up_own;
+            4'b11_00: margin_next = next_down_both;
+            4'b11_01: margin_next = next_down_own;
+            default: margin_next = margin_now;
+        endcase
+        case ({reserve_admit, next_reserve})
+            2'b10: begin room_next = room_now_down; hyst_next = hyst_now_down; end
+            2'b01: begin room_next = room_now_up; hyst_next = hyst_now_up; end
+            default: begin room_next = room_now; hyst_next = hyst_now; end
+        endcase
+        case ({headroom_admit, next_headroom})
+            2'b10: begin headroom_next = headroom_now_down; used_next = used_now_up; end
+            2'b01: begin headroom_next = headroom_now_up; used_next = used_now_down; end
+            default: begin headroom_next = headroom_now; used_next = used_now; end
+        endcase
     end
+
+    always @(posedge clk)
+        if (rst_local) begin
+            margin_now <= 20'sd2399;
+            room_now <= 13'sd63;
+            hyst_now <= 13'sd56;
+            headroom_now <= RESET_HEADROOM;
+            used_now <= -13'sd1;
+        end else if (load) begin
+            margin_now <= $signed(load_margin) - 20'sd1;
+            room_now <= $signed(load_room) - 13'sd1;
+            hyst_now <= load_room_hyst;
+            headroom_now <= $signed(load_headroom) - 13'sd1;
+            used_now <= $signed({1'b0, load_used}) - 13'sd1;
+        end else begin
+            margin_now <= margin_next;
+            room_now <= room_next;
+            hyst_now <= hyst_next;
+            headroom_now <= headroom_next;
+            used_now <= used_next;
+        end
 
     // NEXT DECISION
     // The next departure is known in this cycle, so only this cycle's decision is left open.

@@ -162,8 +162,8 @@ module admit_config (
     // The rise check waits for eight deciding cycles after a hold, because one write can
     // release a pending rise in every hold that follows and admission needs cycles between.
     reg  [3:0]  quiet;
-    reg  [16:0] fits;
-    wire request = config_write || buffer_valid || inputs_differ || (|(pending & fits) && quiet >= 4'd7);
+    reg  [16:0] fits, fits_registered;
+    wire request = config_write || buffer_valid || inputs_differ || (|(pending & fits_registered) && quiet >= 4'd7);
     wire start = !in_hold && request;
     assign hold_start = start;
 
@@ -285,7 +285,7 @@ module admit_config (
     end
 
     // RISE CHECK
-    // The request at the end of cycle t reads the counters at the start of cycle t - 2. Stale
+    // The request at the end of cycle t reads the counters at the start of cycle t - 3. Stale
     // is safe: outside a hold the sum only falls. With T the committed sum
     // sum(G) + max(P, pool) + sum(max(H, h)), a pending rise fits when
     //   G[c]: T <= 3072 - pending G[c] + G[c],
@@ -342,6 +342,12 @@ module admit_config (
         end
         fits[16] = !short_of(pool_limit, committed);
     end
+
+    // The request reads the fits a cycle late, so the compares stay off the hold start. The
+    // pending values and the limits change only in a hold, and the request waits seven
+    // cycles after one, so the late fits always belong to the pending values they meet.
+    always @(posedge clk)
+        fits_registered <= fits;
 
     // first pending rise that fits, in the order G0..G7, P, H0..H7
     reg  [16:0] rise_next, rise;

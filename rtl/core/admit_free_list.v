@@ -7,6 +7,7 @@ module admit_free_list (
     input  wire       push,
     input  wire [8:0] push_address,
     output wire [8:0] head,
+    output wire [8:0] head_kept,      // head of the cycle before, equal to head without a pop
     output wire       count_nonzero,
     output wire [9:0] count_value
 );
@@ -34,6 +35,7 @@ module admit_free_list (
     wire [9:0] count_next = count_after + {9'd0, push};
 
     assign head = pop ? second : hold;
+    assign head_kept = hold;
     assign count_nonzero = pop ? count_two : count_one;
     assign count_value = count_after;
 

@@ -12,6 +12,7 @@ module admit_targets (
     output reg  [3:0]  target_valid,
     output reg  [3:0]  target_valid_early, // next cycle's targets, less the ones used this cycle
     output wire [47:0] target_pointer,     // plane p: [12p+11:12p]
+    output wire [47:0] target_pointer_kept, // the same from the kept heads, for a plane whose bank has no pop
     output reg  [5:0]  bank_write,
     output reg  [11:0] bank_plane,         // bank b: [2b+1:2b]
     output reg  [53:0] bank_address,       // bank b: [9b+8:9b]
@@ -28,6 +29,7 @@ module admit_targets (
     // the bank writes and reach the lists at the next edge, which keeps the late use bits
     // out of the list pointers. A list shows its state after a registered pop at once.
     wire [8:0] head [0:5];
+    wire [8:0] head_kept [0:5];
     wire [5:0] bank_nonzero;
     reg  [5:0] bank_pop;
 
@@ -41,6 +43,7 @@ module admit_targets (
                 .push(freed_valid && freed_pointer[11:9] == bank),
                 .push_address(freed_pointer[8:0]),
                 .head(head[bank]),
+                .head_kept(head_kept[bank]),
                 .count_nonzero(bank_nonzero[bank]),
                 .count_value(free_count[10*bank +: 10])
             );
@@ -131,6 +134,7 @@ module admit_targets (
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : target_view
             assign target_pointer[12*plane +: 12] = {target_bank[plane], head[target_bank[plane]]};
+            assign target_pointer_kept[12*plane +: 12] = {target_bank[plane], head_kept[target_bank[plane]]};
         end
     endgenerate
 
