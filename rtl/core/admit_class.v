@@ -103,31 +103,32 @@ module admit_class #(
     wire signed [12:0] used_now_up = used_now + 13'sd1;
 
     // NEXT VALUES
-    // A pool decision takes the margin down and a pool departure brings it up, so a pair
-    // of the same kind leaves it where it was.
-    reg  signed [19:0] margin_next;
+    // The next departure selects first, for each outcome of this cycle's decision, and the
+    // late decision selects last. A pool decision takes the margin down and a pool
+    // departure brings it up, so a pair of the same kind leaves it where it was.
+    reg  signed [19:0] margin_none, margin_other, margin_self, margin_next;
+    reg  signed [12:0] room_sum_none, room_sum_self, hyst_none, hyst_self;
+    reg  signed [12:0] headroom_sum_none, headroom_sum_self, used_none, used_self;
     reg  signed [12:0] room_next, hyst_next, headroom_next, used_next;
 
     always @* begin
-        case ({pool_own, pool_any, next_pool_own, next_pool_any})
-            4'b00_01: margin_next = next_up_large;
-            4'b00_11: margin_next = next_up_both;
-            4'b01_00: margin_next = next_down_large;
-            4'b01_11: margin_next = next_up_own;
-            4'b11_00: margin_next = next_down_both;
-            4'b11_01: margin_next = next_down_own;
-            default: margin_next = margin_now;
-        endcase
-        case ({reserve_admit, next_reserve})
-            2'b10: begin room_next = room_now_down; hyst_next = hyst_now_down; end
-            2'b01: begin room_next = room_now_up; hyst_next = hyst_now_up; end
-            default: begin room_next = room_now; hyst_next = hyst_now; end
-        endcase
-        case ({headroom_admit, next_headroom})
-            2'b10: begin headroom_next = headroom_now_down; used_next = used_now_up; end
-            2'b01: begin headroom_next = headroom_now_up; used_next = used_now_down; end
-            default: begin headroom_next = headroom_now; used_next = used_now; end
-        endcase
+        margin_none = next_pool_own ? next_up_both : next_pool_any ? next_up_large : margin_now;
+        margin_other = next_pool_own ? next_up_own : next_pool_any ? margin_now : next_down_large;
+        margin_self = next_pool_own ? margin_now : next_pool_any ? next_down_own : next_down_both;
+        room_sum_none = next_reserve ? room_now_up : room_now;
+        room_sum_self = next_reserve ? room_now : room_now_down;
+        hyst_none = next_reserve ? hyst_now_up : hyst_now;
+        hyst_self = next_reserve ? hyst_now : hyst_now_down;
+        headroom_sum_none = next_headroom ? headroom_now_up : headroom_now;
+        headroom_sum_self = next_headroom ? headroom_now : headroom_now_down;
+        used_none = next_headroom ? used_now_down : used_now;
+        used_self = next_headroom ? used_now : used_now_up;
+
+        margin_next = pool_own ? margin_self : pool_any ? margin_other : margin_none;
+        room_next = reserve_admit ? room_sum_self : room_sum_none;
+        hyst_next = reserve_admit ? hyst_self : hyst_none;
+        headroom_next = headroom_admit ? headroom_sum_self : headroom_sum_none;
+        used_next = headroom_admit ? used_self : used_none;
     end
 
     always @(posedge clk)
@@ -153,13 +154,13 @@ module admit_class #(
 
     // NEXT DECISION
     // The next departure is known in this cycle, so only this cycle's decision is left open.
-    assign pool_none = next_pool_own ? !next_up_both[19] : next_pool_any ? !next_up_large[19] : !margin_now[19];
-    assign pool_other = next_pool_own ? !next_up_own[19] : next_pool_any ? !margin_now[19] : !next_down_large[19];
-    assign pool_self = next_pool_own ? !margin_now[19] : next_pool_any ? !next_down_own[19] : !next_down_both[19];
-    assign room_none = next_reserve ? !room_now_up[12] : !room_now[12];
-    assign room_self = next_reserve ? !room_now[12] : !room_now_down[12];
-    assign headroom_none = next_headroom ? !headroom_now_up[12] : !headroom_now[12];
-    assign headroom_self = next_headroom ? !headroom_now[12] : !headroom_now_down[12];
+    assign pool_none = !margin_none[19];
+    assign pool_other = !margin_other[19];
+    assign pool_self = !margin_self[19];
+    assign room_none = !room_sum_none[12];
+    assign room_self = !room_sum_self[12];
+    assign headroom_none = !headroom_sum_none[12];
+    assign headroom_self = !headroom_sum_self[12];
 
     // PAUSE TERMS
     // The state after the cycle is this cycle's value less the decision. Only the signs
