@@ -99,3 +99,17 @@ for region, ((x0, y0, x1, y1), wanted) in TX_REGIONS.items():
             count += 1
     if count < TX_MINIMUM[region]:
         raise RuntimeError(f"floorplan found {count} cells for {region}, expected {TX_MINIMUM[region]} or more")
+
+# The admission decision block near the middle of the die, between EBR rows 22 and 46,
+# where the picked arrival meets the sign bits of its class. Only its flip-flops are
+# named after their registers, so the look-up tables follow them.
+DECISION_PREFIXES = ("core.admission.picked", "core.admission.sign_", "core.admission.same_class",
+                     "core.admission.last_", "core.admission.deciding", "core.admission.xoff")
+ctx.createRectangularRegion("admission_decision", 56, 28, 76, 44)
+decision_count = 0
+for name in cell_names:
+    if ctx.cells[name].type == "TRELLIS_FF" and name.startswith(DECISION_PREFIXES):
+        ctx.constrainCellToRegion(name, "admission_decision")
+        decision_count += 1
+if decision_count < 40:
+    raise RuntimeError(f"floorplan found {decision_count} decision block flip-flops, expected 40 or more")

@@ -719,10 +719,12 @@ Requests that meet
        register at most five ``core`` cycles after its last SCK edge, before
        any later transaction can sample it
    * - several arrivals in one cycle
-     - admission decides one a cycle, the first from the rotating pointer,
-       and the others are presented again, so arrivals presented together
-       are decided in consecutive cycles. Every drop is counted in the class
-       counter, the lossless-loss counter and its source counter
+     - admission decides one a cycle, picked in the cycle before as the
+       first from the rotating pointer other than the plane then being
+       decided, and the others are presented again, so arrivals presented
+       together in cycle *a* are decided in cycles *a* + 1 to *a* + 4. Every
+       drop is counted in the class counter, the lossless-loss counter and
+       its source counter
    * - a write of ``G``, ``H`` or ``P`` and the pending rule
      - one strobe per write reaches the admission unit one cycle after the
        bus write, in the order written, and requests an admission hold. A
@@ -733,8 +735,9 @@ Requests that meet
        alone starts at the earliest eight cycles after the previous hold
    * - a write of ``G``, ``H`` or ``P`` and an arrival
      - an arrival decided in the strobe's cycle is decided with the old
-       values. Arrivals presented in the eight hold cycles wait, and those
-       decided from the cycle after the hold are decided with the new values
+       values. Arrivals picked for the eight hold cycles are not decided and
+       are picked again, and those decided from the cycle after the hold are
+       decided with the new values
    * - a write of ``G``, ``H`` or ``P`` and a departure
      - the departure of the cycle after the strobe applies before the write.
        No departure takes place in the next eight cycles

@@ -578,13 +578,20 @@ removed. The specification's cycles count at this boundary.
 The RTL keeps, for every class, the reserve room ``G[c] - g[c]``, the pool
 margin ``m[c]`` and the headroom room ``H[c] - h[c]`` at the start of each
 cycle with its departure applied, each less one, so every test of a decision
-is a sign bit. Each value is registered once for every outcome of the last
-decision, so that decision only selects a register. From the selected value
-every sum that the next departure and the cycle's decision can ask for is
-formed in parallel, and the next departure, which is known a cycle ahead,
-selects among them before the decision does. No carry chain lies between a
-decision and a register. The values formed for an admission hold are
-registered in hold cycle 6 and loaded at the end of hold cycle 7.
+is a sign bit. From these registers each class forms every sum that the
+next departure and the cycle's decision can ask for, and the next departure,
+which is known a cycle ahead, selects among them first. The sign bits of the
+result, one for each outcome of the cycle's decision (none, a pool cell of
+another class, a reserve, pool or headroom cell of its own), are what the
+next decision of that class can read. The decision block registers the sign
+bits of the picked class at the pick, and decides by selecting among them
+with the registered outcome of the last decision, so no class multiplexer
+and no carry chain lies between a decision and the register that the next
+decision reads. Each class takes the decision at the end of its cycle as the
+last select of its registers. XOFF is registered beside the decision block
+from every class's set and clear terms for each outcome. The values formed
+for an admission hold are registered in hold cycle 6 and loaded at the end
+of hold cycle 7.
 
 Bank choice
 ~~~~~~~~~~~
