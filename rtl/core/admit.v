@@ -202,7 +202,10 @@ module admit (
     // CLASS STATE
     // Each class forms the sign bits its next decision can read, one for each outcome of this
     // cycle's decision, with the next departure already applied.
-    wire [7:0]  pool_none, pool_other, pool_own, room_none, room_own, headroom_none, headroom_own;
+    reg  [7:0]  next_reserve, next_pool_own, next_headroom;   // departure of the next cycle
+    reg         next_pool_any;
+    wire [55:0] margin_signs;               // class c: [7c+6:7c]
+    wire [23:0] room_signs, headroom_signs; // class c: [3c+2:3c]
     wire [39:0] set_term, clear_term;       // class c: [5c+4:5c], none, other pool, own pool, own reserve, own headroom
 
     // DECISION BLOCK
@@ -221,6 +224,38 @@ module admit (
     reg         same_class;                 // picked class equals the last decided class
     reg         last_pool, last_reserve, last_headroom;
     wire [3:0]  target_valid_early;
+
+    // The picked class's sign bits, and its next departure applied to them, for each outcome
+    // of this cycle's decision: none, a pool cell of another class, a pool cell of its own.
+    reg  [6:0]  picked_margin;
+    reg  [2:0]  picked_room, picked_headroom;
+    reg         departure_pool_own, departure_reserve, departure_headroom;
+    reg  [2:0]  pool_with_departure;
+    reg  [1:0]  room_with_departure, headroom_with_departure;
+
+    always @* begin
+        picked_margin = 7'd0;
+        picked_room = 3'd0;
+        picked_headroom = 3'd0;
+        for (c = 0; c < 8; c = c + 1)
+            if (pick_next_class[c]) begin
+                picked_margin = picked_margin | margin_signs[7*c +: 7];
+                picked_room = picked_room | room_signs[3*c +: 3];
+                picked_headroom = picked_headroom | headroom_signs[3*c +: 3];
+            end
+        departure_pool_own = |(next_pool_own & pick_next_class);
+        departure_reserve = |(next_reserve & pick_next_class);
+        departure_headroom = |(next_headroom & pick_next_class);
+
+        // same 0, up large 1, up both 2, up own 3, down large 4, down both 5, down own 6
+        pool_with_departure[0] = departure_pool_own ? picked_margin[2] : next_pool_any ? picked_margin[1] : picked_margin[0];
+        pool_with_departure[1] = departure_pool_own ? picked_margin[3] : next_pool_any ? picked_margin[0] : picked_margin[4];
+        pool_with_departure[2] = departure_pool_own ? picked_margin[0] : next_pool_any ? picked_margin[6] : picked_margin[5];
+        room_with_departure[0] = departure_reserve ? picked_room[1] : picked_room[0];
+        room_with_departure[1] = departure_reserve ? picked_room[0] : picked_room[2];
+        headroom_with_departure[0] = departure_headroom ? picked_headroom[1] : picked_headroom[0];
+        headroom_with_departure[1] = departure_headroom ? picked_headroom[0] : picked_headroom[2];
+    end
 
     always @* begin
         for (k = 0; k < 4; k = k + 1)
@@ -242,13 +277,13 @@ module admit (
         picked_seq <= arrival_seq[16*pick_next_plane +: 16];
         picked_target <= |(target_valid_early & pick_next);
         picked_lossless <= |(lossless_applied & pick_next_class);
-        sign_pool_none <= |(pool_none & pick_next_class);
-        sign_pool_other <= |(pool_other & pick_next_class);
-        sign_pool_own <= |(pool_own & pick_next_class);
-        sign_room_none <= |(room_none & pick_next_class);
-        sign_room_own <= |(room_own & pick_next_class);
-        sign_headroom_none <= |(headroom_none & pick_next_class);
-        sign_headroom_own <= |(headroom_own & pick_next_class);
+        sign_pool_none <= pool_with_departure[0];
+        sign_pool_other <= pool_with_departure[1];
+        sign_pool_own <= pool_with_departure[2];
+        sign_room_none <= room_with_departure[0];
+        sign_room_own <= room_with_departure[1];
+        sign_headroom_none <= headroom_with_departure[0];
+        sign_headroom_own <= headroom_with_departure[1];
         same_class <= |(same_as_picked & pick_next);
     end
 
@@ -407,8 +442,7 @@ module admit (
     // NEXT DEPARTURE
     // Each class judges the region as if the next departure were its own, so the class of
     // the departure only enables.
-    reg  [7:0]  next_reserve, next_pool_own, next_headroom;
-    reg         next_pool_any, own_departure, from_headroom, from_pool;
+    reg         own_departure, from_headroom, from_pool;
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
@@ -446,13 +480,9 @@ module admit (
                 .pool_own(pool_admit[class_index]),
                 .reserve_admit(reserve_admit[class_index]),
                 .headroom_admit(headroom_admit[class_index]),
-                .pool_none(pool_none[class_index]),
-                .pool_other(pool_other[class_index]),
-                .pool_self(pool_own[class_index]),
-                .room_none(room_none[class_index]),
-                .room_self(room_own[class_index]),
-                .headroom_none(headroom_none[class_index]),
-                .headroom_self(headroom_own[class_index]),
+                .margin_signs(margin_signs[7*class_index +: 7]),
+                .room_signs(room_signs[3*class_index +: 3]),
+                .headroom_signs(headroom_signs[3*class_index +: 3]),
                 .set_term(set_term[5*class_index +: 5]),
                 .clear_term(clear_term[5*class_index +: 5])
             );

@@ -29,14 +29,11 @@ module admit_class #(
     input  wire        reserve_admit,
     input  wire        headroom_admit,
 
-    // tests of the next cycle's decision, for each outcome of this cycle's
-    output wire        pool_none,
-    output wire        pool_other,
-    output wire        pool_self,
-    output wire        room_none,
-    output wire        room_self,
-    output wire        headroom_none,
-    output wire        headroom_self,
+    // sign bits of the next cycle's values for every pair of this cycle's decision and the
+    // next departure: same, up large, up both, up own, down large, down both, down own
+    output wire [6:0]  margin_signs,
+    output wire [2:0]  room_signs,          // same, up, down
+    output wire [2:0]  headroom_signs,
 
     // pause terms after this cycle, for each outcome: none, other pool, own pool, own reserve, own headroom
     output wire [4:0]  set_term,
@@ -153,14 +150,10 @@ module admit_class #(
         end
 
     // NEXT DECISION
-    // The next departure is known in this cycle, so only this cycle's decision is left open.
-    assign pool_none = !margin_none[19];
-    assign pool_other = !margin_other[19];
-    assign pool_self = !margin_self[19];
-    assign room_none = !room_sum_none[12];
-    assign room_self = !room_sum_self[12];
-    assign headroom_none = !headroom_sum_none[12];
-    assign headroom_self = !headroom_sum_self[12];
+    assign margin_signs = {!next_down_own[19], !next_down_both[19], !next_down_large[19], !next_up_own[19],
+                           !next_up_both[19], !next_up_large[19], !margin_now[19]};
+    assign room_signs = {!room_now_down[12], !room_now_up[12], !room_now[12]};
+    assign headroom_signs = {!headroom_now_down[12], !headroom_now_up[12], !headroom_now[12]};
 
     // PAUSE TERMS
     // The state after the cycle is this cycle's value less the decision. Only the signs
