@@ -5,7 +5,7 @@ import pytest
 
 from fic_model.core import HOLD_CYCLES
 from traffic import (CLASSES, PLANES, Bench, base_config, counter, expected_decisions, learn,
-                     probe_bench, write)
+                     pick_order, probe_bench, write)
 
 SEEDS = range(16)
 RANDOM_CYCLES = 2000
@@ -17,30 +17,17 @@ def regions(out):
     return [None if decision is None else decision.region for decision in out.decisions]
 
 
-def pointer_order(first, planes):
-    """Planes in the order serial admission decides them: in each cycle the
-    first one left from that cycle's pointer."""
-    left = set(planes)
-    order = []
-    cycle = first
-    while left:
-        plane = next((cycle + step) % PLANES for step in range(PLANES)
-                     if (cycle + step) % PLANES in left)
-        order.append((cycle - first, plane))
-        left.remove(plane)
-        cycle += 1
-    return order
-
-
 # DECIDED PLANE
 
 @pytest.mark.parametrize("pointer", range(PLANES))
 @pytest.mark.parametrize("planes", SUBSETS, ids=lambda planes: "".join(map(str, planes)))
-def test_decided_plane_is_first_from_the_pointer(pointer, planes):
-    """Arrivals on the given planes are presented together in a cycle with
-    the given pointer, every plane holding a target. One arrival is decided
-    a cycle, the first presented from that cycle's pointer, and every other
-    one gets "wait", changes no counter and counts no wait."""
+def test_decided_plane_is_the_one_picked_the_cycle_before(pointer, planes):
+    """Arrivals on the given planes are presented together from cycle a,
+    whose pointer is given, every plane holding a target. Nothing is in
+    flight in a, so a decides nothing. Each of a + 1 to a + n decides the
+    plane picked in the cycle before: the first presenting from that
+    cycle's pointer other than the plane in flight. Every other arrival
+    gets "wait", changes no counter and counts no wait."""
     bench = Bench(base_config(G={2: 100}))
     bench.line_ready = False
     bench.run(PLANES)
@@ -49,99 +36,105 @@ def test_decided_plane_is_first_from_the_pointer(pointer, planes):
     for plane in planes:
         bench.send(plane, plane, 2)
 
-    expected = pointer_order(first, planes)
+    out = bench.step()
+    assert [p for p in range(PLANES) if regions(out)[p] == "wait"] == list(planes)
+    assert bench.core.g[2] == 0
+
+    expected = pick_order(first, planes)
+    assert [offset for offset, _ in expected] == list(range(1, len(planes) + 1))
+    assert expected[0][1] == next(p % PLANES for p in range(pointer, pointer + PLANES)
+                                  if p % PLANES in planes)
     for offset, plane in expected:
         out = bench.step()
+        assert out.cycle == first + offset
         found = regions(out)
-        assert found[plane] == "reserve", f"t + {offset}"
+        assert found[plane] == "reserve", f"a + {offset}"
         assert [p for p in range(PLANES) if found[p] == "wait"] == sorted(
-            p for _, p in expected[offset + 1:]), f"t + {offset}"
-        assert bench.core.g[2] == offset + 1
+            p for _, p in expected[offset:]), f"a + {offset}"
+        assert bench.core.g[2] == offset
         assert counter(out.counters, "wait") == 0
     assert bench.pending_arrivals() == 0
-    assert expected[0][1] == next(p for p in (pointer, pointer + 1, pointer + 2, pointer + 3)
-                                  if p % PLANES in planes) % PLANES
+
+
+@pytest.mark.parametrize("pointer", range(PLANES))
+def test_pick_order_of_four_planes(pointer):
+    """Four arrivals presented together in a cycle with pointer p are
+    decided in the next four cycles in plane order p, p + 1, p + 2, p + 3:
+    the plane at the pointer is picked while the one before it is in
+    flight."""
+    assert pick_order(pointer, range(PLANES)) == [
+        (k + 1, (pointer + k) % PLANES) for k in range(PLANES)]
 
 
 def test_only_the_decided_arrival_counts_a_wait():
-    """After a reset no plane holds a target. Four arrivals presented in
-    cycle 0 are decided one a cycle, and each decided one waits for its
-    target and counts one wait. The undecided ones count nothing, so the
-    counter reads 1, 2, 3 and 4 at the ends of cycles 0 to 3."""
+    """After a reset planes 0 to 3 get their first targets at the ends of
+    cycles 0 to 3. Arrivals on planes 2 and 3 from cycle 0 are picked in
+    turn: plane 2 in cycle 0, plane 3 in cycle 1, plane 2 again in cycle 2
+    and plane 3 in cycle 3. Planes 2 and 3 have no target in cycles 1 and 2,
+    so each decided one waits and counts one wait, while the other arrival
+    counts nothing. At the end of cycle 2 plane 2 takes over the idle
+    target of plane 0 and plane 3 scans bank 2, so both are admitted in
+    cycles 3 and 4 with 2 waits in all."""
     bench = Bench(base_config(G={0: 8}))
-    for plane in range(PLANES):
+    for plane in (2, 3):
         bench.send(plane, plane, 0)
     counts = []
-    for _ in range(PLANES):
+    for _ in range(5):
         out = bench.step()
-        assert regions(out) == ["wait"] * PLANES
         counts.append(counter(out.counters, "wait"))
-    assert counts == [1, 2, 3, 4]
-    assert sum(bench.core.g) == 0
+    assert [regions(out) for out in bench.outs[:3]] == [[None, None, "wait", "wait"]] * 3
+    assert bench.picks[:4] == [2, 3, 2, 3]
+    assert counts == [0, 1, 2, 2, 2]
+    admitted = {plane: (cycle, decision.pointer) for cycle, plane, _, decision in bench.decided}
+    assert admitted == {2: (3, 0), 3: (4, 1024)}
+    assert bench.core.g[0] == 2
 
 
-# DECIDED WITHIN THREE CYCLES
+# DECIDED WITHIN FOUR CYCLES
 
 @pytest.mark.parametrize("seed", range(4))
-def test_decided_within_three_cycles_of_presentation(seed):
+def test_decided_within_four_cycles_of_presentation(seed):
     """Every plane presents a new cell as soon as its last one is decided,
     far faster than operation allows, with a mix of admitted and dropped
     classes. An arrival that never waits for a target and meets no hold is
-    decided at most three cycles after it is first presented, and some
-    take the full three."""
+    decided one to four cycles after it is first presented, never in the
+    cycle of its first presentation, and some take the full four."""
     rng = random.Random(seed)
     bench = Bench(base_config(G={0: 3072 - 40}, H={1: 40}, lossless={1: True}))
     bench.line_ready = True
     bench.run(PLANES)
-    presented = [None] * PLANES
-    target_wait = [False] * PLANES
-    delays = []
     for _ in range(1500):
         for plane in range(PLANES):
             if not bench.queues[plane] and rng.random() < 0.8:
                 bench.send(plane, rng.randrange(32), rng.choice((0, 0, 2)))
-        before = counter(bench.outs[-1].counters, "wait")
-        out = bench.step()
-        waited = counter(out.counters, "wait") > before
-        for plane, decision in enumerate(out.decisions):
-            if decision is None:
-                continue
-            if presented[plane] is None:
-                presented[plane] = out.cycle
-            if decision.region == "wait":
-                target_wait[plane] |= waited and plane == first_presented(out)
-                continue
-            if not target_wait[plane]:
-                delays.append(out.cycle - presented[plane])
-            presented[plane] = None
-            target_wait[plane] = False
-    assert max(delays) == 3
-    assert len(delays) > 1000 and delays.count(3) > 100
-
-
-def first_presented(out):
-    for step in range(PLANES):
-        plane = (out.cycle + step) % PLANES
-        if out.decisions[plane] is not None:
-            return plane
-    return None
+        bench.step()
+    delays = [cycle - first for cycle, _, first, held, waits in bench.waits
+              if not held and not waits]
+    assert min(delays) == 1 and max(delays) == 4
+    assert len(delays) > 1000 and delays.count(4) >= 5
 
 
 # ADMISSION HOLD
 
 def test_hold_gives_hold_to_every_presented_arrival():
     """P is written in cycle t, so t + 1 to t + 8 are hold cycles. The
-    arrival presented in t is decided there. Arrivals on all four planes
-    from t + 1 get "hold" in every hold cycle, count no wait and change no
-    counter, and from t + 9 they are decided one a cycle in pointer
-    order."""
+    arrival on plane 2, presented and picked in t - 1, is decided in t.
+    Arrivals on all four planes from t + 1 get "hold" in every hold cycle,
+    count no wait and change no counter. The pick goes on through the hold,
+    skipping the plane in flight, so with every plane presenting it is
+    plane (cycle mod 4) in t + 1 and the pick of t + 7, plane 0, leaves
+    plane 1 for t + 8. From t + 9 the planes are decided one a cycle in the
+    order 1, 2, 3, 0."""
     bench = Bench(base_config(G={3: 20}, P=50))
     bench.line_ready = False
     bench.run(PLANES)
-    bench.idle_to(1)
+    bench.idle_to(0)
     bench.send(2, 9, 3)
+    out = bench.step()
+    assert regions(out) == [None, None, "wait", None]
     out = bench.step(writes=[write("P", 60)])
     written = out.cycle
+    assert written % PLANES == 1
     assert regions(out) == [None, None, "reserve", None]
 
     for plane in range(PLANES):
@@ -152,12 +145,13 @@ def test_hold_gives_hold_to_every_presented_arrival():
         assert bench.core.g[3] == 1
     assert counter(out.counters, "wait") == 0
     assert bench.core.cfg.P == 60
+    assert bench.picks[-HOLD_CYCLES:] == [2, 3, 0, 1, 2, 3, 0, 1]
 
     first = bench.cycle
     assert first == written + HOLD_CYCLES + 1
     bench.run_until(lambda out: bench.pending_arrivals() == 0, 10)
     decided = [(cycle - first, plane) for cycle, plane, _, _ in bench.decided if cycle >= first]
-    assert decided == pointer_order(first, range(PLANES))
+    assert decided == [(0, 1), (1, 2), (2, 3), (3, 0)]
     assert bench.core.g[3] == 1 + PLANES
 
 
@@ -237,10 +231,11 @@ def random_run(seed):
                                   (f"G{cls}", rng.choice((0, 2, 6))),
                                   (f"H{cls}", rng.choice((0, 4, 12)))])]
         before = counter(bench.outs[-1].counters, "wait") if bench.outs else 0
+        picked = bench.in_flight
         out = bench.step(writes=writes, line_ready=rng.random() < line)
         seen = bench.core.seen[-1]
         assert seen.cycle == out.cycle
-        expected, decided = expected_decisions(seen, bench.inputs[-1].arrivals)
+        expected, decided = expected_decisions(seen, bench.inputs[-1].arrivals, picked)
         found = [None if d is None else (d.region, d.pointer) for d in out.decisions]
         assert found == expected, f"seed {seed} cycle {out.cycle}: {seen}"
 
@@ -262,8 +257,8 @@ def test_random_decisions_follow_the_rules(random_runs):
     """Random classes, alphas from 2^-7 to 2^3, reserves, headroom, line
     stalls and a register write every 150 cycles. In every cycle the
     decisions equal those formed here from the recorded counters, targets
-    and constants: a hold holds every arrival, otherwise only the first
-    arrival from the pointer is decided, by the first rule that applies
+    and constants: a hold holds every arrival, otherwise only the arrival
+    picked in the cycle before is decided, by the first rule that applies
     with the exact margin, and only its wait for a target is counted."""
     totals = {}
     for bench, checked in random_runs.values():

@@ -103,6 +103,12 @@ class Bench:
         self.states = deque([use_of(self.core)], maxlen=2)
         self.reserve = list(self.core.cfg.G)
         self.departure_region = None
+        self.in_flight = None           # plane picked in the last cycle for the next one
+        self.picks = []                 # plane picked in each cycle, None if none
+        self.first_presented = [None] * PLANES
+        self.held = [0] * PLANES        # hold cycles met by the arrival at the head
+        self.target_waits = [0] * PLANES
+        self.waits = []                 # (cycle, plane, first presented, hold cycles, target waits)
 
     @property
     def cycle(self):
@@ -135,12 +141,25 @@ class Bench:
         self.inputs.append(cin)
         out = self.core.step(cin)
         self._check(presented, out)
+        self._check_pick(presented, out)
 
         for plane, item in enumerate(presented):
-            if item is not None and out.decisions[plane].region not in ("wait", "hold"):
+            if item is None:
+                continue
+            if self.first_presented[plane] is None:
+                self.first_presented[plane] = out.cycle
+            region = out.decisions[plane].region
+            if region == "hold":
+                self.held[plane] += 1
+            if region not in ("wait", "hold"):
                 self.queues[plane].popleft()
                 self.ready[plane] = out.cycle + self.spacing
                 self.decided.append((out.cycle, plane, item, out.decisions[plane]))
+                self.waits.append((out.cycle, plane, self.first_presented[plane],
+                                   self.held[plane], self.target_waits[plane]))
+                self.first_presented[plane] = None
+                self.held[plane] = 0
+                self.target_waits[plane] = 0
         self.outs.append(out)
         return out
 
@@ -190,6 +209,33 @@ class Bench:
         raise KeyError((source, cls, seq))
 
     # rules of every cycle
+
+    def _check_pick(self, presented, out):
+        """Only the plane picked in the cycle before is decided, and only its
+        wait for a target counts. The pick of this cycle is formed here from
+        the pointer and the presented arrivals alone."""
+        picked = self.in_flight
+        regions = [None if decision is None else decision.region for decision in out.decisions]
+        before = counter(self.outs[-1].counters, "wait") if self.outs else 0
+        waited = counter(out.counters, "wait") - before
+        hold = "hold" in regions
+        if hold:
+            assert all(region in (None, "hold") for region in regions), f"cycle {out.cycle}: {regions}"
+            assert waited == 0, f"cycle {out.cycle}: a wait counted in a hold"
+        else:
+            for plane, region in enumerate(regions):
+                if region is not None and plane != picked:
+                    assert region == "wait", \
+                        f"cycle {out.cycle}: plane {plane} decided, plane {picked} was picked"
+            target_wait = picked is not None and regions[picked] == "wait"
+            assert waited == target_wait, f"cycle {out.cycle}: wait counter moved by {waited}"
+            if target_wait:
+                self.target_waits[picked] += 1
+        if picked is not None:
+            assert presented[picked] is not None, f"cycle {out.cycle}: plane {picked} withdrawn"
+
+        self.in_flight = pick(out.cycle % PLANES, presented, picked)
+        self.picks.append(self.in_flight)
 
     def _check(self, presented, out):
         assert out.cycle == len(self.outs)
@@ -285,6 +331,34 @@ class Bench:
                 assert [g, p, h] == expected, f"class {cls} counters {(g, p, h)}, not {expected}"
         if changed:
             self.reserve = list(core.cfg.G)
+
+
+def pick(pointer, presented, in_flight):
+    """The plane to decide in the next cycle: the first presenting from the
+    pointer, other than the plane in flight."""
+    for step in range(PLANES):
+        plane = (pointer + step) % PLANES
+        if presented[plane] is not None and plane != in_flight:
+            return plane
+    return None
+
+
+def pick_order(first, planes):
+    """Cycle offsets and planes of the decisions of arrivals presented
+    together from cycle first, nothing being in flight there, with no hold
+    and every plane holding a target."""
+    left = set(planes)
+    order = []
+    in_flight = None
+    cycle = first
+    while left:
+        presented = [plane if plane in left else None for plane in range(PLANES)]
+        if in_flight is not None:
+            order.append((cycle - first, in_flight))
+            left.remove(in_flight)
+        in_flight = pick(cycle % PLANES, presented, in_flight)
+        cycle += 1
+    return order
 
 
 def use_of(core):
@@ -431,24 +505,20 @@ def region_rule(seen, cls):
     return "drop"
 
 
-def expected_decisions(seen, arrivals):
+def expected_decisions(seen, arrivals, picked):
     """Decisions of one cycle as the specification gives them: in a hold
-    every arrival is held; otherwise the first arrival from the rotating
-    pointer is decided by the rules and the others are not decided. An
-    arrival that would be admitted without a target waits."""
+    every arrival is held; otherwise the arrival picked in the cycle before
+    is decided by the rules and the others are not decided. An arrival that
+    would be admitted without a target waits."""
     decisions = [None] * PLANES
-    decided = None
-    for step in range(PLANES):
-        plane = (seen.cycle + step) % PLANES
-        arrival = arrivals[plane]
+    for plane, arrival in enumerate(arrivals):
         if arrival is None:
             continue
         if seen.hold:
             decisions[plane] = ("hold", None)
-        elif decided is not None:
+        elif plane != picked:
             decisions[plane] = ("wait", None)
         else:
-            decided = plane
             region = region_rule(seen, arrival.cls)
             target = seen.targets[plane]
             if region == "drop":
@@ -457,4 +527,5 @@ def expected_decisions(seen, arrivals):
                 decisions[plane] = ("wait", None)
             else:
                 decisions[plane] = (region, target)
+    decided = None if seen.hold or picked is None else picked
     return decisions, decided
