@@ -342,8 +342,9 @@ def test_departure_takes_headroom_then_pool_then_reserve():
 
 
 def test_departure_applied_before_arrivals():
-    """With the reserve full and one arrival every cycle, an arrival is
-    admitted exactly in the cycles that carry a departure of its class."""
+    """With the reserve full and planes 0 and 1 both presenting in every
+    cycle, one arrival is decided a cycle, and it is admitted exactly in
+    the cycles that carry a departure of its class."""
     bench = Bench(base_config(G={1: 4}))
     bench.line_ready = False
     learn(bench, source=10, cls=1, seq=100)
@@ -354,18 +355,28 @@ def test_departure_applied_before_arrivals():
     assert bench.core.g[1] == 4
 
     same_cycle = 0
+    decided = 0
+    start = bench.cycle
     bench.line_ready = True
     for _ in range(300):
+        for plane in (0, 1):
+            if not bench.queues[plane]:
+                bench.send(plane, 10, 1)
         before = bench.core.g[1]
-        bench.send(0, 10, 1)
         out = bench.step()
+        if out.cycle > start + 3:
+            assert bench.decided[-1][0] == out.cycle, f"cycle {out.cycle} decided nothing"
         departed = out.departure is not None and out.departure.cls == 1
-        region = out.decisions[0].region
+        region = bench.decided[-1][3].region
+        if bench.decided[-1][0] != out.cycle:
+            continue
+        decided += 1
         if before - departed < 4:
             assert region == "reserve", f"cycle {out.cycle}"
         else:
             assert region == "drop", f"cycle {out.cycle}"
         same_cycle += departed and before == 4
+    assert decided >= 295
     assert same_cycle >= 5
 
 
@@ -461,18 +472,21 @@ def test_r11_headroom_cell_of_the_cycle_before_is_not_seen():
 
     bench = prepared()
     core = bench.core
-    bench.run(departed - 1 - bench.cycle)
+    bench.run(departed - 2 - bench.cycle)
     bench.send(2, 3, 3, 50)
     out = bench.step()
+    assert out.decisions[2].region == "wait"
+    out = bench.step()
+    assert out.cycle == departed - 1
     assert out.decisions[2].region == "headroom"
     assert (core.g[3], core.p[3], core.h[3]) == (1, 0, 1)
 
+    bench.send(3, 4, 3, 70)
     out = bench.step()
     assert (out.departure.kind, out.cycle) == ("discard", departed)
     assert (core.g[3], core.p[3], core.h[3]) == (0, 0, 1)
     assert xoff_bit(out, 3)
 
-    bench.send(3, 4, 3, 70)
     out = bench.step()
     assert out.decisions[3].region == "reserve"
     assert (core.g[3], core.p[3], core.h[3]) == (1, 0, 1)
@@ -495,8 +509,8 @@ def decide_group(bench, limit=40):
 def test_four_arrivals_follow_rotating_pointer(start):
     """Pointer p = cycle mod 4. Four arrivals of one class presented together
     in a cycle with pointer p are decided one a cycle in plane order p, p+1,
-    p+2, p+3, each seeing the counters left by the one before. Each group is
-    presented with every plane holding a target."""
+    p+2, p+3 in the four cycles after, each seeing the counters left by the
+    one before. Each group is presented with every plane holding a target."""
     bench = Bench(base_config(G={1: 2, 2: 2, 3: 3, 4: 1}, H={4: 1}, lossless={4: True}))
     bench.line_ready = False
 
@@ -508,8 +522,8 @@ def test_four_arrivals_follow_rotating_pointer(start):
         for plane in range(PLANES):
             bench.send(plane, source_base + plane, cls)
         found = decide_group(bench)
-        order = [(pointer + k) % PLANES for k in range(PLANES)]
-        assert [(cycle - first, plane) for cycle, plane, _ in found] == list(enumerate(order))
+        order = [(k + 1, (pointer + k) % PLANES) for k in range(PLANES)]
+        assert [(cycle - first, plane) for cycle, plane, _ in found] == order
         return [region for _, _, region in found]
 
     assert present(start, 1, 0) == ["reserve", "reserve", "drop", "drop"]
@@ -521,8 +535,8 @@ def test_four_arrivals_follow_rotating_pointer(start):
 
 @pytest.mark.parametrize("start", range(PLANES))
 def test_pool_seen_by_later_arrivals(start):
-    """P = 3, alpha 1. Four arrivals presented together are decided in the
-    cycles t to t + 3. The first, of class 2, takes the pool to 1, the
+    """P = 3, alpha 1. Four arrivals presented together in t are decided in
+    the cycles t + 1 to t + 4. The first, of class 2, takes the pool to 1, the
     second, of class 1, to 2, and the margin of the rest is 1 - p = 0."""
     bench = Bench(base_config(P=3))
     bench.line_ready = False
@@ -539,14 +553,16 @@ def test_pool_seen_by_later_arrivals(start):
 
 
 def test_arrival_in_first_cycle_after_reset():
-    """No plane holds a target in cycle 0. Four arrivals are presented there
-    and admission decides one a cycle in pointer order, so planes 0 to 3 are
-    decided in cycles 0 to 3. Each would be admitted but has no target, so
-    it waits, counts one wait and changes no counter. The other arrivals of
-    those cycles are not decided and count nothing. The scans at the ends of
-    cycles 0 to 3 give planes 0 to 3 banks 0 to 3 at address 0, and the
-    pointer comes round to plane 0 again in cycle 4, so the planes are
-    admitted in cycles 4 to 7 with 4 waits in all."""
+    """No plane holds a target in cycle 0 and nothing is picked for it. Four
+    arrivals presented there are not decided, count no wait and change no
+    counter. The pick of cycle 0 is plane 0, and the planes are picked in
+    pointer order. The scans at the ends of cycles 0 and 1 give planes 0
+    and 1 banks 0 and 1, so both are admitted in cycles 1 and 2 without a
+    wait. The lowest plane without a target scans, so at the ends of cycles
+    2 and 3 planes 0 and 1 take banks 2 and 3 again. Plane 2 waits in cycle
+    3 and plane 3 in cycle 4, each counting one wait. Plane 2 then takes
+    over the idle target of plane 0 (bank 2) and plane 3 scans bank 4, so
+    they are admitted in cycles 5 and 6."""
     bench = Bench(base_config(G={0: 8}))
     for plane in range(PLANES):
         bench.send(plane, plane, 0)
@@ -554,9 +570,10 @@ def test_arrival_in_first_cycle_after_reset():
     assert out.cycle == 0
     assert [decision.region for decision in out.decisions] == ["wait"] * PLANES
     assert sum(bench.core.g) == 0
-    assert out.counters["wait"] == 1
+    assert out.counters["wait"] == 0
+    assert out.targets == [0, None, None, None]
     bench.run_until(lambda out: bench.pending_arrivals() == 0, 10)
     admitted = {plane: (cycle, decision.pointer) for cycle, plane, _, decision in bench.decided}
-    assert admitted == {0: (4, 0), 1: (5, 512), 2: (6, 1024), 3: (7, 1536)}
-    assert [out.counters["wait"] for out in bench.outs] == [1, 2, 3, 4, 4, 4, 4, 4]
+    assert admitted == {0: (1, 0), 1: (2, 512), 2: (5, 1024), 3: (6, 2048)}
+    assert [out.counters["wait"] for out in bench.outs] == [0, 0, 0, 1, 2, 2, 2]
     assert bench.core.g[0] == PLANES
