@@ -177,6 +177,15 @@ class Bench:
                 return out
         raise AssertionError(f"condition not met within {limit} cycles (cycle {self.cycle})")
 
+    def decide(self, plane, limit=40, **inputs):
+        """Step until the arrival at the head of the plane's queue is decided."""
+        count = len(self.decided)
+        for _ in range(limit):
+            out = self.step(**inputs)
+            if any(entry[1] == plane for entry in self.decided[count:]):
+                return out
+        raise AssertionError(f"plane {plane} not decided within {limit} cycles")
+
     def idle_to(self, pointer, **inputs):
         """Step idle cycles until the next cycle has the given priority pointer."""
         while self.cycle < 1 or self.cycle % PLANES != pointer:
