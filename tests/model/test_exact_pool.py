@@ -127,7 +127,7 @@ def test_refused_exactly_at_limit_while_another_class_fills(pointer, region, mar
 @pytest.mark.parametrize("pointer", range(PLANES))
 def test_four_arrivals_cross_reserve_pool_and_headroom(pointer):
     """Lossless class 4 with G = 1, P = 2, H = 1, alpha 1. Four arrivals
-    presented together are decided in four consecutive cycles in pointer
+    presented together in a are decided in a + 1 to a + 4 in pointer
     order: the reserve, the pool (margin 2), headroom (margin 1 - 1 = 0)
     and a drop counted as a lossless loss. XOFF is set on the edge that
     ends the pool decision, which leaves the margin at 0."""
@@ -136,9 +136,9 @@ def test_four_arrivals_cross_reserve_pool_and_headroom(pointer):
     bench.run(PLANES)
     bench.idle_to(pointer)
     decided, outs = present_together(bench, [(plane, plane, 4) for plane in range(PLANES)])
-    assert decided == [(k, (pointer + k) % PLANES, region) for k, region
+    assert decided == [(k + 1, (pointer + k) % PLANES, region) for k, region
                        in enumerate(["reserve", "pool", "headroom", "drop"])]
-    assert [xoff_bit(out, 4) for out in outs] == [0, 1, 1, 1]
+    assert [xoff_bit(out, 4) for out in outs] == [0, 0, 1, 1, 1]
     core = bench.core
     assert (core.g[4], core.p[4], core.h[4], core.margin(4)) == (1, 1, 1, 0)
     assert counter(outs[-1].counters, "lossless_loss") == 1
@@ -151,8 +151,9 @@ def test_no_pool_with_p_zero():
     """P = 0, so every margin is zero for an empty class whatever its
     alpha. Lossless class 4 (G = 2, alpha 8) on planes 0 to 2 and lossy
     class 1 (G = 1, alpha 2^-7) on plane 3 are presented together with
-    pointer 0. Class 4 takes its two reserve cells and then headroom, and
-    XOFF is clear while its reserve has room and set from the second cell.
+    pointer 0 in cycle a and decided in a + 1 to a + 4. Class 4 takes its
+    two reserve cells and then headroom, and XOFF is clear while its
+    reserve has room and set from the second cell.
     Class 1 takes its reserve cell, and its next cell is dropped at a
     margin of 0."""
     bench = Bench(base_config(G={1: 1, 4: 2}, H={4: 40}, lossless={4: True},
@@ -161,8 +162,9 @@ def test_no_pool_with_p_zero():
     bench.run(PLANES)
     bench.idle_to(0)
     decided, outs = present_together(bench, [(0, 0, 4), (1, 1, 4), (2, 2, 4), (3, 3, 1)])
-    assert [region for _, _, region in decided] == ["reserve", "reserve", "headroom", "reserve"]
-    assert [xoff_bit(out, 4) for out in outs] == [0, 1, 1, 1]
+    assert [(offset, region) for offset, _, region in decided] == [
+        (1, "reserve"), (2, "reserve"), (3, "headroom"), (4, "reserve")]
+    assert [xoff_bit(out, 4) for out in outs] == [0, 0, 1, 1, 1]
     region, margin, _ = decide_one(bench, 3, 4, 1)
     assert (region, margin) == ("drop", 0)
     core = bench.core
@@ -212,7 +214,8 @@ def test_departure_of_same_class_in_the_decision_cycle(shift, size, pool_cells, 
     One of its cells departs in cycle d, and the departure is applied
     before the decision, so a cell of the class decided in d sees the
     margin raised by 1 + 2^a or 1 + 2^-a and goes to the pool. A cell
-    decided in d - 1 sees 0 and is dropped."""
+    decided in d - 1 sees 0 and is dropped. Each cell is presented and
+    picked in the cycle before its decision."""
     cfg = base_config(P=size, alpha_shift={1: shift})
 
     def prepared():
@@ -232,12 +235,15 @@ def test_departure_of_same_class_in_the_decision_cycle(shift, size, pool_cells, 
     assert departed == opened
 
     bench = prepared()
-    bench.run(departed + offset - bench.cycle)
+    bench.run(departed + offset - 1 - bench.cycle)
     plane = bench.cycle % PLANES
     assert bench.outs[-1].targets[plane] is not None
     bench.send(plane, 31, 1)
+    out = bench.step()
+    assert out.decisions[plane].region == "wait" and bench.picks[-1] == plane
     bench.line_ready = offset == 0
     out = bench.step()
+    assert out.cycle == departed + offset
     assert out.decisions[plane].region == region
     assert (out.departure is not None) == (offset == 0)
     seen = bench.core.seen[-1]
@@ -250,16 +256,16 @@ def test_departure_of_same_class_in_the_decision_cycle(shift, size, pool_cells, 
 # REVIEW FINDING R13
 
 @pytest.mark.parametrize("shift, size, margins", [
-    (-7, 516, [516, 387, 258, 129, 0]),
-    (0, 8, [8, 6, 4, 2, 0]),
-    (3, 4, [32, 23, 14, 5, -4]),
+    (-7, 516, [516, 516, 387, 258, 129, 0]),
+    (0, 8, [8, 8, 6, 4, 2, 0]),
+    (3, 4, [32, 32, 23, 14, 5, -4]),
 ])
 def test_r13_xoff_on_the_edge_of_the_crossing_decision(shift, size, margins):
     """Lossless class 4 with no reserve. Four arrivals presented together
-    in t are decided in t to t + 3, and the fourth takes the margin to 0 or
-    below: alpha 2^-7 with P = 516 (129 a cell), alpha 1 with P = 8 and
-    alpha 8 with P = 4 (9 a cell). XOFF is registered from the state after
-    each cycle, so it is set on the edge that ends t + 3, three cycles
+    in t are decided in t + 1 to t + 4, and the fourth takes the margin to
+    0 or below: alpha 2^-7 with P = 516 (129 a cell), alpha 1 with P = 8
+    and alpha 8 with P = 4 (9 a cell). XOFF is registered from the state
+    after each cycle, so it is set on the edge that ends t + 4, four cycles
     after the fourth arrival was presented, and is clear before."""
     bench = Bench(base_config(H={4: 40}, lossless={4: True}, alpha_shift={4: shift}, P=size))
     bench.line_ready = False
@@ -272,11 +278,11 @@ def test_r13_xoff_on_the_edge_of_the_crossing_decision(shift, size, margins):
     while bench.pending_arrivals():
         before.append(bench.core.margin(4))
         outs.append(bench.step())
-    assert len(outs) == PLANES
+    assert len(outs) == PLANES + 1
     assert before + [bench.core.margin(4)] == margins
-    assert [regions(out).count("pool") for out in outs] == [1] * PLANES
-    assert not xoff_bit(bench.outs[-PLANES - 1], 4)
-    assert [xoff_bit(out, 4) for out in outs] == [0, 0, 0, 1]
+    assert [regions(out).count("pool") for out in outs] == [0] + [1] * PLANES
+    assert not xoff_bit(bench.outs[-PLANES - 2], 4)
+    assert [xoff_bit(out, 4) for out in outs] == [0, 0, 0, 0, 1]
 
 
 # XOFF CLEAR
@@ -323,11 +329,13 @@ def test_xoff_clear_with_scaled_hysteresis():
 
 def test_first_cycle_after_a_hold_sees_the_exact_margin():
     """Lossy class 1 (alpha 1) holds 8 pool cells of P = 20, a margin of
-    4. In cycle w a ninth cell is admitted and P is written to 26. The rise
-    is pending at the end of hold cycle 2 and applies at the end of hold
-    cycle 5, so the margin is 17 - 9 = 8. Four cells presented in hold
-    cycle 1 are held, and from w + 9 they are decided one a cycle in
-    pointer order at margins 8, 6, 4 and 2, all into the pool. With P
+    4. In cycle w a ninth cell, picked in w - 1, is admitted and P is
+    written to 26. The rise is pending at the end of hold cycle 2 and
+    applies at the end of hold cycle 5, so the margin is 17 - 9 = 8. Four
+    cells presented from hold cycle 1 are held. The pick goes on through
+    the hold, and the pick of hold cycle 8 is plane 1, so from w + 9 they
+    are decided one a cycle in the order 1, 2, 3, 0 at margins 8, 6, 4
+    and 2, all into the pool. With P
     still 20 the margin would have been 2 and only one would have been
     admitted. A fifth cell is then dropped at a margin of 0."""
     bench = Bench(base_config(P=20))
@@ -339,6 +347,7 @@ def test_first_cycle_after_a_hold_sees_the_exact_margin():
     assert (core.p[1], core.margin(1)) == (8, 4)
 
     bench.send(0, 20, 1)
+    bench.step()
     out = bench.step(writes=[write("P", 26)])
     written = out.cycle
     assert regions(out)[0] == "pool" and core.margin(1) == 2
