@@ -5,15 +5,21 @@ from traffic import (Bench, PLANES, base_config, context, counter, drops_by_clas
 
 
 def fill(bench, cls, count, sources=range(32), check=None):
-    """One arrival a cycle on the planes in turn, each source in order."""
+    """One arrival a cycle on the planes in turn, each source in order. The
+    plane at the pointer is picked and decided in the next cycle; the
+    output of each decision's cycle is returned."""
     sources = list(sources)
     outs = []
     if bench.cycle < PLANES:
         # planes 0 to 3 take their first targets at the end of cycles 0 to 3
         bench.run(PLANES - bench.cycle)
-    for number in range(count):
-        bench.send(bench.cycle % PLANES, sources[number % len(sources)], cls)
+    for number in range(count + 1):
+        if number < count:
+            bench.send(bench.cycle % PLANES, sources[number % len(sources)], cls)
         out = bench.step()
+        if number == 0:
+            continue
+        assert bench.decided[-1][0] == out.cycle, f"cycle {out.cycle} decided nothing"
         outs.append(out)
         if check is not None:
             check(out)
@@ -241,33 +247,33 @@ def decide_presented(bench, planes, cls, source_base):
 @pytest.mark.parametrize("count, xoff", [(3, 0), (4, 1)])
 def test_r13_fourth_arrival_sets_xoff_in_its_cycle(count, xoff):
     """Lossless class 4 with no reserve and P = 8, alpha 1. Arrivals
-    presented together in cycle t are decided in t, t + 1, t + 2 and t + 3
-    against margins 8, 7 - 1 = 6, 6 - 2 = 4 and 5 - 3 = 2, and the fourth
-    leaves 4 - 4 = 0. XOFF is registered from the state after the cycle, so
-    it is set in the output of t + 3, the cycle that decides the fourth
-    arrival, and in none before. Three arrivals leave a margin of 2 and no
+    presented together in cycle t are decided in t + 1 to t + 4 against
+    margins 8, 7 - 1 = 6, 6 - 2 = 4 and 5 - 3 = 2, and the fourth leaves
+    4 - 4 = 0. XOFF is registered from the state after the cycle, so it is
+    set in the output of t + 4, the cycle that decides the fourth arrival,
+    and in none before. Three arrivals leave a margin of 2 and no
     XOFF."""
     bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=8))
     bench.line_ready = False
     bench.run(PLANES)
     bench.idle_to(1)
     outs = decide_presented(bench, range(count), 4, 0)
-    assert len(outs) == count
+    assert len(outs) == count + 1
     assert [d.region for out in outs for d in out.decisions
             if d is not None and d.region != "wait"] == ["pool"] * count
     assert bench.core.margin(4) == 2 * (PLANES - count)
-    assert not xoff_bit(bench.outs[-count - 1], 4)
-    assert [xoff_bit(out, 4) for out in outs] == [0] * (count - 1) + [xoff]
+    assert not xoff_bit(bench.outs[-count - 2], 4)
+    assert [xoff_bit(out, 4) for out in outs] == [0] * count + [xoff]
 
 
 @pytest.mark.parametrize("count, xoff", [(3, 0), (4, 1)])
 def test_r13_fourth_arrival_of_another_class_sets_xoff(count, xoff):
     """Lossless class 4 holds 3 pool cells of P = 10, a margin of
     7 - 3 = 4. Lossy class 1 (alpha 1) then presents cells on planes 1, 2,
-    3 and 0 in one cycle with pointer 1, and they are decided in that order
-    in the cycles t to t + 3. The first three leave class 4 a margin of
+    3 and 0 in cycle t with pointer 1, and they are decided in that order
+    in the cycles t + 1 to t + 4. The first three leave class 4 a margin of
     4 - 3 = 1, and the fourth 3 - 3 = 0, which sets XOFF of class 4 on the
-    edge that ends t + 3."""
+    edge that ends t + 4."""
     bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=10))
     bench.line_ready = False
     fill(bench, 4, 3)
@@ -278,10 +284,10 @@ def test_r13_fourth_arrival_of_another_class_sets_xoff(count, xoff):
     outs = decide_presented(bench, (1, 2, 3, 0)[:count], 1, 10)
     decided = [(out.cycle - first, d.plane, d.region) for out in outs for d in out.decisions
                if d is not None and d.region != "wait"]
-    assert decided == [(k, (1 + k) % PLANES, "pool") for k in range(count)]
+    assert decided == [(k + 1, (1 + k) % PLANES, "pool") for k in range(count)]
     assert bench.core.margin(4) == 4 - count
-    assert not xoff_bit(bench.outs[-count - 1], 4)
-    assert [xoff_bit(out, 4) for out in outs] == [0] * (count - 1) + [xoff]
+    assert not xoff_bit(bench.outs[-count - 2], 4)
+    assert [xoff_bit(out, 4) for out in outs] == [0] * count + [xoff]
 
 
 # XOFF IN AN ADMISSION HOLD
@@ -353,7 +359,7 @@ def window_term_case(write_at=None):
     bench.line_ready = False
     learn(bench, 5, 3, 1000)
     bench.send(2, 5, 3, 1001 + 86)
-    decided = bench.step().cycle
+    decided = bench.decide(2).cycle
     assert bench.decided[-1][0] == decided
     probe = []
     while not xoff_bit(bench.outs[-1], 3):
