@@ -12,21 +12,22 @@ def budget(bench, reserve, pool_size, headroom):
 
 
 def fill(bench, plan):
-    """plan: list of classes, one arrival a cycle on the planes in turn."""
+    """plan: list of classes, one arrival a cycle on the planes in turn,
+    each decided in the cycle after it is presented."""
     if bench.cycle < PLANES:
         # planes 0 to 3 take their first targets at the end of cycles 0 to 3
         bench.run(PLANES - bench.cycle)
     for number, cls in enumerate(plan):
         bench.send(bench.cycle % PLANES, number % 32, cls)
         bench.step()
+    bench.step()
 
 
 def regions_of_next(bench, cls, count, source=31):
     found = []
     for _ in range(count):
         bench.send(0, source, cls)
-        found.append(bench.step().decisions[0].region)
-        bench.step()
+        found.append(bench.decide(0).decisions[0].region)
     return found
 
 
@@ -193,29 +194,34 @@ def test_register_write_rules():
 
 def test_fall_of_p_applies_in_hold():
     """A write presented in cycle w is judged at the end of hold cycle 2,
-    w + 2. The arrival of cycle w is decided with the old P, one presented
-    in w + 1 waits through the hold, and it is decided in w + 9 with the
-    new P, whose margin for class 3 is 40 - 40 = 0."""
+    w + 2. The arrival picked in w - 1 is decided in w with the old P. One
+    presented alone on plane 1 from w + 1 waits through the hold. A plane
+    presenting alone is picked every other cycle, because the pick skips
+    the plane in flight, so the pick of hold cycle 8 is empty, w + 9
+    decides nothing and the arrival is decided in w + 10 with the new P,
+    whose margin for class 3 is 40 - 40 = 0."""
     bench = Bench(base_config(alpha_shift={2: 3}, P=100))
     bench.line_ready = False
     fill(bench, [2] * 40)
     assert (bench.core.pool, bench.core.limit(3)) == (40, 60)
 
     bench.send(0, 9, 3)
+    bench.step()
     out = bench.step(writes=[write("P", 40)])
     write_cycle = out.cycle
     assert out.decisions[0].region == "pool"
     assert bench.core.pool == 41
     bench.send(1, 9, 3)
     regions = []
-    for _ in range(9):
+    for _ in range(10):
         out = bench.step()
         regions.append(out.decisions[1].region)
         if out.cycle == write_cycle + 1:
             assert bench.core.cfg.P == 100
         if out.cycle == write_cycle + 2:
             assert bench.core.cfg.P == 40 and bench.core.limit(3) == 0
-    assert regions == ["hold"] * HOLD_CYCLES + ["drop"]
+    assert bench.picks[-4:] == [1, None, 1, None]
+    assert regions == ["hold"] * HOLD_CYCLES + ["wait", "drop"]
 
 
 # ADMISSION HOLD
@@ -295,7 +301,8 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
     presented in hold cycle 3, f + 6, waits in the write buffer: cycle
     f + 12 is decided, the next hold runs from f + 13, and P falls at the
     end of its cycle 2, f + 14. A probe arrival of class 7 shows the hold
-    cycles, and drops outside them until the pool frees."""
+    cycles, and outside them it drops in every other cycle, when it is
+    picked, until the pool frees."""
     bench = Bench(base_config(G={0: 2972}, P=100))
     bench.line_ready = False
     core = bench.core
@@ -328,7 +335,7 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
             assert core.p[1] == 0 and 0 < core.g[1] <= 40
         assert bench.cycle < 5000
     regions = [probe[cycle] for cycle in range(fitted - 2, fitted + 22)]
-    assert regions[:6] == ["drop"] * 6
+    assert set(regions[:6]) == {"drop", "wait"}
     assert regions[6:14] == ["hold"] * HOLD_CYCLES
     assert regions[14] != "hold"
     assert regions[15:23] == ["hold"] * HOLD_CYCLES
@@ -347,20 +354,24 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
 def test_class_setting_change_alone_causes_hold(name, value, holds):
     """A write of a class setting that admission applies, alpha, the
     lossless flag or hyst, requests a hold by itself. Scheduling and timeout
-    registers do not. A probe arrival presented in the cycle after the write
-    is held through hold cycles 1 to 8 or decided at once."""
+    registers do not. A probe arrival presented alone in the cycle after
+    the write is held through hold cycles 1 to 8, then waits for one cycle
+    because the pick of hold cycle 8 is empty, and is decided two cycles
+    after the hold. Without a hold it is decided in the cycle after its
+    presentation."""
     bench = Bench(base_config(G={5: 20}))
     bench.line_ready = False
     bench.run(PLANES)
     bench.step(writes=[(name, value)])
     bench.send(1, 4, 5)
     regions = []
-    while not regions or regions[-1] == "hold":
+    while not regions or regions[-1] in ("hold", "wait"):
         regions.append(bench.step().decisions[1].region)
+        assert len(regions) <= HOLD_CYCLES + 2
     if holds:
-        assert regions == ["hold"] * HOLD_CYCLES + ["reserve"]
+        assert regions == ["hold"] * HOLD_CYCLES + ["wait", "reserve"]
     else:
-        assert regions == ["reserve"]
+        assert regions == ["wait", "reserve"]
 
 
 def test_class_settings_reach_admission_in_hold_cycle_2():
