@@ -157,8 +157,8 @@ def skip_cycles(bench, ctx, kind):
 
 def test_gap_timed_from_the_arrival_that_opened_it():
     """Gap timeout 4 us. Three late cells and then E + 1 of one context
-    arrive in cycle a, 5 cycles before a tick, in priority order from the
-    rotating pointer, so E + 1 waits six cycles to
+    are presented together in a - 1 and admitted in a to a + 3, a being 5
+    cycles before a tick, so E + 1 waits six cycles to
     be issued and opens the gap in R4 in a + 11, after the tick. A probe
     arrival issued at once reaches R4 in a + 450, five ticks after a. The
     timer counts from a, so the probe skips E and the skip appears by
@@ -170,13 +170,15 @@ def test_gap_timed_from_the_arrival_that_opened_it():
     learn(bench, 10, 1, 299)
     ctx = context(10, 1)
     bench.run(20)
-    while bench.cycle % 90 != 85:
+    while bench.cycle % 90 != 84:
         bench.step()
-    admitted = bench.cycle
+    presented = bench.cycle
+    admitted = presented + 1
     for order, seq in enumerate((290, 291, 292, 301)):
-        bench.send((admitted + order) % PLANES, 10, 1, seq)
+        bench.send((presented + order) % PLANES, 10, 1, seq)
     while bench.cycle < admitted + 445:
         bench.step()
+    assert [cycle for cycle, _, item, _ in bench.decided[-4:]] == [admitted + k for k in range(4)]
     assert issued_from(bench, admitted + 1, 7)[0::2] == [("arrival", ctx)] * 4
     bench.send(0, 10, 1, 302)
     bench.run(30)
@@ -225,15 +227,17 @@ def issued_from(bench, start, count):
 
 
 def test_release_and_departure_timing():
-    """A cell at the expected number admitted in cycle a is issued in a + 1,
-    released in R5 in a + 6, appended in a + 7 and departs in a + 8."""
+    """A cell at the expected number presented in a - 1 and admitted in
+    cycle a is issued in a + 1, released in R5 in a + 6, appended in a + 7
+    and departs in a + 8."""
     bench = Bench(base_config(G=WIDE))
     learn(bench, 3, 1, 49)
     bench.run(20)
     ctx = context(3, 1)
-    admitted = bench.cycle
+    admitted = bench.cycle + 1
     bench.send(0, 3, 1, 50)
     bench.run(12)
+    assert bench.decision_of(3, 1, 50)[0] == admitted
     assert bench.outs[admitted + 1].issued == ("arrival", ctx)
     assert release_cycle(bench, ctx, 50) == admitted + 6
     assert [cycle for cycle, departure in bench.departures("line") if departure.seq == 50] == \
@@ -242,14 +246,15 @@ def test_release_and_departure_timing():
 
 @pytest.mark.parametrize("pointer", range(PLANES))
 def test_same_context_never_issued_back_to_back(pointer):
-    """Two cells of one context in one cycle are issued two cycles apart,
-    and the slot between them goes to the scanner."""
+    """Two cells of one context presented in one cycle are admitted in the
+    two cycles after it and issued two cycles apart, and the slot between
+    them goes to the scanner."""
     bench = Bench(base_config(G=WIDE))
     bench.line_ready = False
     learn(bench, 4, 1, 9)
     ctx = context(4, 1)
     bench.idle_to(pointer)
-    admitted = bench.cycle
+    admitted = bench.cycle + 1
     bench.send(pointer, 4, 1, 10)
     bench.send((pointer + 1) % PLANES, 4, 1, 11)
     bench.run(12)
@@ -260,15 +265,16 @@ def test_same_context_never_issued_back_to_back(pointer):
 
 
 def test_a_b_a_needs_no_gap():
-    """A, B, A in one cycle are issued in three cycles running, because the
-    two events of A are not adjacent."""
+    """A, B, A presented in one cycle are admitted in the next three and
+    issued in three cycles running, because the two events of A are not
+    adjacent."""
     bench = Bench(base_config(G=WIDE))
     bench.line_ready = False
     learn(bench, 9, 1, 499)
     learn(bench, 12, 1, 99, plane=1)
     first, other = context(9, 1), context(12, 1)
     bench.idle_to(0)
-    admitted = bench.cycle
+    admitted = bench.cycle + 1
     for plane, (source, seq) in enumerate([(9, 500), (12, 100), (9, 501)]):
         bench.send(plane, source, 1, seq)
     bench.run(12)
@@ -279,15 +285,15 @@ def test_a_b_a_needs_no_gap():
 
 
 def test_three_arrivals_of_one_context_in_one_cycle():
-    """Three cells of one context in one cycle, in sequence order, are
-    issued in a + 1, a + 3 and a + 5 and released in a + 6, a + 8 and
-    a + 10, each by its own arrival."""
+    """Three cells of one context presented in a - 1, in sequence order,
+    are admitted in a to a + 2, issued in a + 1, a + 3 and a + 5 and
+    released in a + 6, a + 8 and a + 10, each by its own arrival."""
     bench = Bench(base_config(G=WIDE))
     bench.line_ready = False
     learn(bench, 7, 1, 199)
     ctx = context(7, 1)
     bench.idle_to(0)
-    admitted = bench.cycle
+    admitted = bench.cycle + 1
     for plane in range(3):
         bench.send(plane, 7, 1, 200 + plane)
     bench.run(14)
@@ -308,16 +314,18 @@ def test_slot_left_empty_when_only_the_last_context_is_ready():
     ctx = context(5, 1)
     bench.run(10)
     bench.send(0, 5, 1, 20)
+    bench.step()
     admitted = bench.cycle
     bench.step()
+    assert bench.decision_of(5, 1, 20)[0] == admitted
     bench.core.reorder.scan = ctx
     bench.run(4)
     assert issued_from(bench, admitted + 1, 3) == [("arrival", ctx), None, ("scan", ctx)]
 
 
 def test_pending_steps_five_cycles_apart():
-    """E + 1 to E + 3 are held when E arrives. The arrival releases E in
-    a + 6, and each later cell takes one pending event, so they leave five
+    """E + 1 to E + 3 are held when E is admitted in a. The arrival
+    releases E in a + 6, and each later cell takes one pending event, so they leave five
     cycles apart."""
     bench = Bench(base_config(G=WIDE, gap_timeout_us=4))
     bench.line_ready = False
@@ -327,7 +335,7 @@ def test_pending_steps_five_cycles_apart():
         bench.send(0, 2, 1, seq)
         bench.run(3)
     bench.run(10)
-    admitted = bench.cycle
+    admitted = bench.cycle + 1
     bench.send(1, 2, 1, 300)
     bench.run(30)
     assert [(cycle - admitted, release.seq) for cycle, release in bench.releases(ctx)[-4:]] == \
