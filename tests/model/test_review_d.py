@@ -10,13 +10,19 @@ DROPPED = 5
 
 
 def fill(bench, cls, count, check=None):
-    """One arrival a cycle on the planes in turn, each from its own source."""
+    """One arrival a cycle on the planes in turn, each from its own source
+    and decided in the cycle after its presentation; check(out) runs on
+    the output of each decision's cycle."""
     if bench.cycle < PLANES:
         # planes 0 to 3 take their first targets at the end of cycles 0 to 3
         bench.run(PLANES - bench.cycle)
-    for number in range(count):
-        bench.send(bench.cycle % PLANES, number % 32, cls)
+    for number in range(count + 1):
+        if number < count:
+            bench.send(bench.cycle % PLANES, number % 32, cls)
         out = bench.step()
+        if number == 0:
+            continue
+        assert bench.decided[-1][0] == out.cycle, f"cycle {out.cycle} decided nothing"
         if check is not None:
             check(out)
 
@@ -157,7 +163,7 @@ def banks_left_to_idle_planes():
                 number += 1
         out = bench.step()
         assert out.counters["wait"] == 0, f"cycle {out.cycle}"
-        assert bench.cycle < MEMORY
+        assert bench.cycle < 2 * MEMORY
     assert sorted(bench.live) == list(range(2 * 512, MEMORY))
     assert bench.pending_arrivals() == 0
     bench.run(2)
@@ -173,22 +179,31 @@ def region(out, plane):
 
 
 def test_d6_waiting_plane_takes_target_of_lowest_idle_plane():
-    """Plane 2 presents a cell in cycle t and has no target. It waits in t
-    and again in t + 1, takes plane 0's target at the end of t + 1, the
-    cycle after its first wait, and is admitted with pointer 0 in t + 2.
-    Bank 0 is held by plane 2 at the start of t + 2, so plane 0 finds it
-    free again only at the end of t + 3 and takes pointer 1."""
+    """Plane 2 presents a cell in cycle t and has no target. It is picked in
+    t and waits in t + 1, counting one wait. It is in flight in t + 1, so it
+    is not picked there and waits undecided in t + 2. At the end of t + 2,
+    the cycle after its wait, it takes plane 0's target, and it is picked
+    in t + 2 and admitted with pointer 0 in t + 3. Bank 0 is held by plane
+    2 at the start of t + 3, so plane 0 finds it free again only at the end
+    of t + 4 and takes pointer 1."""
     bench = banks_left_to_idle_planes()
     held = bench.core.g[HELD]
+    waited = bench.outs[-1].counters["wait"]
 
     bench.send(2, 31, HELD)
     out = bench.step()
+    assert region(out, 2) == "wait" and bench.picks[-1] == 2
+    assert out.counters["wait"] == waited
+
+    out = bench.step()
     assert region(out, 2) == "wait"
+    assert out.counters["wait"] == waited + 1
     assert bench.core.g[HELD] == held
     assert out.targets == [0, 512, None, None]
 
     out = bench.step()
     assert region(out, 2) == "wait"
+    assert out.counters["wait"] == waited + 1
     assert bench.core.g[HELD] == held
     assert out.targets == [None, 512, 0, None]
 
@@ -200,24 +215,21 @@ def test_d6_waiting_plane_takes_target_of_lowest_idle_plane():
     assert out.targets == [1, 512, None, None]
 
 
-@pytest.mark.parametrize("pointer, plane_2, plane_3, waits", [
-    (0, (2, 0), (5, 1), 4),
-    (1, (3, 0), (4, 512), 3),
-    (2, (2, 0), (3, 512), 2),
-    (3, (3, 512), (4, 0), 3),
+@pytest.mark.parametrize("pointer, plane_2, plane_3", [
+    (0, (3, 0), (4, 512)),
+    (1, (3, 0), (4, 512)),
+    (2, (3, 0), (4, 512)),
+    (3, (4, 512), (3, 0)),
 ])
-def test_d6_waiting_planes_take_targets_in_order_of_their_waits(pointer, plane_2, plane_3,
-                                                                 waits):
+def test_d6_waiting_planes_take_targets_in_order_of_their_waits(pointer, plane_2, plane_3):
     """Planes 2 and 3 present in cycle t, whose rotating pointer is given,
-    and neither holds a target. One arrival is decided a cycle, so only the
-    decided plane waits for a target, and each waiting plane takes the
-    target of the lowest idle plane at the end of the cycle after its wait.
-    With pointer 2 plane 2 waits in t and takes pointer 0 at the end of
-    t + 1, plane 3 waits in t + 1 and takes pointer 512 at the end of t + 2.
-    With pointer 3 plane 3 waits first and takes pointer 0. With pointer 0
-    plane 2 is decided in t and t + 1, and plane 3 is first decided in
-    t + 3, after plane 0 has scanned bank 0 again (pointer 1). The cycle
-    offset and pointer of each admission and the waits counted are given."""
+    and neither holds a target. Nothing is decided in t. The plane picked
+    in t (plane 2 unless the pointer is 3) waits in t + 1 and the other in
+    t + 2, so only the decided plane counts a wait, and each waiting plane
+    takes the target of the lowest idle plane at the end of the cycle after
+    its wait: the first pointer 0 at the end of t + 2 and the second
+    pointer 512 at the end of t + 3. The cycle offset and pointer of each
+    admission are given, and two waits are counted."""
     bench = banks_left_to_idle_planes()
     bench.idle_to(pointer)
     first = bench.cycle
@@ -226,62 +238,71 @@ def test_d6_waiting_planes_take_targets_in_order_of_their_waits(pointer, plane_2
     bench.send(2, 31, HELD)
     out = bench.step()
     assert [region(out, plane) for plane in range(PLANES)] == [None, None, "wait", "wait"]
-    assert out.counters["wait"] == waited + 1
+    assert out.counters["wait"] == waited
     assert out.targets == [0, 512, None, None]
 
     bench.run_until(lambda out: bench.pending_arrivals() == 0, 20)
     admitted = {plane: (cycle - first, decision.pointer)
                 for cycle, plane, _, decision in bench.decided if cycle >= first}
     assert admitted == {2: plane_2, 3: plane_3}
-    assert bench.outs[-1].counters["wait"] == waited + waits
+    assert bench.outs[-1].counters["wait"] == waited + 2
 
 
 def test_d6_dropped_arrival_keeps_target():
-    """Plane 2 waits for a target in t (pointer 2). In t + 1 (pointer 3)
-    plane 0 presents a cell that is dropped, in the cycle in which the
+    """Plane 2 is picked in t - 1 and waits for a target in t. In t + 1
+    plane 0 presents a cell that will be dropped, in the cycle in which the
     handover is judged, so plane 0 is not idle and keeps its target. Plane
-    2 is not decided in t + 1 and takes plane 1's target instead. Plane 0's
-    next cell is admitted with pointer 0 in t + 2 and plane 2 with pointer
-    512 in t + 3."""
+    2 takes plane 1's target instead. Plane 0 is picked in t + 1 and its
+    cell dropped in t + 2, plane 2 is picked in t + 2 and admitted with
+    pointer 512 in t + 3, and plane 0's next cell is admitted with pointer
+    0 in t + 4."""
     bench = banks_left_to_idle_planes()
-    bench.idle_to(2)
+    bench.idle_to(1)
     bench.send(2, 31, HELD)
+    bench.step()
     out = bench.step()
     assert region(out, 2) == "wait"
     waited = out.counters["wait"]
+    assert waited == bench.outs[-2].counters["wait"] + 1
 
     bench.send(0, 7, DROPPED)
+    out = bench.step()
+    assert (region(out, 0), region(out, 2)) == ("wait", "wait")
+    assert out.targets == [0, None, 512, None]
     out = bench.step()
     assert (region(out, 0), region(out, 2)) == ("drop", "wait")
     assert out.targets == [0, None, 512, None]
 
     bench.send(0, 7, HELD)
     out = bench.step()
-    assert (out.decisions[0].region, out.decisions[0].pointer) == ("reserve", 0)
-    assert region(out, 2) == "wait"
-    out = bench.step()
     assert (out.decisions[2].region, out.decisions[2].pointer) == ("reserve", 512)
+    assert region(out, 0) == "wait"
+    out = bench.step()
+    assert (out.decisions[0].region, out.decisions[0].pointer) == ("reserve", 0)
     assert out.counters["wait"] == waited
 
 
 def test_d6_no_handover_from_planes_that_presented():
-    """Plane 2 waits for a target in t (pointer 3). Planes 0 and 1 both
-    present cells to be dropped in t + 1, so at the end of t + 1 plane 2
-    finds no idle plane with a target. Plane 0 is decided in t + 1 and
-    plane 1 in t + 2. Plane 2, not decided in either, has no wait in t + 2
-    to be handed a target for, so it waits for a target again in t + 3 and
-    t + 4. Planes 0 and 1 are idle then, plane 2 takes plane 0's target at
-    the end of t + 4, the cycle after its wait in t + 3, and is admitted in
-    t + 5."""
+    """Plane 2 is picked in t - 1 and waits for a target in t. Planes 0 and
+    1 both present cells to be dropped in t + 1, so at the end of t + 1
+    plane 2 finds no idle plane with a target. Plane 0 is decided in t + 2
+    and plane 1 in t + 3. Plane 2, not decided in t + 1 to t + 3, has no
+    wait to be handed a target for. It is picked in t + 3, waits for a
+    target again in t + 4, takes plane 0's target at the end of t + 5 and
+    is admitted in t + 6."""
     bench = banks_left_to_idle_planes()
-    bench.idle_to(3)
+    bench.idle_to(2)
     bench.send(2, 31, HELD)
+    bench.step()
     out = bench.step()
     assert region(out, 2) == "wait"
     waited = out.counters["wait"]
 
     bench.send(0, 7, DROPPED)
     bench.send(1, 8, DROPPED)
+    out = bench.step()
+    assert [region(out, plane) for plane in range(3)] == ["wait", "wait", "wait"]
+    assert out.targets == [0, 512, None, None]
     out = bench.step()
     assert [region(out, plane) for plane in range(3)] == ["drop", "wait", "wait"]
     assert out.targets == [0, 512, None, None]
@@ -296,19 +317,10 @@ def test_d6_no_handover_from_planes_that_presented():
     assert out.targets == [0, 512, None, None]
     out = bench.step()
     assert region(out, 2) == "wait"
-    assert out.counters["wait"] == waited + 2
+    assert out.counters["wait"] == waited + 1
     assert out.targets == [None, 512, 0, None]
     out = bench.step()
     assert (out.decisions[2].region, out.decisions[2].pointer) == ("reserve", 0)
-
-
-def decided_plane(out):
-    """The first plane presenting an arrival from the pointer of the cycle."""
-    for step in range(PLANES):
-        plane = (out.cycle + step) % PLANES
-        if out.decisions[plane] is not None:
-            return plane
-    return None
 
 
 @pytest.mark.parametrize("phase", [(0, 3, 5, 8), (0, 0, 0, 0), (0, 1, 2, 3)])
@@ -335,8 +347,8 @@ def test_d6_wait_bounded_under_load(phase):
                 bench.send(plane, 8 * plane + number[plane] % 8, cls)
                 number[plane] += 1
                 ready[plane] = bench.cycle + 11
+        plane = bench.in_flight
         out = bench.step()
-        plane = decided_plane(out)
         if plane is None:
             continue
         if region(out, plane) == "wait":
