@@ -152,6 +152,8 @@ class Bench:
             if region == "hold":
                 self.held[plane] += 1
             if region not in ("wait", "hold"):
+                assert out.cycle > self.first_presented[plane], \
+                    f"cycle {out.cycle}: plane {plane} decided in the cycle of its first presentation"
                 self.queues[plane].popleft()
                 self.ready[plane] = out.cycle + self.spacing
                 self.decided.append((out.cycle, plane, item, out.decisions[plane]))
