@@ -86,6 +86,8 @@ class Bench:
     """Drives one Core, re-presents waiting arrivals and checks the rules
     that hold in every cycle."""
 
+    check_pick = True                   # the self-checks turn it off to test a test alone
+
     def __init__(self, cfg=None, spacing=0):
         self.cfg = cfg if cfg is not None else base_config()
         self.core = Core(self.cfg)
@@ -141,7 +143,11 @@ class Bench:
         self.inputs.append(cin)
         out = self.core.step(cin)
         self._check(presented, out)
-        self._check_pick(presented, out)
+        if self.check_pick:
+            self._check_pick(presented, out)
+        else:
+            self.in_flight = pick(out.cycle % PLANES, presented, self.in_flight)
+            self.picks.append(self.in_flight)
 
         for plane, item in enumerate(presented):
             if item is None:
@@ -152,7 +158,7 @@ class Bench:
             if region == "hold":
                 self.held[plane] += 1
             if region not in ("wait", "hold"):
-                assert out.cycle > self.first_presented[plane], \
+                assert not self.check_pick or out.cycle > self.first_presented[plane], \
                     f"cycle {out.cycle}: plane {plane} decided in the cycle of its first presentation"
                 self.queues[plane].popleft()
                 self.ready[plane] = out.cycle + self.spacing
