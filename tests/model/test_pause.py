@@ -231,6 +231,45 @@ def test_window_term_sets_xoff_at_86():
     assert bench.released_seqs(context(5, 3)) == [1000, expected + 85, expected + 86]
 
 
+@pytest.mark.parametrize("pointer", range(PLANES))
+@pytest.mark.parametrize("scanned", [0, 1])
+def test_window_term_worst_case_behind_the_issue_rule(pointer, scanned):
+    """Four arrivals of context (5, 3), which expects E, are presented
+    together in cycle a and decided in a + 1 to a + 4 in plane order from
+    the pointer: E - 5 (late, so its plane does not pass E), E + 2, E + 3
+    and E + 86. The scanner issues the context in a + scanned. The issue
+    rule spaces the four events two cycles apart from a + 2, or from a + 3
+    when the scanner took the context in a + 1, so the last is issued in
+    a + 8 + scanned and is in R5 five cycles later. Its term is seen by XOFF
+    a cycle after R5, so XOFF rises in a + 14 + scanned, at worst eleven
+    cycles after the edge that admitted the cell."""
+    bench = Bench(base_config(G={3: 200}, H={3: 40}, lossless={3: True}, gap_timeout_us=4))
+    bench.line_ready = False
+    learn(bench, 5, 3, 1000)
+    expected = 1001
+    ctx = context(5, 3)
+    bench.run(400)
+    bench.idle_to(pointer)
+    first = bench.cycle
+    order = [(pointer + k) % PLANES for k in range(PLANES)]
+    for plane, seq in zip(order, (expected - 5, expected + 2, expected + 3, expected + 86)):
+        bench.send(plane, 5, 3, seq)
+    if not scanned:
+        bench.core.reorder.scan = ctx
+    bench.step()
+    if scanned:
+        bench.core.reorder.scan = ctx
+    rise = bench.run_until(lambda out: xoff_bit(out, 3), 30).cycle
+
+    decided = [(cycle - first, plane) for cycle, plane, _, _ in bench.decided[-PLANES:]]
+    assert decided == [(k + 1, plane) for k, plane in enumerate(order)]
+    issued = [out.cycle - first for out in bench.outs[first:rise + 1]
+              if out.issued is not None and out.issued[1] == ctx]
+    assert issued == [scanned] + [2 + scanned + 2 * k for k in range(PLANES)]
+    assert rise - first == 14 + scanned
+    assert rise - (first + PLANES) <= 11
+
+
 # REVIEW FINDING R13
 
 def decide_presented(bench, planes, cls, source_base):
