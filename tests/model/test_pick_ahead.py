@@ -21,10 +21,6 @@ def cyclic_order(pointer, planes):
     return sorted(planes, key=lambda plane: (plane - pointer) % PLANES)
 
 
-def use(core):
-    return list(core.g), list(core.p), list(core.h)
-
-
 # DECIDED ONE CYCLE AFTER THE PICK
 
 def check_presented_together(pointer, planes):
