@@ -115,19 +115,30 @@ def test_full_memory_wait_and_freed_pointer_timing():
     freed = out.departure.pointer
     assert bench.core.g[0] == MEMORY - 1
 
+    # from t on, every cycle that decides plane 0 before its admission counts a wait
+    waits = [counter(out.counters, "wait")]
+    target_waits = 0
     for offset in (1, 2):
         out = bench.step()
         assert out.departure is None
         assert out.decisions[0].region == "wait", f"cycle t + {offset}"
         assert out.targets[0] == (freed if offset == 2 else None), f"cycle t + {offset}"
         assert bench.core.g[0] == MEMORY - 1
+        waits.append(counter(out.counters, "wait"))
+    for offset in range(3):
+        decided = bench.picks[len(bench.picks) - 4 + offset] == 0
+        moved = waits[offset] - (waits[offset - 1] if offset else
+                                  counter(bench.outs[departed - 1].counters, "wait"))
+        assert moved == decided, f"cycle t + {offset}"
+        target_waits += decided
+    assert target_waits >= 1
     admitted = departed + 3 if bench.picks[-1] == 0 else departed + 4
     out = bench.decide(0)
     assert out.cycle == admitted
     assert out.decisions[0].region == "reserve"
     assert out.decisions[0].pointer == freed
     assert bench.core.g[0] == MEMORY
-    assert counter(out.counters, "wait") >= 1
+    assert counter(out.counters, "wait") == waits[-1]
 
 
 def test_targets_in_distinct_banks_under_load():
