@@ -202,7 +202,10 @@ module admit (
     // CLASS STATE
     // Each class forms the sign bits its next decision can read, one for each outcome of this
     // cycle's decision, with the next departure already applied.
-    wire [7:0]  pool_none, pool_other, pool_own, room_none, room_own, headroom_none, headroom_own;
+    reg  [7:0]  next_reserve, next_pool_own, next_headroom;   // departure of the next cycle
+    reg         next_pool_any;
+    wire [55:0] margin_signs;               // class c: [7c+6:7c]
+    wire [23:0] room_signs, headroom_signs; // class c: [3c+2:3c]
     wire [39:0] set_term, clear_term;       // class c: [5c+4:5c], none, other pool, own pool, own reserve, own headroom
 
     // DECISION BLOCK
@@ -221,6 +224,38 @@ module admit (
     reg         same_class;                 // picked class equals the last decided class
     reg         last_pool, last_reserve, last_headroom;
     wire [3:0]  target_valid_early;
+
+    // The picked class's sign bits, and its next departure applied to them, for each outcome
+    // of this cycle's decision: none, a pool cell of another class, a pool cell of its own.
+    reg  [6:0]  picked_margin;
+    reg  [2:0]  picked_room, picked_headroom;
+    reg         departure_pool_own, departure_reserve, departure_headroom;
+    reg  [2:0]  pool_with_departure;
+    reg  [1:0]  room_with_departure, headroom_with_departure;
+
+    always @* begin
+        picked_margin = 7'd0;
+        picked_room = 3'd0;
+        picked_headroom = 3'd0;
+        for (c = 0; c < 8; c = c + 1)
+            if (pick_next_class[c]) begin
+                picked_margin = picked_margin | margin_signs[7*c +: 7];
+                picked_room = picked_room | room_signs[3*c +: 3];
+                picked_headroom = picked_headroom | headroom_signs[3*c +: 3];
+            end
+        departure_pool_own = |(next_pool_own & pick_next_class);
+        departure_reserve = |(next_reserve & pick_next_class);
+        departure_headroom = |(next_headroom & pick_next_class);
+
+        // same 0, up large 1, up both 2, up own 3, down large 4, down both 5, down own 6
+        pool_with_departure[0] = departure_pool_own ? picked_margin[2] : next_pool_any ? picked_margin[1] : picked_margin[0];
+        pool_with_departure[1] = departure_pool_own ? picked_margin[3] : next_pool_any ? picked_margin[0] : picked_margin[4];
+        pool_with_departure[2] = departure_pool_own ? picked_margin[0] : next_pool_any ? picked_margin[6] : picked_margin[5];
+        room_with_departure[0] = departure_reserve ? picked_room[1] : picked_room[0];
+        room_with_departure[1] = departure_reserve ? picked_room[0] : picked_room[2];
+        headroom_with_departure[0] = departure_headroom ? picked_headroom[1] : picked_headroom[0];
+        headroom_with_departure[1] = departure_headroom ? picked_headroom[0] : picked_headroom[2];
+    end
 
     always @* begin
         for (k = 0; k < 4; k = k + 1)
@@ -242,13 +277,13 @@ module admit (
         picked_seq <= arrival_seq[16*pick_next_plane +: 16];
         picked_target <= |(target_valid_early & pick_next);
         picked_lossless <= |(lossless_applied & pick_next_class);
-        sign_pool_none <= |(pool_none & pick_next_class);
-        sign_pool_other <= |(pool_other & pick_next_class);
-        sign_pool_own <= |(pool_own & pick_next_class);
-        sign_room_none <= |(room_none & pick_next_class);
-        sign_room_own <= |(room_own & pick_next_class);
-        sign_headroom_none <= |(headroom_none & pick_next_class);
-        sign_headroom_own <= |(headroom_own & pick_next_class);
+        sign_pool_none <= pool_with_departure[0];
+        sign_pool_other <= pool_with_departure[1];
+        sign_pool_own <= pool_with_departure[2];
+        sign_room_none <= room_with_departure[0];
+        sign_room_own <= room_with_departure[1];
+        sign_headroom_none <= headroom_with_departure[0];
+        sign_headroom_own <= headroom_with_departure[1];
         same_class <= |(same_as_picked & pick_next);
     end
 
@@ -407,8 +442,7 @@ module admit (
     // NEXT DEPARTURE
     // Each class judges the region as if the next departure were its own, so the class of
     // the departure only enables.
-    reg  [7:0]  next_reserve, next_pool_own, next_headroom;
-    reg         next_pool_any, own_departure, from_headroom, from_pool;
+    reg         own_departure, from_headroom, from_pool;
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
@@ -421,23 +455,6 @@ module admit (
         end
         next_pool_any = |next_pool_own;
     end
-
-    // this cycle's departure, registered beside the classes
-    reg  [7:0]  depart_reserve_now, depart_pool_now, depart_headroom_now;
-    reg         depart_pool_any_now;
-
-    always @(posedge clk)
-        if (rst) begin
-            depart_reserve_now <= 8'd0;
-            depart_pool_now <= 8'd0;
-            depart_headroom_now <= 8'd0;
-            depart_pool_any_now <= 1'b0;
-        end else begin
-            depart_reserve_now <= next_reserve;
-            depart_pool_now <= next_pool_own;
-            depart_headroom_now <= next_headroom;
-            depart_pool_any_now <= next_pool_any;
-        end
 
     generate
         for (class_index = 0; class_index < 8; class_index = class_index + 1) begin : classes
@@ -455,10 +472,6 @@ module admit (
                 .load_room_hyst(rebuild_room_hyst[13*class_index +: 13]),
                 .load_headroom(rebuild_headroom[13*class_index +: 13]),
                 .load_used(rebuild_used[12*class_index +: 12]),
-                .depart_pool_any(depart_pool_any_now),
-                .depart_pool_own(depart_pool_now[class_index]),
-                .depart_reserve(depart_reserve_now[class_index]),
-                .depart_headroom(depart_headroom_now[class_index]),
                 .next_pool_any(next_pool_any),
                 .next_pool_own(next_pool_own[class_index]),
                 .next_reserve(next_reserve[class_index]),
@@ -467,13 +480,9 @@ module admit (
                 .pool_own(pool_admit[class_index]),
                 .reserve_admit(reserve_admit[class_index]),
                 .headroom_admit(headroom_admit[class_index]),
-                .pool_none(pool_none[class_index]),
-                .pool_other(pool_other[class_index]),
-                .pool_self(pool_own[class_index]),
-                .room_none(room_none[class_index]),
-                .room_self(room_own[class_index]),
-                .headroom_none(headroom_none[class_index]),
-                .headroom_self(headroom_own[class_index]),
+                .margin_signs(margin_signs[7*class_index +: 7]),
+                .room_signs(room_signs[3*class_index +: 3]),
+                .headroom_signs(headroom_signs[3*class_index +: 3]),
                 .set_term(set_term[5*class_index +: 5]),
                 .clear_term(clear_term[5*class_index +: 5])
             );
@@ -518,6 +527,7 @@ module admit (
 
     // TARGETS
     reg  [3:0]  waited;                       // waited for a target in the last cycle
+    wire [47:0] target_pointer_kept;
     reg         freed_valid;
     reg  [11:0] freed_pointer;
 
@@ -532,6 +542,7 @@ module admit (
         .target_valid(target_valid),
         .target_valid_early(target_valid_early),
         .target_pointer(target_pointer),
+        .target_pointer_kept(target_pointer_kept),
         .bank_write(bank_write),
         .bank_plane(bank_plane),
         .bank_address(bank_address),
@@ -555,6 +566,8 @@ module admit (
 
     // EVENTS AND DROPS
     // One event a cycle, always in slot 0. A drop replaces the pointer behind the register.
+    // The pointer comes from the kept heads: the last decision used another bank, so the
+    // picked plane's bank has no pop in this cycle and its head is the kept one.
     reg         event_hole;
     reg  [1:0]  event_plane;
     reg  [11:0] event_pointer;
@@ -572,7 +585,7 @@ module admit (
         end
         event_hole <= drop_now;
         event_plane <= picked_plane;
-        event_pointer <= target_pointer[12*picked_plane +: 12];
+        event_pointer <= target_pointer_kept[12*picked_plane +: 12];
         event_arrival <= {picked_class_index, picked_source, picked_seq};
     end
 

@@ -17,12 +17,6 @@ module admit_class #(
     input  wire [12:0] load_headroom,       // H - h
     input  wire [11:0] load_used,           // h
 
-    // departure of this cycle, registered
-    input  wire        depart_pool_any,
-    input  wire        depart_pool_own,
-    input  wire        depart_reserve,
-    input  wire        depart_headroom,
-
     // departure of the next cycle
     input  wire        next_pool_any,
     input  wire        next_pool_own,
@@ -35,14 +29,11 @@ module admit_class #(
     input  wire        reserve_admit,
     input  wire        headroom_admit,
 
-    // tests of the next cycle's decision, for each outcome of this cycle's
-    output wire        pool_none,
-    output wire        pool_other,
-    output wire        pool_self,
-    output wire        room_none,
-    output wire        room_self,
-    output wire        headroom_none,
-    output wire        headroom_self,
+    // sign bits of the next cycle's values for every pair of this cycle's decision and the
+    // next departure: same, up large, up both, up own, down large, down both, down own
+    output wire [6:0]  margin_signs,
+    output wire [2:0]  room_signs,          // same, up, down
+    output wire [2:0]  headroom_signs,
 
     // pause terms after this cycle, for each outcome: none, other pool, own pool, own reserve, own headroom
     output wire [4:0]  set_term,
@@ -78,92 +69,15 @@ module admit_class #(
     end
 
     // VALUES OF THIS CYCLE
-    // Each value is registered less one for every pair of the last decision and this cycle's
-    // departure, as the few sums that the pairs can ask for. The registered decision selects
-    // among them early, so the late decision reaches only the decision registers below.
-    reg  signed [19:0] margin_same, margin_up_large, margin_up_both, margin_up_own;
-    reg  signed [19:0] margin_down_large, margin_down_both, margin_down_own;
-    reg  signed [12:0] room_same, room_down, room_up, hyst_same, hyst_down, hyst_up;
-    reg  signed [12:0] headroom_same, headroom_down, headroom_up, used_same, used_down, used_up;
-
-    // LAST DECISION
-    reg         was_pool_any, was_pool_own, was_reserve, was_headroom;
-
-    always @(posedge clk)
-        if (rst_local || load) begin
-            was_pool_any <= 1'b0;
-            was_pool_own <= 1'b0;
-            was_reserve <= 1'b0;
-            was_headroom <= 1'b0;
-        end else begin
-            was_pool_any <= pool_any;
-            was_pool_own <= pool_own;
-            was_reserve <= reserve_admit;
-            was_headroom <= headroom_admit;
-        end
-
-    // A pool decision takes the margin down and a pool departure brings it up, so a pair
-    // of the same kind leaves it where it was.
-    reg  [2:0]  margin_pick;
-    reg  [1:0]  room_pick, headroom_pick;
-
-    localparam [2:0] SAME = 3'd0, UP_LARGE = 3'd1, UP_BOTH = 3'd2, UP_OWN = 3'd3;
-    localparam [2:0] DOWN_LARGE = 3'd4, DOWN_BOTH = 3'd5, DOWN_OWN = 3'd6;
-    localparam [1:0] STEP_SAME = 2'd0, STEP_DOWN = 2'd1, STEP_UP = 2'd2;
-
-    always @* begin
-        case ({was_pool_own, was_pool_any, depart_pool_own, depart_pool_any})
-            4'b00_01: margin_pick = UP_LARGE;
-            4'b00_11: margin_pick = UP_BOTH;
-            4'b01_00: margin_pick = DOWN_LARGE;
-            4'b01_11: margin_pick = UP_OWN;
-            4'b11_00: margin_pick = DOWN_BOTH;
-            4'b11_01: margin_pick = DOWN_OWN;
-            default: margin_pick = SAME;
-        endcase
-        case ({was_reserve, depart_reserve})
-            2'b10: room_pick = STEP_DOWN;
-            2'b01: room_pick = STEP_UP;
-            default: room_pick = STEP_SAME;
-        endcase
-        case ({was_headroom, depart_headroom})
-            2'b10: headroom_pick = STEP_DOWN;
-            2'b01: headroom_pick = STEP_UP;
-            default: headroom_pick = STEP_SAME;
-        endcase
-    end
-
+    // Each value is registered less one, with this cycle's departure already applied, so
+    // every test is a sign bit. The late decision only selects among sums formed early.
     reg  signed [19:0] margin_now;          // m - 1
     reg  signed [12:0] room_now;            // G - g - 1
     reg  signed [12:0] hyst_now;            // G - g - min(hyst, G)
     reg  signed [12:0] headroom_now;        // H - h - 1
     reg  signed [12:0] used_now;            // h - 1
 
-    always @* begin
-        case (margin_pick)
-            UP_LARGE: margin_now = margin_up_large;
-            UP_BOTH: margin_now = margin_up_both;
-            UP_OWN: margin_now = margin_up_own;
-            DOWN_LARGE: margin_now = margin_down_large;
-            DOWN_BOTH: margin_now = margin_down_both;
-            DOWN_OWN: margin_now = margin_down_own;
-            default: margin_now = margin_same;
-        endcase
-        case (room_pick)
-            STEP_DOWN: begin room_now = room_down; hyst_now = hyst_down; end
-            STEP_UP: begin room_now = room_up; hyst_now = hyst_up; end
-            default: begin room_now = room_same; hyst_now = hyst_same; end
-        endcase
-        case (headroom_pick)
-            STEP_DOWN: begin headroom_now = headroom_down; used_now = used_up; end
-            STEP_UP: begin headroom_now = headroom_up; used_now = used_down; end
-            default: begin headroom_now = headroom_same; used_now = used_same; end
-        endcase
-    end
-
-    // NEXT CYCLE
-    // Every sum that this cycle's decision and the next departure can ask for, from the
-    // value of this cycle.
+    // Every sum that this cycle's decision and the next departure can ask for.
     reg  signed [19:0] next_up_large, next_up_both, next_up_own;
     reg  signed [19:0] next_down_large, next_down_both, next_down_own;
 
@@ -178,56 +92,68 @@ module admit_class #(
 
     wire signed [12:0] room_now_down = room_now - 13'sd1;
     wire signed [12:0] room_now_up = room_now + 13'sd1;
+    wire signed [12:0] hyst_now_down = hyst_now - 13'sd1;
+    wire signed [12:0] hyst_now_up = hyst_now + 13'sd1;
     wire signed [12:0] headroom_now_down = headroom_now - 13'sd1;
     wire signed [12:0] headroom_now_up = headroom_now + 13'sd1;
+    wire signed [12:0] used_now_down = used_now - 13'sd1;
+    wire signed [12:0] used_now_up = used_now + 13'sd1;
 
-    always @(posedge clk) begin
-        if (rst_local) begin
-            {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{20'sd2399}};
-            {margin_down_large, margin_down_both, margin_down_own} <= {3{20'sd2399}};
-            {room_same, room_down, room_up} <= {3{13'sd63}};
-            {hyst_same, hyst_down, hyst_up} <= {3{13'sd56}};
-            {headroom_same, headroom_down, headroom_up} <= {3{RESET_HEADROOM}};
-            {used_same, used_down, used_up} <= {3{-13'sd1}};
-        end else if (load) begin
-            {margin_same, margin_up_large, margin_up_both, margin_up_own} <= {4{$signed(load_margin) - 20'sd1}};
-            {margin_down_large, margin_down_both, margin_down_own} <= {3{$signed(load_margin) - 20'sd1}};
-            {room_same, room_down, room_up} <= {3{$signed(load_room) - 13'sd1}};
-            {hyst_same, hyst_down, hyst_up} <= {3{load_room_hyst}};
-            {headroom_same, headroom_down, headroom_up} <= {3{$signed(load_headroom) - 13'sd1}};
-            {used_same, used_down, used_up} <= {3{$signed({1'b0, load_used}) - 13'sd1}};
-        end else begin
-            margin_same <= margin_now;
-            margin_up_large <= next_up_large;
-            margin_up_both <= next_up_both;
-            margin_up_own <= next_up_own;
-            margin_down_large <= next_down_large;
-            margin_down_both <= next_down_both;
-            margin_down_own <= next_down_own;
-            room_same <= room_now;
-            room_down <= room_now_down;
-            room_up <= room_now_up;
-            hyst_same <= hyst_now;
-            hyst_down <= hyst_now - 13'sd1;
-            hyst_up <= hyst_now + 13'sd1;
-            headroom_same <= headroom_now;
-            headroom_down <= headroom_now_down;
-            headroom_up <= headroom_now_up;
-            used_same <= used_now;
-            used_down <= used_now - 13'sd1;
-            used_up <= used_now + 13'sd1;
-        end
+    // NEXT VALUES
+    // The next departure selects first, for each outcome of this cycle's decision, and the
+    // late decision selects last. A pool decision takes the margin down and a pool
+    // departure brings it up, so a pair of the same kind leaves it where it was.
+    reg  signed [19:0] margin_none, margin_other, margin_self, margin_next;
+    reg  signed [12:0] room_sum_none, room_sum_self, hyst_none, hyst_self;
+    reg  signed [12:0] headroom_sum_none, headroom_sum_self, used_none, used_self;
+    reg  signed [12:0] room_next, hyst_next, headroom_next, used_next;
+
+    always @* begin
+        margin_none = next_pool_own ? next_up_both : next_pool_any ? next_up_large : margin_now;
+        margin_other = next_pool_own ? next_up_own : next_pool_any ? margin_now : next_down_large;
+        margin_self = next_pool_own ? margin_now : next_pool_any ? next_down_own : next_down_both;
+        room_sum_none = next_reserve ? room_now_up : room_now;
+        room_sum_self = next_reserve ? room_now : room_now_down;
+        hyst_none = next_reserve ? hyst_now_up : hyst_now;
+        hyst_self = next_reserve ? hyst_now : hyst_now_down;
+        headroom_sum_none = next_headroom ? headroom_now_up : headroom_now;
+        headroom_sum_self = next_headroom ? headroom_now : headroom_now_down;
+        used_none = next_headroom ? used_now_down : used_now;
+        used_self = next_headroom ? used_now : used_now_up;
+
+        margin_next = pool_own ? margin_self : pool_any ? margin_other : margin_none;
+        room_next = reserve_admit ? room_sum_self : room_sum_none;
+        hyst_next = reserve_admit ? hyst_self : hyst_none;
+        headroom_next = headroom_admit ? headroom_sum_self : headroom_sum_none;
+        used_next = headroom_admit ? used_self : used_none;
     end
 
+    always @(posedge clk)
+        if (rst_local) begin
+            margin_now <= 20'sd2399;
+            room_now <= 13'sd63;
+            hyst_now <= 13'sd56;
+            headroom_now <= RESET_HEADROOM;
+            used_now <= -13'sd1;
+        end else if (load) begin
+            margin_now <= $signed(load_margin) - 20'sd1;
+            room_now <= $signed(load_room) - 13'sd1;
+            hyst_now <= load_room_hyst;
+            headroom_now <= $signed(load_headroom) - 13'sd1;
+            used_now <= $signed({1'b0, load_used}) - 13'sd1;
+        end else begin
+            margin_now <= margin_next;
+            room_now <= room_next;
+            hyst_now <= hyst_next;
+            headroom_now <= headroom_next;
+            used_now <= used_next;
+        end
+
     // NEXT DECISION
-    // The next departure is known in this cycle, so only this cycle's decision is left open.
-    assign pool_none = next_pool_own ? !next_up_both[19] : next_pool_any ? !next_up_large[19] : !margin_now[19];
-    assign pool_other = next_pool_own ? !next_up_own[19] : next_pool_any ? !margin_now[19] : !next_down_large[19];
-    assign pool_self = next_pool_own ? !margin_now[19] : next_pool_any ? !next_down_own[19] : !next_down_both[19];
-    assign room_none = next_reserve ? !room_now_up[12] : !room_now[12];
-    assign room_self = next_reserve ? !room_now[12] : !room_now_down[12];
-    assign headroom_none = next_headroom ? !headroom_now_up[12] : !headroom_now[12];
-    assign headroom_self = next_headroom ? !headroom_now[12] : !headroom_now_down[12];
+    assign margin_signs = {!next_down_own[19], !next_down_both[19], !next_down_large[19], !next_up_own[19],
+                           !next_up_both[19], !next_up_large[19], !margin_now[19]};
+    assign room_signs = {!room_now_down[12], !room_now_up[12], !room_now[12]};
+    assign headroom_signs = {!headroom_now_down[12], !headroom_now_up[12], !headroom_now[12]};
 
     // PAUSE TERMS
     // The state after the cycle is this cycle's value less the decision. Only the signs
