@@ -270,8 +270,10 @@ top-rates-bad: $(TOPTB_RATES_BAD:%=top-rates-bad-%)
 # case it runs and the message that case must fail with. The files force a
 # departure's region from the counters without the one in flight, a stuck
 # pool total and a rise that fits at once, make the fabric keep its last
-# pause state through a silent tx reset, and round the oscillator's half
-# period. Run them side by side with make -j3.
+# pause state through a silent tx reset, round the oscillator's half
+# period, and lower the bench's bounds on the decision time and on the cells
+# between the pins and their decision, which the smoke run must then break.
+# Run them side by side with make -j3.
 TOPTB_REVIEW_BAD := $(basename $(notdir $(wildcard tests/cases/top/review/*.plusargs)))
 
 define toptb_review_bad
