@@ -1876,8 +1876,8 @@ module tb_fic_top;
 
     // REGISTER WRITES AGAINST A FULL POOL
     // Arm the rise watch for a rise just written, read its pending bit while
-    // it waits, and check that it applies eight cycles after the counters
-    // first fit it: the rise check reads the state of two cycles back, and
+    // it waits, and check that it applies nine cycles after the counters
+    // first fit it: the rise check reads the state of three cycles back, and
     // the rise applies at the end of cycle 5 of the hold it requests.
     integer pending_reads;
 
@@ -1903,7 +1903,7 @@ module tb_fic_top;
             check(pending_reads > 0, "no host read found the rise pending while it waited");
             $display("INFO %0s: G%0d = %0d first fits in cycle %0d and is in force from cycle %0d, %0d host reads found it pending",
                      test, field, rise_value, watch_fit, watch_applied, pending_reads);
-            check(watch_fit >= 0 && watch_applied - watch_fit == 8, "the rise did not apply eight cycles after it fits");
+            check(watch_fit >= 0 && watch_applied - watch_fit == 9, "the rise did not apply nine cycles after it fits");
             host.read_word(REG_G + field, value);
             check(!value[31] && value[11:0] == rise_value[11:0], "the rise does not read back in force");
             host.read_word(REG_CONFIG_PENDING, value);
@@ -2337,7 +2337,7 @@ module tb_fic_top;
     // pending rise fit.
     initial begin
         if ($test$plusargs("plant_region_fault"))
-            force dut.core.admission.same_class = 1'b0;
+            force dut.core.admission.same_departure = 1'b0;
         if ($test$plusargs("plant_pool_total_fault"))
             force dut.core.admission.pool_total_step = 3'd1;
     end
