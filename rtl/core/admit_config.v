@@ -162,8 +162,14 @@ module admit_config (
     // The rise check waits for eight deciding cycles after a hold, because one write can
     // release a pending rise in every hold that follows and admission needs cycles between.
     reg  [3:0]  quiet;
+    reg         quiet_done;                 // quiet at 7 or more
     reg  [16:0] fits, fits_registered;
-    wire request = config_write || buffer_valid || inputs_differ || (|(pending & fits_registered) && quiet >= 4'd7);
+
+    // The keep holds the request to three short terms, so the hold start stays a few levels
+    // from its registers.
+    (* keep *) wire rise_request = |(pending & fits_registered) && quiet_done;
+    (* keep *) wire setting_request = inputs_differ;
+    wire request = config_write || buffer_valid || setting_request || rise_request;
     wire start = !in_hold && request;
     assign hold_start = start;
 
@@ -173,11 +179,13 @@ module admit_config (
             buffer_valid <= 1'b0;
             write_valid <= 1'b0;
             quiet <= 4'd8;
+            quiet_done <= 1'b1;
         end else begin
             if (in_hold)
                 quiet <= 4'd0;
             else if (quiet != 4'd8)
                 quiet <= quiet + 4'd1;
+            quiet_done <= !in_hold && quiet >= 4'd6;
 
             if (start)
                 hold_count <= 4'd1;

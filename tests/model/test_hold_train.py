@@ -1,6 +1,6 @@
 import pytest
 
-from fic_model.core import HOLD_CYCLES
+from fic_model.core import HOLD_CYCLES, RISE_CHECK_LAG
 from traffic import (MEMORY, PLANES, Bench, SpraySource, base_config, counter, write,
                      xoff_bit)
 
@@ -186,9 +186,9 @@ def test_rise_check_quiet_for_seven_cycles_after_hold(freed):
     hold and G2 needs one more cell. One pool cell of class 6 departs in
     cycle e + freed, e = w + 8 the last hold cycle (freed = -7 is hold
     cycle 1). The rise check at the end of e + n sees the start of
-    e + n - 2, where G2 fits from n = freed + 3 on. It asks for no hold
+    e + n - 3, where G2 fits from n = freed + 4 on. It asks for no hold
     for n = 1 to 7 and asks in the first cycle after them in which G2
-    fits: n = max(freed + 3, 8)."""
+    fits: n = max(freed + 4, 8)."""
     config = base_config(G={SPILLED: SPILLED_CELLS}, H={FILLER: MEMORY - SPILLED_CELLS})
     bench = spilled_bench(config)
     core = bench.core
@@ -215,8 +215,9 @@ def test_rise_check_quiet_for_seven_cycles_after_hold(freed):
     assert hold_starts(holds)[0] == written + 1
 
     requested = [cycle - 1 - last for cycle in hold_starts(holds) if cycle > last]
-    asked = max(freed + 3, QUIET + 1)
+    seen = freed + 1 + RISE_CHECK_LAG
+    asked = max(seen, QUIET + 1)
     assert requested == [asked]
-    assert all(fits[last + n - 2] for n in range(max(freed + 3, 1), asked + 1))
-    assert not any(fits[last + n - 2] for n in range(1, freed + 3))
+    assert all(fits[last + n - RISE_CHECK_LAG] for n in range(max(seen, 1), asked + 1))
+    assert not any(fits[last + n - RISE_CHECK_LAG] for n in range(1, seen))
     assert core.cfg.G[2] == 1 and not core.pending

@@ -1,6 +1,6 @@
 import pytest
 
-from fic_model.core import HOLD_CYCLES
+from fic_model.core import HOLD_CYCLES, RISE_CHECK_LAG
 from traffic import (CLASSES, MEMORY, PLANES, Bench, SpraySource, base_config, counter,
                      field_name, learn, write)
 
@@ -110,7 +110,7 @@ def test_r8_pool_shrink_then_reserve_rise():
             assert core.cfg.G[7] == 1064
         within(out)
         assert bench.cycle < 12000
-    assert first_fit is not None and applied_at == first_fit + 8
+    assert first_fit is not None and applied_at == first_fit + 6 + RISE_CHECK_LAG
 
     for number in range(300):
         bench.send(number % PLANES, number % 30, 7)
@@ -295,12 +295,12 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
     """G0 = 2,972 and P = 100. Lossy class 1 fills the pool to 50 cells, P
     falls to 40 and G1 is written to 60, which needs the pool at or below 40
     and waits. The line drains class 1. If the pool first ends cycle f at 40,
-    the rise check at the end of f + 3 sees it in the state at the start of
-    f + 1, so hold cycle 1 is f + 4 and G1 applies at the end of f + 8,
+    the rise check at the end of f + 4 sees it in the state at the start of
+    f + 1, so hold cycle 1 is f + 5 and G1 applies at the end of f + 9,
     where the pool cells of class 1 move back into its reserve. A write of P
-    presented in hold cycle 3, f + 6, waits in the write buffer: cycle
-    f + 12 is decided, the next hold runs from f + 13, and P falls at the
-    end of its cycle 2, f + 14. A probe arrival of class 7 shows the hold
+    presented in hold cycle 3, f + 7, waits in the write buffer: cycle
+    f + 13 is decided, the next hold runs from f + 14, and P falls at the
+    end of its cycle 2, f + 15. A probe arrival of class 7 shows the hold
     cycles, and outside them it drops in every other cycle, when it is
     picked, until the pool frees."""
     bench = Bench(base_config(G={0: 2972}, P=100))
@@ -321,25 +321,26 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
         if not bench.queues[3]:
             bench.send(3, 31, 7)
         writes = []
-        if fitted is not None and bench.cycle == fitted + 6:
+        if fitted is not None and bench.cycle == fitted + 4 + RISE_CHECK_LAG:
             writes = [write("P", 30)]
             written = bench.cycle
         out = bench.step(writes=writes)
         probe[out.cycle] = out.decisions[3].region
         if fitted is None and core.pool <= 40:
             fitted = out.cycle
-        risen = fitted is not None and out.cycle >= fitted + 8
+        risen = fitted is not None and out.cycle >= fitted + 6 + RISE_CHECK_LAG
         assert core.cfg.G[1] == (60 if risen else 0), f"cycle {out.cycle}"
         assert core.cfg.P == (30 if written and out.cycle >= written + 8 else 40)
-        if fitted is not None and out.cycle == fitted + 8:
+        if fitted is not None and out.cycle == fitted + 6 + RISE_CHECK_LAG:
             assert core.p[1] == 0 and 0 < core.g[1] <= 40
         assert bench.cycle < 5000
-    regions = [probe[cycle] for cycle in range(fitted - 2, fitted + 22)]
-    assert set(regions[:6]) == {"drop", "wait"}
-    assert regions[6:14] == ["hold"] * HOLD_CYCLES
-    assert regions[14] != "hold"
-    assert regions[15:23] == ["hold"] * HOLD_CYCLES
-    assert regions[23] != "hold"
+    lag = RISE_CHECK_LAG - 2
+    regions = [probe[cycle] for cycle in range(fitted - 2, fitted + 22 + lag)]
+    assert set(regions[:6 + lag]) == {"drop", "wait"}
+    assert regions[6 + lag:14 + lag] == ["hold"] * HOLD_CYCLES
+    assert regions[14 + lag] != "hold"
+    assert regions[15 + lag:23 + lag] == ["hold"] * HOLD_CYCLES
+    assert regions[23 + lag] != "hold"
 
 
 @pytest.mark.parametrize("name, value, holds", [
@@ -475,7 +476,7 @@ def test_r12_fall_of_g_keeps_cells_counted():
         else:
             assert core.pending.get("G6") == 1024
         assert bench.cycle < 20000
-    assert applied == fitted + 8
+    assert applied == fitted + 6 + RISE_CHECK_LAG
     moved = core.g[6]
     assert core.p[6] == 0 and moved > 0
     waiting = [decision.region for cycle, _, item, decision in bench.decided
