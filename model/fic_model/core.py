@@ -139,6 +139,7 @@ class Core:
 
         # admission hold
         self.hold = 0                   # hold cycle of this cycle, 0 outside a hold
+        self.pre_hold = False           # the cycle between a hold's request and its first cycle
         self.hold_write = None
         self.write_buffer = None
         self.departure_blocked = False
@@ -154,6 +155,7 @@ class Core:
         self.bank_next = 0
         self.freed_now = None
         self.freed_last = None
+        self.departed_class = None      # departure of the last cycle, applied in this one
 
         # planes and the 1 us tick
         self.plane_was_up = [True] * PLANES
@@ -216,8 +218,11 @@ class Core:
         self.rise_history.append((list(cfg.G), list(cfg.H), cfg.P, self.pool, list(h)))
         self.start_targets = list(self.targets)
 
-        departure = self.depart(cin.line_ready)
+        # Admission applies each departure in the cycle after the class queues make it.
+        self.apply_departure()
         self.region_basis = (list(g), list(p), list(h))
+        self.departure_blocked = hold != 0
+        departure = self.depart(cin.line_ready)
 
         # one decision a cycle, of the arrival picked in the cycle before
         decisions = [None] * PLANES
@@ -339,7 +344,16 @@ class Core:
         else:
             return None
 
+        self.departed_class = c
+        self.freed_now = pointer
+        return Departure(kind, c, source, seq, pointer)
+
+    def apply_departure(self):
         # headroom first, then pool, then reserve, judged a cycle ahead
+        c = self.departed_class
+        if c is None:
+            return
+        self.departed_class = None
         basis_g, basis_p, basis_h = self.region_basis
         if basis_h[c]:
             self.h[c] -= 1
@@ -350,8 +364,6 @@ class Core:
             assert basis_g[c], f"departure of class {c} with no use"
             self.g[c] -= 1
         assert min(self.g[c], self.p[c], self.h[c]) >= 0, f"class {c} counter below zero"
-        self.freed_now = pointer
-        return Departure(kind, c, source, seq, pointer)
 
     def schedule(self, strict):
         queues = self.class_queues
@@ -536,7 +548,7 @@ class Core:
                     setattr(cfg, name, value)
                 else:
                     getattr(cfg, name)[index] = value
-            elif hold or self.hold_write is not None:
+            elif hold or self.pre_hold or self.hold_write is not None:
                 assert self.write_buffer is None, "register writes closer than a hold"
                 self.write_buffer = (key, value)
             else:
@@ -552,6 +564,11 @@ class Core:
         if hold:
             self.hold = hold + 1 if hold < HOLD_CYCLES else 0
             self.quiet = 0
+        elif self.pre_hold:
+            # the request is registered for a cycle before the hold starts
+            self.pre_hold = False
+            self.hold = 1
+            self.quiet = min(self.quiet + 1, RISE_QUIET)
         else:
             if self.write_buffer is not None and self.hold_write is None:
                 self.hold_write, self.write_buffer = self.write_buffer, None
@@ -565,8 +582,7 @@ class Core:
                     request = True
             self.quiet = min(self.quiet + 1, RISE_QUIET)
             if request:
-                self.hold = 1
-        self.departure_blocked = hold != 0
+                self.pre_hold = True
         return refused
 
     def apply_write(self):

@@ -14,12 +14,14 @@ module admit (
     output reg  [7:0]       arrival_region,     // plane p: [2p+1:2p], 0 reserve 1 pool 2 headroom 3 drop
     output wire             admission_hold,     // no arrival is decided in this cycle
 
-    // departures: the one applied in this cycle, and the one the class queues register at its end
+    // departures: the one the class queues make in this cycle, and the one they register at its end
     input  wire             departure_valid,
     input  wire [2:0]       departure_class,
     input  wire [11:0]      departure_pointer,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire             departure_next_valid,
     input  wire [2:0]       departure_next_class,
+    // verilator lint_on UNUSEDSIGNAL
     output reg              departure_block,    // the class queues register no departure
 
     // targets
@@ -96,7 +98,7 @@ module admit (
 
     // CONFIGURATION AND COUNTERS
     wire [3:0]       hold_count;
-    wire             hold_start;
+    wire             hold_start, hold_in_two;
     wire             rebuild;
     wire [8*12-1:0]  reserve_size, headroom_size;
     wire [11:0]      pool_size;
@@ -126,6 +128,7 @@ module admit (
         .depart_pool(depart_pool_class),
         .hold_count(hold_count),
         .hold_start(hold_start),
+        .hold_in_two(hold_in_two),
         .rebuild(rebuild),
         .reserve_size(reserve_size),
         .headroom_size(headroom_size),
@@ -152,7 +155,7 @@ module admit (
     assign admission_hold = hold;
 
     always @(posedge clk)
-        departure_block <= !rst && hold_next;
+        departure_block <= !rst && hold_in_two;
 
     genvar field;
     generate
@@ -335,22 +338,31 @@ module admit (
         end
 
     // DEPARTURE REGION
-    // The departure registered at the end of this cycle leaves headroom, pool or reserve by
-    // the counters at the start of this cycle less this cycle's departure.
-    wire        depart_valid = departure_valid;   // this cycle's departure, registered last cycle
-    wire [2:0]  depart_class = departure_class;
+    // Admission applies each departure a cycle after the class queues make it, so the next
+    // departure comes from their registers and this cycle's is a copy of it. The next one
+    // leaves headroom, pool or reserve by the counters at the start of this cycle less this
+    // cycle's departure.
+    reg         depart_valid;                 // this cycle's departure
+    reg  [2:0]  depart_class;
+    wire        next_valid = departure_valid;
+    wire [2:0]  next_class = departure_class;
     reg  [1:0]  depart_region;
+
+    always @(posedge clk) begin
+        depart_valid <= !rst && departure_valid;
+        depart_class <= departure_class;
+    end
     reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
     reg  [1:0]  next_region;
     reg         same_departure;
 
     always @* begin
-        same_departure = depart_valid && depart_class == departure_next_class;
-        if (same_departure && depart_region == HEADROOM ? headroom_two[departure_next_class] :
-                                                      headroom_one[departure_next_class])
+        same_departure = depart_valid && depart_class == next_class;
+        if (same_departure && depart_region == HEADROOM ? headroom_two[next_class] :
+                                                      headroom_one[next_class])
             next_region = HEADROOM;
-        else if (same_departure && depart_region == POOL ? pool_two[departure_next_class] :
-                                                       pool_one[departure_next_class])
+        else if (same_departure && depart_region == POOL ? pool_two[next_class] :
+                                                       pool_one[next_class])
             next_region = POOL;
         else
             next_region = RESERVE;
@@ -449,9 +461,9 @@ module admit (
             own_departure = depart_valid && depart_class == c[2:0];
             from_headroom = own_departure && depart_region == HEADROOM ? headroom_two[c] : headroom_one[c];
             from_pool = own_departure && depart_region == POOL ? pool_two[c] : pool_one[c];
-            next_headroom[c] = departure_next_valid && departure_next_class == c[2:0] && from_headroom;
-            next_pool_own[c] = departure_next_valid && departure_next_class == c[2:0] && !from_headroom && from_pool;
-            next_reserve[c] = departure_next_valid && departure_next_class == c[2:0] && !from_headroom && !from_pool;
+            next_headroom[c] = next_valid && next_class == c[2:0] && from_headroom;
+            next_pool_own[c] = next_valid && next_class == c[2:0] && !from_headroom && from_pool;
+            next_reserve[c] = next_valid && next_class == c[2:0] && !from_headroom && !from_pool;
         end
         next_pool_any = |next_pool_own;
     end

@@ -23,6 +23,7 @@ module admit_config (
     // hold
     output reg  [3:0]       hold_count,          // hold cycle 1..8 of this cycle, 0 outside a hold
     output wire             hold_start,          // a hold begins with the next cycle
+    output wire             hold_in_two,         // the cycle after the next is a hold cycle
     output reg              rebuild,             // end of hold cycle 7: margins and rooms are reloaded
 
     // applied constants
@@ -170,12 +171,18 @@ module admit_config (
     (* keep *) wire rise_request = |(pending & fits_registered) && quiet_done;
     (* keep *) wire setting_request = inputs_differ;
     wire request = config_write || buffer_valid || setting_request || rise_request;
-    wire start = !in_hold && request;
-    assign hold_start = start;
+    // A request is registered for one cycle before its hold starts, and that cycle still
+    // decides. The class queues see the hold two cycles ahead, so the departure they make
+    // in the cycle before the hold is the last that admission applies, in hold cycle 1.
+    reg         pre_hold;
+    wire start = !in_hold && !pre_hold && request;
+    assign hold_start = pre_hold;
+    assign hold_in_two = start || pre_hold || (in_hold && hold_count <= 4'd6);
 
     always @(posedge clk) begin
         if (rst) begin
             hold_count <= 4'd0;
+            pre_hold <= 1'b0;
             buffer_valid <= 1'b0;
             write_valid <= 1'b0;
             quiet <= 4'd8;
@@ -187,7 +194,8 @@ module admit_config (
                 quiet <= quiet + 4'd1;
             quiet_done <= !in_hold && quiet >= 4'd6;
 
-            if (start)
+            pre_hold <= start;
+            if (pre_hold)
                 hold_count <= 4'd1;
             else if (in_hold)
                 hold_count <= hold_count == 4'd8 ? 4'd0 : hold_count + 4'd1;
@@ -197,7 +205,7 @@ module admit_config (
                 write_valid <= config_write || buffer_valid;
                 if (!config_write && buffer_valid)
                     buffer_valid <= 1'b0;
-            end else if (in_hold && config_write) begin
+            end else if ((in_hold || pre_hold) && config_write) begin
                 buffer_valid <= 1'b1;
             end
         end
@@ -205,7 +213,7 @@ module admit_config (
             write_field <= config_write ? config_field : buffer_field;
             write_value <= config_write ? config_value : buffer_value;
         end
-        if (in_hold && config_write) begin
+        if ((in_hold || pre_hold) && config_write) begin
             buffer_field <= config_field;
             buffer_value <= config_value;
         end

@@ -49,16 +49,8 @@ class UnitCore(Core):
         if self.departure_blocked:
             raise ValueError(f"cycle {self.cycle}: a departure in a cycle the hold blocks")
         c, pointer = self.next_departure
-        # headroom first, then pool, then reserve, on the counters of the cycle before
-        basis_g, basis_p, basis_h = self.region_basis
-        if basis_h[c]:
-            self.h[c] -= 1
-        elif basis_p[c]:
-            self.p[c] -= 1
-            self.pool -= 1
-        else:
-            assert basis_g[c], f"departure of class {c} with no use"
-            self.g[c] -= 1
+        # applied to the counters in the next cycle
+        self.departed_class = c
         self.freed_now = pointer
         return Departure("line", c, 0, 0, pointer)
 
