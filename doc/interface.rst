@@ -731,16 +731,19 @@ Requests that meet
        fall is read back as the effective value from the end of hold cycle 2,
        a refusal sets ``CONFIG_STATUS`` then, and a rise sets its pending bit
        then. A pending rise clears its bit and shows its value from the end
-       of cycle 5 of the hold in which it applies. A hold for a pending rise
-       alone starts at the earliest eight cycles after the previous hold
+       of cycle 5 of the hold in which it applies. A hold starts two cycles
+       after its request, and a hold for a pending rise alone starts at the
+       earliest ten cycles after the previous hold
    * - a write of ``G``, ``H`` or ``P`` and an arrival
      - an arrival decided in the strobe's cycle is decided with the old
        values. Arrivals picked for the eight hold cycles are not decided and
        are picked again, and those decided from the cycle after the hold are
        decided with the new values
    * - a write of ``G``, ``H`` or ``P`` and a departure
-     - the departure of the cycle after the strobe applies before the write.
-       No departure takes place in the next eight cycles
+     - admission applies each departure in the cycle after the class queues
+       make it. The departure made in the cycle after the strobe is applied in
+       hold cycle 1, before the write. The queues make no departure in the
+       eight hold cycles
    * - a write of ``G``, ``H`` or ``P`` and a read of the use counters
      - a read during the hold returns the counters frozen at the end of hold
        cycle 1, with the move of a fallen ``G`` included from the end of hold

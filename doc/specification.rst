@@ -484,12 +484,15 @@ An arrival of class *c* is decided by the first rule that applies:
    class is also counted as a lossless loss and raises the alarm interrupt.
 
 A departure of class *c* takes from headroom first, then from the pool, then
-from the reserve. The class queues register the departure of cycle *t* in
-cycle *t* - 1, and its region is judged then too, from the counters at the
-start of cycle *t* - 1 with the departure of that cycle applied: headroom if
-``h[c] >= 1``, else the pool if ``p[c] >= 1``, else the reserve. The arrivals
-of cycle *t* - 1 are not seen, and since arrivals only add, no counter ever
-goes below zero (review finding R11). A cell admitted to headroom in the
+from the reserve. Admission applies a departure in the cycle after the one in
+which the class queues make it, so the departure that the queues make in
+cycle *t* changes the counters at the end of *t* + 1, and no departure path
+from the queue scheduler reaches the class state. Its region is judged in
+cycle *t*, from the counters at the start of *t* with the departure applied in
+*t*: headroom if ``h[c] >= 1``, else the pool if ``p[c] >= 1``, else the
+reserve. The arrivals of cycle *t* are not seen, and since arrivals only add,
+no counter ever goes below zero (review finding R11). A departure frees its
+pointer as before (see Bank choice), so only the counters lag by a cycle. A cell admitted to headroom in the
 cycle before can therefore see a departure of its class leave the reserve,
 so ``h[c] > 0`` or ``p[c] > 0`` with ``g[c] < G[c]`` can last until the
 headroom or pool use has drained. Headroom use is never folded into pool use,
@@ -542,18 +545,18 @@ presented first in cycle *a* are decided in cycles *a* + 1 to *a* + 4. A plane p
 choice), so decisions never fall behind.
 
 The starvation bound with holds follows from the hold rules. A hold lasts
-eight cycles. A write that arrives during a hold starts the next hold after
-one deciding cycle, and any other hold follows at least eight deciding
-cycles after the last one (the rise check) or at least 72 cycles after the
-write before (the QSPI burst spacing at a 10 MHz SCK). Two holds one cycle
-apart therefore need a buffered write, and at least eight deciding cycles
-follow them. A run of five deciding cycles decides every plane that
+eight cycles and starts two cycles after its request. A write that arrives
+during a hold starts the next hold after two deciding cycles, and any other
+hold follows at least nine deciding cycles after the last one (the rise
+check) or at least 72 cycles after the write before (the QSPI burst spacing
+at a 10 MHz SCK). Two holds two cycles apart therefore need a buffered write,
+and at least nine deciding cycles follow them. A run of five deciding cycles decides every plane that
 presents an arrival, because the pointer reaches each plane within the run
 and a plane picked for the hold cycle before the run is picked again within
 the first four. The worst case is an arrival presented in the last deciding
-cycle before a hold, followed by one deciding cycle and a second hold:
+cycle before a hold, followed by two deciding cycles and a second hold:
 
-    ``1 + 8 + 1 + 8 + 4 = 22 cycles``
+    ``1 + 8 + 2 + 8 + 4 = 23 cycles``
 
 from its first presentation to its decision, plus the wait for a target
 (see Bank choice). The testbench asserts this bound on every plane.
@@ -665,15 +668,16 @@ lasts no arrival is decided, so the new constants and margins can be formed
 out of the admission loop. A hold is requested in cycle *t* by a write of
 ``G[c]``, ``H[c]`` or ``P`` presented in *t*, by a write waiting in the
 one-entry write buffer, by a class setting that differs from the one
-admission applies, or by the rise check below. If no hold is under way in
-*t*, cycles *t* + 1 to *t* + 8 are hold cycles 1 to 8:
+admission applies, or by the rise check below. If no hold is requested or
+under way in *t*, cycle *t* + 1 still decides arrivals and cycles *t* + 2 to
+*t* + 9 are hold cycles 1 to 8:
 
 * An arrival presented in a hold cycle is not decided. It waits in its
   assembly register, changes no counter and is not counted as a wait.
-* The class queues register no departure in hold cycles 1 to 8. The
-  departure of cycle *t* + 1 applies as usual, cycles *t* + 2 to *t* + 9 have
-  none, and the counters stand still from the end of hold cycle 1 to the
-  start of cycle *t* + 9.
+* The class queues make no departure in hold cycles 1 to 8. The departure
+  they make in cycle *t* + 1 is applied in hold cycle 1, none is applied in
+  hold cycles 2 to 8 or in cycle *t* + 10, and the counters stand still from
+  the end of hold cycle 1 to the start of cycle *t* + 10.
 * At the end of hold cycle 2 the write is judged. It is refused and flagged if
   its own values break the sum, with ``pool`` and ``h`` taken as zero.
   Otherwise a fall (a value at or below the current one) applies at once and
@@ -687,19 +691,19 @@ admission applies, or by the rise check below. If no hold is under way in
   value applies. At most one rise applies per hold. When ``G[c]`` rises, pool
   use and then headroom use of the class move back into the reserve up to the
   new value.
-* Arrivals are decided again from cycle *t* + 9.
+* Arrivals are decided again from cycle *t* + 10.
 
 The write applied in a hold is the one presented in the cycle that requested
-it. A write presented while a hold is under way waits in the write buffer and
-requests the next hold. Writes reach admission at least 72 cycles apart,
+it. A write presented while a hold is requested or under way waits in the
+write buffer and requests the next hold. Writes reach admission at least 72 cycles apart,
 the length of one burst word at the fastest SCK, and the testbench asserts
-the spacing. A request in a hold cycle starts nothing, so between two holds
-at least one cycle decides arrivals.
+the spacing. A request in a hold cycle or in the cycle after a request starts
+nothing, so between two holds at least two cycles decide arrivals.
 
 The rise check runs outside holds on registered state. At the end of cycle
 *t* it requests a hold if some pending rise fits the sum as the constants and
 counters stood at the start of cycle *t* - 3. It requests none in the first
-seven cycles after a hold, so at least eight cycles decide arrivals between a
+seven cycles after a hold, so at least nine cycles decide arrivals between a
 hold and one that it starts. One falling write can make a pending rise fit in
 every hold that follows, and with one decision a cycle a train of holds one
 cycle apart would let the arrivals fall behind (review finding R18). Without a write the sum only
@@ -835,14 +839,15 @@ another plane, and such a wait ends within 13 cycles while any free pointer
 exists.
 
 An admission hold stops decisions for eight cycles. A cell presented just
-before two holds one cycle apart waits 22 cycles (see Order of decisions) and
-leaves the ``core`` side 35 cycles after its gather starts, 11 cycles behind
+before two holds two cycles apart waits 23 cycles (see Order of decisions) and
+leaves the ``core`` side 36 cycles after its gather starts, 12 cycles behind
 the plane. Further holds then come at least eight deciding cycles apart, so a
 cell meets at most one and waits at most 13 cycles, two cycles more than the
 plane's spacing allows. Rise-check holds can follow each other only while
 pending rises are left, at most 17 plus one for each write, and writes come at
-least 72 cycles apart, so such a train lasts at most about 350 cycles, or 15
-cells of one plane. The lag stays below 11 + 2 x 15 = 41 cycles, less than
+least 72 cycles apart. Holds then start at least 17 cycles apart, so such a
+train lasts at most 17 / (1/17 - 1/72), about 380 cycles or 16 cells of one
+plane. The lag stays below 12 + 2 x 16 = 44 cycles, less than
 two cell times, so a plane holds at most a third cell while a train of holds
 lasts. Without holds the lag falls by seven cycles a cell.
 
