@@ -502,32 +502,31 @@ module admit (
     endgenerate
 
     // PAUSE
-    // Each class gives its set and clear terms for every outcome of this cycle's decision,
-    // and the decision selects beside the XOFF register.
+    // Each class gives its set and clear terms for every outcome of this cycle's decision.
+    // The next level is formed for each outcome ahead of the decision, which selects last,
+    // beside the XOFF register.
     reg  [7:0]  xoff_next;
-    reg  [2:0]  outcome;
-    reg  [4:0]  set_class, clear_class;
-    reg         set_now, clear_now;
+    reg  [4:0]  set_class, clear_class, level;   // none, other pool, own pool, own reserve, own headroom
+    reg         keep_level, admit_target;
 
     always @* begin
+        keep_level = hold && hold_count != 4'd8;
+        admit_target = decide && picked_target;
         for (c = 0; c < 8; c = c + 1) begin
-            if (pool_now && !picked_class[c])
-                outcome = 3'd1;
-            else if (pool_now)
-                outcome = 3'd2;
-            else if (reserve_now && picked_class[c])
-                outcome = 3'd3;
-            else if (headroom_now && picked_class[c])
-                outcome = 3'd4;
-            else
-                outcome = 3'd0;
             set_class = set_term[5*c +: 5];
             clear_class = clear_term[5*c +: 5];
-            set_now = set_class[outcome] || window_term[c];
-            clear_now = clear_class[outcome] && !window_term[c];
-            xoff_next[c] = lossless_applied[c] && (set_now || (xoff[c] && !clear_now));
-            if (hold && hold_count != 4'd8)
-                xoff_next[c] = xoff[c] || (window_term[c] && lossless_applied[c]);
+            for (k = 0; k < 5; k = k + 1)
+                level[k] = keep_level ? xoff[c] || (window_term[c] && lossless_applied[c]) :
+                           lossless_applied[c] && (set_class[k] || window_term[c] ||
+                                                   (xoff[c] && !(clear_class[k] && !window_term[c])));
+            if (admit_target && room_open)
+                xoff_next[c] = picked_class[c] ? level[3] : level[0];
+            else if (admit_target && pool_open)
+                xoff_next[c] = picked_class[c] ? level[2] : level[1];
+            else if (admit_target && headroom_open && picked_class[c])
+                xoff_next[c] = level[4];
+            else
+                xoff_next[c] = level[0];
         end
     end
 

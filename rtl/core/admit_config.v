@@ -392,26 +392,44 @@ module admit_config (
     // hold cycle 3 and the pending bits do not change in between. The counters of the rising
     // class are picked at the end of hold cycle 4 and moved once:
     // g = min(G, g + p + h), p = max(0, g + p - G), h the rest.
-    reg  [2:0]  rising_class;
+    reg  [7:0]  rising_class;                    // one-hot
     reg  [11:0] rising_g, rising_p, rising_h, rising_value;
     reg  signed [13:0] rising_need;              // G - g
     reg  signed [13:0] rising_left;              // p - (G - g)
     reg  signed [13:0] rising_left_all;          // p + h - (G - g)
     reg  [11:0] rise_g, rise_p, rise_h, rise_pool;
+    reg         rising_seen;
+    reg  [11:0] rising_g_next, rising_p_next, rising_h_next, rising_value_next;
 
+    // One-hot, so the values of the rising class pass an AND-OR rather than a
+    // multiplexer behind the priority.
     always @* begin
-        rising_class = 3'd0;
-        for (k = 7; k >= 0; k = k - 1)
-            if (pending[k] && fits[k])
-                rising_class = k[2:0];
+        rising_class = 8'd0;
+        rising_seen = 1'b0;
+        for (k = 0; k < 8; k = k + 1)
+            if (!rising_seen && pending[k] && fits[k]) begin
+                rising_class[k] = 1'b1;
+                rising_seen = 1'b1;
+            end
+        rising_g_next = 12'd0;
+        rising_p_next = 12'd0;
+        rising_h_next = 12'd0;
+        rising_value_next = 12'd0;
+        for (k = 0; k < 8; k = k + 1)
+            if (rising_class[k]) begin
+                rising_g_next = rising_g_next | g_base[k];
+                rising_p_next = rising_p_next | p_base[k];
+                rising_h_next = rising_h_next | h_base[k];
+                rising_value_next = rising_value_next | pending_value[k];
+            end
     end
 
     always @(posedge clk) begin
         rise <= rise_next;
-        rising_g <= g_base[rising_class];
-        rising_p <= p_base[rising_class];
-        rising_h <= h_base[rising_class];
-        rising_value <= pending_value[{2'b0, rising_class}];
+        rising_g <= rising_g_next;
+        rising_p <= rising_p_next;
+        rising_h <= rising_h_next;
+        rising_value <= rising_value_next;
     end
 
     always @* begin
