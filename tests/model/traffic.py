@@ -287,8 +287,10 @@ class Bench:
             if not release.hole:
                 assert release.pointer in self.live, f"release of free pointer {release.pointer}"
 
+        # the departure of this cycle leaves the counters in the next one
         occupancy = sum(core.g) + sum(core.p) + sum(core.h)
-        assert occupancy == len(self.live), f"class counters {occupancy}, cells held {len(self.live)}"
+        held = len(self.live) + (departure is not None)
+        assert occupancy == held, f"class counters {occupancy}, cells held {held}"
         assert core.pool == sum(core.p)
         self._check_regions(presented, out)
         for cls in range(CLASSES):
@@ -298,8 +300,8 @@ class Bench:
                 assert not xoff_bit(out, cls), f"XOFF on lossy class {cls}"
 
     def _check_regions(self, presented, out):
-        """Counter moves of every class against the cycle's decisions, and the
-        region of its departure against the counters it is judged from."""
+        """Counter moves of every class against the cycle's decisions and the
+        departure applied in it, which is the one made in the cycle before."""
         core = self.core
         before = self.states[-1]
         admitted = {}
@@ -307,24 +309,23 @@ class Bench:
             if decision is not None and decision.region in ADMITTED:
                 admitted.setdefault(presented[plane].cls, []).append(decision.region)
         departure = out.departure
-        if not admitted and departure is None and core.cfg.G == self.reserve:
+        applied = self.departure_region
+        if not admitted and departure is None and applied is None and core.cfg.G == self.reserve:
             assert (core.g, core.p, core.h) == before, "counters moved without a decision"
             self.states.append(before)
-            self.departure_region = None
             return
         after = use_of(core)
 
-        # headroom first, then pool, then reserve, judged on the counters at
-        # the start of the previous cycle with that cycle's departure applied
-        region = None
+        # headroom first, then pool, then reserve, judged in the cycle it is
+        # made on the counters at its start with the applied departure taken
         if departure is not None:
-            basis = self.states[0]
-            if self.departure_region is not None:
-                basis = take(basis, *self.departure_region)
+            basis = before if applied is None else take(before, *applied)
             cls = departure.cls
             region = ("headroom" if basis[2][cls] >= 1 else
                       "pool" if basis[1][cls] >= 1 else "reserve")
-        self.departure_region = None if departure is None else (departure.cls, region)
+            self.departure_region = (cls, region)
+        else:
+            self.departure_region = None
 
         changed = core.cfg.G != self.reserve
         self.states.append(after)
@@ -338,11 +339,11 @@ class Bench:
                 assert g == core.cfg.G[cls], f"class {cls} past its reserve with g < G"
             expected = [before[index][cls] + regions.count(name)
                         for index, name in enumerate(ADMITTED)]
-            if departure is not None and departure.cls == cls:
-                expected[ADMITTED.index(region)] -= 1
+            if applied is not None and applied[0] == cls:
+                expected[ADMITTED.index(applied[1])] -= 1
             if core.cfg.G[cls] != self.reserve[cls]:
                 # a write of G moves cells between regions in a cycle without decisions
-                assert not regions and (departure is None or departure.cls != cls)
+                assert not regions and (applied is None or applied[0] != cls)
                 assert sum(expected) == g + p + h, f"class {cls} use {(g, p, h)}, not {expected}"
             else:
                 assert [g, p, h] == expected, f"class {cls} counters {(g, p, h)}, not {expected}"
