@@ -6,7 +6,8 @@ import pytest
 from fic_model import Core
 from fic_model.core import HOLD_CYCLES
 from test_review_d import HELD, banks_left_to_idle_planes
-from traffic import PLANES, Bench, base_config, counter, write, xoff_bit
+from traffic import (HOLD_DELAY, PLANES, Bench, base_config, counter, hold_span, write,
+                     xoff_bit)
 
 SUBSETS = [planes for size in range(1, PLANES + 1)
            for planes in itertools.combinations(range(PLANES), size)]
@@ -139,34 +140,36 @@ def test_plane_waiting_for_a_target_is_picked_again(starved, pointer):
 
 
 def check_hold_picked_again(plane, offset):
-    """P is written in cycle w, so w + 1 to w + 8 are hold cycles. One
-    arrival on the given plane is presented alone from w + offset. It is
-    picked in its first cycle and, being in flight in the next, every
-    other cycle after that, so its picked cycles in the hold pass without
-    a decision. The pick of w + 8 is its own when offset is even, and it is
-    decided in w + 9, otherwise in w + 10. It is decided exactly once,
-    counts no wait and moves its class once."""
+    """P is written in cycle w, so w + 1 still decides and w + 2 to w + 9
+    are hold cycles. One arrival on the given plane is presented alone from
+    w + offset. It is picked in its first cycle and, being in flight in the
+    next, every other cycle after that, so its picked cycles in the hold
+    pass without a decision. It is decided in the first of its picked cycles
+    outside the hold, exactly once, counts no wait and moves its class once."""
     bench = Bench(base_config(G={1: 8}))
     bench.line_ready = False
     bench.run(PLANES)
     core = bench.core
     written = None
     found = {}
-    for number in range(HOLD_CYCLES + 4):
+    for number in range(HOLD_DELAY + HOLD_CYCLES + 3):
         if number == offset:
             bench.send(plane, 5, 1)
         out = bench.step(writes=[write("P", 10)] if number == 0 else ())
         written = out.cycle if number == 0 else written
         found[out.cycle - written] = regions(out)[plane]
-    decided = written + HOLD_CYCLES + (1 if offset % 2 == 0 else 2)
+    held = hold_span(written)
+    decided = written + offset + 1
+    while decided in held:
+        decided += 2
     expected = {}
-    for cycle in range(written, written + HOLD_CYCLES + 4):
+    for cycle in range(written, written + HOLD_DELAY + HOLD_CYCLES + 3):
         step = cycle - written
         if step < offset or cycle > decided:
             expected[step] = None
         elif cycle == decided:
             expected[step] = "reserve"
-        elif 1 <= step <= HOLD_CYCLES:
+        elif cycle in held:
             expected[step] = "hold"
         else:
             expected[step] = "wait"
@@ -177,7 +180,7 @@ def check_hold_picked_again(plane, offset):
 
 
 @pytest.mark.parametrize("plane", range(PLANES))
-@pytest.mark.parametrize("offset", range(HOLD_CYCLES + 1))
+@pytest.mark.parametrize("offset", range(HOLD_DELAY + HOLD_CYCLES))
 def test_plane_picked_for_a_hold_cycle_is_picked_again(plane, offset):
     check_hold_picked_again(plane, offset)
 
@@ -304,7 +307,7 @@ def test_faulty_pick_is_caught(monkeypatch, starved, faulty):
         ("presented together", lambda: check_presented_together(0, (1, 2))),
         ("after the pick", lambda: check_arrival_after_the_pick(1, 0, 1)),
         ("target wait", lambda: check_target_wait_picked_again(starved, 1)),
-        ("hold", lambda: check_hold_picked_again(1, 1)),
+        ("hold", lambda: check_hold_picked_again(1, HOLD_DELAY)),
     ]
     for name, check in checks:
         try:
@@ -322,4 +325,4 @@ def test_faulty_pick_is_caught(monkeypatch, starved, faulty):
         if faulty is pick_last:
             check_presented_together(0, (1, 2))
         else:
-            check_hold_picked_again(1, 1)
+            check_hold_picked_again(1, HOLD_DELAY)

@@ -2,6 +2,7 @@ from collections import deque
 from typing import NamedTuple
 
 from fic_model import Arrival, Config, Core, CycleIn
+from fic_model.core import HOLD_CYCLES
 
 PLANES = 4
 CLASSES = 8
@@ -9,6 +10,7 @@ SOURCES = 32
 MEMORY = 3072
 ADMITTED = ("reserve", "pool", "headroom")
 LIST_FIELDS = ("G", "H", "alpha_shift", "lossless", "strict", "quantum")
+HOLD_DELAY = 2          # a hold requested in cycle t has hold cycle 1 in t + 2
 
 
 # CONFIGURATION
@@ -47,6 +49,12 @@ def field_name(field, cls=None):
 def write(field, value, cls=None):
     """One register write in the form CycleIn.writes takes."""
     return (field_name(field, cls), value)
+
+
+def hold_span(request):
+    """Cycles of the hold requested in cycle request."""
+    first = request + HOLD_DELAY
+    return range(first, first + HOLD_CYCLES)
 
 
 # NAMES
