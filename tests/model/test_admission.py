@@ -1,7 +1,8 @@
 import pytest
 
-from traffic import (Bench, PLANES, base_config, context, counter, drops_by_class,
-                     drops_by_source, learn, write, xoff_bit)
+from fic_model.core import HOLD_CYCLES, HOLD_WRITE_CYCLE
+from traffic import (HOLD_DELAY, Bench, PLANES, base_config, context, counter, drops_by_class,
+                     drops_by_source, hold_span, learn, write, xoff_bit)
 
 
 def pool_limit(shift, free):
@@ -76,11 +77,12 @@ def test_reserve_taken_before_full_pool():
     bench.line_ready = False
     send_spaced(bench, 95, source=4, cls=2)
     assert bench.core.p[2] == 89
-    bench.step(writes=[write("P", 50)])
-    bench.run(2)
+    written = bench.step(writes=[write("P", 50)]).cycle
+    bench.run(HOLD_DELAY + HOLD_WRITE_CYCLE - 1)
+    assert bench.cycle - 1 == hold_span(written)[HOLD_WRITE_CYCLE - 1]
     assert bench.core.limit(1) == 0
     assert bench.core.margin(1) == -39
-    bench.run(6)
+    bench.run(HOLD_CYCLES - HOLD_WRITE_CYCLE)
 
     send_spaced(bench, 4, source=5, cls=1)
     assert regions(bench, 5, 1) == ["reserve"] * 3 + ["drop"]
@@ -233,7 +235,7 @@ def test_xoff_clear_exact_at_alpha_bounds(shift, size, hyst, pool_cells, clear_s
     trail = []
     while core.g[4] + core.p[4] + core.h[4]:
         out = bench.step()
-        if out.departure is not None:
+        if bench.applied() is not None:
             trail.append(((core.g[4], core.p[4], core.h[4]), xoff_bit(out, 4)))
     states = [state for state, _ in trail]
     cleared = states.index(clear_state)
@@ -277,7 +279,7 @@ def test_pool_first_with_zero_reserve():
     trail = []
     while core.p[4] + core.h[4]:
         out = bench.step()
-        if out.departure is not None:
+        if bench.applied() is not None:
             trail.append(((core.p[4], core.h[4]), bench.core.margin(4), xoff_bit(out, 4)))
     assert trail == [((2, 0), 0, 1), ((1, 0), 2, 0), ((0, 0), 4, 0)]
 
@@ -290,7 +292,8 @@ def test_negative_free_space_after_a_fall_of_g():
     empty) and -40 - 90 = -130 for class 7. XOFF of class 4 rises only at
     the end of hold cycle 8. After the hold class 1 still takes its two
     reserve cells and then drops, class 4 goes to headroom and class 7
-    drops."""
+    drops. The write cycle is followed by one deciding cycle before the
+    hold."""
     bench = Bench(base_config(G={1: 2, 4: 2, 7: 100}, H={4: 40}, lossless={4: True},
                               alpha_shift={1: -7, 4: 3}, P=50))
     bench.line_ready = False
@@ -306,11 +309,15 @@ def test_negative_free_space_after_a_fall_of_g():
     assert not xoff_bit(bench.outs[-1], 4)
 
     written = bench.step(writes=[write("G", 10, cls=7)]).cycle
+    held = hold_span(written)
     trail = []
-    for _ in range(8):
+    for _ in range(HOLD_DELAY - 1 + HOLD_CYCLES):
         out = bench.step()
         trail.append((out.cycle - written, core.cfg.G[7], core.p[7], xoff_bit(out, 4)))
-    assert trail == ([(1, 100, 0, 0)] + [(k, 10, 90, 0) for k in range(2, 8)] + [(8, 10, 90, 1)])
+    judged = held[HOLD_WRITE_CYCLE - 1] - written
+    assert trail == ([(k, 100, 0, 0) for k in range(1, judged)]
+                     + [(k, 10, 90, 0) for k in range(judged, held[-1] - written)]
+                     + [(held[-1] - written, 10, 90, 1)])
     assert (core.g[7], core.pool, core.cfg.P - core.pool) == (10, 90, -40)
     assert [core.margin(cls) for cls in (1, 4, 7)] == [-40, -320, -130]
     assert [core.limit(cls) for cls in (1, 4, 7)] == [0, 0, 0]
@@ -333,8 +340,8 @@ def test_departure_takes_headroom_then_pool_then_reserve():
     trail = []
     bench.line_ready = True
     for _ in range(200):
-        out = bench.step()
-        if out.departure is not None:
+        bench.step()
+        if bench.applied() is not None:
             trail.append((bench.core.h[3], bench.core.p[3], bench.core.g[3]))
     assert trail == [(2, 5, 2), (1, 5, 2), (0, 5, 2),
                      (0, 4, 2), (0, 3, 2), (0, 2, 2), (0, 1, 2), (0, 0, 2),
@@ -344,7 +351,8 @@ def test_departure_takes_headroom_then_pool_then_reserve():
 def test_departure_applied_before_arrivals():
     """With the reserve full and planes 0 and 1 both presenting in every
     cycle, one arrival is decided a cycle, and it is admitted exactly in
-    the cycles that carry a departure of its class."""
+    the cycles that apply a departure of its class, each made in the cycle
+    before."""
     bench = Bench(base_config(G={1: 4}))
     bench.line_ready = False
     learn(bench, source=10, cls=1, seq=100)
@@ -366,7 +374,8 @@ def test_departure_applied_before_arrivals():
         out = bench.step()
         if out.cycle > start + 3:
             assert bench.decided[-1][0] == out.cycle, f"cycle {out.cycle} decided nothing"
-        departed = out.departure is not None and out.departure.cls == 1
+        made = bench.applied()
+        departed = made is not None and made.cls == 1
         region = bench.decided[-1][3].region
         if bench.decided[-1][0] != out.cycle:
             continue
@@ -386,8 +395,9 @@ def late_pair(bench, cls):
     """Contexts (1, cls) and (2, cls) expect 1,001. A late cell of each is
     presented on planes 0 and 1 in one cycle; both are admitted and then
     discarded, issued in consecutive cycles, so their departures are
-    consecutive. Returns the counters before the first departure and the
-    cycles and counters of both."""
+    consecutive. Returns the counters before the first departure is applied,
+    and the cycles of both departures with the counters at the end of the
+    cycle that applies each."""
     core = bench.core
     bench.run(PLANES)
     bench.idle_to(0)
@@ -399,10 +409,11 @@ def late_pair(bench, cls):
     while len(found) < 2:
         state = (core.g[cls], core.p[cls], core.h[cls])
         out = bench.step()
-        if out.departure is not None:
-            assert (out.departure.kind, out.departure.cls) == ("discard", cls)
+        made = bench.applied()
+        if made is not None:
+            assert (made.kind, made.cls) == ("discard", cls)
             before = before or state
-            found.append((out.cycle, (core.g[cls], core.p[cls], core.h[cls])))
+            found.append((out.cycle - 1, (core.g[cls], core.p[cls], core.h[cls])))
         assert bench.cycle < start + 100
     return before, found
 
@@ -421,15 +432,16 @@ def region_taken(before, after):
     (0, 0, 4, False, (0, 0, 2), ("headroom", "headroom")),
 ])
 def test_r11_departures_in_consecutive_cycles(reserve, pool, headroom, keep, before, taken):
-    """Lossless class 3 departs in cycles d and d + 1. The region of d + 1
-    is judged on the counters at the start of d with the departure of d
-    applied, so a single pool or headroom cell is taken once and the second
-    departure leaves the next region; no counter goes below zero. With keep
+    """Lossless class 3 departs in cycles d and d + 1, applied in d + 1 and
+    d + 2. The region of d + 1 is judged on the counters at the start of
+    d + 1 with the departure of d applied, so a single pool or headroom cell
+    is taken once and the second departure leaves the next region; no
+    counter goes below zero. With keep
     the two learning cells stay queued (line closed), so the case of the
     review, g = G with p = 1, is the first row. Otherwise they leave by the
     line first and the class holds only the two late cells. Reading both
-    regions from the counters of d - 1 would take the one pool or headroom
-    cell twice in rows 1 to 5."""
+    regions from the counters at the start of d would take the one pool or
+    headroom cell twice in rows 1 to 5."""
     cfg = base_config(G={3: reserve}, H={3: headroom}, lossless={3: True}, P=pool,
                       alpha_shift={3: 3 if pool == 8 else 0})
     bench = Bench(cfg)
@@ -448,13 +460,13 @@ def test_r11_departures_in_consecutive_cycles(reserve, pool, headroom, keep, bef
     assert sum(after_second) == sum(before) - 2
 
 
-def test_r11_headroom_cell_of_the_cycle_before_is_not_seen():
+def test_r11_headroom_cell_of_the_departure_cycle_is_not_seen():
     """G = 1, P = 0. A late cell is admitted to the reserve and departs as a
-    discard in cycle d. A cell of a new context is admitted to headroom in
-    d - 1, which the region of d does not see, so d takes the reserve cell
-    and leaves g = 0 < G with h = 1. XOFF stays set while h > 0, the next
-    arrival goes to the reserve, and the next departure takes the headroom
-    cell."""
+    discard made in cycle d. A cell of a new context is admitted to headroom
+    in d, which the region of the departure does not see, so it takes the
+    reserve cell and leaves g = 0 < G with h = 1 at the end of d + 1. XOFF
+    stays set while h > 0, the next arrival goes to the reserve, and the
+    next departure takes the headroom cell."""
     cfg = base_config(G={3: 1}, H={3: 4}, lossless={3: True})
 
     def prepared():
@@ -472,26 +484,26 @@ def test_r11_headroom_cell_of_the_cycle_before_is_not_seen():
 
     bench = prepared()
     core = bench.core
-    bench.run(departed - 2 - bench.cycle)
+    bench.run(departed - 1 - bench.cycle)
     bench.send(2, 3, 3, 50)
     out = bench.step()
     assert out.decisions[2].region == "wait"
     out = bench.step()
-    assert out.cycle == departed - 1
+    assert (out.departure.kind, out.cycle) == ("discard", departed)
     assert out.decisions[2].region == "headroom"
     assert (core.g[3], core.p[3], core.h[3]) == (1, 0, 1)
 
-    bench.send(3, 4, 3, 70)
     out = bench.step()
-    assert (out.departure.kind, out.cycle) == ("discard", departed)
     assert (core.g[3], core.p[3], core.h[3]) == (0, 0, 1)
     assert xoff_bit(out, 3)
 
-    out = bench.step()
-    assert out.decisions[3].region == "reserve"
+    bench.send(3, 4, 3, 70)
+    bench.run(2)
+    assert bench.decision_of(4, 3, 70)[1].region == "reserve"
     assert (core.g[3], core.p[3], core.h[3]) == (1, 0, 1)
     bench.line_ready = True
-    out = bench.run_until(lambda out: out.departure is not None, 2000)
+    bench.run_until(lambda out: out.departure is not None, 2000)
+    bench.step()
     assert (core.g[3], core.p[3], core.h[3]) == (1, 0, 0)
 
 

@@ -207,6 +207,10 @@ class Bench:
         while self.cycle < 1 or self.cycle % PLANES != pointer:
             self.step(**inputs)
 
+    def applied(self):
+        """The departure that the last cycle stepped applied, made in the cycle before it."""
+        return self.outs[-2].departure if len(self.outs) > 1 else None
+
     def pending_arrivals(self):
         return sum(len(queue) for queue in self.queues)
 
