@@ -1,8 +1,13 @@
 import pytest
 
-from fic_model.core import HOLD_CYCLES, RISE_CHECK_LAG
-from traffic import (CLASSES, MEMORY, PLANES, Bench, SpraySource, base_config, counter,
-                     field_name, learn, write)
+from fic_model.core import HOLD_CYCLES, HOLD_RISE_CYCLE, HOLD_WRITE_CYCLE, RISE_CHECK_LAG
+from traffic import (CLASSES, HOLD_DELAY, MEMORY, PLANES, Bench, SpraySource, base_config,
+                     counter, field_name, hold_span, learn, write)
+
+# offsets from the write cycle
+JUDGED = HOLD_DELAY - 1 + HOLD_WRITE_CYCLE
+RISEN = HOLD_DELAY - 1 + HOLD_RISE_CYCLE
+SPAN = HOLD_DELAY + HOLD_CYCLES
 
 
 def budget(bench, reserve, pool_size, headroom):
@@ -32,10 +37,11 @@ def regions_of_next(bench, cls, count, source=31):
 
 
 def hold_after(bench, writes, check=None):
-    """Present the writes and run the eight hold cycles that follow them;
-    return the record of the write cycle and of every hold cycle."""
+    """Present the writes and run the deciding cycle and the eight hold
+    cycles that follow them; return the record of the write cycle and of
+    every cycle after it."""
     outs = []
-    for cycle in range(HOLD_CYCLES + 1):
+    for cycle in range(SPAN):
         outs.append(bench.step(writes=writes if cycle == 0 else ()))
         if check is not None:
             check(outs[-1])
@@ -57,12 +63,13 @@ def waits(bench):
 
 def test_r8_pool_shrink_then_reserve_rise():
     """P = 2,480 with the pool at equilibrium near 1,654 cells. P is written
-    to 1,480 in cycle w and applies at the end of hold cycle 2, w + 2. G7 is
-    written from 64 to 1,064 ten cycles later: the sum with the new value
+    to 1,480 in cycle w and applies at the end of hold cycle 2, w + 3. G7 is
+    written from 64 to 1,064 eleven cycles later: the sum with the new value
     only holds once the pool is at or below 1,480, so the rise waits with its
     pending bit. If the pool first ends a cycle f at 1,480, the rise check at
-    the end of f + 3 sees it in the state at the start of f + 1, the hold
-    runs from f + 4 and the rise applies at the end of its cycle 5, f + 8.
+    the end of f + 4 sees it in the state at the start of f + 1, f + 5 still
+    decides, the hold runs from f + 6 and the rise applies at the end of its
+    cycle 5, f + 10.
     sum(G) + max(P, pool) + sum(max(H, h)) <= 3,072 in every cycle, no
     arrival waits for a target and no lossless cell is lost."""
     reserve = [54, 54, 54, 54, 54, 54, 44, 64]
@@ -86,7 +93,7 @@ def test_r8_pool_shrink_then_reserve_rise():
         assert budget(bench, reserve, core.cfg.P, headroom) <= MEMORY, f"cycle {out.cycle}"
 
     hold_after(bench, [write("P", 1480)], check=within)
-    assert sizes == [2480] * 2 + [1480] * 7
+    assert sizes == [2480] * JUDGED + [1480] * (SPAN - JUDGED)
     assert [core.limit(cls) for cls in range(CLASSES)] == [0] * CLASSES
     bench.step()
     hold_after(bench, [write("G", 1064, cls=7)], check=within)
@@ -110,7 +117,8 @@ def test_r8_pool_shrink_then_reserve_rise():
             assert core.cfg.G[7] == 1064
         within(out)
         assert bench.cycle < 12000
-    assert first_fit is not None and applied_at == first_fit + 6 + RISE_CHECK_LAG
+    assert first_fit is not None
+    assert applied_at == hold_span(first_fit + 1 + RISE_CHECK_LAG)[HOLD_RISE_CYCLE - 1]
 
     for number in range(300):
         bench.send(number % PLANES, number % 30, 7)
@@ -128,8 +136,8 @@ def test_r8_pool_shrink_then_reserve_rise():
 
 def test_register_write_rules():
     """G0 = 2,900, G1 = 32, P = 100, H1 = 40, so the sum is 3,072, and
-    class 2 holds 89 pool cells. Each write is presented ten cycles after the
-    one before and is judged at the end of hold cycle 2. A fall applies
+    class 2 holds 89 pool cells. Each write is presented eleven cycles after
+    the one before and is judged at the end of hold cycle 2. A fall applies
     there. A rise becomes pending there and applies at the end of hold
     cycle 5 if the sum then holds, otherwise it waits. A later write replaces
     a pending value, a write whose own values break the sum is refused, a
@@ -152,7 +160,8 @@ def test_register_write_rules():
     trail = []
     hold_after(bench, [write("G", 42, cls=1)],
                check=lambda out: trail.append((core.pending.get("G1"), core.cfg.G[1])))
-    assert trail == [(None, 32)] * 2 + [(42, 32)] * 3 + [(None, 42)] * 4
+    assert trail == ([(None, 32)] * JUDGED + [(42, 32)] * (RISEN - JUDGED)
+                     + [(None, 42)] * (SPAN - RISEN))
     bench.step()
     assert regions_of_next(bench, 1, 11) == ["reserve"] * 10 + ["headroom"]
     assert core.g[1] == 42 and core.h[1] == 1
@@ -175,10 +184,10 @@ def test_register_write_rules():
     assert regions_of_next(bench, 1, 1) == ["headroom"]
 
     outs = hold_after(bench, [write("G", 3000, cls=0)])
-    assert [len(out.refused) for out in outs] == [0, 0, 1, 0, 0, 0, 0, 0, 0]
+    assert [len(out.refused) for out in outs] == [int(k == JUDGED) for k in range(SPAN)]
     bench.step()
     outs = hold_after(bench, [write("P", 2000)])
-    assert [len(out.refused) for out in outs] == [0, 0, 1, 0, 0, 0, 0, 0, 0]
+    assert [len(out.refused) for out in outs] == [int(k == JUDGED) for k in range(SPAN)]
     assert counter(outs[-1].counters, "write_refused") == 2
     assert field_name("G", 0) not in core.pending
     assert "P" not in core.pending
@@ -194,12 +203,12 @@ def test_register_write_rules():
 
 def test_fall_of_p_applies_in_hold():
     """A write presented in cycle w is judged at the end of hold cycle 2,
-    w + 2. The arrival picked in w - 1 is decided in w with the old P. One
-    presented alone on plane 1 from w + 1 waits through the hold. A plane
-    presenting alone is picked every other cycle, because the pick skips
-    the plane in flight, so the pick of hold cycle 8 is empty, w + 9
-    decides nothing and the arrival is decided in w + 10 with the new P,
-    whose margin for class 3 is 40 - 40 = 0."""
+    w + 3. The arrival picked in w - 1 is decided in w with the old P. One
+    presented alone on plane 1 from w + 1, the deciding cycle before the
+    hold, is picked there and waits through the hold. A plane presenting
+    alone is picked every other cycle, because the pick skips the plane in
+    flight, so it is picked in hold cycle 8, w + 9, and decided in w + 10
+    with the new P, whose margin for class 3 is 40 - 40 = 0."""
     bench = Bench(base_config(alpha_shift={2: 3}, P=100))
     bench.line_ready = False
     fill(bench, [2] * 40)
@@ -213,15 +222,17 @@ def test_fall_of_p_applies_in_hold():
     assert bench.core.pool == 41
     bench.send(1, 9, 3)
     regions = []
-    for _ in range(10):
+    held = hold_span(write_cycle)
+    for _ in range(SPAN):
         out = bench.step()
         regions.append(out.decisions[1].region)
-        if out.cycle == write_cycle + 1:
+        if out.cycle == held[HOLD_WRITE_CYCLE - 2]:
             assert bench.core.cfg.P == 100
-        if out.cycle == write_cycle + 2:
+        if out.cycle == held[HOLD_WRITE_CYCLE - 1]:
             assert bench.core.cfg.P == 40 and bench.core.limit(3) == 0
+    assert out.cycle == held[-1] + 1
     assert bench.picks[-4:] == [1, None, 1, None]
-    assert regions == ["hold"] * HOLD_CYCLES + ["wait", "drop"]
+    assert regions == ["wait"] + ["hold"] * HOLD_CYCLES + ["drop"]
 
 
 # ADMISSION HOLD
@@ -237,11 +248,11 @@ def discard_backlog(bench, cycle):
 
 def test_hold_stops_decisions_and_departures():
     """Four planes keep presenting late cells, so the discard queue has a
-    cell in every cycle. A write presented in cycle w starts a hold: every
-    arrival presented in w + 1 to w + 8 is held undecided and not counted as
-    a wait. The departure of w + 1 applies, w + 2 to w + 9 have none while
-    discards stay queued, and w + 10 departs again. Decisions resume in
-    w + 9."""
+    cell in every cycle. A write presented in cycle w starts a hold: w + 1
+    still decides and makes a departure, every arrival presented in w + 2 to
+    w + 9 is held undecided and not counted as a wait, and those cycles make
+    no departure while discards stay queued. Decisions and departures resume
+    in w + 10."""
     bench = Bench(base_config(G={2: 2000}))
     for plane in range(PLANES):
         learn(bench, 20 + plane, 2, 5000)
@@ -254,24 +265,26 @@ def test_hold_stops_decisions_and_departures():
     written = bench.step(writes=[write("P", 0)]).cycle
     waits_before = bench.outs[-1].counters["wait"]
     trail = []
-    for _ in range(10):
+    for _ in range(SPAN):
         out = bench.step()
         regions = {decision.region for decision in out.decisions}
         trail.append((out.cycle - written, regions == {"hold"}, out.departure is not None,
                       discard_backlog(bench, out.cycle) > 0))
         if regions == {"hold"}:
             assert out.counters["wait"] == waits_before
-    assert trail == ([(1, True, True, True)] + [(k, True, False, True) for k in range(2, 9)]
-                     + [(9, False, False, True), (10, False, True, True)])
+    held = [cycle - written for cycle in hold_span(written)]
+    assert trail == ([(1, False, True, True)] + [(k, True, False, True) for k in held]
+                     + [(SPAN, False, True, True)])
 
 
 @pytest.mark.parametrize("kind, writes, field, trail", [
     ("refused", [write("G", 13, cls=1)], "G1",
-     [(0, 0, 0, False)] * 2 + [(1, 1, 0, False)] + [(0, 1, 0, False)] * 6),
+     [(0, 0, 0, False)] * JUDGED + [(1, 1, 0, False)] + [(0, 1, 0, False)] * (SPAN - JUDGED - 1)),
     ("fall", [write("P", 50)], "P",
-     [(0, 0, 60, False)] * 2 + [(0, 0, 50, False)] * 7),
+     [(0, 0, 60, False)] * JUDGED + [(0, 0, 50, False)] * (SPAN - JUDGED)),
     ("rise", [write("P", 70)], "P",
-     [(0, 0, 60, False)] * 2 + [(0, 0, 60, True)] * 3 + [(0, 0, 70, False)] * 4),
+     [(0, 0, 60, False)] * JUDGED + [(0, 0, 60, True)] * (RISEN - JUDGED)
+     + [(0, 0, 70, False)] * (SPAN - RISEN)),
 ])
 def test_write_outcome_in_hold_cycles(kind, writes, field, trail):
     """G0 = 3,000 and P = 60. The write of cycle w (offset 0) is judged at
@@ -283,7 +296,7 @@ def test_write_outcome_in_hold_cycles(kind, writes, field, trail):
     bench = Bench(base_config(G={0: 3000}, P=60))
     core = bench.core
     record = []
-    for offset in range(9):
+    for offset in range(SPAN):
         out = bench.step(writes=writes if offset == 0 else ())
         value = core.cfg.P if field == "P" else core.cfg.G[1]
         record.append((len(out.refused), out.counters["write_refused"], value,
@@ -296,13 +309,13 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
     falls to 40 and G1 is written to 60, which needs the pool at or below 40
     and waits. The line drains class 1. If the pool first ends cycle f at 40,
     the rise check at the end of f + 4 sees it in the state at the start of
-    f + 1, so hold cycle 1 is f + 5 and G1 applies at the end of f + 9,
+    f + 1, so hold cycle 1 is f + 6 and G1 applies at the end of f + 10,
     where the pool cells of class 1 move back into its reserve. A write of P
-    presented in hold cycle 3, f + 7, waits in the write buffer: cycle
-    f + 13 is decided, the next hold runs from f + 14, and P falls at the
-    end of its cycle 2, f + 15. A probe arrival of class 7 shows the hold
-    cycles, and outside them it drops in every other cycle, when it is
-    picked, until the pool frees."""
+    presented in hold cycle 3, f + 8, waits in the write buffer: cycles
+    f + 14 and f + 15 are decided, the next hold runs from f + 16, and P
+    falls at the end of its cycle 2, f + 17. A probe arrival of class 7
+    shows the hold cycles, and outside them it drops in every other cycle,
+    when it is picked, until the pool frees."""
     bench = Bench(base_config(G={0: 2972}, P=100))
     bench.line_ready = False
     core = bench.core
@@ -316,31 +329,32 @@ def test_pending_rise_holds_by_itself_and_a_write_waits_for_the_next_hold():
 
     bench.line_ready = True
     probe = {}
-    fitted = written = None
-    while written is None or bench.cycle <= written + 15:
+    fitted = first = second = None
+    while second is None or bench.cycle <= second[-1] + 1:
         if not bench.queues[3]:
             bench.send(3, 31, 7)
         writes = []
-        if fitted is not None and bench.cycle == fitted + 4 + RISE_CHECK_LAG:
+        if first is not None and bench.cycle == first[2]:
             writes = [write("P", 30)]
-            written = bench.cycle
+            second = hold_span(first[-1] + 1)
         out = bench.step(writes=writes)
         probe[out.cycle] = out.decisions[3].region
         if fitted is None and core.pool <= 40:
             fitted = out.cycle
-        risen = fitted is not None and out.cycle >= fitted + 6 + RISE_CHECK_LAG
+            first = hold_span(fitted + 1 + RISE_CHECK_LAG)
+        risen = first is not None and out.cycle >= first[HOLD_RISE_CYCLE - 1]
         assert core.cfg.G[1] == (60 if risen else 0), f"cycle {out.cycle}"
-        assert core.cfg.P == (30 if written and out.cycle >= written + 8 else 40)
-        if fitted is not None and out.cycle == fitted + 6 + RISE_CHECK_LAG:
+        fallen = second is not None and out.cycle >= second[HOLD_WRITE_CYCLE - 1]
+        assert core.cfg.P == (30 if fallen else 40), f"cycle {out.cycle}"
+        if first is not None and out.cycle == first[HOLD_RISE_CYCLE - 1]:
             assert core.p[1] == 0 and 0 < core.g[1] <= 40
         assert bench.cycle < 5000
-    lag = RISE_CHECK_LAG - 2
-    regions = [probe[cycle] for cycle in range(fitted - 2, fitted + 22 + lag)]
-    assert set(regions[:6 + lag]) == {"drop", "wait"}
-    assert regions[6 + lag:14 + lag] == ["hold"] * HOLD_CYCLES
-    assert regions[14 + lag] != "hold"
-    assert regions[15 + lag:23 + lag] == ["hold"] * HOLD_CYCLES
-    assert regions[23 + lag] != "hold"
+    assert set(probe[cycle] for cycle in range(fitted - 2, first[0])) == {"drop", "wait"}
+    assert [probe[cycle] for cycle in first] == ["hold"] * HOLD_CYCLES
+    assert "hold" not in [probe[cycle] for cycle in range(first[-1] + 1, second[0])]
+    assert second[0] - first[-1] - 1 == HOLD_DELAY
+    assert [probe[cycle] for cycle in second] == ["hold"] * HOLD_CYCLES
+    assert probe[second[-1] + 1] != "hold"
 
 
 @pytest.mark.parametrize("name, value, holds", [
@@ -356,10 +370,9 @@ def test_class_setting_change_alone_causes_hold(name, value, holds):
     """A write of a class setting that admission applies, alpha, the
     lossless flag or hyst, requests a hold by itself. Scheduling and timeout
     registers do not. A probe arrival presented alone in the cycle after
-    the write is held through hold cycles 1 to 8, then waits for one cycle
-    because the pick of hold cycle 8 is empty, and is decided two cycles
-    after the hold. Without a hold it is decided in the cycle after its
-    presentation."""
+    the write is picked there but not decided, is held through hold cycles 1
+    to 8, and is decided in the first cycle after the hold. Without a hold
+    it is decided in the cycle after its presentation."""
     bench = Bench(base_config(G={5: 20}))
     bench.line_ready = False
     bench.run(PLANES)
@@ -368,9 +381,9 @@ def test_class_setting_change_alone_causes_hold(name, value, holds):
     regions = []
     while not regions or regions[-1] in ("hold", "wait"):
         regions.append(bench.step().decisions[1].region)
-        assert len(regions) <= HOLD_CYCLES + 2
+        assert len(regions) <= HOLD_DELAY + HOLD_CYCLES
     if holds:
-        assert regions == ["hold"] * HOLD_CYCLES + ["wait", "reserve"]
+        assert regions == ["wait"] + ["hold"] * HOLD_CYCLES + ["reserve"]
     else:
         assert regions == ["wait", "reserve"]
 
@@ -390,17 +403,17 @@ def test_class_settings_reach_admission_in_hold_cycle_2():
 
     limits = [core.limit(3)]
     bench.step(writes=[("alpha_shift3", 1)])
-    for _ in range(HOLD_CYCLES):
+    for _ in range(SPAN - 1):
         bench.step()
         limits.append(core.limit(3))
-    assert limits == [90, 90] + [180] * 7
+    assert limits == [90] * JUDGED + [180] * (SPAN - JUDGED)
 
     bench.step(writes=[write("P", 10)])
-    bench.run(HOLD_CYCLES + 1)
+    bench.run(SPAN)
     assert core.margin(4) == 0 and not any(out.xoff for out in bench.outs)
     bench.step(writes=[("lossless4", 1)])
-    bits = [(bench.step().xoff >> 4) & 1 for _ in range(HOLD_CYCLES + 1)]
-    assert bits == [0] * 7 + [1, 1]
+    bits = [(bench.step().xoff >> 4) & 1 for _ in range(SPAN)]
+    assert bits == [0] * (SPAN - 2) + [1, 1]
 
 
 # REVIEW FINDING R12
@@ -417,7 +430,7 @@ def test_r12_fall_of_g_keeps_cells_counted():
     1,024 cells of class 7 into pool use, so the pool exceeds P. The rise
     needs 1,024 + max(2,008, pool) + 40 <= 3,072, that is a pool at or below
     2,008, so it waits pending while class 5 drains; once the pool first
-    ends cycle f at 2,008 it applies at the end of f + 8, and the few pool
+    ends cycle f at 2,008 it applies at the end of f + 10, and the few pool
     cells class 6 took before the fall move into its reserve. Class 6 drops
     from the fall until the rise and afterwards fills its 1,024 reserve
     cells. In every cycle
@@ -456,15 +469,15 @@ def test_r12_fall_of_g_keeps_cells_counted():
 
     run(20)
     fallen = run(1, writes=[write("G", 0, cls=7)]).cycle
-    run(1)
+    run(JUDGED - 1)
     pool_before = core.pool
     run(1)
     assert (core.cfg.G[7], core.g[7], core.p[7]) == (0, 0, 1024)
     assert core.pool == pool_before + 1024 > core.cfg.P
-    run(17)
+    run(20 - 1 - JUDGED)
 
     run(1, writes=[write("G", 1024, cls=6)])
-    run(2)
+    run(JUDGED)
     assert core.pending.get("G6") == 1024 and core.cfg.G[6] == 0
     fitted = applied = None
     while applied is None:
@@ -476,7 +489,7 @@ def test_r12_fall_of_g_keeps_cells_counted():
         else:
             assert core.pending.get("G6") == 1024
         assert bench.cycle < 20000
-    assert applied == fitted + 6 + RISE_CHECK_LAG
+    assert applied == hold_span(fitted + 1 + RISE_CHECK_LAG)[HOLD_RISE_CYCLE - 1]
     moved = core.g[6]
     assert core.p[6] == 0 and moved > 0
     waiting = [decision.region for cycle, _, item, decision in bench.decided
