@@ -1,8 +1,8 @@
 import pytest
 
 from fic_model.core import HOLD_CYCLES, RISE_CHECK_LAG
-from traffic import (MEMORY, PLANES, Bench, SpraySource, base_config, counter, write,
-                     xoff_bit)
+from traffic import (HOLD_DELAY, MEMORY, PLANES, Bench, SpraySource, base_config, counter,
+                     hold_span, write, xoff_bit)
 
 LOSSLESS = 4
 SPILLED = 6          # reserve cells moved into pool use by a fall of G6
@@ -15,12 +15,13 @@ HEADROOM_MARK = 38   # Headroom sizing
 FRAME = 24           # cycles from the fabric sending a cell to its presentation
 REACTION = 180       # pause latency and round trip, 2 us
 QUIET = 7            # cycles after a hold without a rise check request
+DECIDING_BETWEEN = QUIET + HOLD_DELAY  # the request cycle and the one after it decide too
 LEADS = range(48, 80)  # cycles of the flood before the fall of H5
 
 # An arrival waits at most three deciding cycles for the pointer. Holds last
 # eight cycles, a multiple of four, so the pointer moves on by one from one
 # deciding cycle to the next across a hold, and four deciding cycles span at
-# most one hold when the rise check leaves eight deciding cycles between two.
+# most one hold when the rise check leaves nine deciding cycles between two.
 DECIDED_WITHIN = 3 + HOLD_CYCLES
 
 
@@ -52,10 +53,10 @@ def spilled_bench(config):
 
 
 def settle(bench, writes):
-    """Present the writes and run past their hold; writes stay ten cycles apart."""
+    """Present the writes and run past their hold; writes stay eleven cycles apart."""
     bench.step(writes=writes)
-    bench.run(HOLD_CYCLES + 1)
-    assert not bench.core.hold
+    bench.run(HOLD_DELAY + HOLD_CYCLES)
+    assert not bench.core.hold and not bench.core.pre_hold
 
 
 def hold_starts(holds):
@@ -119,27 +120,28 @@ def trains():
 
 
 def test_r18_every_pending_rise_takes_a_hold(trains):
-    """The fall holds at once, and thirteen holds apply one rise each."""
+    """The fall holds two cycles after its write, and thirteen holds apply
+    one rise each."""
     for lead, record in trains.items():
         core = record["bench"].core
         starts = hold_starts(record["holds"])
-        assert starts[0] == record["fall"] + 1, f"lead {lead}"
+        assert starts[0] == record["fall"] + HOLD_DELAY, f"lead {lead}"
         assert len(starts) == len(RISES), f"lead {lead}: {len(starts)} holds"
         assert not core.pending
         for name, cls in RISES:
             assert getattr(core.cfg, name)[cls] == 1, f"lead {lead}: {name}{cls}"
 
 
-def test_r18_holds_leave_eight_deciding_cycles(trains):
+def test_r18_holds_leave_nine_deciding_cycles(trains):
     """Every hold after the one of the fall is started by the rise check.
-    Between two holds at least eight cycles are not hold cycles."""
+    Between two holds at least nine cycles are not hold cycles."""
     for lead, record in trains.items():
         holds = record["holds"]
         starts = hold_starts(holds)
         for before, after in zip(starts, starts[1:]):
             assert all(holds[cycle] for cycle in range(before, before + HOLD_CYCLES))
             between = [cycle for cycle in range(before + HOLD_CYCLES, after) if not holds[cycle]]
-            assert len(between) >= QUIET + 1, (
+            assert len(between) >= DECIDING_BETWEEN, (
                 f"lead {lead}: holds from {before} and {after}, {len(between)} cycles between")
 
 
@@ -179,16 +181,18 @@ def test_r18_lossless_headroom_within_mark(trains):
 
 # RISE CHECK AFTER A HOLD
 
-@pytest.mark.parametrize("freed", [-7, 2, 3, 4, 5, 6, 7, 9])
+@pytest.mark.parametrize("freed", [-8, 2, 3, 4, 5, 6, 7, 9])
 def test_rise_check_quiet_for_seven_cycles_after_hold(freed):
     """G1 and G2 rise by one cell and wait pending behind the spilled pool.
     H5 falls by one cell in cycle w, so G1 applies in hold cycle 5 of that
     hold and G2 needs one more cell. One pool cell of class 6 departs in
-    cycle e + freed, e = w + 8 the last hold cycle (freed = -7 is hold
-    cycle 1). The rise check at the end of e + n sees the start of
-    e + n - 3, where G2 fits from n = freed + 4 on. It asks for no hold
-    for n = 1 to 7 and asks in the first cycle after them in which G2
-    fits: n = max(freed + 4, 8)."""
+    cycle e + freed, e = w + 9 the last hold cycle, and leaves the pool at
+    the end of e + freed + 1 (freed = -8 departs in w + 1, the deciding
+    cycle before the hold, and is applied in hold cycle 1). The rise check
+    at the end of e + n sees the start of e + n - 3, where G2 fits from
+    n = freed + 5 on. It asks for no hold for n = 1 to 7 and asks in the
+    first cycle after them in which G2 fits, n = max(freed + 5, 8), so the
+    next hold starts at e + n + 2."""
     config = base_config(G={SPILLED: SPILLED_CELLS}, H={FILLER: MEMORY - SPILLED_CELLS})
     bench = spilled_bench(config)
     core = bench.core
@@ -198,7 +202,7 @@ def test_rise_check_quiet_for_seven_cycles_after_hold(freed):
     assert dict(core.pending) == {"G1": 1, "G2": 1}
 
     written = bench.cycle
-    last = written + HOLD_CYCLES
+    last = hold_span(written)[-1]
     departure = last + freed
     fall = [write("H", MEMORY - SPILLED_CELLS - 1, cls=FILLER)]
     holds = {}
@@ -209,13 +213,15 @@ def test_rise_check_quiet_for_seven_cycles_after_hold(freed):
         writes = fall if bench.cycle == written else ()
         out = bench.step(writes=writes, line_ready=bench.cycle == departure)
         if out.cycle == departure:
-            assert (out.departure.cls, core.pool) == (SPILLED, SPILLED_CELLS - 1)
+            assert (out.departure.cls, core.pool) == (SPILLED, SPILLED_CELLS)
+        if out.cycle == departure + 1:
+            assert core.pool == SPILLED_CELLS - 1
         if out.cycle == last:
             assert core.cfg.G[1] == 1 and dict(core.pending) == {"G2": 1}
-    assert hold_starts(holds)[0] == written + 1
+    assert hold_starts(holds)[0] == written + HOLD_DELAY
 
-    requested = [cycle - 1 - last for cycle in hold_starts(holds) if cycle > last]
-    seen = freed + 1 + RISE_CHECK_LAG
+    requested = [cycle - HOLD_DELAY - last for cycle in hold_starts(holds) if cycle > last]
+    seen = freed + 2 + RISE_CHECK_LAG
     asked = max(seen, QUIET + 1)
     assert requested == [asked]
     assert all(fits[last + n - RISE_CHECK_LAG] for n in range(max(seen, 1), asked + 1))
