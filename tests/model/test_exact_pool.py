@@ -2,8 +2,9 @@ import random
 
 import pytest
 
-from traffic import (CLASSES, PLANES, Bench, base_config, counter, exact_margin, probe_bench,
-                     write, xoff_bit)
+from fic_model.core import HOLD_CYCLES, HOLD_RISE_CYCLE
+from traffic import (CLASSES, PLANES, Bench, base_config, counter, exact_margin, hold_span,
+                     probe_bench, write, xoff_bit)
 
 SEEDS = range(24)
 RANDOM_CYCLES = 1500
@@ -200,22 +201,23 @@ def test_lossless_class_without_buffer_stays_in_xoff():
     assert decide_one(bench, 0, 0, 4)[0] == "headroom"
 
 
-# DEPARTURE IN THE CYCLE OF A DECISION
+# DEPARTURE NEXT TO A DECISION
 
 @pytest.mark.parametrize("shift, size, pool_cells, raised", [
     (-7, 258, 2, 129),
     (0, 10, 5, 2),
     (3, 9, 8, 9),
 ])
-@pytest.mark.parametrize("offset, region", [(0, "pool"), (-1, "drop")])
-def test_departure_of_same_class_in_the_decision_cycle(shift, size, pool_cells, raised,
-                                                       offset, region):
+@pytest.mark.parametrize("offset, region", [(1, "pool"), (0, "drop"), (-1, "drop")])
+def test_departure_of_same_class_next_to_the_decision_cycle(shift, size, pool_cells, raised,
+                                                            offset, region):
     """Lossy class 1 (no reserve) fills the pool to a margin of exactly 0.
-    One of its cells departs in cycle d, and the departure is applied
-    before the decision, so a cell of the class decided in d sees the
-    margin raised by 1 + 2^a or 1 + 2^-a and goes to the pool. A cell
-    decided in d - 1 sees 0 and is dropped. Each cell is presented and
-    picked in the cycle before its decision."""
+    One of its cells departs in cycle d and the departure is applied in
+    d + 1 before the decision, so a cell of the class decided in d + 1 sees
+    the margin raised by 1 + 2^a or 1 + 2^-a and goes to the pool. A cell
+    decided in d itself sees the counters without the departure, a margin
+    of 0, and is dropped, and so is one decided in d - 1. Each cell is
+    presented and picked in the cycle before its decision."""
     cfg = base_config(P=size, alpha_shift={1: shift})
 
     def prepared():
@@ -239,17 +241,17 @@ def test_departure_of_same_class_in_the_decision_cycle(shift, size, pool_cells, 
     plane = bench.cycle % PLANES
     assert bench.outs[-1].targets[plane] is not None
     bench.send(plane, 31, 1)
-    out = bench.step()
+    out = bench.step(line_ready=bench.cycle >= departed)
     assert out.decisions[plane].region == "wait" and bench.picks[-1] == plane
-    bench.line_ready = offset == 0
-    out = bench.step()
+    out = bench.step(line_ready=bench.cycle >= departed)
     assert out.cycle == departed + offset
     assert out.decisions[plane].region == region
     assert (out.departure is not None) == (offset == 0)
     seen = bench.core.seen[-1]
-    assert exact_margin(seen, 1) == (raised if offset == 0 else 0)
-    if offset == 0:
-        assert out.departure.cls == 1
+    assert exact_margin(seen, 1) == (raised if offset == 1 else 0)
+    if offset == 1:
+        assert bench.applied().cls == 1
+    if offset >= 0:
         assert bench.core.p[1] == pool_cells
 
 
@@ -295,8 +297,9 @@ def test_xoff_clear_with_scaled_hysteresis():
     one cell per departure, headroom first. XOFF clears when h = 0 and
     m[4] > hyst x 2^2 = 32: the headroom departure leaves 0, and each pool
     departure raises the margin by 1 + 4 = 5, so 5 to 30 hold XOFF and 35
-    clears it on the edge that ends the departure cycle. Without the 2^2
-    factor the margin of 10 would already clear it."""
+    clears it on the edge that ends the cycle after the departure, which
+    applies it. Without the 2^2 factor the margin of 10 would already clear
+    it."""
     bench = Bench(base_config(P=100, G={4: 8}, H={4: 40}, lossless={4: True},
                               alpha_shift={4: -2}, strict={4: True}))
     bench.line_ready = False
@@ -314,13 +317,16 @@ def test_xoff_clear_with_scaled_hysteresis():
     assert xoff_bit(bench.outs[-1], 4)
 
     trail = []
+    level = 1
     for _ in range(8):
         out = bench.step(line_ready=True)
         assert out.departure is not None and out.departure.cls == 4
-        trail.append((core.h[4], core.p[4], core.margin(4), xoff_bit(out, 4)))
+        assert xoff_bit(out, 4) == level
         bench.line_ready = False
-        for _ in range(9):
-            assert xoff_bit(bench.step(), 4) == trail[-1][3]
+        level = xoff_bit(bench.step(), 4)
+        trail.append((core.h[4], core.p[4], core.margin(4), level))
+        for _ in range(8):
+            assert xoff_bit(bench.step(), 4) == level
     assert trail == [(0, 15, 0, 1), (0, 14, 5, 1), (0, 13, 10, 1), (0, 12, 15, 1),
                      (0, 11, 20, 1), (0, 10, 25, 1), (0, 9, 30, 1), (0, 8, 35, 0)]
 
@@ -332,12 +338,12 @@ def test_first_cycle_after_a_hold_sees_the_exact_margin():
     4. In cycle w a ninth cell, picked in w - 1, is admitted and P is
     written to 26. The rise is pending at the end of hold cycle 2 and
     applies at the end of hold cycle 5, so the margin is 17 - 9 = 8. Four
-    cells presented from hold cycle 1 are held. The pick goes on through
-    the hold, and the pick of hold cycle 8 is plane 1, so from w + 9 they
-    are decided one a cycle in the order 1, 2, 3, 0 at margins 8, 6, 4
-    and 2, all into the pool. With P
-    still 20 the margin would have been 2 and only one would have been
-    admitted. A fifth cell is then dropped at a margin of 0."""
+    cells presented from w + 1 are picked from there, not decided in it,
+    and held in w + 2 to w + 9. The pick goes on through the hold, and the
+    pick of hold cycle 8 is plane 2, so from w + 10 they are decided one a
+    cycle in the order 2, 3, 0, 1 at margins 8, 6, 4 and 2, all into the
+    pool. With P still 20 the margin would have been 2 and only one would
+    have been admitted. A fifth cell is then dropped at a margin of 0."""
     bench = Bench(base_config(P=20))
     bench.line_ready = False
     fill(bench, [1] * 8)
@@ -353,11 +359,14 @@ def test_first_cycle_after_a_hold_sees_the_exact_margin():
     assert regions(out)[0] == "pool" and core.margin(1) == 2
     for plane in range(PLANES):
         bench.send(plane, 21 + plane, 1)
-    for _ in range(3):
+    held = hold_span(written)
+    assert regions(bench.step()) == ["wait"] * PLANES
+    for _ in range(HOLD_RISE_CYCLE - 2):
         assert regions(bench.step()) == ["hold"] * PLANES
     assert core.cfg.P == 20 and "P" in core.pending
-    for _ in range(5):
+    for _ in range(HOLD_CYCLES - HOLD_RISE_CYCLE + 2):
         assert regions(bench.step()) == ["hold"] * PLANES
+    assert bench.cycle == held[-1] + 1
     assert core.cfg.P == 26 and core.margin(1) == 8
 
     found = []
@@ -366,7 +375,9 @@ def test_first_cycle_after_a_hold_sees_the_exact_margin():
         out = bench.step()
         found.append((out.cycle - written, [p for p, r in enumerate(regions(out)) if r == "pool"],
                       margin))
-    assert found == [(9, [1], 8), (10, [2], 6), (11, [3], 4), (12, [0], 2)]
+    after = held[-1] + 1 - written
+    assert found == [(after, [2], 8), (after + 1, [3], 6), (after + 2, [0], 4),
+                     (after + 3, [1], 2)]
     region, margin, _ = decide_one(bench, 1, 25, 1)
     assert (region, margin) == ("drop", 0)
     assert (core.p[1], core.pool) == (13, 13)

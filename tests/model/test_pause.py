@@ -1,7 +1,8 @@
 import pytest
 
-from traffic import (Bench, PLANES, base_config, context, counter, drops_by_class, learn,
-                     write, xoff_bit)
+from fic_model.core import HOLD_CYCLES, HOLD_RISE_CYCLE
+from traffic import (HOLD_DELAY, Bench, PLANES, base_config, context, counter, drops_by_class,
+                     hold_span, learn, write, xoff_bit)
 
 
 def fill(bench, cls, count, sources=range(32), check=None):
@@ -69,27 +70,31 @@ def test_headroom_in_use_holds_xoff():
     """XOFF holds while h > 0 even after a rise of P puts the pool limit far
     above p. The rise to 100 fits the sum at once, so it becomes pending at
     the end of hold cycle 2 and applies at the end of hold cycle 5. Headroom
-    use stays headroom use, and XOFF clears in the cycle the last headroom
-    cell departs."""
+    use stays headroom use, and XOFF clears in the cycle that applies the
+    departure of the last headroom cell, the cycle after it departs."""
     bench = Bench(base_config(H={2: 10}, lossless={2: True}, P=20))
     bench.line_ready = False
     fill(bench, 2, 12)
     assert (bench.core.p[2], bench.core.h[2]) == (10, 2)
 
     bench.step(writes=[write("P", 100)])
-    bench.run(4)
+    bench.run(HOLD_DELAY + HOLD_RISE_CYCLE - 2)
     assert bench.core.limit(2) == 10 and "P" in bench.core.pending
     bench.step()
     assert bench.core.limit(2) == 90 and not bench.core.pending
-    bench.run(4)
+    bench.run(HOLD_CYCLES - HOLD_RISE_CYCLE + 1)
     assert (bench.core.p[2], bench.core.h[2]) == (10, 2)
     assert xoff_bit(bench.outs[-1], 2)
 
     wait_released(bench, 12)
     bench.line_ready = True
-    out = bench.run_until(lambda out: out.departure is not None, 100)
+    bench.run_until(lambda out: out.departure is not None, 100)
+    assert bench.core.h[2] == 2 and xoff_bit(bench.outs[-1], 2)
+    out = bench.step()
     assert bench.core.h[2] == 1 and xoff_bit(out, 2)
-    out = bench.run_until(lambda out: out.departure is not None, 100)
+    bench.run_until(lambda out: out.departure is not None, 100)
+    assert bench.core.h[2] == 1 and xoff_bit(bench.outs[-1], 2)
+    out = bench.step()
     assert bench.core.h[2] == 0
     assert not xoff_bit(out, 2)
 
@@ -333,9 +338,9 @@ def test_r13_fourth_arrival_of_another_class_sets_xoff(count, xoff):
 
 def test_hold_delays_occupancy_set_to_hold_cycle_8():
     """Lossless class 4 holds 5 pool cells of P = 20, a margin of 10. P is
-    written to 10 in cycle w and falls at the end of w + 2, leaving a
-    margin of 5 - 5 = 0. The occupancy terms are not evaluated in hold
-    cycles 1 to 7, so XOFF rises at the end of hold cycle 8."""
+    written to 10 in cycle w and falls at the end of hold cycle 2, w + 3,
+    leaving a margin of 5 - 5 = 0. The occupancy terms are not evaluated in
+    hold cycles 1 to 7, so XOFF rises at the end of hold cycle 8, w + 9."""
     bench = Bench(base_config(H={4: 40}, lossless={4: True}, P=20))
     bench.line_ready = False
     fill(bench, 4, 5)
@@ -343,12 +348,14 @@ def test_hold_delays_occupancy_set_to_hold_cycle_8():
     assert bench.core.margin(4) == 10
 
     written = bench.step(writes=[write("P", 10)]).cycle
+    held = [cycle - written for cycle in hold_span(written)]
     trail = []
-    for _ in range(9):
+    for _ in range(HOLD_DELAY + HOLD_CYCLES):
         out = bench.step()
         trail.append((out.cycle - written, bench.core.margin(4), xoff_bit(out, 4)))
-    assert trail == ([(1, 10, 0)] + [(k, 0, 0) for k in range(2, 8)]
-                     + [(8, 0, 1), (9, 0, 1)])
+    assert trail == ([(k, 10, 0) for k in range(1, held[1])]
+                     + [(k, 0, 0) for k in held[1:-1]]
+                     + [(held[-1], 0, 1), (held[-1] + 1, 0, 1)])
 
 
 def headroom_over_a_large_margin():
@@ -369,26 +376,32 @@ def headroom_over_a_large_margin():
 
 def test_hold_delays_clear_by_departure_to_hold_cycle_8():
     """The line opens in cycle d and the headroom cell departs at once.
-    Without a write XOFF clears in d. With a write presented in d - 1 the
-    departure of d, hold cycle 1, still applies, but XOFF keeps its level
-    until the end of hold cycle 8, d + 7."""
+    Without a write XOFF clears in d + 1, the cycle that applies the
+    departure. With a write presented in d - 1, d still departs and its
+    departure is applied in hold cycle 1, d + 1, but XOFF keeps its level
+    until the end of hold cycle 8, d + 8. The reserve cell departs in the
+    first cycle after the hold."""
     twin = headroom_over_a_large_margin()
     twin.step()
     out = twin.step(line_ready=True)
     assert out.departure is not None
+    assert twin.core.h[4] == 1 and xoff_bit(out, 4)
+    out = twin.step()
     assert twin.core.h[4] == 0 and not xoff_bit(out, 4)
 
     bench = headroom_over_a_large_margin()
-    bench.step(writes=[write("H", 40, cls=4)])
+    written = bench.step(writes=[write("H", 40, cls=4)]).cycle
     departed = bench.cycle
+    held = [cycle - departed for cycle in hold_span(written)]
     bench.line_ready = True
     trail = []
-    for _ in range(9):
+    for _ in range(HOLD_DELAY + HOLD_CYCLES):
         out = bench.step()
-        trail.append((out.cycle - departed, out.departure is not None, xoff_bit(out, 4)))
-    assert bench.core.h[4] == 0
-    assert trail == ([(0, True, 1)] + [(k, False, 1) for k in range(1, 7)]
-                     + [(7, False, 0), (8, False, 0)])
+        trail.append((out.cycle - departed, out.departure is not None, bench.core.h[4],
+                       xoff_bit(out, 4)))
+    assert held[0] == 1
+    assert trail == ([(0, True, 1, 1)] + [(k, False, 0, 1) for k in held[:-1]]
+                     + [(held[-1], False, 0, 0), (held[-1] + 1, True, 0, 0)])
 
 
 def window_term_case(write_at=None):
@@ -416,8 +429,11 @@ def window_term_case(write_at=None):
 def test_window_term_sets_xoff_in_a_hold():
     """A cell 86 past the expected number of a lossless context is decided
     in cycle a and its window term sets XOFF some cycles later, in cycle x.
-    With a write presented in x - 3, cycle x is hold cycle 3, and the window
-    term still sets XOFF in x while the occupancy terms stand still."""
+    With a write presented in x - 4, cycle x is hold cycle 3, and the window
+    term still sets XOFF in x while the occupancy terms stand still. A probe
+    presented from x - 3 is picked there and held in x - 2 to x."""
     decided, rise, _ = window_term_case()
-    assert rise - decided > 4
-    assert window_term_case(write_at=rise - 3) == (decided, rise, ["hold"] * 3)
+    assert rise - decided > 5
+    write_at = rise - HOLD_DELAY - 2
+    assert hold_span(write_at)[2] == rise
+    assert window_term_case(write_at=write_at) == (decided, rise, ["wait"] + ["hold"] * 3)
