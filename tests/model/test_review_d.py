@@ -139,8 +139,9 @@ def test_reserve_clause_boundary(reserve, hyst, clear_at):
         seen.add(g)
         assert xoff_bit(out, LOSSLESS) == (g > clear_at), f"cycle {out.cycle}, g = {g}"
 
+    # the first drain cycle still shows a full reserve, its departure applies in the next
     drain(bench, LOSSLESS, draining)
-    assert seen == set(range(reserve))
+    assert seen == set(range(reserve + 1))
 
 
 # REVIEW FINDING D6

@@ -4,8 +4,8 @@ import random
 import pytest
 
 from fic_model.core import HOLD_CYCLES
-from traffic import (CLASSES, PLANES, Bench, base_config, counter, expected_decisions, learn,
-                     pick_order, probe_bench, write)
+from traffic import (CLASSES, PLANES, Bench, base_config, counter, expected_decisions,
+                     hold_span, learn, pick_order, probe_bench, write)
 
 SEEDS = range(16)
 RANDOM_CYCLES = 2000
@@ -117,14 +117,15 @@ def test_decided_within_four_cycles_of_presentation(seed):
 # ADMISSION HOLD
 
 def test_hold_gives_hold_to_every_presented_arrival():
-    """P is written in cycle t, so t + 1 to t + 8 are hold cycles. The
-    arrival on plane 2, presented and picked in t - 1, is decided in t.
-    Arrivals on all four planes from t + 1 get "hold" in every hold cycle,
-    count no wait and change no counter. The pick goes on through the hold,
-    skipping the plane in flight, so with every plane presenting it is
-    plane (cycle mod 4) in t + 1 and the pick of t + 7, plane 0, leaves
-    plane 1 for t + 8. From t + 9 the planes are decided one a cycle in the
-    order 1, 2, 3, 0."""
+    """P is written in cycle t, so t + 1 still decides and t + 2 to t + 9
+    are hold cycles. The arrival on plane 2, presented and picked in t - 1,
+    is decided in t. Arrivals on all four planes from t + 1 are not decided
+    there, since nothing was picked for it, and get "hold" in every hold
+    cycle, count no wait and change no counter. The pick goes on through
+    the hold, skipping the plane in flight, so with every plane presenting
+    it is plane (cycle mod 4) from t + 1 on, and the pick of hold cycle 8,
+    plane 2, is decided first. From t + 10 the planes are decided one a
+    cycle in the order 2, 3, 0, 1."""
     bench = Bench(base_config(G={3: 20}, P=50))
     bench.line_ready = False
     bench.run(PLANES)
@@ -139,19 +140,23 @@ def test_hold_gives_hold_to_every_presented_arrival():
 
     for plane in range(PLANES):
         bench.send(plane, plane, 3)
+    out = bench.step()
+    assert regions(out) == ["wait"] * PLANES and bench.picks[-1] == 2
+    held = hold_span(written)
     for offset in range(1, HOLD_CYCLES + 1):
         out = bench.step()
+        assert out.cycle == held[offset - 1]
         assert regions(out) == ["hold"] * PLANES, f"hold cycle {offset}"
         assert bench.core.g[3] == 1
     assert counter(out.counters, "wait") == 0
     assert bench.core.cfg.P == 60
-    assert bench.picks[-HOLD_CYCLES:] == [2, 3, 0, 1, 2, 3, 0, 1]
+    assert bench.picks[-HOLD_CYCLES - 1:] == [2, 3, 0, 1, 2, 3, 0, 1, 2]
 
     first = bench.cycle
-    assert first == written + HOLD_CYCLES + 1
+    assert first == held[-1] + 1
     bench.run_until(lambda out: bench.pending_arrivals() == 0, 10)
     decided = [(cycle - first, plane) for cycle, plane, _, _ in bench.decided if cycle >= first]
-    assert decided == [(0, 1), (1, 2), (2, 3), (3, 0)]
+    assert decided == [(0, 2), (1, 3), (2, 0), (3, 1)]
     assert bench.core.g[3] == 1 + PLANES
 
 
@@ -166,9 +171,9 @@ def test_r11_consecutive_departures_at_one_cell(pool, headroom, before, taken):
     cells presented together in one cycle are decided in consecutive
     cycles, the first into the last reserve cell and the second into the
     pool (P = 1) or headroom (P = 0), and both are discarded and depart in
-    consecutive cycles d and d + 1. The region of d + 1 is judged with the
-    departure of d applied, so the one pool or headroom cell is taken once
-    and no counter goes below zero."""
+    consecutive cycles d and d + 1, applied in d + 1 and d + 2. The region
+    of d + 1 is judged with the departure of d applied, so the one pool or
+    headroom cell is taken once and no counter goes below zero."""
     bench = Bench(base_config(G={3: 3}, H={3: headroom}, lossless={3: True}, P=pool))
     bench.line_ready = False
     learn(bench, 1, 3, 1000)
@@ -182,9 +187,10 @@ def test_r11_consecutive_departures_at_one_cell(pool, headroom, before, taken):
     states = []
     while len(states) < 2:
         out = bench.step()
-        if out.departure is not None:
-            assert (out.departure.kind, out.departure.cls) == ("discard", 3)
-            states.append((out.cycle, (core.g[3], core.p[3], core.h[3])))
+        made = bench.applied()
+        if made is not None:
+            assert (made.kind, made.cls) == ("discard", 3)
+            states.append((out.cycle - 1, (core.g[3], core.p[3], core.h[3])))
         assert min(core.g[3], core.p[3], core.h[3]) >= 0
         assert bench.cycle < start + 100
     late = [decision.region for cycle, _, item, decision in bench.decided if cycle >= start]
