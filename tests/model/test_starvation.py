@@ -3,25 +3,28 @@ import random
 import pytest
 
 from fic_model.core import HOLD_CYCLES
-from test_hold_train import FILLER, SPILLED, SPILLED_CELLS, hold_starts, spilled_bench
-from traffic import MEMORY, PLANES, base_config, counter, field_name, write
+from test_hold_train import (DECIDING_BETWEEN, FILLER, SPILLED, SPILLED_CELLS, hold_starts,
+                             spilled_bench)
+from traffic import HOLD_DELAY, MEMORY, PLANES, base_config, counter, field_name, write
 
-STARVATION_BOUND = 22    # Order of decisions, from first presentation to decision
+STARVATION_BOUND = 23    # Order of decisions, from first presentation to decision
 WRITE_SPACING = 72       # one burst word at the fastest SCK
 GATHER = 11              # cycles to gather a cell, the least spacing of one plane
 SEEDS = range(12)
+RISE_PERIOD = HOLD_CYCLES + DECIDING_BETWEEN  # hold starts of a train of rise-check holds
+BUFFERED_GAP = HOLD_CYCLES + HOLD_DELAY       # hold starts around a buffered write
 
 
 # WORST CASE BUILT BY HAND
 
 def worst_case(phase):
     """Six one-cell rises of G wait pending behind the spilled pool. H5
-    falls in cycle w, so every rise fits: the hold of the fall applies one
-    and the rise check starts a hold every 16 cycles for the rest, from
-    w + 17 to w + 81. A write presented in hold cycle 2 of the last, w + 82,
-    waits in the write buffer and starts the next hold after one deciding
-    cycle, in w + 90. Four arrivals are presented together in w + 80, the
-    last deciding cycle before the pair of holds."""
+    falls in cycle w, so every rise fits: the hold of the fall, from w + 2,
+    applies one and the rise check starts a hold every 17 cycles for the
+    rest, from w + 19 to w + 87. A write presented in hold cycle 2 of the
+    last, w + 88, waits in the write buffer and starts the next hold after
+    two deciding cycles, in w + 97. Four arrivals are presented together in
+    w + 86, the last deciding cycle before the pair of holds."""
     rises = [("G", cls) for cls in (0, 2, 3, 4, 5, 7)]
     filler = MEMORY - SPILLED_CELLS - 100
     bench = spilled_bench(base_config(G={1: 100, SPILLED: SPILLED_CELLS}, H={FILLER: filler}))
@@ -34,12 +37,13 @@ def worst_case(phase):
 
     bench.spacing = GATHER
     written = bench.cycle
+    last = written + HOLD_DELAY + (len(rises) - 1) * RISE_PERIOD
     writes = {written: write("H", filler - len(rises), cls=FILLER),
-              written + 82: write("H", filler - len(rises) - 1, cls=FILLER)}
+              last + 1: write("H", filler - len(rises) - 1, cls=FILLER)}
     holds = {}
     while bench.cycle < written + 130:
         holds[bench.cycle] = core.hold
-        if bench.cycle == written + 80:
+        if bench.cycle == last - 1:
             for plane in range(PLANES):
                 bench.send(plane, plane, 1)
         bench.step(writes=[writes[bench.cycle]] if bench.cycle in writes else ())
@@ -48,21 +52,24 @@ def worst_case(phase):
 
 
 @pytest.mark.parametrize("phase", range(PLANES))
-def test_worst_case_of_two_holds_one_cycle_apart(phase):
+def test_worst_case_of_two_holds_two_cycles_apart(phase):
     """With every plane presenting, the pick skips only the plane in
     flight, so it is plane (cycle mod 4) in every cycle of the holds. The
-    pick of w + 88 is the plane at the pointer of w + 80, which is decided
-    in the one deciding cycle w + 89, and the other three are decided in
-    w + 98 to w + 100 in plane order. The last waits 20 cycles, within the
-    bound."""
+    pick of w + 94 is the plane at the pointer of w + 86, which is decided
+    in the first of the two deciding cycles, w + 95, the next plane in
+    w + 96, and the other two are decided in w + 105 and w + 106 in plane
+    order. The last waits 20 cycles, within the bound."""
     bench, written, holds = worst_case(phase)
-    assert [start - written for start in hold_starts(holds)] == [1, 17, 33, 49, 65, 81, 90]
-    presented = written + 80
+    starts = [start - written for start in hold_starts(holds)]
+    assert starts == [2, 19, 36, 53, 70, 87, 97]
+    assert starts[1:-1] == [HOLD_DELAY + k * RISE_PERIOD for k in range(1, 6)]
+    assert starts[-1] - starts[-2] == BUFFERED_GAP
+    presented = written + starts[-2] - 1
     first = presented % PLANES
     decided = [(cycle - written, plane, cycle - start)
                for cycle, plane, start, held, waits in bench.waits if cycle > presented]
-    assert decided == [(89, first, 9)] + [(98 + k, (first + 1 + k) % PLANES, 18 + k)
-                                           for k in range(3)]
+    assert decided == ([(95 + k, (first + k) % PLANES, 9 + k) for k in range(2)]
+                       + [(105 + k, (first + 2 + k) % PLANES, 19 + k) for k in range(2)])
     assert max(delay for _, _, delay in decided) <= STARVATION_BOUND
     assert counter(bench.outs[-1].counters, "wait") == 0
 
@@ -80,10 +87,10 @@ def train(seed):
     gather time after its last decision, with the line closed so the spilled
     pool stays. Thirteen one-cell rises are written 72 cycles apart and wait
     pending. H5 then falls by the spilled 60 cells, so every rise fits and
-    the rise check holds every 16 cycles while rises are left. Twelve more
+    the rise check holds every 17 cycles while rises are left. Twelve more
     rises of G0 follow, each 72 cycles or more after the write before and
     presented inside a hold where one is under way, so it waits in the write
-    buffer and holds again after one deciding cycle."""
+    buffer and holds again after two deciding cycles."""
     rng = random.Random(seed)
     filler = MEMORY - 4 * RESERVE - 100 - 40 - SPILLED_CELLS
     config = base_config(G={**{cls: RESERVE for cls in range(4)}, 4: 100, SPILLED: SPILLED_CELLS},
@@ -129,8 +136,8 @@ def trains():
 
 def test_train_is_as_dense_as_the_rules_allow(trains):
     """Writes are at least 72 cycles apart. After the fall the rise check
-    starts a hold 16 cycles after the one before, and buffered writes
-    start holds one deciding cycle after the one before. Every hold lasts
+    starts a hold 17 cycles after the one before, and buffered writes
+    start holds two deciding cycles after the one before. Every hold lasts
     eight cycles."""
     for seed, record in trains.items():
         holds, written = record["holds"], record["written"]
@@ -139,13 +146,13 @@ def test_train_is_as_dense_as_the_rules_allow(trains):
         for start in starts:
             assert [holds[start + k] for k in range(HOLD_CYCLES)] == list(range(1, 9))
         gaps = [b - a for a, b in zip(starts, starts[1:]) if a > record["fall"]]
-        assert min(gaps) == HOLD_CYCLES + 1, f"seed {seed}: {gaps}"
-        assert gaps.count(HOLD_CYCLES + 1) >= 2, f"seed {seed}: {gaps}"
-        assert gaps.count(2 * HOLD_CYCLES) >= 8, f"seed {seed}: {gaps}"
+        assert min(gaps) == BUFFERED_GAP, f"seed {seed}: {gaps}"
+        assert gaps.count(BUFFERED_GAP) >= 2, f"seed {seed}: {gaps}"
+        assert gaps.count(RISE_PERIOD) >= 8, f"seed {seed}: {gaps}"
 
 
 def test_every_arrival_decided_within_the_starvation_bound(trains, record_property):
-    """Every arrival on every plane is decided within 22 cycles of its
+    """Every arrival on every plane is decided within 23 cycles of its
     first presentation. No arrival waits for a target here, so no cycles
     are left out of the count. The worst delay seen is reported."""
     worst = {}
