@@ -80,10 +80,13 @@ def test_dropped_arrival_keeps_target():
 def test_full_memory_wait_and_freed_pointer_timing():
     """Class 0 owns the whole memory as reserve. Once every pointer is used,
     an arrival that would be admitted waits without touching a counter. The
-    pointer freed by a departure in cycle t is pushed at the end of t + 1 and
-    taken as plane 0's target at the end of t + 2, so the waiting arrival is
-    admitted with it in the first cycle after t + 2 that decides plane 0:
-    t + 3 if plane 0 is picked in t + 2, else t + 4."""
+    departure of cycle t leaves the counters at the end of t + 1, so a
+    decision of plane 0 in t still sees the full reserve and drops, and from
+    t + 1 on a decision waits. The pointer freed by the departure is pushed
+    at the end of t + 1 and taken as plane 0's target at the end of t + 2,
+    so the waiting arrival is admitted with it in the first cycle after
+    t + 2 that decides plane 0: t + 3 if plane 0 is picked in t + 2, else
+    t + 4."""
     bench = Bench(base_config(G={0: MEMORY}))
     bench.line_ready = False
 
@@ -113,12 +116,15 @@ def test_full_memory_wait_and_freed_pointer_timing():
     assert regions.count("drop") >= 3
     departed = out.cycle
     freed = out.departure.pointer
-    assert bench.core.g[0] == MEMORY - 1
+    assert bench.core.g[0] == MEMORY
+    assert out.decisions[0].region == ("drop" if bench.picks[-2] == 0 else "wait")
 
-    # from t on, every cycle that decides plane 0 before its admission counts a wait
+    # from t + 1 on, every cycle that decides plane 0 before its admission counts a wait
     waits = [counter(out.counters, "wait")]
     target_waits = 0
     for offset in (1, 2):
+        if not bench.queues[0]:
+            bench.send(0, 31, 0)
         out = bench.step()
         assert out.departure is None
         assert out.decisions[0].region == "wait", f"cycle t + {offset}"
@@ -129,8 +135,8 @@ def test_full_memory_wait_and_freed_pointer_timing():
         decided = bench.picks[len(bench.picks) - 4 + offset] == 0
         moved = waits[offset] - (waits[offset - 1] if offset else
                                   counter(bench.outs[departed - 1].counters, "wait"))
-        assert moved == decided, f"cycle t + {offset}"
-        target_waits += decided
+        assert moved == (decided and offset > 0), f"cycle t + {offset}"
+        target_waits += moved
     assert target_waits >= 1
     admitted = departed + 3 if bench.picks[-1] == 0 else departed + 4
     out = bench.decide(0)
