@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/../.."
 PYTHON=${PYTHON:-python3}
 CASES=${CASES:-tests/cases/trace}
-PLANTED="mismatch at cycle 609, field rel:"
+PLANTED="mismatch at cycle 610, field rel:"
 status=0
 
 for file in model/run_trace.py $CASES/small.trace $CASES/small.result $CASES/small_bad.result; do
