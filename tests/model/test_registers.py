@@ -204,11 +204,11 @@ def test_register_write_rules():
 def test_fall_of_p_applies_in_hold():
     """A write presented in cycle w is judged at the end of hold cycle 2,
     w + 3. The arrival picked in w - 1 is decided in w with the old P. One
-    presented alone on plane 1 from w + 1, the deciding cycle before the
-    hold, is picked there and waits through the hold. A plane presenting
-    alone is picked every other cycle, because the pick skips the plane in
-    flight, so it is picked in hold cycle 8, w + 9, and decided in w + 10
-    with the new P, whose margin for class 3 is 40 - 40 = 0."""
+    presented alone on plane 1 from hold cycle 1, w + 2, waits through the
+    hold. A plane presenting alone is picked every other cycle, because the
+    pick skips the plane in flight, so the pick of hold cycle 8 is empty,
+    w + 10 decides nothing and the arrival is decided in w + 11 with the
+    new P, whose margin for class 3 is 40 - 40 = 0."""
     bench = Bench(base_config(alpha_shift={2: 3}, P=100))
     bench.line_ready = False
     fill(bench, [2] * 40)
@@ -220,19 +220,20 @@ def test_fall_of_p_applies_in_hold():
     write_cycle = out.cycle
     assert out.decisions[0].region == "pool"
     assert bench.core.pool == 41
+    bench.step()
     bench.send(1, 9, 3)
     regions = []
     held = hold_span(write_cycle)
-    for _ in range(SPAN):
+    for _ in range(HOLD_CYCLES + 2):
         out = bench.step()
         regions.append(out.decisions[1].region)
         if out.cycle == held[HOLD_WRITE_CYCLE - 2]:
             assert bench.core.cfg.P == 100
         if out.cycle == held[HOLD_WRITE_CYCLE - 1]:
             assert bench.core.cfg.P == 40 and bench.core.limit(3) == 0
-    assert out.cycle == held[-1] + 1
+    assert out.cycle == held[-1] + 2
     assert bench.picks[-4:] == [1, None, 1, None]
-    assert regions == ["wait"] + ["hold"] * HOLD_CYCLES + ["drop"]
+    assert regions == ["hold"] * HOLD_CYCLES + ["wait", "drop"]
 
 
 # ADMISSION HOLD
