@@ -225,11 +225,7 @@ def test_write_in_the_cycle_between_is_buffered_for_the_next_hold():
     assert holds[presented] == 0 and holds[presented - 1] == 0
     probes = {cycle for cycle, plane, _, _ in bench.decided if plane in (2, 3)}
     assert presented in probes and all(cycle in probes for cycle in between)
-    assert counter_refused(bench) == 0
-
-
-def counter_refused(bench):
-    return bench.outs[-1].counters["write_refused"]
+    assert bench.outs[-1].counters["write_refused"] == 0
 
 
 def test_departure_before_hold_cycle_1_is_the_last_applied():
