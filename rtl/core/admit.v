@@ -228,36 +228,45 @@ module admit (
     reg         last_pool, last_reserve, last_headroom;
     wire [3:0]  target_valid_early;
 
-    // The picked class's sign bits, and its next departure applied to them, for each outcome
-    // of this cycle's decision: none, a pool cell of another class, a pool cell of its own.
-    reg  [6:0]  picked_margin;
-    reg  [2:0]  picked_room, picked_headroom;
+    // Every plane's class sign bits, with the next departure applied, for each outcome of
+    // this cycle's decision: none, a pool cell of another class, a pool cell of its own. Each
+    // plane selects by its own registered class, so the pick only chooses among four.
+    reg  [6:0]  plane_margin;
+    reg  [2:0]  plane_room, plane_headroom;
     reg         departure_pool_own, departure_reserve, departure_headroom;
-    reg  [2:0]  pool_with_departure;
-    reg  [1:0]  room_with_departure, headroom_with_departure;
+    reg  [6:0]  plane_signs [0:3];          // pool none, other, own, room none, own, headroom none, own
+    reg  [6:0]  picked_signs;
+    reg  [3:0]  plane_lossless;
 
     always @* begin
-        picked_margin = 7'd0;
-        picked_room = 3'd0;
-        picked_headroom = 3'd0;
-        for (c = 0; c < 8; c = c + 1)
-            if (pick_next_class[c]) begin
-                picked_margin = picked_margin | margin_signs[7*c +: 7];
-                picked_room = picked_room | room_signs[3*c +: 3];
-                picked_headroom = picked_headroom | headroom_signs[3*c +: 3];
-            end
-        departure_pool_own = |(next_pool_own & pick_next_class);
-        departure_reserve = |(next_reserve & pick_next_class);
-        departure_headroom = |(next_headroom & pick_next_class);
+        for (k = 0; k < 4; k = k + 1) begin
+            plane_margin = 7'd0;
+            plane_room = 3'd0;
+            plane_headroom = 3'd0;
+            for (c = 0; c < 8; c = c + 1)
+                if (plane_class_bits[k][c]) begin
+                    plane_margin = plane_margin | margin_signs[7*c +: 7];
+                    plane_room = plane_room | room_signs[3*c +: 3];
+                    plane_headroom = plane_headroom | headroom_signs[3*c +: 3];
+                end
+            departure_pool_own = |(next_pool_own & plane_class_bits[k]);
+            departure_reserve = |(next_reserve & plane_class_bits[k]);
+            departure_headroom = |(next_headroom & plane_class_bits[k]);
+            plane_lossless[k] = |(lossless_applied & plane_class_bits[k]);
 
-        // same 0, up large 1, up both 2, up own 3, down large 4, down both 5, down own 6
-        pool_with_departure[0] = departure_pool_own ? picked_margin[2] : next_pool_any ? picked_margin[1] : picked_margin[0];
-        pool_with_departure[1] = departure_pool_own ? picked_margin[3] : next_pool_any ? picked_margin[0] : picked_margin[4];
-        pool_with_departure[2] = departure_pool_own ? picked_margin[0] : next_pool_any ? picked_margin[6] : picked_margin[5];
-        room_with_departure[0] = departure_reserve ? picked_room[1] : picked_room[0];
-        room_with_departure[1] = departure_reserve ? picked_room[0] : picked_room[2];
-        headroom_with_departure[0] = departure_headroom ? picked_headroom[1] : picked_headroom[0];
-        headroom_with_departure[1] = departure_headroom ? picked_headroom[0] : picked_headroom[2];
+            // same 0, up large 1, up both 2, up own 3, down large 4, down both 5, down own 6
+            plane_signs[k][0] = departure_pool_own ? plane_margin[2] : next_pool_any ? plane_margin[1] : plane_margin[0];
+            plane_signs[k][1] = departure_pool_own ? plane_margin[3] : next_pool_any ? plane_margin[0] : plane_margin[4];
+            plane_signs[k][2] = departure_pool_own ? plane_margin[0] : next_pool_any ? plane_margin[6] : plane_margin[5];
+            plane_signs[k][3] = departure_reserve ? plane_room[1] : plane_room[0];
+            plane_signs[k][4] = departure_reserve ? plane_room[0] : plane_room[2];
+            plane_signs[k][5] = departure_headroom ? plane_headroom[1] : plane_headroom[0];
+            plane_signs[k][6] = departure_headroom ? plane_headroom[0] : plane_headroom[2];
+        end
+        picked_signs = 7'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (pick_next[k])
+                picked_signs = picked_signs | plane_signs[k];
     end
 
     always @* begin
@@ -279,14 +288,14 @@ module admit (
         picked_source <= arrival_source[5*pick_next_plane +: 5];
         picked_seq <= arrival_seq[16*pick_next_plane +: 16];
         picked_target <= |(target_valid_early & pick_next);
-        picked_lossless <= |(lossless_applied & pick_next_class);
-        sign_pool_none <= pool_with_departure[0];
-        sign_pool_other <= pool_with_departure[1];
-        sign_pool_own <= pool_with_departure[2];
-        sign_room_none <= room_with_departure[0];
-        sign_room_own <= room_with_departure[1];
-        sign_headroom_none <= headroom_with_departure[0];
-        sign_headroom_own <= headroom_with_departure[1];
+        picked_lossless <= |(plane_lossless & pick_next);
+        sign_pool_none <= picked_signs[0];
+        sign_pool_other <= picked_signs[1];
+        sign_pool_own <= picked_signs[2];
+        sign_room_none <= picked_signs[3];
+        sign_room_own <= picked_signs[4];
+        sign_headroom_none <= picked_signs[5];
+        sign_headroom_own <= picked_signs[6];
         same_class <= |(same_as_picked & pick_next);
     end
 

@@ -200,16 +200,18 @@ module admit_config (
             else if (in_hold)
                 hold_count <= hold_count == 4'd8 ? 4'd0 : hold_count + 4'd1;
 
-            // a write while a hold runs waits for the next one
-            if (start) begin
+            // A write while a hold is requested or runs waits for the next one. Outside a hold
+            // a write or a buffered one always requests, so the write is taken without the
+            // rest of the request.
+            if (!in_hold && !pre_hold) begin
                 write_valid <= config_write || buffer_valid;
                 if (!config_write && buffer_valid)
                     buffer_valid <= 1'b0;
-            end else if ((in_hold || pre_hold) && config_write) begin
+            end else if (config_write) begin
                 buffer_valid <= 1'b1;
             end
         end
-        if (start) begin
+        if (!in_hold && !pre_hold && (config_write || buffer_valid)) begin
             write_field <= config_write ? config_field : buffer_field;
             write_value <= config_write ? config_value : buffer_value;
         end
@@ -253,14 +255,17 @@ module admit_config (
     wire [11:0] frozen_p_step = {12{depart_pool[write_class]}};
     wire [11:0] frozen_pool_step = {12{|depart_pool}};
 
-    always @* begin
-        if (write_field < 5'd8)
-            current_value = G[write_class];
-        else if (write_field < 5'd16)
-            current_value = H[write_class];
-        else
-            current_value = P;
-    end
+    // The constants change only in hold cycles 2 and 5, so the current value of the written
+    // field is taken in the cycle before the hold, a stage ahead of its sums.
+    always @(posedge clk)
+        if (pre_hold) begin
+            if (write_field < 5'd8)
+                current_value <= G[write_class];
+            else if (write_field < 5'd16)
+                current_value <= H[write_class];
+            else
+                current_value <= P;
+        end
 
     // The write value and field stay fixed through the hold, so the refusal and the
     // excess of a falling G are formed in hold cycle 1 for the decisions of hold cycle 2.
