@@ -492,8 +492,9 @@ cycle *t*, from the counters at the start of *t* with the departure applied in
 *t*: headroom if ``h[c] >= 1``, else the pool if ``p[c] >= 1``, else the
 reserve. The arrivals of cycle *t* are not seen, and since arrivals only add,
 no counter ever goes below zero (review finding R11). A departure frees its
-pointer as before (see Bank choice), so only the counters lag by a cycle. A cell admitted to headroom in the
-cycle before can therefore see a departure of its class leave the reserve,
+pointer as before (see Bank choice), so only the counters lag by a cycle. A
+cell admitted to headroom in the cycle in which its region is judged can
+therefore see a departure of its class leave the reserve,
 so ``h[c] > 0`` or ``p[c] > 0`` with ``g[c] < G[c]`` can last until the
 headroom or pool use has drained. Headroom use is never folded into pool use,
 so a later fall of the pool limit does not look like headroom being consumed
@@ -841,7 +842,7 @@ exists.
 An admission hold stops decisions for eight cycles. A cell presented just
 before two holds two cycles apart waits 23 cycles (see Order of decisions) and
 leaves the ``core`` side 36 cycles after its gather starts, 12 cycles behind
-the plane. Further holds then come at least eight deciding cycles apart, so a
+the plane. Further holds then come at least nine deciding cycles apart, so a
 cell meets at most one and waits at most 13 cycles, two cycles more than the
 plane's spacing allows. Rise-check holds can follow each other only while
 pending rises are left, at most 17 plus one for each write, and writes come at

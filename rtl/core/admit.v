@@ -34,7 +34,7 @@ module admit (
     output wire [53:0]      bank_address,       // bank b: [9b+8:9b]
 
     // reorder events
-    output reg  [3:0]       event_valid,
+    output wire [3:0]       event_valid,        // slot 0 only
     output wire [4*39-1:0]  event_data,         // {hole, plane, pointer, class, source, seq}
 
     // pause
@@ -588,6 +588,9 @@ module admit (
     // One event a cycle, always in slot 0. A drop replaces the pointer behind the register.
     // The pointer comes from the kept heads: the last decision used another bank, so the
     // picked plane's bank has no pop in this cycle and its head is the kept one.
+    // Slots 1 to 3 are tied off rather than registered, so they are no registers without
+    // a reset in the four-state listing.
+    reg         event_slot;
     reg         event_hole;
     reg  [1:0]  event_plane;
     reg  [11:0] event_pointer;
@@ -595,11 +598,11 @@ module admit (
 
     always @(posedge clk) begin
         if (rst) begin
-            event_valid <= 4'd0;
+            event_slot <= 1'b0;
             drop_valid <= 4'd0;
             drop_lossless <= 4'd0;
         end else begin
-            event_valid <= {3'd0, admit_any || drop_now};
+            event_slot <= admit_any || drop_now;
             drop_valid <= dropped;
             drop_lossless <= drop_now && picked_lossless ? picked : 4'd0;
         end
@@ -609,6 +612,7 @@ module admit (
         event_arrival <= {picked_class_index, picked_source, picked_seq};
     end
 
+    assign event_valid = {3'd0, event_slot};
     assign event_data = {117'd0, event_hole, event_plane, event_hole ? 12'hE00 : event_pointer, event_arrival};
 
 endmodule
