@@ -14,12 +14,14 @@ module admit (
     output reg  [7:0]       arrival_region,     // plane p: [2p+1:2p], 0 reserve 1 pool 2 headroom 3 drop
     output wire             admission_hold,     // no arrival is decided in this cycle
 
-    // departures: the one applied in this cycle, and the one the class queues register at its end
+    // departures: the one the class queues make in this cycle, and the one they register at its end
     input  wire             departure_valid,
     input  wire [2:0]       departure_class,
     input  wire [11:0]      departure_pointer,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire             departure_next_valid,
     input  wire [2:0]       departure_next_class,
+    // verilator lint_on UNUSEDSIGNAL
     output reg              departure_block,    // the class queues register no departure
 
     // targets
@@ -32,7 +34,7 @@ module admit (
     output wire [53:0]      bank_address,       // bank b: [9b+8:9b]
 
     // reorder events
-    output reg  [3:0]       event_valid,
+    output wire [3:0]       event_valid,        // slot 0 only
     output wire [4*39-1:0]  event_data,         // {hole, plane, pointer, class, source, seq}
 
     // pause
@@ -96,7 +98,7 @@ module admit (
 
     // CONFIGURATION AND COUNTERS
     wire [3:0]       hold_count;
-    wire             hold_start;
+    wire             hold_start, hold_in_two;
     wire             rebuild;
     wire [8*12-1:0]  reserve_size, headroom_size;
     wire [11:0]      pool_size;
@@ -126,6 +128,7 @@ module admit (
         .depart_pool(depart_pool_class),
         .hold_count(hold_count),
         .hold_start(hold_start),
+        .hold_in_two(hold_in_two),
         .rebuild(rebuild),
         .reserve_size(reserve_size),
         .headroom_size(headroom_size),
@@ -152,7 +155,7 @@ module admit (
     assign admission_hold = hold;
 
     always @(posedge clk)
-        departure_block <= !rst && hold_next;
+        departure_block <= !rst && hold_in_two;
 
     genvar field;
     generate
@@ -225,36 +228,45 @@ module admit (
     reg         last_pool, last_reserve, last_headroom;
     wire [3:0]  target_valid_early;
 
-    // The picked class's sign bits, and its next departure applied to them, for each outcome
-    // of this cycle's decision: none, a pool cell of another class, a pool cell of its own.
-    reg  [6:0]  picked_margin;
-    reg  [2:0]  picked_room, picked_headroom;
+    // Every plane's class sign bits, with the next departure applied, for each outcome of
+    // this cycle's decision: none, a pool cell of another class, a pool cell of its own. Each
+    // plane selects by its own registered class, so the pick only chooses among four.
+    reg  [6:0]  plane_margin;
+    reg  [2:0]  plane_room, plane_headroom;
     reg         departure_pool_own, departure_reserve, departure_headroom;
-    reg  [2:0]  pool_with_departure;
-    reg  [1:0]  room_with_departure, headroom_with_departure;
+    reg  [6:0]  plane_signs [0:3];          // pool none, other, own, room none, own, headroom none, own
+    reg  [6:0]  picked_signs;
+    reg  [3:0]  plane_lossless;
 
     always @* begin
-        picked_margin = 7'd0;
-        picked_room = 3'd0;
-        picked_headroom = 3'd0;
-        for (c = 0; c < 8; c = c + 1)
-            if (pick_next_class[c]) begin
-                picked_margin = picked_margin | margin_signs[7*c +: 7];
-                picked_room = picked_room | room_signs[3*c +: 3];
-                picked_headroom = picked_headroom | headroom_signs[3*c +: 3];
-            end
-        departure_pool_own = |(next_pool_own & pick_next_class);
-        departure_reserve = |(next_reserve & pick_next_class);
-        departure_headroom = |(next_headroom & pick_next_class);
+        for (k = 0; k < 4; k = k + 1) begin
+            plane_margin = 7'd0;
+            plane_room = 3'd0;
+            plane_headroom = 3'd0;
+            for (c = 0; c < 8; c = c + 1)
+                if (plane_class_bits[k][c]) begin
+                    plane_margin = plane_margin | margin_signs[7*c +: 7];
+                    plane_room = plane_room | room_signs[3*c +: 3];
+                    plane_headroom = plane_headroom | headroom_signs[3*c +: 3];
+                end
+            departure_pool_own = |(next_pool_own & plane_class_bits[k]);
+            departure_reserve = |(next_reserve & plane_class_bits[k]);
+            departure_headroom = |(next_headroom & plane_class_bits[k]);
+            plane_lossless[k] = |(lossless_applied & plane_class_bits[k]);
 
-        // same 0, up large 1, up both 2, up own 3, down large 4, down both 5, down own 6
-        pool_with_departure[0] = departure_pool_own ? picked_margin[2] : next_pool_any ? picked_margin[1] : picked_margin[0];
-        pool_with_departure[1] = departure_pool_own ? picked_margin[3] : next_pool_any ? picked_margin[0] : picked_margin[4];
-        pool_with_departure[2] = departure_pool_own ? picked_margin[0] : next_pool_any ? picked_margin[6] : picked_margin[5];
-        room_with_departure[0] = departure_reserve ? picked_room[1] : picked_room[0];
-        room_with_departure[1] = departure_reserve ? picked_room[0] : picked_room[2];
-        headroom_with_departure[0] = departure_headroom ? picked_headroom[1] : picked_headroom[0];
-        headroom_with_departure[1] = departure_headroom ? picked_headroom[0] : picked_headroom[2];
+            // same 0, up large 1, up both 2, up own 3, down large 4, down both 5, down own 6
+            plane_signs[k][0] = departure_pool_own ? plane_margin[2] : next_pool_any ? plane_margin[1] : plane_margin[0];
+            plane_signs[k][1] = departure_pool_own ? plane_margin[3] : next_pool_any ? plane_margin[0] : plane_margin[4];
+            plane_signs[k][2] = departure_pool_own ? plane_margin[0] : next_pool_any ? plane_margin[6] : plane_margin[5];
+            plane_signs[k][3] = departure_reserve ? plane_room[1] : plane_room[0];
+            plane_signs[k][4] = departure_reserve ? plane_room[0] : plane_room[2];
+            plane_signs[k][5] = departure_headroom ? plane_headroom[1] : plane_headroom[0];
+            plane_signs[k][6] = departure_headroom ? plane_headroom[0] : plane_headroom[2];
+        end
+        picked_signs = 7'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (pick_next[k])
+                picked_signs = picked_signs | plane_signs[k];
     end
 
     always @* begin
@@ -276,14 +288,14 @@ module admit (
         picked_source <= arrival_source[5*pick_next_plane +: 5];
         picked_seq <= arrival_seq[16*pick_next_plane +: 16];
         picked_target <= |(target_valid_early & pick_next);
-        picked_lossless <= |(lossless_applied & pick_next_class);
-        sign_pool_none <= pool_with_departure[0];
-        sign_pool_other <= pool_with_departure[1];
-        sign_pool_own <= pool_with_departure[2];
-        sign_room_none <= room_with_departure[0];
-        sign_room_own <= room_with_departure[1];
-        sign_headroom_none <= headroom_with_departure[0];
-        sign_headroom_own <= headroom_with_departure[1];
+        picked_lossless <= |(plane_lossless & pick_next);
+        sign_pool_none <= picked_signs[0];
+        sign_pool_other <= picked_signs[1];
+        sign_pool_own <= picked_signs[2];
+        sign_room_none <= picked_signs[3];
+        sign_room_own <= picked_signs[4];
+        sign_headroom_none <= picked_signs[5];
+        sign_headroom_own <= picked_signs[6];
         same_class <= |(same_as_picked & pick_next);
     end
 
@@ -335,22 +347,31 @@ module admit (
         end
 
     // DEPARTURE REGION
-    // The departure registered at the end of this cycle leaves headroom, pool or reserve by
-    // the counters at the start of this cycle less this cycle's departure.
-    wire        depart_valid = departure_valid;   // this cycle's departure, registered last cycle
-    wire [2:0]  depart_class = departure_class;
+    // Admission applies each departure a cycle after the class queues make it, so the next
+    // departure comes from their registers and this cycle's is a copy of it. The next one
+    // leaves headroom, pool or reserve by the counters at the start of this cycle less this
+    // cycle's departure.
+    reg         depart_valid;                 // this cycle's departure
+    reg  [2:0]  depart_class;
+    wire        next_valid = departure_valid;
+    wire [2:0]  next_class = departure_class;
     reg  [1:0]  depart_region;
+
+    always @(posedge clk) begin
+        depart_valid <= !rst && departure_valid;
+        depart_class <= departure_class;
+    end
     reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
     reg  [1:0]  next_region;
     reg         same_departure;
 
     always @* begin
-        same_departure = depart_valid && depart_class == departure_next_class;
-        if (same_departure && depart_region == HEADROOM ? headroom_two[departure_next_class] :
-                                                      headroom_one[departure_next_class])
+        same_departure = depart_valid && depart_class == next_class;
+        if (same_departure && depart_region == HEADROOM ? headroom_two[next_class] :
+                                                      headroom_one[next_class])
             next_region = HEADROOM;
-        else if (same_departure && depart_region == POOL ? pool_two[departure_next_class] :
-                                                       pool_one[departure_next_class])
+        else if (same_departure && depart_region == POOL ? pool_two[next_class] :
+                                                       pool_one[next_class])
             next_region = POOL;
         else
             next_region = RESERVE;
@@ -449,9 +470,9 @@ module admit (
             own_departure = depart_valid && depart_class == c[2:0];
             from_headroom = own_departure && depart_region == HEADROOM ? headroom_two[c] : headroom_one[c];
             from_pool = own_departure && depart_region == POOL ? pool_two[c] : pool_one[c];
-            next_headroom[c] = departure_next_valid && departure_next_class == c[2:0] && from_headroom;
-            next_pool_own[c] = departure_next_valid && departure_next_class == c[2:0] && !from_headroom && from_pool;
-            next_reserve[c] = departure_next_valid && departure_next_class == c[2:0] && !from_headroom && !from_pool;
+            next_headroom[c] = next_valid && next_class == c[2:0] && from_headroom;
+            next_pool_own[c] = next_valid && next_class == c[2:0] && !from_headroom && from_pool;
+            next_reserve[c] = next_valid && next_class == c[2:0] && !from_headroom && !from_pool;
         end
         next_pool_any = |next_pool_own;
     end
@@ -490,32 +511,31 @@ module admit (
     endgenerate
 
     // PAUSE
-    // Each class gives its set and clear terms for every outcome of this cycle's decision,
-    // and the decision selects beside the XOFF register.
+    // Each class gives its set and clear terms for every outcome of this cycle's decision.
+    // The next level is formed for each outcome ahead of the decision, which selects last,
+    // beside the XOFF register.
     reg  [7:0]  xoff_next;
-    reg  [2:0]  outcome;
-    reg  [4:0]  set_class, clear_class;
-    reg         set_now, clear_now;
+    reg  [4:0]  set_class, clear_class, level;   // none, other pool, own pool, own reserve, own headroom
+    reg         keep_level, admit_target;
 
     always @* begin
+        keep_level = hold && hold_count != 4'd8;
+        admit_target = decide && picked_target;
         for (c = 0; c < 8; c = c + 1) begin
-            if (pool_now && !picked_class[c])
-                outcome = 3'd1;
-            else if (pool_now)
-                outcome = 3'd2;
-            else if (reserve_now && picked_class[c])
-                outcome = 3'd3;
-            else if (headroom_now && picked_class[c])
-                outcome = 3'd4;
-            else
-                outcome = 3'd0;
             set_class = set_term[5*c +: 5];
             clear_class = clear_term[5*c +: 5];
-            set_now = set_class[outcome] || window_term[c];
-            clear_now = clear_class[outcome] && !window_term[c];
-            xoff_next[c] = lossless_applied[c] && (set_now || (xoff[c] && !clear_now));
-            if (hold && hold_count != 4'd8)
-                xoff_next[c] = xoff[c] || (window_term[c] && lossless_applied[c]);
+            for (k = 0; k < 5; k = k + 1)
+                level[k] = keep_level ? xoff[c] || (window_term[c] && lossless_applied[c]) :
+                           lossless_applied[c] && (set_class[k] || window_term[c] ||
+                                                   (xoff[c] && !(clear_class[k] && !window_term[c])));
+            if (admit_target && room_open)
+                xoff_next[c] = picked_class[c] ? level[3] : level[0];
+            else if (admit_target && pool_open)
+                xoff_next[c] = picked_class[c] ? level[2] : level[1];
+            else if (admit_target && headroom_open && picked_class[c])
+                xoff_next[c] = level[4];
+            else
+                xoff_next[c] = level[0];
         end
     end
 
@@ -568,6 +588,9 @@ module admit (
     // One event a cycle, always in slot 0. A drop replaces the pointer behind the register.
     // The pointer comes from the kept heads: the last decision used another bank, so the
     // picked plane's bank has no pop in this cycle and its head is the kept one.
+    // Slots 1 to 3 are tied off rather than registered, so they are no registers without
+    // a reset in the four-state listing.
+    reg         event_slot;
     reg         event_hole;
     reg  [1:0]  event_plane;
     reg  [11:0] event_pointer;
@@ -575,11 +598,11 @@ module admit (
 
     always @(posedge clk) begin
         if (rst) begin
-            event_valid <= 4'd0;
+            event_slot <= 1'b0;
             drop_valid <= 4'd0;
             drop_lossless <= 4'd0;
         end else begin
-            event_valid <= {3'd0, admit_any || drop_now};
+            event_slot <= admit_any || drop_now;
             drop_valid <= dropped;
             drop_lossless <= drop_now && picked_lossless ? picked : 4'd0;
         end
@@ -589,6 +612,7 @@ module admit (
         event_arrival <= {picked_class_index, picked_source, picked_seq};
     end
 
+    assign event_valid = {3'd0, event_slot};
     assign event_data = {117'd0, event_hole, event_plane, event_hole ? 12'hE00 : event_pointer, event_arrival};
 
 endmodule

@@ -23,6 +23,7 @@ module admit_config (
     // hold
     output reg  [3:0]       hold_count,          // hold cycle 1..8 of this cycle, 0 outside a hold
     output wire             hold_start,          // a hold begins with the next cycle
+    output wire             hold_in_two,         // the cycle after the next is a hold cycle
     output reg              rebuild,             // end of hold cycle 7: margins and rooms are reloaded
 
     // applied constants
@@ -162,42 +163,59 @@ module admit_config (
     // The rise check waits for eight deciding cycles after a hold, because one write can
     // release a pending rise in every hold that follows and admission needs cycles between.
     reg  [3:0]  quiet;
+    reg         quiet_done;                 // quiet at 7 or more
     reg  [16:0] fits, fits_registered;
-    wire request = config_write || buffer_valid || inputs_differ || (|(pending & fits_registered) && quiet >= 4'd7);
-    wire start = !in_hold && request;
-    assign hold_start = start;
+
+    // The keep holds the request to three short terms, so the hold start stays a few levels
+    // from its registers.
+    (* keep *) wire rise_request = |(pending & fits_registered) && quiet_done;
+    (* keep *) wire setting_request = inputs_differ;
+    wire request = config_write || buffer_valid || setting_request || rise_request;
+    // A request is registered for one cycle before its hold starts, and that cycle still
+    // decides. The class queues see the hold two cycles ahead, so the departure they make
+    // in the cycle before the hold is the last that admission applies, in hold cycle 1.
+    reg         pre_hold;
+    wire start = !in_hold && !pre_hold && request;
+    assign hold_start = pre_hold;
+    assign hold_in_two = start || pre_hold || (in_hold && hold_count <= 4'd6);
 
     always @(posedge clk) begin
         if (rst) begin
             hold_count <= 4'd0;
+            pre_hold <= 1'b0;
             buffer_valid <= 1'b0;
             write_valid <= 1'b0;
             quiet <= 4'd8;
+            quiet_done <= 1'b1;
         end else begin
             if (in_hold)
                 quiet <= 4'd0;
             else if (quiet != 4'd8)
                 quiet <= quiet + 4'd1;
+            quiet_done <= !in_hold && quiet >= 4'd6;
 
-            if (start)
+            pre_hold <= start;
+            if (pre_hold)
                 hold_count <= 4'd1;
             else if (in_hold)
                 hold_count <= hold_count == 4'd8 ? 4'd0 : hold_count + 4'd1;
 
-            // a write while a hold runs waits for the next one
-            if (start) begin
+            // A write while a hold is requested or runs waits for the next one. Outside a hold
+            // a write or a buffered one always requests, so the write is taken without the
+            // rest of the request.
+            if (!in_hold && !pre_hold) begin
                 write_valid <= config_write || buffer_valid;
                 if (!config_write && buffer_valid)
                     buffer_valid <= 1'b0;
-            end else if (in_hold && config_write) begin
+            end else if (config_write) begin
                 buffer_valid <= 1'b1;
             end
         end
-        if (start) begin
+        if (!in_hold && !pre_hold && (config_write || buffer_valid)) begin
             write_field <= config_write ? config_field : buffer_field;
             write_value <= config_write ? config_value : buffer_value;
         end
-        if (in_hold && config_write) begin
+        if ((in_hold || pre_hold) && config_write) begin
             buffer_field <= config_field;
             buffer_value <= config_value;
         end
@@ -237,14 +255,17 @@ module admit_config (
     wire [11:0] frozen_p_step = {12{depart_pool[write_class]}};
     wire [11:0] frozen_pool_step = {12{|depart_pool}};
 
-    always @* begin
-        if (write_field < 5'd8)
-            current_value = G[write_class];
-        else if (write_field < 5'd16)
-            current_value = H[write_class];
-        else
-            current_value = P;
-    end
+    // The constants change only in hold cycles 2 and 5, so the current value of the written
+    // field is taken in the cycle before the hold, a stage ahead of its sums.
+    always @(posedge clk)
+        if (pre_hold) begin
+            if (write_field < 5'd8)
+                current_value <= G[write_class];
+            else if (write_field < 5'd16)
+                current_value <= H[write_class];
+            else
+                current_value <= P;
+        end
 
     // The write value and field stay fixed through the hold, so the refusal and the
     // excess of a falling G are formed in hold cycle 1 for the decisions of hold cycle 2.
@@ -376,26 +397,44 @@ module admit_config (
     // hold cycle 3 and the pending bits do not change in between. The counters of the rising
     // class are picked at the end of hold cycle 4 and moved once:
     // g = min(G, g + p + h), p = max(0, g + p - G), h the rest.
-    reg  [2:0]  rising_class;
+    reg  [7:0]  rising_class;                    // one-hot
     reg  [11:0] rising_g, rising_p, rising_h, rising_value;
     reg  signed [13:0] rising_need;              // G - g
     reg  signed [13:0] rising_left;              // p - (G - g)
     reg  signed [13:0] rising_left_all;          // p + h - (G - g)
     reg  [11:0] rise_g, rise_p, rise_h, rise_pool;
+    reg         rising_seen;
+    reg  [11:0] rising_g_next, rising_p_next, rising_h_next, rising_value_next;
 
+    // One-hot, so the values of the rising class pass an AND-OR rather than a
+    // multiplexer behind the priority.
     always @* begin
-        rising_class = 3'd0;
-        for (k = 7; k >= 0; k = k - 1)
-            if (pending[k] && fits[k])
-                rising_class = k[2:0];
+        rising_class = 8'd0;
+        rising_seen = 1'b0;
+        for (k = 0; k < 8; k = k + 1)
+            if (!rising_seen && pending[k] && fits[k]) begin
+                rising_class[k] = 1'b1;
+                rising_seen = 1'b1;
+            end
+        rising_g_next = 12'd0;
+        rising_p_next = 12'd0;
+        rising_h_next = 12'd0;
+        rising_value_next = 12'd0;
+        for (k = 0; k < 8; k = k + 1)
+            if (rising_class[k]) begin
+                rising_g_next = rising_g_next | g_base[k];
+                rising_p_next = rising_p_next | p_base[k];
+                rising_h_next = rising_h_next | h_base[k];
+                rising_value_next = rising_value_next | pending_value[k];
+            end
     end
 
     always @(posedge clk) begin
         rise <= rise_next;
-        rising_g <= g_base[rising_class];
-        rising_p <= p_base[rising_class];
-        rising_h <= h_base[rising_class];
-        rising_value <= pending_value[{2'b0, rising_class}];
+        rising_g <= rising_g_next;
+        rising_p <= rising_p_next;
+        rising_h <= rising_h_next;
+        rising_value <= rising_value_next;
     end
 
     always @* begin
