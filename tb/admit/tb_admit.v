@@ -86,7 +86,7 @@ module tb_admit;
     localparam integer GATHER = 11;          // core cycles per cell of one plane, at least
     localparam integer WRITE_GAP = 72;       // core cycles between register writes, at least
     localparam integer DECIDE_CLEAR = 4;     // presentation to decision without holds and waits
-    localparam integer DECIDE_HELD = 22;     // the same with holds, target waits not counted
+    localparam integer DECIDE_HELD = 23;     // the same with holds, target waits not counted
 
     // SCOREBOARD
     reg        in_use [0:4095];        // pointer holds a counted cell
@@ -149,7 +149,9 @@ module tb_admit;
     integer    appeared_picked = 0;          // of those, picked in the cycle they appeared
     integer    writes_exact = 0;             // writes exactly WRITE_GAP after the one before
     integer    writes_in_hold = 0;
-    integer    holds_one_apart = 0;          // holds that start one deciding cycle after the last
+    integer    holds_close = 0;              // holds that start two deciding cycles after the last
+    integer    departed_last = -1;           // class of the last cycle's departure, applied in this one
+    reg        block_last = 1'b0;
     integer    hold_ended = -100;            // last hold cycle of the latest hold
 
     // DECISION RECORD
@@ -255,13 +257,14 @@ module tb_admit;
                 sum_h = sum_h + (H_of(c) > h_of(c) ? H_of(c) : h_of(c));
                 sum_pool = sum_pool + p_of(c);
                 sum_use = sum_use + g_of(c) + p_of(c) + h_of(c);
-                if (g_of(c) + p_of(c) + h_of(c) != stored_by_class[c]) fail("class use differs from the cells held");
+                if (g_of(c) + p_of(c) + h_of(c) != stored_by_class[c] + (departed_last == c))
+                    fail("class use differs from the cells held");
             end
             if (sum_pool != pool_total) fail("pool total differs from the sum of pool use");
             committed = sum_g + sum_h + (config_effective[12*16 +: 12] > pool_total ?
                                          config_effective[12*16 +: 12] : pool_total);
             if (committed > 3072) fail("committed sum above 3072");
-            if (sum_use != stored) fail("use differs from the cells held");
+            if (sum_use != stored + (departed_last >= 0)) fail("use differs from the cells held");
             banks_seen = 6'd0;
             for (pl = 0; pl < 4; pl = pl + 1)
                 if (target_valid[pl]) begin
@@ -271,7 +274,9 @@ module tb_admit;
                     else banks_seen[pointer[11:9]] = 1'b1;
                     if (in_use[pointer]) fail("target pointer already holds a cell");
                 end
-            if (departure_block !== admission_hold) fail("block differs from the hold of the cycle");
+            // the block of a cycle keeps the departure of the next, a hold cycle, from being made
+            if (block_last !== admission_hold) fail("block differs from the hold of the next cycle");
+            if (departure_valid && admission_hold) fail("departure made in a hold cycle");
         end
     endtask
 
@@ -356,7 +361,7 @@ module tb_admit;
             // another class's pool admission in the cycle before
             if (pool_class_last >= 0 && pool_class_last != decided_class) begin
                 other_pool_before[decided_region] = other_pool_before[decided_region] + 1;
-                if (scenario == 10 && !departure_valid && g_of(decided_class) >= G_of(decided_class)) begin
+                if (scenario == 10 && departed_last < 0 && g_of(decided_class) >= G_of(decided_class)) begin
                     margin_now = margin_of(decided_class);
                     if ((decided_region == 1) != (margin_now > 0))
                         fail("pool decision differs from the margin after the other class's admission");
@@ -378,8 +383,8 @@ module tb_admit;
                 if (decided_region == 0) fail("reserve admission with G at zero");
             end
 
-            // a departure of the same class applied first in the cycle
-            if (departure_valid && departure_class == decided_class) begin
+            // a departure of the same class, made in the cycle before, applied first in the cycle
+            if (departed_last == decided_class) begin
                 same_departure[decided_region] = same_departure[decided_region] + 1;
                 if ((decided_region == 0 && g_of(decided_class) >= G_of(decided_class)) ||
                     (decided_region == 2 && h_of(decided_class) >= H_of(decided_class)))
@@ -417,8 +422,8 @@ module tb_admit;
             end
             if (admission_hold && picked_now >= 0)
                 picks_in_hold = picks_in_hold + 1;
-            if (admission_hold && !hold_last && cycle - hold_ended == 2)
-                holds_one_apart = holds_one_apart + 1;
+            if (admission_hold && !hold_last && cycle - hold_ended == 3)
+                holds_close = holds_close + 1;
             if (!admission_hold && hold_last)
                 hold_ended = cycle - 1;
             if (config_write && admission_hold)
@@ -467,7 +472,7 @@ module tb_admit;
                     if (cycle - presented_at[pl] - waits_met[pl] >= DECIDE_HELD && !late_held[pl]) begin
                         late_held[pl] = 1'b1;
                         late_count = late_count + 1;
-                        fail("arrival not decided within 22 cycles");
+                        fail("arrival not decided within 23 cycles");
                     end
                 end
             end
@@ -498,12 +503,13 @@ module tb_admit;
     // 5: classes at alpha 2^-7 and 2^3 at their pool limits, G at zero
     // 6: P falls to zero under a used pool
     // 7: G falls to zero under reserve use and rises again
-    // 8: a departure of the picked class in every decision cycle
+    // 8: bursts of one class with a departure of that class made in every cycle of the
+    //    burst, so it is applied in the cycle that decides the next burst arrival
     // 9: a register write every WRITE_GAP cycles. With P at zero, a fall of G[0] under its
     //    reserve use leaves the pool above P, G[1] takes the rest of the memory, and six rises
     //    of G by one wait. The fall of G[1] lets them all fit, so a train of rise-check holds
-    //    follows, and the next write arrives in its fifth hold and starts a hold after one
-    //    deciding cycle. Each burst waits 0 to 9 cycles at random, so the writes fall beside
+    //    follows, and the next write arrives in its fifth hold and starts a hold after two
+    //    deciding cycles. Each burst waits 0 to 9 cycles at random, so the writes fall beside
     //    each of the four decisions.
     // 10: two classes with G at zero share a small pool, the one deciding after the other's
     //     pool admission in the cycle before
@@ -735,8 +741,9 @@ module tb_admit;
             departure_pointer = departure_next_pointer;
             departure_next_valid = 1'b0;
             wanted_class = -1;
-            // the departure registered now applies in the cycle that decides this cycle's pick
-            s = pick_of(priority_pointer, arrival_valid, picked_now);
+            // a departure of the burst's own class in every cycle of the burst, so each is
+            // applied in the cycle that decides a burst arrival
+            s = pick_of(priority_pointer, arrival_valid, -1);
             if (scenario >= 4 && departure_mode == 3 && s >= 0)
                 wanted_class = arrival_class[3*s +: 3];
             if (scenario >= 4)
@@ -971,7 +978,7 @@ module tb_admit;
                         require(writes_in_burst[s], "write in every cycle of a burst");
                     require(writes_exact, "writes at the least spacing");
                     require(writes_in_hold, "write arriving in a hold");
-                    require(holds_one_apart, "holds one cycle apart");
+                    require(holds_close, "holds two cycles apart");
                     require(picks_in_hold, "pick meeting a hold");
                 end
                 10: begin
@@ -1076,6 +1083,7 @@ module tb_admit;
             if (dump) dump_cycle;
             taken_last = arrival_taken;
             hold_last = admission_hold;
+            block_last = departure_block;
             for (pl = 0; pl < 4; pl = pl + 1)
                 class_shown[pl] = arrival_class[3*pl +: 3];
             @(posedge clk);
@@ -1094,6 +1102,7 @@ module tb_admit;
                     region_count[3] = region_count[3] + 1;
                 end
             end
+            departed_last = departure_valid ? departure_class : -1;
             if (departure_valid) begin
                 in_use[departure_pointer] = 1'b0;
                 leaving[departure_pointer] = 1'b0;
@@ -1129,9 +1138,9 @@ module tb_admit;
                  xoff_cycles, holds, refused_count, pending_cycles);
         $display("longest time to decision %0d cycles without holds and waits, %0d with holds (target waits not counted), %0d arrivals late, bursts of four %0d (%0d of one class)",
                  longest_clear, longest_held, late_count, bursts, bursts_one_class);
-        $display("picks meeting a hold %0d, decisions after a target wait %0d, arrivals shown ahead of the pick %0d (%0d picked at once), writes %0d cycles apart %0d, writes in a hold %0d, holds one cycle apart %0d",
+        $display("picks meeting a hold %0d, decisions after a target wait %0d, arrivals shown ahead of the pick %0d (%0d picked at once), writes %0d cycles apart %0d, writes in a hold %0d, holds two cycles apart %0d",
                  picks_in_hold, waited_decided, appeared_ahead, appeared_picked, WRITE_GAP, writes_exact,
-                 writes_in_hold, holds_one_apart);
+                 writes_in_hold, holds_close);
         report_directed;
         if (dump) $fclose(dump_file);
         if (errors == 0) $display("PASS tb_admit seed %0d", first_seed);
