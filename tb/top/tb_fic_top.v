@@ -1747,25 +1747,25 @@ module tb_fic_top;
     integer watch_reserved;
 
     // DEPARTURE PAIRS
-    // Departures of pair_class in consecutive cycles d and d + 1, with the
-    // counters of the class at the start of d, d + 1 and d + 2. A pair whose
-    // cycles also admit a cell of the class is not kept, because the counters
+    // Departures of pair_class made in consecutive cycles d and d + 1. The
+    // counters take them at the end of d + 1 and d + 2, so those of the class
+    // are kept at the start of d + 1, d + 2 and d + 3. A pair whose d + 1 or
+    // d + 2 also admits a cell of the class is not kept, because the counters
     // would then not show the regions taken.
     integer pair_class = -1;
     integer pairs = 0;
     integer pair_cycle = 0;
-    integer pair_use [0:8];                     // g, p, h at the start of d, d + 1, d + 2
+    integer pair_use [0:8];                     // g, p, h at the start of d + 1, d + 2, d + 3
     integer use_last [0:2];                     // g, p, h at the start of the cycle before
     integer departed_in = -2;
-    reg     pair_open = 1'b0;
-    reg     admitted_last = 1'b0;
+    integer pair_step = 0;                      // 1 in d + 2, 2 in d + 3
     reg     admitted_now;
     integer class_now;
 
     always @(posedge dut.core_clk) begin
         if (dut.core_rst !== 1'b0) begin
             core_cycle = 0;
-            pair_open = 1'b0;
+            pair_step = 0;
             departed_in = -2;
         end else begin
             // counters
@@ -1822,29 +1822,30 @@ module tb_fic_top;
                 for (q = 0; q < 4; q = q + 1)
                     if (dut.core.arrival_admitted[q] && dut.core.arrival_class[3 * q +: 3] == pair_class)
                         admitted_now = 1'b1;
-                if (pair_open) begin
+                if (pair_step == 2) begin
                     pair_use[6] = dut.core.use_reserve[12 * pair_class +: 12];
                     pair_use[7] = dut.core.use_pool[12 * pair_class +: 12];
                     pair_use[8] = dut.core.use_headroom[12 * pair_class +: 12];
-                    pair_open = 1'b0;
+                    pair_step = 0;
                     pairs = pairs + 1;
+                end else if (pair_step == 1) begin
+                    for (q = 0; q < 3; q = q + 1)
+                        pair_use[q] = use_last[q];
+                    pair_use[3] = dut.core.use_reserve[12 * pair_class +: 12];
+                    pair_use[4] = dut.core.use_pool[12 * pair_class +: 12];
+                    pair_use[5] = dut.core.use_headroom[12 * pair_class +: 12];
+                    pair_step = admitted_now ? 0 : 2;
                 end
                 if (dut.core.departure_valid && dut.core.departure_class == pair_class) begin
-                    if (departed_in == core_cycle - 1 && !admitted_last && !admitted_now) begin
+                    if (departed_in == core_cycle - 1 && !admitted_now && pair_step == 0) begin
                         pair_cycle = core_cycle - 1;
-                        for (q = 0; q < 3; q = q + 1)
-                            pair_use[q] = use_last[q];
-                        pair_use[3] = dut.core.use_reserve[12 * pair_class +: 12];
-                        pair_use[4] = dut.core.use_pool[12 * pair_class +: 12];
-                        pair_use[5] = dut.core.use_headroom[12 * pair_class +: 12];
-                        pair_open = 1'b1;
+                        pair_step = 1;
                     end
                     departed_in = core_cycle;
                 end
                 use_last[0] = dut.core.use_reserve[12 * pair_class +: 12];
                 use_last[1] = dut.core.use_pool[12 * pair_class +: 12];
                 use_last[2] = dut.core.use_headroom[12 * pair_class +: 12];
-                admitted_last = admitted_now;
             end
             core_cycle = core_cycle + 1;
         end
@@ -1876,9 +1877,10 @@ module tb_fic_top;
 
     // REGISTER WRITES AGAINST A FULL POOL
     // Arm the rise watch for a rise just written, read its pending bit while
-    // it waits, and check that it applies nine cycles after the counters
-    // first fit it: the rise check reads the state of three cycles back, and
-    // the rise applies at the end of cycle 5 of the hold it requests.
+    // it waits, and check that it applies ten cycles after the counters
+    // first fit it: the rise check reads the state of three cycles back, the
+    // hold starts two cycles after its request, and the rise applies at the
+    // end of hold cycle 5.
     integer pending_reads;
 
     task automatic wait_rise;
@@ -1903,7 +1905,7 @@ module tb_fic_top;
             check(pending_reads > 0, "no host read found the rise pending while it waited");
             $display("INFO %0s: G%0d = %0d first fits in cycle %0d and is in force from cycle %0d, %0d host reads found it pending",
                      test, field, rise_value, watch_fit, watch_applied, pending_reads);
-            check(watch_fit >= 0 && watch_applied - watch_fit == 9, "the rise did not apply nine cycles after it fits");
+            check(watch_fit >= 0 && watch_applied - watch_fit == 10, "the rise did not apply ten cycles after it fits");
             host.read_word(REG_G + field, value);
             check(!value[31] && value[11:0] == rise_value[11:0], "the rise does not read back in force");
             host.read_word(REG_CONFIG_PENDING, value);
