@@ -220,13 +220,15 @@ module admit (
     reg  [1:0]  picked_plane;
     reg  [4:0]  picked_source;
     reg  [15:0] picked_seq;
-    reg         picked_target;              // its plane holds a target in the decision cycle
+    wire        picked_target = |(target_valid & picked);   // its plane holds a target now
     reg         picked_lossless;
     reg         sign_pool_none, sign_pool_other, sign_pool_own;
     reg         sign_room_none, sign_room_own, sign_headroom_none, sign_headroom_own;
     reg         same_class;                 // picked class equals the last decided class
     reg         last_pool, last_reserve, last_headroom;
+    // verilator lint_off UNUSEDSIGNAL
     wire [3:0]  target_valid_early;
+    // verilator lint_on UNUSEDSIGNAL
 
     // Every plane's class sign bits, with the next departure applied, for each outcome of
     // this cycle's decision: none, a pool cell of another class, a pool cell of its own. Each
@@ -287,7 +289,6 @@ module admit (
         picked_class_index <= arrival_class[3*pick_next_plane +: 3];
         picked_source <= arrival_source[5*pick_next_plane +: 5];
         picked_seq <= arrival_seq[16*pick_next_plane +: 16];
-        picked_target <= |(target_valid_early & pick_next);
         picked_lossless <= |(plane_lossless & pick_next);
         sign_pool_none <= picked_signs[0];
         sign_pool_other <= picked_signs[1];
