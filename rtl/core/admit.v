@@ -16,12 +16,12 @@ module admit (
 
     // departures: the one the class queues make in this cycle, and the one they register at its end
     input  wire             departure_valid,
-    input  wire [2:0]       departure_class,
-    input  wire [11:0]      departure_pointer,
     // verilator lint_off UNUSEDSIGNAL
+    input  wire [2:0]       departure_class,    // the same as the copy kept here
+    // verilator lint_on UNUSEDSIGNAL
+    input  wire [11:0]      departure_pointer,
     input  wire             departure_next_valid,
     input  wire [2:0]       departure_next_class,
-    // verilator lint_on UNUSEDSIGNAL
     output reg              departure_block,    // the class queues register no departure
 
     // targets
@@ -220,15 +220,13 @@ module admit (
     reg  [1:0]  picked_plane;
     reg  [4:0]  picked_source;
     reg  [15:0] picked_seq;
-    wire        picked_target = |(target_valid & picked);   // its plane holds a target now
+    reg         picked_target;              // its plane holds a target in the decision cycle
     reg         picked_lossless;
     reg         sign_pool_none, sign_pool_other, sign_pool_own;
     reg         sign_room_none, sign_room_own, sign_headroom_none, sign_headroom_own;
     reg         same_class;                 // picked class equals the last decided class
     reg         last_pool, last_reserve, last_headroom;
-    // verilator lint_off UNUSEDSIGNAL
     wire [3:0]  target_valid_early;
-    // verilator lint_on UNUSEDSIGNAL
 
     // Every plane's class sign bits, with the next departure applied, for each outcome of
     // this cycle's decision: none, a pool cell of another class, a pool cell of its own. Each
@@ -289,6 +287,7 @@ module admit (
         picked_class_index <= arrival_class[3*pick_next_plane +: 3];
         picked_source <= arrival_source[5*pick_next_plane +: 5];
         picked_seq <= arrival_seq[16*pick_next_plane +: 16];
+        picked_target <= |(target_valid_early & pick_next);
         picked_lossless <= |(plane_lossless & pick_next);
         sign_pool_none <= picked_signs[0];
         sign_pool_other <= picked_signs[1];
@@ -352,15 +351,19 @@ module admit (
     // departure comes from their registers and this cycle's is a copy of it. The next one
     // leaves headroom, pool or reserve by the counters at the start of this cycle less this
     // cycle's departure.
+    // The class queues' departure registers lie beside the queues, so admission keeps its
+    // own copy of them, registered from the same inputs.
     reg         depart_valid;                 // this cycle's departure
     reg  [2:0]  depart_class;
-    wire        next_valid = departure_valid;
-    wire [2:0]  next_class = departure_class;
+    reg         next_valid;
+    reg  [2:0]  next_class;
     reg  [1:0]  depart_region;
 
     always @(posedge clk) begin
-        depart_valid <= !rst && departure_valid;
-        depart_class <= departure_class;
+        next_valid <= !rst && departure_next_valid;
+        next_class <= departure_next_class;
+        depart_valid <= !rst && next_valid;
+        depart_class <= next_class;
     end
     reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
     reg  [1:0]  next_region;
