@@ -30,7 +30,7 @@ ADMIT_TEST_CYCLES_9 := 4800
 ADMIT_TEST_ARGS_10 := +scenario=9
 ADMIT_TEST_CYCLES_10 := 4000
 ADMIT_SEEDS ?= 1 2 3
-ADMIT_FREQ ?= 120
+ADMIT_FREQ ?= 145
 
 .PHONY: admit-lint admit-test admit-selftest admit-ooc admit-targets-compare
 

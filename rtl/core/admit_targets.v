@@ -100,10 +100,12 @@ module admit_targets (
                 scan_bank = position[2:0];
             end
         end
+        // Some bank is free exactly when the scan finds one, and this form keeps the
+        // rotating search off the target bits.
         scanned = 4'd0;
         placed = 1'b0;
         for (i = 0; i < 4; i = i + 1)
-            if (found && !placed && !target_valid[i] && !received[i]) begin
+            if (|(~bank_held & bank_nonzero) && !placed && !target_valid[i] && !received[i]) begin
                 placed = 1'b1;
                 scanned[i] = 1'b1;
             end

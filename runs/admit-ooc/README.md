@@ -1,6 +1,66 @@
 # Admission unit, out-of-context timing
 
-The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_class.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 120` on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_class.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 145` (120 before the decision block) on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+
+## The decision block
+
+**Alone the unit reaches 96.9 to 103.0 MHz against 145 (1085859), from 85.8 to 92.5 on
+2ca562d, with 7,351 LUT4 and 4,970 flip-flops against 9,716 and 6,878. The target is
+missed, and the worst paths have left the decision loop.**
+
+The arrival decided in cycle t + 1 is now picked in cycle t, from the registered arrival
+valid bits, the pointer and the plane in flight, so the pick no longer waits for the
+decision of cycle t. At the pick the decision block registers the picked class's sign
+bits for each outcome of decision t, with the next departure applied. Decision t + 1 is
+then a select of those bits by the registered outcome of decision t, the region
+priority and the target bit, three LUT levels. Each class registers its values with
+the next departure applied and takes the decision as the last select, so the seven
+registered candidates of each value and the copies of the last decision are gone. The
+specification, the model, the model tests and the unit bench comparison changed with
+each step; the unit bench matched the model on all ten seeds at every commit below.
+
+All runs are at 145 MHz (`make admit-ooc ADMIT_FREQ=145`), HeAP, seeds 1 to 3 side by
+side, beside device runs on the same machine.
+
+| step | commit | LUT4 | CCU2C | FF | seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|
+| one decision a cycle, the pick inside the cycle (at 120 MHz) | 2ca562d | 9,716 | 2,608 | 6,878 | 85.82 / 87.69 / 92.50 |
+| pick a cycle ahead, sign bits registered in a decision block | 32962d7 | 9,259 | 2,608 | 6,788 | 89.82 / 87.14 / 83.72 |
+| class values updated within the cycle, rise-check fits registered, event pointer from the kept heads | 8db6085 | 7,185 | 2,608 | 4,956 | 89.52 / 85.24 / 88.06 |
+| next departure selects before the decision in each class | aeab79f | 7,077 | 2,608 | 4,956 | 88.60 / 80.10 / 91.93 |
+| next departure applied to the sign bits in the decision block | 46268aa | 7,082 | 2,608 | 4,956 | 91.01 / 86.23 / 91.22 |
+| departure applied a cycle after the queues make it, hold two cycles after its request | 84f87a1 | 7,001 | 2,608 | 4,958 | 95.37 / 94.84 / 99.93 |
+| XOFF formed for every outcome ahead of the decision, rising class one-hot | 5274422 | 7,114 | 2,608 | 4,958 | 94.66 / 98.63 / 89.73 |
+| each plane selects its class's bits, the pick chooses among four | 1085859 | 7,351 | 2,608 | 4,970 | 96.87 / 103.00 / 98.42 |
+| the picked plane's target read in the decision cycle (reverted) | 77cdbed | | | | 85.08 / 94.04 / 95.33 |
+
+### What the steps found
+
+- Until 46268aa the worst paths ran from the next departure, whose region and class
+  come from the class queues' scheduler in the same cycle, into every class's value
+  registers or into the sign bits: 8 to 10 LUT levels with 8 to 9 ns of routing. Only
+  applying the departure a cycle later, from the queues' registers, took it off; the
+  hold had to start a cycle after its request so that the last departure before it
+  still lands in hold cycle 1.
+- On 1085859 the worst paths are the target refill into the picked plane's target bit
+  (10.32 ns, ten wide-mux stages and the scan's carry), the committed sum of the rise
+  check through the one-hot rising class in hold cycle 4 (9.71 ns) and the registered
+  departure into the sign bits (10.16 ns, 10 LUT levels). Reading the target bit in the
+  decision cycle instead moved the worst path into the decision loop (11.75 ns to a
+  class margin) and was reverted.
+- The hold cycle 4 path remains in every run since 84f87a1. It cannot move to hold
+  cycle 5 without a longer hold, because the margins rebuilt in hold cycles 6 and 7 must
+  include the rise.
+
+### What failed or was not checked
+
+- 145 MHz is missed on every seed. Review finding R19 asks for 145 MHz alone or a
+  floorplan region that keeps the worst paths compact in the device; the device record
+  `runs/full-device-15` gives the second.
+- The runs shared the machine with device runs and helpers' jobs; placement spread
+  between seeds (80.1 to 103.0 MHz) is as large as most single steps.
+- The worst path's level count comes from `worst_path.py` on one path per seed; no
+  other endpoints were listed.
 
 ## The decision registered in the classes
 
