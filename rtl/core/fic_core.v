@@ -107,6 +107,15 @@ module fic_core #(
                 .lock_losses(lock_losses)
             );
 
+            // The FIFO's core side takes the core reset through a register of its own
+            // beside it, because the reset net would otherwise cross the die. It leaves
+            // reset a cycle after the rest of core, which presents nothing before.
+            reg fifo_reset;
+
+            (* keep *)
+            always @(posedge core_clk)
+                fifo_reset <= core_rst;
+
             plane_fifo fifo (
                 .wclk(rx_clk[plane]),
                 .wrst(rx_rst[plane]),
@@ -120,7 +129,7 @@ module fic_core #(
                 .wr_heartbeat(heartbeat),
                 .wr_status({lock_losses, reset_drops, full_drops, plane_errors, sync_errors, crc_errors}),
                 .clk(core_clk),
-                .rst(core_rst),
+                .rst(fifo_reset),
                 .cell_valid(cell_valid[plane]),
                 .cell_data(assembled),
                 .cell_taken(take_sent[plane]),
@@ -168,10 +177,17 @@ module fic_core #(
 
     wire [3:0] plane_status_up;
 
+    // The clock restarters take the register reset through a register beside them.
+    reg         restart_reset;
+
+    (* keep *)
+    always @(posedge core_clk)
+        restart_reset <= core_register_rst;
+
     plane_monitor monitor (
         .clk(core_clk),
         .rst(core_rst),
-        .restart_rst(core_register_rst),
+        .restart_rst(restart_reset),
         .rx_locked(plane_locked),
         .rx_heartbeat(plane_heartbeat),
         .rx_in_reset(plane_in_reset),
