@@ -113,3 +113,16 @@ for name in cell_names:
         decision_count += 1
 if decision_count < 40:
     raise RuntimeError(f"floorplan found {decision_count} decision block flip-flops, expected 40 or more")
+
+# The plane_up output registers beside their pins at the bottom right (R95, C116 to C119).
+# Left to the placer they lay up to 9 ns of routing away, and on one seed of the fifteenth
+# run the output passed its 11.11 ns bound.
+ctx.createRectangularRegion("plane_up", 104, 82, 125, 94)
+plane_up_count = 0
+for name in cell_names:
+    if ctx.cells[name].type == "TRELLIS_FF" and name.startswith("core.transmit.pause[") \
+            and ".transmitter.plane_up" in name:
+        ctx.constrainCellToRegion(name, "plane_up")
+        plane_up_count += 1
+if plane_up_count < 4:
+    raise RuntimeError(f"floorplan found {plane_up_count} plane_up registers, expected 4")

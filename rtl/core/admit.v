@@ -466,17 +466,31 @@ module admit (
 
     // NEXT DEPARTURE
     // Each class judges the region as if the next departure were its own, so the class of
-    // the departure only enables.
-    reg         own_departure, from_headroom, from_pool;
+    // the departure only enables. Both the class of the next departure and whether this
+    // cycle's departure of the class takes a second headroom or pool cell are registered
+    // a cycle ahead, so each test is a select of registered flags.
+    reg  [7:0]  next_own, second_headroom, second_pool;
+    reg         from_headroom, from_pool;
+
+    always @(posedge clk)
+        if (rst) begin
+            next_own <= 8'd0;
+            second_headroom <= 8'd0;
+            second_pool <= 8'd0;
+        end else
+            for (c = 0; c < 8; c = c + 1) begin
+                next_own[c] <= departure_next_valid && departure_next_class == c[2:0];
+                second_headroom[c] <= next_own[c] && next_region == HEADROOM;
+                second_pool[c] <= next_own[c] && next_region == POOL;
+            end
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
-            own_departure = depart_valid && depart_class == c[2:0];
-            from_headroom = own_departure && depart_region == HEADROOM ? headroom_two[c] : headroom_one[c];
-            from_pool = own_departure && depart_region == POOL ? pool_two[c] : pool_one[c];
-            next_headroom[c] = next_valid && next_class == c[2:0] && from_headroom;
-            next_pool_own[c] = next_valid && next_class == c[2:0] && !from_headroom && from_pool;
-            next_reserve[c] = next_valid && next_class == c[2:0] && !from_headroom && !from_pool;
+            from_headroom = second_headroom[c] ? headroom_two[c] : headroom_one[c];
+            from_pool = second_pool[c] ? pool_two[c] : pool_one[c];
+            next_headroom[c] = next_own[c] && from_headroom;
+            next_pool_own[c] = next_own[c] && !from_headroom && from_pool;
+            next_reserve[c] = next_own[c] && !from_headroom && !from_pool;
         end
         next_pool_any = |next_pool_own;
     end
