@@ -40,7 +40,7 @@ ADMIT_TEST_CYCLES_12 := 3000
 ADMIT_TEST_ARGS_13 := +scenario=12
 ADMIT_TEST_CYCLES_13 := 11000
 ADMIT_SEEDS ?= 1 2 3
-ADMIT_FREQ ?= 120
+ADMIT_FREQ ?= 145
 
 .PHONY: admit-lint admit-test admit-selftest admit-ooc admit-targets-compare
 

@@ -16,12 +16,12 @@ module admit (
 
     // departures: the one the class queues make in this cycle, and the one they register at its end
     input  wire             departure_valid,
-    input  wire [2:0]       departure_class,
-    input  wire [11:0]      departure_pointer,
     // verilator lint_off UNUSEDSIGNAL
+    input  wire [2:0]       departure_class,    // the same as the copy kept here
+    // verilator lint_on UNUSEDSIGNAL
+    input  wire [11:0]      departure_pointer,
     input  wire             departure_next_valid,
     input  wire [2:0]       departure_next_class,
-    // verilator lint_on UNUSEDSIGNAL
     output reg              departure_block,    // the class queues register no departure
 
     // targets
@@ -351,15 +351,19 @@ module admit (
     // departure comes from their registers and this cycle's is a copy of it. The next one
     // leaves headroom, pool or reserve by the counters at the start of this cycle less this
     // cycle's departure.
+    // The class queues' departure registers lie beside the queues, so admission keeps its
+    // own copy of them, registered from the same inputs.
     reg         depart_valid;                 // this cycle's departure
     reg  [2:0]  depart_class;
-    wire        next_valid = departure_valid;
-    wire [2:0]  next_class = departure_class;
+    reg         next_valid;
+    reg  [2:0]  next_class;
     reg  [1:0]  depart_region;
 
     always @(posedge clk) begin
-        depart_valid <= !rst && departure_valid;
-        depart_class <= departure_class;
+        next_valid <= !rst && departure_next_valid;
+        next_class <= departure_next_class;
+        depart_valid <= !rst && next_valid;
+        depart_class <= next_class;
     end
     reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
     reg  [1:0]  next_region;
@@ -462,17 +466,31 @@ module admit (
 
     // NEXT DEPARTURE
     // Each class judges the region as if the next departure were its own, so the class of
-    // the departure only enables.
-    reg         own_departure, from_headroom, from_pool;
+    // the departure only enables. Both the class of the next departure and whether this
+    // cycle's departure of the class takes a second headroom or pool cell are registered
+    // a cycle ahead, so each test is a select of registered flags.
+    reg  [7:0]  next_own, second_headroom, second_pool;
+    reg         from_headroom, from_pool;
+
+    always @(posedge clk)
+        if (rst) begin
+            next_own <= 8'd0;
+            second_headroom <= 8'd0;
+            second_pool <= 8'd0;
+        end else
+            for (c = 0; c < 8; c = c + 1) begin
+                next_own[c] <= departure_next_valid && departure_next_class == c[2:0];
+                second_headroom[c] <= next_own[c] && next_region == HEADROOM;
+                second_pool[c] <= next_own[c] && next_region == POOL;
+            end
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
-            own_departure = depart_valid && depart_class == c[2:0];
-            from_headroom = own_departure && depart_region == HEADROOM ? headroom_two[c] : headroom_one[c];
-            from_pool = own_departure && depart_region == POOL ? pool_two[c] : pool_one[c];
-            next_headroom[c] = next_valid && next_class == c[2:0] && from_headroom;
-            next_pool_own[c] = next_valid && next_class == c[2:0] && !from_headroom && from_pool;
-            next_reserve[c] = next_valid && next_class == c[2:0] && !from_headroom && !from_pool;
+            from_headroom = second_headroom[c] ? headroom_two[c] : headroom_one[c];
+            from_pool = second_pool[c] ? pool_two[c] : pool_one[c];
+            next_headroom[c] = next_own[c] && from_headroom;
+            next_pool_own[c] = next_own[c] && !from_headroom && from_pool;
+            next_reserve[c] = next_own[c] && !from_headroom && !from_pool;
         end
         next_pool_any = |next_pool_own;
     end
