@@ -16,7 +16,9 @@ loop of the plan, made after the first full-device runs. R16 is the charged
 pool test that replaced the exact one, with the faults that a review of its
 text found before it landed. R17 is the change to one decision a cycle that
 replaced it in turn, and R18 the fault that the review of that change showed
-by a failing case. The last column names the test or run that covers each row
+by a failing case. R19 comes from the review of the decision slot chosen a
+cycle ahead; R20 to R23 from the same review belong to the per-source
+fairness caps, which are not built, and are not in the table yet. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
 marked open and is also in the known issues of the README.
 
@@ -480,7 +482,8 @@ marked open and is also in the known issues of the README.
        R5 in *a* + 13, ten cycles after the last admitting edge, inside the
        thirteen budgeted), and stale text in the README and the model notes.
        It worked without a fault: starvation (every arrival decided within
-       three cycles outside holds, within 36 in a train of holds), target
+       three cycles outside holds, within 36 in a train of holds; since the
+       pick a cycle ahead four and 23, see R19), target
        waits (at most 8 cycles from presentation to decision near a full
        memory), the reorder issue wait (at most 5 cycles, so known issue 21
        no longer arises), the pause latency and the headroom mark with one
@@ -502,9 +505,31 @@ marked open and is also in the known issues of the README.
        to 76 cycles from the pins to their decision.
      - high
      - The rise check requests no hold in the first seven cycles after a
-       hold, so at least eight cycles decide arrivals between its holds. The
-       same train then gives a mark of 33 and no loss, with at most 28 cycles
-       from the pins to a decision. A bound on that time, asserted in the
-       testbench, is not yet stated.
-     - Model test ``tests/model/test_hold_train.py``; unit bench and
-       top-level smoke equal to the model with the check in RTL
+       hold, so at least eight cycles (nine since holds start two cycles
+       after their request) decide arrivals between its holds. The same
+       train then gives a mark of 33 and no loss, with at most 28 cycles from
+       the pins to a decision. The specification now states the starvation
+       bound (23 cycles from presentation to decision with a train of holds)
+       and derives ``C_rx`` from it (three cells a plane in a train of
+       holds), which asks for ``H >= 42`` against the default of 40 (listed).
+     - Model tests ``tests/model/test_hold_train.py`` and
+       ``test_starvation.py``; unit bench and top-level smoke equal to the
+       model with the check in RTL. The top-level assertions of the two
+       bounds are listed in the README where they are not yet in the suite
+   * - R19
+     - The reorder engine went from 121 MHz alone to about 80 MHz in the
+       device, and admission from 85.8 to 92.5 MHz to 66.3 to 67.8 MHz: the
+       device adds 3.1 to 4.3 ns to a unit's worst path. A unit at 130 MHz
+       alone would reach only 84 to 93 MHz in ``core``.
+     - high
+     - Each ``core`` unit is left at 145 MHz alone, or a floorplan region keeps
+       its worst paths compact and the device run shows them within 11.1 ns.
+       Admission picks the arrival a cycle ahead and decides in a block of its
+       own, with a region near the middle of the die; it applies each
+       departure a cycle after the class queues make it, and a hold starts two
+       cycles after its request (specification, Order of decisions, Accounting
+       and Register writes).
+     - Out of context at 145 MHz (``runs/admit-ooc``): admission 96.9 to
+       103.0 MHz on 1085859, missed; the other units in their records. Device
+       (``runs/full-device-15``): ``core`` 73.8 to 80.1 MHz with 184 to 342
+       endpoints missing, missed and listed in the known issues

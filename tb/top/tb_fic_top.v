@@ -1759,9 +1759,10 @@ module tb_fic_top;
 
     // REGISTER WRITES AGAINST A FULL POOL
     // Arm the rise watch for a rise just written, read its pending bit while
-    // it waits, and check that it applies eight cycles after the counters
-    // first fit it: the rise check reads the state of two cycles back, and
-    // the rise applies at the end of cycle 5 of the hold it requests.
+    // it waits, and check that it applies ten cycles after the counters
+    // first fit it: the rise check reads the state of three cycles back, the
+    // hold starts two cycles after its request, and the rise applies at the
+    // end of cycle 5 of that hold.
     integer pending_reads;
 
     task automatic wait_rise;
@@ -1786,7 +1787,7 @@ module tb_fic_top;
             check(pending_reads > 0, "no host read found the rise pending while it waited");
             $display("INFO %0s: G%0d = %0d first fits in cycle %0d and is in force from cycle %0d, %0d host reads found it pending",
                      test, field, rise_value, watch_fit, watch_applied, pending_reads);
-            check(watch_fit >= 0 && watch_applied - watch_fit == 8, "the rise did not apply eight cycles after it fits");
+            check(watch_fit >= 0 && watch_applied - watch_fit == 10, "the rise did not apply ten cycles after it fits");
             host.read_word(REG_G + field, value);
             check(!value[31] && value[11:0] == rise_value[11:0], "the rise does not read back in force");
             host.read_word(REG_CONFIG_PENDING, value);
