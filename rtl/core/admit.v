@@ -472,17 +472,19 @@ module admit (
     reg  [7:0]  next_own, second_headroom, second_pool;
     reg         from_headroom, from_pool;
 
-    always @(posedge clk)
+    always @(posedge clk) begin : next_flags
+        integer cc;
         if (rst) begin
             next_own <= 8'd0;
             second_headroom <= 8'd0;
             second_pool <= 8'd0;
         end else
-            for (c = 0; c < 8; c = c + 1) begin
-                next_own[c] <= departure_next_valid && departure_next_class == c[2:0];
-                second_headroom[c] <= next_own[c] && next_region == HEADROOM;
-                second_pool[c] <= next_own[c] && next_region == POOL;
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                next_own[cc] <= departure_next_valid && departure_next_class == cc[2:0];
+                second_headroom[cc] <= next_own[cc] && next_region == HEADROOM;
+                second_pool[cc] <= next_own[cc] && next_region == POOL;
             end
+    end
 
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
