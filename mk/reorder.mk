@@ -98,7 +98,7 @@ reorder-test-bad: $(REORDER_BAD:%=$(REORDER_BUILD)/bad-%.log)
 	@echo "reorder: $(words $(REORDER_BAD)) planted faults detected"
 
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
-REORDER_SEEDS := 1 2 3
+REORDER_SEEDS ?= 1 2 3
 
 $(eval $(call content_stamp,reorder/ooc-inputs,$(REORDER_RTL) tb/reorder/reorder_ooc.v))
 
@@ -111,20 +111,26 @@ $(REORDER_BUILD)/reorder_ooc.json: $(BUILD)/reorder/ooc-inputs.sha
 	yosys -q -p "read_verilog $(REORDER_RTL)" -p "synth_ecp5 -top reorder" \
 		-p "tee -o $(REORDER_BUILD)/stat-unit.txt stat"
 
-# core is held to 120 MHz, a third over 90 MHz
-$(REORDER_BUILD)/clocks.py:
+# Every core unit is held to 145 MHz alone, because the device has added 3.1
+# to 4.3 ns to the worst path of a unit alone. Each target routes into a
+# folder of its own, so a run at another target never reads these results.
+REORDER_FREQ ?= 145
+REORDER_ROUTE := $(REORDER_BUILD)/mhz-$(REORDER_FREQ)
+
+$(REORDER_ROUTE)/clocks.py:
 	@mkdir -p $(dir $@)
-	printf 'ctx.addClock("clk", 120)\n' > $@
+	printf 'ctx.addClock("clk", $(REORDER_FREQ))\n' > $@
 
 # nextpnr exits non-zero when a clock misses its target but still writes the
 # routed netlist; the summary below then fails the target with the figures.
-$(REORDER_BUILD)/pnr-%.json: $(REORDER_BUILD)/reorder_ooc.json $(REORDER_BUILD)/clocks.py
+$(REORDER_ROUTE)/pnr-%.json: $(REORDER_BUILD)/reorder_ooc.json $(REORDER_ROUTE)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $* \
-		--json $< --pre-pack $(REORDER_BUILD)/clocks.py --write $@ \
-		--report $(REORDER_BUILD)/report-$*.json -l $(REORDER_BUILD)/pnr-$*.log \
+		--json $< --pre-pack $(REORDER_ROUTE)/clocks.py --write $@ \
+		--report $(REORDER_ROUTE)/report-$*.json -l $(REORDER_ROUTE)/pnr-$*.log \
 		|| test -s $@
 
-# The summary fails below 120 MHz, so the placement is drawn first.
-reorder-ooc: $(REORDER_SEEDS:%=$(REORDER_BUILD)/pnr-%.json)
-	$(PYTHON) runs/reorder-ooc/draw_placement.py $(REORDER_BUILD)/pnr-1.json $(REORDER_BUILD)/placement.png
-	$(PYTHON) runs/reorder-ooc/summarize.py $(REORDER_BUILD) $(REORDER_SEEDS)
+# The summary fails below the target, so the placement is drawn first.
+reorder-ooc: $(REORDER_SEEDS:%=$(REORDER_ROUTE)/pnr-%.json)
+	$(PYTHON) runs/reorder-ooc/draw_placement.py $(REORDER_ROUTE)/pnr-1.json $(REORDER_ROUTE)/placement.png
+	$(PYTHON) runs/reorder-ooc/summarize.py --target $(REORDER_FREQ) --route $(REORDER_ROUTE) \
+		$(REORDER_BUILD) $(REORDER_SEEDS)
