@@ -44,14 +44,11 @@ module reorder (
     // step sees with the bitmap put back in at REC_BITMAP.
     localparam integer RECORD_BITS = 113;
     localparam integer REC_BITMAP = 18;
-    localparam integer REC_EXPECTED = 2;
     localparam integer REC_FRONT = 18;
     localparam integer REC_PENDING = 58;
     localparam integer REC_GAP_RUNNING = 59;
     localparam integer REC_GAP_SKIP = 60;
     localparam integer REC_STRAY_RUNNING = 69;
-    localparam integer REC_FLOOR_VALID = 86;
-    localparam integer REC_FLOOR = 87;
     localparam integer REC_HELD = 111;
     localparam [RECORD_BITS-1:0] CLEAN_RECORD = {{(RECORD_BITS-REC_FRONT-32){1'b0}}, 32'hFFFF_FFFF,
                                                  {REC_FRONT{1'b0}}};
@@ -400,52 +397,17 @@ module reorder (
     // from the R5 register, so the loop through a context is two stages long.
     // These tests read a copy of the R5 result that loads only when R4 holds
     // an event, which keeps it apart from r5_result and its other loads.
-    // The window position and the floor test of this event against that
-    // result were formed in R4 beside the step, for every record the step
-    // could leave, and are picked here by the step's registered outcome.
-    // Only the move test, the timers and the counts are made on the record
-    // itself, so the position, floor and move bits of derive_forward are
-    // not used.
     (* keep *) reg [3:0] forward_copy;  // r3_forward for each quarter of the record, to cut its fan-out
     reg  [REC_HELD-1:0]     r5_copy;
-    reg  [11:0]             r5_position_stay, r5_position_step, r5_position_jump, r5_position_jump_step;
-    reg                     r5_floor_kept, r5_floor_next, r5_floor_expected;
-    reg                     r5_jump, r5_stepped, r5_any_before, r5_learning_ended, r5_flush_end;
-    wire [11:0]             position_flush;
-    // verilator lint_off UNUSEDSIGNAL
-    wire [DERIVED_BITS-1:0] forward_timers;
-    // verilator lint_on UNUSEDSIGNAL
     wire [DERIVED_BITS-1:0] forward_derived;
-    wire                    forward_move;
 
     reorder_derive derive_forward (
         .record({r5_record[RECORD_BITS-1:REC_HELD], r5_copy}),
         .event_seq(r3_event[15:0]),
         .now(now_next),
         .gap_timeout(gap_timeout),
-        .derived(forward_timers)
+        .derived(forward_derived)
     );
-
-    // A flush leaves expected at zero, so its position needs no subtraction.
-    reorder_distance distance_flush (
-        .seq(r3_event[15:0]),
-        .expected(16'd0),
-        .flags(position_flush)
-    );
-
-    wire [11:0] forward_position = r5_flush_end ? position_flush :
-                                   r5_stepped ? (r5_jump ? r5_position_jump_step : r5_position_step) :
-                                   r5_jump ? r5_position_jump : r5_position_stay;
-    wire        forward_floor = r5_flush_end ? (r5_any_before ? r5_floor_next : r5_floor_expected) :
-                                !r5_learning_ended && r5_floor_kept;
-
-    reorder_move move_forward (
-        .position(forward_position[11:2]),
-        .fronts(r5_copy[REC_FRONT +: 32]),
-        .able(forward_move)
-    );
-
-    assign forward_derived = {forward_move, forward_timers[18:12], forward_floor, forward_position[10:0]};
 
     always @(posedge clk) begin
         if (rst)
@@ -595,7 +557,6 @@ module reorder (
     wire [RECORD_BITS+127:0] computed;
     wire        store, take, skip_passed, skip_excluded, skip_timeout, skip_flush;
     wire        discard, relearn, advance, push_step, push_stay, term_alive, term_step_any, term_stay_any;
-    wire        jump, any_before, learning_ended, flush_end;
     wire [5:0]  late_step, late_stay;
     wire [15:0] take_seq;
     wire [1:0]  reason;
@@ -631,44 +592,8 @@ module reorder (
         .push_stay(push_stay),
         .term_alive(term_alive),
         .term_step_any(term_step_any),
-        .term_stay_any(term_stay_any),
-        .jump(jump),
-        .any_before(any_before),
-        .learning_ended(learning_ended),
-        .flush_end(flush_end)
+        .term_stay_any(term_stay_any)
     );
-
-    // FORWARD TESTS
-    // The event now in R2 reads this event's record in R3 when both are of
-    // one context. Its window position and floor test are formed here for
-    // every expected number and floor that the step can leave, and the
-    // step's outcome, registered beside them, picks one in R3. The expected
-    // number after the step is zero after a flush, the event's own number
-    // or the old one, each plus one with a step. The floor changes only at
-    // the end of a flush.
-    wire [15:0] r4_expected = r4_record[REC_EXPECTED +: 16];
-    wire [15:0] r2_seq = r2_event[15:0];
-    wire [11:0] position_stay, position_step, position_jump, position_jump_step;
-    wire        floor_kept, floor_next, floor_expected;
-
-    reorder_distance distance_stay (.seq(r2_seq), .expected(r4_expected), .flags(position_stay));
-    reorder_distance #(.PAST(1)) distance_step (.seq(r2_seq), .expected(r4_expected), .flags(position_step));
-    reorder_distance distance_jump (.seq(r2_seq), .expected(r4_seq), .flags(position_jump));
-    reorder_distance #(.PAST(1)) distance_jump_step (.seq(r2_seq), .expected(r4_seq), .flags(position_jump_step));
-
-    reorder_floor floor_kept_test (
-        .floor_valid(r4_record[REC_FLOOR_VALID]),
-        .floor_seq(r4_record[REC_FLOOR +: 16]),
-        .event_seq(r2_seq),
-        .hit(floor_kept)
-    );
-
-    // A floor at expected + 1 is 1 to 128 ahead exactly when expected is 0
-    // to 127 ahead, so both floors share one subtraction.
-    wire [15:0] floor_behind = r4_expected - r2_seq;
-
-    assign floor_expected = floor_behind != 16'd0 && (floor_behind[15:7] == 9'd0 || floor_behind == 16'd128);
-    assign floor_next = floor_behind[15:7] == 9'd0;
 
     // WINDOW POINTER RAM
     // The release read is addressed in R4. A store of the same context is
@@ -744,21 +669,8 @@ module reorder (
         r5_context <= r4_context;
         r5_advance <= advance;
         r5_result <= {computed[RECORD_BITS+127:REC_BITMAP+128], computed[REC_BITMAP-1:0]};
-        if (r4_valid) begin
+        if (r4_valid)
             r5_copy <= {computed[REC_HELD+127:REC_BITMAP+128], computed[REC_BITMAP-1:0]};
-            r5_position_stay <= position_stay;
-            r5_position_step <= position_step;
-            r5_position_jump <= position_jump;
-            r5_position_jump_step <= position_jump_step;
-            r5_floor_kept <= floor_kept;
-            r5_floor_next <= floor_next;
-            r5_floor_expected <= floor_expected;
-            r5_jump <= jump;
-            r5_stepped <= advance;
-            r5_any_before <= any_before;
-            r5_learning_ended <= learning_ended;
-            r5_flush_end <= flush_end;
-        end
         r5_late_step <= late_step;
         r5_late_stay <= late_stay;
         r5_bitmap <= computed[REC_BITMAP +: 128];     // unchanged by the step

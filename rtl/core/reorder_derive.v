@@ -39,12 +39,17 @@ module reorder_derive (
     );
 
     // LEARNING MOVE
-    wire move_able;
-    reorder_move move (
-        .position(position[11:2]),
-        .fronts(record[REC_FRONT +: 32]),
-        .able(move_able)
-    );
+    // Moving expected down by lower = -d (1 to 255) keeps frontier f in the
+    // window when f + lower < 128, that is when d[7] is set and d[6:0] > f.
+    reg  [3:0]  reach;
+    integer     p;
+
+    always @*
+        for (p = 0; p < 4; p = p + 1)
+            reach[p] = position[10] &&
+                       (record[REC_FRONT + 8*p + 7] || position[9:3] > record[REC_FRONT + 8*p +: 7]);
+
+    wire move_able = position[2] && position[11] && reach == 4'hF;
 
     // TIMERS
     wire [7:0] learn_age = now - record[REC_LEARN_START +: 8];

@@ -1,15 +1,12 @@
 `default_nettype none
 // Window position of a sequence number against an expected number.
-module reorder_distance #(
-    parameter integer PAST = 0             // 1 measures against expected + 1
-) (
+module reorder_distance (
     input  wire [15:0]  seq,
     input  wire [15:0]  expected,
     output wire [11:0]  flags      // {d within 255 behind, d[7:0], late, overrun, in window}
 );
 
-    // seq + ~expected is seq - (expected + 1) in a single carry chain
-    wire [15:0] d = PAST != 0 ? seq + ~expected : seq - expected;
+    wire [15:0] d = seq - expected;
 
     assign flags = {d[15:8] == 8'hFF && d[7:0] != 8'd0,
                     d[7:0],

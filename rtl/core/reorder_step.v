@@ -34,13 +34,7 @@ module reorder_step (
     output reg          push_stay,
     output reg          term_alive,         // term, when the frontiers allow it
     output reg          term_step_any,
-    output reg          term_stay_any,
-
-    // outcome of the step for the tests of the event two behind
-    output reg          jump,
-    output reg          any_before,
-    output reg          learning_ended,
-    output reg          flush_end
+    output reg          term_stay_any
 );
 
     // CONTEXT RECORD LAYOUT
@@ -114,10 +108,10 @@ module reorder_step (
     // mostly by advance, and the decisions are flat terms of the inputs, which
     // keeps the step shallow enough for its single cycle.
     reg         unlearned, learning, learned_in, flushing_in;
-    reg         live, start, move, in_window, duplicate, overrun, late;
+    reg         live, start, move, jump, in_window, duplicate, overrun, late;
     reg         at_zero, at_one;
-    reg         held, stray_check, flush_start;
-    reg         learned, flushing, gap_kept, count_empty;
+    reg         held, any_before, stray_check, flush_start, learning_ended;
+    reg         learned, flushing, gap_kept, count_empty, flush_end;
     reg         held_next, held_after_step, updated_any;
     reg         gap_skip_stay;
     reg         gap_stamped, stray_running_out;
