@@ -21,20 +21,15 @@ module reorder_pending_queue (
     reg  [7:0]  front;
     reg  [7:0]  read_pointer, write_pointer;
     reg  [8:0]  count;              // entries in the RAM, behind the front register
-    reg         occupied;           // count is not zero
     wire [7:0]  stored;
 
-    // The pop comes late from the issue choice, so the RAM is written on
-    // every push, whether or not the entry stays, and the count is formed
-    // with and without the pop and chosen by it last. A push that does not
-    // stay in the RAM finds it empty, so its write lands in a free entry.
     wire        refill = !front_valid || pop;
-    wire        from_ram = refill && occupied;
-    wire        to_ram = pushed && (occupied || (front_valid && !pop));
+    wire        from_ram = refill && count != 9'd0;
+    wire        to_ram = pushed && (count != 9'd0 || (front_valid && !pop));
 
     reorder_lutram #(.WIDTH(8), .ADDRESS_BITS(8)) storage (
         .clk(clk),
-        .write(pushed),
+        .write(to_ram),
         .write_address(write_pointer),
         .write_data(pushed_context),
         .read_address(read_pointer),
@@ -48,28 +43,22 @@ module reorder_pending_queue (
     // REFILL
     // With the front empty, a pushed context that is not issued at once
     // becomes the front itself.
-    wire [8:0]  count_stay = count + {8'd0, pushed && (occupied || front_valid)} -
-                             {8'd0, !front_valid && occupied};
-    wire [8:0]  count_pop = count - {8'd0, occupied && !pushed};
-
     always @(posedge clk) begin
         if (rst) begin
             front_valid <= 1'b0;
             read_pointer <= 8'd0;
             write_pointer <= 8'd0;
             count <= 9'd0;
-            occupied <= 1'b0;
         end else begin
             if (to_ram)
                 write_pointer <= write_pointer + 8'd1;
             if (from_ram)
                 read_pointer <= read_pointer + 8'd1;
-            count <= pop ? count_pop : count_stay;
-            occupied <= pop ? count_pop != 9'd0 : count_stay != 9'd0;
+            count <= count + {8'd0, to_ram} - {8'd0, from_ram};
             if (!front_valid)
                 front_valid <= pushed && !pop;
             else if (pop)
-                front_valid <= occupied || pushed;
+                front_valid <= count != 9'd0 || pushed;
         end
         if (from_ram)
             front <= stored;
