@@ -4,7 +4,7 @@ REORDER_TB := tb/reorder/tb_reorder.v
 REORDER_CHECK := tb/reorder/make_stimulus.py tb/reorder/directed.py tb/reorder/compare_model.py \
 	$(wildcard model/fic_model/*.py)
 
-.PHONY: reorder-test reorder-lint reorder-sim reorder-directed reorder-test-bad reorder-ooc
+.PHONY: reorder-test reorder-lint reorder-sim reorder-directed reorder-test-bad reorder-ooc reorder-setup
 
 reorder-test: reorder-lint reorder-sim reorder-directed reorder-test-bad
 
@@ -126,7 +126,7 @@ $(REORDER_ROUTE)/clocks.py:
 $(REORDER_ROUTE)/pnr-%.json: $(REORDER_BUILD)/reorder_ooc.json $(REORDER_ROUTE)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $* \
 		--json $< --pre-pack $(REORDER_ROUTE)/clocks.py --write $@ \
-		--report $(REORDER_ROUTE)/report-$*.json -l $(REORDER_ROUTE)/pnr-$*.log \
+		--report $(REORDER_ROUTE)/report-$*.json --detailed-timing-report -l $(REORDER_ROUTE)/pnr-$*.log \
 		|| test -s $@
 
 # The summary fails below the target, so the placement is drawn first.
@@ -134,3 +134,23 @@ reorder-ooc: $(REORDER_SEEDS:%=$(REORDER_ROUTE)/pnr-%.json)
 	$(PYTHON) runs/reorder-ooc/draw_placement.py $(REORDER_ROUTE)/pnr-1.json $(REORDER_ROUTE)/placement.png
 	$(PYTHON) runs/reorder-ooc/summarize.py --target $(REORDER_FREQ) --route $(REORDER_ROUTE) \
 		$(REORDER_BUILD) $(REORDER_SEEDS)
+
+# SETUP BY ENDPOINT
+# nextpnr reports one critical path, so every endpoint of each routed seed is
+# timed from its SDF by the setup report of the device flow, which also
+# checks its arrivals against nextpnr's. The option to allow a failed clock
+# only lets the SDF writer finish when the clock misses. The period is cut to
+# whole picoseconds, as nextpnr holds it.
+$(REORDER_ROUTE)/routed-%.sdf: $(REORDER_ROUTE)/pnr-%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< --no-pack --no-place --no-route \
+		--timing-allow-fail --sdf $@.new -q -l $(REORDER_ROUTE)/sdf-$*.log
+	mv $@.new $@
+
+reorder-setup: $(REORDER_SEEDS:%=$(REORDER_ROUTE)/routed-%.sdf)
+	@status=0; for seed in $(REORDER_SEEDS); do \
+	  $(PYTHON) scripts/check_setup.py --clock clk --period-ns $$(awk 'BEGIN { printf "%.3f", int(1000000 / $(REORDER_FREQ)) / 1000 }') \
+	    --cell-timing $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --worst 200 \
+	    --report $(REORDER_ROUTE)/report-$$seed.json $(REORDER_ROUTE)/pnr-$$seed.json \
+	    $(REORDER_ROUTE)/routed-$$seed.sdf > $(REORDER_ROUTE)/setup-$$seed.txt || status=1; \
+	  echo "seed $$seed: $$(grep -E '^(MISS|PASS clk|FAIL against|PASS against)' $(REORDER_ROUTE)/setup-$$seed.txt | cut -c1-160 | tr '\n' ' ')"; \
+	done; exit $$status

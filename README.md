@@ -110,7 +110,7 @@ change only records and the README.
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
 | Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; every class value registered for each pair of the last decision and this cycle's departure, so each test is a sign bit and the late decision reaches only the decision registers; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 85.8 to 92.5 MHz against 120 (2ca562d), 9,716 LUT4, 2,608 CCU2C and 6,878 flip-flops against an estimate of about 9,000 LUTs (`runs/admit-ooc`) | 2ca562d |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
-| Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz against 120 (`runs/reorder-ooc`) | release run |
+| Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz on seeds 1 to 3 against 145 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered (6a45793); equal to the model; alone 123.3 to 127.1 MHz against 120 before the discard head (`runs/queues-ooc`) | release run; 6a45793 for the bench |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
 | Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | release run |
@@ -155,17 +155,22 @@ Each entry gives its reason. Targets stay as the specification sets them.
    gather of the classes' sign bits and the update of their values, which
    leaves one long hop in each cycle; it needs the specification, the model
    and the pause timing changed together, and was not started.
-2. The reorder engine meets 120 MHz alone on seeds 1 to 3 with only 1.0 to
-   3.8 % to spare (121.2 to 124.6 MHz). Paths of R3, R4, the release and
-   both event queues are within 7 % of its worst. The device runs since the
-   eighth contain this version; none of its paths is among their worst
-   `core` paths, which miss for admission, except on seed 4 of the tenth
-   run, where the R5 take ran into the scheduler (fixed in 25ea7bf). In the
-   fourteenth run, with admission's paths shorter, the reorder engine has
-   paths among the 40 worst endpoints of each seed, 2.0 to 2.4 ns short of
-   11.1 ns: admission's event valid into the context RAM address, the R5
-   copy from the floor check, and the window RAM into the scheduler. The
-   class queues alone meet 120 MHz with 2.7 to 5.9 % to spare.
+2. The reorder engine misses the 145 MHz that every `core` unit must reach
+   alone: 121.95, 121.18 and 124.61 MHz on seeds 1 to 3 and 114.50, 121.05
+   and 124.60 on seeds 4 to 6. The worst paths are the R4 decision into the
+   R5 record, the R3 entry tests, the issue into the context RAM address
+   and the window pointer RAM into the release, whose block alone takes
+   4.1 ns. Three changes that keep every cycle of the model (queues that
+   take the issue choice last, registered forward tests, a single select in
+   front of the RAM address) each lowered Fmax over six seeds and were
+   reverted (`runs/reorder-ooc`). Closing needs a change of the pipeline: a
+   registered read of the window pointer RAM in R3, and an issue rule that
+   keeps two cycles between events of one context. Neither was started. In
+   the fourteenth device run the engine has paths among the 40 worst
+   endpoints of each seed, 2.0 to 2.4 ns short of 11.1 ns: admission's event
+   valid into the context RAM address, the R5 copy from the floor check,
+   and the window RAM into the scheduler. The class queues alone meet
+   120 MHz with 2.7 to 5.9 % to spare.
 3. The strict device runs (`make pnr-seeds`) fail while `core` misses, so
    the release criterion of every clock on the committed seed and one other
    is not met, and they were not run. On 2ca562d and on 21c57c2 with the

@@ -1,28 +1,206 @@
 # Reorder engine, out-of-context run
 
-The reorder engine (`rtl/core/reorder.v` and its `reorder_*` submodules) was
-synthesized alone and placed and routed out of context at 120 MHz, a third
-above the 90 MHz `core` clock. The wrapper `tb/reorder/reorder_ooc.v` puts a
-register on every port, as admission, the class queues and the register block
-would, so every path into and out of the engine is timed.
+The reorder engine (`rtl/core/reorder.v` and its `reorder_*` submodules) is
+synthesized alone and placed and routed out of context. The wrapper
+`tb/reorder/reorder_ooc.v` puts a register on every port, as admission, the
+class queues and the register block would, so every path into and out of the
+engine is timed. The target is 145 MHz (6.896 ns), the figure every `core`
+unit must reach alone, because the device has added 3.1 to 4.3 ns to the
+worst path of a unit alone. The first three rounds below were held to
+120 MHz.
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1. `make reorder-ooc` runs
 
 ```
 yosys -p "read_verilog <rtl> tb/reorder/reorder_ooc.v; synth_ecp5 -top reorder_ooc -json build/reorder/reorder_ooc.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed N \
-  --json build/reorder/reorder_ooc.json --pre-pack build/reorder/clocks.py \
-  --write build/reorder/pnr-N.json --report build/reorder/report-N.json
+  --json build/reorder/reorder_ooc.json --pre-pack build/reorder/mhz-145/clocks.py \
+  --write build/reorder/mhz-145/pnr-N.json --report build/reorder/mhz-145/report-N.json \
+  --detailed-timing-report
 ```
 
 for seeds 1, 2 and 3 side by side, with no allow-fail option, then
-`summarize.py`, which fails below 120 MHz, and `draw_placement.py`, which
-draws `placement.png` from seed 1. `critical_path.py` lists the RTL lines
-that a logged critical path passes through.
+`summarize.py`, which fails below the target, and `draw_placement.py`, which
+draws `placement.png` from seed 1. `REORDER_FREQ` sets the target and
+`REORDER_SEEDS` the seeds, and each target routes into a folder of its own.
+`make reorder-setup` then times every endpoint of each routed seed from its
+SDF with the setup report of the device flow (`scripts/check_setup.py`),
+which also checks its arrivals against nextpnr's. `critical_path.py` lists
+the RTL lines that a logged critical path passes through.
+
+## Fourth round: 145 MHz
+
+The target is not met. The engine in the repository routes at 121.95,
+121.18 and 124.61 MHz on seeds 1 to 3, 15 to 16 % short, and at 114.50,
+121.05 and 124.60 MHz on seeds 4 to 6, so the 120 MHz of the third round
+holds on seeds 1 to 3 but not on seed 4. Two changes that kept every cycle
+of the model were committed after the unit bench and the top-level smoke
+run, and both lowered the engine's Fmax over six seeds, so both were
+reverted. A third was dropped before its tests. The RTL is that of the
+third round. What the attempts showed, and the changes of the pipeline that
+would be needed, are below.
+
+### Cause
+
+At 145 MHz nextpnr gives each seed the same Fmax as at 120 MHz. From the
+seed 1 log:
+
+```
+Info:      logic  0.18  6.33 Source engine.advance_LUT4_Z.F
+Info:    routing  1.32  7.65 Net engine.advance (16,21) -> (26,29)
+Info: 2.03 ns logic, 6.17 ns routing
+ERROR: Max frequency for clock 'clk': 121.95 MHz (FAIL at 145.01 MHz)
+```
+
+The setup report of each seed names the rest. From seed 1:
+
+```
+MISS clk: 7149 endpoints, 6942 with a same-clock path, 407 miss 6.896 ns, worst slack -1.304 ns
+  -1.304    8.200      9    75%  engine.r5_copy_TRELLIS_FF_Q_49/M <- engine.r4_record_TRELLIS_FF_Q
+  -0.946    7.842      3    39%  release_valid_TRELLIS_FF_Q/DI <- engine.window_ram_low.memory.0.9
+```
+
+We sorted the missing endpoints by the stage they end in:
+
+| endpoints missing 6.896 ns, worst slack in ns | seed 1 | seed 2 | seed 3 | seed 4 | seed 5 | seed 6 |
+|---|---|---|---|---|---|---|
+| R4 decision into the R5 registers | 148, -1.30 | 106, -0.99 | 125, -1.13 | 155, -1.84 | 140, -1.36 | 127, -0.99 |
+| issue, both event queues, context RAM address | 229, -0.78 | 203, -1.03 | 209, -0.86 | 638, -0.90 | 282, -0.85 | 323, -0.95 |
+| window pointer RAM, its read address from R4 and its word into the release outputs | 10, -0.95 | 8, -0.73 | 10, -0.83 | 11, -0.66 | 12, -0.84 | 8, -0.91 |
+| R3 entry tests of the bitmap | 4, -0.91 | 4, -1.36 | 4, -0.77 | 4, -0.85 | 4, -0.85 | 4, -0.70 |
+| R2 and R3 tests of the record | 4, -0.59 | 3, -0.64 | 5, -0.75 | 6, -0.99 | 3, -0.57 | 5, -1.13 |
+| window term and span | 12, -0.46 | 6, -0.63 | 6, -0.83 | 3, -0.79 | 3, -1.29 | 7, -0.88 |
+| all | 407 | 330 | 359 | 817 | 444 | 474 |
+
+- The R4 decision forms `advance` in 7 to 9 LUT levels from the R4
+  registers and then selects about a hundred record bits with it. 75 % of
+  each path is routing.
+- The issue paths run from the event port through the position adders and
+  the count compare of the arrival queue into its bank writes, the pending
+  queue's write enable (127 LUT RAM endpoints on seed 1) and the context RAM
+  address. The context RAM address is 6 to 9 levels deep, and 1.2 to 1.6 ns
+  of it is the last route into the four blocks (2.0 to 2.6 ns in the
+  attempts below).
+- The release runs from the window pointer RAM through its three bank code
+  bits into `release_valid` and the hole count. The block's own clock to
+  output is 4.1 ns of the 6.9 (speed grade 8, no output register), so even
+  `release_pointer`, which is one select behind the RAM, misses by up to
+  0.6 ns.
+- The floor test of the R3 forward path (the R5 copy through two 16-bit
+  subtractions into R4) had slack on these seeds, but it was among the
+  worst reorder paths of the fourteenth device run.
+
+### Attempts
+
+| attempt | change | LUT4 | FF | Fmax MHz, seed 1, 2, 3 | seeds 4, 5, 6 | endpoints missing, seed 1, 2, 3 |
+|---|---|---|---|---|---|---|
+| start | third round, c237378 | 6,763 | 2,862 | 121.95, 121.18, 124.61 | 114.50, 121.05, 124.60 | 407, 330, 359 |
+| 33 | arrival queue: registered flag for a non-empty queue, key compares of all slot pairs, count and overflow formed with and without the pop; pending queue: RAM written on every push, count formed with and without the pop | 6,747 | 2,864 | 115.39, 116.33, 113.42 | - | 302, 979, 288 |
+| 34 | 33 with the arrival banks chosen by a registered one-hot turn instead of the position adders (63527ee) | 6,682 | 2,876 | 121.61, 108.68, 118.62 | 108.25, 112.41, 111.52 | 194, 297, 251 |
+| 35 | 34 with a copy of `r1_context` for the issue rule and the pending pointers and front chosen by the pop | 6,857 | 2,876 | 116.99, 104.31, 103.71 | - | 89, 186, 281 |
+| 36 | 34 with the window position and floor test of the R3 forward path formed in R4 for every record the step can leave and picked in R4 | 6,854 | 2,863 | 118.88, 112.37, 114.42 | - | 204, 260, 199 |
+| 37 | 36 with one carry chain for each position and one subtraction for both floors | 6,930 | 2,863 | 112.54, 109.34, 117.33 | - | 253, 278, 169 |
+| 38 | 37 with the pick made in R3 from the registered outcome of the step (9f5a3bc) | 6,799 | 2,906 | 116.46, 111.42, 119.60 | 112.64, 104.36, 110.08 | 238, 227, 217 |
+| 39 | 38 with the arrival's issue bit and both candidate contexts kept as nets in front of the context RAM address | - | - | 109.08, 117.43, 113.13 | - | 314, 357, 241 |
+| 40 | start with the forward tests of 38 alone | 6,925 | 2,892 | 117.70, 116.47, 107.58 | - | - |
+| 41 | start with the pending queue of 34 alone | 6,680 | 2,863 | 121.55, 113.52, 116.88 | 115.35, 112.31, 115.17 | - |
+
+LUT4 and FF are those of the wrapper after synthesis. Every attempt kept
+CCU2C within 537 to 567, 80 DPR16X4 and 32 DP16KD.
+
+- Attempt 34 did what it was meant to. The issue and queue endpoints that
+  miss fell from 638, 282 and 323 to 82, 40 and 95 on seeds 4 to 6, and the
+  LUT RAM write paths left the list. The context RAM address did not gain
+  (-0.92 to -2.07 ns on the six seeds, against -0.43 to -0.89), because its
+  last route into the blocks grew, and the R4 decision was placed worse
+  (-1.48 to -2.34 ns on seeds 4 to 6).
+- Attempt 38 took the two 16-bit subtractions out of the R3 forward path,
+  and the floor test of the device run with them. The R3 entry tests and
+  the R4 decision were placed worse again (-1.32 to -2.08 ns on seeds 1 to
+  3). Picking in R4 (attempts 36 and 37) loaded `advance` with 13 more
+  selects and was no better.
+- Attempts 35 and 39 did not shorten the context RAM address on every seed
+  (attempt 39 gained 0.5 ns on seed 2 and lost 0.1 ns on seed 1 against
+  attempt 38), and were dropped before their tests were run.
+- Over six seeds the start averages 121.3 MHz, attempt 34 113.5, attempt 38
+  112.4 and the pending queue change alone (41) 115.8. The decision logic
+  is the same in all of them. Each addition beside R3 or R4, and even the
+  smaller pending queue, moved its placement by about 0.5 ns on average.
+  The spread over six seeds is 9 to 15 MHz within one netlist.
+
+Attempts 34 and 38 passed `make reorder-test` (lint, ten random runs and 22
+directed cases equal to the model, 13 planted faults caught) and `make
+top-smoke` before their commits. Attempts 33, 35, 36, 37, 40 and 41 were
+checked only on 15,000-cycle random runs of one to four profiles, all equal
+to the model, and attempt 39 only by lint. The forward tests of attempts 37
+and 38 were proved equal to the tests on the step's record with a Yosys
+miter (`sat -prove`) over every input of the step and every sequence number
+of the event behind. Five planted differences each failed the proof. The
+proof compared a copy of the new logic, not the RTL file itself, and was not
+committed. A swapped floor select survived two random runs, because a flush
+that ends two events before a late cell of its context is rare in the
+stimulus, so the unit bench alone would not have caught a fault there.
+Attempt 38 is reverted in 05d971f and attempt 34 in 7d51f05.
+
+### What it would take
+
+Retiming inside the six stages does not reach 145 MHz. The R3 tests and the
+R4 decision form a loop of two cycles through a context (13.8 ns at
+145 MHz), and each half needs 7.5 to 8.3 ns on seeds 1 to 3 of the start.
+The worst paths of every attempt had 7 to 9 levels with 65 to 80 % of the
+delay in routing. We propose three changes, none of them made.
+
+1. Release from a registered read. The window pointer RAM is read in R3 at
+   the expected entry of the forwarded record, and its word is registered
+   in R4, so `release_valid`, `release_pointer` and the hole count leave R5
+   from a register. The store of the event two ahead is written on the edge
+   of that read and is forwarded in R4 (same context and slot), and the
+   event's own store is forwarded as now. A take at the event's own number
+   (a learning move that also ends learning) is not covered by that read.
+   By our reading of the step it needs the new expected entry to be held
+   already, which a plane whose frontier was rewritten after an epoch
+   change seems to allow. No run has shown it. The specification must
+   either read that entry elsewhere or decide that such a move drops the
+   held entry, and the Pipeline table's window pointer RAM column moves
+   from R4 and R5 to R3, R4 and R5. The Murphi pipeline model
+   moves its read of the window RAM from R4 to R3, adds the forward from
+   the R5 store and keeps its assertion on the released pointer. The release
+   timing at the ports is unchanged.
+2. A three-cycle loop. The issue rule keeps two cycles between events of one
+   context instead of one, so the record two ahead is never needed in R3.
+   R3 then works on a registered record and can take the first levels of
+   the decision, and R2 forwards from R5 and both holding registers as now.
+   This changes the issue order and so the trace. Four arrivals of one
+   context are issued in *a* + 1, *a* + 4, *a* + 7 and *a* + 10, the
+   longest issue wait grows from six to nine cycles, the gap timer's stamp
+   lag from 11 to 14 cycles, and the window term can reach XOFF up to three
+   cycles (33 ns) later, which the pause latency budget must absorb. The
+   specification's Pipeline section, the gap timeout bound, the arrival
+   queue sizing, the bit-exact model's issue order and the Murphi pipeline
+   model's issue guard change together.
+3. A floorplan region for the issue logic beside the context RAM's four
+   blocks, which would take the 2.0 to 2.6 ns last route off the context RAM
+   address. It needs the blocks fixed first, since the region can only hold
+   logic near them.
+
+### Not checked
+
+- The device was not placed with any of these attempts.
+- Hold was not checked.
+- `make reorder-setup` was added after the attempts and run on the
+  committed engine only. On seeds 1 to 3 its arrivals agree with nextpnr's
+  on all 6,942 pins to within 0.002 ns and give the counts of the table
+  above, and with the report of seed 2 given for seed 1 it fails. The
+  attempts were timed with the same script by hand, without that check,
+  which needs `--detailed-timing-report`. That option does not change the
+  figures of the three seeds.
+- The window span into the register block misses by up to 1.3 ns here but is
+  registered in the register block before its compare in the device, and
+  was not worked on.
 
 ## Third round
 
-The target is met. The engine routes at 121.18 to 124.61 MHz on seeds 1 to 3,
+The 120 MHz target of this round is met. The engine routes at 121.18 to 124.61 MHz on seeds 1 to 3,
 with 1.0 to 3.8 % to spare. Attempts 24 to 32 below led there. No observable
 timing moved, so the specification's cycle numbers, the bit-exact model and
 the message model are unchanged. The unit bench still matches the model on
