@@ -370,81 +370,67 @@ module admit_config (
     always @(posedge clk)
         fits_registered <= fits;
 
-    // first pending rise that fits, in the order G0..G7, P, H0..H7
-    reg  [16:0] rise_next, rise;
+    // HOLD CYCLES 4 AND 5: THE RISE
+    // The fits of hold cycle 4 are registered, and hold cycle 5 picks the first pending rise
+    // that fits, in the order G0..G7, P, H0..H7. Both read the state of hold cycle 3 and the
+    // pending bits do not change in between. The moved counters of every class are formed
+    // in hold cycle 4, so hold cycle 5 only selects them:
+    // g = min(G, g + p + h), p = max(0, g + p - G), h the rest.
+    reg  [16:0] rise;
 
     always @* begin
-        rise_next = 17'd0;
+        rise = 17'd0;
         rise_found = 1'b0;
         for (k = 0; k < 8; k = k + 1)
-            if (!rise_found && pending[k] && fits[k]) begin
-                rise_next[k] = 1'b1;
+            if (!rise_found && pending[k] && fits_registered[k]) begin
+                rise[k] = 1'b1;
                 rise_found = 1'b1;
             end
-        if (!rise_found && pending[16] && fits[16]) begin
-            rise_next[16] = 1'b1;
+        if (!rise_found && pending[16] && fits_registered[16]) begin
+            rise[16] = 1'b1;
             rise_found = 1'b1;
         end
         for (k = 8; k < 16; k = k + 1)
-            if (!rise_found && pending[k] && fits[k]) begin
-                rise_next[k] = 1'b1;
+            if (!rise_found && pending[k] && fits_registered[k]) begin
+                rise[k] = 1'b1;
                 rise_found = 1'b1;
             end
     end
 
-    // HOLD CYCLES 4 AND 5: THE RISE
-    // The rise of hold cycle 5 is the one found in hold cycle 4, since both read the state of
-    // hold cycle 3 and the pending bits do not change in between. The counters of the rising
-    // class are picked at the end of hold cycle 4 and moved once:
-    // g = min(G, g + p + h), p = max(0, g + p - G), h the rest.
-    reg  [7:0]  rising_class;                    // one-hot
-    reg  [11:0] rising_g, rising_p, rising_h, rising_value;
-    reg  signed [13:0] rising_need;              // G - g
-    reg  signed [13:0] rising_left;              // p - (G - g)
-    reg  signed [13:0] rising_left_all;          // p + h - (G - g)
+    reg  [11:0] class_rise_g [0:7];
+    reg  [11:0] class_rise_p [0:7];
+    reg  [11:0] class_rise_h [0:7];
+    reg  [11:0] class_rise_pool [0:7];
     reg  [11:0] rise_g, rise_p, rise_h, rise_pool;
-    reg         rising_seen;
-    reg  [11:0] rising_g_next, rising_p_next, rising_h_next, rising_value_next;
 
-    // One-hot, so the values of the rising class pass an AND-OR rather than a
-    // multiplexer behind the priority.
-    always @* begin
-        rising_class = 8'd0;
-        rising_seen = 1'b0;
-        for (k = 0; k < 8; k = k + 1)
-            if (!rising_seen && pending[k] && fits[k]) begin
-                rising_class[k] = 1'b1;
-                rising_seen = 1'b1;
-            end
-        rising_g_next = 12'd0;
-        rising_p_next = 12'd0;
-        rising_h_next = 12'd0;
-        rising_value_next = 12'd0;
-        for (k = 0; k < 8; k = k + 1)
-            if (rising_class[k]) begin
-                rising_g_next = rising_g_next | g_base[k];
-                rising_p_next = rising_p_next | p_base[k];
-                rising_h_next = rising_h_next | h_base[k];
-                rising_value_next = rising_value_next | pending_value[k];
-            end
-    end
-
-    always @(posedge clk) begin
-        rise <= rise_next;
-        rising_g <= rising_g_next;
-        rising_p <= rising_p_next;
-        rising_h <= rising_h_next;
-        rising_value <= rising_value_next;
+    always @(posedge clk) begin : rise_values
+        integer cc;
+        reg signed [13:0] need;                  // G - g
+        reg signed [13:0] left;                  // p - (G - g)
+        reg signed [13:0] left_all;              // p + h - (G - g)
+        for (cc = 0; cc < 8; cc = cc + 1) begin
+            need = $signed({2'b0, pending_value[cc]}) - $signed({2'b0, g_base[cc]});
+            left = $signed({2'b0, p_base[cc]}) - need;
+            left_all = $signed({2'b0, p_base[cc]}) + $signed({2'b0, h_base[cc]}) - need;
+            class_rise_g[cc] <= left_all < 0 ? g_base[cc] + p_base[cc] + h_base[cc] : pending_value[cc];
+            class_rise_p[cc] <= left > 0 ? left[11:0] : 12'd0;
+            class_rise_h[cc] <= !left[13] ? h_base[cc] : left_all > 0 ? left_all[11:0] : 12'd0;
+            class_rise_pool[cc] <= !left[13] ? pool_base - need[11:0] : pool_base - p_base[cc];
+        end
     end
 
     always @* begin
-        rising_need = $signed({2'b0, rising_value}) - $signed({2'b0, rising_g});
-        rising_left = $signed({2'b0, rising_p}) - rising_need;
-        rising_left_all = $signed({2'b0, rising_p}) + $signed({2'b0, rising_h}) - rising_need;
-        rise_g = rising_left_all < 0 ? rising_g + rising_p + rising_h : rising_value;
-        rise_p = rising_left > 0 ? rising_left[11:0] : 12'd0;
-        rise_h = !rising_left[13] ? rising_h : rising_left_all > 0 ? rising_left_all[11:0] : 12'd0;
-        rise_pool = !rising_left[13] ? pool_base - rising_need[11:0] : pool_base - rising_p;
+        rise_g = 12'd0;
+        rise_p = 12'd0;
+        rise_h = 12'd0;
+        rise_pool = 12'd0;
+        for (k = 0; k < 8; k = k + 1)
+            if (rise[k]) begin
+                rise_g = rise_g | class_rise_g[k];
+                rise_p = rise_p | class_rise_p[k];
+                rise_h = rise_h | class_rise_h[k];
+                rise_pool = rise_pool | class_rise_pool[k];
+            end
     end
 
     wire apply_rise = hold_count == 4'd5;
