@@ -73,7 +73,8 @@ cellbank-test: cellbank-lint
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 CELLBANK_OOC := $(CELLBANK_BUILD)/ooc
 CELLBANK_SEEDS := 1 2 3
-NEXTPNR_OOC := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120
+CELLBANK_OOC_MHZ ?= 120
+NEXTPNR_OOC := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(CELLBANK_OOC_MHZ)
 
 cellbank-ooc:
 	@mkdir -p $(CELLBANK_OOC)

@@ -98,10 +98,13 @@ $(QUEUES_BUILD)/class_queues_ooc.json: $(BUILD)/queues/ooc-inputs.sha
 		-p "synth_ecp5 -top class_queues_ooc -json $@" \
 		-p "tee -o $(QUEUES_BUILD)/stat.txt stat"
 
-# core is held to 120 MHz, a third over 90 MHz
-$(QUEUES_BUILD)/clocks.py:
+# core is held to 120 MHz, a third over 90 MHz. The clock file is rewritten
+# only when QUEUES_OOC_MHZ changes, so a new figure reroutes every seed.
+QUEUES_OOC_MHZ ?= 120
+
+$(QUEUES_BUILD)/clocks.py: FORCE
 	@mkdir -p $(dir $@)
-	printf 'ctx.addClock("clk", 120)\n' > $@
+	@printf 'ctx.addClock("clk", $(QUEUES_OOC_MHZ))\n' > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(QUEUES_BUILD)/pnr-%.json: $(QUEUES_BUILD)/class_queues_ooc.json $(QUEUES_BUILD)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $* \
