@@ -89,21 +89,37 @@ module class_queues (
     reg  [11:0] tail [0:7];
     reg  [7:0]  holding;                      // count above zero
     reg  [7:0]  above_one;                    // count above one
+    reg  [7:0]  above_two;                    // count above two
 
-    reg  [7:0]  departing, appending, tail_live, head_from_append;
+    // The departing and appending classes and the flags that the class
+    // search reads are formed a cycle ahead into registers (see the departure
+    // slot), because the search starts from them.
+    reg  [7:0]  departing;                    // line departure of the class
+    reg  [7:0]  appending;                    // append stage holds a cell of the class
     reg  [7:0]  occupied_kept;                // a queued cell can depart in the next cycle
+    reg  [7:0]  tail_live, head_from_append;
+    reg  [7:0]  holding_next, above_one_next;
     reg  [11:0] count_next [0:7];
     integer c;
 
     always @(*) begin
         for (c = 0; c < 8; c = c + 1) begin
-            departing[c] = departure_valid && !departure_kind && departure_class == c[2:0];
-            appending[c] = append_valid && append_class == c[2:0];
-            tail_live[c] = count[c] > 12'd1 || (count[c] == 12'd1 && !departing[c]);
+            // count above one, or exactly one that stays
+            tail_live[c] = above_one[c] || (holding[c] && !departing[c]);
             head_from_append[c] = appending[c] && !tail_live[c];
             count_next[c] = count[c] - {11'd0, departing[c]} + {11'd0, appending[c]};
-            // count_next above zero, from flags rather than the adder
-            occupied_kept[c] = appending[c] || above_one[c] || (holding[c] && !departing[c]);
+
+            // count_next above zero and above one, from flags rather than the adder
+            if (appending[c] && !departing[c]) begin
+                holding_next[c] = 1'b1;
+                above_one_next[c] = holding[c];
+            end else if (departing[c] && !appending[c]) begin
+                holding_next[c] = above_one[c];
+                above_one_next[c] = above_two[c];
+            end else begin
+                holding_next[c] = holding[c];
+                above_one_next[c] = above_one[c];
+            end
         end
     end
 
@@ -151,10 +167,12 @@ module class_queues (
                     count[g] <= 12'd0;
                     holding[g] <= 1'b0;
                     above_one[g] <= 1'b0;
+                    above_two[g] <= 1'b0;
                 end else begin
                     count[g] <= count_next[g];
-                    holding[g] <= count_next[g] != 12'd0;
-                    above_one[g] <= count_next[g] > 12'd1;
+                    holding[g] <= holding_next[g];
+                    above_one[g] <= above_one_next[g];
+                    above_two[g] <= count_next[g] > 12'd2;
                 end
                 if (appending[g])
                     tail[g] <= append_pointer;
@@ -200,6 +218,23 @@ module class_queues (
 
     assign departure_next_valid = discard_go || line_take;
     assign departure_next_class = discard_waiting ? discard_waiting_class : pick_class;
+
+    // FLAGS FOR THE NEXT SEARCH
+    // A line take is never a discard, so it alone decides the line departure.
+    wire [7:0] departing_next = line_take ? 8'd1 << pick_class : 8'd0;
+    wire [7:0] appending_next = release_valid ? 8'd1 << release_class : 8'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            departing <= 8'd0;
+            appending <= 8'd0;
+            occupied_kept <= 8'd0;
+        end else begin
+            departing <= departing_next;
+            appending <= appending_next;
+            occupied_kept <= appending_next | above_one_next | (holding_next & ~departing_next);
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin

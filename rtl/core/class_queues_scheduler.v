@@ -17,6 +17,8 @@ module class_queues_scheduler (
 );
 
     reg  [2:0] current;
+    reg  [7:0] current_onehot;
+    reg  [7:0] after_current;          // classes above current
     reg  [7:0] deficit;
     reg        deficit_left;           // deficit above zero
 
@@ -38,6 +40,8 @@ module class_queues_scheduler (
         .occupied     (occupied_kept),
         .strict       (strict),
         .current      (current),
+        .current_onehot (current_onehot),
+        .after_current  (after_current),
         .deficit_left (deficit_left),
         .any_ready    (any_ready[0]),
         .weighted_any (weighted_any[0]),
@@ -50,6 +54,8 @@ module class_queues_scheduler (
         .occupied     (occupied_with),
         .strict       (strict),
         .current      (current),
+        .current_onehot (current_onehot),
+        .after_current  (after_current),
         .deficit_left (deficit_left),
         .any_ready    (any_ready[1]),
         .weighted_any (weighted_any[1]),
@@ -92,6 +98,8 @@ module class_queues_scheduler (
     always @(posedge clk) begin
         if (rst) begin
             current <= 3'd7;
+            current_onehot <= 8'h80;
+            after_current <= 8'h00;
             deficit <= 8'd0;
             deficit_left <= 1'b0;
         end else if (take && weighted_take) begin
@@ -100,6 +108,8 @@ module class_queues_scheduler (
                 deficit_left <= deficit != 8'd1;
             end else begin
                 current <= next_class;
+                current_onehot <= 8'd1 << next_class;
+                after_current <= 8'hFE << next_class;
                 deficit <= next_deficit;
                 deficit_left <= next_deficit != 8'd0;
             end

@@ -5,6 +5,8 @@ module class_queues_search (
     input  wire [7:0] occupied,
     input  wire [7:0] strict,
     input  wire [2:0] current,
+    input  wire [7:0] current_onehot,
+    input  wire [7:0] after_current,   // classes above the current one
     input  wire       deficit_left,
     output wire       any_ready,
     output wire       weighted_any,    // a weighted class has a cell, and no strict class
@@ -17,42 +19,44 @@ module class_queues_search (
     wire [7:0] strict_ready = occupied & strict;
     wire       any_strict = strict_ready != 8'd0;
     reg  [7:0] strict_pick;
-    integer c, k;
+    integer c;
 
     always @(*)
         for (c = 0; c < 8; c = c + 1)
             strict_pick[c] = strict_ready[c] && (strict_ready >> c) == 8'd1;
 
     // WEIGHTED CLASSES
-    // Class c is next when it is ready and no ready class lies strictly
-    // between the current class and c in cyclic order. The search ends on
-    // the current class itself, so a lone class whose deficit has run out
-    // starts a new quantum.
+    // The next class is the lowest ready class above the current one, or
+    // failing that the lowest ready class, which may be the current class
+    // itself, so a lone class whose deficit has run out starts a new quantum.
+    // The mask of classes above the current one comes from a register, which
+    // keeps the cyclic compare off the path from the flags.
     wire [7:0] weighted_ready = occupied & ~strict;
-    wire [7:0] current_onehot = 8'd1 << current;
     wire       stay = (weighted_ready & current_onehot) != 8'd0 && deficit_left;
-    reg  [7:0] between [0:7];
-    reg  [7:0] next_pick;
+    wire [7:0] later_ready = weighted_ready & after_current;
+    reg  [2:0] later_code, first_code;
 
     always @(*) begin
-        for (c = 0; c < 8; c = c + 1) begin
-            for (k = 0; k < 8; k = k + 1)
-                between[c][k] = k[2:0] - current - 3'd1 < c[2:0] - current - 3'd1;
-            next_pick[c] = weighted_ready[c] && (weighted_ready & between[c]) == 8'd0;
+        later_code = 3'd0;
+        first_code = 3'd0;
+        for (c = 7; c >= 0; c = c - 1) begin
+            if (later_ready[c])
+                later_code = c[2:0];
+            if (weighted_ready[c])
+                first_code = c[2:0];
         end
+        next_code = later_ready != 8'd0 ? later_code : first_code;
     end
 
-    wire [7:0] pick = any_strict ? strict_pick : (stay ? current_onehot : next_pick);
+    // CHOICE
+    reg [2:0] strict_code;
 
     always @(*) begin
-        pick_code = 3'd0;
-        next_code = 3'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            if (pick[c])
-                pick_code = pick_code | c[2:0];
-            if (next_pick[c])
-                next_code = next_code | c[2:0];
-        end
+        strict_code = 3'd0;
+        for (c = 0; c < 8; c = c + 1)
+            if (strict_pick[c])
+                strict_code = strict_code | c[2:0];
+        pick_code = any_strict ? strict_code : (stay ? current : next_code);
     end
 
     assign stay_pick = stay;

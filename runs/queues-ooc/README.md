@@ -1,5 +1,77 @@
 # Class queues, out-of-context run
 
+## Search from registered flags at 145 MHz
+
+Every `core` unit is now held to 145 MHz alone (6.9 ns), because the device
+has added 3.1 to 4.3 ns to the worst path of a unit alone
+(`runs/full-device-14`). We gave `make queues-ooc` the variable
+`QUEUES_OOC_MHZ` (default 120) and ran it at 145 MHz. On c8e9487 every seed missed, at 121.15 to 124.63 MHz.
+
+Cause. Every worst path ended at `pick_class`, 8.02 to 8.25 ns with 65 to
+68 % routing. It started at the append or departure registers, decoded the
+appending and departing class, formed `occupied_kept` from them and the
+count flags, and then ran through the weighted search, whose cyclic compare
+`between` took the current class as three bits, and the class encoding and
+release select. That is about ten LUT and mux levels.
+
+Fix. The search now starts from flip-flops. Three changes keep every value
+of every cycle as it was:
+
+- `appending`, `departing` and `occupied_kept` are registered one-hot a cycle
+  ahead, from `release_valid` and `release_class`, from `line_take` and
+  `pick_class`, and from count flags formed without the adder. A third flag,
+  `above_two`, lets `above_one` follow a departure without the adder.
+- The scheduler keeps `current_onehot` and `after_current` (the classes above
+  the current one) beside `current`. The next weighted class is the lowest
+  ready class above the current one, or failing that the lowest ready class.
+  That is the same class as the old cyclic search, and it takes two priority
+  encoders instead of the 64 compares of `between`.
+- Line departures and the fetch of the next head read the registered flags
+  directly.
+
+A Yosys SAT proof over all 2^20 inputs shows the new search equal to the old
+one, given the masks it now receives, and it fails when the later and
+first codes are swapped. The old and new queues also ran in lockstep in Icarus
+on random releases, discards, holds, resets and strict and quantum changes,
+three seeds of 400,000 cycles with about 41,000 line departures each, with
+every output compared in every cycle and no difference. A wrong `above_two`
+compare and a wrong `after_current` mask each gave differences within the
+first 4,500 cycles. Both checks were run by hand and are not targets.
+
+| seed | c8e9487 MHz | now MHz |
+|---|---|---|
+| 1 | 124.63, miss | 166.83 |
+| 2 | 122.06, miss | 167.70 |
+| 3 | 121.15, miss | 161.11 |
+
+| wrapper, after synthesis | c8e9487 | now |
+|---|---|---|
+| LUT4 / CCU2C | 1,189 / 192 | 943 / 136 |
+| PFUMX / L6MUX21 | not compared | 143 / 24 |
+| FF | 672 | 718 |
+| TRELLIS_COMB, placed | 1,771 | 1,381 |
+
+The 46 new flip-flops are the three flag sets, the registered flags and the
+two class masks. The worst paths no longer run through the search:
+
+```
+seed 1  next-pointer RAM output -> fetch_pointer                        5.99 ns, 4.26 ns of it the DP16KD output
+seed 2  appending -> count_next adder -> compare -> above_two           5.97 ns, 3.62 ns routing
+seed 3  block -> discard read pointer adder -> LUT RAM -> discard_head  6.21 ns, 4.32 ns routing
+```
+
+The first uses the unregistered output figures of the block RAM (see the
+cell bank record). An intermediate step with only the one-hot decode and the
+new search, and `occupied_kept` still formed from the flags, gave 142.67,
+160.08 and 150.40 MHz, which is why `occupied_kept` was also registered.
+`make queues-test` passes, with the same eight traces against the model and
+11 planted faults caught.
+
+Not checked: in the device `release_valid` comes late from the reorder
+engine and now also feeds the `appending` and `occupied_kept` registers, one
+LUT level each, and `line_take` feeds `departing` and `occupied_kept`. Paths
+from the neighbouring units are not timed here.
+
 ## Release strobe after the search, 25ea7bf
 
 The tenth device run (`runs/full-device-10`) showed a path that the
