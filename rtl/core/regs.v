@@ -344,7 +344,10 @@ module regs (
     end
 
     // Accumulators. The one taken in the fetch cycle restarts from that
-    // cycle's increment, so a host write keeps a same-cycle increment.
+    // cycle's increment, so a host write keeps a same-cycle increment. Each
+    // accumulator decodes the next fetch address from the issue sources a
+    // cycle early, which keeps the address compare out of the OR of the taken
+    // counts. A source drop never names an accumulator.
     wire [COUNTERS-1:0]   taken;
     wire [COUNTERS-1:0]   accumulator_full;
     wire [COUNTERS*8-1:0] taken_value;
@@ -354,13 +357,16 @@ module regs (
             localparam [6:0] RAM_ADDRESS = counter_ram_address(i);
             reg  [7:0] count;
             reg        full;
+            reg        fetch_taken;
             wire [8:0] sum = {1'b0, taken[i] ? 8'd0 : count} + {5'd0, counter_increment[4*i +: 4]};
 
-            assign taken[i] = fetch_address == RAM_ADDRESS;
+            assign taken[i] = fetch_taken;
             assign taken_value[8*i +: 8] = taken[i] ? count : 8'd0;
             assign accumulator_full[i] = full;
 
             always @(posedge clk) begin
+                fetch_taken <= !rst && (request_valid ? request_address == RAM_ADDRESS :
+                                        hold_valid == 4'd0 && scan_address == RAM_ADDRESS);
                 if (rst) begin
                     count <= 8'd0;
                     full <= 1'b0;
@@ -385,7 +391,8 @@ module regs (
     // Read-modify-write. An entry not written since reset reads as zero, so
     // no clearing pass is needed and the port works in the first cycle after
     // reset. The RAM is read from the issue stage and its output registered
-    // in the fabric, so the two writes still in flight are forwarded.
+    // in the fabric, so the two writes still in flight are forwarded. Their
+    // address compares are made a cycle early against the fetch address.
     (* ram_style = "block" *)
     reg  [31:0]  counter_ram [0:127];
     reg  [127:0] entry_valid;
@@ -394,12 +401,28 @@ module regs (
     reg          execute_load;
     reg  [6:0]   execute_address;
     reg  [31:0]  execute_data;
-    reg  [6:0]   write_address_1, write_address_2;
+    reg  [6:0]   write_address_1;
     reg  [31:0]  write_data_1, write_data_2;
-    reg          write_valid_1, write_valid_2;
+    reg          write_valid_1;
+    reg          forward_1, forward_2;            // execute address matches write 1, write 2
 
-    wire [31:0] counter_current = (write_valid_1 && write_address_1 == execute_address) ? write_data_1 :
-                                  (write_valid_2 && write_address_2 == execute_address) ? write_data_2 :
+    // Written entries, looked up for each issue source before the issue
+    // choice rather than after it
+    reg     entry_held;
+    integer slot;
+
+    always @(*) begin
+        entry_held = 1'b0;
+        for (slot = 3; slot >= 0; slot = slot - 1)
+            if (hold_valid[slot])
+                entry_held = entry_valid[{2'b11, hold_source[5*slot +: 5]}];
+    end
+
+    wire entry_issue = request_valid ? entry_valid[request_address] :
+                       hold_valid != 4'd0 ? entry_held : entry_valid[scan_address];
+
+    wire [31:0] counter_current = forward_1 ? write_data_1 :
+                                  forward_2 ? write_data_2 :
                                   ram_valid_held ? ram_data_held : 32'd0;
     wire [32:0] counter_sum     = {1'b0, counter_current} + {1'b0, execute_data};
     wire [31:0] counter_updated = execute_load ? execute_data :
@@ -416,20 +439,21 @@ module regs (
         execute_data <= fetch_load ? fetch_data : {24'd0, accumulated[7:1], accumulated[0] | fetch_increment};
         write_address_1 <= execute_address;
         write_data_1 <= counter_updated;
-        write_address_2 <= write_address_1;
         write_data_2 <= write_data_1;
         if (rst) begin
             entry_valid <= 128'd0;
             ram_valid <= 1'b0;
             ram_valid_held <= 1'b0;
             write_valid_1 <= 1'b0;
-            write_valid_2 <= 1'b0;
+            forward_1 <= 1'b0;
+            forward_2 <= 1'b0;
         end else begin
             entry_valid[execute_address] <= 1'b1;
-            ram_valid <= entry_valid[issue_address];
+            ram_valid <= entry_issue;
             ram_valid_held <= ram_valid;
             write_valid_1 <= 1'b1;
-            write_valid_2 <= write_valid_1;
+            forward_1 <= fetch_address == execute_address;
+            forward_2 <= write_valid_1 && fetch_address == write_address_1;
         end
     end
 

@@ -1,1 +1,1 @@
-s/(write_valid_2 && write_address_2 == execute_address)/1'b0/
+s/forward_2 ? write_data_2 :/1'b0 ? write_data_2 :/
