@@ -133,14 +133,38 @@ module cell_read (
     end
 
     // CORRECTION AND OUTPUT
-    wire [63:0] corrected_data;
-    wire        corrected;
-    wire        uncorrectable;
+    // The error flags are formed from the syndrome weight rather than taken
+    // from the correction, whose OR over 72 column decodes put nine LUT levels
+    // in front of the event and address registers in the device. Check bits
+    // give the syndromes of weight 1, and data bits every syndrome of weight
+    // 3 and the eight of weight 5 listed below. tb_cell_read compares the two
+    // over all 256 syndromes.
+    function [1:0] syndrome_flags(input [7:0] syndrome);   // {uncorrectable, corrected}
+        reg [2:0] low_weight, high_weight;
+        reg [3:0] weight;
+        reg       listed;
+        begin
+            low_weight = {2'd0, syndrome[0]} + {2'd0, syndrome[1]} + {2'd0, syndrome[2]} + {2'd0, syndrome[3]};
+            high_weight = {2'd0, syndrome[4]} + {2'd0, syndrome[5]} + {2'd0, syndrome[6]} + {2'd0, syndrome[7]};
+            weight = {1'b0, low_weight} + {1'b0, high_weight};
+            listed = (syndrome[3:0] == 4'hF && (syndrome[7:4] == 4'h1 || syndrome[7:4] == 4'h2 ||
+                                                syndrome[7:4] == 4'h4)) ||
+                     (syndrome[7:4] == 4'h3 && low_weight == 3'd3) || syndrome == 8'h57;
+            syndrome_flags[0] = weight == 4'd1 || weight == 4'd3 || (weight == 4'd5 && listed);
+            syndrome_flags[1] = syndrome != 8'd0 && !syndrome_flags[0];
+        end
+    endfunction
 
+    wire [63:0] corrected_data;
+    wire        corrected, uncorrectable;
+
+    assign {uncorrectable, corrected} = syndrome_flags(correct_syndrome);
+
+    /* verilator lint_off PINMISSING */  // flags come from syndrome_flags
     hsiao_correct correction (
-        .data_in(correct_data), .syndrome(correct_syndrome),
-        .data(corrected_data), .corrected(corrected), .uncorrectable(uncorrectable)
+        .data_in(correct_data), .syndrome(correct_syndrome), .data(corrected_data)
     );
+    /* verilator lint_on PINMISSING */
 
     wire       final_word = correct_index == 4'd8;
     wire [5:0] word_bank = 6'd1 << correct_pointer[11:9];

@@ -338,6 +338,37 @@ module tb_cell_read;
     reg [11:0] written [0:63];
     integer round, count, kind, bank_number, address, entry;
 
+    // ERROR FLAGS OF EVERY SYNDROME
+    // Most syndromes need three or more bit errors, which the cells below
+    // never hold, so the flags of the reader are compared with those of the
+    // generated correction for all 256.
+    reg  [7:0]  flag_syndrome;
+    wire [63:0] flag_data;
+    wire        flag_corrected, flag_uncorrectable;
+    integer     flag_errors;
+
+    hsiao_correct flag_reference (
+        .data_in(64'd0), .syndrome(flag_syndrome),
+        .data(flag_data), .corrected(flag_corrected), .uncorrectable(flag_uncorrectable)
+    );
+
+    task check_flags;
+        begin
+            flag_errors = 0;
+            for (index = 0; index < 256; index = index + 1) begin
+                flag_syndrome = index[7:0];
+                #1;
+                if (dut.syndrome_flags(flag_syndrome) !== {flag_uncorrectable, flag_corrected}) begin
+                    flag_errors = flag_errors + 1;
+                    if (flag_errors <= 4)
+                        $display("ERROR syndrome %h: reader flags wrong", flag_syndrome);
+                end
+            end
+            $display("tb_cell_read: flags of 256 syndromes compared, %0d wrong", flag_errors);
+            errors = errors + flag_errors;
+        end
+    endtask
+
     initial begin
         seed = 7;
         if ($value$plusargs("seed=%d", seed)) $display("seed %0d", seed);
@@ -408,6 +439,8 @@ module tb_cell_read;
         @(negedge clk);
         start = 1'b0;
         repeat (30) @(negedge clk);
+
+        check_flags;
 
         $display("tb_cell_read: %0d cells, %0d words, %0d corrected, %0d uncorrectable, %0d errors",
                  cells_read, words_read, single_words, double_words, errors);
