@@ -221,8 +221,11 @@ module class_queues (
 
     // FLAGS FOR THE NEXT SEARCH
     // A line take is never a discard, so it alone decides the line departure.
+    // The release strobe comes late out of the reorder engine, so it only
+    // selects between flags formed with and without the release.
     wire [7:0] departing_next = line_take ? 8'd1 << pick_class : 8'd0;
-    wire [7:0] appending_next = release_valid ? 8'd1 << release_class : 8'd0;
+    wire [7:0] release_onehot = 8'd1 << release_class;
+    wire [7:0] occupied_staying = above_one_next | (holding_next & ~departing_next);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -231,8 +234,8 @@ module class_queues (
             occupied_kept <= 8'd0;
         end else begin
             departing <= departing_next;
-            appending <= appending_next;
-            occupied_kept <= appending_next | above_one_next | (holding_next & ~departing_next);
+            appending <= release_valid ? release_onehot : 8'd0;
+            occupied_kept <= release_valid ? occupied_staying | release_onehot : occupied_staying;
         end
     end
 

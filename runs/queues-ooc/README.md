@@ -26,8 +26,9 @@ of every cycle as it was:
   ready class above the current one, or failing that the lowest ready class.
   That is the same class as the old cyclic search, and it takes two priority
   encoders instead of the 64 compares of `between`.
-- Line departures and the fetch of the next head read the registered flags
-  directly.
+- The release strobe comes late out of the reorder engine in the device,
+  so it only selects between the flags formed with and without the release,
+  as it already did for the search results.
 
 A Yosys SAT proof over all 2^20 inputs shows the new search equal to the old
 one, given the masks it now receives, and it fails when the later and
@@ -38,39 +39,38 @@ every output compared in every cycle and no difference. A wrong `above_two`
 compare and a wrong `after_current` mask each gave differences within the
 first 4,500 cycles. Both checks were run by hand and are not targets.
 
-| seed | c8e9487 MHz | now MHz |
-|---|---|---|
-| 1 | 124.63, miss | 166.83 |
-| 2 | 122.06, miss | 167.70 |
-| 3 | 121.15, miss | 161.11 |
+| seed | c8e9487 MHz | f2a0878 MHz | release select MHz |
+|---|---|---|---|
+| 1 | 124.63, miss | 166.83 | 169.89 |
+| 2 | 122.06, miss | 167.70 | 159.16 |
+| 3 | 121.15, miss | 161.11 | 169.00 |
 
-| wrapper, after synthesis | c8e9487 | now |
-|---|---|---|
-| LUT4 / CCU2C | 1,189 / 192 | 943 / 136 |
-| PFUMX / L6MUX21 | not compared | 143 / 24 |
-| FF | 672 | 718 |
-| TRELLIS_COMB, placed | 1,771 | 1,381 |
+| wrapper, after synthesis | c8e9487 | f2a0878 | release select |
+|---|---|---|---|
+| LUT4 / CCU2C | 1,189 / 192 | 943 / 136 | 972 / 136 |
+| FF | 672 | 718 | 718 |
+| TRELLIS_COMB, placed | 1,771 | 1,381 | 1,410 |
 
 The 46 new flip-flops are the three flag sets, the registered flags and the
-two class masks. The worst paths no longer run through the search:
+two class masks. The worst paths no longer run through the search from the
+queue state:
 
 ```
-seed 1  next-pointer RAM output -> fetch_pointer                        5.99 ns, 4.26 ns of it the DP16KD output
-seed 2  appending -> count_next adder -> compare -> above_two           5.97 ns, 3.62 ns routing
-seed 3  block -> discard read pointer adder -> LUT RAM -> discard_head  6.21 ns, 4.32 ns routing
+seed 1  next-pointer RAM output -> fetch_pointer                         5.88 ns, 4.26 ns of it the DP16KD output
+seed 2  quantum -> next_deficit -> deficit_left                          6.28 ns, 4.29 ns routing
+seed 3  release_class -> search with the release -> pick_class           5.92 ns, 4.29 ns routing
 ```
 
 The first uses the unregistered output figures of the block RAM (see the
 cell bank record). An intermediate step with only the one-hot decode and the
 new search, and `occupied_kept` still formed from the flags, gave 142.67,
 160.08 and 150.40 MHz, which is why `occupied_kept` was also registered.
-`make queues-test` passes, with the same eight traces against the model and
-11 planted faults caught.
+`make queues-test` passes on both steps, with the same eight traces against
+the model and 11 planted faults caught.
 
-Not checked: in the device `release_valid` comes late from the reorder
-engine and now also feeds the `appending` and `occupied_kept` registers, one
-LUT level each, and `line_take` feeds `departing` and `occupied_kept`. Paths
-from the neighbouring units are not timed here.
+Not checked here: in the device `line_take` now also feeds `departing` and
+`occupied_kept`, and `release_valid` the two new registers. Paths from the
+neighbouring units are not timed out of context.
 
 ## Release strobe after the search, 25ea7bf
 
