@@ -397,7 +397,7 @@ module regs (
     reg  [31:0]  counter_ram [0:127];
     reg  [127:0] entry_valid;
     reg  [31:0]  ram_data, ram_data_held;
-    reg          ram_valid, ram_valid_held;
+    reg          ram_valid_held;
     reg          execute_load;
     reg  [6:0]   execute_address;
     reg  [31:0]  execute_data;
@@ -406,27 +406,16 @@ module regs (
     reg          write_valid_1;
     reg          forward_1, forward_2;            // execute address matches write 1, write 2
 
-    // Written entries, looked up for each issue source before the issue
-    // choice rather than after it
-    reg     entry_held;
-    integer slot;
-
-    always @(*) begin
-        entry_held = 1'b0;
-        for (slot = 3; slot >= 0; slot = slot - 1)
-            if (hold_valid[slot])
-                entry_held = entry_valid[{2'b11, hold_source[5*slot +: 5]}];
-    end
-
-    wire entry_issue = request_valid ? entry_valid[request_address] :
-                       hold_valid != 4'd0 ? entry_held : entry_valid[scan_address];
-
-    wire [31:0] counter_current = forward_1 ? write_data_1 :
-                                  forward_2 ? write_data_2 :
-                                  ram_valid_held ? ram_data_held : 32'd0;
-    wire [32:0] counter_sum     = {1'b0, counter_current} + {1'b0, execute_data};
-    wire [31:0] counter_updated = execute_load ? execute_data :
-                                  counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
+    // The written flag is looked up at the fetch address, a cycle after the
+    // RAM read, so the issue choice stays off the lookup. It can differ from
+    // the flag of the issue cycle only for the entry of write 1, and that
+    // entry takes the second forwarding path.
+    wire [31:0] counter_current   = forward_1 ? write_data_1 :
+                                    forward_2 ? write_data_2 :
+                                    ram_valid_held ? ram_data_held : 32'd0;
+    wire [32:0] counter_sum       = {1'b0, counter_current} + {1'b0, execute_data};
+    wire [31:0] counter_saturated = counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
+    wire [31:0] counter_updated   = execute_load ? execute_data : counter_saturated;
 
     always @(posedge clk) begin
         counter_ram[execute_address] <= counter_updated;
@@ -442,15 +431,13 @@ module regs (
         write_data_2 <= write_data_1;
         if (rst) begin
             entry_valid <= 128'd0;
-            ram_valid <= 1'b0;
             ram_valid_held <= 1'b0;
             write_valid_1 <= 1'b0;
             forward_1 <= 1'b0;
             forward_2 <= 1'b0;
         end else begin
             entry_valid[execute_address] <= 1'b1;
-            ram_valid <= entry_issue;
-            ram_valid_held <= ram_valid;
+            ram_valid_held <= entry_valid[fetch_address];
             write_valid_1 <= 1'b1;
             forward_1 <= fetch_address == execute_address;
             forward_2 <= write_valid_1 && fetch_address == write_address_1;
@@ -599,16 +586,72 @@ module regs (
 
     // READ PATH
     // The address is held on the first edge, the register word selected on
-    // the second, and the counter RAM joins it after its execute stage.
-    reg  [15:0] read_address;
+    // the second, and the counter RAM joins it after its execute stage. The
+    // address is decoded into a register code when it is held, so the second
+    // stage is only a multiplexer.
+    localparam [4:0] READ_NONE          = 5'd0;
+    localparam [4:0] READ_TOTAL_MARK    = 5'd1;
+    localparam [4:0] READ_HEADROOM_MARK = 5'd2;
+    localparam [4:0] READ_WINDOW_MARK   = 5'd3;
+    localparam [4:0] READ_CLASS_CONFIG  = 5'd4;
+    localparam [4:0] READ_CONFIG_FIELD  = 5'd5;
+    localparam [4:0] READ_ID            = 5'd6;
+    localparam [4:0] READ_VERSION       = 5'd7;
+    localparam [4:0] READ_SCRATCH       = 5'd8;
+    localparam [4:0] READ_SOFT_RESET    = 5'd9;
+    localparam [4:0] READ_INT_STATUS    = 5'd10;
+    localparam [4:0] READ_INT_ENABLE    = 5'd11;
+    localparam [4:0] READ_ACCESS_ERROR  = 5'd12;
+    localparam [4:0] READ_PLANE_STATUS  = 5'd13;
+    localparam [4:0] READ_CLOCK_STATUS  = 5'd14;
+    localparam [4:0] READ_PENDING       = 5'd15;
+    localparam [4:0] READ_CONFIG_STATUS = 5'd16;
+    localparam [4:0] READ_HYSTERESIS    = 5'd17;
+    localparam [4:0] READ_GAP_TIMEOUT   = 5'd18;
+    localparam [4:0] READ_DOWN_TIMEOUT  = 5'd19;
+    localparam [4:0] READ_ECC_LAST_CORR = 5'd20;
+    localparam [4:0] READ_ECC_LAST_UNC  = 5'd21;
+
+    function [4:0] read_code_of(input [15:0] address);
+        casez (address)
+            16'b0000_0010_0000_0???: read_code_of = READ_TOTAL_MARK;
+            16'b0000_0010_0000_1???: read_code_of = READ_HEADROOM_MARK;
+            16'b0000_0010_0001_0???: read_code_of = READ_WINDOW_MARK;
+            16'b0000_0000_0010_0???: read_code_of = READ_CLASS_CONFIG;
+            16'b0000_0000_0010_1???,
+            16'b0000_0000_0011_0???,
+            16'b0000_0000_0011_1000: read_code_of = READ_CONFIG_FIELD;
+            ADDRESS_ID:            read_code_of = READ_ID;
+            ADDRESS_VERSION:       read_code_of = READ_VERSION;
+            ADDRESS_SCRATCH:       read_code_of = READ_SCRATCH;
+            ADDRESS_SOFT_RESET:    read_code_of = READ_SOFT_RESET;
+            ADDRESS_INT_STATUS:    read_code_of = READ_INT_STATUS;
+            ADDRESS_INT_ENABLE:    read_code_of = READ_INT_ENABLE;
+            ADDRESS_ACCESS_ERROR:  read_code_of = READ_ACCESS_ERROR;
+            ADDRESS_PLANE_STATUS:  read_code_of = READ_PLANE_STATUS;
+            ADDRESS_CLOCK_STATUS:  read_code_of = READ_CLOCK_STATUS;
+            ADDRESS_PENDING:       read_code_of = READ_PENDING;
+            ADDRESS_CONFIG_STATUS: read_code_of = READ_CONFIG_STATUS;
+            ADDRESS_HYSTERESIS:    read_code_of = READ_HYSTERESIS;
+            ADDRESS_GAP_TIMEOUT:   read_code_of = READ_GAP_TIMEOUT;
+            ADDRESS_DOWN_TIMEOUT:  read_code_of = READ_DOWN_TIMEOUT;
+            ADDRESS_ECC_LAST_CORR: read_code_of = READ_ECC_LAST_CORR;
+            ADDRESS_ECC_LAST_UNC:  read_code_of = READ_ECC_LAST_UNC;
+            default:               read_code_of = READ_NONE;
+        endcase
+    endfunction
+
+    reg  [4:0]  read_code;
+    reg  [2:0]  read_class;
+    reg  [4:0]  read_field;
     reg  [2:0]  read_stage;
-    reg         read_counter_1, read_counter_2, read_counter_3;
+    reg         read_counter_1, read_counter_2;
     reg         read_mapped_1, read_mapped_2, read_mapped_3;
     reg  [31:0] read_word;
-    reg  [31:0] read_word_2, read_word_3;
+    reg  [31:0] read_word_2;
+    reg         read_from_sum;                    // counter read, not a host load
+    reg  [31:0] read_other;                       // read word otherwise
 
-    wire [2:0]  read_class   = read_address[2:0];
-    wire [4:0]  read_field   = read_address[4:0] - 5'd8;
     reg  [11:0] read_config;
     reg  [11:0] read_total_mark, read_headroom_mark;
     reg  [6:0]  read_window_mark;
@@ -631,54 +674,54 @@ module regs (
 
     always @(*) begin
         read_word = 32'd0;
-        casez (read_address)
-            16'b0000_0010_0000_0???: read_word = {20'd0, read_total_mark};
-            16'b0000_0010_0000_1???: read_word = {20'd0, read_headroom_mark};
-            16'b0000_0010_0001_0???: read_word = {25'd0, read_window_mark};
-            16'b0000_0000_0010_0???: read_word = {8'd0, class_quantum[8*read_class +: 8], 6'd0,
-                                                  class_strict[read_class], class_lossless[read_class],
-                                                  4'd0, class_alpha_shift[4*read_class +: 4]};
-            16'b0000_0000_0010_1???,
-            16'b0000_0000_0011_0???,
-            16'b0000_0000_0011_1000: read_word = {config_pending[read_field], 19'd0, read_config};
-            ADDRESS_ID:            read_word = IDENTIFICATION;
-            ADDRESS_VERSION:       read_word = VERSION;
-            ADDRESS_SCRATCH:       read_word = scratch;
-            ADDRESS_SOFT_RESET:    read_word = {26'd0, soft_reset};
-            ADDRESS_INT_STATUS:    read_word = {15'd0, int_status};
-            ADDRESS_INT_ENABLE:    read_word = {15'd0, int_enable};
-            ADDRESS_ACCESS_ERROR:  read_word = {28'd0, access_error};
-            ADDRESS_PLANE_STATUS:  read_word = {
+        case (read_code)
+            READ_TOTAL_MARK:    read_word = {20'd0, read_total_mark};
+            READ_HEADROOM_MARK: read_word = {20'd0, read_headroom_mark};
+            READ_WINDOW_MARK:   read_word = {25'd0, read_window_mark};
+            READ_CLASS_CONFIG:  read_word = {8'd0, class_quantum[8*read_class +: 8], 6'd0,
+                                             class_strict[read_class], class_lossless[read_class],
+                                             4'd0, class_alpha_shift[4*read_class +: 4]};
+            READ_CONFIG_FIELD:  read_word = {config_pending[read_field], 19'd0, read_config};
+            READ_ID:            read_word = IDENTIFICATION;
+            READ_VERSION:       read_word = VERSION;
+            READ_SCRATCH:       read_word = scratch;
+            READ_SOFT_RESET:    read_word = {26'd0, soft_reset};
+            READ_INT_STATUS:    read_word = {15'd0, int_status};
+            READ_INT_ENABLE:    read_word = {15'd0, int_enable};
+            READ_ACCESS_ERROR:  read_word = {28'd0, access_error};
+            READ_PLANE_STATUS:  read_word = {
                 2'd0, plane_epoch[7:6], 1'b0, plane_excluded[3], plane_up[3], plane_locked[3],
                 2'd0, plane_epoch[5:4], 1'b0, plane_excluded[2], plane_up[2], plane_locked[2],
                 2'd0, plane_epoch[3:2], 1'b0, plane_excluded[1], plane_up[1], plane_locked[1],
                 2'd0, plane_epoch[1:0], 1'b0, plane_excluded[0], plane_up[0], plane_locked[0]};
-            ADDRESS_CLOCK_STATUS:  read_word = {23'd0, line_up, 4'd0, pll_locked_sync};
-            ADDRESS_PENDING:       read_word = {15'd0, config_pending};
-            ADDRESS_CONFIG_STATUS: read_word = {31'd0, config_refused_flag};
-            ADDRESS_HYSTERESIS:    read_word = {20'd0, hysteresis};
-            ADDRESS_GAP_TIMEOUT:   read_word = {29'd0, gap_timeout};
-            ADDRESS_DOWN_TIMEOUT:  read_word = {29'd0, plane_down_timeout};
-            ADDRESS_ECC_LAST_CORR: read_word = {ecc_corrected_seen, 15'd0, ecc_corrected_last};
-            ADDRESS_ECC_LAST_UNC:  read_word = {ecc_uncorrectable_seen, 15'd0, ecc_uncorrectable_last};
-            default:               read_word = 32'd0;
+            READ_CLOCK_STATUS:  read_word = {23'd0, line_up, 4'd0, pll_locked_sync};
+            READ_PENDING:       read_word = {15'd0, config_pending};
+            READ_CONFIG_STATUS: read_word = {31'd0, config_refused_flag};
+            READ_HYSTERESIS:    read_word = {20'd0, hysteresis};
+            READ_GAP_TIMEOUT:   read_word = {29'd0, gap_timeout};
+            READ_DOWN_TIMEOUT:  read_word = {29'd0, plane_down_timeout};
+            READ_ECC_LAST_CORR: read_word = {ecc_corrected_seen, 15'd0, ecc_corrected_last};
+            READ_ECC_LAST_UNC:  read_word = {ecc_uncorrectable_seen, 15'd0, ecc_uncorrectable_last};
+            default:            read_word = 32'd0;
         endcase
     end
 
     always @(posedge clk) begin
         if (bus_read) begin
-            read_address <= a;
+            read_code <= read_code_of(a);
+            read_class <= class_index;
+            read_field <= config_index;
             read_mapped_1 <= mapped;
             read_counter_1 <= counter_hit || in_source;
         end
         read_word_2 <= read_word;
         read_mapped_2 <= read_mapped_1;
         read_counter_2 <= read_counter_1;
-        read_word_3 <= read_word_2;
+        read_from_sum <= read_counter_2 && !fetch_load;
+        read_other <= read_counter_2 ? fetch_data : read_word_2;
         read_mapped_3 <= read_mapped_2;
-        read_counter_3 <= read_counter_2;
         if (read_stage[2]) begin
-            bus_read_data <= read_counter_3 ? counter_updated : read_word_3;
+            bus_read_data <= read_from_sum ? counter_saturated : read_other;
             bus_read_mapped <= read_mapped_3;
         end
         if (rst) begin
