@@ -1,5 +1,62 @@
 # Cell bank and departure read, out of context
 
+## Error flags from the syndrome weight, 145 MHz
+
+Every `core` unit is now held to 145 MHz alone (6.9 ns), because the device
+has added 3.1 to 4.3 ns to the worst path of a unit alone
+(`runs/full-device-14`). `make cellbank-ooc` takes the clock from
+`CELLBANK_OOC_MHZ` (default 120). At 145 MHz both designs met on c8e9487 with
+the figures of 120 MHz, because neither run comes near its target.
+
+The reader still missed in the device. In a recording run of 65e4b45 on seed
+2 (`make synth pnr-record`, then `make setup`, 66.30 MHz for `core`, as in the
+fourteenth run) all 43 missing `core.reader` endpoints started at
+`correct_syndrome`:
+
+```
+  -1.830   12.941      9    82%  core.reader.uncorrectable_event_TRELLIS_FF_Q_1/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q_5
+  -1.584   12.695      8    86%  core.reader.last_uncorrectable_pointer_TRELLIS_FF_Q_2/CE <- core.reader.correct_syndrome_TRELLIS_FF_Q_5
+  -1.484   12.595      8    83%  core.reader.corrected_event_TRELLIS_FF_Q/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q_5
+```
+
+Cause. `hsiao_correct` forms `corrected` as the OR of the 64 data bit decodes
+and the eight check bit decodes, and `uncorrectable` from it. That is the same
+path as the worst one out of context, 5.13 to 5.44 ns there, but with nine
+LUT levels spread over the die it took 12.9 ns. The bank words into
+`check_word` (7.36 ns at most) and the syndrome (6.25 ns) had slack.
+
+Fix. The reader forms both flags from the syndrome alone. Check bits give
+the syndromes of weight 1, and data bits all 56 of weight 3 and eight of
+weight 5, so a syndrome is corrected when its weight is 1 or 3, or 5 and
+listed, and uncorrectable when it is not zero and not corrected. The weight
+takes two nibble counts and the list a few nibble compares. The generated
+correction still flips the data bits. A Yosys SAT proof shows the flags equal
+to those of `hsiao_correct` for every syndrome, and `tb_cell_read` now
+compares them over all 256 syndromes in every run. That compare matters
+because the cells of the bench carry at most two bit errors, so syndromes of
+weight 5 outside the list and of weight 7 never arise there. The planted
+fault `cell_read_flags_weight_seven.sed` counts weight 7 as corrected. Only
+the compare catches it (8 syndromes wrong), and `make cellbank-test` runs it
+with the other planted faults.
+
+| design | seed | before (c8e9487) MHz | after (523aa7d) MHz |
+|---|---|---|---|
+| cell_read | 1 | 183.7 | 232.2 |
+| cell_read | 2 | 190.3 | 207.4 |
+| cell_read | 3 | 194.9 | 214.1 |
+| cell_bank | 1 to 3 | 228.5, 229.7, 227.2 | unchanged |
+
+| cell_read, after synthesis | before | after |
+|---|---|---|
+| LUT4 / PFUMX / L6MUX21 | 490 / 74 / 46 | 389 / 31 / 9 |
+| CCU2C | 0 | 0 |
+| FF | 356 | 356 |
+| placed logic cells | 491 | 390 |
+
+The worst path of every seed is now the start spacing, from `hold_count`
+through `busy` to the reset input of `bank_read_enable` (4.31 to 4.82 ns, six
+cells). The error flags no longer appear among the worst.
+
 ## Rerun on 7a054ea
 
 Neither `cell_bank.v` nor `cell_read.v` nor the Hsiao modules changed after

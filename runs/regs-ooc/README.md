@@ -1,5 +1,80 @@
 # Register block out of context
 
+## 145 MHz alone
+
+Every `core` unit is now held to 145 MHz alone (6.9 ns), because the device
+has added 3.1 to 4.3 ns to the worst path of a unit alone
+(`runs/full-device-14`). We ran `make regs-ooc REGS_OOC_MHZ=145` on c8e9487,
+and `regs` missed on every seed, at 125.30 to 127.98 MHz. The plane monitor
+met with the figures of 120 MHz and is not discussed further.
+
+Cause. Three paths, one a seed, all inside the counter pipeline:
+
+```
+seed 1  fetch_address -> 48 accumulator compares -> OR of the taken counts -> execute_data      7.98 ns, 6.33 ns routing
+seed 2  write_address_2 -> forwarding compare and select -> 32-bit sum -> bus_read_data         7.86 ns, 5.30 ns routing
+seed 3  request_valid -> issue choice -> 128-entry lookup of entry_valid -> ram_valid            7.81 ns, 5.62 ns routing
+```
+
+In the recording run of 65e4b45 on seed 2 (see the cell bank record) the
+block missed by 1.351 ns on the third path and by up to 0.924 ns on the read
+word decode (`read_address` into `read_word_2`, 10 levels), which out of
+context had been the worst path of the earlier record.
+
+Fix, in two commits. Every register of the block, the counter RAM and the
+QSPI slave keeps its value in every cycle, and the read latency of the host
+port is unchanged.
+
+- Each accumulator decodes its next fetch address a cycle early into its own
+  flip-flop. The issue sources are the request, a source drop (which never
+  names an accumulator) and the scanner, so the decode reads registers only.
+- The two forwarding compares are made a cycle early against the fetch
+  address and registered as `forward_1` and `forward_2`.
+- The written flag of a counter entry is looked up at the fetch address, a
+  cycle after the RAM read, instead of at the issue address. It then differs
+  from the old flag only for the entry of write 1, whose value takes the
+  second forwarding path, so `counter_current` is unchanged.
+- The read address is decoded into a five-bit register code when it is
+  held, with the class and field index beside it, so the second read stage
+  is only a multiplexer.
+- The counter read word selects between the saturated sum and a register
+  that holds the written word or the register word, so `bus_read_data` takes
+  one LUT after the carry chain.
+
+`make regs-test` (1,054 checks) and `make regs-fault` pass. The planted
+forwarding fault now forces the `forward_2` select off instead of the
+compare it replaces. We also ran the old and new blocks side by side in
+`tb_regs` and compared every output, `counter_updated`, `execute_data` and
+`bus_read_data` in every cycle, with no difference. The same run with the
+planted forwarding fault gave 19,619 differences. The bench does not make
+two consecutive accesses to a counter entry right after its first write, so
+the argument above for the written flag was not exercised by it. This
+comparison was run by hand and is not a target.
+
+| seed | c8e9487 MHz | ac1288c MHz | aa21a1f MHz |
+|---|---|---|---|
+| 1 | 125.30, miss | 147.28 | 159.03 |
+| 2 | 127.18, miss | 148.92 | 161.76 |
+| 3 | 127.98, miss | 147.23 | 158.40 |
+
+| `regs`, after synthesis | c8e9487 | ac1288c | aa21a1f |
+|---|---|---|---|
+| LUT4 / CCU2C | 3,869 / 614 | 4,019 / 614 | 3,936 / 614 |
+| PFUMX / L6MUX21 | 369 / 90 | 276 / 32 | 364 / 88 |
+| FF | 1,757 | 1,799 | 1,808 |
+| TRELLIS_COMB, placed | 5,555 | 5,705 | 5,622 |
+| DP16KD | 1 | 1 | 1 |
+
+Most of the 51 new flip-flops are the 48 accumulator decodes. The worst paths now start at the counter RAM, whose
+output nextpnr times with the figures of the unregistered mode, or run from
+the bus address through the write decode into a high-water mark:
+
+```
+seed 1  counter_ram output -> ram_data_held                                   6.29 ns, 4.44 ns logic
+seed 2  counter_ram output -> ram_data_held                                   6.18 ns, 4.28 ns logic
+seed 3  host.bus_address -> write decode -> mark[5].window_mark               6.31 ns, 4.71 ns routing, 6 cells
+```
+
 ## Rerun on 7a054ea
 
 `regs.v` changed after the record below (the lossless loss input, the
