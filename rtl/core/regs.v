@@ -649,6 +649,8 @@ module regs (
     reg         read_mapped_1, read_mapped_2, read_mapped_3;
     reg  [31:0] read_word;
     reg  [31:0] read_word_2;
+    reg         read_config_2;                    // read_word_2 is replaced by the field word
+    reg  [12:0] read_field_word_2;                // {pending, value}
     reg         read_from_sum;                    // counter read, not a host load
     reg  [31:0] read_other;                       // read word otherwise
 
@@ -672,6 +674,19 @@ module regs (
             end
     end
 
+    // The class index drives the multiplexers of this block and the field
+    // index those of the admission unit's values, so each has its own
+    // register. They hold the same low bits and would otherwise be merged.
+    (* keep *)
+    always @(posedge clk)
+        if (bus_read)
+            read_class <= class_index;
+
+    (* keep *)
+    always @(posedge clk)
+        if (bus_read)
+            read_field <= config_index;
+
     always @(*) begin
         read_word = 32'd0;
         case (read_code)
@@ -681,7 +696,6 @@ module regs (
             READ_CLASS_CONFIG:  read_word = {8'd0, class_quantum[8*read_class +: 8], 6'd0,
                                              class_strict[read_class], class_lossless[read_class],
                                              4'd0, class_alpha_shift[4*read_class +: 4]};
-            READ_CONFIG_FIELD:  read_word = {config_pending[read_field], 19'd0, read_config};
             READ_ID:            read_word = IDENTIFICATION;
             READ_VERSION:       read_word = VERSION;
             READ_SCRATCH:       read_word = scratch;
@@ -709,16 +723,17 @@ module regs (
     always @(posedge clk) begin
         if (bus_read) begin
             read_code <= read_code_of(a);
-            read_class <= class_index;
-            read_field <= config_index;
             read_mapped_1 <= mapped;
             read_counter_1 <= counter_hit || in_source;
         end
         read_word_2 <= read_word;
+        read_config_2 <= read_code == READ_CONFIG_FIELD;
+        read_field_word_2 <= {config_pending[read_field], read_config};
         read_mapped_2 <= read_mapped_1;
         read_counter_2 <= read_counter_1;
         read_from_sum <= read_counter_2 && !fetch_load;
-        read_other <= read_counter_2 ? fetch_data : read_word_2;
+        read_other <= read_counter_2 ? fetch_data :
+                      read_config_2 ? {read_field_word_2[12], 19'd0, read_field_word_2[11:0]} : read_word_2;
         read_mapped_3 <= read_mapped_2;
         if (read_stage[2]) begin
             bus_read_data <= read_from_sum ? counter_saturated : read_other;
