@@ -57,6 +57,36 @@ The worst path of every seed is now the start spacing, from `hold_count`
 through `busy` to the reset input of `bank_read_enable` (4.31 to 4.82 ns, six
 cells). The error flags no longer appear among the worst.
 
+### In the device
+
+We placed and routed the whole device on seeds 1 and 2 with the recording
+options (`make synth`, then the `record<n>/congestion.md` targets, router2,
+`--placer static`) before and after the changes of the three units, and
+timed every `core` endpoint with `make setup` (`check_setup.py --worst 45000`
+for the per-unit lists). The before run is 65e4b45, whose RTL is that of
+c8e9487, and its seed 1 was run by hand with the same nextpnr options.
+`core` misses on every run because of admission (worst slack -3.97 to
+-6.03 ns), so these figures show the unit's own paths, not closure.
+
+| worst `core` slack, ns | 65e4b45 seed 1 | 65e4b45 seed 2 | aa21a1f seed 1 | aa21a1f seed 2 | 01f9cf5 seed 1 | 01f9cf5 seed 2 |
+|---|---|---|---|---|---|---|
+| `core.reader` | -1.438 | -1.830 | -0.022 | +0.941 | +0.457 | +0.019 |
+| `core.registers` | -1.556 | -1.351 | -1.525 | -1.640 | -0.858 | -0.373 |
+| `core.queues` | -3.060 | -2.474 | -0.165 | +0.760 | -0.981 | -1.026 |
+| `core` Fmax, MHz | 66.31 | 66.30 | 64.54 | 71.90 | 67.54 | 58.34 |
+| `core` endpoints missing 11.111 ns | 646 | 1,285 | 358 | 499 | 844 | 858 |
+
+The reader meets 11.111 ns on three of the four runs since the change and
+misses by 0.022 ns on the fourth. Its worst path is still the flags into the
+event registers, now at 10.17 to 11.13 ns with seven or eight levels and 78
+to 82 % routing, against 12.55 to 12.94 ns with nine to eleven levels
+before, so the margin stays small.
+
+```
+   0.457   10.654      8    79%  core.reader.uncorrectable_event_TRELLIS_FF_Q_4/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q_2
+   0.019   11.092      8    80%  core.reader.uncorrectable_event_TRELLIS_FF_Q/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q_1
+```
+
 ## Rerun on 7a054ea
 
 Neither `cell_bank.v` nor `cell_read.v` nor the Hsiao modules changed after

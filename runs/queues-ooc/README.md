@@ -72,6 +72,44 @@ Not checked here: in the device `line_take` now also feeds `departing` and
 `occupied_kept`, and `release_valid` the two new registers. Paths from the
 neighbouring units are not timed out of context.
 
+### In the device
+
+We placed and routed the whole device on seeds 1 and 2 with the recording
+options (`make synth`, then the `record<n>/congestion.md` targets, router2,
+`--placer static`) before and after the changes of the three units, and
+timed every `core` endpoint with `make setup` (`check_setup.py --worst 45000`
+for the per-unit lists). The before run is 65e4b45, whose RTL is that of
+c8e9487, and its seed 1 was run by hand with the same nextpnr options.
+`core` misses on every run because of admission (worst slack -3.97 to
+-6.03 ns), so these figures show the unit's own paths, not closure.
+
+| worst `core` slack, ns | 65e4b45 seed 1 | 65e4b45 seed 2 | aa21a1f seed 1 | aa21a1f seed 2 | 01f9cf5 seed 1 | 01f9cf5 seed 2 |
+|---|---|---|---|---|---|---|
+| `core.reader` | -1.438 | -1.830 | -0.022 | +0.941 | +0.457 | +0.019 |
+| `core.registers` | -1.556 | -1.351 | -1.525 | -1.640 | -0.858 | -0.373 |
+| `core.queues` | -3.060 | -2.474 | -0.165 | +0.760 | -0.981 | -1.026 |
+| `core` Fmax, MHz | 66.31 | 66.30 | 64.54 | 71.90 | 67.54 | 58.34 |
+| `core` endpoints missing 11.111 ns | 646 | 1,285 | 358 | 499 | 844 | 858 |
+
+The paths through the search from the queue state no longer miss. What is
+left starts in the reorder engine's window RAM and reaches the queues
+through the late `release_valid`, with five or six of its levels inside the
+reorder engine:
+
+```
+(01f9cf5, seed 1, then seed 2)
+  -0.981   12.092      8    53%  core.queues.scheduler.pick_class_TRELLIS_FF_Q_2/DI <- core.reordering.window_ram_high.memory.0.9
+  -0.348   11.459      6    51%  core.queues.appending_TRELLIS_FF_Q_2/LSR <- core.reordering.window_ram_high.memory.0.9
+  -1.026   12.137      7    54%  core.queues.scheduler.pick_class_TRELLIS_FF_Q_2/DI <- core.reordering.window_ram_high.memory.0.10
+```
+
+The same path was the worst of the unit before (-3.060 and -2.474 ns), and
+its slack moves with the placement of the reorder engine. `appending` and
+`occupied_kept` are new endpoints of it (-0.348 and -0.008 ns on seed 1).
+Inside the queues it is one select. Removing it needs either the release
+registered in the reorder engine or the append a cycle later, and either
+moves the cycle in which a released cell can depart.
+
 ## Release strobe after the search, 25ea7bf
 
 The tenth device run (`runs/full-device-10`) showed a path that the

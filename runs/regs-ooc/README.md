@@ -21,7 +21,7 @@ block missed by 1.351 ns on the third path and by up to 0.924 ns on the read
 word decode (`read_address` into `read_word_2`, 10 levels), which out of
 context had been the worst path of the earlier record.
 
-Fix, in two commits. Every register of the block, the counter RAM and the
+Fix, in three commits. Every register of the block, the counter RAM and the
 QSPI slave keeps its value in every cycle, and the read latency of the host
 port is unchanged.
 
@@ -40,6 +40,12 @@ port is unchanged.
 - The counter read word selects between the saturated sum and a register
   that holds the written word or the register word, so `bus_read_data` takes
   one LUT after the carry chain.
+- The word of a G, H or P field (`config_effective` and `config_pending`,
+  which come from the admission unit) is registered apart from the other
+  register words and replaces them a stage later. The class and field
+  indices have separate registers, kept apart in synthesis, so the field
+  index can sit near the admission values and the class index near this
+  block.
 
 `make regs-test` (1,054 checks) and `make regs-fault` pass. The planted
 forwarding fault now forces the `forward_2` select off instead of the
@@ -51,29 +57,68 @@ two consecutive accesses to a counter entry right after its first write, so
 the argument above for the written flag was not exercised by it. This
 comparison was run by hand and is not a target.
 
-| seed | c8e9487 MHz | ac1288c MHz | aa21a1f MHz |
-|---|---|---|---|
-| 1 | 125.30, miss | 147.28 | 159.03 |
-| 2 | 127.18, miss | 148.92 | 161.76 |
-| 3 | 127.98, miss | 147.23 | 158.40 |
+| seed | c8e9487 MHz | ac1288c MHz | aa21a1f MHz | 01f9cf5 MHz |
+|---|---|---|---|---|
+| 1 | 125.30, miss | 147.28 | 159.03 | 163.08 |
+| 2 | 127.18, miss | 148.92 | 161.76 | 163.37 |
+| 3 | 127.98, miss | 147.23 | 158.40 | 165.32 |
 
-| `regs`, after synthesis | c8e9487 | ac1288c | aa21a1f |
-|---|---|---|---|
-| LUT4 / CCU2C | 3,869 / 614 | 4,019 / 614 | 3,936 / 614 |
-| PFUMX / L6MUX21 | 369 / 90 | 276 / 32 | 364 / 88 |
-| FF | 1,757 | 1,799 | 1,808 |
-| TRELLIS_COMB, placed | 5,555 | 5,705 | 5,622 |
-| DP16KD | 1 | 1 | 1 |
+| `regs`, after synthesis | c8e9487 | ac1288c | aa21a1f | 01f9cf5 |
+|---|---|---|---|---|
+| LUT4 / CCU2C | 3,869 / 614 | 4,019 / 614 | 3,936 / 614 | 3,836 / 603 |
+| PFUMX / L6MUX21 | 369 / 90 | 276 / 32 | 364 / 88 | 339 / 46 |
+| FF | 1,757 | 1,799 | 1,808 | 1,825 |
+| TRELLIS_COMB, placed | 5,555 | 5,705 | 5,622 | 5,496 |
+| DP16KD | 1 | 1 | 1 | 1 |
 
-Most of the 51 new flip-flops are the 48 accumulator decodes. The worst paths now start at the counter RAM, whose
-output nextpnr times with the figures of the unregistered mode, or run from
-the bus address through the write decode into a high-water mark:
+Most of the 68 new flip-flops are the 48 accumulator decodes and the 14 of
+the field word. On every seed the worst path now starts at the counter RAM,
+whose output nextpnr times with the figures of the unregistered mode:
 
 ```
-seed 1  counter_ram output -> ram_data_held                                   6.29 ns, 4.44 ns logic
-seed 2  counter_ram output -> ram_data_held                                   6.18 ns, 4.28 ns logic
-seed 3  host.bus_address -> write decode -> mark[5].window_mark               6.31 ns, 4.71 ns routing, 6 cells
+seed 1  counter_ram output -> ram_data_held   6.13 ns, 4.44 ns logic
+seed 2  counter_ram output -> ram_data_held   6.12 ns, 4.44 ns logic
+seed 3  counter_ram output -> ram_data_held   6.05 ns, 4.28 ns logic
 ```
+
+On aa21a1f seed 3 had ended on a host write into a high-water mark (6.31 ns,
+six cells, 4.71 ns of routing).
+
+### In the device
+
+We placed and routed the whole device on seeds 1 and 2 with the recording
+options (`make synth`, then the `record<n>/congestion.md` targets, router2,
+`--placer static`) before and after the changes of the three units, and
+timed every `core` endpoint with `make setup` (`check_setup.py --worst 45000`
+for the per-unit lists). The before run is 65e4b45, whose RTL is that of
+c8e9487, and its seed 1 was run by hand with the same nextpnr options.
+`core` misses on every run because of admission (worst slack -3.97 to
+-6.03 ns), so these figures show the unit's own paths, not closure.
+
+| worst `core` slack, ns | 65e4b45 seed 1 | 65e4b45 seed 2 | aa21a1f seed 1 | aa21a1f seed 2 | 01f9cf5 seed 1 | 01f9cf5 seed 2 |
+|---|---|---|---|---|---|---|
+| `core.reader` | -1.438 | -1.830 | -0.022 | +0.941 | +0.457 | +0.019 |
+| `core.registers` | -1.556 | -1.351 | -1.525 | -1.640 | -0.858 | -0.373 |
+| `core.queues` | -3.060 | -2.474 | -0.165 | +0.760 | -0.981 | -1.026 |
+| `core` Fmax, MHz | 66.31 | 66.30 | 64.54 | 71.90 | 67.54 | 58.34 |
+| `core` endpoints missing 11.111 ns | 646 | 1,285 | 358 | 499 | 844 | 858 |
+
+The read word paths of the first runs (`read_address` and then the field
+index into `read_word_2`, 7 to 10 levels) are gone. What misses now starts
+in the admission unit:
+
+```
+  -0.858   11.969      8    80%  core.registers.mark[7].headroom_mark_TRELLIS_FF_Q/DI <- core.admission.configuration.h_base[7]_TRELLIS_FF_Q
+  -0.373   11.484      8    79%  core.registers.mark[1].headroom_mark_TRELLIS_FF_Q_11/CE <- core.admission.configuration.h_code[1]_TRELLIS_FF_Q
+  -0.080   11.191      9    71%  core.registers.span_value_TRELLIS_FF_Q_4/M <- core.reordering.r5_result_TRELLIS_FF_Q_54
+```
+
+`use_headroom` reaches the mark compare combinationally from admission, and
+the mark must not read below the use of the same cycle. Shortening this path
+inside the block means registering the use before the compare, so a
+headroom mark would rise a cycle later, as the window span mark already
+does. That changes what a host read can see, so it was not done here. The
+span path is a plain register after the reorder engine's last stage.
 
 ## Rerun on 7a054ea
 
