@@ -137,21 +137,28 @@ module cell_read (
     // from the correction, whose OR over 72 column decodes put nine LUT levels
     // in front of the event and address registers in the device. Check bits
     // give the syndromes of weight 1, and data bits every syndrome of weight
-    // 3 and the eight of weight 5 listed below. tb_cell_read compares the two
-    // over all 256 syndromes.
+    // 3 and the eight of weight 5 listed below. The weight is kept one-hot
+    // for each nibble, which the mapping reaches in one LUT. tb_cell_read
+    // compares the flags with those of the correction over all 256 syndromes.
     function [1:0] syndrome_flags(input [7:0] syndrome);   // {uncorrectable, corrected}
-        reg [2:0] low_weight, high_weight;
-        reg [3:0] weight;
-        reg       listed;
+        reg [4:0] low;                                       // one-hot nibble weights
+        reg [3:0] high;
+        reg       weight_one, weight_three, listed;
+        integer   k;
         begin
-            low_weight = {2'd0, syndrome[0]} + {2'd0, syndrome[1]} + {2'd0, syndrome[2]} + {2'd0, syndrome[3]};
-            high_weight = {2'd0, syndrome[4]} + {2'd0, syndrome[5]} + {2'd0, syndrome[6]} + {2'd0, syndrome[7]};
-            weight = {1'b0, low_weight} + {1'b0, high_weight};
-            listed = (syndrome[3:0] == 4'hF && (syndrome[7:4] == 4'h1 || syndrome[7:4] == 4'h2 ||
-                                                syndrome[7:4] == 4'h4)) ||
-                     (syndrome[7:4] == 4'h3 && low_weight == 3'd3) || syndrome == 8'h57;
-            syndrome_flags[0] = weight == 4'd1 || weight == 4'd3 || (weight == 4'd5 && listed);
-            syndrome_flags[1] = syndrome != 8'd0 && !syndrome_flags[0];
+            for (k = 0; k < 5; k = k + 1)
+                low[k] = {2'd0, syndrome[0]} + {2'd0, syndrome[1]} + {2'd0, syndrome[2]} +
+                         {2'd0, syndrome[3]} == k[2:0];
+            for (k = 0; k < 4; k = k + 1)
+                high[k] = {2'd0, syndrome[4]} + {2'd0, syndrome[5]} + {2'd0, syndrome[6]} +
+                          {2'd0, syndrome[7]} == k[2:0];
+            weight_one = (low[1] && high[0]) || (low[0] && high[1]);
+            weight_three = (low[3] && high[0]) || (low[2] && high[1]) || (low[1] && high[2]) ||
+                           (low[0] && high[3]);
+            listed = (low[4] && (syndrome[7:4] == 4'h1 || syndrome[7:4] == 4'h2 || syndrome[7:4] == 4'h4)) ||
+                     (syndrome[7:4] == 4'h3 && low[3]) || syndrome == 8'h57;
+            syndrome_flags[0] = weight_one || weight_three || listed;
+            syndrome_flags[1] = !(low[0] && high[0]) && !syndrome_flags[0];
         end
     endfunction
 
