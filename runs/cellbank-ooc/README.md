@@ -28,9 +28,11 @@ LUT levels spread over the die it took 12.9 ns. The bank words into
 Fix. The reader forms both flags from the syndrome alone. Check bits give
 the syndromes of weight 1, and data bits all 56 of weight 3 and eight of
 weight 5, so a syndrome is corrected when its weight is 1 or 3, or 5 and
-listed, and uncorrectable when it is not zero and not corrected. The weight
-takes two nibble counts and the list a few nibble compares. The generated
-correction still flips the data bits. A Yosys SAT proof shows the flags equal
+listed, and uncorrectable when it is not zero and not corrected. The first
+version (523aa7d) summed the weight. In the device that still gave seven or
+eight levels, so 1cb1794 keeps the weight of each nibble one-hot, one LUT a
+value, and the list uses nibble compares. The generated correction still
+flips the data bits. A Yosys SAT proof shows the flags equal
 to those of `hsiao_correct` for every syndrome, and `tb_cell_read` now
 compares them over all 256 syndromes in every run. That compare matters
 because the cells of the bench carry at most two bit errors, so syndromes of
@@ -39,23 +41,24 @@ fault `cell_read_flags_weight_seven.sed` counts weight 7 as corrected. Only
 the compare catches it (8 syndromes wrong), and `make cellbank-test` runs it
 with the other planted faults.
 
-| design | seed | before (c8e9487) MHz | after (523aa7d) MHz |
+| design | seed | c8e9487 MHz | 523aa7d MHz | 1cb1794 MHz |
+|---|---|---|---|---|
+| cell_read | 1 | 183.7 | 232.2 | 212.9 |
+| cell_read | 2 | 190.3 | 207.4 | 232.2 |
+| cell_read | 3 | 194.9 | 214.1 | 193.2 |
+| cell_bank | 1 to 3 | 228.5, 229.7, 227.2 | unchanged | unchanged |
+
+| cell_read, after synthesis | c8e9487 | 523aa7d | 1cb1794 |
 |---|---|---|---|
-| cell_read | 1 | 183.7 | 232.2 |
-| cell_read | 2 | 190.3 | 207.4 |
-| cell_read | 3 | 194.9 | 214.1 |
-| cell_bank | 1 to 3 | 228.5, 229.7, 227.2 | unchanged |
+| LUT4 / PFUMX / L6MUX21 | 490 / 74 / 46 | 389 / 31 / 9 | 403 / 34 / 16 |
+| CCU2C | 0 | 0 | 0 |
+| FF | 356 | 356 | 356 |
+| placed logic cells | 491 | 390 | 404 |
 
-| cell_read, after synthesis | before | after |
-|---|---|---|
-| LUT4 / PFUMX / L6MUX21 | 490 / 74 / 46 | 389 / 31 / 9 |
-| CCU2C | 0 | 0 |
-| FF | 356 | 356 |
-| placed logic cells | 491 | 390 |
-
-The worst path of every seed is now the start spacing, from `hold_count`
-through `busy` to the reset input of `bank_read_enable` (4.31 to 4.82 ns, six
-cells). The error flags no longer appear among the worst.
+After both changes the worst path of every seed is the start spacing, from
+`hold_count` through `busy` to the reset input of `bank_read_enable` (4.30 to
+5.17 ns, six cells), and the spread between seeds is placement on that path.
+The error flags no longer appear among the worst out of context.
 
 ### In the device
 
@@ -65,27 +68,33 @@ options (`make synth`, then the `record<n>/congestion.md` targets, router2,
 timed every `core` endpoint with `make setup` (`check_setup.py --worst 45000`
 for the per-unit lists). The before run is 65e4b45, whose RTL is that of
 c8e9487, and its seed 1 was run by hand with the same nextpnr options.
-`core` misses on every run because of admission (worst slack -3.97 to
--6.03 ns), so these figures show the unit's own paths, not closure.
+`core` misses on every run because of admission (worst slack -2.80 to
+-6.03 ns), so these figures show the unit's own paths, not closure. The
+admission figures also show how far one netlist moves between placements.
 
-| worst `core` slack, ns | 65e4b45 seed 1 | 65e4b45 seed 2 | aa21a1f seed 1 | aa21a1f seed 2 | 01f9cf5 seed 1 | 01f9cf5 seed 2 |
-|---|---|---|---|---|---|---|
-| `core.reader` | -1.438 | -1.830 | -0.022 | +0.941 | +0.457 | +0.019 |
-| `core.registers` | -1.556 | -1.351 | -1.525 | -1.640 | -0.858 | -0.373 |
-| `core.queues` | -3.060 | -2.474 | -0.165 | +0.760 | -0.981 | -1.026 |
-| `core` Fmax, MHz | 66.31 | 66.30 | 64.54 | 71.90 | 67.54 | 58.34 |
-| `core` endpoints missing 11.111 ns | 646 | 1,285 | 358 | 499 | 844 | 858 |
+| worst `core` slack, ns, seed 1 / seed 2 | 65e4b45 | aa21a1f | 01f9cf5 | 1cb1794 |
+|---|---|---|---|---|
+| `core.reader` | -1.438 / -1.830 | -0.022 / +0.941 | +0.457 / +0.019 | +0.795 / +0.277 |
+| `core.registers` | -1.556 / -1.351 | -1.525 / -1.640 | -0.858 / -0.373 | -0.433 / +0.264 |
+| `core.queues` | -3.060 / -2.474 | -0.165 / +0.760 | -0.981 / -1.026 | -0.984 / -0.792 |
+| `core.admission` | -3.969 / -3.972 | -4.384 / -2.797 | -3.696 / -6.029 | -4.780 / -4.455 |
+| `core` Fmax, MHz | 66.31 / 66.30 | 64.54 / 71.90 | 67.54 / 58.34 | 62.93 / 64.24 |
+| `core` endpoints missing 11.111 ns | 646 / 1,285 | 358 / 499 | 844 / 858 | 1,080 / 852 |
 
-The reader meets 11.111 ns on three of the four runs since the change and
-misses by 0.022 ns on the fourth. Its worst path is still the flags into the
-event registers, now at 10.17 to 11.13 ns with seven or eight levels and 78
-to 82 % routing, against 12.55 to 12.94 ns with nine to eleven levels
-before, so the margin stays small.
+The reader meets 11.111 ns on five of the six runs since the change and
+misses by 0.022 ns on the sixth (aa21a1f, seed 1). Its worst path is still
+the flags into the event and error address registers, at 10.17 to 11.13 ns
+with the summed weight and 10.32 and 10.83 ns with the one-hot nibble
+weights of 1cb1794, against 12.55 and 12.94 ns before. It keeps seven to
+nine levels with about 80 % routing, so the margin stays under a nanosecond:
 
 ```
-   0.457   10.654      8    79%  core.reader.uncorrectable_event_TRELLIS_FF_Q_4/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q_2
-   0.019   11.092      8    80%  core.reader.uncorrectable_event_TRELLIS_FF_Q/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q_1
+   0.795   10.316      7    84%  core.reader.last_corrected_pointer_TRELLIS_FF_Q_9/CE <- core.reader.correct_syndrome_TRELLIS_FF_Q_1
+   0.277   10.834      9    79%  core.reader.uncorrectable_event_TRELLIS_FF_Q_4/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q
 ```
+
+The flags could be registered in the syndrome stage instead, which the
+syndrome reaches at 6.25 ns in the device. That was not tried.
 
 ## Rerun on 7a054ea
 

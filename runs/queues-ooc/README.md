@@ -80,16 +80,18 @@ options (`make synth`, then the `record<n>/congestion.md` targets, router2,
 timed every `core` endpoint with `make setup` (`check_setup.py --worst 45000`
 for the per-unit lists). The before run is 65e4b45, whose RTL is that of
 c8e9487, and its seed 1 was run by hand with the same nextpnr options.
-`core` misses on every run because of admission (worst slack -3.97 to
--6.03 ns), so these figures show the unit's own paths, not closure.
+`core` misses on every run because of admission (worst slack -2.80 to
+-6.03 ns), so these figures show the unit's own paths, not closure. The
+admission figures also show how far one netlist moves between placements.
 
-| worst `core` slack, ns | 65e4b45 seed 1 | 65e4b45 seed 2 | aa21a1f seed 1 | aa21a1f seed 2 | 01f9cf5 seed 1 | 01f9cf5 seed 2 |
-|---|---|---|---|---|---|---|
-| `core.reader` | -1.438 | -1.830 | -0.022 | +0.941 | +0.457 | +0.019 |
-| `core.registers` | -1.556 | -1.351 | -1.525 | -1.640 | -0.858 | -0.373 |
-| `core.queues` | -3.060 | -2.474 | -0.165 | +0.760 | -0.981 | -1.026 |
-| `core` Fmax, MHz | 66.31 | 66.30 | 64.54 | 71.90 | 67.54 | 58.34 |
-| `core` endpoints missing 11.111 ns | 646 | 1,285 | 358 | 499 | 844 | 858 |
+| worst `core` slack, ns, seed 1 / seed 2 | 65e4b45 | aa21a1f | 01f9cf5 | 1cb1794 |
+|---|---|---|---|---|
+| `core.reader` | -1.438 / -1.830 | -0.022 / +0.941 | +0.457 / +0.019 | +0.795 / +0.277 |
+| `core.registers` | -1.556 / -1.351 | -1.525 / -1.640 | -0.858 / -0.373 | -0.433 / +0.264 |
+| `core.queues` | -3.060 / -2.474 | -0.165 / +0.760 | -0.981 / -1.026 | -0.984 / -0.792 |
+| `core.admission` | -3.969 / -3.972 | -4.384 / -2.797 | -3.696 / -6.029 | -4.780 / -4.455 |
+| `core` Fmax, MHz | 66.31 / 66.30 | 64.54 / 71.90 | 67.54 / 58.34 | 62.93 / 64.24 |
+| `core` endpoints missing 11.111 ns | 646 / 1,285 | 358 / 499 | 844 / 858 | 1,080 / 852 |
 
 The paths through the search from the queue state no longer miss. What is
 left starts in the reorder engine's window RAM and reaches the queues
@@ -103,8 +105,9 @@ reorder engine:
   -1.026   12.137      7    54%  core.queues.scheduler.pick_class_TRELLIS_FF_Q_2/DI <- core.reordering.window_ram_high.memory.0.10
 ```
 
-The same path was the worst of the unit before (-3.060 and -2.474 ns), and
-its slack moves with the placement of the reorder engine. `appending` and
+The same path was the worst of the unit before (-3.060 and -2.474 ns), is
+at -0.984 and -0.792 ns on 1cb1794, and its slack moves with the placement
+of the reorder engine. `appending` and
 `occupied_kept` are new endpoints of it (-0.348 and -0.008 ns on seed 1).
 Inside the queues it is one select. Removing it needs either the release
 registered in the reorder engine or the append a cycle later, and either
