@@ -93,8 +93,11 @@ nine levels with about 80 % routing, so the margin stays under a nanosecond:
    0.277   10.834      9    79%  core.reader.uncorrectable_event_TRELLIS_FF_Q_4/LSR <- core.reader.correct_syndrome_TRELLIS_FF_Q
 ```
 
-The flags could be registered in the syndrome stage instead, which the
-syndrome reaches at 6.25 ns in the device. That was not tried.
+We also tried registering the flags in the syndrome stage, which the
+syndrome reaches at 6.25 ns in the device. Alone the reader then fell to
+152.8, 152.9 and 155.2 MHz, with `check_word` through the syndrome and the
+flags into `correct_uncorrectable` at 6.45 to 6.54 ns, so the change was
+dropped before a device run.
 
 ## Rerun on 7a054ea
 
