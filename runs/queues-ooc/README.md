@@ -5,7 +5,8 @@
 Every `core` unit is now held to 145 MHz alone (6.9 ns), because the device
 has added 3.1 to 4.3 ns to the worst path of a unit alone
 (`runs/full-device-14`). We gave `make queues-ooc` the variable
-`QUEUES_OOC_MHZ` (default 120) and ran it at 145 MHz. On c8e9487 every seed missed, at 121.15 to 124.63 MHz.
+`QUEUES_OOC_MHZ` (default 120) and ran it at 145 MHz. On c8e9487 every
+seed missed, at 121.15 to 124.63 MHz.
 
 Cause. Every worst path ended at `pick_class`, 8.02 to 8.25 ns with 65 to
 68 % routing. It started at the append or departure registers, decoded the
@@ -39,13 +40,13 @@ every output compared in every cycle and no difference. A wrong `above_two`
 compare and a wrong `after_current` mask each gave differences within the
 first 4,500 cycles. Both checks were run by hand and are not targets.
 
-| seed | c8e9487 MHz | f2a0878 MHz | release select MHz |
+| seed | c8e9487 MHz | f2a0878 MHz | 30eaa7b MHz |
 |---|---|---|---|
 | 1 | 124.63, miss | 166.83 | 169.89 |
 | 2 | 122.06, miss | 167.70 | 159.16 |
 | 3 | 121.15, miss | 161.11 | 169.00 |
 
-| wrapper, after synthesis | c8e9487 | f2a0878 | release select |
+| wrapper, after synthesis | c8e9487 | f2a0878 | 30eaa7b |
 |---|---|---|---|
 | LUT4 / CCU2C | 1,189 / 192 | 943 / 136 | 972 / 136 |
 | FF | 672 | 718 | 718 |
@@ -95,8 +96,7 @@ admission figures also show how far one netlist moves between placements.
 
 The paths through the search from the queue state no longer miss. What is
 left starts in the reorder engine's window RAM and reaches the queues
-through the late `release_valid`, with five or six of its levels inside the
-reorder engine:
+through the late `release_valid`:
 
 ```
 (01f9cf5, seed 1, then seed 2)
@@ -107,11 +107,13 @@ reorder engine:
 
 The same path was the worst of the unit before (-3.060 and -2.474 ns), is
 at -0.984 and -0.792 ns on 1cb1794, and its slack moves with the placement
-of the reorder engine. `appending` and
-`occupied_kept` are new endpoints of it (-0.348 and -0.008 ns on seed 1).
-Inside the queues it is one select. Removing it needs either the release
-registered in the reorder engine or the append a cycle later, and either
-moves the cycle in which a released cell can depart.
+of the reorder engine. `appending` and `occupied_kept` are new endpoints of
+it (-0.348 and -0.008 ns on seed 1). In the RTL of the queues the strobe
+drives only a select between registered results, so we take most of its
+levels to lie in the reorder engine. The routed path was not split by unit.
+Removing it needs either the release registered in the reorder engine or
+the append a cycle later, and either moves the cycle in which a released
+cell can depart.
 
 ## Release strobe after the search, 25ea7bf
 

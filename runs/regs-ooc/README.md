@@ -107,13 +107,13 @@ admission figures also show how far one netlist moves between placements.
 
 The read word paths of the first runs (`read_address` and then the field
 index into `read_word_2`, 7 to 10 levels) are gone. What misses now starts
-in the admission unit (01f9cf5 below, and -0.433 and +0.264 ns on the same
-path of 1cb1794):
+in the admission unit (01f9cf5 below, the first line from seed 1 and the
+others from seed 2, and -0.433 and +0.264 ns on the same path of 1cb1794):
 
 ```
   -0.858   11.969      8    80%  core.registers.mark[7].headroom_mark_TRELLIS_FF_Q/DI <- core.admission.configuration.h_base[7]_TRELLIS_FF_Q
   -0.373   11.484      8    79%  core.registers.mark[1].headroom_mark_TRELLIS_FF_Q_11/CE <- core.admission.configuration.h_code[1]_TRELLIS_FF_Q
-  -0.080   11.191      9    71%  core.registers.span_value_TRELLIS_FF_Q_4/M <- core.reordering.r5_result_TRELLIS_FF_Q_54
+  -0.080   11.191      9    71%  core.registers.span_value_TRELLIS_FF_Q_6/M <- core.reordering.r5_result_TRELLIS_FF_Q_2
 ```
 
 `use_headroom` reaches the mark compare combinationally from admission, and
