@@ -1,5 +1,120 @@
 # Class queues, out-of-context run
 
+## Search from registered flags at 145 MHz
+
+Every `core` unit is now held to 145 MHz alone (6.9 ns), because the device
+has added 3.1 to 4.3 ns to the worst path of a unit alone
+(`runs/full-device-14`). We gave `make queues-ooc` the variable
+`QUEUES_OOC_MHZ` (default 120) and ran it at 145 MHz. On c8e9487 every
+seed missed, at 121.15 to 124.63 MHz.
+
+Cause. Every worst path ended at `pick_class`, 8.02 to 8.25 ns with 65 to
+68 % routing. It started at the append or departure registers, decoded the
+appending and departing class, formed `occupied_kept` from them and the
+count flags, and then ran through the weighted search, whose cyclic compare
+`between` took the current class as three bits, and the class encoding and
+release select. That is about ten LUT and mux levels.
+
+Fix. The search now starts from flip-flops. Three changes keep every value
+of every cycle as it was:
+
+- `appending`, `departing` and `occupied_kept` are registered one-hot a cycle
+  ahead, from `release_valid` and `release_class`, from `line_take` and
+  `pick_class`, and from count flags formed without the adder. A third flag,
+  `above_two`, lets `above_one` follow a departure without the adder.
+- The scheduler keeps `current_onehot` and `after_current` (the classes above
+  the current one) beside `current`. The next weighted class is the lowest
+  ready class above the current one, or failing that the lowest ready class.
+  That is the same class as the old cyclic search, and it takes two priority
+  encoders instead of the 64 compares of `between`.
+- The release strobe comes late out of the reorder engine in the device,
+  so it only selects between the flags formed with and without the release,
+  as it already did for the search results.
+
+A Yosys SAT proof over all 2^20 inputs shows the new search equal to the old
+one, given the masks it now receives, and it fails when the later and
+first codes are swapped. The old and new queues also ran in lockstep in Icarus
+on random releases, discards, holds, resets and strict and quantum changes,
+three seeds of 400,000 cycles with about 41,000 line departures each, with
+every output compared in every cycle and no difference. A wrong `above_two`
+compare and a wrong `after_current` mask each gave differences within the
+first 4,500 cycles. Both checks were run by hand and are not targets.
+
+| seed | c8e9487 MHz | f2a0878 MHz | 30eaa7b MHz |
+|---|---|---|---|
+| 1 | 124.63, miss | 166.83 | 169.89 |
+| 2 | 122.06, miss | 167.70 | 159.16 |
+| 3 | 121.15, miss | 161.11 | 169.00 |
+
+| wrapper, after synthesis | c8e9487 | f2a0878 | 30eaa7b |
+|---|---|---|---|
+| LUT4 / CCU2C | 1,189 / 192 | 943 / 136 | 972 / 136 |
+| FF | 672 | 718 | 718 |
+| TRELLIS_COMB, placed | 1,771 | 1,381 | 1,410 |
+
+The 46 new flip-flops are the three flag sets, the registered flags and the
+two class masks. The worst paths no longer run through the search from the
+queue state:
+
+```
+seed 1  next-pointer RAM output -> fetch_pointer                         5.88 ns, 4.26 ns of it the DP16KD output
+seed 2  quantum -> next_deficit -> deficit_left                          6.28 ns, 4.29 ns routing
+seed 3  release_class -> search with the release -> pick_class           5.92 ns, 4.29 ns routing
+```
+
+The first uses the unregistered output figures of the block RAM (see the
+cell bank record). An intermediate step with only the one-hot decode and the
+new search, and `occupied_kept` still formed from the flags, gave 142.67,
+160.08 and 150.40 MHz, which is why `occupied_kept` was also registered.
+`make queues-test` passes on both steps, with the same eight traces against
+the model and 11 planted faults caught.
+
+Not checked here: in the device `line_take` now also feeds `departing` and
+`occupied_kept`, and `release_valid` the two new registers. Paths from the
+neighbouring units are not timed out of context.
+
+### In the device
+
+We placed and routed the whole device on seeds 1 and 2 with the recording
+options (`make synth`, then the `record<n>/congestion.md` targets, router2,
+`--placer static`) before and after the changes of the three units, and
+timed every `core` endpoint with `make setup` (`check_setup.py --worst 45000`
+for the per-unit lists). The before run is 65e4b45, whose RTL is that of
+c8e9487, and its seed 1 was run by hand with the same nextpnr options.
+`core` misses on every run because of admission (worst slack -2.80 to
+-6.03 ns), so these figures show the unit's own paths, not closure. The
+admission figures also show how far one netlist moves between placements.
+
+| worst `core` slack, ns, seed 1 / seed 2 | 65e4b45 | aa21a1f | 01f9cf5 | 1cb1794 |
+|---|---|---|---|---|
+| `core.reader` | -1.438 / -1.830 | -0.022 / +0.941 | +0.457 / +0.019 | +0.795 / +0.277 |
+| `core.registers` | -1.556 / -1.351 | -1.525 / -1.640 | -0.858 / -0.373 | -0.433 / +0.264 |
+| `core.queues` | -3.060 / -2.474 | -0.165 / +0.760 | -0.981 / -1.026 | -0.984 / -0.792 |
+| `core.admission` | -3.969 / -3.972 | -4.384 / -2.797 | -3.696 / -6.029 | -4.780 / -4.455 |
+| `core` Fmax, MHz | 66.31 / 66.30 | 64.54 / 71.90 | 67.54 / 58.34 | 62.93 / 64.24 |
+| `core` endpoints missing 11.111 ns | 646 / 1,285 | 358 / 499 | 844 / 858 | 1,080 / 852 |
+
+The paths through the search from the queue state no longer miss. What is
+left starts in the reorder engine's window RAM and reaches the queues
+through the late `release_valid`:
+
+```
+(01f9cf5, seed 1, then seed 2)
+  -0.981   12.092      8    53%  core.queues.scheduler.pick_class_TRELLIS_FF_Q_2/DI <- core.reordering.window_ram_high.memory.0.9
+  -0.348   11.459      6    51%  core.queues.appending_TRELLIS_FF_Q_2/LSR <- core.reordering.window_ram_high.memory.0.9
+  -1.026   12.137      7    54%  core.queues.scheduler.pick_class_TRELLIS_FF_Q_2/DI <- core.reordering.window_ram_high.memory.0.10
+```
+
+The same path was the worst of the unit before (-3.060 and -2.474 ns), is
+at -0.984 and -0.792 ns on 1cb1794, and its slack moves with the placement
+of the reorder engine. `appending` and `occupied_kept` are new endpoints of
+it (-0.348 and -0.008 ns on seed 1). In the RTL of the queues the strobe
+drives only a select between registered results, so we take most of its
+levels to lie in the reorder engine. The routed path was not split by unit.
+Removing it needs either the release registered in the reorder engine or
+the append a cycle later, and either moves the cycle in which a released
+cell can depart.
+
 ## Release strobe after the search, 25ea7bf
 
 The tenth device run (`runs/full-device-10`) showed a path that the
