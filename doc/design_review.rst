@@ -529,7 +529,11 @@ marked open and is also in the known issues of the README.
        departure a cycle after the class queues make it, and a hold starts two
        cycles after its request (specification, Order of decisions, Accounting
        and Register writes).
-     - Out of context at 145 MHz (``runs/admit-ooc``): admission 96.9 to
-       103.0 MHz on 1085859, missed; the other units in their records. Device
-       (``runs/full-device-15``): ``core`` 73.8 to 80.1 MHz with 184 to 342
-       endpoints missing, missed and listed in the known issues
+     - Out of context at 145 MHz: admission 96.7 to 103.1 MHz
+       (``runs/admit-ooc``) and the reorder engine 121.2 to 124.6 MHz
+       (``runs/reorder-ooc``) miss; the register block (163.1 to 165.3), the
+       class queues (159.2 to 169.9) and the cell reader (193.2 to 232.2) meet
+       (``runs/regs-ooc``, ``runs/queues-ooc``, ``runs/cellbank-ooc``).
+       Device (``runs/full-device-15``): ``core`` 71.5 to 83.7 MHz on
+       bc0f909 with 43 to 107 endpoints missing, 72.0 to 77.5 MHz on the head
+       commit; missed and listed in the known issues

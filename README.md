@@ -85,76 +85,75 @@ Status section below gives the figures of those commits.
 ## Status
 
 Figures come from the release run on 45725b4 (`runs/release-1.0`) unless a
-row names another run and commit. Since the release, admission decides one
-arrival a cycle against the exact pool margin (review finding R17), which
-does not meet the requirement that the arrivals of one cycle see each
-other's results within it (known issue 21), and the decision has since been
-taken off the longest nets of the device step by step. On the head commit
-`core` routes at 66.3 to 67.8 MHz against 90 on seeds 1 to 4 (`runs/full-device-14`),
-against 52.9 to 57.3 MHz in the release run, so it still misses (known issue
-1); every other clock meets on every seed. Alone admission reaches 85.8 to
-92.5 MHz against 120. The coverage, the netlist smoke test and the
-four-state run were rerun on b0f0b7f, before the last admission changes,
-and pass, and the netlist smoke test and the rates again on 2ca562d. Rows marked with a later commit were rerun on it. `.ci/run` passed all 35 checks on a clean checkout of 596ba94
-with an empty home in 24 minutes, beside other runs, and `make test` all 35
-on a clean clone of 2ca562d in 31 minutes, beside device runs. Later commits
-change only records and the README.
+row names another run and commit. Admission now picks the arrival it decides
+a cycle ahead and decides it in a block of its own, applies each departure a
+cycle after the class queues make it, and starts a hold two cycles after its
+request (specification, Admission; review finding R19). It still decides one
+arrival a cycle, which does not meet the requirement that the arrivals of
+one cycle see each other's results within it (known issue 21). `core` routes
+at 72.0 to 77.5 MHz against 90 on seeds 1 to 4 of the head commit, and at
+71.5 to 83.7 MHz on bc0f909, the best so far, against 66.3 to 67.8 MHz on
+2ca562d (`runs/full-device-15`), so it still misses (known issue 1). Alone
+admission reaches 96.7 to 103.1 MHz and the reorder engine 121 to 125 MHz
+against the 145 MHz that review finding R19 sets; the register block, the
+class queues and the cell reader meet it. `make test` passed all 35 checks on
+a clean clone of 1e430ea with an empty home, beside device runs, and the
+four-state run passes on it. The coverage, the rates, the netlist smoke test
+and the release run were not rerun on the new admission. Later commits change
+only records and the README.
 
 | Area | State | Run, commit |
 |---|---|---|
 | Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 45725b4 |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
-| Reference model | bit-exact model of `core` with one admission decision a cycle against the exact pool margin, the admission hold and its spacing after a hold, the departure region judged a cycle ahead, targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 287 unit tests pass, trace replay with a planted mismatch caught | CI on 5e38158 |
+| Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 522 unit tests pass, trace replay with a planted mismatch caught | `make test` on 1e430ea |
 | Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | one decision a cycle, the first arrival from the rotating pointer, against the exact pool margin; every class value registered for each pair of the last decision and this cycle's departure, so each test is a sign bit and the late decision reaches only the decision registers; equal to the model cycle by cycle on ten unit bench seeds, six of them directed; alone 85.8 to 92.5 MHz against 120 (2ca562d), 9,716 LUT4, 2,608 CCU2C and 6,878 flip-flops against an estimate of about 9,000 LUTs (`runs/admit-ooc`) | 2ca562d |
-| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 and 183.7 to 194.9 MHz against 120; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run |
+| Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 13 unit bench seeds, nine of them directed; alone 96.7 to 103.1 MHz against 145 (bc0f909), 7,879 LUT4, 2,930 CCU2C and 5,318 flip-flops against an estimate of about 9,000 LUTs (`runs/admit-ooc`) | bc0f909; 1e430ea for the bench |
+| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader against 145 with its error flags formed from the syndrome weight; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run; 1e430ea for the reader |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz on seeds 1 to 3 against 145 (`runs/reorder-ooc`) | release run |
-| Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered (6a45793); equal to the model; alone 123.3 to 127.1 MHz against 120 before the discard head (`runs/queues-ooc`) | release run; 6a45793 for the bench |
+| Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered, the appending and departing flags and the search mask registered a cycle ahead; equal to the model; alone 159.2 to 169.9 MHz against 145 (`runs/queues-ooc`) | 1e430ea |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
-| Registers and QSPI | 1,054 checks pass; alone 129.7 to 137.3 MHz against 120, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | release run |
-| Whole device | 57,021 of 83,640 logic cells (68 %), 160 of 208 EBR, no multiplier; `core` 66.3 to 67.8 MHz against 90 and every other clock met on every seed (2ca562d); 64.9 to 72.6 MHz on 21c57c2 with the committed floorplan, 776 to 961 `core` endpoints missing a seed against 1,653 to 2,685 on fe8a31d, which routed at 58.3 to 62.9 MHz (`runs/full-device-14`, `runs/full-device-13`) | 2ca562d, 21c57c2 |
-| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 8.4 ns against 11.11 ns; edge clocks checked (`runs/full-device-14`, `runs/hold-crossings` for the method) | 2ca562d |
+| Registers and QSPI | 1,054 checks pass; alone 163.1 to 165.3 MHz against 145 with the address decode and the forwarding compares a cycle earlier, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | 1e430ea |
+| Whole device | 55,755 of 83,640 logic cells (66 %), 22,703 flip-flops, 160 of 208 EBR, no multiplier; `core` 72.0 to 77.5 MHz against 90 with 170 to 315 endpoints missing 11.111 ns (1e430ea), 71.5 to 83.7 MHz with 43 to 107 missing (bc0f909), against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, one plane missing 150 MHz on one seed of most steps (`runs/full-device-15`) | 1e430ea, bc0f909 |
+| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; edge clocks checked (`runs/full-device-15`, `runs/hold-crossings` for the method) | 1e430ea, bc0f909 |
 | Bitstream | packs from every routed seed, 1.59 to 1.60 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
 | Coverage | all benches 97.2 % and the top-level bench alone 94.1 % of 1,489 line points on b0f0b7f (97.7 % and 94.4 % of 1,524 in the release run); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | b0f0b7f; release run |
-| Netlist smoke and four-state run | the smoke traffic passes on the netlists synthesized from b0f0b7f and 2ca562d with no loss (5,255 cells delivered, every count as in the release run); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 755 registers without reset in the control cone listed (887 in the release run) (`runs/netlist-smoke`, `runs/four-state`) | b0f0b7f, 2ca562d for the smoke test; release run |
+| Netlist smoke and four-state run | the smoke traffic passes on the netlists synthesized from b0f0b7f and 2ca562d with no loss (5,255 cells delivered, every count as in the release run); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed (755 on b0f0b7f, 887 in the release run) (`runs/netlist-smoke`, `runs/four-state`) | 2ca562d for the smoke test; 1e430ea for the four-state run |
 
 ## Known issues
 
 Each entry gives its reason. Targets stay as the specification sets them.
 
-1. `core` misses 90 MHz. On the head commit it routes at 66.3 to 67.8 MHz on
-   seeds 1 to 4 (`runs/full-device-14`, 2ca562d), against 52.9 to 57.3 MHz
-   in the release run; the best seed so far is 72.6 MHz (21c57c2, seed 2). Admission decides one arrival a cycle against the
-   exact margin (review finding R17, known issue 21) and reaches 85.8 to
-   92.5 MHz alone against 120 MHz (`runs/admit-ooc`). Five earlier versions
-   with four decisions a cycle reached 48.7 to 72.0 MHz alone: three on the
-   exact pool test (the planned registered compare grid, registered bank
-   pops, thermometer margins) and two on the charged test of review finding
-   R16. In the device the causes were taken off in turn, each found in the
-   worst paths and, since `make setup`, in the count of missing endpoints:
-   the crossing FIFOs' outputs and then the take into them (both
-   registered), the next departure's class, the shared reset, the hold
-   values, the decision's reach into the class values (each value kept for
-   every pair of decision and departure), the event pointer, the bank
-   select of the write address, the reorder window span into the register
-   block and the sums of a write in hold cycle 2. The missing endpoints fell
-   from 1,653 to 2,685 a seed to 776 to 961 on 21c57c2 and 610 to 1,285 on
-   2ca562d. What is left is the
-   decision loop itself, from the arrival boundary, the pointer or the
-   registered departure through the eight classes' sign selects and the pick
-   into XOFF, the targets and the event valid: 7 to 10 LUT levels with 75 to
-   86 % routing, because the classes lie 2 to 4 ns apart. Beside it run the
-   rise check into the hold start, the reorder engine's event valid into its
-   context RAM and its window RAM into the scheduler. A floorplan region for
-   the loop could not be placed (`runs/admit-ooc`). The next step is a
-   decision every second cycle, with the decision registered between the
-   gather of the classes' sign bits and the update of their values, which
-   leaves one long hop in each cycle; it needs the specification, the model
-   and the pause timing changed together, and was not started.
+1. `core` misses 90 MHz. The decision slot chosen a cycle ahead, which the
+   plan and review finding R19 set as the structure to try, and the steps
+   built on it took `core` from 66.3 to 67.8 MHz on 2ca562d to 71.5 to 83.7
+   MHz on bc0f909 (best seed 83.70 MHz, 43 endpoints missing 11.111 ns) and
+   72.0 to 77.5 MHz on the head commit (`runs/full-device-15`). Each step was
+   found in the worst paths and the missing endpoints of `make setup`: the
+   arrival picked a cycle ahead with a decision block and its own floorplan
+   region, the class values updated from the decision at the end of the
+   cycle, each departure applied a cycle after the class queues make it with
+   the hold two cycles after its request, XOFF formed for every outcome, each
+   plane's class select ahead of the pick, the next departure's flags a cycle
+   ahead, local copies of the resets at the plane FIFOs and the clock
+   restarters, and the moved counters of a rise formed for every class. Two
+   further changes to the structure's timing (the departure and the hold)
+   were needed beyond the plan's. What is left: the departure region flags
+   into the class margins and the decision block (5 to 7 levels, 75 to 90 %
+   routing, the eight classes still spread over a third of the die), paths
+   of one cycle inside the admission hold (the rebuilt margins, the floor
+   registers, the first stage of the hold sums), the reorder engine's
+   two-cycle loop through a context (known issue 2) and the reorder window
+   RAM into the class scheduler. Alone admission reaches 96.7 to 103.1 MHz
+   against the 145 MHz of R19 (`runs/admit-ooc`). The placement spread of
+   one netlist (71.5 to 83.7 MHz on bc0f909) is larger than any step since
+   the departure change. Next: a longer hold, so that each hold stage has a
+   cycle of its own, a floorplan region for the eight classes beside the
+   decision block, and the reorder pipeline changes of known issue 2.
 2. The reorder engine misses the 145 MHz that every `core` unit must reach
    alone: 121.95, 121.18 and 124.61 MHz on seeds 1 to 3 and 114.50, 121.05
    and 124.60 on seeds 4 to 6. The worst paths are the R4 decision into the
@@ -178,7 +177,9 @@ Each entry gives its reason. Targets stay as the specification sets them.
    Single planes missed on routing inside their receiver in earlier runs
    (plane 0 at 146.5 to 147.9 MHz on two seeds of 9ef1a1b), and a region for
    each receiver did not prevent it (135.4 and 142.3 MHz on two seeds of
-   21c57c2), so the receivers are not in a floorplan region. Every seed
+   21c57c2), so the receivers are not in a floorplan region. In the
+   fifteenth run one plane missed on one seed of most steps, between 140.7
+   and 149.9 MHz (`runs/full-device-15`). Every seed
    routes in 33 to 154 router2 iterations. The memory write path is not timed
    while `core` misses.
 4. The six banks with the read path do not route at 120 MHz out of context
@@ -276,11 +277,12 @@ Each entry gives its reason. Targets stay as the specification sets them.
 21. Admission decides one arrival a cycle (review finding R17). The
     requirement that the arrivals and the departure of one cycle see each
     other's results within that cycle is therefore met only across cycles:
-    four arrivals presented together are decided in that cycle and the three
-    after it, each against the state left by every earlier decision. An
-    arrival waits up to three cycles for the pointer, and up to 11 with an
-    admission hold in the way. Four dependent decisions a cycle did not
-    reach 90 MHz in five versions (known issue 1).
+    four arrivals presented together in cycle *a* are decided in *a* + 1 to
+    *a* + 4, each against the state left by every earlier decision, and a
+    departure reaches the counters a cycle after the class queues make it.
+    An arrival is decided within four cycles of its presentation, and within
+    23 with a train of admission holds. Four dependent decisions a cycle did
+    not reach 90 MHz in five versions (known issue 1).
 22. In `make model-selftest` the variant `msg_no_clamp` can stop on a
     deadlock before its own assertion, because the verifier's three threads
     search in no fixed order. Of two runs of the whole self-test, one failed
@@ -308,21 +310,40 @@ Each entry gives its reason. Targets stay as the specification sets them.
 26. A lossless class with `G = 0` clears XOFF as soon as its headroom is
     empty and its pool margin is positive, with no hysteresis, because the
     reserve clause of the clear rule then always holds.
-27. The receive-path bound `C_rx` of the headroom sizing is not derived
-    for a cell that meets an admission hold, which can take 26 cycles from
-    its crossing FIFO to its decision, and no testbench asserts a bound from
-    the pins to the decision. Model runs of a train of holds released by one
-    write kept the headroom mark at 33 to 35 against 38 (review finding
-    R18, `tests/model/test_hold_train.py`). A write buffered during such a
-    train can still start a hold one cycle after the last. Since the take
-    returns to the FIFO through a register, a plane's next cell is gathered
-    a cycle later, which those model runs do not include.
+27. The default headroom of 40 cells is two cells short of the sizing in a
+    train of admission holds. The specification derives `C_rx` as two cells
+    a plane without holds and three in a train of holds, so the sizing asks
+    for 38 and 42 cells. Model runs of a train of holds released by one write
+    kept the mark at 33 to 35 (review finding R18,
+    `tests/model/test_hold_train.py`), and the top-level bench asserts both
+    the decision bound (23 cycles) and at most three cells a plane between
+    the pins and their decision in every case; the worst seen are 10 cycles
+    and three cells. No top-level case drives a train of holds, so neither
+    bound is reached there. Raising the default `H` needs `P` lowered by the
+    same sum, which changes every default-configuration test, and was not
+    done.
 28. The trace writes `dP=wait` both for an arrival that waits for a target
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
-29. The admission unit bench runs ten seeds, four random and six directed,
-    in about two minutes of the suite. The coverage runs of the unit pass
-    only a seed, so they use the first scenario alone. On b0f0b7f the ten
-    scenarios, run on the coverage build, reach no admission line that the
-    four coverage runs miss.
+29. The admission unit bench runs 13 seeds, four random and nine directed,
+    in about three minutes of the suite. The coverage runs of the unit pass
+    only a seed, so they use the first scenario alone. No unit bench
+    scenario and no top-level case reaches the 23-cycle decision bound (the
+    worst seen is 13 cycles in the unit bench), and a target wait is left
+    out of the bound only for the wait cycle itself.
+30. The top-level bench saw three cells of a plane between the pins and
+    their decision in `stopreset` and `resets`, which make no register
+    write, where the specification derives two without holds. Its
+    derivation covers neither a `core` reset nor a plane restart, in which
+    the receiver keeps delivering while `core` holds its cells.
+31. The coverage, the rates at the pins, the netlist smoke test and a
+    release run of `make results` were not rerun on the new admission, so
+    there is no release since 1.0. With the 145 MHz targets of review
+    finding R19, `make results` will list `admit-ooc` and `reorder-ooc` as
+    failed steps.
+32. The register block's forwarding change relies on a case that
+    `tb_regs` never drives (two accesses in a row to a counter just after
+    its first write since reset); it is argued in `runs/regs-ooc`. The
+    equivalence checks of the register block, queue search and reader flags
+    against their earlier forms were run by hand and are not make targets.

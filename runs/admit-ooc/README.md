@@ -4,9 +4,9 @@ The admission unit is placed and routed alone with `make admit-ooc`: synthesis o
 
 ## The decision block
 
-**Alone the unit reaches 96.9 to 103.0 MHz against 145 (1085859), from 85.8 to 92.5 on
-2ca562d, with 7,351 LUT4 and 4,970 flip-flops against 9,716 and 6,878. The target is
-missed, and the worst paths have left the decision loop.**
+**Alone the unit reaches 96.7 to 103.1 MHz against 145 (bc0f909), from 85.8 to 92.5 on
+2ca562d, with 7,879 LUT4, 2,930 CCU2C and 5,318 flip-flops against 9,716, 2,608 and
+6,878. The target is missed, and the worst paths have left the decision loop.**
 
 The arrival decided in cycle t + 1 is now picked in cycle t, from the registered arrival
 valid bits, the pointer and the plane in flight, so the pick no longer waits for the
@@ -33,6 +33,10 @@ side, beside device runs on the same machine.
 | XOFF formed for every outcome ahead of the decision, rising class one-hot | 5274422 | 7,114 | 2,608 | 4,958 | 94.66 / 98.63 / 89.73 |
 | each plane selects its class's bits, the pick chooses among four | 1085859 | 7,351 | 2,608 | 4,970 | 96.87 / 103.00 / 98.42 |
 | the picked plane's target read in the decision cycle (reverted) | 77cdbed | | | | 85.08 / 94.04 / 95.33 |
+| own copy of the queues' departure registers, target registered again | b47f557 | 7,355 | 2,608 | 4,975 | 101.75 / 93.04 / 102.13 |
+| target refill's scan read as one OR | 23a5b86 | | | | 96.90 / 91.57 / 93.62 |
+| next departure's flags registered a cycle ahead | 4cd79bb | | | | 100.29 / 98.21 / 103.92 |
+| moved counters of a rise formed for every class in hold cycle 4 | bc0f909 | 7,879 | 2,930 | 5,318 | 96.71 / 97.28 / 103.11 |
 
 ### What the steps found
 
@@ -48,13 +52,20 @@ side, beside device runs on the same machine.
   departure into the sign bits (10.16 ns, 10 LUT levels). Reading the target bit in the
   decision cycle instead moved the worst path into the decision loop (11.75 ns to a
   class margin) and was reverted.
-- The hold cycle 4 path remains in every run since 84f87a1. It cannot move to hold
-  cycle 5 without a longer hold, because the margins rebuilt in hold cycles 6 and 7 must
-  include the rise.
+- The hold cycle 4 path remained in every run from 84f87a1 to 4cd79bb. bc0f909 forms
+  the moved counters of a rise for every class in hold cycle 4 and picks the rise in
+  hold cycle 5 from registered fits, at about 500 LUT4, 320 CCU2C and 350 flip-flops.
+  Its worst paths are the first stage of the hold's sums (`hold_count` into
+  `pool_over`, 10.34 ns, 7 levels and a carry chain) and the target refill's scan into
+  the target banks (9.70 to 10.28 ns, seven wide-mux stages and the scan's carry).
+- Blank counts were not kept: the statistics file of those runs was overwritten by the
+  next one before it was read.
+- A run on 0a676b8 is left out: its synthesis inferred a register for a loop index
+  shared by two blocks (fixed in 4cd79bb), so its figures do not describe the RTL.
 
 ### What failed or was not checked
 
-- 145 MHz is missed on every seed. Review finding R19 asks for 145 MHz alone or a
+- 145 MHz is missed on every seed of every step. Review finding R19 asks for 145 MHz alone or a
   floorplan region that keeps the worst paths compact in the device; the device record
   `runs/full-device-15` gives the second.
 - The runs shared the machine with device runs and helpers' jobs; placement spread

@@ -209,3 +209,23 @@ four-state-bad: the pause frame register without reset was caught on fab_pause
 ```
 
 As before, only the bring-up case runs, on the RTL and not on the netlist.
+
+## The decision block (1e430ea)
+
+The bring-up passes on 1e430ea: no X or Z on any control output after its reset.
+The cone lists 858 registers without reset, 408 of them X when `core` left reset and
+80 still X at the end (755, 376 and 57 on b0f0b7f). The growth is the decision
+block, the moved counters of a rise formed for every class, and the registers the
+register block and the class queues now form a cycle ahead.
+
+The event flags of admission were listed because three of the four `event_valid`
+bits were registers whose every input was a constant zero. Synthesis turned their
+reset into a constant data input, so they became registers without reset. The RTL
+now ties those bits off and registers only slot 0, and `event_valid` is no longer
+in the list.
+
+```
+PASS xcheck
+INFO xcheck registers: 858 registers without reset in the cone of the control outputs, 408 X when their domain left reset, 80 still X at the end
+```
+
