@@ -214,9 +214,11 @@ As before, only the bring-up case runs, on the RTL and not on the netlist.
 
 The bring-up passes on 1e430ea: no X or Z on any control output after its reset.
 The cone lists 858 registers without reset, 408 of them X when `core` left reset and
-80 still X at the end (755, 376 and 57 on b0f0b7f). The growth is the decision
-block, the moved counters of a rise formed for every class, and the registers the
-register block and the class queues now form a cycle ahead.
+80 still X at the end (755, 376 and 57 on b0f0b7f). Among the names new to the list
+are the decision block's registers, the moved counters of a rise formed for every
+class (`class_rise_*`), the registered fits and the current value of the written
+field in the configuration block, and the register block's accumulator; the growth
+was not broken down further.
 
 The event flags of admission were listed because three of the four `event_valid`
 bits were registers whose every input was a constant zero. Synthesis turned their
