@@ -763,7 +763,7 @@ Requests that meet
      - the second waits in a one-entry buffer and requests the next hold.
        Burst words are 72 ``core`` cycles apart at a 10 MHz SCK, so a third
        write cannot arrive while the buffer is full, and the specification's
-       spacing of ten cycles always holds
+       spacing of 72 cycles always holds
    * - two soft-reset bits written together
      - both change in the same ``core`` cycle. Each domain synchronizes its own
        reset, so the order in which the domains leave reset is free, and the

@@ -21,9 +21,11 @@ model runs at about 19,000 cycles a second.
 What the model covers
 ---------------------
 
-* Admission of one arrival and one departure per cycle in the order of the
+* Admission of one arrival a cycle, picked in the cycle before, and of one
+  departure a cycle after the class queues make it, in the order of the
   specification, against the exact pool margin, with reserve, pool, headroom,
-  drops counted by class and by source, and lossless loss.
+  drops counted by class and by source, and lossless loss. The model refuses
+  a trace in which a picked arrival is withdrawn before its decision.
 * Bank choice with one FIFO free list per bank, the four registered targets,
   the handover of an idle plane's target to a waiting plane and the free
   latency, so arrivals that wait for a target are bit-exact.
@@ -184,7 +186,7 @@ starts a comment. Cycles not listed have no arrival and keep the levels.
      - register write, with ``NAME`` such as ``P``, ``hyst`` or ``G7``
 
 A missing configuration line leaves the default. An arrival that waits, for a
-target, behind the arrival decided in its cycle or through an admission hold,
+target, for its pick or through an admission hold,
 is presented again by the assembly register, so it appears again in the
 trace. A write token of ``G``, ``H`` or
 ``P`` is the cycle in which the write reaches admission and requests a hold.
