@@ -96,8 +96,9 @@ at 72.0 to 77.5 MHz against 90 on seeds 1 to 4 of the head commit, and at
 2ca562d (`runs/full-device-15`), so it still misses (known issue 1). Alone
 admission reaches 96.7 to 103.1 MHz and the reorder engine 121 to 125 MHz
 against the 145 MHz that review finding R19 sets; the register block, the
-class queues and the cell reader meet it. `make test` passed all 35 checks on
-a clean clone of 1e430ea with an empty home, beside device runs, and the
+class queues and the cell reader meet it. `.ci/run` passed all 35 checks on a
+clean checkout of c701bc9 with an empty home in about 10 minutes, and `make
+test` all 35 on a clean clone of 1e430ea, beside device runs, and the
 four-state run passes on it. The coverage, the rates, the netlist smoke test
 and the release run were not rerun on the new admission. Later commits change
 only records and the README.
