@@ -503,6 +503,10 @@ and are ignored on write. Every address not listed is unmapped.
      - ``HWM_WINDOW[c]``
      - HWM
      - 0
+   * - ``0x0400`` + 8 *s* + *c*
+     - ``SOURCE_USE[s][c]``
+     - RO
+     - 0
 
 Here *c* is a class 0 to 7, *p* a plane 0 to 3, *b* a memory bank 0 to 5 and
 *s* a source 0 to 31.
@@ -556,6 +560,13 @@ Configuration
        before the departure it decides, so a change decides departures one
        cycle later than the other fields
      - 0
+   * - ``[14:12]``
+     - fairness cap shift ``k[c]``: a source may hold fewer than
+       ``2^-k[c]`` of the class's share, read only while bit 15 is set
+     - 0
+   * - ``[15]``
+     - fairness cap on
+     - 0
    * - ``[23:16]``
      - quantum ``Q[c]``, a write of 0 is stored as 1
      - 1
@@ -567,6 +578,15 @@ refuses. A read returns the effective value in ``[11:0]`` and the field's
 pending bit in ``[31]``. ``CONFIG_PENDING`` holds every pending bit: ``G[c]`` in
 bit *c*, ``H[c]`` in bit 8 + *c* and ``P`` in bit 16. ``CONFIG_STATUS`` bit 0 is
 set when a write is refused.
+
+The fairness cap of a class is the specification's rule: with the cap on, an
+arrival of source *s* in class *c* passes while ``2^k[c] x u[s][c]`` is below
+``G[c] + alpha[c] x max(P - pool, 0)``. A lossy arrival over its cap is
+dropped and counted in ``CLASS_DROP[c]``, ``SOURCE_DROP[s]`` and, as any
+drop, nowhere else. A lossless arrival over its cap takes headroom and
+pauses its class, and is dropped as a lossless loss only when the headroom
+is full. The cap reserves no memory, and the cap fields apply at the next
+admission hold like the pool factor.
 
 ``HYSTERESIS`` ``[7:0]`` is ``hyst`` in cells. ``GAP_TIMEOUT`` ``[2:0]`` is the gap
 timeout in microseconds, clamped to 2 .. 4 on write. ``PLANE_DOWN_TIMEOUT``
@@ -653,6 +673,16 @@ written value, normally zero. Reading has no side effect.
 address of the last such word, the cell pointer in ``[15:4]`` and the word
 number 0 to 8 in ``[3:0]``. Bit 31 is set with each new address and cleared
 by writing one.
+
+Source use
+~~~~~~~~~~
+
+``SOURCE_USE[s][c]`` ``[11:0]`` is ``u[s][c]``, the cells of source *s*
+that class *c* holds in the memory, in every region: in a reorder window,
+in the class queue or in the discard queue. It counts whether or not the
+class has a cap, and a ``core`` reset clears it. The value is that of one
+cycle between the bus strobe and the return of the data; the order against
+an admission or departure in those cycles is free.
 
 High-water marks
 ~~~~~~~~~~~~~~~~
@@ -748,7 +778,7 @@ Requests that meet
      - a read during the hold returns the counters frozen at the end of hold
        cycle 1, with the move of a fallen ``G`` included from the end of hold
        cycle 2 and that of a risen ``G`` from the end of hold cycle 5
-   * - a write of ``CLASS_CONFIG[c]`` (pool factor or lossless) or ``HYSTERESIS``
+   * - a write of ``CLASS_CONFIG[c]`` (pool factor, lossless or fairness cap) or ``HYSTERESIS``
      - the register reads back the new value at once, and the reorder engine
        counts lossless loss with the new flags at once. Admission and XOFF
        take the value at the end of cycle 2 of the next admission hold, which
@@ -759,6 +789,15 @@ Requests that meet
        cycle after the write. The strict flags decide the departures
        registered from the second cycle after the write, because the
        scheduler forms its choice a cycle ahead. Neither write causes a hold
+   * - an admission and a departure of one source and class applied in one
+       cycle
+     - ``u[s][c]`` keeps its value, and a read of ``SOURCE_USE[s][c]`` never
+       shows the one without the other
+   * - a fairness cap turned on or lowered while a source holds more than it
+       allows
+     - the source's arrivals fail the cap from the first decision after the
+       hold that applies it, until its use falls below the cap. No cell
+       already held is dropped
    * - two writes that reach admission within one hold
      - the second waits in a one-entry buffer and requests the next hold.
        Burst words are 72 ``core`` cycles apart at a 10 MHz SCK, so a third
@@ -838,6 +877,11 @@ errors, PLL locks) synchronizes before this boundary.
      - out
      - 8 each
      - per-class flags
+   * - ``class_cap``
+     - out
+     - 8 x 4
+     - cap on and ``k[c]`` of ``CLASS_CONFIG``, class *c* in ``[4c+3:4c]``,
+       on in bit ``4c+3``
    * - ``class_quantum``
      - out
      - 8 x 8
@@ -888,6 +932,14 @@ errors, PLL locks) synchronizes before this boundary.
      - in
      - 8 x 12 each
      - ``g[c]``, ``p[c]``, ``h[c]`` every cycle
+   * - ``source_use_read``, ``source_use_address``
+     - out
+     - 1, 8
+     - one-cycle strobe to read ``u[s][c]``, address ``8s + c``
+   * - ``source_use_valid``, ``source_use_data``
+     - in
+     - 1, 12
+     - the value read, returned within eight cycles of the strobe
    * - ``window_span_valid``, ``window_span_class``, ``window_span``
      - in
      - 1, 3, 7

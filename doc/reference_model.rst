@@ -24,7 +24,11 @@ What the model covers
 * Admission of one arrival a cycle, picked in the cycle before, and of one
   departure a cycle after the class queues make it, in the order of the
   specification, against the exact pool margin, with reserve, pool, headroom,
-  drops counted by class and by source, and lossless loss. The model refuses
+  drops counted by class and by source, and lossless loss. The fairness caps
+  with the count of every source and class, raised by each admission and
+  lowered with each departure as the class counters are, and the exact cap
+  test, which the model also checks against the threshold that the RTL
+  forms. The model refuses
   a trace in which a picked arrival is withdrawn before its decision.
 * Bank choice with one FIFO free list per bank, the four registered targets,
   the handover of an idle plane's target to a waiting plane and the free
@@ -169,7 +173,8 @@ starts a comment. Cycles not listed have no arrival and keep the levels.
      - Meaning
    * - ``config NAME V0 .. V7``
      - per-class field (``G``, ``H``, ``alpha_shift``, ``lossless``, ``strict``,
-       ``quantum``), booleans as 0 or 1
+       ``quantum``, ``cap``), booleans as 0 or 1, a cap as its shift 0 to 7
+       or 8 for off
    * - ``config NAME V``
      - ``P``, ``hyst``, ``gap_timeout_us``, ``plane_down_timeout_us``
    * - ``cycles N``
@@ -276,7 +281,8 @@ with ``hole`` set and pointer ``0xE00`` (bank code 7). ``Core.context(n)``
 returns a copy of context *n* with its state, ``expected``, frontiers, epochs,
 timers, flush floor (``None`` when it has none) and window, in which a hole
 reads as ``"hole"``. ``Core.pending`` maps register
-names such as ``G7`` to pending rises. ``fic_model.crc`` has the CRC-32 of the
+names such as ``G7`` to pending rises, and ``Core.u[s][c]`` is the count of
+cells that source *s* holds in class *c*. ``fic_model.crc`` has the CRC-32 of the
 fabric and line frames and the CRC-8 of the pause frame.
 
 What the model leaves out

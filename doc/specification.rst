@@ -477,6 +477,9 @@ zero when ``F <= 0``.
 
 An arrival of class *c* is decided by the first rule that applies:
 
+#. The class has a cap and the arrival fails it (see `Fairness caps`_):
+   admitted to headroom, ``h[c]`` + 1, if the class is lossless and
+   ``h[c] < H[c]``, otherwise dropped as in rule 5.
 #. ``g[c] < G[c]``: admitted to the reserve, ``g[c]`` + 1.
 #. ``m[c] > 0``: admitted to the pool, ``p[c]`` + 1.
 #. Lossless and ``h[c] < H[c]``: admitted to headroom, ``h[c]`` + 1.
@@ -505,6 +508,74 @@ count as use of their class. A cell counts from the cycle it is admitted until
 the cycle of its departure, which is either its line departure or its
 discard.
 
+Fairness caps
+~~~~~~~~~~~~~
+
+Every class has a cap setting, either off or a shift ``k[c]`` from 0 to 7,
+held in ``CLASS_CONFIG[c]`` and off after reset. Admission counts, for every
+source *s* and class *c*, the cells ``u[s][c]`` that source *s* holds in
+class *c*, in every region alike. An admission of a cell of source *s* in
+class *c* raises it by one in the cycle of its decision. Every departure of
+such a cell lowers it by one, applied in the same cycle as the class
+counters, a cycle after the class queues make the departure. A line
+departure and a discard count alike, so late, duplicate and beyond-window
+cells leave the count when the discard queue lets them go, and a cell sent
+with an uncorrectable word leaves it at its line departure. A dropped arrival
+never counts. The counts are 12 bits, start at zero after a ``core`` reset,
+and the host reads them in ``SOURCE_USE``.
+
+The share of class *c* is
+
+    ``L[c] = G[c] + alpha[c] * max(F, 0)``, with ``F = P - pool``,
+
+and an arrival of source *s* in a class with a cap passes it while
+
+    ``2^k[c] * u[s][c] < L[c]``,
+
+taken exactly, with ``u``, ``pool`` and the class settings as the decision
+sees them (see `Order of decisions`_). ``F`` is negative after ``P`` has
+fallen below pool use, which the memory invariant allows, and the ``max``
+keeps ``2^-k`` of the reserve open to every source then (review finding
+R20): an empty capped class with ``G[c] > 0`` is never refused by its cap.
+The cap is read before the reserve, the pool and the headroom. An arrival
+under its cap is decided by rules 2 to 5 as without a cap. An arrival over
+its cap in a lossy class is dropped and counted as any drop, by class and by
+source. In a lossless class it takes headroom, which sets the class's XOFF
+through its ``h[c] > 0`` term, because pause is per class, and it is
+dropped and counted as a lossless loss only when the headroom is full.
+
+A cap reserves no memory and changes no class counter, so the memory
+invariant of `Register writes`_ is unchanged. A cap lowered below a source's
+use leaves the source over its cap until enough of its cells have left. A
+change of the cap setting is a class setting, applied in the next admission
+hold like the pool factor. Counts go on while the cap is off, so a cap turned
+on sees the true use at once. With every cap off the decisions, counters,
+XOFF and departures are those of the design without caps, cycle for cycle.
+
+The test is the compare of the one global ``F`` against a threshold of the
+arrival. With ``X = 2^k * u - G``, an arrival passes for every ``F`` when
+``X < 0``. Otherwise it passes exactly when ``F > T``, with ``T = X >> a``
+(a shift with the remainder dropped) for ``a[c] >= 0`` and
+``T = X * 2^-a`` for ``a[c] < 0``, because ``F`` is an integer and
+``alpha * F > X >= 0`` needs ``F > 0``. ``F`` lies between -3,072 and 4,095,
+so ``T`` is kept in 13 bits with any value from 4,095 up read as never
+passing. The RTL forms ``T`` for ``u`` and ``u + 1`` at every plane while
+the cell waits in its assembly register, from the plane's copy of
+``u[s][c]`` and its class's ``G``, ``a`` and ``k`` (review finding R21). The
+copy is read from the counter RAM when the cell is presented and follows
+every admission and departure of the same source and class after the read.
+In the decision block the cap bit of each outcome of the last decision is a
+compare of ``F``, ``F - 1`` or ``F + 1`` against one of the two thresholds;
+the outcomes split further by whether the last decision admitted a cell of
+the same source and class, and by whether the departure applied in the
+deciding cycle is one, so each class queue keeps the source of every cell
+beside its pointer (review finding R22). The counts live in a RAM of 256
+entries of 12 bits. An admission and a departure of one source and class
+applied in the same cycle are merged into one write of the unchanged value
+(review finding R23). A ``core`` reset clears a valid bit of every entry in
+its first cycle, and an entry read while its bit is clear reads zero, so the
+counts are zero before any arrival is decided.
+
 Order of decisions
 ~~~~~~~~~~~~~~~~~~
 
@@ -520,8 +591,8 @@ whether or not there are arrivals. Nothing is picked in a cycle in which no
 other plane presents an arrival, and nothing is decided in cycle 0.
 
 In cycle *t* + 1 the departure is applied first and the picked arrival is then
-decided by the rules above. It sees the counters and the exact pool margin
-left by every earlier decision and by the departure. Every other arrival of
+decided by the rules above. It sees the counters, the exact pool margin and
+the source counts ``u`` left by every earlier decision and by the departure. Every other arrival of
 the cycle is not decided, changes no counter and is presented again. An
 arrival once presented stays on its assembly register until it is taken, so
 the picked arrival is still presented in *t* + 1. The picked arrival is not
@@ -663,7 +734,7 @@ The hardware keeps
     ``sum(G) + max(P, pool) + sum(max(H[c], h[c])) <= 3072``
 
 at every instant (review findings R8 and R12). A write to ``G[c]``, ``H[c]``
-or ``P`` and a change of ``a[c]``, the lossless flags or ``hyst`` reach the
+or ``P`` and a change of ``a[c]``, the lossless flags, the caps or ``hyst`` reach the
 admission rules only in an admission hold of eight cycles. While the hold
 lasts no arrival is decided, so the new constants and margins can be formed
 out of the admission loop. A hold is requested in cycle *t* by a write of
@@ -735,6 +806,8 @@ The configuration after reset is valid and fills the memory exactly:
      - 0 (alpha 1)
    * - ``hyst``
      - 8
+   * - cap ``k[c]``
+     - off for every class
    * - scheduling
      - every class weighted, quantum 1
    * - gap timeout
@@ -762,7 +835,9 @@ It clears when all of these hold:
   for ``a[c] < 0``,
 * no context of the class meets the window term.
 
-Setting wins over clearing, and the level holds between the two. ``hyst`` is
+A lossless arrival over its fairness cap takes headroom, so it sets XOFF
+through the first term, and the class stays paused until its headroom use
+has drained (see `Fairness caps`_). Setting wins over clearing, and the level holds between the two. ``hyst`` is
 a register, 8 cells by default. A lossy class never sends XOFF. In hold cycles
 1 to 7 of an admission hold the occupancy terms are not evaluated and XOFF
 keeps its level, except that the window term can still set it. The end of
@@ -861,7 +936,11 @@ have started at the pins and are not yet decided.
 
     ``H >= 15 cells/us x (0.5 us + 1.5 us) + 12 = 42 cells`` with a train of holds
 
-The default is 40 cells. It covers traffic without register writes, and a
+A fairness cap adds no term: a lossless arrival over its cap takes headroom
+and sets XOFF in its own decision, the same as an arrival that finds the
+class full, so the cells that follow the deciding edge are the same count
+whichever source sent them, and those under their caps go to the reserve or
+the pool. The default is 40 cells. It covers traffic without register writes, and a
 train of holds needs two cells more, which the default does not give (listed
 as a known issue). The headroom high-water mark of every lossless class is
 checked against 38 in the testbench.
@@ -1199,7 +1278,9 @@ Class queues and departure
 --------------------------
 
 Class queues are linked lists in a next-pointer RAM, one per class, with
-head, tail and length registers. A cell is eligible to depart from the cycle
+head, tail and length registers. The source of every queued cell is kept
+beside its pointer, in the discard queue too, so that its departure lowers
+the right source count (see `Fairness caps`_). A cell is eligible to depart from the cycle
 after its append.
 
 The departure slot takes at most one cell per cycle. The discard queue comes
@@ -1332,8 +1413,8 @@ QSPI port running.
        resets its read pointer, and only then acknowledges. The receiver drops and counts cells until it
        sees the acknowledge (second review, case 5).
    * - ``core``
-     - Occupancy counters, contexts, queues and free lists return to their
-       reset state, and every plane FIFO and the line FIFO go through the
+     - Occupancy counters, source counts, contexts, queues and free lists
+       return to their reset state, and every plane FIFO and the line FIFO go through the
        handshake. The receivers flush their write pointers, and cells then in
        the plane FIFOs are lost without a count. The line side finishes the
        frames it has started and drops the cells it has not. The planes keep

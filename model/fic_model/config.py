@@ -8,9 +8,10 @@ BANKS = 6
 BANK_CELLS = 512
 CELLS = BANKS * BANK_CELLS
 
-PER_CLASS = ("G", "H", "alpha_shift", "lossless", "strict", "quantum")
+PER_CLASS = ("G", "H", "alpha_shift", "lossless", "strict", "quantum", "cap")
 SCALARS = ("P", "hyst", "gap_timeout_us", "plane_down_timeout_us")
 SUMMED = ("G", "H", "P")
+CAP_OFF = 8                     # a cap setting of 0 to 7 is the shift k, 8 is off
 
 # register ranges; a write outside is clamped
 RANGES = {
@@ -36,6 +37,7 @@ class Config:
     lossless: list = _per_class(False, False, False, False, True, True, True, True)
     strict: list = _per_class(False, False, False, False, False, False, False, False)
     quantum: list = _per_class(1, 1, 1, 1, 1, 1, 1, 1)
+    cap: list = _per_class(*[CAP_OFF] * CLASSES)
     P: int = 2400
     hyst: int = 8
     gap_timeout_us: int = 4
@@ -72,6 +74,9 @@ def clamp(name, value):
         return bool(value)
     if name == "hyst":
         return int(value) & 0xFF
+    if name == "cap":
+        value = int(value)
+        return value if 0 <= value < CAP_OFF else CAP_OFF
     low, high = RANGES[name]
     return min(max(int(value), low), high)
 

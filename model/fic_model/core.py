@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field
 from typing import NamedTuple, Optional
 
-from .config import (BANK_CELLS, BANKS, CELLS, CLASSES, PLANES, SOURCES, SUMMED,
+from .config import (BANK_CELLS, BANKS, CAP_OFF, CELLS, CLASSES, PLANES, SOURCES, SUMMED,
                      Config, PendingWrites, clamp, parse_write, split_key)
 from .reorder import ARRIVAL, HOLE_POINTER, ContextView, Reorder
 
@@ -125,6 +125,7 @@ class Core:
         self.p = [0] * CLASSES
         self.h = [0] * CLASSES
         self.pool = 0
+        self.u = [[0] * CLASSES for _ in range(SOURCES)]   # cells held by source and class
         self.priority = 0
         self.picked = None              # plane picked in the last cycle for this one
         self.xoff = 0
@@ -135,6 +136,7 @@ class Core:
         self.applied_alpha = list(self.cfg.alpha_shift)
         self.applied_lossless = list(self.cfg.lossless)
         self.applied_hyst = self.cfg.hyst
+        self.applied_cap = list(self.cfg.cap)
 
 
         # admission hold
@@ -156,6 +158,7 @@ class Core:
         self.freed_now = None
         self.freed_last = None
         self.departed_class = None      # departure of the last cycle, applied in this one
+        self.departed_source = None
 
         # planes and the 1 us tick
         self.plane_was_up = [True] * PLANES
@@ -200,6 +203,34 @@ class Core:
         if shift >= 0:
             return free << shift
         return -((-free) >> -shift)         # ceil(free / 2^-a)
+
+    def cap_threshold(self, source, c, extra=0):
+        """Least free pool space F above which an arrival passes its cap.
+
+        None when it passes for every F; the threshold of u + extra is formed
+        as the RTL forms it for u and u + 1 while the cell waits."""
+        X = ((self.u[source][c] + extra) << self.applied_cap[c]) - self.cfg.G[c]
+        if X < 0:
+            return None
+        shift = self.applied_alpha[c]
+        return X >> shift if shift >= 0 else X << -shift
+
+    def cap_passes(self, source, c):
+        """The exact cap test 2^k u < G + alpha max(F, 0) of the specification."""
+        k = self.applied_cap[c]
+        if k == CAP_OFF:
+            return True
+        free = max(self.cfg.P - self.pool, 0)
+        shift = self.applied_alpha[c]
+        left = self.u[source][c] << k
+        if shift >= 0:
+            passes = left < self.cfg.G[c] + (free << shift)
+        else:
+            passes = left << -shift < (self.cfg.G[c] << -shift) + free
+        threshold = self.cap_threshold(source, c)
+        assert passes == (threshold is None or self.cfg.P - self.pool > threshold), \
+            "cap threshold disagrees with the exact test"
+        return passes
 
     def context(self, index):
         return ContextView(self.reorder.contexts[index], index)
@@ -247,7 +278,9 @@ class Core:
                 decisions[plane] = Decision(plane, "wait", None)
                 continue
             c = arrival.cls
-            if g[c] < G[c]:
+            if not self.cap_passes(arrival.source, c):
+                region = "headroom" if lossless[c] and h[c] < H[c] else "drop"
+            elif g[c] < G[c]:
                 region = "reserve"
             elif self.margin(c) > 0:
                 region = "pool"
@@ -273,6 +306,7 @@ class Core:
                 waited.append(plane)
                 continue
             self.targets[plane] = None
+            self.u[arrival.source][c] += 1
             if region == "reserve":
                 g[c] += 1
             elif region == "pool":
@@ -345,6 +379,7 @@ class Core:
             return None
 
         self.departed_class = c
+        self.departed_source = source
         self.freed_now = pointer
         return Departure(kind, c, source, seq, pointer)
 
@@ -354,6 +389,8 @@ class Core:
         if c is None:
             return
         self.departed_class = None
+        self.u[self.departed_source][c] -= 1
+        assert self.u[self.departed_source][c] >= 0, "source count below zero"
         basis_g, basis_p, basis_h = self.region_basis
         if basis_h[c]:
             self.h[c] -= 1
@@ -574,7 +611,7 @@ class Core:
                 self.hold_write, self.write_buffer = self.write_buffer, None
                 request = True
             if (cfg.alpha_shift != self.applied_alpha or cfg.lossless != self.applied_lossless
-                    or cfg.hyst != self.applied_hyst):
+                    or cfg.hyst != self.applied_hyst or cfg.cap != self.applied_cap):
                 request = True
             if (self.pending and len(self.rise_history) > RISE_CHECK_LAG
                     and self.quiet >= RISE_QUIET - 1):
@@ -590,6 +627,7 @@ class Core:
         self.applied_alpha = list(cfg.alpha_shift)
         self.applied_lossless = list(cfg.lossless)
         self.applied_hyst = cfg.hyst
+        self.applied_cap = list(cfg.cap)
         if self.hold_write is None:
             return []
         key, value = self.hold_write
