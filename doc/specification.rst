@@ -559,22 +559,25 @@ arrival. With ``X = 2^k * u - G``, an arrival passes for every ``F`` when
 ``T = X * 2^-a`` for ``a[c] < 0``, because ``F`` is an integer and
 ``alpha * F > X >= 0`` needs ``F > 0``. ``F`` lies between -3,072 and 4,095,
 so ``T`` is kept in 13 bits with any value from 4,095 up read as never
-passing. The RTL forms ``T`` for ``u`` and ``u + 1`` at every plane while
-the cell waits in its assembly register, from the plane's copy of
-``u[s][c]`` and its class's ``G``, ``a`` and ``k`` (review finding R21). The
-copy is read from the counter RAM when the cell is presented and follows
-every admission and departure of the same source and class after the read.
-In the decision block the cap bit of each outcome of the last decision is a
-compare of ``F``, ``F - 1`` or ``F + 1`` against one of the two thresholds;
-the outcomes split further by whether the last decision admitted a cell of
-the same source and class, and by whether the departure applied in the
-deciding cycle is one, so each class queue keeps the source of every cell
-beside its pointer (review finding R22). The counts live in a RAM of 256
-entries of 12 bits. An admission and a departure of one source and class
-applied in the same cycle are merged into one write of the unchanged value
-(review finding R23). A ``core`` reset clears a valid bit of every entry in
-its first cycle, and an entry read while its bit is clear reads zero, so the
-counts are zero before any arrival is decided.
+passing (review finding R21).
+
+The RTL keeps two counts for every source and class, the admissions and the
+departures, each in a RAM of 256 entries written only by its own stream, and
+``u`` is their difference modulo 4,096. An admission and a departure of one
+source and class in one cycle then write different RAMs, and no address is
+written twice in a cycle (review finding R23). A ``core`` reset clears a
+valid bit of every entry in its first cycle, and an entry whose bit is clear
+reads as zero, so every count is zero before any arrival is decided. Each
+plane shows admission the source and class of the cell it gathers from the
+cycle its header word is in the assembly register, at least ten cycles
+before the cell is presented. Admission reads both counts then into a copy
+for the plane, which follows every later admission and departure of the same
+source and class, and forms the plane's thresholds from it. In the decision
+block the cap bit of each outcome of the last decision is a compare of
+``F``, ``F - 1`` or ``F + 1`` against a registered threshold, and the
+outcomes split further by whether the last decision admitted a cell of the
+same source and class and whether the departure applied in the deciding
+cycle is one (review finding R22).
 
 Order of decisions
 ~~~~~~~~~~~~~~~~~~
