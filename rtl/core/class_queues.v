@@ -12,6 +12,7 @@ module class_queues (
     input  wire         discard_valid,
     input  wire [2:0]   discard_class,
     input  wire [11:0]  discard_pointer,
+    input  wire [4:0]   result_source,        // of the release or the discard
 
     input  wire         line_ready,           // for a line departure in the next cycle
     input  wire         departure_block,      // admission hold: register no departure
@@ -20,9 +21,11 @@ module class_queues (
 
     output wire         departure_next_valid, // registered as the departure at the end of this cycle
     output wire [2:0]   departure_next_class,
+    output wire [4:0]   departure_next_source,
     output reg          departure_valid,
     output reg          departure_kind,       // 0 line, 1 discard
     output reg  [2:0]   departure_class,
+    output reg  [4:0]   departure_source,
     output reg  [11:0]  departure_pointer,
     output reg          read_start,
     output reg  [11:0]  read_pointer,
@@ -38,6 +41,7 @@ module class_queues (
     reg         append_valid;
     reg  [2:0]  append_class;
     reg  [11:0] append_pointer;
+    reg  [4:0]  append_source;
 
     always @(posedge clk) begin
         if (rst)
@@ -46,6 +50,7 @@ module class_queues (
             append_valid <= release_valid;
         append_class <= release_class;
         append_pointer <= release_pointer;
+        append_source <= result_source;
     end
 
     // DISCARD QUEUE
@@ -54,21 +59,23 @@ module class_queues (
     // reorder engine keeps discarding, so the queue holds 32.
     // The head entry is kept in a register of its own, because the class of the next
     // departure reaches every class of admission within the cycle.
-    reg  [14:0] discard_memory [0:31];        // {class, pointer}
+    reg  [19:0] discard_memory [0:31];        // {source, class, pointer}
     reg  [4:0]  discard_write, discard_read;
     reg  [5:0]  discard_count;
-    reg  [14:0] discard_head;
+    reg  [19:0] discard_head;
     reg         discard_waiting;
     wire [2:0]  discard_waiting_class = discard_head[14:12];
     wire [11:0] discard_waiting_pointer = discard_head[11:0];
+    wire [4:0]  discard_waiting_source = discard_head[19:15];
     wire        discard_go = discard_waiting && !departure_block;
     wire [4:0]  discard_read_next = discard_read + {4'd0, discard_go};
     wire [5:0]  discard_left = discard_count - {5'd0, discard_go};
 
     always @(posedge clk) begin
         if (discard_valid)
-            discard_memory[discard_write] <= {discard_class, discard_pointer};
-        discard_head <= discard_left == 6'd0 ? {discard_class, discard_pointer} : discard_memory[discard_read_next];
+            discard_memory[discard_write] <= {result_source, discard_class, discard_pointer};
+        discard_head <= discard_left == 6'd0 ? {result_source, discard_class, discard_pointer} :
+                                               discard_memory[discard_read_next];
         if (rst) begin
             discard_write <= 5'd0;
             discard_read <= 5'd0;
@@ -86,6 +93,7 @@ module class_queues (
     // QUEUE STATE
     reg  [11:0] count [0:7];
     reg  [11:0] head [0:7];
+    reg  [4:0]  head_source [0:7];
     reg  [11:0] tail [0:7];
     reg  [7:0]  holding;                      // count above zero
     reg  [7:0]  above_one;                    // count above one
@@ -124,7 +132,8 @@ module class_queues (
     end
 
     // NEXT POINTERS
-    // The successor of a departing head is read in its departure cycle. It was
+    // Each entry holds the successor's pointer and source, so the source of every queued cell
+    // is known with its pointer. The successor of a departing head is read in its departure cycle. It was
     // written at least one cycle before, because a cell appended in that cycle
     // only follows the head when the queue holds one cell, and then it comes
     // straight from the append stage. The head is replaced two cycles after
@@ -132,17 +141,19 @@ module class_queues (
     reg         fetch_read, fetch_valid;
     reg  [2:0]  fetch_read_class, fetch_class;
     reg  [11:0] fetch_pointer;
+    reg  [4:0]  fetch_source;
     wire [11:0] next_pointer;
+    wire [4:0]  next_source;
     wire        line_departure = departure_valid && !departure_kind;
 
     class_queues_next_ram next_ram (
         .clk           (clk),
         .write_enable  (append_valid && tail_live[append_class]),
         .write_address (tail[append_class]),
-        .write_data    (append_pointer),
+        .write_data    ({append_source, append_pointer}),
         .read_enable   (line_departure),
         .read_address  (departure_pointer),
-        .read_data     (next_pointer)
+        .read_data     ({next_source, next_pointer})
     );
 
     always @(posedge clk) begin
@@ -156,6 +167,7 @@ module class_queues (
         fetch_read_class <= departure_class;
         fetch_class <= fetch_read_class;
         fetch_pointer <= next_pointer;
+        fetch_source <= next_source;
     end
 
     // HEAD, TAIL AND LENGTH
@@ -176,10 +188,13 @@ module class_queues (
                 end
                 if (appending[g])
                     tail[g] <= append_pointer;
-                if (fetch_valid && fetch_class == g)
+                if (fetch_valid && fetch_class == g) begin
                     head[g] <= fetch_pointer;
-                else if (head_from_append[g])
+                    head_source[g] <= fetch_source;
+                end else if (head_from_append[g]) begin
                     head[g] <= append_pointer;
+                    head_source[g] <= append_source;
+                end
             end
 
             assign queue_length[12*g +: 12] = count[g];
@@ -215,9 +230,11 @@ module class_queues (
 
     // An empty class can only be occupied by the cell in the append stage.
     wire [11:0] line_pointer = holding[pick_class] ? head[pick_class] : append_pointer;
+    wire [4:0]  line_source = holding[pick_class] ? head_source[pick_class] : append_source;
 
     assign departure_next_valid = discard_go || line_take;
     assign departure_next_class = discard_waiting ? discard_waiting_class : pick_class;
+    assign departure_next_source = discard_waiting ? discard_waiting_source : line_source;
 
     // FLAGS FOR THE NEXT SEARCH
     // A line take is never a discard, so it alone decides the line departure.
@@ -257,6 +274,7 @@ module class_queues (
                 line_wait <= line_wait - 4'd1;
         end
         departure_pointer <= discard_waiting ? discard_waiting_pointer : line_pointer;
+        departure_source <= discard_waiting ? discard_waiting_source : line_source;
         read_pointer <= line_pointer;
     end
 
