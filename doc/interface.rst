@@ -581,9 +581,10 @@ set when a write is refused.
 
 The fairness cap of a class is the specification's rule: with the cap on, an
 arrival of source *s* in class *c* passes while ``2^k[c] x u[s][c]`` is below
-``G[c] + alpha[c] x max(P - pool, 0)``. A lossy arrival over its cap is
-dropped and counted in ``CLASS_DROP[c]``, ``SOURCE_DROP[s]`` and, as any
-drop, nowhere else. A lossless arrival over its cap takes headroom and
+``G[c] + alpha[c] x max(P - pool, 0)``, with the free pool space ``P - pool``
+of five ``core`` cycles before the decision. A lossy arrival over its cap is
+dropped and counted in ``CLASS_DROP[c]`` and ``SOURCE_DROP[s]`` like any
+other drop. A lossless arrival over its cap takes headroom and
 pauses its class, and is dropped as a lossless loss only when the headroom
 is full. The cap reserves no memory, and the cap fields apply at the next
 admission hold like the pool factor.

@@ -532,8 +532,12 @@ and an arrival of source *s* in a class with a cap passes it while
 
     ``2^k[c] * u[s][c] < L[c]``,
 
-taken exactly, with ``u``, ``pool`` and the class settings as the decision
-sees them (see `Order of decisions`_). ``F`` is negative after ``P`` has
+taken exactly. The decision of cycle *d* reads ``u`` and the class settings
+as it sees them (see `Order of decisions`_), and ``F`` as it stood at the end
+of cycle *d* - 5, the free pool space five cycles back. ``F`` moves by at
+most one cell a cycle outside holds, so the share lags by at most
+``5 * alpha[c]`` cells, while ``u`` is exact, since a source over its cap must
+see its own departures and admissions at once (review finding R22). ``F`` is negative after ``P`` has
 fallen below pool use, which the memory invariant allows, and the ``max``
 keeps ``2^-k`` of the reserve open to every source then (review finding
 R20): an empty capped class with ``G[c] > 0`` is never refused by its cap.
@@ -552,14 +556,13 @@ hold like the pool factor. Counts go on while the cap is off, so a cap turned
 on sees the true use at once. With every cap off the decisions, counters,
 XOFF and departures are those of the design without caps, cycle for cycle.
 
-The test is the compare of the one global ``F`` against a threshold of the
-arrival. With ``X = 2^k * u - G``, an arrival passes for every ``F`` when
-``X < 0``. Otherwise it passes exactly when ``F > T``, with ``T = X >> a``
-(a shift with the remainder dropped) for ``a[c] >= 0`` and
-``T = X * 2^-a`` for ``a[c] < 0``, because ``F`` is an integer and
-``alpha * F > X >= 0`` needs ``F > 0``. ``F`` lies between -3,072 and 4,095,
-so ``T`` is kept in 13 bits with any value from 4,095 up read as never
-passing (review finding R21).
+The RTL tests the count, not the share. With ``s = k + max(-a, 0)``, the
+scaled share ``Ls = G * 2^max(-a, 0) + max(F, 0) * 2^max(a, 0)`` and
+``K = ceil(Ls / 2^s)``, saturated at 4,095, an arrival passes exactly while
+``u < K`` (review finding R21). Every plane forms ``K`` of its cell's class
+in a pipeline from the registered ``F`` and the class settings, which is why
+``F`` is read five cycles back, and at the pick compares ``K`` with its live
+count for the two outcomes of the last decision.
 
 The RTL keeps two counts for every source and class, the admissions and the
 departures, each in a RAM of 256 entries written only by its own stream, and
@@ -569,15 +572,13 @@ written twice in a cycle (review finding R23). A ``core`` reset clears a
 valid bit of every entry in its first cycle, and an entry whose bit is clear
 reads as zero, so every count is zero before any arrival is decided. Each
 plane shows admission the source and class of the cell it gathers from the
-cycle its header word is in the assembly register, at least ten cycles
+cycle its header word is in the assembly register, at least eight cycles
 before the cell is presented. Admission reads both counts then into a copy
 for the plane, which follows every later admission and departure of the same
-source and class, and forms the plane's thresholds from it. In the decision
-block the cap bit of each outcome of the last decision is a compare of
-``F``, ``F - 1`` or ``F + 1`` against a registered threshold, and the
-outcomes split further by whether the last decision admitted a cell of the
-same source and class and whether the departure applied in the deciding
-cycle is one (review finding R22).
+source and class. The departure applied in the deciding cycle is known two
+cycles ahead, so the copy includes it, and the decision block selects
+between the cap bits for ``u`` and ``u + 1`` by whether the last decision
+admitted a cell of the same source and class.
 
 Order of decisions
 ~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ HOLD_WRITE_CYCLE = 2            # the write and the class settings apply at its 
 HOLD_RISE_CYCLE = 5             # the first fitting pending rise applies at its end
 RISE_CHECK_LAG = 3              # the rise check reads the state of three cycles back
 RISE_QUIET = 8                  # deciding cycles after a hold before the rise check may hold again
+CAP_FREE_LAG = 5                # the cap reads the free pool space of five cycles back
 
 
 class Arrival(NamedTuple):
@@ -137,6 +138,7 @@ class Core:
         self.applied_lossless = list(self.cfg.lossless)
         self.applied_hyst = self.cfg.hyst
         self.applied_cap = list(self.cfg.cap)
+        self.free_history = deque([self.cfg.P] * CAP_FREE_LAG, maxlen=CAP_FREE_LAG)
 
 
         # admission hold
@@ -204,32 +206,25 @@ class Core:
             return free << shift
         return -((-free) >> -shift)         # ceil(free / 2^-a)
 
-    def cap_threshold(self, source, c, extra=0):
-        """Least free pool space F above which an arrival passes its cap.
-
-        None when it passes for every F; the threshold of u + extra is formed
-        as the RTL forms it for u and u + 1 while the cell waits."""
-        X = ((self.u[source][c] + extra) << self.applied_cap[c]) - self.cfg.G[c]
-        if X < 0:
-            return None
-        shift = self.applied_alpha[c]
-        return X >> shift if shift >= 0 else X << -shift
-
     def cap_passes(self, source, c):
-        """The exact cap test 2^k u < G + alpha max(F, 0) of the specification."""
+        """The cap test 2^k u < G + alpha max(F, 0), with F of CAP_FREE_LAG cycles back."""
         k = self.applied_cap[c]
         if k == CAP_OFF:
             return True
-        free = max(self.cfg.P - self.pool, 0)
+        free = max(self.free_history[0], 0)
         shift = self.applied_alpha[c]
-        left = self.u[source][c] << k
+        u = self.u[source][c]
+        G = self.cfg.G[c]
         if shift >= 0:
-            passes = left < self.cfg.G[c] + (free << shift)
+            passes = u << k < G + (free << shift)
         else:
-            passes = left << -shift < (self.cfg.G[c] << -shift) + free
-        threshold = self.cap_threshold(source, c)
-        assert passes == (threshold is None or self.cfg.P - self.pool > threshold), \
-            "cap threshold disagrees with the exact test"
+            passes = u << (k - shift) < (G << -shift) + free
+
+        # the RTL's form: the least count that fails, from the scaled share
+        share = (G << max(-shift, 0)) + (free << max(shift, 0))
+        scale = k + max(-shift, 0)
+        fails_from = min(-(-share >> scale), 4095)
+        assert passes == (u < fails_from), "cap count limit disagrees with the exact test"
         return passes
 
     def context(self, index):
@@ -335,6 +330,7 @@ class Core:
 
         self.update_xoff()
         refused = self.end_of_cycle(cin, waited)
+        self.free_history.append(cfg.P - self.pool)
 
         queue_depth = len(self.reorder.arrival_queue)
         if queue_depth > counters["hwm_arrival_queue"]:
