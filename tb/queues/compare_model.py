@@ -11,7 +11,17 @@ from fic_model.config import CELLS, CLASSES, SOURCES, Config  # noqa: E402
 from fic_model.core import LINE_WRITER_CYCLES, Core, CycleIn  # noqa: E402
 
 SHOWN = 5
-CYCLE_FIELDS = 14 + CLASSES
+
+# Cycle fields of each dump version, ahead of the eight queue lengths
+BASE_FIELDS = ("stamp", "line_ready", "release_valid", "release_class", "release_pointer",
+               "discard_valid", "discard_class", "discard_pointer",
+               "departure_valid", "departure_kind", "departure_class", "departure_pointer",
+               "read_start", "read_pointer")
+VERSION_FIELDS = {
+    1: BASE_FIELDS,
+    2: BASE_FIELDS + ("departure_block",),
+    3: BASE_FIELDS + ("departure_block", "result_source", "departure_source"),
+}
 
 
 class DumpError(Exception):
@@ -36,21 +46,24 @@ class QueueModel:
         return [len(queue) for queue in self.core.class_queues]
 
     def step(self, line_ready, release, discard, writes, block):
+        """release and discard are (class, pointer, source) or None."""
         core = self.core
         core.g = [CELLS] * CLASSES
         core.region_basis = ([CELLS] * CLASSES, [0] * CLASSES, [0] * CLASSES)
         departure = core.depart(line_ready)
         committed = []
         if discard is not None:
-            committed.append(("discard", discard[0] * SOURCES, self.label(), discard[1], "late"))
+            cls, pointer, source = discard
+            committed.append(("discard", cls * SOURCES + source, self.label(), pointer, "late"))
         if release is not None:
-            committed.append(("release", release[0] * SOURCES, self.label(), release[1]))
+            cls, pointer, source = release
+            committed.append(("release", cls * SOURCES + source, self.label(), pointer))
         core.commit(committed)
         core.end_of_cycle(CycleIn(writes=writes), [])
         core.departure_blocked = block
         if departure is None:
             return None
-        return ("line" if departure.kind == "line" else "discard", departure.cls, departure.pointer)
+        return departure.kind, departure.cls, departure.pointer, departure.source
 
     def label(self):
         self.sequence = (self.sequence + 1) & 0xFFFF
@@ -69,6 +82,7 @@ class Checker:
 
     def reset(self):
         self.live = {}
+        self.sources = {}
         self.queues = [deque() for _ in range(CLASSES)]
         self.discards = deque()
         self.last_line = None
@@ -81,7 +95,7 @@ class Checker:
     def eligible(self, queue, cycle):
         return bool(queue) and queue[0][1] <= cycle
 
-    def release(self, cycle, kind, cls, pointer):
+    def release(self, cycle, kind, cls, pointer, source=None):
         # The testbench frees a pointer when it departs, so a pointer sent
         # twice comes back while its first copy is still queued.
         if pointer in self.live:
@@ -91,6 +105,7 @@ class Checker:
                     if entry[0] == pointer:
                         queue.remove(entry)
         self.live[pointer] = (kind, cls)
+        self.sources[pointer] = source
         queue = self.discards if kind == "discard" else self.queues[cls]
         queue.append((pointer, cycle + 2))
 
@@ -113,7 +128,7 @@ class Checker:
                 self.report(cycle, "idle slot", "a cell waited with the line open")
             return
 
-        kind, cls, pointer = departure
+        kind, cls, pointer, source = departure
         if blocked:
             self.report(cycle, "admission hold", f"departure of pointer {pointer} after a blocked cycle")
         if pointer not in self.live:
@@ -128,6 +143,10 @@ class Checker:
             return
         if queue[0][1] > cycle:
             self.report(cycle, "too early", f"pointer {pointer} eligible from cycle {queue[0][1]}")
+        released_source = self.sources.pop(pointer)
+        if source is not None and source != released_source:
+            self.report(cycle, "cell source", f"{kind} class {cls} pointer {pointer} left with source "
+                        f"{source}, released with {released_source}")
         queue.popleft()
         del self.live[pointer]
         if kind == "discard":
@@ -212,15 +231,24 @@ def parse_config(fields, number):
     return strict, quantum
 
 
-def parse_cycle(fields, number, with_block):
-    expected = CYCLE_FIELDS + (1 if with_block else 0)
+def parse_cycle(fields, number, names):
+    expected = len(names) + CLASSES
     if len(fields) != expected + 1:
         raise DumpError(f"line {number}: expected {expected} cycle fields, got {len(fields) - 1}")
     try:
         values = [int(field) for field in fields[1:]]
     except ValueError:
         raise DumpError(f"line {number}: unknown value in {' '.join(fields)}") from None
-    return values
+    record = dict(zip(names, values))
+    record.setdefault("departure_block", 0)
+    for name in ("line_ready", "release_valid", "discard_valid", "departure_valid", "read_start",
+                 "departure_block"):
+        if record[name] not in (0, 1):
+            raise DumpError(f"line {number}: {name} out of range in {values}")
+    for name in ("result_source", "departure_source"):
+        if name in record and not 0 <= record[name] < SOURCES:
+            raise DumpError(f"line {number}: {name} out of range in {values}")
+    return record, values[len(names):]
 
 
 def run(path, show):
@@ -238,9 +266,12 @@ def run(path, show):
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise DumpError(f"cannot read {path}: {error}") from None
-    if not lines or lines[0] not in ("queues-dump 1", "queues-dump 2"):
+    title = lines[0].split() if lines else []
+    if len(title) != 2 or title[0] != "queues-dump" or not title[1].isdigit() \
+            or int(title[1]) not in VERSION_FIELDS:
         raise DumpError(f"{path}: not a queue dump")
-    with_block = lines[0] == "queues-dump 2"
+    names = VERSION_FIELDS[int(title[1])]
+    with_source = "departure_source" in names
 
     checker = Checker(report)
     model = None
@@ -252,6 +283,8 @@ def run(path, show):
     previous_config = None
     older_config = None             # the scheduler reads strict flags a cycle late
     cycles = line_departures = discard_departures = releases = resets = 0
+    sources_checked = 0
+    sources_released = set()
     ended = False
 
     for number, text in enumerate(lines[1:], 2):
@@ -303,16 +336,14 @@ def run(path, show):
             config = pending
             pending = None
 
-        values = parse_cycle(fields, number, with_block)
-        (stamp, line_ready, release_valid, release_class, release_pointer,
-         discard_valid, discard_class, discard_pointer,
-         departure_valid, departure_kind, departure_class, departure_pointer,
-         read_start, read_pointer) = values[:14]
-        block = values[14] if with_block else 0
-        lengths = values[15:] if with_block else values[14:]
-        for flag in (line_ready, release_valid, discard_valid, departure_valid, read_start, block):
-            if flag not in (0, 1):
-                raise DumpError(f"line {number}: flag out of range in {values}")
+        record, lengths = parse_cycle(fields, number, names)
+        stamp = record["stamp"]
+        line_ready = record["line_ready"]
+        departure_pointer = record["departure_pointer"]
+        read_start = record["read_start"]
+        read_pointer = record["read_pointer"]
+        block = record["departure_block"]
+        result_source = record.get("result_source", 0)
         cycles += 1
 
         # lengths at the start of the cycle
@@ -322,8 +353,9 @@ def run(path, show):
 
         # departure
         departure = None
-        if departure_valid:
-            departure = ("discard" if departure_kind else "line", departure_class, departure_pointer)
+        if record["departure_valid"]:
+            departure = ("discard" if record["departure_kind"] else "line", record["departure_class"],
+                         departure_pointer, record.get("departure_source"))
             if departure[0] == "line":
                 line_departures += 1
             else:
@@ -333,20 +365,34 @@ def run(path, show):
         elif read_start and read_pointer != departure_pointer:
             report(stamp, "read start", f"read pointer {read_pointer}, departure {departure_pointer}")
 
-        release = (release_class, release_pointer) if release_valid else None
-        discard = (discard_class, discard_pointer) if discard_valid else None
+        release = discard = None
+        if record["release_valid"]:
+            release = (record["release_class"], record["release_pointer"], result_source)
+        if record["discard_valid"]:
+            discard = (record["discard_class"], record["discard_pointer"], result_source)
         expected = model.step(bool(line_before), release, discard, writes, bool(block))
-        if departure != expected:
+
+        # The source is compared on its own, and only where the dump records it
+        departed = departure[:3] if departure else None
+        modelled = expected[:3] if expected else None
+        if departed != modelled:
             report(stamp, "model departure", f"RTL {departure}, model {expected}")
+        elif departure is not None and with_source:
+            sources_checked += 1
+            if departure[3] != expected[3]:
+                report(stamp, "model source", f"RTL {departure}, model {expected}")
         checker.depart(cycle_number, departure, previous_config, line_before, block_before,
                        strict=older_config[0])
 
+        sent_source = result_source if with_source else None
         if discard is not None:
-            checker.release(cycle_number, "discard", *discard)
+            checker.release(cycle_number, "discard", discard[0], discard[1], sent_source)
             releases += 1
         if release is not None:
-            checker.release(cycle_number, "line", *release)
+            checker.release(cycle_number, "line", release[0], release[1], sent_source)
             releases += 1
+        if with_source and (discard is not None or release is not None):
+            sources_released.add(result_source)
         line_before = line_ready
         block_before = bool(block)
         older_config = previous_config
@@ -365,6 +411,8 @@ def run(path, show):
                f"{discard_departures} discard departures, {checker.checked_strict} strict and "
                f"{checker.checked_picks} round robin picks and {checker.checked_stretches} "
                f"backlogged stretches checked")
+    if with_source:
+        summary += f", {sources_checked} departure sources of {len(sources_released)} sources"
     if failures:
         print(f"FAIL {len(failures)} errors in {summary}")
         return 1

@@ -14,6 +14,7 @@ module tb_class_queues;
     reg          discard_valid = 1'b0;
     reg  [2:0]   discard_class = 3'd0;
     reg  [11:0]  discard_pointer = 12'd0;
+    reg  [4:0]   result_source = 5'd0;
     reg          line_ready = 1'b0;
     reg          departure_block = 1'b0;
     reg  [7:0]   strict = 8'd0;
@@ -22,6 +23,7 @@ module tb_class_queues;
     wire         departure_valid, departure_kind, read_start;
     wire         departure_next_valid;
     wire [2:0]   departure_class, departure_next_class;
+    wire [4:0]   departure_source, departure_next_source;
     wire [11:0]  departure_pointer, read_pointer;
     wire [8*12-1:0] queue_length;
 
@@ -34,15 +36,18 @@ module tb_class_queues;
         .discard_valid     (discard_valid),
         .discard_class     (discard_class),
         .discard_pointer   (discard_pointer),
+        .result_source     (result_source),
         .line_ready        (line_ready),
         .departure_block   (departure_block),
         .departure_next_valid (departure_next_valid),
         .departure_next_class (departure_next_class),
+        .departure_next_source (departure_next_source),
         .strict            (strict),
         .quantum           (quantum),
         .departure_valid   (departure_valid),
         .departure_kind    (departure_kind),
         .departure_class   (departure_class),
+        .departure_source  (departure_source),
         .departure_pointer (departure_pointer),
         .read_start        (read_start),
         .read_pointer      (read_pointer),
@@ -55,6 +60,7 @@ module tb_class_queues;
     // SETTINGS
     /* verilator lint_off UNUSEDSIGNAL */  // $random updates seed, which lint does not count as a use
     integer seed = 1;
+    integer source_seed;
     /* verilator lint_on UNUSEDSIGNAL */
     integer cycles = 20000;
     integer resets = 0;
@@ -168,6 +174,36 @@ module tb_class_queues;
         end
     endtask
 
+    // SOURCES OF A PHASE
+    // Sources come from a random stream of their own, so every other draw of
+    // a seed is the same as in a bench without sources.
+    reg  [4:0] source_set [0:31];
+    integer    source_count;
+
+    function integer source_below(input integer limit);
+        begin
+            source_below = ($random(source_seed) & 32'h7FFF_FFFF) % limit;
+        end
+    endfunction
+
+    // one source, two to four or all 32, taken from a shuffle
+    task new_sources;
+        reg [4:0] swap, other;
+        integer choice;
+        begin
+            for (k = 0; k < 32; k = k + 1)
+                source_set[k] = k[4:0];
+            for (k = 31; k > 0; k = k - 1) begin
+                other = 5'(source_below(k + 1));
+                swap = source_set[k];
+                source_set[k] = source_set[other];
+                source_set[other] = swap;
+            end
+            choice = source_below(3);
+            source_count = choice == 0 ? 1 : choice == 1 ? 2 + source_below(3) : 32;
+        end
+    endtask
+
     task weighted_class(output reg [2:0] chosen);
         integer draw, i;
         begin
@@ -193,11 +229,11 @@ module tb_class_queues;
 
     task write_cycle(input integer now);
         begin
-            $fwrite(dump, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+            $fwrite(dump, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                     now, line_ready, release_valid, release_class, release_pointer,
                     discard_valid, discard_class, discard_pointer,
                     departure_valid, departure_kind, departure_class, departure_pointer,
-                    read_start, read_pointer, departure_block);
+                    read_start, read_pointer, departure_block, result_source, departure_source);
             for (c = 0; c < 8; c = c + 1)
                 $fwrite(dump, " %0d", queue_length[12*c +: 12]);
             $fwrite(dump, "\n");
@@ -209,6 +245,7 @@ module tb_class_queues;
     // queue must never be full when a discard arrives and none leaves.
     reg        next_valid_seen;
     reg [2:0]  next_class_seen;
+    reg [4:0]  next_source_seen;
     reg        was_reset;
 
     initial was_reset = 1'b1;
@@ -218,10 +255,14 @@ module tb_class_queues;
                            (next_valid_seen && departure_class !== next_class_seen)))
             $fwrite(dump, "error next departure %0d %0d against %0d %0d\n",
                     next_valid_seen, next_class_seen, departure_valid, departure_class);
+        if (!was_reset && next_valid_seen && departure_valid === 1'b1 &&
+            departure_source !== next_source_seen)
+            $fwrite(dump, "error next source %0d against %0d\n", next_source_seen, departure_source);
         if (!rst && discard_valid && dut.discard_count == 6'd32 && !dut.discard_go)
             $fwrite(dump, "error discard queue overflow\n");
         next_valid_seen <= departure_next_valid;
         next_class_seen <= departure_next_class;
+        next_source_seen <= departure_next_source;
         was_reset <= rst === 1'b1;
     end
 
@@ -241,13 +282,15 @@ module tb_class_queues;
         if ($value$plusargs("resets=%d", resets)) ;
         if ($value$plusargs("full=%d", full)) ;
         if ($value$plusargs("holds=%d", holds)) ;
+        source_seed = seed ^ 32'h5A5A_0F0F;
         dump = $fopen(dump_name, "w");
-        $fwrite(dump, "queues-dump 2\n");
+        $fwrite(dump, "queues-dump 3\n");
 
         reset_gap = resets > 0 ? cycles / (resets + 1) : 0;
         next_reset = resets > 0 ? reset_gap + random_below(200) : -1;
         fill_pool;
         new_phase(0);
+        new_sources;
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
         write_config;
@@ -285,6 +328,7 @@ module tb_class_queues;
                 strict_before = strict;
                 quantum_before = quantum;
                 new_phase(t);
+                new_sources;
                 if (strict != strict_before || quantum != quantum_before)
                     write_config;
             end
@@ -303,6 +347,14 @@ module tb_class_queues;
                 take_pointer(discard_pointer);
             end
             line_ready = random_below(100) < line_percent;
+
+            // A release and a discard of one cycle share the source input, as they
+            // share the reorder context in the core. A cycle with neither drives
+            // any source, so one taken without its strobe shows up.
+            if (release_valid || discard_valid)
+                result_source = source_set[source_below(source_count)];
+            else
+                result_source = 5'(source_below(32));
 
             // admission holds of eight cycles on a fixed schedule, so the random draws stay as they were
             departure_block = holds != 0 && !draining && t % 397 >= 200 && t % 397 < 208;
