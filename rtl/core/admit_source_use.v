@@ -70,10 +70,10 @@ module admit_source_use (
     // admit_valid comes late from the decision, so it reaches these flip-flops only
     // through their synchronous reset and the other terms are formed ahead of it.
     always @(posedge clk)
-        if (rst || !admit_valid)
+        if (!admit_valid)
             hit <= 4'd0;
         else
-            hit <= admit_shared;
+            hit <= admit_shared & {4{!rst}};
 
     // ADMISSION WRITE
     // The admitted plane's copy of a, with the admission of the last cycle and this one,

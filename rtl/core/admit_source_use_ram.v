@@ -9,7 +9,8 @@ module admit_source_use_ram (
     output reg  [11:0] read_data       // every cycle, the entry addressed in the cycle before
 );
 
-    (* ram_style = "block" *)
+    // Yosys would otherwise add a bypass to return old data on a collision.
+    (* ram_style = "block", no_rw_check *)
     reg  [11:0] memory [0:255];
     integer entry;
 
@@ -22,7 +23,7 @@ module admit_source_use_ram (
         if (write_enable)
             memory[write_address] <= write_data;
 
-    // A read of the entry written at the same edge is never used.
+    // A read of the entry written at the same edge returns no defined value and is never used.
     always @(posedge clk)
         read_data <= memory[read_address];
 
