@@ -134,7 +134,7 @@ module tb_sourceuse;
 
     // COVERAGE
     integer   count_checks = 0, admit_count = 0, depart_count = 0, drop_count = 0, fall_count = 0;
-    integer   pair_count = 0, read_count = 0, read_steady_paired = 0, read_top = 0;
+    integer   pair_count = 0, read_count = 0, read_steady_paired = 0, read_top = 0, read_beside_planes = 0;
     integer   two_same = 0, four_same = 0, admitted_last_shared = 0, rises_together = 0;
     // A plane's read of the counts falls between its header rise and its use_ready, so the events
     // of its index are binned by offset from the rise, up to the first ready cycle.
@@ -425,6 +425,10 @@ module tb_sourceuse;
                 read_reset = 1'b0;
                 read_paired = 1'b0;
                 read_count = read_count + 1;
+                n = 0;
+                for (p = 0; p < 4; p = p + 1)
+                    if (valid[p] && use_ready[p] !== 1'b1) n = n + 1;
+                if (n > 0) read_beside_planes = read_beside_planes + 1;
                 if (reset_last && cycle > 3) reset_read_after = reset_read_after + 1;
             end
         end
@@ -486,6 +490,8 @@ module tb_sourceuse;
                     fail(-1, "source_use_valid known", 0, 1, source_use_valid);
                 if (!read_pending || cycle == read_at || read_seen)
                     fail(-1, "source_use_valid without a read", 0, 0, 1);
+                if (^source_use_data === 1'bx)
+                    fail(-1, "source_use_data known", 0, 4095, source_use_data);
                 read_seen = 1'b1;
                 read_data = source_use_data;
             end else if (read_pending && !read_reset && cycle >= read_at + READ_LATENCY)
@@ -680,8 +686,8 @@ module tb_sourceuse;
                  cycle, admit_count, depart_count, drop_count, fall_count, count_checks);
         $display("same-cycle pairs %0d, cycles with planes sharing an index %0d (all four %0d), admitted-last on several planes %0d, cycles with several rises %0d, ready after %0d to %0d cycles",
                  pair_count, two_same, four_same, admitted_last_shared, rises_together, ready_shortest, ready_latest);
-        $display("reads %0d (%0d steady over paired updates, %0d of 3072), largest u %0d, most admissions of one index %0d",
-                 read_count, read_steady_paired, read_top, largest_use, largest_admitted);
+        $display("reads %0d (%0d steady over paired updates, %0d of 3072, %0d beside a plane not yet ready), largest u %0d, most admissions of one index %0d",
+                 read_count, read_steady_paired, read_top, read_beside_planes, largest_use, largest_admitted);
         $display("resets %0d (%0d of one cycle, %0d of eight or more, %0d with cells held, %0d within eight cycles of a read, %0d reads just after), stale indices admitted again %0d, headers through a reset %0d, sweeps %0d",
                  reset_count, reset_short, reset_long, reset_held, reset_read_pending, reset_read_after,
                  reset_stale_admitted, reset_through_header, sweep_done);
@@ -695,6 +701,7 @@ module tb_sourceuse;
         goal("count checks", cycles / 4, count_checks);
         goal("host reads", cycles / 200, read_count);
         goal("final sweep of every index", 1, sweep_done);
+        goal("reads beside a plane not yet ready", 10, read_beside_planes);
         if (scenario == 1) begin
             for (p = 0; p < 4; p = p + 1)
                 for (k = 0; k <= ready_shortest + 2; k = k + 1) begin
