@@ -114,6 +114,7 @@ module tb_sourceuse;
     integer   reset_start = 0;
     integer   reset_length = 3;
     integer   reset_count = 0;                // resets after the first
+    integer   reset_ended_at = -100;          // first cycle out of the last reset
     integer   stale_list [0:31];              // indices held when the last reset came
     integer   stale_count = 0;
     reg       stale [0:255];
@@ -144,6 +145,9 @@ module tb_sourceuse;
     integer   largest_use = 0, largest_admitted = 0;
     integer   reset_short = 0, reset_long = 0, reset_read_pending = 0, reset_read_after = 0;
     integer   reset_held = 0, reset_stale_admitted = 0, reset_through_header = 0;
+    integer   reset_after_admission = 0, reset_after_departure = 0;
+    integer   admit_ahead = -1, depart_ahead = -1;     // indices updated in the cycle before the last reset
+    integer   reset_update_shown = 0;                  // of those, shown on a plane within six cycles after it
     integer   large_top = 0, large_bottom = 0;
     integer   sweep_done = 0;
 
@@ -310,6 +314,9 @@ module tb_sourceuse;
                     rise_at[p] = cycle;
                     n = n + 1;
                     if (valid_last[p]) reset_through_header = reset_through_header + 1;
+                    if (reset_count > 0 && cycle - reset_ended_at < READY_LATENCY &&
+                        (plane_index[p] == admit_ahead || plane_index[p] == depart_ahead))
+                        reset_update_shown = reset_update_shown + 1;
                     if (depart_last == plane_index[p]) depart_bin[10*p + 1] = depart_bin[10*p + 1] + 1;
                     if (depart_before == plane_index[p]) depart_bin[10*p] = depart_bin[10*p] + 1;
                     if (admit_last == plane_index[p]) admit_bin[10*p + 1] = admit_bin[10*p + 1] + 1;
@@ -569,6 +576,10 @@ module tb_sourceuse;
                     if (reset_length == 1) reset_short = reset_short + 1;
                     if (reset_length >= 8) reset_long = reset_long + 1;
                     if (held > 0) reset_held = reset_held + 1;
+                    if (admit_last >= 0) reset_after_admission = reset_after_admission + 1;
+                    if (depart_last >= 0) reset_after_departure = reset_after_departure + 1;
+                    admit_ahead = admit_last;
+                    depart_ahead = depart_last;
                     if (cycle - read_at < READ_LATENCY) reset_read_pending = reset_read_pending + 1;
                     stale_count = 0;
                     for (i = 0; i < 256; i = i + 1) begin
@@ -593,7 +604,10 @@ module tb_sourceuse;
                     read_reset = 1'b1;
                     read_reset_high = 0;
                 end
-                if (scenario == 2 && cycle == reset_start + reset_length - 1) plan_reset;
+                if (scenario == 2 && cycle == reset_start + reset_length - 1) begin
+                    reset_ended_at = cycle + 1;
+                    plan_reset;
+                end
             end
 
             admit_before = admit_last;
@@ -688,9 +702,9 @@ module tb_sourceuse;
                  pair_count, two_same, four_same, admitted_last_shared, rises_together, ready_shortest, ready_latest);
         $display("reads %0d (%0d steady over paired updates, %0d of 3072, %0d beside a plane not yet ready), largest u %0d, most admissions of one index %0d",
                  read_count, read_steady_paired, read_top, read_beside_planes, largest_use, largest_admitted);
-        $display("resets %0d (%0d of one cycle, %0d of eight or more, %0d with cells held, %0d within eight cycles of a read, %0d reads just after), stale indices admitted again %0d, headers through a reset %0d, sweeps %0d",
-                 reset_count, reset_short, reset_long, reset_held, reset_read_pending, reset_read_after,
-                 reset_stale_admitted, reset_through_header, sweep_done);
+        $display("resets %0d (%0d of one cycle, %0d of eight or more, %0d with cells held, %0d right after an admission, %0d right after a departure, %0d such indices shown on a plane at once, %0d within eight cycles of a read, %0d reads just after), stale indices admitted again %0d, headers through a reset %0d, sweeps %0d",
+                 reset_count, reset_short, reset_long, reset_held, reset_after_admission, reset_after_departure, reset_update_shown,
+                 reset_read_pending, reset_read_after, reset_stale_admitted, reset_through_header, sweep_done);
         $write("departure offsets -2 to 7 from a rise to ready, plane 0:");
         for (k = 0; k < 10; k = k + 1) $write(" %0d", depart_bin[k]);
         $write(", admission offsets:");
@@ -717,6 +731,9 @@ module tb_sourceuse;
         if (scenario == 2) begin
             goal("resets in mid-traffic", 6, reset_held);
             goal("resets of one cycle", 1, reset_short);
+            goal("resets in the cycle after an admission", 3, reset_after_admission);
+            goal("resets in the cycle after a departure", 3, reset_after_departure);
+            goal("indices updated just before a reset shown just after it", 3, reset_update_shown);
             goal("resets of eight cycles or more", 1, reset_long);
             goal("reads strobed within eight cycles before a reset", 2, reset_read_pending);
             goal("reads in the first cycle after a reset", 2, reset_read_after);
