@@ -1,8 +1,8 @@
 # ADMISSION UNIT: LINT, TESTBENCH WITH MODEL COMPARISON, OUT-OF-CONTEXT TIMING
 
 ADMIT_DIR := $(BUILD)/admit
-ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v \
-	rtl/core/admit_free_list.v
+ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
+	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
 ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
 ADMIT_TEST_CYCLES ?= 6000

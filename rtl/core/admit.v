@@ -9,6 +9,7 @@ module admit (
     input  wire [19:0]      arrival_source,     // plane p: [5p+4:5p]
     input  wire [11:0]      arrival_class,      // plane p: [3p+2:3p]
     input  wire [63:0]      arrival_seq,        // plane p: [16p+15:16p]
+    input  wire [3:0]       header_valid,       // the arrival's source and class hold from its header word on
     output reg  [3:0]       arrival_taken,
     output reg  [3:0]       arrival_admitted,
     output reg  [7:0]       arrival_region,     // plane p: [2p+1:2p], 0 reserve 1 pool 2 headroom 3 drop
@@ -22,6 +23,7 @@ module admit (
     input  wire [11:0]      departure_pointer,
     input  wire             departure_next_valid,
     input  wire [2:0]       departure_next_class,
+    input  wire [4:0]       departure_next_source,
     output reg              departure_block,    // the class queues register no departure
 
     // targets
@@ -45,6 +47,7 @@ module admit (
     input  wire [7:0]       lossless,
     input  wire [31:0]      alpha_shift,        // class c: [4c+3:4c], signed
     input  wire [7:0]       hysteresis,
+    input  wire [31:0]      cap,                // class c: [4c+3:4c], {on, k}
     input  wire             config_write,
     input  wire [4:0]       config_field,       // 0..7 G[c], 8..15 H[c], 16 P
     input  wire [11:0]      config_value,
@@ -59,7 +62,13 @@ module admit (
     output wire [11:0]      pool_total,
     output reg  [3:0]       drop_valid,
     output reg  [3:0]       drop_lossless,
-    output wire [59:0]      free_count          // bank b: [10b+9:10b]
+    output wire [59:0]      free_count,         // bank b: [10b+9:10b]
+
+    // source counts
+    input  wire             source_use_read,
+    input  wire [7:0]       source_use_address,
+    output wire             source_use_valid,
+    output wire [11:0]      source_use_data
 );
 
     localparam [1:0] RESERVE = 2'd0;
@@ -103,6 +112,7 @@ module admit (
     wire [8*12-1:0]  reserve_size, headroom_size;
     wire [11:0]      pool_size;
     wire [7:0]       own_large, lossless_applied, hysteresis_applied;
+    wire [31:0]      cap_applied;
     wire [23:0]      shift;
     wire [8*20-1:0]  rebuild_margin;
     wire [8*13-1:0]  rebuild_room, rebuild_room_hyst, rebuild_headroom;
@@ -120,6 +130,7 @@ module admit (
         .alpha_shift(alpha_shift),
         .lossless(lossless),
         .hysteresis(hysteresis),
+        .cap(cap),
         .reserve_step(reserve_step),
         .pool_step(pool_step),
         .headroom_step(headroom_step),
@@ -137,6 +148,7 @@ module admit (
         .shift(shift),
         .lossless_applied(lossless_applied),
         .hysteresis_applied(hysteresis_applied),
+        .cap_applied(cap_applied),
         .use_reserve(use_reserve),
         .use_pool(use_pool),
         .use_headroom(use_headroom),
@@ -191,7 +203,7 @@ module admit (
     // class of every plane, one-hot
     reg  [7:0]  plane_class_bits [0:3];
     reg  [7:0]  pick_next_class;
-    reg  [3:0]  same_as_picked;
+    reg  [3:0]  same_as_picked, same_source_as_picked;
 
     always @* begin
         pick_next_class = 8'd0;
@@ -225,6 +237,8 @@ module admit (
     reg         sign_pool_none, sign_pool_other, sign_pool_own;
     reg         sign_room_none, sign_room_own, sign_headroom_none, sign_headroom_own;
     reg         same_class;                 // picked class equals the last decided class
+    reg         same_source_class;          // and so does its source
+    reg         sign_cap, sign_cap_more, picked_cap_on;
     reg         last_pool, last_reserve, last_headroom;
     wire [3:0]  target_valid_early;
 
@@ -270,9 +284,50 @@ module admit (
     end
 
     always @* begin
-        for (k = 0; k < 4; k = k + 1)
+        for (k = 0; k < 4; k = k + 1) begin
             same_as_picked[k] = arrival_class[3*k +: 3] == picked_class_index;
+            same_source_as_picked[k] = arrival_source[5*k +: 5] == picked_source;
+        end
     end
+
+    // FAIRNESS CAP
+    // Every plane keeps the count of its cell's source and class and the count limit of its
+    // class, and gives the cap bits of the next decision for both outcomes of this one.
+    // A plane's count is ready eight cycles before its cell can be picked, which the
+    // testbenches assert, so nothing here waits for it.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [3:0]  use_ready;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [3:0]  use_admitted_last, cap_on, cap_pass, cap_pass_one_more;
+    wire [47:0] use_count;
+    reg  [3:0]  depart_match;
+    reg         next_valid;
+    reg  [2:0]  next_class;
+    reg  [4:0]  next_source;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1)
+            depart_match[k] = next_valid && next_class == arrival_class[3*k +: 3] &&
+                              next_source == arrival_source[5*k +: 5];
+    end
+
+    admit_cap caps (
+        .clk(clk),
+        .rst(rst),
+        .plane_class(arrival_class),
+        .reserve_size(reserve_size),
+        .own_large(own_large),
+        .shift(shift),
+        .cap_applied(cap_applied),
+        .pool_size(pool_size),
+        .pool_total(pool_total),
+        .use_count(use_count),
+        .use_admitted_last(use_admitted_last),
+        .depart_match(depart_match),
+        .cap_on(cap_on),
+        .cap_pass(cap_pass),
+        .cap_pass_one_more(cap_pass_one_more)
+    );
 
     always @(posedge clk) begin
         if (rst) begin
@@ -297,11 +352,20 @@ module admit (
         sign_headroom_none <= picked_signs[5];
         sign_headroom_own <= picked_signs[6];
         same_class <= |(same_as_picked & pick_next);
+        same_source_class <= |(same_as_picked & same_source_as_picked & pick_next);
+        sign_cap <= |(cap_pass & pick_next);
+        sign_cap_more <= |(cap_pass_one_more & pick_next);
     end
+
+    always @(posedge clk)
+        if (rst)
+            picked_cap_on <= 1'b0;
+        else
+            picked_cap_on <= |(cap_on & pick_next);
 
     // DECISION
     reg         deciding;                   // not a hold cycle
-    reg         decide, room_open, pool_open, headroom_open;
+    reg         decide, room_open, pool_open, headroom_open, cap_open;
     reg         admit_any, drop_now, wait_now, reserve_now, pool_now, headroom_now;
     reg  [1:0]  region;
     reg  [3:0]  admitted, dropped, waited_now;
@@ -310,8 +374,12 @@ module admit (
 
     always @* begin
         decide = picked_valid && deciding;
-        room_open = last_reserve && same_class ? sign_room_own : sign_room_none;
-        pool_open = last_pool ? (same_class ? sign_pool_own : sign_pool_other) : sign_pool_none;
+
+        // an arrival over its cap takes only headroom
+        cap_open = !picked_cap_on ||
+                   ((last_reserve || last_pool || last_headroom) && same_source_class ? sign_cap_more : sign_cap);
+        room_open = cap_open && (last_reserve && same_class ? sign_room_own : sign_room_none);
+        pool_open = cap_open && (last_pool ? (same_class ? sign_pool_own : sign_pool_other) : sign_pool_none);
         headroom_open = picked_lossless && (last_headroom && same_class ? sign_headroom_own : sign_headroom_none);
         region = room_open ? RESERVE : pool_open ? POOL : headroom_open ? HEADROOM : DROP;
         reserve_now = decide && picked_target && room_open;
@@ -355,16 +423,40 @@ module admit (
     // own copy of them, registered from the same inputs.
     reg         depart_valid;                 // this cycle's departure
     reg  [2:0]  depart_class;
-    reg         next_valid;
-    reg  [2:0]  next_class;
+    reg  [4:0]  depart_source;
     reg  [1:0]  depart_region;
 
     always @(posedge clk) begin
         next_valid <= !rst && departure_next_valid;
         next_class <= departure_next_class;
+        next_source <= departure_next_source;
         depart_valid <= !rst && next_valid;
         depart_class <= next_class;
+        depart_source <= next_source;
     end
+
+    admit_source_use source_counts (
+        .clk(clk),
+        .rst(rst),
+        .header_valid(header_valid),
+        .header_source(arrival_source),
+        .header_class(arrival_class),
+        .admit_valid(admit_any),
+        .admit_plane(picked),
+        .depart_valid(depart_valid),
+        .depart_source(depart_source),
+        .depart_class(depart_class),
+        .depart_next_valid(next_valid),
+        .depart_next_source(next_source),
+        .depart_next_class(next_class),
+        .use_ready(use_ready),
+        .use_count(use_count),
+        .use_admitted_last(use_admitted_last),
+        .source_use_read(source_use_read),
+        .source_use_address(source_use_address),
+        .source_use_valid(source_use_valid),
+        .source_use_data(source_use_data)
+    );
     reg  [7:0]  headroom_one, headroom_two, pool_one, pool_two;   // counters at least 1, 2
     reg  [1:0]  next_region;
     reg         same_departure;

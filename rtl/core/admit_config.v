@@ -11,6 +11,7 @@ module admit_config (
     input  wire [31:0]      alpha_shift,         // class c: [4c+3:4c], signed
     input  wire [7:0]       lossless,
     input  wire [7:0]       hysteresis,
+    input  wire [31:0]      cap,                 // class c: [4c+3:4c], {on, k}
 
     // counter steps of the cycle, codes 0..5 for -1..4
     input  wire [23:0]      reserve_step,        // class c: [3c+2:3c]
@@ -34,6 +35,7 @@ module admit_config (
     output reg  [23:0]      shift,
     output reg  [7:0]       lossless_applied,
     output reg  [7:0]       hysteresis_applied,
+    output reg  [31:0]      cap_applied,
 
     // counters at the start of the cycle
     output wire [8*12-1:0]  use_reserve,
@@ -154,7 +156,8 @@ module admit_config (
     // verilator lint_on UNUSEDSIGNAL
 
     always @* begin
-        inputs_differ = lossless != lossless_applied || hysteresis != hysteresis_applied;
+        inputs_differ = lossless != lossless_applied || hysteresis != hysteresis_applied ||
+                        cap != cap_applied;
         for (c = 0; c < 8; c = c + 1)
             if (alpha_clamp(alpha_shift[4*c +: 4]) != alpha_applied[c])
                 inputs_differ = 1'b1;
@@ -464,6 +467,7 @@ module admit_config (
             refused <= 1'b0;
             lossless_applied <= RESET_LOSSLESS;
             hysteresis_applied <= 8'd8;
+            cap_applied <= 32'd0;
         end else begin
             for (cc = 0; cc < 8; cc = cc + 1) begin
                 g_base[cc] <= g_now[cc];
@@ -482,6 +486,7 @@ module admit_config (
                     alpha_applied[cc] <= alpha_clamp(alpha_shift[4*cc +: 4]);
                 lossless_applied <= lossless;
                 hysteresis_applied <= hysteresis;
+                cap_applied <= cap;
             end
 
             if (apply_write) begin

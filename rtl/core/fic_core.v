@@ -52,7 +52,7 @@ module fic_core #(
     assign tx_divider_reset = 1'b0;
 
     // RECEIVE PLANES
-    wire [3:0]     cell_valid;
+    wire [3:0]     cell_valid, header_valid;
     wire [4*72-1:0] plane_word;
     wire [19:0]    cell_source;
     wire [11:0]    cell_class;
@@ -131,6 +131,7 @@ module fic_core #(
                 .clk(core_clk),
                 .rst(fifo_reset),
                 .cell_valid(cell_valid[plane]),
+                .header_valid(header_valid[plane]),
                 .cell_data(assembled),
                 .cell_taken(take_sent[plane]),
                 .write_word(plane_word[72*plane +: 72]),
@@ -152,7 +153,7 @@ module fic_core #(
     // admission and the take goes back to them through a register of its own. A cell stays
     // on its FIFO port until the registered take reaches it, so the registered copy of a
     // cell taken in either of the two cycles before is stale.
-    reg  [3:0]  boundary_valid, boundary_taken, boundary_taken_before;
+    reg  [3:0]  boundary_valid, boundary_taken, boundary_taken_before, boundary_header;
     reg  [19:0] arrival_source;
     reg  [11:0] arrival_class;
     reg  [63:0] arrival_seq;
@@ -161,11 +162,13 @@ module fic_core #(
     always @(posedge core_clk) begin
         if (core_rst) begin
             boundary_valid <= 4'd0;
+            boundary_header <= 4'd0;
             boundary_taken <= 4'd0;
             boundary_taken_before <= 4'd0;
             take_sent <= 4'd0;
         end else begin
             boundary_valid <= cell_valid;
+            boundary_header <= header_valid;
             boundary_taken <= arrival_taken;
             boundary_taken_before <= boundary_taken;
             take_sent <= arrival_taken;
@@ -204,6 +207,10 @@ module fic_core #(
     wire [31:0]     alpha_shift;
     wire [7:0]      lossless, strict;
     wire [63:0]     quantum;
+    wire [31:0]     cap;
+    wire            source_use_read, source_use_valid;
+    wire [7:0]      source_use_address;
+    wire [11:0]     source_use_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [11:0]     hysteresis;           // 8 bits used
     // verilator lint_on UNUSEDSIGNAL
@@ -250,6 +257,7 @@ module fic_core #(
         .class_lossless(lossless),
         .class_strict(strict),
         .class_quantum(quantum),
+        .class_cap(cap),
         .hysteresis(hysteresis),
         .gap_timeout(gap_timeout),
         .plane_down_timeout(plane_down_timeout),
@@ -279,6 +287,10 @@ module fic_core #(
         .use_reserve(use_reserve),
         .use_pool(use_pool),
         .use_headroom(use_headroom),
+        .source_use_read(source_use_read),
+        .source_use_address(source_use_address),
+        .source_use_valid(source_use_valid),
+        .source_use_data(source_use_data),
         .window_span_valid(window_span_valid),
         .window_span_class(window_span_class),
         .window_span(window_span),
@@ -373,6 +385,10 @@ module fic_core #(
     wire [11:0]     departure_pointer;
     wire            departure_next_valid;
     wire [2:0]      departure_next_class;
+    wire [4:0]      departure_next_source;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [4:0]      departure_source;     // checked by the testbench against its own record
+    // verilator lint_on UNUSEDSIGNAL
     wire            departure_block;
     // verilator lint_off UNUSEDSIGNAL
     wire            admission_hold;       // for the testbench
@@ -386,6 +402,7 @@ module fic_core #(
         .arrival_source(arrival_source),
         .arrival_class(arrival_class),
         .arrival_seq(arrival_seq),
+        .header_valid(boundary_header),
         .arrival_taken(arrival_taken),
         .arrival_admitted(arrival_admitted),
         .arrival_region(arrival_region),
@@ -395,6 +412,7 @@ module fic_core #(
         .departure_pointer(departure_pointer),
         .departure_next_valid(departure_next_valid),
         .departure_next_class(departure_next_class),
+        .departure_next_source(departure_next_source),
         .departure_block(departure_block),
         .target_valid(target_valid),
         .target_pointer(arrival_pointer),
@@ -408,6 +426,7 @@ module fic_core #(
         .lossless(lossless),
         .alpha_shift(alpha_shift),
         .hysteresis(hysteresis[7:0]),
+        .cap(cap),
         .config_write(config_write),
         .config_field(config_field),
         .config_value(config_value),
@@ -420,7 +439,11 @@ module fic_core #(
         .pool_total(pool_total),
         .drop_valid(drop_valid),
         .drop_lossless(drop_lossless),
-        .free_count(free_count)
+        .free_count(free_count),
+        .source_use_read(source_use_read),
+        .source_use_address(source_use_address),
+        .source_use_valid(source_use_valid),
+        .source_use_data(source_use_data)
     );
 
     // CELL MEMORY
@@ -503,15 +526,18 @@ module fic_core #(
         .discard_valid(discard_valid),
         .discard_class(discard_class),
         .discard_pointer(discard_pointer),
+        .result_source(release_context[4:0]),
         .line_ready(line_ready),
         .strict(strict),
         .quantum(quantum),
         .departure_block(departure_block),
         .departure_next_valid(departure_next_valid),
         .departure_next_class(departure_next_class),
+        .departure_next_source(departure_next_source),
         .departure_valid(departure_valid),
         .departure_kind(departure_kind),
         .departure_class(departure_class),
+        .departure_source(departure_source),
         .departure_pointer(departure_pointer),
         .read_start(read_start),
         .read_pointer(read_pointer),

@@ -15,6 +15,7 @@ module regs (
     output reg  [7:0]        class_lossless,
     output reg  [7:0]        class_strict,
     output reg  [8*8-1:0]    class_quantum,
+    output reg  [8*4-1:0]    class_cap,           // {on, k}
     output reg  [11:0]       hysteresis,
     output reg  [2:0]        gap_timeout,         // microseconds
     output reg  [2:0]        plane_down_timeout,  // microseconds
@@ -45,6 +46,10 @@ module regs (
     input  wire [8*12-1:0]   use_reserve,
     input  wire [8*12-1:0]   use_pool,
     input  wire [8*12-1:0]   use_headroom,
+    output reg               source_use_read,
+    output reg  [7:0]        source_use_address,  // 8s + c
+    input  wire              source_use_valid,
+    input  wire [11:0]       source_use_data,
     input  wire              window_span_valid,
     input  wire [2:0]        window_span_class,
     input  wire [6:0]        window_span,
@@ -123,6 +128,7 @@ module regs (
     wire in_source       = a[15:5] == 11'h00C;
     wire in_hwm          = a[15:5] == 11'h010 && a[4:3] != 2'd3;
     wire in_class_config = a[15:3] == 13'h0004;
+    wire in_source_use   = a[15:8] == 8'h04;
     wire in_config_field = a >= 16'h0028 && a <= 16'h0038;
 
     wire       counter_hit = in_class_drop || a == ADDRESS_LOSSLESS_LOSS || in_reorder ||
@@ -131,7 +137,7 @@ module regs (
     wire [2:0] class_index  = a[2:0];
 
     wire read_only = a == ADDRESS_ID || a == ADDRESS_VERSION || a == ADDRESS_PLANE_STATUS ||
-                     a == ADDRESS_CLOCK_STATUS || a == ADDRESS_PENDING;
+                     a == ADDRESS_CLOCK_STATUS || a == ADDRESS_PENDING || in_source_use;
     wire writable  = a == ADDRESS_SCRATCH || a == ADDRESS_SOFT_RESET || a == ADDRESS_INT_STATUS ||
                      a == ADDRESS_INT_ENABLE || a == ADDRESS_ACCESS_ERROR ||
                      a == ADDRESS_CONFIG_STATUS || a == ADDRESS_HYSTERESIS ||
@@ -187,8 +193,10 @@ module regs (
                 class_lossless[c] <= (c >= 4);
                 class_strict[c] <= 1'b0;
                 class_quantum[8*c +: 8] <= 8'd1;
+                class_cap[4*c +: 4] <= 4'd0;
             end
         end else if (bus_write && in_class_config) begin
+            class_cap[4*class_index +: 4] <= bus_write_data[15:12];
             class_alpha_shift[4*class_index +: 4] <= alpha_clamped;
             class_lossless[class_index] <= bus_write_data[8];
             class_strict[class_index] <= bus_write_data[9];
@@ -693,7 +701,8 @@ module regs (
             READ_TOTAL_MARK:    read_word = {20'd0, read_total_mark};
             READ_HEADROOM_MARK: read_word = {20'd0, read_headroom_mark};
             READ_WINDOW_MARK:   read_word = {25'd0, read_window_mark};
-            READ_CLASS_CONFIG:  read_word = {8'd0, class_quantum[8*read_class +: 8], 6'd0,
+            READ_CLASS_CONFIG:  read_word = {8'd0, class_quantum[8*read_class +: 8],
+                                             class_cap[4*read_class +: 4], 2'd0,
                                              class_strict[read_class], class_lossless[read_class],
                                              4'd0, class_alpha_shift[4*read_class +: 4]};
             READ_ID:            read_word = IDENTIFICATION;
@@ -720,8 +729,34 @@ module regs (
         endcase
     end
 
+    // SOURCE USE READS
+    // The counts live in admission, which answers within eight cycles. The host leaves two
+    // dummy SCK cycles, at least 18 core cycles, before the first nibble, so these reads
+    // complete later than the others. A read that admission drops in a core reset is
+    // answered with zero after 12 cycles.
+    reg         source_waiting;
+    reg  [3:0]  source_wait;
+    reg         read_source_1, read_source_2, read_source_3;
+
+    always @(posedge clk) begin
+        source_use_read <= !rst && bus_read && in_source_use;
+        if (bus_read)
+            source_use_address <= a[7:0];
+        if (rst || !source_waiting)
+            source_wait <= 4'd0;
+        else
+            source_wait <= source_wait + 4'd1;
+        if (rst)
+            source_waiting <= 1'b0;
+        else if (bus_read && in_source_use)
+            source_waiting <= 1'b1;
+        else if (source_use_valid || source_wait == 4'd12)
+            source_waiting <= 1'b0;
+    end
+
     always @(posedge clk) begin
         if (bus_read) begin
+            read_source_1 <= in_source_use;
             read_code <= read_code_of(a);
             read_mapped_1 <= mapped;
             read_counter_1 <= counter_hit || in_source;
@@ -735,7 +770,12 @@ module regs (
         read_other <= read_counter_2 ? fetch_data :
                       read_config_2 ? {read_field_word_2[12], 19'd0, read_field_word_2[11:0]} : read_word_2;
         read_mapped_3 <= read_mapped_2;
-        if (read_stage[2]) begin
+        read_source_2 <= read_source_1;
+        read_source_3 <= read_source_2;
+        if (source_waiting && (source_use_valid || source_wait == 4'd12)) begin
+            bus_read_data <= {20'd0, source_use_valid ? source_use_data : 12'd0};
+            bus_read_mapped <= 1'b1;
+        end else if (read_stage[2]) begin
             bus_read_data <= read_from_sum ? counter_saturated : read_other;
             bus_read_mapped <= read_mapped_3;
         end
@@ -744,7 +784,8 @@ module regs (
             bus_read_valid <= 1'b0;
         end else begin
             read_stage <= {read_stage[1:0], bus_read};
-            bus_read_valid <= read_stage[2];
+            bus_read_valid <= read_stage[2] && !read_source_3 ||
+                              source_waiting && (source_use_valid || source_wait == 4'd12);
         end
     end
 

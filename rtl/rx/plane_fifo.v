@@ -20,6 +20,7 @@ module plane_fifo #(
     input  wire                    clk,
     input  wire                    rst,
     output reg                     cell_valid,
+    output reg                     header_valid,   // word 0 of the cell being gathered or shown is in cell_data
     output reg  [647:0]            cell_data,
     input  wire                    cell_taken,
     output reg  [71:0]             write_word,
@@ -279,9 +280,13 @@ module plane_fifo #(
                 cell_data[72 * i +: 72] <= read_data;
         if (fill_valid && fill_word == 4'd8)
             cell_valid <= 1'b1;
+        if (fill_valid && fill_word == 4'd0)
+            header_valid <= 1'b1;
 
-        if (cell_valid && cell_taken)
+        if (cell_valid && cell_taken) begin
             cell_valid <= 1'b0;
+            header_valid <= 1'b0;
+        end
 
         case (core_state)
             C_RUN:
@@ -301,6 +306,7 @@ module plane_fifo #(
                 end else begin
                     read_pointer <= 6'd0;
                     cell_data <= 648'd0;
+                    header_valid <= 1'b0;
                     core_state <= C_ACKED;
                 end
             C_RESET:
@@ -323,6 +329,7 @@ module plane_fifo #(
             read_word <= 4'd0;
             fill_valid <= 1'b0;
             cell_valid <= 1'b0;
+            header_valid <= 1'b0;
             cell_data <= 648'd0;
         end
     end

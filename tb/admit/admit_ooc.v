@@ -7,6 +7,7 @@ module admit_ooc (
     input  wire [19:0]      arrival_source,
     input  wire [11:0]      arrival_class,
     input  wire [63:0]      arrival_seq,
+    input  wire [3:0]       header_valid,
     output reg  [3:0]       arrival_taken,
     output reg  [3:0]       arrival_admitted,
     output reg  [7:0]       arrival_region,
@@ -16,6 +17,7 @@ module admit_ooc (
     input  wire [11:0]      departure_pointer,
     input  wire             departure_next_valid,
     input  wire [2:0]       departure_next_class,
+    input  wire [4:0]       departure_next_source,
     output reg              departure_block,
     output reg  [3:0]       target_valid,
     output reg  [47:0]      target_pointer,
@@ -29,6 +31,7 @@ module admit_ooc (
     input  wire [7:0]       lossless,
     input  wire [31:0]      alpha_shift,
     input  wire [7:0]       hysteresis,
+    input  wire [31:0]      cap,
     input  wire             config_write,
     input  wire [4:0]       config_field,
     input  wire [11:0]      config_value,
@@ -41,7 +44,11 @@ module admit_ooc (
     output reg  [11:0]      pool_total,
     output reg  [3:0]       drop_valid,
     output reg  [3:0]       drop_lossless,
-    output reg  [59:0]      free_count
+    output reg  [59:0]      free_count,
+    input  wire             source_use_read,
+    input  wire [7:0]       source_use_address,
+    output reg              source_use_valid,
+    output reg  [11:0]      source_use_data
 );
 
     // INPUT REGISTERS
@@ -50,6 +57,11 @@ module admit_ooc (
     reg [19:0]  arrival_source_q;
     reg [11:0]  arrival_class_q;
     reg [63:0]  arrival_seq_q;
+    reg [3:0]   header_valid_q;
+    reg [4:0]   departure_next_source_q;
+    reg [31:0]  cap_q;
+    reg         source_use_read_q;
+    reg [7:0]   source_use_address_q;
     reg         departure_valid_q;
     reg [2:0]   departure_class_q;
     reg [11:0]  departure_pointer_q;
@@ -69,6 +81,11 @@ module admit_ooc (
         arrival_source_q <= arrival_source;
         arrival_class_q <= arrival_class;
         arrival_seq_q <= arrival_seq;
+        header_valid_q <= header_valid;
+        departure_next_source_q <= departure_next_source;
+        cap_q <= cap;
+        source_use_read_q <= source_use_read;
+        source_use_address_q <= source_use_address;
         departure_valid_q <= departure_valid;
         departure_class_q <= departure_class;
         departure_pointer_q <= departure_pointer;
@@ -97,27 +114,32 @@ module admit_ooc (
     wire [95:0]  reserve_w, pool_w, headroom_w;
     wire         hold_w, block_w;
     wire [59:0]  free_count_w;
+    wire         source_use_valid_w;
+    wire [11:0]  source_use_data_w;
 
     admit unit (
         .clk(clk), .rst(rst_q),
         .arrival_valid(arrival_valid_q), .arrival_source(arrival_source_q),
-        .arrival_class(arrival_class_q), .arrival_seq(arrival_seq_q),
+        .arrival_class(arrival_class_q), .arrival_seq(arrival_seq_q), .header_valid(header_valid_q),
         .arrival_taken(taken), .arrival_admitted(admitted), .arrival_region(region),
         .admission_hold(hold_w),
         .departure_valid(departure_valid_q), .departure_class(departure_class_q),
         .departure_pointer(departure_pointer_q),
         .departure_next_valid(departure_next_valid_q), .departure_next_class(departure_next_class_q),
+        .departure_next_source(departure_next_source_q),
         .departure_block(block_w),
         .target_valid(target_valid_w), .target_pointer(target_pointer_w),
         .bank_write(bank_write_w), .bank_plane(bank_plane_w), .bank_address(bank_address_w),
         .event_valid(event_valid_w), .event_data(event_data_w),
         .window_term(window_term_q), .xoff(xoff_w),
-        .lossless(lossless_q), .alpha_shift(alpha_shift_q), .hysteresis(hysteresis_q),
+        .lossless(lossless_q), .alpha_shift(alpha_shift_q), .hysteresis(hysteresis_q), .cap(cap_q),
         .config_write(config_write_q), .config_field(config_field_q), .config_value(config_value_q),
         .config_pending(pending_w), .config_refused(refused_w), .config_effective(effective_w),
         .use_reserve(reserve_w), .use_pool(pool_w), .use_headroom(headroom_w),
         .pool_total(pool_total_w), .drop_valid(drop_valid_w), .drop_lossless(drop_lossless_w),
-        .free_count(free_count_w)
+        .free_count(free_count_w),
+        .source_use_read(source_use_read_q), .source_use_address(source_use_address_q),
+        .source_use_valid(source_use_valid_w), .source_use_data(source_use_data_w)
     );
 
     // OUTPUT REGISTERS
@@ -145,6 +167,8 @@ module admit_ooc (
         pool_total <= pool_total_w;
         drop_valid <= drop_valid_w;
         drop_lossless <= drop_lossless_w;
+        source_use_valid <= source_use_valid_w;
+        source_use_data <= source_use_data_w;
     end
 
 endmodule

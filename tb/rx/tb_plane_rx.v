@@ -52,6 +52,7 @@ module tb_plane_rx;
     wire        locked, heartbeat;
     wire [15:0] crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses;
     wire        cell_valid;
+    wire        header_valid;
     wire [647:0] cell_data;
     wire        cell_taken;
     wire [71:0] write_word;
@@ -100,6 +101,7 @@ module tb_plane_rx;
         .clk                   (core_clk),
         .rst                   (core_rst),
         .cell_valid            (cell_valid),
+        .header_valid          (header_valid),
         .cell_data             (cell_data),
         .cell_taken            (cell_taken),
         .write_word            (write_word),
