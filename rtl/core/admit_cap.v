@@ -68,10 +68,11 @@ module admit_cap (
         end
     end
 
-    always @(posedge clk) begin
-        for (p = 0; p < 4; p = p + 1) begin
-            share[p] <= share_next[p];
-            scale[p] <= scale_next[p];
+    always @(posedge clk) begin : share_registers
+        integer plane;
+        for (plane = 0; plane < 4; plane = plane + 1) begin
+            share[plane] <= share_next[plane];
+            scale[plane] <= scale_next[plane];
         end
         on_share <= on_next;
     end
@@ -90,9 +91,10 @@ module admit_cap (
         end
     end
 
-    always @(posedge clk) begin
-        for (p = 0; p < 4; p = p + 1)
-            limit[p] <= limit_next[p];
+    always @(posedge clk) begin : limit_registers
+        integer plane;
+        for (plane = 0; plane < 4; plane = plane + 1)
+            limit[plane] <= limit_next[plane];
         if (rst)
             cap_on <= 4'd0;
         else
