@@ -9,7 +9,7 @@ CLASSES = 8
 SOURCES = 32
 MEMORY = 3072
 ADMITTED = ("reserve", "pool", "headroom")
-LIST_FIELDS = ("G", "H", "alpha_shift", "lossless", "strict", "quantum")
+LIST_FIELDS = ("G", "H", "alpha_shift", "lossless", "strict", "quantum", "cap")
 HOLD_DELAY = 2          # a hold requested in cycle t has hold cycle 1 in t + 2
 
 
@@ -211,6 +211,11 @@ class Bench:
         """The departure that the last cycle stepped applied, made in the cycle before it."""
         return self.outs[-2].departure if len(self.outs) > 1 else None
 
+    def capped(self, cls):
+        """Whether admission applies a fairness cap to the class; the cap bench
+        keeps this from the writes it presents."""
+        return False
+
     def pending_arrivals(self):
         return sum(len(queue) for queue in self.queues)
 
@@ -347,7 +352,8 @@ class Bench:
             assert min(g, p, h) >= 0, f"class {cls} counter below zero: {(g, p, h)}"
             assert g <= core.cfg.G[cls], f"class {cls} reserve use {g} above G"
             regions = admitted.get(cls, [])
-            if set(regions) & {"pool", "headroom"}:
+            # an arrival over its fairness cap takes headroom with the reserve open
+            if "pool" in regions or ("headroom" in regions and not self.capped(cls)):
                 assert g == core.cfg.G[cls], f"class {cls} past its reserve with g < G"
             expected = [before[index][cls] + regions.count(name)
                         for index, name in enumerate(ADMITTED)]

@@ -1,0 +1,686 @@
+import random
+from fractions import Fraction
+from typing import NamedTuple
+
+import pytest
+
+from fic_model import Core
+from fic_model.core import HOLD_CYCLES, HOLD_WRITE_CYCLE
+from test_determinism import random_config, stimulus
+from traffic import (ADMITTED, CLASSES, HOLD_DELAY, PLANES, SOURCES, Bench, Probe, base_config,
+                     context, counter, hold_span, learn, region_rule, write, xoff_bit)
+
+OFF = 8                         # cap setting with the cap off; 0 to 7 is the shift k
+SPAN = HOLD_DELAY + HOLD_CYCLES  # a write cycle and the cycles up to the end of its hold
+
+
+# CAP RULE FROM THE SPECIFICATION
+
+def cap_setting(value):
+    value = int(value)
+    return value if 0 <= value < OFF else OFF
+
+
+def share(seen, cls):
+    """L = G + alpha max(F, 0) with F = P - pool, kept as an exact fraction."""
+    free = seen.P - seen.pool
+    return seen.G[cls] + Fraction(2) ** seen.alpha[cls] * max(free, 0)
+
+
+def over_cap(seen, cap, use, cls):
+    return cap != OFF and 2 ** cap * use >= share(seen, cls)
+
+
+def cap_rule(seen, cap, use, cls):
+    if over_cap(seen, cap, use, cls):
+        if seen.lossless[cls] and seen.h[cls] < seen.H[cls]:
+            return "headroom"
+        return "drop"
+    return region_rule(seen, cls)
+
+
+class Verdict(NamedTuple):
+    cycle: int
+    plane: int
+    source: int
+    cls: int
+    use: int                # u[s][c] as the decision sees it
+    cap: int
+    share: Fraction
+    free: int               # F = P - pool
+    alpha: int              # pool factor shift a
+    lossless: bool
+    over: bool
+    uncapped: str           # the decision by rules 2 to 5 alone
+    expected: str
+    region: str
+
+
+class CapBench(Bench):
+    """Bench that counts the cells of every source and class from the
+    decisions and departures it sees, follows the cap settings through the
+    holds, and decides every picked arrival by the cap rule."""
+
+    def __init__(self, cfg=None, spacing=0):
+        super().__init__(cfg, spacing)
+        self.core = Probe(self.cfg)
+        self.use = [[0] * CLASSES for _ in range(SOURCES)]
+        self.owner = {}                                 # pointer -> (source, class)
+        self.leaving = None                             # departure applied in the next cycle
+        self.registers = [cap_setting(value) for value in self.cfg.cap]
+        self.applied = list(self.registers)             # as admission applies them
+        self.verdicts = []
+        self.use_peak = 0
+        self.cap_changes = 0
+        self.merged = 0                                 # admissions in the cycle of a departure of theirs
+        self.watch = None                               # (source, class) to record
+        self.watched = {}                               # its count at the end of each cycle
+
+    def capped(self, cls):
+        return self.applied[cls] != OFF
+
+    def step(self, arrivals=None, writes=(), line_ready=None, plane_up=None):
+        applied = self.leaving
+        if applied is not None:
+            source, cls = applied
+            self.use[source][cls] -= 1
+            self.leaving = None
+        picked = self.in_flight
+        out = super().step(arrivals, writes, line_ready, plane_up)
+        seen = self.core.seen[-1]
+        assert seen.cycle == out.cycle
+        presented = self.inputs[-1].arrivals
+
+        # decided arrival against the rule
+        if picked is not None and not seen.hold:
+            item = presented[picked]
+            cls = item.cls
+            use = self.use[item.source][cls]
+            cap = self.applied[cls]
+            expected = cap_rule(seen, cap, use, cls)
+            if expected != "drop" and seen.targets[picked] is None:
+                expected = "wait"
+            region = out.decisions[picked].region
+            verdict = Verdict(out.cycle, picked, item.source, cls, use, cap, share(seen, cls),
+                              seen.P - seen.pool, seen.alpha[cls], seen.lossless[cls],
+                              over_cap(seen, cap, use, cls),
+                              region_rule(seen, cls), expected, region)
+            self.verdicts.append(verdict)
+            assert region == expected, f"cycle {out.cycle}: {verdict}"
+
+        # own count of the cells held
+        for plane, decision in enumerate(out.decisions):
+            if decision is not None and decision.region in ADMITTED:
+                item = presented[plane]
+                self.use[item.source][item.cls] += 1
+                self.owner[decision.pointer] = (item.source, item.cls)
+                self.merged += applied == (item.source, item.cls)
+        if out.departure is not None:
+            self.leaving = self.owner.pop(out.departure.pointer)
+
+        # cap registers, taken by admission in hold cycle 2
+        for item in writes:
+            name = item[0] if len(item) == 2 else f"{item[0]}{item[1]}"
+            if str(name).startswith("cap"):
+                self.registers[int(name[3:])] = cap_setting(item[-1])
+        if seen.hold == HOLD_WRITE_CYCLE:
+            self.cap_changes += self.applied != self.registers
+            self.applied = list(self.registers)
+
+        counts = self.core.u
+        assert min(min(row) for row in counts) >= 0, f"cycle {out.cycle}: a count below zero"
+        assert counts == self.use, f"cycle {out.cycle}: counts differ from the cells held"
+        self.use_peak = max(self.use_peak, max(max(row) for row in self.use))
+        if self.watch is not None:
+            source, cls = self.watch
+            self.watched[out.cycle] = counts[source][cls]
+        return out
+
+    def verdict(self, source, cls, seq):
+        cycle, _ = self.decision_of(source, cls, seq)
+        return next(item for item in self.verdicts if item.cycle == cycle)
+
+
+def start(cfg):
+    bench = CapBench(cfg)
+    bench.line_ready = False
+    bench.run(PLANES)
+    return bench
+
+
+def hold_cells(bench, source, cls, count, plane=0):
+    """Present count cells of one source, one at a time, and return their regions."""
+    regions = []
+    for _ in range(count):
+        bench.send(plane, source, cls)
+        out = bench.decide(plane)
+        regions.append(out.decisions[plane].region)
+    return regions
+
+
+def watched(bench, first, last):
+    return [bench.watched[cycle] for cycle in range(first, last)]
+
+
+def released(bench, source, cls, count, limit=2000):
+    ctx = context(source, cls)
+    bench.run_until(lambda out: len(bench.releases(ctx)) >= count, limit)
+
+
+# CAPS OFF
+
+def test_counts_follow_every_cell_with_caps_off():
+    """The mixed random traffic of the determinism test with every cap off:
+    in every cycle u[s][c] equals the cells of source s and class c admitted
+    and not yet gone, a departure leaving the count in the cycle after the
+    queues make it, and no count goes below zero. Every decision is the one
+    of rules 2 to 5. The traffic has no cell beyond the window, which the
+    discard test below covers."""
+    bench = CapBench(random_config())
+    for arrivals, line_ready, plane_up, writes in stimulus(7):
+        for plane, (source, cls, seq) in arrivals.items():
+            bench.send(plane, source, cls, seq)
+        bench.step(line_ready=line_ready, plane_up=plane_up, writes=writes)
+
+    assert {item.region for item in bench.verdicts} >= {"reserve", "pool", "headroom", "drop"}
+    assert all(item.region == item.uncapped or item.region == "wait" for item in bench.verdicts)
+    counters = bench.outs[-1].counters
+    assert counters["late"] > 0 and counters["duplicate"] > 0
+    assert counters["depart_discard"] > 0 and counters["depart_line"] > 0
+    assert bench.use_peak >= 10
+
+
+def wide_config(cap):
+    return base_config(G={cls: 300 for cls in (0, 2, 3, 5, 6, 7)}, H={2: 40, 3: 40},
+                       lossless={2: True, 3: True}, strict={7: True},
+                       alpha_shift={cls: 3 for cls in range(CLASSES)}, quantum={0: 3, 5: 2},
+                       P=400, gap_timeout_us=2, plane_down_timeout_us=1, cap=[cap] * CLASSES)
+
+
+def thinned(seed, kept=0.5):
+    rng = random.Random(1000 + seed)
+    for arrivals, line_ready, plane_up, writes in stimulus(seed):
+        arrivals = {plane: item for plane, item in arrivals.items() if rng.random() < kept}
+        yield arrivals, line_ready, plane_up, writes
+
+
+@pytest.mark.parametrize("seed", [7, 11])
+def test_caps_that_never_bind_change_nothing(seed):
+    """Half of the determinism test's traffic, with its line stall, plane
+    loss, late and duplicate cells and its writes of P and G0, run
+    with every cap off and again with every cap at k = 7. With G = 300 and
+    alpha 8 the share stays far above 2^7 u, so the two runs give the same
+    decisions, XOFF, releases, departures and counters in every cycle.
+    Arrivals are still seen with 2^7 u >= G, which pass only through the
+    alpha max(F, 0) term."""
+    runs = []
+    for cap in (OFF, 7):
+        bench = CapBench(wide_config(cap))
+        for arrivals, line_ready, plane_up, writes in thinned(seed):
+            for plane, (source, cls, seq) in arrivals.items():
+                bench.send(plane, source, cls, seq)
+            bench.step(line_ready=line_ready, plane_up=plane_up, writes=writes)
+        runs.append(bench)
+
+    off, capped = runs
+    for ours, theirs in zip(off.outs, capped.outs):
+        assert repr(ours) == repr(theirs), f"cycle {ours.cycle}"
+    assert len(off.outs) == len(capped.outs)
+    assert not any(item.over for item in capped.verdicts)
+    assert any(2 ** 7 * item.use >= 300 for item in capped.verdicts)
+    assert off.outs[-1].counters["depart_discard"] > 0
+    assert any(out.decisions[plane].region == "hold" for out in off.outs
+               for plane in range(PLANES) if out.decisions[plane])
+
+
+# EXACT TEST AT ITS BOUNDARY
+
+@pytest.mark.parametrize("shift, reserve, size, passing", [
+    (-7, 256, 1, 3),       # L = 256 + 1/128
+    (-7, 256, 0, 2),       # L = 256
+    (0, 200, 56, 2),       # L = 256
+    (0, 200, 57, 3),       # L = 257
+    (3, 200, 7, 2),        # L = 256
+    (3, 193, 8, 3),        # L = 257
+])
+def test_k7_boundary_with_the_reserve_open(shift, reserve, size, passing):
+    """k = 7, lossy class 1, the pool empty so F = P. Source 5 takes reserve
+    cells while 2^7 u < G + alpha P and its next arrival is dropped with
+    the reserve still open. L sits on a multiple of 128 or 1/128 above it."""
+    bench = start(base_config(G={1: reserve}, alpha_shift={1: shift}, P=size, cap={1: 7}))
+    regions = hold_cells(bench, 5, 1, passing + 1)
+    assert regions == ["reserve"] * passing + ["drop"]
+
+    last, first_fail = bench.verdicts[-2:]
+    limit = reserve + Fraction(2) ** shift * size
+    assert (last.use, first_fail.use) == (passing - 1, passing)
+    assert 128 * last.use < limit <= 128 * first_fail.use
+    assert first_fail.uncapped == "reserve"
+    assert bench.core.g[1] == passing
+    assert counter(bench.outs[-1].counters, "drop_source", 5) == 1
+
+
+@pytest.mark.parametrize("shift, headroom, size, after_write, margins, pool_open", [
+    (0, 3, 5, ["pool", "headroom"], [2, 0], True),
+    (0, 3, 6, ["pool", "pool", "headroom"], [3, 1, -1], True),
+    (3, 8, 1, ["headroom"], [0], True),
+    (3, 7, 1, ["pool", "headroom"], [1, -8], False),
+    (-7, 1, 257, ["pool", "headroom"], [Fraction(129, 128), 0], True),
+    (-7, 1, 258, ["pool", "pool", "headroom"], [Fraction(130, 128), Fraction(1, 128), -1],
+     False),
+])
+def test_k0_boundary_against_the_pool(shift, headroom, size, after_write, margins, pool_open):
+    """k = 0, lossless class 1 with G = 2 and H = 40. With P = 0 source 5
+    takes its reserve and then headroom cells, over its cap as well as past
+    the pool. P is then raised, so F = P - pool and the class would take
+    pool cells while p < alpha F. Source 5 holds 2 + h + p cells and passes
+    its cap while that is below L = 2 + alpha F, so its headroom cells bring
+    the cap ahead of the pool limit and its arrival goes to headroom where
+    the class alone would take the pool. The margins L - u of the arrivals
+    after the write reach exactly 0, or pass at 1 and 1/128."""
+    bench = start(base_config(G={1: 2}, H={1: 40}, lossless={1: True},
+                              alpha_shift={1: shift}, P=0, cap={1: 0}))
+    regions = hold_cells(bench, 5, 1, 2 + headroom)
+    assert regions == ["reserve"] * 2 + ["headroom"] * headroom
+
+    bench.step(writes=[write("P", size)])
+    bench.run(SPAN)
+    assert bench.core.cfg.P == size
+    regions = hold_cells(bench, 5, 1, len(after_write))
+    assert regions == after_write
+
+    verdicts = bench.verdicts[-len(after_write):]
+    assert [item.share - item.use for item in verdicts] == margins
+    assert [item.over for item in verdicts] == [False] * (len(margins) - 1) + [True]
+    assert (verdicts[-1].uncapped == "pool") == pool_open
+    assert xoff_bit(bench.outs[-1], 1)
+
+
+# REVIEW FINDING R20
+
+def r20_bench():
+    """G = 64 a class, H = 40 in lossless classes 6 and 7, alpha 8, P = 2,400.
+    Classes 0 to 3 take 64 reserve and 580 pool cells each, 2,320 pool cells
+    in all, and P is then lowered to 2,000, so F = -320."""
+    bench = start(base_config(G=[64] * CLASSES, H={6: 40, 7: 40}, lossless={6: True, 7: True},
+                              alpha_shift=[3] * CLASSES, P=2400, cap={4: 3, 6: 3}))
+    for number in range(4 * 644):
+        bench.send(bench.cycle % PLANES, number % SOURCES, number % 4)
+        bench.step()
+    bench.run_until(lambda out: bench.pending_arrivals() == 0, 10)
+    core = bench.core
+    assert core.p[:4] == [580] * 4 and core.pool == 2320
+
+    bench.step(writes=[write("P", 2000)])
+    bench.run(SPAN)
+    assert core.cfg.P == 2000 and core.pool == 2320
+    return bench
+
+
+def test_r20_lossy_class_keeps_its_reserve_with_pool_above_p():
+    """Empty lossy class 4 with k = 3: L = 64 + 8 max(-320, 0) = 64, so
+    source 9 takes 8 reserve cells and is dropped at u = 8 with the reserve
+    open. Source 10 still takes the reserve."""
+    bench = r20_bench()
+    assert hold_cells(bench, 9, 4, 9) == ["reserve"] * 8 + ["drop"]
+    assert [item.share for item in bench.verdicts[-9:]] == [64] * 9
+    assert all(item.free == -320 for item in bench.verdicts[-9:])
+    assert hold_cells(bench, 10, 4, 1) == ["reserve"]
+    assert bench.core.g[4] == 9
+
+
+def test_r20_lossless_class_not_paused_by_its_cap():
+    """Empty lossless class 6 with k = 3 and F = -320: source 9 takes 8
+    reserve cells and XOFF of class 6 stays clear. Its ninth cell is over the
+    cap of 64 / 8 and takes headroom, which sets XOFF."""
+    bench = r20_bench()
+    assert hold_cells(bench, 9, 6, 8) == ["reserve"] * 8
+    assert not any(xoff_bit(out, 6) for out in bench.outs)
+    assert hold_cells(bench, 9, 6, 1) == ["headroom"]
+    assert xoff_bit(bench.outs[-1], 6)
+    assert counter(bench.outs[-1].counters, "lossless_loss") == 0
+
+
+# REVIEW FINDINGS R22 AND R23
+
+def race(cap, reserve, lead):
+    """Source 9 holds 50 cells of lossy class 2 with F = 0 and the line
+    stalled. The line opens, and one source 9 class 2 arrival is presented
+    lead cycles before the first departure (found by a run without it).
+    Returns the bench, the departure cycle and the arrival's verdict."""
+    def setup():
+        bench = start(base_config(G={2: reserve}, cap={2: cap}))
+        bench.watch = (9, 2)
+        assert hold_cells(bench, 9, 2, 50) == ["reserve"] * 50
+        released(bench, 9, 2, 50)
+        return bench
+
+    dry = setup()
+    opened = dry.cycle + 4
+    while not dry.departures():
+        dry.step(line_ready=dry.cycle >= opened)
+        assert dry.cycle < opened + 40
+    departed = dry.departures()[0][0]
+    bench = setup()
+    while bench.cycle < departed - lead:
+        bench.step(line_ready=bench.cycle >= opened)
+    seq = bench.send(1, 9, 2)
+    while bench.cycle < departed + 3:
+        bench.step(line_ready=bench.cycle >= opened)
+    assert bench.departures()[0][0] == departed
+    assert bench.departures()[0][1].source == 9
+    return bench, departed, bench.verdict(9, 2, seq)
+
+
+@pytest.mark.parametrize("cap, reserve", [(0, 50), (1, 100)])
+def test_r22_departure_in_the_deciding_cycle_is_seen(cap, reserve):
+    """R22 with k = 0 and G = 50, and with k = 1 and G = 100 where the
+    reserve stays open. The departure that the queues make in cycle d is
+    applied in d + 1. An arrival decided in d still sees u = 50 and fails
+    its cap; one decided in d + 1 sees u = 49 and takes the reserve."""
+    for lead, cycle, use, region in [(1, 0, 50, "drop"), (0, 1, 49, "reserve"),
+                                     (-1, 2, 49, "reserve")]:
+        bench, departed, verdict = race(cap, reserve, lead)
+        assert (verdict.cycle - departed, verdict.use, verdict.region) == (cycle, use, region)
+        assert verdict.over == (use == 50)
+
+
+def test_r23_admission_and_departure_in_one_cycle_keep_the_count():
+    """An admission of source 9 class 2 decided in the cycle d + 1 that
+    applies a departure of source 9 class 2 leaves u at 50 in every cycle.
+    With the arrival decided in d and dropped, u falls to 49 in d + 1. The
+    line then drains the class and every count ends at zero, never below."""
+    bench, departed, verdict = race(0, 50, 0)
+    assert verdict.cycle == departed + 1 and verdict.region == "reserve"
+    assert watched(bench, departed - 1, departed + 3) == [50] * 4
+
+    bench, departed, verdict = race(0, 50, 1)
+    assert verdict.cycle == departed and verdict.region == "drop"
+    assert watched(bench, departed - 1, departed + 3) == [50, 50, 49, 49]
+
+    bench.run_until(lambda out: not bench.live, 1000)
+    bench.run(20)
+    assert watched(bench, bench.cycle - 20, bench.cycle) == [0] * 20
+    assert all(count == 0 for row in bench.core.u for count in row)
+    assert min(bench.watched.values()) == 0
+
+
+def test_reset_starts_every_count_at_zero():
+    """A core reset in mid-traffic is a new Core: every count reads zero,
+    and source 9, over its cap of 50 cells before the reset, takes the
+    reserve again."""
+    first = start(base_config(G={2: 50}, cap={2: 0}))
+    assert hold_cells(first, 9, 2, 51) == ["reserve"] * 50 + ["drop"]
+    assert first.core.u[9][2] == 50
+
+    assert all(count == 0 for row in Core(first.cfg).u for count in row)
+    second = start(first.cfg)
+    assert all(count == 0 for row in second.core.u for count in row)
+    assert hold_cells(second, 9, 2, 1) == ["reserve"]
+    assert (second.core.u[9][2], first.core.u[9][2]) == (1, 50)
+
+
+# OVER THE CAP
+
+def changed(before, after):
+    found = {}
+    for name, value in after.items():
+        if isinstance(value, list):
+            for index, item in enumerate(value):
+                if item != before[name][index]:
+                    found[f"{name}[{index}]"] = item - before[name][index]
+        elif value != before[name]:
+            found[name] = value - before[name]
+    return found
+
+
+def last_drop(cfg, source, cls, regions):
+    """Counter moves of the arrival that follows the given regions, and the bench."""
+    bench = start(cfg)
+    assert hold_cells(bench, source, cls, len(regions)) == regions
+    before = bench.outs[-1].counters
+    assert hold_cells(bench, source, cls, 1) == ["drop"]
+    return changed(before, bench.outs[-1].counters), bench
+
+
+def test_lossy_over_cap_dropped_and_counted_as_any_drop():
+    """Lossy class 1, k = 2, G = 40, P = 0, so L = 40 and source 5 passes
+    with u up to 9. Its eleventh cell is dropped with the reserve open. Its
+    counters move exactly as for a drop at a full reserve of 10 without a
+    cap: drop, drop_class[1] and drop_source[5] by one, and the window mark
+    of the hole it leaves. No class counter, count or XOFF bit moves."""
+    moved, bench = last_drop(base_config(G={1: 40}, cap={1: 2}), 5, 1, ["reserve"] * 10)
+    plain, _ = last_drop(base_config(G={1: 10}), 5, 1, ["reserve"] * 10)
+    assert moved == plain
+    assert {"drop": 1, "drop_class[1]": 1, "drop_source[5]": 1}.items() <= moved.items()
+    assert "lossless_loss" not in moved
+
+    verdict = bench.verdicts[-1]
+    assert verdict.over and verdict.uncapped == "reserve"
+    core = bench.core
+    assert (core.g[1], core.p[1], core.h[1], core.u[5][1]) == (10, 0, 0, 10)
+    assert not any(out.xoff for out in bench.outs)
+
+
+def test_lossless_over_cap_takes_headroom_then_drops_as_loss():
+    """Lossless class 5, k = 2, G = 40, H = 3, P = 0. Source 5 holds 10
+    reserve cells with XOFF clear. Its next three arrivals are over the cap
+    and take headroom with the reserve open, and XOFF of class 5 is set at
+    the end of the first one's cycle. The fourth finds the headroom full and
+    is dropped as a lossless loss, its counters moving as for a drop at full
+    headroom without a cap. Source 6 of the same class still takes the
+    reserve."""
+    cfg = base_config(G={5: 40}, H={5: 3}, lossless={5: True}, cap={5: 2})
+    moved, bench = last_drop(cfg, 5, 5, ["reserve"] * 10 + ["headroom"] * 3)
+    plain, _ = last_drop(base_config(G={5: 10}, H={5: 3}, lossless={5: True}), 5, 5,
+                         ["reserve"] * 10 + ["headroom"] * 3)
+    assert moved == plain
+    assert {"drop": 1, "drop_class[5]": 1, "drop_source[5]": 1,
+            "lossless_loss": 1}.items() <= moved.items()
+
+    taken = bench.verdicts[-4].cycle
+    assert [item.over for item in bench.verdicts[-5:]] == [False] + [True] * 4
+    assert all(item.uncapped == "reserve" for item in bench.verdicts[-4:-1])
+    assert [xoff_bit(out, 5) for out in bench.outs] == [
+        int(out.cycle >= taken) for out in bench.outs]
+    assert (bench.core.g[5], bench.core.h[5]) == (10, 3)
+    assert hold_cells(bench, 6, 5, 1) == ["reserve"]
+    assert xoff_bit(bench.outs[-1], 5)
+
+
+# CAP SETTINGS IN THE HOLD
+
+@pytest.mark.parametrize("before, after, held", [
+    (OFF, 2, 12),          # turned on below the source's use
+    (1, 3, 6),             # lowered: 2 x 6 < 40, 8 x 6 >= 40
+    (3, 1, 5),             # raised: 8 x 5 >= 40, 2 x 5 < 40
+    (3, OFF, 5),           # turned off
+])
+def test_cap_write_applies_in_hold_cycle_2(before, after, held):
+    """Lossy class 1, G = 40, P = 0, source 5 holding `held` cells. The cap
+    is written in cycle w. Source 5 arrivals decided in w and w + 1 are
+    judged with the old setting, none is decided in hold cycles w + 2 to
+    w + 9, and the one decided in w + 10 is judged with the new setting."""
+    bench = start(base_config(G={1: 40}, cap={1: before}))
+    hold_cells(bench, 5, 1, held)
+    assert bench.core.u[5][1] == held
+
+    seqs = [bench.send(0, 5, 1)]
+    bench.step()
+    written = bench.cycle
+    seqs.append(bench.send(1, 5, 1))
+    bench.step(writes=[write("cap", after, cls=1)])
+    seqs.append(bench.send(2, 5, 1))
+    bench.run(SPAN)
+
+    verdicts = [bench.verdict(5, 1, seq) for seq in seqs]
+    hold = hold_span(written)
+    assert [item.cycle for item in verdicts] == [written, written + 1, hold[-1] + 1]
+    assert [item.cap for item in verdicts] == [before, before, after]
+    old = "drop" if before != OFF and 2 ** before * held >= 40 else "reserve"
+    new = "reserve" if old == "drop" else "drop"
+    assert [item.region for item in verdicts] == [old, old, new]
+
+
+def test_pool_factor_reaches_the_cap_in_the_hold():
+    """Class 1 with k = 3, G = 16 and P = 100 with the pool empty: alpha 1
+    gives L = 116, and source 5 passes at u = 10 (80 < 116). a = -7 written
+    in cycle w gives L = 16 + 100/128. An arrival decided in w + 1 still
+    passes, and the first one decided after the hold is dropped."""
+    bench = start(base_config(G={1: 16}, P=100, cap={1: 3}))
+    assert hold_cells(bench, 5, 1, 10) == ["reserve"] * 10
+    bench.send(0, 5, 1)
+    bench.step()
+    written = bench.cycle
+    bench.send(1, 5, 1)
+    bench.step(writes=[write("alpha_shift", -7, cls=1)])
+    bench.send(2, 5, 1)
+    bench.run(SPAN)
+    verdicts = bench.verdicts[-3:]
+    assert [item.cycle - written for item in verdicts] == [0, 1, 10]
+    assert [item.share for item in verdicts] == [116, 116, 16 + Fraction(100, 128)]
+    assert [item.region for item in verdicts] == ["reserve", "reserve", "drop"]
+
+
+def test_lowered_cap_holds_the_source_until_it_drains():
+    """Class 1 (G = 40, P = 0) with k = 1, source 5 holding 12 cells. k = 3
+    is written, which allows u up to 4. The line then opens and source 5
+    offers a cell every five cycles: each is dropped while u >= 5 and the
+    first admission comes at u = 4. Every held cell leaves on the line and
+    none is discarded."""
+    bench = start(base_config(G={1: 40}, cap={1: 1}))
+    assert hold_cells(bench, 5, 1, 12) == ["reserve"] * 12
+    held = {pointer for pointer, item in bench.live.items()}
+    bench.step(writes=[write("cap", 3, cls=1)])
+    bench.run(SPAN)
+    assert bench.core.u[5][1] == 12
+    released(bench, 5, 1, 12)
+
+    bench.line_ready = True
+    opened = bench.cycle
+    first = len(bench.verdicts)
+    while not bench.verdicts[first:] or bench.verdicts[-1].region == "drop":
+        bench.send(0, 5, 1)
+        bench.run(5)
+        assert bench.cycle < opened + 200
+    verdicts = bench.verdicts[first:]
+    assert all(item.use >= 5 and item.over for item in verdicts[:-1])
+    assert verdicts[-1].use == 4 and not verdicts[-1].over
+    assert len(verdicts) > 5
+
+    bench.run_until(lambda out: not held & set(bench.live), 400)
+    gone = {departure.pointer: departure.kind for _, departure in bench.departures()}
+    assert all(gone[pointer] == "line" for pointer in held)
+    assert bench.core.h[1] == 0 and bench.core.p[1] == 0
+
+
+# EVERY WAY A CELL LEAVES
+
+def test_every_departure_lowers_the_count():
+    """Source 3 of lossy class 1 (G = 1,000, k = 7, line stalled) learns
+    start number 99, then sends 102 behind a gap, 102 again (a duplicate),
+    90 (late) and 300 (beyond the window). Each discarded cell leaves
+    u[3][1] in the cycle after the discard queue lets it go. Then 100 and
+    101 close the gap, the line opens, and each line departure lowers the
+    count the same way until it is zero."""
+    bench = start(base_config(G={1: 1000}, cap={1: 7}, gap_timeout_us=4))
+    bench.watch = (3, 1)
+    learn(bench, 3, 1, 99)
+    for seq in (102, 102, 90, 300):
+        bench.send(0, 3, 1, seq)
+        bench.decide(0)
+    bench.run(30)
+    for seq in (100, 101):
+        bench.send(0, 3, 1, seq)
+        bench.decide(0)
+    bench.run(20)
+    bench.line_ready = True
+    bench.run_until(lambda out: not bench.live, 400)
+    bench.run(2)
+
+    reasons = {discard.pointer: discard.reason for out in bench.outs for discard in out.discards}
+    assert sorted(reasons.values()) == ["duplicate", "late", "overrun"]
+    kinds = []
+    for cycle, departure in bench.departures():
+        assert bench.watched[cycle] == bench.watched[cycle - 1]
+        assert bench.watched[cycle + 1] == bench.watched[cycle] - 1
+        kinds.append(reasons.get(departure.pointer, departure.kind))
+    assert sorted(kinds) == ["duplicate", "late", "line", "line", "line", "line", "overrun"]
+    assert bench.watched[bench.cycle - 1] == 0
+
+
+# RANDOM TRAFFIC WITH CAPS
+
+RANDOM_SEEDS = range(12)
+RANDOM_CYCLES = 1500
+CAP_CHOICES = (OFF, 0, 1, 2, 3, 4, 7)
+
+
+def random_cap_run(seed):
+    """Random settings, a heavy source and light ones in every class, and
+    a write every 150 cycles of a cap, a pool factor or P, sometimes below
+    the pool use."""
+    rng = random.Random(seed)
+    lossless = [rng.random() < 0.4 for _ in range(CLASSES)]
+    cfg = base_config(
+        P=rng.randint(20, 200),
+        G=[rng.choice((0, 2, 8, 24)) for _ in range(CLASSES)],
+        H=[rng.choice((4, 12)) if lossless[cls] else 0 for cls in range(CLASSES)],
+        alpha_shift=[rng.randint(-7, 3) for _ in range(CLASSES)], lossless=lossless,
+        strict=[rng.random() < 0.2 for _ in range(CLASSES)],
+        cap=[rng.choice(CAP_CHOICES) for _ in range(CLASSES)])
+    bench = CapBench(cfg)
+    sources = [rng.sample(range(SOURCES), 4) for _ in range(CLASSES)]
+    mix = [rng.randint(1, 6) for _ in range(CLASSES)]
+    rate = rng.uniform(0.1, 0.6)
+    line = rng.uniform(0.3, 1.0)
+    for cycle in range(RANDOM_CYCLES):
+        for plane in range(PLANES):
+            if not bench.queues[plane] and rng.random() < rate:
+                cls = rng.choices(range(CLASSES), weights=mix)[0]
+                bench.send(plane, rng.choices(sources[cls], weights=(8, 2, 1, 1))[0], cls)
+        writes = []
+        if cycle % 150 == 149:
+            roll = rng.random()
+            cls = rng.randrange(CLASSES)
+            if roll < 0.5:
+                writes = [write("cap", rng.choice(CAP_CHOICES), cls=cls)]
+            elif roll < 0.75:
+                writes = [write("alpha_shift", rng.randint(-7, 3), cls=cls)]
+            else:
+                writes = [write("P", max(0, bench.core.pool + rng.randint(-30, 30)))]
+        bench.step(line_ready=rng.random() < line, writes=writes)
+    return bench
+
+
+@pytest.fixture(scope="module")
+def random_cap_runs():
+    return [random_cap_run(seed) for seed in RANDOM_SEEDS]
+
+
+def test_random_caps_follow_the_rule(random_cap_runs):
+    """Every decision of the random runs is the cap rule's, with u counted
+    here from the cells held, and every count equals the cells held in every
+    cycle (both checked by the bench). The runs reach the cases that matter:
+    lossy and lossless arrivals refused by the cap where the class would
+    take them, a lossless arrival over its cap with full headroom, arrivals
+    that pass only through the max with F < 0, the exact boundary
+    2^k u = L, admissions in the cycle of a departure of their own source
+    and class, and cap settings changed by writes."""
+    seen = dict.fromkeys(("lossy refused", "lossless refused", "headroom full", "max kept",
+                          "at the boundary", "merged", "cap changed"), 0)
+    for bench in random_cap_runs:
+        for item in bench.verdicts:
+            if item.cap == OFF:
+                continue
+            refused = item.over and item.uncapped in ("reserve", "pool")
+            seen["lossy refused"] += refused and item.region == "drop" and not item.lossless
+            seen["lossless refused"] += refused and item.region == "headroom"
+            seen["headroom full"] += item.over and item.region == "drop" and item.lossless
+            unclamped = item.share + Fraction(2) ** item.alpha * min(item.free, 0)
+            seen["max kept"] += (item.free < 0 and not item.over
+                                 and 2 ** item.cap * item.use >= unclamped)
+            seen["at the boundary"] += 2 ** item.cap * item.use == item.share
+        seen["merged"] += bench.merged
+        seen["cap changed"] += bench.cap_changes
+    assert min(seen.values()) >= 10, seen
