@@ -1,16 +1,19 @@
 import random
+import subprocess
+import sys
 from fractions import Fraction
 from typing import NamedTuple
 
 import pytest
 
+from conftest import MODEL
 from fic_model import Core
 from fic_model.core import HOLD_CYCLES, HOLD_WRITE_CYCLE
-from test_determinism import random_config, stimulus
+from test_determinism import BUILD, random_config, stimulus, trace_text
 from traffic import (ADMITTED, CLASSES, HOLD_DELAY, PLANES, SOURCES, Bench, Probe, base_config,
                      context, counter, hold_span, learn, region_rule, write, xoff_bit)
 
-OFF = 8                         # cap setting with the cap off; 0 to 7 is the shift k
+OFF = 8                         # cap setting for off, 0 to 7 being the shift k
 SPAN = HOLD_DELAY + HOLD_CYCLES  # a write cycle and the cycles up to the end of its hold
 
 
@@ -296,6 +299,18 @@ def test_k0_boundary_against_the_pool(shift, headroom, size, after_write, margin
     assert xoff_bit(bench.outs[-1], 1)
 
 
+def test_cap_off_leaves_the_pool_to_the_class():
+    """The first case above with the cap off: source 5 holds 2 reserve and 3
+    headroom cells when P is raised to 5, and takes the pool up to the class
+    limit, three cells, where k = 0 would stop it after one."""
+    bench = start(base_config(G={1: 2}, H={1: 40}, lossless={1: True}, P=0))
+    assert hold_cells(bench, 5, 1, 5) == ["reserve"] * 2 + ["headroom"] * 3
+    bench.step(writes=[write("P", 5)])
+    bench.run(SPAN)
+    assert hold_cells(bench, 5, 1, 4) == ["pool"] * 3 + ["headroom"]
+    assert [item.use for item in bench.verdicts[-4:]] == [5, 6, 7, 8]
+
+
 # REVIEW FINDING R20
 
 def r20_bench():
@@ -377,7 +392,7 @@ def test_r22_departure_in_the_deciding_cycle_is_seen(cap, reserve):
     """R22 with k = 0 and G = 50, and with k = 1 and G = 100 where the
     reserve stays open. The departure that the queues make in cycle d is
     applied in d + 1. An arrival decided in d still sees u = 50 and fails
-    its cap; one decided in d + 1 sees u = 49 and takes the reserve."""
+    its cap, and one decided in d + 1 sees u = 49 and takes the reserve."""
     for lead, cycle, use, region in [(1, 0, 50, "drop"), (0, 1, 49, "reserve"),
                                      (-1, 2, 49, "reserve")]:
         bench, departed, verdict = race(cap, reserve, lead)
@@ -522,6 +537,39 @@ def test_cap_write_applies_in_hold_cycle_2(before, after, held):
     assert [item.region for item in verdicts] == [old, old, new]
 
 
+@pytest.mark.parametrize("hold_cycle, applied", [(1, 10), (3, 20)])
+def test_cap_write_during_another_hold(hold_cycle, applied):
+    """Lossy class 1, G = 40, P = 0, source 5 holding 12 cells with the cap
+    off. A write of G2 in cycle w holds w + 2 to w + 9, and k = 2 is written
+    in hold cycle 1 or 3. Three source 5 arrivals presented in w + 9 are
+    decided from w + 10. Written in hold cycle 1, the cap is in the register
+    in hold cycle 2 and every one is dropped. Written in hold cycle 3, it
+    requests a hold of its own from w + 12, so the arrivals decided in
+    w + 10 and w + 11 take the reserve and the third is dropped in w + 20."""
+    bench = start(base_config(G={1: 40, 2: 8}))
+    hold_cells(bench, 5, 1, 12)
+    written = bench.cycle
+    for offset in range(HOLD_DELAY + hold_cycle + 1):
+        writes = [write("G", 0, cls=2)] if offset == 0 else []
+        if offset == HOLD_DELAY + hold_cycle - 1:
+            writes = [write("cap", 2, cls=1)]
+        bench.step(writes=writes)
+    while bench.cycle < written + 9:
+        bench.step()
+    seqs = [bench.send(plane, 5, 1) for plane in range(3)]
+    bench.run(2 * SPAN)
+
+    verdicts = sorted(bench.verdict(5, 1, seq) for seq in seqs)
+    decided = [item.cycle - written for item in verdicts]
+    regions = [item.region for item in verdicts]
+    if applied == 10:
+        assert (decided, regions) == ([10, 11, 12], ["drop"] * 3)
+    else:
+        assert (decided, regions) == ([10, 11, 20], ["reserve", "reserve", "drop"])
+    assert [bench.core.seen[written + offset].hold for offset in range(2, 22)] == (
+        list(range(1, 9)) + [0, 0] + (list(range(1, 9)) if applied == 20 else [0] * 8) + [0, 0])
+
+
 def test_pool_factor_reaches_the_cap_in_the_hold():
     """Class 1 with k = 3, G = 16 and P = 100 with the pool empty: alpha 1
     gives L = 116, and source 5 passes at u = 10 (80 < 116). a = -7 written
@@ -611,7 +659,7 @@ def test_every_departure_lowers_the_count():
 
 # RANDOM TRAFFIC WITH CAPS
 
-RANDOM_SEEDS = range(12)
+RANDOM_SEEDS = range(24)
 RANDOM_CYCLES = 1500
 CAP_CHOICES = (OFF, 0, 1, 2, 3, 4, 7)
 
@@ -684,3 +732,39 @@ def test_random_caps_follow_the_rule(random_cap_runs):
         seen["merged"] += bench.merged
         seen["cap changed"] += bench.cap_changes
     assert min(seen.values()) >= 10, seen
+
+
+def test_caps_replay_from_a_trace(random_cap_runs):
+    """Two random runs written as traces, the caps on a config cap line and
+    their writes as w=capC:V tokens, replay through run_trace.py to the
+    decisions and XOFF levels that the bench saw in every cycle."""
+    BUILD.mkdir(parents=True, exist_ok=True)
+    for seed in (0, 1):
+        bench = random_cap_runs[seed]
+        assert any(name.startswith("cap") for cin in bench.inputs for name, _ in cin.writes)
+        trace = BUILD / f"caps_{seed}.trace"
+        result = BUILD / f"caps_{seed}.result"
+        trace.write_text(trace_text(bench.cfg, bench.inputs))
+        done = subprocess.run([sys.executable, str(MODEL / "run_trace.py"), str(trace),
+                               "--write", str(result)], capture_output=True, text=True,
+                              timeout=120)
+        assert done.returncode == 0, done.stderr
+
+        replayed = {}
+        for line in result.read_text().splitlines()[3:]:
+            words = line.split()
+            if words[0].isdigit():
+                replayed[int(words[0])] = [word for word in words[1:]
+                                           if word[0] == "d" and word[1].isdigit()
+                                           or word.startswith("xoff=")]
+        for out in bench.outs:
+            tokens = []
+            for plane, decision in enumerate(out.decisions):
+                if decision is not None:
+                    region = decision.region
+                    if region in ADMITTED:
+                        region = f"{region}.{decision.pointer}"
+                    tokens.append(f"d{plane}={region}")
+            if out.cycle == 0 or out.xoff != bench.outs[out.cycle - 1].xoff:
+                tokens.append(f"xoff={out.xoff:02x}")
+            assert replayed.get(out.cycle, []) == tokens, f"seed {seed} cycle {out.cycle}"

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 from conftest import MODEL
-from traffic import PLANES, Bench, base_config, write
+from traffic import LIST_FIELDS, PLANES, Bench, base_config, write
 
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "modeltests"
@@ -59,7 +59,7 @@ def drive(benches, cycles):
 
 def trace_text(cfg, inputs):
     lines = ["fic-trace 1"]
-    for name in ("G", "H", "alpha_shift", "lossless", "strict", "quantum"):
+    for name in LIST_FIELDS:
         lines.append(f"config {name} " + " ".join(str(int(v)) for v in getattr(cfg, name)))
     for name in ("P", "hyst", "gap_timeout_us", "plane_down_timeout_us"):
         lines.append(f"config {name} {getattr(cfg, name)}")

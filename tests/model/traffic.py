@@ -212,8 +212,8 @@ class Bench:
         return self.outs[-2].departure if len(self.outs) > 1 else None
 
     def capped(self, cls):
-        """Whether admission applies a fairness cap to the class; the cap bench
-        keeps this from the writes it presents."""
+        """Whether admission applies a fairness cap to the class. The cap bench
+        follows the settings through the holds."""
         return False
 
     def pending_arrivals(self):
