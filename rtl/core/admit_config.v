@@ -155,9 +155,14 @@ module admit_config (
     endfunction
     // verilator lint_on UNUSEDSIGNAL
 
+    // A class with its cap off keeps no shift, so a shift written while it is off asks for no hold.
+    reg  [31:0] cap_setting;
+
     always @* begin
+        for (c = 0; c < 8; c = c + 1)
+            cap_setting[4*c +: 4] = cap[4*c + 3] ? cap[4*c +: 4] : 4'd0;
         inputs_differ = lossless != lossless_applied || hysteresis != hysteresis_applied ||
-                        cap != cap_applied;
+                        cap_setting != cap_applied;
         for (c = 0; c < 8; c = c + 1)
             if (alpha_clamp(alpha_shift[4*c +: 4]) != alpha_applied[c])
                 inputs_differ = 1'b1;
@@ -486,7 +491,7 @@ module admit_config (
                     alpha_applied[cc] <= alpha_clamp(alpha_shift[4*cc +: 4]);
                 lossless_applied <= lossless;
                 hysteresis_applied <= hysteresis;
-                cap_applied <= cap;
+                cap_applied <= cap_setting;
             end
 
             if (apply_write) begin
