@@ -581,8 +581,9 @@ set when a write is refused.
 
 The fairness cap of a class is the specification's rule: with the cap on, an
 arrival of source *s* in class *c* passes while ``2^k[c] x u[s][c]`` is below
-``G[c] + alpha[c] x max(P - pool, 0)``, with the free pool space ``P - pool``
-of five ``core`` cycles before the decision. A lossy arrival over its cap is
+``G[c] + alpha[c] x max(P - pool, 0)``, with the free pool space and the class
+settings of five to eight ``core`` cycles before the decision, as the
+specification gives them. A lossy arrival over its cap is
 dropped and counted in ``CLASS_DROP[c]`` and ``SOURCE_DROP[s]`` like any
 other drop. A lossless arrival over its cap takes headroom and
 pauses its class, and is dropped as a lossless loss only when the headroom

@@ -532,12 +532,16 @@ and an arrival of source *s* in a class with a cap passes it while
 
     ``2^k[c] * u[s][c] < L[c]``,
 
-taken exactly. The decision of cycle *d* reads ``u`` and the class settings
-as it sees them (see `Order of decisions`_), and ``F`` as it stood at the end
-of cycle *d* - 5, the free pool space five cycles back. ``F`` moves by at
-most one cell a cycle outside holds, so the share lags by at most
-``5 * alpha[c]`` cells, while ``u`` is exact, since a source over its cap must
-see its own departures and admissions at once (review finding R22). ``F`` is negative after ``P`` has
+taken exactly. The decision of cycle *d* of an arrival from plane *p* reads
+``u`` as it sees it (see `Order of decisions`_), and reads ``F``, ``G[c]``,
+``a[c]`` and the cap setting as they stood at the end of cycle *y*, the last
+cycle at or before *d* - 5 with *y* + 1 equal to *p* modulo 4, counting
+cycles from 0 after the ``core`` reset. The share therefore lags by five to
+eight cycles. ``F`` moves by at most one cell a cycle outside holds, and the
+class settings change only in holds, so decisions in the first cycles after a
+hold can still read the settings from before it. ``u`` is exact, since a
+source over its cap must see its own departures and admissions at once
+(review finding R22). ``F`` is negative after ``P`` has
 fallen below pool use, which the memory invariant allows, and the ``max``
 keeps ``2^-k`` of the reserve open to every source then (review finding
 R20): an empty capped class with ``G[c] > 0`` is never refused by its cap.
@@ -559,10 +563,11 @@ XOFF and departures are those of the design without caps, cycle for cycle.
 The RTL tests the count, not the share. With ``s = k + max(-a, 0)``, the
 scaled share ``Ls = G * 2^max(-a, 0) + max(F, 0) * 2^max(a, 0)`` and
 ``K = ceil(Ls / 2^s)``, saturated at 4,095, an arrival passes exactly while
-``u < K`` (review finding R21). Every plane forms ``K`` of its cell's class
-in a pipeline from the registered ``F`` and the class settings, which is why
-``F`` is read five cycles back, and at the pick compares ``K`` with its live
-count for the two outcomes of the last decision.
+``u < K`` (review finding R21). One pipeline of three stages forms ``K`` for
+one plane a cycle in turn, from the registered ``F``, the class settings and
+the class of the plane's cell, which is why the share is read five to eight
+cycles back. At the pick each plane compares its ``K`` with its live count
+for the two outcomes of the last decision.
 
 The RTL keeps two counts for every source and class, the admissions and the
 departures, each in a RAM of 256 entries written only by its own stream, and

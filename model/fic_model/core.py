@@ -15,7 +15,8 @@ HOLD_WRITE_CYCLE = 2            # the write and the class settings apply at its 
 HOLD_RISE_CYCLE = 5             # the first fitting pending rise applies at its end
 RISE_CHECK_LAG = 3              # the rise check reads the state of three cycles back
 RISE_QUIET = 8                  # deciding cycles after a hold before the rise check may hold again
-CAP_FREE_LAG = 5                # the cap reads the free pool space of five cycles back
+CAP_LAG = 5                     # the cap reads its share state at least five cycles back
+CAP_TURN = 4                    # and one plane a cycle takes its turn
 
 
 class Arrival(NamedTuple):
@@ -138,7 +139,9 @@ class Core:
         self.applied_lossless = list(self.cfg.lossless)
         self.applied_hyst = self.cfg.hyst
         self.applied_cap = list(self.cfg.cap)
-        self.free_history = deque([self.cfg.P] * CAP_FREE_LAG, maxlen=CAP_FREE_LAG)
+        # share state at the end of each of the last cycles, for the cap: F, G, a and the cap
+        self.share_history = deque([self.share_state()] * (CAP_LAG + CAP_TURN),
+                                   maxlen=CAP_LAG + CAP_TURN)
 
 
         # admission hold
@@ -206,15 +209,28 @@ class Core:
             return free << shift
         return -((-free) >> -shift)         # ceil(free / 2^-a)
 
-    def cap_passes(self, source, c):
-        """The cap test 2^k u < G + alpha max(F, 0), with F of CAP_FREE_LAG cycles back."""
-        k = self.applied_cap[c]
+    def share_state(self):
+        return (self.cfg.P - self.pool, list(self.cfg.G), list(self.applied_alpha),
+                list(self.applied_cap))
+
+    def share_of(self, plane):
+        """The share state that plane's cap reads in this cycle: that of the end of cycle y, the
+        last at or before five cycles back with y + 1 a multiple of four plus the plane."""
+        back = CAP_LAG
+        while (self.cycle - back + 1 - plane) % CAP_TURN:
+            back += 1
+        return self.share_history[-back]
+
+    def cap_passes(self, plane, source, c):
+        """The cap test 2^k u < G + alpha max(F, 0), with u exact and the rest from share_of."""
+        free, G_all, alpha_all, cap_all = self.share_of(plane)
+        k = cap_all[c]
         if k == CAP_OFF:
             return True
-        free = max(self.free_history[0], 0)
-        shift = self.applied_alpha[c]
+        free = max(free, 0)
+        shift = alpha_all[c]
         u = self.u[source][c]
-        G = self.cfg.G[c]
+        G = G_all[c]
         if shift >= 0:
             passes = u << k < G + (free << shift)
         else:
@@ -273,7 +289,7 @@ class Core:
                 decisions[plane] = Decision(plane, "wait", None)
                 continue
             c = arrival.cls
-            if not self.cap_passes(arrival.source, c):
+            if not self.cap_passes(plane, arrival.source, c):
                 region = "headroom" if lossless[c] and h[c] < H[c] else "drop"
             elif g[c] < G[c]:
                 region = "reserve"
@@ -330,7 +346,7 @@ class Core:
 
         self.update_xoff()
         refused = self.end_of_cycle(cin, waited)
-        self.free_history.append(cfg.P - self.pool)
+        self.share_history.append(self.share_state())
 
         queue_depth = len(self.reorder.arrival_queue)
         if queue_depth > counters["hwm_arrival_queue"]:

@@ -21,84 +21,77 @@ module admit_cap (
     output reg  [3:0]       cap_pass_one_more    // passes with one more cell of its own
 );
 
-    integer p, c;
+    integer p;
 
-    // FREE POOL SPACE
-    reg signed [12:0] free_space;
+    // SHARE STATE
+    // One pipeline forms the count limit of one plane a cycle, in turn from plane 0 in the
+    // first cycle after reset. Its first stage registers the free pool space, the class
+    // settings and the plane's class, all as they stood at the end of the cycle before.
+    reg  [1:0]  turn;
+    reg  [1:0]  plane_a, plane_b;
+    reg signed [12:0] free_a;
+    reg  [11:0] g_a;
+    reg         small_a;
+    reg  [2:0]  shift_a;
+    reg  [3:0]  cap_a;
+    reg  [2:0]  turn_class;
 
-    always @(posedge clk)
-        free_space <= $signed({1'b0, pool_size}) - $signed({1'b0, pool_total});
+    always @* begin
+        turn_class = 3'd0;
+        for (p = 0; p < 4; p = p + 1)
+            if (turn == p[1:0])
+                turn_class = plane_class[3*p +: 3];
+    end
 
-    wire [11:0] free_positive = free_space[12] ? 12'd0 : free_space[11:0];
+    always @(posedge clk) begin : share_state
+        integer cc;
+        turn <= rst ? 2'd0 : turn + 2'd1;
+        plane_a <= turn;
+        free_a <= $signed({1'b0, pool_size}) - $signed({1'b0, pool_total});
+        for (cc = 0; cc < 8; cc = cc + 1)
+            if (turn_class == cc[2:0]) begin
+                g_a <= reserve_size[12*cc +: 12];
+                small_a <= own_large[cc];
+                shift_a <= shift[3*cc +: 3];
+                cap_a <= cap_applied[4*cc +: 4];
+            end
+    end
 
     // SCALED SHARE
     // G << -a + max(F, 0) << a, with the count side scaled by k - a to match.
-    reg  [19:0] share [0:3];
-    reg  [3:0]  scale [0:3];
-    reg  [3:0]  on_share;
-    reg  [19:0] share_next [0:3];
-    reg  [3:0]  scale_next [0:3];
-    reg  [3:0]  on_next;
-    reg  [11:0] class_g;
-    reg         class_small;
-    reg  [2:0]  class_shift;
-    reg  [3:0]  class_cap;
+    reg  [19:0] share_b;
+    reg  [3:0]  scale_b;
+    reg         on_b;
+    wire [11:0] free_positive = free_a[12] ? 12'd0 : free_a[11:0];
 
-    always @* begin
-        for (p = 0; p < 4; p = p + 1) begin
-            class_g = 12'd0;
-            class_small = 1'b0;
-            class_shift = 3'd0;
-            class_cap = 4'd0;
-            for (c = 0; c < 8; c = c + 1)
-                if (plane_class[3*p +: 3] == c[2:0]) begin
-                    class_g = reserve_size[12*c +: 12];
-                    class_small = own_large[c];
-                    class_shift = shift[3*c +: 3];
-                    class_cap = cap_applied[4*c +: 4];
-                end
-            if (class_small) begin
-                share_next[p] = ({8'd0, class_g} << class_shift) + {8'd0, free_positive};
-                scale_next[p] = {1'b0, class_cap[2:0]} + {1'b0, class_shift};
-            end else begin
-                share_next[p] = {8'd0, class_g} + ({8'd0, free_positive} << class_shift[1:0]);
-                scale_next[p] = {1'b0, class_cap[2:0]};
-            end
-            on_next[p] = class_cap[3];
+    always @(posedge clk) begin
+        plane_b <= plane_a;
+        on_b <= cap_a[3];
+        if (small_a) begin
+            share_b <= ({8'd0, g_a} << shift_a) + {8'd0, free_positive};
+            scale_b <= {1'b0, cap_a[2:0]} + {1'b0, shift_a};
+        end else begin
+            share_b <= {8'd0, g_a} + ({8'd0, free_positive} << shift_a[1:0]);
+            scale_b <= {1'b0, cap_a[2:0]};
         end
-    end
-
-    always @(posedge clk) begin : share_registers
-        integer plane;
-        for (plane = 0; plane < 4; plane = plane + 1) begin
-            share[plane] <= share_next[plane];
-            scale[plane] <= scale_next[plane];
-        end
-        on_share <= on_next;
     end
 
     // COUNT LIMIT
     // The least count that fails: the share divided by 2^scale, rounded up.
     reg  [11:0] limit [0:3];
-    reg  [11:0] limit_next [0:3];
-    reg  [20:0] rounded, quotient;
-
-    always @* begin
-        for (p = 0; p < 4; p = p + 1) begin
-            rounded = {1'b0, share[p]} + ((21'd1 << scale[p]) - 21'd1);
-            quotient = rounded >> scale[p];
-            limit_next[p] = |quotient[20:12] ? 12'hFFF : quotient[11:0];
-        end
-    end
+    wire [20:0] rounded = {1'b0, share_b} + ((21'd1 << scale_b) - 21'd1);
+    wire [20:0] quotient = rounded >> scale_b;
 
     always @(posedge clk) begin : limit_registers
         integer plane;
-        for (plane = 0; plane < 4; plane = plane + 1)
-            limit[plane] <= limit_next[plane];
-        if (rst)
+        if (rst) begin
             cap_on <= 4'd0;
-        else
-            cap_on <= on_share;
+            for (plane = 0; plane < 4; plane = plane + 1)
+                limit[plane] <= 12'hFFF;
+        end else begin
+            cap_on[plane_b] <= on_b;
+            limit[plane_b] <= |quotient[20:12] ? 12'hFFF : quotient[11:0];
+        end
     end
 
     // CAP BITS
