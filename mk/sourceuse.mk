@@ -1,7 +1,7 @@
 # SOURCE USE UNIT: LINT AND OUT-OF-CONTEXT TIMING
 
 SOURCEUSE_DIR := $(BUILD)/sourceuse
-SOURCEUSE_RTL := rtl/core/admit_source_use.v rtl/core/admit_source_use_ram.v
+SOURCEUSE_RTL := rtl/core/admit_source_use.v rtl/core/admit_source_use_ram.v rtl/core/admit_source_use_valid.v
 SOURCEUSE_SEEDS ?= 1 2 3
 SOURCEUSE_FREQ ?= 145
 

@@ -113,18 +113,6 @@ module admit_source_use (
         record_admitted_2 <= record_admitted_1;
     end
 
-    // VALID BITS
-    // A reset clears these instead of the RAMs. An entry whose bit is clear takes a equal
-    // to the d it reads, so its use reads as zero. A bit is set a cycle after its RAM
-    // write, so a read sees the bit and the RAM entry of the same admissions.
-    reg  [255:0] entry_valid;
-
-    always @(posedge clk)
-        if (rst)
-            entry_valid <= 256'd0;
-        else if (record_valid_2)
-            entry_valid[record_index_2] <= 1'b1;
-
     // DEPARTURE COUNT
     // Read in the cycle before the departure applies, registered, and written plus one a
     // cycle after it applies. The two departures before it are still being written when
@@ -238,7 +226,6 @@ module admit_source_use (
     wire [1:0]  removed = {1'b0, removed_1} + {1'b0, removed_now} + {1'b0, removed_next};
     wire [2:0]  offset = {2'b00, added} - {1'b0, removed};
 
-    reg         read_entry_valid;
     reg         admitted_forward, departed_forward;  // written at the grant's edge
     reg  [11:0] admitted_stored, departed_stored_copy;
     reg  [11:0] admitted_written, departed_written;
@@ -250,7 +237,6 @@ module admit_source_use (
         owner_2 <= owner_1 & {5{!rst}};
         read_index_1 <= read_address;
         read_index_2 <= read_index_1;
-        read_entry_valid <= entry_valid[read_index_1];
         admitted_forward <= record_valid_2 && record_index_2 == read_index_1;
         departed_forward <= departed_valid_2 && departed_index_2 == read_index_1;
         admitted_stored <= admitted_read;
@@ -260,6 +246,21 @@ module admit_source_use (
         read_added <= added;
         read_offset <= offset;
     end
+
+    // VALID BITS
+    // A reset clears these instead of the RAMs. An entry whose bit is clear takes a equal
+    // to the d it reads, so its use reads as zero. A bit is set a cycle after its RAM
+    // write, so a read sees the bit and the RAM entry of the same admissions.
+    wire        read_entry_valid;
+
+    admit_source_use_valid valid (
+        .clk(clk),
+        .rst(rst),
+        .set(record_valid_2),
+        .set_index(record_index_2),
+        .read_index(read_index_1),
+        .read_valid(read_entry_valid)
+    );
 
     // LOAD, SECOND CYCLE AFTER THE GRANT
     // The count is a - d + offset, plus the plane's hit of this cycle, less the departure
