@@ -141,39 +141,73 @@ module admit_source_use (
     end
 
     // READ REQUESTS
-    // A plane asks for its index from the cycle its header rises, so the request goes to
-    // the RAMs in that cycle. Planes go first in plane order, the host last.
+    // A plane asks for its index from the cycle its header rises, so the request reaches
+    // the RAMs in that cycle unless an earlier one waits. Requests of one cycle are taken
+    // in plane order, and those not served wait in a queue whose head goes next, or is
+    // skipped if its header has fallen. The host goes when no plane asks. No plane is
+    // served twice while another waits, so each is read within three cycles of its rise
+    // and is ready three cycles later, however often other headers rise. A plain plane
+    // order missed this after a reset, when every held header asks at once and one of
+    // them can rise again two cycles later.
     reg  [3:0] asked;                    // the index of the header held has been read
+    reg  [3:0] waiting;                  // in the queue
+    reg  [3:0] held;                     // asked or waiting, for a shallower choice
+    reg  [3:0] head;                     // first in the queue
+    reg  [1:0] rank [0:3];               // place in the queue, the head at 0
     reg        host_pending;
     reg  [7:0] host_address;
-    reg  [4:0] grant;                    // planes 0 to 3, then the host
     reg  [7:0] read_address;
 
-    wire [3:0] plane_want = header_valid & ~asked & {4{!rst}};
-    wire       host_want = (host_pending || source_use_read) && !rst;
+    wire       queue_busy = |head;
+    wire [3:0] plane_want = header_valid & ~asked;
+    wire [3:0] plane_new = header_valid & ~held;
+    wire [3:0] first_new = plane_new & {!(|plane_new[2:0]), !(|plane_new[1:0]), !plane_new[0], 1'b1};
+    wire [3:0] chosen = queue_busy ? head : first_new;
+    wire [4:0] grant = {!queue_busy && plane_new == 4'd0 && (host_pending || source_use_read),
+                        chosen & plane_want} & {5{!rst}};
 
-    always @* begin
-        grant = 5'd0;
-        read_address = source_use_read ? source_use_address : host_address;
-        if (plane_want[0]) begin
-            grant[0] = 1'b1;
-            read_address = header_index[0];
-        end else if (plane_want[1]) begin
-            grant[1] = 1'b1;
-            read_address = header_index[1];
-        end else if (plane_want[2]) begin
-            grant[2] = 1'b1;
-            read_address = header_index[2];
-        end else if (plane_want[3]) begin
-            grant[3] = 1'b1;
-            read_address = header_index[3];
-        end else if (host_want) begin
-            grant[4] = 1'b1;
+    always @* begin : address
+        integer p;
+        read_address = (chosen == 4'd0) ? (source_use_read ? source_use_address : host_address) : 8'd0;
+        for (p = 0; p < 4; p = p + 1)
+            read_address = read_address | ({8{chosen[p]}} & header_index[p]);
+    end
+
+    // The head leaves the queue in every cycle and the others move up. New requests not
+    // served join behind them in plane order.
+    wire [3:0] joining = plane_new & ~chosen & {4{!rst}};
+    wire [3:0] staying = waiting & ~head;
+    wire [2:0] remaining = {2'b00, staying[0]} + {2'b00, staying[1]} + {2'b00, staying[2]} +
+                           {2'b00, staying[3]};
+    reg  [1:0] rank_next [0:3];
+    reg  [3:0] head_next;
+
+    always @* begin : queue_update
+        integer p, q;
+        reg [2:0] place;
+        for (p = 0; p < 4; p = p + 1) begin
+            place = remaining;
+            for (q = 0; q < p; q = q + 1)
+                place = place + {2'b00, joining[q]};
+            rank_next[p] = joining[p] ? place[1:0] : rank[p] - {1'b0, queue_busy};
+            head_next[p] = (staying[p] || joining[p]) && rank_next[p] == 2'd0;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : requests
+        integer p;
         asked <= header_valid & (asked | grant[3:0]) & {4{!rst}};
+        for (p = 0; p < 4; p = p + 1)
+            rank[p] <= rank_next[p];
+        if (rst) begin
+            waiting <= 4'd0;
+            held <= 4'd0;
+            head <= 4'd0;
+        end else begin
+            waiting <= staying | joining;
+            held <= (header_valid & (asked | grant[3:0])) | staying | joining;
+            head <= head_next;
+        end
         host_pending <= (host_pending || source_use_read) && !grant[4] && !rst;
         if (source_use_read)
             host_address <= source_use_address;
@@ -291,7 +325,10 @@ module admit_source_use (
     // HOST DATA
     always @(posedge clk) begin
         source_use_valid <= owner_2[4] && !rst;
-        source_use_data <= load_count;
+        if (rst)
+            source_use_data <= 12'd0;
+        else if (owner_2[4])
+            source_use_data <= load_count;
     end
 
     // PLANE COUNTS
