@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "PFUMX", "L6MUX21")
+CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "PFUMX", "L6MUX21")
 
 
 def main():
