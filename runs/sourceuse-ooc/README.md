@@ -26,11 +26,11 @@ Against admission at bc0f909 (7,879 LUT4, 2,930 CCU2C, 5,318 flip-flops) the uni
 
 ## Steps
 
-The first version met 145 MHz, but with little margin, because of one path. A core reset clears the valid bits instead of the RAMs, and the bit of the index read was looked up among 256 flip-flops. That 256-way lookup (`read_index_1` to `read_entry_valid`) was the worst path on all six seeds, at 6.15 to 6.58 ns with 4.4 to 4.8 ns of routing, through one to five LUT levels and two to eight wide-mux stages. It also cost about 600 LUT4 and 257 flip-flops, over half of the unit.
+The first version we placed (ed8cd9d) met 145 MHz, but with little margin, because of one path. A core reset clears the valid bits instead of the RAMs, and the bit of the index read was looked up among 256 flip-flops. That 256-way lookup (`read_index_1` to `read_entry_valid`) was the worst path on all six seeds, at 6.15 to 6.58 ns with 4.4 to 4.8 ns of routing, through one to five LUT levels and two to eight wide-mux stages. It also cost about 600 LUT4 and 257 flip-flops, over half of the unit.
 
 The valid bits are now 16 row flags, which a reset clears, and 16 rows of 16 bits in distributed RAM. The first set of a row after a reset writes the whole row, so no bit from before the reset is read. The behaviour is unchanged.
 
-The read order was changed for the contract, not for timing. With a fixed plane order, the smoke bench saw a plane ready seven cycles after its rise. After a reset all four held headers asked at once, plane 0's cell was dropped, and its next header rose two cycles later and went ahead of plane 3. Requests not served in their first cycle now wait in a queue whose head goes next, so no plane is passed twice.
+We changed the read order for the contract, not for timing. With a fixed plane order, the smoke bench saw a plane ready seven cycles after its rise. After a reset all four held headers asked at once, plane 0's cell was dropped, and its next header rose two cycles later and went ahead of plane 3. Requests not served in their first cycle now wait in a queue whose head goes next, so no plane is passed twice.
 
 | step | commit | LUT4 | CCU2C | FF | seeds 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|---|
@@ -48,12 +48,12 @@ The read order was changed for the contract, not for timing. With a fixed plane 
 
 ## Checks of the flow
 
-- The level check failed on the first version, at 2 levels: Yosys shared `admit_valid & !rst` between the admission record and the hit flip-flops, and fed the hit resets through an inverter. `admit_valid` now drives the hit flip-flops' synchronous reset alone. That version was synthesized again with the level check (`late_levels.py`), and it still fails there. A net missing from the netlist also fails.
+- The level check failed on the first commit (34dd17a), at 2 levels: Yosys shared `admit_valid & !rst` between the admission record and the hit flip-flops, and fed the hit resets through an inverter. `admit_valid` now drives the hit flip-flops' synchronous reset alone. A later copy of the unit with the old reset form still fails `late_levels.py`, and so does a net missing from the netlist.
 - `summarize.py` fails on the two-cycle lookup variant (seed 3 at 143.70 MHz, nextpnr exit 1), on a missing report and on a target of 170 MHz.
 
 ## What was not checked
 
-- The unit has no committed testbench yet. Its contract was exercised only by an uncommitted smoke bench in the build folder. That bench compares the counts against a model every cycle under random traffic, resets in mid-traffic and host reads, and includes a RAM model that returns garbage on a collision. On 071454e it caught eight of nine faults planted in copies of the unit. The ninth removed a reset term that legal traffic never reaches, because an admission needs a ready count. Faults in the valid rows and the fixed read order were caught on the commits before.
+- The unit has no committed testbench yet. Its contract was exercised only by an uncommitted smoke bench in the build folder. That bench compares the counts against a model every cycle under random traffic, resets in mid-traffic and host reads, and includes a RAM model that returns garbage on a collision. On 071454e it caught nine of ten faults planted in copies of the unit, one of them a read order that lets new requests pass the queue. The tenth removed a reset term that legal traffic never reaches, because an admission needs a ready count. Three faults planted in the valid rows were caught on eedc86e.
 - With plane headers rising faster than one cell per 11 cycles, that bench saw host reads answered nine and ten cycles after the strobe. The host is served last, so its bound of eight cycles holds only while no plane asks twice before the host's turn, as the specification's spacing of 11 cycles per plane ensures.
 - `admit_valid` comes from a register in the wrapper. Its late arrival in the device is covered only by the level count, not by a timed input delay.
 - Hold was not looked at. The runs shared the machine with other jobs.
