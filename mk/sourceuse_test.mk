@@ -1,7 +1,7 @@
 # SOURCE-COUNT UNIT: SELF-CHECKING TESTBENCH AND A PLANTED FAULT
 
 SOURCEUSE_TEST_DIR := $(BUILD)/sourceuse-test
-SOURCEUSE_TEST_RTL ?= rtl/core/admit_source_use.v
+SOURCEUSE_TEST_RTL ?= $(sort $(wildcard rtl/core/admit_source_use*.v))
 SOURCEUSE_TEST_TB := tb/sourceuse/tb_sourceuse.v
 SOURCEUSE_TEST_SEEDS ?= 1 2 3 4 5 6 7 8
 SOURCEUSE_TEST_CYCLES ?= 40000
@@ -40,8 +40,10 @@ sourceuse-test: $(SOURCEUSE_TEST_DIR)/tb.vvp
 # PLANTED FAULT
 # The sed script is applied to a copy of the unit, which must change, and some seed must then
 # fail on the named check. The seeds stop at the first that does.
-SOURCEUSE_TEST_BAD_SED ?=
-SOURCEUSE_TEST_BAD_CHECK ?=
+# The departure count of the cycle before is no longer forwarded to a departure of the
+# same index, so two departures of one index in consecutive cycles count as one.
+SOURCEUSE_TEST_BAD_SED ?= s/depart_index == departed_index_1;/depart_index != depart_index;/
+SOURCEUSE_TEST_BAD_CHECK ?= use_count
 SOURCEUSE_TEST_BAD_DIR := $(SOURCEUSE_TEST_DIR)/bad
 
 $(SOURCEUSE_TEST_BAD_DIR)/tb.vvp: $(SOURCEUSE_TEST_TB) $(SOURCEUSE_TEST_RTL) FORCE
