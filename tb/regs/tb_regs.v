@@ -64,6 +64,7 @@ module tb_regs;
     wire [31:0]  class_alpha_shift;
     wire [7:0]   class_lossless, class_strict;
     wire [63:0]  class_quantum;
+    wire [31:0]  class_cap;
     wire [11:0]  hysteresis;
     wire [2:0]   gap_timeout, plane_down_timeout;
     wire [5:0]   soft_reset;
@@ -71,6 +72,10 @@ module tb_regs;
     wire [4:0]   config_field;
     wire [11:0]  config_value;
     wire         irq, alarm;
+    wire         source_use_read;
+    wire [7:0]   source_use_address;
+    reg          source_use_valid = 1'b0;
+    reg  [11:0]  source_use_data = 12'd0;
 
     // ADMISSION STAND-IN
     // Falls apply on the next cycle, rises wait 400 cycles as pending, and
@@ -120,7 +125,7 @@ module tb_regs;
         .qspi_cs_n(pin_cs_n), .qspi_sck(pin_sck), .qspi_io_in(pin_io_in),
         .qspi_io_out(dut_io_out), .qspi_io_oe(dut_io_oe),
         .class_alpha_shift(class_alpha_shift), .class_lossless(class_lossless),
-        .class_strict(class_strict), .class_quantum(class_quantum),
+        .class_strict(class_strict), .class_quantum(class_quantum), .class_cap(class_cap),
         .hysteresis(hysteresis), .gap_timeout(gap_timeout),
         .plane_down_timeout(plane_down_timeout), .soft_reset(soft_reset),
         .config_write(config_write), .config_field(config_field), .config_value(config_value),
@@ -134,6 +139,8 @@ module tb_regs;
         .ecc_uncorrectable_valid(ecc_uncorrectable_valid),
         .ecc_uncorrectable_address(ecc_uncorrectable_address),
         .use_reserve(use_reserve), .use_pool(use_pool), .use_headroom(use_headroom),
+        .source_use_read(source_use_read), .source_use_address(source_use_address),
+        .source_use_valid(source_use_valid), .source_use_data(source_use_data),
         .window_span_valid(window_span_valid), .window_span_class(window_span_class),
         .window_span(window_span),
         .plane_locked(plane_locked), .plane_up(plane_up), .plane_excluded(plane_excluded),
@@ -165,6 +172,16 @@ module tb_regs;
         end
     endtask
 
+    // A planted-fault run stops at its first error.
+    reg stop_at_error = 1'b0;
+    initial stop_at_error = $test$plusargs("stop_at_error");
+    always @(errors)
+        if (stop_at_error && errors > 0) begin
+            #1;
+            $display("FAIL");
+            $finish;
+        end
+
     // Both ends never drive the bus at once.
     always @(master_drive or slave_oe)
         if (master_drive && slave_oe != 4'h0) begin
@@ -172,19 +189,148 @@ module tb_regs;
             $display("%0t ERROR bus contention", $time);
         end
 
-    // Output timing seen by the master, from its SCK rise to the change.
+    // Output timing seen by the master, from its SCK rise to the change. Every
+    // nibble change and the output enable must fall inside the window of the
+    // interface note, which also holds the previous nibble until its minimum.
+    localparam real IO_VALID_MIN = 26.1;
+    localparam real IO_VALID_MAX = 45.3;
     realtime last_rise = 0.0;
+    realtime output_delay, enable_delay;
     realtime output_delay_min = 1.0e9, output_delay_max = 0.0;
+    realtime enable_delay_min = 1.0e9, enable_delay_max = 0.0;
+    integer  output_changes = 0, output_enables = 0;
+    reg      enabled = 1'b0;
+
     always @(posedge master_sck) last_rise = $realtime;
+
     always @(slave_out)
-        if (slave_oe == 4'hF && !master_cs_n && $realtime - last_rise < 100.0) begin
-            if ($realtime - last_rise < output_delay_min) output_delay_min = $realtime - last_rise;
-            if ($realtime - last_rise > output_delay_max) output_delay_max = $realtime - last_rise;
+        if (slave_oe == 4'hF && !master_cs_n) begin
+            output_delay = $realtime - last_rise;
+            output_changes = output_changes + 1;
+            if (output_delay < output_delay_min) output_delay_min = output_delay;
+            if (output_delay > output_delay_max) output_delay_max = output_delay;
+            if (output_delay < IO_VALID_MIN || output_delay > IO_VALID_MAX) begin
+                errors = errors + 1;
+                $display("%0t ERROR IO changed %0.1f ns after SCK rise", $time, output_delay);
+            end
         end
+
+    always @(slave_oe) begin
+        if (slave_oe == 4'hF && !enabled && !master_cs_n) begin
+            enable_delay = $realtime - last_rise;
+            output_enables = output_enables + 1;
+            if (enable_delay < enable_delay_min) enable_delay_min = enable_delay;
+            if (enable_delay > enable_delay_max) enable_delay_max = enable_delay;
+            if (enable_delay < IO_VALID_MIN || enable_delay > IO_VALID_MAX) begin
+                errors = errors + 1;
+                $display("%0t ERROR IO enabled %0.1f ns after SCK rise", $time, enable_delay);
+            end
+        end
+        enabled = slave_oe == 4'hF;
+    end
+
+    // SOURCE USE STAND-IN
+    // Admission answers each strobe after 1 to 8 cycles. A read can be left
+    // unanswered, as a core reset does, and the block must then answer zero
+    // at the 12th cycle after the strobe. The data lines carry noise outside
+    // an answer, so a capture in the wrong cycle reads a wrong value.
+    integer     source_use_drop = 0;              // percent of reads left unanswered
+    integer     source_use_fixed = 0;             // latency, 0 for random
+    integer     source_use_countdown = 0;
+    integer     source_use_latency;
+    integer     source_use_strobe_cycle;
+    integer     source_use_wait;                  // cycles from the strobe to the answer taken
+    reg         source_use_due = 1'b0;
+    reg         source_use_dropped;
+    reg  [7:0]  source_use_index;
+    reg  [11:0] source_use_value;
+    reg  [11:0] source_use_expected [0:255];
+    reg         source_use_known    [0:255];
+    reg  [7:0]  strobe_log [0:4095];
+    integer     source_use_strobes = 0;
+    integer     source_use_dropped_count = 0;
+    integer     latency_seen [0:12];
+    integer     cycle = 0;
+    reg         strobe_owed = 1'b0;
+    reg  [7:0]  strobe_owed_address;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        source_use_valid <= 1'b0;
+        source_use_data <= $urandom;
+
+        // Every bus read of the range sends one strobe before the next bus
+        // read, and nothing else sends one.
+        if (source_use_read) begin
+            if (!strobe_owed) begin
+                errors = errors + 1;
+                $display("%0t ERROR source use strobe without a read of SOURCE_USE", $time);
+            end else if (source_use_address !== strobe_owed_address) begin
+                errors = errors + 1;
+                $display("%0t ERROR source use strobe for %h, read of %h", $time, source_use_address,
+                         strobe_owed_address);
+            end
+            strobe_owed = 1'b0;
+        end
+        if (dut.bus_read) begin
+            if (strobe_owed) begin
+                errors = errors + 1;
+                $display("%0t ERROR no source use strobe for the read of %h", $time, strobe_owed_address);
+            end
+            strobe_owed = dut.bus_address[15:8] == 8'h04;
+            strobe_owed_address = dut.bus_address[7:0];
+        end
+
+        if (source_use_read) begin
+            if (source_use_due || source_use_countdown != 0) begin
+                errors = errors + 1;
+                $display("%0t ERROR source use strobe while a read is outstanding", $time);
+            end
+            strobe_log[source_use_strobes % 4096] = source_use_address;
+            source_use_strobes = source_use_strobes + 1;
+            source_use_index = source_use_address;
+            source_use_latency = source_use_fixed != 0 ? source_use_fixed : 1 + $urandom % 8;
+            source_use_dropped = ($urandom % 100) < source_use_drop;
+            if (source_use_dropped) begin
+                source_use_countdown = 0;
+                source_use_wait = 12;
+                source_use_expected[source_use_index] = 12'd0;
+                source_use_known[source_use_index] = 1'b1;
+                source_use_dropped_count = source_use_dropped_count + 1;
+                latency_seen[12] = latency_seen[12] + 1;
+            end else begin
+                source_use_countdown = source_use_latency;
+                source_use_wait = source_use_latency;
+                latency_seen[source_use_latency] = latency_seen[source_use_latency] + 1;
+            end
+            source_use_strobe_cycle = cycle;
+            source_use_due = 1'b1;
+        end
+
+        if (source_use_countdown == 1) begin
+            source_use_value = $urandom;
+            source_use_valid <= 1'b1;
+            source_use_data <= source_use_value;
+            source_use_expected[source_use_index] = source_use_value;
+            source_use_known[source_use_index] = 1'b1;
+        end
+        if (source_use_countdown > 0)
+            source_use_countdown = source_use_countdown - 1;
+
+        // The answer reaches the host port in the cycle after the block takes it.
+        if (dut.bus_read_valid && source_use_due) begin
+            source_use_due = 1'b0;
+            if (cycle - 1 - source_use_strobe_cycle != source_use_wait) begin
+                errors = errors + 1;
+                $display("%0t ERROR source use answer taken %0d cycles after the strobe, expected %0d",
+                         $time, cycle - 1 - source_use_strobe_cycle, source_use_wait);
+            end
+        end
+    end
 
     // QSPI MASTER
     integer    sck_high = 50, sck_low = 50;
-    reg [31:0] read_data [0:255];
+    reg [31:0] read_data [0:511];
 
     task sck_cycle;
         begin
@@ -288,6 +434,51 @@ module tb_regs;
         begin
             qspi_read(address, 1);
             data = read_data[0];
+        end
+    endtask
+
+    // A word of SOURCE_USE must carry the answer to its own strobe and any
+    // other word reads zero. Every word the port fetches in the range sends
+    // exactly one strobe. The last nibble of a word goes out with the first
+    // of the next, so the port fetches two words past the last one read.
+    task read_source_use(input [15:0] address, input integer words, input [8*40-1:0] label);
+        integer    w, first, expected_strobes;
+        reg        unmapped;
+        reg [15:0] word_address;
+        reg [31:0] access;
+        begin
+            for (w = 0; w < 256; w = w + 1)
+                source_use_known[w] = 1'b0;
+            first = source_use_strobes;
+            qspi_read(address, words);
+
+            expected_strobes = 0;
+            for (w = 0; w <= words + 1; w = w + 1) begin
+                word_address = address + w;
+                if (word_address[15:8] == 8'h04) begin
+                    check_value(strobe_log[(first + expected_strobes) % 4096], word_address[7:0],
+                                {label, " strobe address"});
+                    expected_strobes = expected_strobes + 1;
+                end
+            end
+            check_value(source_use_strobes - first, expected_strobes, {label, " strobe count"});
+
+            unmapped = 1'b0;
+            for (w = 0; w < words; w = w + 1) begin
+                word_address = address + w;
+                if (word_address[15:8] == 8'h04) begin
+                    check(source_use_known[word_address[7:0]], {label, " strobe answered"});
+                    check_value(read_data[w], {20'd0, source_use_expected[word_address[7:0]]}, label);
+                end else begin
+                    check_value(read_data[w], 0, {label, " unmapped word"});
+                    unmapped = 1'b1;
+                end
+            end
+
+            read_one(16'h000A, access);
+            check_value(access, {31'd0, unmapped}, {label, " ACCESS_ERROR"});
+            if (unmapped)
+                qspi_write(16'h000A, 32'hF);
         end
     endtask
 
@@ -507,6 +698,7 @@ module tb_regs;
     integer    i, j, strobes;
     reg [5:0]  soft_reset_last;
     integer    soft_reset_changes;
+    reg [3:0]  cap_value [0:7];
 
     always @(posedge clk) begin
         if (soft_reset != soft_reset_last) soft_reset_changes = soft_reset_changes + 1;
@@ -520,12 +712,15 @@ module tb_regs;
         soft_reset_changes = 0;
         for (r = 0; r < 4; r = r + 1) spacing[r] = 0;
         for (i = 0; i < 65536; i = i + 1) snapshot[i] = 32'hDEAD_BEEF;
+        for (i = 0; i <= 12; i = i + 1) latency_seen[i] = 0;
         repeat (10) @(posedge clk);
         rst = 1'b0;
         repeat (40) @(posedge clk);
         check((^{irq, alarm, dut_io_oe, dut_io_out, soft_reset, config_write, config_field, config_value,
                  class_alpha_shift, class_lossless, class_strict, class_quantum, hysteresis,
-                 gap_timeout, plane_down_timeout}) !== 1'bx, "no unknown output after reset");
+                 gap_timeout, plane_down_timeout, class_cap, source_use_read}) !== 1'bx,
+              "no unknown output after reset");
+        check(class_cap == 32'd0, "class_cap after reset");
 
         // Reset values
         read_one(16'h0000, value); check_value(value, 32'h4649_4331, "ID");
@@ -595,6 +790,86 @@ module tb_regs;
         qspi_write_burst(16'h0020, 8);
         qspi_read(16'h0020, 8);
         for (i = 0; i < 8; i = i + 1) check_value(read_data[i], write_words[i], "CLASS_CONFIG burst write");
+
+        // Fairness cap fields
+        // The second pass writes the complement, so every cap bit of every
+        // class is seen at both values. The other written ones fall on
+        // unused bits and must read back as zero.
+        for (j = 0; j < 2; j = j + 1) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                cap_value[i] = {i[0], i[2:0] ^ 3'd5} ^ {4{j[0]}};
+                qspi_write(16'h0020 + i, {8'hFF, 8'h20 + i[7:0], cap_value[i], 4'hF, 4'hF, 4'h2});
+                check_value(class_cap[4*i +: 4], cap_value[i], "class_cap after its CLASS_CONFIG write");
+            end
+            qspi_read(16'h0020, 8);
+            for (i = 0; i < 8; i = i + 1) begin
+                check_value(read_data[i], {8'h00, 8'h20 + i[7:0], cap_value[i], 4'h3, 4'h0, 4'h2},
+                            "CLASS_CONFIG cap fields read back");
+                check_value(class_cap[4*i +: 4], cap_value[i], "class_cap holds after the other classes");
+            end
+        end
+        for (i = 0; i < 8; i = i + 1) write_words[i] = i < 4 ? 32'h0001_0000 : 32'h0001_0100;
+        qspi_write_burst(16'h0020, 8);
+        check(class_cap == 32'd0 && class_lossless == 8'hF0 && class_strict == 8'h00, "cap fields cleared");
+
+        // Writes to SOURCE_USE
+        j = source_use_strobes;
+        value2 = strobes;
+        qspi_write(16'h0400 + $urandom % 256, 32'h0000_0123);
+        read_one(16'h000A, value); check_value(value, 2, "SOURCE_USE write flagged");
+        qspi_write(16'h000A, 32'hF);
+        write_words[0] = 32'h0000_0456; write_words[1] = 32'h0000_0789;
+        qspi_write_burst(16'h04FF, 2);
+        read_one(16'h000A, value); check_value(value, 2, "write burst out of SOURCE_USE flagged");
+        check(source_use_strobes == j && strobes == value2, "SOURCE_USE writes send no strobe");
+        read_one(16'h0008, value); check(value[5], "SOURCE_USE write interrupt");
+        qspi_write(16'h000A, 32'hF);
+        qspi_write(16'h0008, 32'hFFFF_FFFF);
+
+        // Source use reads with answers after 1 to 8 cycles
+        for (i = 0; i < 32; i = i + 1)
+            read_source_use(16'h0400 + $urandom % 256, 1, "SOURCE_USE single read");
+        read_source_use(16'h03FC, 8, "SOURCE_USE burst into the range");
+        read_source_use(16'h04FA, 10, "SOURCE_USE burst out of the range");
+        read_source_use(16'h04FF, 1, "SOURCE_USE last word");
+        read_source_use(16'h03FF, 1, "word before SOURCE_USE");
+        read_source_use(16'h03FE, 260, "burst over the whole of SOURCE_USE");
+        source_use_fixed = 8;
+        for (i = 0; i < 16; i = i + 1)
+            read_source_use(16'h0400 + $urandom % 256, 1, "SOURCE_USE answered after 8 cycles");
+        read_source_use(16'h03FF, 3, "SOURCE_USE burst answered after 8 cycles");
+        source_use_fixed = 0;
+
+        // Source use reads left unanswered
+        // A read of ID leaves SCRATCH as the prefetched word, so a zero answer
+        // too late for the first nibble would show up as a nonzero word.
+        source_use_drop = 100;
+        qspi_write(16'h0002, 32'hFEED_F00D);
+        for (i = 0; i < 16; i = i + 1) begin
+            read_one(16'h0000, value);
+            check(dut.host.prefetch == 32'hFEED_F00D, "SCRATCH prefetched before an unanswered read");
+            read_source_use(16'h0400 + $urandom % 256, 1, "SOURCE_USE never answered");
+        end
+        read_source_use(16'h03FD, 6, "unanswered burst into SOURCE_USE");
+        read_source_use(16'h04FC, 6, "unanswered burst out of SOURCE_USE");
+        source_use_drop = 30;
+        for (i = 0; i < 24; i = i + 1)
+            read_source_use(16'h0400 + $urandom % 256, 1 + $urandom % 4, "SOURCE_USE with dropped reads");
+        read_source_use(16'h04E0, 40, "SOURCE_USE burst with dropped reads");
+
+        // Source use reads at the SCK duty cycle limits
+        sck_high = 40; sck_low = 60;
+        for (i = 0; i < 8; i = i + 1)
+            read_source_use(16'h0400 + $urandom % 256, 1 + $urandom % 2, "SOURCE_USE at SCK 40/60");
+        sck_high = 60; sck_low = 40;
+        for (i = 0; i < 8; i = i + 1)
+            read_source_use(16'h0400 + $urandom % 256, 1 + $urandom % 2, "SOURCE_USE at SCK 60/40");
+        sck_high = 50; sck_low = 50;
+        source_use_drop = 0;
+        for (i = 1; i <= 12; i = i + 1)
+            if (i <= 8 || i == 12)
+                check(latency_seen[i] > 0, "every source use answer latency covered");
+        qspi_write(16'h0008, 32'hFFFF_FFFF);
 
         // G, H and P through the admission strobes
         j = strobes;
@@ -842,6 +1117,8 @@ module tb_regs;
         read_one(16'h0002, value); check_value(value, 0, "write across reset ignored");
         read_one(16'h000A, value); check_value(value, 0, "no error after reset");
         qspi_write(16'h0002, 32'h600D_600D);
+        qspi_write(16'h0023, 32'h0001_B000);
+        check(class_cap[15:12] == 4'hB, "cap set before reset");
         @(posedge clk); rst = 1'b1;
         repeat (4) @(posedge clk);
         rst <= 1'b0;
@@ -858,11 +1135,19 @@ module tb_regs;
         deselect;
         check_value(value, 32'h4649_4331, "read starting in the first cycle after reset");
         read_one(16'h0002, value); check_value(value, 0, "SCRATCH back to reset value");
+        read_one(16'h0023, value); check_value(value, 32'h0001_0000, "CLASS_CONFIG cap back to reset value");
+        check(class_cap == 32'd0, "class_cap back to reset value");
         repeat (40) @(posedge clk);
         compare_counters("counters after reset");
 
-        $display("QSPI output change after SCK rise at the master: %0.1f to %0.1f ns",
-                 output_delay_min, output_delay_max);
+        $display("QSPI output change after SCK rise at the master: %0.1f to %0.1f ns, %0d changes",
+                 output_delay_min, output_delay_max, output_changes);
+        $display("QSPI output enable after the second dummy SCK rise at the master: %0.1f to %0.1f ns, %0d reads",
+                 enable_delay_min, enable_delay_max, output_enables);
+        $display("SOURCE_USE: %0d strobes, %0d left unanswered, answers after 1 to 8 cycles: %0d %0d %0d %0d %0d %0d %0d %0d",
+                 source_use_strobes, source_use_dropped_count, latency_seen[1], latency_seen[2], latency_seen[3],
+                 latency_seen[4], latency_seen[5], latency_seen[6], latency_seen[7], latency_seen[8]);
+        check(output_changes > 1000 && output_enables > 100, "output timing measured");
         $display("regs testbench: %0d checks, %0d errors", checks, errors);
         if (errors == 0)
             $display("PASS");
