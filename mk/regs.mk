@@ -17,18 +17,27 @@ regs-test: regs-lint
 	@grep -qx PASS $(REGS_BUILD)/tb_regs.log
 
 # Every planted fault must make the testbench report FAIL. A fault whose
-# edit does not apply, or a run that ends without a verdict, fails too.
+# edit does not apply, or a run that ends without a verdict, fails too. The
+# sed script is applied to copies of both files, and a line "# expect: TEXT"
+# in it names the check that must report the fault. A run stops at its
+# first error, so that error must come from the named check.
 regs-fault: $(addprefix $(REGS_BUILD)/fault/,$(addsuffix .detected,$(REGS_FAULTS)))
 	@echo "regs-fault: all $(words $(REGS_FAULTS)) planted faults detected"
 
 $(REGS_BUILD)/fault/%.detected: tests/cases/regs/%.sed $(REGS_RTL) $(REGS_TB)
 	@mkdir -p $(REGS_BUILD)/fault/$*
 	sed -f $< rtl/core/regs.v > $(REGS_BUILD)/fault/$*/regs.v
-	! cmp -s rtl/core/regs.v $(REGS_BUILD)/fault/$*/regs.v
+	sed -f $< rtl/core/qspi_slave.v > $(REGS_BUILD)/fault/$*/qspi_slave.v
+	! { cmp -s rtl/core/regs.v $(REGS_BUILD)/fault/$*/regs.v && \
+		cmp -s rtl/core/qspi_slave.v $(REGS_BUILD)/fault/$*/qspi_slave.v; }
 	iverilog -g2012 -o $(REGS_BUILD)/fault/$*/tb.vvp -s tb_regs $(REGS_TB) \
-		rtl/core/qspi_slave.v $(REGS_BUILD)/fault/$*/regs.v
-	vvp -n $(REGS_BUILD)/fault/$*/tb.vvp > $(REGS_BUILD)/fault/$*/tb.log
+		$(REGS_BUILD)/fault/$*/qspi_slave.v $(REGS_BUILD)/fault/$*/regs.v
+	vvp -n $(REGS_BUILD)/fault/$*/tb.vvp +stop_at_error > $(REGS_BUILD)/fault/$*/tb.log
 	grep -qx FAIL $(REGS_BUILD)/fault/$*/tb.log
+	@expect=$$(sed -n 's/^# expect: //p' $<); \
+		if [ -n "$$expect" ] && ! grep "ERROR" $(REGS_BUILD)/fault/$*/tb.log | grep -qF "$$expect"; then \
+			echo "regs-fault: $* failed, but not on \"$$expect\""; exit 1; fi
+	@grep -m 1 ERROR $(REGS_BUILD)/fault/$*/tb.log
 	grep -c ERROR $(REGS_BUILD)/fault/$*/tb.log > $@
 
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
