@@ -268,6 +268,110 @@ module tb_plane_rx;
         last_heartbeat = rx_heartbeat;
     end
 
+    // HEADER
+    // header_valid must rise in the cycle word 0 of a cell lands in cell_data,
+    // at least seven cycles before cell_valid, and fall with cell_valid on the
+    // take. Admission reads source and class from the rise on, so they hold
+    // while it is high. It is low from the first edge of a core reset and
+    // whenever the handshake acknowledges. The values here are those of the
+    // cycle before the edge.
+    localparam HEADER_LEAD = 7;
+    reg         header_last = 1'b0;
+    reg         cell_valid_last = 1'b0;
+    reg         taken_last = 1'b0;
+    reg         core_rst_last = 1'b0;
+    reg  [71:0] word0_last = 72'd0;
+    reg  [71:0] header_word = 72'd0;
+    integer     header_age = 0;
+    integer     header_lead_min = 1000;
+    integer     headers = 0;
+    integer     headers_taken = 0;
+    integer     headers_reset = 0;
+    integer     headers_in_handshake = 0;
+    reg         header_handshake_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (header_valid && !header_last) begin
+            headers = headers + 1;
+            header_age = 0;
+            header_word = cell_data[71:0];
+            header_handshake_seen = 1'b0;
+            if (cell_data[71:0] === word0_last) begin
+                $display("ERROR %0t: header_valid rose without a new word 0 in cell_data", $time);
+                errors = errors + 1;
+            end
+        end else if (header_valid) begin
+            header_age = header_age + 1;
+        end
+
+        if (cell_data[71:0] !== word0_last && cell_data[71:0] !== 72'd0 && !(header_valid && !header_last)) begin
+            $display("ERROR %0t: word 0 of a cell landed without header_valid rising", $time);
+            errors = errors + 1;
+        end
+
+        if (header_valid && cell_data[63:56] !== header_word[63:56]) begin
+            $display("ERROR %0t: source or class changed while header_valid was high", $time);
+            errors = errors + 1;
+        end
+
+        if (cell_valid && !header_valid) begin
+            $display("ERROR %0t: cell_valid without header_valid", $time);
+            errors = errors + 1;
+        end
+
+        if (cell_valid && !cell_valid_last && header_valid) begin
+            if (header_age < header_lead_min)
+                header_lead_min = header_age;
+            if (header_age < HEADER_LEAD) begin
+                $display("ERROR %0t: header_valid rose %0d cycles before cell_valid", $time, header_age);
+                errors = errors + 1;
+            end
+        end
+
+        if (cell_valid && cell_taken) begin
+            headers_taken = headers_taken + 1;
+            if (cell_data[71:0] !== header_word) begin
+                $display("ERROR %0t: the cell taken is not the one whose header was shown", $time);
+                errors = errors + 1;
+            end
+        end
+
+        if (taken_last && (header_valid || cell_valid)) begin
+            $display("ERROR %0t: header_valid or cell_valid still high after the take", $time);
+            errors = errors + 1;
+        end
+
+        if (header_last && !header_valid && !taken_last) begin
+            if (core_rst_last) begin
+                headers_reset = headers_reset + 1;
+            end else begin
+                $display("ERROR %0t: header_valid fell without a take or a core reset", $time);
+                errors = errors + 1;
+            end
+        end
+
+        if (core_rst_last && header_valid) begin
+            $display("ERROR %0t: header_valid high after a core reset edge", $time);
+            errors = errors + 1;
+        end
+
+        if (fifo.core_acknowledge && header_valid) begin
+            $display("ERROR %0t: header_valid high while the reset handshake acknowledges", $time);
+            errors = errors + 1;
+        end
+
+        if (header_valid && rx_in_reset && !header_handshake_seen) begin
+            headers_in_handshake = headers_in_handshake + 1;
+            header_handshake_seen = 1'b1;
+        end
+
+        header_last = header_valid;
+        cell_valid_last = cell_valid;
+        taken_last = cell_valid && cell_taken;
+        core_rst_last = core_rst;
+        word0_last = cell_data[71:0];
+    end
+
     // CASE 5
     // The request is set with rx reset and seen by the core state machine two
     // core cycles later, so the trigger runs two gather words ahead.
@@ -494,6 +598,22 @@ module tb_plane_rx;
                      scenario, commits, delivered_count, discards, full_drops, reset_drops, lock_losses,
                      first_cycle_hits);
             $display("%0s: %0d write-out words checked", scenario, write_words);
+            $display("%0s: %0d headers shown, %0d taken, %0d cleared by a core reset, %0d held in a handshake",
+                     scenario, headers, headers_taken, headers_reset, headers_in_handshake);
+            if (headers_taken > 0)
+                $display("%0s: header_valid at least %0d cycles before cell_valid", scenario, header_lead_min);
+            if (headers_taken != delivered_count) begin
+                $display("ERROR: %0d cells taken, %0d of them with a header shown", delivered_count, headers_taken);
+                errors = errors + 1;
+            end
+            if (core_resets > 0 && headers_reset == 0) begin
+                $display("ERROR: no core reset met a header");
+                errors = errors + 1;
+            end
+            if (scenario == "case5" && target_word >= 1 && headers_in_handshake == 0) begin
+                $display("ERROR: no header was held through the handshake");
+                errors = errors + 1;
+            end
             if (write_words < 9 * delivered_count - 9 * core_resets) begin
                 $display("ERROR: %0d write-out words checked for %0d cells taken", write_words, delivered_count);
                 errors = errors + 1;
