@@ -10,9 +10,9 @@ PLANERX_ENCODER := $(PLANERX_BUILD)/hsiao_encode.v
 endif
 
 .PHONY: planerx-test planerx-lint planerx-sim planerx-test-bad planerx-ooc planerx-ooc-probe \
-	planerx-restart planerx-restart-bad
+	planerx-restart planerx-restart-bad planerx-fifo-bad
 
-planerx-test: planerx-lint planerx-sim planerx-test-bad planerx-restart planerx-restart-bad
+planerx-test: planerx-lint planerx-sim planerx-test-bad planerx-restart planerx-restart-bad planerx-fifo-bad
 
 # LINT
 planerx-lint: $(PLANERX_ENCODER)
@@ -96,6 +96,37 @@ planerx-test-bad: $(PLANERX_BAD:%=$(PLANERX_BUILD)/bad-%.log) $(PLANERX_BUILD)/b
 		$(PLANERX_BUILD)/bad-eye-limit-21.log
 	@test -n "$(PLANERX_BAD)" || { echo "planerx: no planted faults in tests/cases"; exit 1; }
 	@echo "planerx: $(words $(PLANERX_BAD)) planted faults detected"
+
+# Planted faults in the FIFO, each a sed script on plane_fifo.v. Its "# run:"
+# line gives the vectors and arguments, and its "# expect:" line the check
+# that must report the fault.
+PLANERX_FIFO_BAD := $(basename $(notdir $(wildcard tests/cases/planerx/fifo-*.sed)))
+
+define planerx_fifo_bad
+$(PLANERX_BUILD)/bad-$(1).log: $(BUILD)/planerx/bad-$(1)-inputs.sha $(PLANERX_ENCODER_PRODUCT) \
+		$(PLANERX_BUILD)/clean/count.txt $(PLANERX_BUILD)/long/count.txt
+	@mkdir -p $(PLANERX_BUILD)/bad-$(1)
+	sed -f tests/cases/planerx/$(1).sed rtl/rx/plane_fifo.v > $(PLANERX_BUILD)/bad-$(1)/plane_fifo.v
+	@if cmp -s rtl/rx/plane_fifo.v $(PLANERX_BUILD)/bad-$(1)/plane_fifo.v; then \
+		echo "planerx: $(1) changed nothing"; exit 1; fi
+	iverilog -g2012 -o $(PLANERX_BUILD)/bad-$(1)/tb.vvp -s tb_plane_rx \
+		$(filter-out rtl/rx/plane_fifo.v,$(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER)) \
+		$(PLANERX_BUILD)/bad-$(1)/plane_fifo.v
+	set -- $$$$(sed -n 's/^# run: //p' tests/cases/planerx/$(1).sed); vectors=$$$$1; shift; \
+		vvp -n $(PLANERX_BUILD)/bad-$(1)/tb.vvp +vectors=$(PLANERX_BUILD)/$$$$vectors "$$$$@" > $$@.out 2>&1 || true
+	@grep -E '^(ERROR|PASS|FAIL)' $$@.out | head -n 3
+	@expect="$$$$(sed -n 's/^# expect: //p' tests/cases/planerx/$(1).sed)"; \
+		if [ -n "$$$$expect" ] && grep -q '^FAIL' $$@.out && grep '^ERROR' $$@.out | grep -qF "$$$$expect"; then \
+			mv $$@.out $$@; \
+		else echo "planerx: planted fault $(1) was not reported by \"$$$$expect\""; exit 1; fi
+endef
+$(foreach c,$(PLANERX_FIFO_BAD),$(eval $(call content_stamp,planerx/bad-$(c)-inputs,\
+	tests/cases/planerx/$(c).sed $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER_SOURCE))))
+$(foreach c,$(PLANERX_FIFO_BAD),$(eval $(call planerx_fifo_bad,$(c))))
+
+planerx-fifo-bad: $(PLANERX_FIFO_BAD:%=$(PLANERX_BUILD)/bad-%.log)
+	@test -n "$(PLANERX_FIFO_BAD)" || { echo "planerx: no planted FIFO faults in tests/cases"; exit 1; }
+	@echo "planerx: $(words $(PLANERX_FIFO_BAD)) planted FIFO faults detected"
 
 # CLOCK RESTART
 # A divider plane and a PLL plane through start-up and a stopped clock, with
