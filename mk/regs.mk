@@ -9,7 +9,7 @@ REGS_SEEDS := 1 2 3
 regs-lint:
 	verilator --lint-only -Wall --top-module regs $(REGS_RTL)
 
-regs-test: regs-lint
+regs-test: regs-lint regs-fault
 	@mkdir -p $(REGS_BUILD)
 	iverilog -g2012 -o $(REGS_BUILD)/tb_regs.vvp -s tb_regs $(REGS_TB) $(REGS_RTL)
 	vvp -n $(REGS_BUILD)/tb_regs.vvp > $(REGS_BUILD)/tb_regs.log
