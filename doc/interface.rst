@@ -224,8 +224,13 @@ a whole SCK period. A mode 0 host sees only that the data is valid earlier
 than usual, and it holds for at least 26 ns after the sampling edge.
 
 Two dummy cycles give at least 200 ns from the last address edge to the
-first data nibble. The slave needs 3 ``core`` cycles to see the edge and the
-register block 5 cycles to return the word, 89 ns in all.
+first data nibble, 17 ``core`` cycles when the SCK edges fall badly against
+the ``core`` clock. The slave needs 3 ``core`` cycles to see the edge and the
+register block 5 cycles to return the word, 89 ns in all. A read of
+``SOURCE_USE`` waits for admission, which answers within 8 cycles of the
+strobe that the block sends a cycle after the address, and the block gives
+up and returns zero 12 cycles after the strobe, so such a word is ready at
+most 16 cycles after the edge.
 
 Writes
 ~~~~~~
@@ -684,7 +689,9 @@ that class *c* holds in the memory, in every region: in a reorder window,
 in the class queue or in the discard queue. It counts whether or not the
 class has a cap, and a ``core`` reset clears it. The value is that of one
 cycle between the bus strobe and the return of the data; the order against
-an admission or departure in those cycles is free.
+an admission or departure in those cycles is free. Admission answers a read
+within 8 cycles. A read that meets a ``core`` reset is dropped there, and
+the register block then returns zero, 12 cycles after its strobe.
 
 High-water marks
 ~~~~~~~~~~~~~~~~

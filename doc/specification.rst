@@ -578,7 +578,8 @@ valid bit of every entry in its first cycle, and an entry whose bit is clear
 reads as zero, so every count is zero before any arrival is decided. Each
 plane shows admission the source and class of the cell it gathers from the
 cycle its header word is in the assembly register, at least eight cycles
-before the cell is presented. Admission reads both counts then into a copy
+before the cell is presented. The header flag passes the same boundary
+register as the cell, so the lead is the same at the FIFO port. Admission reads both counts then into a copy
 for the plane, which follows every later admission and departure of the same
 source and class. The departure applied in the deciding cycle is known two
 cycles ahead, so the copy includes it, and the decision block selects
