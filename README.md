@@ -30,7 +30,7 @@ checks that the others are on the path.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: every check in `tests/suite.tsv`, closing with a pass and fail count |
-| `make results` | rebuilds every figure quoted here and under `runs/` from committed files, the simulations, the units and the device side by side, and lists the steps that failed (about 3 hours) |
+| `make results` | rebuilds every figure quoted here and under `runs/` from committed files, the simulations, the units and the device side by side, and lists the steps that failed (1 to 3 hours) |
 | `make pins` | checks the LPF against the port list, the Trellis database and the pin note |
 | `make ring` | synthesizes, places, routes and packs the I/O ring with a stand-in core |
 | `make synth`, `make pack` | synthesizes the whole design and packs it for the device |
@@ -54,38 +54,42 @@ checks that the others are on the path.
 `build/` holds every product and is not committed. Unit targets are listed in
 `mk/*.mk`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 45725b4. `make results` ran end to end from a clean
-checkout of it, with an empty build folder and an empty home, in 2 hours 51 minutes
-(`runs/release-1.0`). Every figure below comes from that run unless its row
-names another. Its only failed steps are the two out-of-context targets that
-stay missed (admission at 120 MHz and the six banks with the read path). The
-release does not meet its clock criterion: `core` reaches 52.9 to 57.3 MHz
+Release 1.1 is commit d99c03f, with the RTL of 1e430ea: one admission
+decision a cycle, picked a cycle ahead and decided in a block of its own.
+`make results` ran end to end from a clean checkout of it, with an empty
+build folder and an empty home, in 1 hour 14 minutes (`runs/release-1.1`).
+Every figure in this section comes from that run. Its failed steps are the
+three out-of-context targets that stay missed: admission and the reorder
+engine at 145 MHz, and the six banks with the read path at 120 MHz. The
+release does not meet its clock criterion: `core` reaches 72.0 to 77.5 MHz
 against 90 MHz on the four seeds, so no seed meets every clock and the
-bitstreams are not images for hardware (known issues 1 and 3). The main
-branch has moved on since: admission decides one arrival a cycle, and the
-Status section below gives the figures of those commits.
+bitstreams are not images for hardware (known issues 1 and 3). `VERSION`
+still reads 1.0 in this release (known issue 33).
 
 | Release criterion | Figure | Met |
 |---|---|---|
-| rates at the pins, in Verilator over 1 ms of twofold oversubscription | 15.001 Mcell/s of fabric cells in (9.6 Gb/s), 7.500 Mcell/s on the line (4.8 Gb/s), trace equal to the model | yes |
-| every clock, hold too, on the committed seed and one of three others | `core` 52.9 to 57.3 MHz against 90 on every seed; `tx` 193.0 to 198.8 against 150 on every seed; every plane at or above 160.4 MHz on seeds 1, 3 and 4, plane 1 at 132.9 MHz on seed 2; hold met on every seed at an assumed 0.30 ns skew | no, `core` |
+| rates at the pins, in Verilator over 1 ms of twofold oversubscription | 15.001 Mcell/s of fabric cells in (9.6 Gb/s), 7.500 Mcell/s on the line (4.8 Gb/s), trace equal to the model, three planted faults each failing it | yes |
+| every clock, hold too, on the committed seed and one of three others | `core` 72.0, 75.1, 76.0 and 77.5 MHz against 90 on seeds 1 to 4; `tx` 184.5 to 200.9 against 150 on every seed; every plane at or above 154.2 MHz on seeds 1, 2 and 4, plane 1 at 140.7 MHz on seed 3; hold met on every seed at an assumed 0.30 ns skew | no, `core` |
 | every port with its pin and I/O standard | 52 port bits checked against the Trellis database (`make pins`) | yes |
 | every clock crossing listed, synchronized and bounded | 33 rows, 511 endpoints, every one within its bound on every seed | yes |
 | a timing budget for each external interface, assumed figures marked | fabric receive, line and pause transmit, QSPI (`doc/link_budgets.rst`, `doc/interface.rst`); every device and board figure assumed | yes, on assumed figures |
-| 90 % line coverage by the top-level testbench | 94.4 % of 1,524 line points (all benches 97.7 %) | yes |
-| smoke test on the synthesized netlist | 5,255 cells delivered in order with no loss, two-state, zero delay | yes |
-| four-state run with no unknown control output after reset | the bring-up case in Icarus on the RTL, every register starting at X, no X or Z on any control output after its reset, 887 registers without reset in the control cone listed; it was not run on the netlist | yes, on the RTL |
-| the bitstream packs | 1.59 to 1.60 MB from each seed | yes |
+| 90 % line coverage by the top-level testbench | 94.0 % of 1,596 line points (all benches 97.1 %) | yes |
+| smoke test on the synthesized netlist | 5,255 cells delivered in order with no loss on the netlist of the run, two-state, zero delay | yes |
+| four-state run with no unknown control output after reset | the bring-up case in Icarus on the RTL, every register starting at X, no X or Z on any control output after its reset, 858 registers without reset in the control cone listed; not run on the netlist, where every flip-flop starts at its configured value | yes, on the RTL |
+| the bitstream packs | 1.51 to 1.52 MB from each seed | yes |
 | hand-off: pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst`, `doc/clocks_resets.rst` | written |
 | ports and registers specified to verify from, with every racing outcome | `doc/interface.rst`, Requests that meet | written |
 | CI catches planted faults, one in constraints or flow | 6 live rows of `tests/mutations.tsv` caught, one row shown equivalent | yes |
 
+Release 1.0 (45725b4, `runs/release-1.0`) met the same criteria with `core`
+at 52.9 to 57.3 MHz.
+
 ## Status
 
-Figures come from the release run on 45725b4 (`runs/release-1.0`) unless a
-row names another run and commit. Admission now picks the arrival it decides
+Figures come from the release 1.1 run on d99c03f (`runs/release-1.1`) unless
+a row names another run and commit. Admission picks the arrival it decides
 a cycle ahead and decides it in a block of its own, applies each departure a
 cycle after the class queues make it, and starts a hold two cycles after its
 request (specification, Admission; review finding R19). It still decides one
@@ -97,33 +101,31 @@ at 72.0 to 77.5 MHz against 90 on seeds 1 to 4 of the head commit, and at
 admission reaches 96.7 to 103.1 MHz and the reorder engine 121 to 125 MHz
 against the 145 MHz that review finding R19 sets; the register block, the
 class queues and the cell reader meet it. `.ci/run` passed all 35 checks on a
-clean checkout of c701bc9 with an empty home in about 10 minutes, and `make
-test` all 35 on a clean clone of 1e430ea, beside device runs, and the
-four-state run passes on it. The coverage, the rates, the netlist smoke test
-and the release run were not rerun on the new admission. Later commits change
-only records and the README.
+clean checkout of c701bc9 with an empty home in about 10 minutes, and the
+release run's suite passed all 35 on d99c03f. Later commits change only
+records and the README.
 
 | Area | State | Run, commit |
 |---|---|---|
 | Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 45725b4 |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
-| Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 522 unit tests pass, trace replay with a planted mismatch caught | `make test` on 1e430ea |
-| Murphi models | message model 5.9 M states in 100 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 99 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
+| Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; 522 unit tests pass, trace replay with a planted mismatch caught | release run |
+| Murphi models | message model 5.9 M states in 61 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 62 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
 | Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 13 unit bench seeds, nine of them directed; alone 96.7 to 103.1 MHz against 145 (bc0f909), 7,879 LUT4, 2,930 CCU2C and 5,318 flip-flops against an estimate of about 9,000 LUTs (`runs/admit-ooc`) | bc0f909; 1e430ea for the bench |
-| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader against 145 with its error flags formed from the syndrome weight; the six banks with the read path alone do not route within 30 minutes (`runs/cellbank-ooc`) | release run; 1e430ea for the reader |
+| Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader with its error flags formed from the syndrome weight; the six banks with the read path alone reach 103.3 to 110.9 MHz against 120 (`runs/cellbank-ooc`, `runs/release-1.1`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz on seeds 1 to 3 against 145 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered, the appending and departing flags and the search mask registered a cycle ahead; equal to the model; alone 159.2 to 169.9 MHz against 145 (`runs/queues-ooc`) | 1e430ea |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
 | Registers and QSPI | 1,054 checks pass; alone 163.1 to 165.3 MHz against 145 with the address decode and the forwarding compares a cycle earlier, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | 1e430ea |
-| Whole device | 55,755 of 83,640 logic cells (66 %), 22,703 flip-flops, 160 of 208 EBR, no multiplier; `core` 72.0 to 77.5 MHz against 90 with 170 to 315 endpoints missing 11.111 ns (1e430ea), 71.5 to 83.7 MHz with 43 to 107 missing (bc0f909), against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, one plane missing 150 MHz on one seed of most steps (`runs/full-device-15`) | 1e430ea, bc0f909 |
+| Whole device | 55,755 of 83,640 logic cells (66 %), 22,703 flip-flops, 160 of 208 EBR, no multiplier; `core` 72.0 to 77.5 MHz against 90 (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | release run, bc0f909 |
 | Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; edge clocks checked (`runs/full-device-15`, `runs/hold-crossings` for the method) | 1e430ea, bc0f909 |
-| Bitstream | packs from every routed seed, 1.59 to 1.60 MB; not an image for hardware while `core` misses | release run |
+| Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
-| Coverage | all benches 97.2 % and the top-level bench alone 94.1 % of 1,489 line points on b0f0b7f (97.7 % and 94.4 % of 1,524 in the release run); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | b0f0b7f; release run |
-| Netlist smoke and four-state run | the smoke traffic passes on the netlists synthesized from b0f0b7f and 2ca562d with no loss (5,255 cells delivered, every count as in the release run); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed (755 on b0f0b7f, 887 in the release run) (`runs/netlist-smoke`, `runs/four-state`) | 2ca562d for the smoke test; 1e430ea for the four-state run |
+| Coverage | all benches 97.1 % and the top-level bench alone 94.0 % of 1,596 line points (97.7 % and 94.4 % of 1,524 in release 1.0); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | release run |
+| Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized in the release run with no loss (5,255 cells delivered, as on every netlist since release 1.0); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed, 80 still X at the end (887 in release 1.0) (`runs/netlist-smoke`, `runs/four-state`) | release run |
 
 ## Known issues
 
@@ -261,15 +263,11 @@ Each entry gives its reason. Targets stay as the specification sets them.
     read is run.
 18. Two unit benches (`tb_cell_bank`, `tb_cell_read`) still draw different
     stimulus in Icarus and Verilator; both pass in each.
-19. The release run (`runs/release-1.0`) lists two failed steps, the
-    targets that stay missed: `admit-ooc` (known issue 1) and
-    `cellbank-memory-ooc`, which router2 does not finish within its 30
-    minute limit (known issue 4). A first attempt on 25ea7bf was stopped
-    after its suite failed on the mutation runner, whose parallel `git
-    worktree add` calls raced for one folder of git. The runner was fixed in
-    45725b4, the release commit, and the whole run was started again from a
-    fresh checkout. The Murphi model self-test is not a step of `make
-    results`; it last ran on b7f62cd.
+19. The release 1.1 run (`runs/release-1.1`) lists three failed steps, the
+    targets that stay missed: `admit-ooc` and `reorder-ooc` at 145 MHz
+    (known issues 1 and 2) and `cellbank-memory-ooc` at 120 MHz (known
+    issue 4). The Murphi model self-test is not a step of `make results`;
+    it last ran on b7f62cd.
 20. The PLL lock levels of planes 1 and 3 and of PLL_LR reach `core` through
     two-flop synchronizers, in the register block and in the plane monitor.
     nextpnr does not time the EHXPLLL, so no LOCK path appears in its report
@@ -338,13 +336,14 @@ Each entry gives its reason. Targets stay as the specification sets them.
     write, where the specification derives two without holds. Its
     derivation covers neither a `core` reset nor a plane restart, in which
     the receiver keeps delivering while `core` holds its cells.
-31. The coverage, the rates at the pins, the netlist smoke test and a
-    release run of `make results` were not rerun on the new admission, so
-    there is no release since 1.0. With the 145 MHz targets of review
-    finding R19, `make results` will list `admit-ooc` and `reorder-ooc` as
-    failed steps.
+31. The release 1.1 run's machine also ran other out-of-context and device
+    runs, so its 1 hour 14 minutes is not the time of an idle machine;
+    release 1.0 took 2 hours 51 minutes with its coverage benches one at a
+    time.
 32. The register block's forwarding change relies on a case that
     `tb_regs` never drives (two accesses in a row to a counter just after
     its first write since reset); it is argued in `runs/regs-ooc`. The
     equivalence checks of the register block, queue search and reader flags
     against their earlier forms were run by hand and are not make targets.
+33. `VERSION` reads `0x00010000` (1.0) in release 1.1; the register was not
+    raised before the release run.

@@ -231,3 +231,7 @@ PASS xcheck
 INFO xcheck registers: 858 registers without reset in the cone of the control outputs, 408 X when their domain left reset, 80 still X at the end
 ```
 
+
+The release run (`runs/release-1.1`, d99c03f, the RTL of 1e430ea) gave the
+same listing: 858 registers without reset, 408 X when their domain left
+reset and 80 still X at the end, with no X or Z on any control output.

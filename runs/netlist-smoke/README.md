@@ -272,3 +272,11 @@ PASS smoke
 
 The planted fault, the coverage and the four-state run were not repeated on
 2ca562d.
+
+## Release 1.1
+
+The release run (`runs/release-1.1`, d99c03f) built the bench against the
+netlist synthesized in that run in 466 s and ran it in 172 s. It delivered
+5,255 of 5,472 sprayed cells in order, 217 excused by the bench, with no
+drop and no lossless loss in the host counters, the counts of every run
+before.
