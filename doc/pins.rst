@@ -256,11 +256,89 @@ cells of any region.
      - beside the pause pins at X 126, Y 11 to 41; the pause transmitters
        spread from X 14 before, and the ``tx`` reset net reached one 48 rows
        away
+   * - X 104 to 125, Y 82 to 94
+     - the four ``plane_up`` output registers
+     - beside their pins at Y 95, X 116 to 119. Placed freely they lay up to
+       9 ns of routing away, and one output passed its 11.11 ns bound
+   * - X 54 to 78, Y 27 to 45
+     - the admission decision block, the departure region flags and the
+       arrival boundary registers of ``fic_core``
+     - the pick, the flags and the sign bits meet here. With the flags among
+       the classes and the boundary beside the receivers, each gave a worst
+       path with 86 % routing
+   * - X 48 to 84, Y 11 to 45
+     - the flip-flops of the eight admission classes
+     - the classes spread over a third of the die, and the flags' paths into
+       the class margins were 75 to 90 % routing
+   * - X 80 to 103, Y 65 to 81
+     - the reorder engine's R4 and R5 registers
+     - the R4 tests into the R5 copy were the worst path on three seeds of
+       the fifteenth device run, with 9.4 to 10.4 ns of routing
+   * - X 70 to 113, Y 59 to 85
+     - R3, the holding registers and the registered RAM output of the
+       reorder engine
+     - around R4 and R5, which forward to R3 and the holding registers
+   * - X 58 to 124 of row 70
+     - the reorder window RAM's 24 block RAMs
+     - read with an address from R4, and its output reaches the class
+       queues' append in the same cycle. Placed freely it lay in all four
+       rows
+   * - X 69 to 124 of row 82
+     - the reorder context and bitmap RAMs
+     - read and written from registers only, below R4 and R5
 
 Only flip-flops carry the names of their registers after synthesis, so the
 logic regions name flip-flops and the look-up tables follow them. The write
 and read buses of the banks are 72 bits wide, so spreading the banks over the
 die costs little wire.
+
+A logic region is sized from its unit's synthesized cells, counting a LUT4 as
+one and a CCU2C as two of the eight LUT positions of a logic tile, so that its
+own logic fills 55 to 65 % of it. The R4 and R5 region is the exception: its
+look-up tables overfill it by a tenth and spill into the region around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - LUT positions
+     - Flip-flops
+     - Logic tiles
+     - Fill
+   * - admission decision, flags and boundary
+     - about 2,200
+     - 232
+     - 450
+     - 60 %
+   * - admission classes (decision region inside)
+     - about 6,400 with the decision
+     - 1,321
+     - 1,221
+     - 65 %
+   * - reorder R4 and R5
+     - about 3,500
+     - 745
+     - 384
+     - 113 %
+   * - reorder R3 to R5 (R4 and R5 region inside)
+     - about 5,000
+     - 965 besides R4 and R5
+     - 1,100
+     - 57 %
+
+In nextpnr's source the spreading of the static placer does not read the
+regions, and a constrained cell is moved into its region when the placement is
+legalized. Look-up tables therefore follow their flip-flops only as far as the
+annealing after legalization brings them. A constrained flip-flop can also end
+outside its region, for a reason we have not traced. In the sixteenth device
+run 29 to 53 of the 232 flip-flops of the decision region lay up to 14 tiles
+outside it, most of them arrival boundary registers loaded straight from
+another flip-flop, and 7 to 21 flip-flops of each of the class and R4 and R5
+regions up to 5 tiles outside.
+
+The floorplan script counts the cells it constrains in each region and stops
+the run with an error when a region finds fewer than expected, so a renamed
+register cannot leave a region empty.
 
 Hold analysis
 -------------
