@@ -100,7 +100,10 @@ at 72.0 to 77.5 MHz against 90 on seeds 1 to 4 of the head commit, and at
 2ca562d (`runs/full-device-15`), so it still misses (known issue 1). Alone
 admission reaches 96.7 to 103.1 MHz and the reorder engine 121 to 125 MHz
 against the 145 MHz that review finding R19 sets; the register block, the
-class queues and the cell reader meet it. `.ci/run` passed all 35 checks on a
+class queues and the cell reader meet it. Floorplan regions for the
+admission classes, the decision block and the reorder engine's R4 and R5
+raise `core` to 80.4, 78.8, 80.8 and 76.9 MHz on the release's RTL
+(`runs/full-device-16`). `.ci/run` passed all 35 checks on a
 clean checkout of c701bc9 with an empty home in about 10 minutes, and the
 release run's suite passed all 35 on d99c03f. Later commits change only
 records and the README.
@@ -119,7 +122,7 @@ records and the README.
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered, the appending and departing flags and the search mask registered a cycle ahead; equal to the model; alone 159.2 to 169.9 MHz against 145 (`runs/queues-ooc`) | 1e430ea |
 | Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
 | Registers and QSPI | 1,054 checks pass; alone 163.1 to 165.3 MHz against 145 with the address decode and the forwarding compares a cycle earlier, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | 1e430ea |
-| Whole device | 55,755 of 83,640 logic cells (66 %), 22,703 flip-flops, 160 of 208 EBR, no multiplier; `core` 72.0 to 77.5 MHz against 90 (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | release run, bc0f909 |
+| Whole device | 55,755 of 83,640 logic cells (66 %), 22,703 flip-flops, 160 of 208 EBR, no multiplier; `core` 76.9 to 80.8 MHz against 90 with the floorplan regions of `runs/full-device-16` (97 to 348 endpoints missing), 72.0 to 77.5 MHz without them (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | release run, bc0f909 |
 | Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; edge clocks checked (`runs/full-device-15`, `runs/hold-crossings` for the method) | 1e430ea, bc0f909 |
 | Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
@@ -154,9 +157,14 @@ Each entry gives its reason. Targets stay as the specification sets them.
    RAM into the class scheduler. Alone admission reaches 96.7 to 103.1 MHz
    against the 145 MHz of R19 (`runs/admit-ooc`). The placement spread of
    one netlist (71.5 to 83.7 MHz on bc0f909) is larger than any step since
-   the departure change. Next: a longer hold, so that each hold stage has a
-   cycle of its own, a floorplan region for the eight classes beside the
-   decision block, and the reorder pipeline changes of known issue 2.
+   the departure change. Floorplan regions for the classes, the decision
+   block with the departure flags and the arrival boundary registers, and
+   the reorder engine's R4 and R5 then gave 80.4, 78.8, 80.8 and 76.9 MHz
+   on seeds 1 to 4 of the release's RTL (mean 79.2 against 75.2 MHz), with
+   the hold paths of the configuration block among the worst and some
+   region flip-flops placed outside their region (`runs/full-device-16`).
+   Next: a longer hold, so that each hold stage has a cycle of its own, and
+   the reorder pipeline changes of known issue 2.
 2. The reorder engine misses the 145 MHz that every `core` unit must reach
    alone: 121.95, 121.18 and 124.61 MHz on seeds 1 to 3 and 114.50, 121.05
    and 124.60 on seeds 4 to 6. The worst paths are the R4 decision into the
