@@ -4,7 +4,7 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
 	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme,
 # seed 2 random writes under every pool factor,
@@ -39,6 +39,32 @@ ADMIT_TEST_ARGS_12 := +scenario=11
 ADMIT_TEST_CYCLES_12 := 3000
 ADMIT_TEST_ARGS_13 := +scenario=12
 ADMIT_TEST_CYCLES_13 := 11000
+# Seeds 14 to 24 run the fairness caps: a long run with every cap off, every class capped at
+# k = 0 and at k = 7, random cap changes, the review sequences R22, R23 and R20, a lossless
+# class over its cap, a cap write in mid-traffic, core resets in mid-traffic and one heavy
+# source on all four planes. The model comparison requires each to reach its cap events.
+ADMIT_TEST_ARGS_14 := +scenario=13 +departure=20
+ADMIT_TEST_CYCLES_14 := 10000
+ADMIT_TEST_ARGS_15 := +scenario=14 +capshift=0 +heavy=100 +departure=15
+ADMIT_TEST_CYCLES_15 := 3000
+ADMIT_TEST_ARGS_16 := +scenario=14 +capshift=7 +departure=25
+ADMIT_TEST_CYCLES_16 := 3000
+ADMIT_TEST_ARGS_17 := +scenario=15 +departure=20
+ADMIT_TEST_CYCLES_17 := 4000
+ADMIT_TEST_ARGS_18 := +scenario=16
+ADMIT_TEST_CYCLES_18 := 2000
+ADMIT_TEST_ARGS_19 := +scenario=17
+ADMIT_TEST_CYCLES_19 := 3000
+ADMIT_TEST_ARGS_20 := +scenario=18
+ADMIT_TEST_CYCLES_20 := 2600
+ADMIT_TEST_ARGS_21 := +scenario=19
+ADMIT_TEST_CYCLES_21 := 1800
+ADMIT_TEST_ARGS_22 := +scenario=20
+ADMIT_TEST_CYCLES_22 := 3200
+ADMIT_TEST_ARGS_23 := +scenario=21
+ADMIT_TEST_CYCLES_23 := 2400
+ADMIT_TEST_ARGS_24 := +scenario=22 +departure=20
+ADMIT_TEST_CYCLES_24 := 5000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 145
 
@@ -53,15 +79,18 @@ $(ADMIT_DIR)/tb_admit.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(ADMIT_RTL)
 
 # Each seed must print PASS, and the model must agree with its dump
+define admit_seed
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(1) +cycles=$(or $(ADMIT_TEST_CYCLES_$(1)),$(ADMIT_TEST_CYCLES)) \
+	  $(ADMIT_TEST_ARGS_$(1)) \
+	  +dump=$(ADMIT_DIR)/dump_$(1).txt > $(ADMIT_DIR)/tb_$(1).log 2>&1; \
+	sed -n '/^cycles /,$$p' $(ADMIT_DIR)/tb_$(1).log | grep -v finish; \
+	grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(1).log || status=1; \
+	$(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(1).txt || status=1;
+endef
+
 admit-test: $(ADMIT_DIR)/tb_admit.vvp
 	@status=0; \
-	$(foreach seed,$(ADMIT_TEST_SEEDS),\
-	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(seed) +cycles=$(or $(ADMIT_TEST_CYCLES_$(seed)),$(ADMIT_TEST_CYCLES)) \
-	    $(ADMIT_TEST_ARGS_$(seed)) \
-	    +dump=$(ADMIT_DIR)/dump_$(seed).txt > $(ADMIT_DIR)/tb_$(seed).log 2>&1; \
-	  sed -n '/^cycles /,$$p' $(ADMIT_DIR)/tb_$(seed).log | grep -v finish; \
-	  grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(seed).log || status=1; \
-	  $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(seed).txt || status=1;) \
+	$(foreach seed,$(ADMIT_TEST_SEEDS),$(call admit_seed,$(seed))) \
 	exit $$status
 
 # The checks must catch a planted fault and a corrupted dump

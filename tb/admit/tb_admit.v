@@ -12,6 +12,7 @@ module tb_admit;
     reg  [19:0]  arrival_source = 20'd0;
     reg  [11:0]  arrival_class = 12'd0;
     reg  [63:0]  arrival_seq = 64'd0;
+    reg  [3:0]   header_valid = 4'd0;
     wire [3:0]   arrival_taken, arrival_admitted;
     wire [7:0]   arrival_region;
     wire         admission_hold;
@@ -20,7 +21,9 @@ module tb_admit;
     reg  [11:0]  departure_pointer = 12'd0;
     reg          departure_next_valid = 1'b0;
     reg  [2:0]   departure_next_class = 3'd0;
+    reg  [4:0]   departure_next_source = 5'd0;
     reg  [11:0]  departure_next_pointer = 12'd0;
+    reg  [4:0]   departure_source = 5'd0;          // the class queues' record, not a port
     wire         departure_block;
     wire [3:0]   target_valid;
     wire [47:0]  target_pointer;
@@ -34,6 +37,7 @@ module tb_admit;
     reg  [7:0]   lossless = 8'hF0;
     reg  [31:0]  alpha_shift = 32'd0;
     reg  [7:0]   hysteresis = 8'd8;
+    reg  [31:0]  cap = 32'd0;
     reg          config_write = 1'b0;
     reg  [4:0]   config_field = 5'd0;
     reg  [11:0]  config_value = 12'd0;
@@ -44,28 +48,36 @@ module tb_admit;
     wire [11:0]  pool_total;
     wire [3:0]   drop_valid, drop_lossless;
     wire [59:0]  free_count;
+    reg          source_use_read = 1'b0;
+    reg  [7:0]   source_use_address = 8'd0;
+    wire         source_use_valid;
+    wire [11:0]  source_use_data;
 
     admit dut (
         .clk(clk), .rst(rst),
         .arrival_valid(arrival_valid), .arrival_source(arrival_source),
         .arrival_class(arrival_class), .arrival_seq(arrival_seq),
+        .header_valid(header_valid),
         .arrival_taken(arrival_taken), .arrival_admitted(arrival_admitted),
         .arrival_region(arrival_region), .admission_hold(admission_hold),
         .departure_valid(departure_valid), .departure_class(departure_class),
         .departure_pointer(departure_pointer),
         .departure_next_valid(departure_next_valid), .departure_next_class(departure_next_class),
+        .departure_next_source(departure_next_source),
         .departure_block(departure_block),
         .target_valid(target_valid), .target_pointer(target_pointer),
         .bank_write(bank_write), .bank_plane(bank_plane), .bank_address(bank_address),
         .event_valid(event_valid), .event_data(event_data),
         .window_term(window_term), .xoff(xoff),
-        .lossless(lossless), .alpha_shift(alpha_shift), .hysteresis(hysteresis),
+        .lossless(lossless), .alpha_shift(alpha_shift), .hysteresis(hysteresis), .cap(cap),
         .config_write(config_write), .config_field(config_field), .config_value(config_value),
         .config_pending(config_pending), .config_refused(config_refused),
         .config_effective(config_effective),
         .use_reserve(use_reserve), .use_pool(use_pool), .use_headroom(use_headroom),
         .pool_total(pool_total), .drop_valid(drop_valid), .drop_lossless(drop_lossless),
-        .free_count(free_count)
+        .free_count(free_count),
+        .source_use_read(source_use_read), .source_use_address(source_use_address),
+        .source_use_valid(source_use_valid), .source_use_data(source_use_data)
     );
 
     // SETTINGS
@@ -78,7 +90,18 @@ module tb_admit;
     integer scenario = 1;               // 1: the fill and drain programme below, 0: random writes only,
                                         // 2: all memory as reserve, so the banks run out of pointers,
                                         // 3: a small pool held at its limit by classes at mixed alpha,
-                                        // 4 to 12: directed bursts, see DIRECTED SCENARIOS
+                                        // 4 to 12: directed bursts, see DIRECTED SCENARIOS,
+                                        // 13 to 24: fairness caps, see CAP SCENARIOS
+    integer cap_per_mille = 0;          // random cap changes, one class at a time
+    integer cap_shift = -1;             // every class capped at this shift from the start, -1 for none
+    integer source_count = 32;          // sources 0 .. source_count - 1
+    integer heavy_percent = 0;          // cells of the heavy source
+    integer heavy_source = 9;
+    integer read_gap = 200;             // host reads WRITE_GAP to this many cycles apart
+    integer least_lead;                 // least header lead drawn, lowered only by the self-test
+    integer reset_period = 0;           // a core reset every this many cycles, 0 for none
+    integer side_seed;                  // headers, sources, caps and reads, apart from the older draws
+    reg     random_run, burst_run, directed;
     integer dump = 0;
     reg [8*256-1:0] dump_name;
     integer dump_file;
@@ -87,11 +110,15 @@ module tb_admit;
     localparam integer WRITE_GAP = 72;       // core cycles between register writes, at least
     localparam integer DECIDE_CLEAR = 4;     // presentation to decision without holds and waits
     localparam integer DECIDE_HELD = 23;     // the same with holds, target waits not counted
+    localparam integer HEADER_LEAD = 8;      // header rise to presentation, at least
+    localparam integer READ_ANSWER = 8;      // host read strobe to its data, at most
 
     // SCOREBOARD
     reg        in_use [0:4095];        // pointer holds a counted cell
     reg        leaving [0:4095];       // pointer is this or the next cycle's departure
     reg [2:0]  stored_class [0:4095];
+    reg [4:0]  stored_source [0:4095];
+    integer    held [0:255];           // cells admitted less departed, by 8s + c
     integer    stored = 0;
     integer    stored_by_class [0:7];
     integer    errors = 0;
@@ -109,12 +136,33 @@ module tb_admit;
     reg        stall_departures = 1'b0;
     reg        hold_last = 1'b0;
 
-    // planes: the next cell's class shows on the port from two cycles after a take, the
-    // cell itself from GATHER cycles after it
-    integer    class_at [0:3];
+    // planes: the header of the next cell falls one to three cycles after a take and rises
+    // with the new source and class, HEADER_LEAD or more cycles before the cell, which comes
+    // GATHER cycles after the take at the earliest
     integer    valid_at [0:3];
     reg [2:0]  next_class [0:3];
+    reg [4:0]  next_source [0:3];
     reg [2:0]  class_shown [0:3];
+    reg [4:0]  source_shown [0:3];
+    reg [3:0]  header_last = 4'd0;
+    integer    fall_at [0:3];                // -1 once fallen
+    integer    rise_at [0:3];
+    integer    risen_at [0:3];
+    integer    header_lead [0:3];
+    reg [3:0]  show_early = 4'd0;            // new source and class shown while the header is low
+    integer    cell_stage [0:3];             // cap scenarios: the stage the cell was drawn in
+    integer    stage = 0;
+    integer    leads_exact = 0, leads_longer = 0, redraws = 0, ready_checked = 0;
+
+    // host reads of SOURCE_USE and the caps
+    integer    next_read_at = 0;
+    integer    read_asked_at = -1;
+    integer    reads = 0, reads_exact = 0;
+    integer    last_read = -1000;
+    reg [31:0] cap_last;
+    reg [31:0] r_side;
+    integer    cap_changes = 0, resets = 0;
+    integer    bursts_shown = 0;
 
     // register writes
     integer    last_write = -100;
@@ -180,10 +228,10 @@ module tb_admit;
     integer    previous_g [0:7];
 
     // DIRECTED SCENARIOS
-    integer    round, phase;
+    integer    round = 0, phase = 0;
     integer    round_length = 1000;
     integer    burst_period = 16;
-    integer    class_a, class_b;
+    integer    class_a = 0, class_b = 0;
     integer    wanted_class;
     reg        depart_now;
     reg        burst_ready;
@@ -294,6 +342,18 @@ module tb_admit;
                     fail("cell presented within eleven cycles of the last take on its plane");
                 if (arrival_valid[pl] && class_shown[pl] != arrival_class[3*pl +: 3])
                     fail("class of a cell differs from the class shown the cycle before");
+
+                // headers
+                if (arrival_valid[pl] && !header_valid[pl]) fail("cell presented without its header");
+                if (arrival_valid[pl] && !valid_last[pl] && cycle - risen_at[pl] < HEADER_LEAD)
+                    fail("cell presented fewer than eight cycles after its header rose");
+                if (header_valid[pl] && header_last[pl] && (class_shown[pl] != arrival_class[3*pl +: 3] ||
+                    source_shown[pl] != arrival_source[5*pl +: 5]))
+                    fail("source or class changed under a raised header");
+                if ((dut.pick_next[pl] || arrival_taken[pl]) && dut.source_counts.use_ready[pl] !== 1'b1)
+                    fail("plane picked or decided without its count ready");
+                if (dut.pick_next[pl] || arrival_taken[pl])
+                    ready_checked = ready_checked + 1;
                 if (arrival_admitted[pl]) begin
                     pointer = target_pointer[12*pl +: 12];
                     if (!target_valid[pl]) fail("admitted without target");
@@ -322,10 +382,29 @@ module tb_admit;
             // a class setting reaches admission as a register write of its own
             writes_now = config_write + (hysteresis != hysteresis_last);
             for (c = 0; c < 8; c = c + 1)
-                if (alpha_shift[4*c +: 4] != alpha_last[4*c +: 4] || lossless[c] != lossless_last[c])
+                if (alpha_shift[4*c +: 4] != alpha_last[4*c +: 4] || lossless[c] != lossless_last[c] ||
+                    cap[4*c +: 4] != cap_last[4*c +: 4])
                     writes_now = writes_now + 1;
             if (writes_now > 1 || (writes_now == 1 && cycle - write_seen < WRITE_GAP))
                 fail("register writes closer than 72 cycles");
+
+            // host reads, one at a time
+            if (source_use_read && cycle - last_read < WRITE_GAP) fail("host reads closer than 72 cycles");
+            if (source_use_valid) begin
+                if (read_asked_at < 0) fail("host read answered without a strobe");
+                if (^source_use_data === 1'bx) fail("host read answered with unknown data");
+                read_asked_at = -1;
+            end else if (read_asked_at >= 0 && cycle - read_asked_at > READ_ANSWER) begin
+                fail("host read not answered within eight cycles");
+                read_asked_at = -1;
+            end
+            if (source_use_read) begin
+                if (read_asked_at >= 0) fail("host read strobed before the last one was answered");
+                read_asked_at = cycle;
+                reads = reads + 1;
+                if (cycle - last_read == WRITE_GAP) reads_exact = reads_exact + 1;
+                last_read = cycle;
+            end
         end
     endtask
 
@@ -491,6 +570,7 @@ module tb_admit;
             alpha_last = alpha_shift;
             lossless_last = lossless;
             hysteresis_last = hysteresis;
+            cap_last = cap;
             valid_last = arrival_valid;
         end
     endtask
@@ -517,6 +597,41 @@ module tb_admit;
     //     pick in the cycle after it was made
     // 12: all memory as reserve, filled without departures by every plane at its full rate,
     //     then a trickle of departures, so picked arrivals find their plane without a target
+    //
+    // CAP SCENARIOS
+    // 13: caps off on a long random run, few sources and a heavy one
+    // 14: every class capped at the shift of +capshift= (0 and 7) on a random run
+    // 15: random cap settings, one class at a time, changed in mid-run
+    // 16: R22, a source at its cap in a lossy class with the pool closed (P at zero, G at
+    //     50, k 0 then 1), so its departures meet decisions of the same source and class
+    // 17: R23, admissions and departures of one source and class in the same cycles, the
+    //     count held near a cap of 8 in a lossy and then a lossless class
+    // 18: R20, P lowered below the pool use of classes 0 and 1 (150, then 20), then empty classes 2
+    //     (lossy) and 6 (lossless) capped at k 3 take arrivals, first without departures
+    //     and then with a departure of the class every cycle
+    // 19: a lossless class over its cap: a heavy source takes headroom and sets XOFF, and
+    //     is dropped as lossless loss once the headroom is full
+    // 20: the cap of the only class with arrivals turned on and off every 72 cycles
+    // 21: core resets in mid-traffic, every 1000 cycles, with the same sources after each;
+    //     a host read, a cap change and the headers rise in the first cycle after each reset
+    // 22: one heavy source on all four planes, random caps
+    // 23: the cap shift written while the cap is off
+    // 24: a core reset after a write of P
+    reg        reset_ended = 1'b0;
+    integer    next_toggle = 0;
+
+    function integer cap_class;
+        input [31:0] draw;
+        begin
+            case (scenario)
+                18: cap_class = stage % 2 == 0 ? draw[17] : draw[17] ? 2 : 6;
+                21: cap_class = draw[18:17] == 2'd0 ? 0 : draw[17] ? 2 : 5;
+                23, 24: cap_class = draw[19:17];
+                default: cap_class = class_a;
+            endcase
+        end
+    endfunction
+
     reg        round_write;
     reg [4:0]  round_field = 5'd0;
     reg [11:0] round_value = 12'd0;
@@ -537,6 +652,7 @@ module tb_admit;
             round = cycle / round_length;
             phase = cycle % round_length;
             round_write = 1'b0;
+            stage = round;
             case (scenario)
                 4: begin
                     class_a = round % 8;
@@ -564,7 +680,7 @@ module tb_admit;
                 6: begin
                     if (phase == 0) write_register(16, 100);
                     if (phase >= WRITE_GAP && phase <= 4 * WRITE_GAP && phase % WRITE_GAP == 0)
-                        write_register(burst_class(phase / WRITE_GAP - 1, 0), 6);
+                        write_register(burst_class(phase / WRITE_GAP - 1), 6);
                     if (phase == 600) write_register(16, 0);
                     arrivals_on = phase >= 100 && phase < 1000;
                     departure_mode = phase < 600 ? 0 : phase < 1000 ? 1 : 2;
@@ -653,8 +769,80 @@ module tb_admit;
                     departure_mode = phase < 900 ? 1 : 2;
                     directed_percent = 40;
                 end
+                16: begin
+                    class_a = round % 2 ? 3 : 2;
+                    if (phase == 0) write_register(16, 0);
+                    if (phase == WRITE_GAP) write_register(class_a, 50);
+                    if (phase == 2 * WRITE_GAP) cap[4*class_a +: 4] = {1'b1, round % 2 ? 3'd1 : 3'd0};
+                    arrivals_on = phase >= 230 && phase < round_length - 250;
+                    departure_mode = phase < 520 ? 0 : phase < round_length - 250 ? 1 : 2;
+                    directed_percent = 12;
+                end
+                17: begin
+                    class_a = round % 2 ? 5 : 3;
+                    if (phase == 0) write_register(16, 0);
+                    if (phase == WRITE_GAP) cap[4*class_a +: 4] = {1'b1, 3'd3};
+                    arrivals_on = phase >= 160 && phase < round_length - 150;
+                    departure_mode = phase < round_length - 150 ? 1 : 2;
+                    directed_percent = (phase / 200) % 2 ? 40 : 25;
+                end
+                18: begin
+                    stage = 2 * round + (phase < 1000 ? 0 : 1);
+                    source_count = stage % 2 ? 8 : 32;
+                    if (phase == 0) write_register(16, 150);
+                    if (phase == WRITE_GAP) cap[4*2 +: 4] = {1'b1, 3'd3};
+                    if (phase == 2 * WRITE_GAP) cap[4*6 +: 4] = {1'b1, 3'd3};
+                    if (phase == 950) write_register(16, 20);
+                    arrivals_on = phase >= 230 && phase < 900 || phase >= 1060 && phase < 2000;
+                    departure_mode = phase < 1500 ? 0 : phase < 2000 ? 3 : 2;
+                end
+                19: begin
+                    class_a = round % 2 ? 7 : 5;
+                    if (phase == 0) write_register(16, 0);
+                    if (phase == WRITE_GAP) cap[4*class_a +: 4] = {1'b1, round % 2 ? 3'd4 : 3'd2};
+                    arrivals_on = phase >= 160 && phase < 1300;
+                    departure_mode = phase < 700 ? 0 : phase < 1300 ? 1 : 2;
+                    directed_percent = 30;
+                end
+                20: begin
+                    class_a = round % 2 ? 4 : 1;
+                    if (phase == 0) begin
+                        write_register(16, 200);
+                        next_toggle = cycle + 2 * WRITE_GAP;
+                    end
+                    if (cycle == next_toggle && phase < round_length - 280) begin
+                        cap[4*class_a +: 4] = cap[4*class_a + 3] ? 4'd0 : {1'b1, round % 2 ? 3'd3 : 3'd4};
+                        next_toggle = cycle + WRITE_GAP;
+                    end
+                    arrivals_on = phase >= 100 && phase < round_length - 200;
+                    departure_mode = phase < round_length - 200 ? 1 : 2;
+                    directed_percent = 10;
+                end
+                21: begin
+                    if (reset_ended)
+                        cap[4*2 +: 3] = cap[4*2 +: 3] == 3'd7 ? 3'd6 : 3'd7;
+                    arrivals_on = 1'b1;
+                    departure_mode = 1;
+                    directed_percent = 15;
+                end
+                23: begin
+                    if (phase % 150 == 75) begin
+                        r_side = $random(side_seed);
+                        cap[4*r_side[2:0] +: 4] = {1'b0, r_side[5:3] == 3'd0 ? 3'd5 : r_side[5:3]};
+                    end
+                    arrivals_on = 1'b1;
+                    departure_mode = 1;
+                    directed_percent = 30;
+                end
+                24: begin
+                    if (phase == 100) write_register(16, 1000 + 100 * (round % 4));
+                    arrivals_on = 1'b1;
+                    departure_mode = 1;
+                    directed_percent = 30;
+                end
                 default: ;
             endcase
+            reset_ended = 1'b0;
             if (draining) begin
                 round_write = 1'b0;
                 arrivals_on = 1'b0;
@@ -666,10 +854,9 @@ module tb_admit;
     // class of a plane's arrival in a burst
     function integer burst_class;
         input integer plane;
-        input integer burst;
         begin
             case (scenario)
-                5: burst_class = (plane + burst) % 2 ? class_b : class_a;
+                5: burst_class = (plane + bursts_shown) % 2 ? class_b : class_a;
                 6: burst_class = (round + (plane == 0 ? 0 : plane == 1 ? 3 : plane == 2 ? 4 : 7)) % 8;
                 7, 10: burst_class = plane % 2 ? class_b : class_a;
                 9: burst_class = phase < 70 ? 0 : (round + 2 * plane) % 8;
@@ -682,6 +869,34 @@ module tb_admit;
 
     // STIMULUS
     reg [31:0] r;
+
+    // source of a new cell, drawn apart from the older draws
+    function integer source_of;
+        input [31:0] draw;
+        begin
+            if (heavy_percent > 0 && draw[30:24] % 100 < heavy_percent)
+                source_of = heavy_source;
+            else
+                source_of = draw[22:16] % source_count;
+        end
+    endfunction
+
+    // class and source intended for a plane's next cell
+    task draw_cell;
+        input integer plane;
+        begin
+            r_side = $random(side_seed);
+            next_source[plane] = source_of(r_side);
+            if (burst_run)
+                next_class[plane] = burst_class(plane);
+            else if (directed)
+                next_class[plane] = cap_class(r_side);
+            cell_stage[plane] = stage;
+            show_early[plane] = r_side[8];
+            header_lead[plane] = r_side[11:9] < 3'd4 ? least_lead : least_lead + r_side[14:12];
+        end
+    endtask
+
     task next_cell;
         input integer plane;
         input integer earliest;
@@ -691,62 +906,131 @@ module tb_admit;
             next_class[plane] = scenario == 2 || scenario == 3 ? r[2:0] :
                                 stall_departures && cycle % 5000 < 2300 && r[5:4] != 2'd0 ? 3'd3 :
                                 r[3] ? {r[2], 2'b11} : r[2:0];
-            class_at[plane] = earliest - GATHER + 2;
-            valid_at[plane] = scenario >= 4 ? earliest : earliest + (r[9:8] == 2'd0 ? r[13:10] : r[9:8] == 2'd1 ? r[11:10] : 0);
+            valid_at[plane] = burst_run ? earliest : earliest + (r[9:8] == 2'd0 ? r[13:10] : r[9:8] == 2'd1 ? r[11:10] : 0);
+            draw_cell(plane);
+
+            // The header falls one to three cycles after the take and rises HEADER_LEAD or more
+            // cycles ahead of the cell. A late fall or a long lead never holds the cell back,
+            // so the planes keep the rate of the runs before the headers.
+            fall_at[plane] = header_valid[plane] ? cycle + r_side[17:16] % 3 : -1;
+            if (fall_at[plane] > valid_at[plane] - least_lead - 1)
+                fall_at[plane] = valid_at[plane] - least_lead - 1;
+            rise_at[plane] = valid_at[plane] - header_lead[plane];
+            if (rise_at[plane] <= fall_at[plane])
+                rise_at[plane] = fall_at[plane] + 1;
+            if (rise_at[plane] < cycle)
+                rise_at[plane] = cycle;
+            if (valid_at[plane] - rise_at[plane] >= least_lead)
+                header_lead[plane] = valid_at[plane] - rise_at[plane];
         end
     endtask
 
+    // the header's cell is stale when a directed scenario has moved on
+    function stale;
+        input integer plane;
+        reg [2:0] intended;
+        begin
+            intended = burst_class(plane);
+            if (burst_run)
+                stale = arrival_class[3*plane +: 3] !== intended;
+            else
+                stale = directed && cell_stage[plane] != stage;
+        end
+    endfunction
+
+    task show_cell;
+        input integer plane;
+        begin
+            arrival_class[3*plane +: 3] = next_class[plane];
+            arrival_source[5*plane +: 5] = next_source[plane];
+        end
+    endtask
+
+    // a cell may come once its header has led it long enough
+    function header_ready;
+        input integer plane;
+        begin
+            header_ready = header_valid[plane] && fall_at[plane] < 0 &&
+                           cycle - risen_at[plane] >= header_lead[plane];
+        end
+    endfunction
+
     task next_inputs;
         begin
-            if (scenario >= 4)
+            if (directed)
                 directed_control;
+
+            // takes of the last cycle
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if (arrival_valid[pl] && taken_last[pl]) begin
+                    arrival_valid[pl] = 1'b0;
+                    next_cell(pl, cycle + GATHER - 1);
+                end
+
+            // headers: the fall after a take, a fall to redraw a stale cell, and the rise
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if (!arrival_valid[pl]) begin
+                    if (header_valid[pl] && (fall_at[pl] >= 0 ? cycle >= fall_at[pl] : stale(pl))) begin
+                        header_valid[pl] = 1'b0;
+                        if (fall_at[pl] < 0) begin
+                            draw_cell(pl);
+                            rise_at[pl] = cycle + 1;
+                            redraws = redraws + 1;
+                        end
+                        fall_at[pl] = -1;
+                        if (show_early[pl])
+                            show_cell(pl);
+                    end else if (!header_valid[pl] && cycle >= rise_at[pl]) begin
+                        show_cell(pl);
+                        header_valid[pl] = 1'b1;
+                        risen_at[pl] = cycle;
+                    end
+                end
 
             // arrivals
             // A directed burst waits until every plane may present a cell.
-            burst_ready = scenario >= 4 && cycle % burst_period == 0 && arrivals_on;
+            burst_ready = burst_run && cycle % burst_period == 0 && arrivals_on;
             for (pl = 0; pl < 4; pl = pl + 1)
-                if ((arrival_valid[pl] && !taken_last[pl]) || stagger_at[pl] > cycle ||
-                    (arrival_valid[pl] ? cycle + GATHER - 1 : valid_at[pl]) + burst_delay > cycle)
+                if (arrival_valid[pl] || stagger_at[pl] > cycle || !header_ready(pl) ||
+                    valid_at[pl] + burst_delay > cycle)
                     burst_ready = 1'b0;
             if (burst_ready && scenario == 9)
                 burst_delay = ($random(seed) & 32'h7FFF_FFFF) % 10;
             if (burst_ready && scenario == 11)
                 for (pl = 0; pl < 4; pl = pl + 1)
                     stagger_at[pl] = cycle + ($random(seed) & 32'h7FFF_FFFF) % 4;
-            for (pl = 0; pl < 4; pl = pl + 1) begin
-                if (arrival_valid[pl] && taken_last[pl]) begin
-                    arrival_valid[pl] = 1'b0;
-                    next_cell(pl, cycle + GATHER - 1);
-                end else if (!arrival_valid[pl]) begin
-                    // a directed burst shows its classes in the cycle before it
-                    if (scenario >= 4 && (cycle + 1) % burst_period == 0)
-                        arrival_class[3*pl +: 3] = burst_class(pl, (cycle + 1) / burst_period);
-                    else if (scenario < 4 && cycle >= class_at[pl])
-                        arrival_class[3*pl +: 3] = next_class[pl];
-                    if (scenario == 11 ? cycle == stagger_at[pl] :
-                        scenario == 12 ? arrivals_on && cycle >= valid_at[pl] :
-                        scenario >= 4 ? burst_ready : cycle >= class_at[pl] && cycle >= valid_at[pl] && !draining) begin
-                        arrival_valid[pl] = 1'b1;
-                        r = $random(seed);
-                        arrival_source[5*pl +: 5] = r[12:8];
-                        arrival_seq[16*pl +: 16] = r[31:16];
-                    end
+            if (burst_ready)
+                bursts_shown = bursts_shown + 1;
+            for (pl = 0; pl < 4; pl = pl + 1)
+                if (!arrival_valid[pl] && header_ready(pl) &&
+                    (scenario == 11 ? cycle == stagger_at[pl] :
+                     scenario == 12 ? arrivals_on && cycle >= valid_at[pl] :
+                     burst_run ? burst_ready :
+                     directed ? arrivals_on && cycle >= valid_at[pl] && !draining :
+                     cycle >= valid_at[pl] && !draining)) begin
+                    arrival_valid[pl] = 1'b1;
+                    r = $random(seed);
+                    arrival_seq[16*pl +: 16] = r[31:16];
+                    if (cycle - risen_at[pl] == HEADER_LEAD)
+                        leads_exact = leads_exact + 1;
+                    else
+                        leads_longer = leads_longer + 1;
                 end
-            end
 
             // departures: the one registered last cycle applies, and the next one is chosen
             // unless the unit blocks it
             departure_valid = departure_next_valid;
             departure_class = departure_next_class;
+            departure_source = departure_next_source;
             departure_pointer = departure_next_pointer;
             departure_next_valid = 1'b0;
             wanted_class = -1;
             // a departure of the burst's own class in every cycle of the burst, so each is
             // applied in the cycle that decides a burst arrival
             s = pick_of(priority_pointer, arrival_valid, -1);
-            if (scenario >= 4 && departure_mode == 3 && s >= 0)
+            if (directed && departure_mode == 3 && s >= 0)
                 wanted_class = arrival_class[3*s +: 3];
-            if (scenario >= 4)
+            if (directed)
                 depart_now = stored > (departure_valid ? 1 : 0) && !departure_block &&
                              (departure_mode == 2 || wanted_class >= 0 ||
                               (departure_mode == 1 && ($random(seed) & 32'h7FFF_FFFF) % 100 < directed_percent));
@@ -768,6 +1052,7 @@ module tb_admit;
                     departure_next_valid = 1'b1;
                     departure_next_pointer = pick;
                     departure_next_class = stored_class[pick];
+                    departure_next_source = stored_source[pick];
                     leaving[pick] = 1'b1;
                 end
             end
@@ -775,7 +1060,7 @@ module tb_admit;
             // register writes, at least WRITE_GAP cycles apart: P falls to zero under a used
             // pool and a G rise waits for the pool to drain, so the buffer is all reserve
             config_write = 1'b0;
-            if (scenario >= 4) begin
+            if (directed) begin
                 config_write = round_write;
                 config_field = round_field;
                 config_value = round_value;
@@ -867,7 +1152,7 @@ module tb_admit;
             end
             if (config_write)
                 last_write = cycle;
-            if (!draining && scenario < 3 && cycle - last_write >= WRITE_GAP &&
+            if (!draining && (scenario < 3 || random_run) && cycle - last_write >= WRITE_GAP &&
                 ($random(seed) & 32'h7FFF_FFFF) % 1000 < config_per_mille) begin
                 last_write = cycle;
                 r = $random(seed);
@@ -882,23 +1167,47 @@ module tb_admit;
                 window_term[$random(seed) & 7] = 1'b1;
             else if (($random(seed) & 32'h7FFF_FFFF) % 100 < 5)
                 window_term = 8'd0;
+
+            // caps, one class at a time in a write slot of its own
+            r_side = $random(side_seed);
+            if (!draining && cap_per_mille > 0 && cycle - last_write >= WRITE_GAP &&
+                r_side[31:16] % 1000 < cap_per_mille) begin
+                last_write = cycle;
+                cap[4*r_side[2:0] +: 4] = r_side[5:3] == 3'd0 ? 4'd0 : {1'b1, r_side[8:6]};
+            end
+            if (cap != cap_last)
+                cap_changes = cap_changes + 1;
+
+            // host reads of SOURCE_USE, mostly of a source and class that a plane shows
+            source_use_read = 1'b0;
+            if (cycle >= next_read_at && cycle - last_read >= WRITE_GAP &&
+                !(reset_period > 0 && cycle % reset_period > reset_period - WRITE_GAP - 10)) begin
+                r_side = $random(side_seed);
+                source_use_read = 1'b1;
+                source_use_address = r_side[1:0] == 2'd0 ? r_side[15:8] :
+                                     r_side[1:0] == 2'd1 ? {heavy_source[4:0], r_side[10:8]} :
+                                     {arrival_source[5*r_side[3:2] +: 5], arrival_class[3*r_side[3:2] +: 3]};
+                next_read_at = cycle + WRITE_GAP + (r_side[4] ? 0 : r_side[31:16] % (read_gap - WRITE_GAP + 1));
+            end
         end
     endtask
 
     // DUMP
     task dump_cycle;
         begin
-            $fwrite(dump_file, "%0d %h %h %h %h %0d %0d %0d %0d %0d %h %0d %0d %0d %h %h %h",
+            $fwrite(dump_file, "%0d %h %h %h %h %0d %0d %0d %0d %0d %h %0d %0d %0d %h %h %h %h %0d %0d %h %0d %0d",
                     cycle, arrival_valid, arrival_class, arrival_source, arrival_seq,
                     departure_valid, departure_class, departure_pointer,
                     departure_next_valid, departure_next_class,
                     window_term, config_write, config_field, config_value,
-                    alpha_shift, lossless, hysteresis);
-            $fwrite(dump_file, " | %h %h %h %0d %h %h %h %h %h %h %h %h %h %0d\n",
+                    alpha_shift, lossless, hysteresis,
+                    header_valid, departure_source, departure_next_source, cap,
+                    source_use_read, source_use_address);
+            $fwrite(dump_file, " | %h %h %h %0d %h %h %h %h %h %h %h %h %h %0d %0d %h\n",
                     arrival_taken, arrival_admitted, arrival_region, admission_hold,
                     target_valid, target_pointer,
                     xoff, use_reserve, use_pool, use_headroom, pool_total, config_pending,
-                    config_effective, config_refused);
+                    config_effective, config_refused, source_use_valid, source_use_data);
         end
     endtask
 
@@ -1001,6 +1310,59 @@ module tb_admit;
         end
     endtask
 
+    // CORE RESET
+    // The unit and the class queues lose every cell, and the planes go through their
+    // handshake, so no header, arrival or departure is shown until the reset ends. The model
+    // starts a new core at the mark in the dump.
+    task core_reset;
+        begin
+            rst = 1'b1;
+            arrival_valid = 4'd0;
+            header_valid = 4'd0;
+            departure_valid = 1'b0;
+            departure_next_valid = 1'b0;
+            config_write = 1'b0;
+            source_use_read = 1'b0;
+            r_side = $random(side_seed);
+            repeat (3 + r_side[1:0]) @(posedge clk);
+            #1 rst = 1'b0;
+            resets = resets + 1;
+            if (dump) $fwrite(dump_file, "reset %0d\n", cycle);
+
+            for (s = 0; s < 4096; s = s + 1) begin
+                in_use[s] = 1'b0;
+                leaving[s] = 1'b0;
+            end
+            for (s = 0; s < 256; s = s + 1)
+                held[s] = 0;
+            for (s = 0; s < 8; s = s + 1)
+                stored_by_class[s] = 0;
+            stored = 0;
+            departed_last = -1;
+            taken_last = 4'd0;
+            valid_last = 4'd0;
+            header_last = 4'd0;
+            hold_last = 1'b0;
+            block_last = 1'b0;
+            priority_pointer = 2'd0;
+            picked_now = -1;
+            read_asked_at = -1;
+            next_read_at = cycle;
+            pool_class_last = -1;
+            burst_active = 1'b0;
+            for (s = 0; s < 4; s = s + 1) begin
+                presented_at[s] = -1;
+                last_take[s] = -100;
+                waits_met[s] = 0;
+                holds_met[s] = 0;
+                late_clear[s] = 1'b0;
+                late_held[s] = 1'b0;
+                next_cell(s, cycle);
+            end
+            reset_ended = 1'b1;
+        end
+    endtask
+
     // MAIN
     initial begin
         if ($value$plusargs("seed=%d", seed)) ;
@@ -1010,7 +1372,31 @@ module tb_admit;
         if ($value$plusargs("writes=%d", write_per_mille)) ;
         if ($value$plusargs("scenario=%d", scenario)) ;
         if ($value$plusargs("terms=%d", term_per_mille)) ;
-        if (scenario == 0) begin
+        if ($value$plusargs("capshift=%d", cap_shift)) ;
+        least_lead = HEADER_LEAD;
+        if ($value$plusargs("lead=%d", least_lead)) ;
+        random_run = scenario == 0 || scenario == 13 || scenario == 14 || scenario == 15 || scenario == 22;
+        burst_run = scenario >= 4 && scenario <= 12;
+        directed = scenario >= 4 && !random_run;
+        side_seed = 32'h5EED_0000 ^ (seed * 7919);
+        case (scenario)
+            13: begin source_count = 6; heavy_percent = 25; end
+            14: begin source_count = 4; heavy_percent = 40; end
+            15: begin source_count = 5; heavy_percent = 30; cap_per_mille = 30; end
+            16, 17: heavy_percent = 100;
+            19, 20: begin source_count = 4; heavy_percent = 70; end
+            21: begin source_count = 6; heavy_percent = 60; reset_period = 1000;
+                      cap = 32'h00F0_0F00; end
+            22: begin source_count = 32; heavy_percent = 80; cap_per_mille = 20; end
+            24: reset_period = 800;
+            default: ;
+        endcase
+        if (cap_shift >= 0)
+            cap = {8{1'b1, cap_shift[2:0]}};
+        if ($value$plusargs("sources=%d", source_count)) ;
+        if ($value$plusargs("heavy=%d", heavy_percent)) ;
+        if ($value$plusargs("caps=%d", cap_per_mille)) ;
+        if (random_run) begin
             // every kind of pool factor from the start, and a wider class mix
             for (s = 0; s < 8; s = s + 1) begin
                 r = $random(seed);
@@ -1029,11 +1415,15 @@ module tb_admit;
             in_use[s] = 1'b0;
             leaving[s] = 1'b0;
             stored_class[s] = 3'd0;
+            stored_source[s] = 5'd0;
         end
+        for (s = 0; s < 256; s = s + 1)
+            held[s] = 0;
         for (s = 0; s < 4; s = s + 1) begin
             region_count[s] = 0;
-            next_cell(s, 1 + s);
             class_shown[s] = 3'd0;
+            source_shown[s] = 5'd0;
+            risen_at[s] = -100;
         end
         for (s = 0; s < 8; s = s + 1) begin
             stored_by_class[s] = 0;
@@ -1060,13 +1450,19 @@ module tb_admit;
         end
         if (scenario >= 4)
             round_length = scenario == 4 ? 480 : scenario == 5 ? 2400 : scenario == 8 ? 700 :
-                           scenario == 9 ? 18 * WRITE_GAP : scenario == 11 ? 1000 : scenario == 12 ? 32'h7FFF_FFFF : 1200;
+                           scenario == 9 ? 18 * WRITE_GAP : scenario == 11 ? 1000 : scenario == 12 ? 32'h7FFF_FFFF :
+                           scenario == 16 ? 2000 : scenario == 17 ? 1500 : scenario == 18 ? 2600 :
+                           scenario == 19 ? 1800 : scenario == 20 ? 1600 : scenario == 24 ? reset_period :
+                           scenario == 21 || scenario == 23 ? 32'h7FFF_FFFF : 1200;
+        for (s = 0; s < 4; s = s + 1)
+            next_cell(s, 1 + s);
 
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
         alpha_last = alpha_shift;
         lossless_last = lossless;
         hysteresis_last = hysteresis;
+        cap_last = cap;
         next_inputs;
 
         while (cycle < cycles || (stored != 0 && cycle < cycles + 4000) || (drain_wait < 12 && cycle < cycles + 4012)) begin
@@ -1084,8 +1480,11 @@ module tb_admit;
             taken_last = arrival_taken;
             hold_last = admission_hold;
             block_last = departure_block;
-            for (pl = 0; pl < 4; pl = pl + 1)
+            for (pl = 0; pl < 4; pl = pl + 1) begin
                 class_shown[pl] = arrival_class[3*pl +: 3];
+                source_shown[pl] = arrival_source[5*pl +: 5];
+            end
+            header_last = header_valid;
             @(posedge clk);
             // account the decisions of the cycle that just ended
             for (pl = 0; pl < 4; pl = pl + 1) begin
@@ -1093,6 +1492,9 @@ module tb_admit;
                     pointer = target_pointer[12*pl +: 12];
                     in_use[pointer] = 1'b1;
                     stored_class[pointer] = arrival_class[3*pl +: 3];
+                    stored_source[pointer] = arrival_source[5*pl +: 5];
+                    held[{arrival_source[5*pl +: 5], arrival_class[3*pl +: 3]}] =
+                        held[{arrival_source[5*pl +: 5], arrival_class[3*pl +: 3]}] + 1;
                     stored = stored + 1;
                     stored_by_class[arrival_class[3*pl +: 3]] = stored_by_class[arrival_class[3*pl +: 3]] + 1;
                     admitted_count = admitted_count + 1;
@@ -1108,6 +1510,9 @@ module tb_admit;
                 leaving[departure_pointer] = 1'b0;
                 stored = stored - 1;
                 stored_by_class[departure_class] = stored_by_class[departure_class] - 1;
+                held[{departure_source, departure_class}] = held[{departure_source, departure_class}] - 1;
+                if (held[{departure_source, departure_class}] < 0)
+                    fail("departure of a source and class that holds no cell");
                 departed_count = departed_count + 1;
             end
             if (xoff != 8'd0) xoff_cycles = xoff_cycles + 1;
@@ -1117,7 +1522,10 @@ module tb_admit;
             cycle = cycle + 1;
             priority_pointer = priority_pointer + 2'd1;
             picked_now = picked_next;
-            #1 next_inputs;
+            #1;
+            if (reset_period > 0 && !draining && cycle % reset_period == 0)
+                core_reset;
+            next_inputs;
         end
 
         // every pointer is free again after the drain
@@ -1141,6 +1549,14 @@ module tb_admit;
         $display("picks meeting a hold %0d, decisions after a target wait %0d, arrivals shown ahead of the pick %0d (%0d picked at once), writes %0d cycles apart %0d, writes in a hold %0d, holds two cycles apart %0d",
                  picks_in_hold, waited_decided, appeared_ahead, appeared_picked, WRITE_GAP, writes_exact,
                  writes_in_hold, holds_close);
+        $display("headers: cells led by exactly %0d cycles %0d, by more %0d, stale headers redrawn %0d; picks and decisions with the count ready %0d; host reads %0d (%0d at the least spacing); cap changes %0d, core resets %0d",
+                 HEADER_LEAD, leads_exact, leads_longer, redraws, ready_checked, reads, reads_exact,
+                 cap_changes, resets);
+        // a burst waits for its slowest plane, so its headers lead by more
+        if (!burst_run)
+            require(leads_exact, "cell led by its header by exactly eight cycles");
+        require(leads_longer, "cell led by its header by more than eight cycles");
+        require(reads, "host read");
         report_directed;
         if (dump) $fclose(dump_file);
         if (errors == 0) $display("PASS tb_admit seed %0d", first_seed);
