@@ -88,9 +88,26 @@ define admit_seed
 	$(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(1).txt || status=1;
 endef
 
-admit-test: $(ADMIT_DIR)/tb_admit.vvp
+# the cap bits for u and u + 1 swapped when the last decision took no cell of the index
+$(ADMIT_DIR)/tb_admit_cap_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/cap_bad
+	sed -e '/default: begin/,/end/{s/cap_pass\[p\] = below_zero;/cap_pass[p] = below_one;/;s/cap_pass_one_more\[p\] = below_one;/cap_pass_one_more[p] = below_zero;/}' \
+	  rtl/core/admit_cap.v > $(ADMIT_DIR)/cap_bad/admit_cap.v
+	! cmp -s rtl/core/admit_cap.v $(ADMIT_DIR)/cap_bad/admit_cap.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_cap.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/cap_bad/admit_cap.v
+
+admit-test: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_cap_bad.vvp
 	@status=0; \
 	$(foreach seed,$(ADMIT_TEST_SEEDS),$(call admit_seed,$(seed))) \
+	vvp -n $(ADMIT_DIR)/tb_admit_cap_bad.vvp +seed=18 +cycles=2000 $(ADMIT_TEST_ARGS_18) \
+	  +dump=$(ADMIT_DIR)/cap_bad/dump.txt > $(ADMIT_DIR)/cap_bad/tb.log 2>&1; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/cap_bad/dump.txt > $(ADMIT_DIR)/cap_bad/compare.log 2>&1; \
+	then echo "FAIL planted swap of the cap bits for u and u + 1: matched the model"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, plane [0-3] decision" $(ADMIT_DIR)/cap_bad/compare.log; \
+	then echo "ok   planted swap of the cap bits for u and u + 1: $$(grep -m1 mismatch $(ADMIT_DIR)/cap_bad/compare.log)"; \
+	else echo "FAIL planted swap of the cap bits for u and u + 1: rejected for another reason"; \
+	  tail -5 $(ADMIT_DIR)/cap_bad/compare.log; status=1; fi; \
 	exit $$status
 
 # The checks must catch a planted fault and a corrupted dump
@@ -125,9 +142,44 @@ $(ADMIT_DIR)/tb_admit_hold_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/hold_bad/admit_config.v
 
+# a plane's count never ready, planted in a copy of the source-count unit
+$(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/ready_bad
+	sed 's/ready\[p\] <= header_valid\[p\] && (ready\[p\] || load\[p\]) && !rst;/ready[p] <= 1'"'"'b0;/' \
+	  rtl/core/admit_source_use.v > $(ADMIT_DIR)/ready_bad/admit_source_use.v
+	! cmp -s rtl/core/admit_source_use.v $(ADMIT_DIR)/ready_bad/admit_source_use.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_source_use.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/ready_bad/admit_source_use.v
+
 admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
-  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp
+  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_ready_bad.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) > $(ADMIT_DIR)/ready_bad/tb.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/ready_bad/tb.log && \
+	  grep -q "plane picked or decided without its count ready" $(ADMIT_DIR)/ready_bad/tb.log; \
+	then echo "ok   planted count never ready: $$(grep -m1 'count ready' $(ADMIT_DIR)/ready_bad/tb.log)"; \
+	else echo "FAIL planted count never ready: not detected"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) +lead=5 > $(ADMIT_DIR)/short_lead.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/short_lead.log && \
+	  grep -q "cell presented fewer than eight cycles after its header rose" $(ADMIT_DIR)/short_lead.log; \
+	then echo "ok   headers leading by five cycles: rejected"; \
+	else echo "FAIL headers leading by five cycles: accepted"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) \
+	  +dump=$(ADMIT_DIR)/short_dump.txt > $(ADMIT_DIR)/short_dump.log 2>&1; \
+	awk '!done && $$39 == "1" { $$40 = "fff"; done = 1 } { print }' $(ADMIT_DIR)/short_dump.txt \
+	  > $(ADMIT_DIR)/bad_read.txt; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/bad_read.txt > $(ADMIT_DIR)/bad_read.log 2>&1; \
+	then echo "FAIL host read of a wrong count: accepted"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, SOURCE_USE" $(ADMIT_DIR)/bad_read.log && grep -q "^1 mismatches" $(ADMIT_DIR)/bad_read.log; \
+	then echo "ok   host read of a wrong count: $$(grep -m1 mismatch $(ADMIT_DIR)/bad_read.log)"; \
+	else echo "FAIL host read of a wrong count: rejected for another reason"; tail -5 $(ADMIT_DIR)/bad_read.log; status=1; fi; \
+	awk '!done && $$6 == "1" { $$19 = ($$19 + 1) % 32; done = 1 } { print }' $(ADMIT_DIR)/short_dump.txt \
+	  > $(ADMIT_DIR)/bad_source.txt; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/bad_source.txt > $(ADMIT_DIR)/bad_source.log 2>&1; \
+	then echo "FAIL departure of another source: accepted"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, departure of pointer" $(ADMIT_DIR)/bad_source.log; \
+	then echo "ok   departure of another source: $$(grep -m1 mismatch $(ADMIT_DIR)/bad_source.log)"; \
+	else echo "FAIL departure of another source: rejected for another reason"; tail -5 $(ADMIT_DIR)/bad_source.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_pick_bad.vvp +seed=1 +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_1) \
 	  > $(ADMIT_DIR)/pick_bad/tb.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/pick_bad/tb.log && \
