@@ -68,7 +68,7 @@ ADMIT_TEST_CYCLES_24 := 5000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 145
 
-.PHONY: admit-lint admit-test admit-selftest admit-ooc admit-targets-compare
+.PHONY: admit-lint admit-test admit-known admit-selftest admit-ooc admit-targets-compare
 
 admit-lint:
 	verilator --lint-only -Wall --top-module admit $(ADMIT_RTL)
@@ -108,6 +108,20 @@ admit-test: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_cap_bad.vvp
 	then echo "ok   planted swap of the cap bits for u and u + 1: $$(grep -m1 mismatch $(ADMIT_DIR)/cap_bad/compare.log)"; \
 	else echo "FAIL planted swap of the cap bits for u and u + 1: rejected for another reason"; \
 	  tail -5 $(ADMIT_DIR)/cap_bad/compare.log; status=1; fi; \
+	exit $$status
+
+# Cases that fail against the model, listed in the README's known issues: the cap shift
+# written while the cap is off (scenario 23), and a core reset after a write of P
+# (scenario 24). The target fails while they do.
+ADMIT_KNOWN_SEEDS ?= 25 26
+ADMIT_TEST_ARGS_25 := +scenario=23
+ADMIT_TEST_CYCLES_25 := 3000
+ADMIT_TEST_ARGS_26 := +scenario=24
+ADMIT_TEST_CYCLES_26 := 3000
+
+admit-known: $(ADMIT_DIR)/tb_admit.vvp
+	@status=0; \
+	$(foreach seed,$(ADMIT_KNOWN_SEEDS),$(call admit_seed,$(seed))) \
 	exit $$status
 
 # The checks must catch a planted fault and a corrupted dump

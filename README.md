@@ -327,8 +327,8 @@ Each entry gives its reason. Targets stay as the specification sets them.
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
-29. The admission unit bench runs 13 seeds, four random and nine directed,
-    in about three minutes of the suite. The coverage runs of the unit pass
+29. The admission unit bench runs 24 seeds, 11 of them on the fairness
+    caps, in about two minutes. The coverage runs of the unit pass
     only a seed, so they use the first scenario alone. No unit bench
     scenario and no top-level case reaches the 23-cycle decision bound (the
     worst seen is 13 cycles in the unit bench), and a target wait is left
@@ -348,3 +348,17 @@ Each entry gives its reason. Targets stay as the specification sets them.
     its first write since reset); it is argued in `runs/regs-ooc`. The
     equivalence checks of the register block, queue search and reader flags
     against their earlier forms were run by hand and are not make targets.
+33. The admission unit requests an admission hold when the cap shift of a
+    class changes while its cap is off, because it compares all four bits
+    of the cap field with the applied copy. The specification's cap setting
+    is either off or a shift, so the model makes no hold, and scenario 23
+    of the unit bench (`make admit-known`) leaves the model at the first
+    arrival that meets the extra hold. The decisions are delayed by the
+    hold and no cell is lost. The trace format of the model has no way to
+    give a shift while the cap is off.
+34. A `core` reset returns the admission unit's effective and pending `G`,
+    `H` and `P` to their reset values, while the specification (Resets)
+    and the interface note (Identification and control) say that admission
+    keeps them. Scenario 24 of the unit bench (`make admit-known`) writes
+    `P` and then resets, and reads back 2400 where the model keeps the
+    written value.
