@@ -4,7 +4,7 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
 	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme,
 # seed 2 random writes under every pool factor,
@@ -39,10 +39,36 @@ ADMIT_TEST_ARGS_12 := +scenario=11
 ADMIT_TEST_CYCLES_12 := 3000
 ADMIT_TEST_ARGS_13 := +scenario=12
 ADMIT_TEST_CYCLES_13 := 11000
+# Seeds 14 to 24 run the fairness caps: a long run with every cap off, every class capped at
+# k = 0 and at k = 7, random cap changes, the review sequences R22, R23 and R20, a lossless
+# class over its cap, a cap write in mid-traffic, core resets in mid-traffic and one heavy
+# source on all four planes. The model comparison requires each to reach its cap events.
+ADMIT_TEST_ARGS_14 := +scenario=13 +departure=20
+ADMIT_TEST_CYCLES_14 := 10000
+ADMIT_TEST_ARGS_15 := +scenario=14 +capshift=0 +heavy=100 +departure=15
+ADMIT_TEST_CYCLES_15 := 3000
+ADMIT_TEST_ARGS_16 := +scenario=14 +capshift=7 +departure=25
+ADMIT_TEST_CYCLES_16 := 3000
+ADMIT_TEST_ARGS_17 := +scenario=15 +departure=20
+ADMIT_TEST_CYCLES_17 := 4000
+ADMIT_TEST_ARGS_18 := +scenario=16
+ADMIT_TEST_CYCLES_18 := 2000
+ADMIT_TEST_ARGS_19 := +scenario=17
+ADMIT_TEST_CYCLES_19 := 3000
+ADMIT_TEST_ARGS_20 := +scenario=18
+ADMIT_TEST_CYCLES_20 := 2600
+ADMIT_TEST_ARGS_21 := +scenario=19
+ADMIT_TEST_CYCLES_21 := 1800
+ADMIT_TEST_ARGS_22 := +scenario=20
+ADMIT_TEST_CYCLES_22 := 3200
+ADMIT_TEST_ARGS_23 := +scenario=21
+ADMIT_TEST_CYCLES_23 := 2400
+ADMIT_TEST_ARGS_24 := +scenario=22 +departure=20
+ADMIT_TEST_CYCLES_24 := 5000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 145
 
-.PHONY: admit-lint admit-test admit-selftest admit-ooc admit-targets-compare
+.PHONY: admit-lint admit-test admit-known admit-selftest admit-ooc admit-targets-compare
 
 admit-lint:
 	verilator --lint-only -Wall --top-module admit $(ADMIT_RTL)
@@ -53,15 +79,49 @@ $(ADMIT_DIR)/tb_admit.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(ADMIT_RTL)
 
 # Each seed must print PASS, and the model must agree with its dump
-admit-test: $(ADMIT_DIR)/tb_admit.vvp
+define admit_seed
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(1) +cycles=$(or $(ADMIT_TEST_CYCLES_$(1)),$(ADMIT_TEST_CYCLES)) \
+	  $(ADMIT_TEST_ARGS_$(1)) \
+	  +dump=$(ADMIT_DIR)/dump_$(1).txt > $(ADMIT_DIR)/tb_$(1).log 2>&1; \
+	sed -n '/^cycles /,$$p' $(ADMIT_DIR)/tb_$(1).log | grep -v finish; \
+	grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(1).log || status=1; \
+	$(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(1).txt || status=1;
+endef
+
+# the cap bits for u and u + 1 swapped when the last decision took no cell of the index
+$(ADMIT_DIR)/tb_admit_cap_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/cap_bad
+	sed -e '/default: begin/,/end/{s/cap_pass\[p\] = below_zero;/cap_pass[p] = below_one;/;s/cap_pass_one_more\[p\] = below_one;/cap_pass_one_more[p] = below_zero;/}' \
+	  rtl/core/admit_cap.v > $(ADMIT_DIR)/cap_bad/admit_cap.v
+	! cmp -s rtl/core/admit_cap.v $(ADMIT_DIR)/cap_bad/admit_cap.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_cap.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/cap_bad/admit_cap.v
+
+admit-test: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_cap_bad.vvp
 	@status=0; \
-	$(foreach seed,$(ADMIT_TEST_SEEDS),\
-	  vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=$(seed) +cycles=$(or $(ADMIT_TEST_CYCLES_$(seed)),$(ADMIT_TEST_CYCLES)) \
-	    $(ADMIT_TEST_ARGS_$(seed)) \
-	    +dump=$(ADMIT_DIR)/dump_$(seed).txt > $(ADMIT_DIR)/tb_$(seed).log 2>&1; \
-	  sed -n '/^cycles /,$$p' $(ADMIT_DIR)/tb_$(seed).log | grep -v finish; \
-	  grep -q "^PASS tb_admit" $(ADMIT_DIR)/tb_$(seed).log || status=1; \
-	  $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/dump_$(seed).txt || status=1;) \
+	$(foreach seed,$(ADMIT_TEST_SEEDS),$(call admit_seed,$(seed))) \
+	vvp -n $(ADMIT_DIR)/tb_admit_cap_bad.vvp +seed=18 +cycles=2000 $(ADMIT_TEST_ARGS_18) \
+	  +dump=$(ADMIT_DIR)/cap_bad/dump.txt > $(ADMIT_DIR)/cap_bad/tb.log 2>&1; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/cap_bad/dump.txt > $(ADMIT_DIR)/cap_bad/compare.log 2>&1; \
+	then echo "FAIL planted swap of the cap bits for u and u + 1: matched the model"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, plane [0-3] decision" $(ADMIT_DIR)/cap_bad/compare.log; \
+	then echo "ok   planted swap of the cap bits for u and u + 1: $$(grep -m1 mismatch $(ADMIT_DIR)/cap_bad/compare.log)"; \
+	else echo "FAIL planted swap of the cap bits for u and u + 1: rejected for another reason"; \
+	  tail -5 $(ADMIT_DIR)/cap_bad/compare.log; status=1; fi; \
+	exit $$status
+
+# Cases that fail against the model, listed in the README's known issues: the cap shift
+# written while the cap is off (scenario 23), and a core reset after a write of P
+# (scenario 24). The target fails while they do.
+ADMIT_KNOWN_SEEDS ?= 25 26
+ADMIT_TEST_ARGS_25 := +scenario=23
+ADMIT_TEST_CYCLES_25 := 3000
+ADMIT_TEST_ARGS_26 := +scenario=24
+ADMIT_TEST_CYCLES_26 := 3000
+
+admit-known: $(ADMIT_DIR)/tb_admit.vvp
+	@status=0; \
+	$(foreach seed,$(ADMIT_KNOWN_SEEDS),$(call admit_seed,$(seed))) \
 	exit $$status
 
 # The checks must catch a planted fault and a corrupted dump
@@ -96,9 +156,44 @@ $(ADMIT_DIR)/tb_admit_hold_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/hold_bad/admit_config.v
 
+# a plane's count never ready, planted in a copy of the source-count unit
+$(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/ready_bad
+	sed 's/ready\[p\] <= header_valid\[p\] && (ready\[p\] || load\[p\]) && !rst;/ready[p] <= 1'"'"'b0;/' \
+	  rtl/core/admit_source_use.v > $(ADMIT_DIR)/ready_bad/admit_source_use.v
+	! cmp -s rtl/core/admit_source_use.v $(ADMIT_DIR)/ready_bad/admit_source_use.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_source_use.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/ready_bad/admit_source_use.v
+
 admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
-  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp
+  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_ready_bad.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) > $(ADMIT_DIR)/ready_bad/tb.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/ready_bad/tb.log && \
+	  grep -q "plane picked or decided without its count ready" $(ADMIT_DIR)/ready_bad/tb.log; \
+	then echo "ok   planted count never ready: $$(grep -m1 'count ready' $(ADMIT_DIR)/ready_bad/tb.log)"; \
+	else echo "FAIL planted count never ready: not detected"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) +lead=5 > $(ADMIT_DIR)/short_lead.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/short_lead.log && \
+	  grep -q "cell presented fewer than eight cycles after its header rose" $(ADMIT_DIR)/short_lead.log; \
+	then echo "ok   headers leading by five cycles: rejected"; \
+	else echo "FAIL headers leading by five cycles: accepted"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) \
+	  +dump=$(ADMIT_DIR)/short_dump.txt > $(ADMIT_DIR)/short_dump.log 2>&1; \
+	awk '!done && $$39 == "1" { $$40 = "fff"; done = 1 } { print }' $(ADMIT_DIR)/short_dump.txt \
+	  > $(ADMIT_DIR)/bad_read.txt; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/bad_read.txt > $(ADMIT_DIR)/bad_read.log 2>&1; \
+	then echo "FAIL host read of a wrong count: accepted"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, SOURCE_USE" $(ADMIT_DIR)/bad_read.log && grep -q "^1 mismatches" $(ADMIT_DIR)/bad_read.log; \
+	then echo "ok   host read of a wrong count: $$(grep -m1 mismatch $(ADMIT_DIR)/bad_read.log)"; \
+	else echo "FAIL host read of a wrong count: rejected for another reason"; tail -5 $(ADMIT_DIR)/bad_read.log; status=1; fi; \
+	awk '!done && $$6 == "1" { $$19 = ($$19 + 1) % 32; done = 1 } { print }' $(ADMIT_DIR)/short_dump.txt \
+	  > $(ADMIT_DIR)/bad_source.txt; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/bad_source.txt > $(ADMIT_DIR)/bad_source.log 2>&1; \
+	then echo "FAIL departure of another source: accepted"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, departure of pointer" $(ADMIT_DIR)/bad_source.log; \
+	then echo "ok   departure of another source: $$(grep -m1 mismatch $(ADMIT_DIR)/bad_source.log)"; \
+	else echo "FAIL departure of another source: rejected for another reason"; tail -5 $(ADMIT_DIR)/bad_source.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_pick_bad.vvp +seed=1 +cycles=$(ADMIT_TEST_CYCLES) $(ADMIT_TEST_ARGS_1) \
 	  > $(ADMIT_DIR)/pick_bad/tb.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/pick_bad/tb.log && \

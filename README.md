@@ -333,8 +333,8 @@ Each entry gives its reason. Targets stay as the specification sets them.
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
-29. The admission unit bench runs 13 seeds, four random and nine directed,
-    in about three minutes of the suite. The coverage runs of the unit pass
+29. The admission unit bench runs 24 seeds, 11 of them on the fairness
+    caps, in about two minutes. The coverage runs of the unit pass
     only a seed, so they use the first scenario alone. No unit bench
     scenario and no top-level case reaches the 23-cycle decision bound (the
     worst seen is 13 cycles in the unit bench), and a target wait is left
@@ -355,3 +355,9 @@ Each entry gives its reason. Targets stay as the specification sets them.
     against their earlier forms were run by hand and are not make targets.
 33. `VERSION` reads `0x00010000` (1.0) in release 1.1; the register was not
     raised before the release run.
+34. A `core` reset returns the admission unit's effective and pending `G`,
+    `H` and `P` to their reset values, while the specification (Resets)
+    and the interface note (Identification and control) say that admission
+    keeps them. Scenario 24 of the unit bench (`make admit-known`) writes
+    `P` and then resets, and reads back 2400 where the model keeps the
+    written value.
