@@ -227,7 +227,7 @@ Two dummy cycles give at least 200 ns from the last address edge to the
 first data nibble, 17 ``core`` cycles when the SCK edges fall badly against
 the ``core`` clock. The slave needs 3 ``core`` cycles to see the edge and the
 register block 5 cycles to return the word, 89 ns in all. A read of
-``SOURCE_USE`` waits for admission, which answers within 8 cycles of the
+``SOURCE_USE`` waits for admission, which answers within 10 cycles of the
 strobe that the block sends a cycle after the address, and the block gives
 up and returns zero 12 cycles after the strobe, so such a word is ready at
 most 16 cycles after the edge.
@@ -690,7 +690,8 @@ in the class queue or in the discard queue. It counts whether or not the
 class has a cap, and a ``core`` reset clears it. The value is that of one
 cycle between the bus strobe and the return of the data; the order against
 an admission or departure in those cycles is free. Admission answers a read
-within 8 cycles. A read that meets a ``core`` reset is dropped there, and
+within 10 cycles, since it serves the planes' reads of new headers first.
+A read that meets a ``core`` reset is dropped there, and
 the register block then returns zero, 12 cycles after its strobe.
 
 High-water marks
@@ -948,7 +949,7 @@ errors, PLL locks) synchronizes before this boundary.
    * - ``source_use_valid``, ``source_use_data``
      - in
      - 1, 12
-     - the value read, returned within eight cycles of the strobe
+     - the value read, returned within ten cycles of the strobe
    * - ``window_span_valid``, ``window_span_class``, ``window_span``
      - in
      - 1, 3, 7

@@ -4,7 +4,7 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
 	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme,
 # seed 2 random writes under every pool factor,
@@ -110,12 +110,13 @@ admit-test: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_cap_bad.vvp
 	  tail -5 $(ADMIT_DIR)/cap_bad/compare.log; status=1; fi; \
 	exit $$status
 
-# Cases that fail against the model, listed in the README's known issues: the cap shift
-# written while the cap is off (scenario 23), and a core reset after a write of P
-# (scenario 24). The target fails while they do.
-ADMIT_KNOWN_SEEDS ?= 25 26
+# seed 25 writes a cap shift while the cap is off, which must request no hold
 ADMIT_TEST_ARGS_25 := +scenario=23
 ADMIT_TEST_CYCLES_25 := 3000
+
+# A case that fails against the model, listed in the README's known issues: a core reset
+# after a write of P (scenario 24). The target fails while it does.
+ADMIT_KNOWN_SEEDS ?= 26
 ADMIT_TEST_ARGS_26 := +scenario=24
 ADMIT_TEST_CYCLES_26 := 3000
 

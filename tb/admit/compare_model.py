@@ -14,7 +14,7 @@ REGIONS = ("reserve", "pool", "headroom", "drop")
 FIELDS = [("G", c) for c in range(8)] + [("H", c) for c in range(8)] + [("P", None)]
 LIMIT_SCENARIO = 3              # the scenario that holds the pool at its limit
 LIMIT_REFUSALS = 50             # pool refusals it must produce at least
-READ_ANSWER = 8                 # host read strobe to its data, at most
+READ_ANSWER = 10                # host read strobe to its data, at most
 
 # Cap events each cap scenario must reach, at least this often
 CAP_GOALS = {
@@ -52,11 +52,12 @@ class NoReorder:
         return (None, None), []
 
 
-def cap_limit(core, c, k):
-    """The least count that fails a cap of shift k in class c, as the model forms it."""
-    free = max(core.free_history[0], 0)
-    shift = core.applied_alpha[c]
-    share = (core.cfg.G[c] << max(-shift, 0)) + (free << max(shift, 0))
+def cap_limit(core, plane, c, k):
+    """The least count that fails a cap of shift k in class c, as the model forms it for plane."""
+    free, G, alpha, _ = core.share_of(plane)
+    free = max(free, 0)
+    shift = alpha[c]
+    share = (G[c] << max(-shift, 0)) + (free << max(shift, 0))
     return min(-(-share >> (k + max(-shift, 0))), 4095)
 
 
@@ -95,19 +96,20 @@ class UnitCore(Core):
             self.applied_now = (self.departed_source, self.departed_class)
         super().apply_departure()
 
-    def cap_passes(self, source, c):
-        passes = super().cap_passes(source, c)
-        k = self.applied_cap[c]
+    def cap_passes(self, plane, source, c):
+        passes = super().cap_passes(plane, source, c)
+        free, _, _, caps = self.share_of(plane)
+        k = caps[c]
         u = self.u[source][c]
         test = {"source": source, "class": c, "u": u, "on": k != CAP_OFF, "passes": passes,
-                "departed": self.applied_now == (source, c), "free": self.free_history[0],
+                "departed": self.applied_now == (source, c), "free": free,
                 "lossless": self.applied_lossless[c],
                 "use": self.g[c] + self.p[c] + self.h[c]}
         if k != CAP_OFF:
-            test["limit"] = cap_limit(self, c, k)
+            test["limit"] = cap_limit(self, plane, c, k)
         new = self.cfg.cap[c]
         if new != k:
-            test["new passes"] = new == CAP_OFF or u < cap_limit(self, c, new)
+            test["new passes"] = new == CAP_OFF or u < cap_limit(self, plane, c, new)
         self.cap_tests.append(test)
         return passes
 
@@ -286,7 +288,7 @@ def main():
             if asked is not None:
                 asked["values"].add(core.u[asked["address"] >> 3][asked["address"] & 7])
                 if index - asked["index"] >= READ_ANSWER:
-                    report(cycle, "host read not answered within eight cycles", None, None)
+                    report(cycle, "host read not answered within ten cycles", None, None)
                     asked = None
 
             # decisions of this cycle

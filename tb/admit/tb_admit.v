@@ -111,7 +111,7 @@ module tb_admit;
     localparam integer DECIDE_CLEAR = 4;     // presentation to decision without holds and waits
     localparam integer DECIDE_HELD = 23;     // the same with holds, target waits not counted
     localparam integer HEADER_LEAD = 8;      // header rise to presentation, at least
-    localparam integer READ_ANSWER = 8;      // host read strobe to its data, at most
+    localparam integer READ_ANSWER = 10;     // host read strobe to its data, at most
 
     // SCOREBOARD
     reg        in_use [0:4095];        // pointer holds a counted cell
@@ -395,7 +395,7 @@ module tb_admit;
                 if (^source_use_data === 1'bx) fail("host read answered with unknown data");
                 read_asked_at = -1;
             end else if (read_asked_at >= 0 && cycle - read_asked_at > READ_ANSWER) begin
-                fail("host read not answered within eight cycles");
+                fail("host read not answered within ten cycles");
                 read_asked_at = -1;
             end
             if (source_use_read) begin

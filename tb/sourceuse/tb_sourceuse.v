@@ -57,7 +57,7 @@ module tb_sourceuse;
 
     localparam integer CELLS = 3072;
     localparam integer READ_GAP = 72;         // strobe to strobe, at least
-    localparam integer READ_LATENCY = 8;      // strobe to data, at most
+    localparam integer READ_LATENCY = 10;     // strobe to data, at most
     localparam integer READY_LATENCY = 6;     // header rise to use_ready, at most
     localparam integer DRAIN_LIMIT = 9000;
 
@@ -491,7 +491,7 @@ module tb_sourceuse;
                 if (n >= 2) admitted_last_shared = admitted_last_shared + 1;
             end
 
-            // host port: data from the cycle after the strobe to eight cycles after it
+            // host port: data from the cycle after the strobe to ten cycles after it
             if (source_use_valid !== 1'b0 && cycle >= 1) begin
                 if (source_use_valid !== 1'b1)
                     fail(-1, "source_use_valid known", 0, 1, source_use_valid);
@@ -502,7 +502,7 @@ module tb_sourceuse;
                 read_seen = 1'b1;
                 read_data = source_use_data;
             end else if (read_pending && !read_reset && cycle >= read_at + READ_LATENCY)
-                fail(-1, "source_use_valid eight cycles after the strobe", 1, 1, 0);
+                fail(-1, "source_use_valid ten cycles after the strobe", 1, 1, 0);
             ready_before = ready_last;
             ready_last = use_ready;
         end

@@ -333,7 +333,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
-29. The admission unit bench runs 24 seeds, 11 of them on the fairness
+29. The admission unit bench runs 25 seeds, 12 of them on the fairness
     caps, in about two minutes. The coverage runs of the unit pass
     only a seed, so they use the first scenario alone. No unit bench
     scenario and no top-level case reaches the 23-cycle decision bound (the
