@@ -15,6 +15,7 @@ from traffic import (ADMITTED, CLASSES, HOLD_DELAY, PLANES, SOURCES, Bench, Prob
 
 OFF = 8                         # cap setting for off, 0 to 7 being the shift k
 SPAN = HOLD_DELAY + HOLD_CYCLES  # a write cycle and the cycles up to the end of its hold
+LAG = 5                         # the cap of cycle d reads F = P - pool of the end of d - 5
 
 
 # CAP RULE FROM THE SPECIFICATION
@@ -24,18 +25,17 @@ def cap_setting(value):
     return value if 0 <= value < OFF else OFF
 
 
-def share(seen, cls):
-    """L = G + alpha max(F, 0) with F = P - pool, kept as an exact fraction."""
-    free = seen.P - seen.pool
+def share(seen, cls, free):
+    """L = G + alpha max(F, 0), kept as an exact fraction."""
     return seen.G[cls] + Fraction(2) ** seen.alpha[cls] * max(free, 0)
 
 
-def over_cap(seen, cap, use, cls):
-    return cap != OFF and 2 ** cap * use >= share(seen, cls)
+def over_cap(seen, cap, use, cls, free):
+    return cap != OFF and 2 ** cap * use >= share(seen, cls, free)
 
 
-def cap_rule(seen, cap, use, cls):
-    if over_cap(seen, cap, use, cls):
+def cap_rule(seen, cap, use, cls, free):
+    if over_cap(seen, cap, use, cls, free):
         if seen.lossless[cls] and seen.h[cls] < seen.H[cls]:
             return "headroom"
         return "drop"
@@ -50,10 +50,13 @@ class Verdict(NamedTuple):
     use: int                # u[s][c] as the decision sees it
     cap: int
     share: Fraction
-    free: int               # F = P - pool
+    free: int               # F = P - pool as the cap reads it, LAG cycles back
+    free_now: int           # F as the pool rule reads it
     alpha: int              # pool factor shift a
     lossless: bool
     over: bool
+    over_now: bool          # the cap test with free_now
+    over_short: bool        # the cap test with F of LAG - 1 cycles back
     uncapped: str           # the decision by rules 2 to 5 alone
     expected: str
     region: str
@@ -61,8 +64,9 @@ class Verdict(NamedTuple):
 
 class CapBench(Bench):
     """Bench that counts the cells of every source and class from the
-    decisions and departures it sees, follows the cap settings through the
-    holds, and decides every picked arrival by the cap rule."""
+    decisions and departures it sees, keeps F = P - pool of every cycle end,
+    follows the cap settings through the holds, and decides every picked
+    arrival by the cap rule."""
 
     def __init__(self, cfg=None, spacing=0):
         super().__init__(cfg, spacing)
@@ -72,6 +76,7 @@ class CapBench(Bench):
         self.leaving = None                             # departure applied in the next cycle
         self.registers = [cap_setting(value) for value in self.cfg.cap]
         self.applied = list(self.registers)             # as admission applies them
+        self.free_ends = {-1: self.core.cfg.P}          # F at the end of each cycle
         self.verdicts = []
         self.use_peak = 0
         self.cap_changes = 0
@@ -81,6 +86,10 @@ class CapBench(Bench):
 
     def capped(self, cls):
         return self.applied[cls] != OFF
+
+    def free_back(self, cycle, lag=LAG):
+        """F at the end of cycle - lag, or as configured before cycle 0."""
+        return self.free_ends[max(cycle - lag, -1)]
 
     def step(self, arrivals=None, writes=(), line_ready=None, plane_up=None):
         applied = self.leaving
@@ -100,13 +109,17 @@ class CapBench(Bench):
             cls = item.cls
             use = self.use[item.source][cls]
             cap = self.applied[cls]
-            expected = cap_rule(seen, cap, use, cls)
+            free = self.free_back(out.cycle)
+            free_now = seen.P - seen.pool
+            expected = cap_rule(seen, cap, use, cls, free)
             if expected != "drop" and seen.targets[picked] is None:
                 expected = "wait"
             region = out.decisions[picked].region
-            verdict = Verdict(out.cycle, picked, item.source, cls, use, cap, share(seen, cls),
-                              seen.P - seen.pool, seen.alpha[cls], seen.lossless[cls],
-                              over_cap(seen, cap, use, cls),
+            verdict = Verdict(out.cycle, picked, item.source, cls, use, cap,
+                              share(seen, cls, free), free, free_now, seen.alpha[cls],
+                              seen.lossless[cls], over_cap(seen, cap, use, cls, free),
+                              over_cap(seen, cap, use, cls, free_now),
+                              over_cap(seen, cap, use, cls, self.free_back(out.cycle, LAG - 1)),
                               region_rule(seen, cls), expected, region)
             self.verdicts.append(verdict)
             assert region == expected, f"cycle {out.cycle}: {verdict}"
@@ -130,6 +143,8 @@ class CapBench(Bench):
             self.cap_changes += self.applied != self.registers
             self.applied = list(self.registers)
 
+        self.free_ends[out.cycle] = self.core.cfg.P - self.core.pool
+
         counts = self.core.u
         assert min(min(row) for row in counts) >= 0, f"cycle {out.cycle}: a count below zero"
         assert counts == self.use, f"cycle {out.cycle}: counts differ from the cells held"
@@ -151,10 +166,14 @@ def start(cfg):
     return bench
 
 
-def hold_cells(bench, source, cls, count, plane=0):
-    """Present count cells of one source, one at a time, and return their regions."""
+def hold_cells(bench, source, cls, count, plane=0, still=False):
+    """Present count cells of one source, one at a time, and return their
+    regions. With still, each is decided LAG cycles after the decision
+    before it, so the cap reads the F left by that decision."""
     regions = []
     for _ in range(count):
+        if still:
+            bench.run(LAG - 2)
         bench.send(plane, source, cls)
         out = bench.decide(plane)
         regions.append(out.decisions[plane].region)
@@ -258,6 +277,7 @@ def test_k7_boundary_with_the_reserve_open(shift, reserve, size, passing):
     limit = reserve + Fraction(2) ** shift * size
     assert (last.use, first_fail.use) == (passing - 1, passing)
     assert 128 * last.use < limit <= 128 * first_fail.use
+    assert (first_fail.free, first_fail.free_now) == (size, size)
     assert first_fail.uncapped == "reserve"
     assert bench.core.g[1] == passing
     assert counter(bench.outs[-1].counters, "drop_source", 5) == 1
@@ -280,7 +300,9 @@ def test_k0_boundary_against_the_pool(shift, headroom, size, after_write, margin
     its cap while that is below L = 2 + alpha F, so its headroom cells bring
     the cap ahead of the pool limit and its arrival goes to headroom where
     the class alone would take the pool. The margins L - u of the arrivals
-    after the write reach exactly 0, or pass at 1 and 1/128."""
+    after the write reach exactly 0, or pass at 1 and 1/128. Each arrival
+    after the write is decided five cycles after the one before, so the
+    lagged F that the cap reads is the F of its decision."""
     bench = start(base_config(G={1: 2}, H={1: 40}, lossless={1: True},
                               alpha_shift={1: shift}, P=0, cap={1: 0}))
     regions = hold_cells(bench, 5, 1, 2 + headroom)
@@ -289,10 +311,11 @@ def test_k0_boundary_against_the_pool(shift, headroom, size, after_write, margin
     bench.step(writes=[write("P", size)])
     bench.run(SPAN)
     assert bench.core.cfg.P == size
-    regions = hold_cells(bench, 5, 1, len(after_write))
+    regions = hold_cells(bench, 5, 1, len(after_write), still=True)
     assert regions == after_write
 
     verdicts = bench.verdicts[-len(after_write):]
+    assert [item.free for item in verdicts] == [item.free_now for item in verdicts]
     assert [item.share - item.use for item in verdicts] == margins
     assert [item.over for item in verdicts] == [False] * (len(margins) - 1) + [True]
     assert (verdicts[-1].uncapped == "pool") == pool_open
@@ -307,8 +330,40 @@ def test_cap_off_leaves_the_pool_to_the_class():
     assert hold_cells(bench, 5, 1, 5) == ["reserve"] * 2 + ["headroom"] * 3
     bench.step(writes=[write("P", 5)])
     bench.run(SPAN)
-    assert hold_cells(bench, 5, 1, 4) == ["pool"] * 3 + ["headroom"]
+    assert hold_cells(bench, 5, 1, 4, still=True) == ["pool"] * 3 + ["headroom"]
     assert [item.use for item in bench.verdicts[-4:]] == [5, 6, 7, 8]
+
+
+# FREE SPACE FIVE CYCLES BACK
+
+@pytest.mark.parametrize("offset", range(1, 8))
+def test_cap_reads_the_free_space_five_cycles_back(offset):
+    """Lossy class 1 with k = 1 and G = 16, P = 5 with the pool empty, and
+    source 5 holding 10 reserve cells: 2 x 10 < 16 + 5 passes and
+    2 x 10 >= 16 + 4 fails. A class 2 cell takes the pool in cycle a, so F
+    falls to 4 at its end. A source 5 arrival decided in a + 1 to a + 4
+    still reads F = 5 and takes the reserve, and from a + 5 on it reads
+    F = 4 and is dropped with the reserve open."""
+    bench = start(base_config(G={1: 16}, P=5, cap={1: 1}))
+    assert hold_cells(bench, 5, 1, 10) == ["reserve"] * 10
+    bench.run(LAG)
+
+    bench.send(2, 7, 2)
+    bench.step()
+    taken = bench.cycle
+    while bench.cycle < taken + offset - 1:
+        bench.step()
+    seq = bench.send(1, 5, 1)
+    bench.run(2)
+
+    cycle, decision = bench.decision_of(7, 2, 0)
+    assert (cycle, decision.region) == (taken, "pool")
+    verdict = bench.verdict(5, 1, seq)
+    assert (verdict.cycle - taken, verdict.use, verdict.free_now) == (offset, 10, 4)
+    passes = offset < LAG
+    assert verdict.free == (5 if passes else 4)
+    assert verdict.region == ("reserve" if passes else "drop")
+    assert verdict.uncapped == "reserve"
 
 
 # REVIEW FINDING R20
@@ -537,15 +592,17 @@ def test_cap_write_applies_in_hold_cycle_2(before, after, held):
     assert [item.region for item in verdicts] == [old, old, new]
 
 
-@pytest.mark.parametrize("hold_cycle, applied", [(1, 10), (3, 20)])
+@pytest.mark.parametrize("hold_cycle, applied", [(1, 10), (2, 10), (3, 20)])
 def test_cap_write_during_another_hold(hold_cycle, applied):
     """Lossy class 1, G = 40, P = 0, source 5 holding 12 cells with the cap
     off. A write of G2 in cycle w holds w + 2 to w + 9, and k = 2 is written
-    in hold cycle 1 or 3. Three source 5 arrivals presented in w + 9 are
-    decided from w + 10. Written in hold cycle 1, the cap is in the register
-    in hold cycle 2 and every one is dropped. Written in hold cycle 3, it
-    requests a hold of its own from w + 12, so the arrivals decided in
-    w + 10 and w + 11 take the reserve and the third is dropped in w + 20."""
+    in hold cycle 1, 2 or 3. Three source 5 arrivals presented in w + 9 are
+    decided from w + 10. Written in hold cycle 1 or 2, the cap is in the
+    register in hold cycle 2 and every one is dropped. A trace shows a class
+    setting write in the cycle its value reaches admission, so a write in
+    hold cycle 2 is taken in that hold. Written in hold cycle 3, it requests
+    a hold of its own from w + 12, so the arrivals decided in w + 10 and
+    w + 11 take the reserve and the third is dropped in w + 20."""
     bench = start(base_config(G={1: 40, 2: 8}))
     hold_cells(bench, 5, 1, 12)
     written = bench.cycle
@@ -568,6 +625,26 @@ def test_cap_write_during_another_hold(hold_cycle, applied):
         assert (decided, regions) == ([10, 11, 20], ["reserve", "reserve", "drop"])
     assert [bench.core.seen[written + offset].hold for offset in range(2, 22)] == (
         list(range(1, 9)) + [0, 0] + (list(range(1, 9)) if applied == 20 else [0] * 8) + [0, 0])
+
+
+def test_cap_off_written_again_requests_no_hold():
+    """Class 1 with the cap off and source 5 holding 12 cells. Writing off
+    to the cap again requests no hold, and the arrivals presented from the
+    write on are decided in consecutive cycles and take the reserve. The
+    model has a single setting for off, so a shift written while the cap is
+    off reaches it as this write."""
+    bench = start(base_config(G={1: 40}))
+    hold_cells(bench, 5, 1, 12)
+    written = bench.cycle
+    seqs = [bench.send(plane, 5, 1) for plane in range(3)]
+    bench.step(writes=[write("cap", OFF, cls=1)])
+    bench.run(SPAN)
+
+    verdicts = sorted(bench.verdict(5, 1, seq) for seq in seqs)
+    assert [item.cycle - written for item in verdicts] == [1, 2, 3]
+    assert [item.region for item in verdicts] == ["reserve"] * 3
+    assert not any(seen.hold for seen in bench.core.seen[written:])
+    assert bench.cap_changes == 0
 
 
 def test_pool_factor_reaches_the_cap_in_the_hold():
@@ -713,10 +790,12 @@ def test_random_caps_follow_the_rule(random_cap_runs):
     lossy and lossless arrivals refused by the cap where the class would
     take them, a lossless arrival over its cap with full headroom, arrivals
     that pass only through the max with F < 0, the exact boundary
-    2^k u = L, admissions in the cycle of a departure of their own source
-    and class, and cap settings changed by writes."""
+    2^k u = L, decisions that the F of the current cycle or of four cycles
+    back would turn, admissions in the cycle of a departure of their own
+    source and class, and cap settings changed by writes."""
     seen = dict.fromkeys(("lossy refused", "lossless refused", "headroom full", "max kept",
-                          "at the boundary", "merged", "cap changed"), 0)
+                          "at the boundary", "lag against now", "lag against four",
+                          "merged", "cap changed"), 0)
     for bench in random_cap_runs:
         for item in bench.verdicts:
             if item.cap == OFF:
@@ -729,6 +808,8 @@ def test_random_caps_follow_the_rule(random_cap_runs):
             seen["max kept"] += (item.free < 0 and not item.over
                                  and 2 ** item.cap * item.use >= unclamped)
             seen["at the boundary"] += 2 ** item.cap * item.use == item.share
+            seen["lag against now"] += item.over != item.over_now
+            seen["lag against four"] += item.over != item.over_short
         seen["merged"] += bench.merged
         seen["cap changed"] += bench.cap_changes
     assert min(seen.values()) >= 10, seen
