@@ -640,10 +640,10 @@ def test_cap_off_written_again_requests_no_hold():
     bench.step(writes=[write("cap", OFF, cls=1)])
     bench.run(SPAN)
 
+    assert not any(seen.hold for seen in bench.core.seen[written:])
     verdicts = sorted(bench.verdict(5, 1, seq) for seq in seqs)
     assert [item.cycle - written for item in verdicts] == [1, 2, 3]
     assert [item.region for item in verdicts] == ["reserve"] * 3
-    assert not any(seen.hold for seen in bench.core.seen[written:])
     assert bench.cap_changes == 0
 
 
