@@ -11,11 +11,12 @@ from fic_model import Core
 from fic_model.core import HOLD_CYCLES, HOLD_WRITE_CYCLE
 from test_determinism import BUILD, random_config, stimulus, trace_text
 from traffic import (ADMITTED, CLASSES, HOLD_DELAY, PLANES, SOURCES, Bench, Probe, base_config,
-                     context, counter, hold_span, learn, region_rule, write, xoff_bit)
+                     context, counter, learn, region_rule, write, xoff_bit)
 
 OFF = 8                         # cap setting for off, 0 to 7 being the shift k
 SPAN = HOLD_DELAY + HOLD_CYCLES  # a write cycle and the cycles up to the end of its hold
-LAG = 5                         # the cap of cycle d reads F = P - pool of the end of d - 5
+LAG = 5                         # the share read by a decision of cycle d is at most d - 5
+LONGEST = LAG + PLANES - 1      # and at least d - 8
 
 
 # CAP RULE FROM THE SPECIFICATION
@@ -25,17 +26,31 @@ def cap_setting(value):
     return value if 0 <= value < OFF else OFF
 
 
-def share(seen, cls, free):
+def turn_of(cycle, plane, lag=LAG, turn=0):
+    """y: the last cycle at or before cycle - lag with y + 1 equal to the plane modulo 4."""
+    last = cycle - lag
+    return last - (last + 1 - plane - turn) % PLANES
+
+
+class Share(NamedTuple):
+    free: int               # F = P - pool
+    G: list
+    alpha: list             # pool factor shifts as admission applies them
+    cap: list
+
+
+def share(state, cls):
     """L = G + alpha max(F, 0), kept as an exact fraction."""
-    return seen.G[cls] + Fraction(2) ** seen.alpha[cls] * max(free, 0)
+    return state.G[cls] + Fraction(2) ** state.alpha[cls] * max(state.free, 0)
 
 
-def over_cap(seen, cap, use, cls, free):
-    return cap != OFF and 2 ** cap * use >= share(seen, cls, free)
+def over_cap(state, use, cls):
+    cap = state.cap[cls]
+    return cap != OFF and 2 ** cap * use >= share(state, cls)
 
 
-def cap_rule(seen, cap, use, cls, free):
-    if over_cap(seen, cap, use, cls, free):
+def cap_rule(seen, state, use, cls):
+    if over_cap(state, use, cls):
         if seen.lossless[cls] and seen.h[cls] < seen.H[cls]:
             return "headroom"
         return "drop"
@@ -48,15 +63,18 @@ class Verdict(NamedTuple):
     source: int
     cls: int
     use: int                # u[s][c] as the decision sees it
+    y: int                  # cycle whose end the share is read from
     cap: int
     share: Fraction
-    free: int               # F = P - pool as the cap reads it, LAG cycles back
+    free: int               # F = P - pool as the cap reads it
     free_now: int           # F as the pool rule reads it
-    alpha: int              # pool factor shift a
+    alpha: int              # pool factor shift a as the cap reads it
     lossless: bool
     over: bool
-    over_now: bool          # the cap test with free_now
-    over_short: bool        # the cap test with F of LAG - 1 cycles back
+    over_now: bool          # F and the settings as the decision sees them
+    over_five: bool         # everything from d - 5 on every plane
+    over_turned: bool       # y + 1 equal to the plane + 1
+    over_settings_now: bool  # F of y, the settings of the decision
     uncapped: str           # the decision by rules 2 to 5 alone
     expected: str
     region: str
@@ -64,19 +82,24 @@ class Verdict(NamedTuple):
 
 class CapBench(Bench):
     """Bench that counts the cells of every source and class from the
-    decisions and departures it sees, keeps F = P - pool of every cycle end,
-    follows the cap settings through the holds, and decides every picked
-    arrival by the cap rule."""
+    decisions and departures it sees, keeps F, G, a and the cap settings of
+    every cycle end, and decides every picked arrival by the cap rule."""
 
     def __init__(self, cfg=None, spacing=0):
         super().__init__(cfg, spacing)
         self.core = Probe(self.cfg)
+        core_cfg = self.core.cfg
         self.use = [[0] * CLASSES for _ in range(SOURCES)]
         self.owner = {}                                 # pointer -> (source, class)
         self.leaving = None                             # departure applied in the next cycle
-        self.registers = [cap_setting(value) for value in self.cfg.cap]
-        self.applied = list(self.registers)             # as admission applies them
-        self.free_ends = {-1: self.core.cfg.P}          # F at the end of each cycle
+
+        # class settings as written and as admission applies them
+        self.registers = {"cap": [cap_setting(value) for value in core_cfg.cap],
+                          "alpha_shift": list(core_cfg.alpha_shift)}
+        self.applied = {name: list(values) for name, values in self.registers.items()}
+        self.ends = {-1: Share(core_cfg.P, list(core_cfg.G), list(core_cfg.alpha_shift),
+                               list(self.registers["cap"]))}
+
         self.verdicts = []
         self.use_peak = 0
         self.cap_changes = 0
@@ -85,11 +108,13 @@ class CapBench(Bench):
         self.watched = {}                               # its count at the end of each cycle
 
     def capped(self, cls):
-        return self.applied[cls] != OFF
+        # A decision in this cycle reads the cap setting of one of the ends of d - 8 to d - 5.
+        return any(self.end(self.cycle - back).cap[cls] != OFF
+                   for back in range(LAG, LONGEST + 1))
 
-    def free_back(self, cycle, lag=LAG):
-        """F at the end of cycle - lag, or as configured before cycle 0."""
-        return self.free_ends[max(cycle - lag, -1)]
+    def end(self, cycle):
+        """The share state at the end of the cycle, the reset state before cycle 0."""
+        return self.ends[max(cycle, -1)]
 
     def step(self, arrivals=None, writes=(), line_ready=None, plane_up=None):
         applied = self.leaving
@@ -101,6 +126,7 @@ class CapBench(Bench):
         out = super().step(arrivals, writes, line_ready, plane_up)
         seen = self.core.seen[-1]
         assert seen.cycle == out.cycle
+        assert seen.alpha == self.applied["alpha_shift"], f"cycle {out.cycle}: pool factors"
         presented = self.inputs[-1].arrivals
 
         # decided arrival against the rule
@@ -108,19 +134,23 @@ class CapBench(Bench):
             item = presented[picked]
             cls = item.cls
             use = self.use[item.source][cls]
-            cap = self.applied[cls]
-            free = self.free_back(out.cycle)
-            free_now = seen.P - seen.pool
-            expected = cap_rule(seen, cap, use, cls, free)
+            cycle = out.cycle
+            y = turn_of(cycle, picked)
+            state = self.end(y)
+            settings = (seen.G, self.applied["alpha_shift"], self.applied["cap"])
+            now = Share(seen.P - seen.pool, *settings)
+            expected = cap_rule(seen, state, use, cls)
             if expected != "drop" and seen.targets[picked] is None:
                 expected = "wait"
             region = out.decisions[picked].region
-            verdict = Verdict(out.cycle, picked, item.source, cls, use, cap,
-                              share(seen, cls, free), free, free_now, seen.alpha[cls],
-                              seen.lossless[cls], over_cap(seen, cap, use, cls, free),
-                              over_cap(seen, cap, use, cls, free_now),
-                              over_cap(seen, cap, use, cls, self.free_back(out.cycle, LAG - 1)),
-                              region_rule(seen, cls), expected, region)
+            verdict = Verdict(
+                cycle, picked, item.source, cls, use, y, state.cap[cls], share(state, cls),
+                state.free, now.free, state.alpha[cls], seen.lossless[cls],
+                over_cap(state, use, cls), over_cap(now, use, cls),
+                over_cap(self.end(cycle - LAG), use, cls),
+                over_cap(self.end(turn_of(cycle, picked, turn=1)), use, cls),
+                over_cap(Share(state.free, *settings), use, cls),
+                region_rule(seen, cls), expected, region)
             self.verdicts.append(verdict)
             assert region == expected, f"cycle {out.cycle}: {verdict}"
 
@@ -134,16 +164,22 @@ class CapBench(Bench):
         if out.departure is not None:
             self.leaving = self.owner.pop(out.departure.pointer)
 
-        # cap registers, taken by admission in hold cycle 2
+        # class settings, taken by admission in hold cycle 2
         for item in writes:
-            name = item[0] if len(item) == 2 else f"{item[0]}{item[1]}"
-            if str(name).startswith("cap"):
-                self.registers[int(name[3:])] = cap_setting(item[-1])
+            name = str(item[0]) if len(item) == 2 else f"{item[0]}{item[1]}"
+            field = name.rstrip("0123456789")
+            if field in self.registers:
+                value = cap_setting(item[-1]) if field == "cap" else int(item[-1])
+                self.registers[field][int(name[len(field):])] = value
         if seen.hold == HOLD_WRITE_CYCLE:
-            self.cap_changes += self.applied != self.registers
-            self.applied = list(self.registers)
+            self.cap_changes += self.applied["cap"] != self.registers["cap"]
+            self.applied = {name: list(values) for name, values in self.registers.items()}
 
-        self.free_ends[out.cycle] = self.core.cfg.P - self.core.pool
+        # share state at the end of the cycle
+        pool = sum(self.states[-1][1])
+        self.ends[out.cycle] = Share(self.core.cfg.P - pool, list(self.core.cfg.G),
+                                     list(self.applied["alpha_shift"]),
+                                     list(self.applied["cap"]))
 
         counts = self.core.u
         assert min(min(row) for row in counts) >= 0, f"cycle {out.cycle}: a count below zero"
@@ -168,12 +204,12 @@ def start(cfg):
 
 def hold_cells(bench, source, cls, count, plane=0, still=False):
     """Present count cells of one source, one at a time, and return their
-    regions. With still, each is decided LAG cycles after the decision
-    before it, so the cap reads the F left by that decision."""
+    regions. With still, each is decided at least eight cycles after the
+    decision before it, so the cap reads the F left by that decision."""
     regions = []
     for _ in range(count):
         if still:
-            bench.run(LAG - 2)
+            bench.run(LONGEST - 2)
         bench.send(plane, source, cls)
         out = bench.decide(plane)
         regions.append(out.decisions[plane].region)
@@ -301,8 +337,8 @@ def test_k0_boundary_against_the_pool(shift, headroom, size, after_write, margin
     the cap ahead of the pool limit and its arrival goes to headroom where
     the class alone would take the pool. The margins L - u of the arrivals
     after the write reach exactly 0, or pass at 1 and 1/128. Each arrival
-    after the write is decided five cycles after the one before, so the
-    lagged F that the cap reads is the F of its decision."""
+    after the write is decided at least eight cycles after the one before,
+    so on any plane the cap reads the F left by that decision."""
     bench = start(base_config(G={1: 2}, H={1: 40}, lossless={1: True},
                               alpha_shift={1: shift}, P=0, cap={1: 0}))
     regions = hold_cells(bench, 5, 1, 2 + headroom)
@@ -334,36 +370,95 @@ def test_cap_off_leaves_the_pool_to_the_class():
     assert [item.use for item in bench.verdicts[-4:]] == [5, 6, 7, 8]
 
 
-# FREE SPACE FIVE CYCLES BACK
+# SHARE READ IN TURN
 
-@pytest.mark.parametrize("offset", range(1, 8))
-def test_cap_reads_the_free_space_five_cycles_back(offset):
-    """Lossy class 1 with k = 1 and G = 16, P = 5 with the pool empty, and
-    source 5 holding 10 reserve cells: 2 x 10 < 16 + 5 passes and
-    2 x 10 >= 16 + 4 fails. A class 2 cell takes the pool in cycle a, so F
-    falls to 4 at its end. A source 5 arrival decided in a + 1 to a + 4
-    still reads F = 5 and takes the reserve, and from a + 5 on it reads
-    F = 4 and is dropped with the reserve open."""
-    bench = start(base_config(G={1: 16}, P=5, cap={1: 1}))
-    assert hold_cells(bench, 5, 1, 10) == ["reserve"] * 10
-    bench.run(LAG)
+def turn_bench(classes=(1,)):
+    """Lossy classes with k = 1 and G = 16, P = 5 with the pool empty, and
+    source 5 holding 10 reserve cells of each: 2 x 10 < 16 + 5 passes and
+    2 x 10 >= 16 + 4 fails. The next cycle is one before a multiple of four."""
+    bench = start(base_config(G={cls: 16 for cls in classes}, P=5,
+                              cap={cls: 1 for cls in classes}))
+    for cls in classes:
+        assert hold_cells(bench, 5, cls, 10) == ["reserve"] * 10
+    bench.run(LONGEST)
+    bench.idle_to(PLANES - 1)
+    return bench
 
-    bench.send(2, 7, 2)
+
+def take_pool(bench, plane):
+    """A class 0 cell of source 7 presented in the next cycle, which takes
+    the pool in the cycle after, so F falls by one at its end. Returns that
+    cycle and the cell's number."""
+    seq = bench.send(plane, 7, 0)
     bench.step()
-    taken = bench.cycle
+    return bench.cycle, seq
+
+
+def pool_taken(bench, taken, seq):
+    cycle, decision = bench.decision_of(7, 0, seq)
+    return cycle == taken and decision.region == "pool"
+
+
+@pytest.mark.parametrize("plane, first", [(1, 5), (2, 6), (3, 7), (0, 8)])
+@pytest.mark.parametrize("offset", range(1, LONGEST + 1))
+def test_each_plane_reads_the_share_in_its_turn(plane, first, offset):
+    """The turn bench with class 1. A class 0 cell takes the pool in cycle
+    a, a multiple of four, and a source 5 arrival on the given plane is
+    decided in a + offset. The first cycle y at or after a with y + 1 equal
+    to the plane modulo 4 is a, a + 1, a + 2 and a + 3 for planes 1, 2, 3
+    and 0, so the arrival reads F = 4 and is dropped from a + 5, a + 6,
+    a + 7 and a + 8 on. Before that it reads F = 5 and takes the reserve,
+    on plane 0 as late as a + 7, from y = a - 1."""
+    bench = turn_bench()
+    taken, pool_seq = take_pool(bench, (plane + 2) % PLANES)
+    assert taken % PLANES == 0
     while bench.cycle < taken + offset - 1:
         bench.step()
-    seq = bench.send(1, 5, 1)
+    seq = bench.send(plane, 5, 1)
     bench.run(2)
 
-    cycle, decision = bench.decision_of(7, 2, 0)
-    assert (cycle, decision.region) == (taken, "pool")
+    assert pool_taken(bench, taken, pool_seq)
     verdict = bench.verdict(5, 1, seq)
     assert (verdict.cycle - taken, verdict.use, verdict.free_now) == (offset, 10, 4)
-    passes = offset < LAG
-    assert verdict.free == (5 if passes else 4)
-    assert verdict.region == ("reserve" if passes else "drop")
+    if offset < first:
+        assert verdict.y < taken
+        assert (verdict.free, verdict.region) == (5, "reserve")
+    else:
+        assert verdict.y == taken + first - LAG
+        assert (verdict.free, verdict.region) == (4, "drop")
     assert verdict.uncapped == "reserve"
+
+
+def test_four_planes_around_a_fall_of_f():
+    """The turn bench with classes 1 to 4. The pool cell is decided in
+    cycle a, a multiple of four, and one source 5 arrival on each plane is
+    decided in a + 4 to a + 7, planes 2, 1, 3 and 0 in turn, each of class
+    plane + 1. They read the ends of a - 3, a, a - 2 and a - 1, so only the
+    plane 1 arrival sees F = 4 and is dropped. Five cycles back on every
+    plane would drop the last three, and a turn shifted by one plane would
+    read a - 2, a - 3, a - 1 and a and drop only the last."""
+    classes = range(1, PLANES + 1)
+    bench = turn_bench(classes)
+    taken, pool_seq = take_pool(bench, 0)
+    while bench.cycle < taken + 3:
+        bench.step()
+    seqs = {}
+    for plane in (2, 1, 3, 0):
+        seqs[plane] = bench.send(plane, 5, plane + 1)
+        bench.step()
+    bench.run(1)
+
+    assert pool_taken(bench, taken, pool_seq)
+    verdicts = sorted(bench.verdict(5, plane + 1, seq) for plane, seq in seqs.items())
+    assert [(item.cycle - taken, item.plane) for item in verdicts] == [
+        (4, 2), (5, 1), (6, 3), (7, 0)]
+    assert [item.y - taken for item in verdicts] == [-3, 0, -2, -1]
+    assert [item.cycle - item.y for item in verdicts] == [7, 5, 8, 8]
+    assert [item.free for item in verdicts] == [5, 4, 5, 5]
+    assert [item.region for item in verdicts] == ["reserve", "drop", "reserve", "reserve"]
+    assert [item.over_five for item in verdicts] == [False, True, True, True]
+    assert [item.over_turned for item in verdicts] == [False, False, False, True]
+    assert all(item.use == 10 and item.uncapped == "reserve" for item in verdicts)
 
 
 # REVIEW FINDING R20
@@ -560,6 +655,29 @@ def test_lossless_over_cap_takes_headroom_then_drops_as_loss():
 
 # CAP SETTINGS IN THE HOLD
 
+def around_hold(bench, source, cls, writes):
+    """Four arrivals of the source: decided in w and w + 1, with the writes
+    in w, a multiple of four, and after the hold of w + 2 to w + 9 in w + 10
+    on plane 3 and w + 11 on plane 0. Returns w and the four verdicts."""
+    bench.idle_to(PLANES - 1)
+    seqs = [bench.send(0, source, cls)]
+    bench.step()
+    written = bench.cycle
+    seqs.append(bench.send(1, source, cls))
+    bench.step(writes=writes)
+    while bench.cycle < written + SPAN - 2:
+        bench.step()
+    seqs += [bench.send(3, source, cls), bench.send(0, source, cls)]
+    bench.run(5)
+
+    assert [seen.hold for seen in bench.core.seen[written:written + SPAN + 2]] == (
+        [0, 0] + list(range(1, HOLD_CYCLES + 1)) + [0, 0])
+    verdicts = [bench.verdict(source, cls, seq) for seq in seqs]
+    assert [(item.cycle - written, item.plane) for item in verdicts] == [
+        (0, 0), (1, 1), (SPAN, 3), (SPAN + 1, 0)]
+    return written, verdicts
+
+
 @pytest.mark.parametrize("before, after, held", [
     (OFF, 2, 12),          # turned on below the source's use
     (1, 3, 6),             # lowered: 2 x 6 < 40, 8 x 6 >= 40
@@ -568,61 +686,65 @@ def test_lossless_over_cap_takes_headroom_then_drops_as_loss():
 ])
 def test_cap_write_applies_in_hold_cycle_2(before, after, held):
     """Lossy class 1, G = 40, P = 0, source 5 holding `held` cells. The cap
-    is written in cycle w. Source 5 arrivals decided in w and w + 1 are
-    judged with the old setting, none is decided in hold cycles w + 2 to
-    w + 9, and the one decided in w + 10 is judged with the new setting."""
+    is written in cycle w and taken at the end of hold cycle 2, w + 3.
+    Source 5 arrivals decided in w and w + 1 are judged with the old
+    setting. The first decision after the hold, in w + 10 on plane 3, reads
+    the end of hold cycle 1, w + 2, and is still judged with the old
+    setting. The next, in w + 11 on plane 0, reads w + 3 and is judged with
+    the new one."""
     bench = start(base_config(G={1: 40}, cap={1: before}))
     hold_cells(bench, 5, 1, held)
     assert bench.core.u[5][1] == held
 
-    seqs = [bench.send(0, 5, 1)]
-    bench.step()
-    written = bench.cycle
-    seqs.append(bench.send(1, 5, 1))
-    bench.step(writes=[write("cap", after, cls=1)])
-    seqs.append(bench.send(2, 5, 1))
-    bench.run(SPAN)
-
-    verdicts = [bench.verdict(5, 1, seq) for seq in seqs]
-    hold = hold_span(written)
-    assert [item.cycle for item in verdicts] == [written, written + 1, hold[-1] + 1]
-    assert [item.cap for item in verdicts] == [before, before, after]
+    written, verdicts = around_hold(bench, 5, 1, [write("cap", after, cls=1)])
+    assert [item.y - written for item in verdicts] == [-5, -4, 2, 3]
+    assert [item.cap for item in verdicts] == [before] * 3 + [after]
     old = "drop" if before != OFF and 2 ** before * held >= 40 else "reserve"
     new = "reserve" if old == "drop" else "drop"
-    assert [item.region for item in verdicts] == [old, old, new]
+    assert [item.region for item in verdicts] == [old] * 3 + [new]
+    assert verdicts[2].over_settings_now != verdicts[2].over
 
 
 @pytest.mark.parametrize("hold_cycle, applied", [(1, 10), (2, 10), (3, 20)])
 def test_cap_write_during_another_hold(hold_cycle, applied):
     """Lossy class 1, G = 40, P = 0, source 5 holding 12 cells with the cap
-    off. A write of G2 in cycle w holds w + 2 to w + 9, and k = 2 is written
-    in hold cycle 1, 2 or 3. Three source 5 arrivals presented in w + 9 are
-    decided from w + 10. Written in hold cycle 1 or 2, the cap is in the
-    register in hold cycle 2 and every one is dropped. A trace shows a class
-    setting write in the cycle its value reaches admission, so a write in
-    hold cycle 2 is taken in that hold. Written in hold cycle 3, it requests
-    a hold of its own from w + 12, so the arrivals decided in w + 10 and
-    w + 11 take the reserve and the third is dropped in w + 20."""
+    off. A write of G2 in cycle w, a multiple of four, holds w + 2 to w + 9,
+    and k = 2 is written in hold cycle 1, 2 or 3. Source 5 arrivals on
+    planes 1, 2 and 3 presented in w + 8 are decided from w + 10. Written in
+    hold cycle 1 or 2, the cap is in the register in hold cycle 2 and every
+    one is dropped. A trace shows a class setting write in the cycle its
+    value reaches admission, so a write in hold cycle 2 is taken in that
+    hold. Written in hold cycle 3, it requests a hold of its own from
+    w + 12 and is taken at the end of w + 13. The arrivals decided in w + 10
+    and w + 11 take the reserve, and so does the plane 1 arrival decided
+    after the second hold in w + 20, because it reads the end of w + 12. A
+    fourth arrival decided later is dropped in every case."""
     bench = start(base_config(G={1: 40, 2: 8}))
     hold_cells(bench, 5, 1, 12)
+    bench.idle_to(0)
     written = bench.cycle
     for offset in range(HOLD_DELAY + hold_cycle + 1):
         writes = [write("G", 0, cls=2)] if offset == 0 else []
         if offset == HOLD_DELAY + hold_cycle - 1:
             writes = [write("cap", 2, cls=1)]
         bench.step(writes=writes)
-    while bench.cycle < written + 9:
+    while bench.cycle < written + SPAN - 2:
         bench.step()
-    seqs = [bench.send(plane, 5, 1) for plane in range(3)]
+    seqs = [bench.send(plane, 5, 1) for plane in (1, 2, 3)]
     bench.run(2 * SPAN)
+    seqs.append(bench.send(2, 5, 1))
+    bench.decide(2)
 
     verdicts = sorted(bench.verdict(5, 1, seq) for seq in seqs)
-    decided = [item.cycle - written for item in verdicts]
+    decided = [(item.cycle - written, item.plane, item.y - written) for item in verdicts[:3]]
     regions = [item.region for item in verdicts]
     if applied == 10:
-        assert (decided, regions) == ([10, 11, 12], ["drop"] * 3)
+        assert decided == [(10, 2, 5), (11, 3, 6), (12, 1, 4)]
+        assert regions == ["drop"] * 4
     else:
-        assert (decided, regions) == ([10, 11, 20], ["reserve", "reserve", "drop"])
+        assert decided == [(10, 2, 5), (11, 3, 6), (20, 1, 12)]
+        assert regions == ["reserve"] * 3 + ["drop"]
+    assert verdicts[-1].cap == 2
     assert [bench.core.seen[written + offset].hold for offset in range(2, 22)] == (
         list(range(1, 9)) + [0, 0] + (list(range(1, 9)) if applied == 20 else [0] * 8) + [0, 0])
 
@@ -648,23 +770,20 @@ def test_cap_off_written_again_requests_no_hold():
 
 
 def test_pool_factor_reaches_the_cap_in_the_hold():
-    """Class 1 with k = 3, G = 16 and P = 100 with the pool empty: alpha 1
+    """Class 1 with k = 3, G = 16 and P = 100 with the pool empty: a = 0
     gives L = 116, and source 5 passes at u = 10 (80 < 116). a = -7 written
-    in cycle w gives L = 16 + 100/128. An arrival decided in w + 1 still
-    passes, and the first one decided after the hold is dropped."""
+    in cycle w gives L = 16 + 100/128 from the end of w + 3. The arrivals
+    decided in w, w + 1 and w + 10, the last reading w + 2, still pass, and
+    the one decided in w + 11 is dropped."""
     bench = start(base_config(G={1: 16}, P=100, cap={1: 3}))
     assert hold_cells(bench, 5, 1, 10) == ["reserve"] * 10
-    bench.send(0, 5, 1)
-    bench.step()
-    written = bench.cycle
-    bench.send(1, 5, 1)
-    bench.step(writes=[write("alpha_shift", -7, cls=1)])
-    bench.send(2, 5, 1)
-    bench.run(SPAN)
-    verdicts = bench.verdicts[-3:]
-    assert [item.cycle - written for item in verdicts] == [0, 1, 10]
-    assert [item.share for item in verdicts] == [116, 116, 16 + Fraction(100, 128)]
-    assert [item.region for item in verdicts] == ["reserve", "reserve", "drop"]
+
+    written, verdicts = around_hold(bench, 5, 1, [write("alpha_shift", -7, cls=1)])
+    assert [item.y - written for item in verdicts] == [-5, -4, 2, 3]
+    assert [item.alpha for item in verdicts] == [0] * 3 + [-7]
+    assert [item.share for item in verdicts] == [116] * 3 + [16 + Fraction(100, 128)]
+    assert [item.region for item in verdicts] == ["reserve"] * 3 + ["drop"]
+    assert verdicts[2].over_settings_now and not verdicts[2].over
 
 
 def test_lowered_cap_holds_the_source_until_it_drains():
@@ -738,13 +857,17 @@ def test_every_departure_lowers_the_count():
 
 RANDOM_SEEDS = range(24)
 RANDOM_CYCLES = 1500
+WRITE_SPACING = 150
 CAP_CHOICES = (OFF, 0, 1, 2, 3, 4, 7)
 
 
 def random_cap_run(seed):
     """Random settings, a heavy source and light ones in every class, and
     a write every 150 cycles of a cap, a pool factor or P, sometimes below
-    the pool use."""
+    the pool use. In odd seeds the decision after each hold that reads the
+    end of hold cycle 1 is made on purpose: planes w + 1 to w + 3 of a write
+    in cycle w take no new arrival from w - 8 on, and plane w + 3 presents
+    a cell of the written class in w + 9, which is decided in w + 10."""
     rng = random.Random(seed)
     lossless = [rng.random() < 0.4 for _ in range(CLASSES)]
     cfg = base_config(
@@ -759,19 +882,30 @@ def random_cap_run(seed):
     mix = [rng.randint(1, 6) for _ in range(CLASSES)]
     rate = rng.uniform(0.1, 0.6)
     line = rng.uniform(0.3, 1.0)
+    written = WRITE_SPACING - 1
+    written_cls = rng.choices(range(CLASSES), weights=mix)[0]
     for cycle in range(RANDOM_CYCLES):
+        if cycle - written == SPAN:
+            written += WRITE_SPACING
+            written_cls = rng.choices(range(CLASSES), weights=mix)[0]
+        quiet = seed % 2 and -LONGEST <= cycle - written < SPAN
+        turn = (written + 3) % PLANES
         for plane in range(PLANES):
+            if quiet and (plane - written) % PLANES:
+                continue
             if not bench.queues[plane] and rng.random() < rate:
                 cls = rng.choices(range(CLASSES), weights=mix)[0]
                 bench.send(plane, rng.choices(sources[cls], weights=(8, 2, 1, 1))[0], cls)
+        if quiet and cycle - written == SPAN - 1:
+            bench.send(turn, sources[written_cls][0], written_cls)
+
         writes = []
-        if cycle % 150 == 149:
+        if cycle == written:
             roll = rng.random()
-            cls = rng.randrange(CLASSES)
             if roll < 0.5:
-                writes = [write("cap", rng.choice(CAP_CHOICES), cls=cls)]
+                writes = [write("cap", rng.choice(CAP_CHOICES), cls=written_cls)]
             elif roll < 0.75:
-                writes = [write("alpha_shift", rng.randint(-7, 3), cls=cls)]
+                writes = [write("alpha_shift", rng.randint(-7, 3), cls=written_cls)]
             else:
                 writes = [write("P", max(0, bench.core.pool + rng.randint(-30, 30)))]
         bench.step(line_ready=rng.random() < line, writes=writes)
@@ -790,12 +924,15 @@ def test_random_caps_follow_the_rule(random_cap_runs):
     lossy and lossless arrivals refused by the cap where the class would
     take them, a lossless arrival over its cap with full headroom, arrivals
     that pass only through the max with F < 0, the exact boundary
-    2^k u = L, decisions that the F of the current cycle or of four cycles
-    back would turn, admissions in the cycle of a departure of their own
-    source and class, and cap settings changed by writes."""
+    2^k u = L, decisions that would turn with the share of the deciding
+    cycle, with the share of five cycles back on every plane, with the turn
+    of the next plane or with the class settings of the deciding cycle,
+    admissions in the cycle of a departure of their own source and class,
+    and cap settings changed by writes."""
     seen = dict.fromkeys(("lossy refused", "lossless refused", "headroom full", "max kept",
-                          "at the boundary", "lag against now", "lag against four",
-                          "merged", "cap changed"), 0)
+                          "at the boundary", "against now", "against five",
+                          "against the next turn", "against settings now", "merged",
+                          "cap changed"), 0)
     for bench in random_cap_runs:
         for item in bench.verdicts:
             if item.cap == OFF:
@@ -808,8 +945,10 @@ def test_random_caps_follow_the_rule(random_cap_runs):
             seen["max kept"] += (item.free < 0 and not item.over
                                  and 2 ** item.cap * item.use >= unclamped)
             seen["at the boundary"] += 2 ** item.cap * item.use == item.share
-            seen["lag against now"] += item.over != item.over_now
-            seen["lag against four"] += item.over != item.over_short
+            seen["against now"] += item.over != item.over_now
+            seen["against five"] += item.over != item.over_five
+            seen["against the next turn"] += item.over != item.over_turned
+            seen["against settings now"] += item.over != item.over_settings_now
         seen["merged"] += bench.merged
         seen["cap changed"] += bench.cap_changes
     assert min(seen.values()) >= 10, seen
