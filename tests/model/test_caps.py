@@ -8,7 +8,7 @@ import pytest
 
 from conftest import MODEL
 from fic_model import Core
-from fic_model.core import HOLD_CYCLES, HOLD_WRITE_CYCLE
+from fic_model.core import HOLD_CYCLES, HOLD_RISE_CYCLE, HOLD_WRITE_CYCLE
 from test_determinism import BUILD, random_config, stimulus, trace_text
 from traffic import (ADMITTED, CLASSES, HOLD_DELAY, PLANES, SOURCES, Bench, Probe, base_config,
                      context, counter, learn, region_rule, write, xoff_bit)
@@ -784,6 +784,27 @@ def test_pool_factor_reaches_the_cap_in_the_hold():
     assert [item.share for item in verdicts] == [116] * 3 + [16 + Fraction(100, 128)]
     assert [item.region for item in verdicts] == ["reserve"] * 3 + ["drop"]
     assert verdicts[2].over_settings_now and not verdicts[2].over
+
+
+def test_reserve_rise_reaches_the_cap_in_the_hold():
+    """Lossy class 1 with k = 0, G = 20 and P = 0, source 5 holding 20
+    reserve cells, so L = 20 and its arrivals are dropped. G1 = 40 written
+    in cycle w is a rise and is applied at the end of hold cycle 5, w + 6.
+    The arrivals decided in w, w + 1, w + 10 and w + 11 read G = 20 and are
+    dropped, although the last two are decided with G = 40 in force. A fifth
+    decided later reads G = 40 and takes the reserve."""
+    bench = start(base_config(G={1: 20}, cap={1: 0}))
+    assert hold_cells(bench, 5, 1, 20) == ["reserve"] * 20
+
+    written, verdicts = around_hold(bench, 5, 1, [write("G", 40, cls=1)])
+    bench.send(1, 5, 1)
+    bench.decide(1)
+    verdicts.append(bench.verdicts[-1])
+    assert [item.share for item in verdicts] == [20] * 4 + [40]
+    assert [item.region for item in verdicts] == ["drop"] * 4 + ["reserve"]
+    assert verdicts[-1].y - written >= HOLD_DELAY + HOLD_RISE_CYCLE - 1
+    assert [item.over_settings_now for item in verdicts[2:]] == [False] * 3
+    assert bench.core.cfg.G[1] == 40 and bench.core.g[1] == 21
 
 
 def test_lowered_cap_holds_the_source_until_it_drains():
