@@ -156,6 +156,15 @@ $(ADMIT_DIR)/tb_admit_hold_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/hold_bad/admit_config.v
 
+# the cap bit ignoring an admission of the same source and class in the cycle before
+$(ADMIT_DIR)/tb_admit_cap_last_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/cap_last_bad
+	sed 's/same_source_class ? sign_cap_more : sign_cap);/same_source_class ? sign_cap : sign_cap);/' \
+	  rtl/core/admit.v > $(ADMIT_DIR)/cap_last_bad/admit.v
+	! cmp -s rtl/core/admit.v $(ADMIT_DIR)/cap_last_bad/admit.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/cap_last_bad/admit.v
+
 # a plane's count never ready, planted in a copy of the source-count unit
 $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/ready_bad
@@ -166,8 +175,17 @@ $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	  $(ADMIT_DIR)/ready_bad/admit_source_use.v
 
 admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
-  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp
+  $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp \
+  $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp +seed=19 +cycles=$(ADMIT_TEST_CYCLES_19) $(ADMIT_TEST_ARGS_19) \
+	  +dump=$(ADMIT_DIR)/cap_last_bad/dump.txt > $(ADMIT_DIR)/cap_last_bad/tb.log 2>&1; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/cap_last_bad/dump.txt > $(ADMIT_DIR)/cap_last_bad/compare.log 2>&1; \
+	then echo "FAIL planted cap bit ignoring the last decision: matched the model"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, plane [0-3] decision" $(ADMIT_DIR)/cap_last_bad/compare.log; \
+	then echo "ok   planted cap bit ignoring the last decision: $$(grep -m1 mismatch $(ADMIT_DIR)/cap_last_bad/compare.log)"; \
+	else echo "FAIL planted cap bit ignoring the last decision: rejected for another reason"; \
+	  tail -5 $(ADMIT_DIR)/cap_last_bad/compare.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_ready_bad.vvp +seed=19 +cycles=600 $(ADMIT_TEST_ARGS_19) > $(ADMIT_DIR)/ready_bad/tb.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/ready_bad/tb.log && \
 	  grep -q "plane picked or decided without its count ready" $(ADMIT_DIR)/ready_bad/tb.log; \
