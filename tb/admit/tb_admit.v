@@ -611,7 +611,8 @@ module tb_admit;
     //     and then with a departure of the class every cycle
     // 19: a lossless class over its cap: a heavy source takes headroom and sets XOFF, and
     //     is dropped as lossless loss once the headroom is full
-    // 20: the cap of the only class with arrivals turned on and off every 72 cycles
+    // 20: the cap of the only class with arrivals turned on and off every 72 cycles, with P
+    //     at 200 and the class at alpha 4, then 1/4
     // 21: core resets in mid-traffic, every 1000 cycles, with the same sources after each;
     //     a host read, a cap change and the headers rise in the first cycle after each reset
     // 22: one heavy source on all four planes, random caps
@@ -810,6 +811,7 @@ module tb_admit;
                         write_register(16, 200);
                         next_toggle = cycle + 2 * WRITE_GAP;
                     end
+                    if (phase == WRITE_GAP) alpha_shift[4*class_a +: 4] = round % 2 ? 4'hE : 4'd2;
                     if (cycle == next_toggle && phase < round_length - 280) begin
                         cap[4*class_a +: 4] = cap[4*class_a + 3] ? 4'd0 : {1'b1, round % 2 ? 3'd3 : 3'd4};
                         next_toggle = cycle + WRITE_GAP;
