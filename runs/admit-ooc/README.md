@@ -1,6 +1,41 @@
 # Admission unit, out-of-context timing
 
-The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_class.v`, `admit_targets.v` and `admit_free_list.v` inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 145` (120 before the decision block) on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+The admission unit is placed and routed alone with `make admit-ooc`: synthesis of `rtl/core/admit.v`, `admit_config.v`, `admit_class.v`, `admit_targets.v`, `admit_free_list.v`, and since the fairness caps `admit_cap.v` and `admit_source_use*.v`, inside `tb/admit/admit_ooc.v`, then nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --freq 145` (120 before the decision block) on seeds 1 to 3 side by side. `runs/admit-ooc/summarize.py` reads the reports and `runs/admit-ooc/worst_path.py` counts the levels of the worst path.
+
+## Fairness caps
+
+**With the per-source fairness caps the unit takes 9,033 LUT4, 3,076 CCU2C and 5,910
+flip-flops against 7,879, 2,930 and 5,318 before them (d99c03f): 14.6 %, 5.0 % and
+11.1 % more, where the requirements allow a tenth. It routes at 93.00, 95.63 and 94.72
+MHz on seeds 1 to 3 against 96.71, 97.28 and 103.11.**
+
+The caps add the source counts (`admit_source_use`: three block RAMs with the
+admission count, the departure count and its copy for the reads, a live count for each
+plane, the valid rows in distributed RAM), the count limit (`admit_cap`) and a cap bit
+for each outcome of the last decision in the decision block. The count of a plane's
+cell must be exact at the decision, which is what costs the flip-flops: each plane
+keeps its index, its admission and departure counts and the forwarding of writes still
+in flight. From the synthesis of each module alone (`synth_ecp5 -nowidelut`):
+
+| step | `admit_cap` LUT4 | whole unit LUT4 / CCU2C / FF | seeds 1 to 3, MHz |
+|---|---|---|---|
+| before the caps (d99c03f) | - | 7,879 / 2,930 / 5,318 | 96.71, 97.28, 103.11 |
+| a count limit pipeline for every plane (d37d674, with a 256-bit valid array) | 1,384 | 10,664 / 3,165 / 6,179 | 94.89, 88.32, 85.35 |
+| one pipeline taking the planes in turn (dd54074) | 449 | 9,451 / 3,078 / 6,130 | 98.60, 97.72, 95.87 |
+| valid rows in distributed RAM instead of 256 flip-flops and their select | 449 | 9,033 / 3,076 / 5,910 | 93.00, 95.63, 94.72 |
+
+The last step is the commit that lands the caps. The one pipeline reads the share five
+to eight cycles back, which the specification and the model state exactly. The source
+count unit alone reaches 167.5 to 174.2 MHz at 145 (`runs/sourceuse-ooc`).
+
+The worst path of each seed is not in the cap logic: the first stage of the hold sums
+(`hold_count` into `pool_over`, 10.75 and 10.46 ns, 7 LUT levels and a carry chain, 78 %
+routing) on seeds 1 and 2, and the targets' bank select on seed 3 (10.56 ns). The caps
+add routing around them.
+
+What was not done: the flip-flops of the live counts could be shared with the
+boundary registers, and the departure count copy could be dropped by reading the
+departure count on a free cycle, but neither was tried.
 
 ## The decision block
 
