@@ -18,7 +18,7 @@ text found before it landed. R17 is the change to one decision a cycle that
 replaced it in turn, and R18 the fault that the review of that change showed
 by a failing case. R19 comes from the review of the decision slot chosen a
 cycle ahead; R20 to R23 from the same review belong to the per-source
-fairness caps, which are not built, and are not in the table yet. The last column names the test or run that covers each row
+fairness caps. The last column names the test or run that covers each row
 and says whether it has been run. Model tests are in ``tests/model``. A row whose cover is not yet built is
 marked open and is also in the known issues of the README.
 
@@ -537,3 +537,68 @@ marked open and is also in the known issues of the README.
        Device (``runs/full-device-15``): ``core`` 71.5 to 83.7 MHz on
        bc0f909 with 43 to 107 endpoints missing, 72.0 to 77.5 MHz on the head
        commit; missed and listed in the known issues
+   * - R20
+     - With ``G = 64`` a class, ``H = 40`` in classes 6 and 7, alpha 8 and
+       ``P = 2400``, classes 0 to 3 hold 2,320 pool cells and ``P`` is
+       lowered to 2,000. ``F = -320`` and a share ``G + alpha F`` below zero
+       drop every cell of an empty capped lossy class for about 42 us
+       although its reserve is free, and keep a capped lossless class paused.
+     - high
+     - The share is ``G + alpha * max(F, 0)`` (specification, Fairness
+       caps), so ``2^-k`` of the reserve stays open to every source.
+     - Model tests ``test_r20_lossy_class_keeps_its_reserve_with_pool_above_p``
+       and ``test_r20_lossless_class_not_paused_by_its_cap`` in
+       ``tests/model/test_caps.py`` (a share without the max is caught);
+       unit bench seed 20 equal to the model; top-level case TOPR20
+   * - R21
+     - The sign bits of the pool margin and of ``G + p - 2^k u`` do not
+       decide the sign of their sum, so the picked class's full margin
+       would meet ``u`` after the pick, about 11 LUT levels and two carry
+       chains, or about 1,600 LUTs formed per plane before it.
+     - high
+     - The RTL tests the count: ``u < K`` with ``K`` the least count that
+       fails, formed from the scaled share by one three-stage pipeline for
+       one plane a cycle in turn. The share is therefore read five to eight
+       cycles back, with the class settings of the same cycle, which the
+       specification and the model state exactly; ``u`` stays exact. At the
+       pick each plane compares ``K`` with its live count for the two
+       outcomes of the last decision, one carry chain.
+     - Out of context (``runs/admit-ooc``, the caps section): the unit grows
+       by GROWTH, more than the tenth that the requirements allow, listed
+       in the known issues; a first form with a pipeline per plane grew by
+       a third. Model tests of the lag per plane and of the settings read
+       at *y* (``test_caps.py``)
+   * - R22
+     - A source at its cap of 50 reserve cells has one cell depart in the
+       cycle in which its next cell is decided. Cap bits formed a cycle
+       earlier from ``u = 50`` drop it, where ``u = 49`` should pass.
+     - medium
+     - ``u`` is exact at the decision. Each plane's live count includes the
+       departure applied in the deciding cycle, which is known two cycles
+       ahead, and the decision block selects between the cap bits for ``u``
+       and ``u + 1`` by whether the last decision admitted a cell of the
+       same source and class. The class queues keep the source of every
+       cell beside its pointer.
+     - Model test ``test_r22_departure_in_the_deciding_cycle_is_seen``;
+       unit bench seed 18 equal to the model, with a planted swap of the
+       ``u`` and ``u + 1`` bits caught (``make admit-test``); class queue
+       bench checks every departure's source against the model and a
+       planted stale head source is caught (``make queues-test``);
+       top-level heavy-source cases TOPR22
+   * - R23
+     - An admission and a departure of one source and class in one cycle
+       write two values to one block RAM address, which is undefined; a
+       lost update accumulates until a count wraps and locks the source
+       out. A ``core`` reset in mid-traffic leaves stale counts.
+     - medium
+     - Admissions and departures are counted in RAMs of their own, and
+       ``u`` is their difference, so no address is written twice in a
+       cycle. A ``core`` reset clears 16 row flags at once, and the first
+       admission into a row afterwards rewrites the row, so no stale count
+       shows and no clearing pass delays decisions.
+     - Source-count unit bench (``make sourceuse-test``, eight seeds, more
+       than 200 same-cycle pairs on the heavy seeds, 19 and 32 resets in
+       mid-traffic, a planted loss of the departure forward caught); model
+       test ``test_r23_admission_and_departure_in_one_cycle_keep_the_count``;
+       unit bench seeds 19 and 23 (resets in mid-traffic) equal to the model; top-level TOPR23
+

@@ -180,8 +180,14 @@ module fic_core #(
 
     wire [3:0] plane_status_up;
 
-    // The clock restarters take the register reset through a register beside them.
+    // The clock restarters take the register reset through a register beside them, and the
+    // monitor the core reset.
     reg         restart_reset;
+    reg         monitor_reset;
+
+    (* keep *)
+    always @(posedge core_clk)
+        monitor_reset <= core_rst;
 
     (* keep *)
     always @(posedge core_clk)
@@ -189,7 +195,7 @@ module fic_core #(
 
     plane_monitor monitor (
         .clk(core_clk),
-        .rst(core_rst),
+        .rst(monitor_reset),
         .restart_rst(restart_reset),
         .rx_locked(plane_locked),
         .rx_heartbeat(plane_heartbeat),
@@ -316,6 +322,15 @@ module fic_core #(
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : plane_counts
             genvar kind;
+
+            // A reset register of their own beside the counts, as for the FIFOs: with the
+            // floorplan regions the core reset net ran 12.8 ns to them on one seed.
+            reg count_reset;
+
+            (* keep *)
+            always @(posedge core_clk)
+                count_reset <= core_rst;
+
             for (kind = 0; kind < 5; kind = kind + 1) begin : kinds
                 reg  [15:0] seen;
                 wire [15:0] now = plane_status[96*plane + 16*kind +: 16];
@@ -323,7 +338,7 @@ module fic_core #(
                 reg  [3:0]  increment;
 
                 always @(posedge core_clk) begin
-                    if (core_rst) begin
+                    if (count_reset) begin
                         seen <= now;
                         increment <= 4'd0;
                     end else begin
