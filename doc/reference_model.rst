@@ -24,12 +24,13 @@ What the model covers
 * Admission of one arrival a cycle, picked in the cycle before, and of one
   departure a cycle after the class queues make it, in the order of the
   specification, against the exact pool margin, with reserve, pool, headroom,
-  drops counted by class and by source, and lossless loss. The fairness caps
-  with the count of every source and class, raised by each admission and
-  lowered with each departure as the class counters are, and the exact cap
-  test, which the model also checks against the threshold that the RTL
-  forms. The model refuses
+  drops counted by class and by source, and lossless loss. The model refuses
   a trace in which a picked arrival is withdrawn before its decision.
+* The fairness caps: the count of every source and class, raised by each
+  admission and lowered with each departure as the class counters are, and
+  the exact cap test, with the share state of each plane's turn five to
+  eight cycles back. The model checks the test against the count limit that
+  the RTL forms.
 * Bank choice with one FIFO free list per bank, the four registered targets,
   the handover of an idle plane's target to a waiting plane and the free
   latency, so arrivals that wait for a target are bit-exact.
@@ -281,7 +282,9 @@ with ``hole`` set and pointer ``0xE00`` (bank code 7). ``Core.context(n)``
 returns a copy of context *n* with its state, ``expected``, frontiers, epochs,
 timers, flush floor (``None`` when it has none) and window, in which a hole
 reads as ``"hole"``. ``Core.pending`` maps register
-names such as ``G7`` to pending rises, and ``Core.u[s][c]`` is the count of
+names such as ``G7`` to pending rises, ``Core.share_of(plane)`` gives the free
+pool space and the class settings that a cap decision of that plane reads in
+the current cycle, and ``Core.u[s][c]`` is the count of
 cells that source *s* holds in class *c*. ``fic_model.crc`` has the CRC-32 of the
 fabric and line frames and the CRC-8 of the pause frame.
 
