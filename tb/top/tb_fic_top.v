@@ -113,7 +113,7 @@ module tb_fic_top;
         .config_write(dut.core.config_write), .config_field(dut.core.config_field),
         .config_value(dut.core.config_value), .config_effective(dut.core.config_effective),
         .class_alpha_shift(dut.core.alpha_shift), .class_lossless(dut.core.lossless),
-        .class_strict(dut.core.strict), .class_quantum(dut.core.quantum),
+        .class_strict(dut.core.strict), .class_quantum(dut.core.quantum), .class_cap(dut.core.cap),
         .hysteresis(dut.core.hysteresis[7:0]), .gap_timeout(dut.core.gap_timeout),
         .plane_down_timeout(dut.core.plane_down_timeout),
         .arrival_taken(dut.core.arrival_taken), .arrival_waiting(dut.core.admission.waited_now),
@@ -128,7 +128,8 @@ module tb_fic_top;
         .discard_valid(dut.core.discard_valid), .discard_reason(dut.core.discard_reason),
         .discard_seq(dut.core.discard_seq), .discard_pointer(dut.core.discard_pointer),
         .departure_valid(dut.core.departure_valid), .departure_kind(dut.core.departure_kind),
-        .departure_class(dut.core.departure_class), .departure_pointer(dut.core.departure_pointer),
+        .departure_class(dut.core.departure_class), .departure_source(dut.core.departure_source),
+        .departure_pointer(dut.core.departure_pointer),
         .config_refused(dut.core.config_refused),
         .use_reserve(dut.core.use_reserve), .use_pool(dut.core.use_pool), .use_headroom(dut.core.use_headroom),
         .pool_total(dut.core.pool_total),
@@ -186,6 +187,7 @@ module tb_fic_top;
             $display("FAIL %0s: %0s", test, text);
         end
     endtask
+
 
     // DECISION TIME AND CELLS IN FLIGHT
     // Every arrival at the core boundary must be decided within 23 cycles of its first
@@ -484,7 +486,7 @@ module tb_fic_top;
             check(line_receiver.frames > 0, "no good line frame received");
             recorder.finish;
             board.report;
-            errors = errors + board.errors + line_receiver.errors;
+            errors = errors + board.errors + line_receiver.errors + recorder.errors;
         end
     endtask
 

@@ -18,6 +18,7 @@ module trace_recorder (
     input wire [7:0]  class_lossless,
     input wire [7:0]  class_strict,
     input wire [63:0] class_quantum,
+    input wire [31:0] class_cap,                // class c: [4c+3:4c], {on, k}
     input wire [7:0]  hysteresis,
     input wire [2:0]  gap_timeout,
     input wire [2:0]  plane_down_timeout,
@@ -43,6 +44,7 @@ module trace_recorder (
     input wire        departure_valid,
     input wire        departure_kind,           // 0 line, 1 discard
     input wire [2:0]  departure_class,
+    input wire [4:0]  departure_source,
     input wire [11:0] departure_pointer,
 
     input wire        config_refused,
@@ -76,6 +78,7 @@ module trace_recorder (
     reg [31:0] seen_alpha_shift;
     reg [7:0]  seen_lossless, seen_strict;
     reg [63:0] seen_quantum;
+    reg [31:0] seen_cap;
     reg [7:0]  seen_hysteresis;
     reg [2:0]  seen_gap_timeout, seen_plane_down_timeout;
 
@@ -96,6 +99,25 @@ module trace_recorder (
         if (!$value$plusargs("trace=%s", base))
             base = "build/toptb/trace";
 
+    // A cap is written as its shift, or 8 when it is off
+    function automatic integer cap_value;
+        input [3:0] setting;
+        cap_value = setting[3] ? setting[2:0] : 8;
+    endfunction
+
+    // The trace has no shift for a cap that is off, so a change of k alone is no change
+    function automatic caps_differ;
+        input [31:0] later;
+        input [31:0] earlier;
+        integer c;
+        begin
+            caps_differ = 1'b0;
+            for (c = 0; c < 8; c = c + 1)
+                if (cap_value(later[4 * c +: 4]) != cap_value(earlier[4 * c +: 4]))
+                    caps_differ = 1'b1;
+        end
+    endfunction
+
     task automatic write_per_class;
         input integer handle;
         input [8*16-1:0] name;
@@ -110,7 +132,8 @@ module trace_recorder (
                     2: $fwrite(handle, " %0d", $signed(class_alpha_shift[4 * k +: 4]));
                     3: $fwrite(handle, " %0d", class_lossless[k]);
                     4: $fwrite(handle, " %0d", class_strict[k]);
-                    default: $fwrite(handle, " %0d", class_quantum[8 * k +: 8]);
+                    5: $fwrite(handle, " %0d", class_quantum[8 * k +: 8]);
+                    default: $fwrite(handle, " %0d", cap_value(class_cap[4 * k +: 4]));
                 endcase
             $fwrite(handle, "\n");
         end
@@ -129,6 +152,8 @@ module trace_recorder (
                     $fwrite(trace_body, " w=strict%0d:%0d", k, class_strict[k]);
                 if (class_quantum[8 * k +: 8] !== seen_quantum[8 * k +: 8])
                     $fwrite(trace_body, " w=quantum%0d:%0d", k, class_quantum[8 * k +: 8]);
+                if (cap_value(class_cap[4 * k +: 4]) != cap_value(seen_cap[4 * k +: 4]))
+                    $fwrite(trace_body, " w=cap%0d:%0d", k, cap_value(class_cap[4 * k +: 4]));
             end
             if (hysteresis !== seen_hysteresis)
                 $fwrite(trace_body, " w=hyst:%0d", hysteresis);
@@ -145,6 +170,7 @@ module trace_recorder (
             seen_lossless = class_lossless;
             seen_strict = class_strict;
             seen_quantum = class_quantum;
+            seen_cap = class_cap;
             seen_hysteresis = hysteresis;
             seen_gap_timeout = gap_timeout;
             seen_plane_down_timeout = plane_down_timeout;
@@ -164,6 +190,7 @@ module trace_recorder (
             write_per_class(trace_head, "lossless", 3);
             write_per_class(trace_head, "strict", 4);
             write_per_class(trace_head, "quantum", 5);
+            write_per_class(trace_head, "cap", 6);
             $fwrite(trace_head, "config P %0d\nconfig hyst %0d\n", config_effective[12 * 16 +: 12], hysteresis);
             $fwrite(trace_head, "config gap_timeout_us %0d\nconfig plane_down_timeout_us %0d\n",
                     gap_timeout, plane_down_timeout);
@@ -322,6 +349,8 @@ module trace_recorder (
         end
     endtask
 
+    integer errors = 0;
+
     // POINTER MAP
     // A departure names only its pointer, so source and sequence number come
     // from the admission that gave the pointer out.
@@ -373,7 +402,7 @@ module trace_recorder (
             up_changed = plane_status_up !== last_up;
             config_changed = class_alpha_shift !== seen_alpha_shift || class_lossless !== seen_lossless ||
                              class_strict !== seen_strict || class_quantum !== seen_quantum ||
-                             hysteresis !== seen_hysteresis || gap_timeout !== seen_gap_timeout ||
+                             caps_differ(class_cap, seen_cap) || hysteresis !== seen_hysteresis || gap_timeout !== seen_gap_timeout ||
                              plane_down_timeout !== seen_plane_down_timeout;
             trace_tokens = arrival_valid != 4'd0 || line_changed || up_changed || config_write || config_changed;
             result_tokens = arrival_valid != 4'd0 || release_valid || departure_valid || discard_valid ||
@@ -499,6 +528,14 @@ module trace_recorder (
                 write_refused = write_refused + 1;
 
             // DEPARTURE
+            // The class queues keep the source of every cell, and admission counts its
+            // departure by that source, so it must be the one recorded for the pointer.
+            if (departure_valid && departure_source !== pointer_source[departure_pointer]) begin
+                errors = errors + 1;
+                if (errors <= 10)
+                    $display("FAIL recorder: departure source %0d of pointer %0d in core cycle %0d, recorded source %0d",
+                             departure_source, departure_pointer, cycle, pointer_source[departure_pointer]);
+            end
             if (departure_valid) begin
                 $fwrite(result_body, " dep=%0s.%0d.%0d.%0d.%0d", departure_kind ? "discard" : "line",
                         departure_class, pointer_source[departure_pointer], pointer_seq[departure_pointer],
