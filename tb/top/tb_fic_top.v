@@ -188,6 +188,319 @@ module tb_fic_top;
         end
     endtask
 
+    // SOURCE COUNTS
+    // The bench keeps u[s][c] for every index 8s + c from the admissions it sees and the
+    // pointers they took, and applies each departure a cycle after the class queues make it,
+    // as admission does. A second count takes each departure by the source that the class
+    // queues give it, the one admission counts, and must never go below zero. At the start
+    // of every cycle the counts of a class must sum to its g + p + h.
+    localparam integer CAP_FREE_LAG = 5;
+    localparam integer CAP_APPLY_LIMIT = 30;    // cycles from a cap write to its hold
+    localparam integer COUNT_FAILS_SHOWN = 10;
+
+    integer held [0:255];                       // cells held, by the source recorded at admission
+    integer by_departure [0:255];               // the same, departures taken by the queues' source
+    integer held_high [0:255];
+    integer class_held [0:7];
+    integer admitted_by [0:255];
+    integer dropped_by [0:255];
+    integer headroom_by [0:255];
+    integer over_cap_by [0:255];                // decisions that failed the cap
+    reg [7:0] pointer_index [0:4095];
+    reg       departure_waiting = 1'b0;         // made in the cycle before, applied in this one
+    reg [7:0] departure_index, departure_queue_index;
+    integer   count_cycle = 0;
+    integer   count_errors = 0;
+    integer   free_end [0:7];                   // F = P - pool at the end of a cycle, by cycle mod 8
+    integer   free_start;
+    integer   lagged_free;
+    reg [31:0] cap_applied_seen = 32'd0;        // {on, k} per class, as taken in hold cycle 2
+    reg [31:0] alpha_applied_seen = 32'd0;
+    integer   hold_cycle = 0;
+    integer   cap_stale = 0;                    // cycles a cap register has differed from admission's
+    integer   cap_holds = 0;                    // cap changes taken in a hold
+    integer   ci, cs, cp, cidx;
+    integer   class_sum;
+    reg [3:0] cap_setting;
+    reg       cap_differs;
+    reg [8*200-1:0] count_text;
+
+    // decisions while F of five cycles back is negative, by class
+    integer negative_reserve [0:7];
+    integer negative_other [0:7];               // pool or headroom
+    integer negative_drop [0:7];
+    integer negative_xoff [0:7];                // XOFF rises
+    integer negative_cycles = 0;
+    reg [7:0] xoff_before = 8'h00;
+
+    // host reads of SOURCE_USE: the counts from the strobe to the answer
+    reg       use_read_open = 1'b0;
+    reg       use_read_done = 1'b0;
+    integer   use_read_wanted = -1;
+    reg [7:0] use_read_index;
+    integer   use_read_low, use_read_high, use_read_before;
+
+    task automatic clear_source_counts;
+        begin
+            for (ci = 0; ci < 256; ci = ci + 1) begin
+                held[ci] = 0;
+                by_departure[ci] = 0;
+            end
+            for (ci = 0; ci < 8; ci = ci + 1)
+                class_held[ci] = 0;
+            departure_waiting = 1'b0;
+        end
+    endtask
+
+    initial begin
+        clear_source_counts;
+        for (ci = 0; ci < 256; ci = ci + 1) begin
+            held_high[ci] = 0;
+            admitted_by[ci] = 0;
+            dropped_by[ci] = 0;
+            headroom_by[ci] = 0;
+            over_cap_by[ci] = 0;
+        end
+        for (ci = 0; ci < 8; ci = ci + 1) begin
+            negative_reserve[ci] = 0;
+            negative_other[ci] = 0;
+            negative_drop[ci] = 0;
+            negative_xoff[ci] = 0;
+        end
+    end
+
+    task automatic count_fail;
+        input [8*200-1:0] text;
+        begin
+            errors = errors + 1;
+            count_errors = count_errors + 1;
+            if (count_errors <= COUNT_FAILS_SHOWN)
+                $display("FAIL %0s: %0s in core cycle %0d", test, text, count_cycle);
+        end
+    endtask
+
+    function automatic integer cap_shift;
+        input [3:0] setting;
+        cap_shift = setting[3] ? setting[2:0] : 8;
+    endfunction
+
+    // The specification's test 2^k u < G + alpha max(F, 0), taken exactly
+    function automatic cap_passes;
+        input integer class_id;
+        input integer count;
+        input integer free;
+        integer k, a, reserve, open;
+        begin
+            k = cap_applied_seen[4 * class_id +: 3];
+            a = $signed(alpha_applied_seen[4 * class_id +: 4]);
+            reserve = dut.core.config_effective[12 * class_id +: 12];
+            open = free > 0 ? free : 0;
+            if (a >= 0)
+                cap_passes = (count << k) < reserve + (open << a);
+            else
+                cap_passes = (count << (k - a)) < (reserve << -a) + open;
+        end
+    endfunction
+
+    always @(posedge dut.core_clk) begin
+        if (dut.core_rst !== 1'b0) begin
+            count_cycle = 0;
+            clear_source_counts;
+            cap_applied_seen = 32'd0;
+            alpha_applied_seen = 32'd0;
+            hold_cycle = 0;
+            cap_stale = 0;
+            use_read_open = 1'b0;
+        end else begin
+            use_read_before = held[dut.core.source_use_address];
+
+            // free pool space at the end of the cycle before
+            if (count_cycle == 0) begin
+                free_start = dut.core.config_effective[12 * 16 +: 12] - dut.core.pool_total;
+                for (ci = 0; ci < 8; ci = ci + 1)
+                    free_end[ci] = free_start;
+            end else
+                free_end[(count_cycle - 1) % 8] = dut.core.config_effective[12 * 16 +: 12] - dut.core.pool_total;
+            lagged_free = count_cycle >= CAP_FREE_LAG ? free_end[(count_cycle - CAP_FREE_LAG) % 8] : free_start;
+
+            // class sums at the start of the cycle
+            for (cs = 0; cs < 8; cs = cs + 1) begin
+                class_sum = dut.core.use_reserve[12 * cs +: 12] + dut.core.use_pool[12 * cs +: 12] +
+                            dut.core.use_headroom[12 * cs +: 12];
+                if (class_sum != class_held[cs]) begin
+                    $sformat(count_text, "class %0d holds %0d cells by the source counts and %0d by g + p + h",
+                        cs, class_held[cs], class_sum);
+                    count_fail(count_text);
+                end
+            end
+
+            // the departure made in the cycle before
+            if (departure_waiting) begin
+                if (held[departure_index] <= 0) begin
+                    $sformat(count_text, "a cell of source %0d class %0d departs, which that source does not hold",
+                        departure_index[7:3], departure_index[2:0]);
+                    count_fail(count_text);
+                end
+                if (by_departure[departure_queue_index] <= 0) begin
+                    $sformat(count_text, "source %0d class %0d count below zero at a departure",
+                        departure_queue_index[7:3], departure_queue_index[2:0]);
+                    count_fail(count_text);
+                end
+                held[departure_index] = held[departure_index] - 1;
+                class_held[departure_index[2:0]] = class_held[departure_index[2:0]] - 1;
+                by_departure[departure_queue_index] = by_departure[departure_queue_index] - 1;
+                departure_waiting = 1'b0;
+            end
+
+            // the decision of this cycle against the cap, with F of five cycles back
+            if (lagged_free < 0)
+                negative_cycles = negative_cycles + 1;
+            for (cp = 0; cp < 4; cp = cp + 1)
+                if (dut.core.arrival_valid[cp] && dut.core.arrival_taken[cp]) begin
+                    cs = dut.core.arrival_class[3 * cp +: 3];
+                    cidx = {dut.core.arrival_source[5 * cp +: 5], dut.core.arrival_class[3 * cp +: 3]};
+                    cap_setting = cap_applied_seen[4 * cs +: 4];
+                    if (cap_setting[3] && !cap_passes(cs, held[cidx], lagged_free)) begin
+                        over_cap_by[cidx] = over_cap_by[cidx] + 1;
+                        if (dut.core.arrival_admitted[cp] && dut.core.arrival_region[2 * cp +: 2] != 2'd2) begin
+                            $sformat(count_text, "source %0d admitted to the %0s of class %0d over its cap: u %0d, k %0d, G %0d, F five cycles back %0d",
+                                cidx[7:3], dut.core.arrival_region[2 * cp +: 2] == 2'd0 ? "reserve" : "pool",
+                                cs, held[cidx], cap_setting[2:0],
+                                dut.core.config_effective[12 * cs +: 12], lagged_free);
+                            count_fail(count_text);
+                        end
+                    end
+                    if (lagged_free < 0) begin
+                        if (!dut.core.arrival_admitted[cp])
+                            negative_drop[cs] = negative_drop[cs] + 1;
+                        else if (dut.core.arrival_region[2 * cp +: 2] == 2'd0)
+                            negative_reserve[cs] = negative_reserve[cs] + 1;
+                        else
+                            negative_other[cs] = negative_other[cs] + 1;
+                    end
+                    if (!dut.core.arrival_admitted[cp]) begin
+                        dropped_by[cidx] = dropped_by[cidx] + 1;
+                    end else begin
+                        if (dut.core.arrival_region[2 * cp +: 2] == 2'd2)
+                            headroom_by[cidx] = headroom_by[cidx] + 1;
+                        admitted_by[cidx] = admitted_by[cidx] + 1;
+                        held[cidx] = held[cidx] + 1;
+                        by_departure[cidx] = by_departure[cidx] + 1;
+                        class_held[cs] = class_held[cs] + 1;
+                        if (held[cidx] > held_high[cidx])
+                            held_high[cidx] = held[cidx];
+                        pointer_index[dut.core.arrival_pointer[12 * cp +: 12]] = cidx;
+                    end
+                end
+
+            for (cs = 0; cs < 8; cs = cs + 1)
+                if (lagged_free < 0 && dut.core.xoff[cs] && !xoff_before[cs])
+                    negative_xoff[cs] = negative_xoff[cs] + 1;
+            xoff_before = dut.core.xoff;
+
+            // the departure of this cycle, applied in the next
+            if (dut.core.departure_valid) begin
+                departure_waiting = 1'b1;
+                departure_index = pointer_index[dut.core.departure_pointer];
+                departure_queue_index = {dut.core.departure_source, dut.core.departure_class};
+            end
+
+            // Class settings take the register values of hold cycle 2. A cap that differs
+            // from admission's requests a hold, which starts within a few cycles.
+            hold_cycle = dut.core.admission_hold ? hold_cycle + 1 : 0;
+            if (hold_cycle == 2) begin
+                for (cs = 0; cs < 8; cs = cs + 1)
+                    if (cap_shift(cap_applied_seen[4 * cs +: 4]) != cap_shift(dut.core.cap[4 * cs +: 4]))
+                        cap_holds = cap_holds + 1;
+                cap_applied_seen = dut.core.cap;
+                alpha_applied_seen = dut.core.alpha_shift;
+            end
+            cap_differs = 1'b0;
+            for (cs = 0; cs < 8; cs = cs + 1)
+                if (cap_shift(cap_applied_seen[4 * cs +: 4]) != cap_shift(dut.core.cap[4 * cs +: 4]))
+                    cap_differs = 1'b1;
+            cap_stale = cap_differs ? cap_stale + 1 : 0;
+            if (cap_stale == CAP_APPLY_LIMIT) begin
+                $sformat(count_text, "cap setting %08x not applied in an admission hold within %0d cycles of its write",
+                    dut.core.cap, CAP_APPLY_LIMIT);
+                count_fail(count_text);
+            end
+
+            // SOURCE_USE reads: every count from the strobe's cycle to the answer's. The host
+            // port prefetches the next address of every read, so only the wanted index counts.
+            if (dut.core.source_use_read && dut.core.source_use_address == use_read_wanted && !use_read_open) begin
+                use_read_open = 1'b1;
+                use_read_done = 1'b0;
+                use_read_index = dut.core.source_use_address;
+                use_read_low = use_read_before;
+                use_read_high = use_read_before;
+            end
+            if (use_read_open) begin
+                if (held[use_read_index] < use_read_low)
+                    use_read_low = held[use_read_index];
+                if (held[use_read_index] > use_read_high)
+                    use_read_high = held[use_read_index];
+                if (dut.core.source_use_valid) begin
+                    use_read_open = 1'b0;
+                    use_read_done = 1'b1;
+                    use_read_wanted = -1;
+                end
+            end
+            count_cycle = count_cycle + 1;
+        end
+    end
+
+    // The host's view of u for one source and class, against the counts of its window
+    task automatic read_source_use;
+        input integer source;
+        input integer class_id;
+        output integer count;
+        begin
+            use_read_done = 1'b0;
+            use_read_wanted = 8 * source + class_id;
+            host.read_word(REG_SOURCE_USE + 8 * source + class_id, value);
+            count = value[11:0];
+            check(use_read_done && use_read_index == 8 * source + class_id,
+                  "SOURCE_USE read reached admission without its strobe or answer");
+            $display("INFO %0s: SOURCE_USE[%0d][%0d] reads %0d at %0.1f us, the bench held %0d to %0d between strobe and answer",
+                     test, source, class_id, value, $realtime / 1000.0, use_read_low, use_read_high);
+            check(value[31:12] == 20'd0 && count >= use_read_low && count <= use_read_high,
+                  "SOURCE_USE read outside the counts between its strobe and its answer");
+        end
+    endtask
+
+    // Every u read from the count RAMs when traffic has drained: the admissions less the
+    // departures where the valid bit is set, zero where it is clear
+    task automatic check_source_use;
+        integer index, count, differ, nonzero, copies;
+        begin
+            differ = 0;
+            nonzero = 0;
+            copies = 0;
+            for (index = 0; index < 256; index = index + 1) begin
+                if (dut.core.admission.source_counts.entry_valid[index] === 1'b1) begin
+                    count = (dut.core.admission.source_counts.admitted.memory[index] -
+                             dut.core.admission.source_counts.departed.memory[index]) & 12'hFFF;
+                    if (dut.core.admission.source_counts.departed.memory[index] !==
+                        dut.core.admission.source_counts.departed_copy.memory[index])
+                        copies = copies + 1;
+                end else
+                    count = 0;
+                if (count != 0)
+                    nonzero = nonzero + 1;
+                if (count != held[index]) begin
+                    differ = differ + 1;
+                    if (differ <= COUNT_FAILS_SHOWN)
+                        $display("FAIL %0s: source use of source %0d class %0d is %0d in the count RAMs, the source holds %0d cells",
+                                 test, index / 8, index % 8, count, held[index]);
+                end
+            end
+            errors = errors + differ;
+            check(copies == 0, "the two departure count RAMs differ");
+            $display("INFO %0s: source use of all 256 sources and classes against the cells held, %0d differ, %0d nonzero, %0d cap changes taken in holds",
+                     test, differ, nonzero, cap_holds);
+        end
+    endtask
 
     // DECISION TIME AND CELLS IN FLIGHT
     // Every arrival at the core boundary must be decided within 23 cycles of its first
@@ -484,6 +797,7 @@ module tb_fic_top;
             // The line receiver only complains about frames it has locked
             // to, so a dead line would otherwise pass here.
             check(line_receiver.frames > 0, "no good line frame received");
+            check_source_use;
             recorder.finish;
             board.report;
             errors = errors + board.errors + line_receiver.errors + recorder.errors;
@@ -2589,6 +2903,7 @@ module tb_fic_top;
             r12_case;
         end else if (test == "r14") begin
             r14_case;
+
         end else if (test == "rates") begin
             rates_case;
         end else if (test == "ecc") begin
