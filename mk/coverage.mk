@@ -13,7 +13,7 @@ COV_RUN_LIMIT := 1800
 # Every test the top-level bench selects with +test=NAME, read from the bench
 # unless given on the command line
 ifeq ($(origin COV_TESTS),undefined)
-COV_TESTS := $(shell sed -n 's/.*test == "\([A-Za-z0-9_]*\)".*/\1/p' tb/top/tb_fic_top.v | sort -u)
+COV_TESTS := $(shell sed -n 's/.*test == "\([A-Za-z0-9_-]*\)".*/\1/p' tb/top/tb_fic_top.v | sort -u)
 endif
 
 # Dependencies only; the build itself takes the source list of mk/toptb.mk.

@@ -229,6 +229,22 @@ top-planes-bad:
 top-order-rtl-bad:
 	$(call toptb_rtl_faults,tests/cases/top/order,order)
 
+# FAIRNESS CAPS
+# A heavy and a light source in one capped class under twofold
+# oversubscription, lossy with SOURCE_USE read over the host port
+# (caps-lossy) and lossless (caps-lossless); P lowered below pool use with
+# an empty capped lossy and lossless class (r20, review finding R20); a cap
+# set, raised, lowered and turned off in mid-traffic around a core reset
+# (caps-write). Each takes one to two minutes of Verilator, so run them side
+# by side with make -k -j3 top-caps.
+TOPTB_CAPS := caps-lossy caps-lossless r20 caps-write
+
+.PHONY: top-caps $(TOPTB_CAPS:%=top-caps-%)
+
+top-caps: $(TOPTB_CAPS:%=top-caps-%)
+
+$(foreach t,$(TOPTB_CAPS),$(eval top-caps-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
+
 # RATES AT THE PINS
 # Cells accepted from the four planes and sent on the line over 1 ms of
 # twofold oversubscription, each against the specification's rate less one

@@ -2647,6 +2647,219 @@ module tb_fic_top;
         end
     endtask
 
+    // FAIRNESS CAPS
+    // A heavy and a light source share one capped class beside lossy classes of two
+    // sources each, which take the rest of the 15 cells/us offered, twice the line's rate.
+    // The fabric serves its contexts in turn, so the other sources are kept few and below
+    // the heavy one's rate, and the burst is raised so that the heavy source keeps the
+    // credit it earns while it waits for its turn. P is lowered to 600 so that the pool
+    // fills within about 100 us.
+    localparam integer HEAVY_SOURCE = 5;
+    localparam integer LIGHT_SOURCE = 9;
+    localparam real    HEAVY_RATE = 5.0;
+    localparam real    LIGHT_RATE = 0.25;
+    localparam integer CAP_POOL = 600;
+
+    integer pool_size_after_reset = -1;
+
+    always @(negedge dut.core_rst)
+        pool_size_after_reset = dut.core.config_effective[12 * 16 +: 12];
+
+    task automatic set_cap;
+        input integer class_id;
+        input integer shift;                    // 0 to 7, or 8 for off
+        begin
+            host.read_word(REG_CLASS + class_id, value);
+            value[15:12] = shift < 8 ? {1'b1, shift[2:0]} : 4'd0;
+            host.write_word(REG_CLASS + class_id, value);
+            $display("INFO %0s: cap of class %0d set to %0s%0d at %0.1f us", test, class_id,
+                     shift < 8 ? "k = " : "off ", shift < 8 ? shift : 0, $realtime / 1000.0);
+        end
+    endtask
+
+    task automatic cap_traffic;
+        input integer class_id;
+        integer c;
+        integer others;
+        begin
+            others = class_id < 4 ? 3 : 4;
+            traffic(0.0, 8'h00, 0);
+            fabric.burst = 4.0;
+            for (c = 0; c < 4; c = c + 1)
+                if (c != class_id)
+                    set_class_rate(c, 2, (15.0 - HEAVY_RATE - LIGHT_RATE) / (2.0 * others));
+            fabric.set_rate(32 * class_id + HEAVY_SOURCE, HEAVY_RATE);
+            fabric.set_rate(32 * class_id + LIGHT_SOURCE, LIGHT_RATE);
+        end
+    endtask
+
+    // Cells of one source and class that reached the pins and never the line
+    function automatic integer undelivered;
+        input integer source;
+        input integer class_id;
+        integer serial;
+        begin
+            undelivered = 0;
+            for (serial = 0; serial < board.serial_high; serial = serial + 1)
+                if (board.state[serial] == 3'd2 && !board.delivered[serial] &&
+                    board.header_of[serial][63:59] == source && board.header_of[serial][58:56] == class_id)
+                    undelivered = undelivered + 1;
+        end
+    endfunction
+
+    task automatic cap_report;
+        input integer source;
+        input integer class_id;
+        integer index;
+        begin
+            index = 8 * source + class_id;
+            $display("INFO %0s: source %0d class %0d: %0d admitted, %0d to headroom, %0d dropped, %0d decisions over the cap, at most %0d cells held",
+                     test, source, class_id, admitted_by[index], headroom_by[index], dropped_by[index],
+                     over_cap_by[index], held_high[index]);
+        end
+    endtask
+
+    // Heavy and light source in lossy class 2, k = 1, with SOURCE_USE read over the host
+    // port in mid-traffic and after the drain
+    task automatic caps_lossy_case;
+        integer count, round;
+        integer heavy_seen;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            set_cap(2, 1);
+            cap_traffic(2);
+            fabric.start;
+            heavy_seen = 0;
+            for (round = 0; round < 2; round = round + 1) begin
+                #100000;
+                read_source_use(HEAVY_SOURCE, 2, count);
+                if (count > heavy_seen)
+                    heavy_seen = count;
+                read_source_use(LIGHT_SOURCE, 2, count);
+                read_source_use(0, 1, count);
+                read_source_use(31, 7, count);
+            end
+            check(heavy_seen > 0, "SOURCE_USE of the heavy source read zero in mid-traffic");
+            drain(2.0e6);
+            read_source_use(HEAVY_SOURCE, 2, count);
+            read_source_use(LIGHT_SOURCE, 2, count);
+            cap_report(HEAVY_SOURCE, 2);
+            cap_report(LIGHT_SOURCE, 2);
+            check(over_cap_by[8 * HEAVY_SOURCE + 2] > 0 && dropped_by[8 * HEAVY_SOURCE + 2] > 0,
+                  "the heavy source was never held at its cap");
+            check(dropped_by[8 * LIGHT_SOURCE + 2] == 0 && undelivered(LIGHT_SOURCE, 2) == 0,
+                  "the light source lost cells in its capped class");
+        end
+    endtask
+
+    // The same in lossless class 5, k = 2: over its cap the heavy source takes headroom
+    // and pauses the class
+    task automatic caps_lossless_case;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            set_cap(5, 2);
+            cap_traffic(5);
+            fabric.start;
+            #200000 drain(2.0e6);
+            cap_report(HEAVY_SOURCE, 5);
+            cap_report(LIGHT_SOURCE, 5);
+            check(over_cap_by[8 * HEAVY_SOURCE + 5] > 0 && headroom_by[8 * HEAVY_SOURCE + 5] > 0,
+                  "the heavy source never took headroom over its cap");
+            check(dropped_by[8 * HEAVY_SOURCE + 5] == 0 && dropped_by[8 * LIGHT_SOURCE + 5] == 0 &&
+                  undelivered(HEAVY_SOURCE, 5) == 0 && undelivered(LIGHT_SOURCE, 5) == 0,
+                  "a source of the capped lossless class lost cells");
+        end
+    endtask
+
+    // R20 CASE
+    // Lossy classes 0 to 3 with no reserve and alpha 8 fill a pool of 400 cells to about
+    // 390, and P is then written to 200, so F stays near -190 until the pool has drained.
+    // Meanwhile the empty lossy class 4 and lossless class 6, both with k = 3, get cells of
+    // four sources each. Their share is G = 64, so each source may hold 8 cells, and every
+    // cell must take the reserve, with no XOFF for class 6.
+    task automatic r20_case;
+        integer c;
+        real started;
+        begin
+            for (c = 0; c < 4; c = c + 1) begin
+                host.write_word(REG_CLASS + c, 32'h0001_0003);          // lossy, alpha 8
+                lossless_classes[c] = 1'b0;
+                host.write_word(REG_G + c, 32'd0);
+            end
+            for (c = 4; c < 6; c = c + 1) begin
+                configure_class(c, 0, 0, 1);
+                host.write_word(REG_H + c, 32'd0);
+            end
+            host.write_word(REG_P, 32'd400);
+            set_cap(4, 3);
+            set_cap(6, 3);
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == 32'd0, "a reserve, headroom or pool size still pending after the set-up");
+
+            traffic(0.0, 8'h00, 0);
+            for (c = 0; c < 4; c = c + 1)
+                set_class_rate(c, 4, 0.9);
+            fabric.start;
+            wait_pool_at_least(-1, 380, 200000.0);
+            check(dut.core.pool_total >= 380, "the pool did not reach 380 cells");
+            for (c = 0; c < 4; c = c + 1)
+                set_class_rate(c, 0, 0.0);
+            host.write_word(REG_P, 32'd200);
+            $display("INFO %0s: P written to 200 at %0.1f us with %0d pool cells", test, $realtime / 1000.0,
+                     dut.core.pool_total);
+
+            set_class_rate(4, 4, 0.25);
+            set_class_rate(6, 4, 0.25);
+            started = $realtime;
+            while (dut.core.pool_total > 200 && $realtime - started < 200000.0)
+                #500;
+            $display("INFO %0s: the pool is back at P after %0.1f us, %0d cycles decided with F five cycles back negative",
+                     test, ($realtime - started) / 1000.0, negative_cycles);
+            traffic(0.0, 8'h00, 0);
+            drain(2.0e6);
+            for (c = 4; c < 8; c = c + 2)
+                $display("INFO %0s: class %0d with F negative: %0d to the reserve, %0d to the pool or headroom, %0d dropped, %0d XOFF rises",
+                         test, c, negative_reserve[c], negative_other[c], negative_drop[c], negative_xoff[c]);
+            check(negative_cycles > 1000, "F was not negative for 1000 cycles");
+            check(negative_reserve[4] >= 10 && negative_drop[4] == 0 && negative_other[4] == 0,
+                  "the empty capped lossy class missed its reserve while F was negative");
+            check(negative_reserve[6] >= 10 && negative_other[6] == 0 && negative_drop[6] == 0 &&
+                  negative_xoff[6] == 0, "the empty capped lossless class was paused or refused while F was negative");
+        end
+    endtask
+
+    // CAP CHANGES AND A CORE RESET
+    // The cap of class 2 is turned on below the heavy source's use, raised, lowered, kept
+    // through a core reset in mid-traffic and turned off again, each with traffic running.
+    task automatic caps_write_case;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            cap_traffic(2);
+            fabric.start;
+            #60000 cap_report(HEAVY_SOURCE, 2);
+            $display("INFO %0s: the heavy source holds %0d cells of class 2 before its cap is set", test,
+                     held[8 * HEAVY_SOURCE + 2]);
+            set_cap(2, 2);
+            #40000 set_cap(2, 0);
+            #30000 set_cap(2, 3);
+            #20000 cap_report(HEAVY_SOURCE, 2);
+
+            resets_before = core_resets;
+            core_reset_begin;
+            #1000 core_reset_end;
+            check(core_resets == resets_before + 1, "core soft reset not seen once");
+            $display("INFO %0s: effective P %0d before the core reset and %0d in its first cycle after", test,
+                     CAP_POOL, pool_size_after_reset);
+            host.write_word(REG_P, CAP_POOL);
+            #50000 set_cap(2, 8);
+            #20000 drain(2.0e6);
+            cap_report(HEAVY_SOURCE, 2);
+            cap_report(LIGHT_SOURCE, 2);
+            check(cap_holds >= 5, "fewer than five cap changes taken in admission holds");
+            check(over_cap_by[8 * HEAVY_SOURCE + 2] > 0, "the heavy source was never over its cap");
+        end
+    endtask
+
     // PLANTED FAULTS
     // Bench-side faults that the checks above must catch, each chosen by a
     // plusarg of tests/cases/top/review. The region fault judges every
@@ -2903,7 +3116,14 @@ module tb_fic_top;
             r12_case;
         end else if (test == "r14") begin
             r14_case;
-
+        end else if (test == "r20") begin
+            r20_case;
+        end else if (test == "caps-lossy") begin
+            caps_lossy_case;
+        end else if (test == "caps-lossless") begin
+            caps_lossless_case;
+        end else if (test == "caps-write") begin
+            caps_write_case;
         end else if (test == "rates") begin
             rates_case;
         end else if (test == "ecc") begin
