@@ -245,6 +245,55 @@ top-caps: $(TOPTB_CAPS:%=top-caps-%)
 
 $(foreach t,$(TOPTB_CAPS),$(eval top-caps-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
 
+# CAP CHECK FAULTS
+# Planted faults from tests/cases/top/caps: a sed script changes a copy of
+# rtl, a plusargs file forces a fault into the bench as built. Each file
+# names the case it runs and one or more messages, and the case must fail
+# with every one of them. The model comparison is run too and its lines
+# join the log, so a message can name it. Run them side by side with
+# make -j3 top-caps-bad.
+TOPTB_CAPS_BAD_FILES := $(wildcard tests/cases/top/caps/*.sed tests/cases/top/caps/*.plusargs)
+TOPTB_CAPS_BAD := $(basename $(notdir $(TOPTB_CAPS_BAD_FILES)))
+
+define toptb_caps_bad
+.PHONY: top-caps-bad-$(1)
+top-caps-bad-$(1): $(TOPTB_BUILD)/vl_top/tb_fic_top $(2)
+	@file=$(2); copy=$(TOPTB_BUILD)/mutants/caps-$(1); binary=$$<; plusargs=; \
+	  run=$$$$(sed -n 's/^# test: //p' $$$$file); \
+	  rm -rf $$$$copy; mkdir -p $$$$copy; sed -n 's/^# expect: //p' $$$$file > $$$$copy/expects; \
+	  if [ -z "$$$$run" ] || [ ! -s $$$$copy/expects ]; then \
+	    echo "FAIL $(1): the case names no test or no message"; exit 1; fi; \
+	  case $$$$file in \
+	    *.sed) \
+	      cp -r rtl $$$$copy/; sed -i -f $$$$file $$$$(find $$$$copy/rtl -name '*.v'); \
+	      if diff -rq rtl $$$$copy/rtl > /dev/null; then echo "FAIL $(1): the case changes nothing"; exit 1; fi; \
+	      $(TOPTB_VERILATOR) --top-module tb_fic_top $(TOPTB_TOP_DEFINES) --Mdir $$$$copy/vl -o tb_fic_top \
+	        $(TOPTB_BENCH_SOURCES) $(call TOPTB_COPY_RTL,$$$$copy) > $$$$copy/build.log 2>&1 || \
+	        { echo "FAIL $(1): bench does not build"; exit 1; }; \
+	      binary=$$$$copy/vl/tb_fic_top;; \
+	    *) plusargs=$$$$(grep -v '^#' $$$$file);; \
+	  esac; \
+	  log=$$$$copy/$$$$run.log; start=$$$$(date +%s); \
+	  $$$$binary +test=$$$$run +trace=$$$$copy/$$$$run $$$$plusargs > $$$$log 2>&1; \
+	  PYTHON=$(PYTHON) tb/top/compare_trace.sh $$$$copy/$$$$run "top $$$$run" >> $$$$log 2>&1; \
+	  took=$$$$(( $$$$(date +%s) - start )); \
+	  if grep -q "^PASS $$$$run\$$$$" $$$$log && ! grep -qE '^(FAIL|ERROR)' $$$$log; then \
+	    echo "FAIL $(1): $$$$run passed ($$$$took s)"; exit 1; fi; \
+	  status=0; \
+	  while read -r expect; do \
+	    if grep -qF -- "$$$$expect" $$$$log; then echo "ok   $(1): $$$$run failed with '$$$$expect'"; \
+	    else echo "FAIL $(1): $$$$run failed without '$$$$expect'"; status=1; fi; \
+	  done < $$$$copy/expects; \
+	  test $$$$status -eq 0 || grep -m 5 '^FAIL' $$$$log; \
+	  echo "INFO $(1): $$$$run ran $$$$took s"; exit $$$$status
+endef
+$(foreach f,$(TOPTB_CAPS_BAD_FILES),$(eval $(call toptb_caps_bad,$(basename $(notdir $(f))),$(f))))
+
+.PHONY: top-caps-bad
+top-caps-bad: $(TOPTB_CAPS_BAD:%=top-caps-bad-%)
+	@test -n "$(TOPTB_CAPS_BAD)" || { echo "toptb: no planted faults in tests/cases/top/caps"; exit 1; }
+	@echo "toptb: $(words $(TOPTB_CAPS_BAD)) planted cap check faults detected"
+
 # RATES AT THE PINS
 # Cells accepted from the four planes and sent on the line over 1 ms of
 # twofold oversubscription, each against the specification's rate less one

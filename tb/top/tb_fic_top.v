@@ -2862,16 +2862,40 @@ module tb_fic_top;
 
     // PLANTED FAULTS
     // Bench-side faults that the checks above must catch, each chosen by a
-    // plusarg of tests/cases/top/review. The region fault judges every
-    // departure without the one in flight (review finding R11), the pool
-    // total fault stops the pool total, and the rise fault lets every
-    // pending rise fit.
+    // plusarg of tests/cases/top/review or tests/cases/top/caps. The region
+    // fault judges every departure without the one in flight (review finding
+    // R11), the pool total fault stops the pool total, and the rise fault lets
+    // every pending rise fit. The source use fault answers every SOURCE_USE
+    // read with 2049, the cap hold fault lets no class setting request a hold,
+    // so a changed cap never reaches admission, and the cap fault ignores
+    // the cap bit of every decision.
     initial begin
         if ($test$plusargs("plant_region_fault"))
             force dut.core.admission.same_departure = 1'b0;
         if ($test$plusargs("plant_pool_total_fault"))
             force dut.core.admission.pool_total_step = 3'd1;
+        if ($test$plusargs("plant_source_use_fault"))
+            force dut.core.admission.source_counts.source_use_data = 12'd2049;
+        if ($test$plusargs("plant_cap_hold_fault"))
+            force dut.core.admission.configuration.inputs_differ = 1'b0;
+        if ($test$plusargs("plant_cap_fault"))
+            force dut.core.admission.picked_cap_on = 1'b0;
     end
+
+    // The counts fault keeps the valid bits of the source counts through every core
+    // reset: they are held at their value from the reset's first edge until it ends, and
+    // a released register keeps the forced value until it is next written.
+    reg [255:0] kept_valid;
+
+    initial
+        if ($test$plusargs("plant_counts_fault"))
+            forever begin
+                @(posedge dut.core_rst);
+                kept_valid = dut.core.admission.source_counts.entry_valid;
+                force dut.core.admission.source_counts.entry_valid = kept_valid;
+                @(negedge dut.core_rst);
+                release dut.core.admission.source_counts.entry_valid;
+            end
 
     initial
         if ($test$plusargs("plant_rise_fault")) begin

@@ -50,6 +50,7 @@ checks that the others are on the path.
 | `make four-state` | the bring-up case in Icarus with every control output checked for X and Z after its reset |
 | `make top-smoke-bad` | plants each RTL fault of `tests/cases/top/*.sed` and requires the smoke case to fail |
 | `make -k -j3 top-caps` | the fairness caps at the top level: a heavy and a light source in a capped lossy class (`caps-lossy`) and lossless class (`caps-lossless`) under twofold oversubscription, `P` lowered below pool use with empty capped classes (`r20`), and cap changes around a `core` reset in mid-traffic (`caps-write`) |
+| `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
