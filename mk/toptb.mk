@@ -236,14 +236,17 @@ top-order-rtl-bad:
 # an empty capped lossy and lossless class (r20, review finding R20); a cap
 # set, raised, lowered and turned off in mid-traffic around a core reset
 # (caps-write). Each takes one to two minutes of Verilator, so run them side
-# by side with make -k -j3 top-caps.
+# by side with make -k -j3 top-caps. Two cases fail on known disagreements
+# and run apart: caps-off-shift writes k with the cap off, and resetkeep
+# checks G, H and P through a core reset with a cap on.
 TOPTB_CAPS := caps-lossy caps-lossless r20 caps-write
+TOPTB_CAPS_ALL := $(TOPTB_CAPS) caps-off-shift resetkeep
 
-.PHONY: top-caps $(TOPTB_CAPS:%=top-caps-%)
+.PHONY: top-caps $(TOPTB_CAPS_ALL:%=top-caps-%)
 
 top-caps: $(TOPTB_CAPS:%=top-caps-%)
 
-$(foreach t,$(TOPTB_CAPS),$(eval top-caps-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
+$(foreach t,$(TOPTB_CAPS_ALL),$(eval top-caps-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
 
 # CAP CHECK FAULTS
 # Planted faults from tests/cases/top/caps: a sed script changes a copy of

@@ -2660,10 +2660,13 @@ module tb_fic_top;
     localparam real    LIGHT_RATE = 0.25;
     localparam integer CAP_POOL = 600;
 
+    reg [17*12-1:0] sizes_after_reset;
     integer pool_size_after_reset = -1;
 
-    always @(negedge dut.core_rst)
+    always @(negedge dut.core_rst) begin
+        sizes_after_reset = dut.core.config_effective;
         pool_size_after_reset = dut.core.config_effective[12 * 16 +: 12];
+    end
 
     task automatic set_cap;
         input integer class_id;
@@ -2857,6 +2860,68 @@ module tb_fic_top;
             cap_report(LIGHT_SOURCE, 2);
             check(cap_holds >= 5, "fewer than five cap changes taken in admission holds");
             check(over_cap_by[8 * HEAVY_SOURCE + 2] > 0, "the heavy source was never over its cap");
+        end
+    endtask
+
+    // SHIFT WRITTEN WITH THE CAP OFF
+    // CLASS_CONFIG[2] is written seven times in mid-traffic with bit 15 clear and a new k
+    // each time. The cap stays off, so no write may start an admission hold.
+    integer hold_starts = 0;
+
+    always @(posedge dut.core.admission_hold)
+        hold_starts = hold_starts + 1;
+
+    task automatic caps_off_shift_case;
+        integer shift, holds_before;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            cap_traffic(2);
+            fabric.start;
+            #50000 holds_before = hold_starts;
+            for (shift = 1; shift < 8; shift = shift + 1) begin
+                host.read_word(REG_CLASS + 2, value);
+                value[15:12] = {1'b0, shift[2:0]};
+                host.write_word(REG_CLASS + 2, value);
+                #3000;
+            end
+            $display("INFO %0s: %0d admission holds after seven writes of k with the cap off", test,
+                     hold_starts - holds_before);
+            check(hold_starts == holds_before, "an admission hold followed a write of k with the cap off");
+            #20000 drain(2.0e6);
+        end
+    endtask
+
+    // SIZES THROUGH A CORE RESET
+    // A core reset in mid-traffic with a cap on, after P, G2 and H4 were written away from
+    // their reset values. Admission must keep all three, so the first cycle after the
+    // reset and a host read after it show the values written.
+    task automatic reset_keep_case;
+        integer kept_g, kept_h, kept_p;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            host.write_word(REG_H + 4, 32'd20);
+            host.write_word(REG_G + 2, 32'd100);
+            set_cap(2, 1);
+            cap_traffic(2);
+            fabric.start;
+            #30000 kept_g = dut.core.config_effective[12 * 2 +: 12];
+            kept_h = dut.core.config_effective[12 * 12 +: 12];
+            kept_p = dut.core.config_effective[12 * 16 +: 12];
+            check(kept_g == 100 && kept_h == 20 && kept_p == CAP_POOL, "G2, H4 or P not in force before the core reset");
+
+            resets_before = core_resets;
+            core_reset_begin;
+            #1000 host.write_word(REG_SOFT_RESET, 32'd0);
+            check(core_resets == resets_before + 1, "core soft reset not seen once");
+            $display("INFO %0s: G2, H4 and P: %0d, %0d, %0d before the core reset, %0d, %0d, %0d in its first cycle after",
+                     test, kept_g, kept_h, kept_p, sizes_after_reset[12 * 2 +: 12], sizes_after_reset[12 * 12 +: 12],
+                     sizes_after_reset[12 * 16 +: 12]);
+            check(sizes_after_reset[12 * 2 +: 12] == kept_g && sizes_after_reset[12 * 12 +: 12] == kept_h &&
+                  sizes_after_reset[12 * 16 +: 12] == kept_p, "admission did not keep G2, H4 and P through a core reset");
+            host.read_word(REG_P, value);
+            check(value[11:0] == kept_p, "P read after a core reset differs from the value written before it");
+            board.excuse(4, core_reset_from - 500000.0, $realtime + 3000.0);
+            #30000 drain(2.0e6);
         end
     endtask
 
@@ -3148,6 +3213,10 @@ module tb_fic_top;
             caps_lossless_case;
         end else if (test == "caps-write") begin
             caps_write_case;
+        end else if (test == "caps-off-shift") begin
+            caps_off_shift_case;
+        end else if (test == "resetkeep") begin
+            reset_keep_case;
         end else if (test == "rates") begin
             rates_case;
         end else if (test == "ecc") begin

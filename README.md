@@ -350,3 +350,20 @@ Each entry gives its reason. Targets stay as the specification sets them.
     its first write since reset); it is argued in `runs/regs-ooc`. The
     equivalence checks of the register block, queue search and reader flags
     against their earlier forms were run by hand and are not make targets.
+33. Admission returns `G`, `H` and `P` to their reset values in a `core`
+    reset, while the specification's table of resets and the interface note
+    have it keep its effective and pending values. The `resetkeep` case
+    writes `P` = 600, `G[2]` = 100 and `H[4]` = 20 and finds 2400, 64 and 40
+    in the first cycle after a `core` reset; the head of the second trace
+    segment of `stoptarget` shows the same. The trace takes its head from
+    the RTL, so the model comparison cannot see it. The suite lists
+    `top-resetkeep` as a miss.
+34. A write of `CLASS_CONFIG[c]` that changes `k` while bit 15 is clear
+    starts an admission hold, because admission compares all four cap bits
+    with those it applies. The model sees no change, since the trace writes
+    a cap that is off as 8, and the interface note has `k` read only while
+    the cap is on. In `caps-off-shift` seven such writes start seven holds,
+    and the model comparison fails at cycle 12703 of the first segment,
+    field `d0`: model `wait`, RTL `hold`. The suite lists
+    `top-caps-off-shift` as a miss, and `make coverage` counts the two cases
+    of this and the previous issue as failed runs.
