@@ -2660,14 +2660,6 @@ module tb_fic_top;
     localparam real    LIGHT_RATE = 0.25;
     localparam integer CAP_POOL = 600;
 
-    reg [17*12-1:0] sizes_after_reset;
-    integer pool_size_after_reset = -1;
-
-    always @(negedge dut.core_rst) begin
-        sizes_after_reset = dut.core.config_effective;
-        pool_size_after_reset = dut.core.config_effective[12 * 16 +: 12];
-    end
-
     task automatic set_cap;
         input integer class_id;
         input integer shift;                    // 0 to 7, or 8 for off
@@ -2851,8 +2843,6 @@ module tb_fic_top;
             core_reset_begin;
             #1000 core_reset_end;
             check(core_resets == resets_before + 1, "core soft reset not seen once");
-            $display("INFO %0s: effective P %0d before the core reset and %0d in its first cycle after", test,
-                     CAP_POOL, pool_size_after_reset);
             host.write_word(REG_P, CAP_POOL);
             #50000 set_cap(2, 8);
             #20000 drain(2.0e6);
@@ -2895,6 +2885,11 @@ module tb_fic_top;
     // A core reset in mid-traffic with a cap on, after P, G2 and H4 were written away from
     // their reset values. Admission must keep all three, so the first cycle after the
     // reset and a host read after it show the values written.
+    reg [17*12-1:0] sizes_after_reset;
+
+    always @(negedge dut.core_rst)
+        sizes_after_reset = dut.core.config_effective;
+
     task automatic reset_keep_case;
         integer kept_g, kept_h, kept_p;
         begin
