@@ -113,7 +113,7 @@ module tb_fic_top;
         .config_write(dut.core.config_write), .config_field(dut.core.config_field),
         .config_value(dut.core.config_value), .config_effective(dut.core.config_effective),
         .class_alpha_shift(dut.core.alpha_shift), .class_lossless(dut.core.lossless),
-        .class_strict(dut.core.strict), .class_quantum(dut.core.quantum),
+        .class_strict(dut.core.strict), .class_quantum(dut.core.quantum), .class_cap(dut.core.cap),
         .hysteresis(dut.core.hysteresis[7:0]), .gap_timeout(dut.core.gap_timeout),
         .plane_down_timeout(dut.core.plane_down_timeout),
         .arrival_taken(dut.core.arrival_taken), .arrival_waiting(dut.core.admission.waited_now),
@@ -128,7 +128,8 @@ module tb_fic_top;
         .discard_valid(dut.core.discard_valid), .discard_reason(dut.core.discard_reason),
         .discard_seq(dut.core.discard_seq), .discard_pointer(dut.core.discard_pointer),
         .departure_valid(dut.core.departure_valid), .departure_kind(dut.core.departure_kind),
-        .departure_class(dut.core.departure_class), .departure_pointer(dut.core.departure_pointer),
+        .departure_class(dut.core.departure_class), .departure_source(dut.core.departure_source),
+        .departure_pointer(dut.core.departure_pointer),
         .config_refused(dut.core.config_refused),
         .use_reserve(dut.core.use_reserve), .use_pool(dut.core.use_pool), .use_headroom(dut.core.use_headroom),
         .pool_total(dut.core.pool_total),
@@ -184,6 +185,341 @@ module tb_fic_top;
         if (!condition) begin
             errors = errors + 1;
             $display("FAIL %0s: %0s", test, text);
+        end
+    endtask
+
+    // SOURCE COUNTS
+    // The bench keeps u[s][c] for every index 8s + c from the admissions it sees and the
+    // pointers they took, and applies each departure a cycle after the class queues make it,
+    // as admission does. A second count takes each departure by the source that the class
+    // queues give it, the one admission counts, and must never go below zero. At the start
+    // of every cycle the counts of a class must sum to its g + p + h.
+    localparam integer CAP_LAG = 5;             // the share state read five to eight cycles back
+    localparam integer CAP_APPLY_LIMIT = 30;    // cycles from a cap write to its hold
+    localparam integer COUNT_FAILS_SHOWN = 10;
+
+    integer held [0:255];                       // cells held, by the source recorded at admission
+    integer by_departure [0:255];               // the same, departures taken by the queues' source
+    integer held_high [0:255];
+    integer class_held [0:7];
+    integer admitted_by [0:255];
+    integer dropped_by [0:255];
+    integer headroom_by [0:255];
+    integer over_cap_by [0:255];                // decisions that failed the cap
+    reg [7:0] pointer_index [0:4095];
+    reg       departure_waiting = 1'b0;         // made in the cycle before, applied in this one
+    reg [7:0] departure_index, departure_queue_index;
+    integer   count_cycle = 0;
+    integer   count_errors = 0;
+    integer   free_end [0:15];                  // F = P - pool at the end of a cycle, by cycle mod 16
+    reg [31:0] cap_end [0:15];                  // and the applied caps, pool factors and reserves
+    reg [31:0] alpha_end [0:15];
+    reg [95:0] reserve_end [0:15];
+    integer   free_start;
+    integer   lagged_free;
+    integer   share_back, share_slot;
+    reg [31:0] cap_applied_seen = 32'd0;        // {on, k} per class, as taken in hold cycle 2
+    reg [31:0] alpha_applied_seen = 32'd0;
+    integer   hold_cycle = 0;
+    integer   cap_stale = 0;                    // cycles a cap register has differed from admission's
+    integer   cap_holds = 0;                    // cap changes taken in a hold
+    integer   ci, cs, cp, cidx;
+    integer   class_sum;
+    reg [3:0] cap_setting;
+    reg       cap_differs;
+    reg [8*200-1:0] count_text;
+
+    // decisions while the F they read is negative, by class
+    integer negative_reserve [0:7];
+    integer negative_other [0:7];               // pool or headroom
+    integer negative_drop [0:7];
+    integer negative_xoff [0:7];                // XOFF rises
+    integer negative_cycles = 0;
+    reg [7:0] xoff_before = 8'h00;
+
+    // host reads of SOURCE_USE: the counts from the strobe to the answer
+    reg       use_read_open = 1'b0;
+    reg       use_read_done = 1'b0;
+    integer   use_read_wanted = -1;
+    reg [7:0] use_read_index;
+    integer   use_read_low, use_read_high, use_read_before;
+
+    task automatic clear_source_counts;
+        begin
+            for (ci = 0; ci < 256; ci = ci + 1) begin
+                held[ci] = 0;
+                by_departure[ci] = 0;
+            end
+            for (ci = 0; ci < 8; ci = ci + 1)
+                class_held[ci] = 0;
+            departure_waiting = 1'b0;
+        end
+    endtask
+
+    initial begin
+        clear_source_counts;
+        for (ci = 0; ci < 256; ci = ci + 1) begin
+            held_high[ci] = 0;
+            admitted_by[ci] = 0;
+            dropped_by[ci] = 0;
+            headroom_by[ci] = 0;
+            over_cap_by[ci] = 0;
+        end
+        for (ci = 0; ci < 8; ci = ci + 1) begin
+            negative_reserve[ci] = 0;
+            negative_other[ci] = 0;
+            negative_drop[ci] = 0;
+            negative_xoff[ci] = 0;
+        end
+    end
+
+    task automatic count_fail;
+        input [8*200-1:0] text;
+        begin
+            errors = errors + 1;
+            count_errors = count_errors + 1;
+            if (count_errors <= COUNT_FAILS_SHOWN)
+                $display("FAIL %0s: %0s in core cycle %0d", test, text, count_cycle);
+        end
+    endtask
+
+    function automatic integer cap_shift;
+        input [3:0] setting;
+        cap_shift = setting[3] ? setting[2:0] : 8;
+    endfunction
+
+    // The specification's test 2^k u < G + alpha max(F, 0), taken exactly, with F, G, a and
+    // k of the end of the plane's share cycle
+    function automatic cap_passes;
+        input integer class_id;
+        input integer count;
+        input integer slot;
+        integer k, a, reserve, open, free;
+        begin
+            k = cap_end[slot][4 * class_id +: 3];
+            a = $signed(alpha_end[slot][4 * class_id +: 4]);
+            reserve = reserve_end[slot][12 * class_id +: 12];
+            free = free_end[slot];
+            open = free > 0 ? free : 0;
+            if (a >= 0)
+                cap_passes = (count << k) < reserve + (open << a);
+            else
+                cap_passes = (count << (k - a)) < (reserve << -a) + open;
+        end
+    endfunction
+
+    always @(posedge dut.core_clk) begin
+        if (dut.core_rst !== 1'b0) begin
+            count_cycle = 0;
+            clear_source_counts;
+            cap_applied_seen = 32'd0;
+            alpha_applied_seen = 32'd0;
+            hold_cycle = 0;
+            cap_stale = 0;
+            use_read_open = 1'b0;
+        end else begin
+            use_read_before = held[dut.core.source_use_address];
+
+            // share state at the end of the cycle before: free pool space, caps, pool factors
+            // and reserves; before cycle 0 the state left by the reset
+            if (count_cycle == 0) begin
+                free_start = dut.core.config_effective[12 * 16 +: 12] - dut.core.pool_total;
+                for (ci = 0; ci < 16; ci = ci + 1) begin
+                    free_end[ci] = free_start;
+                    cap_end[ci] = cap_applied_seen;
+                    alpha_end[ci] = alpha_applied_seen;
+                    reserve_end[ci] = dut.core.config_effective[95:0];
+                end
+            end else begin
+                free_end[(count_cycle - 1) % 16] = dut.core.config_effective[12 * 16 +: 12] - dut.core.pool_total;
+                cap_end[(count_cycle - 1) % 16] = cap_applied_seen;
+                alpha_end[(count_cycle - 1) % 16] = alpha_applied_seen;
+                reserve_end[(count_cycle - 1) % 16] = dut.core.config_effective[95:0];
+            end
+
+            // class sums at the start of the cycle
+            for (cs = 0; cs < 8; cs = cs + 1) begin
+                class_sum = dut.core.use_reserve[12 * cs +: 12] + dut.core.use_pool[12 * cs +: 12] +
+                            dut.core.use_headroom[12 * cs +: 12];
+                if (class_sum != class_held[cs]) begin
+                    $sformat(count_text, "class %0d holds %0d cells by the source counts and %0d by g + p + h",
+                        cs, class_held[cs], class_sum);
+                    count_fail(count_text);
+                end
+            end
+
+            // the departure made in the cycle before
+            if (departure_waiting) begin
+                if (held[departure_index] <= 0) begin
+                    $sformat(count_text, "a cell of source %0d class %0d departs, which that source does not hold",
+                        departure_index[7:3], departure_index[2:0]);
+                    count_fail(count_text);
+                end
+                if (by_departure[departure_queue_index] <= 0) begin
+                    $sformat(count_text, "source %0d class %0d count below zero at a departure",
+                        departure_queue_index[7:3], departure_queue_index[2:0]);
+                    count_fail(count_text);
+                end
+                held[departure_index] = held[departure_index] - 1;
+                class_held[departure_index[2:0]] = class_held[departure_index[2:0]] - 1;
+                by_departure[departure_queue_index] = by_departure[departure_queue_index] - 1;
+                departure_waiting = 1'b0;
+            end
+
+            // the decision of this cycle against the cap, with the share state of the end of
+            // cycle y, the last at or before five cycles back with y + 1 equal to the plane
+            // modulo 4
+            if (free_end[(count_cycle + 16 - CAP_LAG) % 16] < 0)
+                negative_cycles = negative_cycles + 1;
+            for (cp = 0; cp < 4; cp = cp + 1)
+                if (dut.core.arrival_valid[cp] && dut.core.arrival_taken[cp]) begin
+                    share_back = CAP_LAG;
+                    while ((count_cycle - share_back + 1 - cp + 16) % 4 != 0)
+                        share_back = share_back + 1;
+                    share_slot = (count_cycle - share_back + 16) % 16;
+                    lagged_free = free_end[share_slot];
+                    cs = dut.core.arrival_class[3 * cp +: 3];
+                    cidx = {dut.core.arrival_source[5 * cp +: 5], dut.core.arrival_class[3 * cp +: 3]};
+                    cap_setting = cap_end[share_slot][4 * cs +: 4];
+                    if (cap_setting[3] && !cap_passes(cs, held[cidx], share_slot)) begin
+                        over_cap_by[cidx] = over_cap_by[cidx] + 1;
+                        if (dut.core.arrival_admitted[cp] && dut.core.arrival_region[2 * cp +: 2] != 2'd2) begin
+                            $sformat(count_text, "source %0d admitted to the %0s of class %0d over its cap: u %0d, k %0d, G %0d, F %0d cycles back %0d",
+                                cidx[7:3], dut.core.arrival_region[2 * cp +: 2] == 2'd0 ? "reserve" : "pool",
+                                cs, held[cidx], cap_setting[2:0],
+                                reserve_end[share_slot][12 * cs +: 12], share_back, lagged_free);
+                            count_fail(count_text);
+                        end
+                    end
+                    if (lagged_free < 0) begin
+                        if (!dut.core.arrival_admitted[cp])
+                            negative_drop[cs] = negative_drop[cs] + 1;
+                        else if (dut.core.arrival_region[2 * cp +: 2] == 2'd0)
+                            negative_reserve[cs] = negative_reserve[cs] + 1;
+                        else
+                            negative_other[cs] = negative_other[cs] + 1;
+                    end
+                    if (!dut.core.arrival_admitted[cp]) begin
+                        dropped_by[cidx] = dropped_by[cidx] + 1;
+                    end else begin
+                        if (dut.core.arrival_region[2 * cp +: 2] == 2'd2)
+                            headroom_by[cidx] = headroom_by[cidx] + 1;
+                        admitted_by[cidx] = admitted_by[cidx] + 1;
+                        held[cidx] = held[cidx] + 1;
+                        by_departure[cidx] = by_departure[cidx] + 1;
+                        class_held[cs] = class_held[cs] + 1;
+                        if (held[cidx] > held_high[cidx])
+                            held_high[cidx] = held[cidx];
+                        pointer_index[dut.core.arrival_pointer[12 * cp +: 12]] = cidx;
+                    end
+                end
+
+            for (cs = 0; cs < 8; cs = cs + 1)
+                if (free_end[(count_cycle + 16 - CAP_LAG) % 16] < 0 && dut.core.xoff[cs] && !xoff_before[cs])
+                    negative_xoff[cs] = negative_xoff[cs] + 1;
+            xoff_before = dut.core.xoff;
+
+            // the departure of this cycle, applied in the next
+            if (dut.core.departure_valid) begin
+                departure_waiting = 1'b1;
+                departure_index = pointer_index[dut.core.departure_pointer];
+                departure_queue_index = {dut.core.departure_source, dut.core.departure_class};
+            end
+
+            // Class settings take the register values of hold cycle 2. A cap that differs
+            // from admission's requests a hold, which starts within a few cycles.
+            hold_cycle = dut.core.admission_hold ? hold_cycle + 1 : 0;
+            if (hold_cycle == 2) begin
+                for (cs = 0; cs < 8; cs = cs + 1)
+                    if (cap_shift(cap_applied_seen[4 * cs +: 4]) != cap_shift(dut.core.cap[4 * cs +: 4]))
+                        cap_holds = cap_holds + 1;
+                cap_applied_seen = dut.core.cap;
+                alpha_applied_seen = dut.core.alpha_shift;
+            end
+            cap_differs = 1'b0;
+            for (cs = 0; cs < 8; cs = cs + 1)
+                if (cap_shift(cap_applied_seen[4 * cs +: 4]) != cap_shift(dut.core.cap[4 * cs +: 4]))
+                    cap_differs = 1'b1;
+            cap_stale = cap_differs ? cap_stale + 1 : 0;
+            if (cap_stale == CAP_APPLY_LIMIT) begin
+                $sformat(count_text, "cap setting %08x not applied in an admission hold within %0d cycles of its write",
+                    dut.core.cap, CAP_APPLY_LIMIT);
+                count_fail(count_text);
+            end
+
+            // SOURCE_USE reads: every count from the strobe's cycle to the answer's. The host
+            // port prefetches the next address of every read, so only the wanted index counts.
+            if (dut.core.source_use_read && dut.core.source_use_address == use_read_wanted && !use_read_open) begin
+                use_read_open = 1'b1;
+                use_read_done = 1'b0;
+                use_read_index = dut.core.source_use_address;
+                use_read_low = use_read_before;
+                use_read_high = use_read_before;
+            end
+            if (use_read_open) begin
+                if (held[use_read_index] < use_read_low)
+                    use_read_low = held[use_read_index];
+                if (held[use_read_index] > use_read_high)
+                    use_read_high = held[use_read_index];
+                if (dut.core.source_use_valid) begin
+                    use_read_open = 1'b0;
+                    use_read_done = 1'b1;
+                    use_read_wanted = -1;
+                end
+            end
+            count_cycle = count_cycle + 1;
+        end
+    end
+
+    // The host's view of u for one source and class, against the counts of its window
+    task automatic read_source_use;
+        input integer source;
+        input integer class_id;
+        output integer count;
+        begin
+            use_read_done = 1'b0;
+            use_read_wanted = 8 * source + class_id;
+            host.read_word(REG_SOURCE_USE + 8 * source + class_id, value);
+            count = value[11:0];
+            check(use_read_done && use_read_index == 8 * source + class_id,
+                  "SOURCE_USE read reached admission without its strobe or answer");
+            $display("INFO %0s: SOURCE_USE[%0d][%0d] reads %0d at %0.1f us, the bench held %0d to %0d between strobe and answer",
+                     test, source, class_id, value, $realtime / 1000.0, use_read_low, use_read_high);
+            check(value[31:12] == 20'd0 && count >= use_read_low && count <= use_read_high,
+                  "SOURCE_USE read outside the counts between its strobe and its answer");
+        end
+    endtask
+
+    // Every u read from the count RAMs when traffic has drained: the admissions less the
+    // departures where the valid bit is set, zero where it is clear
+    task automatic check_source_use;
+        integer index, count, differ, nonzero, copies;
+        begin
+            differ = 0;
+            nonzero = 0;
+            copies = 0;
+            for (index = 0; index < 256; index = index + 1) begin
+                if (dut.core.admission.source_counts.entry_valid[index] === 1'b1) begin
+                    count = (dut.core.admission.source_counts.admitted.memory[index] -
+                             dut.core.admission.source_counts.departed.memory[index]) & 12'hFFF;
+                    if (dut.core.admission.source_counts.departed.memory[index] !==
+                        dut.core.admission.source_counts.departed_copy.memory[index])
+                        copies = copies + 1;
+                end else
+                    count = 0;
+                if (count != 0)
+                    nonzero = nonzero + 1;
+                if (count != held[index]) begin
+                    differ = differ + 1;
+                    if (differ <= COUNT_FAILS_SHOWN)
+                        $display("FAIL %0s: source use of source %0d class %0d is %0d in the count RAMs, the source holds %0d cells",
+                                 test, index / 8, index % 8, count, held[index]);
+                end
+            end
+            errors = errors + differ;
+            check(copies == 0, "the two departure count RAMs differ");
+            $display("INFO %0s: source use of all 256 sources and classes against the cells held, %0d differ, %0d nonzero, %0d cap changes taken in holds",
+                     test, differ, nonzero, cap_holds);
         end
     endtask
 
@@ -482,9 +818,10 @@ module tb_fic_top;
             // The line receiver only complains about frames it has locked
             // to, so a dead line would otherwise pass here.
             check(line_receiver.frames > 0, "no good line frame received");
+            check_source_use;
             recorder.finish;
             board.report;
-            errors = errors + board.errors + line_receiver.errors;
+            errors = errors + board.errors + line_receiver.errors + recorder.errors;
         end
     endtask
 
@@ -2331,18 +2668,315 @@ module tb_fic_top;
         end
     endtask
 
+    // FAIRNESS CAPS
+    // A heavy and a light source share one capped class beside lossy classes of two
+    // sources each, which take the rest of the 15 cells/us offered, twice the line's rate.
+    // The fabric serves its contexts in turn, so the other sources are kept few and below
+    // the heavy one's rate, and the burst is raised so that the heavy source keeps the
+    // credit it earns while it waits for its turn. P is lowered to 600 so that the pool
+    // fills within about 100 us.
+    localparam integer HEAVY_SOURCE = 5;
+    localparam integer LIGHT_SOURCE = 9;
+    localparam real    HEAVY_RATE = 5.0;
+    localparam real    LIGHT_RATE = 0.25;
+    localparam integer CAP_POOL = 600;
+
+    task automatic set_cap;
+        input integer class_id;
+        input integer shift;                    // 0 to 7, or 8 for off
+        begin
+            host.read_word(REG_CLASS + class_id, value);
+            value[15:12] = shift < 8 ? {1'b1, shift[2:0]} : 4'd0;
+            host.write_word(REG_CLASS + class_id, value);
+            $display("INFO %0s: cap of class %0d set to %0s%0d at %0.1f us", test, class_id,
+                     shift < 8 ? "k = " : "off ", shift < 8 ? shift : 0, $realtime / 1000.0);
+        end
+    endtask
+
+    task automatic cap_traffic;
+        input integer class_id;
+        integer c;
+        integer others;
+        begin
+            others = class_id < 4 ? 3 : 4;
+            traffic(0.0, 8'h00, 0);
+            fabric.burst = 4.0;
+            for (c = 0; c < 4; c = c + 1)
+                if (c != class_id)
+                    set_class_rate(c, 2, (15.0 - HEAVY_RATE - LIGHT_RATE) / (2.0 * others));
+            fabric.set_rate(32 * class_id + HEAVY_SOURCE, HEAVY_RATE);
+            fabric.set_rate(32 * class_id + LIGHT_SOURCE, LIGHT_RATE);
+        end
+    endtask
+
+    // Cells of one source and class that reached the pins and never the line
+    function automatic integer undelivered;
+        input integer source;
+        input integer class_id;
+        integer serial;
+        begin
+            undelivered = 0;
+            for (serial = 0; serial < board.serial_high; serial = serial + 1)
+                if (board.state[serial] == 3'd2 && !board.delivered[serial] &&
+                    board.header_of[serial][63:59] == source && board.header_of[serial][58:56] == class_id)
+                    undelivered = undelivered + 1;
+        end
+    endfunction
+
+    task automatic cap_report;
+        input integer source;
+        input integer class_id;
+        integer index;
+        begin
+            index = 8 * source + class_id;
+            $display("INFO %0s: source %0d class %0d: %0d admitted, %0d to headroom, %0d dropped, %0d decisions over the cap, at most %0d cells held",
+                     test, source, class_id, admitted_by[index], headroom_by[index], dropped_by[index],
+                     over_cap_by[index], held_high[index]);
+        end
+    endtask
+
+    // Heavy and light source in lossy class 2, k = 1, with SOURCE_USE read over the host
+    // port in mid-traffic and after the drain
+    task automatic caps_lossy_case;
+        integer count, round;
+        integer heavy_seen;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            set_cap(2, 1);
+            cap_traffic(2);
+            fabric.start;
+            heavy_seen = 0;
+            for (round = 0; round < 2; round = round + 1) begin
+                #100000;
+                read_source_use(HEAVY_SOURCE, 2, count);
+                if (count > heavy_seen)
+                    heavy_seen = count;
+                read_source_use(LIGHT_SOURCE, 2, count);
+                read_source_use(0, 1, count);
+                read_source_use(31, 7, count);
+            end
+            check(heavy_seen > 0, "SOURCE_USE of the heavy source read zero in mid-traffic");
+            drain(2.0e6);
+            read_source_use(HEAVY_SOURCE, 2, count);
+            read_source_use(LIGHT_SOURCE, 2, count);
+            cap_report(HEAVY_SOURCE, 2);
+            cap_report(LIGHT_SOURCE, 2);
+            check(over_cap_by[8 * HEAVY_SOURCE + 2] > 0 && dropped_by[8 * HEAVY_SOURCE + 2] > 0,
+                  "the heavy source was never held at its cap");
+            check(dropped_by[8 * LIGHT_SOURCE + 2] == 0 && undelivered(LIGHT_SOURCE, 2) == 0,
+                  "the light source lost cells in its capped class");
+        end
+    endtask
+
+    // The same in lossless class 5, k = 2: over its cap the heavy source takes headroom
+    // and pauses the class
+    task automatic caps_lossless_case;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            set_cap(5, 2);
+            cap_traffic(5);
+            fabric.start;
+            #200000 drain(2.0e6);
+            cap_report(HEAVY_SOURCE, 5);
+            cap_report(LIGHT_SOURCE, 5);
+            check(over_cap_by[8 * HEAVY_SOURCE + 5] > 0 && headroom_by[8 * HEAVY_SOURCE + 5] > 0,
+                  "the heavy source never took headroom over its cap");
+            check(dropped_by[8 * HEAVY_SOURCE + 5] == 0 && dropped_by[8 * LIGHT_SOURCE + 5] == 0 &&
+                  undelivered(HEAVY_SOURCE, 5) == 0 && undelivered(LIGHT_SOURCE, 5) == 0,
+                  "a source of the capped lossless class lost cells");
+        end
+    endtask
+
+    // R20 CASE
+    // Lossy classes 0 to 3 with no reserve and alpha 8 fill a pool of 400 cells to about
+    // 390, and P is then written to 200, so F stays near -190 until the pool has drained.
+    // Meanwhile the empty lossy class 4 and lossless class 6, both with k = 3, get cells of
+    // four sources each. Their share is G = 64, so each source may hold 8 cells, and every
+    // cell must take the reserve, with no XOFF for class 6.
+    task automatic r20_case;
+        integer c;
+        real started;
+        begin
+            for (c = 0; c < 4; c = c + 1) begin
+                host.write_word(REG_CLASS + c, 32'h0001_0003);          // lossy, alpha 8
+                lossless_classes[c] = 1'b0;
+                host.write_word(REG_G + c, 32'd0);
+            end
+            for (c = 4; c < 6; c = c + 1) begin
+                configure_class(c, 0, 0, 1);
+                host.write_word(REG_H + c, 32'd0);
+            end
+            host.write_word(REG_P, 32'd400);
+            set_cap(4, 3);
+            set_cap(6, 3);
+            host.read_word(REG_CONFIG_PENDING, value);
+            check(value == 32'd0, "a reserve, headroom or pool size still pending after the set-up");
+
+            traffic(0.0, 8'h00, 0);
+            for (c = 0; c < 4; c = c + 1)
+                set_class_rate(c, 4, 0.9);
+            fabric.start;
+            wait_pool_at_least(-1, 380, 200000.0);
+            check(dut.core.pool_total >= 380, "the pool did not reach 380 cells");
+            for (c = 0; c < 4; c = c + 1)
+                set_class_rate(c, 0, 0.0);
+            host.write_word(REG_P, 32'd200);
+            $display("INFO %0s: P written to 200 at %0.1f us with %0d pool cells", test, $realtime / 1000.0,
+                     dut.core.pool_total);
+
+            set_class_rate(4, 4, 0.25);
+            set_class_rate(6, 4, 0.25);
+            started = $realtime;
+            while (dut.core.pool_total > 200 && $realtime - started < 200000.0)
+                #500;
+            $display("INFO %0s: the pool is back at P after %0.1f us, %0d cycles with F five cycles back negative",
+                     test, ($realtime - started) / 1000.0, negative_cycles);
+            traffic(0.0, 8'h00, 0);
+            drain(2.0e6);
+            for (c = 4; c < 8; c = c + 2)
+                $display("INFO %0s: class %0d with F negative: %0d to the reserve, %0d to the pool or headroom, %0d dropped, %0d XOFF rises",
+                         test, c, negative_reserve[c], negative_other[c], negative_drop[c], negative_xoff[c]);
+            check(negative_cycles > 1000, "F was not negative for 1000 cycles");
+            check(negative_reserve[4] >= 10 && negative_drop[4] == 0 && negative_other[4] == 0,
+                  "the empty capped lossy class missed its reserve while F was negative");
+            check(negative_reserve[6] >= 10 && negative_other[6] == 0 && negative_drop[6] == 0 &&
+                  negative_xoff[6] == 0, "the empty capped lossless class was paused or refused while F was negative");
+        end
+    endtask
+
+    // CAP CHANGES AND A CORE RESET
+    // The cap of class 2 is turned on below the heavy source's use, raised, lowered, kept
+    // through a core reset in mid-traffic and turned off again, each with traffic running.
+    task automatic caps_write_case;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            cap_traffic(2);
+            fabric.start;
+            #60000 cap_report(HEAVY_SOURCE, 2);
+            $display("INFO %0s: the heavy source holds %0d cells of class 2 before its cap is set", test,
+                     held[8 * HEAVY_SOURCE + 2]);
+            set_cap(2, 2);
+            #40000 set_cap(2, 0);
+            #30000 set_cap(2, 3);
+            #20000 cap_report(HEAVY_SOURCE, 2);
+
+            resets_before = core_resets;
+            core_reset_begin;
+            #1000 core_reset_end;
+            check(core_resets == resets_before + 1, "core soft reset not seen once");
+            host.write_word(REG_P, CAP_POOL);
+            #50000 set_cap(2, 8);
+            #20000 drain(2.0e6);
+            cap_report(HEAVY_SOURCE, 2);
+            cap_report(LIGHT_SOURCE, 2);
+            check(cap_holds >= 5, "fewer than five cap changes taken in admission holds");
+            check(over_cap_by[8 * HEAVY_SOURCE + 2] > 0, "the heavy source was never over its cap");
+        end
+    endtask
+
+    // SHIFT WRITTEN WITH THE CAP OFF
+    // CLASS_CONFIG[2] is written seven times in mid-traffic with bit 15 clear and a new k
+    // each time. The cap stays off, so no write may start an admission hold.
+    integer hold_starts = 0;
+
+    always @(posedge dut.core.admission_hold)
+        hold_starts = hold_starts + 1;
+
+    task automatic caps_off_shift_case;
+        integer shift, holds_before;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            cap_traffic(2);
+            fabric.start;
+            #50000 holds_before = hold_starts;
+            for (shift = 1; shift < 8; shift = shift + 1) begin
+                host.read_word(REG_CLASS + 2, value);
+                value[15:12] = {1'b0, shift[2:0]};
+                host.write_word(REG_CLASS + 2, value);
+                #3000;
+            end
+            $display("INFO %0s: %0d admission holds after seven writes of k with the cap off", test,
+                     hold_starts - holds_before);
+            check(hold_starts == holds_before, "an admission hold followed a write of k with the cap off");
+            #20000 drain(2.0e6);
+        end
+    endtask
+
+    // SIZES THROUGH A CORE RESET
+    // A core reset in mid-traffic with a cap on, after P, G2 and H4 were written away from
+    // their reset values. Admission must keep all three, so the first cycle after the
+    // reset and a host read after it show the values written.
+    reg [17*12-1:0] sizes_after_reset;
+
+    always @(negedge dut.core_rst)
+        sizes_after_reset = dut.core.config_effective;
+
+    task automatic reset_keep_case;
+        integer kept_g, kept_h, kept_p;
+        begin
+            host.write_word(REG_P, CAP_POOL);
+            host.write_word(REG_H + 4, 32'd20);
+            host.write_word(REG_G + 2, 32'd100);
+            set_cap(2, 1);
+            cap_traffic(2);
+            fabric.start;
+            #30000 kept_g = dut.core.config_effective[12 * 2 +: 12];
+            kept_h = dut.core.config_effective[12 * 12 +: 12];
+            kept_p = dut.core.config_effective[12 * 16 +: 12];
+            check(kept_g == 100 && kept_h == 20 && kept_p == CAP_POOL, "G2, H4 or P not in force before the core reset");
+
+            resets_before = core_resets;
+            core_reset_begin;
+            #1000 host.write_word(REG_SOFT_RESET, 32'd0);
+            check(core_resets == resets_before + 1, "core soft reset not seen once");
+            $display("INFO %0s: G2, H4 and P: %0d, %0d, %0d before the core reset, %0d, %0d, %0d in its first cycle after",
+                     test, kept_g, kept_h, kept_p, sizes_after_reset[12 * 2 +: 12], sizes_after_reset[12 * 12 +: 12],
+                     sizes_after_reset[12 * 16 +: 12]);
+            check(sizes_after_reset[12 * 2 +: 12] == kept_g && sizes_after_reset[12 * 12 +: 12] == kept_h &&
+                  sizes_after_reset[12 * 16 +: 12] == kept_p, "admission did not keep G2, H4 and P through a core reset");
+            host.read_word(REG_P, value);
+            check(value[11:0] == kept_p, "P read after a core reset differs from the value written before it");
+            board.excuse(4, core_reset_from - 500000.0, $realtime + 3000.0);
+            #30000 drain(2.0e6);
+        end
+    endtask
+
     // PLANTED FAULTS
     // Bench-side faults that the checks above must catch, each chosen by a
-    // plusarg of tests/cases/top/review. The region fault judges every
-    // departure without the one in flight (review finding R11), the pool
-    // total fault stops the pool total, and the rise fault lets every
-    // pending rise fit.
+    // plusarg of tests/cases/top/review or tests/cases/top/caps. The region
+    // fault judges every departure without the one in flight (review finding
+    // R11), the pool total fault stops the pool total, and the rise fault lets
+    // every pending rise fit. The source use fault answers every SOURCE_USE
+    // read with 2049, the cap hold fault lets no class setting request a hold,
+    // so a changed cap never reaches admission, and the cap fault ignores
+    // the cap bit of every decision.
     initial begin
         if ($test$plusargs("plant_region_fault"))
             force dut.core.admission.same_departure = 1'b0;
         if ($test$plusargs("plant_pool_total_fault"))
             force dut.core.admission.pool_total_step = 3'd1;
+        if ($test$plusargs("plant_source_use_fault"))
+            force dut.core.admission.source_counts.source_use_data = 12'd2049;
+        if ($test$plusargs("plant_cap_hold_fault"))
+            force dut.core.admission.configuration.inputs_differ = 1'b0;
+        if ($test$plusargs("plant_cap_fault"))
+            force dut.core.admission.picked_cap_on = 1'b0;
     end
+
+    // The counts fault keeps the valid bits of the source counts through every core
+    // reset: they are held at their value from the reset's first edge until it ends, and
+    // a released register keeps the forced value until it is next written.
+    reg [255:0] kept_valid;
+
+    initial
+        if ($test$plusargs("plant_counts_fault"))
+            forever begin
+                @(posedge dut.core_rst);
+                kept_valid = dut.core.admission.source_counts.entry_valid;
+                force dut.core.admission.source_counts.entry_valid = kept_valid;
+                @(negedge dut.core_rst);
+                release dut.core.admission.source_counts.entry_valid;
+            end
 
     initial
         if ($test$plusargs("plant_rise_fault")) begin
@@ -2587,6 +3221,18 @@ module tb_fic_top;
             r12_case;
         end else if (test == "r14") begin
             r14_case;
+        end else if (test == "r20") begin
+            r20_case;
+        end else if (test == "caps-lossy") begin
+            caps_lossy_case;
+        end else if (test == "caps-lossless") begin
+            caps_lossless_case;
+        end else if (test == "caps-write") begin
+            caps_write_case;
+        end else if (test == "caps-off-shift") begin
+            caps_off_shift_case;
+        end else if (test == "resetkeep") begin
+            reset_keep_case;
         end else if (test == "rates") begin
             rates_case;
         end else if (test == "ecc") begin

@@ -49,6 +49,8 @@ checks that the others are on the path.
 | `make netlist-smoke` | the smoke traffic on the synthesized netlist (about 30 minutes) |
 | `make four-state` | the bring-up case in Icarus with every control output checked for X and Z after its reset |
 | `make top-smoke-bad` | plants each RTL fault of `tests/cases/top/*.sed` and requires the smoke case to fail |
+| `make -k -j3 top-caps` | the fairness caps at the top level: a heavy and a light source in a capped lossy class (`caps-lossy`) and lossless class (`caps-lossless`) under twofold oversubscription, `P` lowered below pool use with empty capped classes (`r20`), and cap changes around a `core` reset in mid-traffic (`caps-write`) |
+| `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
@@ -127,6 +129,7 @@ records and the README.
 | Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
+| Fairness caps, top-level bench | the trace carries every cap and each cap change, so the model comparison covers them; every case keeps the cells of each source and class, checks the source of every departure, the class sums every cycle and the count RAMs at its end; `caps-lossy`, `caps-lossless`, `r20` and `caps-write` pass and equal the model, and every earlier case passes with the caps off; six planted faults each fail their case (`make top-caps-bad`); `resetkeep` fails (known issue 34) | CAPSCOMMIT |
 | Coverage | all benches 97.1 % and the top-level bench alone 94.0 % of 1,596 line points (97.7 % and 94.4 % of 1,524 in release 1.0); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | release run |
 | Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized in the release run with no loss (5,255 cells delivered, as on every netlist since release 1.0); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed, 80 still X at the end (887 in release 1.0) (`runs/netlist-smoke`, `runs/four-state`) | release run |
 
@@ -360,4 +363,11 @@ Each entry gives its reason. Targets stay as the specification sets them.
     and the interface note (Identification and control) say that admission
     keeps them. Scenario 24 of the unit bench (`make admit-known`) writes
     `P` and then resets, and reads back 2400 where the model keeps the
-    written value.
+    written value. The top-level `resetkeep` case writes `P` = 600, `G[2]` =
+    100 and `H[4]` = 20 and finds 2400, 64 and 40 in the first cycle after a
+    `core` reset, and the head of the second trace segment of `stoptarget`
+    shows the same. The trace takes its head from the RTL, so the top-level
+    model comparison cannot see it. The suite lists `admit-known` and
+    `top-resetkeep` as misses, and `make coverage` counts `resetkeep` as a
+    failed run. It is in both releases; it was found after the release 1.1
+    run.
