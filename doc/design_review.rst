@@ -549,7 +549,10 @@ marked open and is also in the known issues of the README.
      - Model tests ``test_r20_lossy_class_keeps_its_reserve_with_pool_above_p``
        and ``test_r20_lossless_class_not_paused_by_its_cap`` in
        ``tests/model/test_caps.py`` (a share without the max is caught);
-       unit bench seed 20 equal to the model; top-level case TOPR20
+       unit bench seed 20 equal to the model; top-level case ``r20`` (``P``
+       lowered from 400 to 200 below a pool of 382, the capped classes
+       admitted to their reserves without XOFF, a share without the max
+       planted and caught)
    * - R21
      - The sign bits of the pool margin and of ``G + p - 2^k u`` do not
        decide the sign of their sum, so the picked class's full margin
@@ -564,9 +567,9 @@ marked open and is also in the known issues of the README.
        pick each plane compares ``K`` with its live count for the two
        outcomes of the last decision, one carry chain.
      - Out of context (``runs/admit-ooc``, the caps section): the unit grows
-       by GROWTH, more than the tenth that the requirements allow, listed
-       in the known issues; a first form with a pipeline per plane grew by
-       a third. Model tests of the lag per plane and of the settings read
+       by 14.6 % in LUT4, 5.0 % in CCU2C and 11.1 % in flip-flops,
+       more than the tenth that the requirements allow, listed in the known
+       issues; a first form with a pipeline per plane grew by a third. Model tests of the lag per plane and of the settings read
        at *y* (``test_caps.py``)
    * - R22
      - A source at its cap of 50 reserve cells has one cell depart in the
@@ -584,7 +587,8 @@ marked open and is also in the known issues of the README.
        ``u`` and ``u + 1`` bits caught (``make admit-test``); class queue
        bench checks every departure's source against the model and a
        planted stale head source is caught (``make queues-test``);
-       top-level heavy-source cases TOPR22
+       top-level ``caps-lossy`` and ``caps-lossless``, a heavy source
+       at its cap beside a light one, equal to the model
    * - R23
      - An admission and a departure of one source and class in one cycle
        write two values to one block RAM address, which is undefined; a
@@ -600,5 +604,8 @@ marked open and is also in the known issues of the README.
        than 200 same-cycle pairs on the heavy seeds, 19 and 32 resets in
        mid-traffic, a planted loss of the departure forward caught); model
        test ``test_r23_admission_and_departure_in_one_cycle_keep_the_count``;
-       unit bench seeds 19 and 23 (resets in mid-traffic) equal to the model; top-level TOPR23
+       unit bench seeds 19 and 23 (resets in mid-traffic) equal to the model;
+       in every top-level case the count RAMs equal the cells each source
+       holds at the end, and ``caps-write`` makes a ``core`` reset with a cap
+       on (valid rows kept through the reset planted and caught)
 

@@ -499,7 +499,8 @@ module tb_fic_top;
             nonzero = 0;
             copies = 0;
             for (index = 0; index < 256; index = index + 1) begin
-                if (dut.core.admission.source_counts.entry_valid[index] === 1'b1) begin
+                if (dut.core.admission.source_counts.valid.row_live[index >> 4] === 1'b1 &&
+                    dut.core.admission.source_counts.valid.row_bits[index >> 4][index & 15] === 1'b1) begin
                     count = (dut.core.admission.source_counts.admitted.memory[index] -
                              dut.core.admission.source_counts.departed.memory[index]) & 12'hFFF;
                     if (dut.core.admission.source_counts.departed.memory[index] !==
@@ -2966,16 +2967,16 @@ module tb_fic_top;
     // The counts fault keeps the valid bits of the source counts through every core
     // reset: they are held at their value from the reset's first edge until it ends, and
     // a released register keeps the forced value until it is next written.
-    reg [255:0] kept_valid;
+    reg [15:0] kept_valid;
 
     initial
         if ($test$plusargs("plant_counts_fault"))
             forever begin
                 @(posedge dut.core_rst);
-                kept_valid = dut.core.admission.source_counts.entry_valid;
-                force dut.core.admission.source_counts.entry_valid = kept_valid;
+                kept_valid = dut.core.admission.source_counts.valid.row_live;
+                force dut.core.admission.source_counts.valid.row_live = kept_valid;
                 @(negedge dut.core_rst);
-                release dut.core.admission.source_counts.entry_valid;
+                release dut.core.admission.source_counts.valid.row_live;
             end
 
     initial
