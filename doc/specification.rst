@@ -477,6 +477,9 @@ zero when ``F <= 0``.
 
 An arrival of class *c* is decided by the first rule that applies:
 
+#. The class has a cap and the arrival fails it (see `Fairness caps`_):
+   admitted to headroom, ``h[c]`` + 1, if the class is lossless and
+   ``h[c] < H[c]``, otherwise dropped as in rule 5.
 #. ``g[c] < G[c]``: admitted to the reserve, ``g[c]`` + 1.
 #. ``m[c] > 0``: admitted to the pool, ``p[c]`` + 1.
 #. Lossless and ``h[c] < H[c]``: admitted to headroom, ``h[c]`` + 1.
@@ -505,6 +508,84 @@ count as use of their class. A cell counts from the cycle it is admitted until
 the cycle of its departure, which is either its line departure or its
 discard.
 
+Fairness caps
+~~~~~~~~~~~~~
+
+Every class has a cap setting, either off or a shift ``k[c]`` from 0 to 7,
+held in ``CLASS_CONFIG[c]`` and off after reset. Admission counts, for every
+source *s* and class *c*, the cells ``u[s][c]`` that source *s* holds in
+class *c*, in every region alike. An admission of a cell of source *s* in
+class *c* raises it by one in the cycle of its decision. Every departure of
+such a cell lowers it by one, applied in the same cycle as the class
+counters, a cycle after the class queues make the departure. A line
+departure and a discard count alike, so late, duplicate and beyond-window
+cells leave the count when the discard queue lets them go, and a cell sent
+with an uncorrectable word leaves it at its line departure. A dropped arrival
+never counts. The counts are 12 bits, start at zero after a ``core`` reset,
+and the host reads them in ``SOURCE_USE``.
+
+The share of class *c* is
+
+    ``L[c] = G[c] + alpha[c] * max(F, 0)``, with ``F = P - pool``,
+
+and an arrival of source *s* in a class with a cap passes it while
+
+    ``2^k[c] * u[s][c] < L[c]``,
+
+taken exactly. The decision of cycle *d* of an arrival from plane *p* reads
+``u`` as it sees it (see `Order of decisions`_), and reads ``F``, ``G[c]``,
+``a[c]`` and the cap setting as they stood at the end of cycle *y*, the last
+cycle at or before *d* - 5 with *y* + 1 equal to *p* modulo 4, counting
+cycles from 0 after the ``core`` reset. The share therefore lags by five to
+eight cycles. ``F`` moves by at most one cell a cycle outside holds, and the
+class settings change only in holds, so decisions in the first cycles after a
+hold can still read the settings from before it. ``u`` is exact, since a
+source over its cap must see its own departures and admissions at once
+(review finding R22). ``F`` is negative after ``P`` has
+fallen below pool use, which the memory invariant allows, and the ``max``
+keeps ``2^-k`` of the reserve open to every source then (review finding
+R20): an empty capped class with ``G[c] > 0`` is never refused by its cap.
+The cap is read before the reserve, the pool and the headroom. An arrival
+under its cap is decided by rules 2 to 5 as without a cap. An arrival over
+its cap in a lossy class is dropped and counted as any drop, by class and by
+source. In a lossless class it takes headroom, which sets the class's XOFF
+through its ``h[c] > 0`` term, because pause is per class, and it is
+dropped and counted as a lossless loss only when the headroom is full.
+
+A cap reserves no memory and changes no class counter, so the memory
+invariant of `Register writes`_ is unchanged. A cap lowered below a source's
+use leaves the source over its cap until enough of its cells have left. A
+change of the cap setting is a class setting, applied in the next admission
+hold like the pool factor. Counts go on while the cap is off, so a cap turned
+on sees the true use at once. With every cap off the decisions, counters,
+XOFF and departures are those of the design without caps, cycle for cycle.
+
+The RTL tests the count, not the share. With ``s = k + max(-a, 0)``, the
+scaled share ``Ls = G * 2^max(-a, 0) + max(F, 0) * 2^max(a, 0)`` and
+``K = ceil(Ls / 2^s)``, saturated at 4,095, an arrival passes exactly while
+``u < K`` (review finding R21). One pipeline of three stages forms ``K`` for
+one plane a cycle in turn, from the registered ``F``, the class settings and
+the class of the plane's cell, which is why the share is read five to eight
+cycles back. At the pick each plane compares its ``K`` with its live count
+for the two outcomes of the last decision.
+
+The RTL keeps two counts for every source and class, the admissions and the
+departures, each in a RAM of 256 entries written only by its own stream, and
+``u`` is their difference modulo 4,096. An admission and a departure of one
+source and class in one cycle then write different RAMs, and no address is
+written twice in a cycle (review finding R23). A ``core`` reset clears a
+valid bit of every entry in its first cycle, and an entry whose bit is clear
+reads as zero, so every count is zero before any arrival is decided. Each
+plane shows admission the source and class of the cell it gathers from the
+cycle its header word is in the assembly register, at least eight cycles
+before the cell is presented. The header flag passes the same boundary
+register as the cell, so the lead is the same at the FIFO port. Admission reads both counts then into a copy
+for the plane, which follows every later admission and departure of the same
+source and class. The departure applied in the deciding cycle is known two
+cycles ahead, so the copy includes it, and the decision block selects
+between the cap bits for ``u`` and ``u + 1`` by whether the last decision
+admitted a cell of the same source and class.
+
 Order of decisions
 ~~~~~~~~~~~~~~~~~~
 
@@ -520,8 +601,8 @@ whether or not there are arrivals. Nothing is picked in a cycle in which no
 other plane presents an arrival, and nothing is decided in cycle 0.
 
 In cycle *t* + 1 the departure is applied first and the picked arrival is then
-decided by the rules above. It sees the counters and the exact pool margin
-left by every earlier decision and by the departure. Every other arrival of
+decided by the rules above. It sees the counters, the exact pool margin and
+the source counts ``u`` left by every earlier decision and by the departure. Every other arrival of
 the cycle is not decided, changes no counter and is presented again. An
 arrival once presented stays on its assembly register until it is taken, so
 the picked arrival is still presented in *t* + 1. The picked arrival is not
@@ -663,7 +744,7 @@ The hardware keeps
     ``sum(G) + max(P, pool) + sum(max(H[c], h[c])) <= 3072``
 
 at every instant (review findings R8 and R12). A write to ``G[c]``, ``H[c]``
-or ``P`` and a change of ``a[c]``, the lossless flags or ``hyst`` reach the
+or ``P`` and a change of ``a[c]``, the lossless flags, the caps or ``hyst`` reach the
 admission rules only in an admission hold of eight cycles. While the hold
 lasts no arrival is decided, so the new constants and margins can be formed
 out of the admission loop. A hold is requested in cycle *t* by a write of
@@ -735,6 +816,8 @@ The configuration after reset is valid and fills the memory exactly:
      - 0 (alpha 1)
    * - ``hyst``
      - 8
+   * - cap ``k[c]``
+     - off for every class
    * - scheduling
      - every class weighted, quantum 1
    * - gap timeout
@@ -762,7 +845,9 @@ It clears when all of these hold:
   for ``a[c] < 0``,
 * no context of the class meets the window term.
 
-Setting wins over clearing, and the level holds between the two. ``hyst`` is
+A lossless arrival over its fairness cap takes headroom, so it sets XOFF
+through the first term, and the class stays paused until its headroom use
+has drained (see `Fairness caps`_). Setting wins over clearing, and the level holds between the two. ``hyst`` is
 a register, 8 cells by default. A lossy class never sends XOFF. In hold cycles
 1 to 7 of an admission hold the occupancy terms are not evaluated and XOFF
 keeps its level, except that the window term can still set it. The end of
@@ -861,7 +946,11 @@ have started at the pins and are not yet decided.
 
     ``H >= 15 cells/us x (0.5 us + 1.5 us) + 12 = 42 cells`` with a train of holds
 
-The default is 40 cells. It covers traffic without register writes, and a
+A fairness cap adds no term: a lossless arrival over its cap takes headroom
+and sets XOFF in its own decision, the same as an arrival that finds the
+class full, so the cells that follow the deciding edge are the same count
+whichever source sent them, and those under their caps go to the reserve or
+the pool. The default is 40 cells. It covers traffic without register writes, and a
 train of holds needs two cells more, which the default does not give (listed
 as a known issue). The headroom high-water mark of every lossless class is
 checked against 38 in the testbench.
@@ -1199,7 +1288,9 @@ Class queues and departure
 --------------------------
 
 Class queues are linked lists in a next-pointer RAM, one per class, with
-head, tail and length registers. A cell is eligible to depart from the cycle
+head, tail and length registers. The source of every queued cell is kept
+beside its pointer, in the discard queue too, so that its departure lowers
+the right source count (see `Fairness caps`_). A cell is eligible to depart from the cycle
 after its append.
 
 The departure slot takes at most one cell per cycle. The discard queue comes
@@ -1332,8 +1423,8 @@ QSPI port running.
        resets its read pointer, and only then acknowledges. The receiver drops and counts cells until it
        sees the acknowledge (second review, case 5).
    * - ``core``
-     - Occupancy counters, contexts, queues and free lists return to their
-       reset state, and every plane FIFO and the line FIFO go through the
+     - Occupancy counters, source counts, contexts, queues and free lists
+       return to their reset state, and every plane FIFO and the line FIFO go through the
        handshake. The receivers flush their write pointers, and cells then in
        the plane FIFOs are lost without a count. The line side finishes the
        frames it has started and drops the cells it has not. The planes keep
@@ -1382,12 +1473,14 @@ releases it on the third edge of the domain clock after the source clears.
 The soft resets and the silence resets come from ``core`` registers and reach
 the other domains only through these synchronizers. ``core_register_rst``
 serves the register block and the QSPI port, which the ``core`` soft reset
-leaves running. Inside ``core`` the core side of each plane FIFO takes
-``core_rst``, and the clock restarters take ``core_register_rst``, through
-one register of their own placed beside them, because the reset nets would
-otherwise cross the die within a cycle. They enter and leave reset one cycle
-after the rest of the domain. No cell is presented and no take reaches a
-FIFO in that cycle, since admission's take register is itself in reset. While a divider plane's forwarded clock is stopped its reset
+leaves running. Inside ``core`` the core side of each plane FIFO, the plane
+monitor and each plane's error count take ``core_rst``, and the clock
+restarters take ``core_register_rst``, through one register of their own
+placed beside them, because the reset nets would otherwise cross the die
+within a cycle. They enter and leave reset one cycle after the rest of the
+domain. No cell is presented and no take reaches a FIFO in that cycle, since
+admission's take register is itself in reset. The monitor's plane status and
+the error counts only lag the rest of ``core`` by that cycle. While a divider plane's forwarded clock is stopped its reset
 can assert but not release, because the release needs its own SCLK.
 
 The edge clock STOP inputs and the divider and plane PLL resets are ports of

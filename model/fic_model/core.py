@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field
 from typing import NamedTuple, Optional
 
-from .config import (BANK_CELLS, BANKS, CELLS, CLASSES, PLANES, SOURCES, SUMMED,
+from .config import (BANK_CELLS, BANKS, CAP_OFF, CELLS, CLASSES, PLANES, SOURCES, SUMMED,
                      Config, PendingWrites, clamp, parse_write, split_key)
 from .reorder import ARRIVAL, HOLE_POINTER, ContextView, Reorder
 
@@ -15,6 +15,8 @@ HOLD_WRITE_CYCLE = 2            # the write and the class settings apply at its 
 HOLD_RISE_CYCLE = 5             # the first fitting pending rise applies at its end
 RISE_CHECK_LAG = 3              # the rise check reads the state of three cycles back
 RISE_QUIET = 8                  # deciding cycles after a hold before the rise check may hold again
+CAP_LAG = 5                     # the cap reads its share state at least five cycles back
+CAP_TURN = 4                    # and one plane a cycle takes its turn
 
 
 class Arrival(NamedTuple):
@@ -125,6 +127,7 @@ class Core:
         self.p = [0] * CLASSES
         self.h = [0] * CLASSES
         self.pool = 0
+        self.u = [[0] * CLASSES for _ in range(SOURCES)]   # cells held by source and class
         self.priority = 0
         self.picked = None              # plane picked in the last cycle for this one
         self.xoff = 0
@@ -135,6 +138,10 @@ class Core:
         self.applied_alpha = list(self.cfg.alpha_shift)
         self.applied_lossless = list(self.cfg.lossless)
         self.applied_hyst = self.cfg.hyst
+        self.applied_cap = list(self.cfg.cap)
+        # share state at the end of each of the last cycles, for the cap: F, G, a and the cap
+        self.share_history = deque([self.share_state()] * (CAP_LAG + CAP_TURN),
+                                   maxlen=CAP_LAG + CAP_TURN)
 
 
         # admission hold
@@ -156,6 +163,7 @@ class Core:
         self.freed_now = None
         self.freed_last = None
         self.departed_class = None      # departure of the last cycle, applied in this one
+        self.departed_source = None
 
         # planes and the 1 us tick
         self.plane_was_up = [True] * PLANES
@@ -200,6 +208,40 @@ class Core:
         if shift >= 0:
             return free << shift
         return -((-free) >> -shift)         # ceil(free / 2^-a)
+
+    def share_state(self):
+        return (self.cfg.P - self.pool, list(self.cfg.G), list(self.applied_alpha),
+                list(self.applied_cap))
+
+    def share_of(self, plane):
+        """The share state that plane's cap reads in this cycle: that of the end of cycle y, the
+        last at or before five cycles back with y + 1 a multiple of four plus the plane."""
+        back = CAP_LAG
+        while (self.cycle - back + 1 - plane) % CAP_TURN:
+            back += 1
+        return self.share_history[-back]
+
+    def cap_passes(self, plane, source, c):
+        """The cap test 2^k u < G + alpha max(F, 0), with u exact and the rest from share_of."""
+        free, G_all, alpha_all, cap_all = self.share_of(plane)
+        k = cap_all[c]
+        if k == CAP_OFF:
+            return True
+        free = max(free, 0)
+        shift = alpha_all[c]
+        u = self.u[source][c]
+        G = G_all[c]
+        if shift >= 0:
+            passes = u << k < G + (free << shift)
+        else:
+            passes = u << (k - shift) < (G << -shift) + free
+
+        # the RTL's form: the least count that fails, from the scaled share
+        share = (G << max(-shift, 0)) + (free << max(shift, 0))
+        scale = k + max(-shift, 0)
+        fails_from = min(-(-share >> scale), 4095)
+        assert passes == (u < fails_from), "cap count limit disagrees with the exact test"
+        return passes
 
     def context(self, index):
         return ContextView(self.reorder.contexts[index], index)
@@ -247,7 +289,9 @@ class Core:
                 decisions[plane] = Decision(plane, "wait", None)
                 continue
             c = arrival.cls
-            if g[c] < G[c]:
+            if not self.cap_passes(plane, arrival.source, c):
+                region = "headroom" if lossless[c] and h[c] < H[c] else "drop"
+            elif g[c] < G[c]:
                 region = "reserve"
             elif self.margin(c) > 0:
                 region = "pool"
@@ -273,6 +317,7 @@ class Core:
                 waited.append(plane)
                 continue
             self.targets[plane] = None
+            self.u[arrival.source][c] += 1
             if region == "reserve":
                 g[c] += 1
             elif region == "pool":
@@ -301,6 +346,7 @@ class Core:
 
         self.update_xoff()
         refused = self.end_of_cycle(cin, waited)
+        self.share_history.append(self.share_state())
 
         queue_depth = len(self.reorder.arrival_queue)
         if queue_depth > counters["hwm_arrival_queue"]:
@@ -345,6 +391,7 @@ class Core:
             return None
 
         self.departed_class = c
+        self.departed_source = source
         self.freed_now = pointer
         return Departure(kind, c, source, seq, pointer)
 
@@ -354,6 +401,8 @@ class Core:
         if c is None:
             return
         self.departed_class = None
+        self.u[self.departed_source][c] -= 1
+        assert self.u[self.departed_source][c] >= 0, "source count below zero"
         basis_g, basis_p, basis_h = self.region_basis
         if basis_h[c]:
             self.h[c] -= 1
@@ -574,7 +623,7 @@ class Core:
                 self.hold_write, self.write_buffer = self.write_buffer, None
                 request = True
             if (cfg.alpha_shift != self.applied_alpha or cfg.lossless != self.applied_lossless
-                    or cfg.hyst != self.applied_hyst):
+                    or cfg.hyst != self.applied_hyst or cfg.cap != self.applied_cap):
                 request = True
             if (self.pending and len(self.rise_history) > RISE_CHECK_LAG
                     and self.quiet >= RISE_QUIET - 1):
@@ -590,6 +639,7 @@ class Core:
         self.applied_alpha = list(cfg.alpha_shift)
         self.applied_lossless = list(cfg.lossless)
         self.applied_hyst = cfg.hyst
+        self.applied_cap = list(cfg.cap)
         if self.hold_write is None:
             return []
         key, value = self.hold_write
