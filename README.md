@@ -99,7 +99,7 @@ cycle after the class queues make it, and starts a hold two cycles after its
 request (specification, Admission; review finding R19). It still decides one
 arrival a cycle, which does not meet the requirement that the arrivals of
 one cycle see each other's results within it (known issue 21). `core` routes
-at 72.0 to 77.5 MHz against 90 on seeds 1 to 4 of the head commit, and at
+at 72.0 to 77.5 MHz against 90 on seeds 1 to 4 of the release commit, and at
 71.5 to 83.7 MHz on bc0f909, the best so far, against 66.3 to 67.8 MHz on
 2ca562d (`runs/full-device-15`), so it still misses (known issue 1). Alone
 admission reaches 96.7 to 103.1 MHz and the reorder engine 121 to 125 MHz
@@ -120,11 +120,13 @@ earlier case passes with the caps off. Admission grows by 14.6 % in LUT4 and
 35), and `core` routes at 71.9 to 77.2 MHz with the caps and the floorplan
 regions against 76.9 to 80.8 MHz without the caps (`runs/full-device-17`).
 The second release itself, with its closure at the same clocks and its
-`make results`, is not made (known issue 36).
+`make results`, is not made (known issue 36). `.ci/run` passed 39 checks
+with the two listed misses of known issue 34 on a clean checkout of 4590998
+with an empty home in 17 minutes; later commits change only the README.
 
 | Area | State | Run, commit |
 |---|---|---|
-| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover | 45725b4 |
+| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover, R20 to R23 of the fairness caps included | 5cadbef |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
 | Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; the fairness caps with the share state of each plane's turn; 593 unit tests pass, 71 of them on the caps with 31 planted model faults each caught, trace replay with a planted mismatch caught | e574675 |
