@@ -122,7 +122,7 @@ regions against 76.9 to 80.8 MHz without the caps (`runs/full-device-17`).
 The second release itself, with its closure at the same clocks and its
 `make results`, is not made (known issue 36). `.ci/run` passed 39 checks
 with the two listed misses of known issue 34 on a clean checkout of 4590998
-with an empty home in 17 minutes; later commits change only the README.
+with an empty home in 16 minutes; later commits change only the README.
 
 | Area | State | Run, commit |
 |---|---|---|
