@@ -385,7 +385,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
     model comparison cannot see it. The suite lists `admit-known` and
     `top-resetkeep` as misses, and `make coverage` counts `resetkeep` as a
     failed run. It is in both releases; it was found after the release 1.1
-    run.
+    run. A fix must keep the constants and the applied class settings
+    through the reset and load the class margins from them at its end,
+    which needs the reset to last as long as the rebuild of a hold; it was
+    not started.
 35. The fairness caps grow admission by 14.6 % in LUT4, 5.0 % in CCU2C and
     11.1 % in flip-flops out of context (9,033, 3,076 and 5,910 against
     7,879, 2,930 and 5,318), where the requirements allow a tenth. Three
