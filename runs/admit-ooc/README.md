@@ -103,7 +103,7 @@ side, beside device runs on the same machine.
 - 145 MHz is missed on every seed of every step. Review finding R19 asks for 145 MHz alone or a
   floorplan region that keeps the worst paths compact in the device; the device record
   `runs/full-device-15` gives the second.
-- The runs shared the machine with device runs and helpers' jobs; placement spread
+- The runs shared the machine with device runs and other jobs; placement spread
   between seeds (80.1 to 103.0 MHz) is as large as most single steps.
 - The worst path's level count comes from `worst_path.py` on one path per seed; no
   other endpoints were listed.
