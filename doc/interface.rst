@@ -542,8 +542,11 @@ while it is one, so the host writes it to one and then to zero.
 The ``core`` datapath reset leaves the register block and the host port
 running. Registers, counters, high-water marks and interrupt status keep
 their values through it, and so do the effective and pending values of
-``G``, ``H`` and ``P`` in the admission unit. Only the board reset (``rst_n``)
-and a loss of the ``core`` PLL lock reset the register block.
+``G``, ``H`` and ``P`` and the class settings that the admission unit
+applies. A write of ``G``, ``H`` or ``P`` whose admission hold has not yet
+applied it is lost in the reset; the host writes it again. The source counts
+of ``SOURCE_USE`` start from zero. Only the board reset (``rst_n``) and a
+loss of the ``core`` PLL lock reset the register block and these values.
 
 Configuration
 ~~~~~~~~~~~~~

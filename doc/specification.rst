@@ -1431,7 +1431,10 @@ QSPI port running.
        their lock, and the pause outputs stop while ``core`` is in reset. The
        register block keeps every register, statistics counter, high-water
        mark and interrupt bit, and admission keeps its effective and pending
-       ``G``, ``H`` and ``P``. Cells in memory are lost. Every context
+       ``G``, ``H`` and ``P`` and the class settings it applies (pool
+       factors, lossless flags, ``hyst`` and caps); its class state starts
+       from them with empty counters, and a hold that was requested or under
+       way is dropped with its write. Cells in memory are lost. Every context
        relearns its starting number.
    * - ``tx``
      - The line sends nothing and the pause outputs stop, which the fabric

@@ -4,7 +4,7 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
 	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme,
 # seed 2 random writes under every pool factor,
@@ -68,7 +68,7 @@ ADMIT_TEST_CYCLES_24 := 5000
 ADMIT_SEEDS ?= 1 2 3
 ADMIT_FREQ ?= 145
 
-.PHONY: admit-lint admit-test admit-known admit-selftest admit-ooc admit-targets-compare
+.PHONY: admit-lint admit-test admit-selftest admit-ooc admit-targets-compare
 
 admit-lint:
 	verilator --lint-only -Wall --top-module admit $(ADMIT_RTL)
@@ -114,16 +114,9 @@ admit-test: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_cap_bad.vvp
 ADMIT_TEST_ARGS_25 := +scenario=23
 ADMIT_TEST_CYCLES_25 := 3000
 
-# A case that fails against the model, listed in the README's known issues: a core reset
-# after a write of P (scenario 24). The target fails while it does.
-ADMIT_KNOWN_SEEDS ?= 26
+# seed 26 writes P and then resets core, which must keep it
 ADMIT_TEST_ARGS_26 := +scenario=24
 ADMIT_TEST_CYCLES_26 := 3000
-
-admit-known: $(ADMIT_DIR)/tb_admit.vvp
-	@status=0; \
-	$(foreach seed,$(ADMIT_KNOWN_SEEDS),$(call admit_seed,$(seed))) \
-	exit $$status
 
 # The checks must catch a planted fault and a corrupted dump
 $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant_reused_pointer.v

@@ -1,8 +1,6 @@
 `default_nettype none
 // Reserve room, pool margin and headroom of one class, with the sign bits that admission and pause read.
-module admit_class #(
-    parameter signed [12:0] RESET_HEADROOM = 13'sd39
-) (
+module admit_class (
     input  wire        clk,
     input  wire        rst,
 
@@ -16,6 +14,10 @@ module admit_class #(
     input  wire [12:0] load_room_hyst,      // G - g - min(hyst, G)
     input  wire [12:0] load_headroom,       // H - h
     input  wire [11:0] load_used,           // h
+    input  wire [19:0] reset_margin,        // P << a or P, after a core reset
+    input  wire [12:0] reset_room,          // G
+    input  wire [12:0] reset_room_hyst,     // G - min(hyst, G)
+    input  wire [12:0] reset_headroom,      // H
 
     // departure of the next cycle
     input  wire        next_pool_any,
@@ -130,10 +132,10 @@ module admit_class #(
 
     always @(posedge clk)
         if (rst_local) begin
-            margin_now <= 20'sd2399;
-            room_now <= 13'sd63;
-            hyst_now <= 13'sd56;
-            headroom_now <= RESET_HEADROOM;
+            margin_now <= $signed(reset_margin) - 20'sd1;
+            room_now <= $signed(reset_room) - 13'sd1;
+            hyst_now <= reset_room_hyst;
+            headroom_now <= $signed(reset_headroom) - 13'sd1;
             used_now <= -13'sd1;
         end else if (load) begin
             margin_now <= $signed(load_margin) - 20'sd1;

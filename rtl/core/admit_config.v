@@ -3,6 +3,7 @@
 module admit_config (
     input  wire             clk,
     input  wire             rst,
+    input  wire             keep_rst,            // register reset: the constants and settings only
 
     // host side
     input  wire             config_write,
@@ -49,6 +50,12 @@ module admit_config (
     output wire [8*13-1:0]  rebuild_room_hyst,
     output reg  [8*13-1:0]  rebuild_headroom,
     output reg  [8*12-1:0]  rebuild_used,
+
+    // values after a core reset, from the kept constants with empty counters
+    output reg  [8*20-1:0]  reset_margin,
+    output reg  [8*13-1:0]  reset_room,
+    output reg  [8*13-1:0]  reset_room_hyst,
+    output reg  [8*13-1:0]  reset_headroom,
 
     output reg  [16:0]      pending,
     output reg              refused
@@ -455,9 +462,6 @@ module admit_config (
         integer cc;
         if (rst) begin
             for (cc = 0; cc < 8; cc = cc + 1) begin
-                G[cc] <= RESET_G;
-                H[cc] <= RESET_LOSSLESS[cc] ? RESET_H : 12'd0;
-                alpha_applied[cc] <= 4'd0;
                 g_base[cc] <= 12'd0;
                 p_base[cc] <= 12'd0;
                 h_base[cc] <= 12'd0;
@@ -465,14 +469,9 @@ module admit_config (
                 p_code[cc] <= 4'd0;
                 h_code[cc] <= 4'd0;
             end
-            P <= RESET_P;
             pool_base <= 12'd0;
             pool_code <= 4'd0;
-            pending <= 17'd0;
             refused <= 1'b0;
-            lossless_applied <= RESET_LOSSLESS;
-            hysteresis_applied <= 8'd8;
-            cap_applied <= 32'd0;
         end else begin
             for (cc = 0; cc < 8; cc = cc + 1) begin
                 g_base[cc] <= g_now[cc];
@@ -534,6 +533,21 @@ module admit_config (
                 pending <= pending & ~rise;
             end
         end
+
+        // A core reset keeps the constants, the pending rises and the applied settings, as the
+        // register block keeps the values they came from. Only the register reset clears them.
+        if (keep_rst) begin
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                G[cc] <= RESET_G;
+                H[cc] <= RESET_LOSSLESS[cc] ? RESET_H : 12'd0;
+                alpha_applied[cc] <= 4'd0;
+            end
+            P <= RESET_P;
+            pending <= 17'd0;
+            lossless_applied <= RESET_LOSSLESS;
+            hysteresis_applied <= 8'd8;
+            cap_applied <= 32'd0;
+        end
     end
 
     always @(posedge clk)
@@ -568,6 +582,10 @@ module admit_config (
             pool_shifted[c] = own_large[c] ? {8'd0, p_base[c]} << shift[3*c +: 3] : {8'd0, p_base[c]};
             reserve_room[c] = {1'b0, G[c]} - {1'b0, g_base[c]};
             hyst_floor[c] = below({4'd0, hysteresis_applied}, G[c]) ? {4'd0, hysteresis_applied} : G[c];
+            reset_margin[20*c +: 20] = own_large[c] ? {8'd0, P} : {8'd0, P} << shift[3*c +: 2];
+            reset_room[13*c +: 13] = {1'b0, G[c]};
+            reset_room_hyst[13*c +: 13] = {1'b0, G[c]} - {1'b0, hyst_floor[c]};
+            reset_headroom[13*c +: 13] = {1'b0, H[c]};
         end
     end
 

@@ -413,6 +413,7 @@ module fic_core #(
     admit admission (
         .clk(core_clk),
         .rst(core_rst),
+        .keep_rst(core_register_rst),
         .arrival_valid(arrival_valid),
         .arrival_source(arrival_source),
         .arrival_class(arrival_class),

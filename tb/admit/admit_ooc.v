@@ -118,7 +118,7 @@ module admit_ooc (
     wire [11:0]  source_use_data_w;
 
     admit unit (
-        .clk(clk), .rst(rst_q),
+        .clk(clk), .rst(rst_q), .keep_rst(rst_q),
         .arrival_valid(arrival_valid_q), .arrival_source(arrival_source_q),
         .arrival_class(arrival_class_q), .arrival_seq(arrival_seq_q), .header_valid(header_valid_q),
         .arrival_taken(taken), .arrival_admitted(admitted), .arrival_region(region),

@@ -167,9 +167,14 @@ def reset_config():
 
 
 def restart(old):
-    """A core reset: admission keeps its effective and pending G, H and P, and the rest starts over."""
+    """A core reset: admission keeps its effective and pending G, H and P and the class settings
+    it applies, and the rest starts over."""
     cfg = reset_config()
     cfg.G, cfg.H, cfg.P = list(old.cfg.G), list(old.cfg.H), old.cfg.P
+    cfg.alpha_shift = list(old.applied_alpha)
+    cfg.lossless = list(old.applied_lossless)
+    cfg.hyst = old.applied_hyst
+    cfg.cap = list(old.applied_cap)
     core = UnitCore(cfg)
     core.pending = PendingWrites(old.pending)
     return core

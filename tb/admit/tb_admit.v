@@ -5,6 +5,7 @@ module tb_admit;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
+    reg keep_rst = 1'b1;                  // the register reset, at the start only
     always #5 clk = ~clk;
 
     // DUT PORTS
@@ -54,7 +55,7 @@ module tb_admit;
     wire [11:0]  source_use_data;
 
     admit dut (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .keep_rst(keep_rst),
         .arrival_valid(arrival_valid), .arrival_source(arrival_source),
         .arrival_class(arrival_class), .arrival_seq(arrival_seq),
         .header_valid(header_valid),
@@ -1461,6 +1462,7 @@ module tb_admit;
 
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
+        keep_rst = 1'b0;
         alpha_last = alpha_shift;
         lossless_last = lossless;
         hysteresis_last = hysteresis;

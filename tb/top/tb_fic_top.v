@@ -312,8 +312,11 @@ module tb_fic_top;
         if (dut.core_rst !== 1'b0) begin
             count_cycle = 0;
             clear_source_counts;
-            cap_applied_seen = 32'd0;
-            alpha_applied_seen = 32'd0;
+            // admission keeps the settings it applies through a core reset, not a register reset
+            if (dut.core_register_rst !== 1'b0) begin
+                cap_applied_seen = 32'd0;
+                alpha_applied_seen = 32'd0;
+            end
             hold_cycle = 0;
             cap_stale = 0;
             use_read_open = 1'b0;
@@ -1381,6 +1384,12 @@ module tb_fic_top;
     // unit keeps through the reset.
     real core_reset_from;
     reg [31:0] late_kept;
+    reg [31:0] pool_size_kept;              // P before the reset, which admission keeps
+    reg        refusal_seen = 1'b0;         // a configuration write refused since the flag's clear
+
+    always @(posedge dut.core_clk)
+        if (dut.core.config_refused === 1'b1)
+            refusal_seen <= 1'b1;
     real core_reset_released;
 
     always @(negedge dut.core_rst)
@@ -1390,6 +1399,7 @@ module tb_fic_top;
         begin
             core_reset_from = $realtime;
             host.read_word(REG_LATE, late_kept);
+            host.read_word(REG_P, pool_size_kept);
             board.core_reset;
             host.write_word(REG_SOFT_RESET, 32'h0000_0010);
             while (dut.core_rst !== 1'b1)
@@ -1403,9 +1413,21 @@ module tb_fic_top;
             check(dut.core_rst === 1'b0, "core still in reset after the soft reset bit cleared");
             $display("INFO %0s: first host transaction %0.1f ns after the core reset ended",
                      test, $realtime - core_reset_released);
+            refusal_seen = 1'b0;
             host.write_word(REG_P, 32'd2392);
             host.read_word(REG_P, value);
-            check(value[11:0] == 12'd2392 && !value[31], "P written just after a core reset not in force");
+            $display("INFO %0s: P kept through the core reset %0d, after the write of 2392 reads %0d, pending %0d, refused %0d",
+                     test, pool_size_kept[11:0], value[11:0], value[31], refusal_seen);
+            // Admission keeps G, H and P through the reset, so the write is judged against them: a
+            // fall applies in its hold, a rise applies when it fits the empty memory or stays
+            // pending, and a value that breaks the sum with the kept G and H is refused.
+            if (refusal_seen)
+                check(value[11:0] == pool_size_kept[11:0] && !value[31], "refused P write changed P");
+            else if (pool_size_kept[11:0] >= 12'd2392)
+                check(value[11:0] == 12'd2392 && !value[31], "P written just after a core reset not in force");
+            else
+                check((value[11:0] == 12'd2392 && !value[31]) || (value[11:0] == pool_size_kept[11:0] && value[31]),
+                      "P written just after a core reset neither in force nor pending over the kept P");
             host.read_word(REG_LATE, value);
             check(value == late_kept, "late counter changed through a core reset");
             host.write_word(REG_P, 32'd2400);
@@ -2870,7 +2892,8 @@ module tb_fic_top;
             #20000 drain(2.0e6);
             cap_report(HEAVY_SOURCE, 2);
             cap_report(LIGHT_SOURCE, 2);
-            check(cap_holds >= 5, "fewer than five cap changes taken in admission holds");
+            // four writes change the cap; the reset keeps the applied cap, so it needs no hold
+            check(cap_holds >= 4, "fewer than four cap changes taken in admission holds");
             check(over_cap_by[8 * HEAVY_SOURCE + 2] > 0, "the heavy source was never over its cap");
         end
     endtask

@@ -52,7 +52,6 @@ checks that the others are on the path.
 | `make -k -j3 top-caps` | the fairness caps at the top level: a heavy and a light source in a capped lossy class (`caps-lossy`) and lossless class (`caps-lossless`) under twofold oversubscription, `P` lowered below pool use with empty capped classes (`r20`), and cap changes around a `core` reset in mid-traffic (`caps-write`) |
 | `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `make sourceuse-test`, `make sourceuse-ooc` | the source-count unit of the fairness caps: its bench on eight seeds against per-index counts, and the unit alone at 145 MHz |
-| `make admit-known` | the admission unit bench's case that differs from the model (known issue 34); fails while it does |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
@@ -70,7 +69,10 @@ engine at 145 MHz, and the six banks with the read path at 120 MHz. The
 release does not meet its clock criterion: `core` reaches 72.0 to 77.5 MHz
 against 90 MHz on the four seeds, so no seed meets every clock and the
 bitstreams are not images for hardware (known issues 1 and 3). `VERSION`
-still reads 1.0 in this release (known issue 33).
+still reads 1.0 in this release (known issue 33). Found after the run: in
+this release and in 1.0 a `core` reset returns admission's `G`, `H` and `P`
+to their reset values, against the specification; the main branch keeps
+them since.
 
 | Release criterion | Figure | Met |
 |---|---|---|
@@ -117,12 +119,13 @@ decision and readable in `SOURCE_USE`. The model, the source-count unit, the
 admission unit and the top-level bench agree on it cycle by cycle, and every
 earlier case passes with the caps off. Admission grows by 14.6 % in LUT4 and
 11.1 % in flip-flops, more than the tenth the requirements allow (known issue
-35), and `core` routes at 71.9 to 77.2 MHz with the caps and the floorplan
+34), and `core` routes at 71.9 to 77.2 MHz with the caps and the floorplan
 regions against 76.9 to 80.8 MHz without the caps (`runs/full-device-17`).
 The second release itself, with its closure at the same clocks and its
-`make results`, is not made (known issue 36). `.ci/run` passed 39 checks
-with the two listed misses of known issue 34 on a clean checkout of 4590998
-with an empty home in 16 minutes; later commits change only the README.
+`make results`, is not made (known issue 35). A `core` reset now keeps
+admission's constants, pending rises and applied class settings, as the
+specification has it; releases 1.0 and 1.1 returned `G`, `H` and `P` to their
+reset values. CI_SENTENCE
 
 | Area | State | Run, commit |
 |---|---|---|
@@ -132,7 +135,7 @@ with an empty home in 16 minutes; later commits change only the README.
 | Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; the fairness caps with the share state of each plane's turn; 593 unit tests pass, 71 of them on the caps with 31 planted model faults each caught, trace replay with a planted mismatch caught | e574675 |
 | Murphi models | message model 5.9 M states in 61 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 62 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 25 unit bench seeds, 12 of them on the fairness caps (R20, R22, R23, k 0 and 7, caps off, a cap write, resets in mid-traffic, a heavy source), with three planted cap faults caught; alone 93.0 to 95.6 MHz against 145 with the caps, 9,033 LUT4, 3,076 CCU2C and 5,910 flip-flops, against 96.7 to 103.1 MHz and 7,879, 2,930 and 5,318 before them (`runs/admit-ooc`) | e574675 |
+| Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 26 unit bench seeds, 13 of them on the fairness caps (R20, R22, R23, k 0 and 7, caps off, a cap write, resets in mid-traffic, a heavy source, a `core` reset after a write of `P`), with three planted cap faults caught; alone 93.0 to 95.6 MHz against 145 with the caps, 9,033 LUT4, 3,076 CCU2C and 5,910 flip-flops, against 96.7 to 103.1 MHz and 7,879, 2,930 and 5,318 before them (`runs/admit-ooc`) | e574675 |
 | Source counts (`admit_source_use`) | admission and departure counts of every source and class in three block RAMs, a live count for each plane from its header, host reads; equal to per-index counts on eight bench seeds with resets in mid-traffic and 3,072-cell runs, a planted fault caught; alone 167.5 to 174.2 MHz against 145 (`runs/sourceuse-ooc`) | e574675 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader with its error flags formed from the syndrome weight; the six banks with the read path alone reach 103.3 to 110.9 MHz against 120 (`runs/cellbank-ooc`, `runs/release-1.1`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz on seeds 1 to 3 against 145 (`runs/reorder-ooc`) | release run |
@@ -144,7 +147,7 @@ with an empty home in 16 minutes; later commits change only the README.
 | Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
-| Fairness caps, top-level bench | the trace carries every cap and each cap change, so the model comparison covers them; every case keeps the cells of each source and class, checks the source of every departure, the class sums every cycle and the count RAMs at its end; `caps-lossy`, `caps-lossless`, `r20` and `caps-write` pass and equal the model, and every earlier case passes with the caps off; six planted faults each fail their case (`make top-caps-bad`); `resetkeep` fails (known issue 34) | e574675 |
+| Fairness caps, top-level bench | the trace carries every cap and each cap change, so the model comparison covers them; every case keeps the cells of each source and class, checks the source of every departure, the class sums every cycle and the count RAMs at its end; `caps-lossy`, `caps-lossless`, `r20` and `caps-write` pass and equal the model, and every earlier case passes with the caps off; six planted faults each fail their case (`make top-caps-bad`); `resetkeep` keeps `G`, `H` and `P` through a `core` reset | KEEPCOMMIT |
 | Coverage | all benches 97.1 % and the top-level bench alone 94.0 % of 1,596 line points (97.7 % and 94.4 % of 1,524 in release 1.0); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | release run |
 | Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized in the release run with no loss (5,255 cells delivered, as on every netlist since release 1.0); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed, 80 still X at the end (887 in release 1.0) (`runs/netlist-smoke`, `runs/four-state`) | release run |
 
@@ -351,7 +354,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
-29. The admission unit bench runs 25 seeds, 12 of them on the fairness
+29. The admission unit bench runs 26 seeds, 13 of them on the fairness
     caps, in about two minutes. The coverage runs of the unit pass
     only a seed, so they use the first scenario alone. No unit bench
     scenario and no top-level case reaches the 23-cycle decision bound (the
@@ -373,23 +376,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
     against their earlier forms were run by hand and are not make targets.
 33. `VERSION` reads `0x00010000` (1.0) in release 1.1; the register was not
     raised before the release run.
-34. A `core` reset returns the admission unit's effective and pending `G`,
-    `H` and `P` to their reset values, while the specification (Resets)
-    and the interface note (Identification and control) say that admission
-    keeps them. Scenario 24 of the unit bench (`make admit-known`) writes
-    `P` and then resets, and reads back 2400 where the model keeps the
-    written value. The top-level `resetkeep` case writes `P` = 600, `G[2]` =
-    100 and `H[4]` = 20 and finds 2400, 64 and 40 in the first cycle after a
-    `core` reset, and the head of the second trace segment of `stoptarget`
-    shows the same. The trace takes its head from the RTL, so the top-level
-    model comparison cannot see it. The suite lists `admit-known` and
-    `top-resetkeep` as misses, and `make coverage` counts `resetkeep` as a
-    failed run. It is in both releases; it was found after the release 1.1
-    run. A fix must keep the constants and the applied class settings
-    through the reset and load the class margins from them at its end,
-    which needs the reset to last as long as the rebuild of a hold; it was
-    not started.
-35. The fairness caps grow admission by 14.6 % in LUT4, 5.0 % in CCU2C and
+34. The fairness caps grow admission by 14.6 % in LUT4, 5.0 % in CCU2C and
     11.1 % in flip-flops out of context (9,033, 3,076 and 5,910 against
     7,879, 2,930 and 5,318), where the requirements allow a tenth. Three
     steps brought it there: a count limit pipeline for every plane (35 %
@@ -399,7 +386,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
     admission and departure counts of each plane and the forwarding of the
     writes in flight. Alone the unit routes at 93.0 to 95.6 MHz against
     96.7 to 103.1 before the caps.
-36. The second release is not made. With the caps and the floorplan
+35. The second release is not made. With the caps and the floorplan
     regions `core` routes at 71.9, 77.2, 74.1 and 75.5 MHz on seeds 1 to 4
     (`runs/full-device-17`), 4.5 MHz of the mean below the same floorplan
     without the caps, with the reorder engine's R4 decision, admission's
@@ -408,7 +395,7 @@ Each entry gives its reason. Targets stay as the specification sets them.
     the netlist smoke test and the four-state run were not run with the
     caps, and the pin lines of the LPF were not compared against release
     1.1 by a diff (no pin line changed in this work).
-37. The caps' tests have gaps. Four of the six top-level planted cap
+36. The caps' tests have gaps. Four of the six top-level planted cap
     faults are bench forces rather than copies of the RTL. No top-level
     `SOURCE_USE` read saw its count change between strobe and answer. The
     top-level `r20` case runs the review's sequence at a smaller scale (`P`
