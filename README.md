@@ -147,7 +147,7 @@ reset values. CI_SENTENCE
 | Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
-| Fairness caps, top-level bench | the trace carries every cap and each cap change, so the model comparison covers them; every case keeps the cells of each source and class, checks the source of every departure, the class sums every cycle and the count RAMs at its end; `caps-lossy`, `caps-lossless`, `r20` and `caps-write` pass and equal the model, and every earlier case passes with the caps off; six planted faults each fail their case (`make top-caps-bad`); `resetkeep` keeps `G`, `H` and `P` through a `core` reset | KEEPCOMMIT |
+| Fairness caps, top-level bench | the trace carries every cap and each cap change, so the model comparison covers them; every case keeps the cells of each source and class, checks the source of every departure, the class sums every cycle and the count RAMs at its end; `caps-lossy`, `caps-lossless`, `r20` and `caps-write` pass and equal the model, and every earlier case passes with the caps off; six planted faults each fail their case (`make top-caps-bad`); `resetkeep` keeps `G`, `H` and `P` through a `core` reset | 1f50bee |
 | Coverage | all benches 97.1 % and the top-level bench alone 94.0 % of 1,596 line points (97.7 % and 94.4 % of 1,524 in release 1.0); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | release run |
 | Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized in the release run with no loss (5,255 cells delivered, as on every netlist since release 1.0); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed, 80 still X at the end (887 in release 1.0) (`runs/netlist-smoke`, `runs/four-state`) | release run |
 
