@@ -118,8 +118,7 @@ module admit (
     wire [8*20-1:0]  rebuild_margin;
     wire [8*13-1:0]  rebuild_room, rebuild_room_hyst, rebuild_headroom;
     wire [8*12-1:0]  rebuild_used;
-    wire [8*20-1:0]  reset_margin;
-    wire [8*13-1:0]  reset_room, reset_room_hyst, reset_headroom;
+
     reg  [23:0]      reserve_step, pool_step, headroom_step;
     reg  [2:0]       pool_total_step;
     reg  [7:0]       depart_reserve, depart_pool_class;
@@ -162,10 +161,6 @@ module admit (
         .rebuild_room_hyst(rebuild_room_hyst),
         .rebuild_headroom(rebuild_headroom),
         .rebuild_used(rebuild_used),
-        .reset_margin(reset_margin),
-        .reset_room(reset_room),
-        .reset_room_hyst(reset_room_hyst),
-        .reset_headroom(reset_headroom),
         .pending(config_pending),
         .refused(config_refused)
     );
@@ -611,10 +606,7 @@ module admit (
                 .load_room_hyst(rebuild_room_hyst[13*class_index +: 13]),
                 .load_headroom(rebuild_headroom[13*class_index +: 13]),
                 .load_used(rebuild_used[12*class_index +: 12]),
-                .reset_margin(reset_margin[20*class_index +: 20]),
-                .reset_room(reset_room[13*class_index +: 13]),
-                .reset_room_hyst(reset_room_hyst[13*class_index +: 13]),
-                .reset_headroom(reset_headroom[13*class_index +: 13]),
+
                 .next_pool_any(next_pool_any),
                 .next_pool_own(next_pool_own[class_index]),
                 .next_reserve(next_reserve[class_index]),

@@ -14,10 +14,6 @@ module admit_class (
     input  wire [12:0] load_room_hyst,      // G - g - min(hyst, G)
     input  wire [12:0] load_headroom,       // H - h
     input  wire [11:0] load_used,           // h
-    input  wire [19:0] reset_margin,        // P << a or P, after a core reset
-    input  wire [12:0] reset_room,          // G
-    input  wire [12:0] reset_room_hyst,     // G - min(hyst, G)
-    input  wire [12:0] reset_headroom,      // H
 
     // departure of the next cycle
     input  wire        next_pool_any,
@@ -131,13 +127,8 @@ module admit_class (
     end
 
     always @(posedge clk)
-        if (rst_local) begin
-            margin_now <= $signed(reset_margin) - 20'sd1;
-            room_now <= $signed(reset_room) - 13'sd1;
-            hyst_now <= reset_room_hyst;
-            headroom_now <= $signed(reset_headroom) - 13'sd1;
-            used_now <= -13'sd1;
-        end else if (load) begin
+        // In a reset the load values are those of the kept constants with empty counters.
+        if (rst_local || load) begin
             margin_now <= $signed(load_margin) - 20'sd1;
             room_now <= $signed(load_room) - 13'sd1;
             hyst_now <= load_room_hyst;

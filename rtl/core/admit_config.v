@@ -51,12 +51,6 @@ module admit_config (
     output reg  [8*13-1:0]  rebuild_headroom,
     output reg  [8*12-1:0]  rebuild_used,
 
-    // values after a core reset, from the kept constants with empty counters
-    output reg  [8*20-1:0]  reset_margin,
-    output reg  [8*13-1:0]  reset_room,
-    output reg  [8*13-1:0]  reset_room_hyst,
-    output reg  [8*13-1:0]  reset_headroom,
-
     output reg  [16:0]      pending,
     output reg              refused
 );
@@ -573,6 +567,7 @@ module admit_config (
     reg  [19:0] pool_shifted [0:7];
     reg  signed [12:0] reserve_room [0:7];        // G - g
     reg  [11:0] hyst_floor [0:7];                 // min(hyst, G)
+    reg  [19:0] reset_margin [0:7];               // P << a or P, the margin with an empty pool
 
     always @* begin
         rebuild = hold_count == 4'd7;
@@ -582,10 +577,7 @@ module admit_config (
             pool_shifted[c] = own_large[c] ? {8'd0, p_base[c]} << shift[3*c +: 3] : {8'd0, p_base[c]};
             reserve_room[c] = {1'b0, G[c]} - {1'b0, g_base[c]};
             hyst_floor[c] = below({4'd0, hysteresis_applied}, G[c]) ? {4'd0, hysteresis_applied} : G[c];
-            reset_margin[20*c +: 20] = own_large[c] ? {8'd0, P} : {8'd0, P} << shift[3*c +: 2];
-            reset_room[13*c +: 13] = {1'b0, G[c]};
-            reset_room_hyst[13*c +: 13] = {1'b0, G[c]} - {1'b0, hyst_floor[c]};
-            reset_headroom[13*c +: 13] = {1'b0, H[c]};
+            reset_margin[c] = own_large[c] ? {8'd0, P} : {8'd0, P} << shift[3*c +: 2];
         end
     end
 
@@ -601,9 +593,19 @@ module admit_config (
         end
     endgenerate
 
+    // A core reset keeps the constants, so the classes load their values from them with
+    // empty counters in every cycle of the reset, through the path of the rebuild.
     always @(posedge clk) begin : rebuild_values
         integer cc;
-        if (hold_count == 4'd6)
+        if (rst)
+            for (cc = 0; cc < 8; cc = cc + 1) begin
+                rebuild_margin[20*cc +: 20] <= reset_margin[cc];
+                rebuild_room[13*cc +: 13] <= {1'b0, G[cc]};
+                floor_held[cc] <= hyst_floor[cc];
+                rebuild_headroom[13*cc +: 13] <= {1'b0, H[cc]};
+                rebuild_used[12*cc +: 12] <= 12'd0;
+            end
+        else if (hold_count == 4'd6)
             for (cc = 0; cc < 8; cc = cc + 1) begin
                 rebuild_margin[20*cc +: 20] <= free_shifted[cc] - pool_shifted[cc];
                 rebuild_room[13*cc +: 13] <= reserve_room[cc];
