@@ -24,7 +24,7 @@ in flight. From the synthesis of each module alone (`synth_ecp5 -nowidelut`):
 | one pipeline taking the planes in turn (dd54074) | 449 | 9,451 / 3,078 / 6,130 | 98.60, 97.72, 95.87 |
 | valid rows in distributed RAM instead of 256 flip-flops and their select | 449 | 9,033 / 3,076 / 5,910 | 93.00, 95.63, 94.72 |
 
-The last step is the commit that lands the caps. The one pipeline reads the share five
+The last step was measured on 6de4f8c, whose admission RTL the caps landed with; later commits changed only how a core reset loads the class state. The one pipeline reads the share five
 to eight cycles back, which the specification and the model state exactly. The source
 count unit alone reaches 167.5 to 174.2 MHz at 145 (`runs/sourceuse-ooc`).
 
