@@ -125,7 +125,9 @@ The second release itself, with its closure at the same clocks and its
 `make results`, is not made (known issue 35). A `core` reset now keeps
 admission's constants, pending rises and applied class settings, as the
 specification has it; releases 1.0 and 1.1 returned `G`, `H` and `P` to their
-reset values. CI_SENTENCE
+reset values. `.ci/run` passed all 40 checks
+on a clean checkout of a2accff with an empty home in 16 minutes; later
+commits change only the README and records.
 
 | Area | State | Run, commit |
 |---|---|---|
