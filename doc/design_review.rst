@@ -47,9 +47,10 @@ marked open and is also in the known issues of the README.
      - high
      - Pause contract: XOFF stops spraying, planes keep delivering what was
        sprayed. Gap timeout above the plane skew.
-     - Message model (pause under the contract). Testbench case with plane 1
-       skewed by 1 us, a lossless class held 20 us by a strict class and a
-       4 us gap timeout: open, top-level testbench not built
+     - Message model (pause under the contract). Top-level ``r2`` case of
+       ``make top-long``: plane 1 skewed by 1 us, class 4 held in XOFF for
+       at least 20 us by strict class 7, 4 us gap timeout, no late cell
+       (passes)
    * - R3
      - P = 2,600, alpha 1, 420 free. Lossless class 3 holds 300 pool cells,
        lossy class 7 admits 150 and the limit falls to 270. An edge-triggered
@@ -57,9 +58,10 @@ marked open and is also in the known issues of the README.
      - high
      - XOFF is a level computed every cycle from the state of all classes.
        Headroom use is kept apart from pool use.
-     - Model test
-       ``test_r3_falling_limit_sets_xoff_without_own_admission`` (passes).
-       Testbench case: open
+     - Model test ``test_r3_falling_limit_sets_xoff_without_own_admission``
+       (passes). The admission bench and every top-level case compare the
+       XOFF level with the model in every cycle, the bench with random writes
+       of P, G and alpha under load (pass)
    * - R4
      - Plane 2 stops for 3 ms while a context advances 33,750 numbers. Its
        frozen frontier reads as 31,786 ahead after the wrap, so its first
@@ -67,9 +69,12 @@ marked open and is also in the known issues of the README.
      - high
      - Frontiers are offsets from the expected number, clamped at -1. Plane
        epochs make a frontier from before a down event read as not passed.
-     - Message model with 3-bit numbers and rejoin. Model tests ``test_stale_frontier_after_16_bit_wrap``,
+     - Message model with 3-bit numbers and rejoin. Model tests
+       ``test_stale_frontier_after_16_bit_wrap``,
        ``test_stale_frontier_after_down_event_reads_not_passed`` and
-       ``test_frontier_clamped_below_expected`` (pass). Testbench run with 8-bit numbers: open
+       ``test_frontier_clamped_below_expected`` (pass). Reorder bench cases
+       ``plane-rejoin``, ``epoch-tag``, ``clamp`` and ``wrap`` on the 16-bit
+       RTL (pass)
    * - R5
      - Cells 501, (12,3) and 500 issued in that order. Event 500 reads the
        context as 501 is written back, misses it, and 501 is never released.
@@ -77,24 +82,28 @@ marked open and is also in the known issues of the README.
      - The context, bitmap and window pointer RAM pipelines forward from
        every stage between read and write-back.
      - Pipeline model (A, B, A order) passes, and each removed forwarding
-       source is caught. Model test ``test_three_events_of_one_context``
-       and the reorder bench's interleaved cases pass. Top-level case: open
+       source is caught. Model test ``test_three_events_of_one_context``, the
+       reorder bench's interleaved cases and the top-level ``burst3`` case of
+       ``make top-long``, which asserts cycles with three arrivals of one
+       context (pass)
    * - R6
      - ``core`` reset alone after reading 891 of 900 words. The read pointer
        restarts at 0 and every later cell is assembled one word off.
      - high
      - Crossing FIFOs in cell slots with whole-cell Gray pointers, committed
        only after a good CRC. A request and acknowledge handshake on reset.
-     - Receive-plane bench with each reset alone (passes). Top-level reset
-       runs: open
+     - Receive-plane bench with each reset alone (passes). Top-level
+       ``resets``, ``stopreset``, ``readreset`` and ``smoke`` cases: every
+       reset in mid-traffic with no committed cell lost (pass)
    * - R7
      - Plane 3 stops under a full-rate context. A 64-entry window is full
        after 5.7 us, before a 10 us timeout, and no XOFF is sent.
      - high
      - 128-entry window, the window term in XOFF, and a cap on the plane-down
        timeout (restated in S4).
-     - Model test ``test_window_term_sets_xoff_at_86`` (passes). Testbench run with plane 3 stopped:
-       open
+     - Model test ``test_window_term_sets_xoff_at_86`` (passes). Reorder
+       bench ``window-term`` case. Top-level ``stopwait`` and ``stopreset``
+       cases with plane 3 stopped under traffic (pass)
    * - R8
      - P written from 2,480 to 1,480 and then G7 raised to 1,064. Each write
        passes the sum check but the pool holds 646 cells more than P.
@@ -157,7 +166,8 @@ marked open and is also in the known issues of the README.
      - high
      - A context that receives only late or beyond-window cells for one gap
        timeout flushes and relearns its starting number alone.
-     - Model test ``test_stray_context_relearns`` (passes). Testbench case: open
+     - Model test ``test_stray_context_relearns`` (passes). Reorder bench
+       ``stray-flush-floor`` case (passes)
    * - S3
      - ``tx`` reset for 10 us with a lossless class near its limit. Cells
        would be dropped in ``core``, pause stops with the ``tx`` domain, and
@@ -167,7 +177,9 @@ marked open and is also in the known issues of the README.
        pause contract makes 400 ns without a valid pause frame on every
        plane mean a pause of every class, inside the 500 ns budget that
        sizes headroom.
-     - Model test ``test_line_not_ready_holds_cells`` (passes). Testbench ``tx`` reset case: open
+     - Model test ``test_line_not_ready_holds_cells`` (passes). Top-level
+       ``resets`` and ``smoke`` cases with ``tx`` soft resets and a ``tx``
+       PLL lock loss in mid-traffic (pass)
    * - S4
      - One lossless source at 15 numbers/us loses plane 1 while 1 us ahead.
        The span from the expected number reaches 128 at 7.5 us, but XOFF on
@@ -179,7 +191,8 @@ marked open and is also in the known issues of the README.
        numbers/us with the plane skew: plane-down timeout at most 4 us, gap
        timeout at most 5 us.
      - Model test ``test_lost_plane_under_full_rate_lossless_source``
-       (passes). Testbench case: open
+       (passes). Top-level ``stopwait`` case: a lossless context behind a
+       stopped plane skipped within the plane-down and gap timeouts (passes)
    * - S5
      - An ``rx`` reset after four of nine words have been gathered. The
        assembly register keeps the four old words and is completed with five
@@ -198,8 +211,9 @@ marked open and is also in the known issues of the README.
      - Valid pause frames depend on ``core`` seeing the plane up, which the
        heartbeat clears within 0.5 us, crossed into ``tx`` as a listed
        crossing.
-     - Testbench case with plane 0's clock stopped under lossless traffic:
-       open, top-level testbench not built
+     - Top-level ``stoptwice`` and ``pllstop`` cases: plane 0 and plane 1
+       stopped under traffic in every class, lossless ones included, with
+       the fabric sending only on valid pause frames (pass)
    * - D2
      - A ``tx`` reset stops every pause pair, so the fabric idled every plane
        and withheld cells already sprayed. The gap timer skipped cell 200,
@@ -207,8 +221,8 @@ marked open and is also in the known issues of the README.
      - high
      - Missing pause frames stop new spraying only. Cells already sprayed are
        still delivered.
-     - Testbench ``tx`` reset case with the plane models obeying the
-       contract: open
+     - Top-level ``resets`` case: ``tx`` soft reset and ``tx`` PLL lock loss
+       with the plane models obeying the pause contract (passes)
    * - D3
      - ``G[6] = 4`` and ``hyst = 8`` with the pool limit at 0. Once in XOFF the
        class drains to empty and can never clear, because ``0 + 8 <= 4``
@@ -217,7 +231,9 @@ marked open and is also in the known issues of the README.
      - The reserve clause uses ``min(hyst, G[c])``.
      - Model tests ``test_d3_small_reserve_clears_when_empty_with_zero_pool``,
        ``test_d3_small_reserve_clears_with_pool_held_full_by_lossy_class``
-       and ``test_reserve_clause_boundary`` (pass). Admission RTL: open
+       and ``test_reserve_clause_boundary`` (pass). Admission bench, equal to
+       the model, with G falling to zero under hysteresis 8 and random G and
+       hysteresis writes (pass)
    * - D4
      - An alignment failure with the clock running was seen only after 16
        bad-CRC frames (4.3 us), beyond the 0.5 us that sized the plane-down
@@ -234,7 +250,9 @@ marked open and is also in the known issues of the README.
      - medium
      - Table corrected. It is still within 500 ns. The six-stage reorder
        pipeline makes the window-term path 293.0 ns.
-     - Testbench latency measurement at the pins: open
+     - Pause transmitter bench against the latency table (104 ns at the
+       transmitter output on 0ea6fd5). The top-level scoreboard fails any XOFF that
+       reaches the pins of a plane later than 500 ns, in every case (pass)
    * - D6
      - Memory nearly full with free pointers only in banks 0 and 1, held as
        targets by idle planes 0 and 1. Plane 2 waits for a target without
@@ -243,14 +261,16 @@ marked open and is also in the known issues of the README.
      - A waiting plane takes over the target of an idle plane at the end of
        the cycle.
      - Model tests ``test_d6_*``, among them
-       ``test_d6_wait_bounded_under_load`` (pass). Admission RTL: open
+       ``test_d6_wait_bounded_under_load`` (pass). Admission bench scenario
+       12 and the top-level ``stoptarget`` case, equal to the model (pass)
    * - D7
      - An XOFF level that lasts one ``core`` cycle is held 20 ns at the
        crossing, while frames sample it every 80 ns, so it can miss every
        frame.
      - low
      - A set XOFF bit is kept in ``tx`` until a frame has carried it.
-     - Pause transmitter bench: open
+     - Pause transmitter bench: a kept set is held to the latency table
+       and cleared only after a frame has carried it (passes)
    * - M1
      - Plane 1 down and not yet excluded, so every other number is missing.
        The highest number seen jumps from 88 to 90 in one event, XOFF is set
@@ -260,9 +280,10 @@ marked open and is also in the known issues of the README.
      - The window term is set at 86, leaving room for a rise of four in one
        event.
      - Message model ``make model`` (passes) and its self-test variant with
-       the old term (caught). Model tests ``test_window_term_sets_xoff_at_86``
-       and ``test_window_term_room_after_a_rise_of_two`` (pass). Reorder RTL:
-       open
+       the old term (caught). Model tests
+       ``test_window_term_sets_xoff_at_86`` and
+       ``test_window_term_room_after_a_rise_of_two`` (pass). Reorder bench
+       ``window-term`` and ``term-rise-four`` cases (pass)
    * - F1
      - The first full-device run: router2 still has 38,945 overused wires
        after five iterations. Half of the congestion is the 648-bit cell

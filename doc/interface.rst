@@ -255,10 +255,10 @@ Errors and special cases
   end of the map that the host never takes sets nothing.
 * A write to an unmapped or read-only address is ignored and sets
   ``ACCESS_ERROR`` bit 1.
-* While ``core`` is held in the board reset the port is deselected. A
-  transaction under way when the reset ends is ignored until CS_N rises. A
-  transaction whose CS_N falls in the first ``core`` cycle after the reset
-  is accepted.
+* While ``core`` is held in the board reset the port is deselected. CS_N
+  passes through two flip-flops, so a transaction whose CS_N falls in the
+  last ``core`` cycle of the reset or later is accepted, and one whose CS_N
+  falls earlier is ignored until CS_N rises.
 
 Timing parameters
 ~~~~~~~~~~~~~~~~~
@@ -545,7 +545,10 @@ their values through it, and so do the effective and pending values of
 ``G``, ``H`` and ``P`` and the class settings that the admission unit
 applies. A write of ``G``, ``H`` or ``P`` whose admission hold has not yet
 applied it is lost in the reset; the host writes it again. The source counts
-of ``SOURCE_USE`` start from zero. Only the board reset (``rst_n``) and a
+of ``SOURCE_USE`` start from zero. The reset runs the reset handshake of
+every plane FIFO, so every plane reads down until its handshake ends, which
+sets its down and up bits in ``INT_STATUS``, and its epoch starts again and
+reads 1. Only the board reset (``rst_n``) and a
 loss of the ``core`` PLL lock reset the register block and these values.
 
 Configuration
@@ -628,8 +631,9 @@ Status
 A plane whose heartbeat falls silent, for example because its forwarded
 clock stops, reads as not up within 0.5 us, and ``core`` resets its receiver
 as the specification's silence reset describes. While the clock stays
-stopped, bit 0 keeps the value it had, because the receiver clears its lock
-on its own clock. Bit 1 is set again only once the receiver has retrained
+stopped in a divider plane, bit 0 keeps the value it had, because the
+receiver clears its lock on its own clock. In a PLL plane the lost PLL lock
+resets the receiver, which clears bit 0. Bit 1 is set again only once the receiver has retrained
 after the clock returns, so the whole stop gives one plane-down and one
 plane-up event in ``INT_STATUS`` and raises the epoch by one.
 
@@ -738,7 +742,7 @@ bit 0 or bit 1 of ``INT_STATUS`` is set, whatever ``INT_ENABLE`` holds.
    * - 7
      - line up falling
    * - 8 .. 11
-     - plane *p* going down
+     - plane *p* going down after it has been up
    * - 12 .. 15
      - plane *p* coming up, including the first time after reset
    * - 16

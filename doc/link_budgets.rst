@@ -170,8 +170,10 @@ What training absorbs
 Training removes every skew that stays fixed between training and use. The
 sub-UI part of a lane's skew is taken up by its DELAYF, whole bits by the
 nibble rotation of 0 to 3 bits, and whole plane words by the deskew of up to
-three words. A lane can therefore lag another by up to 12 UI (20 ns), far more
-than the board or the transmitter produce.
+three words. A lane can lag another by up to 11 UI (18.3 ns) at every phase,
+because each lane settles on the centre of its own longest passing run and the
+sweep spans more than one UI, so two lanes can settle in eyes one UI apart.
+That is far more than the board or the transmitter produce.
 
 .. list-table:: Static skew taken up by training
    :header-rows: 1
