@@ -555,12 +555,9 @@ module regs (
     wire        clear_seen = bus_write && bus_write_data[31];
 
     always @(posedge clk) begin
-        if (ecc_corrected_valid)
-            ecc_corrected_last <= ecc_corrected_address;
-        if (ecc_uncorrectable_valid)
-            ecc_uncorrectable_last <= ecc_uncorrectable_address;
-
         if (rst) begin
+            ecc_corrected_last <= 16'd0;
+            ecc_uncorrectable_last <= 16'd0;
             access_error <= 4'd0;
             config_refused_flag <= 1'b0;
             int_status <= {INTERRUPTS{1'b0}};
@@ -573,6 +570,11 @@ module regs (
             irq <= 1'b0;
             alarm <= 1'b0;
         end else begin
+            if (ecc_corrected_valid)
+                ecc_corrected_last <= ecc_corrected_address;
+            if (ecc_uncorrectable_valid)
+                ecc_uncorrectable_last <= ecc_uncorrectable_address;
+
             access_error <= (access_error & ~(a == ADDRESS_ACCESS_ERROR ? clear_mask[3:0] : 4'd0)) |
                             access_event;
             config_refused_flag <= (config_refused_flag &
