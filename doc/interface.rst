@@ -255,6 +255,12 @@ Errors and special cases
   end of the map that the host never takes sets nothing.
 * A write to an unmapped or read-only address is ignored and sets
   ``ACCESS_ERROR`` bit 1.
+* A write of ``G``, ``H`` or ``P`` whose strobe reaches the admission unit
+  while the ``core`` datapath reset (``core_rst``) holds it is refused. The
+  field, its pending bit and ``CONFIG_STATUS`` keep their values, and
+  ``ACCESS_ERROR`` bit 4 is set two ``core`` cycles after the strobe. The
+  reset may come from ``SOFT_RESET`` bit 4 or from any other source that
+  holds the datapath while the register block runs.
 * While ``core`` is held in the board reset the port is deselected. A
   transaction under way when the reset ends is ignored until CS_N rises. A
   transaction whose CS_N falls in the first ``core`` cycle after the reset
@@ -521,7 +527,9 @@ Identification and control
 
 ``ID`` holds the ASCII characters ``FIC1``. ``VERSION`` holds the major
 version in ``[31:16]`` and the minor version in ``[15:0]``. ``SCRATCH`` has no
-effect and serves to test the port.
+effect and serves to test the port. ``ACCESS_ERROR`` bits 0 to 4 flag the
+host port errors listed in `Errors and special cases`_, and each raises
+``INT_STATUS`` bit 5.
 
 ``SOFT_RESET`` holds one reset per domain. A bit holds its domain in reset
 while it is one, so the host writes it to one and then to zero.
@@ -543,10 +551,24 @@ The ``core`` datapath reset leaves the register block and the host port
 running. Registers, counters, high-water marks and interrupt status keep
 their values through it, and so do the effective and pending values of
 ``G``, ``H`` and ``P`` and the class settings that the admission unit
-applies. A write of ``G``, ``H`` or ``P`` whose admission hold has not yet
-applied it is lost in the reset; the host writes it again. The source counts
-of ``SOURCE_USE`` start from zero. Only the board reset (``rst_n``) and a
-loss of the ``core`` PLL lock reset the register block and these values.
+applies. The source counts of ``SOURCE_USE`` start from zero. Only the board
+reset (``rst_n``) and a loss of the ``core`` PLL lock reset the register
+block and these values.
+
+While the datapath is held, host accesses behave as follows:
+
+* A write of ``G``, ``H`` or ``P`` is refused and sets ``ACCESS_ERROR``
+  bit 4, and the host writes it again after the reset. A write taken before
+  the reset is never lost (see `Requests that meet`_).
+* A write of ``CLASS_CONFIG``, ``HYSTERESIS``, ``GAP_TIMEOUT`` or
+  ``PLANE_DOWN_TIMEOUT`` is kept in the register block and reads back at
+  once. The reorder engine and the scheduler use it from the end of the
+  reset, and admission takes it at cycle 2 of its first hold after the
+  reset, which the change requests.
+* A read of ``SOURCE_USE`` returns zero, the count that the reset leaves.
+* Reads of ``G``, ``H``, ``P`` and ``CONFIG_PENDING`` return the kept values.
+* Every other register, counter, high-water mark and W1C bit lives in the
+  register block and behaves as outside the reset.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -695,7 +717,8 @@ cycle between the bus strobe and the return of the data; the order against
 an admission or departure in those cycles is free. Admission answers a read
 within 10 cycles, since it serves the planes' reads of new headers first.
 A read that meets a ``core`` reset is dropped there, and
-the register block then returns zero, 12 cycles after its strobe.
+the register block then returns zero, 12 cycles after its strobe. Zero is the
+count that the reset leaves, so such a read sets no error bit.
 
 High-water marks
 ~~~~~~~~~~~~~~~~
@@ -816,6 +839,15 @@ Requests that meet
        Burst words are 72 ``core`` cycles apart at a 10 MHz SCK, so a third
        write cannot arrive while the buffer is full, and the specification's
        spacing of 72 cycles always holds
+   * - a write of ``G``, ``H`` or ``P`` and the start or end of a ``core``
+       reset
+     - admission reports each strobe that it does not take, so the write is
+       refused exactly when ``core_rst`` is asserted in the strobe's cycle, one
+       cycle after the bus write, and taken otherwise. ``core_rst`` is released
+       on the third ``core`` edge after bit 4 of the ``SOFT_RESET`` register
+       clears. A taken write has applied, set its pending bit or been refused
+       within 13 cycles of its bus write, before a write of ``SOFT_RESET``
+       can follow it, and the reset keeps a pending value
    * - two soft-reset bits written together
      - both change in the same ``core`` cycle. Each domain synchronizes its own
        reset, so the order in which the domains leave reset is free, and the
@@ -919,6 +951,11 @@ errors, PLL locks) synchronizes before this boundary.
      - in
      - 1
      - one-cycle pulse per refused write
+   * - ``config_dropped``
+     - in
+     - 1
+     - one-cycle pulse per strobe that admission did not take because its
+       reset held it, sets ``ACCESS_ERROR`` bit 4
    * - ``drop_valid``, ``drop_class``, ``drop_source``, ``drop_lossless``
      - in
      - 4, 4 x 3, 4 x 5, 4

@@ -54,6 +54,7 @@ module admit (
     input  wire [11:0]      config_value,
     output wire [16:0]      config_pending,
     output wire             config_refused,
+    output wire             config_dropped,     // a write met the reset and was not taken
     output wire [17*12-1:0] config_effective,
 
     // occupancy and drops
@@ -162,7 +163,8 @@ module admit (
         .rebuild_headroom(rebuild_headroom),
         .rebuild_used(rebuild_used),
         .pending(config_pending),
-        .refused(config_refused)
+        .refused(config_refused),
+        .dropped(config_dropped)
     );
 
     wire hold = hold_count != 4'd0;

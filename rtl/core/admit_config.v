@@ -52,7 +52,8 @@ module admit_config (
     output reg  [8*12-1:0]  rebuild_used,
 
     output reg  [16:0]      pending,
-    output reg              refused
+    output reg              refused,
+    output reg              dropped              // a write strobe met the reset
 );
 
     localparam [11:0] CELLS = 12'd3072;
@@ -187,6 +188,10 @@ module admit_config (
     wire start = !in_hold && !pre_hold && request;
     assign hold_start = pre_hold;
     assign hold_in_two = start || pre_hold || (in_hold && hold_count <= 4'd6);
+
+    // A write is not taken in reset, so the register block is told to refuse it.
+    always @(posedge clk)
+        dropped <= config_write && rst;
 
     always @(posedge clk) begin
         if (rst) begin

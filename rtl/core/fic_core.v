@@ -221,7 +221,7 @@ module fic_core #(
     wire [11:0]     hysteresis;           // 8 bits used
     // verilator lint_on UNUSEDSIGNAL
     wire [2:0]      gap_timeout, plane_down_timeout;
-    wire            config_write, config_refused;
+    wire            config_write, config_refused, config_dropped;
     wire [4:0]      config_field;
     wire [11:0]     config_value;
     wire [16:0]     config_pending;
@@ -274,6 +274,7 @@ module fic_core #(
         .config_effective(config_effective),
         .config_pending(config_pending),
         .config_refused(config_refused),
+        .config_dropped(config_dropped),
         .drop_valid(drop_valid),
         .drop_class(drop_class),
         .drop_source(drop_source),
@@ -448,6 +449,7 @@ module fic_core #(
         .config_value(config_value),
         .config_pending(config_pending),
         .config_refused(config_refused),
+        .config_dropped(config_dropped),
         .config_effective(config_effective),
         .use_reserve(use_reserve),
         .use_pool(use_pool),

@@ -27,6 +27,7 @@ module regs (
     input  wire [17*12-1:0]  config_effective,
     input  wire [16:0]       config_pending,
     input  wire              config_refused,
+    input  wire              config_dropped,      // a write that met the datapath reset
 
     input  wire [3:0]        drop_valid,          // one slot per plane
     input  wire [4*3-1:0]    drop_class,
@@ -204,7 +205,8 @@ module regs (
         end
     end
 
-    // G, H and P are held by the admission unit, which applies the pending rule.
+    // G, H and P are held by the admission unit, which applies the pending rule. It drops a
+    // strobe that meets its reset and returns config_dropped, which sets ACCESS_ERROR bit 4.
     always @(posedge clk) begin
         config_write <= !rst && bus_write && in_config_field;
         config_field <= config_index;
@@ -517,7 +519,7 @@ module regs (
 
     // ERRORS AND INTERRUPTS
     // Write one to clear. A hardware set in the cycle of the clear wins.
-    reg  [3:0]  access_error;
+    reg  [4:0]  access_error;
     reg         config_refused_flag;
     reg  [16:0] int_status;
     reg  [3:0]  plane_up_last;
@@ -536,7 +538,8 @@ module regs (
     reg  [15:0] ecc_corrected_last, ecc_uncorrectable_last;
     reg         ecc_corrected_seen, ecc_uncorrectable_seen;
 
-    wire [3:0]  access_event = {short_transaction, command_error, write_error, read_unmapped};
+    wire [4:0]  access_event = {config_dropped, short_transaction, command_error, write_error,
+                                read_unmapped};
     wire [16:0] int_event = {
         source_lost | counter_lost,
         ~plane_up_last & plane_up,
@@ -558,7 +561,7 @@ module regs (
         if (rst) begin
             ecc_corrected_last <= 16'd0;
             ecc_uncorrectable_last <= 16'd0;
-            access_error <= 4'd0;
+            access_error <= 5'd0;
             config_refused_flag <= 1'b0;
             int_status <= {INTERRUPTS{1'b0}};
             plane_up_last <= 4'd0;
@@ -575,7 +578,7 @@ module regs (
             if (ecc_uncorrectable_valid)
                 ecc_uncorrectable_last <= ecc_uncorrectable_address;
 
-            access_error <= (access_error & ~(a == ADDRESS_ACCESS_ERROR ? clear_mask[3:0] : 4'd0)) |
+            access_error <= (access_error & ~(a == ADDRESS_ACCESS_ERROR ? clear_mask[4:0] : 5'd0)) |
                             access_event;
             config_refused_flag <= (config_refused_flag &
                                     ~(a == ADDRESS_CONFIG_STATUS && clear_mask[0])) | config_refused;
@@ -713,7 +716,7 @@ module regs (
             READ_SOFT_RESET:    read_word = {26'd0, soft_reset};
             READ_INT_STATUS:    read_word = {15'd0, int_status};
             READ_INT_ENABLE:    read_word = {15'd0, int_enable};
-            READ_ACCESS_ERROR:  read_word = {28'd0, access_error};
+            READ_ACCESS_ERROR:  read_word = {27'd0, access_error};
             READ_PLANE_STATUS:  read_word = {
                 2'd0, plane_epoch[7:6], 1'b0, plane_excluded[3], plane_up[3], plane_locked[3],
                 2'd0, plane_epoch[5:4], 1'b0, plane_excluded[2], plane_up[2], plane_locked[2],

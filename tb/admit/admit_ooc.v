@@ -37,6 +37,7 @@ module admit_ooc (
     input  wire [11:0]      config_value,
     output reg  [16:0]      config_pending,
     output reg              config_refused,
+    output reg              config_dropped,
     output reg  [203:0]     config_effective,
     output reg  [95:0]      use_reserve,
     output reg  [95:0]      use_pool,
@@ -109,7 +110,7 @@ module admit_ooc (
     wire [53:0]  bank_address_w;
     wire [155:0] event_data_w;
     wire [16:0]  pending_w;
-    wire         refused_w;
+    wire         refused_w, dropped_w;
     wire [203:0] effective_w;
     wire [95:0]  reserve_w, pool_w, headroom_w;
     wire         hold_w, block_w;
@@ -134,7 +135,8 @@ module admit_ooc (
         .window_term(window_term_q), .xoff(xoff_w),
         .lossless(lossless_q), .alpha_shift(alpha_shift_q), .hysteresis(hysteresis_q), .cap(cap_q),
         .config_write(config_write_q), .config_field(config_field_q), .config_value(config_value_q),
-        .config_pending(pending_w), .config_refused(refused_w), .config_effective(effective_w),
+        .config_pending(pending_w), .config_refused(refused_w), .config_dropped(dropped_w),
+        .config_effective(effective_w),
         .use_reserve(reserve_w), .use_pool(pool_w), .use_headroom(headroom_w),
         .pool_total(pool_total_w), .drop_valid(drop_valid_w), .drop_lossless(drop_lossless_w),
         .free_count(free_count_w),
@@ -160,6 +162,7 @@ module admit_ooc (
         xoff <= xoff_w;
         config_pending <= pending_w;
         config_refused <= refused_w;
+        config_dropped <= dropped_w;
         config_effective <= effective_w;
         use_reserve <= reserve_w;
         use_pool <= pool_w;

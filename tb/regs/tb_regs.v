@@ -83,6 +83,7 @@ module tb_regs;
     reg  [203:0] config_effective;
     reg  [16:0]  config_pending;
     reg          config_refused;
+    reg          config_dropped = 1'b0;
     reg  [11:0]  pending_value [0:16];
     integer      pending_wait  [0:16];
     integer      f;
@@ -130,7 +131,7 @@ module tb_regs;
         .plane_down_timeout(plane_down_timeout), .soft_reset(soft_reset),
         .config_write(config_write), .config_field(config_field), .config_value(config_value),
         .config_effective(config_effective), .config_pending(config_pending),
-        .config_refused(config_refused),
+        .config_refused(config_refused), .config_dropped(config_dropped),
         .drop_valid(drop_valid), .drop_class(drop_class), .drop_source(drop_source),
         .drop_lossless(drop_lossless), .reorder_event(reorder_event), .reorder_lossless_loss(1'b0),
         .plane_error_count(plane_error_count),

@@ -250,7 +250,7 @@ module tb_loopback;
         .class_alpha_shift(), .class_lossless(), .class_strict(), .class_quantum(),
         .hysteresis(), .gap_timeout(), .plane_down_timeout(), .soft_reset(),
         .config_write(), .config_field(), .config_value(),
-        .config_effective({17{12'd0}}), .config_pending(17'd0), .config_refused(1'b0),
+        .config_effective({17{12'd0}}), .config_pending(17'd0), .config_refused(1'b0), .config_dropped(1'b0),
         .drop_valid(4'd0), .drop_class(12'd0), .drop_source(20'd0), .drop_lossless(4'd0),
         .reorder_event(7'd0), .plane_error_count(80'd0),
         .ecc_corrected_count(24'd0), .ecc_uncorrectable_count(24'd0),
