@@ -210,12 +210,15 @@ planerx-restart-bad: $(PLANERX_RESTART_BAD:%=$(PLANERX_BUILD)/bad-%.log)
 # OUT-OF-CONTEXT SYNTHESIS AND PLACE AND ROUTE
 PLANERX_SEEDS := 1 2 3
 
-$(eval $(call content_stamp,planerx/ooc-inputs,$(PLANERX_RTL) $(PLANERX_ENCODER) tb/rx/plane_ooc.v))
+# The plane's error counts in core come along, since they time on core_clk
+PLANERX_OOC_RTL := $(PLANERX_RTL) rtl/core/plane_counts.v $(PLANERX_ENCODER)
+
+$(eval $(call content_stamp,planerx/ooc-inputs,$(PLANERX_OOC_RTL) tb/rx/plane_ooc.v))
 
 $(PLANERX_BUILD)/plane_ooc.json: $(BUILD)/planerx/ooc-inputs.sha
 	@mkdir -p $(dir $@)
 	yosys -q -l $(PLANERX_BUILD)/synth.log \
-		-p "read_verilog $(PLANERX_RTL) $(PLANERX_ENCODER) tb/rx/plane_ooc.v" \
+		-p "read_verilog $(PLANERX_OOC_RTL) tb/rx/plane_ooc.v" \
 		-p "synth_ecp5 -top plane_ooc -json $@" \
 		-p "tee -o $(PLANERX_BUILD)/stat.txt stat"
 

@@ -116,6 +116,14 @@ module fic_core #(
             always @(posedge core_clk)
                 fifo_reset <= core_rst;
 
+            // The status path takes the register reset the same way, since a core reset
+            // leaves the error counts running.
+            reg status_reset;
+
+            (* keep *)
+            always @(posedge core_clk)
+                status_reset <= core_register_rst;
+
             plane_fifo fifo (
                 .wclk(rx_clk[plane]),
                 .wrst(rx_rst[plane]),
@@ -130,6 +138,7 @@ module fic_core #(
                 .wr_status({lock_losses, reset_drops, full_drops, plane_errors, sync_errors, crc_errors}),
                 .clk(core_clk),
                 .rst(fifo_reset),
+                .status_rst(status_reset),
                 .cell_valid(cell_valid[plane]),
                 .header_valid(header_valid[plane]),
                 .cell_data(assembled),
@@ -311,59 +320,26 @@ module fic_core #(
     );
 
     // PLANE ERROR COUNTS
-    // The receivers keep running 16-bit counts, copied into core with the FIFO
-    // status. The difference since the last copy is what the counters add.
-    // Kinds in register order: CRC, sync, plane number, FIFO full, reset drops.
-    reg [3:0] plane_discard_seen;
-
-    always @(posedge core_clk)
-        plane_discard_seen <= plane_discard;
-
+    // Each FIFO brings its receiver's error totals into core, and the counts
+    // add what they gained since the last copy.
     generate
-        for (plane = 0; plane < 4; plane = plane + 1) begin : plane_counts
-            genvar kind;
-
+        for (plane = 0; plane < 4; plane = plane + 1) begin : error_counts
             // A reset register of their own beside the counts, as for the FIFOs: with the
-            // floorplan regions the core reset net ran 12.8 ns to them on one seed.
+            // floorplan regions the core reset net, which they took then, ran 12.8 ns to
+            // them on one seed.
             reg count_reset;
 
             (* keep *)
             always @(posedge core_clk)
-                count_reset <= core_rst;
+                count_reset <= core_register_rst;
 
-            for (kind = 0; kind < 5; kind = kind + 1) begin : kinds
-                reg  [15:0] seen;
-                wire [15:0] now = plane_status[96*plane + 16*kind +: 16];
-                wire [15:0] delta = now - seen;
-                reg  [3:0]  increment;
-
-                always @(posedge core_clk) begin
-                    if (count_reset) begin
-                        seen <= now;
-                        increment <= 4'd0;
-                    end else begin
-                        // a drop into reset clears the rx count; count nothing for that copy
-                        if (delta[15]) begin
-                            increment <= 4'd0;
-                            seen <= now;
-                        end else if (delta > 16'd15) begin
-                            increment <= 4'd15;
-                            seen <= seen + 16'd15;
-                        end else begin
-                            increment <= delta[3:0];
-                            seen <= now;
-                        end
-                    end
-                end
-
-                if (kind == 4) begin : reset_kind
-                    reg [3:0] with_discards;
-                    always @(*) with_discards = increment + {3'd0, plane_discard_seen[plane]};
-                    assign plane_error_count[4*(5*plane+kind) +: 4] = with_discards;
-                end else begin : other_kind
-                    assign plane_error_count[4*(5*plane+kind) +: 4] = increment;
-                end
-            end
+            plane_counts counts (
+                .clk(core_clk),
+                .rst(count_reset),
+                .status(plane_status[96*plane +: 80]),
+                .discard(plane_discard[plane]),
+                .increment(plane_error_count[20*plane +: 20])
+            );
         end
     endgenerate
 

@@ -5,7 +5,11 @@ module plane_fifo #(
 ) (
     // RX SIDE
     input  wire                    wclk,
+    // The receiver copies this reset into registers of its own, while the
+    // write side here takes it asynchronously, so the mix is waived.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                    wrst,
+    /* verilator lint_on SYNCASYNCNET */
     output wire                    wr_ready,
     output wire                    wr_hold,
     input  wire                    wr_en,
@@ -19,6 +23,7 @@ module plane_fifo #(
     // CORE SIDE
     input  wire                    clk,
     input  wire                    rst,
+    input  wire                    status_rst,     // register reset, for the status path alone
     output reg                     cell_valid,
     output reg                     header_valid,   // word 0 of the cell being gathered or shown is in cell_data
     output reg  [647:0]            cell_data,
@@ -70,6 +75,7 @@ module plane_fifo #(
     reg        core_request;                   // core reset, to rx
     reg        core_acknowledge;               // answer to an rx reset
     reg        status_acknowledge;
+    reg        count_clear;                    // clear the status totals
     reg  [5:0] read_gray;
 
     // RX SIDE
@@ -88,12 +94,16 @@ module plane_fifo #(
     wire [5:0] read_pointer_sync = from_gray(read_gray_sync);
     reg                    status_request;
     reg [STATUS_WIDTH-1:0] status_hold;
+    wire [STATUS_WIDTH-1:0] status_total;
+    reg                    clear_acknowledge;   // totals clear, to core
     wire                   status_acknowledge_sync;
+    wire                   count_clear_sync;
 
-    plane_sync #(.WIDTH(9)) rx_side_sync (
+    plane_sync #(.WIDTH(10)) rx_side_sync (
         .clk (wclk),
-        .in  ({core_request, core_acknowledge, status_acknowledge, read_gray}),
-        .out ({core_request_sync, core_acknowledge_sync, status_acknowledge_sync, read_gray_sync})
+        .in  ({core_request, core_acknowledge, status_acknowledge, count_clear, read_gray}),
+        .out ({core_request_sync, core_acknowledge_sync, status_acknowledge_sync, count_clear_sync,
+               read_gray_sync})
     );
 
     assign wr_hold = !rx_running;
@@ -188,18 +198,62 @@ module plane_fifo #(
         end
     end
 
-    // Status snapshot, refreshed whenever the core side has taken the last one
-    wire                   status_load = status_request == status_acknowledge_sync;
+    // STATUS TOTALS
+    // A receiver count steps by one, or falls to zero when the receiver is
+    // reset, and reads zero only then. Each kind's steps are totalled here
+    // modulo 2^16, and core adds the difference between successive snapshots
+    // of the totals. Neither the totals nor their handshake take wrst, so
+    // nothing is lost or counted twice at an rx reset:
+    // * A step made in the last cycle before the receiver clears its count
+    //   is still seen on the next edge, since the totals run on in reset.
+    // * A snapshot in flight completes, because its handshake is not reset
+    //   either, and a later snapshot carries the steps it missed. Snapshots
+    //   are taken in order, and a second copy of one adds nothing in core.
+    // * When a clock stops, as a PLL plane's does when its forwarded clock
+    //   is lost, the last steps wait in the receiver's counts until the clock
+    //   returns. The first edges then take them before the receiver's clear
+    //   shows, and the snapshots that follow deliver them.
+    // Only the clear handshake of a register reset empties the totals.
+    genvar kind;
+    generate
+        for (kind = 0; kind < STATUS_WIDTH / 16; kind = kind + 1) begin : totals
+            wire [15:0] count = wr_status[16 * kind +: 16];
+            reg  [15:0] count_last;
+            reg         step;                   // registered, to keep the compare off the adder
+            reg  [15:0] total;
 
-    always @(posedge wclk)
-        if (status_load)
-            status_hold <= wr_status;
+            always @(posedge wclk) begin
+                count_last <= count;
+                step <= !count_clear_sync && count != count_last && count != 16'd0;
+                if (count_clear_sync)
+                    total <= 16'd0;
+                else if (step)
+                    total <= total + 16'd1;
+            end
 
+            assign status_total[16 * kind +: 16] = total;
+        end
+    endgenerate
+
+    // Snapshot of the totals, refreshed whenever the core side has taken the last one
+    wire status_load = status_request == status_acknowledge_sync;
+
+    always @(posedge wclk) begin
+        if (count_clear_sync) begin
+            status_request <= 1'b0;
+            status_hold <= {STATUS_WIDTH{1'b0}};
+        end else if (status_load) begin
+            status_request <= ~status_request;
+            status_hold <= status_total;
+        end
+    end
+
+    // Held low by wrst, so that a value left from power-up never answers a clear
     always @(posedge wclk or posedge wrst)
         if (wrst)
-            status_request <= 1'b0;
-        else if (status_load)
-            status_request <= ~status_request;
+            clear_acknowledge <= 1'b0;
+        else
+            clear_acknowledge <= count_clear_sync;
 
     // CORE SIDE
     reg  [2:0]  core_state;
@@ -214,17 +268,19 @@ module plane_fifo #(
     wire        rx_request_sync;
     wire        rx_acknowledge_sync;
     wire        status_request_sync;
+    wire        clear_acknowledge_sync;
     wire [5:0]  write_gray_sync;
     wire [5:0]  write_pointer_sync = from_gray(write_gray_sync);
     wire        cell_waiting = write_pointer_sync != read_pointer;
     wire        gather_busy = reading || fill_valid || cell_valid;
     integer     i;
 
-    plane_sync #(.WIDTH(11)) core_side_sync (
+    plane_sync #(.WIDTH(12)) core_side_sync (
         .clk (clk),
-        .in  ({rx_request, rx_acknowledge, status_request, wr_locked, wr_heartbeat, write_gray}),
-        .out ({rx_request_sync, rx_acknowledge_sync, status_request_sync, rx_locked, rx_heartbeat,
-               write_gray_sync})
+        .in  ({rx_request, rx_acknowledge, status_request, clear_acknowledge, wr_locked, wr_heartbeat,
+               write_gray}),
+        .out ({rx_request_sync, rx_acknowledge_sync, status_request_sync, clear_acknowledge_sync, rx_locked,
+               rx_heartbeat, write_gray_sync})
     );
 
     assign rx_in_reset = rx_request_sync || core_state != C_RUN;
@@ -236,12 +292,26 @@ module plane_fifo #(
     always @(posedge clk)
         read_gray <= to_gray(read_pointer);
 
+    // STATUS
+    // A register reset clears the rx totals, and no snapshot is taken until
+    // the rx side has seen the clear end. The answer is high only while the
+    // rx side holds the totals at zero, so even an answer left from an
+    // earlier clear means that nothing counted before it can reach core.
+    // A core reset leaves the status path running.
+    wire status_open = !count_clear && !clear_acknowledge_sync;
+
     always @(posedge clk) begin
-        if (rst)
+        if (status_rst) begin
+            count_clear <= 1'b1;
             status_acknowledge <= 1'b0;
-        else if (status_request_sync != status_acknowledge) begin
-            rx_status <= status_hold;
-            status_acknowledge <= status_request_sync;
+            rx_status <= {STATUS_WIDTH{1'b0}};
+        end else begin
+            if (clear_acknowledge_sync)
+                count_clear <= 1'b0;
+            if (status_open && status_request_sync != status_acknowledge) begin
+                rx_status <= status_hold;
+                status_acknowledge <= status_request_sync;
+            end
         end
     end
 

@@ -656,20 +656,26 @@ module plane_rx #(
     end
 
     // COUNTERS
-    // Every count saturates at 16'hFFFF
+    // A count wraps from 16'hFFFF to 1, so it reads zero only after a reset.
+    // The crossing FIFO tells a step from a reset by that alone.
+    function [15:0] counted;
+        input [15:0] count;
+        counted = (count == 16'hFFFF) ? 16'd1 : count + 16'd1;
+    endfunction
+
     always @(posedge clk) begin
-        if (count_sync && sync_errors != 16'hFFFF)
-            sync_errors <= sync_errors + 16'd1;
-        if (count_crc && crc_errors != 16'hFFFF)
-            crc_errors <= crc_errors + 16'd1;
-        if (count_plane && plane_errors != 16'hFFFF)
-            plane_errors <= plane_errors + 16'd1;
-        if (count_full && full_drops != 16'hFFFF)
-            full_drops <= full_drops + 16'd1;
-        if (count_reset && reset_drops != 16'hFFFF)
-            reset_drops <= reset_drops + 16'd1;
-        if (lock_fail && lock_losses != 16'hFFFF)
-            lock_losses <= lock_losses + 16'd1;
+        if (count_sync)
+            sync_errors <= counted(sync_errors);
+        if (count_crc)
+            crc_errors <= counted(crc_errors);
+        if (count_plane)
+            plane_errors <= counted(plane_errors);
+        if (count_full)
+            full_drops <= counted(full_drops);
+        if (count_reset)
+            reset_drops <= counted(reset_drops);
+        if (lock_fail)
+            lock_losses <= counted(lock_losses);
 
         if (reset_counts) begin
             crc_errors <= 16'd0;

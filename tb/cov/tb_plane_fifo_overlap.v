@@ -26,7 +26,7 @@ module tb_plane_fifo_overlap;
     plane_fifo fifo (
         .wclk(wclk), .wrst(wrst), .wr_ready(wr_ready), .wr_hold(wr_hold), .wr_en(wr_en), .wr_word(wr_word),
         .wr_data(wr_data), .wr_commit(wr_commit), .wr_locked(1'b1), .wr_heartbeat(1'b0), .wr_status(96'd0),
-        .clk(clk), .rst(rst), .cell_valid(cell_valid), .header_valid(), .cell_data(cell_data), .cell_taken(cell_taken),
+        .clk(clk), .rst(rst), .status_rst(rst), .cell_valid(cell_valid), .header_valid(), .cell_data(cell_data), .cell_taken(cell_taken),
         .write_word(write_word), .cells_discarded_event(cells_discarded_event), .rx_in_reset(rx_in_reset),
         .rx_locked(rx_locked), .rx_heartbeat(rx_heartbeat), .rx_status(rx_status)
     );

@@ -1,5 +1,5 @@
 `default_nettype none
-// One fabric receive plane with its crossing FIFO, for out-of-context runs.
+// One fabric receive plane with its crossing FIFO and error counts, for out-of-context runs.
 module plane_ooc (
     input  wire         rx_clk,
     input  wire         rx_rst,
@@ -12,6 +12,7 @@ module plane_ooc (
 
     input  wire         core_clk,
     input  wire         core_rst,
+    input  wire         core_register_rst,
     output wire         cell_valid,
     output wire         header_valid,
     output wire [647:0] cell_data,
@@ -20,7 +21,8 @@ module plane_ooc (
     output wire         rx_in_reset,
     output wire         rx_locked,
     output wire         rx_heartbeat,
-    output wire [95:0]  rx_status
+    output wire [95:0]  rx_status,
+    output wire [19:0]  error_increment
 );
 
     wire        wr_ready, wr_hold, wr_en, wr_commit, locked, heartbeat;
@@ -68,6 +70,7 @@ module plane_ooc (
                                  lock_losses}),
         .clk                   (core_clk),
         .rst                   (core_rst),
+        .status_rst            (core_register_rst),
         .cell_valid            (cell_valid),
         .header_valid          (header_valid),
         .cell_data             (cell_data),
@@ -77,6 +80,14 @@ module plane_ooc (
         .rx_locked             (rx_locked),
         .rx_heartbeat          (rx_heartbeat),
         .rx_status             (rx_status)
+    );
+
+    plane_counts counts (
+        .clk       (core_clk),
+        .rst       (core_register_rst),
+        .status    (rx_status[79:0]),
+        .discard   (cells_discarded_event),
+        .increment (error_increment)
     );
 
 endmodule

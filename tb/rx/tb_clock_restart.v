@@ -93,7 +93,7 @@ module tb_clock_restart;
                 .wr_word(wr_word), .wr_data(wr_data), .wr_commit(wr_commit), .wr_locked(rx_locked_flag),
                 .wr_heartbeat(rx_heartbeat_flag),
                 .wr_status({crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses}),
-                .clk(core_clk), .rst(core_rst), .cell_valid(cell_valid), .header_valid(), .cell_data(cell_data),
+                .clk(core_clk), .rst(core_rst), .status_rst(core_register_rst), .cell_valid(cell_valid), .header_valid(), .cell_data(cell_data),
                 .cell_taken(1'b0), .write_word(write_word), .cells_discarded_event(discarded),
                 .rx_in_reset(in_reset[p]), .rx_locked(locked[p]), .rx_heartbeat(heartbeat[p]),
                 .rx_status(status)

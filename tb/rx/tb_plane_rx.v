@@ -28,6 +28,7 @@ module tb_plane_rx;
 
     reg rx_rst = 1'b1;
     reg core_rst = 1'b1;
+    reg register_rst = 1'b1;               // the first core reset only
 
     // VECTORS
     reg [15:0]  frames [0:41 * MAX_FRAMES - 1];
@@ -100,6 +101,7 @@ module tb_plane_rx;
                                  lock_losses}),
         .clk                   (core_clk),
         .rst                   (core_rst),
+        .status_rst            (register_rst),
         .cell_valid            (cell_valid),
         .header_valid          (header_valid),
         .cell_data             (cell_data),
@@ -224,6 +226,21 @@ module tb_plane_rx;
     end
 
     // MONITORS
+    // The FIFO totals each count over the receiver's resets. A count that
+    // falls to zero was cleared, and its last value is carried.
+    wire [95:0] counts = {crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses};
+    reg  [95:0] counts_last;
+    reg  [95:0] counts_carried = 96'd0;
+    integer     kind;
+
+    always @(posedge rx_clk) begin
+        for (kind = 0; kind < 6; kind = kind + 1)
+            if (counts[16 * kind +: 16] == 16'd0 && counts_last[16 * kind +: 16] != 16'd0)
+                counts_carried[16 * kind +: 16] = counts_carried[16 * kind +: 16] +
+                                                  counts_last[16 * kind +: 16];
+        counts_last = counts;
+    end
+
     integer commits = 0;
     integer discards = 0;
     integer heartbeat_age = 0;
@@ -675,6 +692,7 @@ module tb_plane_rx;
 
         wait_core(20);
         #0.1 core_rst = 1'b0;
+        register_rst = 1'b0;
         wait_rx(30);
         #0.1 rx_rst = 1'b0;
         if (scenario == "narrow")
@@ -759,8 +777,9 @@ module tb_plane_rx;
         expect_equal("CRC errors", crc_errors, tally[BAD_CRC]);
         expect_equal("sync errors", sync_errors, tally[BAD_SYNC]);
         expect_equal("plane errors", plane_errors, tally[BAD_PLANE]);
-        expect_equal("status snapshot", rx_status,
-                     {crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses});
+        for (k = 0; k < 6; k = k + 1)
+            expect_equal("status snapshot", rx_status[16 * k +: 16],
+                         (counts_carried[16 * k +: 16] + counts[16 * k +: 16]) & 32'hFFFF);
         if (scenario == "loss")
             expect_equal("lock losses", lock_losses, 2);
         else

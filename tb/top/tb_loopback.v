@@ -112,7 +112,7 @@ module tb_loopback;
                 .wr_en(wr_en), .wr_word(wr_word), .wr_data(wr_data), .wr_commit(wr_commit),
                 .wr_locked(plane_locked[p]), .wr_heartbeat(heartbeat),
                 .wr_status({crc_count, sync_count, plane_count, full_count, reset_count, loss_count}),
-                .clk(core_clk), .rst(core_rst), .cell_valid(cell_valid), .header_valid(), .cell_data(cell_data),
+                .clk(core_clk), .rst(core_rst), .status_rst(core_rst), .cell_valid(cell_valid), .header_valid(), .cell_data(cell_data),
                 .cell_taken(cell_valid), .cells_discarded_event(), .rx_in_reset(),
                 .rx_locked(plane_locked_core[p]), .rx_heartbeat(), .rx_status()
             );
