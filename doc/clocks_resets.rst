@@ -251,7 +251,8 @@ can assert but not release.
    * - ``core_register_rst``
      - ``core_clk``
      - ``~rst_n``, PLL_UR unlocked
-     - register block, QSPI slave, clock restart sequencers
+     - register block, QSPI slave, clock restart sequencers, plane error
+       counts and the status path of each plane FIFO
    * - ``tx_rst``
      - ``tx_sclk``
      - ``~rst_n``, PLL_LR unlocked, ``SOFT_RESET[5]``

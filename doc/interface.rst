@@ -868,6 +868,58 @@ A RAM entry not written since the register block was reset reads as zero,
 so the counters need no clearing pass and read zero in the first cycle
 after reset.
 
+Plane error counts
+~~~~~~~~~~~~~~~~~~
+
+Each receiver keeps 16-bit counts of its errors. A count steps by one, wraps
+from 65,535 to 1 and falls to zero only at an ``rx`` reset. The ``rx`` side
+of the plane's crossing FIFO totals the steps of each count modulo 2^16, and
+the totals are reset by nothing but the clear below, so an ``rx`` reset
+neither loses nor repeats an error, even while a copy is in flight or the
+plane's clock is stopped. The FIFO copies the totals into ``core`` by its
+toggle handshake, and ``plane_counts`` adds to each counter the difference
+from the copy it took before. A ``core`` reset leaves this path running, and
+a ``PLANE_ERROR`` counter passes 65,535 and saturates like any other.
+``plane_counts`` has these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1 each
+     - ``core`` clock and the register reset, synchronous
+   * - ``status``
+     - in
+     - 5 x 16
+     - totals of kind *k* in ``[16k+15:16k]``, modulo 2^16, in the order of
+       ``PLANE_ERROR[p][k]``
+   * - ``discard``
+     - in
+     - 1
+     - a cell discarded by the FIFO's ``rx`` reset handshake, counted in kind 4
+   * - ``increment``
+     - out
+     - 5 x 4
+     - added to ``PLANE_ERROR[p][k]``, kind *k* in ``[4k+3:4k]``
+
+``status`` and ``discard`` sampled at one edge give ``increment`` in the
+following cycle. A kind takes the difference from the totals it last took,
+at most 15 a cycle (14 for kind 4, which leaves room for a discard) and the
+rest in the cycles after, so a difference must stay below 65,536. An edge
+with ``rst`` high zeroes the next ``increment`` and the totals last taken.
+
+A register reset (``core_register_rst``) clears the totals through a level
+handshake with the ``rx`` side, and no copy is taken until it ends. The
+``rx`` side takes steps again once it sees the clear end, at most five
+``core`` cycles after the register reset ends, or after a stopped plane
+clock has returned. Errors that the receiver counted before then are not
+added.
+
 Register block connections
 --------------------------
 

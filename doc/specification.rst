@@ -1476,14 +1476,15 @@ releases it on the third edge of the domain clock after the source clears.
 The soft resets and the silence resets come from ``core`` registers and reach
 the other domains only through these synchronizers. ``core_register_rst``
 serves the register block and the QSPI port, which the ``core`` soft reset
-leaves running. Inside ``core`` the core side of each plane FIFO, the plane
-monitor and each plane's error count take ``core_rst``, and the clock
-restarters take ``core_register_rst``, through one register of their own
-placed beside them, because the reset nets would otherwise cross the die
-within a cycle. They enter and leave reset one cycle after the rest of the
-domain. No cell is presented and no take reaches a FIFO in that cycle, since
-admission's take register is itself in reset. The monitor's plane status and
-the error counts only lag the rest of ``core`` by that cycle. While a divider plane's forwarded clock is stopped its reset
+leaves running. Inside ``core`` the core side of each plane FIFO and the plane
+monitor take ``core_rst``, and the clock restarters, each plane's error
+count and the status path of each plane FIFO take ``core_register_rst``,
+through one register of their own placed beside them, because the reset nets
+would otherwise cross the die within a cycle. They enter and leave reset one
+cycle after the rest of the domain. No cell is presented and no take reaches
+a FIFO in that cycle, since admission's take register is itself in reset.
+The monitor's plane status and the error counts only lag the rest of their
+reset by that cycle. While a divider plane's forwarded clock is stopped its reset
 can assert but not release, because the release needs its own SCLK.
 
 The edge clock STOP inputs and the divider and plane PLL resets are ports of
@@ -1673,7 +1674,8 @@ Clock crossings
    * - ``rx`` *n*
      - ``core``
      - lock, heartbeat, error counts
-     - two-flop level and toggle synchronizers, counts by toggle handshake
+     - two-flop level and toggle synchronizers, error totals by toggle
+       handshake, cleared by a level handshake
      - 6.66 ns, snapshot 11.11 ns
    * - ``core``
      - ``tx``
