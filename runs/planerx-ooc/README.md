@@ -1,5 +1,38 @@
 # Receive plane out of context
 
+## Exact error counts
+
+The plane error counts were made exact through `rx` resets and past 65,535.
+The write side of `plane_fifo` now totals the receiver's count steps in
+`rx_clk` (a 16-bit compare against the last count, a registered step and a
+16-bit total for each of six kinds), and the `core_clk` side gained the clear
+handshake. The per-plane count logic in `core`, `rtl/core/plane_counts.v`, is
+now part of the wrapper, so its `core_clk` paths are timed here too. We ran
+`make planerx-ooc` on the change and the same synthesis and placement on the
+parent commit c66ab2c, with the same tools.
+
+| seed | `rx_clk` MHz (200), before | `rx_clk` MHz, after | `core_clk` MHz (120), before | `core_clk` MHz, after |
+|---|---|---|---|---|
+| 1 | 223.21 | 213.45 | 158.63 | 155.01 |
+| 2 | 256.74 | 238.15 | 157.46 | 161.16 |
+| 3 | 247.10 | 220.51 | 158.76 | 155.88 |
+
+| resource | before | after |
+|---|---|---|
+| TRELLIS_COMB after packing | 2,479 | 3,101 |
+| TRELLIS_FF | 2,074 | 2,379 |
+| DP16KD | 2 | 2 |
+| LUT4 / PFUMX / L6MUX21 / CCU2C, flat synthesis | 1,729 / 118 / 9 / 246 | 1,933 / 114 / 2 / 413 |
+
+Every seed still meets both clocks, but `rx_clk` lost 10 to 27 MHz. Seed 2 is
+led by the new step compare (receiver count into `totals[3].step`, 4.20 ns),
+seeds 1 and 3 by the receiver's CRC verdict registers (4.53 to 4.68 ns, mostly
+routing). A first version added the step to the total in the same cycle as
+the compare and reached 213.40 to 227.07 MHz, led by that path on two seeds,
+so the step is now registered. The `core_clk` side is led by the FIFO RAM
+read port into `cell_data` on every seed, as before, so the counts are not
+on its worst path. The full device was not rerun with this change.
+
 ## Rerun on 7a054ea
 
 `plane_rx.v` changed after the record below (e9c1974, an eye of 21 taps for
