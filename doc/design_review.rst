@@ -225,8 +225,9 @@ marked open and is also in the known issues of the README.
      - medium
      - Lock is lost after four bad frames of either kind (1.07 us), the cap is
        recomputed with 1.2 us and the register limited to 3 us.
-     - Receive-plane bench with CRC errors in a row: open until the receiver
-       takes the new rule
+     - Receive-plane bench ``loss`` case, with runs of four bad sync words,
+       four bad CRCs and four of both kinds mixed, each losing lock, and a
+       mixed run of three that keeps it (pass)
    * - D5
      - The pause latency table left out the window-term path through the
        event queue and pipeline and the hold of the crossing. The worst case

@@ -208,8 +208,7 @@ module plane_rx #(
     // FRAME STATE
     reg  [5:0]  word_index;
     reg  [1:0]  good_frames;
-    reg  [1:0]  bad_sync_run;
-    reg  [3:0]  bad_crc_run;
+    reg  [1:0]  bad_frames;                    // bad sync or bad CRC, running
     reg         sync_ok;
     reg  [1:0]  frame_type;
     reg         plane_ok;
@@ -223,8 +222,7 @@ module plane_rx #(
     reg         crc_low_ok;
     wire        crc_ok = crc_high_ok && crc_low_ok;
     reg         acquire_last;                  // fourth good frame of the acquisition
-    reg         sync_run_last;                 // fourth bad sync word running
-    reg         crc_run_last;                  // sixteenth bad CRC running
+    reg         bad_last;                      // fourth bad frame running
     reg         frame_end;
     reg         accepted;
     reg         refused_full;
@@ -571,8 +569,7 @@ module plane_rx #(
         // The run lengths change only at a frame end, so their limits are
         // taken a cycle late
         acquire_last <= good_frames == 2'd3;
-        sync_run_last <= bad_sync_run == 2'd3;
-        crc_run_last <= bad_crc_run == 4'd15;
+        bad_last <= bad_frames == 2'd3;
 
         // Frame end, one cycle after word 39. The verdict is registered here
         // and acted on a cycle later, which keeps the counters and the state
@@ -595,31 +592,29 @@ module plane_rx #(
                 good_frames <= good_frames + 2'd1;
                 if (acquire_last) begin
                     acquire_done <= 1'b1;
-                    bad_sync_run <= 2'd0;
-                    bad_crc_run <= 4'd0;
+                    bad_frames <= 2'd0;
                 end
             end else begin
                 acquire_fail <= 1'b1;
             end
         end
 
+        // Error counts and the run of bad frames of either kind
         if (frame_end && state == T_LOCKED) begin
-            if (!sync_ok) begin
+            if (!sync_ok)
                 count_sync <= 1'b1;
-                bad_sync_run <= bad_sync_run + 2'd1;
+            else if (!crc_ok)
+                count_crc <= 1'b1;
+            else if (!plane_ok)
+                count_plane <= 1'b1;
+
+            if (!sync_ok || !crc_ok) begin
+                bad_frames <= bad_frames + 2'd1;
+                if (bad_last)
+                    lock_fail <= 1'b1;
             end else begin
-                bad_sync_run <= 2'd0;
-                if (!crc_ok) begin
-                    count_crc <= 1'b1;
-                    bad_crc_run <= bad_crc_run + 4'd1;
-                end else begin
-                    bad_crc_run <= 4'd0;
-                    if (!plane_ok)
-                        count_plane <= 1'b1;
-                end
+                bad_frames <= 2'd0;
             end
-            if ((!sync_ok && sync_run_last) || (sync_ok && !crc_ok && crc_run_last))
-                lock_fail <= 1'b1;
         end
 
         // A hold that rises in the cycle of the verdict is caught by the

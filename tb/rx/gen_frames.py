@@ -106,10 +106,10 @@ def build(plane, count, mix, rng, bursts):
         else:
             kinds.append(GOOD)
 
-    # Loss of lock: a run of bad frames followed by three idles
-    for kind, run in bursts:
+    # Runs of bad frames, each between an idle before it and three after it
+    for run in bursts:
         position = rng.randrange(len(kinds) // 4, len(kinds))
-        kinds[position:position] = [kind] * run + [IDLE] * 3
+        kinds[position:position] = [IDLE] + run + [IDLE] * 3
 
     records = []
     cells = []
@@ -164,7 +164,9 @@ def main():
         return
     rng = random.Random(args.seed)
     mix = {"idle": args.idle, "crc": args.errors, "sync": args.errors / 2, "plane": args.errors / 2}
-    bursts = [(BAD_SYNC, 4), (BAD_CRC, 16)] if args.loss else []
+    # Lock is lost on each run of four and kept through the run of three
+    bursts = [[BAD_SYNC] * 4, [BAD_CRC] * 4, [BAD_CRC, BAD_SYNC, BAD_SYNC, BAD_CRC],
+              [BAD_SYNC, BAD_CRC, BAD_CRC]] if args.loss else []
     records, cells = build(args.plane, args.frames, mix, rng, bursts)
 
     os.makedirs(args.out, exist_ok=True)

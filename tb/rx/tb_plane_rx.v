@@ -762,7 +762,7 @@ module tb_plane_rx;
         expect_equal("status snapshot", rx_status,
                      {crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses});
         if (scenario == "loss")
-            expect_equal("lock losses", lock_losses, 2);
+            expect_equal("lock losses", lock_losses, 3);
         else
             expect_equal("lock losses", lock_losses, 0);
         expect_equal("good cells sent", tally[GOOD], commits - commits_base + full_drops + reset_drops);
