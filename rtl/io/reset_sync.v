@@ -11,6 +11,12 @@ module reset_sync #(
 
     reg [STAGES-1:0] chain;
 
+    // The device configures the chain to its set value. A reset input that is
+    // high from time zero gives simulation no edge to set it, and an unknown
+    // reset would let a registered copy of it miss the first cycle.
+    initial
+        chain = {STAGES{1'b1}};
+
     always @(posedge clk or posedge reset_in)
         if (reset_in)
             chain <= {STAGES{1'b1}};
