@@ -257,7 +257,9 @@ can assert but not release.
      - ``~rst_n``, PLL_LR unlocked, ``SOFT_RESET[5]``
      - line framer, pause transmitters (each through a reset register of
        its own, one ``tx`` cycle later), ``tx`` side of the line FIFO, RST of
-       the ODDRX2F and ODDRX1F cells
+       the ODDRX1F cells, RST of the line ODDRX2F cells (through registers
+       of their own, two ``tx`` cycles after the framer, once the line clock
+       has stopped)
    * - ``rx_rst[n]``
      - ``rx_sclk[n]``
      - ``~rst_n``, plane PLL unlocked (planes 1 and 3),

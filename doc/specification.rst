@@ -1350,7 +1350,13 @@ read is issued in any later cycle of the reset.
 
 The line FIFO has eight slots of one cell, in one EBR pair. Refilling a slot takes about two frame times,
 so eight keep the line busy with one slot on the line and room to spare. A
-slot is released when the CRC word of its frame has been sent. The frame
+slot is released on the ``tx`` edge that loads the CRC word of its frame into
+the framer's output register. A ``tx`` reset stops the line at a word
+boundary: the words loaded before the first edge that sees the reset leave
+whole with the forwarded clock, and the clock stops after them. A frame whose
+CRC was loaded before the reset therefore leaves whole with its slot
+released, and any other frame is cut and sent again whole after the reset.
+The frame
 count of the line frame counts idle and cell frames alike and restarts at 0
 after a ``tx`` reset. ``line_up`` is high while the framer is out of reset and
 the FIFO handshake is idle.

@@ -2,6 +2,7 @@
 
 TXSIDE_DIR := $(BUILD)/txside
 TXSIDE_SRC ?= rtl/tx
+TXSIDE_IO ?= rtl/io
 TXSIDE_RUN ?= $(TXSIDE_DIR)
 TXSIDE_LINE_RTL = $(TXSIDE_SRC)/line_fifo.v $(TXSIDE_SRC)/line_tx.v $(TXSIDE_SRC)/line_crc32.v rtl/rx/plane_sync.v
 TXSIDE_PAUSE_RTL = $(TXSIDE_SRC)/pause_tx.v rtl/rx/plane_sync.v
@@ -9,13 +10,16 @@ TXSIDE_RTL := rtl/tx/tx_side.v rtl/tx/line_fifo.v rtl/tx/line_tx.v rtl/tx/line_c
 # DP16KD is a black box in the yosys library, so simulation and lint use the bench model
 TXSIDE_LINE_MODELS := rtl/io/reset_sync.v tb/cellbank/DP16KD.v
 TXSIDE_PAUSE_MODELS := rtl/io/reset_sync.v
+TXSIDE_PINS_MODELS = $(TXSIDE_IO)/line_tx_io.v rtl/io/reset_sync.v tb/cellbank/DP16KD.v tb/ecp5/ODDRX2F.v tb/ecp5/CLKDIVF.v
 
-.PHONY: txside-test txside-lint txside-crc txside-line txside-pause txside-selftest txside-pause-clear-bad txside-ooc
+.PHONY: txside-test txside-lint txside-crc txside-line txside-pause txside-pins txside-selftest txside-pause-clear-bad \
+	txside-ooc
 
-txside-test: txside-lint txside-crc txside-line txside-pause
+txside-test: txside-lint txside-crc txside-line txside-pause txside-pins
 
 # The benches are linted without the warnings that their style brings: blocking
-# scoreboard updates, initialised variables, computed delays and $random seeds.
+# scoreboard updates, initialised variables, computed delays and $random seeds,
+# and for the ECP5 models their unused GSR parameter and mixed resets.
 txside-lint:
 	for top in tx_side line_fifo line_tx pause_tx; do \
 	  verilator --lint-only -Wall --top-module $$top $(TXSIDE_RTL) tb/cellbank/DP16KD.v || exit 1; \
@@ -24,6 +28,8 @@ txside-lint:
 	  --top-module tb_line tb/tx/tb_line.v $(TXSIDE_LINE_RTL) $(TXSIDE_LINE_MODELS)
 	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-UNUSEDSIGNAL \
 	  -Wno-SYNCASYNCNET --top-module tb_pause tb/tx/tb_pause.v $(TXSIDE_PAUSE_RTL) $(TXSIDE_PAUSE_MODELS)
+	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-UNUSEDSIGNAL \
+	  -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM --top-module tb_pins tb/tx/tb_pins.v $(TXSIDE_LINE_RTL) $(TXSIDE_PINS_MODELS)
 
 txside-crc:
 	@mkdir -p $(TXSIDE_DIR)
@@ -37,23 +43,34 @@ txside-line:
 	timeout 300 vvp -n $(TXSIDE_RUN)/tb_line.vvp > $(TXSIDE_RUN)/tb_line.log 2>&1; status=$$?; \
 	cat $(TXSIDE_RUN)/tb_line.log; test $$status -eq 0 && grep -q '^PASS tb_line' $(TXSIDE_RUN)/tb_line.log
 
+# tx resets swept over a cell frame in half-ns steps, with the line scored at
+# the ODDRX2F pins: every cell once, in order
+txside-pins:
+	@mkdir -p $(TXSIDE_RUN)
+	iverilog -g2012 -Wall -Wno-timescale -o $(TXSIDE_RUN)/tb_pins.vvp tb/tx/tb_pins.v $(TXSIDE_LINE_RTL) $(TXSIDE_PINS_MODELS)
+	timeout 600 vvp -n $(TXSIDE_RUN)/tb_pins.vvp > $(TXSIDE_RUN)/tb_pins.log 2>&1; status=$$?; \
+	cat $(TXSIDE_RUN)/tb_pins.log; test $$status -eq 0 && grep -q '^PASS tb_pins' $(TXSIDE_RUN)/tb_pins.log
+
 txside-pause:
 	@mkdir -p $(TXSIDE_RUN)
 	iverilog -g2012 -Wall -Wno-timescale -o $(TXSIDE_RUN)/tb_pause.vvp tb/tx/tb_pause.v $(TXSIDE_PAUSE_RTL) $(TXSIDE_PAUSE_MODELS)
 	timeout 300 vvp -n $(TXSIDE_RUN)/tb_pause.vvp > $(TXSIDE_RUN)/tb_pause.log 2>&1; status=$$?; \
 	cat $(TXSIDE_RUN)/tb_pause.log; test $$status -eq 0 && grep -q '^PASS tb_pause' $(TXSIDE_RUN)/tb_pause.log
 
-# Each case plants one fault in a copy of rtl/tx. Its bench must fail, with the
-# message that the case names, and the sed script must have changed a file.
+# Each case plants one fault in a copy of rtl/tx and of the line front end.
+# Its bench must fail, with the message that the case names, and the sed
+# script must have changed a file.
 define txside_faults
 	@test -n "$(1)" || { echo "txside: no planted faults"; exit 1; }
 	+@status=0; for case in $(1); do \
 	  name=$$(basename $$case .sed); copy=$(TXSIDE_DIR)/mutants/$$name; \
 	  bench=$$(sed -n 's/^# bench: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  rm -rf $$copy; mkdir -p $$copy; cp rtl/tx/*.v $$copy/; sed -i -f $$case $$copy/*.v; \
-	  if diff -rq rtl/tx $$copy > /dev/null; then echo "FAIL $$name: the case changes nothing"; status=1; continue; fi; \
+	  rm -rf $$copy; mkdir -p $$copy/io; cp rtl/tx/*.v $$copy/; cp rtl/io/line_tx_io.v $$copy/io/; \
+	  sed -i -f $$case $$copy/*.v $$copy/io/*.v; \
+	  if diff -rq -x io rtl/tx $$copy > /dev/null && cmp -s rtl/io/line_tx_io.v $$copy/io/line_tx_io.v; then \
+	    echo "FAIL $$name: the case changes nothing"; status=1; continue; fi; \
 	  target=$$(echo $$bench | sed 's/^tb_/txside-/'); \
-	  if $(MAKE) --no-print-directory $$target TXSIDE_SRC=$$copy TXSIDE_RUN=$$copy > $$copy/make.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$target TXSIDE_SRC=$$copy TXSIDE_IO=$$copy/io TXSIDE_RUN=$$copy > $$copy/make.log 2>&1; then \
 	    echo "FAIL $$name: $$bench passed"; status=1; \
 	  elif grep -qF -- "$$expect" $$copy/$$bench.log; then \
 	    echo "ok   $$name: $$bench failed ($$expect)"; \

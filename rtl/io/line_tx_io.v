@@ -10,6 +10,24 @@ module line_tx_io (
     output wire        pad_clock
 );
 
+    // RESET AT A WORD BOUNDARY
+    // The ODDRX2F takes a word at an SCLK edge and sends it from one ECLK
+    // period later until the same point of the next SCLK cycle. When edge n is
+    // the first to see a tx reset, the framer clears word and stopping[0]
+    // clears the clock pattern, so the last word sent with a clock is the one
+    // taken at edge n, which word held before the reset. The ODDRX2F reset
+    // acts at the first ECLK edge after it rises, inside a word, so it comes
+    // from stopping[2] at edge n + 2 and falls in the zero word taken at edge
+    // n + 1. Taken straight from the synchronizer it could cut the last bit of
+    // a frame whose line FIFO slot the framer has already released.
+    reg [2:0] stopping;                        // tx reset, one to three cycles late
+
+    initial
+        stopping = 3'b111;
+
+    always @(posedge sclk)
+        stopping <= {stopping[1:0], rst};
+
     // D0 leaves first, so it takes the msb of the nibble
     genvar lane;
     generate
@@ -19,7 +37,7 @@ module line_tx_io (
             ) serializer (
                 .SCLK(sclk),
                 .ECLK(eclk),
-                .RST(rst),
+                .RST(stopping[2]),
                 .D0(word[4*lane+3]),
                 .D1(word[4*lane+2]),
                 .D2(word[4*lane+1]),
@@ -35,10 +53,10 @@ module line_tx_io (
     ) clock_serializer (
         .SCLK(sclk),
         .ECLK(eclk),
-        .RST(rst),
-        .D0(1'b1),
+        .RST(stopping[2]),
+        .D0(!stopping[0]),
         .D1(1'b0),
-        .D2(1'b1),
+        .D2(!stopping[0]),
         .D3(1'b0),
         .Q(pad_clock)
     );

@@ -27,6 +27,9 @@ module line_tx (
     // The read address runs at the position, and the word it fetches is
     // selected two positions later and sent at the fourth. Word 0 is selected
     // at position 1, and the CRC is sent at position 2 of the next frame.
+    // The slot is released on the edge that loads the CRC into line_word,
+    // because line_tx_io sends every word loaded before a tx reset whole and
+    // stops the line clock after it.
     reg [4:0] position;
     reg       next_cell, next_uncorrectable;
     reg       frame_cell, frame_uncorrectable;

@@ -1,0 +1,3 @@
+# bench: tb_pins
+# expect: cell lost
+s/\.RST(stopping\[2\]),/.RST(stopping[1]),/
