@@ -1,5 +1,24 @@
 # Receive plane out of context
 
+## Rerun for the bad-frame run, 78f3796
+
+The receiver now keeps one 2-bit run of bad frames of either kind in place
+of a 2-bit sync run and a 4-bit CRC run. We ran `make -j3 planerx-ooc` on
+78f3796, and the same synthesis and seeds on the `plane_rx.v` of c66ab2c
+for the before columns, with the same tools.
+
+| seed | `rx_clk` MHz (200), before | `rx_clk` MHz, now | `core_clk` MHz (120), before | `core_clk` MHz, now |
+|---|---|---|---|---|
+| 1 | 256.74 | 248.69 | 157.46 | 162.58 |
+| 2 | 202.10 | 246.06 | 152.65 | 162.44 |
+| 3 | 247.10 | 237.42 | 158.76 | 165.51 |
+
+Synthesis gives 1,725 LUT4, 117 PFUMX, 11 L6MUX21, 246 CCU2C and 2,069
+flip-flops, against 1,729, 118, 9, 246 and 2,074 before. The new run limit
+leads `rx_clk` on seeds 1 and 3 (`crc_high_ok` and `crc_low_ok` into
+`bad_frames`, 4.02 and 4.21 ns of path), and the acquisition verdict into
+the state register on seed 2 (4.06 ns).
+
 ## Rerun on 7a054ea
 
 `plane_rx.v` changed after the record below (e9c1974, an eye of 21 taps for

@@ -1,5 +1,21 @@
 # Transmit side, out-of-context run
 
+## Rerun on 6e0b6ae
+
+The line front end now stops the line at a word boundary after a `tx` reset,
+with three registers of its own in `line_tx_io`. That module lies outside
+this run, and `line_tx.v` changed only in a comment, so the run shows the
+unit as it stands. `make txside-ooc` on 6e0b6ae:
+
+| seed | `core_clk` MHz (120), 7a054ea | `core_clk` MHz, now | `tx_clk` MHz (200), 7a054ea | `tx_clk` MHz, now |
+|---|---|---|---|---|
+| 1 | 226.1 | 239.3 | 237.7 | 255.6 |
+| 2 | 235.8 | 220.2 | 224.5 | 236.7 |
+
+Placed, the unit takes 843 TRELLIS_COMB, 561 TRELLIS_FF and 2 DP16KD. The
+three front-end registers were checked only by `make pack`, which places
+them with the ODDRX2F cells without a warning; no routed run has timed them.
+
 ## Rerun on 7a054ea
 
 The line FIFO changed after this record (0ea6fd5, a start judged on the ready
