@@ -781,7 +781,7 @@ module tb_plane_rx;
             expect_equal("status snapshot", rx_status[16 * k +: 16],
                          (counts_carried[16 * k +: 16] + counts[16 * k +: 16]) & 32'hFFFF);
         if (scenario == "loss")
-            expect_equal("lock losses", lock_losses, 2);
+            expect_equal("lock losses", lock_losses, 3);
         else
             expect_equal("lock losses", lock_losses, 0);
         expect_equal("good cells sent", tally[GOOD], commits - commits_base + full_drops + reset_drops);
