@@ -52,6 +52,7 @@ checks that the others are on the path.
 | `make -k -j3 top-caps` | the fairness caps at the top level: a heavy and a light source in a capped lossy class (`caps-lossy`) and lossless class (`caps-lossless`) under twofold oversubscription, `P` lowered below pool use with empty capped classes (`r20`), and cap changes around a `core` reset in mid-traffic (`caps-write`) |
 | `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `make sourceuse-test`, `make sourceuse-ooc` | the source-count unit of the fairness caps: its bench on eight seeds against per-index counts, and the unit alone at 145 MHz |
+| `make counts-test`, `make counts-bad` | the plane error counts from a receiver stand-in through the crossing FIFO's totals, `plane_counts` and the register block, read over QSPI: four Verilator seeds with random power-up values, 70,000 errors of every kind, and a four-state run in Icarus; each fault of `tests/cases/counts` must fail its case |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
@@ -406,4 +407,3 @@ Each entry gives its reason. Targets stay as the specification sets them.
     other benches, and coverage was not rerun. Ignoring the last
     admission in the cap bit is caught only by the R23 seed of the unit
     bench.
-
