@@ -13,7 +13,7 @@ COUNTS_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(1)
 # Wall-clock limit of one run in seconds, beside the bench's own time-out
 COUNTS_LIMIT := 120
 
-.PHONY: counts-test counts-lint counts-four-state counts-sim counts-bad
+.PHONY: counts-test counts-lint counts-four-state counts-sim counts-bad counts-stop-after-commit
 
 counts-test: counts-lint counts-four-state counts-sim
 
@@ -58,6 +58,18 @@ $(COUNTS_BUILD)/run-%.log: $(COUNTS_BUILD)/vl/tb_error_counts
 counts-sim: $(COUNTS_RUNS:%=$(COUNTS_BUILD)/run-%.log)
 	@for run in $(COUNTS_RUNS); do sed -n '/^steps/,/^discards beside/p' $(COUNTS_BUILD)/run-$$run.log | \
 		sed "s/^/$$run: /"; done
+
+# The plane clock stopped in the rx cycle after a commit, in Icarus so that it
+# shares no product with counts-test. The cell is lost without a count (known
+# issue 37), so this run fails.
+$(COUNTS_BUILD)/commit/tb.vvp: $(COUNTS_TB) $(COUNTS_RTL)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ -s tb_error_counts $(COUNTS_TB) $(COUNTS_RTL)
+
+counts-stop-after-commit: $(COUNTS_BUILD)/commit/tb.vvp
+	timeout $(COUNTS_LIMIT) vvp -n $< +case=stop_after_commit > $(COUNTS_BUILD)/stop-after-commit.log 2>&1 || true
+	@grep -E '^(PASS|FAIL)|ERROR' $(COUNTS_BUILD)/stop-after-commit.log | head -n 6
+	@grep -q '^PASS' $(COUNTS_BUILD)/stop-after-commit.log
 
 # PLANTED FAULTS
 # Each sed script under tests/cases/counts names the RTL file it changes

@@ -407,3 +407,16 @@ Each entry gives its reason. Targets stay as the specification sets them.
     other benches, and coverage was not rerun. Ignoring the last
     admission in the cap bit is caught only by the R23 seed of the unit
     bench.
+37. A cell committed in the last `rx` cycle before a plane's clock stops is
+    lost without a count. The FIFO's write pointer moves on the commit edge
+    and its Gray copy one edge later, so with the clock stopped `core` never
+    sees the cell. Its discard pass ends one cell short, and the `rx` side
+    clears the pointer when the clock returns, so the cell is neither
+    delivered nor counted in `PLANE_ERROR[p][4]`. The clock of a PLL plane
+    stops when its forwarded clock is lost, and a divider plane's SCLK stops
+    with a silence, each at any cycle, so with a cell in every frame about
+    one stop in 40 loses a cell. `make counts-stop-after-commit` stops the
+    clock there four times and fails with one cell missing each time. The
+    random clock stops of `make counts-test` are moved one `rx` cycle past a
+    commit, so that it checks the counts alone.
+
