@@ -52,6 +52,7 @@ checks that the others are on the path.
 | `make -k -j3 top-caps` | the fairness caps at the top level: a heavy and a light source in a capped lossy class (`caps-lossy`) and lossless class (`caps-lossless`) under twofold oversubscription, `P` lowered below pool use with empty capped classes (`r20`), and cap changes around a `core` reset in mid-traffic (`caps-write`) |
 | `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `make sourceuse-test`, `make sourceuse-ooc` | the source-count unit of the fairness caps: its bench on eight seeds against per-index counts, and the unit alone at 145 MHz |
+| `make counts-test`, `make counts-bad` | the plane error counts from a receiver stand-in through the crossing FIFO's totals, `plane_counts` and the register block, read over QSPI: four Verilator seeds with random power-up values, 70,000 errors of every kind, and a four-state run in Icarus; each fault of `tests/cases/counts` must fail its case |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
@@ -406,4 +407,16 @@ Each entry gives its reason. Targets stay as the specification sets them.
     other benches, and coverage was not rerun. Ignoring the last
     admission in the cap bit is caught only by the R23 seed of the unit
     bench.
+37. A cell committed in the last `rx` cycle before a plane's clock stops is
+    lost without a count. The FIFO's write pointer moves on the commit edge
+    and its Gray copy one edge later, so with the clock stopped `core` never
+    sees the cell. Its discard pass ends one cell short, and the `rx` side
+    clears the pointer when the clock returns, so the cell is neither
+    delivered nor counted in `PLANE_ERROR[p][4]`. The clock of a PLL plane
+    stops when its forwarded clock is lost, and a divider plane's SCLK stops
+    with a silence, each at any cycle, so with a cell in every frame about
+    one stop in 40 loses a cell. `make counts-stop-after-commit` stops the
+    clock there four times and fails with one cell missing each time. The
+    random clock stops of `make counts-test` are moved one `rx` cycle past a
+    commit, so that it checks the counts alone.
 
