@@ -121,20 +121,29 @@ module plane_fifo #(
             memory[{write_pointer[4:0], wr_word}] <= wr_data;
 
     // The pointer is left alone by wrst. Jumping it to zero is only done while
-    // the core side ignores it, because a multi-bit Gray step is unsafe.
-    always @(posedge wclk) begin
+    // the core side ignores it, because a multi-bit Gray step is unsafe. The
+    // Gray copy moves on the same edge as the pointer, because a plane clock
+    // that stops right after a commit would otherwise hide the cell from core.
+    reg  [5:0] write_pointer_next;
+
+    always @(*) begin
+        write_pointer_next = write_pointer;
         case (rx_state)
             R_RUN:
                 if (core_request_sync)
-                    write_pointer <= 6'd0;
+                    write_pointer_next = 6'd0;
                 else if (wr_commit)
-                    write_pointer <= write_pointer + 6'd1;
+                    write_pointer_next = write_pointer + 6'd1;
             R_RESET:
                 if (core_request_sync || core_acknowledge_sync)
-                    write_pointer <= 6'd0;
+                    write_pointer_next = 6'd0;
             default: ;
         endcase
-        write_gray <= to_gray(write_pointer);
+    end
+
+    always @(posedge wclk) begin
+        write_pointer <= write_pointer_next;
+        write_gray <= to_gray(write_pointer_next);
     end
 
     always @(posedge wclk or posedge wrst) begin
