@@ -951,10 +951,11 @@ with ``rst`` high zeroes the next ``increment`` and the totals last taken.
 
 A register reset (``core_register_rst``) clears the totals through a level
 handshake with the ``rx`` side, and no copy is taken until it ends. The
-``rx`` side takes steps again once it sees the clear end, at most five
-``core`` cycles after the register reset ends, or after a stopped plane
-clock has returned. Errors that the receiver counted before then are not
-added.
+``rx`` side takes steps again once it sees the clear end. The clear ends
+only after the plane's ``rx`` reset has ended, about 50 ns after the register
+reset at nominal clocks, or after a stopped plane clock has returned. A step
+that the receiver makes before then is not added, which loses no real error,
+because a receiver trains for longer than that before it counts.
 
 Register block connections
 --------------------------
