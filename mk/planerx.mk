@@ -128,6 +128,28 @@ planerx-fifo-bad: $(PLANERX_FIFO_BAD:%=$(PLANERX_BUILD)/bad-%.log)
 	@test -n "$(PLANERX_FIFO_BAD)" || { echo "planerx: no planted FIFO faults in tests/cases"; exit 1; }
 	@echo "planerx: $(words $(PLANERX_FIFO_BAD)) planted FIFO faults detected"
 
+# LOCK RULE
+# Runs of three and four frames with a bad CRC, a bad sync word or both, each
+# run followed by good or idle frames. The training dwell times are shortened
+# as in the top-level bench, which leaves the lock rule itself unchanged.
+PLANERX_LOCKRULE := good*40,crc*3,good*12,crc,sync,both,good*12,crc*4,idle*3,good*12,crc,sync,both,crc,idle*3,good*20
+PLANERX_SHORT := -Ptb_plane_rx.SETTLE_CYCLES=8 -Ptb_plane_rx.WINDOW_CYCLES=40 -Ptb_plane_rx.MAX_FAILS=6
+
+.PHONY: planerx-lockrule
+
+$(PLANERX_BUILD)/lockrule/count.txt: $(BUILD)/planerx/vector-inputs.sha
+	$(PYTHON) tb/rx/gen_frames.py --out $(dir $@) --pattern '$(PLANERX_LOCKRULE)' --seed 8
+
+$(PLANERX_BUILD)/tb-short.vvp: $(BUILD)/planerx/sim-inputs.sha $(PLANERX_ENCODER_PRODUCT)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 $(PLANERX_SHORT) -o $@ -s tb_plane_rx $(PLANERX_TB) $(PLANERX_RTL) $(PLANERX_ENCODER)
+
+planerx-lockrule: $(PLANERX_BUILD)/tb-short.vvp $(PLANERX_BUILD)/lockrule/count.txt
+	@start=$$(date +%s); vvp -n $< +vectors=$(PLANERX_BUILD)/lockrule +scenario=lockrule +seed=42 \
+		> $(PLANERX_BUILD)/run-lockrule.log 2>&1; echo "planerx: lockrule ran $$(( $$(date +%s) - start )) s"
+	@grep -E '^(ERROR|PASS|FAIL|lockrule: [0-9]+ (bad|losses))' $(PLANERX_BUILD)/run-lockrule.log
+	@grep -q '^PASS lockrule$$' $(PLANERX_BUILD)/run-lockrule.log && ! grep -qE '^(ERROR|FAIL)' $(PLANERX_BUILD)/run-lockrule.log
+
 # CLOCK RESTART
 # A divider plane and a PLL plane through start-up and a stopped clock, with
 # the ECP5 clock models

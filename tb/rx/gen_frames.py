@@ -7,7 +7,9 @@ SYNC = 0xCCCC
 FILL = 0x5555
 POLY = 0x04C11DB7
 
-IDLE, GOOD, BAD_CRC, BAD_SYNC, BAD_PLANE = range(5)
+IDLE, GOOD, BAD_CRC, BAD_SYNC, BAD_PLANE, BAD_BOTH = range(6)
+KIND_NAMES = {"idle": IDLE, "good": GOOD, "crc": BAD_CRC, "sync": BAD_SYNC, "plane": BAD_PLANE,
+              "both": BAD_BOTH}
 
 
 def crc32(words):
@@ -90,9 +92,19 @@ def check_alignment_pattern():
                 raise SystemExit(f"alignment pattern seen {hits} times, plane {plane} lane {lane}")
 
 
-def build(plane, count, mix, rng, bursts):
+def parse_pattern(text):
     kinds = []
-    for _ in range(count):
+    for item in text.split(","):
+        name, _, repeat = item.strip().partition("*")
+        if name not in KIND_NAMES:
+            raise SystemExit(f"unknown frame kind {name!r} in the pattern")
+        kinds += [KIND_NAMES[name]] * int(repeat or 1)
+    return kinds
+
+
+def build(plane, count, mix, rng, bursts, pattern=None):
+    kinds = list(pattern or [])
+    for _ in range(0 if pattern else count):
         if rng.random() < mix["idle"]:
             kinds.append(IDLE)
             continue
@@ -126,6 +138,9 @@ def build(plane, count, mix, rng, bursts):
             words[rng.randrange(1, 40)] ^= 1 << rng.randrange(16)
         elif kind == BAD_SYNC:
             words[0] = SYNC ^ (1 << rng.randrange(16))
+        elif kind == BAD_BOTH:
+            words[0] = SYNC ^ (1 << rng.randrange(16))
+            words[rng.randrange(1, 40)] ^= 1 << rng.randrange(16)
         elif kind == BAD_PLANE:
             words = frame((1 << 14) | (((plane + rng.randrange(1, 4)) % 4) << 12), cell)
         records.append((kind, words))
@@ -153,6 +168,7 @@ def main():
     parser.add_argument("--idle", type=float, default=0.1)
     parser.add_argument("--errors", type=float, default=0.0)
     parser.add_argument("--loss", action="store_true")
+    parser.add_argument("--pattern", help="fixed frame sequence, for example good*20,crc*4,idle*3")
     parser.add_argument("--stub")
     args = parser.parse_args()
 
@@ -165,7 +181,8 @@ def main():
     rng = random.Random(args.seed)
     mix = {"idle": args.idle, "crc": args.errors, "sync": args.errors / 2, "plane": args.errors / 2}
     bursts = [(BAD_SYNC, 4), (BAD_CRC, 16)] if args.loss else []
-    records, cells = build(args.plane, args.frames, mix, rng, bursts)
+    pattern = parse_pattern(args.pattern) if args.pattern else None
+    records, cells = build(args.plane, args.frames, mix, rng, bursts, pattern)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "frames.hex"), "w") as out:

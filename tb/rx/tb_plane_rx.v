@@ -3,9 +3,12 @@
 module tb_plane_rx;
 
     parameter [1:0] PLANE = 2'd0;
+    parameter       SETTLE_CYCLES = 16;         // training dwell times, shortened for some runs
+    parameter       WINDOW_CYCLES = 160;
+    parameter       MAX_FAILS = 24;
 
     localparam MAX_FRAMES = 4096;
-    localparam IDLE = 0, GOOD = 1, BAD_CRC = 2, BAD_SYNC = 3, BAD_PLANE = 4;
+    localparam IDLE = 0, GOOD = 1, BAD_CRC = 2, BAD_SYNC = 3, BAD_PLANE = 4, BAD_BOTH = 5;
 
     // CLOCKS
     // rx runs at 150 MHz with a slow drift of up to 300 ppm, core at 90 MHz
@@ -60,7 +63,12 @@ module tb_plane_rx;
     wire        rx_in_reset, rx_locked, rx_heartbeat;
     wire [95:0] rx_status;
 
-    plane_rx #(.PLANE(PLANE)) receiver (
+    plane_rx #(
+        .PLANE         (PLANE),
+        .SETTLE_CYCLES (SETTLE_CYCLES),
+        .WINDOW_CYCLES (WINDOW_CYCLES),
+        .MAX_FAILS     (MAX_FAILS)
+    ) receiver (
         .clk             (rx_clk),
         .rst             (rx_rst),
         .lane_nibbles    (lane_nibbles),
@@ -143,8 +151,9 @@ module tb_plane_rx;
     integer current = -1;
     integer next_frame = 0;
     reg     hold_traffic = 1'b0;
-    integer tally [0:4];
+    integer tally [0:5];
     integer sent_total = 0;
+    real    frame_start [0:MAX_FRAMES - 1];   // word 0 of each vector frame on the lanes
     integer first_after_lock = -1;
     reg     relock_pending = 1'b0;
     integer k;
@@ -154,6 +163,7 @@ module tb_plane_rx;
             if (locked && !hold_traffic && next_frame < frame_count) begin
                 current = next_frame;
                 next_frame = next_frame + 1;
+                frame_start[current] = $realtime;
                 tally[frames[41 * current]] = tally[frames[41 * current]] + 1;
                 sent_total = sent_total + 1;
                 if (relock_pending && frames[41 * current] == GOOD) begin
@@ -480,6 +490,103 @@ module tb_plane_rx;
         core_cycle = core_cycle + 1;
     end
 
+    // LOCK RULE
+    // Each loss of lock is timed, and training must restart and the loss
+    // count rise within a few cycles of it. Four frames running with a bad
+    // sync word or a bad CRC must cost the lock from the end of the fourth
+    // to 1.2 us after the first starts on the lanes, the plane-down detection
+    // time, and three must not.
+    localparam real RX_PERIOD = 1000.0 / 150.0;
+    localparam real LOCK_LOSS_LIMIT = 1200.0;
+    localparam      RESTART_LIMIT = 8;           // rx cycles from the loss to the training restart
+    localparam      FALLS_KEPT = 16;
+
+    real    lock_fell_at [0:FALLS_KEPT - 1];
+    integer lock_falls = 0;
+    integer restarts = 0;
+    integer restart_wait = -1;
+    reg     locked_last = 1'b0;
+
+    always @(posedge rx_clk) begin
+        if (rx_rst) begin
+            restart_wait = -1;
+        end else if (locked_last && !locked) begin
+            if (lock_falls < FALLS_KEPT)
+                lock_fell_at[lock_falls] = $realtime;
+            lock_falls = lock_falls + 1;
+            restart_wait = 0;
+        end else if (restart_wait >= 0) begin
+            restart_wait = restart_wait + 1;
+            if (delay_loadn != 4'hF && lock_losses == lock_falls) begin
+                restarts = restarts + 1;
+                restart_wait = -1;
+            end else if (restart_wait > RESTART_LIMIT) begin
+                $display("ERROR %0t: %0d rx cycles after a loss of lock, training restart %0d, lock losses %0d of %0d",
+                         $time, RESTART_LIMIT, delay_loadn != 4'hF, lock_losses, lock_falls);
+                errors = errors + 1;
+                restart_wait = -1;
+            end
+        end
+        locked_last = locked && !rx_rst;
+    end
+
+    function is_bad(input integer index);
+        is_bad = index >= 0 && index < frame_count &&
+                 (frames[41 * index] == BAD_CRC || frames[41 * index] == BAD_SYNC || frames[41 * index] == BAD_BOTH);
+    endfunction
+
+    // Every loss is charged to the last run of bad frames that started before it
+    task check_lock_rule;
+        integer f, first, next_first, run_length, long_runs, charged;
+        real    run_start, next_start, earliest;
+        begin
+            long_runs = 0;
+            for (first = 0; first < frame_count; first = first + 1)
+                if (is_bad(first) && !is_bad(first - 1)) begin
+                    run_length = 0;
+                    while (is_bad(first + run_length))
+                        run_length = run_length + 1;
+                    next_first = first + run_length;
+                    while (next_first < frame_count && !is_bad(next_first))
+                        next_first = next_first + 1;
+                    run_start = frame_start[first];
+                    next_start = next_first < frame_count ? frame_start[next_first] : $realtime;
+                    earliest = frame_start[first + (run_length < 4 ? run_length : 4) - 1] + 39.0 * RX_PERIOD;
+                    if (run_length >= 4)
+                        long_runs = long_runs + 1;
+
+                    charged = 0;
+                    for (f = 0; f < lock_falls && f < FALLS_KEPT; f = f + 1)
+                        if (lock_fell_at[f] >= run_start && lock_fell_at[f] < next_start) begin
+                            charged = charged + 1;
+                            $display("lockrule: %0d bad frames from frame %0d, lock lost %0.1f ns after the first started, %0.1f ns after frame %0d ended",
+                                     run_length, first, lock_fell_at[f] - run_start, lock_fell_at[f] - earliest,
+                                     first + (run_length < 4 ? run_length : 4) - 1);
+                            if (run_length < 4) begin
+                                $display("ERROR: lock lost after %0d bad frames from frame %0d", run_length, first);
+                                errors = errors + 1;
+                            end else if (lock_fell_at[f] < earliest || lock_fell_at[f] > run_start + LOCK_LOSS_LIMIT) begin
+                                $display("ERROR: lock lost %0.1f ns after the first of four bad frames, outside %0.1f to %0.1f ns",
+                                         lock_fell_at[f] - run_start, earliest - run_start, LOCK_LOSS_LIMIT);
+                                errors = errors + 1;
+                            end
+                        end
+                    if (charged == 0)
+                        $display("lockrule: %0d bad frames from frame %0d, lock kept", run_length, first);
+                    if (run_length >= 4 && charged != 1) begin
+                        $display("ERROR: %0d losses of lock after %0d bad frames from frame %0d, expected one",
+                                 charged, run_length, first);
+                        errors = errors + 1;
+                    end
+                end
+            $display("lockrule: %0d losses of lock, %0d training restarts, %0d runs of four or more bad frames",
+                     lock_falls, restarts, long_runs);
+            expect_equal("losses of lock", lock_falls, long_runs);
+            expect_equal("training restarts", restarts, long_runs);
+            expect_equal("lock losses", lock_losses, long_runs);
+        end
+    endtask
+
     // SCENARIO STEPS
     integer core_resets = 0;
     integer rx_resets = 0;
@@ -519,7 +626,7 @@ module tb_plane_rx;
     task reset_rx(input integer cycles);
         begin
             rx_rst = 1'b1;
-            for (k = 0; k < 5; k = k + 1)
+            for (k = 0; k < 6; k = k + 1)
                 tally[k] = 0;
             wait_rx(cycles);
             @(posedge rx_clk);
@@ -592,8 +699,9 @@ module tb_plane_rx;
 
     task finish_run;
         begin
-            $display("%0s: sent %0d frames (%0d good, %0d bad CRC, %0d bad sync, %0d bad plane)",
-                     scenario, sent_total, tally[GOOD], tally[BAD_CRC], tally[BAD_SYNC], tally[BAD_PLANE]);
+            $display("%0s: sent %0d frames (%0d good, %0d bad CRC, %0d bad sync, %0d bad plane, %0d bad sync and CRC)",
+                     scenario, sent_total, tally[GOOD], tally[BAD_CRC], tally[BAD_SYNC], tally[BAD_PLANE],
+                     tally[BAD_BOTH]);
             $display("%0s: commits %0d delivered %0d discarded %0d, full drops %0d, reset drops %0d, lock losses %0d, first-cycle cells %0d",
                      scenario, commits, delivered_count, discards, full_drops, reset_drops, lock_losses,
                      first_cycle_hits);
@@ -629,7 +737,7 @@ module tb_plane_rx;
     initial begin
         for (k = 0; k < 4; k = k + 1)
             lane_offset[k] = 0;
-        for (k = 0; k < 5; k = k + 1)
+        for (k = 0; k < 6; k = k + 1)
             tally[k] = 0;
         for (k = 0; k < MAX_FRAMES; k = k + 1)
             delivered[k] = 1'b0;
@@ -714,7 +822,7 @@ module tb_plane_rx;
                 @(posedge core_clk);
                 n = n + 1;
             end
-            for (k = 0; k < 5; k = k + 1)
+            for (k = 0; k < 6; k = k + 1)
                 tally[k] = 0;
             rx_resets = rx_resets + 1;
             wait_rx(50);
@@ -732,6 +840,13 @@ module tb_plane_rx;
             wait_lock;
             send_all;
             drain;
+        end else if (scenario == "lockrule") begin
+            take_percent = 100;
+            send_all;
+            if (!locked)
+                wait_lock;
+            drain;
+            check_lock_rule;
         end else if (scenario == "corereset") begin
             // Each release is placed at a different frame phase, so that some
             // handshake ends just as a cell is decided
@@ -757,13 +872,13 @@ module tb_plane_rx;
         // FINAL CHECKS
         // Counters restart with every rx reset, and so do the tallies
         expect_equal("CRC errors", crc_errors, tally[BAD_CRC]);
-        expect_equal("sync errors", sync_errors, tally[BAD_SYNC]);
+        expect_equal("sync errors", sync_errors, tally[BAD_SYNC] + tally[BAD_BOTH]);
         expect_equal("plane errors", plane_errors, tally[BAD_PLANE]);
         expect_equal("status snapshot", rx_status,
                      {crc_errors, sync_errors, plane_errors, full_drops, reset_drops, lock_losses});
         if (scenario == "loss")
             expect_equal("lock losses", lock_losses, 2);
-        else
+        else if (scenario != "lockrule")
             expect_equal("lock losses", lock_losses, 0);
         expect_equal("good cells sent", tally[GOOD], commits - commits_base + full_drops + reset_drops);
         if (core_resets == 0) begin
