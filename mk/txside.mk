@@ -43,6 +43,24 @@ txside-pause:
 	timeout 300 vvp -n $(TXSIDE_RUN)/tb_pause.vvp > $(TXSIDE_RUN)/tb_pause.log 2>&1; status=$$?; \
 	cat $(TXSIDE_RUN)/tb_pause.log; test $$status -eq 0 && grep -q '^PASS tb_pause' $(TXSIDE_RUN)/tb_pause.log
 
+# TX RESET AT EVERY FRAME PHASE
+# The line FIFO, framer and serializers at full rate, read at the pins by the
+# line receiver of the top-level bench, with 80 tx resets spread over the 20
+# phases of the line frame.
+TXSIDE_RESET_SOURCES = tb/tx/tb_line_reset.v tb/top/line_rx.v rtl/io/line_tx_io.v tb/ecp5/ODDRX2F.v \
+	tb/ecp5/CLKDIVF.v $(TXSIDE_LINE_RTL) $(TXSIDE_LINE_MODELS)
+
+.PHONY: txside-line-reset
+
+txside-line-reset:
+	@mkdir -p $(TXSIDE_RUN)
+	iverilog -g2012 -Wall -Wno-timescale -DLINE_SCOREBOARD=tb_line_reset -Itb/top \
+	  -o $(TXSIDE_RUN)/tb_line_reset.vvp $(TXSIDE_RESET_SOURCES)
+	@start=$$(date +%s); timeout 300 vvp -n $(TXSIDE_RUN)/tb_line_reset.vvp > $(TXSIDE_RUN)/tb_line_reset.log 2>&1; \
+	  status=$$?; echo "txside: tb_line_reset ran $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^(ERROR|PASS|FAIL|tb_line_reset: [0-9]+ (tx|good))' $(TXSIDE_RUN)/tb_line_reset.log | head -n 40; \
+	  test $$status -eq 0 && grep -q '^PASS tb_line_reset$$' $(TXSIDE_RUN)/tb_line_reset.log
+
 # Each case plants one fault in a copy of rtl/tx. Its bench must fail, with the
 # message that the case names, and the sed script must have changed a file.
 define txside_faults
