@@ -16,6 +16,16 @@ regs-test: regs-lint regs-fault
 	@tail -3 $(REGS_BUILD)/tb_regs.log
 	@grep -qx PASS $(REGS_BUILD)/tb_regs.log
 
+# The last-address registers through power-up and a board reset, in a run of
+# its own
+.PHONY: regs-last-reset
+regs-last-reset:
+	@mkdir -p $(REGS_BUILD)/last-reset
+	iverilog -g2012 -o $(REGS_BUILD)/last-reset/tb_regs.vvp -s tb_regs $(REGS_TB) $(REGS_RTL)
+	vvp -n $(REGS_BUILD)/last-reset/tb_regs.vvp +last_reset > $(REGS_BUILD)/last-reset/tb_regs.log
+	@grep -E 'ERROR|checks' $(REGS_BUILD)/last-reset/tb_regs.log
+	@grep -qx PASS $(REGS_BUILD)/last-reset/tb_regs.log
+
 # Every planted fault must make the testbench report FAIL. A fault whose
 # edit does not apply, or a run that ends without a verdict, fails too. The
 # sed script is applied to copies of both files, and a line "# expect: TEXT"

@@ -707,7 +707,45 @@ module tb_regs;
 
     always @(posedge clk) if (config_write) strobes = strobes + 1;
 
+    // LAST ADDRESSES THROUGH A RESET
+    // ECC_LAST_CORRECTED and ECC_LAST_UNCORRECTABLE read zero after the
+    // register reset: from power-up, where an unreset register stays X, and
+    // after an error word has loaded them.
+    task last_reset_case;
+        begin
+            repeat (10) @(posedge clk);
+            rst = 1'b0;
+            repeat (40) @(posedge clk);
+            read_one(16'h014C, value); check_value(value, 0, "ECC_LAST_CORRECTED after power-up");
+            read_one(16'h014D, value); check_value(value, 0, "ECC_LAST_UNCORRECTABLE after power-up");
+
+            @(negedge clk); ecc_corrected_count = 24'h000001; ecc_corrected_valid = 1; ecc_corrected_address = 16'h1234;
+            @(negedge clk); ecc_corrected_count = 0; ecc_corrected_valid = 0;
+            ecc_uncorrectable_count = 24'h000010; ecc_uncorrectable_valid = 1; ecc_uncorrectable_address = 16'h5678;
+            @(negedge clk); ecc_uncorrectable_count = 0; ecc_uncorrectable_valid = 0;
+            read_one(16'h014C, value); check_value(value, 32'h8000_1234, "ECC_LAST_CORRECTED after a corrected word");
+            read_one(16'h014D, value); check_value(value, 32'h8000_5678, "ECC_LAST_UNCORRECTABLE after an uncorrectable word");
+
+            @(posedge clk); rst = 1'b1;
+            repeat (4) @(posedge clk);
+            rst = 1'b0;
+            repeat (40) @(posedge clk);
+            read_one(16'h014C, value); check_value(value, 0, "ECC_LAST_CORRECTED after a board reset");
+            read_one(16'h014D, value); check_value(value, 0, "ECC_LAST_UNCORRECTABLE after a board reset");
+
+            $display("regs testbench, last addresses through a reset: %0d checks, %0d errors", checks, errors);
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL");
+        end
+    endtask
+
     initial begin
+        if ($test$plusargs("last_reset")) begin
+            last_reset_case;
+            $finish;
+        end
         strobes = 0;
         soft_reset_changes = 0;
         for (r = 0; r < 4; r = r + 1) spacing[r] = 0;
