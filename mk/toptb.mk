@@ -8,7 +8,9 @@ TOPTB_RTL := rtl/fic_top.v $(sort $(wildcard rtl/io/*.v rtl/core/*.v rtl/rx/*.v 
 TOPTB_MEMORY := $(wildcard tb/cellbank/DP16KD.v) $(shell yosys-config --datdir)/ecp5/common_sim.vh
 TOPTB_LOOP_RTL := $(sort $(wildcard rtl/io/*.v)) rtl/rx/plane_sync.v rtl/rx/plane_fifo.v rtl/rx/plane_rx.v \
 	rtl/tx/pause_tx.v rtl/tx/line_tx.v rtl/tx/line_crc32.v rtl/ecc/hsiao_encode.v rtl/core/regs.v rtl/core/qspi_slave.v
-TOPTB_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Itb/top
+# Unique initial values leave every variable at zero unless a run asks for
+# random ones with +verilator+rand+reset+2.
+TOPTB_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique -Itb/top
 
 .PHONY: toptb-test toptb-models toptb-loopback toptb-loopback-verilator toptb-bad top-smoke top-long top-ecc \
 	top-order-bad
@@ -99,16 +101,18 @@ $(TOPTB_BUILD)/top.vvp: $(TOPTB_TOP_SOURCES) $(TOPTB_INCLUDES)
 		> $(TOPTB_BUILD)/top-build.log 2>&1 || \
 		{ grep -m 5 -i error $(TOPTB_BUILD)/top-build.log; echo "FAIL top-smoke-icarus: bench does not build against fic_top"; exit 1; }
 
-# One run: simulator, test name, then the verdict from its log and the model
+# One run: simulator, test name and, where a test runs more than once, the
+# name of the run; then the verdict from its log and the model
 define toptb_run
-	@rm -f $(TOPTB_BUILD)/$(2).*
-	@start=$$(date +%s); $(1) +test=$(2) +trace=$(TOPTB_BUILD)/$(2) > $(TOPTB_BUILD)/$(2).log 2>&1; \
-	  echo "INFO $(2): simulator exit $$?, $$(( $$(date +%s) - start )) s"
-	@grep -E '^(INFO|PASS|FAIL|ERROR|RATE)' $(TOPTB_BUILD)/$(2).log | grep -v '^INFO class' | head -n 60
+	@rm -f $(TOPTB_BUILD)/$(or $(3),$(2)).*
+	@start=$$(date +%s); $(1) +test=$(2) +trace=$(TOPTB_BUILD)/$(or $(3),$(2)) > $(TOPTB_BUILD)/$(or $(3),$(2)).log 2>&1; \
+	  echo "INFO $(or $(3),$(2)): simulator exit $$?, $$(( $$(date +%s) - start )) s"
+	@grep -E '^(INFO|PASS|FAIL|ERROR|RATE)' $(TOPTB_BUILD)/$(or $(3),$(2)).log | grep -v '^INFO class' | head -n 60
 	@status=0; \
-	  if grep -q '^PASS $(2)$$' $(TOPTB_BUILD)/$(2).log && ! grep -qE '^(FAIL|ERROR)' $(TOPTB_BUILD)/$(2).log; \
-	  then :; else echo "FAIL top $(2): see $(TOPTB_BUILD)/$(2).log"; status=1; fi; \
-	  PYTHON=$(PYTHON) tb/top/compare_trace.sh $(TOPTB_BUILD)/$(2) "top $(2)" || status=1; \
+	  if grep -q '^PASS $(2)$$' $(TOPTB_BUILD)/$(or $(3),$(2)).log && \
+	    ! grep -qE '^(FAIL|ERROR)' $(TOPTB_BUILD)/$(or $(3),$(2)).log; \
+	  then :; else echo "FAIL top $(or $(3),$(2)): see $(TOPTB_BUILD)/$(or $(3),$(2)).log"; status=1; fi; \
+	  PYTHON=$(PYTHON) tb/top/compare_trace.sh $(TOPTB_BUILD)/$(or $(3),$(2)) "top $(or $(3),$(2))" || status=1; \
 	  exit $$status
 endef
 
@@ -248,6 +252,30 @@ TOPTB_CAPS_ALL := $(TOPTB_CAPS) caps-off-shift resetkeep
 top-caps: $(TOPTB_CAPS:%=top-caps-%)
 
 $(foreach t,$(TOPTB_CAPS_ALL),$(eval top-caps-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
+
+# PIN CASES
+# Four bad frames of every kind on plane 2, after three that must not take it
+# down (lockrule); 12 tx soft resets walked through the positions that a host
+# write can give them in the line frame, with lossless classes at the line
+# rate (txphases); writes of G, H and P during a core soft reset
+# (resetwrite); and the plane error counts after a power-up with every
+# register at a random value, one run per seed (zerocounts). Each takes up to
+# about a minute of Verilator, so run them side by side with
+# make -k -j3 top-pins.
+# Seeds 2 and 4 are kept because on them a status copy left at its power-up
+# value gave thousands of phantom errors (planes 0 and 1), where seeds 1, 3,
+# 5 and 6 gave none.
+TOPTB_PINS := lockrule txphases resetwrite
+TOPTB_ZERO_SEEDS := 2 4
+
+.PHONY: top-pins $(TOPTB_PINS:%=top-%) $(TOPTB_ZERO_SEEDS:%=top-zerocounts-%)
+
+top-pins: $(TOPTB_PINS:%=top-%) $(TOPTB_ZERO_SEEDS:%=top-zerocounts-%)
+
+$(foreach t,$(TOPTB_PINS),$(eval top-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
+
+$(foreach n,$(TOPTB_ZERO_SEEDS),$(eval top-zerocounts-$(n): $(TOPTB_BUILD)/vl_top/tb_fic_top ; \
+	$$(call toptb_run,$$< +verilator+rand+reset+2 +verilator+seed+$(n),zerocounts,zerocounts-$(n))))
 
 # CAP CHECK FAULTS
 # Planted faults from tests/cases/top/caps: a sed script changes a copy of

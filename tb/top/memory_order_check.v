@@ -92,6 +92,7 @@ module memory_order_check;
     integer column, slot, index, address, generation, later;
     integer written_at [0:BANKS*512-1];              // cycle of the latest bank write
     reg [BANKS-1:0] reset_before = {BANKS{1'b0}};    // bank_reset at the edge before
+    reg [BANKS-1:0] reset_seen = {BANKS{1'b0}};      // bank has been in reset since power-up
 
     initial begin
         for (column = 0; column < BANKS * COLUMNS; column = column + 1)
@@ -121,10 +122,13 @@ module memory_order_check;
 
     integer bank_index, column_index;
 
+    // A power-up with random register values can give accesses up to the
+    // first cycle of the first reset of a bank, so a bank is judged only from
+    // the cycle after that.
     always @(posedge clk) begin
         // New bank accesses go onto the columns first, since column 0 is
         // read in the cycle of the bank read.
-        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1) begin
+        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1) if (reset_seen[bank_index]) begin
             if (bank_reset[bank_index] !== 1'b1 && bank_write[bank_index] === 1'b1) begin
                 address = bank_write_address[9*bank_index +: 9];
                 admitted[512 * bank_index + address] = admitted[512 * bank_index + address] + 1;
@@ -160,7 +164,7 @@ module memory_order_check;
             end
         end
 
-        for (column = 0; column < BANKS * COLUMNS; column = column + 1) begin
+        for (column = 0; column < BANKS * COLUMNS; column = column + 1) if (reset_seen[column / COLUMNS]) begin
             bank_index = column / COLUMNS;
             column_index = column % COLUMNS;
             slot = cycle % 16;
@@ -223,14 +227,22 @@ module memory_order_check;
                         read_due[COLUMNS * bank_index + column_index][slot] = 1'b0;
                     end
 
+        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
+            if (bank_reset[bank_index] === 1'b1)
+                reset_seen[bank_index] = 1'b1;
         reset_before = bank_reset;
         cycle = cycle + 1;
     end
 
     task automatic report;
         input [8*16-1:0] test;
-        $display("INFO %0s: memory order: %0d column writes and %0d column reads checked, shortest bank write to read %0d cycles, %0d violations",
-                 test, writes_checked, reads_checked, tightest_read, errors);
+        begin
+            for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
+                if (!reset_seen[bank_index])
+                    violation(COLUMNS * bank_index, 0, "bank never in reset, so never judged");
+            $display("INFO %0s: memory order: %0d column writes and %0d column reads checked, shortest bank write to read %0d cycles, %0d violations",
+                     test, writes_checked, reads_checked, tightest_read, errors);
+        end
     endtask
 
 endmodule

@@ -33,6 +33,10 @@ module plane_tx #(
     integer epoch = 0;
     reg     stopped = 1'b0;
     reg     corrupt_next = 1'b0;
+    reg [15:0] damage = 16'd0;                  // kinds of the next frames to damage, two bits each
+    integer damage_left = 0;
+    reg     damage_marked = 1'b1;               // the first damaged frame of the run has been marked
+    real    damage_started = -1.0;              // pin time of word 0 of that frame
     event   restart;
 
     integer l;
@@ -69,6 +73,19 @@ module plane_tx #(
 
     task automatic corrupt_next_cell;
         corrupt_next = 1'b1;
+    endtask
+
+    // Damage the next frames, cell or idle alike: kind 1 a bad CRC, 2 a bad
+    // sync word, 3 both, taken from the low bits first
+    task automatic damage_frames;
+        input integer count;
+        input [15:0] kinds;
+        begin
+            damage = kinds;
+            damage_left = count;
+            damage_marked = 1'b0;
+            damage_started = -1.0;
+        end
     endtask
 
     task automatic stop_clock;
@@ -118,10 +135,13 @@ module plane_tx #(
     reg  [31:0] ring_serial [0:RING-1];
     reg  [63:0] ring_header [0:RING-1];
     reg         ring_corrupt [0:RING-1];
+    reg         ring_damage_start [0:RING-1];
 
     integer     position;
     reg         frame_cell;
     reg         frame_corrupt;
+    reg  [1:0]  frame_damage;
+    reg         frame_first_damage;
     reg  [63:0] frame_header;
     reg  [31:0] frame_serial;
     reg  [31:0] crc;
@@ -143,11 +163,18 @@ module plane_tx #(
                     queue_head = (queue_head + 1) % DEPTH;
                     queue_count = queue_count - 1;
                 end
+                frame_damage = damage_left > 0 ? damage[1:0] : 2'd0;
+                frame_first_damage = damage_left > 0 && !damage_marked;
+                if (damage_left > 0) begin
+                    damage = damage >> 2;
+                    damage_left = damage_left - 1;
+                    damage_marked = 1'b1;
+                end
                 slot_toggle = ~slot_toggle;
             end
 
             if (position == 0)
-                word = 16'hCCCC;
+                word = frame_damage[1] ? 16'hCCCC ^ 16'h0100 : 16'hCCCC;
             else if (position == 1)
                 word = {frame_cell ? 2'b01 : 2'b00, PLANE, 12'h000};
             else if (position <= 37)
@@ -155,7 +182,7 @@ module plane_tx #(
             else if (position == 38)
                 word = crc[31:16];
             else
-                word = crc[15:0] ^ {15'd0, frame_corrupt};
+                word = crc[15:0] ^ {15'd0, frame_corrupt || frame_damage[0]};
 
             if (position == 1)
                 crc = crc32_word(32'hFFFF_FFFF, word);
@@ -167,7 +194,8 @@ module plane_tx #(
             ring_start[slot] = frame_cell && position == 0;
             ring_serial[slot] = frame_serial;
             ring_header[slot] = frame_header;
-            ring_corrupt[slot] = frame_corrupt;
+            ring_corrupt[slot] = frame_corrupt || frame_damage != 2'd0;
+            ring_damage_start[slot] = frame_first_damage && position == 0;
             position = (position + 1) % 40;
         end
     endtask
@@ -215,6 +243,8 @@ module plane_tx #(
                     #(epoch_start + bit_index * bit_ns - $realtime);
                 if (!stopped) begin
                     clock_pad = bit_index % 2 == 0;
+                    if (bit_index % 4 == 0 && ring_damage_start[(bit_index / 4) % RING])
+                        damage_started = $realtime;
                     if (bit_index % 4 == 0 && ring_start[(bit_index / 4) % RING])
                         `SCOREBOARD.plane_started(PLANE, ring_header[(bit_index / 4) % RING],
                                                   ring_corrupt[(bit_index / 4) % RING]);

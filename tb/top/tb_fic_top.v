@@ -657,11 +657,13 @@ module tb_fic_top;
         end
     endtask
 
+    real board_reset_ns = 1000.0;
+
     task automatic bring_up;
         begin
             board.quiet_pause(1.0e12);
             line_receiver.allow_break(1.0e12);
-            #1000 rst_n = 1'b1;
+            #(board_reset_ns) rst_n = 1'b1;
 
             // Host access whose CS_N falls in the first core cycle after the board reset
             @(negedge dut.core_register_rst);
@@ -2965,6 +2967,209 @@ module tb_fic_top;
         end
     endtask
 
+    // PIN CASES
+    // Cases judged at the pins and the host port alone. Each fails if it has
+    // not finished by its time limit.
+    localparam real FRAME_NS = 40.0 * 1000.0 / 150.0;
+    localparam real CORE_NS = 1000.0 / 90.0;
+    localparam real DETECT_NS = 1200.0;         // plane-down detection after four bad frames
+
+    real time_limit_ns = 0.0;
+
+    initial begin
+        wait (time_limit_ns > 0.0);
+        #(time_limit_ns - $realtime);
+        $display("FAIL %0s: time-out at %0.1f us", test, $realtime / 1000.0);
+        $finish;
+    end
+
+    // A few cells of every class, so that the closing checks see decisions
+    task automatic short_traffic;
+        begin
+            drain_quiet_ns = 4000.0;
+            traffic(1.0, 8'hFF, 1);
+            fabric.start;
+            #3000 drain(50000.0);
+        end
+    endtask
+
+    task automatic wait_damage;
+        output real started;
+        real from;
+        begin
+            from = $realtime;
+            while (fabric.plane2.damage_started < 0.0 && $realtime - from < 2000.0)
+                #10;
+            started = fabric.plane2.damage_started;
+            check(started >= 0.0, "damaged frames never reached the pins of plane 2");
+        end
+    endtask
+
+    // Three bad frames on plane 2 leave it up. Four running, a bad CRC, a bad
+    // sync word, both and a bad CRC, take it down at the pins from the end of
+    // the fourth to the detection time after the first starts, and it
+    // rejoins after training.
+    task automatic lock_rule_case;
+        reg [31:0] crc_before, sync_before, crc_after, sync_after;
+        integer falls, rises;
+        real    started, rejoined;
+        begin
+            traffic(0.25, 8'hFF, 4);
+            fabric.start;
+            #10000 host.read_word(REG_PLANE_ERROR + 16, crc_before);
+            host.read_word(REG_PLANE_ERROR + 17, sync_before);
+            plane_status(2, status_before);
+            falls = up_falls[2];
+
+            // three: a bad CRC, a bad sync word and both
+            fabric.plane2.damage_frames(3, 16'b11_10_01);
+            wait_damage(started);
+            #3000 plane_status(2, status_after);
+            host.read_word(REG_PLANE_ERROR + 16, crc_after);
+            host.read_word(REG_PLANE_ERROR + 17, sync_after);
+            $display("INFO %0s: three bad frames from %0.1f us: PLANE_STATUS[2] %02x, %0d CRC and %0d sync errors counted",
+                     test, started / 1000.0, status_after, crc_after - crc_before, sync_after - sync_before);
+            check(up_falls[2] == falls && status_after[1:0] == 2'b11 && status_after[5:4] == status_before[5:4],
+                  "plane 2 went down after three bad frames");
+            check(crc_after - crc_before == 32'd1 && sync_after - sync_before == 32'd2,
+                  "three bad frames not counted as one CRC and two sync errors");
+
+            // four
+            host.write_word(REG_INT_STATUS, 32'h0000_4400);
+            crc_before = crc_after;
+            sync_before = sync_after;
+            status_before = status_after;
+            falls = up_falls[2];
+            rises = up_rises[2];
+            fabric.plane2.damage_frames(4, 16'b01_11_10_01);
+            wait_damage(started);
+            while (up_falls[2] == falls && $realtime - started < 5000.0)
+                #10;
+            if (up_falls[2] != falls)
+                $display("INFO %0s: plane_up[2] fell %0.1f ns after the first of four bad frames started at the pins",
+                         test, up_fell_at[2] - started);
+            check(up_falls[2] == falls + 1, "plane 2 not down after four bad frames");
+            check(up_falls[2] == falls || up_fell_at[2] - started >= 4.0 * FRAME_NS - FRAME_NS / 40.0,
+                  "plane 2 down before the fourth bad frame ended");
+            check(up_falls[2] == falls || up_fell_at[2] - started <= DETECT_NS,
+                  "plane 2 not down within 1.2 us of the first of four bad frames");
+            plane_status(2, status_after);
+            check(status_after[1:0] == 2'b00, "PLANE_STATUS shows plane 2 locked or up after four bad frames");
+            wait_rejoin(2, started, rejoined);
+            board.excuse(2, started - stop_margin, rejoined);
+            plane_status(2, status_after);
+            host.read_word(REG_INT_STATUS, value);
+            host.read_word(REG_PLANE_ERROR + 16, crc_after);
+            host.read_word(REG_PLANE_ERROR + 17, sync_after);
+            $display("INFO %0s: four bad frames from %0.1f us: rejoined at %0.1f us, PLANE_STATUS[2] %02x, INT_STATUS %08x, %0d CRC and %0d sync errors counted",
+                     test, started / 1000.0, rejoined / 1000.0, status_after, value, crc_after - crc_before,
+                     sync_after - sync_before);
+            check(status_after[1:0] == 2'b11 && status_after[5:4] == status_before[5:4] + 2'd1,
+                  "plane 2 not locked and up again with its epoch raised by one");
+            check(up_rises[2] == rises + 1, "plane_up[2] did not rise once after four bad frames");
+            check(value[10] && value[14], "plane 2 down and up interrupt bits not set by four bad frames");
+            check(crc_after - crc_before == 32'd2 && sync_after - sync_before == 32'd2,
+                  "four bad frames not counted as two CRC and two sync errors");
+            #10000 drain(2.0e6);
+        end
+    endtask
+
+    // A tx reset from the host port starts on a core edge, and a line frame
+    // is exactly 12 core cycles, so each write is started one core period
+    // later in the frame than the one before, which takes the reset through
+    // every position it can have. Lossless classes carry the line rate, and
+    // every cell must reach the line exactly once.
+    localparam integer TX_PHASE_RESETS = 12;
+
+    task automatic tx_phase_case;
+        integer k, frames, resent;
+        begin
+            traffic(7.5 / 64.0, 8'hF0, 16);
+            fabric.start;
+            #20000 resent = board.resent_cells;
+            for (k = 0; k < TX_PHASE_RESETS; k = k + 1) begin
+                frames = line_receiver.frames;
+                wait (line_receiver.frames != frames);
+                #(k * CORE_NS + 0.5);
+                soft_reset(6'b100000, 0.0);
+                #1000;
+            end
+            #10000 drain(2.0e6);
+            $display("INFO %0s: %0d tx resets, %0d whole line frames sent again", test, TX_PHASE_RESETS,
+                     board.resent_cells - resent);
+            check(board.resent_cells == resent, "a line frame that reached the pins whole was sent again after a tx reset");
+        end
+    endtask
+
+    // Writes of G, H and P while the core datapath is held by its soft reset
+    // are refused with ACCESS_ERROR bit 4, and the same write after the reset
+    // applies.
+    task automatic reset_write_case;
+        reg [31:0] reserve, headroom, pool, access, configuration, interrupts;
+        real from;
+        begin
+            host.write_word(REG_ACCESS_ERROR, 32'hFFFF_FFFF);
+            host.write_word(REG_CONFIG_STATUS, 32'hFFFF_FFFF);
+            host.write_word(REG_INT_STATUS, 32'hFFFF_FFFF);
+            host.read_word(REG_ACCESS_ERROR, access);
+            check(access == 32'd0, "ACCESS_ERROR not clear before the case");
+
+            from = $realtime;
+            board.core_reset;
+            host.write_word(REG_SOFT_RESET, 32'h0000_0010);
+            #500 host.write_word(REG_G + 4, 32'd50);
+            host.write_word(REG_H + 7, 32'd15);
+            host.write_word(REG_P, 32'd1269);
+            #300 host.write_word(REG_SOFT_RESET, 32'd0);
+            board.excuse(4, from - 500000.0, $realtime + 3000.0);
+
+            #2000 host.read_word(REG_G + 4, reserve);
+            host.read_word(REG_H + 7, headroom);
+            host.read_word(REG_P, pool);
+            host.read_word(REG_ACCESS_ERROR, access);
+            host.read_word(REG_CONFIG_STATUS, configuration);
+            host.read_word(REG_INT_STATUS, interrupts);
+            $display("INFO %0s: after writes in the core reset G[4] %08x, H[7] %08x, P %08x, ACCESS_ERROR %08x, CONFIG_STATUS %08x, INT_STATUS %08x",
+                     test, reserve, headroom, pool, access, configuration, interrupts);
+            check(reserve == 32'd64 && headroom == 32'd40 && pool == 32'd2400,
+                  "G[4], H[7] or P changed by a write during the core reset");
+            check(access[4] === 1'b1, "ACCESS_ERROR bit 4 not set by writes during the core reset");
+            check(interrupts[5] === 1'b1, "INT_STATUS bit 5 not set by the access error");
+            host.write_word(REG_ACCESS_ERROR, 32'h0000_0010);
+            host.read_word(REG_ACCESS_ERROR, access);
+            check(access[4] === 1'b0, "ACCESS_ERROR bit 4 not cleared by writing one");
+
+            host.write_word(REG_G + 4, 32'd50);
+            host.read_word(REG_G + 4, reserve);
+            $display("INFO %0s: G[4] written 50 after the core reset reads %08x", test, reserve);
+            check(reserve == 32'd50, "G[4] written after the core reset does not read back 50");
+            short_traffic;
+        end
+    endtask
+
+    // With every register at a random value at power-up and only idle frames
+    // on the planes, every plane error count reads zero once the planes are
+    // up, and no count was lost.
+    task automatic zero_counts_case;
+        integer p, k, nonzero;
+        begin
+            nonzero = 0;
+            for (p = 0; p < 4; p = p + 1)
+                for (k = 0; k < 5; k = k + 1) begin
+                    host.read_word(REG_PLANE_ERROR + 8 * p + k, value);
+                    if (value !== 32'd0) begin
+                        nonzero = nonzero + 1;
+                        $display("INFO %0s: PLANE_ERROR[%0d][%0d] reads %0d", test, p, k, value);
+                    end
+                end
+            host.read_word(REG_INT_STATUS, value);
+            $display("INFO %0s: %0d of 20 plane error counts not zero, INT_STATUS %08x", test, nonzero, value);
+            check(nonzero == 0, "plane error counts not zero after a reset without errors");
+            check(value[16] === 1'b0, "INT_STATUS bit 16 set after a reset without errors");
+            short_traffic;
+        end
+    endtask
+
     // PLANTED FAULTS
     // Bench-side faults that the checks above must catch, each chosen by a
     // plusarg of tests/cases/top/review or tests/cases/top/caps. The region
@@ -3071,6 +3276,17 @@ module tb_fic_top;
             fabric.plane1.set_timing(0.0, 0.0);
             fabric.plane2.set_timing(0.0, 0.0);
             fabric.plane3.set_timing(0.0, 0.0);
+        end
+
+        if (test == "lockrule")
+            time_limit_ns = 1500000.0;
+        if (test == "txphases")
+            time_limit_ns = 1000000.0;
+        if (test == "resetwrite")
+            time_limit_ns = 500000.0;
+        if (test == "zerocounts") begin
+            board_reset_ns = 3000.0;
+            time_limit_ns = 500000.0;
         end
 
         if (test == "stopwait") begin
@@ -3261,6 +3477,14 @@ module tb_fic_top;
             rates_case;
         end else if (test == "ecc") begin
             ecc_case;
+        end else if (test == "lockrule") begin
+            lock_rule_case;
+        end else if (test == "txphases") begin
+            tx_phase_case;
+        end else if (test == "resetwrite") begin
+            reset_write_case;
+        end else if (test == "zerocounts") begin
+            zero_counts_case;
         end else begin
             check(0, "unknown test");
         end

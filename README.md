@@ -50,6 +50,8 @@ checks that the others are on the path.
 | `make four-state` | the bring-up case in Icarus with every control output checked for X and Z after its reset |
 | `make top-smoke-bad` | plants each RTL fault of `tests/cases/top/*.sed` and requires the smoke case to fail |
 | `make -k -j3 top-caps` | the fairness caps at the top level: a heavy and a light source in a capped lossy class (`caps-lossy`) and lossless class (`caps-lossless`) under twofold oversubscription, `P` lowered below pool use with empty capped classes (`r20`), and cap changes around a `core` reset in mid-traffic (`caps-write`) |
+| `make -k -j3 top-pins` | cases judged at the pins and the host port: the receiver's lock rule on plane 2 (`lockrule`), `tx` soft resets at every position a host write can give them in the line frame (`txphases`), writes of `G`, `H` and `P` during a `core` soft reset (`resetwrite`), and the plane error counts after a power-up with every register at a random value, on two seeds (`zerocounts`) |
+| `make planerx-lockrule`, `make txside-line-reset`, `make regs-last-reset` | the lock rule in the receive plane bench, `tx` resets at every phase of the line frame read at the serializer pins, and the last-address registers through power-up and a board reset |
 | `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `make sourceuse-test`, `make sourceuse-ooc` | the source-count unit of the fairness caps: its bench on eight seeds against per-index counts, and the unit alone at 145 MHz |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
