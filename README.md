@@ -273,8 +273,15 @@ Each entry gives its reason. Targets stay as the specification sets them.
     context idle for more than 256 us can read as not expired, which only
     delays a relearn. A source that restarts its numbering within 128 below
     the flush floor loses up to 128 cells before it relearns.
-13. A `tx` reset in the cycles between a line frame's release and its last
-    bit leaving the ODDRX2F can cut that frame at the pins.
+13. A `tx` reset cuts the line frame in flight at the pins. The line output
+    stops at a word boundary, so a cut frame is always incomplete and is
+    sent again whole after the reset, while a frame whose CRC word was
+    loaded before the reset leaves whole and is not sent again. No cell is
+    lost or sent twice over 267 reset instants half a nanosecond apart
+    across a frame (`make txside-pins`, part of `make txside-test`) and 80
+    over the 20 frame phases (`make txside-line-reset`), on our own ODDRX2F model, which leaves out
+    the silicon's output timing. The line receiver must drop the incomplete
+    frame when the forwarded clock stops.
 14. The DP16KD and ODDRX1F behaviour in simulation comes from our own models
     (`tb/cellbank/DP16KD.v`, `tb/gate/DP16KD.v`, `tb/ecp5/`); no vendor model
     was run. The bank's idle output is zeroed in logic, not with the DP16KD
@@ -409,16 +416,22 @@ Each entry gives its reason. Targets stay as the specification sets them.
     other benches, and coverage was not rerun. Ignoring the last
     admission in the cap bit is caught only by the R23 seed of the unit
     bench.
-37. A cell committed in the last `rx` cycle before a plane's clock stops is
-    lost without a count. The FIFO's write pointer moves on the commit edge
-    and its Gray copy one edge later, so with the clock stopped `core` never
-    sees the cell. Its discard pass ends one cell short, and the `rx` side
-    clears the pointer when the clock returns, so the cell is neither
-    delivered nor counted in `PLANE_ERROR[p][4]`. The clock of a PLL plane
-    stops when its forwarded clock is lost, and a divider plane's SCLK stops
-    with a silence, each at any cycle, so with a cell in every frame about
-    one stop in 40 loses a cell. `make counts-stop-after-commit` stops the
-    clock there four times and fails with one cell missing each time. The
-    random clock stops of `make counts-test` are moved one `rx` cycle past a
-    commit, so that it checks the counts alone.
+37. The cases of the five pin-level mends (receiver lock rule, `tx` reset,
+    writes in a `core` reset, last-address registers, error counts) leave
+    these gaps. Lock is lost 1,173 ns after the first bad frame starts and
+    `plane_up` falls at 1,144 ns after it at the top, 27 and 56 ns inside
+    the 1.2 us that sizes the plane-down timeout. A host `tx` reset lasts at
+    least about 1.6 us, so the top-level `txphases` case reaches 12 positions
+    of the line frame, and the 200 to 600 ns resets run in the unit bench
+    only. The top-level scoreboard accepts a whole frame sent twice after a
+    `tx` reset; only `txphases` requires that count to be zero. `resetwrite`
+    prints `CONFIG_STATUS` without judging it. A write of `G`, `H` or `P`
+    taken in the 12 cycles before a `core` reset is lost with its hold; the
+    host port cannot place a `SOFT_RESET` write that close (72 cycles at
+    10 MHz SCK), which is argued in the interface note and not tested. The
+    count bench drives a stand-in for the receiver, and its random clock
+    stops are moved one `rx` cycle past a commit, so the instant right after
+    a commit is checked by `make counts-stop-after-commit` alone. A count
+    step made in about the first 50 ns after a register reset is not added,
+    before any receiver can have locked.
 
