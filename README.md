@@ -55,6 +55,8 @@ checks that the others are on the path.
 | `make -j3 top-caps-bad` | plants each fault of `tests/cases/top/caps` and requires its case to fail with every message it names |
 | `make sourceuse-test`, `make sourceuse-ooc` | the source-count unit of the fairness caps: its bench on eight seeds against per-index counts, and the unit alone at 145 MHz |
 | `make counts-test`, `make counts-bad` | the plane error counts from a receiver stand-in through the crossing FIFO's totals, `plane_counts` and the register block, read over QSPI: four Verilator seeds with random power-up values, 70,000 errors of every kind, and a four-state run in Icarus; each fault of `tests/cases/counts` must fail its case |
+| `make counts-stop-after-commit` | stops the plane clock in the `rx` cycle after a commit, four times, and requires every committed cell to be taken or discarded and counted |
+| `make txside-pins` | the line FIFO, framer and serializers under `tx` resets at 267 instants half a nanosecond apart across a frame, every cell scored at the pins; part of `make txside-test` |
 | `python3 scripts/mutate.py run` | plants every live fault of `tests/mutations.tsv` and requires the suite to catch it |
 
 `build/` holds every product and is not committed. Unit targets are listed in
@@ -128,33 +130,52 @@ The second release itself, with its closure at the same clocks and its
 `make results`, is not made (known issue 35). A `core` reset now keeps
 admission's constants, pending rises and applied class settings, as the
 specification has it; releases 1.0 and 1.1 returned `G`, `H` and `P` to their
-reset values. `.ci/run` passed all 40 checks
-on a clean checkout of a2accff with an empty home in 16 minutes; later
-commits change only the README and records.
+reset values.
+
+Five defects seen at the pins are mended and laid out together
+(`runs/full-device-18`, 527b52e). The receiver loses lock on the fourth bad
+frame running of either kind, as the specification's Fabric frame section
+has it, where it needed sixteen bad CRCs and never added mixed kinds. A `tx`
+reset no longer loses the cell of a frame it cuts: the line output stops at
+a word boundary, so a released frame always leaves whole and a cut one is
+sent again. A write of `G`, `H` or `P` that meets the `core` reset is
+refused and sets `ACCESS_ERROR` bit 4, where it was taken and lost without
+a flag. `ECC_LAST_CORRECTED` and `ECC_LAST_UNCORRECTABLE` take the register
+reset. The plane error counts are exact from reset, through `rx` resets and
+past 65,535, where a stale snapshot after power-up turned into thousands of
+phantom errors. The count bench also found a cell lost without a count when
+a plane clock stops right after a commit, mended in the plane FIFO's Gray
+pointer. Each mend has a case that failed on c66ab2c and passes now:
+`make planerx-lockrule` and `lockrule`, `make txside-line-reset`,
+`txside-pins` and `txphases`, `resetwrite`, `make regs-last-reset`,
+`zerocounts` on two seeds, and `make counts-test`, `counts-bad` and
+`counts-stop-after-commit`. `core` routes at 70.8, 69.6, 72.8 and 71.9 MHz
+on seeds 1 to 4 with them, led by the `core` reset into the configuration
+block's rebuild and by the paths of known issue 1.
 
 | Area | State | Run, commit |
 |---|---|---|
-| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and cover, R20 to R23 of the fairness caps included | 5cadbef |
+| Specification, interface note, pin plan, review table | written; every review finding is in the table with its fix and the test or run that covers it, R20 to R23 of the fairness caps included, and D4 closed by the receiver's lock rule | 5cadbef, bf0192f, 78f3796 |
 | Link timing budgets | fabric receive margin 447 ps on the divider planes and 97 ps on the PLL planes, line and pause transmit windows 1,097 and 2,383 ps at our pins, every device and board figure assumed (`doc/link_budgets.rst`) | e7301e9 |
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
 | Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; the fairness caps with the share state of each plane's turn; 593 unit tests pass, 71 of them on the caps with 31 planted model faults each caught, trace replay with a planted mismatch caught | e574675 |
 | Murphi models | message model 5.9 M states in 61 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 62 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
-| Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; alone 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
+| Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; lock lost on the fourth bad frame of either kind (`make planerx-lockrule`, the `loss` runs); the error counts exact through `rx` resets and past 65,535 from a receiver stand-in to the registers, four seeds and 70,000 errors of every kind, five planted faults caught (`make counts-test`, `counts-bad`, 527b52e); alone, before these mends, 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
 | Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 26 unit bench seeds, 13 of them on the fairness caps (R20, R22, R23, k 0 and 7, caps off, a cap write, resets in mid-traffic, a heavy source, a `core` reset after a write of `P`), with three planted cap faults caught; alone 93.0 to 95.6 MHz against 145 with the caps, 9,033 LUT4, 3,076 CCU2C and 5,910 flip-flops, against 96.7 to 103.1 MHz and 7,879, 2,930 and 5,318 before them (`runs/admit-ooc`) | e574675 |
 | Source counts (`admit_source_use`) | admission and departure counts of every source and class in three block RAMs, a live count for each plane from its header, host reads; equal to per-index counts on eight bench seeds with resets in mid-traffic and 3,072-cell runs, a planted fault caught; alone 167.5 to 174.2 MHz against 145 (`runs/sourceuse-ooc`) | e574675 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader with its error flags formed from the syndrome weight; the six banks with the read path alone reach 103.3 to 110.9 MHz against 120 (`runs/cellbank-ooc`, `runs/release-1.1`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz on seeds 1 to 3 against 145 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered, the appending and departing flags and the search mask registered a cycle ahead; the source of every cell kept beside its pointer, checked against the model on every departure with four planted faults caught; equal to the model; alone 159.2 to 169.9 MHz against 145 (`runs/queues-ooc`, 1e430ea) | e574675 |
-| Line and pause transmit | benches pass, pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
-| Registers and QSPI | the bench passes with the cap fields of `CLASS_CONFIG` and `SOURCE_USE` reads in single reads and bursts, their pin timing and the zero answer, six planted faults caught (e574675); alone 163.1 to 165.3 MHz against 145 with the address decode and the forwarding compares a cycle earlier, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | 1e430ea |
-| Whole device | with the fairness caps 57,465 of 83,640 logic cells (69 %), 23,321 flip-flops, 163 of 208 EBR, `core` 71.9 to 77.2 MHz with 243 to 803 endpoints missing 11.111 ns (`runs/full-device-17`, e574675); before them 55,755 logic cells (66 %), 22,703 flip-flops, 160 EBR, no multiplier; `core` 76.9 to 80.8 MHz against 90 with the floorplan regions of `runs/full-device-16` (97 to 348 endpoints missing), 72.0 to 77.5 MHz without them (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | release run, bc0f909 |
-| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 33 rows of the crossing table pass on every seed, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; edge clocks checked (`runs/full-device-15`, `runs/hold-crossings` for the method) | 1e430ea, bc0f909 |
+| Line and pause transmit | benches pass; no cell lost or sent twice over `tx` resets at 267 instants of a frame and at the 20 frame phases, three planted faults caught (`make txside-pins`, `make txside-line-reset`, 527b52e); pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
+| Registers and QSPI | the bench passes with the cap fields of `CLASS_CONFIG` and `SOURCE_USE` reads in single reads and bursts, their pin timing and the zero answer, six planted faults caught (e574675); `ACCESS_ERROR` bit 4 for a write of `G`, `H` or `P` that meets the `core` reset, and the last-address registers at zero after power-up and a board reset (`make regs-last-reset`, 527b52e); alone 163.1 to 165.3 MHz against 145 with the address decode and the forwarding compares a cycle earlier, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | 1e430ea |
+| Whole device | with the pin-level mends 58,947 of 83,640 logic cells (70 %), 23,990 flip-flops, 163 of 208 EBR, `core` 69.6 to 72.8 MHz with 376 to 783 endpoints missing 11.111 ns, `tx` and planes met at 166.0 MHz and above (`runs/full-device-18`, 527b52e); with the fairness caps alone 57,465 logic cells, 23,321 flip-flops, `core` 71.9 to 77.2 MHz with 243 to 803 endpoints missing (`runs/full-device-17`, e574675); before them 55,755 logic cells (66 %), 22,703 flip-flops, 160 EBR, no multiplier; `core` 76.9 to 80.8 MHz against 90 with the floorplan regions of `runs/full-device-16` (97 to 348 endpoints missing), 72.0 to 77.5 MHz without them (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | release run, bc0f909 |
+| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 32 rows of the crossing table pass on every seed of 527b52e (`runs/full-device-18`, one row now for the last stages of both `core` reset synchronizers), as the 33 rows did before, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; edge clocks checked (`runs/full-device-15`, `runs/hold-crossings` for the method) | 1e430ea, bc0f909 |
 | Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
-| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`; every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
+| Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`, and in the pin cases `lockrule`, `txphases`, `resetwrite` and `zerocounts` on seeds 2 and 4 of random power-up values (ccb8034); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
 | Fairness caps, top-level bench | the trace carries every cap and each cap change, so the model comparison covers them; every case keeps the cells of each source and class, checks the source of every departure, the class sums every cycle and the count RAMs at its end; `caps-lossy`, `caps-lossless`, `r20` and `caps-write` pass and equal the model, and every earlier case passes with the caps off; six planted faults each fail their case (`make top-caps-bad`); `resetkeep` keeps `G`, `H` and `P` through a `core` reset | 1f50bee |
 | Coverage | all benches 97.1 % and the top-level bench alone 94.0 % of 1,596 line points (97.7 % and 94.4 % of 1,524 in release 1.0); with one decision a cycle six step-code points of admission can no longer be reached (`runs/coverage`) | release run |
-| Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized in the release run with no loss (5,255 cells delivered, as on every netlist since release 1.0); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 858 registers without reset in the control cone listed, 80 still X at the end (887 in release 1.0) (`runs/netlist-smoke`, `runs/four-state`) | release run |
+| Netlist smoke and four-state run | the smoke traffic passes on the netlist synthesized in the release run with no loss (5,255 cells delivered, as on every netlist since release 1.0); the four-state bring-up on the RTL shows no X or Z on any control output after its reset, with 975 registers without reset in the control cone listed, 83 still X at the end, on ccb8034 (858 and 80 in the release run, 887 in release 1.0) (`runs/netlist-smoke`, `runs/four-state`) | release run; ccb8034 |
 
 ## Known issues
 
@@ -190,7 +211,12 @@ Each entry gives its reason. Targets stay as the specification sets them.
    the hold paths of the configuration block among the worst and some
    region flip-flops placed outside their region (`runs/full-device-16`).
    Next: a longer hold, so that each hold stage has a cycle of its own, and
-   the reorder pipeline changes of known issue 2.
+   the reorder pipeline changes of known issue 2. With the fairness caps
+   and the pin-level mends `core` routes at 70.8, 69.6, 72.8 and 71.9 MHz
+   (`runs/full-device-18`, 527b52e), led on two seeds by the `core` reset
+   into the configuration block's rebuild margins, which the reset selects
+   since a `core` reset keeps the constants; a local copy of that reset is
+   the first step there.
 2. The reorder engine misses the 145 MHz that every `core` unit must reach
    alone: 121.95, 121.18 and 124.61 MHz on seeds 1 to 3 and 114.50, 121.05
    and 124.60 on seeds 4 to 6. The worst paths are the R4 decision into the
@@ -403,10 +429,12 @@ Each entry gives its reason. Targets stay as the specification sets them.
     (`runs/full-device-17`), 4.5 MHz of the mean below the same floorplan
     without the caps, with the reorder engine's R4 decision, admission's
     departure flags and the hold paths of the configuration block as the
-    worst paths. The strict seeds, `make results`, the rates, the coverage,
-    the netlist smoke test and the four-state run were not run with the
-    caps, and the pin lines of the LPF were not compared against release
-    1.1 by a diff (no pin line changed in this work).
+    worst paths. With the pin-level mends as well it routes at 70.8, 69.6,
+    72.8 and 71.9 MHz (`runs/full-device-18`, 527b52e). The strict seeds,
+    `make results`, the rates, the coverage and the netlist smoke test were
+    not run with the caps or the mends; the four-state run passes on
+    ccb8034. `git diff d99c03f -- constraints/fic_top.lpf` is empty, so no
+    pin line changed since release 1.1.
 36. The caps' tests have gaps. Four of the six top-level planted cap
     faults are bench forces rather than copies of the RTL. No top-level
     `SOURCE_USE` read saw its count change between strobe and answer. The
