@@ -33,7 +33,7 @@ expect report-only 2 "the file is cut short" --report-only --exclude rtl/stub tr
 
 # OVERLAP BENCHES
 # Each bench of tb/cov passes on the RTL and fails on every fault planted in
-# a copy of the file it tests. Sixteen gaps keep the runs short; each planted
+# a copy of the file it tests. Twenty-four gaps keep the runs short; each planted
 # fault shows within them.
 build=${BUILD:-build}
 case $build in /*) ;; *) build=$root/$build ;; esac
@@ -49,7 +49,7 @@ run_bench () {
     esac
     iverilog -g2012 -o "$work/$1.vvp" "$root/tb/cov/$2.v" "$3" $others > "$work/$1.build" 2>&1 ||
         { echo "FAIL $1: bench does not build"; return 1; }
-    vvp -n "$work/$1.vvp" +gaps=16 > "$work/$1.log" 2>&1
+    vvp -n "$work/$1.vvp" +gaps=24 > "$work/$1.log" 2>&1
 }
 
 for pair in tb_plane_fifo_overlap:rtl/rx/plane_fifo.v tb_line_fifo_overlap:rtl/tx/line_fifo.v; do
