@@ -160,7 +160,7 @@ block's rebuild and by the paths of known issue 1.
 | Pins and I/O ring | every port placed and checked; the ring with all PLLs, edge clocks and dividers routes and packs, the PLL planes' edge clocks on locked fabric routes with their SCLK lags checked | release run; `runs/ioring`, `runs/pllclk` |
 | Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; the fairness caps with the share state of each plane's turn; 593 unit tests pass, 71 of them on the caps with 31 planted model faults each caught, trace replay with a planted mismatch caught | e574675 |
 | Murphi models | message model 5.9 M states in 61 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 62 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
-| Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; lock lost on the fourth bad frame of either kind (`make planerx-lockrule`, the `loss` runs); the error counts exact through `rx` resets and past 65,535 from a receiver stand-in to the registers, four seeds and 70,000 errors of every kind, five planted faults caught (`make counts-test`, `counts-bad`, 527b52e); alone, before these mends, 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
+| Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; lock lost on the fourth bad frame of either kind (`make planerx-lockrule`, the `loss` runs); the error counts exact through `rx` resets and past 65,535 from a receiver stand-in to the registers, four seeds and 70,000 errors of every kind, five planted faults caught (`make counts-test`, `counts-bad`, 527b52e); alone 223.4 to 227.4 MHz against 200, its `core` side 156.2 to 169.3 against 120, on 527b52e (`runs/planerx-ooc`); before these mends 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
 | Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 26 unit bench seeds, 13 of them on the fairness caps (R20, R22, R23, k 0 and 7, caps off, a cap write, resets in mid-traffic, a heavy source, a `core` reset after a write of `P`), with three planted cap faults caught; alone 93.0 to 95.6 MHz against 145 with the caps, 9,033 LUT4, 3,076 CCU2C and 5,910 flip-flops, against 96.7 to 103.1 MHz and 7,879, 2,930 and 5,318 before them (`runs/admit-ooc`) | e574675 |
 | Source counts (`admit_source_use`) | admission and departure counts of every source and class in three block RAMs, a live count for each plane from its header, host reads; equal to per-index counts on eight bench seeds with resets in mid-traffic and 3,072-cell runs, a planted fault caught; alone 167.5 to 174.2 MHz against 145 (`runs/sourceuse-ooc`) | e574675 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader with its error flags formed from the syndrome weight; the six banks with the read path alone reach 103.3 to 110.9 MHz against 120 (`runs/cellbank-ooc`, `runs/release-1.1`) | release run |

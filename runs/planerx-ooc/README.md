@@ -1,5 +1,22 @@
 # Receive plane out of context
 
+## Rerun with both mends, 527b52e
+
+The lock rule of 78f3796, the exact error counts of 4361a8f and the Gray write
+pointer moved to the commit edge (527b52e) together. `make -j3 planerx-ooc` on
+the RTL of 527b52e, with the same tools:
+
+| seed | `rx_clk` MHz (200) | `core_clk` MHz (120) |
+|---|---|---|
+| 1 | 223.36 | 156.20 |
+| 2 | 227.43 | 169.26 |
+| 3 | 227.12 | 169.06 |
+
+Placed, the unit takes 3,108 TRELLIS_COMB and 2,373 TRELLIS_FF. Every seed
+meets both clocks, within the range of the two changes measured
+apart below. The full device (`runs/full-device-18`) meets the planes at
+167.3 MHz and above against 150.
+
 ## Exact error counts
 
 The plane error counts were made exact through `rx` resets and past 65,535.
