@@ -151,7 +151,10 @@ pointer. Each mend has a case that failed on c66ab2c and passes now:
 `zerocounts` on two seeds, and `make counts-test`, `counts-bad` and
 `counts-stop-after-commit`. `core` routes at 70.8, 69.6, 72.8 and 71.9 MHz
 on seeds 1 to 4 with them, led by the `core` reset into the configuration
-block's rebuild and by the paths of known issue 1.
+block's rebuild and by the paths of known issue 1. `.ci/run` passed all 47
+checks on a clean checkout of c7b3498 with an empty home in 29 minutes,
+above the 20 minutes we aim at, with the seven new rows; later commits
+change only the README.
 
 | Area | State | Run, commit |
 |---|---|---|
