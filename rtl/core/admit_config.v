@@ -572,7 +572,6 @@ module admit_config (
     reg  [19:0] pool_shifted [0:7];
     reg  signed [12:0] reserve_room [0:7];        // G - g
     reg  [11:0] hyst_floor [0:7];                 // min(hyst, G)
-    reg  [19:0] reset_margin [0:7];               // P << a or P, the margin with an empty pool
 
     always @* begin
         rebuild = hold_count == 4'd7;
@@ -582,7 +581,6 @@ module admit_config (
             pool_shifted[c] = own_large[c] ? {8'd0, p_base[c]} << shift[3*c +: 3] : {8'd0, p_base[c]};
             reserve_room[c] = {1'b0, G[c]} - {1'b0, g_base[c]};
             hyst_floor[c] = below({4'd0, hysteresis_applied}, G[c]) ? {4'd0, hysteresis_applied} : G[c];
-            reset_margin[c] = own_large[c] ? {8'd0, P} : {8'd0, P} << shift[3*c +: 2];
         end
     end
 
@@ -598,20 +596,30 @@ module admit_config (
         end
     endgenerate
 
-    // A core reset keeps the constants, so the classes load their values from them with
-    // empty counters in every cycle of the reset, through the path of the rebuild.
+    // A core reset keeps the constants and clears the bases, so the values formed in hold
+    // cycle 6 are then those of the kept constants with empty counters, and the classes load
+    // them in every cycle of the reset, through the path of the rebuild. The load is enabled
+    // by a register of this block (hold cycle 5 or the reset, a cycle late), one for each
+    // class, so neither the shared reset net nor the hold count reaches the rebuild registers.
+    // The last load of a reset therefore lands a cycle after it; the classes' own reset copy
+    // reads the load of the cycle before, which holds the reset values when the reset lasts
+    // two cycles or more (the reset synchronizer gives three).
+    // The keep stops synthesis from merging the copies.
+    reg  [7:0] rebuild_load;
+
+    genvar load_index;
+    generate
+        for (load_index = 0; load_index < 8; load_index = load_index + 1) begin : rebuild_enable
+            (* keep *)
+            always @(posedge clk)
+                rebuild_load[load_index] <= rst || hold_count == 4'd5;
+        end
+    endgenerate
+
     always @(posedge clk) begin : rebuild_values
         integer cc;
-        if (rst)
-            for (cc = 0; cc < 8; cc = cc + 1) begin
-                rebuild_margin[20*cc +: 20] <= reset_margin[cc];
-                rebuild_room[13*cc +: 13] <= {1'b0, G[cc]};
-                floor_held[cc] <= hyst_floor[cc];
-                rebuild_headroom[13*cc +: 13] <= {1'b0, H[cc]};
-                rebuild_used[12*cc +: 12] <= 12'd0;
-            end
-        else if (hold_count == 4'd6)
-            for (cc = 0; cc < 8; cc = cc + 1) begin
+        for (cc = 0; cc < 8; cc = cc + 1)
+            if (rebuild_load[cc]) begin
                 rebuild_margin[20*cc +: 20] <= free_shifted[cc] - pool_shifted[cc];
                 rebuild_room[13*cc +: 13] <= reserve_room[cc];
                 floor_held[cc] <= hyst_floor[cc];
