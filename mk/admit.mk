@@ -4,7 +4,7 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
 	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme,
 # seed 2 random writes under every pool factor,
@@ -118,6 +118,13 @@ ADMIT_TEST_CYCLES_25 := 3000
 ADMIT_TEST_ARGS_26 := +scenario=24
 ADMIT_TEST_CYCLES_26 := 3000
 
+# seed 27 resets core in hold cycles 4, 5, 6 and 7 of a write's hold, with reserve, pool and
+# headroom in use, G, H and P written, pool factors below and above 1 and hyst set. After every
+# core reset of every seed the bench compares each class's state with the kept constants and
+# empty counters, in the first cycle after the reset.
+ADMIT_TEST_ARGS_27 := +scenario=25
+ADMIT_TEST_CYCLES_27 := 1152
+
 # The checks must catch a planted fault and a corrupted dump
 $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant_reused_pointer.v
 	@mkdir -p $(ADMIT_DIR)
@@ -159,6 +166,16 @@ $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/cap_last_bad/admit.v
 
+# the rebuild registers loaded in a hold and in the register reset only, not in a core reset,
+# so the classes take values formed from the counters of the last hold
+$(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/rebuild_load_bad
+	sed "s/rst || hold_count == 4'd5/keep_rst || hold_count == 4'd5/" \
+	  rtl/core/admit_config.v > $(ADMIT_DIR)/rebuild_load_bad/admit_config.v
+	! cmp -s rtl/core/admit_config.v $(ADMIT_DIR)/rebuild_load_bad/admit_config.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/rebuild_load_bad/admit_config.v
+
 # a plane's count never ready, planted in a copy of the source-count unit
 $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/ready_bad
@@ -170,7 +187,7 @@ $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 
 admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
   $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp \
-  $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp
+  $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp $(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp
 	@status=0; \
 	vvp -n $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp +seed=19 +cycles=$(ADMIT_TEST_CYCLES_19) $(ADMIT_TEST_ARGS_19) \
 	  +dump=$(ADMIT_DIR)/cap_last_bad/dump.txt > $(ADMIT_DIR)/cap_last_bad/tb.log 2>&1; \
@@ -220,6 +237,25 @@ admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(AD
 	    $(ADMIT_DIR)/hold_bad/tb.log; \
 	then echo "ok   planted hold of nine cycles: $$(grep -m1 -E 'not decided|in a hold cycle' $(ADMIT_DIR)/hold_bad/tb.log)"; \
 	else echo "FAIL planted hold of nine cycles: order and deferral checks did not fire"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp +seed=27 +cycles=$(ADMIT_TEST_CYCLES_27) $(ADMIT_TEST_ARGS_27) \
+	  > $(ADMIT_DIR)/rebuild_load_bad/tb.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/rebuild_load_bad/tb.log && \
+	  grep -q "class state after a core reset differs" $(ADMIT_DIR)/rebuild_load_bad/tb.log; \
+	then echo "ok   planted rebuild load without the core reset: $$(grep -m1 -o '[0-9]* classes differed' $(ADMIT_DIR)/rebuild_load_bad/tb.log)"; \
+	else echo "FAIL planted rebuild load without the core reset: reset state check did not fire"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=27 +cycles=$(ADMIT_TEST_CYCLES_27) $(ADMIT_TEST_ARGS_27) +resetlen=1 \
+	  > $(ADMIT_DIR)/reset_one.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/reset_one.log && \
+	  grep -q "class state after a core reset differs" $(ADMIT_DIR)/reset_one.log; \
+	then echo "ok   core resets of one cycle: rejected, $$(grep -m1 -o '[0-9]* classes differed' $(ADMIT_DIR)/reset_one.log)"; \
+	else echo "FAIL core resets of one cycle: reset state check did not fire"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=27 +cycles=$(ADMIT_TEST_CYCLES_27) $(ADMIT_TEST_ARGS_27) +resetlen=3 \
+	  +dump=$(ADMIT_DIR)/reset_three.txt > $(ADMIT_DIR)/reset_three.log 2>&1; \
+	if grep -q "^PASS tb_admit" $(ADMIT_DIR)/reset_three.log && \
+	  grep -q "^core reset checks [1-9][0-9]* of" $(ADMIT_DIR)/reset_three.log && \
+	  $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/reset_three.txt > $(ADMIT_DIR)/reset_three_compare.log 2>&1; \
+	then echo "ok   core resets of exactly three cycles: pass"; \
+	else echo "FAIL core resets of exactly three cycles: rejected"; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=5 +cycles=100 $(ADMIT_TEST_ARGS_5) > $(ADMIT_DIR)/short_directed.log 2>&1; \
 	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/short_directed.log && \
 	  grep -q "headroom to drop in a burst not reached" $(ADMIT_DIR)/short_directed.log; \

@@ -92,7 +92,8 @@ module tb_admit;
                                         // 2: all memory as reserve, so the banks run out of pointers,
                                         // 3: a small pool held at its limit by classes at mixed alpha,
                                         // 4 to 12: directed bursts, see DIRECTED SCENARIOS,
-                                        // 13 to 24: fairness caps, see CAP SCENARIOS
+                                        // 13 to 24: fairness caps, see CAP SCENARIOS,
+                                        // 25: core resets in admission holds, see CORE RESET
     integer cap_per_mille = 0;          // random cap changes, one class at a time
     integer cap_shift = -1;             // every class capped at this shift from the start, -1 for none
     integer source_count = 32;          // sources 0 .. source_count - 1
@@ -101,6 +102,8 @@ module tb_admit;
     integer read_gap = 200;             // host reads WRITE_GAP to this many cycles apart
     integer least_lead;                 // least header lead drawn, lowered only by the self-test
     integer reset_period = 0;           // a core reset every this many cycles, 0 for none
+    integer reset_length = 0;           // +resetlen=: cycles of every core reset, 0 for 3 to 6 at random
+    integer pending_reset = 0;          // +pendingreset=1: scenario 25 keeps a pending rise across resets
     integer side_seed;                  // headers, sources, caps and reads, apart from the older draws
     reg     random_run, burst_run, directed;
     integer dump = 0;
@@ -227,6 +230,54 @@ module tb_admit;
     integer    margin_now;
     integer    previous_G [0:7];
     integer    previous_g [0:7];
+
+    // KEPT CONSTANTS AND THE CLASS STATE AFTER A CORE RESET
+    // A core reset keeps the effective and pending G, H and P and the class settings that
+    // admission applies, and the class state starts from them with empty counters
+    // (specification, Reset). The bench keeps its own copy of those values from the writes
+    // and settings it presents, by the rules of Register writes: the hold that a write
+    // requests judges it at the end of hold cycle 2, where the class settings are taken too,
+    // and the end of hold cycle 5 applies the first pending rise that fits. In the first
+    // cycle after every core reset each class's state is compared with the values formed
+    // from that copy, in the encoding of admit_class: m - 1, G - g - 1, G - g - min(hyst, G),
+    // H - h - 1 and h - 1, with g, p, h and pool zero, so m is P * 2^a for a >= 0 and P below.
+    wire [8*20-1:0] state_margin;
+    wire [8*13-1:0] state_room, state_hyst, state_headroom, state_used;
+
+    genvar probe_index;
+    generate
+        for (probe_index = 0; probe_index < 8; probe_index = probe_index + 1) begin : state_probe
+            assign state_margin[20*probe_index +: 20] = dut.classes[probe_index].state.margin_now;
+            assign state_room[13*probe_index +: 13] = dut.classes[probe_index].state.room_now;
+            assign state_hyst[13*probe_index +: 13] = dut.classes[probe_index].state.hyst_now;
+            assign state_headroom[13*probe_index +: 13] = dut.classes[probe_index].state.headroom_now;
+            assign state_used[13*probe_index +: 13] = dut.classes[probe_index].state.used_now;
+        end
+    endgenerate
+
+    integer    kept_G [0:7];
+    integer    kept_H [0:7];
+    integer    kept_P = 2400;
+    integer    kept_alpha [0:7];             // applied pool factor shifts, -7 .. 3
+    integer    kept_hyst = 8;
+    reg [16:0] kept_pending = 17'd0;         // G[c] in bit c, H[c] in bit 8 + c, P in bit 16
+    integer    kept_pending_value [0:16];
+    integer    bench_hold = 0;               // hold cycle 1 to 8 of this cycle, 0 outside a hold
+    reg        queued [0:1];                 // writes waiting for their hold, oldest first
+    integer    queued_field [0:1];
+    integer    queued_value [0:1];
+    integer    queued_at [0:1];
+    reg        hold_write = 1'b0;            // the write that the hold under way applies
+    integer    hold_field, hold_value;
+    integer    reset_checks = 0;             // core resets after which the class state was compared
+    integer    reset_mismatches = 0;
+    integer    reset_in_hold [0:8];          // core resets by the hold cycle of their first cycle,
+                                             // 0 outside a hold or in its first cycle
+    integer    reset_with_use [0:2];         // core resets that met reserve, pool and headroom use
+    integer    reset_alpha_low = 0, reset_alpha_high = 0, reset_hyst_set = 0;
+    integer    reset_G_set = 0, reset_H_set = 0, reset_P_set = 0, reset_pending_kept = 0;
+    integer    reset_short = 0;              // resets of fewer than three cycles
+    integer    hold_reset_at = -1;           // scenario 25: first cycle of the next core reset
 
     // DIRECTED SCENARIOS
     integer    round = 0, phase = 0;
@@ -619,6 +670,21 @@ module tb_admit;
     // 22: one heavy source on all four planes, random caps
     // 23: the cap shift written while the cap is off
     // 24: a core reset after a write of P
+    //
+    // CORE RESET
+    // 25: rounds of four write slots with traffic throughout, mostly in two classes of the
+    //     round, a lossless one with a small reserve at a negative pool factor, so it reaches
+    //     the pool limit and headroom, and a lossy one. The pool factors of every class and
+    //     the hysteresis are set apart from their defaults at the start. Slot 0 lowers G of
+    //     the lossless class, slot 1 sets its pool factor, slot 2 writes P, H or hyst, and
+    //     slot 3 writes G of the lossy class, and the core reset starts in hold cycle 4, 5, 6
+    //     or 7 of the hold that the write requests, one in each round. The write is a fall
+    //     before the resets in hold cycles 4 and 5, and a rise, applied at the end of hold
+    //     cycle 5, before those in 6 and 7. With +pendingreset=1 it is a rise before every
+    //     reset, so those in hold cycles 4 and 5 keep it pending. The RTL's rise check then
+    //     asks for a hold in the first cycle after the reset and the reference model's only
+    //     from the fourth, so the model comparison of that variant fails, and it stays out of
+    //     the test list until the two agree.
     reg        reset_ended = 1'b0;
     integer    next_toggle = 0;
 
@@ -629,6 +695,7 @@ module tb_admit;
                 18: cap_class = stage % 2 == 0 ? draw[17] : draw[17] ? 2 : 6;
                 21: cap_class = draw[18:17] == 2'd0 ? 0 : draw[17] ? 2 : 5;
                 23, 24: cap_class = draw[19:17];
+                25: cap_class = draw[20:17] < 4'd6 ? class_a : draw[20:17] < 4'd12 ? class_b : draw[23:21];
                 default: cap_class = class_a;
             endcase
         end
@@ -842,6 +909,28 @@ module tb_admit;
                     arrivals_on = 1'b1;
                     departure_mode = 1;
                     directed_percent = 30;
+                end
+                25: begin
+                    class_a = 4 + round % 4;
+                    class_b = round % 4;
+                    if (phase == 0) write_register(class_a, 4 + round);
+                    if (phase == WRITE_GAP) alpha_shift[4*class_a +: 4] = -(1 + (3 * round) % 7);
+                    if (phase == 2 * WRITE_GAP)
+                        case (round % 4)
+                            0: write_register(16, 120);
+                            1: write_register(8 + class_a, 24 + round);
+                            2: hysteresis = 17 + round;
+                            default: write_register(16, 140 + round);
+                        endcase
+                    if (phase == 3 * WRITE_GAP) begin
+                        write_register(class_b, round % 4 >= 2 || pending_reset ? 66 + round : 6 + round);
+                        // the hold starts two cycles after the write, and the reset in its
+                        // hold cycle 4 + round % 4
+                        hold_reset_at = cycle + 5 + round % 4;
+                    end
+                    arrivals_on = 1'b1;
+                    departure_mode = 1;
+                    directed_percent = 10;
                 end
                 default: ;
             endcase
@@ -1184,7 +1273,8 @@ module tb_admit;
             // host reads of SOURCE_USE, mostly of a source and class that a plane shows
             source_use_read = 1'b0;
             if (cycle >= next_read_at && cycle - last_read >= WRITE_GAP &&
-                !(reset_period > 0 && cycle % reset_period > reset_period - WRITE_GAP - 10)) begin
+                !(reset_period > 0 && cycle % reset_period > reset_period - WRITE_GAP - 10) &&
+                !(scenario == 25 && phase > 2 * WRITE_GAP - 10 && phase < 3 * WRITE_GAP + 12)) begin
                 r_side = $random(side_seed);
                 source_use_read = 1'b1;
                 source_use_address = r_side[1:0] == 2'd0 ? r_side[15:8] :
@@ -1308,8 +1398,197 @@ module tb_admit;
                     require(appeared_ahead, "arrival shown ahead of the pick");
                     require(appeared_picked, "arrival picked in the cycle it appears");
                 end
+                25: begin
+                    for (s = 4; s < 8; s = s + 1)
+                        require(reset_in_hold[s], "core reset in each of hold cycles 4 to 7");
+                    for (s = 0; s < 3; s = s + 1)
+                        require(reset_with_use[s], "core reset with reserve, pool and headroom use");
+                    require(reset_alpha_low, "core reset with a pool factor below 1");
+                    require(reset_alpha_high, "core reset with a pool factor above 1");
+                    require(reset_G_set * reset_H_set * reset_P_set, "core reset with G, H and P set");
+                    require(reset_hyst_set, "core reset with the hysteresis set");
+                    if (pending_reset)
+                        require(reset_pending_kept, "core reset with a pending rise");
+                end
                 default: ;
             endcase
+        end
+    endtask
+
+    // KEPT CONSTANTS, see the declarations above
+
+    function integer kept_field;
+        input integer field;
+        kept_field = field < 8 ? kept_G[field] : field < 16 ? kept_H[field - 8] : kept_P;
+    endfunction
+
+    // a value applied to a field of the bench's copy
+    task keep_field;
+        input integer field;
+        input integer value;
+        begin
+            if (field < 8) kept_G[field] = value;
+            else if (field < 16) kept_H[field - 8] = value;
+            else kept_P = value;
+        end
+    endtask
+
+    // sum(G) + max(P, pool) + sum(max(H[c], h[c])) with one field replaced by a value
+    function integer committed_with;
+        input integer field;
+        input integer value;
+        integer index, value_of;
+        begin
+            committed_with = 0;
+            for (index = 0; index < 17; index = index + 1) begin
+                value_of = index == field ? value : kept_field(index);
+                if (index < 8)
+                    committed_with = committed_with + value_of;
+                else if (index < 16)
+                    committed_with = committed_with + (value_of > h_of(index - 8) ? value_of : h_of(index - 8));
+                else
+                    committed_with = committed_with + (value_of > pool_total ? value_of : pool_total);
+            end
+        end
+    endfunction
+
+    // the pool factor shift as admission applies it, -7 .. +3
+    function integer alpha_clamped;
+        input [3:0] shift;
+        alpha_clamped = $signed(shift) > 3 ? 3 : $signed(shift) < -7 ? -7 : $signed(shift);
+    endfunction
+
+    // called before the edge of every cycle outside a core reset
+    task track_constants;
+        integer index, own, order, field;
+        reg     found;
+        begin
+            bench_hold = !admission_hold ? 0 : hold_last ? bench_hold + 1 : 1;
+            if (config_write) begin
+                index = queued[0] ? 1 : 0;
+                if (queued[1]) fail("bench: a third register write waiting for a hold");
+                queued[index] = 1'b1;
+                queued_field[index] = config_field;
+                queued_value[index] = config_value;
+                queued_at[index] = cycle;
+            end
+            // a hold applies the write presented in the cycle of its request, two cycles
+            // before its first, or one waiting from before
+            if (bench_hold == 1) begin
+                hold_write = queued[0] && queued_at[0] <= cycle - 2;
+                if (hold_write) begin
+                    hold_field = queued_field[0];
+                    hold_value = queued_value[0];
+                    queued[0] = queued[1];
+                    queued_field[0] = queued_field[1];
+                    queued_value[0] = queued_value[1];
+                    queued_at[0] = queued_at[1];
+                    queued[1] = 1'b0;
+                end
+            end
+            // end of hold cycle 2: the write is refused on its own values, a fall applies and
+            // drops a pending value of its field, a rise becomes pending; the class settings
+            // take the values of this cycle
+            if (bench_hold == 2) begin
+                if (hold_write && hold_field <= 16) begin
+                    own = 0;
+                    for (index = 0; index < 17; index = index + 1)
+                        own = own + (index == hold_field ? hold_value : kept_field(index));
+                    if (own <= 3072 && hold_value <= kept_field(hold_field)) begin
+                        keep_field(hold_field, hold_value);
+                        kept_pending[hold_field] = 1'b0;
+                    end else if (own <= 3072) begin
+                        kept_pending[hold_field] = 1'b1;
+                        kept_pending_value[hold_field] = hold_value;
+                    end
+                end
+                hold_write = 1'b0;
+                for (index = 0; index < 8; index = index + 1)
+                    kept_alpha[index] = alpha_clamped(alpha_shift[4*index +: 4]);
+                kept_hyst = hysteresis;
+            end
+            // end of hold cycle 5: the first pending rise, G[0] to G[7], P, H[0] to H[7], for
+            // which the sum holds with the new value, on the counters frozen in the hold
+            if (bench_hold == 5) begin
+                found = 1'b0;
+                for (order = 0; order < 17; order = order + 1) begin
+                    field = order < 8 ? order : order == 8 ? 16 : order - 1;
+                    if (!found && kept_pending[field] &&
+                        committed_with(field, kept_pending_value[field]) <= 3072) begin
+                        found = 1'b1;
+                        keep_field(field, kept_pending_value[field]);
+                        kept_pending[field] = 1'b0;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // in the first cycle after a core reset
+    task check_reset_state;
+        integer index, margin, floor;
+        reg     bad;
+        begin
+            for (index = 0; index < 8; index = index + 1) begin
+                margin = (kept_alpha[index] >= 0 ? kept_P * (1 << kept_alpha[index]) : kept_P) - 1;
+                floor = kept_hyst < kept_G[index] ? kept_hyst : kept_G[index];
+                bad = $signed(state_margin[20*index +: 20]) != margin ||
+                      $signed(state_room[13*index +: 13]) != kept_G[index] - 1 ||
+                      $signed(state_hyst[13*index +: 13]) != kept_G[index] - floor ||
+                      $signed(state_headroom[13*index +: 13]) != kept_H[index] - 1 ||
+                      $signed(state_used[13*index +: 13]) != -1;
+                if (bad) begin
+                    reset_mismatches = reset_mismatches + 1;
+                    if (reset_mismatches <= 8)
+                        $display("reset %0d class %0d: m-1, G-g-1, G-g-min(hyst,G), H-h-1, h-1 expected %0d %0d %0d %0d -1, state %0d %0d %0d %0d %0d (G %0d H %0d P %0d a %0d hyst %0d)",
+                                 resets, index, margin, kept_G[index] - 1, kept_G[index] - floor,
+                                 kept_H[index] - 1,
+                                 $signed(state_margin[20*index +: 20]), $signed(state_room[13*index +: 13]),
+                                 $signed(state_hyst[13*index +: 13]), $signed(state_headroom[13*index +: 13]),
+                                 $signed(state_used[13*index +: 13]),
+                                 kept_G[index], kept_H[index], kept_P, kept_alpha[index], kept_hyst);
+                    fail("class state after a core reset differs from kept constants, empty counters");
+                end
+                if (g_of(index) != 0 || p_of(index) != 0 || h_of(index) != 0)
+                    fail("occupancy counters not empty after a core reset");
+                if (G_of(index) != kept_G[index] || H_of(index) != kept_H[index])
+                    fail("G or H read back after a core reset differs from the kept value");
+            end
+            if (pool_total != 0) fail("pool total not empty after a core reset");
+            if (config_effective[12*16 +: 12] != kept_P) fail("P read back after a core reset differs from the kept value");
+            if (config_pending !== kept_pending) fail("pending bits after a core reset differ from the kept ones");
+            reset_checks = reset_checks + 1;
+        end
+    endtask
+
+    // what a core reset meets, in its first cycle
+    task record_reset;
+        integer index, met;
+        begin
+            index = hold_last && bench_hold < 8 ? bench_hold + 1 : 0;
+            reset_in_hold[index] = reset_in_hold[index] + 1;
+            if (use_reserve != 96'd0) reset_with_use[0] = reset_with_use[0] + 1;
+            if (use_pool != 96'd0) reset_with_use[1] = reset_with_use[1] + 1;
+            if (use_headroom != 96'd0) reset_with_use[2] = reset_with_use[2] + 1;
+            met = 0;
+            for (index = 0; index < 8; index = index + 1) begin
+                if (kept_alpha[index] < 0) met = met | 1;
+                if (kept_alpha[index] > 0) met = met | 2;
+                if (kept_G[index] != 64) met = met | 4;
+                if (kept_H[index] != (index >= 4 ? 40 : 0)) met = met | 8;
+            end
+            if (met & 1) reset_alpha_low = reset_alpha_low + 1;
+            if (met & 2) reset_alpha_high = reset_alpha_high + 1;
+            if (met & 4) reset_G_set = reset_G_set + 1;
+            if (met & 8) reset_H_set = reset_H_set + 1;
+            if (kept_P != 2400) reset_P_set = reset_P_set + 1;
+            if (kept_hyst != 8) reset_hyst_set = reset_hyst_set + 1;
+            if (kept_pending != 17'd0) reset_pending_kept = reset_pending_kept + 1;
+            // the reset drops a hold requested or under way with its write, and a write waiting
+            queued[0] = 1'b0;
+            queued[1] = 1'b0;
+            hold_write = 1'b0;
+            bench_hold = 0;
         end
     endtask
 
@@ -1326,10 +1605,14 @@ module tb_admit;
             departure_next_valid = 1'b0;
             config_write = 1'b0;
             source_use_read = 1'b0;
+            record_reset;
             r_side = $random(side_seed);
-            repeat (3 + r_side[1:0]) @(posedge clk);
+            if (reset_length > 0 && reset_length < 3)
+                reset_short = reset_short + 1;
+            repeat (reset_length > 0 ? reset_length : 3 + r_side[1:0]) @(posedge clk);
             #1 rst = 1'b0;
             resets = resets + 1;
+            check_reset_state;
             if (dump) $fwrite(dump_file, "reset %0d\n", cycle);
 
             for (s = 0; s < 4096; s = s + 1) begin
@@ -1376,6 +1659,8 @@ module tb_admit;
         if ($value$plusargs("scenario=%d", scenario)) ;
         if ($value$plusargs("terms=%d", term_per_mille)) ;
         if ($value$plusargs("capshift=%d", cap_shift)) ;
+        if ($value$plusargs("resetlen=%d", reset_length)) ;
+        if ($value$plusargs("pendingreset=%d", pending_reset)) ;
         least_lead = HEADER_LEAD;
         if ($value$plusargs("lead=%d", least_lead)) ;
         random_run = scenario == 0 || scenario == 13 || scenario == 14 || scenario == 15 || scenario == 22;
@@ -1392,6 +1677,12 @@ module tb_admit;
                       cap = 32'h00F0_0F00; end
             22: begin source_count = 32; heavy_percent = 80; cap_per_mille = 20; end
             24: reset_period = 800;
+            25: begin
+                // pool factors on both sides of 1 and a hysteresis apart from the default,
+                // applied in the first hold
+                alpha_shift = {4'hE, 4'd2, 4'hF, 4'hD, 4'h9, 4'd3, 4'hE, 4'd1};   // classes 7 to 0
+                hysteresis = 8'd12;
+            end
             default: ;
         endcase
         if (cap_shift >= 0)
@@ -1429,6 +1720,17 @@ module tb_admit;
             risen_at[s] = -100;
         end
         for (s = 0; s < 8; s = s + 1) begin
+            kept_G[s] = 64;
+            kept_H[s] = s >= 4 ? 40 : 0;
+            kept_alpha[s] = 0;
+        end
+        for (s = 0; s < 9; s = s + 1)
+            reset_in_hold[s] = 0;
+        for (s = 0; s < 3; s = s + 1)
+            reset_with_use[s] = 0;
+        queued[0] = 1'b0;
+        queued[1] = 1'b0;
+        for (s = 0; s < 8; s = s + 1) begin
             stored_by_class[s] = 0;
             last_region[s] = -1;
             previous_G[s] = 64;
@@ -1455,7 +1757,7 @@ module tb_admit;
             round_length = scenario == 4 ? 480 : scenario == 5 ? 2400 : scenario == 8 ? 700 :
                            scenario == 9 ? 18 * WRITE_GAP : scenario == 11 ? 1000 : scenario == 12 ? 32'h7FFF_FFFF :
                            scenario == 16 ? 2000 : scenario == 17 ? 1500 : scenario == 18 ? 2600 :
-                           scenario == 19 ? 1800 : scenario == 20 ? 1600 : scenario == 24 ? reset_period :
+                           scenario == 19 ? 1800 : scenario == 20 ? 1600 : scenario == 24 ? reset_period : scenario == 25 ? 4 * WRITE_GAP :
                            scenario == 21 || scenario == 23 ? 32'h7FFF_FFFF : 1200;
         for (s = 0; s < 4; s = s + 1)
             next_cell(s, 1 + s);
@@ -1480,6 +1782,7 @@ module tb_admit;
             check_state;
             check_decisions;
             track_decisions;
+            track_constants;
             if (dump) dump_cycle;
             taken_last = arrival_taken;
             hold_last = admission_hold;
@@ -1529,6 +1832,8 @@ module tb_admit;
             #1;
             if (reset_period > 0 && !draining && cycle % reset_period == 0)
                 core_reset;
+            else if (cycle == hold_reset_at && !draining)
+                core_reset;
             next_inputs;
         end
 
@@ -1556,6 +1861,16 @@ module tb_admit;
         $display("headers: cells led by exactly %0d cycles %0d, by more %0d, stale headers redrawn %0d; picks and decisions with the count ready %0d; host reads %0d (%0d at the least spacing); cap changes %0d, core resets %0d",
                  HEADER_LEAD, leads_exact, leads_longer, redraws, ready_checked, reads, reads_exact,
                  cap_changes, resets);
+        if (resets > 0 || reset_period > 0 || scenario == 25)
+            $display("core reset checks %0d of %0d resets (8 classes each, %0d classes differed); first reset cycle in hold cycle 4: %0d, 5: %0d, 6: %0d, 7: %0d, elsewhere %0d; resets with reserve use %0d, pool use %0d, headroom use %0d; with a below 0 %0d, above 0 %0d, G set %0d, H set %0d, P set %0d, hyst set %0d, a pending rise %0d; resets shorter than three cycles %0d",
+                     reset_checks, resets, reset_mismatches, reset_in_hold[4], reset_in_hold[5], reset_in_hold[6],
+                     reset_in_hold[7], reset_in_hold[0] + reset_in_hold[1] + reset_in_hold[2] + reset_in_hold[3] +
+                     reset_in_hold[8], reset_with_use[0], reset_with_use[1], reset_with_use[2],
+                     reset_alpha_low, reset_alpha_high, reset_G_set, reset_H_set, reset_P_set, reset_hyst_set,
+                     reset_pending_kept, reset_short);
+        if ((resets > 0 || reset_period > 0 || scenario == 25) && reset_checks == 0)
+            fail("scenario with core resets made no check of the class state after a reset");
+        if (reset_checks != resets) fail("core reset without a check of the class state");
         // a burst waits for its slowest plane, so its headers lead by more
         if (!burst_run)
             require(leads_exact, "cell led by its header by exactly eight cycles");
