@@ -176,6 +176,15 @@ $(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/rebuild_load_bad/admit_config.v
 
+# the rise picked from the fits of hold cycle 5 instead of hold cycle 4, a cycle late
+$(ADMIT_DIR)/tb_admit_rise_late_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/rise_late_bad
+	sed 's/pending\[\(k\|16\)\] \&\& fits\[\(k\|16\)\]/pending[\1] \&\& fits_registered[\2]/' \
+	  rtl/core/admit_config.v > $(ADMIT_DIR)/rise_late_bad/admit_config.v
+	! cmp -s rtl/core/admit_config.v $(ADMIT_DIR)/rise_late_bad/admit_config.v
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/rise_late_bad/admit_config.v
+
 # a plane's count never ready, planted in a copy of the source-count unit
 $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/ready_bad
@@ -187,8 +196,17 @@ $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 
 admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
   $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp \
-  $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp $(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp
+  $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp $(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp \
+  $(ADMIT_DIR)/tb_admit_rise_late_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_rise_late_bad.vvp +seed=5 +cycles=$(ADMIT_TEST_CYCLES_5) $(ADMIT_TEST_ARGS_5) \
+	  +dump=$(ADMIT_DIR)/rise_late_bad/dump.txt > $(ADMIT_DIR)/rise_late_bad/tb.log 2>&1; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/rise_late_bad/dump.txt > $(ADMIT_DIR)/rise_late_bad/compare.log 2>&1; \
+	then echo "FAIL planted rise pick a cycle late: matched the model"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, effective registers" $(ADMIT_DIR)/rise_late_bad/compare.log; \
+	then echo "ok   planted rise pick a cycle late: $$(grep -m1 -o 'mismatch at cycle [0-9]*, effective registers' $(ADMIT_DIR)/rise_late_bad/compare.log)"; \
+	else echo "FAIL planted rise pick a cycle late: rejected for another reason"; \
+	  tail -5 $(ADMIT_DIR)/rise_late_bad/compare.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp +seed=19 +cycles=$(ADMIT_TEST_CYCLES_19) $(ADMIT_TEST_ARGS_19) \
 	  +dump=$(ADMIT_DIR)/cap_last_bad/dump.txt > $(ADMIT_DIR)/cap_last_bad/tb.log 2>&1; \
 	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/cap_last_bad/dump.txt > $(ADMIT_DIR)/cap_last_bad/compare.log 2>&1; \
@@ -243,12 +261,12 @@ admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(AD
 	  grep -q "class state after a core reset differs" $(ADMIT_DIR)/rebuild_load_bad/tb.log; \
 	then echo "ok   planted rebuild load without the core reset: $$(grep -m1 -o '[0-9]* classes differed' $(ADMIT_DIR)/rebuild_load_bad/tb.log)"; \
 	else echo "FAIL planted rebuild load without the core reset: reset state check did not fire"; status=1; fi; \
-	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=27 +cycles=$(ADMIT_TEST_CYCLES_27) $(ADMIT_TEST_ARGS_27) +resetlen=1 \
-	  > $(ADMIT_DIR)/reset_one.log 2>&1; \
-	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/reset_one.log && \
-	  grep -q "class state after a core reset differs" $(ADMIT_DIR)/reset_one.log; \
-	then echo "ok   core resets of one cycle: rejected, $$(grep -m1 -o '[0-9]* classes differed' $(ADMIT_DIR)/reset_one.log)"; \
-	else echo "FAIL core resets of one cycle: reset state check did not fire"; status=1; fi; \
+	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=27 +cycles=$(ADMIT_TEST_CYCLES_27) $(ADMIT_TEST_ARGS_27) +resetlen=2 \
+	  > $(ADMIT_DIR)/reset_two.log 2>&1; \
+	if grep -q "^FAIL tb_admit" $(ADMIT_DIR)/reset_two.log && \
+	  grep -q "class state after a core reset differs" $(ADMIT_DIR)/reset_two.log; \
+	then echo "ok   core resets of two cycles: rejected, $$(grep -m1 -o '[0-9]* classes differed' $(ADMIT_DIR)/reset_two.log)"; \
+	else echo "FAIL core resets of two cycles: reset state check did not fire"; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit.vvp +seed=27 +cycles=$(ADMIT_TEST_CYCLES_27) $(ADMIT_TEST_ARGS_27) +resetlen=3 \
 	  +dump=$(ADMIT_DIR)/reset_three.txt > $(ADMIT_DIR)/reset_three.log 2>&1; \
 	if grep -q "^PASS tb_admit" $(ADMIT_DIR)/reset_three.log && \

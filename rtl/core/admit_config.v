@@ -385,31 +385,37 @@ module admit_config (
         fits_registered <= fits;
 
     // HOLD CYCLES 4 AND 5: THE RISE
-    // The fits of hold cycle 4 are registered, and hold cycle 5 picks the first pending rise
-    // that fits, in the order G0..G7, P, H0..H7. Both read the state of hold cycle 3 and the
-    // pending bits do not change in between. The moved counters of every class are formed
+    // Hold cycle 5 applies the first pending rise that fits, in the order G0..G7, P, H0..H7,
+    // with the fits of hold cycle 4, which read the state of hold cycle 3. The pick is made
+    // from the fits of every cycle and registered, so hold cycle 5 starts with it, because
+    // the pick followed by the select of the moved counters did not fit one cycle. The
+    // pending bits change only in hold cycles 2 and 5, so the pick of hold cycle 4 is the
+    // one for the pending bits of hold cycle 5. The moved counters of every class are formed
     // in hold cycle 4, so hold cycle 5 only selects them:
     // g = min(G, g + p + h), p = max(0, g + p - G), h the rest.
-    reg  [16:0] rise;
+    reg  [16:0] rise_next, rise;
 
     always @* begin
-        rise = 17'd0;
+        rise_next = 17'd0;
         rise_found = 1'b0;
         for (k = 0; k < 8; k = k + 1)
-            if (!rise_found && pending[k] && fits_registered[k]) begin
-                rise[k] = 1'b1;
+            if (!rise_found && pending[k] && fits[k]) begin
+                rise_next[k] = 1'b1;
                 rise_found = 1'b1;
             end
-        if (!rise_found && pending[16] && fits_registered[16]) begin
-            rise[16] = 1'b1;
+        if (!rise_found && pending[16] && fits[16]) begin
+            rise_next[16] = 1'b1;
             rise_found = 1'b1;
         end
         for (k = 8; k < 16; k = k + 1)
-            if (!rise_found && pending[k] && fits_registered[k]) begin
-                rise[k] = 1'b1;
+            if (!rise_found && pending[k] && fits[k]) begin
+                rise_next[k] = 1'b1;
                 rise_found = 1'b1;
             end
     end
+
+    always @(posedge clk)
+        rise <= rise_next;
 
     reg  [11:0] class_rise_g [0:7];
     reg  [11:0] class_rise_p [0:7];
@@ -601,9 +607,10 @@ module admit_config (
     // them in every cycle of the reset, through the path of the rebuild. The load is enabled
     // by a register of this block (hold cycle 5 or the reset, a cycle late), one for each
     // class, so neither the shared reset net nor the hold count reaches the rebuild registers.
-    // The last load of a reset therefore lands a cycle after it; the classes' own reset copy
-    // reads the load of the cycle before, which holds the reset values when the reset lasts
-    // two cycles or more (the reset synchronizer gives three).
+    // The class state is loaded in the last cycle of a reset from the rebuild registers of
+    // the cycle before, which hold the reset values only when the reset lasts three cycles
+    // or more. The reset synchronizer gives three after the shortest input pulse, and four
+    // after a soft reset.
     // The keep stops synthesis from merging the copies.
     reg  [7:0] rebuild_load;
 
