@@ -64,32 +64,59 @@ module qspi_master #(
         end
     endtask
 
+    // TRANSACTIONS
+    // A call posts its request and waits, and one process runs every transaction. Verilator
+    // expands each call of a task that waits in place, so the bus sequence is written once.
+    reg         request = 1'b0;
+    reg         request_write = 1'b0;
+    reg  [15:0] request_address = 16'd0;
+    reg  [31:0] request_data = 32'd0;
+    reg  [31:0] answer = 32'd0;
+
+    always begin : transactions
+        integer n;
+        reg [3:0] value;
+        wait (request);
+        if (request_write) begin
+            open_transaction(COMMAND_WRITE, request_address);
+            for (n = 7; n >= 0; n = n - 1)
+                send_nibble(request_data[4 * n +: 4]);
+        end else begin
+            open_transaction(COMMAND_READ, request_address);
+            for (n = 0; n < DUMMY_CYCLES; n = n + 1)
+                receive_nibble(value);
+            for (n = 7; n >= 0; n = n - 1) begin
+                receive_nibble(value);
+                answer[4 * n +: 4] = value;
+            end
+        end
+        close_transaction;
+        request = 1'b0;
+    end
+
     task automatic write_word;
         input [15:0] address;
         input [31:0] data;
-        integer n;
         begin
-            open_transaction(COMMAND_WRITE, address);
-            for (n = 7; n >= 0; n = n - 1)
-                send_nibble(data[4 * n +: 4]);
-            close_transaction;
+            wait (!request);
+            request_write = 1'b1;
+            request_address = address;
+            request_data = data;
+            request = 1'b1;
+            wait (!request);
         end
     endtask
 
     task automatic read_word;
         input  [15:0] address;
         output [31:0] data;
-        integer n;
-        reg [3:0] value;
         begin
-            open_transaction(COMMAND_READ, address);
-            for (n = 0; n < DUMMY_CYCLES; n = n + 1)
-                receive_nibble(value);
-            for (n = 7; n >= 0; n = n - 1) begin
-                receive_nibble(value);
-                data[4 * n +: 4] = value;
-            end
-            close_transaction;
+            wait (!request);
+            request_write = 1'b0;
+            request_address = address;
+            request = 1'b1;
+            wait (!request);
+            data = answer;
         end
     endtask
 
