@@ -12,7 +12,7 @@ TOPTB_LOOP_RTL := $(sort $(wildcard rtl/io/*.v)) rtl/rx/plane_sync.v rtl/rx/plan
 # random ones with +verilator+rand+reset+2.
 TOPTB_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique -Itb/top
 
-.PHONY: toptb-test toptb-models toptb-loopback toptb-loopback-verilator toptb-bad top-smoke top-long top-ecc \
+.PHONY: toptb-binary toptb-test toptb-models toptb-loopback toptb-loopback-verilator toptb-bad top-smoke top-long top-ecc \
 	top-order-bad
 
 toptb-test: toptb-models toptb-loopback toptb-bad top-compare-bad top-order-bad
@@ -116,6 +116,9 @@ define toptb_run
 	  exit $$status
 endef
 
+# the bench that the top-level cases share, built once ahead of them in the suite
+toptb-binary: $(TOPTB_BUILD)/vl_top/tb_fic_top
+
 top-smoke: $(TOPTB_BUILD)/vl_top/tb_fic_top
 	$(call toptb_run,$<,smoke)
 
@@ -126,10 +129,7 @@ top-ecc: $(TOPTB_BUILD)/vl_top/tb_fic_top
 top-smoke-icarus: $(TOPTB_BUILD)/top.vvp
 	$(call toptb_run,vvp -n $<,bringup)
 
-top-long: $(TOPTB_BUILD)/vl_top/tb_fic_top
-	@status=0; for test in $(TOPTB_LONG); do \
-	  $(MAKE) --no-print-directory top-long-$$test || status=1; \
-	done; exit $$status
+top-long: $(TOPTB_LONG:%=top-long-%)
 
 $(foreach t,$(TOPTB_LONG),$(eval top-long-$(t): $(TOPTB_BUILD)/vl_top/tb_fic_top ; $$(call toptb_run,$$<,$(t))))
 
