@@ -78,7 +78,7 @@ module admit (
     localparam [1:0] HEADROOM = 2'd2;
     localparam [1:0] DROP = 2'd3;
 
-    integer c, k, n;
+    integer c, k;
 
     // count of 0..4 and a departure as a step code 0..5 for -1..4
     function [2:0] code_of;
@@ -523,28 +523,31 @@ module admit (
         end
     endfunction
 
+    // The flags are formed with and without this cycle's admission into the class, and the
+    // admission selects between them last, because it comes from the decision late in the
+    // cycle and the compares and step codes do not need it.
+    reg  [2:0]  h_step_admitted, p_step_admitted;
+    reg  [3:0]  flags_kept [0:7];              // headroom one, two, pool one, two
+    reg  [3:0]  flags_admitted [0:7];
+
     always @* begin
         for (c = 0; c < 8; c = c + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
                 h_at_least[c][k] = above({1'b0, use_h[c]}, k - 1);
                 p_at_least[c][k] = above({1'b0, use_p[c]}, k - 1);
             end
-            h_step = headroom_step[3*c +: 3];
-            p_step = pool_step[3*c +: 3];
-            headroom_one_next[c] = 1'b0;
-            headroom_two_next[c] = 1'b0;
-            pool_one_next[c] = 1'b0;
-            pool_two_next[c] = 1'b0;
-            for (n = 0; n < 6; n = n + 1) begin
-                if (h_step == n[2:0]) begin
-                    headroom_one_next[c] = reaches(h_at_least[c], n[2:0], 1);
-                    headroom_two_next[c] = reaches(h_at_least[c], n[2:0], 2);
-                end
-                if (p_step == n[2:0]) begin
-                    pool_one_next[c] = reaches(p_at_least[c], n[2:0], 1);
-                    pool_two_next[c] = reaches(p_at_least[c], n[2:0], 2);
-                end
-            end
+            h_step = code_of(3'd0, depart_valid && depart_class == c[2:0] && depart_region == HEADROOM);
+            p_step = code_of(3'd0, depart_pool_class[c]);
+            h_step_admitted = code_of(3'd1, depart_valid && depart_class == c[2:0] && depart_region == HEADROOM);
+            p_step_admitted = code_of(3'd1, depart_pool_class[c]);
+            flags_kept[c] = {reaches(p_at_least[c], p_step, 2), reaches(p_at_least[c], p_step, 1),
+                             reaches(h_at_least[c], h_step, 2), reaches(h_at_least[c], h_step, 1)};
+            flags_admitted[c] = {reaches(p_at_least[c], p_step_admitted, 2), reaches(p_at_least[c], p_step_admitted, 1),
+                                 reaches(h_at_least[c], h_step_admitted, 2), reaches(h_at_least[c], h_step_admitted, 1)};
+            headroom_one_next[c] = headroom_admit[c] ? flags_admitted[c][0] : flags_kept[c][0];
+            headroom_two_next[c] = headroom_admit[c] ? flags_admitted[c][1] : flags_kept[c][1];
+            pool_one_next[c] = pool_admit[c] ? flags_admitted[c][2] : flags_kept[c][2];
+            pool_two_next[c] = pool_admit[c] ? flags_admitted[c][3] : flags_kept[c][3];
         end
     end
 
