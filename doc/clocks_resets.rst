@@ -236,6 +236,14 @@ once, with or without a clock, and releases on the third rising edge of its
 clock after every input has cleared. While a plane clock is stopped its reset
 can assert but not release.
 
+A ``core_rst`` must last three ``core_clk`` cycles or more, because admission
+loads the class state in the last cycle of the reset from rebuild registers
+that take the reset values a cycle after the reset starts. The synchronizer
+gives three cycles after the shortest input pulse and four after a soft
+reset, whose register holds its bit for at least a cycle. The admission bench
+checks the class state after resets of exactly three cycles and rejects
+resets of two (``make admit-selftest``).
+
 .. list-table::
    :header-rows: 1
 
