@@ -167,8 +167,9 @@ run, but `tx` misses on seed 1 at 142.4 MHz (known issue 38).
 The top-level bench now builds in about two minutes instead of six and a
 half, and the suite builds it once ahead of the cases that share it and
 starts the longest checks first (`runs/ci-time`). `.ci/run` passed all 48
-checks on a clean checkout of edbd7d3 with an empty home in 950 s (16
-minutes), against 1,741 s on 26fcce3.
+checks on a clean checkout of f458ba2 with an empty home in 1,100 s (18
+minutes), and on edbd7d3 in 950 s, against 1,741 s on 26fcce3; later
+commits change only the README and the run records.
 
 | Area | State | Run, commit |
 |---|---|---|

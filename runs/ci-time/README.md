@@ -48,6 +48,12 @@ packages already present:
 | `reorder-test` | 555 s | 765 s |
 | `admit-test` | 471 s | 682 s |
 
+On f458ba2, which adds the departure flag change and the records, the same
+command passed all 48 checks in 1,100 s on an idle machine. The end of that
+run was set by `reorder-test` (869 s, started second and run with ten jobs of
+its own), then `admit-test` (765 s) and `planerx-test` (667 s), so the margin
+to 20 minutes is about 2 minutes and depends on those rows.
+
 The 26fcce3 run shared the machine with a synthesis, a device run of four
 seeds and the admission bench; the edbd7d3 run had the admission bench and a
 few short probes beside it. Single-threaded rows such as `admit-test` and
