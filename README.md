@@ -495,8 +495,12 @@ Each entry gives its reason. Targets stay as the specification sets them.
     142.43 MHz: the framer's `selected` register reaches the CRC share
     `word_share` with one routing hop of 4.0 ns inside the framer's
     floorplan region. The `tx` RTL is that of 6e0b6ae, and every other seed
-    and every earlier step of that run meets it (155.57 MHz and above). A
-    tighter framer region is the next step; it was not tried.
+    and every earlier step of that run meets it (155.57 MHz and above). On
+    that seed the line FIFO's two EBR lie at X 98 and 100 of row 70, one of
+    them outside their region (X 100 to 124), with `selected` beside them
+    at X 102 and the CRC logic near the pins at X 120. Moving the FIFO's EBR
+    and a tighter framer region to the right end is the next step; it was
+    not tried.
 39. The reference model and the RTL disagree on when a pending rise kept
     through a `core` reset is applied. The RTL's rise check may ask for a
     hold in the first cycle after the reset, so the hold starts in its

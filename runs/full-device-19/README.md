@@ -94,8 +94,10 @@ core.admission               238               -2.460
 
 - `tx` misses on seed 1 of step 3: 142.43 MHz, from the framer's `selected`
   register into the CRC share (`word_share`), with one hop of 4.0 ns inside
-  the framer's region. The `tx` RTL did not change; the other steps and
-  seeds meet it (155.57 MHz and above).
+  the framer's region. The line FIFO's EBR lie at X 98 and 100 of row 70,
+  one outside their region (X 100 to 124), `selected` beside them at X 102
+  and the CRC logic at X 120. The `tx` RTL did not change; the other steps
+  and seeds meet it (155.57 MHz and above).
 - The `core` reset still drives data logic in the reorder engine's pending
   queue (`count`, and the write enables of its LUT RAM, -0.99 ns on seed 4
   of step 2) and the block RAM enables of the cell banks (-0.97 ns on
