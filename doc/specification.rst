@@ -786,7 +786,10 @@ The rise check runs outside holds on registered state. At the end of cycle
 *t* it requests a hold if some pending rise fits the sum as the constants and
 counters stood at the start of cycle *t* - 3. It requests none in the first
 seven cycles after a hold, so at least nine cycles decide arrivals between a
-hold and one that it starts. One falling write can make a pending rise fit in
+hold and one that it starts. A ``core`` reset keeps the pending rises, and
+the check requests none in the first three cycles after the reset: its
+first request, at the end of the fourth, reads the state at the start of
+the first. One falling write can make a pending rise fit in
 every hold that follows, and with one decision a cycle a train of holds one
 cycle apart would let the arrivals fall behind (review finding R18). Without a write the sum only
 falls, because an admission needs ``pool < P`` or ``h[c] < H[c]``, so a rise

@@ -4,7 +4,7 @@ ADMIT_DIR := $(BUILD)/admit
 ADMIT_RTL := rtl/core/admit.v rtl/core/admit_config.v rtl/core/admit_class.v rtl/core/admit_targets.v rtl/core/admit_cap.v \
 	rtl/core/admit_free_list.v $(sort $(wildcard rtl/core/admit_source_use*.v))
 ADMIT_TB := tb/admit/tb_admit.v
-ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
+ADMIT_TEST_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28
 ADMIT_TEST_CYCLES ?= 6000
 # seed 1 runs the fill and drain programme,
 # seed 2 random writes under every pool factor,
@@ -125,6 +125,12 @@ ADMIT_TEST_CYCLES_26 := 3000
 ADMIT_TEST_ARGS_27 := +scenario=25
 ADMIT_TEST_CYCLES_27 := 1152
 
+# seed 28 is scenario 25 with a rise written before every reset, so the resets in hold cycles
+# 4 and 5 keep it pending: the rise check must ask for no hold in the first three cycles after
+# the reset, and its first request reads the state of the first cycle after it
+ADMIT_TEST_ARGS_28 := +scenario=25 +pendingreset=1
+ADMIT_TEST_CYCLES_28 := 1152
+
 # The checks must catch a planted fault and a corrupted dump
 $(ADMIT_DIR)/tb_admit_planted.vvp: $(ADMIT_TB) $(ADMIT_RTL) tb/admit/cases/plant_reused_pointer.v
 	@mkdir -p $(ADMIT_DIR)
@@ -185,6 +191,15 @@ $(ADMIT_DIR)/tb_admit_rise_late_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
 	  $(ADMIT_DIR)/rise_late_bad/admit_config.v
 
+# the rise check free to ask for a hold in the first cycle after a core reset, planted in a copy
+$(ADMIT_DIR)/tb_admit_rise_reset_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
+	@mkdir -p $(ADMIT_DIR)/rise_reset_bad
+	sed -e "s/quiet <= 4'd4;/quiet <= 4'd8;/" -e "s/quiet_done <= 1'b0;/quiet_done <= 1'b1;/" \
+	  rtl/core/admit_config.v > $(ADMIT_DIR)/rise_reset_bad/admit_config.v
+	test $$(diff rtl/core/admit_config.v $(ADMIT_DIR)/rise_reset_bad/admit_config.v | grep -c '^>') = 2
+	iverilog -g2012 -o $@ $(ADMIT_TB) $(filter-out rtl/core/admit_config.v,$(ADMIT_RTL)) \
+	  $(ADMIT_DIR)/rise_reset_bad/admit_config.v
+
 # a plane's count never ready, planted in a copy of the source-count unit
 $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 	@mkdir -p $(ADMIT_DIR)/ready_bad
@@ -197,8 +212,16 @@ $(ADMIT_DIR)/tb_admit_ready_bad.vvp: $(ADMIT_TB) $(ADMIT_RTL)
 admit-selftest: $(ADMIT_DIR)/tb_admit.vvp $(ADMIT_DIR)/tb_admit_planted.vvp $(ADMIT_DIR)/tb_admit_charge_bad.vvp \
   $(ADMIT_DIR)/tb_admit_pick_bad.vvp $(ADMIT_DIR)/tb_admit_hold_bad.vvp $(ADMIT_DIR)/tb_admit_ready_bad.vvp \
   $(ADMIT_DIR)/tb_admit_cap_last_bad.vvp $(ADMIT_DIR)/tb_admit_rebuild_load_bad.vvp \
-  $(ADMIT_DIR)/tb_admit_rise_late_bad.vvp
+  $(ADMIT_DIR)/tb_admit_rise_late_bad.vvp $(ADMIT_DIR)/tb_admit_rise_reset_bad.vvp
 	@status=0; \
+	vvp -n $(ADMIT_DIR)/tb_admit_rise_reset_bad.vvp +seed=28 +cycles=$(ADMIT_TEST_CYCLES_28) $(ADMIT_TEST_ARGS_28) \
+	  +dump=$(ADMIT_DIR)/rise_reset_bad/dump.txt > $(ADMIT_DIR)/rise_reset_bad/tb.log 2>&1; \
+	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/rise_reset_bad/dump.txt > $(ADMIT_DIR)/rise_reset_bad/compare.log 2>&1; \
+	then echo "FAIL planted rise check in the first cycle after a core reset: matched the model"; status=1; \
+	elif grep -q "^mismatch at cycle [0-9]*, effective registers" $(ADMIT_DIR)/rise_reset_bad/compare.log; \
+	then echo "ok   planted rise check in the first cycle after a core reset: $$(grep -m1 -o 'mismatch at cycle [0-9]*, effective registers' $(ADMIT_DIR)/rise_reset_bad/compare.log)"; \
+	else echo "FAIL planted rise check in the first cycle after a core reset: rejected for another reason"; \
+	  tail -5 $(ADMIT_DIR)/rise_reset_bad/compare.log; status=1; fi; \
 	vvp -n $(ADMIT_DIR)/tb_admit_rise_late_bad.vvp +seed=5 +cycles=$(ADMIT_TEST_CYCLES_5) $(ADMIT_TEST_ARGS_5) \
 	  +dump=$(ADMIT_DIR)/rise_late_bad/dump.txt > $(ADMIT_DIR)/rise_late_bad/tb.log 2>&1; \
 	if $(PYTHON) tb/admit/compare_model.py $(ADMIT_DIR)/rise_late_bad/dump.txt > $(ADMIT_DIR)/rise_late_bad/compare.log 2>&1; \

@@ -172,6 +172,8 @@ module admit_config (
 
     // The rise check waits for eight deciding cycles after a hold, because one write can
     // release a pending rise in every hold that follows and admission needs cycles between.
+    // After a core reset it waits three cycles, so that its first request, at the end of the
+    // fourth cycle, reads the state of the first (its pipeline holds nothing older).
     reg  [3:0]  quiet;
     reg         quiet_done;                 // quiet at 7 or more
     reg  [16:0] fits, fits_registered;
@@ -199,8 +201,8 @@ module admit_config (
             pre_hold <= 1'b0;
             buffer_valid <= 1'b0;
             write_valid <= 1'b0;
-            quiet <= 4'd8;
-            quiet_done <= 1'b1;
+            quiet <= 4'd4;
+            quiet_done <= 1'b0;
         end else begin
             if (in_hold)
                 quiet <= 4'd0;

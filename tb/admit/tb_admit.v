@@ -681,10 +681,9 @@ module tb_admit;
     //     or 7 of the hold that the write requests, one in each round. The write is a fall
     //     before the resets in hold cycles 4 and 5, and a rise, applied at the end of hold
     //     cycle 5, before those in 6 and 7. With +pendingreset=1 it is a rise before every
-    //     reset, so those in hold cycles 4 and 5 keep it pending. The RTL's rise check then
-    //     asks for a hold in the first cycle after the reset and the reference model's only
-    //     from the fourth, so the model comparison of that variant fails, and it stays out of
-    //     the test list until the two agree.
+    //     reset, so those in hold cycles 4 and 5 keep it pending. The rise check then asks
+    //     for no hold in the first three cycles after the reset, and the model comparison
+    //     judges when the rise applies.
     reg        reset_ended = 1'b0;
     integer    next_toggle = 0;
 
