@@ -73,21 +73,32 @@ for net, (prefix, (x0, y0, x1, y1)) in RESET_REGIONS.items():
 # run the line FIFO's two EBR sat at X 44 and 46 of row 70 and the framer's
 # flip-flops spread from X 25 to X 124, so a framer path crossed the die
 # (8.0 ns of 6.67); the pause transmitters' frame registers spread from X 14.
-# The line FIFO's EBR go to the right end of row 70, the framer's flip-flops
-# between them and the line pins, and each pause transmitter's tx-side
-# flip-flops beside the pause pins. Only flip-flops are named after their
-# registers, so the look-up tables follow them without a constraint.
+# The line FIFO's EBR are bound to the last two EBR sites of row 70, the
+# framer's flip-flops go between them and the line pins, and each pause
+# transmitter's tx-side flip-flops beside the pause pins. Only flip-flops are
+# named after their registers, so the look-up tables follow them without a
+# constraint. A region does not hold the FIFO: it shares row 70 with the
+# reorder window RAMs, and the placer left its EBR left of the region, with the
+# framer's registers beside them and the CRC logic near the pins 18 columns
+# away. The placer does not move a bound cell.
+LINE_FIFO_SITES = {"core.transmit.fifo.block[0].ram": "X118/Y70/EBR2",
+                   "core.transmit.fifo.block[1].ram": "X120/Y70/EBR3"}
+line_fifo_names = sorted(name for name in cell_names
+                         if ctx.cells[name].type == "DP16KD" and name.startswith("core.transmit.fifo.block["))
+if line_fifo_names != sorted(LINE_FIFO_SITES):
+    raise RuntimeError(f"floorplan found line FIFO block RAMs {line_fifo_names}, expected {sorted(LINE_FIFO_SITES)}")
+for name, site in LINE_FIFO_SITES.items():
+    ctx.bindBel(site, ctx.cells[name], STRENGTH_USER)
+
 TX_REGIONS = {
-    "tx_line_fifo": ((100, 70, 124, 70), lambda name, cell: cell.type == "DP16KD"
-                     and name.startswith("core.transmit.fifo.block[")),
-    "tx_framer": ((92, 50, 125, 92), lambda name, cell: cell.type == "TRELLIS_FF"
+    "tx_framer": ((104, 54, 125, 90), lambda name, cell: cell.type == "TRELLIS_FF"
                   and name.startswith("core.transmit.framer.")),
     "tx_pause": ((98, 4, 125, 48), lambda name, cell: cell.type == "TRELLIS_FF"
                  and name.startswith("core.transmit.pause[")
                  and any(part in name for part in (".tx_side_sync.", ".position", ".kept",
                                                     ".frame", ".rst_local"))),
 }
-TX_MINIMUM = {"tx_line_fifo": 2, "tx_framer": 100, "tx_pause": 4 * 40}
+TX_MINIMUM = {"tx_framer": 100, "tx_pause": 4 * 40}
 
 for region, ((x0, y0, x1, y1), wanted) in TX_REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -189,11 +200,11 @@ if stages != set(STEP_PREFIXES + PIPELINE_PREFIXES) or len(step_names) < 700 or 
 # Reorder block RAMs. The window RAM is read with an address from R4, and its output
 # reaches the class queues' append and the scheduler's pick in the same cycle (-0.96 ns on
 # one seed). Left to the placer its 24 blocks lay in all four EBR rows (X 100 to 118), so
-# they take row 70 beside R4 and R5, with the line FIFO. The context and bitmap RAMs go to
-# row 82 below.
+# they take row 70 beside R4 and R5, short of the line FIFO's two sites at its right end
+# (26 sites from X 58 to 116). The context and bitmap RAMs go to row 82 below.
 WINDOW_RAMS = ("core.reordering.window_ram_low.memory.", "core.reordering.window_ram_high.memory.")
 CONTEXT_RAMS = ("core.reordering.context_ram.memory.", "core.reordering.bitmap_ram.memory.")
-window_names = constrain("reorder_window", (58, 70, 124, 70), lambda name, cell:
+window_names = constrain("reorder_window", (58, 70, 116, 70), lambda name, cell:
                          cell.type == "DP16KD" and name.startswith(WINDOW_RAMS))
 context_names = constrain("reorder_rams", (69, 82, 124, 82), lambda name, cell:
                           cell.type == "DP16KD" and name.startswith(CONTEXT_RAMS))
