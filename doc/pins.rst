@@ -243,11 +243,13 @@ cells of any region.
    * - X 95 to 124, Y 15 to 70
      - the ``tx`` reset synchronizer
      - between the line and pause pins on the right edge
-   * - X 100 to 124 of row 70
+   * - sites X 118 and X 120 of row 70, bound before placement
      - the line FIFO's two block RAMs
      - the line pins sit at X 126, Y 53 to 89; at X 44 the framer spread
-       across the die (an 8.0 ns path against 6.67 ns in the ninth device run)
-   * - X 92 to 125, Y 50 to 92
+       across the die (an 8.0 ns path against 6.67 ns in the ninth device
+       run), and a region shared with the reorder window RAMs did not keep
+       them at the right end
+   * - X 104 to 125, Y 54 to 90
      - the line framer's flip-flops
      - beside the line pins and the line FIFO
    * - X 98 to 125, Y 4 to 48
@@ -278,7 +280,7 @@ cells of any region.
      - R3, the holding registers and the registered RAM output of the
        reorder engine
      - around R4 and R5, which forward to R3 and the holding registers
-   * - X 58 to 124 of row 70
+   * - X 58 to 116 of row 70
      - the reorder window RAM's 24 block RAMs
      - read with an address from R4, and its output reaches the class
        queues' append in the same cycle. Placed freely it lay in all four

@@ -130,7 +130,9 @@ The second release itself, with its closure at the same clocks and its
 `make results`, is not made (known issue 35). A `core` reset now keeps
 admission's constants, pending rises and applied class settings, as the
 specification has it; releases 1.0 and 1.1 returned `G`, `H` and `P` to their
-reset values.
+reset values. The rise check asks for no hold in the first three cycles
+after a `core` reset, and its first request reads the state of the first
+(specification, Register writes; admission bench seed 28).
 
 Five defects seen at the pins are mended and laid out together
 (`runs/full-device-18`, 527b52e). The receiver loses lock on the fourth bad
@@ -159,10 +161,15 @@ so a `core` reset must last three cycles, which the synchronizer always
 gives (`doc/clocks_resets.rst`). Two admission paths that led after it are
 shortened without changing a cycle: the pick of a pending rise is
 registered a cycle ahead, and the departure region flags take the class's
-own admission as their last select. `core` then routes at 80.0, 79.0, 73.7
-and 78.0 MHz on seeds 1 to 4 with 67 to 247 endpoints missing
-(`runs/full-device-19`, fbbe411), above the 71.9 to 77.2 MHz of the caps
-run, but `tx` misses on seed 1 at 142.4 MHz (known issue 38).
+own admission as their last select. `core` then routed at 80.0, 79.0, 73.7
+and 78.0 MHz on seeds 1 to 4 (`runs/full-device-19`, fbbe411), above the
+71.9 to 77.2 MHz of the caps run. The line FIFO's block RAMs are bound to
+the last two EBR sites of row 70, beside the framer and the line pins. On
+that layout every clock but `core` meets its target on every seed, the
+committed seed 1 included: `tx` at 174.2 MHz and above, the planes at
+157.3 MHz and above, `core` at 77.6, 78.8, 74.5 and 78.5 MHz with 92 to 267
+endpoints missing 11.111 ns, no hold violation, every crossing row and
+edge clock passing (`runs/full-device-20`, 29dc46c).
 
 The top-level bench now builds in about two minutes instead of six and a
 half, and the suite builds it once ahead of the cases that share it and
@@ -179,15 +186,15 @@ commits change only the README and the run records.
 | Reference model | bit-exact model of `core` with one admission decision a cycle, picked a cycle ahead, against the exact pool margin; departures applied a cycle after the queues make them; the admission hold two cycles after its request and its spacing after a hold; targets refilled one plane a cycle and the scheduler's choice formed a cycle ahead; the fairness caps with the share state of each plane's turn; 593 unit tests pass, 71 of them on the caps with 31 planted model faults each caught, trace replay with a planted mismatch caught | e574675 |
 | Murphi models | message model 5.9 M states in 61 s, six-stage pipeline model with the bitmap RAM 6.6 M states in 62 s; ten broken variants are each caught (`make model-selftest`, b7f62cd, see known issue 22) | release run |
 | Receive plane (`plane_rx`, `plane_fifo`) | benches and six planted faults pass; lock lost on the fourth bad frame of either kind (`make planerx-lockrule`, the `loss` runs); the error counts exact through `rx` resets and past 65,535 from a receiver stand-in to the registers, four seeds and 70,000 errors of every kind, five planted faults caught (`make counts-test`, `counts-bad`, 527b52e); alone 223.4 to 227.4 MHz against 200, its `core` side 156.2 to 169.3 against 120, on 527b52e (`runs/planerx-ooc`); before these mends 245.4 to 267.3 MHz against 200, its `core` side 158.8 to 159.5 against 120 (`runs/planerx-ooc`) | release run |
-| Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 27 unit bench seeds, 13 of them on the fairness caps (R20, R22, R23, k 0 and 7, caps off, a cap write, resets in mid-traffic, a heavy source, a `core` reset after a write of `P`), with three planted cap faults caught; after every `core` reset each class's state equals the kept constants with empty counters, including resets in hold cycles 4 to 7 (seed 27), and resets of two cycles and a rebuild without the reset are rejected (fbbe411); alone 93.0 to 95.6 MHz against 145 with the caps, 9,033 LUT4, 3,076 CCU2C and 5,910 flip-flops, against 96.7 to 103.1 MHz and 7,879, 2,930 and 5,318 before them (`runs/admit-ooc`) | e574675, fbbe411 |
+| Admission (`admit`) | one decision a cycle, picked a cycle ahead as the first arrival from the rotating pointer other than the plane in flight, against the exact pool margin; a decision block registers the picked class's sign bits for each outcome of the last decision and selects among them in three LUT levels; equal to the model cycle by cycle on 28 unit bench seeds, 13 of them on the fairness caps (R20, R22, R23, k 0 and 7, caps off, a cap write, resets in mid-traffic, a heavy source, a `core` reset after a write of `P`), with three planted cap faults caught; after every `core` reset each class's state equals the kept constants with empty counters, including resets in hold cycles 4 to 7 (seed 27), and resets of two cycles and a rebuild without the reset are rejected (fbbe411); a rise kept pending through a `core` reset applies as the model has it (seed 28), and a rise check free in the first cycle after the reset is caught (bed66cd); alone 93.0 to 95.6 MHz against 145 with the caps, 9,033 LUT4, 3,076 CCU2C and 5,910 flip-flops, against 96.7 to 103.1 MHz and 7,879, 2,930 and 5,318 before them (`runs/admit-ooc`) | e574675, fbbe411, bed66cd |
 | Source counts (`admit_source_use`) | admission and departure counts of every source and class in three block RAMs, a live count for each plane from its header, host reads; equal to per-index counts on eight bench seeds with resets in mid-traffic and 3,072-cell runs, a planted fault caught; alone 167.5 to 174.2 MHz against 145 (`runs/sourceuse-ooc`) | e574675 |
 | Cell memory (`cell_bank`, `cell_read`) | word-serial, nine columns a bank; benches pass; alone 227.2 to 229.7 MHz for a bank, and 193.2 to 232.2 MHz for the reader with its error flags formed from the syndrome weight; the six banks with the read path alone reach 103.3 to 110.9 MHz against 120 (`runs/cellbank-ooc`, `runs/release-1.1`) | release run |
 | Reorder (`reorder`) | six-stage pipeline, window bitmap in a RAM of its own, equal to the model; alone 121.2 to 124.6 MHz on seeds 1 to 3 against 145 (`runs/reorder-ooc`) | release run |
 | Class queues and scheduler | the class of a line departure formed a cycle ahead and registered, the head of the discard queue registered, the appending and departing flags and the search mask registered a cycle ahead; the source of every cell kept beside its pointer, checked against the model on every departure with four planted faults caught; equal to the model; alone 159.2 to 169.9 MHz against 145 (`runs/queues-ooc`, 1e430ea) | e574675 |
 | Line and pause transmit | benches pass; no cell lost or sent twice over `tx` resets at 267 instants of a frame and at the 20 frame phases, three planted faults caught (`make txside-pins`, `make txside-line-reset`, 527b52e); pause latency 104 ns at the transmitter output (0ea6fd5); alone 220.2 to 239.3 MHz on `core_clk` against 120 and 236.7 to 255.6 MHz on `tx_clk` against 200 (`runs/txside-ooc`) | release run |
 | Registers and QSPI | the bench passes with the cap fields of `CLASS_CONFIG` and `SOURCE_USE` reads in single reads and bursts, their pin timing and the zero answer, six planted faults caught (e574675); `ACCESS_ERROR` bit 4 for a write of `G`, `H` or `P` that meets the `core` reset, and the last-address registers at zero after power-up and a board reset (`make regs-last-reset`, 527b52e); alone 163.1 to 165.3 MHz against 145 with the address decode and the forwarding compares a cycle earlier, the plane monitor 285.7 to 329.5 MHz (`runs/regs-ooc`) | 1e430ea |
-| Whole device | with the `core` reset off the rebuild registers and the two admission paths after it 58,435 of 83,640 logic cells (70 %), 24,015 flip-flops, 163 of 208 EBR, `core` 80.0, 79.0, 73.7 and 78.0 MHz on seeds 1 to 4 with 92, 67, 247 and 106 endpoints missing 11.111 ns, planes at 156.2 MHz and above, `tx` at 155.6 MHz and above except 142.4 MHz on seed 1 (`runs/full-device-19`, fbbe411); with the pin-level mends 58,947 logic cells, 23,990 flip-flops, `core` 69.6 to 72.8 MHz with 376 to 783 endpoints missing, `tx` and planes met at 166.0 MHz and above (`runs/full-device-18`, 527b52e); with the fairness caps alone 57,465 logic cells, 23,321 flip-flops, `core` 71.9 to 77.2 MHz with 243 to 803 endpoints missing (`runs/full-device-17`, e574675); before them 55,755 logic cells (66 %), 22,703 flip-flops, 160 EBR, no multiplier; `core` 76.9 to 80.8 MHz against 90 with the floorplan regions of `runs/full-device-16` (97 to 348 endpoints missing), 72.0 to 77.5 MHz without them (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | fbbe411, release run, bc0f909 |
-| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 32 rows of the crossing table pass on every seed of each step of fbbe411 and 527b52e (`runs/full-device-19`, `runs/full-device-18`, one row for the last stages of both `core` reset synchronizers), as the 33 rows did before, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; the five edge clocks pass on every seed of fbbe411 (`runs/hold-crossings` for the method) | fbbe411, 527b52e |
+| Whole device | with the line FIFO bound beside the framer 58,280 of 83,640 logic cells (70 %), 24,015 flip-flops, 163 of 208 EBR, `core` 77.6, 78.8, 74.5 and 78.5 MHz on seeds 1 to 4 with 134, 243, 267 and 92 endpoints missing 11.111 ns, planes at 157.3 MHz and above, `tx` at 174.2 MHz and above on every seed (`runs/full-device-20`, 29dc46c); with the `core` reset off the rebuild registers and the two admission paths after it `core` 80.0, 79.0, 73.7 and 78.0 MHz (`runs/full-device-19`, fbbe411); with the pin-level mends 58,947 logic cells, 23,990 flip-flops, `core` 69.6 to 72.8 MHz with 376 to 783 endpoints missing, `tx` and planes met at 166.0 MHz and above (`runs/full-device-18`, 527b52e); with the fairness caps alone 57,465 logic cells, 23,321 flip-flops, `core` 71.9 to 77.2 MHz with 243 to 803 endpoints missing (`runs/full-device-17`, e574675); before them 55,755 logic cells (66 %), 22,703 flip-flops, 160 EBR, no multiplier; `core` 76.9 to 80.8 MHz against 90 with the floorplan regions of `runs/full-device-16` (97 to 348 endpoints missing), 72.0 to 77.5 MHz without them (release run, the figures of 1e430ea in `runs/full-device-15`, with 170 to 315 endpoints missing 11.111 ns), 71.5 to 83.7 MHz with 43 to 107 missing on bc0f909, against 66.3 to 67.8 MHz and 610 to 1,285 on 2ca562d; `tx` met on every seed, plane 1 at 140.7 MHz on seed 3 of the release run (`runs/full-device-15`) | 29dc46c, fbbe411, release run, bc0f909 |
+| Hold and crossings | no hold violation on any seed with an assumed 0.30 ns clock skew, worst `core` slack 17 ps; all 32 rows of the crossing table pass on every seed of 29dc46c, of each step of fbbe411 and of 527b52e (`runs/full-device-20`, `runs/full-device-19`, `runs/full-device-18`, one row for the last stages of both `core` reset synchronizers), as the 33 rows did before, the `plane_up` outputs at up to 2.8 ns against 11.11 ns since their floorplan region; the five edge clocks pass on every seed of 29dc46c and fbbe411 (`runs/hold-crossings` for the method) | 29dc46c, fbbe411, 527b52e |
 | Bitstream | packs from every routed seed, 1.51 to 1.52 MB; not an image for hardware while `core` misses | release run |
 | Rates at the pins | 15.001 Mcell/s of fabric cells in and 7.500 Mcell/s on the line over 1,000 us of twofold oversubscription, in Verilator, with the trace matching the model, again on 6a45793 and 2ca562d; three planted faults each fail it (release run) (`runs/rates`) | release run; 6a45793, 2ca562d |
 | Top-level testbench | the core boundary matches the model on every field and 26 counters in all 19 cases, among them the review cases `r8`, `r11`, `r12` and `r14`, and in the pin cases `lockrule`, `txphases`, `resetwrite` and `zerocounts` on seeds 2 and 4 of random power-up values (ccb8034); every case asserts that no counter goes below zero and that the memory sum stays within 3,072 every cycle, that every arrival at the core boundary is decided within 23 cycles of its presentation with target waits left out, and that at most three cells of a plane lie between the pins and their decision (worst seen 10 cycles in `r12` and `resets`, 3 cells in `r8`, `r12`, `resets` and `stopreset`), with the board oscillator 60.00 ppm slow; a checker asserts the write and read order of every memory column | release run |
@@ -234,12 +241,16 @@ Each entry gives its reason. Targets stay as the specification sets them.
    (`runs/full-device-18`, 527b52e), led on two seeds by the `core` reset
    into the configuration block's rebuild margins. With the rebuild on a
    registered enable, the rise pick registered a cycle ahead and the
-   departure flags selected last by the class's own admission it routes at
-   80.0, 79.0, 73.7 and 78.0 MHz (`runs/full-device-19`, fbbe411). Its worst
-   paths there are the last decision into the departure flags and the class
-   margins (seeds 2 and 4), the `core` reset into the data logic of the
-   reorder engine's pending queue (seed 3, 13.57 ns), and the register
-   reset's last stage into the clock restart sequencers' reset register
+   departure flags selected last by the class's own admission it routed at
+   80.0, 79.0, 73.7 and 78.0 MHz (`runs/full-device-19`, fbbe411), and with
+   the line FIFO bound beside the framer it routes at 77.6, 78.8, 74.5 and
+   78.5 MHz (`runs/full-device-20`, 29dc46c). Its worst paths there are the
+   last decision into the departure flags (seeds 1, 2 and 4, 12.7 to
+   12.9 ns, 84 to 87 % routing) and admission's event slot into the reorder
+   engine's pending queue count (seed 3, 13.43 ns); the `core` reset into
+   the pending queue's LUT-RAM write enables misses on every seed (128 of
+   the 243 endpoints of seed 2), and in `runs/full-device-19` the register
+   reset's last stage reached the clock restart sequencers' reset register
    with 12.1 ns of routing (seed 1). The reset into the pending queue and
    into the cell banks' block RAM enables is older than the kept constants;
    a local reset copy there moves the cycle at which the engine leaves
@@ -419,9 +430,10 @@ Each entry gives its reason. Targets stay as the specification sets them.
     and for one behind the arrival decided in its cycle. Only the first is
     counted in the `wait` counter, which the top-level recorder takes from
     the unit's own wait flag.
-29. The admission unit bench runs 27 seeds, 13 of them on the fairness
-    caps, in about two minutes. The coverage runs of the unit pass
-    only a seed, so they use the first scenario alone. No unit bench
+29. The admission unit bench runs 28 seeds, 13 of them on the fairness
+    caps; with its planted faults it took 8 minutes 18 seconds on bed66cd.
+    The coverage runs of the unit pass only a seed, so they use the first
+    scenario alone. No unit bench
     scenario and no top-level case reaches the 23-cycle decision bound (the
     worst seen is 13 cycles in the unit bench), and a target wait is left
     out of the bound only for the wait cycle itself.
@@ -459,7 +471,9 @@ Each entry gives its reason. Targets stay as the specification sets them.
     worst paths. With the pin-level mends as well it routed at 70.8, 69.6,
     72.8 and 71.9 MHz (`runs/full-device-18`, 527b52e), and after the
     admission changes of `runs/full-device-19` at 80.0, 79.0, 73.7 and
-    78.0 MHz (fbbe411). The strict seeds,
+    78.0 MHz (fbbe411), and with the line FIFO bound beside the framer at
+    77.6, 78.8, 74.5 and 78.5 MHz, every other clock met on every seed
+    (`runs/full-device-20`, 29dc46c). The strict seeds,
     `make results`, the rates, the coverage and the netlist smoke test were
     not run with the caps or the mends; the four-state run passes on
     ccb8034. `git diff d99c03f -- constraints/fic_top.lpf` is empty, so no
@@ -491,22 +505,9 @@ Each entry gives its reason. Targets stay as the specification sets them.
     a commit is checked by `make counts-stop-after-commit` alone. A count
     step made in about the first 50 ns after a register reset is not added,
     before any receiver can have locked.
-38. `tx` misses 150 MHz on seed 1 of `runs/full-device-19` (fbbe411), at
-    142.43 MHz: the framer's `selected` register reaches the CRC share
-    `word_share` with one routing hop of 4.0 ns inside the framer's
-    floorplan region. The `tx` RTL is that of 6e0b6ae, and every other seed
-    and every earlier step of that run meets it (155.57 MHz and above). On
-    that seed the line FIFO's two EBR lie at X 98 and 100 of row 70, one of
-    them outside their region (X 100 to 124), with `selected` beside them
-    at X 102 and the CRC logic near the pins at X 120. Moving the FIFO's EBR
-    and a tighter framer region to the right end is the next step; it was
-    not tried.
-39. The reference model and the RTL disagree on when a pending rise kept
-    through a `core` reset is applied. The RTL's rise check may ask for a
-    hold in the first cycle after the reset, so the hold starts in its
-    third cycle, while the model waits three cycles for its first check.
-    The specification's rise check reads the state of cycle t - 3 and does
-    not say what that is in the first three cycles after a reset. The
-    admission bench shows it with `+scenario=25 +pendingreset=1` on seed 27
-    (bench passes, the model comparison fails at cycle 227), which is not in
-    the suite; no suite case keeps a rise pending through a reset.
+38. The top-level trace carries the effective constants into the segment
+    that follows a `core` reset but not the pending rises, so the model
+    replays such a segment with none pending. No top-level case keeps a
+    rise pending through a `core` reset, and one that did would fail its
+    model comparison for that reason; the admission bench compares that
+    case with the model (seed 28).
