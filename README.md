@@ -174,9 +174,9 @@ edge clock passing (`runs/full-device-20`, 29dc46c).
 The top-level bench now builds in about two minutes instead of six and a
 half, and the suite builds it once ahead of the cases that share it and
 starts the longest checks first (`runs/ci-time`). `.ci/run` passed all 48
-checks on a clean checkout of f458ba2 with an empty home in 1,100 s (18
-minutes), and on edbd7d3 in 950 s, against 1,741 s on 26fcce3; later
-commits change only the README and the run records.
+checks on a clean checkout of 8417560 with an empty home in 1,013 s (17
+minutes), after 1,100 s on f458ba2 and 1,741 s on 26fcce3; later commits
+change only the README and the run records.
 
 | Area | State | Run, commit |
 |---|---|---|

@@ -54,6 +54,10 @@ run was set by `reorder-test` (869 s, started second and run with ten jobs of
 its own), then `admit-test` (765 s) and `planerx-test` (667 s), so the margin
 to 20 minutes is about 2 minutes and depends on those rows.
 
+On 8417560, with admission bench seed 28 added, the same command passed all
+48 checks in 1,013 s on an idle machine; `reorder-test` took 793 s,
+`admit-test` 738 s and `planerx-test` 654 s.
+
 The 26fcce3 run shared the machine with a synthesis, a device run of four
 seeds and the admission bench; the edbd7d3 run had the admission bench and a
 few short probes beside it. Single-threaded rows such as `admit-test` and
